@@ -1,9 +1,9 @@
 Microarchitecture
 =================
 
-This page fixes the units of ``harq_rx``, the signals between them and the register map. The types named here are
-declared in ``rtl/harq_pkg.sv``. Every unit is one module in one file under ``rtl/``, and every unit boundary is
-registered on the sending side.
+This page fixes the units of ``harq_rx`` and the signals between them. The types named here are declared in
+``rtl/harq_pkg.sv``. Every unit is one module in one file under ``rtl/``, and every unit boundary is registered on the
+sending side.
 
 Units
 -----
@@ -163,178 +163,8 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
 Register map
 ------------
 
-Addresses are byte addresses on ``s_axil_``. All registers are 32 bits wide. Writes honour ``wstrb``. A write to a
-read-only or unmapped address, and a read of an unmapped address, return ``SLVERR`` and change nothing. Time is
-counted in ticks of 64 ``core_clk`` cycles (75.3 ns).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x000
-     - ``ID``
-     - RO
-     - 0x48520100
-     - Block identifier and version
-   * - 0x004
-     - ``CONTROL``
-     - RW
-     - 0x00000001
-     - [0] ``enable``. With ``enable`` low, every packet is dropped and counted as ``dropped_other``.
-   * - 0x008
-     - ``MEDIA_PORT``
-     - RW
-     - 0x0000138C
-     - [15:0] UDP destination port P of the media stream (5004). Column FEC is P+2 and row FEC is P+4.
-   * - 0x00C
-     - ``MEDIA_SSRC``
-     - RW
-     - 0
-     - [31:0] SSRC placed in every NACK
-   * - 0x010
-     - ``RETRY``
-     - RW
-     - 0x00000203
-     - [3:0] ``retry_limit``, [11:8] ``rtt_factor``
-   * - 0x014
-     - ``RTT_INITIAL``
-     - RW
-     - 0x00000535
-     - [19:0] RTT estimate after reset, in ticks (100 us)
-   * - 0x018
-     - ``RTT_FLOOR``
-     - RW
-     - 0x0000000D
-     - [19:0] smallest deadline, in ticks (1 us)
-   * - 0x01C
-     - ``LOSS_WINDOW``
-     - RW
-     - 0x00000400
-     - [15:0] packets per loss window
-   * - 0x020, 0x024, 0x028
-     - ``LOSS_THRESHOLD_1`` to ``_3``
-     - RW
-     - 4, 16, 64
-     - [15:0] filtered losses per window at which matrix level 1, 2 or 3 is requested
-   * - 0x030 to 0x03C
-     - ``MATRIX_LEVEL_0`` to ``_3``
-     - RW
-     - 0x0404, 0x0A04, 0x0A0A, 0x1414
-     - [7:0] L and [15:8] D requested at that level
-   * - 0x040
-     - ``COMMAND``
-     - WO
-     - 0
-     - Writing 1 to [0] clears every counter, and to [1] restarts the estimator. Reads return 0.
-   * - 0x080
-     - ``STATUS``
-     - RO
-     -
-     - [0] ``initializing``, [1] ``matrix_known``, [15:8] L in force, [23:16] D in force
-   * - 0x084
-     - ``REQUESTED_MATRIX``
-     - RO
-     -
-     - [7:0] L and [15:8] D requested
-   * - 0x088
-     - ``RTT_ESTIMATE``
-     - RO
-     -
-     - [19:0] ticks
-   * - 0x08C
-     - ``LOSS_ESTIMATE``
-     - RO
-     -
-     - [15:0] filtered losses per window
-   * - 0x090
-     - ``WINDOW_HEAD``
-     - RO
-     -
-     - [15:0] next expected sequence number
-   * - 0x100 + 4i
-     - ``COUNTER_i``
-     - RO
-     - 0
-     - 32-bit wrapping event counter i, listed below
-
-Counters
---------
-
-.. list-table::
-   :header-rows: 1
-
-   * - i
-     - Name
-     - Source
-     - Counts
-   * - 0
-     - ``media_packets``
-     - decision
-     - media packets accepted into the window
-   * - 1
-     - ``fec_packets``
-     - decision
-     - FEC packets accepted
-   * - 2
-     - ``error_packets``
-     - decision
-     - packets that ended in error (parity, overflow, reset cut, short frame)
-   * - 3
-     - ``fifo_overflows``
-     - ingress FIFO
-     - packets cut by a full FIFO
-   * - 4
-     - ``dropped_other``
-     - parser
-     - frames that are not the media stream or its FEC, and every frame while ``enable`` is low
-   * - 5
-     - ``dropped_init``
-     - decision
-     - packets that arrived while ``initializing``
-   * - 6
-     - ``duplicates``
-     - decision
-     - copies of packets already received, arriving or recovered
-   * - 7
-     - ``out_of_window``
-     - decision
-     - packets behind the window, and unconfirmed jumps
-   * - 8
-     - ``recovered``
-     - controller
-     - packets recovered from parity
-   * - 9
-     - ``nacks``
-     - NACK queue
-     - NACKs sent on ``nack_``
-   * - 10
-     - ``lost``
-     - controller
-     - sequence numbers declared lost
-   * - 11
-     - ``truncated``
-     - egress
-     - ``tid`` 0 packets truncated or dropped by a long ``tready`` stall
-   * - 12
-     - ``too_long``
-     - decision
-     - media packets whose payload exceeds 127 words
-   * - 13
-     - ``unrecoverable``
-     - controller
-     - groups marked unrecoverable
-   * - 14
-     - ``rx_reset_cuts``
-     - ingress FIFO
-     - packets cut by an rx or core reset
-   * - 15
-     - ``slots_refused``
-     - controller
-     - groups that found no free slot
+The register map and the event counters are specified in :doc:`interface`, under Registers. Each counter's source
+unit is listed there. ``count_event[i]`` drives counter i.
 
 Rules that bind several units
 -----------------------------

@@ -1,0 +1,164 @@
+Design review
+=============
+
+Before any design work the plan of ``harq_rx`` was reviewed against the requirements alone, by people who had no part in
+it. The review worked concrete cases through the plan step by step, recomputed its budgets, and reported only faults
+that it could show with a failing case. Findings R1 to R13 come from that review of the plan. C1 to C6 come from a
+second reading of the fixed plan, which followed the same rules. The plan and the specification were fixed for every
+finding before the RTL was written, and every fix is now part of :doc:`interface` or :doc:`plan`.
+
+Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
+runs are named by their plusarg (``+test=errors`` is the run ``errors``). The orders that the Murphi models check are in
+:doc:`protocol_models`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A row group has lost two members and holds its parity. The two retransmissions arrive back to back, and the
+       second is accepted while the first is still in the delay line. When the first ends, one hole is left, so a
+       recovery starts for the packet whose own words are still being XORed into the slot. It leaves twice, once
+       corrupt. A member that arrives after its row FEC packet fails the same way.
+     - high
+     - A packet is marked as on its way in its sequence entry and in both groups at its decision. A recovery starts
+       only for a hole that is not on its way, and its start marks the packet in its other group.
+     - ``nack_race``, the pipeline model
+   * - R2
+     - A media packet has a parity error in word 40 after 30 words have left on ``tid`` 0, and ``tuser`` has no bit
+       to flag it. Its entry says received, so it is never requested, and a good copy is dropped as a duplicate. A FIFO
+       overflow, an rx reset in a packet and a truncation by a ``tready`` stall do the same.
+     - high
+     - ``tuser`` carries ``err`` on the last beat. An entry becomes received only at a good end, and a packet that ends
+       in error is requested at once.
+     - ``errors`` (parity, overflow), ``resets`` (rx reset in a packet), ``stall``
+   * - R3
+     - Packet 300 is lost and 301 arrives. Only entry 301 is written, so entry 300 still holds the packet 1,024
+       earlier, and 300 is either taken as resolved or has no deadline.
+     - medium
+     - Every entry is written fresh, with its first deadline, as the window's head passes it.
+     - ``losses``, the message model
+   * - R4
+     - Packets 400 to 403 are lost beyond the FEC and expire in one pass. Only entry 400 is updated by its NACK, so 401,
+       402 and 403 are requested again by NACKs of their own. That makes ten requests for four losses, and 136 for a
+       burst of 16.
+     - medium
+     - The scanner reads the 16 entries after the expired one to build the mask, and every entry that a NACK names is
+       marked requested, with its count and a new deadline.
+     - ``losses`` (bursts of 4 and 16, one request per lost packet per retry)
+   * - R5
+     - Minimum-size frames arrive back to back, one every 5.7 core cycles, with L = 4. A row group leaves banks 0 and
+       1 about 20 to 26 free cycles, but clearing a whole 2 KB slot takes 32 writes in each bank, so cleared slots run
+       out and groups go unprotected.
+     - medium
+     - Each group keeps the length of its longest packet, and only that prefix of the slot is cleared.
+     - ``min_frames``
+   * - R6
+     - A command toggle and its core copy are both 1. A ``ctrl_clk`` reset alone clears the toggle, and the core runs
+       the command again. A core reset alone clears the copy, with the same result. A command written during a core
+       reset is taken and can be lost.
+     - medium
+     - The toggle and its copy are reset together by either reset, and the slave takes no transfer while either
+       domain is in reset.
+     - ``resets``, ``reset_lengths``
+   * - R7
+     - A media packet with a 2,100-byte payload has payload words up to 132. Word 128 falls on word 0 of the next
+       slot, and slot 7 wraps to slot 0, so another group's recovery sends a wrong packet marked recovered.
+     - medium
+     - A packet whose payload exceeds 127 words is forwarded but never XORed, and its groups become unrecoverable.
+     - ``recovery_2d`` (a long packet beside a group that then recovers)
+   * - R8
+     - After power-up the sequence table holds random tags and flags. A matching tag with a received flag hides a loss
+       from every NACK, and a random requested flag sends a spurious NACK.
+     - medium
+     - A core reset is followed by a sweep of the whole table and every slot. Packets that arrive meanwhile are dropped
+       and counted, and a status bit shows the sweep.
+     - ``resets`` and ``reset_lengths`` (random start, a loss in the first window), gate-level runs from random starts
+   * - R9
+     - The parity channels are about 12 um wide. A 2 um halo leaves 8 um rows, and blocking rows under 14 um beside
+       macros leaves none, yet each channel must hold about 650 flops and 370 um2 of cells.
+     - high
+     - The channel rows are real rows with taps at both ends, and each channel's pipeline is fenced into it by a
+       placement region.
+     - CI placement with ``signoff run --early`` (taps) and ``scripts/check_floorplan.py`` (channel rows and fences),
+       the layout picture
+   * - R10
+     - ``ft_out`` has 640 ps of output delay and 35 ps of uncertainty, which leaves 501 ps, and a second-stage flop
+       clocked 367 ps late would leave almost nothing.
+     - none
+     - Not a fault. Port budgets count from the mean clock arrival at the port registers, so the insertion cancels.
+       Every port register must arrive within the clock check's window of that mean.
+     - signoff checks ``sdc``, ``slack`` and ``clocks`` in ``func`` at both corners
+   * - R11
+     - A fakeram clock pin is about 25 fF. Hung on a BUFx4 leaf sized for about 11.5 fF after the tree is built, it
+       raises that leaf's delay at SS from about 55 to 99 ps, so the SRAM and the leaf's flops arrive 44 ps late, more
+       than half the 80 ps skew limit.
+     - medium
+     - SRAM clock pins stay among the tree's sinks with their real load, or get a buffer of their own placed before the
+       tree is built.
+     - ``scripts/clock_report.tcl`` at SS and FF with the SRAM clock pins among the sinks, signoff check ``clocks``
+   * - R12
+     - The requirements keep M1 to M7 for signals and M8 and M9 for power, but the plan put M5 straps over the macros,
+       where the feedthrough also runs.
+     - medium
+     - No power strap lies below M8. Rails and macro power pins reach the mesh through via stacks, about 4 mV for a
+       bank at 19 mA.
+     - signoff checks ``grid``, ``routing`` and ``ir``, the layer check in ``scripts/check_floorplan.py``
+   * - R13
+     - A slot costs about 150 cells, so six slots fewer save about 900 cells, under 2% of 50,000, and shrink the
+       largest matrix.
+     - information
+     - The rule stands. ``SLOTS`` is set within 10 to 16 nearest the cell count, and a larger difference corrects the
+       planned size instead.
+     - the first synthesis's cell count and the chosen ``SLOTS``, recorded in ``runs/``
+   * - C1
+     - A packet whose sequence number has one bit flipped, and that then ends with a parity error, lies thousands ahead
+       of the head. Moved at its decision, the window would declare a thousand good numbers lost, and an FEC packet
+       with a flipped SNBase would set a wrong matrix.
+     - high
+     - The head moves only at a good end. A jump of more than 64 is held until the next packet that ends well
+       confirms it. The matrix is learned only from FEC packets that end well.
+     - ``errors``, the pipeline model
+   * - C2
+     - The scanner reads entry 500 as missing. Before the NACK writes its requested flag from that read, a recovery
+       of 500 starts, and the late write erases the recovered flag. The retransmitted copy is then accepted and 500
+       leaves twice.
+     - high
+     - A NACK updates each entry by a fresh read and write through the forwarding path, and changes it only if it is
+       still missing and neither on its way nor recovered. The mask names only the entries changed.
+     - ``nack_race``, the pipeline model
+   * - C3
+     - ``tready`` stays low for 200 cycles at line rate. The skid buffer fills, and packets that start and end during
+       the stall are dropped whole while their entries say received, so nothing reports them.
+     - high
+     - A truncated or dropped ``tid`` 0 packet keeps its part in its groups and is marked stored but not delivered,
+       with its deadline at the current time. It is requested and delivered once, by the rule of R2, and not reported
+       by a loss marker.
+     - ``stall``
+   * - C4
+     - The link is down for 5,000 packets and then resumes. The head moves by 5,000 at once, but entries can be
+       written and reported only four a cycle while the ingress cannot be held, so numbers leave the window unreported.
+     - medium
+     - The skipped range is kept as a pending range that decisions read as fresh entries while a background sweep
+       writes them. A loss marker carries a first sequence number and a count of up to 2047.
+     - ``outage``
+   * - C5
+     - The RTT rises from 20 to 200 us with deadlines of 40 us. Every retransmission arrives after its packet's second
+       request, so no packet requested exactly once comes back and the estimate never rises. Every retransmission
+       stays too late, and packets are declared lost after their retries.
+     - medium
+     - Deadlines double at each retry, and the longer interval is kept for new losses until a valid sample. Samples
+       come only from packets requested exactly once.
+     - ``rtt_step``
+   * - C6
+     - A core reset falls in the middle of a ``tid`` 0 packet. ``tvalid`` drops without ``tlast``, and the sink joins
+       the next packet's beats to the cut one.
+     - medium
+     - After every core reset the egress sends one closing beat with ``tlast`` and ``err`` on ``tid`` 0 and then one on
+       ``tid`` 1.
+     - ``resets``

@@ -1,0 +1,447 @@
+Plan
+====
+
+Adapazari-HARQ is the receive half of a hybrid FEC and retransmission scheme for one 100 GbE port of a remote-production
+IP video gateway. The block ``harq_rx`` takes Ethernet frames from the MAC, finds the RTP media stream and its row and
+column SMPTE 2022-1 FEC streams, keeps the running XOR of every open FEC group in SRAM, recovers a packet when its group
+has one hole, and otherwise asks the sender for it with a generic NACK. It is built flat, as one level, in ASAP7 at an
+850 MHz core clock, with about 50,000 placed cells and 12 SRAM macros. The gateway carries four copies, one per port.
+
+What you see at the ports and registers is specified in :doc:`interface`, the unit contract in :doc:`microarchitecture`,
+and what chip integration needs in :doc:`integration`. The specification's limits are in
+``signoff/harq_rx.limits.toml``.
+
+Figures marked *estimate* rest on the plan's cell estimate or on the kit's typical-only SRAM views. The first synthesis
+and placement replace the cell estimates, and ``runs/`` records what the flow reported.
+
+Data flow
+---------
+
+A frame passes these stages in order.
+
+#. **Lane capture.** 144 capture flops at the west edge take the four 36-bit MAC lanes on ``rx_fclk``. A decode stage
+   checks parity and framing.
+#. **Ingress FIFO.** Valid words enter a 16-entry dual-clock FIFO of flops, written on ``rx_fclk`` and read on
+   ``core_clk`` through Gray pointers and two-flop synchronizers. It never applies backpressure.
+#. **Parser.** It checks Ethernet II, IPv4 without options, UDP and RTP, selects the media port P and the FEC ports P+2
+   and P+4, extracts the sequence number and the FEC header, and realigns the payload so that media byte 54 and FEC
+   byte 70 both land at byte 0 of record word 1. Record word 0 carries the recovery fields.
+#. **Decision.** The record words wait about eight cycles in a delay line while the sequence table and the group table
+   decide whether the packet is new, inside the window, and which row and column slots it updates.
+#. **Parity store.** Each accepted word is XORed into its row slot and its column slot in the same cycle.
+#. **Controller.** At each packet's end, scanner expiry or recovery end, it updates the hole counts of the event's
+   groups, starts recoveries, builds NACKs and declares losses.
+#. **Egress.** Received packets leave cut through on ``tid`` 0, recovered packets and loss markers on ``tid`` 1. NACKs
+   leave through a four-entry queue.
+
+The estimator learns the RTT and the loss rate, sets the retry deadlines and publishes the FEC matrix that the sender
+should use. The AXI4-Lite slave and the configuration run on ``ctrl_clk``. The 272-bit feedthrough of the packetizer
+crosses the block from south to north in two ``core_clk`` stages of its own.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - ``core_clk``
+     - chip PLL
+     - 1176.47 ps (850 MHz)
+     - 35 ps
+     - parser, decision, parity store, sequence table, controller, estimator, egress, NACK queue, status, feedthrough
+   * - ``rx_fclk``
+     - forwarded by the MAC
+     - 1280 ps (781.25 MHz)
+     - 40 ps
+     - capture, decode, FIFO write side and storage
+   * - ``ctrl_clk``
+     - chip clock generator
+     - 2352.94 ps (425 MHz)
+     - 60 ps
+     - AXI4-Lite slave and configuration registers
+
+Hold uncertainty is 8 ps on every clock. ``rx_fclk`` is asynchronous to the other two, and the only paths that cross it
+are the FIFO's pointers and data and the reset synchronizers, each bounded to one ``core_clk`` period by a maximum delay
+that ignores clock latency. ``ctrl_clk`` is phase-aligned to ``core_clk`` and rises on every second ``core_clk`` edge,
+so paths between them are timed as ordinary synchronous paths. An event in one of these two domains is never sent to the
+other as a one-cycle pulse. Commands travel as toggles and status as levels or counters.
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock pin runs at 100 MHz and ``scan_en`` is 1 by case
+analysis. Both modes are timed at SS (0.63 V, 100 C) with maximum RC and at FF with minimum RC, with 5% OCV and a 10%
+derate on the SRAMs, whose views are typical only. Hold is also met at FF.
+
+Resets
+------
+
+Each domain has its own active-low pin, ``core_rst_n``, ``rx_rst_n`` and ``ctrl_rst_n``. ASAP7 has no scan flop with an
+asynchronous reset, so each pin passes through a two-flop synchronizer of plain scannable flops in its own domain, and
+every other flop is reset synchronously. No scan chain ends on a synchronizer's first stage. The FIFO is reset from both
+sides. Each side's synchronized reset is synchronized again into the other, and both pointers are held at zero until
+both sides are out of reset. The register command toggles and their core copies are reset together by either of
+``ctrl_rst_n`` and ``core_rst_n``. A reset pin must be held low for 16 ``ctrl_clk`` cycles, and :doc:`interface` derives
+that figure and gives each reset's effect at the ports.
+
+Pipeline
+--------
+
+Every unit boundary is registered on the sending side, so most paths are short. Two paths are fixed by the architecture
+and must close at 1176.47 ps at SS with scan flops, OCV and uncertainty:
+
+* **Bank read, XOR and write-back.** Each parity bank reads in cycle t, XORs in t+1 and writes in t+2. The critical part
+  runs from the SRAM's clock-to-output (about 240 ps, *estimate* from the typical view with its 10% derate) through a
+  forwarding mux and a 128-bit XOR to the write-back register, inside the bank's channel. That leaves about 850 ps for
+  the mux, the XOR and about 20 um of wire.
+* **Hole-count update.** The controller takes one event a cycle and rereads and rewrites the hole counts of the event's
+  groups in that cycle, so that consecutive events see each other's updates. The path is a ``SLOTS``-to-1 read of
+  the group table, a decrement, a compare and the write enable, in flops of the south band.
+
+Every other unit keeps about 14 to 18 levels of simple logic between flops. A write-back buffer of one entry with
+forwarding in each bank, and the same scheme in the sequence table, handle the read-after-write distances of one and two
+cycles that a packet boundary can create in a single-ported bank.
+
+The decision delay line is sized so that the sequence-table read, the group lookup and the arriving mark of a packet
+finish before its first record word reaches the parity store. The row and column of a media packet come from its offset
+to the matrix base through a small reciprocal multiplier, which fits in one stage where a divider would not.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Size
+     - Power (specification's figure)
+   * - ``fakeram_256x128``
+     - 8
+     - parity store, four row banks and four column banks
+     - 16.72 x 84.0 um, pins on one side edge on M4
+     - 12 mW each
+   * - ``fakeram_256x64``
+     - 4
+     - sequence table
+     - 16.72 x 42.0 um
+     - 7 mW each
+
+Every SRAM is reached through a project wrapper (``sram_256x128``, ``sram_256x64``), as are clock gates
+(``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``) and synchronizers.
+
+Each parity set is four banks of 256 x 128 bits, 16 KB, interleaved by word into eight slots of 128 words (2 KB). Word w
+of slot s is in bank w mod 4 at address 32s + w/4, so consecutive words of a packet fall in consecutive banks and each
+bank sees at most one word in four cycles of a packet. Word 0 holds the XOR of the recovery fields, and words 1 to 127
+the XOR of the payloads, which bounds a protected payload to 2,032 bytes and covers a standard 1,500-byte frame.
+
+The sequence table is four banks of 256 x 64 bits, 1,024 entries interleaved by the two low sequence bits. An entry
+holds the tag (the upper six sequence bits), the state flags, the request count, the deadline and the time of the last
+request.
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Size
+     - Value
+     - Derivation
+   * - Ingress rate
+     - 100 Gb/s
+     - 128 bits at 781.25 MHz, one word on every ``rx_fclk`` cycle
+   * - Core rate
+     - 108.8 Gb/s
+     - 128 bits at 850 MHz, 8.8% above the ingress, so the FIFO drains and ``tid`` 1 gets at least 8% of the egress
+       cycles at full load
+   * - Ingress FIFO
+     - 16 words
+     - A word becomes visible to the read side after two ``rx_fclk`` stages and three ``core_clk`` cycles, about 6
+       words of occupancy at full rate. 16 entries leave room for the synchronizer's uncertainty and for both sides'
+       resets.
+   * - Ingress latency
+     - 6.2 of 8 cycles (*estimate*)
+     - Capture and decode take 2 ``rx_fclk`` cycles (2.56 ns). Up to one ``core_clk`` cycle passes before the pointer
+       is sampled, two in its synchronizer, and one to load the first core-domain register, 4 cycles (4.71 ns). The sum
+       is 7.27 ns, or 6.2 core cycles, against the bound of 8 (9.41 ns). The latency probe measures it.
+   * - Window
+     - 1,024 packets
+     - Covers two matrices of the largest protected size (160 packets) and the request round trip at media rates. At
+       100 Gb/s with 1,500-byte frames it spans about 123 us.
+   * - Slots
+     - ``SLOTS`` = 16
+     - 8 row and 8 column slots, which protect every group of a matrix with L up to 4 and D up to 20
+       (:doc:`interface`, Largest FEC matrix). About 150 cells a slot.
+   * - Tick
+     - 64 cycles, 75.3 ns
+     - 20-bit times in ticks reach 78.9 ms, above every deadline that a 1,024-packet window can use.
+   * - Reset sweep
+     - 256 cycles, 0.30 us
+     - 256 writes per bank, all banks at once
+   * - Skid buffer
+     - 8 beats
+     - Absorbs a ``tready`` stall of 8 cycles at full ``tid`` 0 rate. Each media packet leaves at least two cycles
+       free, because its 54 header bytes become one beat, so the buffer drains between packets.
+   * - NACK queue
+     - 4 entries
+     - A full queue defers a request to the scanner's next pass, so the queue needs to hold only a short ``nack_ready``
+       stall.
+   * - Minimum reset
+     - 16 ``ctrl_clk`` cycles, 37.65 ns
+     - More than four times the longest reset chain, 8.65 ns (:doc:`interface`, Minimum length)
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core starts at 53% utilization, cells and macros over the core area, on a 3:2 rectangle, width to height. The macros
+take 14,045 um2 (8 x 1,404.5 plus 4 x 702.2). With the plan's estimate of 7,000 um2 of cells, the core is 21,045 / 0.53
+= 39,707 um2, or about 245 x 163 um (*estimate*). The first synthesis replaces the cell area, and the outline is fixed
+at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - Ingress strip
+     - west, about 30 um wide
+     - capture flops in lane order beside their pins, ``rx_fclk`` entering between lanes 1 and 2, FIFO storage just
+       east of the capture flops
+   * - Parity row
+     - middle, x about 35 to 225 um
+     - the eight parity banks in one row, with their four channels
+   * - North band
+     - above the parity row
+     - the sequence table's four banks in the east part, the register slave and configuration in the west part near
+       the ``s_axil_`` pins, the feedthrough's second stage beside ``ft_out``
+   * - South band
+     - below the parity row
+     - parser and decision delay line in the west part, controller and estimator in the east part, the feedthrough's
+       first stage beside ``ft_in``, the scan ports
+   * - East strip
+     - east, about 20 to 24 um wide
+     - egress and NACK logic beside their pins
+
+The sequence-table banks are 42 um tall, so the north band must keep about 46 um with halos. The parity row therefore
+sits below the middle of a 163 um core, and the south band keeps about 29 um (*estimate*). If the outline is too narrow
+for the parity row and both strips, the sequence-table banks move and the parity row stays whole.
+
+Parity row
+~~~~~~~~~~
+
+Two parity banks stacked do not fit in the height, so the eight banks stand in one row, 84 um tall. Row bank k is
+mirrored with its pins east, and column bank k is not, with its pins west, so each pair faces one channel of 12 to 14
+um. The channel holds both banks' read, XOR and write-back pipelines and the common copy of the incoming word, about 650
+flops and 370 um2 of cells (*estimate*), which is about a third of a 13 x 84 um channel. The channel rows are real
+placement rows with taps at both ends, and each channel's pipeline is fenced into its channel by a placement region. The
+four pairs, about 46 um each, stand back to back. The incoming word is broadcast along the south band to the four
+channels, and row bank k and column bank k see the same word in the same cycle.
+
+Macros sit on the placement grid with a halo. Every row segment beside a macro, the channels included, gets its own
+taps, so no cell is more than 30 um from one.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``rx_fclk``, ``rx_rst_n``, ``rx_data``, ``rx_side``, in lane order
+     - 146
+   * - East
+     - ``m_axis_`` (167) and ``nack_`` (66)
+     - 233
+   * - North
+     - ``s_axil_`` (106), ``ft_out`` (272), ``core_clk``, ``ctrl_clk``, ``core_rst_n``, ``ctrl_rst_n``
+     - 382
+   * - South
+     - ``ft_in`` (272), ``scan_en``, ``scan_in``, ``scan_out``
+     - 305
+
+Pins on the north and south edges use the vertical layers M5 and M7, and pins on the east and west edges the horizontal
+layers M4 and M6. At the M5 pitch of 0.048 um a 245 um edge has about 5,100 tracks, so the 382 north pins take under a
+tenth of them. The ``ft_in`` and ``ft_out`` pins stand at the same x over the bodies of the middle banks, so the 272
+wires run straight up on M5 and M7 over the SRAMs, whose obstructions end at M4, and stay out of the channels. At four
+tracks a pin they span about 52 um.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Entry
+     - Targets
+   * - ``core_clk``
+     - middle of the north edge
+     - skew at most 80 ps, insertion at most 350 ps
+   * - ``ctrl_clk``
+     - north edge, beside ``core_clk``
+     - insertion within 30 ps of ``core_clk``'s
+   * - ``rx_fclk``
+     - west edge, between lanes 1 and 2
+     - insertion to the capture flops at most 200 ps, spread at most 25 ps within a lane and 60 ps across lanes
+
+``core_clk`` has one tree for its flops and the twelve SRAM clock pins. Each SRAM clock pin is about 25 fF, as much as
+50 flop clock pins, so it stays in the tree's sink set with its real load, or behind a buffer of its own placed before
+the tree is built. A pin hung on a leaf after the tree would arrive about 40 ps late, half the skew limit. ``ctrl_clk``
+drives few flops, and its tree is balanced to ``core_clk``'s insertion, because the two are timed as one synchronous
+system. ``rx_fclk`` has its own small tree at the west edge. Clock nets use a non-default rule and upper-layer wire
+estimates.
+
+The MAC's data changes 80 to 240 ps after ``rx_fclk`` rises at the pins, so the data at the pins is stable from 240 ps
+after one edge to 80 ps after the next, 1,120 ps of the 1,280 ps period. With an insertion I to the capture flops, a
+data path delay d, and the uncertainties of 40 ps (setup) and 8 ps (hold), the capture flop has a setup margin of 1,000
++ I - d - t_setup and a hold margin of d - I + 72 - t_hold. At I = 200 ps hold binds, so the data into the capture flops
+is delayed by at least 128 ps plus the flop's hold time, and setup keeps about 1,000 ps. The lane spread of 25 ps comes
+out of both margins, and the spread across lanes does not matter because each bit is compared with its own flop's clock.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers, so the tree's insertion does not eat into them,
+but every port register must arrive within the clock check's window of that mean. The budget is what the period leaves
+after the external delay and the setup uncertainty, and it must hold the clock-to-output or setup time, the logic and
+the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+     - Budget inside the block
+   * - ``m_axis_``
+     - ``core_clk``
+     - 530 ps
+     - 1176.47 - 530 - 35 = 611.47 ps
+   * - ``nack_``
+     - ``core_clk``
+     - 470 ps
+     - 1176.47 - 470 - 35 = 671.47 ps
+   * - ``s_axil_``
+     - ``ctrl_clk``
+     - 940 ps
+     - 2352.94 - 940 - 60 = 1352.94 ps
+   * - ``ft_in``, ``ft_out``
+     - ``core_clk``
+     - 640 ps
+     - 1176.47 - 640 - 35 = 501.47 ps on each side
+   * - ``scan_`` in ``func``
+     - ``core_clk``
+     - 30% of the period, 352.94 ps
+     - 1176.47 - 352.94 - 35 = 788.53 ps
+   * - every port in ``shift``
+     - each clock at 100 MHz
+     - 30% of 10 ns, 3 ns
+     - 10,000 - 3,000 less the clock's uncertainty, about 6.95 ns
+   * - ``rx_data``, ``rx_side``
+     - ``rx_fclk``
+     - 80 to 240 ps after the clock at the pin
+     - the capture window above
+
+Every output is driven from a flop, and every input goes straight to a flop, so each budget holds one clock-to-output or
+setup time and the wire to its pin. The feedthrough's 501 ps covers the wire from the pin to the stage beside it.
+Between its two stages the feedthrough has a whole cycle for about 150 um of M5 and M7 across the parity row.
+
+Power grid
+----------
+
+M1 to M7 carry signals, and M8 and M9 carry the power mesh. There are no power straps below M8. The followpin rails on
+M1 and M2 reach the mesh through via stacks under the M9 straps, and the macros' M4 power rails are reached the same
+way. The stacks take M3 to M7 tracks, so their pitch is set against congestion at global route.
+
+The static IR drop must stay within 3% of 0.63 V, 18.9 mV, on each rail. The macros draw 8 x 12 + 4 x 7 = 124 mW, 197 mA
+at 0.63 V, in about 0.04 mm2 of core. The eight parity banks alone put 96 mW on 0.011 mm2, so the mesh over the parity
+row is denser than elsewhere. The cells' power comes from the workload run's activity. The block is one level, so the
+whole limit is its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget (*estimate*)
+     - Basis
+   * - M8 and M9 mesh, from the block's supply pins to a strap crossing
+     - 10 mV
+     - denser straps over the parity row
+   * - Via stacks from M9 down to a macro's M4 rails
+     - 4 mV
+     - about 220 stacks a bank under two M9 straps, at 19 mA a bank
+   * - Via stacks and followpin rails to a cell
+     - 4 mV
+     - stacks at the strap pitch along every rail
+
+A cell's path adds the mesh, its stack and its rail, 18 mV, and a macro's path the mesh and its stacks, 14 mV. Both stay
+within 18.9 mV.
+
+Scan
+----
+
+The block uses full scan with clock gating. The project's own script swaps every flop for an ``SDFH`` scan flop and
+stitches 16 chains by location, each within one clock domain, so no lockup latch is needed. Chains are allotted to the
+domains in proportion to their flops, and chain lengths within a domain are balanced within 10%. Because ``SDFH`` has
+only an inverted output, a chain inverts at every flop, and the stitched netlist records each chain's length and
+inversion. A scan shift simulation flushes every chain.
+
+With about 10,000 flops (*estimate*), a chain holds about 625 flops and a load takes 6.3 us at 100 MHz. The ``ctrl_clk``
+domain holds only about 300 flops, so its single chain is about half the length of the others, and the longest chain
+sets the shift time.
+
+Limits and checks
+-----------------
+
+The specification's limits are in ``signoff/harq_rx.limits.toml``, and the sign-off command checks timing, port budgets,
+slew, capacitance, fanout, placement, routing, the power grid, IR drop, DRC and LVS against them. The project's own
+scripts measure what the command does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Utilization at the start
+     - 53% on a 3:2 rectangle
+     - ``scripts/check_floorplan.py``
+   * - SLVT share
+     - at most 28% of cells
+     - the flow's cell report
+   * - ``core_clk`` skew and insertion
+     - 80 ps and 350 ps
+     - ``scripts/clock_report.tcl``
+   * - ``ctrl_clk`` insertion against ``core_clk``'s
+     - within 30 ps
+     - ``scripts/clock_report.tcl``
+   * - ``rx_fclk`` insertion and spread at both corners
+     - 200 ps, 25 ps within a lane, 60 ps across lanes
+     - ``scripts/clock_report.tcl`` (per-lane arrival tables)
+   * - Feedthrough
+     - exactly two ``core_clk`` cycles
+     - the testbench and the netlist's register count
+   * - Ingress latency
+     - at most 8 ``core_clk`` cycles
+     - the latency probe
+   * - Scan chains
+     - 16, one domain each, balanced within 10%
+     - ``scripts/check_floorplan.py`` and the scan flush simulation
+   * - Control outputs after reset
+     - none unknown
+     - a four-state simulation in Icarus
+   * - Sustained line rate
+     - 100 Gb/s
+     - the testbench's ``workload`` run
