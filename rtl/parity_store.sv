@@ -1,0 +1,500 @@
+// Parity store
+module parity_store
+  import harq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic update_valid,
+  input  parity_update_t update,
+  input  logic readout_valid,
+  output logic readout_ready,
+  input  readout_cmd_t readout,
+  input  logic clear_valid,
+  output logic clear_ready,
+  input  clear_cmd_t clear,
+  output logic clear_done,
+  output logic clear_done_set,
+  output logic [2:0] clear_done_slot,
+  output logic beat1_valid,
+  input  logic beat1_ready,
+  output egress_beat_t beat1,
+  output logic init_busy
+);
+
+  localparam int FIFO_DEPTH = 4;
+
+  // readout word buffer entry
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0] keep;
+    logic last;
+    logic err;
+    logic [6:0] index;
+  } readout_word_t;
+
+  // bank ports, row banks 0 to 3 and column banks 4 to 7
+  logic [7:0] bank_update_valid;
+  logic [7:0][7:0] bank_update_address;
+  logic [7:0] bank_request_read;
+  logic [7:0] bank_request_xor;
+  logic [7:0] bank_request_zero;
+  logic [7:0][7:0] bank_request_address;
+  logic [7:0] bank_request_accept;
+  logic [7:0][127:0] bank_read_data;
+
+  // shared incoming word and XOR operand
+  logic incoming_valid;
+  logic [127:0] incoming_word;
+  logic [127:0] operand;
+  logic incoming_load;
+  logic incoming_clock;
+  logic operand_clock;
+
+  // reset sweep
+  logic sweep_active;
+  logic [7:0] sweep_address;
+  logic sweep_step;
+
+  // slot clearing
+  logic clear_busy;
+  logic clearing_set;
+  logic [2:0] clearing_slot;
+  logic [3:0][5:0] clear_remaining;
+  logic [3:0] clear_request;
+  logic [3:0] clear_grant;
+  logic clear_accept;
+  logic clear_finish;
+
+  // readout engine
+  logic readout_busy;
+  logic command_set;
+  logic [2:0] command_slot;
+  logic [15:0] command_seq;
+  logic command_feedback;
+  logic [2:0] command_feedback_slot;
+  logic readout_accept;
+  logic [7:0] read_index;
+  logic [6:0] read_final;
+  logic read_request;
+  logic read_grant;
+  logic issue1_valid;
+  logic [6:0] issue1_index;
+  logic issue2_valid;
+  logic [6:0] issue2_index;
+  logic capture_valid;
+  logic [6:0] capture_index;
+  logic [127:0] capture_data;
+  logic capture_clock;
+  logic [1:0] in_flight;
+  logic readout_finish;
+
+  // trim from word 0
+  logic [15:0] word0_length;
+  logic [11:0] length_beats;
+  logic word0_short;
+  logic [6:0] word0_final;
+  logic [15:0] word0_keep;
+  logic [6:0] packet_final;
+  logic packet_short;
+  logic [15:0] packet_keep;
+  logic capture_first;
+  logic capture_send;
+  logic capture_last;
+  readout_word_t capture_word;
+
+  // word buffer with a send and a feedback pointer
+  logic [127:0] fifo_data [FIFO_DEPTH];
+  logic [15:0] fifo_keep [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] fifo_last;
+  logic [FIFO_DEPTH-1:0] fifo_err;
+  logic [6:0] fifo_index [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] fifo_clock;
+  logic [2:0] write_pointer;
+  logic [2:0] send_pointer;
+  logic [2:0] feed_pointer;
+  logic [2:0] send_used;
+  logic [2:0] feed_used;
+  logic [2:0] fifo_used;
+  logic fifo_push;
+  logic [127:0] send_data;
+  logic [15:0] send_keep;
+  logic send_last;
+  logic send_err;
+  logic [127:0] feed_data;
+  logic [6:0] feed_index;
+  logic send_pending;
+  logic feed_pending;
+  logic feedback_request;
+  logic feedback_grant;
+  logic beat1_load;
+  logic beat1_clock;
+
+  // Decode the update into its two banks
+  for (genvar k = 0; k < 4; k++) begin : g_update
+    assign bank_update_valid[k] = update_valid && update.row_en && (update.index[1:0] == 2'(k));
+    assign bank_update_valid[4 + k] = update_valid && update.col_en && (update.index[1:0] == 2'(k));
+    assign bank_update_address[k] = {update.row_slot, update.index[6:2]};
+    assign bank_update_address[4 + k] = {update.col_slot, update.index[6:2]};
+  end
+
+  // Route requests, the readout and feedback before clearing and the sweep
+  for (genvar bank = 0; bank < 8; bank++) begin : g_request
+    localparam logic SET = 1'(bank / 4);
+    localparam int K = bank % 4;
+
+    assign bank_request_read[bank] = read_request && (command_set == SET) && (read_index[1:0] == 2'(K));
+    assign bank_request_xor[bank] = feedback_request && (command_set != SET) && (feed_index[1:0] == 2'(K));
+    assign bank_request_zero[bank] = !bank_request_read[bank] && !bank_request_xor[bank]
+                                     && (sweep_active || (clear_request[K] && (clearing_set == SET)));
+
+    always_comb begin
+      if (bank_request_read[bank]) begin
+        bank_request_address[bank] = {command_slot, read_index[6:2]};
+      end else if (bank_request_xor[bank]) begin
+        bank_request_address[bank] = {command_feedback_slot, feed_index[6:2]};
+      end else if (sweep_active) begin
+        bank_request_address[bank] = sweep_address;
+      end else begin
+        bank_request_address[bank] = {clearing_slot, 5'(clear_remaining[K] - 6'd1)};
+      end
+    end
+  end
+
+  // Row banks
+  parity_bank u_row_bank [3:0] (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .update_valid(bank_update_valid[3:0]),
+    .update_address(bank_update_address[3:0]),
+    .request_read(bank_request_read[3:0]),
+    .request_xor(bank_request_xor[3:0]),
+    .request_zero(bank_request_zero[3:0]),
+    .request_address(bank_request_address[3:0]),
+    .request_accept(bank_request_accept[3:0]),
+    .operand(operand),
+    .read_data(bank_read_data[3:0])
+  );
+
+  // Column banks
+  parity_bank u_col_bank [3:0] (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .update_valid(bank_update_valid[7:4]),
+    .update_address(bank_update_address[7:4]),
+    .request_read(bank_request_read[7:4]),
+    .request_xor(bank_request_xor[7:4]),
+    .request_zero(bank_request_zero[7:4]),
+    .request_address(bank_request_address[7:4]),
+    .request_accept(bank_request_accept[7:4]),
+    .operand(operand),
+    .read_data(bank_read_data[7:4])
+  );
+
+  // Collect grants
+  assign read_grant = |(bank_request_accept & bank_request_read);
+  assign feedback_grant = |(bank_request_accept & bank_request_xor);
+
+  for (genvar k = 0; k < 4; k++) begin : g_clear_grant
+    assign clear_grant[k] = !sweep_active && (clearing_set ? bank_request_accept[4 + k] && bank_request_zero[4 + k]
+                                                          : bank_request_accept[k] && bank_request_zero[k]);
+  end
+
+  assign sweep_step = sweep_active && (&bank_request_accept);
+
+  // Hold the incoming word for the read, then as the operand for the XOR
+  assign incoming_load = update_valid || feedback_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      incoming_valid <= 1'b0;
+    end else begin
+      incoming_valid <= incoming_load;
+    end
+  end
+
+  clock_gate u_incoming_gate (
+    .clk(clk),
+    .enable(incoming_load),
+    .scan_en(scan_en),
+    .gated_clk(incoming_clock)
+  );
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(incoming_valid),
+    .scan_en(scan_en),
+    .gated_clk(operand_clock)
+  );
+
+  always_ff @(posedge incoming_clock) begin
+    incoming_word <= update_valid ? update.data : feed_data;
+  end
+
+  always_ff @(posedge operand_clock) begin
+    operand <= incoming_word;
+  end
+
+  // Sweep every address of every bank after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b1;
+      sweep_address <= '0;
+      init_busy <= 1'b1;
+    end else begin
+      if (sweep_step) begin
+        sweep_address <= sweep_address + 8'd1;
+        if (sweep_address == 8'hff) begin
+          sweep_active <= 1'b0;
+        end
+      end
+      init_busy <= sweep_active;
+    end
+  end
+
+  // Clear the prefix of a slot, each bank in its own free cycles
+  assign clear_accept = clear_valid && clear_ready;
+  assign clear_finish = clear_busy && (clear_request == 4'b0);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      clear_request[k] = clear_busy && (clear_remaining[k] != 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b0;
+      clear_ready <= 1'b0;
+      clear_done <= 1'b0;
+    end else begin
+      if (clear_accept) begin
+        clear_busy <= 1'b1;
+      end else if (clear_finish) begin
+        clear_busy <= 1'b0;
+      end
+      clear_ready <= !sweep_active && !clear_accept && (!clear_busy || clear_finish);
+      clear_done <= clear_finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_accept) begin
+      clearing_set <= clear.set;
+      clearing_slot <= clear.slot;
+    end
+    if (clear_finish) begin
+      clear_done_set <= clearing_set;
+      clear_done_slot <= clearing_slot;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (clear_accept) begin
+        clear_remaining[k] <= 6'((9'(clear.words) + 9'd3 - 9'(k)) >> 2);
+      end else if (clear_grant[k]) begin
+        clear_remaining[k] <= clear_remaining[k] - 6'd1;
+      end
+    end
+  end
+
+  // Accept a readout when idle
+  assign readout_accept = readout_valid && readout_ready;
+  assign in_flight = 2'(issue1_valid) + 2'(issue2_valid) + 2'(capture_valid);
+  assign readout_finish = readout_busy && (read_index > {1'b0, read_final}) && (in_flight == 2'd0)
+                          && !send_pending && !feed_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readout_busy <= 1'b0;
+      readout_ready <= 1'b0;
+    end else begin
+      if (readout_accept) begin
+        readout_busy <= 1'b1;
+      end else if (readout_finish) begin
+        readout_busy <= 1'b0;
+      end
+      readout_ready <= !sweep_active && !readout_accept && (!readout_busy || readout_finish);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (readout_accept) begin
+      command_set <= readout.set;
+      command_slot <= readout.slot;
+      command_seq <= readout.seq;
+      command_feedback <= readout.feedback_en;
+      command_feedback_slot <= readout.feedback_slot;
+    end
+  end
+
+  // Issue reads in order while the buffer has room for every word in flight
+  assign fifo_used = (send_used > feed_used) ? send_used : feed_used;
+  assign read_request = readout_busy && (read_index <= {1'b0, read_final})
+                        && (4'(fifo_used) + 4'(in_flight) < 4'(FIFO_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue1_valid <= 1'b0;
+      issue2_valid <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      issue1_valid <= read_grant;
+      issue2_valid <= issue1_valid;
+      capture_valid <= issue2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (readout_accept) begin
+      read_index <= '0;
+      read_final <= 7'(readout.words - 8'd1);
+    end else begin
+      if (read_grant) begin
+        read_index <= read_index + 8'd1;
+      end
+      if (capture_valid && capture_first) begin
+        read_final <= word0_final;
+      end
+    end
+    issue1_index <= read_index[6:0];
+    issue2_index <= issue1_index;
+    capture_index <= issue2_index;
+  end
+
+  // Capture the word that the bank returns
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(issue2_valid),
+    .scan_en(scan_en),
+    .gated_clk(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    capture_data <= bank_read_data[{command_set, issue2_index[1:0]}];
+  end
+
+  // Trim to the length in word 0
+  assign word0_length = capture_data[15:0];
+  assign length_beats = word0_length[15:4] + 12'(word0_length[3:0] != 4'd0);
+  assign word0_short = length_beats > 12'(read_final);
+  assign word0_final = word0_short ? read_final : length_beats[6:0];
+  assign word0_keep = (word0_length[3:0] == 4'd0) ? 16'hffff : 16'((17'd1 << word0_length[3:0]) - 17'd1);
+
+  always_ff @(posedge clk) begin
+    if (capture_valid && capture_first) begin
+      packet_final <= word0_final;
+      packet_short <= word0_short;
+      packet_keep <= word0_keep;
+    end
+  end
+
+  // Mark each word against the trim, word 0 by a short path of its own
+  assign capture_first = capture_index == 7'd0;
+  assign capture_send = capture_valid && (capture_first || (capture_index <= packet_final));
+
+  always_comb begin
+    capture_word.data = capture_data;
+    capture_word.index = capture_index;
+    capture_word.keep = 16'hffff;
+    if (capture_first) begin
+      capture_last = (word0_length == 16'd0) || (read_final == 7'd0);
+      capture_word.err = (word0_length != 16'd0) && (read_final == 7'd0);
+    end else begin
+      capture_last = capture_index == packet_final;
+      capture_word.err = capture_last && packet_short;
+      if (capture_last && !packet_short) begin
+        capture_word.keep = packet_keep;
+      end
+    end
+    capture_word.last = capture_last;
+  end
+
+  // Buffer the sent words for the egress and the feedback
+  assign fifo_push = capture_send;
+  assign send_used = write_pointer - send_pointer;
+  assign feed_used = write_pointer - feed_pointer;
+  assign send_pending = send_used != 3'd0;
+  assign feed_pending = feed_used != 3'd0;
+  assign send_data = fifo_data[send_pointer[1:0]];
+  assign send_keep = fifo_keep[send_pointer[1:0]];
+  assign send_last = fifo_last[send_pointer[1:0]];
+  assign send_err = fifo_err[send_pointer[1:0]];
+  assign feed_data = fifo_data[feed_pointer[1:0]];
+  assign feed_index = fifo_index[feed_pointer[1:0]];
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    readout_word_t entry;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(fifo_push && (write_pointer[1:0] == 2'(i))),
+      .scan_en(scan_en),
+      .gated_clk(fifo_clock[i])
+    );
+
+    always_ff @(posedge fifo_clock[i]) begin
+      entry <= capture_word;
+    end
+
+    assign fifo_data[i] = entry.data;
+    assign fifo_keep[i] = entry.keep;
+    assign fifo_last[i] = entry.last;
+    assign fifo_err[i] = entry.err;
+    assign fifo_index[i] = entry.index;
+  end
+
+  // Feed back only in a cycle without an update, because the incoming word register carries it
+  assign feedback_request = readout_busy && command_feedback && feed_pending && !update_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      send_pointer <= '0;
+      feed_pointer <= '0;
+    end else begin
+      if (fifo_push) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (beat1_load) begin
+        send_pointer <= send_pointer + 3'd1;
+      end
+      if (!(readout_busy && command_feedback)) begin
+        feed_pointer <= write_pointer + 3'(fifo_push);
+      end else if (feedback_grant) begin
+        feed_pointer <= feed_pointer + 3'd1;
+      end
+    end
+  end
+
+  // Send the recovered packet
+  assign beat1_load = send_pending && (!beat1_valid || beat1_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat1_valid <= 1'b0;
+    end else if (beat1_load) begin
+      beat1_valid <= 1'b1;
+    end else if (beat1_ready) begin
+      beat1_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_beat1_gate (
+    .clk(clk),
+    .enable(beat1_load),
+    .scan_en(scan_en),
+    .gated_clk(beat1_clock)
+  );
+
+  always_ff @(posedge beat1_clock) begin
+    beat1.data <= send_data;
+    beat1.keep <= send_keep;
+    beat1.last <= send_last;
+    beat1.err <= send_err;
+    beat1.lost <= 1'b0;
+    beat1.recovered <= 1'b1;
+    beat1.seq <= command_seq;
+  end
+
+endmodule
