@@ -1,0 +1,1628 @@
+// HARQ receiver testbench
+module harq_rx_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // case sizes
+  localparam int FRAME_WORDS = 1 << 17;
+  localparam int FRAMES = 1 << 13;
+  localparam int STEPS = 1 << 14;
+  localparam int EXPECT_WORDS = 1 << 17;
+  localparam int EXPECTS = 1 << 13;
+  localparam int NACK_LIST = 1 << 10;
+  localparam int ANSWERS = 1 << 12;
+
+  // schedule operations
+  localparam int OP_SEND = 1;
+  localparam int OP_IDLE = 2;
+  localparam int OP_AT = 3;
+  localparam int OP_MARK = 4;
+  localparam int OP_HOLD = 5;
+  localparam int OP_ANSWER = 6;
+  localparam int OP_STALL = 7;
+  localparam int OP_RESET = 8;
+  localparam int OP_WRITE = 9;
+  localparam int OP_READ = 10;
+  localparam int OP_READ_MIN = 11;
+  localparam int OP_QUIET = 12;
+
+  // send flags
+  localparam int FLAG_PARITY = 8'h01;
+  localparam int FLAG_ERR = 8'h02;
+  localparam int FLAG_FAST = 8'h04;
+  localparam int FLAG_RX_RESET = 8'h08;
+  localparam int FLAG_CORE_RESET = 8'h10;
+  localparam int FLAG_SHORT = 8'h20;
+  localparam int FLAG_NO_EOP = 8'h40;
+
+  // outcome classes
+  localparam int MAY_RECEIVE = 8'h01;
+  localparam int MAY_RECOVER = 8'h02;
+  localparam int MAY_LOSE = 8'h04;
+  localparam int MUST_RESOLVE = 8'h08;
+  localparam int MAY_REQUEST = 8'h10;
+  localparam int MUST_REQUEST = 8'h20;
+  localparam int MAY_ERROR = 8'h40;
+  localparam int MAY_REPEAT = 8'h80;
+
+  // run parameters
+  localparam int P_FRAMES = 0;
+  localparam int P_STEPS = 1;
+  localparam int P_EXPECTS = 2;
+  localparam int P_NACKS = 3;
+  localparam int P_ANSWER_NS = 4;
+  localparam int P_WATCHDOG_US = 5;
+  localparam int P_WRITES = 6;
+  localparam int P_COUNTER_CHECKS = 7;
+  localparam int P_SSRC = 8;
+  localparam int P_DEADLINE_TICKS = 9;
+  localparam int P_STALL_MAX = 10;
+  localparam int P_STALL_SPACING = 11;
+  localparam int P_ANSWER_ORDER = 12;
+  localparam int P_NACK_RANDOM = 13;
+  localparam int P_QUIET_NS = 14;
+  localparam int P_RETRY_LIMIT = 15;
+  localparam int P_FLAGS = 16;
+  localparam int P_FAST_HALF_PS = 17;
+  localparam int P_RESET_PS = 18;
+  localparam int P_RX_PHASE_PS = 19;
+
+  // register addresses
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_MEDIA_PORT = 12'h008;
+  localparam logic [11:0] REG_MEDIA_SSRC = 12'h00C;
+  localparam logic [11:0] REG_RETRY = 12'h010;
+  localparam logic [11:0] REG_RTT_INITIAL = 12'h014;
+  localparam logic [11:0] REG_RTT_FLOOR = 12'h018;
+  localparam logic [11:0] REG_COMMAND = 12'h040;
+  localparam logic [11:0] REG_STATUS = 12'h080;
+  localparam logic [11:0] REG_RTT_ESTIMATE = 12'h088;
+  localparam logic [11:0] REG_WINDOW_HEAD = 12'h090;
+  localparam logic [11:0] REG_COUNTER = 12'h100;
+
+  localparam real RX_HALF_NS = 0.64;
+  localparam int TICK_CYCLES = 64;
+
+  // ports
+  logic core_clk;
+  logic ctrl_clk;
+  logic rx_fclk;
+  logic core_rst_n;
+  logic ctrl_rst_n;
+  logic rx_rst_n;
+  logic [127:0] rx_data;
+  logic [15:0] rx_side;
+  logic [127:0] m_axis_tdata;
+  logic [15:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic m_axis_tid;
+  logic [18:0] m_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic [63:0] nack_data;
+  logic nack_valid;
+  logic nack_ready;
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic [271:0] ft_in;
+  logic [271:0] ft_out;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  harq_rx dut (
+    .core_clk(core_clk),
+    .ctrl_clk(ctrl_clk),
+    .core_rst_n(core_rst_n),
+    .ctrl_rst_n(ctrl_rst_n),
+    .rx_fclk(rx_fclk),
+    .rx_rst_n(rx_rst_n),
+    .rx_data(rx_data),
+    .rx_side(rx_side),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tid(m_axis_tid),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .nack_data(nack_data),
+    .nack_valid(nack_valid),
+    .nack_ready(nack_ready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .ft_in(ft_in),
+    .ft_out(ft_out),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  logic [127:0] frame_words [FRAME_WORDS];
+  logic [63:0] frame_table [FRAMES];
+  logic [63:0] schedule [STEPS];
+  logic [127:0] expect_words [EXPECT_WORDS];
+  logic [63:0] expect_table [EXPECTS];
+  logic [31:0] nack_list [NACK_LIST];
+  logic [63:0] config_writes [256];
+  logic [63:0] counter_checks [32];
+  logic [31:0] params [32] = '{default: '0};
+
+  // sequence number bookkeeping
+  int expect_of [65536];
+  int media_frame_of [65536];
+  byte delivered [65536];
+  byte lost [65536];
+  byte errored [65536];
+  byte requests [65536];
+  byte drop_answers [65536];
+  realtime pass_time [65536];
+  realtime last_request [65536];
+  realtime first_word_time [65536];
+  realtime delivered_time [65536];
+  bit sent_good [65536];
+  bit nack_used [NACK_LIST];
+
+  // run state
+  string test;
+  int seed;
+  real period_ns;
+  real core_half_ns = 0.0;
+  real rx_half_ns = 0.0;
+  int errors;
+  int frame_count;
+  int step_count;
+  int expect_count;
+  int nack_count;
+  int retry_limit;
+  int deadline_ticks;
+  realtime answer_delay_ns;
+  int answer_order;
+  int answer_count;
+  logic [31:0] ssrc_now;
+  logic [31:0] ssrc_before;
+  realtime ssrc_changed;
+  int mark;
+  int release_step;
+  bit driver_done;
+  int closing_expected;
+  realtime last_activity;
+  realtime last_stall;
+  realtime core_rise_time;
+  realtime ctrl_rise_time;
+  int core_low_edges;
+  int ctrl_low_edges;
+  bit axil_busy;
+  bit axil_timing_check;
+  bit head_started;
+  int bench_head;
+  realtime traffic_start;
+  int beats_seen;
+  int nacks_seen;
+  int unresolved;
+  bit case_loaded = 1'b0;
+  logic held_valid;
+  bit core_reset_acted;
+  logic [164:0] held_beat;
+
+  // figures
+  longint accepted_media_bytes;
+  longint fec_bytes_sent;
+  int fec_frames_sent;
+  int send_cycles;
+  int frames_sent;
+
+  // retransmissions waiting for their time
+  realtime answer_due [ANSWERS];
+  int answer_frame [ANSWERS];
+  int answer_head;
+  int answer_tail;
+
+  // egress packets being assembled, one per tid
+  logic [127:0] packet_data [2][256];
+  logic [15:0] packet_keep [2][256];
+  int packet_beats [2];
+  logic [15:0] packet_seq [2];
+  bit packet_open [2];
+  int stall_left;
+  int stall_gap;
+  int stall_request;
+  int nack_stall;
+
+  // report
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: %0.1f ns: %s", $realtime, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: too many failures, stopping");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // Toggle ctrl_clk at each core_clk rise, which keeps their rising edges aligned
+  initial begin
+    core_clk = 1'b0;
+    ctrl_clk = 1'b0;
+    wait (core_half_ns > 0.0);
+    forever begin
+      #(core_half_ns);
+      core_clk = 1'b1;
+      ctrl_clk = ~ctrl_clk;
+      #(core_half_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Start rx_fclk at a random phase unless the case fixes one
+  initial begin
+    rx_fclk = 1'b0;
+    wait (rx_half_ns > 0.0);
+    #((params[P_RX_PHASE_PS] != 0 ? params[P_RX_PHASE_PS] : $urandom_range(1279)) / 1000.0);
+    forever begin
+      #(rx_half_ns);
+      rx_fclk = ~rx_fclk;
+    end
+  end
+
+  // case files
+  function automatic string case_file(string name);
+    return $sformatf("tests/cases/%s/%s", test, name);
+  endfunction
+
+  task automatic load_case();
+    foreach (params[i]) params[i] = '0;
+    foreach (nack_list[i]) nack_list[i] = '0;
+    $readmemh(case_file("params.hex"), params);
+    $readmemh(case_file("frames.hex"), frame_words);
+    $readmemh(case_file("frame_table.hex"), frame_table);
+    $readmemh(case_file("schedule.hex"), schedule);
+    $readmemh(case_file("expect.hex"), expect_words);
+    $readmemh(case_file("expect_table.hex"), expect_table);
+    $readmemh(case_file("nacks.hex"), nack_list);
+    $readmemh(case_file("config.hex"), config_writes);
+    $readmemh(case_file("counters.hex"), counter_checks);
+    frame_count = params[P_FRAMES];
+    step_count = params[P_STEPS];
+    expect_count = params[P_EXPECTS];
+    nack_count = params[P_NACKS];
+    if (frame_count == 0 && step_count == 0 && expect_count == 0) begin
+      fail($sformatf("case %s has no content (files missing or empty)", test));
+      $finish;
+    end
+    retry_limit = params[P_RETRY_LIMIT];
+    deadline_ticks = params[P_DEADLINE_TICKS];
+    answer_delay_ns = params[P_ANSWER_NS];
+    answer_order = params[P_ANSWER_ORDER];
+    ssrc_now = params[P_SSRC];
+    ssrc_before = params[P_SSRC];
+
+    // index the numbers
+    for (int n = 0; n < 65536; n++) begin
+      expect_of[n] = -1;
+      media_frame_of[n] = -1;
+      delivered[n] = 0;
+      lost[n] = 0;
+      errored[n] = 0;
+      requests[n] = 0;
+      drop_answers[n] = 0;
+      sent_good[n] = 1'b0;
+      pass_time[n] = 0;
+      last_request[n] = 0;
+      first_word_time[n] = 0;
+      delivered_time[n] = 0;
+    end
+    unresolved = 0;
+    for (int i = 0; i < expect_count; i++) begin
+      if ((expect_table[i][19:12] & MUST_RESOLVE) != 0) unresolved++;
+      expect_of[expect_table[i][63:48]] = i;
+      drop_answers[expect_table[i][63:48]] = byte'(expect_table[i][7:4]);
+    end
+    for (int i = 0; i < frame_count; i++) begin
+      if (frame_table[i][23:20] == 0 && frame_table[i][16]) media_frame_of[frame_table[i][15:0]] = i;
+    end
+    foreach (nack_used[i]) nack_used[i] = 1'b0;
+    note($sformatf("case %s: %0d frames, %0d steps, %0d numbers, %0d NACKs listed", test, frame_count, step_count,
+                   expect_count, nack_count));
+    case_loaded = 1'b1;
+  endtask
+
+  // expectation fields
+  function automatic real reset_length_ns();
+    if (params[P_RESET_PS] != 0) return params[P_RESET_PS] / 1000.0;
+    return 16 * 2.0 * period_ns;
+  endfunction
+
+  function automatic int classes_of(int number);
+    if (expect_of[number] < 0) return 0;
+    return int'(expect_table[expect_of[number]][19:12]);
+  endfunction
+
+  function automatic int max_requests_of(int number);
+    if (expect_of[number] < 0) return 0;
+    return int'(expect_table[expect_of[number]][11:8]);
+  endfunction
+
+  // feedthrough check
+  logic [271:0] ft_history [3];
+  int ft_cycles;
+
+  always @(posedge core_clk) begin
+    logic [271:0] value;
+    for (int i = 0; i < 272; i += 32) value[i +: 32] = $urandom;
+    if (ft_cycles >= 3 && ft_out !== ft_history[2]) begin
+      fail($sformatf("ft_out %h differs from ft_in of two cycles before %h", ft_out[63:0], ft_history[2][63:0]));
+    end
+    ft_history[2] <= ft_history[1];
+    ft_history[1] <= ft_history[0];
+    ft_history[0] <= value;
+    ft_in <= value;
+    ft_cycles <= ft_cycles + 1;
+  end
+
+  // outputs during resets
+  always @(posedge core_clk) begin
+    if (!core_rst_n && core_low_edges >= 4) core_reset_acted = 1'b1;
+    if (!core_rst_n) begin
+      core_low_edges <= core_low_edges + 1;
+      if (core_low_edges >= 4 && (m_axis_tvalid || nack_valid)) begin
+        fail($sformatf("m_axis_tvalid %b nack_valid %b during core reset", m_axis_tvalid, nack_valid));
+      end
+    end else begin
+      core_low_edges <= 0;
+    end
+  end
+
+  always @(posedge ctrl_clk) begin
+    if (!ctrl_rst_n || core_low_edges >= 8) begin
+      ctrl_low_edges <= ctrl_low_edges + 1;
+      if (ctrl_low_edges >= 4 &&
+          (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
+        fail("AXI4-Lite slave shows ready or valid during a reset");
+      end
+    end else begin
+      ctrl_low_edges <= 0;
+    end
+  end
+
+  always @(posedge core_rst_n) core_rise_time = $realtime;
+
+  // MEDIA_SSRC through ctrl resets
+  always @(negedge ctrl_rst_n) begin
+    ssrc_before = ssrc_now;
+    ssrc_now = '0;
+    ssrc_changed = $realtime;
+  end
+  always @(posedge ctrl_rst_n) ctrl_rise_time = $realtime;
+
+  // Drop open packets and pending answers at a core reset, and expect its closing beats
+  always @(negedge core_rst_n) answer_head = answer_tail;
+
+  always @(posedge core_rst_n) begin
+    packet_open[0] = 1'b0;
+    packet_open[1] = 1'b0;
+    answer_head = answer_tail;
+    closing_expected = 2;
+  end
+
+  // egress sink
+  always @(posedge core_clk) begin
+    logic [15:0] number;
+    bit err;
+    bit lost_flag;
+    bit recovered_flag;
+    int tid;
+    number = m_axis_tuser[15:0];
+    err = m_axis_tuser[18];
+    lost_flag = m_axis_tuser[17];
+    recovered_flag = m_axis_tuser[16];
+    tid = int'(m_axis_tid);
+
+    // hold rule
+    if (core_reset_acted && core_rst_n && core_low_edges == 0 && held_valid && !m_axis_tvalid) begin
+      fail("m_axis_tvalid fell before tready");
+    end
+    if (core_reset_acted && core_rst_n && core_low_edges == 0 && held_valid && m_axis_tvalid &&
+        {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser} !== held_beat) begin
+      fail("m_axis beat changed while waiting for tready");
+    end
+    held_valid <= m_axis_tvalid && !m_axis_tready;
+    held_beat <= {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser};
+
+    // Ignore outputs until the first core reset has acted, because a random start state may show anything
+    if (m_axis_tvalid && m_axis_tready && core_reset_acted) begin
+      last_activity = $realtime;
+      beats_seen++;
+      if (!core_rst_n && core_low_edges >= 4) fail("m_axis transfer during core reset");
+      if (err && !m_axis_tlast) fail($sformatf("err on a beat without tlast, seq %0d", number));
+
+      // closing beats after a core reset
+      if (closing_expected > 0) begin
+        if (tid != 2 - closing_expected || !m_axis_tlast || !err || m_axis_tkeep != 0 || m_axis_tdata != 0 ||
+            number != 0 || lost_flag || recovered_flag) begin
+          fail($sformatf("expected the closing beat on tid %0d, got tid %0d seq %0d keep %h last %b err %b",
+                         2 - closing_expected, tid, number, m_axis_tkeep, m_axis_tlast, err));
+        end
+        closing_expected--;
+      end else if (tid == 1 && lost_flag) begin
+        loss_marker(number);
+      end else begin
+        egress_beat(tid, number, err, lost_flag, recovered_flag);
+      end
+    end
+  end
+
+  task automatic loss_marker(logic [15:0] first);
+    int count;
+    count = int'(m_axis_tdata[10:0]);
+    if (packet_open[1]) fail($sformatf("loss marker at %0d splits recovered packet %0d", first, packet_seq[1]));
+    if (!m_axis_tlast || m_axis_tkeep != 0 || m_axis_tuser[18] || m_axis_tuser[16] || m_axis_tdata[127:11] != 0 ||
+        count == 0) begin
+      fail($sformatf("malformed loss marker seq %0d count %0d keep %h", first, count, m_axis_tkeep));
+    end
+    note($sformatf("loss marker %0d count %0d", first, count));
+    for (int i = 0; i < count; i++) begin
+      int number;
+      number = (int'(first) + i) & 16'hFFFF;
+      if (delivered[number] == 0 && lost[number] == 0 && (classes_of(number) & MUST_RESOLVE) != 0) unresolved--;
+      lost[number]++;
+      if ((classes_of(number) & MAY_LOSE) == 0) fail($sformatf("%0d declared lost", number));
+      if (lost[number] > 1 && (classes_of(number) & MAY_REPEAT) == 0) begin
+        fail($sformatf("%0d declared lost twice", number));
+      end
+      if (delivered[number] > 0 && (classes_of(number) & MAY_REPEAT) == 0) begin
+        fail($sformatf("%0d declared lost after its delivery", number));
+      end
+    end
+  endtask
+
+  task automatic egress_beat(int tid, logic [15:0] number, bit err, bit lost_flag, bit recovered_flag);
+    if (lost_flag) fail($sformatf("lost flag on tid %0d seq %0d", tid, number));
+    if (recovered_flag != (tid == 1)) begin
+      fail($sformatf("recovered flag %b on tid %0d seq %0d", recovered_flag, tid, number));
+    end
+    if (!packet_open[tid]) begin
+      packet_open[tid] = 1'b1;
+      packet_beats[tid] = 0;
+      packet_seq[tid] = number;
+      if (tid == 0 && (params[P_FLAGS] & 1) != 0 && first_word_time[number] > 0 &&
+          last_stall < first_word_time[number] &&
+          $realtime - first_word_time[number] > 64.5 * period_ns && !err) begin
+        fail($sformatf("first beat of %0d left %0.1f ns after its first word", number,
+                       $realtime - first_word_time[number]));
+      end
+    end else if (packet_seq[tid] != number) begin
+      fail($sformatf("seq changed inside a tid %0d packet: %0d then %0d", tid, packet_seq[tid], number));
+    end
+    if (packet_beats[tid] < 256) begin
+      packet_data[tid][packet_beats[tid]] = m_axis_tdata;
+      packet_keep[tid][packet_beats[tid]] = m_axis_tkeep;
+    end
+    packet_beats[tid]++;
+    if (m_axis_tlast) begin
+      packet_open[tid] = 1'b0;
+      packet_end(tid, number, err);
+    end
+  endtask
+
+  task automatic packet_end(int tid, logic [15:0] number, bit err);
+    int index;
+    int start;
+    int beats;
+    int length;
+    logic [15:0] last_keep;
+    index = expect_of[number];
+
+    // errored, truncated or cut copies carry no content
+    if (err) begin
+      errored[number]++;
+      if (tid != 0) fail($sformatf("err on recovered packet %0d", number));
+      if (index >= 0 && (classes_of(number) & MAY_ERROR) == 0) fail($sformatf("errored copy of %0d", number));
+      if (index < 0) fail($sformatf("errored copy of unknown number %0d", number));
+      return;
+    end
+    if (index < 0) begin
+      fail($sformatf("tid %0d packet with unknown seq %0d", tid, number));
+      return;
+    end
+
+    // compare with the expected packet
+    start = int'(expect_table[index][47:28]);
+    beats = int'(expect_table[index][27:20]);
+    length = int'(expect_words[start][15:0]);
+    last_keep = (length % 16 == 0) ? 16'hFFFF : 16'((1 << (length % 16)) - 1);
+    if (packet_beats[tid] != beats) begin
+      fail($sformatf("tid %0d packet %0d has %0d beats, expected %0d", tid, number, packet_beats[tid], beats));
+    end else begin
+      for (int beat = 0; beat < beats; beat++) begin
+        logic [15:0] keep;
+        keep = (beat == beats - 1 && beat > 0) ? last_keep : 16'hFFFF;
+        if (packet_data[tid][beat] !== expect_words[start + beat] || packet_keep[tid][beat] !== keep) begin
+          fail($sformatf("tid %0d packet %0d beat %0d: data %h keep %h, expected %h keep %h", tid, number, beat,
+                         packet_data[tid][beat], packet_keep[tid][beat], expect_words[start + beat], keep));
+          break;
+        end
+      end
+    end
+
+    // count the delivery
+    if (delivered[number] == 0 && lost[number] == 0 && (classes_of(number) & MUST_RESOLVE) != 0) unresolved--;
+    delivered[number]++;
+    delivered_time[number] = $realtime;
+    if (tid == 0) accepted_media_bytes += frame_bytes(media_frame_of[number]);
+    if (tid == 0 && (classes_of(number) & MAY_RECEIVE) == 0) begin
+      fail($sformatf("%0d received, expected otherwise", number));
+    end
+    if (tid == 1 && (classes_of(number) & MAY_RECOVER) == 0) begin
+      fail($sformatf("%0d recovered, expected otherwise", number));
+    end
+    if ((delivered[number] > 1 || lost[number] > 0) && (classes_of(number) & MAY_REPEAT) == 0) begin
+      fail($sformatf("%0d delivered %0d times and declared lost %0d times", number, delivered[number], lost[number]));
+    end
+  endtask
+
+  function automatic int frame_bytes(int frame);
+    if (frame < 0) return 0;
+    return int'(frame_table[frame][39:28]) * 16 - int'(frame_table[frame][27:24]);
+  endfunction
+
+  // NACK sink and the sender's answers
+  always @(posedge core_clk) begin
+    if (nack_valid && nack_ready && core_reset_acted) begin
+      last_activity = $realtime;
+      nacks_seen++;
+      if (!core_rst_n && core_low_edges >= 4) fail("NACK transfer during core reset");
+      nack_received(nack_data);
+    end
+  end
+
+  task automatic nack_received(logic [63:0] data);
+    logic [15:0] pid;
+    logic [15:0] blp;
+    int named [17];
+    int count;
+    bit listed;
+    pid = data[31:16];
+    blp = data[15:0];
+    note($sformatf("NACK pid %0d blp %h", pid, blp));
+    if (data[63:32] != ssrc_now && !(data[63:32] == ssrc_before && $realtime - ssrc_changed < 2000.0)) begin
+      fail($sformatf("NACK SSRC %h, expected %h", data[63:32], ssrc_now));
+    end
+
+    // match the listed requests in any order
+    if (nack_count > 0) begin
+      listed = 1'b0;
+      for (int i = 0; i < nack_count; i++) begin
+        if (!nack_used[i] && nack_list[i] == {pid, blp}) begin
+          nack_used[i] = 1'b1;
+          listed = 1'b1;
+          break;
+        end
+      end
+      if (!listed) fail($sformatf("NACK pid %0d blp %h is not among the expected requests", pid, blp));
+    end
+
+    // check every number named
+    count = 0;
+    named[count++] = int'(pid);
+    for (int i = 0; i < 16; i++) if (blp[i]) named[count++] = (int'(pid) + 1 + i) & 16'hFFFF;
+    for (int i = 0; i < count; i++) nack_names(named[i], i == 0);
+
+    // answer after the sender's delay
+    answer_count++;
+    for (int i = 0; i < count; i++) begin
+      int number;
+      if (answer_order == 1 || (answer_order == 2 && answer_count % 2 == 0)) begin
+        number = named[count - 1 - i];
+      end else begin
+        number = named[i];
+      end
+      if (drop_answers[number] > 0) begin
+        drop_answers[number]--;
+      end else if (media_frame_of[number] >= 0 && answer_tail - answer_head < ANSWERS) begin
+        answer_due[answer_tail % ANSWERS] = $realtime + answer_delay_ns;
+        answer_frame[answer_tail % ANSWERS] = media_frame_of[number];
+        answer_tail++;
+      end
+    end
+  endtask
+
+  task automatic nack_names(int number, bit is_pid);
+    int classes;
+    realtime expected;
+    realtime tick_ns;
+    classes = classes_of(number);
+    requests[number]++;
+    tick_ns = TICK_CYCLES * period_ns;
+    if ((classes & MAY_REQUEST) == 0) fail($sformatf("NACK names %0d, which must not be requested", number));
+    if (int'(requests[number]) > max_requests_of(number) && (classes & MAY_REQUEST) != 0) begin
+      fail($sformatf("%0d requested %0d times, at most %0d expected", number, requests[number],
+                     max_requests_of(number)));
+    end
+    if (int'(requests[number]) > retry_limit && (classes & MAY_REPEAT) == 0) begin
+      fail($sformatf("%0d requested %0d times with retry_limit %0d", number, requests[number], retry_limit));
+    end
+    if (delivered[number] > 0 && $realtime - delivered_time[number] > 300.0 && params[P_NACK_RANDOM] == 0 &&
+        (classes & MAY_REPEAT) == 0) begin
+      fail($sformatf("NACK names %0d, delivered %0.1f ns before", number, $realtime - delivered_time[number]));
+    end
+
+    // deadline window for numbers whose interval the case fixes
+    if (deadline_ticks > 0 && expect_of[number] >= 0 && expect_table[expect_of[number]][3] &&
+        pass_time[number] > 0) begin
+      if (requests[number] == 1) expected = pass_time[number] + deadline_ticks * tick_ns;
+      else expected = last_request[number] + (1 << (requests[number] - 1)) * deadline_ticks * tick_ns;
+      if ($realtime > expected + 18 * tick_ns) begin
+        fail($sformatf("%0d requested %0.0f ns after its deadline", number, $realtime - expected));
+      end
+      if (is_pid && $realtime < expected - 2 * tick_ns) begin
+        fail($sformatf("%0d requested %0.0f ns before its deadline", number, expected - $realtime));
+      end
+    end
+    last_request[number] = $realtime;
+  endtask
+
+  // sink readiness
+  always @(posedge core_clk) begin
+    if (stall_request > 0) begin
+      m_axis_tready <= 1'b0;
+      last_stall = $realtime;
+      stall_left <= stall_request - 1;
+      stall_request = 0;
+    nack_stall = 0;
+      note("long tready stall starts");
+    end else if (stall_left > 0) begin
+      m_axis_tready <= 1'b0;
+      last_stall = $realtime;
+      stall_left <= stall_left - 1;
+    end else if (params[P_STALL_MAX] > 0 && stall_gap >= params[P_STALL_SPACING] && $urandom_range(15) == 0) begin
+      m_axis_tready <= 1'b0;
+      last_stall = $realtime;
+      stall_left <= $urandom_range(params[P_STALL_MAX] - 1);
+      stall_gap <= 0;
+    end else begin
+      m_axis_tready <= 1'b1;
+      stall_gap <= stall_gap + 1;
+    end
+    if (nack_stall > 0) begin
+      nack_ready <= 1'b0;
+      nack_stall <= nack_stall - 1;
+    end else if (params[P_NACK_RANDOM] != 0 && $urandom_range(15) == 0) begin
+      nack_ready <= 1'b0;
+      nack_stall <= $urandom_range(40);
+    end else begin
+      nack_ready <= 1'b1;
+    end
+  end
+
+  // The master drives and samples at the falling edge of ctrl_clk, because Verilator resumes a task after the
+  // rising edge's updates. A transfer is the rising edge after a falling edge that sees valid and ready.
+  task automatic axil_take();
+    while (axil_busy) @(negedge ctrl_clk);
+    axil_busy = 1'b1;
+  endtask
+
+  task automatic axil_give();
+    axil_busy = 1'b0;
+  endtask
+
+  task automatic axil_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
+    int cycles;
+    axil_take();
+    @(negedge ctrl_clk);
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge ctrl_clk);
+      cycles++;
+      if (s_axil_awready != s_axil_wready) fail("awready and wready differ");
+    end while (!(s_axil_awready && s_axil_wready) && cycles < 1000);
+    @(negedge ctrl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    while (!s_axil_bvalid && cycles < 1000) begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end
+    response = s_axil_bresp;
+    @(negedge ctrl_clk);
+    s_axil_bready = 1'b0;
+    if (cycles >= 1000) fail($sformatf("write to %h never completed", address));
+    if (axil_timing_check && cycles > 8) fail($sformatf("write to %h took %0d cycles", address, cycles));
+    if (address[11:2] == REG_MEDIA_SSRC[11:2] && response == 0) begin
+      ssrc_before = ssrc_now;
+      ssrc_changed = $realtime;
+      for (int i = 0; i < 4; i++) if (strobe[i]) ssrc_now[8 * i +: 8] = data[8 * i +: 8];
+    end
+    axil_give();
+  endtask
+
+  task automatic axil_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int cycles;
+    axil_take();
+    @(negedge ctrl_clk);
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end while (!s_axil_arready && cycles < 1000);
+    @(negedge ctrl_clk);
+    s_axil_arvalid = 1'b0;
+    while (!s_axil_rvalid && cycles < 1000) begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end
+    data = s_axil_rdata;
+    response = s_axil_rresp;
+    @(negedge ctrl_clk);
+    s_axil_rready = 1'b0;
+    if (cycles >= 1000) fail($sformatf("read of %h never completed", address));
+    if (axil_timing_check && cycles > 8) fail($sformatf("read of %h took %0d cycles", address, cycles));
+    axil_give();
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [1:0] response;
+    axil_write(address, data, 4'hF, response);
+    if (response != 2'b00) fail($sformatf("write of %h to %h answered %0d", data, address, response));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response != 2'b00) fail($sformatf("read of %h answered %0d", address, response));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    end
+  endtask
+
+  // resets
+  task automatic pulse_reset(int mask, realtime length_ns);
+    if ((mask & 1) != 0) core_rst_n = 1'b0;
+    if ((mask & 2) != 0) rx_rst_n = 1'b0;
+    if ((mask & 4) != 0) ctrl_rst_n = 1'b0;
+    note($sformatf("reset %s%s%s for %0.2f ns", ((mask & 1) != 0) ? "core " : "", ((mask & 2) != 0) ? "rx " : "",
+                   ((mask & 4) != 0) ? "ctrl " : "", length_ns));
+    #(length_ns);
+    if ((mask & 1) != 0) core_rst_n = 1'b1;
+    if ((mask & 2) != 0) rx_rst_n = 1'b1;
+    if ((mask & 4) != 0) ctrl_rst_n = 1'b1;
+  endtask
+
+  // a register access held valid through a reset and served after it
+  task automatic reset_with_access(int mask, realtime length_ns);
+    logic [31:0] data;
+    logic [1:0] response;
+    int cycles;
+    realtime rise;
+    axil_take();
+    @(negedge ctrl_clk);
+    fork
+      pulse_reset(mask, length_ns);
+    join_none
+    #(0.01);
+    s_axil_araddr = ((mask & 1) != 0) ? REG_STATUS : REG_ID;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end while (!(s_axil_arready && core_rst_n && ctrl_rst_n) && cycles < 2000);
+    rise = core_rise_time > ctrl_rise_time ? core_rise_time : ctrl_rise_time;
+    if ((mask & 5) != 0 && $realtime - rise > 5 * 2 * period_ns) begin
+      fail($sformatf("slave took the read %0.1f ns after reset", $realtime - rise));
+    end
+    @(negedge ctrl_clk);
+    s_axil_arvalid = 1'b0;
+    while (!s_axil_rvalid && cycles < 2000) begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end
+    data = s_axil_rdata;
+    response = s_axil_rresp;
+    @(negedge ctrl_clk);
+    s_axil_rready = 1'b0;
+    if (cycles >= 2000) fail("read held through a reset never completed");
+    if (response != 0) fail($sformatf("read held through a reset answered %0d", response));
+    if (((mask & 1) != 0) && data != 32'h00000001) begin
+      fail($sformatf("STATUS right after core reset reads %h, expected 1", data));
+    end
+    if (!((mask & 1) != 0) && data != 32'h48520100) fail($sformatf("ID right after reset reads %h", data));
+    axil_give();
+  endtask
+
+  // MAC lanes
+  function automatic logic [7:0] parity_of(logic [127:0] data);
+    logic [7:0] parity;
+    for (int i = 0; i < 8; i++) parity[i] = ^data[16 * i +: 16];
+    return parity;
+  endfunction
+
+  task automatic rx_idle();
+    rx_data <= {$urandom, $urandom, $urandom, $urandom};
+    rx_side <= {15'($urandom), 1'b0};
+  endtask
+
+  task automatic rx_word(logic [127:0] data, bit sop, bit eop, bit err, logic [3:0] empty, bit bad_parity);
+    logic [7:0] parity;
+    int flipped;
+    parity = parity_of(data);
+    flipped = $urandom_range(7);
+    if (bad_parity) parity[flipped] = ~parity[flipped];
+    rx_data <= data;
+    rx_side <= {parity, eop ? empty : 4'($urandom), err, eop, sop, 1'b1};
+  endtask
+
+  task automatic send_frame(int frame, int flags, int error_word);
+    int start;
+    int words;
+    int empty;
+    int kind;
+    int number;
+    bit good;
+    start = int'(frame_table[frame][63:40]);
+    words = int'(frame_table[frame][39:28]);
+    empty = int'(frame_table[frame][27:24]);
+    kind = int'(frame_table[frame][23:20]);
+    number = int'(frame_table[frame][15:0]);
+    good = (flags & (FLAG_PARITY | FLAG_ERR | FLAG_FAST | FLAG_RX_RESET | FLAG_SHORT | FLAG_NO_EOP)) == 0;
+    frames_sent++;
+    if (kind == 1 || kind == 2) begin
+      fec_frames_sent++;
+      fec_bytes_sent += words * 16 - empty;
+    end
+    if (kind == 0) first_word_time[number] = $realtime;
+    if ((flags & FLAG_FAST) != 0) rx_half_ns = params[P_FAST_HALF_PS] / 1000.0;
+    for (int word = 0; word < words; word++) begin
+      bit last;
+      last = word == words - 1 || (((flags & FLAG_SHORT) != 0) && word == error_word);
+      if (((flags & FLAG_NO_EOP) != 0) && word > error_word) break;
+      if (((flags & FLAG_RX_RESET) != 0) && word == error_word) begin
+        fork
+          pulse_reset(2, reset_length_ns());
+        join_none
+      end
+      if (((flags & FLAG_CORE_RESET) != 0) && word == error_word) begin
+        fork
+          reset_with_access(1, reset_length_ns());
+        join_none
+      end
+      rx_word(frame_words[start + word], word == 0, last, ((flags & FLAG_ERR) != 0) && word == error_word,
+              last ? (((flags & FLAG_SHORT) != 0) ? 4'd0 : 4'(empty)) : 4'd0,
+              ((flags & FLAG_PARITY) != 0) && word == error_word);
+      @(posedge rx_fclk);
+      send_cycles++;
+      if (last) break;
+    end
+    if ((flags & FLAG_FAST) != 0) rx_half_ns = RX_HALF_NS;
+
+    // the head passes the numbers before a good packet
+    if (kind == 0 && good) begin
+      if (head_started && ((number - bench_head) & 16'hFFFF) < 1000) begin
+        for (int n = bench_head; n != number; n = (n + 1) & 16'hFFFF) begin
+          if (!sent_good[n]) pass_time[n] = $realtime;
+        end
+        bench_head = (number + 1) & 16'hFFFF;
+      end else if (!head_started) begin
+        head_started = 1'b1;
+        bench_head = (number + 1) & 16'hFFFF;
+      end
+      sent_good[number] = 1'b1;
+    end
+  endtask
+
+  // send the retransmissions that are due
+  task automatic send_answers();
+    while (answer_head != answer_tail) begin
+      int due_index;
+      due_index = -1;
+      for (int i = answer_head; i != answer_tail; i++) begin
+        if (answer_due[i % ANSWERS] <= $realtime) begin
+          due_index = i;
+          break;
+        end
+      end
+      if (due_index < 0) break;
+      begin
+        int frame;
+        frame = answer_frame[due_index % ANSWERS];
+        for (int i = due_index; i != answer_head; i--) begin
+          answer_due[i % ANSWERS] = answer_due[(i - 1) % ANSWERS];
+          answer_frame[i % ANSWERS] = answer_frame[(i - 1) % ANSWERS];
+        end
+        answer_head++;
+        send_frame(frame, 0, 0);
+      end
+    end
+  endtask
+
+  task automatic idle_until(realtime end_time);
+    while ($realtime < end_time) begin
+      send_answers();
+      if ($realtime >= end_time) break;
+      rx_idle();
+      @(posedge rx_fclk);
+    end
+    rx_idle();
+  endtask
+
+  task automatic run_schedule();
+    @(posedge rx_fclk);
+    traffic_start = $realtime;
+    for (int step = 0; step < step_count; step++) begin
+      int code;
+      int a;
+      int b;
+      logic [31:0] data;
+      code = int'(schedule[step][63:56]);
+      a = int'(schedule[step][55:32]);
+      b = int'(schedule[step][31:0]);
+      case (code)
+        OP_SEND: begin
+          send_answers();
+          for (int gap = 0; gap < (b & 12'hFFF); gap++) begin
+            rx_idle();
+            @(posedge rx_fclk);
+            send_cycles++;
+          end
+          send_frame(a, b >> 24, (b >> 12) & 12'hFFF);
+          rx_idle();
+        end
+        OP_IDLE: idle_until($realtime + b * 2.0 * RX_HALF_NS);
+        OP_AT: idle_until(traffic_start + b);
+        OP_MARK: mark = a;
+        OP_HOLD: begin
+          while (release_step < a) begin
+            send_answers();
+            rx_idle();
+            @(posedge rx_fclk);
+          end
+        end
+        OP_ANSWER: begin
+          answer_delay_ns = b;
+          answer_order = a;
+        end
+        OP_STALL: stall_request = b;
+        OP_RESET: begin
+          if ((a & 5) != 0) begin
+            fork
+              reset_with_access(a, b / 1000.0);
+            join_none
+          end else begin
+            fork
+              pulse_reset(a, b / 1000.0);
+            join_none
+          end
+        end
+        OP_WRITE: begin
+          write_register(12'(a), b);
+          if (a == REG_RETRY) retry_limit = b & 15;
+        end
+        OP_READ: begin
+          expect_register(12'(a), b);
+          note($sformatf("register %h checked, %0d", a, b));
+        end
+        OP_READ_MIN: begin
+          read_register(12'(a), data);
+          note($sformatf("register %h reads %0d, at least %0d expected", a, data, b));
+          if (data < b) fail($sformatf("register %h reads %0d, expected at least %0d", a, data, b));
+        end
+        OP_QUIET: idle_until($realtime + b);
+        default: fail($sformatf("unknown schedule step %0d code %0d", step, code));
+      endcase
+
+      // register steps end on ctrl_clk, so return to the lanes' clock
+      if (code == OP_WRITE || code == OP_READ || code == OP_READ_MIN) @(posedge rx_fclk);
+    end
+    driver_done = 1'b1;
+  endtask
+
+  // wait until every number has left and nothing moves
+  task automatic wait_quiet(realtime quiet_ns);
+    last_activity = $realtime;
+    while ($realtime - last_activity < quiet_ns || answer_head != answer_tail ||
+           (unresolved > 0 && $realtime - last_activity < 30000.0)) begin
+      send_answers();
+      rx_idle();
+      @(posedge rx_fclk);
+    end
+  endtask
+
+  // power-up and initialization
+  task automatic start_block();
+    logic [31:0] data;
+    realtime rise;
+    int polls;
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    #(reset_length_ns());
+    core_rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    rise = $realtime;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, data);
+      polls++;
+    end while (data[0] && polls < 200);
+    if (data[0]) fail("initializing never fell after reset");
+    if ($realtime - rise > 320 * period_ns + 40 * period_ns) begin
+      fail($sformatf("sweep took %0.1f ns", $realtime - rise));
+    end
+    note($sformatf("initialized after %0.1f ns", $realtime - rise));
+  endtask
+
+  task automatic apply_config();
+    for (int i = 0; i < params[P_WRITES]; i++) begin
+      write_register(12'(config_writes[i][43:32]), config_writes[i][31:0]);
+      if (config_writes[i][43:32] == REG_RETRY) retry_limit = config_writes[i][3:0];
+    end
+  endtask
+
+  // final checks
+  task automatic check_counters();
+    logic [31:0] data;
+    string line;
+    line = "counters:";
+    for (int i = 0; i < 16; i++) begin
+      read_register(REG_COUNTER + 12'(4 * i), data);
+      line = {line, $sformatf(" %0d", data)};
+    end
+    note(line);
+    for (int i = 0; i < params[P_COUNTER_CHECKS]; i++) begin
+      int index;
+      int mode;
+      logic [31:0] value;
+      index = int'(counter_checks[i][63:56]);
+      mode = int'(counter_checks[i][55:48]);
+      value = counter_checks[i][31:0];
+      read_register(REG_COUNTER + 12'(4 * index), data);
+      if (mode == 1 && data != value) fail($sformatf("counter %0d reads %0d, expected %0d", index, data, value));
+      if (mode == 2 && data < value) begin
+        fail($sformatf("counter %0d reads %0d, expected at least %0d", index, data, value));
+      end
+      if (mode == 3 && data > value) fail($sformatf("counter %0d reads %0d, expected at most %0d", index, data, value));
+    end
+  endtask
+
+  task automatic check_outcomes();
+    int missing;
+    int resolved;
+    missing = 0;
+    resolved = 0;
+    for (int i = 0; i < expect_count; i++) begin
+      int number;
+      int classes;
+      number = int'(expect_table[i][63:48]);
+      classes = int'(expect_table[i][19:12]);
+      if (delivered[number] > 0 || lost[number] > 0) resolved++;
+      if ((classes & MUST_RESOLVE) != 0 && delivered[number] == 0 && lost[number] == 0) begin
+        missing++;
+        if (missing <= 10) fail($sformatf("%0d never left the block", number));
+      end
+      if ((classes & MUST_REQUEST) != 0 && requests[number] == 0) fail($sformatf("%0d was never requested", number));
+      if (expect_table[i][2] && errored[number] == 0) fail($sformatf("%0d never left with err", number));
+    end
+    for (int i = 0; i < nack_count; i++) begin
+      if (!nack_used[i]) begin
+        fail($sformatf("expected NACK pid %0d blp %h never came", nack_list[i][31:16], nack_list[i][15:0]));
+      end
+    end
+    if (packet_open[0] || packet_open[1]) fail("an egress packet is still open at the end");
+    note($sformatf("%0d of %0d numbers resolved, %0d missing", resolved, expect_count, missing));
+  endtask
+
+  task automatic figures();
+    logic [31:0] fec_packets;
+    real sending_ns;
+    real bits;
+    read_register(REG_COUNTER + 12'(4 * 1), fec_packets);
+    sending_ns = send_cycles * 2.0 * RX_HALF_NS;
+    bits = 8.0 * accepted_media_bytes;
+    if (fec_frames_sent > 0) bits += 8.0 * fec_packets * (real'(fec_bytes_sent) / fec_frames_sent);
+    if (sending_ns > 0 && (params[P_FLAGS] & 2) != 0) begin
+      $display("FIGURE ingress_gbps %0.3f", bits / sending_ns);
+      if (bits / sending_ns < 100.0) fail($sformatf("ingress rate %0.3f Gb/s is under 100", bits / sending_ns));
+    end
+    if (sending_ns > 0 && (params[P_FLAGS] & 4) != 0) begin
+      $display("FIGURE min_frame_mpps %0.1f", 1000.0 * frames_sent / sending_ns);
+    end
+  endtask
+
+  // traffic run
+  task automatic traffic_run();
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    run_schedule();
+    wait_quiet(params[P_QUIET_NS]);
+    check_counters();
+    check_outcomes();
+    figures();
+  endtask
+
+  // progress
+  initial begin
+    wait (case_loaded);
+    forever begin
+      #(10000.0);
+      note($sformatf("progress: %0d frames sent, %0d beats and %0d NACKs out, %0d numbers unresolved", frames_sent,
+                     beats_seen, nacks_seen, unresolved));
+    end
+  end
+
+  // watchdog
+  initial begin
+    wait (case_loaded);
+    #((params[P_WATCHDOG_US] != 0 ? params[P_WATCHDOG_US] : 100) * 1000.0);
+    fail($sformatf("watchdog expired: %0d frames sent, schedule %s, %0d numbers unresolved, %0d answers waiting",
+                   frames_sent, driver_done ? "done" : "running", unresolved, answer_tail - answer_head));
+    check_outcomes();
+    $finish;
+  end
+
+  initial begin
+    errors = 0;
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    rx_data = '0;
+    rx_side = '0;
+    m_axis_tready = 1'b0;
+    nack_ready = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ft_in = '0;
+    ft_cycles = 0;
+    axil_busy = 1'b0;
+    axil_timing_check = 1'b0;
+    closing_expected = 0;
+    packet_open[0] = 1'b0;
+    packet_open[1] = 1'b0;
+    answer_head = 0;
+    answer_tail = 0;
+    answer_count = 0;
+    stall_left = 0;
+    stall_gap = 0;
+    stall_request = 0;
+    last_stall = 0;
+    held_valid = 1'b0;
+    core_reset_acted = 1'b0;
+    core_low_edges = 0;
+    ctrl_low_edges = 0;
+    head_started = 1'b0;
+    bench_head = 0;
+    accepted_media_bytes = 0;
+    fec_bytes_sent = 0;
+    fec_frames_sent = 0;
+    send_cycles = 0;
+    frames_sent = 0;
+    driver_done = 1'b0;
+    beats_seen = 0;
+    nacks_seen = 0;
+    release_step = 0;
+    mark = 0;
+
+    // plusargs
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.17647;
+    void'($urandom(seed));
+    core_half_ns = period_ns / 2.0;
+    rx_half_ns = RX_HALF_NS;
+    note($sformatf("run %s, seed %0d, core_clk period %0.5f ns", test, seed, period_ns));
+    load_case();
+
+    case (test)
+      "registers": registers_run();
+      "reset_lengths": reset_lengths_run();
+      default: traffic_run();
+    endcase
+
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", errors);
+    $finish;
+  end
+
+  // registers run
+  task automatic expect_response(logic [11:0] address, bit write, logic [1:0] expected);
+    logic [31:0] data;
+    logic [1:0] response;
+    if (write) axil_write(address, 32'h5A5A5A5A, 4'hF, response);
+    else axil_read(address, data, response);
+    if (response != expected) begin
+      fail($sformatf("%s of %h answered %0d, expected %0d", write ? "write" : "read", address, response, expected));
+    end
+  endtask
+
+  task automatic wait_mark(int number);
+    while (mark < number) @(negedge ctrl_clk);
+    last_activity = $realtime;
+    while ($realtime - last_activity < params[P_QUIET_NS]) @(negedge ctrl_clk);
+  endtask
+
+  // write and read in one cycle
+  task automatic write_read_same_cycle(logic [11:0] address, logic [31:0] data);
+    int cycles;
+    int write_done;
+    int read_done;
+    bit write_taken;
+    bit read_taken;
+    axil_take();
+    @(negedge ctrl_clk);
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    write_done = 0;
+    read_done = 0;
+    write_taken = 1'b0;
+    read_taken = 1'b0;
+    for (cycles = 1; cycles <= 30 && read_done == 0; cycles++) begin
+      @(negedge ctrl_clk);
+      if (write_taken) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+      if (read_taken) s_axil_arvalid = 1'b0;
+      if (s_axil_awready && s_axil_awvalid) write_taken = 1'b1;
+      if (s_axil_arready && s_axil_arvalid) read_taken = 1'b1;
+      if (s_axil_bvalid && write_done == 0) begin
+        write_done = cycles;
+        if (s_axil_bresp != 0) fail("write of the same-cycle pair answered an error");
+      end
+      if (s_axil_rvalid && read_done == 0) begin
+        read_done = cycles;
+        if (s_axil_rdata != data) fail($sformatf("read beside a write returned %h, expected %h", s_axil_rdata, data));
+      end
+    end
+    @(negedge ctrl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (write_done == 0 || read_done == 0) fail("write and read in the same cycle did not both complete");
+    else if (read_done <= write_done) fail("the read beside a write was answered before the write");
+    axil_give();
+  endtask
+
+  // split write and held responses
+  task automatic write_split(logic [11:0] address, logic [31:0] data, bit address_first);
+    axil_take();
+    @(negedge ctrl_clk);
+    if (address_first) begin
+      s_axil_awaddr = address;
+      s_axil_awvalid = 1'b1;
+    end else begin
+      s_axil_wdata = data;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+    end
+    repeat (6) begin
+      @(negedge ctrl_clk);
+      if (s_axil_awready || s_axil_wready) fail("slave took half a write");
+    end
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    do @(negedge ctrl_clk); while (!(s_axil_awready && s_axil_wready));
+    @(negedge ctrl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    while (!s_axil_bvalid) @(negedge ctrl_clk);
+    repeat (4) begin
+      @(negedge ctrl_clk);
+      if (!s_axil_bvalid) fail("bvalid fell before bready");
+    end
+    s_axil_bready = 1'b1;
+    @(negedge ctrl_clk);
+    s_axil_bready = 1'b0;
+    @(negedge ctrl_clk);
+    if (s_axil_bvalid) fail("bvalid stayed after its transfer");
+
+    // a read answered into a held rready
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    do @(negedge ctrl_clk); while (!s_axil_arready);
+    @(negedge ctrl_clk);
+    s_axil_arvalid = 1'b0;
+    while (!s_axil_rvalid) @(negedge ctrl_clk);
+    repeat (4) begin
+      @(negedge ctrl_clk);
+      if (!s_axil_rvalid || s_axil_rdata != data) fail("read data did not hold before rready");
+    end
+    s_axil_rready = 1'b1;
+    @(negedge ctrl_clk);
+    s_axil_rready = 1'b0;
+    axil_give();
+  endtask
+
+  task automatic registers_run();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [11:0] rw_address [15];
+    logic [31:0] rw_mask [15];
+    logic [31:0] rw_reset [15];
+    rw_address = '{12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028,
+                   12'h030, 12'h034, 12'h038, 12'h03C, 12'h004};
+    rw_mask = '{32'h1, 32'hFFFF, 32'hFFFFFFFF, 32'h0F0F, 32'hFFFFF, 32'hFFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF,
+                32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'h1};
+    rw_reset = '{32'h1, 32'h138C, 32'h0, 32'h203, 32'h535, 32'hD, 32'h400, 32'h4, 32'h10, 32'h40, 32'h0404, 32'h0A04,
+                 32'h0A0A, 32'h1414, 32'h1};
+
+    // status while the sweep runs
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    #(reset_length_ns());
+    core_rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    expect_register(REG_STATUS, 32'h1);
+    expect_register(REG_RTT_ESTIMATE, 32'h535);
+    expect_register(12'h084, 32'h0);
+    expect_register(REG_WINDOW_HEAD, 32'h0);
+    do read_register(REG_STATUS, data); while (data[0]);
+    note("sweep done");
+    axil_timing_check = 1'b1;
+
+    // reset values
+    expect_register(REG_ID, 32'h48520100);
+    for (int i = 0; i < 14; i++) expect_register(rw_address[i], rw_reset[i]);
+    expect_register(REG_COMMAND, 32'h0);
+    expect_register(REG_STATUS, 32'h0);
+    expect_register(12'h084, 32'h0404);
+    expect_register(REG_RTT_ESTIMATE, 32'h535);
+    expect_register(12'h08C, 32'h0);
+    expect_register(REG_WINDOW_HEAD, 32'h0);
+    for (int i = 0; i < 16; i++) expect_register(REG_COUNTER + 12'(4 * i), 32'h0);
+    note("reset values checked");
+
+    // unmapped and read-only addresses
+    foreach (unmapped[i]) begin
+      expect_response(unmapped[i], 1'b0, 2'b10);
+      expect_response(unmapped[i], 1'b1, 2'b10);
+    end
+    foreach (read_only[i]) expect_response(read_only[i], 1'b1, 2'b10);
+    expect_register(REG_ID, 32'h48520100);
+    expect_register(REG_RTT_ESTIMATE, 32'h535);
+    expect_register(12'h084, 32'h0404);
+    for (int i = 0; i < 14; i++) expect_register(rw_address[i], rw_reset[i]);
+    note("error responses checked");
+
+    // every writable bit, then the reset value again
+    for (int i = 0; i < 14; i++) begin
+      write_register(rw_address[i], 32'hFFFFFFFF);
+      expect_register(rw_address[i], rw_mask[i]);
+      write_register(rw_address[i], 32'h0);
+      expect_register(rw_address[i], 32'h0);
+      write_register(rw_address[i], 32'hA5C3_5A3C ^ (i * 32'h01010101));
+      expect_register(rw_address[i], (32'hA5C3_5A3C ^ (i * 32'h01010101)) & rw_mask[i]);
+      write_register(rw_address[i], rw_reset[i]);
+      expect_register(rw_address[i], rw_reset[i]);
+    end
+    note("read and write checked");
+
+    // low address bits, byte strobes, and a write and read in one cycle
+    expect_register(12'h003, 32'h48520100);
+    expect_register(12'h102, 32'h0);
+    write_register(12'h00F, 32'hFFFFFFFF);
+    expect_register(REG_MEDIA_SSRC, 32'hFFFFFFFF);
+    axil_write(REG_MEDIA_SSRC, 32'h11223344, 4'b0101, response);
+    expect_register(REG_MEDIA_SSRC, 32'hFF22FF44);
+    axil_write(REG_MEDIA_SSRC, 32'h00000000, 4'b0000, response);
+    expect_register(REG_MEDIA_SSRC, 32'hFF22FF44);
+    axil_write(REG_MEDIA_SSRC, 32'h99AABBCC, 4'b1010, response);
+    expect_register(REG_MEDIA_SSRC, 32'h9922BB44);
+    write_read_same_cycle(REG_MEDIA_SSRC, 32'h0BADF00D);
+    write_read_same_cycle(REG_RTT_FLOOR, 32'h00000017);
+    write_split(REG_MEDIA_SSRC, 32'h13572468, 1'b1);
+    write_split(REG_MEDIA_SSRC, 32'h24681357, 1'b0);
+    write_register(REG_RTT_FLOOR, 32'hD);
+    write_register(REG_MEDIA_SSRC, params[P_SSRC]);
+    note("strobes, address bits and transfer orders checked");
+
+    // counters and commands with traffic on the default port
+    fork
+      run_schedule();
+    join_none
+    release_step = 1;
+    wait_mark(2);
+    expect_register(REG_COUNTER, 32'd12);
+    expect_register(REG_WINDOW_HEAD, 32'd33012);
+    axil_write(REG_COMMAND, 32'h1, 4'b1110, response);
+    write_register(REG_COMMAND, 32'h0);
+    expect_register(REG_COUNTER, 32'd12);
+    write_register(REG_COMMAND, 32'h1);
+    expect_register(REG_COUNTER, 32'd0);
+    write_register(REG_RTT_INITIAL, 32'h123);
+    expect_register(REG_RTT_ESTIMATE, 32'h535);
+    write_register(REG_COMMAND, 32'h2);
+    expect_register(REG_RTT_ESTIMATE, 32'h123);
+    expect_register(REG_COMMAND, 32'h0);
+    note("commands checked");
+
+    // enable low drops everything
+    write_register(REG_CONTROL, 32'h0);
+    #(40 * period_ns);
+    release_step = 2;
+    wait_mark(3);
+    expect_register(REG_COUNTER + 12'(4 * 4), 32'd5);
+    expect_register(REG_COUNTER, 32'd0);
+
+    // another media port
+    write_register(REG_CONTROL, 32'h1);
+    write_register(REG_MEDIA_PORT, 32'd6000);
+    #(40 * period_ns);
+    release_step = 3;
+    wait_mark(4);
+    expect_register(REG_COUNTER, 32'd6);
+    expect_register(REG_COUNTER + 12'(4 * 4), 32'd8);
+    expect_register(REG_WINDOW_HEAD, 32'd33023);
+    write_register(REG_MEDIA_PORT, 32'h138C);
+    write_register(REG_RTT_INITIAL, 32'h535);
+    write_register(REG_COMMAND, 32'h2);
+    expect_register(REG_RTT_ESTIMATE, 32'h535);
+    release_step = 4;
+    while (!driver_done) @(negedge ctrl_clk);
+    check_outcomes();
+  endtask
+
+  logic [11:0] unmapped [8] = '{12'h02C, 12'h044, 12'h07C, 12'h094, 12'h0FC, 12'h140, 12'h400, 12'hFFC};
+  logic [11:0] read_only [8] = '{12'h000, 12'h080, 12'h084, 12'h088, 12'h08C, 12'h090, 12'h100, 12'h13C};
+
+  // reset lengths run
+  task automatic reset_lengths_run();
+    logic [31:0] count;
+    logic [31:0] count_after;
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    fork
+      run_schedule();
+    join_none
+    count_after = 0;
+    for (int step = 0; step < 20; step++) begin
+      bit answered;
+      int offset;
+      offset = step < 12 ? step : step - 12;
+      wait_mark(10 + step);
+      read_register(REG_COUNTER, count);
+      if (step > 0 && count != count_after + 3) begin
+        fail($sformatf("media_packets reads %0d after a reset %0d cycles into a clear, expected %0d", count, offset,
+                       count_after + 3));
+      end
+
+      // Clear the counters with a reset at an offset into the write. A ctrl reset resets the master with the
+      // slave, and a core reset alone lets the write complete.
+      axil_take();
+      @(negedge ctrl_clk);
+      s_axil_awaddr = REG_COMMAND;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = 32'h1;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+      s_axil_bready = 1'b1;
+      answered = 1'b0;
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        bit taken;
+        taken = s_axil_awvalid && s_axil_awready;
+        if (s_axil_bvalid && s_axil_bready) begin
+          answered = 1'b1;
+          @(negedge ctrl_clk);
+          s_axil_bready = 1'b0;
+          break;
+        end
+        if (cycle == offset) begin
+          fork
+            pulse_reset(step < 12 ? 4 : 1, reset_length_ns());
+          join_none
+          #(0.1);
+          if (step < 12) begin
+            s_axil_awvalid = 1'b0;
+            s_axil_wvalid = 1'b0;
+            s_axil_bready = 1'b0;
+            break;
+          end
+        end
+        @(negedge ctrl_clk);
+        if (taken) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+        end
+      end
+      if (step >= 12 && !answered) begin
+        fail($sformatf("write held through a core reset %0d cycles in never completed", offset));
+      end
+      while (!ctrl_rst_n || !core_rst_n) @(negedge ctrl_clk);
+      repeat (8) @(negedge ctrl_clk);
+      axil_give();
+      if (step >= 12) repeat (200) @(negedge ctrl_clk);
+      read_register(REG_COUNTER, count_after);
+      if (answered && count_after != 0) fail($sformatf("clear answered, but media_packets reads %0d", count_after));
+      if (count_after != 0 && count_after != count) begin
+        fail($sformatf("reset %0d cycles into a clear: media_packets %0d, expected 0 or %0d", offset, count_after,
+                       count));
+      end
+      apply_config();
+      release_step = 10 + step;
+    end
+    wait_mark(30);
+    read_register(REG_COUNTER, count);
+    if (count != count_after + 3) fail($sformatf("media_packets reads %0d at the end, expected %0d", count,
+                                                 count_after + 3));
+    note("resets across counter clears checked");
+    wait_quiet(params[P_QUIET_NS]);
+    check_counters();
+    check_outcomes();
+  endtask
+
+endmodule

@@ -1,0 +1,67 @@
+# Testbench, cases and latency probe
+
+BENCH_BUILD := $(BUILD)/bench
+BENCH_RUNS := workload min_frames recovery_2d nack_race errors stall losses outage rtt_step resets reset_lengths \
+	registers
+BENCH_PERIOD_NS := 1.17647
+BENCH_JOBS := 2
+BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := $(BENCH_BUILD)/models/fakeram_256x128.v $(BENCH_BUILD)/models/fakeram_256x64.v \
+	$(BENCH_BUILD)/models/ICGx1_ASAP7_75t_R.v
+VERILATOR_BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	-Wno-INITIALDLY -Wno-ZERODLY
+
+.PHONY: cases bench latency
+
+# regenerate the case files from the reference model
+cases:
+	python3 tests/model/make_cases.py
+
+# run-time copies of the kit's SRAM models, with writes that replace the word instead of ORing into it
+$(BENCH_BUILD)/models/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
+	mkdir -p $(dir $@)
+	sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+# behaviour of the kit's clock gate: a latch open while the clock is low
+$(BENCH_BUILD)/models/ICGx1_ASAP7_75t_R.v:
+	mkdir -p $(dir $@)
+	printf '%s\n' 'module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);' \
+		'  reg enable_latch;' \
+		'  always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;' \
+		'  assign GCLK = CLK & enable_latch;' \
+		'endmodule' > $@
+
+$(BENCH_BUILD)/obj/Vharq_rx_tb: tests/harq_rx_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+	mkdir -p $(BENCH_BUILD)
+	verilator $(VERILATOR_BENCH_FLAGS) --top-module harq_rx_tb -Mdir $(BENCH_BUILD)/obj \
+		$(BENCH_MODELS) $(BENCH_RTL) tests/harq_rx_tb.sv > $(BENCH_BUILD)/build.log 2>&1 || \
+		(tail -30 $(BENCH_BUILD)/build.log; exit 1)
+
+# build once, then every run with its own log and a summary
+bench: $(BENCH_BUILD)/obj/Vharq_rx_tb
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		start=$$(date +%s.%N); \
+		timeout 120 $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
+		status=$$?; \
+		seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+		last=$$(grep -v '^- ' $(BENCH_BUILD)/$$run.log | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/$$run.log; then \
+			printf 'bench: %-14s PASS  %6.2f s\n' $$run $$seconds; \
+		else \
+			printf 'bench: %-14s FAIL  %6.2f s  (%s)\n' $$run $$seconds "$$(grep -m1 'BENCH FAIL' $(BENCH_BUILD)/$$run.log)"; \
+			failed=1; \
+		fi; \
+		grep '^FIGURE' $(BENCH_BUILD)/$$run.log || true; \
+	done; \
+	exit $$failed
+
+# ingress latency from the pins to the first core-domain register
+latency: $(BENCH_MODELS)
+	mkdir -p $(BENCH_BUILD)/latency
+	verilator $(VERILATOR_BENCH_FLAGS) --top-module ingress_latency_tb -Mdir $(BENCH_BUILD)/latency/obj \
+		$(BENCH_MODELS) $(BENCH_RTL) tests/latency/ingress_latency_tb.sv > $(BENCH_BUILD)/latency/build.log 2>&1 || \
+		(tail -30 $(BENCH_BUILD)/latency/build.log; exit 1)
+	timeout 60 $(BENCH_BUILD)/latency/obj/Vingress_latency_tb | tee $(BENCH_BUILD)/latency/run.log
+	grep -q '^LATENCY PASS' $(BENCH_BUILD)/latency/run.log
