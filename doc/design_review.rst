@@ -5,11 +5,14 @@ Before any design work the plan of ``harq_rx`` was reviewed against the requirem
 it. The review worked concrete cases through the plan step by step, recomputed its budgets, and reported only faults
 that it could show with a failing case. Findings R1 to R13 come from that review of the plan. C1 to C6 come from a
 second reading of the fixed plan, which followed the same rules. The plan and the specification were fixed for every
-finding before the RTL was written, and every fix is now part of :doc:`interface` or :doc:`plan`.
+finding before the RTL was written, and every fix is now part of :doc:`interface` or :doc:`plan`. M1 to M5 are the
+counterexamples of the Murphi models in :doc:`protocol_models`, worked through in the same way. Each of M1 to M4 is a
+design fault that a rule of :doc:`interface` and :doc:`microarchitecture` now prevents, and M5 is a case that the
+specification had to decide.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
-runs are named by their plusarg (``+test=errors`` is the run ``errors``). The orders that the Murphi models check are in
-:doc:`protocol_models`.
+runs are named by their plusarg (``+test=errors`` is the run ``errors``), and ``make bench`` runs them all. ``make
+model`` runs both Murphi models. A row says "not yet covered" where the covering test or script does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -78,22 +81,24 @@ runs are named by their plusarg (``+test=errors`` is the run ``errors``). The or
      - medium
      - A core reset is followed by a sweep of the whole table and every slot. Packets that arrive meanwhile are dropped
        and counted, and a status bit shows the sweep.
-     - ``resets`` and ``reset_lengths`` (random start, a loss in the first window), gate-level runs from random starts
+     - ``resets`` and ``reset_lengths`` (random start, a loss in the first window). Gate-level runs from random
+       starts are not yet covered.
    * - R9
      - The parity channels are about 12 um wide. A 2 um halo leaves 8 um rows, and blocking rows under 14 um beside
        macros leaves none, yet each channel must hold about 650 flops and 370 um2 of cells.
      - high
      - The channel rows are real rows with taps at both ends, and each channel's pipeline is fenced into it by a
        placement region.
-     - CI placement with ``signoff run --early`` (taps) and ``scripts/check_floorplan.py`` (channel rows and fences),
-       the layout picture
+     - CI placement with ``signoff run --early`` (taps) in ``make test``. The check of channel rows and fences
+       (``scripts/check_floorplan.py``, which ``make test`` calls) and the layout picture are not yet covered,
+       because neither exists yet.
    * - R10
      - ``ft_out`` has 640 ps of output delay and 35 ps of uncertainty, which leaves 501 ps, and a second-stage flop
        clocked 367 ps late would leave almost nothing.
      - none
      - Not a fault. Port budgets count from the mean clock arrival at the port registers, so the insertion cancels.
        Every port register must arrive within the clock check's window of that mean.
-     - signoff checks ``sdc``, ``slack`` and ``clocks`` in ``func`` at both corners
+     - signoff checks ``sdc``, ``slack`` and ``clocks`` in ``func`` at both corners, in ``make signoff``
    * - R11
      - A fakeram clock pin is about 25 fF. Hung on a BUFx4 leaf sized for about 11.5 fF after the tree is built, it
        raises that leaf's delay at SS from about 55 to 99 ps, so the SRAM and the leaf's flops arrive 44 ps late, more
@@ -101,21 +106,24 @@ runs are named by their plusarg (``+test=errors`` is the run ``errors``). The or
      - medium
      - SRAM clock pins stay among the tree's sinks with their real load, or get a buffer of their own placed before the
        tree is built.
-     - ``scripts/clock_report.tcl`` at SS and FF with the SRAM clock pins among the sinks, signoff check ``clocks``
+     - signoff check ``clocks`` in ``make signoff``. ``scripts/clock_report.tcl`` at SS and FF with the SRAM clock
+       pins among the sinks exists, but no make target runs it yet, so that part is not yet covered.
    * - R12
      - The requirements keep M1 to M7 for signals and M8 and M9 for power, but the plan put M5 straps over the macros,
        where the feedthrough also runs.
      - medium
      - No power strap lies below M8. Rails and macro power pins reach the mesh through via stacks, about 4 mV for a
        bank at 19 mA.
-     - signoff checks ``grid``, ``routing`` and ``ir``, the layer check in ``scripts/check_floorplan.py``
+     - signoff checks ``grid``, ``routing`` and ``ir`` in ``make signoff``. The layer check of the power grid in
+       ``scripts/check_floorplan.py`` is not yet covered, because the script does not exist yet.
    * - R13
      - A slot costs about 150 cells, so six slots fewer save about 900 cells, under 2% of 50,000, and shrink the
        largest matrix.
      - information
      - The rule stands. ``SLOTS`` is set within 10 to 16 nearest the cell count, and a larger difference corrects the
        planned size instead.
-     - the first synthesis's cell count and the chosen ``SLOTS``, recorded in ``runs/``
+     - the first synthesis's cell count and the chosen ``SLOTS``, to be recorded in ``runs/``. Not yet covered, because
+       ``runs/`` holds no record yet.
    * - C1
      - A packet whose sequence number has one bit flipped, and that then ends with a parity error, lies thousands ahead
        of the head. Moved at its decision, the window would declare a thousand good numbers lost, and an FEC packet
@@ -162,3 +170,53 @@ runs are named by their plusarg (``+test=errors`` is the run ``errors``). The or
      - After every core reset the egress sends one closing beat with ``tlast`` and ``err`` on ``tid`` 0 and then one on
        ``tid`` 1.
      - ``resets``
+   * - M1
+     - Model counterexample ``recover_ahead_of_head``. Packet 0 arrives and the head is 1. The column FEC packet of
+       group {0, 2} arrives while 2 is still ahead of the head, so 2 is recovered. Packet 2 then arrives, the head
+       passes it, its entry is written fresh, and 2 leaves a second time.
+     - high
+     - A recovery starts only for a hole inside the window that is still missing. A group whose hole is ahead of the
+       head waits, and its recovery starts in the first free cycle after the head passes the hole, unless a copy of
+       the hole has been decided by then.
+     - ``make model`` (message model), ``nack_race`` (a row's last member sent after the row's FEC packet),
+       ``min_frames`` (holes at the head when their FEC packet arrives)
+   * - M2
+     - Model counterexample ``late_fec_after_loss``. Packet 1 arrives, and a later packet moves the head so that 0
+       leaves the window and is declared lost. The FEC packet of row group {0, 1} then arrives, 0 is recovered, and 0
+       leaves twice, once in a loss marker and once recovered.
+     - high
+     - A number declared lost stays lost. No recovery starts for it, a later copy is dropped, and the declaration
+       marks it in both of its groups, which releases them.
+     - ``make model`` (message model). The bench is not yet covered, because no run sends an FEC packet after the loss
+       of one of its members.
+   * - M3
+     - Model counterexample ``ahead_aliases_window``. The window's 1,024 numbers and the 65 numbers ahead of the head
+       share 1,024 entries. The head is h and h - 1,020 is still missing. A packet h + 4 is decided, and its decision
+       writes entry (h + 4) mod 1,024 as arriving. That replaces h - 1,020 while it is inside the window, so it is
+       declared lost early and a late copy of it finds an entry that holds another number.
+     - high
+     - The decision writes no entry for a packet ahead of the head. It detects a second copy by comparing with the
+       accepted packets between their decision and their end, and the entry is written when the packet's good end
+       moves the head.
+     - ``make model`` (pipeline model). The bench is not yet covered. ``outage`` decides packets ahead of missing old
+       numbers, but none of those numbers arrives late and no such packet ends in error.
+   * - M4
+     - Model counterexample ``outage_then_step``. After a jump the background sweep still has to write the oldest
+       entries of the new window when the next packet ends well. A head advance that restarts the pending range at the
+       new head leaves those entries unwritten inside the window, so their numbers are never requested or declared
+       lost.
+     - medium
+     - A head advance during the sweep extends the pending range to the new head. An advance that would push a
+       number not yet written out of the window is refused, and its packet ends with ``err``.
+     - ``make model`` (pipeline model), ``outage`` (an outage of 3,200 numbers followed at once by consecutive
+       packets, every number of the new window resolved exactly once). The refused advance is not yet covered.
+   * - M5
+     - Model cover ``rtt_late_original``. The original of packet 0 arrives just after 0's first request. The entry
+       says requested once, so the original gives an RTT sample near zero, and the block cannot tell it from a
+       retransmission.
+     - information
+     - A sample is taken only from a packet requested exactly once whose copy was accepted after the request, and a
+       sample below ``RTT_FLOOR`` counts as ``RTT_FLOOR``. Raising it rather than discarding it lets the estimate
+       still come down when the real round trip is shorter than the floor.
+     - ``make model`` (pipeline model, as a cover). The bench is not yet covered, because no run delays an original
+       past its first deadline.

@@ -413,8 +413,8 @@ low are zero.
 
 ``m_axis_tuser`` is ``{err, lost, recovered, seq[15:0]}`` on every beat, with ``seq`` the packet's RTP sequence number.
 ``err`` is set only on the ``tlast`` beat of a packet that ended in error at the ingress, was truncated at the egress,
-or was cut by a core reset. The sink must discard such a packet. The ``tkeep`` and ``tdata`` of an ``err`` beat carry no
-meaning.
+was cut by a core reset, or was recovered from malformed FEC (see `FEC groups and recovery`_). The sink must discard such
+a packet. The ``tkeep`` and ``tdata`` of an ``err`` beat carry no meaning.
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +449,12 @@ meaning.
      - 0
      - 1
      - 1 + ceil(length/16)
+   * - Recovered packet cut at its group's longest packet
+     - 1
+     - 1 on the last beat
+     - 0
+     - 1
+     - the group's longest packet in beats
    * - Loss marker
      - 1
      - 0
@@ -617,7 +623,8 @@ Counters
    * - 2
      - ``error_packets``
      - decision
-     - packets that ended in error (parity, overflow, reset cut, short frame)
+     - packets that ended in error (parity, overflow, reset cut, short frame, refused head advance, left behind by a
+       jump)
    * - 3
      - ``fifo_overflows``
      - ingress FIFO
@@ -711,9 +718,16 @@ s is
 
 Each sequence number inside the window has an entry with one of these states: *missing*, *arriving* (accepted and on its
 way), *received*, *recovered*, *lost*, or *stored* (received but not delivered, see `Egress stalls`_). When a packet
-ends well and lies ahead, the head moves to s + 1, and every number that it passes without a packet becomes missing,
-with its first deadline. Apart from a committed jump, the head never moves backwards, and it never moves at a packet
-that ends in error.
+ends well and lies ahead, the head moves to s + 1. Every number that the head passes without a packet becomes missing,
+with its first deadline, and s itself becomes received, or stored if the egress truncated it. Apart from a committed
+jump, the head never moves backwards, and it never moves at a packet that ends in error.
+
+A number ahead of the head has no entry until the head passes it. A packet ahead of the head therefore never changes
+the state of a number inside the window. For example, a missing number at the back of the window stays missing while a
+packet up to 64 ahead is on its way. A late copy of that number is still accepted, and the number is declared lost only
+when the head has passed it by more than 1,024. A second copy of a packet ahead of the head is recognized as a
+duplicate by comparing it with the accepted packets that are on their way, from their decision to their end. Once the
+first copy has ended well, the head has passed its number and the entry says received.
 
 After a core reset and its sweep, the window has not started. Every media packet is then accepted as new, and the first
 one that ends well sets the head to its number plus one. Numbers behind that first head that the head never passed are
@@ -735,13 +749,19 @@ the packet's beats. An accepted packet is forwarded on ``tid`` 0 in full, even w
    * - Media packet
      - Outcome
      - Counter
-   * - Ahead or inside, with its entry free, missing or stored
+   * - Inside, with its entry free, missing or stored
+     - accepted, forwarded on ``tid`` 0
+     - ``media_packets``
+   * - Ahead, while no accepted copy of the same number is on its way
      - accepted, forwarded on ``tid`` 0
      - ``media_packets``
    * - Any, before the window has started
      - accepted, forwarded on ``tid`` 0
      - ``media_packets``
-   * - Ahead or inside, entry arriving, received or recovered
+   * - Inside, entry arriving, received or recovered
+     - dropped
+     - ``duplicates``
+   * - Ahead, while an accepted copy of the same number is on its way
      - dropped
      - ``duplicates``
    * - Inside, entry lost
@@ -762,11 +782,12 @@ the packet's beats. An accepted packet is forwarded on ``tid`` 0 in full, even w
 
 An accepted packet that ends well becomes received. A retransmitted copy of a stored packet is delivered and is not
 XORed again. An accepted packet that ends in error is forwarded with ``err`` on its last beat and counted in
-``error_packets``. If it lies inside the window or at the head itself (s = head), its entry returns to the state that it
-had before the packet, missing or stored, with its deadline at the current time, so it is requested within the bound
-given in `Requests and deadlines`_. If it lies 1 to 64 ahead of the head, it is forgotten and its number is treated as
-never seen. Its groups become unrecoverable if it was XORed into them. A packet that ends in error never moves the head
-and never commits a jump.
+``error_packets``. If it lies inside the window, its entry returns to the state that it had before the packet, missing
+or stored, with its deadline at the current time, so it is requested within the bound given in `Requests and
+deadlines`_. If it lies ahead of the head, the head itself (s = head) included, it is forgotten. Its number then becomes
+missing with its first deadline when the head passes it, like a number that never arrived. Its groups become
+unrecoverable if it was XORed into them. A copy of a stored packet was not XORed, so its end in error leaves its groups
+as they were. A packet that ends in error never moves the head and never commits a jump.
 
 FEC groups and recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -784,11 +805,26 @@ packet that arrives. An FEC packet for a group that has no open slot opens one o
 same set has arrived, because otherwise the group has already been released or refused, and the FEC packet then has no
 effect.
 
-A group is recovered when it holds its FEC packet and exactly one of its members has neither arrived nor is on its way.
-The recovered packet is built from the slot and the parity, leaves on ``tid`` 1 with ``recovered`` set, is counted in
-``recovered``, and is fed into its other group as if it had arrived, so a row recovery can complete a column group and
-the reverse. A recovery starts within a few cycles of the event that completes the condition, whether or not the packet
-has been requested. Its beats leave in the cycles that ``tid`` 0 leaves free.
+A group can recover its hole when it holds its FEC packet and exactly one of its members has neither arrived nor is on
+its way. The recovery starts only when that hole lies inside the window and is missing, which means that it is not
+received, recovered, lost or on its way. The recovered packet is built from the slot and the parity, leaves on ``tid`` 1
+with ``recovered`` set, is counted in ``recovered``, and is fed into its other group as if it had arrived, so a row
+recovery can complete a column group and the reverse. A recovery starts within a few cycles of the event that completes
+the condition, whether or not the packet has been requested. Its beats leave in the cycles that ``tid`` 0 leaves free.
+
+A group can hold its FEC packet before its hole is inside the window. This happens, for example, when a row's FEC
+packet arrives before the row's last member, which is then at the head. The recovery then waits until the head passes
+the hole, and it starts within a few cycles of that unless a copy of the hole has been decided by then. When a
+number's deadline passes and one of its groups can recover it, the block recovers it and sends no request for that
+deadline.
+
+A number that has been declared lost stays lost. No recovery starts for it, even when an FEC packet of one of its groups
+arrives later, and a later copy of it is dropped.
+
+The length of a recovered packet comes from its recovered word 0. With correct FEC it needs no more beats than the
+group's longest packet. When malformed FEC gives a length that needs more beats, the recovered packet is cut at the
+group's longest packet in beats and carries ``err`` on its last beat. It is still counted in ``recovered`` and its
+number is not requested, so that number does not reach the sink.
 
 A group becomes unrecoverable, and is counted in ``unrecoverable``, when one of its members that was XORed into it ends
 in error, or when a member is longer than 127 payload words. Its missing members are then only requested.
@@ -847,10 +883,15 @@ deadline, and it is named at most ``retry_limit`` times in all.
 
 A NACK changes each entry that it names by a read and write of the entry at the time of the request. An entry that is no
 longer missing then, because its packet has been decided or its recovery has started, is left out of ``blp``. If the
-expired entry itself is no longer missing, no NACK is sent, and the other entries keep their own deadlines.
+expired entry itself is no longer missing, or its deadline no longer lies in the past, no NACK is sent, and the other
+entries keep their own deadlines.
 
-The estimator measures the RTT as the ticks from a request to the good end of the retransmitted copy. Only packets
-requested exactly once and received on ``tid`` 0 give a valid sample. Each sample S moves the estimate E to E + (S -
+The estimator measures the RTT on packets that were requested exactly once. A sample is taken when a copy of such a
+packet that was accepted after the request ends well and is delivered on ``tid`` 0. It is the ticks from the request
+to that end, and a sample below ``RTT_FLOOR`` counts as ``RTT_FLOOR``. The block cannot tell a retransmission from a
+late original that is accepted just after the request, and such an original gives a sample near zero. The floor bounds
+the step that it causes. A short sample is raised rather than discarded, so the estimate can still come down from a
+high ``RTT_INITIAL`` when the real round trip is shorter than the floor. Each sample S moves the estimate E to E + (S -
 E)/8, with the division rounded towards minus infinity. When a requested entry's deadline passes, the held interval
 becomes the larger of itself and the interval that the entry waited. It keeps T at least that long for new losses and
 for the next requests, until the next valid sample clears it to zero. A rise in RTT therefore lengthens new deadlines
@@ -869,9 +910,13 @@ A sequence number is declared lost, and counted in ``lost``, in these cases:
 
 * its deadline passes after it has been requested ``retry_limit`` times,
 * the head moves more than 1,024 past it while it is missing,
-* a committed jump skips it or pushes it out of the window.
+* a committed jump skips it or pushes it out of the window,
+* its packet was accepted inside the window, the head moved more than 1,024 past it while the packet was on its way, and
+  the packet then ends in error or is truncated at the egress.
 
-A number whose packet is on its way is not declared lost before that packet ends. Each lost number is reported once on
+A number whose packet is on its way is not declared lost before that packet ends, with one exception. A packet that was
+accepted ahead of the head and that a jump leaves behind the window is declared lost with the jump's other numbers (see
+`Jumps and outages`_). Each lost number is reported once on
 ``tid`` 1 by a loss marker. Numbers declared lost back to back are normally reported by one marker of up to 2047
 numbers, but a run can be split over several markers, and your checks must allow that. A marker leaves at most 16 ticks
 after the declaration while ``m_axis_tready`` is high.
@@ -890,6 +935,19 @@ candidate among them, become missing with their first deadlines and are requeste
 further back never enter the table, and unresolved entries that leave the window are declared lost. Both are reported by
 loss markers of up to 2047 numbers each. While the block writes the new entries, packets for them are decided as if the
 entries were already missing.
+
+The head can move on while the entries of a jump are still being written. Every number that it passes is then added to
+the numbers still to be written, and all of them are written and requested as usual. A packet whose good end would move
+the head so far that a number not yet written leaves the window is refused. The head stays where it is, and the packet
+ends with ``err`` on its last beat, is counted in ``error_packets`` and is otherwise handled as a packet ahead of the
+head that ends in error. A confirming packet whose jump would do the same becomes the jump candidate instead. Because a
+packet moves the head by at most 65, a refusal needs more than 959 numbers waiting to be written, which only a jump of
+nearly a window or more leaves.
+
+A jump can leave behind the window a packet that has been decided and has not yet ended. If that packet was accepted
+ahead of the old head, its number is one of those that the jump declares lost, so the packet ends with ``err`` on its
+last beat and is counted in ``error_packets``. A packet accepted inside the window, which an ordinary head advance can
+also leave behind, is resolved by its own end. A good end delivers it, and any other end declares it lost.
 
 A backward candidate (more than 1,024 behind the head) commits the same way, as a restart of the stream. Every
 unresolved entry of the old window is declared lost, and the window starts again at the confirming packet as after a
@@ -917,10 +975,11 @@ block exactly once as one of these:
 * a recovered packet on ``tid`` 1,
 * a member of a loss marker.
 
-There are two exceptions. Numbers behind the first head after a reset are delivered if they arrive and are otherwise not
-reported, and the numbers of the window at a core reset are forgotten. ``tid`` 0 can also carry copies with ``err``
-(errored, truncated or cut), which do not count. A recovered packet equals the lost one in its recovery fields and its
-payload.
+There are three exceptions. Numbers behind the first head after a reset are delivered if they arrive and are otherwise
+not reported, the numbers of the window at a core reset are forgotten, and a number recovered from malformed FEC leaves
+only as a recovered packet with ``err``. ``tid`` 0 can also carry copies with ``err`` (errored, truncated, cut, refused
+at the head, or left behind by a jump), which do not count. A recovered packet from correct FEC equals the lost one in
+its recovery fields and its payload.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -962,12 +1021,33 @@ Where requests meet
        ``nack_`` and the recovered packet on ``m_axis_`` is free.
    * - Row and column group both able to recover the same packet
      - One recovery starts. It marks the packet as on its way in the other group, so the packet leaves once.
+   * - FEC packet of a group whose single hole lies ahead of the head
+     - No recovery starts until the head passes the hole. If a copy of the hole is decided first, it leaves on ``tid``
+       0 and no recovery starts.
+   * - FEC packet of a group after one of its members has been declared lost
+     - The member stays lost and is not recovered. Its loss marker is its only report.
+   * - Deadline of an entry and a recovery that can rebuild it
+     - The recovery starts, and no NACK names the entry for that deadline.
    * - NACK and arrival of the same packet
      - If the packet is decided before the NACK's entry update, it is not named. Otherwise it is named, the arriving
-       packet is delivered, and the retransmission is dropped as a duplicate.
+       packet is delivered, and the retransmission is dropped as a duplicate. If that NACK was the number's first
+       request, the arriving packet gives an RTT sample.
    * - Loss declaration and arrival of the same packet
-     - A packet decided before the declaration prevents it, unless it then ends in error with its requests used up. A
-       copy decided after the declaration is dropped and counted in ``out_of_window``.
+     - A packet decided before the declaration prevents it, unless it then ends in error with its requests used up, or
+       it was accepted ahead of the head and a jump leaves it behind the window. A copy decided after the declaration
+       is dropped and counted in ``out_of_window``.
+   * - Packet ahead of the head and a copy of the number 1,024 below it
+     - Both are handled as if the other were not there. The older number stays inside the window until the head has
+       passed it by more than 1,024.
+   * - Two copies of a packet ahead of the head
+     - The copy decided second is dropped as a duplicate while the first is on its way. If the first ends in error, a
+       later copy is accepted.
+   * - Head advance while the entries of a jump are being written
+     - The numbers that the head passes are added to those still to be written. An advance that would push a number
+       not yet written out of the window is refused, and its packet ends with ``err``.
+   * - Jump or head advance and a packet on its way
+     - A packet accepted inside the window is resolved by its own end. A packet accepted ahead of the head that a jump
+       leaves behind the window ends with ``err`` and its number is declared lost.
    * - ``tid`` 0 and ``tid`` 1 beats in one cycle
      - ``tid`` 0 goes first. The interleaving of the two streams is otherwise free.
    * - Loss marker and recovered packet on ``tid`` 1

@@ -54,7 +54,19 @@ Units
    * - ``recovery_ctrl``
      - ``u_controller``
      - ``core_clk``
-     - Group table, hole counts, recovery start, NACK builder, loss declaration, matrix learning
+     - Group table, hole counts, recovery start, loss declaration, slot release and clearing
+   * - ``matrix_learner``
+     - ``u_learner`` inside ``u_controller``
+     - ``core_clk``
+     - Matrix in force (L, D and base) from FEC packets that end well
+   * - ``nack_builder``
+     - ``u_builder`` inside ``u_controller``
+     - ``core_clk``
+     - NACKs and loss declarations from the scanner's expired entries
+   * - ``loss_reporter``
+     - ``u_losses`` inside ``u_controller``
+     - ``core_clk``
+     - Loss markers from declared and skipped numbers
    * - ``estimator``
      - ``u_estimator``
      - ``core_clk``
@@ -122,18 +134,20 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
        ``length``. ``err`` only on the last beat.
    * - ``egress``
      - ``recovery_ctrl``
-     - ``end_valid``, ``end`` (``egress_end_t``)
+     - ``end_valid``, ``end_report`` (``egress_end_t``)
      - One per ``tid`` 0 packet, when its last beat enters the egress. ``delivered`` is low for a truncated or dropped
-       packet.
+       packet. The port is not named ``end`` because that is a SystemVerilog keyword.
    * - ``recovery_ctrl``
      - ``parity_store``
      - ``readout_valid``, ``readout_ready``, ``readout`` (``readout_cmd_t``); ``clear_valid``, ``clear_ready``,
        ``clear`` (``clear_cmd_t``); ``clear_done``, ``clear_done_set``, ``clear_done_slot``
-     - One readout at a time. ``words`` is the group's longest packet in words (word 0 included).
+     - One readout at a time. ``words`` is the group's longest packet in words (word 0 included), 1 to 128, and so is
+       a clear's ``words``. See `Parity store`_ for the other rules.
    * - ``parity_store``
      - ``egress``
      - ``beat1_valid``, ``beat1_ready``, ``beat1`` (``egress_beat_t``)
-     - The readout trims the packet to the length in its word 0 and sets ``recovered``.
+     - The readout trims the packet to the length in its word 0 and sets ``recovered``. A length longer than
+       ``words`` allows cuts the packet at ``words`` beats with ``err`` on the last.
    * - ``recovery_ctrl``
      - ``egress``
      - ``marker_valid``, ``marker_ready``, ``marker`` (``loss_marker_t``)
@@ -169,30 +183,173 @@ unit is listed there. ``count_event[i]`` drives counter i.
 Rules that bind several units
 -----------------------------
 
+The rules below keep the units consistent with each other. :doc:`interface` gives what each of them shows at the ports,
+and the Murphi models in :doc:`protocol_models` check the ordering rules among them.
+
+Sequence entries
+~~~~~~~~~~~~~~~~
+
+Entry s mod 1,024 of the sequence table belongs to one number at a time. The window holds the 1,024 numbers behind the
+head, and the ahead range the 65 numbers from the head on. Together they are 1,089 numbers on 1,024 entries, so the
+entry of a packet ahead of the head still belongs to the number 1,024 below it, which stays inside the window until the
+head passes the packet. Writing the entry at the decision of a packet ahead would replace that number too early.
+
+Head passes a number
+   The entry is written fresh (the number's tag, missing, no requests, first deadline) as the head passes it. If an
+   accepted packet of that number is between its decision and its end, the fresh entry is written arriving.
+
+Decision inside the window
+   The decision reads the entry through the forwarding path and, when it accepts the packet, writes the entry
+   arriving in the same read-modify-write.
+
+Decision ahead of the head
+   The decision writes no entry. It compares the packet's number with every accepted media packet that it has decided
+   and whose end the sequence table has not yet applied, and drops the packet as a duplicate when one matches. The
+   entry is written at the packet's good end, together with the entries of the numbers that the head passes.
+
+Older number replaced
+   Any write that replaces an entry which is still missing or stored for an older number declares that number lost.
+   An older number that is arriving is not declared lost by the write, because its packet's end resolves it (see
+   `Jumps and the background sweep`_).
+
 Packet end
-   A packet's good end, and not its start, marks its sequence entry received, lowers its groups' hole counts and
-   advances the window head. A packet that ends in error has its entry set back to not received with its deadline at
-   the current time, and its groups become unrecoverable if it was XORed into them.
+   A packet's good end, and not its start, marks its entry received, lowers its groups' hole counts and advances the
+   head. A packet inside the window that ends in error has its entry set back to missing, or stored, with its deadline
+   at the current time. A packet ahead of the head that ends in error leaves the table alone, and its number is
+   written fresh when the head passes it. In both cases the groups of the number that the packet was decided as
+   become unrecoverable if it was XORed into them.
 
 Egress loss
-   A ``tid`` 0 packet that the egress truncates or drops keeps its XOR contribution and group membership. Its entry
-   is marked stored but not delivered, with its deadline at the current time, so it is requested again. The
-   retransmitted copy is delivered and never XORed again.
+   A ``tid`` 0 packet that the egress truncates or drops keeps its XOR contribution and its place in the hole counts,
+   so it is never recovered. Its entry is marked stored, with its deadline at the current time, so it is requested
+   again. A copy of a stored packet is accepted and delivered but never counted into its groups again, and an end in
+   error of such a copy leaves its groups alone.
 
-Window jumps
-   A packet more than 64 ahead of the head is held as a candidate jump. It is dropped and counted as
-   ``out_of_window``, and the head does not move. If the next packet that ends well lies within 64 after the
-   candidate, the jump is committed: the skipped range becomes a pending range that decisions treat as fresh entries
-   while a background sweep writes them, unresolved entries pushed out of the window are declared lost, and numbers
-   that never entered the table are reported by loss markers of up to 2047 numbers each.
+Recovery and loss
+~~~~~~~~~~~~~~~~~
+
+Arriving marks
+   The decision marks an accepted packet as arriving in its entry and in the member bitmaps of both of its groups. A
+   group asks for a recovery only when it holds its parity, its hole count is one and that hole is not marked.
+
+Recovery start
+   The controller reads the hole's entry by a read-modify-write through the forwarding path. It starts the recovery
+   only if the entry holds the hole's number, lies inside the window, has been swept, and is missing and not arriving.
+   The same access writes the recovered flag, and the start marks the hole arriving in its other group. A decision for
+   that number in the same cycle reads the flag through the forwarding path and drops the copy, so whichever of the
+   two comes first wins.
+
+Hole not yet inside
+   A hole ahead of the head, or one whose entry the background sweep has not yet written, makes the group wait. The
+   group asks again when the head moves and once a tick, so its recovery starts in the first free cycle after the head
+   passes the hole. A hole that is received or lost gives the group up.
+
+Loss declaration
+   Declaring a number lost marks it lost in its entry and in both of its groups, which releases them. No recovery
+   starts for a lost number, and a later copy of it is dropped.
+
+Expiry
+   When a deadline passes, the controller recovers the entry if one of its groups can, and only otherwise sends a NACK
+   or declares the entry lost. An entry whose requests are used up is declared lost at its own deadline and is never
+   named in a mask.
 
 NACK update
-   A NACK changes an entry by a fresh read-modify-write through the forwarding path, and only if the entry is still
-   missing and neither arriving nor recovered. The BLP mask names only the entries that were changed.
+   The NACK's update of each entry is a new read-modify-write through the forwarding path when the controller takes
+   the expiry, never a write of what the scanner read. It changes an entry only if the entry still holds the number and
+   is missing or stored and not arriving. It changes the expired entry only if that entry's deadline has still passed,
+   and a following entry only if it has never been requested or its own deadline has passed. The BLP mask names only
+   the entries that it changed, and each of them gets NACK-pending, one more request and a new deadline.
 
-Deadlines
-   The first deadline is the arrival of the head plus ``rtt_factor`` times the RTT estimate. Each retry doubles it.
-   RTT samples come only from packets requested exactly once.
+Deadlines and RTT samples
+   The first deadline of a number is T after the tick at which the head passes it, where T is the deadline interval
+   that the estimator gives. Each request doubles the wait. The sequence table gives the estimator an RTT sample only at
+   the good and delivered end of a packet that was requested exactly once. That copy was accepted after the request,
+   because the request skips an arriving entry. The estimator raises a sample below ``RTT_FLOOR`` to ``RTT_FLOOR``,
+   because a late original that is accepted just after the request gives a sample near zero.
+
+Jumps and the background sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Jump candidate
+   A far packet is dropped at its decision and carries only its number to its end. A good end makes it the jump
+   candidate, and an end in error discards the candidate. The next far packet that ends well and lies 0 to 64 after
+   the candidate commits the jump, and any other good end discards the candidate. The head then moves to the confirming
+   packet's number plus one. The candidate's and the confirming packet's entries are written fresh, so both are
+   requested.
+
+Loss marker of a jump
+   On a jump of more than a window, one loss marker with a first sequence number and a count covers the numbers that
+   never enter the window. A marker counts up to 2,047 numbers, and a longer run takes several markers.
+
+Pending range
+   The entries that a jump passes are written by a background sweep, from the lowest number up. The numbers from the
+   sweep's pointer to the head form the pending range. A decision for a number in that range takes its entry as fresh,
+   and the scanner and the recovery skip entries in it. A head advance during the sweep extends the pending range to the
+   new head. Restarting the range at the new head instead would leave entries inside the window unwritten.
+
+Refused advance
+   A head advance, or a jump, that would push a number of the pending range out of the window is refused. The packet
+   then ends with ``err``, and a far confirming packet becomes the candidate. The refusal has to be known before the
+   packet's last beat leaves the decision, so that the beat can carry ``err``.
+
+Packets left behind
+   A packet that falls behind the window between its decision and its end ends with ``err`` if it was decided ahead of
+   the head, because the jump's marker has declared it lost. If it was decided inside the window, its end resolves it.
+   A good end delivers it, and any other end declares it lost, even when its entry already belongs to a newer number.
+   As with a refusal, the ``err`` has to be known before the packet's last beat leaves the decision.
+
+Controller
+~~~~~~~~~~
+
+Order of events
+   The controller takes one event a cycle, in this order: a packet's end, a recovery's end, a scanner expiry. It starts
+   a recovery only in a cycle with none of these. Each event rereads and rewrites the hole counts of its groups in that
+   same cycle, so the next event sees the change.
+
+Order of table accesses
+   Every access to the sequence table is a read-modify-write through the forwarding path. In one cycle the controller's
+   access comes before the decision's, and the controller sees the group marks as they stood at the start of the
+   cycle.
+
+Parity store
+~~~~~~~~~~~~
+
+Each parity bank runs its own read, XOR and write-back pipeline. The table gives the cycles of one update, presented in
+cycle u. The plan's cycles t, t + 1 and t + 2 are u + 1, u + 2 and u + 3 here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - u
+     - The update (word, slot and index) reaches the bank.
+   * - u + 1
+     - The bank's SRAM is read.
+   * - u + 2
+     - The read word is forwarded from a pending write of the same address if there is one, and XORed with the incoming
+       word.
+   * - u + 3
+     - The result is written, unless the port reads in that cycle, in which case it waits in the buffer.
+
+A bank holds at most two pending writes, in its write-back register and in one buffer entry. A readout, feedback or
+clear access takes a bank only in a cycle without an update and with no write waiting in the buffer. The decision and
+the controller must keep these rules, which the parity store relies on:
+
+* No parity bank gets more than two updates in any four cycles. This holds because the word indices within a packet are
+  consecutive and word 0 of consecutive packets is at least four cycles apart. The parser gives the second, because
+  every frame that reaches the decision has its header complete, which takes at least four FIFO words.
+* A readout command comes no earlier than the cycle after the last update of its slot.
+* The word count of a readout or of a clear is 1 to 128.
+* A slot is not cleared while it still receives updates or feedback.
+
+The readout trims a recovered packet to the length in its word 0. A length that needs more beats than the group's
+longest packet, which only malformed FEC gives, cuts the packet at the longest packet's count of beats, and its last
+beat carries ``err``.
+
+Egress and the window after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Core reset
    After every core reset the egress sends one beat on ``tid`` 0 and then one on ``tid`` 1, each with ``tlast``,
