@@ -1,0 +1,31 @@
+# Adapazari-HARQ receiver, block harq_rx
+
+SHELL := /bin/bash
+PROJECT := $(abspath .)
+BUILD := build
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/harq_rx.toml
+
+export PROJECT BUILD THREADS
+
+.PHONY: all ci test signoff signoff-run clean-signoff own-checks
+
+all: final
+
+include flow/flow.mk
+include tests/tests.mk
+-include model/model.mk
+include scripts/checks.mk
+
+# CI: lock, design and bench, then the flow through global placement
+ci: test
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	$(MAKE) ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out $(BUILD)/signoff/early
+	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/harq_rx/setup.tcl
+
+# sign-off: every level from a clean checkout to GDS, then the command and the project's own checks
+signoff: final own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/harq_rx
