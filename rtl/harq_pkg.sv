@@ -121,4 +121,128 @@ package harq_pkg;
     logic [15:0] matrix_level_3;
   } config_t;
 
+  // largest group, in members
+  localparam int MEMBERS = 20;
+
+  // sequence table operations
+  localparam logic [2:0] OP_DECIDE = 3'd0;
+  localparam logic [2:0] OP_END = 3'd1;
+  localparam logic [2:0] OP_FAR_END = 3'd2;
+  localparam logic [2:0] OP_RECOVER = 3'd3;
+  localparam logic [2:0] OP_NACK = 3'd4;
+  localparam logic [2:0] OP_LOSE = 3'd5;
+  localparam logic [2:0] OP_SWEEP = 3'd6;
+  localparam logic [2:0] OP_FLUSH = 3'd7;
+
+  // sequence table outcomes
+  localparam logic [2:0] OUTCOME_DONE = 3'd0;
+  localparam logic [2:0] OUTCOME_NONE = 3'd1;
+  localparam logic [2:0] OUTCOME_DUPLICATE = 3'd2;
+  localparam logic [2:0] OUTCOME_OUTSIDE = 3'd3;
+  localparam logic [2:0] OUTCOME_FAR = 3'd4;
+  localparam logic [2:0] OUTCOME_WAIT = 3'd5;
+  localparam logic [2:0] OUTCOME_RESOLVED = 3'd6;
+
+  // packet kinds in the controller's packet queue
+  localparam logic [1:0] PACKET_MEDIA = 2'd0;
+  localparam logic [1:0] PACKET_ROW_FEC = 2'd1;
+  localparam logic [1:0] PACKET_COL_FEC = 2'd2;
+  localparam logic [1:0] PACKET_FAR = 2'd3;
+
+  // group lookup purposes
+  localparam logic [1:0] LOOKUP_MEDIA = 2'd0;
+  localparam logic [1:0] LOOKUP_FEC = 2'd1;
+  localparam logic [1:0] LOOKUP_RECOVERY = 2'd2;
+  localparam logic [1:0] LOOKUP_LOST = 2'd3;
+
+  // controller request to the sequence table
+  typedef struct packed {
+    logic [2:0] op;
+    logic [15:0] seq;
+    logic good;
+    logic delivered;
+    logic named;
+  } seq_op_t;
+
+  // outcome of a sequence table operation
+  typedef struct packed {
+    logic [2:0] op;
+    logic [15:0] seq;
+    logic [2:0] outcome;
+    logic stored;
+    logic lost;
+    logic [15:0] lost_seq;
+  } seq_result_t;
+
+  // expired entry found by the scanner
+  typedef struct packed {
+    logic lose;
+    logic [15:0] seq;
+    logic [15:0] mask;
+  } expiry_t;
+
+  // matrix in force, as the decision maps packets
+  typedef struct packed {
+    logic valid;
+    logic [1:0] generation;
+    logic [15:0] base;
+    logic [15:0] protect_start;
+    logic protect_all;
+    logic [4:0] columns;
+    logic [4:0] rows;
+    logic [8:0] size;
+    logic [11:0] size_reciprocal;
+    logic [13:0] column_reciprocal;
+  } matrix_t;
+
+  // one group named by a lookup
+  typedef struct packed {
+    logic valid;
+    logic [15:0] base;
+    logic [4:0] stride;
+    logic [4:0] size;
+    logic [4:0] member;
+  } group_key_t;
+
+  // group lookup from the decision
+  typedef struct packed {
+    logic [1:0] purpose;
+    logic may_open;
+    logic may_xor;
+    logic too_long;
+    logic [7:0] words;
+    logic skip_set;
+    group_key_t row;
+    group_key_t col;
+  } group_lookup_t;
+
+  // group lookup result, one cycle later
+  typedef struct packed {
+    logic [1:0] purpose;
+    logic row_found;
+    logic row_xor;
+    logic [2:0] row_slot;
+    logic [4:0] row_member;
+    logic col_found;
+    logic col_xor;
+    logic [2:0] col_slot;
+    logic [4:0] col_member;
+    logic duplicate;
+  } group_result_t;
+
+  // packet that left the decision, for the controller
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [15:0] seq;
+    logic [4:0] offset;
+    logic [4:0] na;
+    logic mismatch;
+    logic row_xor;
+    logic [2:0] row_slot;
+    logic [4:0] row_member;
+    logic col_xor;
+    logic [2:0] col_slot;
+    logic [4:0] col_member;
+  } packet_start_t;
+
 endpackage

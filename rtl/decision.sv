@@ -1,0 +1,451 @@
+// Decision delay line
+module decision
+  import harq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic init_busy,
+  input  logic record_valid,
+  input  record_word_t record,
+  input  logic header_valid,
+  input  packet_header_t header,
+  input  logic window_started,
+  input  logic [15:0] window_head,
+  input  matrix_t matrix,
+  output logic decide_reserve,
+  output logic [1:0] decide_reserve_bank,
+  output logic decide_valid,
+  output logic [15:0] decide_seq,
+  input  logic result_valid,
+  input  seq_result_t result,
+  input  logic inject_valid,
+  input  logic [1:0] inject_purpose,
+  input  logic [15:0] inject_seq,
+  input  logic inject_set,
+  output logic inject_ready,
+  output logic lookup_valid,
+  output group_lookup_t lookup,
+  input  group_result_t lookup_result,
+  output logic packet_start_valid,
+  output packet_start_t packet_start,
+  output logic packet_done_valid,
+  output logic packet_done_good,
+  output logic media_high_valid,
+  output logic [15:0] media_high,
+  output logic update_valid,
+  output parity_update_t update,
+  output logic beat0_valid,
+  output egress_beat_t beat0,
+  output logic [15:0] count_event
+);
+
+  localparam int DELAY = 12;
+
+  // counter bits
+  localparam int COUNT_MEDIA = 0;
+  localparam int COUNT_FEC = 1;
+  localparam int COUNT_ERROR = 2;
+  localparam int COUNT_INIT = 5;
+  localparam int COUNT_DUPLICATE = 6;
+  localparam int COUNT_OUTSIDE = 7;
+  localparam int COUNT_TOO_LONG = 12;
+
+  // packet or lookup travelling beside the delay line
+  typedef struct packed {
+    logic [1:0] purpose;
+    logic init_drop;
+    logic [15:0] seq;
+    logic [15:0] map_seq;
+    logic [4:0] offset;
+    logic [4:0] na;
+    logic [15:0] length;
+    logic too_long;
+    logic [7:0] words;
+    logic skip_set;
+    logic fec_far;
+    logic fits;
+    logic map_ok;
+    logic [1:0] generation;
+    logic [2:0] outcome;
+    logic stored;
+  } packet_info_t;
+
+  // what every word of the packet at the exit does
+  typedef struct packed {
+    logic forward;
+    logic row_xor;
+    logic [2:0] row_slot;
+    logic col_xor;
+    logic [2:0] col_slot;
+    logic [15:0] seq;
+    logic [15:0] length;
+    logic notify;
+    logic done_report;
+    packet_start_t start;
+  } exit_decision_t;
+
+  // delay line
+  logic [DELAY-1:0] delay_valid;
+  logic [DELAY-1:0] delay_start;
+  record_word_t delay_word [DELAY];
+
+  // lookup pipeline stages
+  logic [11:1] stage_valid;
+  packet_info_t stage_1;
+  packet_info_t stage_2;
+  packet_info_t stage_3;
+  packet_info_t stage_4;
+  packet_info_t stage_5;
+  packet_info_t stage_6;
+  packet_info_t stage_7;
+  packet_info_t stage_8;
+  packet_info_t stage_9;
+  packet_info_t stage_10;
+  packet_info_t stage_11;
+  logic entering_valid;
+  logic start;
+  packet_info_t entering;
+  logic [11:0] distance;
+  logic [11:0] distance_3;
+  logic [11:0] distance_4;
+  logic [11:0] quotient;
+  logic [12:0] multiple;
+  logic [12:0] remainder;
+  logic [8:0] matrix_offset_6;
+  logic [8:0] matrix_offset_7;
+  logic [8:0] matrix_offset_8;
+  logic [4:0] row_7;
+  logic [4:0] row_8;
+  logic [9:0] row_multiple;
+  logic [15:0] before_matrix_row;
+  logic [4:0] row_9;
+  logic [4:0] column_9;
+  logic [15:0] row_base;
+  logic [15:0] column_base;
+  group_lookup_t lookup_next;
+  exit_decision_t decision_next;
+  exit_decision_t decision_exit;
+  exit_decision_t decision_current;
+  exit_decision_t decision_word;
+  logic leaving_valid;
+  logic leaving_start;
+  record_word_t leaving_word;
+  logic [15:0] count_next;
+  logic [15:0] last_keep;
+
+  // Start a packet at its record word 0, or take an injected lookup
+  assign start = record_valid && header_valid;
+  assign inject_ready = !start;
+
+  assign entering_valid = start || inject_valid;
+
+  always_comb begin
+    entering = '0;
+    if (start) begin
+      entering.purpose = (header.kind == KIND_MEDIA) ? LOOKUP_MEDIA : LOOKUP_FEC;
+      entering.init_drop = init_busy;
+      entering.seq = header.seq;
+      entering.map_seq = (header.kind == KIND_MEDIA) ? header.seq : header.snbase;
+      entering.offset = 5'(header.offset);
+      entering.na = 5'(header.na);
+      entering.length = header.length;
+      entering.too_long = header.too_long;
+      entering.words = header.too_long ? 8'd128 : 8'(9'd1 + 9'((17'(header.length) + 17'd15) >> 4));
+      entering.skip_set = header.kind == KIND_COL_FEC;
+    end else if (inject_valid) begin
+      entering.purpose = inject_purpose;
+      entering.seq = inject_seq;
+      entering.map_seq = inject_seq;
+      entering.skip_set = inject_set;
+    end
+  end
+
+  // Reserve the bank that the decision reads three cycles on
+  assign decide_reserve = start && (header.kind == KIND_MEDIA) && !init_busy;
+  assign decide_reserve_bank = header.seq[1:0];
+
+  // Delay the record words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_valid <= '0;
+      delay_start <= '0;
+    end else begin
+      delay_valid <= {delay_valid[DELAY-2:0], record_valid};
+      delay_start <= {delay_start[DELAY-2:0], start};
+    end
+    delay_word[0] <= record;
+    for (int position = 1; position < DELAY; position++) begin
+      delay_word[position] <= delay_word[position - 1];
+    end
+  end
+
+  // Carry each packet beside its words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[10:1], entering_valid};
+    end
+
+    // stage 1: capture
+    stage_1 <= entering;
+
+    // stage 2: check the window and the matrix
+    stage_2 <= stage_1;
+    stage_2.fec_far <= window_started && ((stage_1.map_seq - window_head) > 16'd64)
+                        && (((window_head - stage_1.map_seq) == 16'd0)
+                            || ((window_head - stage_1.map_seq) > 16'd1024));
+    stage_2.fits <= ((stage_1.purpose == LOOKUP_FEC) && !stage_1.skip_set)
+                     ? (stage_1.na == matrix.columns)
+                     : ((stage_1.offset == matrix.columns) && (stage_1.na == matrix.rows));
+    stage_2.map_ok <= matrix.valid && ((stage_1.map_seq - matrix.base) < 16'd4096)
+                       && (matrix.protect_all || ((stage_1.map_seq - matrix.protect_start) < 16'h8000));
+    stage_2.generation <= matrix.generation;
+    distance <= 12'(stage_1.map_seq - matrix.base);
+
+    // stage 3: estimate the quotient by the matrix size, at most one too small
+    stage_3 <= stage_2;
+    quotient <= 12'((24'(distance) * 24'(matrix.size_reciprocal)) >> 12);
+    distance_3 <= distance;
+
+    // stage 4: multiply back
+    stage_4 <= stage_3;
+    multiple <= 13'(21'(quotient) * 21'(matrix.size));
+    distance_4 <= distance_3;
+
+    // stage 5: remainder, at most one matrix too large
+    stage_5 <= stage_4;
+    remainder <= 13'(distance_4) - multiple;
+
+    // stage 6: offset in the matrix
+    stage_6 <= stage_5;
+    matrix_offset_6 <= (remainder >= 13'(matrix.size)) ? 9'(remainder - 13'(matrix.size)) : 9'(remainder);
+
+    // stage 7: take the sequence table's answer, then the row by the column reciprocal
+    stage_7 <= stage_6;
+    if (result_valid && (result.op == OP_DECIDE)) begin
+      stage_7.outcome <= result.outcome;
+      stage_7.stored <= result.stored;
+    end else begin
+      stage_7.outcome <= OUTCOME_NONE;
+      stage_7.stored <= 1'b0;
+    end
+    matrix_offset_7 <= matrix_offset_6;
+    row_7 <= 5'((23'(matrix_offset_6) * 23'(matrix.column_reciprocal)) >> 13);
+
+    // stage 8: row and its first column
+    stage_8 <= stage_7;
+    matrix_offset_8 <= matrix_offset_7;
+    row_8 <= row_7;
+    row_multiple <= 10'(row_7) * 10'(matrix.columns);
+    before_matrix_row <= stage_7.map_seq - 16'(matrix_offset_7);
+
+    // stage 9: column and the two group bases
+    stage_9 <= stage_8;
+    row_9 <= row_8;
+    column_9 <= 5'(10'(matrix_offset_8) - row_multiple);
+    row_base <= stage_8.map_seq - 16'(5'(10'(matrix_offset_8) - row_multiple));
+    column_base <= before_matrix_row + 16'(5'(10'(matrix_offset_8) - row_multiple));
+
+    // stage 10: lookup register
+    stage_10 <= stage_9;
+    lookup <= lookup_next;
+
+    // stage 11: lookup result
+    stage_11 <= stage_10;
+  end
+
+  // Build the group lookup
+  always_comb begin
+    logic mapped;
+    logic accepted;
+    mapped = stage_9.map_ok && (stage_9.generation == matrix.generation);
+    accepted = (stage_9.outcome == OUTCOME_DONE) && !stage_9.init_drop;
+    lookup_next = '0;
+    lookup_next.purpose = stage_9.purpose;
+    lookup_next.too_long = stage_9.too_long;
+    lookup_next.words = stage_9.words;
+    lookup_next.skip_set = stage_9.skip_set;
+    lookup_next.row.base = row_base;
+    lookup_next.row.stride = 5'd1;
+    lookup_next.row.size = matrix.columns;
+    lookup_next.row.member = column_9;
+    lookup_next.col.base = column_base;
+    lookup_next.col.stride = matrix.columns;
+    lookup_next.col.size = matrix.rows;
+    lookup_next.col.member = row_9;
+    case (stage_9.purpose)
+      LOOKUP_MEDIA: begin
+        lookup_next.row.valid = mapped && accepted && !stage_9.stored;
+        lookup_next.col.valid = mapped && accepted && !stage_9.stored;
+        lookup_next.may_open = 1'b1;
+        lookup_next.may_xor = !stage_9.too_long;
+      end
+      LOOKUP_FEC: begin
+        lookup_next.may_open = matrix.valid && stage_9.fits && stage_9.map_ok;
+        lookup_next.may_xor = !stage_9.too_long;
+        if (stage_9.skip_set) begin
+          lookup_next.col.valid = !stage_9.init_drop && !stage_9.fec_far;
+          lookup_next.col.base = stage_9.map_seq;
+          lookup_next.col.stride = stage_9.offset;
+          lookup_next.col.size = stage_9.na;
+          lookup_next.col.member = '0;
+        end else begin
+          lookup_next.row.valid = !stage_9.init_drop && !stage_9.fec_far;
+          lookup_next.row.base = stage_9.map_seq;
+          lookup_next.row.stride = stage_9.offset;
+          lookup_next.row.size = stage_9.na;
+          lookup_next.row.member = '0;
+        end
+      end
+      default: begin
+        lookup_next.row.valid = mapped;
+        lookup_next.col.valid = mapped;
+      end
+    endcase
+  end
+
+  assign lookup_valid = stage_valid[10];
+
+  // Decide what the packet's words do, and count the packet
+  always_comb begin
+    decision_next = '0;
+    count_next = '0;
+    decision_next.seq = stage_11.seq;
+    decision_next.length = stage_11.length;
+    decision_next.start.seq = stage_11.map_seq;
+    decision_next.start.offset = stage_11.offset;
+    decision_next.start.na = stage_11.na;
+    decision_next.start.row_slot = lookup_result.row_slot;
+    decision_next.start.row_member = lookup_result.row_member;
+    decision_next.start.col_slot = lookup_result.col_slot;
+    decision_next.start.col_member = lookup_result.col_member;
+    decision_next.row_slot = lookup_result.row_slot;
+    decision_next.col_slot = lookup_result.col_slot;
+    if (stage_valid[11] && (stage_11.purpose == LOOKUP_MEDIA)) begin
+      if (stage_11.init_drop) begin
+        count_next[COUNT_INIT] = 1'b1;
+      end else begin
+        case (stage_11.outcome)
+          OUTCOME_DONE: begin
+            count_next[COUNT_MEDIA] = 1'b1;
+            count_next[COUNT_TOO_LONG] = stage_11.too_long;
+            decision_next.forward = 1'b1;
+            decision_next.notify = 1'b1;
+            decision_next.row_xor = lookup_result.row_xor;
+            decision_next.col_xor = lookup_result.col_xor;
+            decision_next.start.kind = PACKET_MEDIA;
+            decision_next.start.row_xor = lookup_result.row_xor;
+            decision_next.start.col_xor = lookup_result.col_xor;
+          end
+          OUTCOME_DUPLICATE: begin
+            count_next[COUNT_DUPLICATE] = 1'b1;
+          end
+          OUTCOME_FAR: begin
+            count_next[COUNT_OUTSIDE] = 1'b1;
+            decision_next.notify = 1'b1;
+            decision_next.done_report = 1'b1;
+            decision_next.start.kind = PACKET_FAR;
+          end
+          default: begin
+            count_next[COUNT_OUTSIDE] = 1'b1;
+          end
+        endcase
+      end
+    end else if (stage_valid[11] && (stage_11.purpose == LOOKUP_FEC)) begin
+      if (stage_11.init_drop) begin
+        count_next[COUNT_INIT] = 1'b1;
+      end else if (stage_11.fec_far) begin
+        count_next[COUNT_OUTSIDE] = 1'b1;
+      end else begin
+        count_next[COUNT_DUPLICATE] = lookup_result.duplicate;
+        count_next[COUNT_FEC] = !lookup_result.duplicate;
+        decision_next.notify = 1'b1;
+        decision_next.done_report = 1'b1;
+        decision_next.start.kind = stage_11.skip_set ? PACKET_COL_FEC : PACKET_ROW_FEC;
+        decision_next.start.mismatch = matrix.valid && !stage_11.fits
+                                       && !(stage_11.skip_set ? lookup_result.col_found : lookup_result.row_found);
+        if (stage_11.skip_set) begin
+          decision_next.col_xor = lookup_result.col_xor;
+          decision_next.start.col_xor = lookup_result.col_xor;
+        end else begin
+          decision_next.row_xor = lookup_result.row_xor;
+          decision_next.start.row_xor = lookup_result.row_xor;
+        end
+      end
+    end
+  end
+
+  // Register the decision and the counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision_exit <= '0;
+      media_high_valid <= 1'b0;
+      media_high <= '0;
+    end else begin
+      decision_exit <= decision_next;
+      if (stage_valid[11] && (stage_11.purpose == LOOKUP_MEDIA) && !stage_11.init_drop
+          && (stage_11.outcome == OUTCOME_DONE)) begin
+        if (!media_high_valid || ((stage_11.seq - media_high) < 16'h8000)) begin
+          media_high <= stage_11.seq;
+        end
+        media_high_valid <= 1'b1;
+      end
+    end
+  end
+
+  // Keep the packet's decision for its later words
+  assign leaving_valid = delay_valid[DELAY-1];
+  assign leaving_start = delay_start[DELAY-1];
+  assign leaving_word = delay_word[DELAY-1];
+  assign decision_word = leaving_start ? decision_exit : decision_current;
+  assign last_keep = (decision_word.length[3:0] == 4'd0) ? 16'hffff
+                     : 16'((17'd1 << decision_word.length[3:0]) - 17'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decision_current <= '0;
+    end else if (leaving_valid && leaving_start) begin
+      decision_current <= decision_exit;
+    end
+  end
+
+  // Send each word to the parity store and the egress
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      beat0_valid <= 1'b0;
+      packet_start_valid <= 1'b0;
+      packet_done_valid <= 1'b0;
+      packet_done_good <= 1'b0;
+      count_event <= '0;
+    end else begin
+      update_valid <= leaving_valid && (decision_word.row_xor || decision_word.col_xor);
+      beat0_valid <= leaving_valid && decision_word.forward;
+      packet_start_valid <= leaving_valid && leaving_start && decision_word.notify;
+      packet_done_valid <= leaving_valid && leaving_word.last && decision_word.done_report;
+      packet_done_good <= !leaving_word.err;
+      count_event <= count_next;
+      count_event[COUNT_ERROR] <= leaving_valid && leaving_word.last && leaving_word.err;
+    end
+    update.data <= leaving_word.data;
+    update.index <= leaving_word.index;
+    update.row_en <= decision_word.row_xor;
+    update.row_slot <= decision_word.row_slot;
+    update.col_en <= decision_word.col_xor;
+    update.col_slot <= decision_word.col_slot;
+    beat0.data <= leaving_word.data;
+    beat0.keep <= (leaving_word.last && !leaving_start && (decision_word.length != 16'd0)) ? last_keep : 16'hffff;
+    beat0.last <= leaving_word.last;
+    beat0.err <= leaving_word.last && leaving_word.err;
+    beat0.lost <= 1'b0;
+    beat0.recovered <= 1'b0;
+    beat0.seq <= decision_word.seq;
+    packet_start <= decision_word.start;
+  end
+
+  // Issue the sequence table read three cycles after the header
+  assign decide_valid = stage_valid[3] && (stage_3.purpose == LOOKUP_MEDIA) && !stage_3.init_drop;
+  assign decide_seq = stage_3.seq;
+
+endmodule

@@ -1,0 +1,139 @@
+// Loss marker reporting
+module loss_reporter
+  import harq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic result_valid,
+  input  seq_result_t result,
+  input  logic skipped_valid,
+  output logic skipped_ready,
+  input  loss_marker_t skipped,
+  output logic loss_ready,
+  output logic marker_valid,
+  input  logic marker_ready,
+  output loss_marker_t marker,
+  output logic lost_valid,
+  output logic [15:0] lost_seq,
+  input  logic lost_taken,
+  output logic lost_pulse
+);
+
+  localparam int DEPTH = 8;
+  localparam logic [2:0] HOLD_CYCLES = 3'd7;
+
+  // declarations waiting for the coalescer
+  loss_marker_t queue [DEPTH];
+  loss_marker_t queue_entry;
+  logic [3:0] queue_count;
+  logic [2:0] queue_read;
+  logic [2:0] queue_write;
+  logic push_result;
+  logic push_skipped;
+  logic pop;
+  loss_marker_t head;
+
+  // run being coalesced
+  logic run_valid;
+  loss_marker_t run;
+  logic [2:0] run_idle;
+  logic extend;
+  logic flush;
+
+  // numbers still to count
+  logic [16:0] lost_pending;
+
+  // Queue each declaration
+  assign push_result = result_valid && result.lost;
+  assign skipped_ready = !push_result && (queue_count < 4'(DEPTH));
+  assign push_skipped = skipped_valid && skipped_ready;
+  assign loss_ready = queue_count <= 4'd3;
+  assign head = queue[queue_read];
+  assign queue_entry.seq = push_result ? result.lost_seq : skipped.seq;
+  assign queue_entry.count = push_result ? 11'd1 : skipped.count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
+    end else begin
+      queue_count <= queue_count + 4'(push_result || push_skipped) - 4'(pop);
+      if (push_result || push_skipped) begin
+        queue_write <= queue_write + 3'd1;
+      end
+      if (pop) begin
+        queue_read <= queue_read + 3'd1;
+      end
+    end
+    if (push_result || push_skipped) begin
+      queue[queue_write] <= queue_entry;
+    end
+  end
+
+  // Extend the run with the next declaration, or send the run as a marker
+  assign extend = run_valid && (queue_count != 4'd0) && (head.seq == (run.seq + 16'(run.count)))
+                  && ((12'(run.count) + 12'(head.count)) <= 12'd2047);
+  assign flush = run_valid && !extend && (!marker_valid || marker_ready)
+                 && ((queue_count != 4'd0) || (run_idle == HOLD_CYCLES));
+  assign pop = (queue_count != 4'd0) && (extend || !run_valid || flush);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_valid <= 1'b0;
+      run <= '0;
+      run_idle <= '0;
+      marker_valid <= 1'b0;
+      marker <= '0;
+    end else begin
+      if (marker_valid && marker_ready) begin
+        marker_valid <= 1'b0;
+      end
+      if (flush) begin
+        marker_valid <= 1'b1;
+        marker <= run;
+        run_valid <= 1'b0;
+      end
+      if (pop) begin
+        run_valid <= 1'b1;
+        run_idle <= '0;
+        if (extend) begin
+          run.count <= run.count + head.count;
+        end else begin
+          run <= head;
+        end
+      end else if (run_valid && (run_idle != HOLD_CYCLES)) begin
+        run_idle <= run_idle + 3'd1;
+      end
+    end
+  end
+
+  // Count every lost number, one a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_pending <= '0;
+      lost_pulse <= 1'b0;
+    end else begin
+      lost_pending <= lost_pending + 17'(push_result) + (push_skipped ? 17'(skipped.count) : 17'd0)
+                      - 17'(lost_pending != 17'd0);
+      lost_pulse <= lost_pending != 17'd0;
+    end
+  end
+
+  // Offer single lost numbers for their groups to be released
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_valid <= 1'b0;
+      lost_seq <= '0;
+    end else begin
+      if (lost_taken) begin
+        lost_valid <= 1'b0;
+      end
+      if (push_result && (!lost_valid || lost_taken)) begin
+        lost_valid <= 1'b1;
+        lost_seq <= result.lost_seq;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1044 @@
+// Recover-or-request controller
+module recovery_ctrl
+  import harq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic init_busy,
+  input  logic window_started,
+  input  logic [15:0] window_head,
+  input  logic media_high_valid,
+  input  logic [15:0] media_high,
+  output matrix_t matrix,
+  output logic matrix_known,
+  output logic [4:0] matrix_columns,
+  output logic [4:0] matrix_rows,
+  output logic inject_valid,
+  output logic [1:0] inject_purpose,
+  output logic [15:0] inject_seq,
+  output logic inject_set,
+  input  logic inject_ready,
+  input  logic lookup_valid,
+  input  group_lookup_t lookup,
+  output group_result_t lookup_result,
+  input  logic packet_start_valid,
+  input  packet_start_t packet_start,
+  input  logic packet_done_valid,
+  input  logic packet_done_good,
+  input  logic end_valid,
+  input  egress_end_t end_report,
+  output logic op_valid,
+  output seq_op_t op,
+  input  logic op_ready,
+  input  logic result_valid,
+  input  seq_result_t result,
+  input  logic expiry_valid,
+  output logic expiry_ready,
+  input  expiry_t expiry,
+  input  logic skipped_valid,
+  output logic skipped_ready,
+  input  loss_marker_t skipped,
+  output logic loss_ready,
+  output logic readout_valid,
+  input  logic readout_ready,
+  output readout_cmd_t readout,
+  output logic clear_valid,
+  input  logic clear_ready,
+  output clear_cmd_t clear,
+  input  logic clear_done,
+  input  logic clear_done_set,
+  input  logic [2:0] clear_done_slot,
+  output logic marker_valid,
+  input  logic marker_ready,
+  output loss_marker_t marker,
+  output logic nack_valid,
+  input  logic nack_ready,
+  output nack_req_t nack,
+  output logic [15:0] count_event
+);
+
+  // slot states
+  localparam logic [2:0] STATE_FREE = 3'd0;
+  localparam logic [2:0] STATE_OPEN = 3'd1;
+  localparam logic [2:0] STATE_UNRECOVERABLE = 3'd2;
+  localparam logic [2:0] STATE_RECOVERING = 3'd3;
+  localparam logic [2:0] STATE_RELEASED = 3'd4;
+  localparam logic [2:0] STATE_CLEARING = 3'd5;
+
+  // counter bits
+  localparam int COUNT_RECOVERED = 8;
+  localparam int COUNT_LOST = 10;
+  localparam int COUNT_UNRECOVERABLE = 13;
+  localparam int COUNT_REFUSED = 15;
+
+  localparam int PACKETS = 8;
+  localparam int OPS = 4;
+
+  typedef enum logic [3:0] {
+    RECOVER_IDLE,
+    RECOVER_HOLE,
+    RECOVER_SEQ,
+    RECOVER_OP,
+    RECOVER_RESULT,
+    RECOVER_MAP,
+    RECOVER_LOOKUP,
+    RECOVER_READ,
+    RECOVER_BUSY,
+    RECOVER_END
+  } recover_state_t;
+
+  // packet waiting for its end
+  typedef struct packed {
+    packet_start_t start;
+    logic done;
+    logic good;
+    logic delivered;
+  } packet_entry_t;
+
+  // group table
+  logic [2:0] slot_state [SLOTS];
+  logic [15:0] slot_base [SLOTS];
+  logic [4:0] slot_stride [SLOTS];
+  logic [4:0] slot_size [SLOTS];
+  logic [MEMBERS-1:0] slot_present [SLOTS];
+  logic [MEMBERS-1:0] slot_arriving [SLOTS];
+  logic [4:0] slot_holes [SLOTS];
+  logic [SLOTS-1:0] slot_parity;
+  logic [SLOTS-1:0] slot_parity_arriving;
+  logic [7:0] slot_longest [SLOTS];
+  logic [SLOTS-1:0] slot_wait;
+  logic [SLOTS-1:0] slot_stale;
+  logic [MEMBERS-1:0] size_mask [SLOTS];
+  logic [SLOTS-1:0] release_condition;
+  logic [SLOTS-1:0] release_pending;
+  logic [SLOTS-1:0] recover_ready;
+  logic [SLOTS-1:0] matchable;
+
+  // lookup effects on the table
+  logic [SLOTS-1:0] hit;
+  logic [SLOTS-1:0] first_free;
+  logic [SLOTS-1:0] member_free;
+  logic [1:0] key_on;
+  logic [MEMBERS-1:0] member_bit [2];
+  logic [1:0] found;
+  logic [2:0] found_slot [2];
+  logic [1:0] any_free;
+  logic [2:0] free_slot [2];
+  logic [1:0] later_arrived;
+  logic [1:0] latest_valid;
+  logic [15:0] latest_base [2];
+  localparam int REFUSED = 4;
+  logic [REFUSED-1:0] refused_valid [2];
+  logic [15:0] refused_base [2] [REFUSED];
+  logic [1:0] refused_next [2];
+  logic [1:0] refused_match;
+  logic [SLOTS-1:0] lookup_allocate;
+  logic [SLOTS-1:0] lookup_unrecoverable;
+  logic [SLOTS-1:0] lookup_arriving;
+  logic [SLOTS-1:0] lookup_parity_arriving;
+  logic [SLOTS-1:0] lookup_doom;
+  logic [SLOTS-1:0] lookup_complete;
+  logic [1:0] lookup_member_xor;
+  logic [1:0] lookup_refused;
+  logic [1:0] lookup_new_unrecoverable;
+  logic [1:0] lookup_latest;
+  logic [1:0] lookup_duplicate;
+  logic lookup_result_valid;
+  logic [1:0] history_generation;
+
+  // event effects on the table
+  logic event_recovery;
+  logic event_packet;
+  packet_entry_t event_entry;
+  logic [SLOTS-1:0] event_member_done;
+  logic [SLOTS-1:0] event_member_bad;
+  logic [4:0] event_member [SLOTS];
+  logic [SLOTS-1:0] event_parity_done;
+  logic [SLOTS-1:0] event_parity_bad;
+  logic [SLOTS-1:0] event_release;
+  logic [2:0] event_new_unrecoverable;
+
+  // packet queue and egress reports
+  packet_start_t packet_starts [PACKETS];
+  logic [PACKETS-1:0] packet_done;
+  logic [PACKETS-1:0] packet_good;
+  logic [PACKETS-1:0] packet_delivered;
+  packet_start_t report_start;
+  egress_end_t report_head;
+  logic [3:0] packet_read;
+  logic [3:0] packet_write;
+  logic [3:0] packet_count;
+  logic [3:0] packet_report;
+  logic [2:0] notice_index;
+  egress_end_t reports [4];
+  logic [1:0] report_read;
+  logic [1:0] report_write;
+  logic [2:0] report_count;
+  logic report_match;
+  logic report_skip;
+  logic packet_pop;
+
+  // operations for the sequence table
+  seq_op_t ops [OPS];
+  logic [1:0] ops_read;
+  logic [1:0] ops_write;
+  logic [2:0] ops_count;
+  logic ops_push;
+  seq_op_t ops_entry;
+  logic ops_grant;
+  logic op_load;
+  logic recover_op_valid;
+  logic recover_grant;
+  logic builder_op_valid;
+  seq_op_t builder_op;
+  logic builder_grant;
+
+  // recovery engine
+  recover_state_t recover_state;
+  logic [3:0] recover_slot;
+  logic recover_set;
+  logic recover_quiet;
+  logic recovery_pending;
+  logic [15:0] head_seen;
+  logic [5:0] tick_count;
+  logic [4:0] recover_member;
+  logic [15:0] recover_seq;
+  logic feedback_valid;
+  logic [2:0] feedback_slot;
+  logic [4:0] feedback_member;
+  logic [SLOTS-1:0] recover_start;
+  logic [SLOTS-1:0] recover_wait;
+  logic [SLOTS-1:0] recover_resolved;
+  logic [3:0] ready_pick;
+  logic [4:0] hole_member;
+  logic recovered_pulse;
+
+  // clearing
+  logic [SLOTS-1:0] clear_pick;
+  logic [SLOTS-1:0] clear_skip;
+  logic [SLOTS-1:0] clear_finished;
+  logic [3:0] released_pick;
+  logic released_any;
+  logic [3:0] stale_index;
+
+  // counters
+  logic [4:0] unrecoverable_flags;
+  logic [1:0] refused_flags;
+  logic [2:0] unrecoverable_pending;
+  logic [2:0] refused_pending;
+  logic lost_pulse;
+
+  // loss lookups
+  logic lost_valid;
+  logic [15:0] lost_seq;
+  logic lost_taken;
+
+  // learning
+  logic learn_valid;
+
+  // Learn the matrix from FEC packets that end well
+  matrix_learner u_learner (
+    .clk(clk),
+    .rst_n(rst_n),
+    .learn_valid(learn_valid),
+    .learn_column(event_entry.start.kind == PACKET_COL_FEC),
+    .learn_base(event_entry.start.seq),
+    .learn_offset(event_entry.start.offset),
+    .learn_na(event_entry.start.na),
+    .learn_mismatch(event_entry.start.mismatch),
+    .window_started(window_started),
+    .window_head(window_head),
+    .media_high_valid(media_high_valid),
+    .media_high(media_high),
+    .matrix(matrix),
+    .matrix_known(matrix_known),
+    .known_columns(matrix_columns),
+    .known_rows(matrix_rows)
+  );
+
+  // Build NACKs and loss declarations from expired entries
+  nack_builder u_builder (
+    .clk(clk),
+    .rst_n(rst_n),
+    .expiry_valid(expiry_valid),
+    .expiry_ready(expiry_ready),
+    .expiry(expiry),
+    .queue_room(nack_ready),
+    .hold(recovery_pending),
+    .loss_ready(loss_ready),
+    .op_valid(builder_op_valid),
+    .op(builder_op),
+    .op_ready(builder_grant),
+    .result_valid(result_valid),
+    .result(result),
+    .nack_valid(nack_valid),
+    .nack(nack)
+  );
+
+  // Report lost numbers by markers
+  loss_reporter u_losses (
+    .clk(clk),
+    .rst_n(rst_n),
+    .result_valid(result_valid),
+    .result(result),
+    .skipped_valid(skipped_valid),
+    .skipped_ready(skipped_ready),
+    .skipped(skipped),
+    .loss_ready(loss_ready),
+    .marker_valid(marker_valid),
+    .marker_ready(marker_ready),
+    .marker(marker),
+    .lost_valid(lost_valid),
+    .lost_seq(lost_seq),
+    .lost_taken(lost_taken),
+    .lost_pulse(lost_pulse)
+  );
+
+  // Find each slot's members and whether it is done with
+  always_comb begin
+    for (int g = 0; g < SLOTS; g++) begin
+      logic [MEMBERS-1:0] pending_arrival;
+      logic idle;
+      size_mask[g] = MEMBERS'((21'd1 << slot_size[g]) - 21'd1);
+      pending_arrival = slot_arriving[g] & ~slot_present[g];
+      idle = (slot_arriving[g] == '0) && !slot_parity_arriving[g];
+      release_condition[g] = idle && !((recover_state != RECOVER_IDLE) && (recover_slot == 4'(g)))
+                             && (((slot_state[g] == STATE_OPEN) && (((slot_holes[g] == 5'd0) && slot_parity[g])
+                                                                     || slot_stale[g]))
+                                 || (slot_state[g] == STATE_UNRECOVERABLE));
+      recover_ready[g] = (slot_state[g] == STATE_OPEN) && (slot_holes[g] == 5'd1) && slot_parity[g]
+                         && !slot_parity_arriving[g] && !slot_wait[g] && (pending_arrival == '0)
+                         && !release_condition[g] && !release_pending[g];
+      matchable[g] = ((slot_state[g] == STATE_OPEN) || (slot_state[g] == STATE_UNRECOVERABLE)
+                      || (slot_state[g] == STATE_RECOVERING)) && !release_pending[g];
+    end
+  end
+
+  // Compare the lookup with every slot of its set, and find the first free slot
+  always_comb begin
+    group_key_t key;
+    for (int set = 0; set < 2; set++) begin
+      key = (set == 1) ? lookup.col : lookup.row;
+      key_on[set] = lookup_valid && key.valid;
+      member_bit[set] = MEMBERS'(1) << key.member;
+      any_free[set] = 1'b0;
+      found_slot[set] = '0;
+      free_slot[set] = '0;
+      for (int slot = SET_SLOTS - 1; slot >= 0; slot--) begin
+        logic [3:0] g;
+        g = 4'(set * SET_SLOTS + slot);
+        hit[g] = key_on[set] && matchable[g] && (slot_base[g] == key.base) && (slot_stride[g] == key.stride)
+                 && (slot_size[g] == key.size);
+        member_free[g] = !slot_present[g][key.member] && !slot_arriving[g][key.member];
+        if (hit[g]) begin
+          found_slot[set] = 3'(slot);
+        end
+        if (slot_state[g] == STATE_FREE) begin
+          free_slot[set] = 3'(slot);
+        end
+      end
+      found[set] = 1'b0;
+      for (int slot = 0; slot < SET_SLOTS; slot++) begin
+        first_free[set * SET_SLOTS + slot] = (slot_state[set * SET_SLOTS + slot] == STATE_FREE) && !any_free[set];
+        any_free[set] = any_free[set] || (slot_state[set * SET_SLOTS + slot] == STATE_FREE);
+        found[set] = found[set] || hit[set * SET_SLOTS + slot];
+      end
+      refused_match[set] = 1'b0;
+      for (int entry = 0; entry < REFUSED; entry++) begin
+        if (refused_valid[set][entry] && (refused_base[set][entry] == key.base)) begin
+          refused_match[set] = 1'b1;
+        end
+      end
+      later_arrived[set] = latest_valid[set] && ((key.base - latest_base[set]) >= 16'h8000);
+    end
+  end
+
+  // Decide what the lookup does to each slot
+  always_comb begin
+    lookup_allocate = '0;
+    lookup_unrecoverable = '0;
+    lookup_arriving = '0;
+    lookup_parity_arriving = '0;
+    lookup_doom = '0;
+    lookup_complete = '0;
+    lookup_member_xor = '0;
+    lookup_refused = '0;
+    lookup_new_unrecoverable = '0;
+    lookup_latest = '0;
+    lookup_duplicate = '0;
+    for (int set = 0; set < 2; set++) begin
+      logic may_allocate;
+      case (lookup.purpose)
+        LOOKUP_MEDIA: begin
+          may_allocate = key_on[set] && !found[set] && !init_busy && !refused_match[set];
+          lookup_latest[set] = key_on[set];
+        end
+        LOOKUP_FEC: begin
+          may_allocate = key_on[set] && !found[set] && !init_busy && !refused_match[set] && lookup.may_open
+                         && lookup.may_xor && !later_arrived[set];
+        end
+        default: begin
+          may_allocate = 1'b0;
+        end
+      endcase
+      lookup_refused[set] = may_allocate && !any_free[set];
+      for (int slot = 0; slot < SET_SLOTS; slot++) begin
+        logic [3:0] g;
+        logic open;
+        g = 4'(set * SET_SLOTS + slot);
+        open = slot_state[g] == STATE_OPEN;
+        case (lookup.purpose)
+          LOOKUP_MEDIA: begin
+            if (hit[g] && lookup.too_long && open) begin
+              lookup_unrecoverable[g] = 1'b1;
+              lookup_new_unrecoverable[set] = 1'b1;
+            end
+            if (hit[g] && !lookup.too_long && (open || (slot_state[g] == STATE_RECOVERING)) && member_free[g]) begin
+              lookup_arriving[g] = 1'b1;
+              lookup_member_xor[set] = 1'b1;
+            end
+            if (first_free[g] && may_allocate) begin
+              lookup_allocate[g] = 1'b1;
+              lookup_unrecoverable[g] = lookup.too_long;
+              lookup_new_unrecoverable[set] = lookup_new_unrecoverable[set] || lookup.too_long;
+              lookup_arriving[g] = !lookup.too_long;
+              lookup_member_xor[set] = lookup_member_xor[set] || !lookup.too_long;
+            end
+          end
+          LOOKUP_FEC: begin
+            if (hit[g] && (slot_parity[g] || slot_parity_arriving[g])) begin
+              lookup_duplicate[set] = 1'b1;
+            end else if (hit[g] && open && lookup.may_xor) begin
+              lookup_parity_arriving[g] = 1'b1;
+              lookup_member_xor[set] = 1'b1;
+            end else if (hit[g] && open) begin
+              lookup_unrecoverable[g] = 1'b1;
+              lookup_new_unrecoverable[set] = 1'b1;
+            end
+            if (first_free[g] && may_allocate) begin
+              lookup_allocate[g] = 1'b1;
+              lookup_parity_arriving[g] = 1'b1;
+              lookup_member_xor[set] = 1'b1;
+            end
+          end
+          // A group whose only hole is the recovered packet is complete without its words, so it takes no feedback.
+          LOOKUP_RECOVERY: begin
+            if (hit[g] && (lookup.skip_set != 1'(set)) && open && member_free[g]) begin
+              if (slot_holes[g] == 5'd1) begin
+                lookup_complete[g] = 1'b1;
+              end else begin
+                lookup_arriving[g] = 1'b1;
+                lookup_member_xor[set] = 1'b1;
+              end
+            end
+          end
+          default: begin
+            if (hit[g] && open) begin
+              lookup_doom[g] = 1'b1;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // Register the lookup result and the per-set history
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_result_valid <= 1'b0;
+      lookup_result <= '0;
+      latest_valid <= '0;
+      history_generation <= '0;
+      for (int set = 0; set < 2; set++) begin
+        latest_base[set] <= '0;
+        refused_valid[set] <= '0;
+        refused_next[set] <= '0;
+      end
+    end else begin
+      lookup_result_valid <= lookup_valid;
+      lookup_result.purpose <= lookup.purpose;
+      lookup_result.row_found <= found[0];
+      lookup_result.row_xor <= lookup_member_xor[0];
+      lookup_result.row_slot <= found[0] ? found_slot[0] : free_slot[0];
+      lookup_result.row_member <= lookup.row.member;
+      lookup_result.col_found <= found[1];
+      lookup_result.col_xor <= lookup_member_xor[1];
+      lookup_result.col_slot <= found[1] ? found_slot[1] : free_slot[1];
+      lookup_result.col_member <= lookup.col.member;
+      lookup_result.duplicate <= lookup_duplicate != 2'b00;
+      for (int set = 0; set < 2; set++) begin
+        if (lookup_latest[set] && (!latest_valid[set] || !later_arrived[set])) begin
+          latest_valid[set] <= 1'b1;
+          latest_base[set] <= (set == 1) ? lookup.col.base : lookup.row.base;
+        end
+        if (lookup_refused[set]) begin
+          refused_valid[set][refused_next[set]] <= 1'b1;
+          refused_base[set][refused_next[set]] <= (set == 1) ? lookup.col.base : lookup.row.base;
+          refused_next[set] <= refused_next[set] + 2'd1;
+        end
+      end
+      history_generation <= matrix.generation;
+      if (history_generation != matrix.generation) begin
+        latest_valid <= '0;
+        refused_valid[0] <= '0;
+        refused_valid[1] <= '0;
+      end
+    end
+  end
+
+  // Take the next event: the oldest packet's end, else the end of a recovery
+  assign event_entry.start = packet_starts[packet_read[2:0]];
+  assign event_entry.done = packet_done[packet_read[2:0]];
+  assign event_entry.good = packet_good[packet_read[2:0]];
+  assign event_entry.delivered = packet_delivered[packet_read[2:0]];
+  assign packet_count = packet_write - packet_read;
+  assign event_packet = (packet_count != 4'd0) && event_entry.done
+                        && ((event_entry.start.kind == PACKET_ROW_FEC) || (event_entry.start.kind == PACKET_COL_FEC)
+                            || (ops_count != 3'(OPS)));
+  assign event_recovery = (recover_state == RECOVER_END) && !event_packet;
+  assign packet_pop = event_packet;
+  assign learn_valid = event_packet && event_entry.good
+                       && ((event_entry.start.kind == PACKET_ROW_FEC) || (event_entry.start.kind == PACKET_COL_FEC));
+
+  always_comb begin
+    logic [3:0] row_group;
+    logic [3:0] column_group;
+    logic [3:0] feedback_group;
+    event_member_done = '0;
+    event_member_bad = '0;
+    for (int g = 0; g < SLOTS; g++) begin
+      event_member[g] = '0;
+    end
+    event_parity_done = '0;
+    event_parity_bad = '0;
+    event_release = '0;
+    event_new_unrecoverable = '0;
+    row_group = 4'(event_entry.start.row_slot);
+    column_group = 4'(SET_SLOTS) + 4'(event_entry.start.col_slot);
+    feedback_group = recover_set ? 4'(feedback_slot) : (4'(SET_SLOTS) + 4'(feedback_slot));
+    if (event_recovery) begin
+      event_release[recover_slot] = 1'b1;
+      if (feedback_valid) begin
+        event_member_done[feedback_group] = 1'b1;
+        event_member[feedback_group] = feedback_member;
+      end
+    end else if (event_packet) begin
+      case (event_entry.start.kind)
+        PACKET_MEDIA: begin
+          if (event_entry.start.row_xor) begin
+            event_member_done[row_group] = event_entry.good;
+            event_member_bad[row_group] = !event_entry.good;
+            event_member[row_group] = event_entry.start.row_member;
+            event_new_unrecoverable[0] = !event_entry.good && (slot_state[row_group] == STATE_OPEN);
+          end
+          if (event_entry.start.col_xor) begin
+            event_member_done[column_group] = event_entry.good;
+            event_member_bad[column_group] = !event_entry.good;
+            event_member[column_group] = event_entry.start.col_member;
+            event_new_unrecoverable[1] = !event_entry.good && (slot_state[column_group] == STATE_OPEN);
+          end
+        end
+        PACKET_ROW_FEC: begin
+          if (event_entry.start.row_xor) begin
+            event_parity_done[row_group] = event_entry.good;
+            event_parity_bad[row_group] = !event_entry.good;
+            event_new_unrecoverable[2] = !event_entry.good && (slot_state[row_group] == STATE_OPEN);
+          end
+        end
+        PACKET_COL_FEC: begin
+          if (event_entry.start.col_xor) begin
+            event_parity_done[column_group] = event_entry.good;
+            event_parity_bad[column_group] = !event_entry.good;
+            event_new_unrecoverable[2] = !event_entry.good && (slot_state[column_group] == STATE_OPEN);
+          end
+        end
+        default: begin
+          event_member_done = '0;
+        end
+      endcase
+    end
+  end
+
+  // Queue the sequence table write of each packet end
+  always_comb begin
+    ops_push = 1'b0;
+    ops_entry = '0;
+    ops_entry.seq = event_entry.start.seq;
+    ops_entry.good = event_entry.good;
+    ops_entry.delivered = event_entry.delivered;
+    if (event_packet && (event_entry.start.kind == PACKET_MEDIA)) begin
+      ops_push = 1'b1;
+      ops_entry.op = OP_END;
+    end else if (event_packet && (event_entry.start.kind == PACKET_FAR)) begin
+      ops_push = 1'b1;
+      ops_entry.op = OP_FAR_END;
+    end
+  end
+
+  // Match egress reports to media packets in order
+  assign report_start = packet_starts[packet_report[2:0]];
+  assign report_head = reports[report_read];
+  assign report_skip = (packet_report != packet_write) && (report_start.kind != PACKET_MEDIA);
+  assign report_match = (packet_report != packet_write) && (report_start.kind == PACKET_MEDIA)
+                        && (report_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_read <= '0;
+      packet_write <= '0;
+      packet_report <= '0;
+      notice_index <= '0;
+      report_read <= '0;
+      report_write <= '0;
+      report_count <= '0;
+    end else begin
+      if (packet_start_valid) begin
+        packet_write <= packet_write + 4'd1;
+        if (packet_start.kind != PACKET_MEDIA) begin
+          notice_index <= packet_write[2:0];
+        end
+      end
+      if (packet_pop) begin
+        packet_read <= packet_read + 4'd1;
+      end
+      report_count <= report_count + 3'(end_valid) - 3'(report_match);
+      if (end_valid) begin
+        report_write <= report_write + 2'd1;
+      end
+      if (report_match) begin
+        report_read <= report_read + 2'd1;
+      end
+      // a packet taken before its report pointer reached it moves the pointer on
+      if (report_match || report_skip || (packet_pop && (packet_report == packet_read))) begin
+        packet_report <= packet_report + 4'd1;
+      end
+    end
+    if (end_valid) begin
+      reports[report_write] <= end_report;
+    end
+    if (packet_start_valid) begin
+      packet_starts[packet_write[2:0]] <= packet_start;
+      packet_done[packet_write[2:0]] <= packet_done_valid;
+      packet_good[packet_write[2:0]] <= packet_done_good;
+      packet_delivered[packet_write[2:0]] <= 1'b0;
+    end
+    if (packet_done_valid && !packet_start_valid) begin
+      packet_done[notice_index] <= 1'b1;
+      packet_good[notice_index] <= packet_done_good;
+    end
+    if (report_match) begin
+      packet_done[packet_report[2:0]] <= 1'b1;
+      packet_good[packet_report[2:0]] <= report_head.good;
+      packet_delivered[packet_report[2:0]] <= report_head.delivered;
+    end
+  end
+
+  // Queue packet-end operations, and grant the sequence table to one requester
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ops_read <= '0;
+      ops_write <= '0;
+      ops_count <= '0;
+    end else begin
+      ops_count <= ops_count + 3'(ops_push) - 3'(ops_grant);
+      if (ops_push) begin
+        ops_write <= ops_write + 2'd1;
+      end
+      if (ops_grant) begin
+        ops_read <= ops_read + 2'd1;
+      end
+    end
+    if (ops_push) begin
+      ops[ops_write] <= ops_entry;
+    end
+  end
+
+  assign recover_op_valid = recover_state == RECOVER_OP;
+  assign recover_quiet = !event_packet && !(expiry_valid && expiry_ready);
+  assign recovery_pending = (recover_ready != '0) || (recover_state == RECOVER_HOLE) || (recover_state == RECOVER_SEQ)
+                            || (recover_state == RECOVER_OP) || (recover_state == RECOVER_RESULT);
+  assign recover_set = recover_slot >= 4'(SET_SLOTS);
+
+  // Hold one operation for the sequence table: packet ends first, then the recovery, then the NACK builder
+  assign op_load = !op_valid || op_ready;
+  assign ops_grant = op_load && (ops_count != 3'd0);
+  assign recover_grant = op_load && (ops_count == 3'd0) && recover_op_valid;
+  assign builder_grant = op_load && (ops_count == 3'd0) && !recover_op_valid && builder_op_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+      op <= '0;
+    end else if (op_load) begin
+      op_valid <= ops_grant || recover_grant || builder_grant;
+      if (ops_grant) begin
+        op <= ops[ops_read];
+      end else if (recover_grant) begin
+        op <= '0;
+        op.op <= OP_RECOVER;
+        op.seq <= recover_seq;
+      end else begin
+        op <= builder_op;
+      end
+    end
+  end
+
+  // Pick a group that can recover, and its hole
+  always_comb begin
+    ready_pick = '0;
+    for (int g = SLOTS - 1; g >= 0; g--) begin
+      if (recover_ready[g]) begin
+        ready_pick = 4'(g);
+      end
+    end
+    hole_member = '0;
+    for (int member = MEMBERS - 1; member >= 0; member--) begin
+      if (!slot_present[recover_slot][member] && size_mask[recover_slot][member]) begin
+        hole_member = 5'(member);
+      end
+    end
+  end
+
+  // Inject the recovered packet's lookup first, then lost numbers
+  always_comb begin
+    inject_valid = 1'b0;
+    inject_purpose = LOOKUP_RECOVERY;
+    inject_seq = recover_seq;
+    inject_set = recover_set;
+    lost_taken = 1'b0;
+    if (recover_state == RECOVER_MAP) begin
+      inject_valid = 1'b1;
+    end else if (lost_valid) begin
+      inject_valid = 1'b1;
+      inject_purpose = LOOKUP_LOST;
+      inject_seq = lost_seq;
+      lost_taken = inject_ready;
+    end
+  end
+
+  // Run one recovery at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recover_state <= RECOVER_IDLE;
+      recover_slot <= '0;
+      recover_member <= '0;
+      recover_seq <= '0;
+      feedback_valid <= 1'b0;
+      feedback_slot <= '0;
+      feedback_member <= '0;
+      readout_valid <= 1'b0;
+      readout <= '0;
+      recovered_pulse <= 1'b0;
+    end else begin
+      recovered_pulse <= 1'b0;
+      case (recover_state)
+        RECOVER_IDLE: begin
+          if (recover_quiet && (recover_ready != '0)) begin
+            recover_slot <= ready_pick;
+            recover_state <= RECOVER_HOLE;
+          end
+        end
+
+        RECOVER_HOLE: begin
+          if (slot_state[recover_slot] != STATE_RECOVERING) begin
+            recover_state <= RECOVER_IDLE;
+          end else begin
+            recover_member <= hole_member;
+            recover_state <= RECOVER_SEQ;
+          end
+        end
+
+        RECOVER_SEQ: begin
+          recover_seq <= slot_base[recover_slot] + 16'(recover_member * slot_stride[recover_slot]);
+          recover_state <= RECOVER_OP;
+        end
+
+        RECOVER_OP: begin
+          if (recover_grant) begin
+            recover_state <= RECOVER_RESULT;
+          end
+        end
+
+        // the entry decides: recovered now, wait for the copy on its way, or give the group up
+        RECOVER_RESULT: begin
+          if (result_valid && (result.op == OP_RECOVER)) begin
+            if (result.outcome == OUTCOME_DONE) begin
+              recovered_pulse <= 1'b1;
+              recover_state <= RECOVER_MAP;
+            end else begin
+              recover_state <= RECOVER_IDLE;
+            end
+          end
+        end
+
+        RECOVER_MAP: begin
+          if (inject_ready) begin
+            recover_state <= RECOVER_LOOKUP;
+          end
+        end
+
+        RECOVER_LOOKUP: begin
+          if (lookup_result_valid && (lookup_result.purpose == LOOKUP_RECOVERY)) begin
+            if (recover_set) begin
+              feedback_valid <= lookup_result.row_xor;
+              feedback_slot <= lookup_result.row_slot;
+              feedback_member <= lookup_result.row_member;
+            end else begin
+              feedback_valid <= lookup_result.col_xor;
+              feedback_slot <= lookup_result.col_slot;
+              feedback_member <= lookup_result.col_member;
+            end
+            recover_state <= RECOVER_READ;
+          end
+        end
+
+        RECOVER_READ: begin
+          if (!readout_valid) begin
+            readout_valid <= 1'b1;
+            readout.set <= recover_set;
+            readout.slot <= recover_set ? 3'(recover_slot - 4'(SET_SLOTS)) : 3'(recover_slot);
+            readout.words <= slot_longest[recover_slot];
+            readout.seq <= recover_seq;
+            readout.feedback_en <= feedback_valid;
+            readout.feedback_slot <= feedback_slot;
+          end else if (readout_ready) begin
+            readout_valid <= 1'b0;
+            recover_state <= RECOVER_BUSY;
+          end
+        end
+
+        // the parity store holds ready low until every word and its feedback has gone
+        RECOVER_BUSY: begin
+          if (readout_ready) begin
+            recover_state <= RECOVER_END;
+          end
+        end
+
+        RECOVER_END: begin
+          if (event_recovery) begin
+            feedback_valid <= 1'b0;
+            recover_state <= RECOVER_IDLE;
+          end
+        end
+
+        default: begin
+          recover_state <= RECOVER_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Turn the recovery engine's steps into slot changes
+  always_comb begin
+    recover_start = '0;
+    recover_wait = '0;
+    recover_resolved = '0;
+    if ((recover_state == RECOVER_IDLE) && recover_quiet && (recover_ready != '0)) begin
+      recover_start[ready_pick] = 1'b1;
+    end
+    if ((recover_state == RECOVER_RESULT) && result_valid && (result.op == OP_RECOVER)
+        && (result.outcome != OUTCOME_DONE)) begin
+      recover_wait[recover_slot] = result.outcome == OUTCOME_WAIT;
+      recover_resolved[recover_slot] = result.outcome != OUTCOME_WAIT;
+    end
+  end
+
+  // Pick a released slot to clear
+  always_comb begin
+    released_any = 1'b0;
+    released_pick = '0;
+    for (int g = SLOTS - 1; g >= 0; g--) begin
+      if (slot_state[g] == STATE_RELEASED) begin
+        released_any = 1'b1;
+        released_pick = 4'(g);
+      end
+    end
+    clear_pick = '0;
+    clear_skip = '0;
+    clear_finished = '0;
+    if (released_any && !clear_valid) begin
+      if (slot_longest[released_pick] == 8'd0) begin
+        clear_skip[released_pick] = 1'b1;
+      end else begin
+        clear_pick[released_pick] = 1'b1;
+      end
+    end
+    if (clear_done) begin
+      clear_finished[clear_done_set ? (4'(SET_SLOTS) + 4'(clear_done_slot)) : 4'(clear_done_slot)] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+      clear <= '0;
+    end else begin
+      if (clear_valid && clear_ready) begin
+        clear_valid <= 1'b0;
+      end
+      if (clear_pick != '0) begin
+        clear_valid <= 1'b1;
+        clear.set <= released_pick >= 4'(SET_SLOTS);
+        clear.slot <= (released_pick >= 4'(SET_SLOTS)) ? 3'(released_pick - 4'(SET_SLOTS)) : 3'(released_pick);
+        clear.words <= slot_longest[released_pick];
+      end
+    end
+  end
+
+  // Update every slot: lookups, events, recovery, release and clearing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int g = 0; g < SLOTS; g++) begin
+        slot_state[g] <= STATE_FREE;
+        slot_present[g] <= '0;
+        slot_arriving[g] <= '0;
+        slot_holes[g] <= '0;
+      end
+      slot_parity <= '0;
+      slot_parity_arriving <= '0;
+      slot_wait <= '0;
+      slot_stale <= '0;
+      release_pending <= '0;
+      stale_index <= '0;
+      head_seen <= '0;
+      tick_count <= '0;
+    end else begin
+      for (int g = 0; g < SLOTS; g++) begin
+        logic [15:0] key_base;
+        logic [4:0] key_stride;
+        logic [4:0] key_size;
+        logic [MEMBERS-1:0] lookup_bit;
+        logic [MEMBERS-1:0] event_bit;
+        logic touched;
+        key_base = (g >= SET_SLOTS) ? lookup.col.base : lookup.row.base;
+        key_stride = (g >= SET_SLOTS) ? lookup.col.stride : lookup.row.stride;
+        key_size = (g >= SET_SLOTS) ? lookup.col.size : lookup.row.size;
+        lookup_bit = member_bit[(g >= SET_SLOTS) ? 1 : 0];
+        event_bit = MEMBERS'(1) << event_member[g];
+        touched = lookup_arriving[g] || lookup_parity_arriving[g] || lookup_complete[g] || event_member_done[g]
+                  || event_member_bad[g]
+                  || event_parity_done[g] || event_parity_bad[g];
+
+        // release one cycle after the slot was seen idle and untouched
+        release_pending[g] <= release_condition[g] && !touched && !lookup_allocate[g] && !lookup_unrecoverable[g]
+                              && !lookup_doom[g] && !recover_start[g] && !event_release[g];
+
+        // lookup
+        if (lookup_allocate[g]) begin
+          slot_state[g] <= lookup_unrecoverable[g] ? STATE_UNRECOVERABLE : STATE_OPEN;
+          slot_base[g] <= key_base;
+          slot_stride[g] <= key_stride;
+          slot_size[g] <= key_size;
+          slot_present[g] <= '0;
+          slot_arriving[g] <= lookup_arriving[g] ? lookup_bit : '0;
+          slot_holes[g] <= key_size;
+          slot_parity[g] <= 1'b0;
+          slot_parity_arriving[g] <= lookup_parity_arriving[g];
+          slot_longest[g] <= lookup_unrecoverable[g] ? 8'd0 : lookup.words;
+          slot_wait[g] <= 1'b0;
+          slot_stale[g] <= 1'b0;
+        end else begin
+          if (lookup_unrecoverable[g] || lookup_doom[g]) begin
+            slot_state[g] <= STATE_UNRECOVERABLE;
+          end
+          if (lookup_arriving[g] || lookup_parity_arriving[g]) begin
+            if (lookup.words > slot_longest[g]) begin
+              slot_longest[g] <= lookup.words;
+            end
+          end
+
+          // arriving and present members
+          slot_arriving[g] <= (slot_arriving[g] & ~((event_member_done[g] || event_member_bad[g]) ? event_bit : '0))
+                              | (lookup_arriving[g] ? lookup_bit : '0);
+          if (event_member_done[g] && !slot_present[g][event_member[g]]) begin
+            slot_present[g] <= slot_present[g] | event_bit;
+            slot_holes[g] <= slot_holes[g] - 5'd1;
+          end
+          if (lookup_complete[g]) begin
+            slot_present[g] <= slot_present[g] | lookup_bit;
+            slot_holes[g] <= 5'd0;
+          end
+          if (lookup_parity_arriving[g]) begin
+            slot_parity_arriving[g] <= 1'b1;
+          end
+          if (event_parity_done[g] || event_parity_bad[g]) begin
+            slot_parity_arriving[g] <= 1'b0;
+          end
+          if (event_parity_done[g]) begin
+            slot_parity[g] <= 1'b1;
+          end
+          if (touched || (head_seen != window_head) || (tick_count == 6'd0)) begin
+            slot_wait[g] <= 1'b0;
+          end
+
+          // recovery engine
+          if (recover_start[g] && !lookup_unrecoverable[g] && !lookup_doom[g]) begin
+            slot_state[g] <= STATE_RECOVERING;
+          end
+          if (recover_wait[g] && (slot_state[g] == STATE_RECOVERING)) begin
+            slot_state[g] <= STATE_OPEN;
+            slot_wait[g] <= !touched;
+          end
+          if (recover_resolved[g] && (slot_state[g] == STATE_RECOVERING)) begin
+            slot_state[g] <= STATE_UNRECOVERABLE;
+          end
+
+          // a member or parity that ended in error spoils the slot
+          if ((event_member_bad[g] || event_parity_bad[g])
+              && ((slot_state[g] == STATE_OPEN) || (slot_state[g] == STATE_RECOVERING))) begin
+            slot_state[g] <= STATE_UNRECOVERABLE;
+          end
+          if (event_release[g]) begin
+            slot_state[g] <= STATE_RELEASED;
+          end
+
+          // release and clearing
+          if (release_pending[g] && ((slot_state[g] == STATE_OPEN) || (slot_state[g] == STATE_UNRECOVERABLE))) begin
+            slot_state[g] <= STATE_RELEASED;
+          end
+          if (clear_pick[g]) begin
+            slot_state[g] <= STATE_CLEARING;
+          end
+          if (clear_skip[g] || (clear_finished[g] && (slot_state[g] == STATE_CLEARING))) begin
+            slot_state[g] <= STATE_FREE;
+          end
+        end
+      end
+
+      // let waiting groups try again when the head moves, and once a tick
+      head_seen <= window_head;
+      tick_count <= tick_count + 6'd1;
+
+      // check one slot a cycle for a first member that has left the window
+      stale_index <= stale_index + 4'd1;
+      if (!lookup_allocate[stale_index]) begin
+        slot_stale[stale_index] <= window_started && ((window_head - slot_base[stale_index]) > 16'd1024)
+                                   && ((window_head - slot_base[stale_index]) < 16'h8000);
+      end
+    end
+  end
+
+  // Count recoveries, losses, unrecoverable groups and refusals; take the flags one cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unrecoverable_flags <= '0;
+      refused_flags <= '0;
+      unrecoverable_pending <= '0;
+      refused_pending <= '0;
+      count_event <= '0;
+    end else begin
+      unrecoverable_flags <= {lookup_new_unrecoverable, event_new_unrecoverable};
+      refused_flags <= lookup_refused;
+      unrecoverable_pending <= unrecoverable_pending + 3'(unrecoverable_flags[0]) + 3'(unrecoverable_flags[1])
+                               + 3'(unrecoverable_flags[2]) + 3'(unrecoverable_flags[3]) + 3'(unrecoverable_flags[4])
+                               - 3'(unrecoverable_pending != 3'd0);
+      refused_pending <= refused_pending + 3'(refused_flags[0]) + 3'(refused_flags[1]) - 3'(refused_pending != 3'd0);
+      count_event <= '0;
+      count_event[COUNT_RECOVERED] <= recovered_pulse;
+      count_event[COUNT_LOST] <= lost_pulse;
+      count_event[COUNT_UNRECOVERABLE] <= unrecoverable_pending != 3'd0;
+      count_event[COUNT_REFUSED] <= refused_pending != 3'd0;
+    end
+  end
+
+endmodule

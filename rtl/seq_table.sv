@@ -1,0 +1,1024 @@
+// Sequence table
+module seq_table
+  import harq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  config_t cfg,
+  input  logic [19:0] deadline_interval,
+  input  logic decide_reserve,
+  input  logic [1:0] decide_reserve_bank,
+  input  logic decide_valid,
+  input  logic [15:0] decide_seq,
+  input  logic op_valid,
+  input  seq_op_t op,
+  output logic op_ready,
+  input  logic loss_ready,
+  output logic result_valid,
+  output seq_result_t result,
+  output logic expiry_valid,
+  input  logic expiry_ready,
+  output expiry_t expiry,
+  output logic skipped_valid,
+  input  logic skipped_ready,
+  output loss_marker_t skipped,
+  output logic window_started,
+  output logic [15:0] window_head,
+  output logic rtt_sample_valid,
+  output logic [19:0] rtt_sample,
+  output logic held_valid,
+  output logic [19:0] held_interval,
+  output logic advance_valid,
+  output logic [15:0] advance_passed,
+  output logic [15:0] advance_missed,
+  output logic init_busy
+);
+
+  typedef struct packed {
+    logic valid;
+    logic [5:0] tag;
+    logic arriving;
+    logic received;
+    logic recovered;
+    logic lost;
+    logic requested;
+    logic stored;
+    logic [3:0] retry;
+    logic [21:0] deadline;
+    logic [21:0] request_time;
+    logic [2:0] spare;
+  } entry_t;
+
+  // window position of a number, relative to the head
+  typedef struct packed {
+    logic ahead;
+    logic at_head;
+    logic in_window;
+    logic distant;
+    logic behind;
+    logic before_floor;
+  } position_t;
+
+  // operation in the read, capture and modify stages
+  typedef struct packed {
+    logic [2:0] op;
+    logic [15:0] seq;
+    logic good;
+    logic delivered;
+    logic named;
+    logic conflict;
+    position_t position;
+    logic in_flight;
+    logic flight_full;
+    logic [15:0] flush_head;
+  } stage_op_t;
+
+  // A pass reads one row more than the window, because the window need not start on a row.
+  // Five buffered rows hold an expired entry and the 16 entries that its mask can name.
+  localparam int SCAN_ROWS = 257;
+  localparam int LANE_DEPTH = 4;
+  localparam int BUFFER_ROWS = 5;
+
+  // time in ticks
+  logic [5:0] cycle_count;
+  logic [21:0] now;
+
+  // waits after 0 to 15 requests, as absolute deadlines
+  logic [3:0] wait_index;
+  logic [35:0] wait_shifted;
+  logic [19:0] wait_interval;
+  logic [3:0] wait_summed;
+  logic [3:0] wait_written;
+  logic [11:0] wait_low;
+  logic [10:0] wait_high_time;
+  logic [10:0] wait_high_interval;
+  logic [21:0] wait_deadline [16];
+
+  // window state
+  logic started;
+  logic [15:0] head;
+  logic [15:0] floor_seq;
+  logic floor_active;
+  logic [15:0] sweep_pointer;
+  logic flush_active;
+  logic [9:0] flush_index;
+  logic [15:0] flush_head;
+  logic candidate_valid;
+  logic [15:0] candidate;
+  logic [15:0] skip_seq;
+  logic [15:0] skip_end;
+  logic [15:0] skip_remaining;
+  localparam int FLIGHT = 8;
+  logic [FLIGHT-1:0] flight_valid;
+  logic [15:0] flight_seq [FLIGHT];
+  logic [2:0] flight_free;
+  logic read_in_flight;
+  logic sweep_hold;
+  logic skip_advance;
+  position_t read_position;
+  logic [15:0] read_gap;
+  logic [15:0] read_sweep_gap;
+  logic [15:0] read_candidate_gap;
+  logic [15:0] candidate_head_gap;
+  logic [15:0] candidate_sweep_gap;
+  logic confirm;
+  logic confirm_by_candidate;
+  logic [15:0] jump_seq;
+  logic [15:0] jump_gap;
+  logic [15:0] jump_sweep_gap;
+
+  // reset sweep
+  logic [8:0] init_row;
+
+  // banks
+  logic [3:0] bank_ce;
+  logic [3:0] bank_we;
+  logic [7:0] bank_address [4];
+  logic [63:0] bank_wdata [4];
+  logic [63:0] bank_rdata [4];
+
+  // issue
+  logic issue_valid;
+  stage_op_t issue_op;
+  logic [1:0] issue_bank;
+  logic [2:0] issue_history_valid;
+  logic [1:0] issue_history_bank [3];
+  logic [3:0] bank_writing;
+  logic [3:0] bank_reserved;
+  logic controller_bank_free;
+  logic sweep_pending;
+  logic sweep_bank_free;
+  logic flush_bank_free;
+  logic issue_controller;
+  logic issue_flush;
+  logic issue_sweep;
+  logic decide_conflict;
+
+  // read, capture and modify stages
+  logic read_valid;
+  stage_op_t read_op;
+  logic capture_valid;
+  stage_op_t capture_op;
+  entry_t capture_entry;
+  entry_t current;
+  logic current_expired;
+  logic match_write;
+  logic match_last;
+  entry_t updated;
+  logic write_needed;
+  seq_result_t modify_result;
+  logic modify_rtt_valid;
+  logic modify_held_valid;
+  logic timing_rtt_valid;
+  logic timing_held_valid;
+  logic [21:0] timing_request;
+  logic [21:0] timing_deadline;
+  logic [21:0] timing_now;
+
+  // write and last-written registers for forwarding
+  logic write_valid;
+  logic [9:0] write_index;
+  entry_t write_entry;
+  logic last_valid;
+  logic [9:0] last_index;
+  entry_t last_entry;
+
+  // scanner lanes
+  logic scan_active;
+  logic scan_start;
+  logic [15:0] lane_seq [4];
+  logic [8:0] lane_rows_left [4];
+  logic [3:0] lane_read;
+  logic [3:0] lane_capture_valid;
+  logic [15:0] lane_capture_seq [4];
+  logic [3:0] lane_classify_valid;
+  logic [15:0] lane_classify_seq [4];
+  logic [63:0] lane_classify_data [4];
+  logic [2:0] lane_in_flight [4];
+  logic [2:0] lane_fifo [4] [LANE_DEPTH];
+  logic [2:0] lane_count [4];
+  logic [2:0] lane_class [4];
+  logic [3:0] lane_push;
+  logic row_ready;
+  logic row_pop;
+
+  // expiry buffer, oldest row first
+  logic [2:0] buffer_rows;
+  logic [BUFFER_ROWS*4-1:0] buffer_pid;
+  logic [BUFFER_ROWS*4-1:0] buffer_named;
+  logic [BUFFER_ROWS*4-1:0] buffer_lose;
+  logic [BUFFER_ROWS*4-1:0] buffer_covered;
+  logic [15:0] buffer_seq;
+  logic [8:0] rows_to_buffer;
+  logic [3:0] row_pending;
+  logic [3:0] row_lose;
+  logic [3:0] row_pid;
+  logic [1:0] pending_lane;
+  logic buffer_full;
+  logic buffer_shift;
+  logic expiry_load;
+
+  // window position of a number
+  function automatic position_t position_of(input logic [15:0] seq, input logic [15:0] head_now,
+                                            input logic started_now, input logic [15:0] floor_now,
+                                            input logic floor_on);
+    logic [15:0] ahead_by;
+    logic [15:0] behind_by;
+    position_t position;
+    ahead_by = seq - head_now;
+    behind_by = head_now - seq;
+    position.ahead = !started_now || (ahead_by <= 16'd64);
+    position.at_head = started_now && (ahead_by == 16'd0);
+    position.in_window = started_now && (behind_by >= 16'd1) && (behind_by <= 16'd1024);
+    position.distant = started_now && !position.ahead && !position.in_window;
+    position.behind = started_now && (behind_by > 16'd1024) && !behind_by[15];
+    position.before_floor = started_now && floor_on && (seq - floor_now) >= 16'h8000;
+    return position;
+  endfunction
+
+  // deadline passed
+  function automatic logic expired(input logic [21:0] deadline, input logic [21:0] time_now);
+    return $signed(time_now - deadline) >= 0;
+  endfunction
+
+  // still wanted: neither received, recovered nor lost
+  function automatic logic missing(input logic valid, input logic received, input logic recovered, input logic lost);
+    return valid && !received && !recovered && !lost;
+  endfunction
+
+  // fresh entry for a number that the head passes
+  function automatic entry_t fresh(input logic [5:0] tag, input logic [21:0] deadline);
+    entry_t entry;
+    entry = '0;
+    entry.valid = 1'b1;
+    entry.tag = tag;
+    entry.deadline = deadline;
+    return entry;
+  endfunction
+
+  // Count ticks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+      now <= '0;
+    end else begin
+      cycle_count <= cycle_count + 6'd1;
+      if (cycle_count == 6'd63) begin
+        now <= now + 22'd1;
+      end
+    end
+  end
+
+  // Refresh one deadline of the wait table a cycle: shift and limit the interval, then add the time in two halves
+  assign wait_shifted = {16'b0, deadline_interval} << wait_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_index <= '0;
+    end else begin
+      wait_index <= wait_index + 4'd1;
+    end
+    wait_interval <= (wait_shifted[35:20] != 16'b0) ? 20'hfffff : wait_shifted[19:0];
+    wait_summed <= wait_index;
+    wait_low <= {1'b0, now[10:0]} + {1'b0, wait_interval[10:0]};
+    wait_high_time <= now[21:11];
+    wait_high_interval <= {2'b0, wait_interval[19:11]};
+    wait_written <= wait_summed;
+    wait_deadline[wait_written] <= {wait_high_time + wait_high_interval + 11'(wait_low[11]), wait_low[10:0]};
+  end
+
+  // SRAM banks, interleaved by the two low sequence bits
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    sram_256x64 u_bank (
+      .clk(clk),
+      .ce(bank_ce[bank]),
+      .we(bank_we[bank]),
+      .addr(bank_address[bank]),
+      .wdata(bank_wdata[bank]),
+      .rdata(bank_rdata[bank])
+    );
+  end
+
+  // Sweep every entry to zero after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_row <= '0;
+      init_busy <= 1'b1;
+    end else begin
+      if (init_busy) begin
+        init_row <= init_row + 9'd1;
+      end
+      if (init_row == 9'd255) begin
+        init_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Block a bank that is written this cycle or that a decision reads three cycles on
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_writing[bank] = issue_history_valid[2] && (issue_history_bank[2] == 2'(bank));
+      bank_reserved[bank] = bank_writing[bank] || (decide_reserve && (decide_reserve_bank == 2'(bank)));
+    end
+  end
+
+  assign controller_bank_free = !bank_reserved[op.seq[1:0]];
+  assign sweep_pending = started && (head != sweep_pointer) && !sweep_hold
+                         && !(read_valid && ((read_op.op == OP_FAR_END) || (read_op.op == OP_END)));
+  assign sweep_bank_free = !bank_reserved[sweep_pointer[1:0]];
+  assign flush_bank_free = !bank_reserved[flush_index[1:0]];
+  assign decide_conflict = bank_writing[decide_seq[1:0]];
+
+  // Choose one operation a cycle: decision, controller, flush, then sweep
+  always_comb begin
+    issue_controller = 1'b0;
+    issue_flush = 1'b0;
+    issue_sweep = 1'b0;
+    issue_valid = 1'b0;
+    issue_op = '0;
+    if (!init_busy) begin
+      if (decide_valid) begin
+        issue_valid = 1'b1;
+        issue_op.op = OP_DECIDE;
+        issue_op.seq = decide_seq;
+        issue_op.conflict = decide_conflict;
+      end else if (op_valid && controller_bank_free) begin
+        issue_controller = 1'b1;
+        issue_valid = 1'b1;
+        issue_op.op = op.op;
+        issue_op.seq = op.seq;
+        issue_op.good = op.good;
+        issue_op.delivered = op.delivered;
+        issue_op.named = op.named;
+      end else if (flush_active && flush_bank_free && loss_ready) begin
+        issue_flush = 1'b1;
+        issue_valid = 1'b1;
+        issue_op.op = OP_FLUSH;
+        issue_op.seq = {6'b0, flush_index};
+        issue_op.flush_head = flush_head;
+      end else if (sweep_pending && !flush_active && sweep_bank_free && loss_ready) begin
+        issue_sweep = 1'b1;
+        issue_valid = 1'b1;
+        issue_op.op = OP_SWEEP;
+        issue_op.seq = sweep_pointer;
+      end
+    end
+  end
+
+  assign op_ready = issue_controller;
+  assign issue_bank = issue_op.seq[1:0];
+
+  // Keep the banks of the last three issues
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_history_valid <= '0;
+    end else begin
+      issue_history_valid <= {issue_history_valid[1:0], issue_valid};
+    end
+    issue_history_bank[0] <= issue_bank;
+    issue_history_bank[1] <= issue_history_bank[0];
+    issue_history_bank[2] <= issue_history_bank[1];
+  end
+
+  // Place the operation in the window once it has been read, after every earlier head move
+  assign read_position = position_of(read_op.seq, head, started, floor_seq, floor_active);
+  assign read_gap = read_op.seq - head;
+  assign read_sweep_gap = read_op.seq - sweep_pointer;
+  assign read_candidate_gap = read_op.seq - candidate;
+  assign candidate_head_gap = candidate - head;
+  assign candidate_sweep_gap = candidate - sweep_pointer;
+
+  // A jump is confirmed by a packet within 64 of the candidate on either side, and goes to the higher
+  assign confirm = candidate_valid && started && ((read_candidate_gap <= 16'd64) || (read_candidate_gap >= 16'hffc0));
+  assign confirm_by_candidate = read_candidate_gap >= 16'h8000;
+  assign jump_seq = confirm_by_candidate ? candidate : read_op.seq;
+  assign jump_gap = confirm_by_candidate ? candidate_head_gap : read_gap;
+  assign jump_sweep_gap = confirm_by_candidate ? candidate_sweep_gap : read_sweep_gap;
+
+  // Packets accepted ahead of the head and not yet ended
+  always_comb begin
+    read_in_flight = 1'b0;
+    for (int entry = 0; entry < FLIGHT; entry++) begin
+      if (flight_valid[entry] && (flight_seq[entry] == read_op.seq)) begin
+        read_in_flight = 1'b1;
+      end
+    end
+    flight_free = '0;
+    for (int entry = FLIGHT - 1; entry >= 0; entry--) begin
+      if (!flight_valid[entry]) begin
+        flight_free = 3'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+    end else begin
+      for (int entry = 0; entry < FLIGHT; entry++) begin
+        if (capture_valid && (capture_op.op == OP_END) && (flight_seq[entry] == capture_op.seq)) begin
+          flight_valid[entry] <= 1'b0;
+        end
+      end
+      if (capture_valid && (capture_op.op == OP_DECIDE) && (modify_result.outcome == OUTCOME_DONE)
+          && capture_op.position.ahead) begin
+        flight_valid[flight_free] <= 1'b1;
+      end
+    end
+    if (capture_valid && (capture_op.op == OP_DECIDE) && capture_op.position.ahead) begin
+      flight_seq[flight_free] <= capture_op.seq;
+    end
+  end
+
+  // Move the head, the candidate and the sweep at each packet end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      head <= '0;
+      floor_seq <= '0;
+      floor_active <= 1'b0;
+      sweep_pointer <= '0;
+      sweep_hold <= 1'b0;
+      flush_active <= 1'b0;
+      flush_index <= '0;
+      flush_head <= '0;
+      candidate_valid <= 1'b0;
+      candidate <= '0;
+      skip_seq <= '0;
+      skip_end <= '0;
+      advance_valid <= 1'b0;
+      advance_passed <= '0;
+      advance_missed <= '0;
+    end else begin
+      logic skip_add;
+      logic [15:0] skip_to;
+      skip_add = 1'b0;
+      skip_to = '0;
+      advance_valid <= 1'b0;
+      sweep_hold <= 1'b0;
+
+      // numbers that never enter the table
+      if (skip_advance) begin
+        skip_seq <= skip_seq + 16'(skipped.count);
+      end
+
+      if (issue_sweep) begin
+        sweep_pointer <= sweep_pointer + 16'd1;
+      end
+
+      if (issue_flush) begin
+        flush_index <= flush_index + 10'd1;
+        if (flush_index == 10'd1023) begin
+          flush_active <= 1'b0;
+        end
+      end
+
+      if (floor_active && ((head - floor_seq) > 16'd1024)) begin
+        floor_active <= 1'b0;
+      end
+
+      // good end of an accepted packet
+      if (read_valid && (read_op.op == OP_END) && read_op.good) begin
+        candidate_valid <= 1'b0;
+        if (!started) begin
+          started <= 1'b1;
+          head <= read_op.seq + 16'd1;
+          floor_seq <= read_op.seq + 16'd1;
+          floor_active <= 1'b1;
+          sweep_pointer <= read_op.seq + 16'd1;
+        end else if (read_position.ahead) begin
+          head <= read_op.seq + 16'd1;
+          advance_valid <= 1'b1;
+          advance_passed <= read_gap + 16'd1;
+          advance_missed <= read_gap;
+
+          // numbers that the sweep has not reached when they leave the window never enter it
+          if ((read_sweep_gap >= 16'd1024) && (read_sweep_gap < 16'h8000)) begin
+            sweep_pointer <= read_op.seq - 16'd1023;
+            sweep_hold <= 1'b1;
+            skip_add = 1'b1;
+            skip_to = read_op.seq - 16'd1023;
+          end
+        end
+      end
+
+      // end of a packet that was far from the head
+      if (read_valid && (read_op.op == OP_FAR_END)) begin
+        if (!read_op.good) begin
+          candidate_valid <= 1'b0;
+        end else if (confirm) begin
+          candidate_valid <= 1'b0;
+          head <= jump_seq + 16'd1;
+          sweep_hold <= 1'b1;
+          if (jump_gap < 16'h8000) begin
+            advance_valid <= 1'b1;
+            advance_passed <= jump_gap + 16'd1;
+            advance_missed <= jump_gap + 16'd1;
+            if ((jump_sweep_gap >= 16'd1024) && (jump_sweep_gap < 16'h8000)) begin
+              sweep_pointer <= jump_seq - 16'd1023;
+              skip_add = 1'b1;
+              skip_to = jump_seq - 16'd1023;
+            end
+          end else begin
+            floor_seq <= jump_seq + 16'd1;
+            floor_active <= 1'b1;
+            sweep_pointer <= jump_seq + 16'd1;
+            flush_active <= 1'b1;
+            flush_index <= '0;
+            flush_head <= head;
+            skip_add = head != sweep_pointer;
+            skip_to = head;
+          end
+        end else begin
+          candidate_valid <= 1'b1;
+          candidate <= read_op.seq;
+        end
+      end
+
+      // A second range joins one that is still being reported.
+      if (skip_add) begin
+        skip_end <= skip_to;
+        if (skip_seq == skip_end) begin
+          skip_seq <= sweep_pointer;
+        end
+      end
+    end
+  end
+
+  // Hand skipped numbers to the controller in runs of at most 2047
+  assign skip_remaining = skip_end - skip_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skipped_valid <= 1'b0;
+      skipped <= '0;
+      skip_advance <= 1'b0;
+    end else begin
+      skip_advance <= 1'b0;
+      if (skipped_valid && skipped_ready) begin
+        skipped_valid <= 1'b0;
+      end
+      if (!skipped_valid && !skip_advance && (skip_remaining != 16'd0)) begin
+        skipped_valid <= 1'b1;
+        skipped.seq <= skip_seq;
+        skipped.count <= (skip_remaining > 16'd2047) ? 11'd2047 : 11'(skip_remaining);
+        skip_advance <= 1'b1;
+      end
+    end
+  end
+
+  assign window_started = started;
+  assign window_head = head;
+
+  // Drive the bank pins: reset sweep, write-back, operation read, scanner reads
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_ce[bank] = 1'b0;
+      bank_we[bank] = 1'b0;
+      bank_address[bank] = lane_seq[bank][9:2];
+      bank_wdata[bank] = write_entry;
+      if (init_busy) begin
+        bank_ce[bank] = 1'b1;
+        bank_we[bank] = 1'b1;
+        bank_address[bank] = init_row[7:0];
+        bank_wdata[bank] = '0;
+      end else if (write_valid && (write_index[1:0] == 2'(bank))) begin
+        bank_ce[bank] = 1'b1;
+        bank_we[bank] = 1'b1;
+        bank_address[bank] = write_index[9:2];
+      end else if (issue_valid && (issue_bank == 2'(bank))) begin
+        bank_ce[bank] = 1'b1;
+        bank_address[bank] = issue_op.seq[9:2];
+      end else if (lane_read[bank]) begin
+        bank_ce[bank] = 1'b1;
+      end
+    end
+  end
+
+  // Read stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_valid;
+      capture_valid <= read_valid;
+    end
+    read_op <= issue_op;
+    capture_op <= read_op;
+    capture_op.position <= read_position;
+    capture_op.in_flight <= read_in_flight;
+    capture_op.flight_full <= flight_valid == '1;
+    capture_entry <= bank_rdata[read_op.seq[1:0]];
+  end
+
+  // Compare the read with the two writes it will miss one cycle early
+  always_ff @(posedge clk) begin
+    match_write <= capture_op.seq[9:0] == read_op.seq[9:0];
+    match_last <= write_index == read_op.seq[9:0];
+  end
+
+  // Forward the two writes that the read missed, and test the deadline of each candidate in parallel
+  always_comb begin
+    current = capture_entry;
+    current_expired = expired(capture_entry.deadline, now);
+    if (last_valid && match_last) begin
+      current = last_entry;
+      current_expired = expired(last_entry.deadline, now);
+    end
+    if (write_valid && match_write) begin
+      current = write_entry;
+      current_expired = expired(write_entry.deadline, now);
+    end
+  end
+
+  // Modify the entry
+  always_comb begin
+    logic match;
+    logic waiting;
+    logic unresolved;
+    logic limit_reached;
+    logic [15:0] entry_seq;
+    logic [15:0] flush_behind;
+    updated = current;
+    write_needed = 1'b0;
+    modify_result = '0;
+    modify_result.op = capture_op.op;
+    modify_result.seq = capture_op.seq;
+    modify_result.outcome = OUTCOME_NONE;
+    modify_result.stored = current.stored;
+    modify_rtt_valid = 1'b0;
+    modify_held_valid = 1'b0;
+    match = current.valid && (current.tag == capture_op.seq[15:10]);
+    waiting = match && missing(current.valid, current.received, current.recovered, current.lost) && !current.arriving;
+    unresolved = missing(current.valid, current.received, current.recovered, current.lost) && !current.arriving;
+    limit_reached = current.retry >= cfg.retry_limit;
+    entry_seq = {current.tag, capture_op.seq[9:0]};
+    flush_behind = capture_op.flush_head - entry_seq;
+    case (capture_op.op)
+      // A packet ahead of the head is only listed in flight, because its entry may still hold an open number
+      // inside the window. Inside the window, a free, missing or stored entry takes the packet.
+      OP_DECIDE: begin
+        if (capture_op.position.distant) begin
+          modify_result.outcome = OUTCOME_FAR;
+        end else if (capture_op.conflict) begin
+          modify_result.outcome = OUTCOME_OUTSIDE;
+        end else if (capture_op.position.ahead) begin
+          if (capture_op.in_flight) begin
+            modify_result.outcome = OUTCOME_DUPLICATE;
+          end else if (capture_op.flight_full) begin
+            modify_result.outcome = OUTCOME_OUTSIDE;
+          end else begin
+            modify_result.outcome = OUTCOME_DONE;
+            modify_result.stored = 1'b0;
+          end
+        end else if (match) begin
+          if (current.arriving || current.received || current.recovered) begin
+            modify_result.outcome = OUTCOME_DUPLICATE;
+          end else if (current.lost) begin
+            modify_result.outcome = OUTCOME_OUTSIDE;
+          end else begin
+            modify_result.outcome = OUTCOME_DONE;
+            updated.arriving = 1'b1;
+            write_needed = 1'b1;
+          end
+        end else begin
+          modify_result.outcome = OUTCOME_DONE;
+          modify_result.stored = 1'b0;
+          modify_result.lost = unresolved;
+          modify_result.lost_seq = entry_seq;
+          updated = fresh(capture_op.seq[15:10], wait_deadline[0]);
+          updated.arriving = 1'b1;
+          write_needed = 1'b1;
+        end
+      end
+      OP_END: begin
+        if (match) begin
+          modify_result.outcome = OUTCOME_DONE;
+          updated.arriving = 1'b0;
+          write_needed = 1'b1;
+          if (capture_op.good && capture_op.delivered) begin
+            updated.received = 1'b1;
+            if (current.retry == 4'd1) begin
+              modify_rtt_valid = 1'b1;
+            end
+          end else if (capture_op.good) begin
+            updated.stored = 1'b1;
+            updated.deadline = now;
+          end else if (capture_op.position.in_window) begin
+            updated.deadline = now;
+          end else begin
+            updated = '0;
+          end
+          if (!capture_op.good && capture_op.position.before_floor) begin
+            updated = '0;
+          end
+        end else if (capture_op.position.behind && !(capture_op.good && capture_op.delivered)) begin
+          modify_result.outcome = OUTCOME_DONE;
+          modify_result.lost = 1'b1;
+          modify_result.lost_seq = capture_op.seq;
+        end else if (capture_op.good && (capture_op.position.ahead || capture_op.position.in_window)) begin
+          modify_result.outcome = OUTCOME_DONE;
+          modify_result.lost = unresolved;
+          modify_result.lost_seq = entry_seq;
+          updated = fresh(capture_op.seq[15:10], now);
+          updated.received = capture_op.delivered;
+          updated.stored = !capture_op.delivered;
+          write_needed = 1'b1;
+        end
+      end
+      // Recover only a number inside the window whose entry is swept, missing and not on its way.
+      OP_RECOVER: begin
+        if (capture_op.position.behind) begin
+          modify_result.outcome = OUTCOME_RESOLVED;
+        end else if (!capture_op.position.in_window || !match) begin
+          modify_result.outcome = OUTCOME_WAIT;
+        end else if (current.received || current.lost) begin
+          modify_result.outcome = OUTCOME_RESOLVED;
+        end else if (current.recovered || current.arriving) begin
+          modify_result.outcome = OUTCOME_WAIT;
+        end else begin
+          modify_result.outcome = OUTCOME_DONE;
+          updated.recovered = 1'b1;
+          write_needed = 1'b1;
+        end
+      end
+      // The expired entry must still be past its deadline; a named one may also be waiting for its first request.
+      OP_NACK: begin
+        if (waiting && capture_op.position.in_window && !capture_op.position.before_floor && !limit_reached
+            && (current_expired || (capture_op.named && (current.retry == 4'd0)))) begin
+          modify_result.outcome = OUTCOME_DONE;
+          modify_held_valid = (current.retry != 4'd0);
+          updated.requested = 1'b1;
+          updated.retry = current.retry + 4'd1;
+          updated.deadline = wait_deadline[current.retry + 4'd1];
+          updated.request_time = now;
+          write_needed = 1'b1;
+        end
+      end
+      OP_LOSE: begin
+        if (waiting && capture_op.position.in_window && !capture_op.position.before_floor && limit_reached
+            && current_expired) begin
+          modify_result.outcome = OUTCOME_DONE;
+          modify_result.lost = 1'b1;
+          modify_result.lost_seq = capture_op.seq;
+          modify_held_valid = (current.retry != 4'd0);
+          updated.lost = 1'b1;
+          write_needed = 1'b1;
+        end
+      end
+      // An entry that a decision ahead of the head has already written keeps its state.
+      OP_SWEEP: begin
+        if (!match) begin
+          modify_result.outcome = OUTCOME_DONE;
+          modify_result.lost = unresolved;
+          modify_result.lost_seq = entry_seq;
+          updated = fresh(capture_op.seq[15:10], wait_deadline[0]);
+          write_needed = 1'b1;
+        end
+      end
+      OP_FLUSH: begin
+        if (current.valid && !current.arriving && (flush_behind >= 16'd1) && (flush_behind <= 16'd1024)) begin
+          modify_result.outcome = OUTCOME_DONE;
+          modify_result.lost = unresolved;
+          modify_result.lost_seq = entry_seq;
+          updated = '0;
+          write_needed = 1'b1;
+        end
+      end
+      default: begin
+        modify_result.outcome = OUTCOME_NONE;
+      end
+    endcase
+  end
+
+  // Register the write-back and the result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      last_valid <= 1'b0;
+      result_valid <= 1'b0;
+      timing_rtt_valid <= 1'b0;
+      timing_held_valid <= 1'b0;
+      rtt_sample_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      write_valid <= capture_valid && write_needed;
+      last_valid <= write_valid;
+      result_valid <= capture_valid;
+      timing_rtt_valid <= capture_valid && modify_rtt_valid;
+      timing_held_valid <= capture_valid && modify_held_valid;
+      rtt_sample_valid <= timing_rtt_valid;
+      held_valid <= timing_held_valid;
+    end
+    write_index <= capture_op.seq[9:0];
+    write_entry <= updated;
+    last_index <= write_index;
+    last_entry <= write_entry;
+    result <= modify_result;
+    timing_request <= current.request_time;
+    timing_deadline <= current.deadline;
+    timing_now <= now;
+
+    // round trip of a packet requested once, and the interval that an expired request waited
+    rtt_sample <= ((timing_now - timing_request) > 22'hfffff) ? 20'hfffff : 20'(timing_now - timing_request);
+    held_interval <= 20'(timing_deadline - timing_request);
+  end
+
+  // Start a scanner pass over the window, oldest row first
+  assign scan_start = !scan_active && started && !init_busy && (rows_to_buffer == 9'd0) && (buffer_rows == 3'd0);
+  assign row_ready = (lane_count[0] != 3'd0) && (lane_count[1] != 3'd0) && (lane_count[2] != 3'd0)
+                     && (lane_count[3] != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+    end else begin
+      if (scan_start) begin
+        scan_active <= 1'b1;
+      end else if (scan_active && (lane_rows_left[0] == 9'd0) && (lane_rows_left[1] == 9'd0) && (lane_rows_left[2] == 9'd0)
+                   && (lane_rows_left[3] == 9'd0) && (rows_to_buffer == 9'd0) && (buffer_rows == 3'd0)) begin
+        scan_active <= 1'b0;
+      end
+    end
+  end
+
+  // Read each lane in cycles that leave its bank free
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic bank_free;
+    logic fifo_room;
+
+    assign bank_free = !init_busy && !(write_valid && (write_index[1:0] == 2'(lane)))
+                       && !(issue_valid && (issue_bank == 2'(lane)));
+    assign fifo_room = (3'(lane_count[lane]) + lane_in_flight[lane]) < 3'(LANE_DEPTH);
+    assign lane_read[lane] = scan_active && (lane_rows_left[lane] != 9'd0) && bank_free && fifo_room;
+    assign lane_in_flight[lane] = 3'(lane_capture_valid[lane]) + 3'(lane_classify_valid[lane]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_rows_left[lane] <= '0;
+        lane_capture_valid[lane] <= 1'b0;
+        lane_classify_valid[lane] <= 1'b0;
+      end else begin
+        if (scan_start) begin
+          lane_rows_left[lane] <= 9'(SCAN_ROWS);
+        end else if (lane_read[lane]) begin
+          lane_rows_left[lane] <= lane_rows_left[lane] - 9'd1;
+        end
+        lane_capture_valid[lane] <= lane_read[lane];
+        lane_classify_valid[lane] <= lane_capture_valid[lane];
+      end
+      if (!scan_active) begin
+        lane_seq[lane] <= {head[15:2] - 14'd256, 2'(lane)};
+      end else if (lane_read[lane]) begin
+        lane_seq[lane] <= lane_seq[lane] + 16'd4;
+      end
+      lane_capture_seq[lane] <= lane_seq[lane];
+      lane_classify_seq[lane] <= lane_capture_seq[lane];
+      lane_classify_data[lane] <= bank_rdata[lane];
+    end
+
+    // Classify the entry: request it, name it in a mask, or declare it lost
+    always_comb begin
+      entry_t entry;
+      logic [15:0] behind_by;
+      logic usable;
+      entry = lane_classify_data[lane];
+      if (last_valid && (last_index == lane_classify_seq[lane][9:0])) begin
+        entry = last_entry;
+      end
+      if (write_valid && (write_index == lane_classify_seq[lane][9:0])) begin
+        entry = write_entry;
+      end
+      behind_by = head - lane_classify_seq[lane];
+      usable = entry.valid && (entry.tag == lane_classify_seq[lane][15:10])
+               && missing(entry.valid, entry.received, entry.recovered, entry.lost) && !entry.arriving && started
+               && (behind_by >= 16'd1) && (behind_by <= 16'd1024)
+               && !(floor_active && ((lane_classify_seq[lane] - floor_seq) >= 16'h8000));
+      lane_class[lane][0] = usable && (entry.retry < cfg.retry_limit) && expired(entry.deadline, now);
+      lane_class[lane][1] = usable && (entry.retry < cfg.retry_limit)
+                            && ((entry.retry == 4'd0) || expired(entry.deadline, now));
+      lane_class[lane][2] = usable && (entry.retry >= cfg.retry_limit) && expired(entry.deadline, now);
+    end
+
+    // Queue the lane's results
+    assign lane_push[lane] = lane_classify_valid[lane];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_count[lane] <= '0;
+      end else begin
+        lane_count[lane] <= lane_count[lane] + 3'(lane_push[lane]) - 3'(row_pop);
+      end
+      if (row_pop) begin
+        for (int position = 0; position < LANE_DEPTH - 1; position++) begin
+          lane_fifo[lane][position] <= lane_fifo[lane][position + 1];
+        end
+      end
+      if (lane_push[lane]) begin
+        lane_fifo[lane][2'(lane_count[lane] - 3'(row_pop))] <= lane_class[lane];
+      end
+    end
+  end
+
+  // Move complete rows into the expiry buffer
+  assign buffer_full = buffer_rows == 3'(BUFFER_ROWS);
+  assign row_pop = row_ready && (!buffer_full || buffer_shift);
+
+  // Find the first lane of the oldest row that still needs an expiry
+  always_comb begin
+    row_pid = buffer_pid[3:0] & ~buffer_covered[3:0];
+    row_lose = buffer_lose[3:0];
+    row_pending = row_pid | row_lose;
+    pending_lane = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (row_pending[lane]) begin
+        pending_lane = 2'(lane);
+      end
+    end
+  end
+
+  assign expiry_load = (buffer_full || ((rows_to_buffer == 9'd0) && (buffer_rows != 3'd0)))
+                       && (row_pending != 4'd0) && (!expiry_valid || expiry_ready);
+  assign buffer_shift = (buffer_full || ((rows_to_buffer == 9'd0) && (buffer_rows != 3'd0)))
+                        && (row_pending == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_rows <= '0;
+      buffer_pid <= '0;
+      buffer_named <= '0;
+      buffer_lose <= '0;
+      buffer_covered <= '0;
+      buffer_seq <= '0;
+      rows_to_buffer <= '0;
+      expiry_valid <= 1'b0;
+      expiry <= '0;
+    end else begin
+      logic [BUFFER_ROWS*4-1:0] pid_next;
+      logic [BUFFER_ROWS*4-1:0] named_next;
+      logic [BUFFER_ROWS*4-1:0] lose_next;
+      logic [BUFFER_ROWS*4-1:0] covered_next;
+      logic [2:0] rows_next;
+      pid_next = buffer_pid;
+      named_next = buffer_named;
+      lose_next = buffer_lose;
+      covered_next = buffer_covered;
+      rows_next = buffer_rows;
+
+      if (scan_start) begin
+        rows_to_buffer <= 9'(SCAN_ROWS);
+        buffer_seq <= {head[15:2] - 14'd256, 2'b00};
+      end else if (row_pop) begin
+        rows_to_buffer <= rows_to_buffer - 9'd1;
+      end
+
+      if (expiry_valid && expiry_ready) begin
+        expiry_valid <= 1'b0;
+      end
+
+      // hand one expiry to the controller
+      if (expiry_load) begin
+        expiry_valid <= 1'b1;
+        expiry.seq <= buffer_seq + 16'(pending_lane);
+        if (row_lose[pending_lane]) begin
+          expiry.lose <= 1'b1;
+          expiry.mask <= '0;
+          lose_next[5'(pending_lane)] = 1'b0;
+        end else begin
+          expiry.lose <= 1'b0;
+          expiry.mask <= 16'(buffer_named >> (5'(pending_lane) + 5'd1));
+          pid_next[5'(pending_lane)] = 1'b0;
+          covered_next = covered_next | ((BUFFER_ROWS*4)'(16'hffff) << (5'(pending_lane) + 5'd1));
+        end
+      end
+
+      // shift the oldest row out
+      if (buffer_shift) begin
+        pid_next = pid_next >> 4;
+        named_next = named_next >> 4;
+        lose_next = lose_next >> 4;
+        covered_next = covered_next >> 4;
+        rows_next = rows_next - 3'd1;
+        buffer_seq <= buffer_seq + 16'd4;
+      end
+
+      // append a complete row
+      if (row_pop) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          pid_next[4 * 32'(rows_next) + lane] = lane_fifo[lane][0][0];
+          named_next[4 * 32'(rows_next) + lane] = lane_fifo[lane][0][1];
+          lose_next[4 * 32'(rows_next) + lane] = lane_fifo[lane][0][2];
+        end
+        rows_next = rows_next + 3'd1;
+      end
+
+      buffer_pid <= pid_next;
+      buffer_named <= named_next;
+      buffer_lose <= lose_next;
+      buffer_covered <= covered_next;
+      buffer_rows <= rows_next;
+    end
+  end
+
+endmodule
