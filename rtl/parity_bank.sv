@@ -32,12 +32,14 @@ module parity_bank (
   logic [7:0] buffer_address;
   logic [127:0] buffer_data;
 
-  logic port_read;
+  logic port_busy;
   logic write_buffer;
   logic write_writeback;
   logic writeback_kept;
   logic buffer_kept;
   logic move_to_buffer;
+  logic read_allowed;
+  logic write_allowed;
   logic ram_ce;
   logic ram_we;
   logic [7:0] ram_address;
@@ -49,23 +51,30 @@ module parity_bank (
   logic writeback_clock;
   logic buffer_clock;
 
-  // Give the port to a read first, then to the buffer, the write-back and a zero write
-  assign port_read = access_read | access_xor;
-  assign write_buffer = !port_read && buffer_valid;
-  assign write_writeback = !port_read && !buffer_valid && writeback_valid;
-  assign ram_ce = port_read | buffer_valid | writeback_valid | access_zero;
-  assign ram_we = !port_read;
+  // Give the port to the access of this cycle, then to the buffer and the write-back
+  assign port_busy = access_read | access_xor | access_zero;
+  assign write_buffer = !port_busy && buffer_valid;
+  assign write_writeback = !port_busy && !buffer_valid && writeback_valid;
+  assign ram_ce = port_busy | buffer_valid | writeback_valid;
+  assign ram_we = !(access_read | access_xor);
 
   always_comb begin
-    if (port_read || !(buffer_valid || writeback_valid)) begin
+    if (port_busy) begin
       ram_address = access_address;
-      ram_wdata = '0;
     end else if (buffer_valid) begin
       ram_address = buffer_address;
-      ram_wdata = buffer_data;
     end else begin
       ram_address = writeback_address;
+    end
+  end
+
+  always_comb begin
+    if (write_buffer) begin
+      ram_wdata = buffer_data;
+    end else if (write_writeback) begin
       ram_wdata = writeback_data;
+    end else begin
+      ram_wdata = '0;
     end
   end
 
@@ -94,10 +103,15 @@ module parity_bank (
 
   assign result = read_data ^ operand;
 
-  // Accept a low-priority access only when the port is idle and no write is pending or in flight. Under this rule the
-  // write-back register and the buffer never overflow while the ingress reads a bank at most twice in four cycles.
-  assign request_accept = (request_read | request_xor | request_zero) && !update_valid && !access_xor && !xor_valid
-                          && !buffer_valid && !(writeback_valid && access_read);
+  // Accept a low-priority access only if the write-back register and the buffer can still take every update that the
+  // rule of two in four cycles allows. The rule relies on the store's order, in which reads and feedback XORs reach one
+  // bank at least four cycles apart. A zero write also waits until no write is pending or in flight, because it must
+  // land after the last update of its slot.
+  assign read_allowed = !(xor_valid && writeback_valid && (buffer_valid || port_busy))
+                        && !(access_xor && writeback_valid && buffer_valid);
+  assign write_allowed = !xor_valid && !buffer_valid && !(writeback_valid && port_busy);
+  assign request_accept = !update_valid && ((request_read && read_allowed) || (request_xor && write_allowed)
+                                            || (request_zero && write_allowed && !access_xor));
 
   // Register the next port operation
   always_ff @(posedge clk) begin

@@ -27,9 +27,6 @@ module parity_store
   // readout word buffer entry
   typedef struct packed {
     logic [127:0] data;
-    logic [15:0] keep;
-    logic last;
-    logic err;
     logic [6:0] index;
   } readout_word_t;
 
@@ -47,9 +44,20 @@ module parity_store
   logic incoming_valid;
   logic [127:0] incoming_word;
   logic [127:0] operand;
-  logic incoming_load;
   logic incoming_clock;
   logic operand_clock;
+
+  // feedback word and XOR operand, and the channels that use it
+  logic [3:0] channel_update;
+  logic [3:0] feedback_channel;
+  logic [3:0] feedback_read_channel;
+  logic [3:0] feedback_xor_channel;
+  logic feedback_word_valid;
+  logic [127:0] feedback_word;
+  logic [127:0] feedback_operand;
+  logic feedback_word_clock;
+  logic feedback_operand_clock;
+  logic [3:0][127:0] channel_operand;
 
   // reset sweep
   logic sweep_active;
@@ -73,6 +81,7 @@ module parity_store
   logic [15:0] command_seq;
   logic command_feedback;
   logic [2:0] command_feedback_slot;
+  logic [6:0] command_final;
   logic readout_accept;
   logic [7:0] read_index;
   logic [6:0] read_final;
@@ -82,32 +91,25 @@ module parity_store
   logic [6:0] issue1_index;
   logic issue2_valid;
   logic [6:0] issue2_index;
-  logic capture_valid;
-  logic [6:0] capture_index;
-  logic [127:0] capture_data;
-  logic capture_clock;
+  logic [127:0] issue2_data;
   logic [1:0] in_flight;
   logic readout_finish;
 
   // trim from word 0
+  logic length_loaded;
+  logic length_known;
   logic [15:0] word0_length;
   logic [11:0] length_beats;
   logic word0_short;
   logic [6:0] word0_final;
   logic [15:0] word0_keep;
-  logic [6:0] packet_final;
   logic packet_short;
   logic [15:0] packet_keep;
-  logic capture_first;
-  logic capture_send;
-  logic capture_last;
-  readout_word_t capture_word;
+  logic send_last;
+  readout_word_t issue2_word;
 
   // word buffer with a send and a feedback pointer
   logic [127:0] fifo_data [FIFO_DEPTH];
-  logic [15:0] fifo_keep [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0] fifo_last;
-  logic [FIFO_DEPTH-1:0] fifo_err;
   logic [6:0] fifo_index [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] fifo_clock;
   logic [2:0] write_pointer;
@@ -118,9 +120,7 @@ module parity_store
   logic [2:0] fifo_used;
   logic fifo_push;
   logic [127:0] send_data;
-  logic [15:0] send_keep;
-  logic send_last;
-  logic send_err;
+  logic [6:0] send_index;
   logic [127:0] feed_data;
   logic [6:0] feed_index;
   logic send_pending;
@@ -136,6 +136,7 @@ module parity_store
     assign bank_update_valid[4 + k] = update_valid && update.col_en && (update.index[1:0] == 2'(k));
     assign bank_update_address[k] = {update.row_slot, update.index[6:2]};
     assign bank_update_address[4 + k] = {update.col_slot, update.index[6:2]};
+    assign channel_update[k] = bank_update_valid[k] || bank_update_valid[4 + k];
   end
 
   // Route requests, the readout and feedback before clearing and the sweep
@@ -144,7 +145,8 @@ module parity_store
     localparam int K = bank % 4;
 
     assign bank_request_read[bank] = read_request && (command_set == SET) && (read_index[1:0] == 2'(K));
-    assign bank_request_xor[bank] = feedback_request && (command_set != SET) && (feed_index[1:0] == 2'(K));
+    assign bank_request_xor[bank] = feedback_request && (command_set != SET) && (feed_index[1:0] == 2'(K))
+                                    && !channel_update[K];
     assign bank_request_zero[bank] = !bank_request_read[bank] && !bank_request_xor[bank]
                                      && (sweep_active || (clear_request[K] && (clearing_set == SET)));
 
@@ -173,7 +175,7 @@ module parity_store
     .request_zero(bank_request_zero[3:0]),
     .request_address(bank_request_address[3:0]),
     .request_accept(bank_request_accept[3:0]),
-    .operand(operand),
+    .operand(channel_operand),
     .read_data(bank_read_data[3:0])
   );
 
@@ -189,7 +191,7 @@ module parity_store
     .request_zero(bank_request_zero[7:4]),
     .request_address(bank_request_address[7:4]),
     .request_accept(bank_request_accept[7:4]),
-    .operand(operand),
+    .operand(channel_operand),
     .read_data(bank_read_data[7:4])
   );
 
@@ -205,19 +207,17 @@ module parity_store
   assign sweep_step = sweep_active && (&bank_request_accept);
 
   // Hold the incoming word for the read, then as the operand for the XOR
-  assign incoming_load = update_valid || feedback_grant;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       incoming_valid <= 1'b0;
     end else begin
-      incoming_valid <= incoming_load;
+      incoming_valid <= update_valid;
     end
   end
 
   clock_gate u_incoming_gate (
     .clk(clk),
-    .enable(incoming_load),
+    .enable(update_valid),
     .scan_en(scan_en),
     .gated_clk(incoming_clock)
   );
@@ -230,11 +230,57 @@ module parity_store
   );
 
   always_ff @(posedge incoming_clock) begin
-    incoming_word <= update_valid ? update.data : feed_data;
+    incoming_word <= update.data;
   end
 
   always_ff @(posedge operand_clock) begin
     operand <= incoming_word;
+  end
+
+  // Carry the fed-back word beside the incoming word, with the channel that XORs it two cycles later
+  for (genvar k = 0; k < 4; k++) begin : g_feedback_channel
+    assign feedback_channel[k] = (bank_request_accept[k] && bank_request_xor[k])
+                                 || (bank_request_accept[4 + k] && bank_request_xor[4 + k]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      feedback_word_valid <= 1'b0;
+      feedback_read_channel <= '0;
+      feedback_xor_channel <= '0;
+    end else begin
+      feedback_word_valid <= feedback_grant;
+      feedback_read_channel <= feedback_channel;
+      feedback_xor_channel <= feedback_read_channel;
+    end
+  end
+
+  clock_gate u_feedback_word_gate (
+    .clk(clk),
+    .enable(feedback_grant),
+    .scan_en(scan_en),
+    .gated_clk(feedback_word_clock)
+  );
+
+  clock_gate u_feedback_operand_gate (
+    .clk(clk),
+    .enable(feedback_word_valid),
+    .scan_en(scan_en),
+    .gated_clk(feedback_operand_clock)
+  );
+
+  always_ff @(posedge feedback_word_clock) begin
+    feedback_word <= feed_data;
+  end
+
+  always_ff @(posedge feedback_operand_clock) begin
+    feedback_operand <= feedback_word;
+  end
+
+  // Select each channel's operand. A channel never XORs an update and a fed-back word in one cycle, because feedback
+  // is refused in a channel that takes an update.
+  for (genvar k = 0; k < 4; k++) begin : g_channel_operand
+    assign channel_operand[k] = feedback_xor_channel[k] ? feedback_operand : operand;
   end
 
   // Sweep every address of every bank after reset
@@ -300,8 +346,8 @@ module parity_store
 
   // Accept a readout when idle
   assign readout_accept = readout_valid && readout_ready;
-  assign in_flight = 2'(issue1_valid) + 2'(issue2_valid) + 2'(capture_valid);
-  assign readout_finish = readout_busy && (read_index > {1'b0, read_final}) && (in_flight == 2'd0)
+  assign in_flight = 2'(issue1_valid) + 2'(issue2_valid);
+  assign readout_finish = readout_busy && length_known && (read_index > {1'b0, read_final}) && (in_flight == 2'd0)
                           && !send_pending && !feed_pending;
 
   always_ff @(posedge clk) begin
@@ -325,10 +371,12 @@ module parity_store
       command_seq <= readout.seq;
       command_feedback <= readout.feedback_en;
       command_feedback_slot <= readout.feedback_slot;
+      command_final <= 7'(readout.words - 8'd1);
     end
   end
 
-  // Issue reads in order while the buffer has room for every word in flight
+  // Read word 0 alone, then the rest of the packet once its length is known, while the buffer has room for every
+  // word in flight
   assign fifo_used = (send_used > feed_used) ? send_used : feed_used;
   assign read_request = readout_busy && (read_index <= {1'b0, read_final})
                         && (4'(fifo_used) + 4'(in_flight) < 4'(FIFO_DEPTH));
@@ -337,89 +385,73 @@ module parity_store
     if (!rst_n) begin
       issue1_valid <= 1'b0;
       issue2_valid <= 1'b0;
-      capture_valid <= 1'b0;
     end else begin
       issue1_valid <= read_grant;
       issue2_valid <= issue1_valid;
-      capture_valid <= issue2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (readout_accept) begin
       read_index <= '0;
-      read_final <= 7'(readout.words - 8'd1);
-    end else begin
-      if (read_grant) begin
-        read_index <= read_index + 8'd1;
-      end
-      if (capture_valid && capture_first) begin
-        read_final <= word0_final;
-      end
+    end else if (read_grant) begin
+      read_index <= read_index + 8'd1;
     end
     issue1_index <= read_index[6:0];
     issue2_index <= issue1_index;
-    capture_index <= issue2_index;
   end
 
-  // Capture the word that the bank returns
-  clock_gate u_capture_gate (
-    .clk(clk),
-    .enable(issue2_valid),
-    .scan_en(scan_en),
-    .gated_clk(capture_clock)
-  );
+  // Take the word that the bank returns
+  assign issue2_data = bank_read_data[{command_set, issue2_index[1:0]}];
+  assign issue2_word.data = issue2_data;
+  assign issue2_word.index = issue2_index;
 
-  always_ff @(posedge capture_clock) begin
-    capture_data <= bank_read_data[{command_set, issue2_index[1:0]}];
+  always_ff @(posedge clk) begin
+    if (issue2_valid && (issue2_index == 7'd0)) begin
+      word0_length <= issue2_data[15:0];
+    end
   end
 
   // Trim to the length in word 0
-  assign word0_length = capture_data[15:0];
   assign length_beats = word0_length[15:4] + 12'(word0_length[3:0] != 4'd0);
-  assign word0_short = length_beats > 12'(read_final);
-  assign word0_final = word0_short ? read_final : length_beats[6:0];
+  assign word0_short = length_beats > 12'(command_final);
+  assign word0_final = word0_short ? command_final : length_beats[6:0];
   assign word0_keep = (word0_length[3:0] == 4'd0) ? 16'hffff : 16'((17'd1 << word0_length[3:0]) - 17'd1);
 
   always_ff @(posedge clk) begin
-    if (capture_valid && capture_first) begin
-      packet_final <= word0_final;
+    if (!rst_n) begin
+      length_loaded <= 1'b0;
+      length_known <= 1'b0;
+    end else begin
+      length_loaded <= issue2_valid && (issue2_index == 7'd0);
+      if (readout_accept) begin
+        length_known <= 1'b0;
+      end else if (length_loaded) begin
+        length_known <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (readout_accept) begin
+      read_final <= '0;
+    end else if (length_loaded) begin
+      read_final <= word0_final;
+    end
+    if (length_loaded) begin
       packet_short <= word0_short;
       packet_keep <= word0_keep;
     end
   end
 
-  // Mark each word against the trim, word 0 by a short path of its own
-  assign capture_first = capture_index == 7'd0;
-  assign capture_send = capture_valid && (capture_first || (capture_index <= packet_final));
-
-  always_comb begin
-    capture_word.data = capture_data;
-    capture_word.index = capture_index;
-    capture_word.keep = 16'hffff;
-    if (capture_first) begin
-      capture_last = (word0_length == 16'd0) || (read_final == 7'd0);
-      capture_word.err = (word0_length != 16'd0) && (read_final == 7'd0);
-    end else begin
-      capture_last = capture_index == packet_final;
-      capture_word.err = capture_last && packet_short;
-      if (capture_last && !packet_short) begin
-        capture_word.keep = packet_keep;
-      end
-    end
-    capture_word.last = capture_last;
-  end
-
-  // Buffer the sent words for the egress and the feedback
-  assign fifo_push = capture_send;
+  // Buffer every word read for the egress and the feedback
+  assign fifo_push = issue2_valid;
   assign send_used = write_pointer - send_pointer;
   assign feed_used = write_pointer - feed_pointer;
   assign send_pending = send_used != 3'd0;
   assign feed_pending = feed_used != 3'd0;
   assign send_data = fifo_data[send_pointer[1:0]];
-  assign send_keep = fifo_keep[send_pointer[1:0]];
-  assign send_last = fifo_last[send_pointer[1:0]];
-  assign send_err = fifo_err[send_pointer[1:0]];
+  assign send_index = fifo_index[send_pointer[1:0]];
   assign feed_data = fifo_data[feed_pointer[1:0]];
   assign feed_index = fifo_index[feed_pointer[1:0]];
 
@@ -434,18 +466,15 @@ module parity_store
     );
 
     always_ff @(posedge fifo_clock[i]) begin
-      entry <= capture_word;
+      entry <= issue2_word;
     end
 
     assign fifo_data[i] = entry.data;
-    assign fifo_keep[i] = entry.keep;
-    assign fifo_last[i] = entry.last;
-    assign fifo_err[i] = entry.err;
     assign fifo_index[i] = entry.index;
   end
 
-  // Feed back only in a cycle without an update, because the incoming word register carries it
-  assign feedback_request = readout_busy && command_feedback && feed_pending && !update_valid;
+  // Feed back in word order, which keeps the XORs into one bank at least four cycles apart
+  assign feedback_request = readout_busy && command_feedback && feed_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -467,8 +496,9 @@ module parity_store
     end
   end
 
-  // Send the recovered packet
-  assign beat1_load = send_pending && (!beat1_valid || beat1_ready);
+  // Send the recovered packet, marking the last word against the trim
+  assign beat1_load = send_pending && length_known && (!beat1_valid || beat1_ready);
+  assign send_last = send_index == read_final;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -489,9 +519,9 @@ module parity_store
 
   always_ff @(posedge beat1_clock) begin
     beat1.data <= send_data;
-    beat1.keep <= send_keep;
+    beat1.keep <= (send_last && !packet_short) ? packet_keep : 16'hffff;
     beat1.last <= send_last;
-    beat1.err <= send_err;
+    beat1.err <= send_last && packet_short;
     beat1.lost <= 1'b0;
     beat1.recovered <= 1'b1;
     beat1.seq <= command_seq;
