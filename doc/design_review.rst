@@ -1,11 +1,11 @@
 Design review
 =============
 
-Before any design work the plan of ``harq_rx`` was reviewed against the requirements alone, by people who had no part in
-it. The review worked concrete cases through the plan step by step, recomputed its budgets, and reported only faults
-that it could show with a failing case. Findings R1 to R13 come from that review of the plan. C1 to C6 come from a
-second reading of the fixed plan, which followed the same rules. The plan and the specification were fixed for every
-finding before the RTL was written, and every fix is now part of :doc:`interface` or :doc:`plan`. M1 to M5 are the
+Before any design work the plan of ``harq_rx`` was reviewed against the requirements alone. The review worked concrete
+cases through the plan step by step, recomputed its budgets, and reported only faults that it could show with a failing
+case. Findings R1 to R13 come from that review of the plan. C1 to C6 come from a
+second reading of the fixed plan, which followed the same rules. The plan and the specification were fixed for R1 to R13 and C1 to C6
+before the RTL was written, and every fix is now part of :doc:`interface` or :doc:`plan`. M1 to M5 are the
 counterexamples of the Murphi models in :doc:`protocol_models`, worked through in the same way. Each of M1 to M4 is a
 design fault that a rule of :doc:`interface` and :doc:`microarchitecture` now prevents, and M5 is a case that the
 specification had to decide.
