@@ -1,0 +1,92 @@
+# Flow settings of harq_rx
+
+# Design
+set design_top harq_rx
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+
+# Synthesis
+set vt_flavors {L R SL}
+set flop_flavor L
+set slvt_share_max 0.28
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set abc_period_ps 1176
+set synth_keep_modules {parity_bank*}
+
+# Kit views
+set tech_lef lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect 1.5
+# Empty while the RTL changes, so the first synthesis sets the outline; the frozen width and height after RTL freeze
+set core_size {}
+set core_margin 2.16
+set macro_halo 1.08
+set macro_grid_x 0.054
+# Macros sit on 2.16 um in y from the core edge, a multiple of the row height and of the M4 pitch, and the core
+# margin is 2.16 um too, so the macros' M4 pins fall on tracks
+set macro_grid_y 2.16
+set parity_channel_width 12.96
+set sequence_channel_width 10.8
+set parity_pair_gap 2.16
+set tap_distance 25
+set north_gap 4.32
+set south_band_min 25
+set channel_fill_max 0.70
+set parity_channel_patterns {{u_parity.u_row_bank\[BANK\]/*} {u_parity.u_col_bank\[BANK\]/*}}
+set ingress_strip_width 30
+set egress_strip_width 24
+
+# Pins
+set pin_layer_horizontal {M4 M6}
+set pin_layer_vertical {M5 M7}
+set pin_sides {
+  west {rx_*}
+  east {m_axis_* nack_*}
+  north {s_axil_* ft_out* core_clk ctrl_clk core_rst_n ctrl_rst_n}
+  south {ft_in* scan_*}
+}
+
+# Power grid
+set supply_layers {M8 M9}
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set strap_width 1.6
+set strap_pitch 10.8
+set m8_pitch 8.64
+set stack_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chains 16
+set scan_balance 0.10
+# ctrl_clk is phase-aligned to core_clk and runs at the same rate in shift, so its few flops share chains with core_clk
+set scan_groups {{core_clk ctrl_clk} {rx_fclk}}
+set sync_first *sync_first*
+set sync_last *sync_last*
+
+# Placement
+set place_density 0.62
+set place_options {}
+set place_max_displacement {100 100}
+set place_repair_passes 50
+set clock_wire_layer M5
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+
+# Clock trees
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin 10
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set route_adjustment 0.3
+
+# Final
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
