@@ -7,6 +7,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/harq_rx.toml
 
 export PROJECT BUILD THREADS
+export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all ci test signoff signoff-run clean-signoff own-checks
 
@@ -21,7 +22,7 @@ include scripts/checks.mk
 ci: test
 
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 	$(MAKE) ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out $(BUILD)/signoff/early
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/harq_rx/setup.tcl
