@@ -3,6 +3,7 @@
   "files": [
     "rtl/harq_pkg.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",

@@ -52,6 +52,17 @@ module harq_rx
 
   // resets
   logic core_reset_n;
+  logic fifo_reset_n;
+  logic parser_reset_n;
+  logic decision_reset_n;
+  logic seq_table_reset_n;
+  logic controller_reset_n;
+  logic estimator_reset_n;
+  logic parity_reset_n;
+  logic egress_reset_n;
+  logic nack_reset_n;
+  logic axil_reset_n;
+  logic status_reset_n;
   logic rx_reset_n;
   logic ctrl_reset_n;
 
@@ -195,6 +206,74 @@ module harq_rx
     .rst_n(ctrl_reset_n)
   );
 
+  // Give each unit its own copy of the core reset, one stage after the synchronizer, so the
+  // reset reaches every register in one cycle across the die. The flow keeps these stages apart.
+  reset_stage u_fifo_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(fifo_reset_n)
+  );
+
+  reset_stage u_parser_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(parser_reset_n)
+  );
+
+  reset_stage u_decision_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(decision_reset_n)
+  );
+
+  reset_stage u_seq_table_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(seq_table_reset_n)
+  );
+
+  reset_stage u_controller_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(controller_reset_n)
+  );
+
+  reset_stage u_estimator_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(estimator_reset_n)
+  );
+
+  reset_stage u_parity_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(parity_reset_n)
+  );
+
+  reset_stage u_egress_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(egress_reset_n)
+  );
+
+  reset_stage u_nack_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(nack_reset_n)
+  );
+
+  reset_stage u_axil_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(axil_reset_n)
+  );
+
+  reset_stage u_status_reset_stage (
+    .clk(core_clk),
+    .rst_in_n(core_reset_n),
+    .rst_n(status_reset_n)
+  );
+
   // Ingress
   rx_capture u_capture (
     .clk(rx_fclk),
@@ -211,7 +290,7 @@ module harq_rx
     .in_valid(capture_valid),
     .in_word(capture_word),
     .read_clk(core_clk),
-    .read_rst_n(core_reset_n),
+    .read_rst_n(fifo_reset_n),
     .scan_en(scan_en),
     .word_valid(fifo_valid),
     .word(fifo_word),
@@ -221,7 +300,7 @@ module harq_rx
 
   parser u_parser (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(parser_reset_n),
     .word_valid(fifo_valid),
     .word(fifo_word),
     .config_next(config_next),
@@ -237,7 +316,7 @@ module harq_rx
   // Decision, window and groups
   decision u_decision (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(decision_reset_n),
     .init_busy(init_busy),
     .record_valid(record_valid),
     .record(record),
@@ -275,7 +354,7 @@ module harq_rx
 
   seq_table u_seq_table (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(seq_table_reset_n),
     .cfg(cfg),
     .deadline_interval(deadline_interval),
     .decide_reserve(decide_reserve),
@@ -308,7 +387,7 @@ module harq_rx
 
   recovery_ctrl u_controller (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(controller_reset_n),
     .init_busy(init_busy),
     .window_started(window_started),
     .window_head(window_head),
@@ -364,7 +443,7 @@ module harq_rx
 
   estimator u_estimator (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(estimator_reset_n),
     .cfg(cfg),
     .restart(restart_estimator),
     .rtt_sample_valid(rtt_sample_valid),
@@ -391,7 +470,7 @@ module harq_rx
   // Parity slots
   parity_store u_parity (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(parity_reset_n),
     .scan_en(scan_en),
     .update_valid(update_valid),
     .update(update),
@@ -415,7 +494,7 @@ module harq_rx
   // Egress and NACK ports
   egress u_egress (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(egress_reset_n),
     .scan_en(scan_en),
     .beat0_valid(beat0_valid),
     .beat0(beat0),
@@ -439,7 +518,7 @@ module harq_rx
 
   nack_queue u_nack (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(nack_reset_n),
     .cfg(cfg),
     .request_valid(request_valid),
     .request_ready(request_ready),
@@ -466,7 +545,7 @@ module harq_rx
   axil_slave u_axil (
     .clk(ctrl_clk),
     .rst_n(ctrl_reset_n),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(axil_reset_n),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
@@ -492,7 +571,7 @@ module harq_rx
 
   core_status u_status (
     .clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(status_reset_n),
     .ctrl_rst_n(ctrl_reset_n),
     .scan_en(scan_en),
     .count_event(count_event),

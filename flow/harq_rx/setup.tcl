@@ -11,7 +11,7 @@ set flop_flavor L
 set slvt_share_max 0.28
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set abc_period_ps 1176
-set synth_keep_modules {parity_bank*}
+set synth_keep_modules {parity_bank* reset_stage*}
 
 # Kit views
 set tech_lef lef/asap7_tech_1x_201209.lef
