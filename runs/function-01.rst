@@ -1,0 +1,31 @@
+Bench, coverage and mutants on the first complete RTL
+=====================================================
+
+``signoff run signoff/harq_rx.toml --only lock,design,bench,coverage`` on the first complete RTL passed every item:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 17 s
+   PASS  bench        17 of 17 items passed, 62 s
+   PASS  coverage     3 of 3 items passed, 62 s
+   figures: bench_ingress_gbps=100 bench_min_frame_mpps=180
+
+Before that run the bench had failed four runs on three faults of the RTL: a column group refused a slot at line rate
+because a recovered 87-beat packet took up to 1,579 core cycles to leave (the feedback XOR waited for a cycle with no
+update in any bank), the RTT estimate followed a write of ``RTT_INITIAL``, and an ahead packet's entry aliased a
+number still inside the window. The readout now uses every free bank cycle (157 to 361 cycles for the same packets),
+and the controller and sequence table follow the specification's rules for both other cases.
+
+The first mutants run (``--only mutants``, 712 s on four cores) missed both bars:
+
+.. code-block:: text
+
+   FAIL  mutants      0 of 2 items passed, 711 s
+         fail all: 60 % (at least 85), 18 of 30 caught (0 others proved equivalent)
+         fail control: 60 % (at least 70), 12 of 20 caught (2 others proved equivalent)
+
+The survivors lie in the controller's free-slot search and slot state, the sequence table's flight matching and bank
+select, lane 0's parity check, the NACK queue's count, a parity bank's buffer move, and counter 3's bit 11. They stay
+in ``signoff/pending`` until the bench shows them. The ingress latency probe (``make latency``) gave 5 core cycles
+(4.80 ns worst over 9,150 words) against the limit of 8.

@@ -1,0 +1,77 @@
+First placements at 850 MHz
+===========================
+
+The flow through global placement with repair (``make place``) ran on the full RTL from the first synthesis on. Each
+figure below is from ``build/harq_rx/reports/place_figures.json`` of the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells
+     - Utilization
+     - SLVT
+     - core_clk WNS
+     - ctrl_clk WNS
+     - rx_fclk WNS
+   * - place-a, first RTL
+     - 97,591
+     - 54.71%
+     - 18.23%
+     - -393.6 ps
+     - +387.4 ps
+     - +406.4 ps
+   * - place-b, scan chains per clock group
+     - 99,892
+     - 54.31%
+     - 21.18%
+     - -397.1 ps
+     - +215.0 ps
+     - +280.6 ps
+   * - place-c, CI at 23b3c28
+     - 102,411
+     - 54.69%
+     - 20.23%
+     - -326.9 ps
+     - +157.5 ps
+     - +502.7 ps
+
+Cell counts include 7,334 taps. The outline at place-c is 285.82 x 192.24 um of die and 281.50 x 187.92 um of core
+(52,900 um2 of core, 14,045 um2 of it SRAM), from 53% utilization on a 3:2 rectangle.
+
+Cause
+-----
+
+In place-a and place-b nearly every failing endpoint lay in the controller (``slot_present`` 92 endpoints,
+``slot_holes`` 53, ``refused_base`` 12, then ``slot_longest`` and ``slot_base``). The worst path ran from the
+recovery slot register through a fanout-10 buffer chain into the recovery member select:
+
+.. code-block:: text
+
+   u_controller.recover_slot[3]_reg/QN (SDFHx1_ASAP7_75t_L)      165.3
+   _100926_/Y (NOR2x1_ASAP7_75t_SL)   fanout 10                   545.0
+   _116854_ .. _116857_ (BUFx2, four in series, fanout 10 each)   919.8
+   u_controller.recover_member[1]_reg/D                          1499.0
+   slack (VIOLATED)                                              -393.6
+
+Place-a and place-b ran on a working copy of the controller. With the controller as committed at c920b53, the worst
+path in place-c had moved to the synchronous core reset, which the repair buffered from the
+synchronizer at the north edge across the die to every unit:
+
+.. code-block:: text
+
+   u_core_reset.sync_last_reg/QN (SDFHx1_ASAP7_75t_L)              83.6
+   wire3439 .. wire1641 (21 buffers across the die)              1365.3
+   _102095_/Y (AOI21x1_ASAP7_75t_SL)                             1431.7
+
+Fix
+---
+
+Each unit now takes its own copy of the core reset one cycle after the synchronizer (``reset_stage``), and synthesis
+keeps the stages as separate instances so that they are not merged into one flop again. Placed timing with both
+changes is recorded in the runs table once the next ``make place`` has run.
+
+What was not checked
+--------------------
+
+These runs use ideal clocks and placement parasitics. Hold, the clock trees and routing were not run on them.

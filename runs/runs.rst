@@ -1,0 +1,69 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup slack at SS with 5% OCV and the
+specification's uncertainty, on ideal clocks until a clock tree is built. Cells include taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - core_clk WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - synth-01
+     - c920b53 (working copy)
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 11,920 um2
+     - :doc:`synth-01`
+   * - place-a
+     - working copy
+     - global placement
+     - -393.6 ps
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 14,304 um2
+     - :doc:`place-01`
+   * - place-b
+     - working copy
+     - global placement
+     - -397.1 ps
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 14,595 um2
+     - :doc:`place-01`
+   * - place-c
+     - 23b3c28
+     - global placement
+     - -326.9 ps
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 14,885 um2
+     - :doc:`place-01`
+   * - function-01
+     - 23b3c28
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-01`
