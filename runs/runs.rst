@@ -58,7 +58,7 @@ specification's uncertainty, on ideal clocks until a clock tree is built. Cells 
      - 14,885 um2
      - :doc:`place-01`
    * - function-01
-     - 23b3c28
+     - 434f323
      - bench, coverage, mutants
      -
      -
