@@ -827,7 +827,9 @@ group's longest packet in beats and carries ``err`` on its last beat. It is stil
 number is not requested, so that number does not reach the sink.
 
 A group becomes unrecoverable, and is counted in ``unrecoverable``, when one of its members that was XORed into it ends
-in error, or when a member is longer than 127 payload words. Its missing members are then only requested.
+in error, or when a member is longer than 127 payload words. Its missing members are then only requested. An FEC packet
+whose payload is longer than 127 words is never XORed either. It makes its group unrecoverable in the same way when the
+group has an open slot, and it opens no slot.
 
 A group's slot is released when the group holds its FEC packet and has no missing member, when it has been recovered,
 when it becomes unrecoverable, when one of its members is declared lost, or when its first member leaves the window. A

@@ -26,6 +26,7 @@ module harq_rx_tb;
   localparam int OP_READ = 10;
   localparam int OP_READ_MIN = 11;
   localparam int OP_QUIET = 12;
+  localparam int OP_RESOLVED = 13;
 
   // send flags
   localparam int FLAG_PARITY = 8'h01;
@@ -549,6 +550,17 @@ module harq_rx_tb;
     logic [15:0] last_keep;
     index = expect_of[number];
 
+    // A packet recovered from malformed FEC is cut at its group's longest packet, which the case gives as its beats
+    if (err && tid == 1 && index >= 0 && expect_table[index][1]) begin
+      errored[number]++;
+      beats = int'(expect_table[index][27:20]);
+      if (packet_beats[tid] != beats) begin
+        fail($sformatf("%0d recovered from malformed FEC in %0d beats, expected %0d", number, packet_beats[tid], beats));
+      end
+      count_delivery(tid, number);
+      return;
+    end
+
     // errored, truncated or cut copies carry no content
     if (err) begin
       errored[number]++;
@@ -557,6 +569,7 @@ module harq_rx_tb;
       if (index < 0) fail($sformatf("errored copy of unknown number %0d", number));
       return;
     end
+    if (index >= 0 && expect_table[index][1]) fail($sformatf("%0d left without err, expected a cut recovery", number));
     if (index < 0) begin
       fail($sformatf("tid %0d packet with unknown seq %0d", tid, number));
       return;
@@ -581,7 +594,10 @@ module harq_rx_tb;
       end
     end
 
-    // count the delivery
+    count_delivery(tid, number);
+  endtask
+
+  task automatic count_delivery(int tid, logic [15:0] number);
     if (delivered[number] == 0 && lost[number] == 0 && (classes_of(number) & MUST_RESOLVE) != 0) unresolved--;
     delivered[number]++;
     delivered_time[number] = $realtime;
@@ -893,17 +909,19 @@ module harq_rx_tb;
     rx_side <= {15'($urandom), 1'b0};
   endtask
 
-  task automatic rx_word(logic [127:0] data, bit sop, bit eop, bit err, logic [3:0] empty, bit bad_parity);
+  // A parity half of 0 flips a random half's bit, and 1 to 8 flips that of half 0 to 7
+  task automatic rx_word(logic [127:0] data, bit sop, bit eop, bit err, logic [3:0] empty, bit bad_parity,
+                         int parity_half);
     logic [7:0] parity;
     int flipped;
     parity = parity_of(data);
-    flipped = $urandom_range(7);
+    flipped = parity_half > 0 ? parity_half - 1 : $urandom_range(7);
     if (bad_parity) parity[flipped] = ~parity[flipped];
     rx_data <= data;
     rx_side <= {parity, eop ? empty : 4'($urandom), err, eop, sop, 1'b1};
   endtask
 
-  task automatic send_frame(int frame, int flags, int error_word);
+  task automatic send_frame(int frame, int flags, int error_word, int parity_half);
     int start;
     int words;
     int empty;
@@ -939,7 +957,7 @@ module harq_rx_tb;
       end
       rx_word(frame_words[start + word], word == 0, last, ((flags & FLAG_ERR) != 0) && word == error_word,
               last ? (((flags & FLAG_SHORT) != 0) ? 4'd0 : 4'(empty)) : 4'd0,
-              ((flags & FLAG_PARITY) != 0) && word == error_word);
+              ((flags & FLAG_PARITY) != 0) && word == error_word, parity_half);
       @(posedge rx_fclk);
       send_cycles++;
       if (last) break;
@@ -981,7 +999,7 @@ module harq_rx_tb;
           answer_frame[i % ANSWERS] = answer_frame[(i - 1) % ANSWERS];
         end
         answer_head++;
-        send_frame(frame, 0, 0);
+        send_frame(frame, 0, 0, 0);
       end
     end
   endtask
@@ -1015,7 +1033,7 @@ module harq_rx_tb;
             @(posedge rx_fclk);
             send_cycles++;
           end
-          send_frame(a, b >> 24, (b >> 12) & 12'hFFF);
+          send_frame(a & 20'hFFFFF, b >> 24, (b >> 12) & 12'hFFF, a >> 20);
           rx_idle();
         end
         OP_IDLE: idle_until($realtime + b * 2.0 * RX_HALF_NS);
@@ -1058,6 +1076,10 @@ module harq_rx_tb;
           if (data < b) fail($sformatf("register %h reads %0d, expected at least %0d", a, data, b));
         end
         OP_QUIET: idle_until($realtime + b);
+        OP_RESOLVED: begin
+          if (delivered[a] == 0 && lost[a] == 0) fail($sformatf("%0d is not resolved by its last deadline", a));
+          else note($sformatf("%0d resolved in time", a));
+        end
         default: fail($sformatf("unknown schedule step %0d code %0d", step, code));
       endcase
 

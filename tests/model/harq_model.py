@@ -552,18 +552,28 @@ class Receiver:
         self.count(FEC_PACKETS)
         key = ("column" if fec.column else "row", fec.snbase)
 
+        # A group matches on its base, stride and size, so FEC of another matrix with the same base is not its parity
+        matched = key in self.groups and self.groups[key].members == fec.members()
+
         # an FEC packet that fits neither the matrix nor an open group starts the learning again
-        if self.matrix is not None and key not in self.groups and not self.fits(fec):
+        if self.matrix is not None and not matched and not self.fits(fec):
             self.matrix = None
             self.protect_from = None
             self.row_seen = None
             self.column_seen = None
         self.learn(fec)
-        if self.protect_from is None or key not in self.groups:
+
+        # open groups finish under the matrix that opened them
+        if not matched:
             return
         group = self.groups[key]
         if group.parity:
             self.count(DUPLICATES)
+            return
+
+        # parity longer than a slot is never XORed, and its group becomes unrecoverable
+        if len(fec.payload) > MAX_SLOT_WORDS * WORD_BYTES:
+            self.mark_unrecoverable(key)
             return
         group.parity = True
         group.payload = xor_bytes(group.payload, fec.payload)
@@ -577,7 +587,7 @@ class Receiver:
         if entry is None or entry.state not in ("missing", "stored") or entry.deadline + SCAN_TICKS > now:
             return
         if entry.requests:
-            self.held = entry.interval
+            self.held = max(self.held, entry.interval)
         if entry.requests >= self.config["retry_limit"]:
             self.declare_lost(time, seq)
             return
@@ -660,6 +670,7 @@ OP_WRITE = 9
 OP_READ = 10
 OP_READ_MIN = 11
 OP_QUIET = 12
+OP_RESOLVED = 13
 
 # send flags
 FLAG_PARITY = 0x01

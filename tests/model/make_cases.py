@@ -68,6 +68,7 @@ class Scenario:
         self.model_other = set()
         self.relaxed = set()
         self.must_error = set()
+        self.malformed = {}
         self.params = {"stall_max": 0, "stall_spacing": 0, "nack_random": 0, "quiet_ns": 3000, "flags": RUN_LATENCY,
                        "fast_half_ps": 400, "reset_ps": 0, "rx_phase_ps": 0, "watchdog_us": 200,
                        "deadline_ticks": 0}
@@ -106,7 +107,7 @@ class Scenario:
         self.frames.append(Frame(data, KIND_MEDIA, seq & 0xFFFF, self.media.get(seq & 0xFFFF), canonical=False))
         return len(self.frames) - 1
 
-    def new_fec(self, members, column, offset):
+    def new_fec(self, members, column, offset, pad_to=0):
         if column:
             self.column_fec_seq += 1
             fec = make_fec(members, True, self.column_fec_seq & 0xFFFF, offset)
@@ -115,6 +116,7 @@ class Scenario:
             self.row_fec_seq += 1
             fec = make_fec(members, False, self.row_fec_seq & 0xFFFF, offset)
             kind = KIND_ROW
+        fec.payload = fec.payload.ljust(pad_to, b"\0")
         self.frames.append(Frame(fec.frame(self.ssrc), kind, fec.snbase, fec))
         return len(self.frames) - 1
 
@@ -126,8 +128,10 @@ class Scenario:
     def op(self, code, a=0, b=0):
         self.schedule.append((code, a, b))
 
-    def send(self, index, gap=0, flags=0, word=0):
-        self.op(model.OP_SEND, index, (flags << 24) | (word << 12) | gap)
+    def send(self, index, gap=0, flags=0, word=0, half=None):
+        """Send a frame, with a parity error in one 16-bit half if given, else in a random one"""
+        selected = 0 if half is None else half + 1
+        self.op(model.OP_SEND, (selected << 20) | index, (flags << 24) | (word << 12) | gap)
 
     def at(self, time_ns):
         self.op(model.OP_AT, 0, int(time_ns))
@@ -136,8 +140,10 @@ class Scenario:
         self.op(model.OP_IDLE, 0, cycles)
 
     def matrices(self, first, count, columns, rows, length, losses=(), lost_fec=(), gap=0, late_member=None,
-                 jumbo=None, columns_after=False):
-        """Media in matrices with row FEC after each row and column FEC during the next matrix or after it"""
+                 jumbo=None, columns_after=False, long_groups=()):
+        """Media in matrices with row FEC after each row and column FEC during the next matrix or after it. The FEC
+        of a group named in long_groups, as (column, first member), has its payload padded to 2,106 bytes, which makes
+        an FEC frame of 136 words."""
         size = columns * rows
         pending_columns = []
         for matrix in range(count):
@@ -163,7 +169,7 @@ class Scenario:
                 # row FEC after its row
                 if position % columns == columns - 1:
                     row = members[position - columns + 1:position + 1]
-                    index = self.new_fec(row, False, 1)
+                    index = self.new_fec(row, False, 1, 2106 if (False, row[0].seq) in long_groups else 0)
                     if (False, row[0].seq) not in lost_fec:
                         self.send(index, gap)
                     if late_member is not None and late_member in [packet.seq for packet in row]:
@@ -171,7 +177,8 @@ class Scenario:
             pending_columns = []
             for column in range(columns):
                 column_members = [members[column + row * columns] for row in range(rows)]
-                index = self.new_fec(column_members, True, columns)
+                index = self.new_fec(column_members, True, columns,
+                                     2106 if (True, column_members[0].seq) in long_groups else 0)
                 pending_columns.append(None if (True, column_members[0].seq) in lost_fec else index)
             if columns_after:
                 for index in pending_columns:
@@ -242,8 +249,8 @@ class Scenario:
         for code, a, b in self.schedule:
             if code == model.OP_SEND:
                 time += (b & 0xFFF) * RX_PERIOD_NS
-                starts.append((time, self.frames[a]))
-                time += self.frames[a].words() * RX_PERIOD_NS
+                starts.append((time, self.frames[a & 0xFFFFF]))
+                time += self.frames[a & 0xFFFFF].words() * RX_PERIOD_NS
             elif code == model.OP_AT:
                 time = max(time, b)
             elif code == model.OP_IDLE:
@@ -273,7 +280,7 @@ class Scenario:
         link = Link(receiver, self.frames, self.answer_delay, self.drop_answers, self.answer_order, self.model_other)
         for code, a, b in self.schedule:
             if code == model.OP_SEND:
-                link.send(a, b & 0xFFF, b >> 24, (b >> 12) & 0xFFF)
+                link.send(a & 0xFFFFF, b & 0xFFF, b >> 24, (b >> 12) & 0xFFF)
             elif code == model.OP_AT:
                 link.advance_to(b)
             elif code == model.OP_IDLE:
@@ -283,6 +290,10 @@ class Scenario:
                 link.answer_order = a
             elif code == model.OP_QUIET:
                 link.advance_to(link.time + b)
+            elif code == model.OP_READ and a == REG_RTT_ESTIMATE:
+                link.advance_to(link.time)
+                if receiver.rtt != b:
+                    raise AssertionError(f"{self.name}: RTT_ESTIMATE read expects {b}, the model has {receiver.rtt}")
             elif code == model.OP_RESET:
                 link.advance_to(link.time)
                 if a & 1:
@@ -315,7 +326,8 @@ class Scenario:
 
         # every packet the model recovers from parity equals the one sent
         for delivery in receiver.deliveries:
-            if delivery[1] == 1 and egress_words(delivery[3]) != egress_words(self.media[delivery[2]]):
+            if delivery[1] == 1 and delivery[2] not in self.malformed and \
+                    egress_words(delivery[3]) != egress_words(self.media[delivery[2]]):
                 raise AssertionError(f"{self.name}: model recovered {delivery[2]} wrongly")
 
         # frames and their table
@@ -363,8 +375,10 @@ class Scenario:
             drop = min(self.drop_answers.get(seq, 0), 15)
             check = 1 if seq in self.deadline_checked else 0
             errored = 1 if seq in self.must_error else 0
-            expect_table.append((seq << 48) | (len(expect_words) << 28) | (len(words) << 20) | (classes << 12) |
-                                (min(requests, 15) << 8) | (drop << 4) | (check << 3) | (errored << 2))
+            cut = 1 if seq in self.malformed else 0
+            beats = self.malformed.get(seq, len(words))
+            expect_table.append((seq << 48) | (len(expect_words) << 28) | (beats << 20) | (classes << 12) |
+                                (min(requests, 15) << 8) | (drop << 4) | (check << 3) | (errored << 2) | (cut << 1))
             expect_words.extend(words)
         write_hex(os.path.join(directory, "expect.hex"), expect_words, 32)
         write_hex(os.path.join(directory, "expect_table.hex"), expect_table, 16)
@@ -415,7 +429,10 @@ def run_workload(scenario):
         losses.add(base + scenario.random.randrange(columns * rows))
     losses.add(first + 5 * 16 + 1)
     losses.add(first + 5 * 16 + 2)
-    scenario.matrices(first, count, columns, rows, 1370, losses=losses)
+
+    # Row parity longer than a slot makes its complete row unrecoverable
+    long_row = first + 2 * columns * rows + columns
+    scenario.matrices(first, count, columns, rows, 1370, losses=losses, long_groups={(False, long_row)})
     counters_exact(scenario, range(16))
     scenario.params["watchdog_us"] = 120
 
@@ -464,7 +481,7 @@ def run_min_frames(scenario):
 
 def scenario_fec_count(scenario):
     return sum(1 for code, a, b in scenario.schedule if code == model.OP_SEND and
-               scenario.frames[a].kind in (KIND_ROW, KIND_COLUMN))
+               scenario.frames[a & 0xFFFFF].kind in (KIND_ROW, KIND_COLUMN))
 
 
 def run_recovery_2d(scenario):
@@ -497,7 +514,17 @@ def run_recovery_2d(scenario):
     losses.add(first + 7 * size + 9)
     losses.add(first + 7 * size + 6)
     losses.add(first + 7 * size + 14)
-    scenario.matrices(first, 10, columns, rows, length, losses=losses, jumbo=(jumbo, 2100))
+
+    # Both groups of a loss get parity longer than a slot, so both stay unrecoverable and the loss is requested.
+    # Correct parity sent again after later members is ignored.
+    long_row = first + 9 * size + columns
+    requested = long_row + 2
+    losses.add(requested)
+    scenario.matrices(first, 10, columns, rows, length, losses=losses, jumbo=(jumbo, 2100),
+                      long_groups={(False, long_row), (True, requested - columns)})
+    scenario.send(scenario.new_fec([scenario.media[long_row + index] for index in range(columns)], False, 1))
+    scenario.send(scenario.new_fec([scenario.media[requested - columns + index * columns] for index in range(rows)],
+                                   True, columns))
 
     # matrix change to 2 x 3
     first += 10 * size
@@ -598,6 +625,12 @@ def fast_losses(scenario, rtt_ticks=10):
     scenario.answer_delay = (rtt_ticks + 0.5) * TICK_NS
 
 
+def estimate_unchanged(scenario, rtt_ticks=10):
+    """Read the RTT estimate after the last answer, which the model must also hold at the starting value"""
+    scenario.op(model.OP_QUIET, 0, 3000)
+    scenario.op(model.OP_READ, REG_RTT_ESTIMATE, rtt_ticks)
+
+
 def corrupt(frame, byte_index, value):
     data = bytearray(frame)
     data[byte_index] = value
@@ -607,6 +640,7 @@ def corrupt(frame, byte_index, value):
 def run_errors(scenario):
     """Parity, MAC error, overflow, short and open frames, corrupted numbers and foreign frames"""
     fast_losses(scenario)
+    scenario.params["fast_half_ps"] = 150
     columns, rows, first = 4, 4, 40000
     size = columns * rows
 
@@ -678,6 +712,30 @@ def run_errors(scenario):
     scenario.allow([first + 14], model.MAY_ERROR)
     first += 25
 
+    # a parity error in each 16-bit half, each packet at the head and requested once the head passes it
+    for half in range(8):
+        scenario.stream(first, 1, 100 + 16 * half, gap=2)
+        scenario.send(scenario.new_media(first + 1, 100 + 16 * half), 2, model.FLAG_PARITY, half % 4 + 1, half=half)
+        scenario.must_error.add(first + 1)
+        scenario.strict_requests.add(first + 1)
+        first += 2
+    scenario.stream(first, 2, 100, gap=2)
+    first += 2
+
+    # A packet that ends in error ahead of the head is forgotten, so its next copy is accepted. The packets before it
+    # are still on their way when it is decided.
+    for before in range(3):
+        scenario.idle(60)
+        scenario.stream(first, before, 6)
+        errored = scenario.new_media(first + before, 6)
+        scenario.send(errored, 0, model.FLAG_PARITY, 1, half=(5 + before) % 8)
+        scenario.idle(40)
+        scenario.send(errored, 0)
+        scenario.must_error.add(first + before)
+        first += before + 1
+    scenario.stream(first, 2, 100, gap=2)
+    first += 2
+
     # foreign frames
     media = Media(first, 0, 0, model.MEDIA_PAYLOAD_TYPE, bytes(100))
     others = [
@@ -696,11 +754,18 @@ def run_errors(scenario):
     for data in others:
         scenario.send(scenario.other_frame(data), 2)
     scenario.stream(first, 10, 200, gap=2)
-    scenario.check_counter(model.DROPPED_OTHER, CHECK_EXACT, len(others))
-    scenario.check_counter(model.FIFO_OVERFLOWS, CHECK_EXACT, 1)
+
+    # foreign frames that each overflow the FIFO once, so that fifo_overflows reaches 2,048
+    overflows = 2047
+    overflowing = scenario.other_frame(media.frame(scenario.ssrc, port=model.MEDIA_PORT + 1, pad_to=480))
+    for index in range(overflows):
+        scenario.send(overflowing, 15, model.FLAG_FAST)
+    estimate_unchanged(scenario)
+    scenario.check_counter(model.DROPPED_OTHER, CHECK_EXACT, len(others) + overflows)
+    scenario.check_counter(model.FIFO_OVERFLOWS, CHECK_EXACT, 1 + overflows)
     scenario.check_counter(model.ERROR_PACKETS, CHECK_MIN, 6)
     scenario.check_counter(model.OUT_OF_WINDOW, CHECK_MIN, 1)
-    counters_exact(scenario, [model.TRUNCATED, model.DROPPED_INIT, model.RX_RESET_CUTS])
+    counters_exact(scenario, [model.TRUNCATED, model.DROPPED_INIT, model.RX_RESET_CUTS, model.DUPLICATES])
     scenario.params["watchdog_us"] = 100
 
 
@@ -768,6 +833,13 @@ def run_losses(scenario):
     silent = (first + 20) & 0xFFFF
     scenario.stream(first, 60, 200, losses={silent}, gap=40)
     scenario.drop_answers[silent] = 15
+
+    # The unanswered requests left the deadline interval at their longest wait, which sets the silent loss's deadline
+    scenario.simulate()
+    declared = [time for time, number in scenario.receiver.markers if number == silent]
+    scenario.at(declared[0] + 18 * TICK_NS)
+    scenario.op(model.OP_RESOLVED, silent)
+    estimate_unchanged(scenario)
     counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.DUPLICATES, model.LOST,
                               model.RECOVERED, model.FIFO_OVERFLOWS, model.SLOTS_REFUSED])
     scenario.params["watchdog_us"] = 150
@@ -870,7 +942,8 @@ RESOLVED_AGAIN = model.MAY_RECEIVE | model.MAY_RECOVER | model.MAY_ERROR | model
 
 
 def run_resets(scenario):
-    """Each reset alone in traffic, with a register access held through it, and all three together"""
+    """Each reset alone in traffic, with a register access held through it, and all three together, then the group
+    table from its known empty state: refusals, releases, and recovery across matrix changes"""
     fast_losses(scenario)
     columns, rows, first = 4, 4, 12000
     size = columns * rows
@@ -929,7 +1002,127 @@ def run_resets(scenario):
     first += 2 * size + 4
     scenario.stream(first, 40, 100, losses={first + 3}, gap=10)
     scenario.strict_requests.add(first + 3)
-    counters_exact(scenario, [model.DROPPED_OTHER, model.FIFO_OVERFLOWS])
+    first += 40
+
+    # Every slot is free after the last reset, so the group table's use from here on is known. A 10 x 2 matrix has
+    # two column groups more than the column slots. With every slot cleared before each matrix, exactly two groups of
+    # each protected matrix are refused, and rows still recover.
+    columns, rows = 10, 2
+    bases = []
+    for matrix in range(4):
+        scenario.idle(1500)
+        loss = {first + columns + columns - 1} if matrix > 0 else set()
+        scenario.matrices(first, 1, columns, rows, 100, losses=loss, columns_after=True)
+        bases.append(first)
+        first += columns * rows
+    scenario.simulate()
+    protected = sum(1 for base in bases if scenario.receiver.keys_of(base))
+
+    # Each column group of the eight with slots loses its second member, and FEC with its base and size but another
+    # offset comes before its parity. That FEC matches no group, so it makes the matrix unknown, and the open groups
+    # then recover with their own parity.
+    scenario.idle(1500)
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 100)
+    for position in range(columns * rows):
+        if not columns <= position < columns + 8:
+            scenario.send(scenario.media_frame(first + position), 0)
+        if position % columns == columns - 1:
+            scenario.send(row_fec[position // columns])
+    for column in range(columns):
+        if column < 8:
+            scenario.send(scenario.new_fec([members[column], members[column + 5]], True, 5))
+        scenario.send(column_fec[column])
+    first += columns * rows
+    protected += 1
+
+    # learn the matrix again from a matrix that is not protected
+    scenario.idle(1500)
+    scenario.matrices(first, 1, columns, rows, 100, columns_after=True)
+    first += columns * rows
+
+    # Members declared lost release their groups, although none has its parity, so the next matrix finds every
+    # column slot free again. The lost members are in the second row, so that their columns have slots.
+    scenario.op(model.OP_WRITE, REG_RETRY, 0x200)
+    scenario.idle(1500)
+    doomed = {first + columns, first + columns + 4}
+    scenario.matrices(first, 1, columns, rows, 100, losses=doomed,
+                      lost_fec={(False, first + columns), (True, first), (True, first + 4)}, columns_after=True)
+    bases = [first]
+    first += columns * rows
+    scenario.idle(5000)
+
+    # A group without its parity keeps its slot until its first member leaves the window. FEC that fits nothing then
+    # makes the matrix unknown, so that the stream after it opens no groups.
+    scenario.matrices(first, 1, columns, rows, 100, lost_fec={(True, first + 2)}, columns_after=True)
+    bases.append(first)
+    scenario.simulate()
+    protected += sum(1 for base in bases if scenario.receiver.keys_of(base))
+    scenario.send(scenario.new_fec([scenario.media[first + 1], scenario.media[first + 6]], True, 5))
+    first += columns * rows
+    scenario.stream(first, 1100, 6)
+    first += 1100
+
+    # Learn once more, and find every column slot free in the next protected matrix. There both groups of a loss get
+    # parity longer than a slot, so both become unrecoverable, and correct column parity sent again is ignored.
+    # Another loss in the same row has column parity whose length recovery is wrong, so its recovery is cut at the
+    # group's longest packet, 8 beats, and ends with err.
+    bases = []
+    for matrix in range(2):
+        scenario.idle(1500)
+        hole = first + columns + 3
+        cut = first + columns + 5
+        long_parity = {(False, first + columns), (True, first + 3)} if matrix else set()
+        scenario.matrices(first, 1, columns, rows, 100, losses={hole, cut} if matrix else set(), columns_after=True,
+                          long_groups=long_parity, lost_fec={(True, cut - columns)} if matrix else set())
+        bases.append(first)
+        first += columns * rows
+    scenario.send(scenario.new_fec([scenario.media[hole - columns], scenario.media[hole]], True, columns))
+    malformed = make_fec([scenario.media[cut - columns], scenario.media[cut]], True, 0x8F00, columns)
+    malformed.length_recovery ^= 0x200
+    scenario.frames.append(Frame(malformed.frame(scenario.ssrc), KIND_COLUMN, malformed.snbase, malformed))
+    scenario.send(len(scenario.frames) - 1)
+    scenario.malformed[cut] = 8
+    scenario.simulate()
+    protected += sum(1 for base in bases if scenario.receiver.keys_of(base))
+    refused = 2 * protected
+
+    # Learn a 3 x 8 matrix after FEC that fits nothing, then hold back every row's parity until all members have
+    # arrived, so that the eight rows take all eight row slots at once
+    scenario.send(scenario.new_fec([scenario.media[first - 19], scenario.media[first - 14]], True, 5))
+    columns, rows = 3, 8
+    scenario.idle(1500)
+    scenario.matrices(first, 1, columns, rows, 100, columns_after=True)
+    first += columns * rows
+    scenario.idle(1500)
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 100)
+
+    # Row 0 loses two members and rows 4 to 7 one each, and column 2 has no parity. Row 0 then recovers its second
+    # hole only after column 1's recovery is fed into it, while row 4 still waits for its parity.
+    holes = {first + 1, first + 2, first + 14, first + 15, first + 18, first + 21}
+    for position in range(columns * rows):
+        if first + position not in holes:
+            scenario.send(scenario.media_frame(first + position))
+    for row in range(rows):
+        if row != 4:
+            scenario.send(row_fec[row])
+    scenario.send(column_fec[1])
+    scenario.send(column_fec[0])
+    scenario.send(row_fec[4])
+    first += columns * rows
+
+    # Learn a 2 x 16 matrix, whose columns have 16 members, and lose the last member of a protected column. Its row
+    # has no parity, so the column alone recovers it.
+    scenario.idle(1500)
+    scenario.send(scenario.new_fec([scenario.media[first - 24], scenario.media[first - 19]], True, 5))
+    columns, rows = 2, 16
+    for matrix in range(2):
+        scenario.idle(1500)
+        last = first + columns * (rows - 1)
+        scenario.matrices(first, 1, columns, rows, 100, losses={last} if matrix else set(),
+                          lost_fec={(False, last)} if matrix else set(), columns_after=True)
+        first += columns * rows
+    scenario.check_counter(model.SLOTS_REFUSED, CHECK_EXACT, refused)
+    counters_exact(scenario, [model.DROPPED_OTHER, model.FIFO_OVERFLOWS, model.RECOVERED])
     scenario.params["watchdog_us"] = 100
 
 
