@@ -37,9 +37,10 @@ modes = ["shift"]
 reason = "the tester holds every reset pin inactive while the chains shift"
 
 # Ingress FIFO pointers and state, synchronized both ways
+# The write_stop flop takes the name of its synchronizer's input port in synthesis
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray*", "u_fifo.write_stop*", "u_fifo.echo*"]
+from = ["u_fifo.write_gray*", "u_fifo.u_write_stop_sync.d*", "u_fifo.echo*"]
 reason = "Gray write pointer and write-side state into core_clk"
 
 [[crossing]]

@@ -100,9 +100,11 @@ proc scan_share {sizes chains} {
 proc scan_stitch {chains balance groups sync_first sync_last} {
   set block [ord::get_db_block]
   set group_of {}
+  set rank_of {}
   foreach group $groups {
     foreach clock $group {
       dict set group_of $clock [join $group +]
+      dict set rank_of $clock [lsearch -exact $group $clock]
     }
   }
 
@@ -131,7 +133,7 @@ proc scan_stitch {chains balance groups sync_first sync_last} {
     if {![dict exists $group_of $clock]} {
       error "scan: $name is clocked by '$clock', which no scan group holds"
     }
-    dict lappend domains [dict get $group_of $clock] $unit
+    dict lappend domains [dict get $group_of $clock] [list [dict get $rank_of $clock] $unit]
     dict incr sizes [dict get $group_of $clock] [llength $unit]
   }
   dict for {clock size} $sizes {
@@ -146,15 +148,17 @@ proc scan_stitch {chains balance groups sync_first sync_last} {
     error "scan: [dict size $sizes] domains don't fit $chains chains"
   }
 
-  # Cut each domain into stripes west to east, and run through each stripe south to north
+  # Cut each group into stripes, its clocks in the order listed and each west to east, and run through each
+  # stripe south to north
   set plan {}
   dict for {clock units} $domains {
     set count [dict get $share $clock]
-    set located [lmap unit $units {
+    set located [lmap entry $units {
+      lassign $entry rank unit
       lassign [[lindex $unit 0] getLocation] x y
-      list $x $y $unit
+      list $x $y $unit $rank
     }]
-    set located [lsort -integer -index 0 $located]
+    set located [lsort -integer -index 3 [lsort -integer -index 0 $located]]
     set size [dict get $sizes $clock]
     set part 0
     set filled 0

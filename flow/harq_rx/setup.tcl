@@ -18,7 +18,6 @@ set tech_lef lef/asap7_tech_1x_201209.lef
 set macro_masters {fakeram_256x128 fakeram_256x64}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
-set tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 
 # Floorplan
 set core_utilization 0.53
@@ -59,14 +58,16 @@ set strap_width 1.6
 set strap_pitch 10.8
 set m8_pitch 8.64
 set stack_cut_pitch 0.114
+set stack_columns 4
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
 # Scan
 set scan_chains 16
 set scan_balance 0.10
-# ctrl_clk is phase-aligned to core_clk and runs at the same rate in shift, so its few flops share chains with core_clk
-set scan_groups {{core_clk ctrl_clk} {rx_fclk}}
+# ctrl_clk is phase-aligned to core_clk and runs at the same rate in shift, so its few flops share a chain with
+# core_clk flops; a group's clocks fill its chains in the order listed
+set scan_groups {{ctrl_clk core_clk} {rx_fclk}}
 set sync_first *sync_first*
 set sync_last *sync_last*
 
@@ -80,7 +81,6 @@ set sdc_func constraints/func.sdc
 set sdc_shift constraints/shift.sdc
 
 # Clock trees
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10
 
 # Routing
