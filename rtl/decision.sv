@@ -123,6 +123,8 @@ module decision
   logic [15:0] row_base;
   logic [15:0] column_base;
   group_lookup_t lookup_next;
+  group_lookup_t lookup_stage;
+  lookup_ahead_t lookup_ahead;
   exit_decision_t decision_next;
   exit_decision_t decision_exit;
   exit_decision_t decision_current;
@@ -249,60 +251,41 @@ module decision
 
     // stage 10: lookup register
     stage_10 <= stage_9;
-    lookup <= lookup_next;
+    lookup_stage <= lookup_next;
 
     // stage 11: lookup result
     stage_11 <= stage_10;
   end
 
-  // Build the group lookup
+  // Gather the packet's fields for its group lookup
   always_comb begin
-    logic mapped;
-    logic accepted;
-    mapped = stage_9.map_ok && (stage_9.generation == matrix.generation);
-    accepted = (stage_9.outcome == OUTCOME_DONE) && !stage_9.init_drop;
-    lookup_next = '0;
-    lookup_next.purpose = stage_9.purpose;
-    lookup_next.too_long = stage_9.too_long;
-    lookup_next.words = stage_9.words;
-    lookup_next.skip_set = stage_9.skip_set;
-    lookup_next.row.base = row_base;
-    lookup_next.row.stride = 5'd1;
-    lookup_next.row.size = matrix.columns;
-    lookup_next.row.member = column_9;
-    lookup_next.col.base = column_base;
-    lookup_next.col.stride = matrix.columns;
-    lookup_next.col.size = matrix.rows;
-    lookup_next.col.member = row_9;
-    case (stage_9.purpose)
-      LOOKUP_MEDIA: begin
-        lookup_next.row.valid = mapped && accepted && !stage_9.stored;
-        lookup_next.col.valid = mapped && accepted && !stage_9.stored;
-        lookup_next.may_open = 1'b1;
-        lookup_next.may_xor = !stage_9.too_long;
-      end
-      LOOKUP_FEC: begin
-        lookup_next.may_open = matrix.valid && stage_9.fits && stage_9.map_ok;
-        lookup_next.may_xor = !stage_9.too_long;
-        if (stage_9.skip_set) begin
-          lookup_next.col.valid = !stage_9.init_drop && !stage_9.fec_far;
-          lookup_next.col.base = stage_9.map_seq;
-          lookup_next.col.stride = stage_9.offset;
-          lookup_next.col.size = stage_9.na;
-          lookup_next.col.member = '0;
-        end else begin
-          lookup_next.row.valid = !stage_9.init_drop && !stage_9.fec_far;
-          lookup_next.row.base = stage_9.map_seq;
-          lookup_next.row.stride = stage_9.offset;
-          lookup_next.row.size = stage_9.na;
-          lookup_next.row.member = '0;
-        end
-      end
-      default: begin
-        lookup_next.row.valid = mapped;
-        lookup_next.col.valid = mapped;
-      end
-    endcase
+    lookup_ahead.valid = stage_valid[9];
+    lookup_ahead.purpose = stage_9.purpose;
+    lookup_ahead.too_long = stage_9.too_long;
+    lookup_ahead.words = stage_9.words;
+    lookup_ahead.skip_set = stage_9.skip_set;
+    lookup_ahead.map_seq = stage_9.map_seq;
+    lookup_ahead.offset = stage_9.offset;
+    lookup_ahead.na = stage_9.na;
+    lookup_ahead.outcome = stage_9.outcome;
+    lookup_ahead.init_drop = stage_9.init_drop;
+    lookup_ahead.stored = stage_9.stored;
+    lookup_ahead.map_ok = stage_9.map_ok;
+    lookup_ahead.generation = stage_9.generation;
+    lookup_ahead.fec_far = stage_9.fec_far;
+    lookup_ahead.fits = stage_9.fits;
+    lookup_ahead.row_base = row_base;
+    lookup_ahead.column_base = column_base;
+    lookup_ahead.row = row_9;
+    lookup_ahead.column = column_9;
+  end
+
+  assign lookup_next = lookup_from(lookup_ahead, matrix);
+
+  // Send the packet's fields beside the lookup, so the controller can prepare the next lookup a cycle early
+  always_comb begin
+    lookup = lookup_stage;
+    lookup.ahead = lookup_ahead;
   end
 
   assign lookup_valid = stage_valid[10];

@@ -204,6 +204,29 @@ package harq_pkg;
     logic [4:0] member;
   } group_key_t;
 
+  // packet at the decision's last mapping stage, one cycle ahead of its group lookup
+  typedef struct packed {
+    logic valid;
+    logic [1:0] purpose;
+    logic too_long;
+    logic [7:0] words;
+    logic skip_set;
+    logic [15:0] map_seq;
+    logic [4:0] offset;
+    logic [4:0] na;
+    logic [2:0] outcome;
+    logic init_drop;
+    logic stored;
+    logic map_ok;
+    logic [1:0] generation;
+    logic fec_far;
+    logic fits;
+    logic [15:0] row_base;
+    logic [15:0] column_base;
+    logic [4:0] row;
+    logic [4:0] column;
+  } lookup_ahead_t;
+
   // group lookup from the decision
   typedef struct packed {
     logic [1:0] purpose;
@@ -214,7 +237,60 @@ package harq_pkg;
     logic skip_set;
     group_key_t row;
     group_key_t col;
+    lookup_ahead_t ahead;
   } group_lookup_t;
+
+  // Form a group lookup from its packet and the matrix in force
+  function automatic group_lookup_t lookup_from(lookup_ahead_t packet, matrix_t matrix);
+    group_lookup_t lookup;
+    logic mapped;
+    logic accepted;
+    mapped = packet.map_ok && (packet.generation == matrix.generation);
+    accepted = (packet.outcome == OUTCOME_DONE) && !packet.init_drop;
+    lookup = '0;
+    lookup.purpose = packet.purpose;
+    lookup.too_long = packet.too_long;
+    lookup.words = packet.words;
+    lookup.skip_set = packet.skip_set;
+    lookup.row.base = packet.row_base;
+    lookup.row.stride = 5'd1;
+    lookup.row.size = matrix.columns;
+    lookup.row.member = packet.column;
+    lookup.col.base = packet.column_base;
+    lookup.col.stride = matrix.columns;
+    lookup.col.size = matrix.rows;
+    lookup.col.member = packet.row;
+    case (packet.purpose)
+      LOOKUP_MEDIA: begin
+        lookup.row.valid = mapped && accepted && !packet.stored;
+        lookup.col.valid = mapped && accepted && !packet.stored;
+        lookup.may_open = 1'b1;
+        lookup.may_xor = !packet.too_long;
+      end
+      LOOKUP_FEC: begin
+        lookup.may_open = matrix.valid && packet.fits && packet.map_ok;
+        lookup.may_xor = !packet.too_long;
+        if (packet.skip_set) begin
+          lookup.col.valid = !packet.init_drop && !packet.fec_far;
+          lookup.col.base = packet.map_seq;
+          lookup.col.stride = packet.offset;
+          lookup.col.size = packet.na;
+          lookup.col.member = '0;
+        end else begin
+          lookup.row.valid = !packet.init_drop && !packet.fec_far;
+          lookup.row.base = packet.map_seq;
+          lookup.row.stride = packet.offset;
+          lookup.row.size = packet.na;
+          lookup.row.member = '0;
+        end
+      end
+      default: begin
+        lookup.row.valid = mapped;
+        lookup.col.valid = mapped;
+      end
+    endcase
+    return lookup;
+  endfunction
 
   // group lookup result, one cycle later
   typedef struct packed {

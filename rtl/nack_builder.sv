@@ -96,12 +96,13 @@ module nack_builder
     end else begin
       nack_valid <= 1'b0;
       case (state)
+        // load the expiry in every idle cycle, since only its acceptance, which comes late, leaves idle
         BUILD_IDLE: begin
+          pid <= expiry.seq;
+          to_issue <= expiry.mask;
+          awaiting <= '0;
+          changed <= '0;
           if (expiry_valid && expiry_ready) begin
-            pid <= expiry.seq;
-            to_issue <= expiry.mask;
-            awaiting <= '0;
-            changed <= '0;
             if (expiry.lose) begin
               state <= BUILD_LOSE;
             end else if (queue_room) begin

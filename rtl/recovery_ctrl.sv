@@ -87,6 +87,14 @@ module recovery_ctrl
     RECOVER_END
   } recover_state_t;
 
+  // fields of the recovering slot that its hole depends on
+  typedef struct packed {
+    logic [MEMBERS-1:0] present;
+    logic [4:0] size;
+    logic [15:0] base;
+    logic [4:0] stride;
+  } hole_fields_t;
+
   // packet waiting for its end
   typedef struct packed {
     packet_start_t start;
@@ -108,7 +116,6 @@ module recovery_ctrl
   logic [7:0] slot_longest [SLOTS];
   logic [SLOTS-1:0] slot_wait;
   logic [SLOTS-1:0] slot_stale;
-  logic [MEMBERS-1:0] size_mask [SLOTS];
   logic [SLOTS-1:0] release_condition;
   logic [SLOTS-1:0] release_pending;
   logic [SLOTS-1:0] recover_ready;
@@ -118,7 +125,23 @@ module recovery_ctrl
   logic [SLOTS-1:0] hit;
   logic [SLOTS-1:0] first_free;
   logic [SLOTS-1:0] member_free;
+  group_lookup_t lookup_early;
   logic [1:0] key_on;
+  logic [1:0] media_fits;
+  logic [1:0] media_too_long;
+  logic [1:0] fec_open;
+  logic [1:0] fec_xor;
+  logic [1:0] fec_spoils;
+  logic [1:0] recovery_on;
+  logic [1:0] lost_on;
+  logic [SLOTS-1:0] tag_hit;
+  logic [1:0] tag_found;
+  logic [7:0] lookup_words;
+  logic [25:0] ahead_tag [2];
+  logic [MEMBERS-1:0] ahead_member_bit [2];
+  logic [1:0] ahead_same;
+  logic [1:0] ahead_base_same;
+  logic [SLOTS-1:0] tag_match;
   logic [MEMBERS-1:0] member_bit [2];
   logic [1:0] found;
   logic [2:0] found_slot [2];
@@ -132,6 +155,10 @@ module recovery_ctrl
   logic [15:0] refused_base [2] [REFUSED];
   logic [1:0] refused_next [2];
   logic [1:0] refused_match;
+  logic [REFUSED-1:0] refused_same [2];
+  logic [1:0] latest_write;
+  logic [15:0] latest_base_next [2];
+  logic [1:0] latest_behind;
   logic [SLOTS-1:0] lookup_allocate;
   logic [SLOTS-1:0] lookup_unrecoverable;
   logic [SLOTS-1:0] lookup_arriving;
@@ -149,10 +176,9 @@ module recovery_ctrl
   // event effects on the table
   logic event_recovery;
   logic event_packet;
-  packet_entry_t event_entry;
   logic [SLOTS-1:0] event_member_done;
   logic [SLOTS-1:0] event_member_bad;
-  logic [4:0] event_member [SLOTS];
+  logic [MEMBERS-1:0] event_member_bit [2];
   logic [SLOTS-1:0] event_parity_done;
   logic [SLOTS-1:0] event_parity_bad;
   logic [SLOTS-1:0] event_release;
@@ -167,8 +193,18 @@ module recovery_ctrl
   egress_end_t report_head;
   logic [3:0] packet_read;
   logic [3:0] packet_write;
-  logic [3:0] packet_count;
   logic [3:0] packet_report;
+  packet_entry_t head_entry;
+  logic head_valid_next;
+  packet_entry_t head_entry_next;
+  logic [SLOTS-1:0] head_members;
+  logic [SLOTS-1:0] head_parities;
+  logic [SLOTS-1:0] head_members_next;
+  logic [SLOTS-1:0] head_parities_next;
+  logic [MEMBERS-1:0] head_member_bit [2];
+  logic head_fec;
+  logic head_fec_next;
+  logic event_packet_next;
   logic [2:0] notice_index;
   egress_end_t reports [4];
   logic [1:0] report_read;
@@ -195,22 +231,33 @@ module recovery_ctrl
 
   // recovery engine
   recover_state_t recover_state;
+  recover_state_t recover_state_next;
+  logic recover_idle;
+  logic recover_ending;
+  logic recover_checking;
   logic [3:0] recover_slot;
+  logic [SLOTS-1:0] recover_group;
+  logic recover_active;
   logic recover_set;
   logic recover_quiet;
   logic recovery_pending;
   logic [15:0] head_seen;
   logic [5:0] tick_count;
-  logic [4:0] recover_member;
   logic [15:0] recover_seq;
   logic feedback_valid;
   logic [2:0] feedback_slot;
+  logic [SLOTS-1:0] feedback_groups;
   logic [4:0] feedback_member;
   logic [SLOTS-1:0] recover_start;
   logic [SLOTS-1:0] recover_wait;
   logic [SLOTS-1:0] recover_resolved;
   logic [3:0] ready_pick;
-  logic [4:0] hole_member;
+  logic [SLOTS-1:0] ready_first;
+  hole_fields_t set_fields [2];
+  hole_fields_t hole_fields [2];
+  logic [15:0] hole_seq;
+  logic hole_recovering;
+  logic [7:0] recover_longest;
   logic recovered_pulse;
 
   // clearing
@@ -241,11 +288,11 @@ module recovery_ctrl
     .clk(clk),
     .rst_n(rst_n),
     .learn_valid(learn_valid),
-    .learn_column(event_entry.start.kind == PACKET_COL_FEC),
-    .learn_base(event_entry.start.seq),
-    .learn_offset(event_entry.start.offset),
-    .learn_na(event_entry.start.na),
-    .learn_mismatch(event_entry.start.mismatch),
+    .learn_column(head_entry.start.kind == PACKET_COL_FEC),
+    .learn_base(head_entry.start.seq),
+    .learn_offset(head_entry.start.offset),
+    .learn_na(head_entry.start.na),
+    .learn_mismatch(head_entry.start.mismatch),
     .window_started(window_started),
     .window_head(window_head),
     .media_high_valid(media_high_valid),
@@ -299,37 +346,97 @@ module recovery_ctrl
     for (int g = 0; g < SLOTS; g++) begin
       logic [MEMBERS-1:0] pending_arrival;
       logic idle;
-      size_mask[g] = MEMBERS'((21'd1 << slot_size[g]) - 21'd1);
       pending_arrival = slot_arriving[g] & ~slot_present[g];
       idle = (slot_arriving[g] == '0) && !slot_parity_arriving[g];
-      release_condition[g] = idle && !((recover_state != RECOVER_IDLE) && (recover_slot == 4'(g)))
+      release_condition[g] = idle && !(recover_active && recover_group[g])
                              && (((slot_state[g] == STATE_OPEN) && (((slot_holes[g] == 5'd0) && slot_parity[g])
                                                                      || slot_stale[g]))
                                  || (slot_state[g] == STATE_UNRECOVERABLE));
+      // A slot that could recover has one hole, so of the release conditions only staleness applies to it.
       recover_ready[g] = (slot_state[g] == STATE_OPEN) && (slot_holes[g] == 5'd1) && slot_parity[g]
                          && !slot_parity_arriving[g] && !slot_wait[g] && (pending_arrival == '0)
-                         && !release_condition[g] && !release_pending[g];
+                         && !(idle && slot_stale[g] && !(recover_active && recover_group[g])) && !release_pending[g];
       matchable[g] = ((slot_state[g] == STATE_OPEN) || (slot_state[g] == STATE_UNRECOVERABLE)
                       || (slot_state[g] == STATE_RECOVERING)) && !release_pending[g];
     end
   end
 
-  // Compare the lookup with every slot of its set, and find the first free slot
+  // Form the next cycle's lookup from its packet, as the decision will register it
+  assign lookup_early = lookup_from(lookup.ahead, matrix);
+
   always_comb begin
-    group_key_t key;
+    ahead_tag[0] = {lookup_early.row.base, lookup_early.row.stride, lookup_early.row.size};
+    ahead_tag[1] = {lookup_early.col.base, lookup_early.col.stride, lookup_early.col.size};
+    ahead_member_bit[0] = MEMBERS'(1) << lookup_early.row.member;
+    ahead_member_bit[1] = MEMBERS'(1) << lookup_early.col.member;
+    ahead_same[0] = ahead_tag[0] == {lookup.row.base, lookup.row.stride, lookup.row.size};
+    ahead_same[1] = ahead_tag[1] == {lookup.col.base, lookup.col.stride, lookup.col.size};
+    ahead_base_same[0] = lookup_early.row.base == lookup.row.base;
+    ahead_base_same[1] = lookup_early.col.base == lookup.col.base;
+  end
+
+  // Keep the lookup's controls beside the group table, decoded for each set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_on <= '0;
+      media_fits <= '0;
+      media_too_long <= '0;
+      fec_open <= '0;
+      fec_xor <= '0;
+      fec_spoils <= '0;
+      recovery_on <= '0;
+      lost_on <= '0;
+    end else begin
+      for (int set = 0; set < 2; set++) begin
+        logic on;
+        on = lookup.ahead.valid && ((set == 1) ? lookup_early.col.valid : lookup_early.row.valid);
+        key_on[set] <= on;
+        media_fits[set] <= on && (lookup_early.purpose == LOOKUP_MEDIA) && !lookup_early.too_long;
+        media_too_long[set] <= on && (lookup_early.purpose == LOOKUP_MEDIA) && lookup_early.too_long;
+        fec_open[set] <= on && (lookup_early.purpose == LOOKUP_FEC) && lookup_early.may_open && lookup_early.may_xor;
+        fec_xor[set] <= on && (lookup_early.purpose == LOOKUP_FEC) && lookup_early.may_xor;
+        fec_spoils[set] <= on && (lookup_early.purpose == LOOKUP_FEC) && !lookup_early.may_xor;
+        recovery_on[set] <= on && (lookup_early.purpose == LOOKUP_RECOVERY) && (lookup_early.skip_set != 1'(set));
+        lost_on[set] <= on && (lookup_early.purpose == LOOKUP_LOST);
+      end
+    end
+    lookup_words <= lookup_early.words;
+  end
+
+  // Compare the next lookup's keys with the slots' tags and the refused bases as they will stand
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < SLOTS; g++) begin
+      if (rst_n && lookup_allocate[g]) begin
+        tag_match[g] <= ahead_same[(g >= SET_SLOTS) ? 1 : 0];
+      end else begin
+        tag_match[g] <= ahead_tag[(g >= SET_SLOTS) ? 1 : 0] == {slot_base[g], slot_stride[g], slot_size[g]};
+      end
+    end
     for (int set = 0; set < 2; set++) begin
-      key = (set == 1) ? lookup.col : lookup.row;
-      key_on[set] = lookup_valid && key.valid;
-      member_bit[set] = MEMBERS'(1) << key.member;
+      for (int entry = 0; entry < REFUSED; entry++) begin
+        if (rst_n && lookup_refused[set] && (refused_next[set] == 2'(entry))) begin
+          refused_same[set][entry] <= ahead_base_same[set];
+        end else begin
+          refused_same[set][entry] <= ahead_tag[set][25:10] == refused_base[set][entry];
+        end
+      end
+      latest_behind[set] <= (ahead_tag[set][25:10] - latest_base_next[set]) >= 16'h8000;
+      member_bit[set] <= ahead_member_bit[set];
+    end
+  end
+
+  // Find the lookup's slot in each set, and the first free slot
+  always_comb begin
+    for (int set = 0; set < 2; set++) begin
       any_free[set] = 1'b0;
       found_slot[set] = '0;
       free_slot[set] = '0;
       for (int slot = SET_SLOTS - 1; slot >= 0; slot--) begin
         logic [3:0] g;
         g = 4'(set * SET_SLOTS + slot);
-        hit[g] = key_on[set] && matchable[g] && (slot_base[g] == key.base) && (slot_stride[g] == key.stride)
-                 && (slot_size[g] == key.size);
-        member_free[g] = !slot_present[g][key.member] && !slot_arriving[g][key.member];
+        tag_hit[g] = matchable[g] && tag_match[g];
+        hit[g] = key_on[set] && tag_hit[g];
+        member_free[g] = ((slot_present[g] | slot_arriving[g]) & member_bit[set]) == '0;
         if (hit[g]) begin
           found_slot[set] = 3'(slot);
         end
@@ -338,18 +445,15 @@ module recovery_ctrl
         end
       end
       found[set] = 1'b0;
+      tag_found[set] = 1'b0;
       for (int slot = 0; slot < SET_SLOTS; slot++) begin
         first_free[set * SET_SLOTS + slot] = (slot_state[set * SET_SLOTS + slot] == STATE_FREE) && !any_free[set];
         any_free[set] = any_free[set] || (slot_state[set * SET_SLOTS + slot] == STATE_FREE);
         found[set] = found[set] || hit[set * SET_SLOTS + slot];
+        tag_found[set] = tag_found[set] || tag_hit[set * SET_SLOTS + slot];
       end
-      refused_match[set] = 1'b0;
-      for (int entry = 0; entry < REFUSED; entry++) begin
-        if (refused_valid[set][entry] && (refused_base[set][entry] == key.base)) begin
-          refused_match[set] = 1'b1;
-        end
-      end
-      later_arrived[set] = latest_valid[set] && ((key.base - latest_base[set]) >= 16'h8000);
+      refused_match[set] = (refused_valid[set] & refused_same[set]) != '0;
+      later_arrived[set] = latest_valid[set] && latest_behind[set];
     end
   end
 
@@ -367,77 +471,77 @@ module recovery_ctrl
     lookup_latest = '0;
     lookup_duplicate = '0;
     for (int set = 0; set < 2; set++) begin
+      logic media_on;
       logic may_allocate;
-      case (lookup.purpose)
-        LOOKUP_MEDIA: begin
-          may_allocate = key_on[set] && !found[set] && !init_busy && !refused_match[set];
-          lookup_latest[set] = key_on[set];
-        end
-        LOOKUP_FEC: begin
-          may_allocate = key_on[set] && !found[set] && !init_busy && !refused_match[set] && lookup.may_open
-                         && lookup.may_xor && !later_arrived[set];
-        end
-        default: begin
-          may_allocate = 1'b0;
-        end
-      endcase
+      media_on = media_fits[set] || media_too_long[set];
+      may_allocate = (media_on || (fec_open[set] && !later_arrived[set])) && !tag_found[set] && !init_busy
+                     && !refused_match[set];
+      lookup_latest[set] = media_on;
       lookup_refused[set] = may_allocate && !any_free[set];
       for (int slot = 0; slot < SET_SLOTS; slot++) begin
         logic [3:0] g;
         logic open;
         g = 4'(set * SET_SLOTS + slot);
         open = slot_state[g] == STATE_OPEN;
-        case (lookup.purpose)
-          LOOKUP_MEDIA: begin
-            if (hit[g] && lookup.too_long && open) begin
-              lookup_unrecoverable[g] = 1'b1;
-              lookup_new_unrecoverable[set] = 1'b1;
-            end
-            if (hit[g] && !lookup.too_long && (open || (slot_state[g] == STATE_RECOVERING)) && member_free[g]) begin
-              lookup_arriving[g] = 1'b1;
-              lookup_member_xor[set] = 1'b1;
-            end
-            if (first_free[g] && may_allocate) begin
-              lookup_allocate[g] = 1'b1;
-              lookup_unrecoverable[g] = lookup.too_long;
-              lookup_new_unrecoverable[set] = lookup_new_unrecoverable[set] || lookup.too_long;
-              lookup_arriving[g] = !lookup.too_long;
-              lookup_member_xor[set] = lookup_member_xor[set] || !lookup.too_long;
-            end
+
+        // media member
+        if (media_too_long[set] && tag_hit[g] && open) begin
+          lookup_unrecoverable[g] = 1'b1;
+          lookup_new_unrecoverable[set] = 1'b1;
+        end
+        if (media_fits[set] && tag_hit[g] && (open || (slot_state[g] == STATE_RECOVERING)) && member_free[g]) begin
+          lookup_arriving[g] = 1'b1;
+          lookup_member_xor[set] = 1'b1;
+        end
+
+        // FEC packet
+        if ((fec_xor[set] || fec_spoils[set]) && tag_hit[g] && (slot_parity[g] || slot_parity_arriving[g])) begin
+          lookup_duplicate[set] = 1'b1;
+        end else if (fec_xor[set] && tag_hit[g] && open) begin
+          lookup_parity_arriving[g] = 1'b1;
+          lookup_member_xor[set] = 1'b1;
+        end else if (fec_spoils[set] && tag_hit[g] && open) begin
+          lookup_unrecoverable[g] = 1'b1;
+          lookup_new_unrecoverable[set] = 1'b1;
+        end
+
+        // new slot for either
+        if (first_free[g] && may_allocate) begin
+          lookup_allocate[g] = 1'b1;
+          lookup_unrecoverable[g] = media_too_long[set];
+          lookup_new_unrecoverable[set] = lookup_new_unrecoverable[set] || media_too_long[set];
+          lookup_arriving[g] = media_fits[set];
+          lookup_parity_arriving[g] = fec_open[set];
+          lookup_member_xor[set] = lookup_member_xor[set] || !media_too_long[set];
+        end
+
+        // A group whose only hole is the recovered packet is complete without its words, so it takes no feedback.
+        if (recovery_on[set] && tag_hit[g] && open && member_free[g]) begin
+          if (slot_holes[g] == 5'd1) begin
+            lookup_complete[g] = 1'b1;
+          end else begin
+            lookup_arriving[g] = 1'b1;
+            lookup_member_xor[set] = 1'b1;
           end
-          LOOKUP_FEC: begin
-            if (hit[g] && (slot_parity[g] || slot_parity_arriving[g])) begin
-              lookup_duplicate[set] = 1'b1;
-            end else if (hit[g] && open && lookup.may_xor) begin
-              lookup_parity_arriving[g] = 1'b1;
-              lookup_member_xor[set] = 1'b1;
-            end else if (hit[g] && open) begin
-              lookup_unrecoverable[g] = 1'b1;
-              lookup_new_unrecoverable[set] = 1'b1;
-            end
-            if (first_free[g] && may_allocate) begin
-              lookup_allocate[g] = 1'b1;
-              lookup_parity_arriving[g] = 1'b1;
-              lookup_member_xor[set] = 1'b1;
-            end
-          end
-          // A group whose only hole is the recovered packet is complete without its words, so it takes no feedback.
-          LOOKUP_RECOVERY: begin
-            if (hit[g] && (lookup.skip_set != 1'(set)) && open && member_free[g]) begin
-              if (slot_holes[g] == 5'd1) begin
-                lookup_complete[g] = 1'b1;
-              end else begin
-                lookup_arriving[g] = 1'b1;
-                lookup_member_xor[set] = 1'b1;
-              end
-            end
-          end
-          default: begin
-            if (hit[g] && open) begin
-              lookup_doom[g] = 1'b1;
-            end
-          end
-        endcase
+        end
+
+        // lost member
+        if (lost_on[set] && tag_hit[g] && open) begin
+          lookup_doom[g] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Take the lookup's base as the latest of its set
+  always_comb begin
+    for (int set = 0; set < 2; set++) begin
+      latest_write[set] = lookup_latest[set] && (!latest_valid[set] || !later_arrived[set]);
+      latest_base_next[set] = latest_base[set];
+      if (!rst_n) begin
+        latest_base_next[set] = '0;
+      end else if (latest_write[set]) begin
+        latest_base_next[set] = (set == 1) ? lookup.col.base : lookup.row.base;
       end
     end
   end
@@ -467,10 +571,10 @@ module recovery_ctrl
       lookup_result.col_member <= lookup.col.member;
       lookup_result.duplicate <= lookup_duplicate != 2'b00;
       for (int set = 0; set < 2; set++) begin
-        if (lookup_latest[set] && (!latest_valid[set] || !later_arrived[set])) begin
+        if (latest_write[set]) begin
           latest_valid[set] <= 1'b1;
-          latest_base[set] <= (set == 1) ? lookup.col.base : lookup.row.base;
         end
+        latest_base[set] <= latest_base_next[set];
         if (lookup_refused[set]) begin
           refused_valid[set][refused_next[set]] <= 1'b1;
           refused_base[set][refused_next[set]] <= (set == 1) ? lookup.col.base : lookup.row.base;
@@ -487,92 +591,139 @@ module recovery_ctrl
   end
 
   // Take the next event: the oldest packet's end, else the end of a recovery
-  assign event_entry.start = packet_starts[packet_read[2:0]];
-  assign event_entry.done = packet_done[packet_read[2:0]];
-  assign event_entry.good = packet_good[packet_read[2:0]];
-  assign event_entry.delivered = packet_delivered[packet_read[2:0]];
-  assign packet_count = packet_write - packet_read;
-  assign event_packet = (packet_count != 4'd0) && event_entry.done
-                        && ((event_entry.start.kind == PACKET_ROW_FEC) || (event_entry.start.kind == PACKET_COL_FEC)
-                            || (ops_count != 3'(OPS)));
-  assign event_recovery = (recover_state == RECOVER_END) && !event_packet;
+  assign event_recovery = recover_ending && !event_packet;
   assign packet_pop = event_packet;
-  assign learn_valid = event_packet && event_entry.good
-                       && ((event_entry.start.kind == PACKET_ROW_FEC) || (event_entry.start.kind == PACKET_COL_FEC));
+  assign learn_valid = event_packet && head_entry.good && head_fec;
 
   always_comb begin
-    logic [3:0] row_group;
-    logic [3:0] column_group;
-    logic [3:0] feedback_group;
+    logic [SLOTS-1:0] open;
     event_member_done = '0;
     event_member_bad = '0;
-    for (int g = 0; g < SLOTS; g++) begin
-      event_member[g] = '0;
-    end
     event_parity_done = '0;
     event_parity_bad = '0;
     event_release = '0;
     event_new_unrecoverable = '0;
-    row_group = 4'(event_entry.start.row_slot);
-    column_group = 4'(SET_SLOTS) + 4'(event_entry.start.col_slot);
-    feedback_group = recover_set ? 4'(feedback_slot) : (4'(SET_SLOTS) + 4'(feedback_slot));
+    for (int g = 0; g < SLOTS; g++) begin
+      open[g] = slot_state[g] == STATE_OPEN;
+    end
     if (event_recovery) begin
-      event_release[recover_slot] = 1'b1;
+      event_release = recover_group;
       if (feedback_valid) begin
-        event_member_done[feedback_group] = 1'b1;
-        event_member[feedback_group] = feedback_member;
+        event_member_done = feedback_groups;
       end
     end else if (event_packet) begin
-      case (event_entry.start.kind)
-        PACKET_MEDIA: begin
-          if (event_entry.start.row_xor) begin
-            event_member_done[row_group] = event_entry.good;
-            event_member_bad[row_group] = !event_entry.good;
-            event_member[row_group] = event_entry.start.row_member;
-            event_new_unrecoverable[0] = !event_entry.good && (slot_state[row_group] == STATE_OPEN);
-          end
-          if (event_entry.start.col_xor) begin
-            event_member_done[column_group] = event_entry.good;
-            event_member_bad[column_group] = !event_entry.good;
-            event_member[column_group] = event_entry.start.col_member;
-            event_new_unrecoverable[1] = !event_entry.good && (slot_state[column_group] == STATE_OPEN);
-          end
-        end
-        PACKET_ROW_FEC: begin
-          if (event_entry.start.row_xor) begin
-            event_parity_done[row_group] = event_entry.good;
-            event_parity_bad[row_group] = !event_entry.good;
-            event_new_unrecoverable[2] = !event_entry.good && (slot_state[row_group] == STATE_OPEN);
-          end
-        end
-        PACKET_COL_FEC: begin
-          if (event_entry.start.col_xor) begin
-            event_parity_done[column_group] = event_entry.good;
-            event_parity_bad[column_group] = !event_entry.good;
-            event_new_unrecoverable[2] = !event_entry.good && (slot_state[column_group] == STATE_OPEN);
-          end
-        end
-        default: begin
-          event_member_done = '0;
-        end
-      endcase
+      event_member_done = head_entry.good ? head_members : '0;
+      event_member_bad = head_entry.good ? '0 : head_members;
+      event_parity_done = head_entry.good ? head_parities : '0;
+      event_parity_bad = head_entry.good ? '0 : head_parities;
+      event_new_unrecoverable[0] = !head_entry.good && ((head_members[SET_SLOTS-1:0] & open[SET_SLOTS-1:0]) != '0);
+      event_new_unrecoverable[1] = !head_entry.good
+                                   && ((head_members[SLOTS-1:SET_SLOTS] & open[SLOTS-1:SET_SLOTS]) != '0);
+      event_new_unrecoverable[2] = !head_entry.good && ((head_parities & open) != '0);
     end
+  end
+
+  // Name the event's member in each set: the feedback of a recovery goes to the other set than the recovered slot
+  always_comb begin
+    logic [MEMBERS-1:0] feedback_bit;
+    feedback_bit = MEMBERS'(1) << feedback_member;
+    event_member_bit[0] = event_recovery ? feedback_bit : head_member_bit[0];
+    event_member_bit[1] = event_recovery ? feedback_bit : head_member_bit[1];
   end
 
   // Queue the sequence table write of each packet end
   always_comb begin
     ops_push = 1'b0;
     ops_entry = '0;
-    ops_entry.seq = event_entry.start.seq;
-    ops_entry.good = event_entry.good;
-    ops_entry.delivered = event_entry.delivered;
-    if (event_packet && (event_entry.start.kind == PACKET_MEDIA)) begin
+    ops_entry.seq = head_entry.start.seq;
+    ops_entry.good = head_entry.good;
+    ops_entry.delivered = head_entry.delivered;
+    if (event_packet && (head_entry.start.kind == PACKET_MEDIA)) begin
       ops_push = 1'b1;
       ops_entry.op = OP_END;
-    end else if (event_packet && (event_entry.start.kind == PACKET_FAR)) begin
+    end else if (event_packet && (head_entry.start.kind == PACKET_FAR)) begin
       ops_push = 1'b1;
       ops_entry.op = OP_FAR_END;
     end
+  end
+
+  // Hold the oldest packet in flops, as the queue entry that the read pointer will point at with this cycle's
+  // writes: the same entry if it stays, else the next, chosen last because the event decides it late
+  always_comb begin
+    packet_entry_t candidate [2];
+    logic [2:0] index [2];
+    logic [3:0] read_next;
+    logic [3:0] write_next;
+    index[0] = packet_read[2:0];
+    index[1] = packet_read[2:0] + 3'd1;
+    candidate[0] = head_entry;
+    candidate[1].start = packet_starts[index[1]];
+    candidate[1].done = packet_done[index[1]];
+    candidate[1].good = packet_good[index[1]];
+    candidate[1].delivered = packet_delivered[index[1]];
+    for (int next = 0; next < 2; next++) begin
+      if (packet_start_valid && (packet_write[2:0] == index[next])) begin
+        candidate[next].start = packet_start;
+        candidate[next].done = packet_done_valid;
+        candidate[next].good = packet_done_good;
+        candidate[next].delivered = 1'b0;
+      end
+      if (packet_done_valid && !packet_start_valid && (notice_index == index[next])) begin
+        candidate[next].done = 1'b1;
+        candidate[next].good = packet_done_good;
+      end
+      if (report_match && (packet_report[2:0] == index[next])) begin
+        candidate[next].done = 1'b1;
+        candidate[next].good = report_head.good;
+        candidate[next].delivered = report_head.delivered;
+      end
+    end
+    head_entry_next = packet_pop ? candidate[1] : candidate[0];
+    read_next = packet_read + 4'(packet_pop);
+    write_next = packet_write + 4'(packet_start_valid);
+    head_valid_next = read_next != write_next;
+
+    // decode the groups that the packet's end acts on
+    head_members_next = '0;
+    head_parities_next = '0;
+    case (head_entry_next.start.kind)
+      PACKET_MEDIA: begin
+        head_members_next[4'(head_entry_next.start.row_slot)] = head_entry_next.start.row_xor;
+        head_members_next[SET_SLOTS + 32'(head_entry_next.start.col_slot)] = head_entry_next.start.col_xor;
+      end
+      PACKET_ROW_FEC: begin
+        head_parities_next[4'(head_entry_next.start.row_slot)] = head_entry_next.start.row_xor;
+      end
+      PACKET_COL_FEC: begin
+        head_parities_next[SET_SLOTS + 32'(head_entry_next.start.col_slot)] = head_entry_next.start.col_xor;
+      end
+      default: begin
+        head_members_next = '0;
+      end
+    endcase
+  end
+
+  // Decide the next cycle's packet event from the state that this cycle leaves, so that it comes from a flop
+  always_comb begin
+    logic [2:0] ops_kept;
+    head_fec_next = (head_entry_next.start.kind == PACKET_ROW_FEC) || (head_entry_next.start.kind == PACKET_COL_FEC);
+    ops_kept = ops_count + 3'(ops_push);
+    event_packet_next = head_valid_next && head_entry_next.done
+                        && (head_fec_next || (ops_grant ? ((ops_kept - 3'd1) != 3'(OPS)) : (ops_kept != 3'(OPS))));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_packet <= 1'b0;
+    end else begin
+      event_packet <= event_packet_next;
+    end
+    head_entry <= head_entry_next;
+    head_members <= head_members_next;
+    head_parities <= head_parities_next;
+    head_member_bit[0] <= MEMBERS'(1) << head_entry_next.start.row_member;
+    head_member_bit[1] <= MEMBERS'(1) << head_entry_next.start.col_member;
+    head_fec <= head_fec_next;
   end
 
   // Match egress reports to media packets in order
@@ -653,10 +804,10 @@ module recovery_ctrl
     end
   end
 
-  assign recover_op_valid = recover_state == RECOVER_OP;
-  assign recover_quiet = !event_packet && !(expiry_valid && expiry_ready);
-  assign recovery_pending = (recover_ready != '0) || (recover_state == RECOVER_HOLE) || (recover_state == RECOVER_SEQ)
-                            || (recover_state == RECOVER_OP) || (recover_state == RECOVER_RESULT);
+  assign recover_active = !recover_idle;
+  // The NACK builder takes no expiry while a group can recover, so only a packet's end keeps a recovery from starting.
+  assign recover_quiet = !event_packet;
+  assign recovery_pending = (recover_ready != '0) || recover_checking;
   assign recover_set = recover_slot >= 4'(SET_SLOTS);
 
   // Hold one operation for the sequence table: packet ends first, then the recovery, then the NACK builder
@@ -683,20 +834,59 @@ module recovery_ctrl
     end
   end
 
-  // Pick a group that can recover, and its hole
+  // Pick a group that can recover
   always_comb begin
+    logic earlier;
     ready_pick = '0;
     for (int g = SLOTS - 1; g >= 0; g--) begin
       if (recover_ready[g]) begin
         ready_pick = 4'(g);
       end
     end
-    hole_member = '0;
-    for (int member = MEMBERS - 1; member >= 0; member--) begin
-      if (!slot_present[recover_slot][member] && size_mask[recover_slot][member]) begin
-        hole_member = 5'(member);
+    earlier = 1'b0;
+    for (int g = 0; g < SLOTS; g++) begin
+      ready_first[g] = recover_ready[g] && !earlier;
+      earlier = earlier || recover_ready[g];
+    end
+  end
+
+  // Select the recovering slot's fields by its one-hot flag, each set apart
+  always_comb begin
+    hole_recovering = 1'b0;
+    recover_longest = '0;
+    for (int set = 0; set < 2; set++) begin
+      set_fields[set] = '0;
+      for (int slot = 0; slot < SET_SLOTS; slot++) begin
+        if (recover_group[set * SET_SLOTS + slot]) begin
+          set_fields[set].present = set_fields[set].present | slot_present[set * SET_SLOTS + slot];
+          set_fields[set].size = set_fields[set].size | slot_size[set * SET_SLOTS + slot];
+          set_fields[set].base = set_fields[set].base | slot_base[set * SET_SLOTS + slot];
+          set_fields[set].stride = set_fields[set].stride | slot_stride[set * SET_SLOTS + slot];
+        end
       end
     end
+    for (int g = 0; g < SLOTS; g++) begin
+      if (recover_group[g]) begin
+        hole_recovering = hole_recovering || (slot_state[g] == STATE_RECOVERING);
+        recover_longest = recover_longest | slot_longest[g];
+      end
+    end
+  end
+
+  // Find the hole and its sequence number in each set's fields taken one cycle before, then choose the set
+  always_comb begin
+    logic [15:0] set_seq [2];
+    for (int set = 0; set < 2; set++) begin
+      logic [4:0] member_index;
+      member_index = '0;
+      for (int member = MEMBERS - 1; member >= 0; member--) begin
+        if (!hole_fields[set].present[member] && (5'(member) < hole_fields[set].size)) begin
+          member_index = 5'(member);
+        end
+      end
+      set_seq[set] = hole_fields[set].base + 16'(member_index * hole_fields[set].stride);
+    end
+    hole_seq = recover_set ? set_seq[1] : set_seq[0];
   end
 
   // Inject the recovered packet's lookup first, then lost numbers
@@ -716,15 +906,89 @@ module recovery_ctrl
     end
   end
 
-  // Run one recovery at a time
+  // Step the recovery engine
+  always_comb begin
+    recover_state_next = recover_state;
+    case (recover_state)
+      RECOVER_IDLE: begin
+        if (recover_quiet && (recover_ready != '0)) begin
+          recover_state_next = RECOVER_HOLE;
+        end
+      end
+      RECOVER_HOLE: begin
+        recover_state_next = hole_recovering ? RECOVER_SEQ : RECOVER_IDLE;
+      end
+      RECOVER_SEQ: begin
+        recover_state_next = RECOVER_OP;
+      end
+      RECOVER_OP: begin
+        if (recover_grant) begin
+          recover_state_next = RECOVER_RESULT;
+        end
+      end
+      RECOVER_RESULT: begin
+        if (result_valid && (result.op == OP_RECOVER)) begin
+          recover_state_next = (result.outcome == OUTCOME_DONE) ? RECOVER_MAP : RECOVER_IDLE;
+        end
+      end
+      RECOVER_MAP: begin
+        if (inject_ready) begin
+          recover_state_next = RECOVER_LOOKUP;
+        end
+      end
+      RECOVER_LOOKUP: begin
+        if (lookup_result_valid && (lookup_result.purpose == LOOKUP_RECOVERY)) begin
+          recover_state_next = RECOVER_READ;
+        end
+      end
+      RECOVER_READ: begin
+        if (readout_valid && readout_ready) begin
+          recover_state_next = RECOVER_BUSY;
+        end
+      end
+      RECOVER_BUSY: begin
+        if (readout_ready) begin
+          recover_state_next = RECOVER_END;
+        end
+      end
+      RECOVER_END: begin
+        if (event_recovery) begin
+          recover_state_next = RECOVER_IDLE;
+        end
+      end
+      default: begin
+        recover_state_next = RECOVER_IDLE;
+      end
+    endcase
+  end
+
+  // Keep the state with the decodes that many slots use, taken from the next state so that they come from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recover_state <= RECOVER_IDLE;
+      recover_idle <= 1'b1;
+      recover_ending <= 1'b0;
+      recover_checking <= 1'b0;
+      recover_op_valid <= 1'b0;
+    end else begin
+      recover_state <= recover_state_next;
+      recover_idle <= recover_state_next == RECOVER_IDLE;
+      recover_ending <= recover_state_next == RECOVER_END;
+      recover_checking <= (recover_state_next == RECOVER_HOLE) || (recover_state_next == RECOVER_SEQ)
+                          || (recover_state_next == RECOVER_OP) || (recover_state_next == RECOVER_RESULT);
+      recover_op_valid <= recover_state_next == RECOVER_OP;
+    end
+  end
+
+  // Take the recovery's slot, fields, sequence number, feedback and readout as the engine steps
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       recover_slot <= '0;
-      recover_member <= '0;
+      recover_group <= SLOTS'(1);
       recover_seq <= '0;
       feedback_valid <= 1'b0;
       feedback_slot <= '0;
+      feedback_groups <= '0;
       feedback_member <= '0;
       readout_valid <= 1'b0;
       readout <= '0;
@@ -735,60 +999,38 @@ module recovery_ctrl
         RECOVER_IDLE: begin
           if (recover_quiet && (recover_ready != '0)) begin
             recover_slot <= ready_pick;
-            recover_state <= RECOVER_HOLE;
+            recover_group <= ready_first;
           end
         end
 
+        // The slot's members and tag stay as they are while the engine works on it, so its hole can be found from
+        // fields taken in this state.
         RECOVER_HOLE: begin
-          if (slot_state[recover_slot] != STATE_RECOVERING) begin
-            recover_state <= RECOVER_IDLE;
-          end else begin
-            recover_member <= hole_member;
-            recover_state <= RECOVER_SEQ;
-          end
+          hole_fields <= set_fields;
         end
 
         RECOVER_SEQ: begin
-          recover_seq <= slot_base[recover_slot] + 16'(recover_member * slot_stride[recover_slot]);
-          recover_state <= RECOVER_OP;
+          recover_seq <= hole_seq;
         end
 
-        RECOVER_OP: begin
-          if (recover_grant) begin
-            recover_state <= RECOVER_RESULT;
-          end
-        end
-
-        // the entry decides: recovered now, wait for the copy on its way, or give the group up
         RECOVER_RESULT: begin
-          if (result_valid && (result.op == OP_RECOVER)) begin
-            if (result.outcome == OUTCOME_DONE) begin
-              recovered_pulse <= 1'b1;
-              recover_state <= RECOVER_MAP;
-            end else begin
-              recover_state <= RECOVER_IDLE;
-            end
-          end
-        end
-
-        RECOVER_MAP: begin
-          if (inject_ready) begin
-            recover_state <= RECOVER_LOOKUP;
-          end
+          recovered_pulse <= result_valid && (result.op == OP_RECOVER) && (result.outcome == OUTCOME_DONE);
         end
 
         RECOVER_LOOKUP: begin
           if (lookup_result_valid && (lookup_result.purpose == LOOKUP_RECOVERY)) begin
+            feedback_groups <= '0;
             if (recover_set) begin
               feedback_valid <= lookup_result.row_xor;
               feedback_slot <= lookup_result.row_slot;
+              feedback_groups[4'(lookup_result.row_slot)] <= 1'b1;
               feedback_member <= lookup_result.row_member;
             end else begin
               feedback_valid <= lookup_result.col_xor;
               feedback_slot <= lookup_result.col_slot;
+              feedback_groups[SET_SLOTS + 32'(lookup_result.col_slot)] <= 1'b1;
               feedback_member <= lookup_result.col_member;
             end
-            recover_state <= RECOVER_READ;
           end
         end
 
@@ -797,32 +1039,23 @@ module recovery_ctrl
             readout_valid <= 1'b1;
             readout.set <= recover_set;
             readout.slot <= recover_set ? 3'(recover_slot - 4'(SET_SLOTS)) : 3'(recover_slot);
-            readout.words <= slot_longest[recover_slot];
+            readout.words <= recover_longest;
             readout.seq <= recover_seq;
             readout.feedback_en <= feedback_valid;
             readout.feedback_slot <= feedback_slot;
           end else if (readout_ready) begin
             readout_valid <= 1'b0;
-            recover_state <= RECOVER_BUSY;
-          end
-        end
-
-        // the parity store holds ready low until every word and its feedback has gone
-        RECOVER_BUSY: begin
-          if (readout_ready) begin
-            recover_state <= RECOVER_END;
           end
         end
 
         RECOVER_END: begin
           if (event_recovery) begin
             feedback_valid <= 1'b0;
-            recover_state <= RECOVER_IDLE;
           end
         end
 
         default: begin
-          recover_state <= RECOVER_IDLE;
+          recovered_pulse <= 1'b0;
         end
       endcase
     end
@@ -833,13 +1066,13 @@ module recovery_ctrl
     recover_start = '0;
     recover_wait = '0;
     recover_resolved = '0;
-    if ((recover_state == RECOVER_IDLE) && recover_quiet && (recover_ready != '0)) begin
-      recover_start[ready_pick] = 1'b1;
+    if (recover_idle && recover_quiet) begin
+      recover_start = ready_first;
     end
     if ((recover_state == RECOVER_RESULT) && result_valid && (result.op == OP_RECOVER)
         && (result.outcome != OUTCOME_DONE)) begin
-      recover_wait[recover_slot] = result.outcome == OUTCOME_WAIT;
-      recover_resolved[recover_slot] = result.outcome != OUTCOME_WAIT;
+      recover_wait = recover_group & {SLOTS{result.outcome == OUTCOME_WAIT}};
+      recover_resolved = recover_group & {SLOTS{result.outcome != OUTCOME_WAIT}};
     end
   end
 
@@ -914,7 +1147,7 @@ module recovery_ctrl
         key_stride = (g >= SET_SLOTS) ? lookup.col.stride : lookup.row.stride;
         key_size = (g >= SET_SLOTS) ? lookup.col.size : lookup.row.size;
         lookup_bit = member_bit[(g >= SET_SLOTS) ? 1 : 0];
-        event_bit = MEMBERS'(1) << event_member[g];
+        event_bit = event_member_bit[(g >= SET_SLOTS) ? 1 : 0];
         touched = lookup_arriving[g] || lookup_parity_arriving[g] || lookup_complete[g] || event_member_done[g]
                   || event_member_bad[g]
                   || event_parity_done[g] || event_parity_bad[g];
@@ -934,7 +1167,7 @@ module recovery_ctrl
           slot_holes[g] <= key_size;
           slot_parity[g] <= 1'b0;
           slot_parity_arriving[g] <= lookup_parity_arriving[g];
-          slot_longest[g] <= lookup_unrecoverable[g] ? 8'd0 : lookup.words;
+          slot_longest[g] <= lookup_unrecoverable[g] ? 8'd0 : lookup_words;
           slot_wait[g] <= 1'b0;
           slot_stale[g] <= 1'b0;
         end else begin
@@ -942,15 +1175,15 @@ module recovery_ctrl
             slot_state[g] <= STATE_UNRECOVERABLE;
           end
           if (lookup_arriving[g] || lookup_parity_arriving[g]) begin
-            if (lookup.words > slot_longest[g]) begin
-              slot_longest[g] <= lookup.words;
+            if (lookup_words > slot_longest[g]) begin
+              slot_longest[g] <= lookup_words;
             end
           end
 
           // arriving and present members
           slot_arriving[g] <= (slot_arriving[g] & ~((event_member_done[g] || event_member_bad[g]) ? event_bit : '0))
                               | (lookup_arriving[g] ? lookup_bit : '0);
-          if (event_member_done[g] && !slot_present[g][event_member[g]]) begin
+          if (event_member_done[g] && ((slot_present[g] & event_bit) == '0)) begin
             slot_present[g] <= slot_present[g] | event_bit;
             slot_holes[g] <= slot_holes[g] - 5'd1;
           end

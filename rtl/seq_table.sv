@@ -150,6 +150,11 @@ module seq_table
   logic sweep_bank_free;
   logic flush_bank_free;
   logic issue_controller;
+  logic pick_controller;
+  logic pick_flush;
+  logic pick_sweep;
+  logic pick_valid;
+  stage_op_t pick_op;
   logic issue_flush;
   logic issue_sweep;
   logic decide_conflict;
@@ -180,7 +185,6 @@ module seq_table
   logic [9:0] write_index;
   entry_t write_entry;
   logic last_valid;
-  logic [9:0] last_index;
   entry_t last_entry;
 
   // scanner lanes
@@ -198,6 +202,8 @@ module seq_table
   logic [2:0] lane_fifo [4] [LANE_DEPTH];
   logic [2:0] lane_count [4];
   logic [2:0] lane_class [4];
+  logic [3:0] forward_last;
+  logic [3:0] forward_write;
   logic [3:0] lane_push;
   logic row_ready;
   logic row_pop;
@@ -331,40 +337,44 @@ module seq_table
 
   // Choose one operation a cycle: decision, controller, flush, then sweep
   always_comb begin
-    issue_controller = 1'b0;
-    issue_flush = 1'b0;
-    issue_sweep = 1'b0;
-    issue_valid = 1'b0;
-    issue_op = '0;
-    if (!init_busy) begin
-      if (decide_valid) begin
-        issue_valid = 1'b1;
-        issue_op.op = OP_DECIDE;
-        issue_op.seq = decide_seq;
-        issue_op.conflict = decide_conflict;
-      end else if (op_valid && controller_bank_free) begin
-        issue_controller = 1'b1;
-        issue_valid = 1'b1;
-        issue_op.op = op.op;
-        issue_op.seq = op.seq;
-        issue_op.good = op.good;
-        issue_op.delivered = op.delivered;
-        issue_op.named = op.named;
-      end else if (flush_active && flush_bank_free && loss_ready) begin
-        issue_flush = 1'b1;
-        issue_valid = 1'b1;
-        issue_op.op = OP_FLUSH;
-        issue_op.seq = {6'b0, flush_index};
-        issue_op.flush_head = flush_head;
-      end else if (sweep_pending && !flush_active && sweep_bank_free && loss_ready) begin
-        issue_sweep = 1'b1;
-        issue_valid = 1'b1;
-        issue_op.op = OP_SWEEP;
-        issue_op.seq = sweep_pointer;
-      end
+    pick_controller = 1'b0;
+    pick_flush = 1'b0;
+    pick_sweep = 1'b0;
+    pick_valid = 1'b0;
+    pick_op = '0;
+    if (decide_valid) begin
+      pick_valid = 1'b1;
+      pick_op.op = OP_DECIDE;
+      pick_op.seq = decide_seq;
+      pick_op.conflict = decide_conflict;
+    end else if (op_valid && controller_bank_free) begin
+      pick_controller = 1'b1;
+      pick_valid = 1'b1;
+      pick_op.op = op.op;
+      pick_op.seq = op.seq;
+      pick_op.good = op.good;
+      pick_op.delivered = op.delivered;
+      pick_op.named = op.named;
+    end else if (flush_active && flush_bank_free && loss_ready) begin
+      pick_flush = 1'b1;
+      pick_valid = 1'b1;
+      pick_op.op = OP_FLUSH;
+      pick_op.seq = {6'b0, flush_index};
+      pick_op.flush_head = flush_head;
+    end else if (sweep_pending && !flush_active && sweep_bank_free && loss_ready) begin
+      pick_sweep = 1'b1;
+      pick_valid = 1'b1;
+      pick_op.op = OP_SWEEP;
+      pick_op.seq = sweep_pointer;
     end
   end
 
+  // Issue nothing during the reset sweep
+  assign issue_controller = pick_controller && !init_busy;
+  assign issue_flush = pick_flush && !init_busy;
+  assign issue_sweep = pick_sweep && !init_busy;
+  assign issue_valid = pick_valid && !init_busy;
+  assign issue_op = init_busy ? '0 : pick_op;
   assign op_ready = issue_controller;
   assign issue_bank = issue_op.seq[1:0];
 
@@ -571,6 +581,7 @@ module seq_table
   assign window_head = head;
 
   // Drive the bank pins: reset sweep, write-back, operation read, scanner reads
+  // The reset sweep's branch comes first, so the operation's branch can take the pick before its reset gating.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_ce[bank] = 1'b0;
@@ -586,9 +597,9 @@ module seq_table
         bank_ce[bank] = 1'b1;
         bank_we[bank] = 1'b1;
         bank_address[bank] = write_index[9:2];
-      end else if (issue_valid && (issue_bank == 2'(bank))) begin
+      end else if (pick_valid && (pick_op.seq[1:0] == 2'(bank))) begin
         bank_ce[bank] = 1'b1;
-        bank_address[bank] = issue_op.seq[9:2];
+        bank_address[bank] = pick_op.seq[9:2];
       end else if (lane_read[bank]) begin
         bank_ce[bank] = 1'b1;
       end
@@ -813,7 +824,6 @@ module seq_table
     end
     write_index <= capture_op.seq[9:0];
     write_entry <= updated;
-    last_index <= write_index;
     last_entry <= write_entry;
     result <= modify_result;
     timing_request <= current.request_time;
@@ -849,7 +859,7 @@ module seq_table
     logic fifo_room;
 
     assign bank_free = !init_busy && !(write_valid && (write_index[1:0] == 2'(lane)))
-                       && !(issue_valid && (issue_bank == 2'(lane)));
+                       && !(pick_valid && (pick_op.seq[1:0] == 2'(lane)));
     assign fifo_room = (3'(lane_count[lane]) + lane_in_flight[lane]) < 3'(LANE_DEPTH);
     assign lane_read[lane] = scan_active && (lane_rows_left[lane] != 9'd0) && bank_free && fifo_room;
     assign lane_in_flight[lane] = 3'(lane_capture_valid[lane]) + 3'(lane_classify_valid[lane]);
@@ -878,27 +888,38 @@ module seq_table
       lane_classify_data[lane] <= bank_rdata[lane];
     end
 
+    // Compare the entry's index with the writes that it will meet in the classify stage, a cycle early
+    always_ff @(posedge clk) begin
+      forward_last[lane] <= write_index == lane_capture_seq[lane][9:0];
+      forward_write[lane] <= capture_op.seq[9:0] == lane_capture_seq[lane][9:0];
+    end
+
     // Classify the entry: request it, name it in a mask, or declare it lost
+    // The entry being written in this cycle is classified beside the read one and chosen last, because the write
+    // is known late.
     always_comb begin
-      entry_t entry;
+      entry_t entry [2];
+      logic [2:0] entry_class [2];
       logic [15:0] behind_by;
-      logic usable;
-      entry = lane_classify_data[lane];
-      if (last_valid && (last_index == lane_classify_seq[lane][9:0])) begin
-        entry = last_entry;
-      end
-      if (write_valid && (write_index == lane_classify_seq[lane][9:0])) begin
-        entry = write_entry;
-      end
+      logic placed;
+      entry[0] = (last_valid && forward_last[lane]) ? last_entry : lane_classify_data[lane];
+      entry[1] = write_entry;
       behind_by = head - lane_classify_seq[lane];
-      usable = entry.valid && (entry.tag == lane_classify_seq[lane][15:10])
-               && missing(entry.valid, entry.received, entry.recovered, entry.lost) && !entry.arriving && started
-               && (behind_by >= 16'd1) && (behind_by <= 16'd1024)
+      placed = started && (behind_by >= 16'd1) && (behind_by <= 16'd1024)
                && !(floor_active && ((lane_classify_seq[lane] - floor_seq) >= 16'h8000));
-      lane_class[lane][0] = usable && (entry.retry < cfg.retry_limit) && expired(entry.deadline, now);
-      lane_class[lane][1] = usable && (entry.retry < cfg.retry_limit)
-                            && ((entry.retry == 4'd0) || expired(entry.deadline, now));
-      lane_class[lane][2] = usable && (entry.retry >= cfg.retry_limit) && expired(entry.deadline, now);
+      for (int choice = 0; choice < 2; choice++) begin
+        logic usable;
+        usable = placed && entry[choice].valid && (entry[choice].tag == lane_classify_seq[lane][15:10])
+                 && missing(entry[choice].valid, entry[choice].received, entry[choice].recovered, entry[choice].lost)
+                 && !entry[choice].arriving;
+        entry_class[choice][0] = usable && (entry[choice].retry < cfg.retry_limit)
+                                 && expired(entry[choice].deadline, now);
+        entry_class[choice][1] = usable && (entry[choice].retry < cfg.retry_limit)
+                                 && ((entry[choice].retry == 4'd0) || expired(entry[choice].deadline, now));
+        entry_class[choice][2] = usable && (entry[choice].retry >= cfg.retry_limit)
+                                 && expired(entry[choice].deadline, now);
+      end
+      lane_class[lane] = (write_valid && forward_write[lane]) ? entry_class[1] : entry_class[0];
     end
 
     // Queue the lane's results
@@ -981,16 +1002,8 @@ module seq_table
       if (expiry_load) begin
         expiry_valid <= 1'b1;
         expiry.seq <= buffer_seq + 16'(pending_lane);
-        if (row_lose[pending_lane]) begin
-          expiry.lose <= 1'b1;
-          expiry.mask <= '0;
-          lose_next[5'(pending_lane)] = 1'b0;
-        end else begin
-          expiry.lose <= 1'b0;
-          expiry.mask <= 16'(buffer_named >> (5'(pending_lane) + 5'd1));
-          pid_next[5'(pending_lane)] = 1'b0;
-          covered_next = covered_next | ((BUFFER_ROWS*4)'(16'hffff) << (5'(pending_lane) + 5'd1));
-        end
+        expiry.lose <= row_lose[pending_lane];
+        expiry.mask <= row_lose[pending_lane] ? '0 : 16'(buffer_named >> (5'(pending_lane) + 5'd1));
       end
 
       // shift the oldest row out
@@ -1011,6 +1024,17 @@ module seq_table
           lose_next[4 * 32'(rows_next) + lane] = lane_fifo[lane][0][2];
         end
         rows_next = rows_next + 3'd1;
+      end
+
+      // Apply the expiry's own changes last, because its acceptance comes late. They touch only the oldest row and
+      // the covered marks, which the row's shift and append leave alone in a cycle that loads an expiry.
+      if (expiry_load) begin
+        if (row_lose[pending_lane]) begin
+          lose_next[5'(pending_lane)] = 1'b0;
+        end else begin
+          pid_next[5'(pending_lane)] = 1'b0;
+          covered_next = covered_next | ((BUFFER_ROWS*4)'(16'hffff) << (5'(pending_lane) + 5'd1));
+        end
       end
 
       buffer_pid <= pid_next;
