@@ -29,3 +29,24 @@ The survivors lie in the controller's free-slot search and slot state, the seque
 select, lane 0's parity check, the NACK queue's count, a parity bank's buffer move, and counter 3's bit 11. They stay
 in ``signoff/pending`` until the bench shows them. The ingress latency probe (``make latency``) gave 5 core cycles
 (4.80 ns worst over 9,150 words) against the limit of 8.
+
+Second draw
+-----------
+
+The bench was then sharpened at the ports: a parity error in each 16-bit half of the lanes, 2,048 FIFO overflows read
+back from counter 3, a deadline by which every number must be delivered or declared lost, all eight row slots in use,
+and malformed and look-alike FEC packets. On the clean-clone CI run at 00c56ac both bars passed, and only the stale
+pending rows failed:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 25 s
+   PASS  coverage     3 of 3 items passed, 27 s
+   FAIL  mutants      2 of 4 items passed, 279 s
+         fail pending/all: nothing fails under the pending row harq_rx:mutants:all: remove the row
+
+Seven survivors remain, in the parity banks' write-back buffer (which no frame schedule reached in any run), a clock
+gate enable, the controller's free-slot search and stale flag, and the sequence table's flight matching. Two further
+cases that the sharpened bench found fail on the RTL and are not yet among the runs: a NACK dropped when the queue
+fills in consecutive cycles, and a group released as unrecoverable that its later members reopen. Both are listed in
+``signoff/pending``.

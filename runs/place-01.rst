@@ -35,6 +35,13 @@ figure below is from ``build/harq_rx/reports/place_figures.json`` of the run nam
      - -326.9 ps
      - +157.5 ps
      - +502.7 ps
+   * - place-d, reset stages and retimed control
+     - 105,063
+     - 55.05%
+     - 17.79%
+     - -129.5 ps
+     - +597.8 ps
+     - +463.3 ps
 
 Cell counts include 7,334 taps. The outline at place-c is 285.82 x 192.24 um of die and 281.50 x 187.92 um of core
 (52,900 um2 of core, 14,045 um2 of it SRAM), from 53% utilization on a 3:2 rectangle.
@@ -68,8 +75,12 @@ Fix
 ---
 
 Each unit now takes its own copy of the core reset one cycle after the synchronizer (``reset_stage``), and synthesis
-keeps the stages as separate instances so that they are not merged into one flop again. Placed timing with both
-changes is recorded in the runs table once the next ``make place`` has run.
+keeps the stages as separate instances so that they are not merged into one flop again. With the reset stages and the
+retimed controller, decision and sequence table, place-d reached -129.5 ps. Its worst paths are the parity store's
+init flag, one flop that drives the four sequence-table SRAM enables in the north-east corner (mostly wire, 32
+endpoints), the decision's update into the parity store's read index (-88 ps), and the controller's recovery state
+into the hole counts (-68 ps, 69 endpoints). These are the next RTL changes: a registered copy of the init flag beside
+the sequence-table banks, the read index computed a cycle earlier, and the slot search split once more.
 
 What was not checked
 --------------------

@@ -67,3 +67,23 @@ specification's uncertainty, on ideal clocks until a clock tree is built. Cells 
      -
      -
      - :doc:`function-01`
+   * - place-d
+     - 2fc5a11 (working copy)
+     - global placement
+     - -129.5 ps
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 14,562 um2
+     - :doc:`place-01`
+   * - function-02
+     - 00c56ac
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-01`

@@ -9,27 +9,37 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 
 ![Placed harq_rx](runs/harq_rx_place.png)
 
-**Status: not signed off.** The RTL passes its bench, coverage and the placement flow in CI. Placed timing on
-`core_clk` is not yet within 5% of the period, and the clock trees, routing, GDS and the full sign-off run have not
-produced a verdict yet. Open items are listed in `signoff/pending` and in the table below.
+**Status: not signed off.** The RTL passes its twelve bench runs, coverage and the mutant bars, and the flow runs
+through global placement in CI, where the early sign-off and the floorplan check pass. Placed setup slack on
+`core_clk` is -129.5 ps, short of the -59 ps bar for this stage. The clock trees, routing, GDS and the whole sign-off
+run have not yet run to a verdict, so the clock, IR-drop, DRC and LVS targets are not measured. Every open item is
+listed in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress rate (bench `workload`) | at least 100 Gb/s | 100.000 Gb/s | `signoff --only bench`, runs/function-01.rst |
-| Ingress latency, pins to first core register | at most 8 core cycles | 5 core cycles (4.80 ns) | `make latency` |
-| Bench runs on RTL | 12 of 12 pass | 12 of 12 | `signoff --only bench` |
-| Line and branch coverage | at least 90% | pass | `signoff --only coverage` |
-| Cells (planned size) | 100,000 ceiling | see runs/ | `make place` |
-| Utilization at placement | 53% start | see runs/ | `make place` |
-| SLVT share | at most 28% | see runs/ | `make place` |
-| Setup slack at SS, placed, `core_clk` | at least -59 ps at this stage | see runs/ | `make place` |
-| `core_clk` skew and insertion | 80 ps, 350 ps | not measured yet | `make clock-report` |
-| `ctrl_clk` insertion against `core_clk` | within 30 ps | not measured yet | `make clock-report` |
-| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | not measured yet | `make clock-report` |
-| Static IR drop | at most 3% per rail | not measured yet | `signoff` ir |
-| Feedthrough | exactly two `core_clk` stages | two stages on the synthesized netlist | `make feedthrough-check` |
+| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, function-02 |
+| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst) | `make latency` at 8173f11 |
+| Bench runs on RTL | all pass | 12 of 12 | function-02 |
+| Line and branch coverage | at least 90% | pass | function-02 |
+| Mutants caught, all modules and control | 85% and 70% | pass (26 of 30, 14 of 20 in the last measured draw) | function-02 |
+| Placed cells | 100,000 ceiling (plan: about 50,000) | 97,789 and 7,274 taps | place-d |
+| Starting utilization, 3:2 outline | 53% | 52.9% at the floorplan, 55.05% placed | place-d |
+| Core outline | 3:2 | 279.72 x 185.76 um | place-d |
+| SLVT share | at most 28% | 17.79% | place-d |
+| Setup slack at SS, placed, `core_clk` | at least -59 ps at this stage | -129.5 ps (open) | place-d |
+| Setup slack at SS, placed, `ctrl_clk` and `rx_fclk` | at least -59 ps at this stage | +597.8 ps and +463.3 ps | place-d |
+| Scan chains | 16, one clock domain each, within 10% | 16, 6.1% apart; `ctrl_clk` shares chain 0 with `core_clk` (open) | place-d |
+| `core_clk` skew and insertion | 80 ps, 350 ps | not measured | `make clock-report` |
+| `ctrl_clk` insertion against `core_clk` | within 30 ps | not measured | `make clock-report` |
+| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | not measured | `make clock-report` |
+| Static IR drop | at most 3% per rail | not measured | `signoff` ir |
+| Feedthrough | exactly two `core_clk` stages | two stages on a synthesized netlist | `make feedthrough-check` |
+
+The figures come from the runs named, recorded in `runs/runs.rst`. Figures that rest on the kit's typical-only SRAM
+views are estimates. The plan estimated about 50,000 cells. The first synthesis gave about twice that, so the planned
+size is corrected and `SLOTS` stays at 16 (see `runs/synth-01.rst`).
 
 ## Using the repository
 
@@ -39,12 +49,12 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make bench` | All bench runs under Verilator, without signoff |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make signoff` | Every stage to GDS, then `signoff` and the project's own checks |
+| `make signoff` | Every stage to GDS, then `signoff` and the project's own checks (the stages after placement are not yet in the Makefile) |
 
 `build/` holds every generated file and is never committed. Each flow stage is redone when the content of its inputs
 changes.
