@@ -35,13 +35,20 @@ figure below is from ``build/harq_rx/reports/place_figures.json`` of the run nam
      - -326.9 ps
      - +157.5 ps
      - +502.7 ps
-   * - place-d, reset stages and retimed control
+   * - place-d, reset stages and a later working copy of the control units
      - 105,063
      - 55.05%
      - 17.79%
      - -129.5 ps
      - +597.8 ps
      - +463.3 ps
+   * - place-e, CI at 8173f11
+     - 106,155
+     - 55.06%
+     - 18.92%
+     - -218.1 ps
+     - +546.1 ps
+     - +503.1 ps
 
 Cell counts include 7,334 taps. The outline at place-c is 285.82 x 192.24 um of die and 281.50 x 187.92 um of core
 (52,900 um2 of core, 14,045 um2 of it SRAM), from 53% utilization on a 3:2 rectangle.
@@ -81,6 +88,22 @@ init flag, one flop that drives the four sequence-table SRAM enables in the nort
 endpoints), the decision's update into the parity store's read index (-88 ps), and the controller's recovery state
 into the hole counts (-68 ps, 69 endpoints). These are the next RTL changes: a registered copy of the init flag beside
 the sequence-table banks, the read index computed a cycle earlier, and the slot search split once more.
+
+Place-e is the committed state at 8173f11, whose control units stop short of place-d's working copy. Its worst path
+is new: the readout's bank select, which since the readout change steers each bank's SRAM output straight into the
+four-entry readout buffer across the parity row.
+
+.. code-block:: text
+
+   u_parity.issue2_index[0]_reg/QN (SDFHx1_ASAP7_75t_L)            76.7
+   _080266_/Y (BUFx2_ASAP7_75t_SL)   fanout 10                     153.5
+   ...
+   u_parity.g_fifo[3].entry[117]_reg/D
+   slack (VIOLATED)                                              -218.1
+
+Of the listed failing endpoints, 28 are readout buffer entries, and the rest are single paths in the controller and
+the sequence table. The fix is a register stage on each bank's read word in its channel before the select, which the
+readout buffer's depth already allows for.
 
 What was not checked
 --------------------

@@ -87,3 +87,13 @@ specification's uncertainty, on ideal clocks until a clock tree is built. Cells 
      -
      -
      - :doc:`function-01`
+   * - place-e
+     - 8173f11
+     - global placement (CI)
+     - -218.1 ps
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 14,613 um2
+     - :doc:`place-01`

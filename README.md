@@ -11,7 +11,7 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 
 **Status: not signed off.** The RTL passes its twelve bench runs, coverage and the mutant bars, and the flow runs
 through global placement in CI, where the early sign-off and the floorplan check pass. Placed setup slack on
-`core_clk` is -129.5 ps, short of the -59 ps bar for this stage. The clock trees, routing, GDS and the whole sign-off
+`core_clk` is -218.1 ps at the committed state, short of the -59 ps bar for this stage. The clock trees, routing, GDS and the whole sign-off
 run have not yet run to a verdict, so the clock, IR-drop, DRC and LVS targets are not measured. Every open item is
 listed in `signoff/pending`.
 
@@ -24,13 +24,13 @@ listed in `signoff/pending`.
 | Bench runs on RTL | all pass | 12 of 12 | function-02 |
 | Line and branch coverage | at least 90% | pass | function-02 |
 | Mutants caught, all modules and control | 85% and 70% | pass (26 of 30, 14 of 20 in the last measured draw) | function-02 |
-| Placed cells | 100,000 ceiling (plan: about 50,000) | 97,789 and 7,274 taps | place-d |
-| Starting utilization, 3:2 outline | 53% | 52.9% at the floorplan, 55.05% placed | place-d |
-| Core outline | 3:2 | 279.72 x 185.76 um | place-d |
-| SLVT share | at most 28% | 17.79% | place-d |
-| Setup slack at SS, placed, `core_clk` | at least -59 ps at this stage | -129.5 ps (open) | place-d |
-| Setup slack at SS, placed, `ctrl_clk` and `rx_fclk` | at least -59 ps at this stage | +597.8 ps and +463.3 ps | place-d |
-| Scan chains | 16, one clock domain each, within 10% | 16, 6.1% apart; `ctrl_clk` shares chain 0 with `core_clk` (open) | place-d |
+| Placed cells | 100,000 ceiling (plan: about 50,000) | 98,881 and 7,274 taps | place-e |
+| Starting utilization, 3:2 outline | 53% | 53.3% at the floorplan, 55.06% placed | place-e |
+| Core outline | 3:2 | 280.21 x 185.76 um (die 284.53 x 190.08 um) | place-e |
+| SLVT share | at most 28% | 18.92% | place-e |
+| Setup slack at SS, placed, `core_clk` | at least -59 ps at this stage | -218.1 ps (open) | place-e |
+| Setup slack at SS, placed, `ctrl_clk` and `rx_fclk` | at least -59 ps at this stage | +546.1 ps and +503.1 ps | place-e |
+| Scan chains | 16, one clock domain each, within 10% | 16, 6.14% apart; `ctrl_clk` shares chain 0 with `core_clk` (open) | place-e |
 | `core_clk` skew and insertion | 80 ps, 350 ps | not measured | `make clock-report` |
 | `ctrl_clk` insertion against `core_clk` | within 30 ps | not measured | `make clock-report` |
 | `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | not measured | `make clock-report` |
