@@ -14,6 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 all: final
 
 include flow/flow.mk
+include flow/backend.mk
 include tests/tests.mk
 -include model/model.mk
 include scripts/checks.mk

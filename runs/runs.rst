@@ -97,3 +97,13 @@ specification's uncertainty, on ideal clocks until a clock tree is built. Cells 
      - not run
      - 14,613 um2
      - :doc:`place-01`
+   * - cts-01
+     - working copy at place-b
+     - clock trees, global route started
+     - -301.4 ps
+     - not recorded
+     - -69.3 ps (FF)
+     - extra iterations needed
+     - not run
+     - 16,867 um2
+     - :doc:`cts-01`

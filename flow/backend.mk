@@ -1,0 +1,80 @@
+# Back end of harq_rx: clock trees, routing, ECO, final database and views
+
+VIEW_DIR := $(FLOW_BUILD)/views
+BACKEND_STAGE = $(OPENROAD) -no_init -threads $(THREADS) -exit $(BLOCK_DIR)/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log | \
+  grep --line-buffered "^\[[0-9:]*\]\|ERROR\|Error\|GATE"; test $${PIPESTATUS[0]} -eq 0
+
+# Inputs of each stage, by content
+CTS_INPUTS := $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/report.tcl
+ROUTE_INPUTS := $(BLOCK_DIR)/route.tcl
+ECO_INPUTS := $(BLOCK_DIR)/eco.tcl
+FINAL_INPUTS := $(BLOCK_DIR)/final.tcl constraints/shift.sdc
+
+.PHONY: cts route eco final views
+
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
+final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+views: $(VIEW_DIR)/views.done
+
+$(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_place.hash FORCE
+	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(CTS_INPUTS)
+
+$(FLOW_BUILD)/5_route.hash: $(FLOW_BUILD)/4_cts.hash FORCE
+	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(ROUTE_INPUTS)
+
+$(FLOW_BUILD)/5_eco.hash: $(FLOW_BUILD)/5_route.hash FORCE
+	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(ECO_INPUTS)
+
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_eco.hash FORCE
+	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(FINAL_INPUTS)
+
+# Stages
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash | $(PLACED_ODB)
+	@echo "flow: clock trees"
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(call BACKEND_STAGE,clock,4_cts)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash | $(FLOW_BUILD)/4_cts.odb
+	@echo "flow: routing"
+	$(call BACKEND_STAGE,route,5_route)
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash | $(FLOW_BUILD)/5_route.odb
+	@echo "flow: ECO"
+	$(call BACKEND_STAGE,eco,5_eco)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash | $(FLOW_BUILD)/5_eco.odb
+	@echo "flow: final database"
+	$(call BACKEND_STAGE,final,6_final)
+
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v: $(FLOW_BUILD)/6_final.odb
+
+# Stream the layout with the kit's cells and the platform's layer map, through a run-time copy of the kit's
+# KLayout technology whose LEF paths count from the DEF's folder
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(KIT_LEFS) \
+	  --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
+	@echo "flow: GDS"
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=harq_rx -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 || \
+	  (tail -20 $(FLOW_BUILD)/logs/6_gds.log; rm -f $@; exit 1)
+	@! grep -i "warn\|error" $(FLOW_BUILD)/logs/6_gds.log || (echo "flow: the stream-out warned, see logs/6_gds.log"; rm -f $@; exit 1)
+
+# Hand-off views: one session for each corner's Liberty and each mode's constraints
+$(VIEW_DIR)/views.done: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
+	@echo "flow: views"
+	for view in "liberty slow" "liberty fast" "constraints func" "constraints shift"; do \
+	  VIEW="$$view" $(OPENROAD) -no_init -threads $(THREADS) -exit $(BLOCK_DIR)/final.tcl \
+	    > $(FLOW_BUILD)/logs/views_$${view// /_}.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_$${view// /_}.log; exit 1; }; \
+	  grep "^\[[0-9:]*\]" $(FLOW_BUILD)/logs/views_$${view// /_}.log; \
+	done
+	cp $(FLOW_BUILD)/6_final.gds $(VIEW_DIR)/harq_rx.gds
+	touch $@
+
+# SPEF of the final layout for the project's clock report
+FINAL_SPEF_SLOW = $(VIEW_DIR)/harq_rx_slow.spef
+FINAL_SPEF_FAST = $(VIEW_DIR)/harq_rx_fast.spef
