@@ -32,11 +32,16 @@ module loss_reporter
   logic push_skipped;
   logic pop;
   loss_marker_t head;
+  loss_marker_t head_stay;
+  loss_marker_t head_advance;
 
   // run being coalesced
   logic run_valid;
   loss_marker_t run;
   logic [2:0] run_idle;
+  // first number after the run, and the count that it can still take, kept so that no sum is on the pop path
+  logic [15:0] run_end;
+  logic [11:0] run_room;
   logic extend;
   logic flush;
 
@@ -48,7 +53,6 @@ module loss_reporter
   assign skipped_ready = !push_result && (queue_count < 4'(DEPTH));
   assign push_skipped = skipped_valid && skipped_ready;
   assign loss_ready = queue_count <= 4'd3;
-  assign head = queue[queue_read];
   assign queue_entry.seq = push_result ? result.lost_seq : skipped.seq;
   assign queue_entry.count = push_result ? 11'd1 : skipped.count;
 
@@ -71,9 +75,27 @@ module loss_reporter
     end
   end
 
+  // Hold the oldest declaration in flops, as the queue entry that the read pointer will point at with this cycle's
+  // write: the same entry if it stays, else the next, chosen last because the pop comes late
+  always_comb begin
+    logic [2:0] after;
+    after = queue_read + 3'd1;
+    head_stay = head;
+    head_advance = queue[after];
+    if ((push_result || push_skipped) && (queue_write == queue_read)) begin
+      head_stay = queue_entry;
+    end
+    if ((push_result || push_skipped) && (queue_write == after)) begin
+      head_advance = queue_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head <= pop ? head_advance : head_stay;
+  end
+
   // Extend the run with the next declaration, or send the run as a marker
-  assign extend = run_valid && (queue_count != 4'd0) && (head.seq == (run.seq + 16'(run.count)))
-                  && ((12'(run.count) + 12'(head.count)) <= 12'd2047);
+  assign extend = run_valid && (queue_count != 4'd0) && (head.seq == run_end) && (12'(head.count) <= run_room);
   assign flush = run_valid && !extend && (!marker_valid || marker_ready)
                  && ((queue_count != 4'd0) || (run_idle == HOLD_CYCLES));
   assign pop = (queue_count != 4'd0) && (extend || !run_valid || flush);
@@ -82,6 +104,8 @@ module loss_reporter
     if (!rst_n) begin
       run_valid <= 1'b0;
       run <= '0;
+      run_end <= '0;
+      run_room <= 12'd2047;
       run_idle <= '0;
       marker_valid <= 1'b0;
       marker <= '0;
@@ -97,10 +121,13 @@ module loss_reporter
       if (pop) begin
         run_valid <= 1'b1;
         run_idle <= '0;
+        run_end <= head.seq + 16'(head.count);
         if (extend) begin
           run.count <= run.count + head.count;
+          run_room <= run_room - 12'(head.count);
         end else begin
           run <= head;
+          run_room <= 12'd2047 - 12'(head.count);
         end
       end else if (run_valid && (run_idle != HOLD_CYCLES)) begin
         run_idle <= run_idle + 3'd1;

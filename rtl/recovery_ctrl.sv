@@ -162,6 +162,7 @@ module recovery_ctrl
   logic [SLOTS-1:0] lookup_allocate;
   logic [SLOTS-1:0] lookup_unrecoverable;
   logic [SLOTS-1:0] lookup_arriving;
+  logic [SLOTS-1:0] hit_arriving;
   logic [SLOTS-1:0] lookup_parity_arriving;
   logic [SLOTS-1:0] lookup_doom;
   logic [SLOTS-1:0] lookup_complete;
@@ -192,6 +193,9 @@ module recovery_ctrl
   packet_start_t report_start;
   egress_end_t report_head;
   logic [3:0] packet_read;
+  logic [3:0] packet_after;
+  logic [3:0] packet_count;
+  logic [3:0] packet_count_next;
   logic [3:0] packet_write;
   logic [3:0] packet_report;
   packet_entry_t head_entry;
@@ -201,10 +205,11 @@ module recovery_ctrl
   logic [SLOTS-1:0] head_parities;
   logic [SLOTS-1:0] head_members_next;
   logic [SLOTS-1:0] head_parities_next;
-  logic [MEMBERS-1:0] head_member_bit [2];
   logic head_fec;
   logic head_fec_next;
   logic event_packet_next;
+  logic ops_room_next;
+  logic head_done_next;
   logic [2:0] notice_index;
   egress_end_t reports [4];
   logic [1:0] report_read;
@@ -235,9 +240,20 @@ module recovery_ctrl
   logic recover_idle;
   logic recover_ending;
   logic recover_checking;
+  logic recover_mapping;
   logic [3:0] recover_slot;
   logic [SLOTS-1:0] recover_group;
-  logic recover_active;
+  logic [SLOTS-1:0] recover_group_next;
+  logic feedback_valid_next;
+  logic [SLOTS-1:0] feedback_groups_next;
+  logic [4:0] feedback_member_next;
+  logic [SLOTS-1:0] member_done_next;
+  logic [SLOTS-1:0] member_bad_next;
+  logic [SLOTS-1:0] parity_done_next;
+  logic [SLOTS-1:0] parity_bad_next;
+  logic [SLOTS-1:0] release_next;
+  logic [MEMBERS-1:0] member_bit_next [2];
+  logic [SLOTS-1:0] recovering_here;
   logic recover_set;
   logic recover_quiet;
   logic recovery_pending;
@@ -251,7 +267,7 @@ module recovery_ctrl
   logic [SLOTS-1:0] recover_start;
   logic [SLOTS-1:0] recover_wait;
   logic [SLOTS-1:0] recover_resolved;
-  logic [3:0] ready_pick;
+  logic [3:0] group_number;
   logic [SLOTS-1:0] ready_first;
   hole_fields_t set_fields [2];
   hole_fields_t hole_fields [2];
@@ -265,8 +281,10 @@ module recovery_ctrl
   logic [SLOTS-1:0] clear_skip;
   logic [SLOTS-1:0] clear_finished;
   logic [3:0] released_pick;
+  logic [7:0] released_longest;
   logic released_any;
   logic [3:0] stale_index;
+  logic [15:0] stale_base;
 
   // counters
   logic [4:0] unrecoverable_flags;
@@ -348,14 +366,14 @@ module recovery_ctrl
       logic idle;
       pending_arrival = slot_arriving[g] & ~slot_present[g];
       idle = (slot_arriving[g] == '0) && !slot_parity_arriving[g];
-      release_condition[g] = idle && !(recover_active && recover_group[g])
+      release_condition[g] = idle && !recovering_here[g]
                              && (((slot_state[g] == STATE_OPEN) && (((slot_holes[g] == 5'd0) && slot_parity[g])
                                                                      || slot_stale[g]))
                                  || (slot_state[g] == STATE_UNRECOVERABLE));
       // A slot that could recover has one hole, so of the release conditions only staleness applies to it.
       recover_ready[g] = (slot_state[g] == STATE_OPEN) && (slot_holes[g] == 5'd1) && slot_parity[g]
                          && !slot_parity_arriving[g] && !slot_wait[g] && (pending_arrival == '0)
-                         && !(idle && slot_stale[g] && !(recover_active && recover_group[g])) && !release_pending[g];
+                         && !(idle && slot_stale[g] && !recovering_here[g]) && !release_pending[g];
       matchable[g] = ((slot_state[g] == STATE_OPEN) || (slot_state[g] == STATE_UNRECOVERABLE)
                       || (slot_state[g] == STATE_RECOVERING)) && !release_pending[g];
     end
@@ -406,7 +424,7 @@ module recovery_ctrl
   // Compare the next lookup's keys with the slots' tags and the refused bases as they will stand
   always_ff @(posedge clk) begin
     for (int g = 0; g < SLOTS; g++) begin
-      if (rst_n && lookup_allocate[g]) begin
+      if (rst_n && (slot_state[g] == STATE_FREE)) begin
         tag_match[g] <= ahead_same[(g >= SET_SLOTS) ? 1 : 0];
       end else begin
         tag_match[g] <= ahead_tag[(g >= SET_SLOTS) ? 1 : 0] == {slot_base[g], slot_stride[g], slot_size[g]};
@@ -427,8 +445,8 @@ module recovery_ctrl
 
   // Find the lookup's slot in each set, and the first free slot
   always_comb begin
+    logic [SET_SLOTS-1:0] free;
     for (int set = 0; set < 2; set++) begin
-      any_free[set] = 1'b0;
       found_slot[set] = '0;
       free_slot[set] = '0;
       for (int slot = SET_SLOTS - 1; slot >= 0; slot--) begin
@@ -447,10 +465,14 @@ module recovery_ctrl
       found[set] = 1'b0;
       tag_found[set] = 1'b0;
       for (int slot = 0; slot < SET_SLOTS; slot++) begin
-        first_free[set * SET_SLOTS + slot] = (slot_state[set * SET_SLOTS + slot] == STATE_FREE) && !any_free[set];
-        any_free[set] = any_free[set] || (slot_state[set * SET_SLOTS + slot] == STATE_FREE);
+        free[slot] = slot_state[set * SET_SLOTS + slot] == STATE_FREE;
         found[set] = found[set] || hit[set * SET_SLOTS + slot];
         tag_found[set] = tag_found[set] || tag_hit[set * SET_SLOTS + slot];
+      end
+      // first free slot, each against all lower ones at once
+      any_free[set] = free != '0;
+      for (int slot = 0; slot < SET_SLOTS; slot++) begin
+        first_free[set * SET_SLOTS + slot] = free[slot] && ((free & ((SET_SLOTS'(1) << slot) - SET_SLOTS'(1))) == '0);
       end
       refused_match[set] = (refused_valid[set] & refused_same[set]) != '0;
       later_arrived[set] = latest_valid[set] && latest_behind[set];
@@ -485,12 +507,14 @@ module recovery_ctrl
         open = slot_state[g] == STATE_OPEN;
 
         // media member
+        hit_arriving[g] = 1'b0;
         if (media_too_long[set] && tag_hit[g] && open) begin
           lookup_unrecoverable[g] = 1'b1;
           lookup_new_unrecoverable[set] = 1'b1;
         end
         if (media_fits[set] && tag_hit[g] && (open || (slot_state[g] == STATE_RECOVERING)) && member_free[g]) begin
           lookup_arriving[g] = 1'b1;
+          hit_arriving[g] = 1'b1;
           lookup_member_xor[set] = 1'b1;
         end
 
@@ -499,6 +523,7 @@ module recovery_ctrl
           lookup_duplicate[set] = 1'b1;
         end else if (fec_xor[set] && tag_hit[g] && open) begin
           lookup_parity_arriving[g] = 1'b1;
+          hit_arriving[g] = 1'b1;
           lookup_member_xor[set] = 1'b1;
         end else if (fec_spoils[set] && tag_hit[g] && open) begin
           lookup_unrecoverable[g] = 1'b1;
@@ -521,6 +546,7 @@ module recovery_ctrl
             lookup_complete[g] = 1'b1;
           end else begin
             lookup_arriving[g] = 1'b1;
+            hit_arriving[g] = 1'b1;
             lookup_member_xor[set] = 1'b1;
           end
         end
@@ -595,40 +621,18 @@ module recovery_ctrl
   assign packet_pop = event_packet;
   assign learn_valid = event_packet && head_entry.good && head_fec;
 
+  // Count a group spoiled by a packet's end in error
   always_comb begin
     logic [SLOTS-1:0] open;
-    event_member_done = '0;
-    event_member_bad = '0;
-    event_parity_done = '0;
-    event_parity_bad = '0;
-    event_release = '0;
     event_new_unrecoverable = '0;
     for (int g = 0; g < SLOTS; g++) begin
       open[g] = slot_state[g] == STATE_OPEN;
     end
-    if (event_recovery) begin
-      event_release = recover_group;
-      if (feedback_valid) begin
-        event_member_done = feedback_groups;
-      end
-    end else if (event_packet) begin
-      event_member_done = head_entry.good ? head_members : '0;
-      event_member_bad = head_entry.good ? '0 : head_members;
-      event_parity_done = head_entry.good ? head_parities : '0;
-      event_parity_bad = head_entry.good ? '0 : head_parities;
-      event_new_unrecoverable[0] = !head_entry.good && ((head_members[SET_SLOTS-1:0] & open[SET_SLOTS-1:0]) != '0);
-      event_new_unrecoverable[1] = !head_entry.good
-                                   && ((head_members[SLOTS-1:SET_SLOTS] & open[SLOTS-1:SET_SLOTS]) != '0);
-      event_new_unrecoverable[2] = !head_entry.good && ((head_parities & open) != '0);
+    if (event_packet && !head_entry.good) begin
+      event_new_unrecoverable[0] = (head_members[SET_SLOTS-1:0] & open[SET_SLOTS-1:0]) != '0;
+      event_new_unrecoverable[1] = (head_members[SLOTS-1:SET_SLOTS] & open[SLOTS-1:SET_SLOTS]) != '0;
+      event_new_unrecoverable[2] = (head_parities & open) != '0;
     end
-  end
-
-  // Name the event's member in each set: the feedback of a recovery goes to the other set than the recovered slot
-  always_comb begin
-    logic [MEMBERS-1:0] feedback_bit;
-    feedback_bit = MEMBERS'(1) << feedback_member;
-    event_member_bit[0] = event_recovery ? feedback_bit : head_member_bit[0];
-    event_member_bit[1] = event_recovery ? feedback_bit : head_member_bit[1];
   end
 
   // Queue the sequence table write of each packet end
@@ -652,10 +656,8 @@ module recovery_ctrl
   always_comb begin
     packet_entry_t candidate [2];
     logic [2:0] index [2];
-    logic [3:0] read_next;
-    logic [3:0] write_next;
     index[0] = packet_read[2:0];
-    index[1] = packet_read[2:0] + 3'd1;
+    index[1] = packet_after[2:0];
     candidate[0] = head_entry;
     candidate[1].start = packet_starts[index[1]];
     candidate[1].done = packet_done[index[1]];
@@ -679,9 +681,8 @@ module recovery_ctrl
       end
     end
     head_entry_next = packet_pop ? candidate[1] : candidate[0];
-    read_next = packet_read + 4'(packet_pop);
-    write_next = packet_write + 4'(packet_start_valid);
-    head_valid_next = read_next != write_next;
+    packet_count_next = packet_count + 4'(packet_start_valid) - 4'(packet_pop);
+    head_valid_next = packet_count_next != 4'd0;
 
     // decode the groups that the packet's end acts on
     head_members_next = '0;
@@ -705,11 +706,15 @@ module recovery_ctrl
 
   // Decide the next cycle's packet event from the state that this cycle leaves, so that it comes from a flop
   always_comb begin
-    logic [2:0] ops_kept;
     head_fec_next = (head_entry_next.start.kind == PACKET_ROW_FEC) || (head_entry_next.start.kind == PACKET_COL_FEC);
-    ops_kept = ops_count + 3'(ops_push);
-    event_packet_next = head_valid_next && head_entry_next.done
-                        && (head_fec_next || (ops_grant ? ((ops_kept - 3'd1) != 3'(OPS)) : (ops_kept != 3'(OPS))));
+    // compare the count with each of its next values, then choose by the push and the grant
+    if (ops_push) begin
+      ops_room_next = ops_grant ? (ops_count != 3'(OPS)) : (ops_count != 3'(OPS - 1));
+    end else begin
+      ops_room_next = ops_grant ? (ops_count != 3'(OPS + 1)) : (ops_count != 3'(OPS));
+    end
+    head_done_next = head_valid_next && head_entry_next.done;
+    event_packet_next = head_done_next && (head_fec_next || ops_room_next);
   end
 
   always_ff @(posedge clk) begin
@@ -721,8 +726,6 @@ module recovery_ctrl
     head_entry <= head_entry_next;
     head_members <= head_members_next;
     head_parities <= head_parities_next;
-    head_member_bit[0] <= MEMBERS'(1) << head_entry_next.start.row_member;
-    head_member_bit[1] <= MEMBERS'(1) << head_entry_next.start.col_member;
     head_fec <= head_fec_next;
   end
 
@@ -736,6 +739,8 @@ module recovery_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_read <= '0;
+      packet_after <= 4'd1;
+      packet_count <= '0;
       packet_write <= '0;
       packet_report <= '0;
       notice_index <= '0;
@@ -749,8 +754,10 @@ module recovery_ctrl
           notice_index <= packet_write[2:0];
         end
       end
+      packet_count <= packet_count_next;
       if (packet_pop) begin
         packet_read <= packet_read + 4'd1;
+        packet_after <= packet_after + 4'd1;
       end
       report_count <= report_count + 3'(end_valid) - 3'(report_match);
       if (end_valid) begin
@@ -804,11 +811,10 @@ module recovery_ctrl
     end
   end
 
-  assign recover_active = !recover_idle;
   // The NACK builder takes no expiry while a group can recover, so only a packet's end keeps a recovery from starting.
   assign recover_quiet = !event_packet;
   assign recovery_pending = (recover_ready != '0) || recover_checking;
-  assign recover_set = recover_slot >= 4'(SET_SLOTS);
+  assign recover_set = recover_group[SLOTS-1:SET_SLOTS] != '0;
 
   // Hold one operation for the sequence table: packet ends first, then the recovery, then the NACK builder
   assign op_load = !op_valid || op_ready;
@@ -834,19 +840,16 @@ module recovery_ctrl
     end
   end
 
-  // Pick a group that can recover
+  // Pick a group that can recover, and number the one picked
   always_comb begin
-    logic earlier;
-    ready_pick = '0;
-    for (int g = SLOTS - 1; g >= 0; g--) begin
-      if (recover_ready[g]) begin
-        ready_pick = 4'(g);
+    group_number = '0;
+    for (int g = 0; g < SLOTS; g++) begin
+      if (recover_group[g]) begin
+        group_number = group_number | 4'(g);
       end
     end
-    earlier = 1'b0;
     for (int g = 0; g < SLOTS; g++) begin
-      ready_first[g] = recover_ready[g] && !earlier;
-      earlier = earlier || recover_ready[g];
+      ready_first[g] = recover_ready[g] && ((recover_ready & ((SLOTS'(1) << g) - SLOTS'(1))) == '0);
     end
   end
 
@@ -896,7 +899,7 @@ module recovery_ctrl
     inject_seq = recover_seq;
     inject_set = recover_set;
     lost_taken = 1'b0;
-    if (recover_state == RECOVER_MAP) begin
+    if (recover_mapping) begin
       inject_valid = 1'b1;
     end else if (lost_valid) begin
       inject_valid = 1'b1;
@@ -962,6 +965,78 @@ module recovery_ctrl
     endcase
   end
 
+  // Take the recovering group and the feedback's group and member
+  always_comb begin
+    recover_group_next = recover_group;
+    feedback_valid_next = feedback_valid;
+    feedback_groups_next = feedback_groups;
+    feedback_member_next = feedback_member;
+    if ((recover_state == RECOVER_IDLE) && recover_quiet && (recover_ready != '0)) begin
+      recover_group_next = ready_first;
+    end
+    if ((recover_state == RECOVER_LOOKUP) && lookup_result_valid && (lookup_result.purpose == LOOKUP_RECOVERY)) begin
+      feedback_groups_next = '0;
+      if (recover_set) begin
+        feedback_valid_next = lookup_result.row_xor;
+        feedback_groups_next[4'(lookup_result.row_slot)] = 1'b1;
+        feedback_member_next = lookup_result.row_member;
+      end else begin
+        feedback_valid_next = lookup_result.col_xor;
+        feedback_groups_next[SET_SLOTS + 32'(lookup_result.col_slot)] = 1'b1;
+        feedback_member_next = lookup_result.col_member;
+      end
+    end
+    if ((recover_state == RECOVER_END) && event_recovery) begin
+      feedback_valid_next = 1'b0;
+    end
+  end
+
+  // Decide the next cycle's effects of events on each slot, so that each slot's come from flops of its own
+  always_comb begin
+    logic recovery_next;
+    recovery_next = (recover_state_next == RECOVER_END) && !event_packet_next;
+    for (int g = 0; g < SLOTS; g++) begin
+      // a media packet's end waits for room in the operation queue, and an FEC packet's does not
+      member_done_next[g] = (head_done_next && ops_room_next && head_entry_next.good && head_members_next[g])
+                            || (recovery_next && feedback_valid_next && feedback_groups_next[g]);
+      member_bad_next[g] = head_done_next && ops_room_next && !head_entry_next.good && head_members_next[g];
+      parity_done_next[g] = head_done_next && head_entry_next.good && head_parities_next[g];
+      parity_bad_next[g] = head_done_next && !head_entry_next.good && head_parities_next[g];
+      release_next[g] = recovery_next && recover_group_next[g];
+    end
+    member_bit_next[0] = recovery_next ? (MEMBERS'(1) << feedback_member_next)
+                                       : (MEMBERS'(1) << head_entry_next.start.row_member);
+    member_bit_next[1] = recovery_next ? (MEMBERS'(1) << feedback_member_next)
+                                       : (MEMBERS'(1) << head_entry_next.start.col_member);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recover_group <= SLOTS'(1);
+      feedback_valid <= 1'b0;
+      feedback_groups <= '0;
+      feedback_member <= '0;
+      event_member_done <= '0;
+      event_member_bad <= '0;
+      event_parity_done <= '0;
+      event_parity_bad <= '0;
+      event_release <= '0;
+      recovering_here <= '0;
+    end else begin
+      recover_group <= recover_group_next;
+      feedback_valid <= feedback_valid_next;
+      feedback_groups <= feedback_groups_next;
+      feedback_member <= feedback_member_next;
+      event_member_done <= member_done_next;
+      event_member_bad <= member_bad_next;
+      event_parity_done <= parity_done_next;
+      event_parity_bad <= parity_bad_next;
+      event_release <= release_next;
+      recovering_here <= (recover_state_next != RECOVER_IDLE) ? recover_group_next : '0;
+    end
+    event_member_bit <= member_bit_next;
+  end
+
   // Keep the state with the decodes that many slots use, taken from the next state so that they come from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -970,6 +1045,7 @@ module recovery_ctrl
       recover_ending <= 1'b0;
       recover_checking <= 1'b0;
       recover_op_valid <= 1'b0;
+      recover_mapping <= 1'b0;
     end else begin
       recover_state <= recover_state_next;
       recover_idle <= recover_state_next == RECOVER_IDLE;
@@ -977,6 +1053,7 @@ module recovery_ctrl
       recover_checking <= (recover_state_next == RECOVER_HOLE) || (recover_state_next == RECOVER_SEQ)
                           || (recover_state_next == RECOVER_OP) || (recover_state_next == RECOVER_RESULT);
       recover_op_valid <= recover_state_next == RECOVER_OP;
+      recover_mapping <= recover_state_next == RECOVER_MAP;
     end
   end
 
@@ -984,29 +1061,19 @@ module recovery_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recover_slot <= '0;
-      recover_group <= SLOTS'(1);
       recover_seq <= '0;
-      feedback_valid <= 1'b0;
       feedback_slot <= '0;
-      feedback_groups <= '0;
-      feedback_member <= '0;
       readout_valid <= 1'b0;
       readout <= '0;
       recovered_pulse <= 1'b0;
     end else begin
       recovered_pulse <= 1'b0;
       case (recover_state)
-        RECOVER_IDLE: begin
-          if (recover_quiet && (recover_ready != '0)) begin
-            recover_slot <= ready_pick;
-            recover_group <= ready_first;
-          end
-        end
-
         // The slot's members and tag stay as they are while the engine works on it, so its hole can be found from
-        // fields taken in this state.
+        // fields taken in this state. Its number is needed only from the next state on.
         RECOVER_HOLE: begin
           hole_fields <= set_fields;
+          recover_slot <= group_number;
         end
 
         RECOVER_SEQ: begin
@@ -1019,18 +1086,7 @@ module recovery_ctrl
 
         RECOVER_LOOKUP: begin
           if (lookup_result_valid && (lookup_result.purpose == LOOKUP_RECOVERY)) begin
-            feedback_groups <= '0;
-            if (recover_set) begin
-              feedback_valid <= lookup_result.row_xor;
-              feedback_slot <= lookup_result.row_slot;
-              feedback_groups[4'(lookup_result.row_slot)] <= 1'b1;
-              feedback_member <= lookup_result.row_member;
-            end else begin
-              feedback_valid <= lookup_result.col_xor;
-              feedback_slot <= lookup_result.col_slot;
-              feedback_groups[SET_SLOTS + 32'(lookup_result.col_slot)] <= 1'b1;
-              feedback_member <= lookup_result.col_member;
-            end
+            feedback_slot <= recover_set ? lookup_result.row_slot : lookup_result.col_slot;
           end
         end
 
@@ -1045,12 +1101,6 @@ module recovery_ctrl
             readout.feedback_slot <= feedback_slot;
           end else if (readout_ready) begin
             readout_valid <= 1'b0;
-          end
-        end
-
-        RECOVER_END: begin
-          if (event_recovery) begin
-            feedback_valid <= 1'b0;
           end
         end
 
@@ -1076,24 +1126,31 @@ module recovery_ctrl
     end
   end
 
-  // Pick a released slot to clear
+  // Pick the lowest released slot to clear, each against all lower ones at once
   always_comb begin
-    released_any = 1'b0;
+    logic [SLOTS-1:0] released;
+    logic [SLOTS-1:0] released_first;
+    for (int g = 0; g < SLOTS; g++) begin
+      released[g] = slot_state[g] == STATE_RELEASED;
+    end
+    released_any = released != '0;
     released_pick = '0;
-    for (int g = SLOTS - 1; g >= 0; g--) begin
-      if (slot_state[g] == STATE_RELEASED) begin
-        released_any = 1'b1;
-        released_pick = 4'(g);
+    released_longest = '0;
+    for (int g = 0; g < SLOTS; g++) begin
+      released_first[g] = released[g] && ((released & ((SLOTS'(1) << g) - SLOTS'(1))) == '0);
+      if (released_first[g]) begin
+        released_pick = released_pick | 4'(g);
+        released_longest = released_longest | slot_longest[g];
       end
     end
     clear_pick = '0;
     clear_skip = '0;
     clear_finished = '0;
     if (released_any && !clear_valid) begin
-      if (slot_longest[released_pick] == 8'd0) begin
-        clear_skip[released_pick] = 1'b1;
+      if (released_longest == 8'd0) begin
+        clear_skip = released_first;
       end else begin
-        clear_pick[released_pick] = 1'b1;
+        clear_pick = released_first;
       end
     end
     if (clear_done) begin
@@ -1109,11 +1166,11 @@ module recovery_ctrl
       if (clear_valid && clear_ready) begin
         clear_valid <= 1'b0;
       end
-      if (clear_pick != '0) begin
+      if (released_any && !clear_valid && (released_longest != 8'd0)) begin
         clear_valid <= 1'b1;
         clear.set <= released_pick >= 4'(SET_SLOTS);
         clear.slot <= (released_pick >= 4'(SET_SLOTS)) ? 3'(released_pick - 4'(SET_SLOTS)) : 3'(released_pick);
-        clear.words <= slot_longest[released_pick];
+        clear.words <= released_longest;
       end
     end
   end
@@ -1159,25 +1216,18 @@ module recovery_ctrl
         // lookup
         if (lookup_allocate[g]) begin
           slot_state[g] <= lookup_unrecoverable[g] ? STATE_UNRECOVERABLE : STATE_OPEN;
-          slot_base[g] <= key_base;
-          slot_stride[g] <= key_stride;
-          slot_size[g] <= key_size;
           slot_present[g] <= '0;
           slot_arriving[g] <= lookup_arriving[g] ? lookup_bit : '0;
-          slot_holes[g] <= key_size;
           slot_parity[g] <= 1'b0;
           slot_parity_arriving[g] <= lookup_parity_arriving[g];
-          slot_longest[g] <= lookup_unrecoverable[g] ? 8'd0 : lookup_words;
           slot_wait[g] <= 1'b0;
           slot_stale[g] <= 1'b0;
         end else begin
           if (lookup_unrecoverable[g] || lookup_doom[g]) begin
             slot_state[g] <= STATE_UNRECOVERABLE;
           end
-          if (lookup_arriving[g] || lookup_parity_arriving[g]) begin
-            if (lookup_words > slot_longest[g]) begin
-              slot_longest[g] <= lookup_words;
-            end
+          if (hit_arriving[g] && (lookup_words > slot_longest[g])) begin
+            slot_longest[g] <= lookup_words;
           end
 
           // arriving and present members
@@ -1236,6 +1286,16 @@ module recovery_ctrl
             slot_state[g] <= STATE_FREE;
           end
         end
+
+        // A free slot takes the lookup's tag, size and length in every cycle, so that its allocation needs no late
+        // enable on them. Nothing reads them while the slot is free.
+        if (slot_state[g] == STATE_FREE) begin
+          slot_base[g] <= key_base;
+          slot_stride[g] <= key_stride;
+          slot_size[g] <= key_size;
+          slot_holes[g] <= key_size;
+          slot_longest[g] <= media_too_long[(g >= SET_SLOTS) ? 1 : 0] ? 8'd0 : lookup_words;
+        end
       end
 
       // let waiting groups try again when the head moves, and once a tick
@@ -1245,9 +1305,21 @@ module recovery_ctrl
       // check one slot a cycle for a first member that has left the window
       stale_index <= stale_index + 4'd1;
       if (!lookup_allocate[stale_index]) begin
-        slot_stale[stale_index] <= window_started && ((window_head - slot_base[stale_index]) > 16'd1024)
-                                   && ((window_head - slot_base[stale_index]) < 16'h8000);
+        slot_stale[stale_index] <= window_started && ((window_head - stale_base) > 16'd1024)
+                                   && ((window_head - stale_base) < 16'h8000);
       end
+    end
+  end
+
+  // Read the base of the slot that the staleness check takes next, as it will stand then: a free slot takes the
+  // lookup's base in this cycle
+  always_ff @(posedge clk) begin
+    logic [3:0] next_index;
+    next_index = rst_n ? (stale_index + 4'd1) : '0;
+    if (rst_n && (slot_state[next_index] == STATE_FREE)) begin
+      stale_base <= (next_index >= 4'(SET_SLOTS)) ? lookup.col.base : lookup.row.base;
+    end else begin
+      stale_base <= slot_base[next_index];
     end
   end
 

@@ -73,6 +73,15 @@ module seq_table
     logic [15:0] flush_head;
   } stage_op_t;
 
+  // operation chosen for the banks in one cycle
+  typedef struct packed {
+    logic valid;
+    logic controller;
+    logic flush;
+    logic sweep;
+    stage_op_t op;
+  } issue_choice_t;
+
   // A pass reads one row more than the window, because the window need not start on a row.
   // Five buffered rows hold an expired entry and the 16 entries that its mask can name.
   localparam int SCAN_ROWS = 257;
@@ -144,11 +153,12 @@ module seq_table
   logic [2:0] issue_history_valid;
   logic [1:0] issue_history_bank [3];
   logic [3:0] bank_writing;
-  logic [3:0] bank_reserved;
-  logic controller_bank_free;
+  issue_choice_t choice [2];
+  logic [3:0] choice_lane_read [2];
+  logic [3:0] choice_ce [2];
+  logic [7:0] choice_address [2] [4];
+  logic [3:0] lane_ready;
   logic sweep_pending;
-  logic sweep_bank_free;
-  logic flush_bank_free;
   logic issue_controller;
   logic pick_controller;
   logic pick_flush;
@@ -320,54 +330,83 @@ module seq_table
     end
   end
 
-  // Block a bank that is written this cycle or that a decision reads three cycles on
+  // Block a bank that is written this cycle
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_writing[bank] = issue_history_valid[2] && (issue_history_bank[2] == 2'(bank));
-      bank_reserved[bank] = bank_writing[bank] || (decide_reserve && (decide_reserve_bank == 2'(bank)));
     end
   end
 
-  assign controller_bank_free = !bank_reserved[op.seq[1:0]];
   assign sweep_pending = started && (head != sweep_pointer) && !sweep_hold
                          && !(read_valid && ((read_op.op == OP_FAR_END) || (read_op.op == OP_END)));
-  assign sweep_bank_free = !bank_reserved[sweep_pointer[1:0]];
-  assign flush_bank_free = !bank_reserved[flush_index[1:0]];
   assign decide_conflict = bank_writing[decide_seq[1:0]];
 
   // Choose one operation a cycle: decision, controller, flush, then sweep
+  // A decision also reserves the bank that it reads three cycles on. That reservation comes late from the parser, so
+  // the choice, the scanner's reads and the bank pins are formed for both of its values and taken last.
   always_comb begin
-    pick_controller = 1'b0;
-    pick_flush = 1'b0;
-    pick_sweep = 1'b0;
-    pick_valid = 1'b0;
-    pick_op = '0;
-    if (decide_valid) begin
-      pick_valid = 1'b1;
-      pick_op.op = OP_DECIDE;
-      pick_op.seq = decide_seq;
-      pick_op.conflict = decide_conflict;
-    end else if (op_valid && controller_bank_free) begin
-      pick_controller = 1'b1;
-      pick_valid = 1'b1;
-      pick_op.op = op.op;
-      pick_op.seq = op.seq;
-      pick_op.good = op.good;
-      pick_op.delivered = op.delivered;
-      pick_op.named = op.named;
-    end else if (flush_active && flush_bank_free && loss_ready) begin
-      pick_flush = 1'b1;
-      pick_valid = 1'b1;
-      pick_op.op = OP_FLUSH;
-      pick_op.seq = {6'b0, flush_index};
-      pick_op.flush_head = flush_head;
-    end else if (sweep_pending && !flush_active && sweep_bank_free && loss_ready) begin
-      pick_sweep = 1'b1;
-      pick_valid = 1'b1;
-      pick_op.op = OP_SWEEP;
-      pick_op.seq = sweep_pointer;
+    for (int reserve = 0; reserve < 2; reserve++) begin
+      logic [3:0] reserved;
+      for (int bank = 0; bank < 4; bank++) begin
+        reserved[bank] = bank_writing[bank] || ((reserve == 1) && (decide_reserve_bank == 2'(bank)));
+      end
+      choice[reserve] = '0;
+      if (decide_valid) begin
+        choice[reserve].valid = 1'b1;
+        choice[reserve].op.op = OP_DECIDE;
+        choice[reserve].op.seq = decide_seq;
+        choice[reserve].op.conflict = decide_conflict;
+      end else if (op_valid && !reserved[op.seq[1:0]]) begin
+        choice[reserve].controller = 1'b1;
+        choice[reserve].valid = 1'b1;
+        choice[reserve].op.op = op.op;
+        choice[reserve].op.seq = op.seq;
+        choice[reserve].op.good = op.good;
+        choice[reserve].op.delivered = op.delivered;
+        choice[reserve].op.named = op.named;
+      end else if (flush_active && !reserved[flush_index[1:0]] && loss_ready) begin
+        choice[reserve].flush = 1'b1;
+        choice[reserve].valid = 1'b1;
+        choice[reserve].op.op = OP_FLUSH;
+        choice[reserve].op.seq = {6'b0, flush_index};
+        choice[reserve].op.flush_head = flush_head;
+      end else if (sweep_pending && !flush_active && !reserved[sweep_pointer[1:0]] && loss_ready) begin
+        choice[reserve].sweep = 1'b1;
+        choice[reserve].valid = 1'b1;
+        choice[reserve].op.op = OP_SWEEP;
+        choice[reserve].op.seq = sweep_pointer;
+      end
+
+      // bank pins: reset sweep, write-back, operation read, scanner reads
+      // The reset sweep's branch comes first, so the operation's branch can take the choice before its reset gating.
+      for (int bank = 0; bank < 4; bank++) begin
+        logic chosen;
+        chosen = choice[reserve].valid && (choice[reserve].op.seq[1:0] == 2'(bank));
+        choice_lane_read[reserve][bank] = lane_ready[bank] && !chosen;
+        choice_ce[reserve][bank] = 1'b0;
+        choice_address[reserve][bank] = lane_seq[bank][9:2];
+        if (init_busy) begin
+          choice_ce[reserve][bank] = 1'b1;
+          choice_address[reserve][bank] = init_row[7:0];
+        end else if (write_valid && (write_index[1:0] == 2'(bank))) begin
+          choice_ce[reserve][bank] = 1'b1;
+          choice_address[reserve][bank] = write_index[9:2];
+        end else if (chosen) begin
+          choice_ce[reserve][bank] = 1'b1;
+          choice_address[reserve][bank] = choice[reserve].op.seq[9:2];
+        end else if (choice_lane_read[reserve][bank]) begin
+          choice_ce[reserve][bank] = 1'b1;
+        end
+      end
     end
   end
+
+  assign pick_valid = decide_reserve ? choice[1].valid : choice[0].valid;
+  assign pick_controller = decide_reserve ? choice[1].controller : choice[0].controller;
+  assign pick_flush = decide_reserve ? choice[1].flush : choice[0].flush;
+  assign pick_sweep = decide_reserve ? choice[1].sweep : choice[0].sweep;
+  assign pick_op = decide_reserve ? choice[1].op : choice[0].op;
+  assign lane_read = decide_reserve ? choice_lane_read[1] : choice_lane_read[0];
 
   // Issue nothing during the reset sweep
   assign issue_controller = pick_controller && !init_busy;
@@ -580,29 +619,13 @@ module seq_table
   assign window_started = started;
   assign window_head = head;
 
-  // Drive the bank pins: reset sweep, write-back, operation read, scanner reads
-  // The reset sweep's branch comes first, so the operation's branch can take the pick before its reset gating.
+  // Drive the bank pins
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_ce[bank] = 1'b0;
-      bank_we[bank] = 1'b0;
-      bank_address[bank] = lane_seq[bank][9:2];
-      bank_wdata[bank] = write_entry;
-      if (init_busy) begin
-        bank_ce[bank] = 1'b1;
-        bank_we[bank] = 1'b1;
-        bank_address[bank] = init_row[7:0];
-        bank_wdata[bank] = '0;
-      end else if (write_valid && (write_index[1:0] == 2'(bank))) begin
-        bank_ce[bank] = 1'b1;
-        bank_we[bank] = 1'b1;
-        bank_address[bank] = write_index[9:2];
-      end else if (pick_valid && (pick_op.seq[1:0] == 2'(bank))) begin
-        bank_ce[bank] = 1'b1;
-        bank_address[bank] = pick_op.seq[9:2];
-      end else if (lane_read[bank]) begin
-        bank_ce[bank] = 1'b1;
-      end
+      bank_ce[bank] = decide_reserve ? choice_ce[1][bank] : choice_ce[0][bank];
+      bank_address[bank] = decide_reserve ? choice_address[1][bank] : choice_address[0][bank];
+      bank_we[bank] = init_busy || (write_valid && (write_index[1:0] == 2'(bank)));
+      bank_wdata[bank] = init_busy ? '0 : write_entry;
     end
   end
 
@@ -858,10 +881,9 @@ module seq_table
     logic bank_free;
     logic fifo_room;
 
-    assign bank_free = !init_busy && !(write_valid && (write_index[1:0] == 2'(lane)))
-                       && !(pick_valid && (pick_op.seq[1:0] == 2'(lane)));
+    assign bank_free = !init_busy && !(write_valid && (write_index[1:0] == 2'(lane)));
     assign fifo_room = (3'(lane_count[lane]) + lane_in_flight[lane]) < 3'(LANE_DEPTH);
-    assign lane_read[lane] = scan_active && (lane_rows_left[lane] != 9'd0) && bank_free && fifo_room;
+    assign lane_ready[lane] = scan_active && (lane_rows_left[lane] != 9'd0) && bank_free && fifo_room;
     assign lane_in_flight[lane] = 3'(lane_capture_valid[lane]) + 3'(lane_classify_valid[lane]);
 
     always_ff @(posedge clk) begin
@@ -907,17 +929,17 @@ module seq_table
       behind_by = head - lane_classify_seq[lane];
       placed = started && (behind_by >= 16'd1) && (behind_by <= 16'd1024)
                && !(floor_active && ((lane_classify_seq[lane] - floor_seq) >= 16'h8000));
-      for (int choice = 0; choice < 2; choice++) begin
+      for (int source = 0; source < 2; source++) begin
         logic usable;
-        usable = placed && entry[choice].valid && (entry[choice].tag == lane_classify_seq[lane][15:10])
-                 && missing(entry[choice].valid, entry[choice].received, entry[choice].recovered, entry[choice].lost)
-                 && !entry[choice].arriving;
-        entry_class[choice][0] = usable && (entry[choice].retry < cfg.retry_limit)
-                                 && expired(entry[choice].deadline, now);
-        entry_class[choice][1] = usable && (entry[choice].retry < cfg.retry_limit)
-                                 && ((entry[choice].retry == 4'd0) || expired(entry[choice].deadline, now));
-        entry_class[choice][2] = usable && (entry[choice].retry >= cfg.retry_limit)
-                                 && expired(entry[choice].deadline, now);
+        usable = placed && entry[source].valid && (entry[source].tag == lane_classify_seq[lane][15:10])
+                 && missing(entry[source].valid, entry[source].received, entry[source].recovered, entry[source].lost)
+                 && !entry[source].arriving;
+        entry_class[source][0] = usable && (entry[source].retry < cfg.retry_limit)
+                                 && expired(entry[source].deadline, now);
+        entry_class[source][1] = usable && (entry[source].retry < cfg.retry_limit)
+                                 && ((entry[source].retry == 4'd0) || expired(entry[source].deadline, now));
+        entry_class[source][2] = usable && (entry[source].retry >= cfg.retry_limit)
+                                 && expired(entry[source].deadline, now);
       end
       lane_class[lane] = (write_valid && forward_write[lane]) ? entry_class[1] : entry_class[0];
     end

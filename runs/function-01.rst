@@ -50,3 +50,20 @@ gate enable, the controller's free-slot search and stale flag, and the sequence 
 cases that the sharpened bench found fail on the RTL and are not yet among the runs: a NACK dropped when the queue
 fills in consecutive cycles, and a group released as unrecoverable that its later members reopen. Both are listed in
 ``signoff/pending``.
+
+Third draw
+----------
+
+The controller, the sequence table and the loss reporter were retimed (place-f). The draw follows the RTL, so it
+changed, and the control bar failed by one mutant (``signoff run --only lock,design,bench,coverage,mutants -j 8``):
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 44 s
+   PASS  coverage     3 of 3 items passed, 46 s
+   FAIL  mutants      1 of 2 items passed, 407 s
+         fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The seven control survivors lie in the parity banks' forwarding buffer (two), the controller's ops-queue room, stale
+flag, arriving hit and unrecoverable match, the sequence table's flight clear and the parser's header spare. The
+miss is listed in ``signoff/pending`` until the bench shows them.

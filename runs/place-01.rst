@@ -105,6 +105,12 @@ Of the listed failing endpoints, 28 are readout buffer entries, and the rest are
 the sequence table. The fix is a register stage on each bank's read word in its channel before the select, which the
 readout buffer's depth already allows for.
 
+Place-f retimes the controller (the slot search and each slot's next effects decided from flops of its own), the
+sequence table (the decision's bank reservation, which comes late from the parser, resolved last) and the loss
+reporter (the oldest declaration held in flops). It reached -137.5 ps with a TNS of -982 ps over 40 endpoints,
+99,860 cells, 54.57% utilization and 18.24% SLVT. Its worst path is the controller's reset net, which crosses the die
+through about 20 wire buffers, then the parity store's sweep address (-67 ps) and readout select (-44 ps).
+
 What was not checked
 --------------------
 

@@ -107,3 +107,23 @@ specification's uncertainty, on ideal clocks until a clock tree is built. Cells 
      - not run
      - 16,867 um2
      - :doc:`cts-01`
+   * - place-f
+     - this commit
+     - global placement
+     - -137.5 ps
+     - -982 ps
+     - not run
+     - not run
+     - not run
+     - 14,744 um2
+     - :doc:`place-01`
+   * - function-03
+     - this commit
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-01`
