@@ -54,7 +54,9 @@ module nack_builder
 
   assign builder_result = result_valid && ((result.op == OP_NACK) || (result.op == OP_LOSE));
   // A recovery that can start goes first, so an entry that a group can rebuild is not requested.
-  assign expiry_ready = (state == BUILD_IDLE) && !hold && (!expiry.lose || loss_ready);
+  // The queue's room does not yet count a NACK pushed in this cycle, so the next expiry waits a cycle. The room seen
+  // then can only grow until that expiry's own NACK is pushed.
+  assign expiry_ready = (state == BUILD_IDLE) && !hold && (!expiry.lose || loss_ready) && !nack_valid;
 
   // Request the operation of the current step
   always_comb begin

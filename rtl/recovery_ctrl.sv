@@ -116,6 +116,7 @@ module recovery_ctrl
   logic [7:0] slot_longest [SLOTS];
   logic [SLOTS-1:0] slot_wait;
   logic [SLOTS-1:0] slot_stale;
+  logic [SLOTS-1:0] slot_listed;
   logic [SLOTS-1:0] release_condition;
   logic [SLOTS-1:0] release_pending;
   logic [SLOTS-1:0] recover_ready;
@@ -157,6 +158,9 @@ module recovery_ctrl
   logic [1:0] refused_match;
   logic [REFUSED-1:0] refused_same [2];
   logic [1:0] latest_write;
+  logic [SLOTS-1:0] list_pick;
+  logic [1:0] list_write;
+  logic [15:0] list_base [2];
   logic [15:0] latest_base_next [2];
   logic [1:0] latest_behind;
   logic [SLOTS-1:0] lookup_allocate;
@@ -369,7 +373,7 @@ module recovery_ctrl
       release_condition[g] = idle && !recovering_here[g]
                              && (((slot_state[g] == STATE_OPEN) && (((slot_holes[g] == 5'd0) && slot_parity[g])
                                                                      || slot_stale[g]))
-                                 || (slot_state[g] == STATE_UNRECOVERABLE));
+                                 || ((slot_state[g] == STATE_UNRECOVERABLE) && slot_listed[g]));
       // A slot that could recover has one hole, so of the release conditions only staleness applies to it.
       recover_ready[g] = (slot_state[g] == STATE_OPEN) && (slot_holes[g] == 5'd1) && slot_parity[g]
                          && !slot_parity_arriving[g] && !slot_wait[g] && (pending_arrival == '0)
@@ -559,6 +563,28 @@ module recovery_ctrl
     end
   end
 
+  // List one unrecoverable slot's base a set and cycle with the refused bases, so that the group's later members and
+  // FEC packet open no slot once it is released. Its release waits for the listing. Listing only in a cycle without a
+  // lookup in the set keeps it off the lookup's path and leaves a refusal the list's one write.
+  always_comb begin
+    for (int set = 0; set < 2; set++) begin
+      logic [SET_SLOTS-1:0] waiting;
+      for (int slot = 0; slot < SET_SLOTS; slot++) begin
+        waiting[slot] = (slot_state[set * SET_SLOTS + slot] == STATE_UNRECOVERABLE)
+                        && !slot_listed[set * SET_SLOTS + slot];
+      end
+      list_write[set] = (waiting != '0) && !key_on[set];
+      list_base[set] = '0;
+      for (int slot = 0; slot < SET_SLOTS; slot++) begin
+        list_pick[set * SET_SLOTS + slot] = list_write[set] && waiting[slot]
+                                            && ((waiting & ((SET_SLOTS'(1) << slot) - SET_SLOTS'(1))) == '0);
+        if (list_pick[set * SET_SLOTS + slot]) begin
+          list_base[set] = list_base[set] | slot_base[set * SET_SLOTS + slot];
+        end
+      end
+    end
+  end
+
   // Take the lookup's base as the latest of its set
   always_comb begin
     for (int set = 0; set < 2; set++) begin
@@ -604,6 +630,10 @@ module recovery_ctrl
         if (lookup_refused[set]) begin
           refused_valid[set][refused_next[set]] <= 1'b1;
           refused_base[set][refused_next[set]] <= (set == 1) ? lookup.col.base : lookup.row.base;
+          refused_next[set] <= refused_next[set] + 2'd1;
+        end else if (list_write[set]) begin
+          refused_valid[set][refused_next[set]] <= 1'b1;
+          refused_base[set][refused_next[set]] <= list_base[set];
           refused_next[set] <= refused_next[set] + 2'd1;
         end
       end
@@ -1188,6 +1218,7 @@ module recovery_ctrl
       slot_parity_arriving <= '0;
       slot_wait <= '0;
       slot_stale <= '0;
+      slot_listed <= '0;
       release_pending <= '0;
       stale_index <= '0;
       head_seen <= '0;
@@ -1214,7 +1245,11 @@ module recovery_ctrl
                               && !lookup_doom[g] && !recover_start[g] && !event_release[g];
 
         // lookup
+        if (list_pick[g]) begin
+          slot_listed[g] <= 1'b1;
+        end
         if (lookup_allocate[g]) begin
+          slot_listed[g] <= 1'b0;
           slot_state[g] <= lookup_unrecoverable[g] ? STATE_UNRECOVERABLE : STATE_OPEN;
           slot_present[g] <= '0;
           slot_arriving[g] <= lookup_arriving[g] ? lookup_bit : '0;

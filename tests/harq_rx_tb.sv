@@ -27,6 +27,7 @@ module harq_rx_tb;
   localparam int OP_READ_MIN = 11;
   localparam int OP_QUIET = 12;
   localparam int OP_RESOLVED = 13;
+  localparam int OP_NACK_READY = 14;
 
   // send flags
   localparam int FLAG_PARITY = 8'h01;
@@ -262,6 +263,7 @@ module harq_rx_tb;
   int stall_gap;
   int stall_request;
   int nack_stall;
+  int nack_mode;
 
   // report
   function automatic void fail(string message);
@@ -328,6 +330,7 @@ module harq_rx_tb;
       $finish;
     end
     retry_limit = params[P_RETRY_LIMIT];
+    nack_mode = params[P_NACK_RANDOM];
     deadline_ticks = params[P_DEADLINE_TICKS];
     answer_delay_ns = params[P_ANSWER_NS];
     answer_order = params[P_ANSWER_ORDER];
@@ -694,7 +697,7 @@ module harq_rx_tb;
     if (int'(requests[number]) > retry_limit && (classes & MAY_REPEAT) == 0) begin
       fail($sformatf("%0d requested %0d times with retry_limit %0d", number, requests[number], retry_limit));
     end
-    if (delivered[number] > 0 && $realtime - delivered_time[number] > 300.0 && params[P_NACK_RANDOM] == 0 &&
+    if (delivered[number] > 0 && $realtime - delivered_time[number] > 300.0 && nack_mode == 0 &&
         (classes & MAY_REPEAT) == 0) begin
       fail($sformatf("NACK names %0d, delivered %0.1f ns before", number, $realtime - delivered_time[number]));
     end
@@ -739,9 +742,11 @@ module harq_rx_tb;
     if (nack_stall > 0) begin
       nack_ready <= 1'b0;
       nack_stall <= nack_stall - 1;
-    end else if (params[P_NACK_RANDOM] != 0 && $urandom_range(15) == 0) begin
+    end else if (nack_mode == 1 && $urandom_range(15) == 0) begin
       nack_ready <= 1'b0;
       nack_stall <= $urandom_range(40);
+    end else if (nack_mode == 2 && $urandom_range(11) != 0) begin
+      nack_ready <= 1'b0;
     end else begin
       nack_ready <= 1'b1;
     end
@@ -1076,6 +1081,10 @@ module harq_rx_tb;
           if (data < b) fail($sformatf("register %h reads %0d, expected at least %0d", a, data, b));
         end
         OP_QUIET: idle_until($realtime + b);
+        OP_NACK_READY: begin
+          nack_mode = a;
+          note($sformatf("nack_ready mode %0d", a));
+        end
         OP_RESOLVED: begin
           if (delivered[a] == 0 && lost[a] == 0) fail($sformatf("%0d is not resolved by its last deadline", a));
           else note($sformatf("%0d resolved in time", a));

@@ -650,6 +650,22 @@ def run_errors(scenario):
     scenario.matrices(first, 3, columns, rows, length)
     first += 3 * size
 
+    # The first member of a protected matrix ends in error, and the rest of the matrix comes after its groups'
+    # slots have been released. Both groups stay unrecoverable, so the member is requested and never recovered.
+    base = first
+    members, row_fec, column_fec = scenario.matrix_frames(base, columns, rows, length)
+    scenario.send(scenario.media_frame(base), 2, model.FLAG_PARITY, 2)
+    scenario.idle(300)
+    for position in range(1, size):
+        scenario.send(scenario.media_frame(base + position), 2)
+        if position % columns == columns - 1:
+            scenario.send(row_fec[position // columns], 2)
+    for index in column_fec:
+        scenario.send(index, 2)
+    scenario.must_error.add(base)
+    scenario.strict_requests.add(base)
+    first = base + size
+
     # faults inside a protected matrix
     members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, length)
     scenario.new_media(first + size, 1000)
@@ -886,6 +902,31 @@ def run_outage(scenario):
     scenario.stream(restart, 120, 100, gap=20)
     scenario.allow([restart, restart + 1], model.MAY_RECEIVE | model.MAY_REQUEST)
     scenario.relaxed.update([restart, (restart + 1) & 0xFFFF])
+    first = (restart + 120) & 0xFFFF
+
+    # Move the head 65 at a time over 975 numbers, so that all of them get their first deadline together, then send
+    # all but every 17th late. The isolated holes expire in one pass and fill the NACK queue behind a sink that is
+    # rarely ready, and each of them must still be requested.
+    scenario.op(model.OP_QUIET, 0, 3000)
+    scenario.op(model.OP_WRITE, REG_RTT_INITIAL, 100)
+    scenario.op(model.OP_WRITE, REG_COMMAND, 2)
+    leaps = [(first + 65 * leap + 64) & 0xFFFF for leap in range(15)]
+    for number in leaps:
+        scenario.send(scenario.new_media(number, 6), 20)
+    holes = []
+    for offset in range(15 * 65):
+        number = (first + offset) & 0xFFFF
+        if number in leaps:
+            continue
+        if offset % 17 == 8:
+            scenario.new_media(number, 6)
+            holes.append(number)
+        else:
+            scenario.send(scenario.new_media(number, 6))
+    scenario.op(model.OP_NACK_READY, 2)
+    scenario.op(model.OP_QUIET, 0, 20000)
+    scenario.op(model.OP_NACK_READY, 1)
+    scenario.strict_requests.update(holes)
     scenario.check_counter(model.OUT_OF_WINDOW, CHECK_MIN, 2)
     counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS,
                               model.SLOTS_REFUSED])
