@@ -939,8 +939,9 @@ loss markers of up to 2047 numbers each. While the block writes the new entries,
 entries were already missing.
 
 The head can move on while the entries of a jump are still being written. Every number that it passes is then added to
-the numbers still to be written, and all of them are written and requested as usual. A packet whose good end would move
-the head so far that a number not yet written leaves the window is refused. The head stays where it is, and the packet
+the numbers still to be written, and all of them are written and requested as usual. A packet accepted ahead of the
+head is refused when, as its last word is decided, its good end would move the head so far that a number not yet
+written leaves the window. The head stays where it is, and the packet
 ends with ``err`` on its last beat, is counted in ``error_packets`` and is otherwise handled as a packet ahead of the
 head that ends in error. A confirming packet whose jump would do the same becomes the jump candidate instead. Because a
 packet moves the head by at most 65, a refusal needs more than 959 numbers waiting to be written, which only a jump of

@@ -11,6 +11,7 @@ module decision
   input  packet_header_t header,
   input  logic window_started,
   input  logic [15:0] window_head,
+  input  logic [15:0] window_sweep,
   input  matrix_t matrix,
   output logic decide_reserve,
   output logic [1:0] decide_reserve_bank,
@@ -68,6 +69,7 @@ module decision
     logic [1:0] generation;
     logic [2:0] outcome;
     logic stored;
+    logic ahead;
   } packet_info_t;
 
   // what every word of the packet at the exit does
@@ -81,6 +83,7 @@ module decision
     logic [15:0] length;
     logic notify;
     logic done_report;
+    logic ahead;
     packet_start_t start;
   } exit_decision_t;
 
@@ -134,6 +137,18 @@ module decision
   record_word_t leaving_word;
   logic [15:0] count_next;
   logic [15:0] last_keep;
+  logic [15:0] sweep_gap;
+  logic refused;
+  logic end_error;
+  logic candidate_valid;
+  logic [15:0] candidate;
+  logic [15:0] candidate_gap;
+  logic confirm;
+  logic jump_valid;
+  logic [15:0] jump_seq;
+  logic [15:0] jump_gap;
+  logic [15:0] jump_passed;
+  logic left_behind;
 
   // Start a packet at its record word 0, or take an injected lookup
   assign start = record_valid && header_valid;
@@ -228,9 +243,11 @@ module decision
     if (result_valid && (result.op == OP_DECIDE)) begin
       stage_7.outcome <= result.outcome;
       stage_7.stored <= result.stored;
+      stage_7.ahead <= result.ahead;
     end else begin
       stage_7.outcome <= OUTCOME_NONE;
       stage_7.stored <= 1'b0;
+      stage_7.ahead <= 1'b0;
     end
     matrix_offset_7 <= matrix_offset_6;
     row_7 <= 5'((23'(matrix_offset_6) * 23'(matrix.column_reciprocal)) >> 13);
@@ -315,6 +332,7 @@ module decision
             count_next[COUNT_TOO_LONG] = stage_11.too_long;
             decision_next.forward = 1'b1;
             decision_next.notify = 1'b1;
+            decision_next.ahead = stage_11.ahead;
             decision_next.row_xor = lookup_result.row_xor;
             decision_next.col_xor = lookup_result.col_xor;
             decision_next.start.kind = PACKET_MEDIA;
@@ -385,6 +403,55 @@ module decision
   assign last_keep = (decision_word.length[3:0] == 4'd0) ? 16'hffff
                      : 16'((17'd1 << decision_word.length[3:0]) - 17'd1);
 
+  // Refuse the head advance of a packet accepted ahead of the head when its good end would push a number that the
+  // sweep has not written out of the window. The sweep pointer only moves on until that end, so a packet not refused
+  // here never needs it later.
+  assign sweep_gap = decision_word.seq - window_sweep;
+  assign refused = decision_word.ahead && window_started && (sweep_gap >= 16'd1024) && (sweep_gap < 16'h8000);
+
+  // End a packet accepted ahead of the head with err when a jump that ends before it leaves it behind the window,
+  // because the jump's marker declares its number lost. The window applies that jump only after this packet has
+  // left, so the jump is found here from the same ends in the same order: the candidate and the last jump.
+  assign jump_gap = jump_seq - decision_word.seq;
+  assign left_behind = decision_word.ahead && jump_valid && (jump_gap >= 16'd1024) && (jump_gap < 16'h8000);
+  assign end_error = leaving_word.last && (leaving_word.err || refused || left_behind);
+
+  // Confirm the candidate by a far packet within 64 on either side, and jump to the higher of the two
+  assign candidate_gap = decision_word.seq - candidate;
+  assign confirm = candidate_valid && ((candidate_gap <= 16'd64) || (candidate_gap >= 16'hffc0));
+  assign jump_passed = window_head - jump_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate <= '0;
+      jump_valid <= 1'b0;
+      jump_seq <= '0;
+    end else begin
+      // forget the jump once the head has moved past it, since every packet decided before it has ended then
+      if (jump_valid && (jump_passed >= 16'd2) && !jump_passed[15]) begin
+        jump_valid <= 1'b0;
+      end
+
+      if (leaving_valid && leaving_word.last && decision_word.forward && !end_error) begin
+        candidate_valid <= 1'b0;
+      end
+      if (leaving_valid && leaving_word.last && decision_word.done_report
+          && (decision_word.start.kind == PACKET_FAR)) begin
+        if (leaving_word.err) begin
+          candidate_valid <= 1'b0;
+        end else if (confirm) begin
+          candidate_valid <= 1'b0;
+          jump_valid <= 1'b1;
+          jump_seq <= candidate_gap[15] ? candidate : decision_word.seq;
+        end else begin
+          candidate_valid <= 1'b1;
+          candidate <= decision_word.seq;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decision_current <= '0;
@@ -409,7 +476,7 @@ module decision
       packet_done_valid <= leaving_valid && leaving_word.last && decision_word.done_report;
       packet_done_good <= !leaving_word.err;
       count_event <= count_next;
-      count_event[COUNT_ERROR] <= leaving_valid && leaving_word.last && leaving_word.err;
+      count_event[COUNT_ERROR] <= leaving_valid && end_error;
     end
     update.data <= leaving_word.data;
     update.index <= leaving_word.index;
@@ -420,7 +487,7 @@ module decision
     beat0.data <= leaving_word.data;
     beat0.keep <= (leaving_word.last && !leaving_start && (decision_word.length != 16'd0)) ? last_keep : 16'hffff;
     beat0.last <= leaving_word.last;
-    beat0.err <= leaving_word.last && leaving_word.err;
+    beat0.err <= end_error;
     beat0.lost <= 1'b0;
     beat0.recovered <= 1'b0;
     beat0.seq <= decision_word.seq;

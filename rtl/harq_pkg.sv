@@ -172,6 +172,7 @@ package harq_pkg;
     logic stored;
     logic lost;
     logic [15:0] lost_seq;
+    logic ahead;
   } seq_result_t;
 
   // expired entry found by the scanner

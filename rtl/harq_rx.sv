@@ -124,6 +124,7 @@ module harq_rx
   loss_marker_t skipped;
   logic window_started;
   logic [15:0] window_head;
+  logic [15:0] window_sweep;
   logic rtt_sample_valid;
   logic [19:0] rtt_sample;
   logic held_valid;
@@ -324,6 +325,7 @@ module harq_rx
     .header(header),
     .window_started(window_started),
     .window_head(window_head),
+    .window_sweep(window_sweep),
     .matrix(matrix),
     .decide_reserve(decide_reserve),
     .decide_reserve_bank(decide_reserve_bank),
@@ -375,6 +377,7 @@ module harq_rx
     .skipped(skipped),
     .window_started(window_started),
     .window_head(window_head),
+    .window_sweep(window_sweep),
     .rtt_sample_valid(rtt_sample_valid),
     .rtt_sample(rtt_sample),
     .held_valid(held_valid),

@@ -24,6 +24,7 @@ module seq_table
   output loss_marker_t skipped,
   output logic window_started,
   output logic [15:0] window_head,
+  output logic [15:0] window_sweep,
   output logic rtt_sample_valid,
   output logic [19:0] rtt_sample,
   output logic held_valid,
@@ -57,6 +58,7 @@ module seq_table
     logic distant;
     logic behind;
     logic before_floor;
+    logic leading;
   } position_t;
 
   // operation in the read, capture and modify stages
@@ -249,6 +251,7 @@ module seq_table
     position.distant = started_now && !position.ahead && !position.in_window;
     position.behind = started_now && (behind_by > 16'd1024) && !behind_by[15];
     position.before_floor = started_now && floor_on && (seq - floor_now) >= 16'h8000;
+    position.leading = started_now && (ahead_by <= 16'd64);
     return position;
   endfunction
 
@@ -540,14 +543,6 @@ module seq_table
           advance_valid <= 1'b1;
           advance_passed <= read_gap + 16'd1;
           advance_missed <= read_gap;
-
-          // numbers that the sweep has not reached when they leave the window never enter it
-          if ((read_sweep_gap >= 16'd1024) && (read_sweep_gap < 16'h8000)) begin
-            sweep_pointer <= read_op.seq - 16'd1023;
-            sweep_hold <= 1'b1;
-            skip_add = 1'b1;
-            skip_to = read_op.seq - 16'd1023;
-          end
         end
       end
 
@@ -618,6 +613,7 @@ module seq_table
 
   assign window_started = started;
   assign window_head = head;
+  assign window_sweep = sweep_pointer;
 
   // Drive the bank pins
   always_comb begin
@@ -681,6 +677,7 @@ module seq_table
     modify_result.seq = capture_op.seq;
     modify_result.outcome = OUTCOME_NONE;
     modify_result.stored = current.stored;
+    modify_result.ahead = capture_op.position.leading;
     modify_rtt_valid = 1'b0;
     modify_held_valid = 1'b0;
     match = current.valid && (current.tag == capture_op.seq[15:10]);
@@ -747,7 +744,9 @@ module seq_table
           if (!capture_op.good && capture_op.position.before_floor) begin
             updated = '0;
           end
-        end else if (capture_op.position.behind && !(capture_op.good && capture_op.delivered)) begin
+        end else if (capture_op.position.behind && !(capture_op.good && capture_op.delivered)
+                     && !capture_op.in_flight) begin
+          // a packet accepted ahead of the head that a jump left behind was declared lost by the jump's marker
           modify_result.outcome = OUTCOME_DONE;
           modify_result.lost = 1'b1;
           modify_result.lost_seq = capture_op.seq;

@@ -246,6 +246,8 @@ class Receiver:
         self.order = 0
         self.nack_listener = None
         self.sweep_end = -1.0
+        self.ahead_flight = set()
+        self.sweep = None
 
     def core_reset(self, time, sweep_end):
         """Everything but the configuration starts again, and packets before the sweep's end are dropped"""
@@ -265,6 +267,8 @@ class Receiver:
         self.column_seen = None
         self.protect_from = None
         self.counters = [0] * 16
+        self.ahead_flight = set()
+        self.sweep = None
         self.events = [event for event in self.events if event.kind == "call" and event.time > sweep_end]
         heapq.heapify(self.events)
         self.sweep_end = sweep_end
@@ -458,6 +462,7 @@ class Receiver:
                 self.count(DUPLICATES)
                 return False
             self.entries[seq] = Entry(state="arriving")
+            self.ahead_flight.add(seq)
         elif self.inside(seq):
             entry = self.entries.get(seq)
             if entry is None:
@@ -490,8 +495,26 @@ class Receiver:
             if seq == self.candidate and not good:
                 self.candidate = None
             return
-        entry = self.entries[seq]
+        decided_ahead = seq in self.ahead_flight
+        self.ahead_flight.discard(seq)
+        entry = self.entries.get(seq)
+
+        # A jump of more than a window wiped the entry. A packet decided ahead of the old head ends with err, because
+        # the jump declared its number lost, and one decided inside the window is resolved by its own end.
+        if entry is None:
+            if decided_ahead:
+                self.count(ERROR_PACKETS)
+                self.of(seq).errored += 1
+            elif good:
+                self.deliver_received(time, seq)
+            else:
+                self.declare_lost(time, seq)
+            return
         stored = entry.state == "arriving_stored"
+
+        # an advance that would push a number not yet written out of the window is refused
+        if good and self.started and self.confirming != seq and self.ahead(seq) and self.refused(time, seq):
+            good = False
         if not good:
             self.count(ERROR_PACKETS)
             self.of(seq).errored += 1
@@ -619,6 +642,18 @@ class Receiver:
         if self.nack_listener is not None:
             self.nack_listener(time, named)
 
+    def refused(self, time, seq):
+        """The sweep writes a jump's entries one a core cycle from the lowest up, and the advance to seq + 1 must not
+        push one that it has not reached out of the window"""
+        if self.sweep is None:
+            return False
+        low, start = self.sweep
+        pointer = (low + int((time - start) / CORE_PERIOD_NS)) & 0xFFFF
+        if ((self.head - pointer) & 0xFFFF) >= 0x8000:
+            self.sweep = None
+            return False
+        return WINDOW <= ((seq - pointer) & 0xFFFF) < 0x8000
+
     def commit_jump(self, time, confirm):
         """Forward: the head moves past the confirming packet. Backward: the window restarts there"""
         forward = 65 <= ((self.candidate - self.head) & 0xFFFF) <= 32767
@@ -645,6 +680,7 @@ class Receiver:
             self.entries = {}
             self.head = (new_head - WINDOW) & 0xFFFF
         self.entries[confirm] = entry
+        self.sweep = (self.head, time)
         return True
 
     def run_until(self, time):
@@ -708,6 +744,7 @@ class Link:
         self.receiver = receiver
         self.other = set(other)
         self.reset_ns = 38.0
+        self.end_ns = END_NS
         self.frames = frames
         self.answer_delay = answer_delay_ns
         self.drop_answers = dict(drop_answers)
@@ -768,9 +805,9 @@ class Link:
         packet = frame.packet
         short = flags & (FLAG_SHORT | FLAG_NO_EOP) and words * WORD_BYTES < (54 if frame.kind == KIND_MEDIA else 70)
         if index in self.other or frame.kind == KIND_OTHER:
-            receiver.schedule(end + END_NS, "call", lambda time: receiver.count(DROPPED_OTHER))
+            receiver.schedule(end + self.end_ns, "call", lambda time: receiver.count(DROPPED_OTHER))
         elif short:
-            receiver.schedule(end + END_NS, "call", lambda time: receiver.count(ERROR_PACKETS))
+            receiver.schedule(end + self.end_ns, "call", lambda time: receiver.count(ERROR_PACKETS))
         elif frame.kind == KIND_MEDIA:
             state = {}
 
@@ -781,9 +818,9 @@ class Link:
                 receiver.media_end(time, packet, words, good, state.get("accepted", False))
             decision = start + min(HEADER_WORDS, words) * RX_PERIOD_NS + DECISION_NS
             receiver.schedule(decision, "call", decide)
-            receiver.schedule(end + END_NS, "call", finish)
+            receiver.schedule(end + self.end_ns, "call", finish)
         elif frame.kind in (KIND_ROW, KIND_COLUMN):
-            receiver.schedule(end + END_NS, "call", lambda time, packet=packet: receiver.fec_end(time, packet, good))
+            receiver.schedule(end + self.end_ns, "call", lambda time, packet=packet: receiver.fec_end(time, packet, good))
 
     def core_reset(self, time, length_ns):
         self.answers = []

@@ -72,6 +72,7 @@ class Scenario:
         self.params = {"stall_max": 0, "stall_spacing": 0, "nack_random": 0, "quiet_ns": 3000, "flags": RUN_LATENCY,
                        "fast_half_ps": 400, "reset_ps": 0, "rx_phase_ps": 0, "watchdog_us": 200,
                        "deadline_ticks": 0}
+        self.end_cycles = 12
         self.row_fec_seq = 0x4000
         self.column_fec_seq = 0x8000
 
@@ -278,6 +279,7 @@ class Scenario:
     def simulate(self):
         receiver = Receiver(self.config)
         link = Link(receiver, self.frames, self.answer_delay, self.drop_answers, self.answer_order, self.model_other)
+        link.end_ns = self.end_cycles * CORE_PERIOD_NS
         for code, a, b in self.schedule:
             if code == model.OP_SEND:
                 link.send(a & 0xFFFFF, b & 0xFFF, b >> 24, (b >> 12) & 0xFFF)
@@ -865,6 +867,10 @@ def run_losses(scenario):
 def run_outage(scenario):
     """An outage of 3,200 numbers across the wrap, an unconfirmed far packet and a restart of the stream"""
     fast_losses(scenario)
+
+    # A packet's end reaches the window about 24 cycles after its last word, which decides whether a packet that
+    # follows a jump's confirming packet at once is decided before the jump
+    scenario.end_cycles = 24
     scenario.params["nack_random"] = 1
     scenario.write(REG_RETRY, 0x201)
     first = 65300
@@ -927,6 +933,30 @@ def run_outage(scenario):
     scenario.op(model.OP_QUIET, 0, 20000)
     scenario.op(model.OP_NACK_READY, 1)
     scenario.strict_requests.update(holes)
+    first = (first + 15 * 65) & 0xFFFF
+
+    # An outage of 1,100 numbers, whose confirming packet is followed at once by a packet at the old head. That packet
+    # is decided ahead of the old head and left behind the window by the jump, so it ends with err and is declared
+    # lost once. A packet 64 ahead of the new head follows while the new window is still being written, so its advance
+    # is refused. It ends with err and is delivered later as a retransmission.
+    scenario.op(model.OP_QUIET, 0, 3000)
+    skipped = [(first + index) & 0xFFFF for index in range(1100)]
+    for number in skipped:
+        scenario.new_media(number, 6, frame=False)
+        scenario.drop_answers[number] = 15
+    scenario.allow(skipped, model.MAY_REQUEST, 1)
+    confirm = (first + 1101) & 0xFFFF
+    leap = (confirm + 65) & 0xFFFF
+    scenario.send(scenario.new_media(confirm - 1, 6), 20)
+    scenario.send(scenario.new_media(confirm, 6), 20)
+    scenario.send(scenario.new_media(first, 6), 0)
+    scenario.send(scenario.new_media(leap, 6), 16)
+    scenario.must_error.update([first, leap])
+    scenario.idle(3000)
+    scenario.stream(confirm + 1, 64, 6, gap=20)
+    scenario.stream(leap + 1, 5, 6, gap=20)
+    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
+    scenario.strict_requests.update(skipped + [leap])
     scenario.check_counter(model.OUT_OF_WINDOW, CHECK_MIN, 2)
     counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS,
                               model.SLOTS_REFUSED])
