@@ -39,7 +39,8 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
      - high
      - ``tuser`` carries ``err`` on the last beat. An entry becomes received only at a good end, and a packet that ends
        in error is requested at once.
-     - ``errors`` (parity, overflow), ``resets`` (rx reset in a packet), ``stall``
+     - ``errors`` (parity, overflow, and a protected member ending in error that its groups never recover),
+       ``resets`` (rx reset in a packet), ``stall``
    * - R3
      - Packet 300 is lost and 301 arrives. Only entry 301 is written, so entry 300 still holds the packet 1,024
        earlier, and 300 is either taken as resolved or has no deadline.
@@ -199,7 +200,7 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        accepted packets between their decision and their end, and the entry is written when the packet's good end
        moves the head.
      - ``make model`` (pipeline model). The bench is not yet covered. ``outage`` decides packets ahead of missing old
-       numbers, but none of those numbers arrives late and no such packet ends in error.
+       numbers and ends two packets decided ahead of the head with ``err``, but no old number arrives late.
    * - M4
      - Model counterexample ``outage_then_step``. After a jump the background sweep still has to write the oldest
        entries of the new window when the next packet ends well. A head advance that restarts the pending range at the
@@ -209,7 +210,9 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
      - A head advance during the sweep extends the pending range to the new head. An advance that would push a
        number not yet written out of the window is refused, and its packet ends with ``err``.
      - ``make model`` (pipeline model), ``outage`` (an outage of 3,200 numbers followed at once by consecutive
-       packets, every number of the new window resolved exactly once). The refused advance is not yet covered.
+       packets, every number of the new window resolved exactly once, and an outage of 1,100 numbers followed by a
+       packet 64 ahead of the new head, whose advance is refused while the new window is still being written). The
+       refused jump is not yet covered.
    * - M5
      - Model cover ``rtt_late_original``. The original of packet 0 arrives just after 0's first request. The entry
        says requested once, so the original gives an RTT sample near zero, and the block cannot tell it from a

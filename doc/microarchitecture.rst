@@ -46,7 +46,8 @@ Units
    * - ``decision``
      - ``u_decision``
      - ``core_clk``
-     - Delay line, window and duplicate decision, slot lookup, parity updates, ``tid`` 0 beats
+     - Delay line, window and duplicate decision, slot lookup, parity updates, ``tid`` 0 beats, refused and
+       left-behind packets
    * - ``seq_table``
      - ``u_seq_table``
      - ``core_clk``
@@ -123,6 +124,13 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
      - No ready. ``header_valid`` comes with the packet's record word 0. Word 0 holds
        ``{72'b0, timestamp[31:0], marker, payload_type[6:0], length[15:0]}``, and payload bytes past ``length`` are zero.
        Packets that are not the media stream or its FEC streams produce no records and one ``drop_other`` event.
+   * - ``seq_table``
+     - ``decision``
+     - ``window_started``, ``window_head``, ``window_sweep``, ``result_valid``, ``result`` (``seq_result_t``)
+     - No ready. ``window_head`` and ``window_sweep`` are the table's head and sweep pointer registers. The numbers from
+       ``window_sweep`` up to ``window_head`` are the pending range. ``result.ahead`` is high in the result of a
+       decision's read when the window has started and the number lies 0 to 64 after the head as the table reads the
+       entry.
    * - ``decision``
      - ``parity_store``
      - ``update_valid``, ``update`` (``parity_update_t``)
@@ -155,7 +163,10 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
    * - ``recovery_ctrl``
      - ``nack_queue``
      - ``nack_valid``, ``nack_ready``, ``nack`` (``nack_req_t``)
-     - A full queue defers the request to the scanner's next pass.
+     - The builder takes an expiry only in a cycle in which it does not push a NACK of its own, so the queue's room
+       that it sees already counts every NACK that it has pushed. Only the builder pushes, so that room cannot shrink
+       before the expiry's own NACK is pushed. An expiry taken while the queue is full sends no NACK, and the entry is
+       requested at the scanner's next pass.
    * - ``parity_store``, ``seq_table``
      - ``recovery_ctrl``, ``core_status``
      - ``init_busy``
@@ -244,6 +255,13 @@ Hole not yet inside
    group asks again when the head moves and once a tick, so its recovery starts in the first free cycle after the head
    passes the hole. A hole that is received or lost gives the group up.
 
+Unrecoverable group
+   The controller writes the base of every unrecoverable slot into its set's list of refused bases before it releases
+   the slot, so the group's later members and FEC packet open no slot. It lists one slot a set and cycle, and only in a
+   cycle without a lookup in that set, so that a lookup's own refusal is the list's only write in its cycle. The list
+   holds four bases a set and overwrites its oldest entry. A listing is not counted in ``slots_refused``. A change of
+   the matrix in force clears the list.
+
 Loss declaration
    Declaring a number lost marks it lost in its entry and in both of its groups, which releases them. No recovery
    starts for a lost number, and a later copy of it is dropped.
@@ -272,14 +290,16 @@ Jumps and the background sweep
 
 Jump candidate
    A far packet is dropped at its decision and carries only its number to its end. A good end makes it the jump
-   candidate, and an end in error discards the candidate. The next far packet that ends well and lies 0 to 64 after
-   the candidate commits the jump, and any other good end discards the candidate. The head then moves to the confirming
-   packet's number plus one. The candidate's and the confirming packet's entries are written fresh, so both are
-   requested.
+   candidate, and an end in error discards the candidate. The next far packet that ends well and lies within 64 of the
+   candidate on either side commits the jump, and any other good end discards the candidate. The head then moves to the
+   higher of the two numbers plus one. The candidate's and the confirming packet's entries are written fresh, so both
+   are requested.
 
 Loss marker of a jump
    On a jump of more than a window, one loss marker with a first sequence number and a count covers the numbers that
-   never enter the window. A marker counts up to 2,047 numbers, and a longer run takes several markers.
+   never enter the window. The table then moves its sweep pointer to the lowest number of the new window, so the numbers
+   of the pending range that the jump leaves behind are reported together with the numbers that it skips. A marker
+   counts up to 2,047 numbers, and a longer run takes several markers.
 
 Pending range
    The entries that a jump passes are written by a background sweep, from the lowest number up. The numbers from the
@@ -288,15 +308,25 @@ Pending range
    new head. Restarting the range at the new head instead would leave entries inside the window unwritten.
 
 Refused advance
-   A head advance, or a jump, that would push a number of the pending range out of the window is refused. The packet
-   then ends with ``err``, and a far confirming packet becomes the candidate. The refusal has to be known before the
-   packet's last beat leaves the decision, so that the beat can carry ``err``.
+   The decision refuses the head advance of a packet that it accepted ahead of the head when, as the packet's last word
+   leaves the delay line, the packet's number lies 1,024 to 32,767 after ``window_sweep``. Its good end would then push
+   a number of the pending range out of the window. The last beat carries ``err``, ``error_packets`` counts the packet,
+   and the table's end handles it as a packet ahead of the head that ends in error. The sweep pointer only moves on
+   until the packet's end, so a packet that is not refused at its last word needs no refusal later. Because the pointer
+   is taken at the last word, a packet can be refused whose end would have found the sweep far enough. A confirming
+   packet's jump is not refused, and the numbers of the pending range that it leaves behind go to the jump's loss
+   marker.
 
 Packets left behind
    A packet that falls behind the window between its decision and its end ends with ``err`` if it was decided ahead of
-   the head, because the jump's marker has declared it lost. If it was decided inside the window, its end resolves it.
-   A good end delivers it, and any other end declares it lost, even when its entry already belongs to a newer number.
-   As with a refusal, the ``err`` has to be known before the packet's last beat leaves the decision.
+   the head, because the jump's marker has declared it lost. If it was decided inside the window, its end resolves it. A
+   good end delivers it, and any other end declares it lost, even when its entry already belongs to a newer number. A
+   packet decided just after a jump's confirming packet can leave the decision before the table applies that jump, so
+   the decision keeps its own copy of the jump candidate and of the last jump. It updates them at each packet's last
+   word by the table's rules, from the same ends and in the same order. A packet accepted ahead of the head whose number
+   lies 1,024 to 32,767 before the last jump ends with ``err`` and is counted in ``error_packets``. The copy forgets the
+   jump once the head has moved two or more past it. At such a packet's end the table finds the number still in its list
+   of packets accepted ahead of the head and does not declare it lost a second time.
 
 Controller
 ~~~~~~~~~~
