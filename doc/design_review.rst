@@ -211,8 +211,8 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        number not yet written out of the window is refused, and its packet ends with ``err``.
      - ``make model`` (pipeline model), ``outage`` (an outage of 3,200 numbers followed at once by consecutive
        packets, every number of the new window resolved exactly once, and an outage of 1,100 numbers followed by a
-       packet 64 ahead of the new head, whose advance is refused while the new window is still being written). The
-       refused jump is not yet covered.
+       packet 64 ahead of the new head, whose advance is refused while the new window is still being written, and a
+       second jump confirmed in that time, which is refused).
    * - M5
      - Model cover ``rtt_late_original``. The original of packet 0 arrives just after 0's first request. The entry
        says requested once, so the original gives an RTT sample near zero, and the block cannot tell it from a

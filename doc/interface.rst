@@ -928,11 +928,11 @@ Jumps and outages
 
 A media packet that is far from the head is dropped, counted in ``out_of_window`` and held as the jump candidate. It
 replaces an earlier candidate. The candidate is discarded if it ends in error. When the next media packet that ends well
-lies 0 to 64 after the candidate, the jump is committed, and otherwise the candidate is discarded and that packet is
-handled as usual.
+lies within 64 of the candidate, before or after it, the jump is committed, and otherwise the candidate is discarded
+and that packet is handled as usual. A confirming packet may thus arrive reordered ahead of the candidate.
 
-When a forward jump (the candidate 65 to 32,767 ahead of the head) is committed, the head moves to the confirming
-packet's number plus one. Numbers from the old head up to the new head that lie within 1,024 behind the new head, the
+When a forward jump (the candidate 65 to 32,767 ahead of the head) is committed, the head moves to the higher of the
+candidate's and the confirming packet's numbers, plus one. Numbers from the old head up to the new head that lie within 1,024 behind the new head, the
 candidate among them, become missing with their first deadlines and are requested as usual. Numbers that the jump skips
 further back never enter the table, and unresolved entries that leave the window are declared lost. Both are reported by
 loss markers of up to 2047 numbers each. While the block writes the new entries, packets for them are decided as if the

@@ -313,9 +313,11 @@ Refused advance
    a number of the pending range out of the window. The last beat carries ``err``, ``error_packets`` counts the packet,
    and the table's end handles it as a packet ahead of the head that ends in error. The sweep pointer only moves on
    until the packet's end, so a packet that is not refused at its last word needs no refusal later. Because the pointer
-   is taken at the last word, a packet can be refused whose end would have found the sweep far enough. A confirming
-   packet's jump is not refused, and the numbers of the pending range that it leaves behind go to the jump's loss
-   marker.
+   is taken at the last word, a packet can be refused whose end would have found the sweep far enough. The decision also
+   refuses the jump of a far confirming packet when a number of the pending range is still unwritten and the jump's
+   number lies 1,024 or more after ``window_sweep``, which every backward jump does. The confirming packet then becomes
+   the candidate. The refusal reaches the table with the packet's end, in the ``delivered`` bit of its entry in the
+   controller's packet queue and of its ``seq_op_t``, so the table's candidate and the decision's copy stay equal.
 
 Packets left behind
    A packet that falls behind the window between its decision and its end ends with ``err`` if it was decided ahead of

@@ -31,6 +31,7 @@ module decision
   output packet_start_t packet_start,
   output logic packet_done_valid,
   output logic packet_done_good,
+  output logic packet_done_refused,
   output logic media_high_valid,
   output logic [15:0] media_high,
   output logic update_valid,
@@ -144,6 +145,8 @@ module decision
   logic [15:0] candidate;
   logic [15:0] candidate_gap;
   logic confirm;
+  logic [15:0] candidate_sweep_gap;
+  logic jump_refused;
   logic jump_valid;
   logic [15:0] jump_seq;
   logic [15:0] jump_gap;
@@ -421,6 +424,13 @@ module decision
   assign confirm = candidate_valid && ((candidate_gap <= 16'd64) || (candidate_gap >= 16'hffc0));
   assign jump_passed = window_head - jump_seq;
 
+  // Refuse a jump that would push a number that the sweep has not written out of the window, and make the confirming
+  // packet the candidate instead. A backward jump lies more than a window below the sweep pointer, so it is refused
+  // whenever a number is still unwritten. The table takes the refusal with the packet's end, so both copies stay equal.
+  assign candidate_sweep_gap = candidate - window_sweep;
+  assign jump_refused = (window_sweep != window_head)
+                        && ((candidate_gap[15] ? candidate_sweep_gap : sweep_gap) >= 16'd1024);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
@@ -440,7 +450,7 @@ module decision
           && (decision_word.start.kind == PACKET_FAR)) begin
         if (leaving_word.err) begin
           candidate_valid <= 1'b0;
-        end else if (confirm) begin
+        end else if (confirm && !jump_refused) begin
           candidate_valid <= 1'b0;
           jump_valid <= 1'b1;
           jump_seq <= candidate_gap[15] ? candidate : decision_word.seq;
@@ -468,6 +478,7 @@ module decision
       packet_start_valid <= 1'b0;
       packet_done_valid <= 1'b0;
       packet_done_good <= 1'b0;
+      packet_done_refused <= 1'b0;
       count_event <= '0;
     end else begin
       update_valid <= leaving_valid && (decision_word.row_xor || decision_word.col_xor);
@@ -475,6 +486,8 @@ module decision
       packet_start_valid <= leaving_valid && leaving_start && decision_word.notify;
       packet_done_valid <= leaving_valid && leaving_word.last && decision_word.done_report;
       packet_done_good <= !leaving_word.err;
+      packet_done_refused <= leaving_valid && leaving_word.last && decision_word.done_report
+                             && (decision_word.start.kind == PACKET_FAR) && confirm && jump_refused;
       count_event <= count_next;
       count_event[COUNT_ERROR] <= leaving_valid && end_error;
     end

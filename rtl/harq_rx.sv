@@ -101,6 +101,7 @@ module harq_rx
   packet_start_t packet_start;
   logic packet_done_valid;
   logic packet_done_good;
+  logic packet_done_refused;
   logic media_high_valid;
   logic [15:0] media_high;
   logic update_valid;
@@ -345,6 +346,7 @@ module harq_rx
     .packet_start(packet_start),
     .packet_done_valid(packet_done_valid),
     .packet_done_good(packet_done_good),
+    .packet_done_refused(packet_done_refused),
     .media_high_valid(media_high_valid),
     .media_high(media_high),
     .update_valid(update_valid),
@@ -412,6 +414,7 @@ module harq_rx
     .packet_start(packet_start),
     .packet_done_valid(packet_done_valid),
     .packet_done_good(packet_done_good),
+    .packet_done_refused(packet_done_refused),
     .end_valid(end_valid),
     .end_report(end_report),
     .op_valid(op_valid),

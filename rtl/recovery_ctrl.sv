@@ -25,6 +25,7 @@ module recovery_ctrl
   input  packet_start_t packet_start,
   input  logic packet_done_valid,
   input  logic packet_done_good,
+  input  logic packet_done_refused,
   input  logic end_valid,
   input  egress_end_t end_report,
   output logic op_valid,
@@ -193,6 +194,7 @@ module recovery_ctrl
   packet_start_t packet_starts [PACKETS];
   logic [PACKETS-1:0] packet_done;
   logic [PACKETS-1:0] packet_good;
+  // a far packet's delivered bit holds the decision's refusal of its jump
   logic [PACKETS-1:0] packet_delivered;
   packet_start_t report_start;
   egress_end_t report_head;
@@ -698,11 +700,12 @@ module recovery_ctrl
         candidate[next].start = packet_start;
         candidate[next].done = packet_done_valid;
         candidate[next].good = packet_done_good;
-        candidate[next].delivered = 1'b0;
+        candidate[next].delivered = packet_done_refused;
       end
       if (packet_done_valid && !packet_start_valid && (notice_index == index[next])) begin
         candidate[next].done = 1'b1;
         candidate[next].good = packet_done_good;
+        candidate[next].delivered = packet_done_refused;
       end
       if (report_match && (packet_report[2:0] == index[next])) begin
         candidate[next].done = 1'b1;
@@ -808,11 +811,12 @@ module recovery_ctrl
       packet_starts[packet_write[2:0]] <= packet_start;
       packet_done[packet_write[2:0]] <= packet_done_valid;
       packet_good[packet_write[2:0]] <= packet_done_good;
-      packet_delivered[packet_write[2:0]] <= 1'b0;
+      packet_delivered[packet_write[2:0]] <= packet_done_refused;
     end
     if (packet_done_valid && !packet_start_valid) begin
       packet_done[notice_index] <= 1'b1;
       packet_good[notice_index] <= packet_done_good;
+      packet_delivered[notice_index] <= packet_done_refused;
     end
     if (report_match) begin
       packet_done[packet_report[2:0]] <= 1'b1;

@@ -546,11 +546,12 @@ module seq_table
         end
       end
 
-      // end of a packet that was far from the head
+      // End of a packet that was far from the head. Its delivered bit carries the decision's refusal of its jump,
+      // which leaves the confirming packet as the candidate.
       if (read_valid && (read_op.op == OP_FAR_END)) begin
         if (!read_op.good) begin
           candidate_valid <= 1'b0;
-        end else if (confirm) begin
+        end else if (confirm && !read_op.delivered) begin
           candidate_valid <= 1'b0;
           head <= jump_seq + 16'd1;
           sweep_hold <= 1'b1;

@@ -534,6 +534,11 @@ class Receiver:
         # good end, which may commit a jump
         jumped = False
         if self.confirming == seq and self.candidate is not None:
+            if self.jump_refused(time, seq):
+                self.entries.pop(seq, None)
+                self.candidate = seq
+                self.confirming = None
+                return
             jumped = self.commit_jump(time, seq)
         self.confirming = None
         self.candidate = None
@@ -653,6 +658,19 @@ class Receiver:
             self.sweep = None
             return False
         return WINDOW <= ((seq - pointer) & 0xFFFF) < 0x8000
+
+    def jump_refused(self, time, confirm):
+        """A jump to the higher of the candidate and the confirming packet that would push a number that the sweep has
+        not written out of the window is refused. A backward jump pushes out every number."""
+        if self.sweep is None:
+            return False
+        low, start = self.sweep
+        pointer = (low + int((time - start) / CORE_PERIOD_NS)) & 0xFFFF
+        if ((self.head - pointer) & 0xFFFF) >= 0x8000 or pointer == self.head:
+            self.sweep = None
+            return False
+        target = self.candidate if ((confirm - self.candidate) & 0xFFFF) >= 0x8000 else confirm
+        return ((target - pointer) & 0xFFFF) >= WINDOW
 
     def commit_jump(self, time, confirm):
         """Forward: the head moves past the confirming packet. Backward: the window restarts there"""

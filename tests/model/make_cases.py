@@ -957,6 +957,35 @@ def run_outage(scenario):
     scenario.stream(leap + 1, 5, 6, gap=20)
     scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.strict_requests.update(skipped + [leap])
+    first = (leap + 6) & 0xFFFF
+
+    # An outage of 1,090 numbers, then a second jump of 400 confirmed while the first one's window is still being
+    # written. That jump would push numbers not yet written out of the window, so its confirming packet becomes the
+    # candidate instead. A packet in the unwritten part of the first window follows at once and is delivered once. The
+    # second jump is confirmed again once the first window is written.
+    scenario.op(model.OP_QUIET, 0, 3000)
+    first_confirm = (first + 1091) & 0xFFFF
+    second_confirm = (first_confirm + 400) & 0xFFFF
+    late = (first_confirm - 700) & 0xFFFF
+    unsent = [(first + index) & 0xFFFF for index in range(1090)]
+    unsent += [(first_confirm + 1 + index) & 0xFFFF for index in range(398)]
+    unsent.remove(late)
+    for number in unsent:
+        scenario.new_media(number, 6, frame=False)
+        scenario.drop_answers[number] = 15
+    scenario.allow(unsent, model.MAY_REQUEST, 1)
+    scenario.send(scenario.new_media(first_confirm - 1, 6), 20)
+    scenario.send(scenario.new_media(first_confirm, 6), 20)
+    scenario.send(scenario.new_media(second_confirm - 1, 6), 20)
+    scenario.send(scenario.new_media(second_confirm, 6), 20)
+    scenario.send(scenario.new_media(late, 6), 0)
+    scenario.idle(3000)
+    scenario.send(scenario.new_media(second_confirm + 1, 6), 20)
+    scenario.send(scenario.new_media(second_confirm + 2, 6), 20)
+    scenario.stream(second_confirm + 3, 64, 6, gap=20)
+    scenario.allow([first_confirm - 1, first_confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
+    scenario.allow([(second_confirm + offset) & 0xFFFF for offset in range(-1, 3)],
+                   model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.check_counter(model.OUT_OF_WINDOW, CHECK_MIN, 2)
     counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS,
                               model.SLOTS_REFUSED])
