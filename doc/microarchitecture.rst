@@ -19,6 +19,13 @@ Units
      - ``u_core_reset``, ``u_rx_reset``, ``u_ctrl_reset``
      - own
      - Two-flop synchronizer of a reset pin (flops named ``sync_first`` and ``sync_last``)
+   * - ``reset_stage``
+     - ``u_<unit>_reset_stage`` in the top, and ``u_table_reset``, ``u_lookup_reset``, ``u_engine_reset``,
+       ``u_queue_reset``, ``u_learner_reset``, ``u_builder_reset`` and ``u_loss_reset`` inside ``u_controller``
+     - ``core_clk``
+     - One flop that copies the synchronized core reset for one group of registers, so that no reset net crosses the
+       die in one cycle. The controller takes the core reset from the synchronizer and stages its own copy for each
+       group of its registers.
    * - ``sync_2ff``
      - several
      - destination
@@ -375,6 +382,10 @@ the controller must keep these rules, which the parity store relies on:
 * A readout command comes no earlier than the cycle after the last update of its slot.
 * The word count of a readout or of a clear is 1 to 128.
 * A slot is not cleared while it still receives updates or feedback.
+
+A readout word is read in the cycle after its request, registered beside its bank in the next cycle, and written into
+the four-entry word buffer one cycle later. The buffer's room check counts the three words in flight, so a long
+recovered packet may leave a free cycle on ``tid`` 1 between some of its beats.
 
 The readout trims a recovered packet to the length in its word 0. A length that needs more beats than the group's
 longest packet, which only malformed FEC gives, cuts the packet at the longest packet's count of beats, and its last

@@ -86,13 +86,13 @@ module egress
   logic send_reset1;
   logic send_tid0;
   logic send_direct;
+  logic beat0_direct;
   logic send_marker;
   logic send_recovered;
   logic send_any;
   logic output_clock;
 
   // Accept a tid 0 beat while it fits, after any closing beat that is owed
-  assign skid_count = skid_write - skid_read;
   assign skid_room = (skid_count != 4'(SKID_DEPTH)) || skid_pop;
   assign beat0_first = !in_packet;
   assign beat0_allowed = beat0_valid && !close_pending && (beat0_first || !dropping);
@@ -189,7 +189,9 @@ module egress
     if (!rst_n) begin
       skid_write <= '0;
       skid_read <= '0;
+      skid_count <= '0;
     end else begin
+      skid_count <= skid_count + 4'(skid_push) - 4'(skid_pop);
       if (skid_push) begin
         skid_write <= skid_write + 4'd1;
       end
@@ -265,7 +267,8 @@ module egress
 
   // Pass a tid 0 beat straight to the port register while the buffer is empty, so that a stall finds all eight
   // entries free
-  assign send_direct = output_load && (reset_close == 2'b00) && (skid_count == 4'd0) && beat0_allowed;
+  assign beat0_direct = (reset_close == 2'b00) && (skid_count == 4'd0) && beat0_allowed;
+  assign send_direct = output_load && beat0_direct;
   assign send_marker = (reset_close == 2'b00) && (skid_count == 4'd0) && !beat0_allowed && marker_full
                        && !tid1_in_packet;
   assign send_recovered = (reset_close == 2'b00) && (skid_count == 4'd0) && !beat0_allowed && !send_marker
@@ -301,6 +304,7 @@ module egress
     .gated_clk(output_clock)
   );
 
+  // Select the beat without the port's ready, which reaches these flops only through their clock gate
   always_ff @(posedge output_clock) begin
     if (send_tid0) begin
       m_axis_tdata <= skid_head.data;
@@ -308,7 +312,7 @@ module egress
       m_axis_tlast <= skid_head.last;
       m_axis_tid <= 1'b0;
       m_axis_tuser <= {skid_head.err, skid_head.lost, skid_head.recovered, skid_head.seq};
-    end else if (send_direct) begin
+    end else if (beat0_direct) begin
       m_axis_tdata <= beat0.data;
       m_axis_tkeep <= beat0.keep;
       m_axis_tlast <= beat0.last;

@@ -56,7 +56,6 @@ module harq_rx
   logic parser_reset_n;
   logic decision_reset_n;
   logic seq_table_reset_n;
-  logic controller_reset_n;
   logic estimator_reset_n;
   logic parity_reset_n;
   logic egress_reset_n;
@@ -234,12 +233,6 @@ module harq_rx
     .rst_n(seq_table_reset_n)
   );
 
-  reset_stage u_controller_reset_stage (
-    .clk(core_clk),
-    .rst_in_n(core_reset_n),
-    .rst_n(controller_reset_n)
-  );
-
   reset_stage u_estimator_reset_stage (
     .clk(core_clk),
     .rst_in_n(core_reset_n),
@@ -390,9 +383,10 @@ module harq_rx
     .init_busy(table_init_busy)
   );
 
+  // The controller stages its own copies of the core reset, one for each of its register groups
   recovery_ctrl u_controller (
     .clk(core_clk),
-    .rst_n(controller_reset_n),
+    .rst_in_n(core_reset_n),
     .init_busy(init_busy),
     .window_started(window_started),
     .window_head(window_head),

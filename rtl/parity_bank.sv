@@ -9,7 +9,9 @@ module parity_bank (
   input  logic request_xor,
   input  logic request_zero,
   input  logic [7:0] request_address,
-  output logic request_accept,
+  output logic accept_read,
+  output logic accept_xor,
+  output logic accept_zero,
   input  logic [127:0] operand,
   output logic [127:0] read_data
 );
@@ -32,6 +34,7 @@ module parity_bank (
   logic [7:0] buffer_address;
   logic [127:0] buffer_data;
 
+  logic request_accept;
   logic port_busy;
   logic write_buffer;
   logic write_writeback;
@@ -110,8 +113,11 @@ module parity_bank (
   assign read_allowed = !(xor_valid && writeback_valid && (buffer_valid || port_busy))
                         && !(access_xor && writeback_valid && buffer_valid);
   assign write_allowed = !xor_valid && !buffer_valid && !(writeback_valid && port_busy);
-  assign request_accept = !update_valid && ((request_read && read_allowed) || (request_xor && write_allowed)
-                                            || (request_zero && write_allowed && !access_xor));
+  assign accept_read = !update_valid && read_allowed;
+  assign accept_xor = !update_valid && write_allowed;
+  assign accept_zero = !update_valid && write_allowed && !access_xor;
+  assign request_accept = (request_read && accept_read) || (request_xor && accept_xor)
+                          || (request_zero && accept_zero);
 
   // Register the next port operation
   always_ff @(posedge clk) begin

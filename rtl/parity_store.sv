@@ -37,8 +37,12 @@ module parity_store
   logic [7:0] bank_request_xor;
   logic [7:0] bank_request_zero;
   logic [7:0][7:0] bank_request_address;
-  logic [7:0] bank_request_accept;
+  logic [7:0] bank_accept_read;
+  logic [7:0] bank_accept_xor;
+  logic [7:0] bank_accept_zero;
   logic [7:0][127:0] bank_read_data;
+  logic [127:0] bank_read_word [8];
+  logic [7:0] bank_read_clock;
 
   // shared incoming word and XOR operand
   logic incoming_valid;
@@ -62,6 +66,8 @@ module parity_store
   // reset sweep
   logic sweep_active;
   logic [7:0] sweep_address;
+  logic [7:0] sweep_next;
+  logic sweep_last;
   logic sweep_step;
 
   // slot clearing
@@ -91,7 +97,10 @@ module parity_store
   logic [6:0] issue1_index;
   logic issue2_valid;
   logic [6:0] issue2_index;
-  logic [127:0] issue2_data;
+  logic issue3_valid;
+  logic [6:0] issue3_index;
+  logic [7:0] issue3_bank;
+  logic [127:0] issue3_data;
   logic [1:0] in_flight;
   logic readout_finish;
 
@@ -106,7 +115,7 @@ module parity_store
   logic packet_short;
   logic [15:0] packet_keep;
   logic send_last;
-  readout_word_t issue2_word;
+  readout_word_t issue3_word;
 
   // word buffer with a send and a feedback pointer
   logic [127:0] fifo_data [FIFO_DEPTH];
@@ -174,7 +183,9 @@ module parity_store
     .request_xor(bank_request_xor[3:0]),
     .request_zero(bank_request_zero[3:0]),
     .request_address(bank_request_address[3:0]),
-    .request_accept(bank_request_accept[3:0]),
+    .accept_read(bank_accept_read[3:0]),
+    .accept_xor(bank_accept_xor[3:0]),
+    .accept_zero(bank_accept_zero[3:0]),
     .operand(channel_operand),
     .read_data(bank_read_data[3:0])
   );
@@ -190,21 +201,25 @@ module parity_store
     .request_xor(bank_request_xor[7:4]),
     .request_zero(bank_request_zero[7:4]),
     .request_address(bank_request_address[7:4]),
-    .request_accept(bank_request_accept[7:4]),
+    .accept_read(bank_accept_read[7:4]),
+    .accept_xor(bank_accept_xor[7:4]),
+    .accept_zero(bank_accept_zero[7:4]),
     .operand(channel_operand),
     .read_data(bank_read_data[7:4])
   );
 
-  // Collect grants
-  assign read_grant = |(bank_request_accept & bank_request_read);
-  assign feedback_grant = |(bank_request_accept & bank_request_xor);
+  // Collect grants, each from its own kind of request, because a bank gets at most one kind in a cycle
+  assign read_grant = |(bank_accept_read & bank_request_read);
+  assign feedback_grant = |(bank_accept_xor & bank_request_xor);
 
   for (genvar k = 0; k < 4; k++) begin : g_clear_grant
-    assign clear_grant[k] = !sweep_active && (clearing_set ? bank_request_accept[4 + k] && bank_request_zero[4 + k]
-                                                          : bank_request_accept[k] && bank_request_zero[k]);
+    assign clear_grant[k] = !sweep_active && (clearing_set ? bank_accept_zero[4 + k] && bank_request_zero[4 + k]
+                                                          : bank_accept_zero[k] && bank_request_zero[k]);
   end
 
-  assign sweep_step = sweep_active && (&bank_request_accept);
+  // No readout or feedback runs during the sweep, so each bank takes the sweep's zero write whenever it could take
+  // any zero write. Stepping on that alone keeps the readout's late requests off the sweep counter.
+  assign sweep_step = sweep_active && (&bank_accept_zero);
 
   // Hold the incoming word for the read, then as the operand for the XOR
   always_ff @(posedge clk) begin
@@ -239,8 +254,8 @@ module parity_store
 
   // Carry the fed-back word beside the incoming word, with the channel that XORs it two cycles later
   for (genvar k = 0; k < 4; k++) begin : g_feedback_channel
-    assign feedback_channel[k] = (bank_request_accept[k] && bank_request_xor[k])
-                                 || (bank_request_accept[4 + k] && bank_request_xor[4 + k]);
+    assign feedback_channel[k] = (bank_accept_xor[k] && bank_request_xor[k])
+                                 || (bank_accept_xor[4 + k] && bank_request_xor[4 + k]);
   end
 
   always_ff @(posedge clk) begin
@@ -288,11 +303,16 @@ module parity_store
     if (!rst_n) begin
       sweep_active <= 1'b1;
       sweep_address <= '0;
+      sweep_next <= 8'd1;
+      sweep_last <= 1'b0;
       init_busy <= 1'b1;
     end else begin
+      // step to the next address, counted one ahead so that the late step only selects
       if (sweep_step) begin
-        sweep_address <= sweep_address + 8'd1;
-        if (sweep_address == 8'hff) begin
+        sweep_address <= sweep_next;
+        sweep_next <= sweep_next + 8'd1;
+        sweep_last <= sweep_next == 8'hff;
+        if (sweep_last) begin
           sweep_active <= 1'b0;
         end
       end
@@ -346,7 +366,7 @@ module parity_store
 
   // Accept a readout when idle
   assign readout_accept = readout_valid && readout_ready;
-  assign in_flight = 2'(issue1_valid) + 2'(issue2_valid);
+  assign in_flight = 2'(issue1_valid) + 2'(issue2_valid) + 2'(issue3_valid);
   assign readout_finish = readout_busy && length_known && (read_index > {1'b0, read_final}) && (in_flight == 2'd0)
                           && !send_pending && !feed_pending;
 
@@ -385,9 +405,11 @@ module parity_store
     if (!rst_n) begin
       issue1_valid <= 1'b0;
       issue2_valid <= 1'b0;
+      issue3_valid <= 1'b0;
     end else begin
       issue1_valid <= read_grant;
       issue2_valid <= issue1_valid;
+      issue3_valid <= issue2_valid;
     end
   end
 
@@ -399,16 +421,44 @@ module parity_store
     end
     issue1_index <= read_index[6:0];
     issue2_index <= issue1_index;
+    issue3_index <= issue2_index;
+    issue3_bank <= 8'(1) << {command_set, issue2_index[1:0]};
   end
 
-  // Take the word that the bank returns
-  assign issue2_data = bank_read_data[{command_set, issue2_index[1:0]}];
-  assign issue2_word.data = issue2_data;
-  assign issue2_word.index = issue2_index;
+  // Register each bank's read word beside the bank, so that the select across the banks starts from flops
+  for (genvar bank = 0; bank < 8; bank++) begin : g_read_word
+    logic [127:0] word;
+
+    clock_gate u_read_word_gate (
+      .clk(clk),
+      .enable(issue2_valid && ({command_set, issue2_index[1:0]} == 3'(bank))),
+      .scan_en(scan_en),
+      .gated_clk(bank_read_clock[bank])
+    );
+
+    always_ff @(posedge bank_read_clock[bank]) begin
+      word <= bank_read_data[bank];
+    end
+
+    assign bank_read_word[bank] = word;
+  end
+
+  // Take the word that its bank's register holds, selected by a flag for each bank so that the wide select needs no
+  // decode
+  always_comb begin
+    issue3_data = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (issue3_bank[bank]) begin
+        issue3_data = issue3_data | bank_read_word[bank];
+      end
+    end
+  end
+  assign issue3_word.data = issue3_data;
+  assign issue3_word.index = issue3_index;
 
   always_ff @(posedge clk) begin
-    if (issue2_valid && (issue2_index == 7'd0)) begin
-      word0_length <= issue2_data[15:0];
+    if (issue3_valid && (issue3_index == 7'd0)) begin
+      word0_length <= issue3_data[15:0];
     end
   end
 
@@ -423,7 +473,7 @@ module parity_store
       length_loaded <= 1'b0;
       length_known <= 1'b0;
     end else begin
-      length_loaded <= issue2_valid && (issue2_index == 7'd0);
+      length_loaded <= issue3_valid && (issue3_index == 7'd0);
       if (readout_accept) begin
         length_known <= 1'b0;
       end else if (length_loaded) begin
@@ -445,7 +495,7 @@ module parity_store
   end
 
   // Buffer every word read for the egress and the feedback
-  assign fifo_push = issue2_valid;
+  assign fifo_push = issue3_valid;
   assign send_used = write_pointer - send_pointer;
   assign feed_used = write_pointer - feed_pointer;
   assign send_pending = send_used != 3'd0;
@@ -466,7 +516,7 @@ module parity_store
     );
 
     always_ff @(posedge fifo_clock[i]) begin
-      entry <= issue2_word;
+      entry <= issue3_word;
     end
 
     assign fifo_data[i] = entry.data;

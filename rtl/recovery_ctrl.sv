@@ -3,7 +3,7 @@ module recovery_ctrl
   import harq_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,
+  input  logic rst_in_n,
   input  logic init_busy,
   input  logic window_started,
   input  logic [15:0] window_head,
@@ -277,6 +277,9 @@ module recovery_ctrl
   logic [SLOTS-1:0] ready_first;
   hole_fields_t set_fields [2];
   hole_fields_t hole_fields [2];
+  logic [4:0] set_member [2];
+  logic [15:0] hole_base;
+  logic [15:0] hole_offset;
   logic [15:0] hole_seq;
   logic hole_recovering;
   logic [7:0] recover_longest;
@@ -291,6 +294,9 @@ module recovery_ctrl
   logic released_any;
   logic [3:0] stale_index;
   logic [15:0] stale_base;
+  logic stale_free;
+  logic [15:0] stale_key;
+  logic [15:0] stale_slot_base;
 
   // counters
   logic [4:0] unrecoverable_flags;
@@ -307,10 +313,63 @@ module recovery_ctrl
   // learning
   logic learn_valid;
 
+  // reset copies
+  logic rst_n;
+  logic lookup_reset_n;
+  logic engine_reset_n;
+  logic queue_reset_n;
+  logic learner_reset_n;
+  logic builder_reset_n;
+  logic loss_reset_n;
+
+  // Stage the synchronized core reset once for each group of registers that sits together, so that no reset net
+  // crosses the die in one cycle. The flow keeps the stages apart; rst_n serves the group table.
+  reset_stage u_table_reset (
+    .clk(clk),
+    .rst_in_n(rst_in_n),
+    .rst_n(rst_n)
+  );
+
+  reset_stage u_lookup_reset (
+    .clk(clk),
+    .rst_in_n(rst_in_n),
+    .rst_n(lookup_reset_n)
+  );
+
+  reset_stage u_engine_reset (
+    .clk(clk),
+    .rst_in_n(rst_in_n),
+    .rst_n(engine_reset_n)
+  );
+
+  reset_stage u_queue_reset (
+    .clk(clk),
+    .rst_in_n(rst_in_n),
+    .rst_n(queue_reset_n)
+  );
+
+  reset_stage u_learner_reset (
+    .clk(clk),
+    .rst_in_n(rst_in_n),
+    .rst_n(learner_reset_n)
+  );
+
+  reset_stage u_builder_reset (
+    .clk(clk),
+    .rst_in_n(rst_in_n),
+    .rst_n(builder_reset_n)
+  );
+
+  reset_stage u_loss_reset (
+    .clk(clk),
+    .rst_in_n(rst_in_n),
+    .rst_n(loss_reset_n)
+  );
+
   // Learn the matrix from FEC packets that end well
   matrix_learner u_learner (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(learner_reset_n),
     .learn_valid(learn_valid),
     .learn_column(head_entry.start.kind == PACKET_COL_FEC),
     .learn_base(head_entry.start.seq),
@@ -330,7 +389,7 @@ module recovery_ctrl
   // Build NACKs and loss declarations from expired entries
   nack_builder u_builder (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(builder_reset_n),
     .expiry_valid(expiry_valid),
     .expiry_ready(expiry_ready),
     .expiry(expiry),
@@ -349,7 +408,7 @@ module recovery_ctrl
   // Report lost numbers by markers
   loss_reporter u_losses (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(loss_reset_n),
     .result_valid(result_valid),
     .result(result),
     .skipped_valid(skipped_valid),
@@ -401,7 +460,7 @@ module recovery_ctrl
 
   // Keep the lookup's controls beside the group table, decoded for each set
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!lookup_reset_n) begin
       key_on <= '0;
       media_fits <= '0;
       media_too_long <= '0;
@@ -430,7 +489,7 @@ module recovery_ctrl
   // Compare the next lookup's keys with the slots' tags and the refused bases as they will stand
   always_ff @(posedge clk) begin
     for (int g = 0; g < SLOTS; g++) begin
-      if (rst_n && (slot_state[g] == STATE_FREE)) begin
+      if (slot_state[g] == STATE_FREE) begin
         tag_match[g] <= ahead_same[(g >= SET_SLOTS) ? 1 : 0];
       end else begin
         tag_match[g] <= ahead_tag[(g >= SET_SLOTS) ? 1 : 0] == {slot_base[g], slot_stride[g], slot_size[g]};
@@ -438,7 +497,7 @@ module recovery_ctrl
     end
     for (int set = 0; set < 2; set++) begin
       for (int entry = 0; entry < REFUSED; entry++) begin
-        if (rst_n && lookup_refused[set] && (refused_next[set] == 2'(entry))) begin
+        if (lookup_reset_n && lookup_refused[set] && (refused_next[set] == 2'(entry))) begin
           refused_same[set][entry] <= ahead_base_same[set];
         end else begin
           refused_same[set][entry] <= ahead_tag[set][25:10] == refused_base[set][entry];
@@ -592,7 +651,7 @@ module recovery_ctrl
     for (int set = 0; set < 2; set++) begin
       latest_write[set] = lookup_latest[set] && (!latest_valid[set] || !later_arrived[set]);
       latest_base_next[set] = latest_base[set];
-      if (!rst_n) begin
+      if (!lookup_reset_n) begin
         latest_base_next[set] = '0;
       end else if (latest_write[set]) begin
         latest_base_next[set] = (set == 1) ? lookup.col.base : lookup.row.base;
@@ -602,7 +661,7 @@ module recovery_ctrl
 
   // Register the lookup result and the per-set history
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!lookup_reset_n) begin
       lookup_result_valid <= 1'b0;
       lookup_result <= '0;
       latest_valid <= '0;
@@ -751,7 +810,7 @@ module recovery_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_reset_n) begin
       event_packet <= 1'b0;
     end else begin
       event_packet <= event_packet_next;
@@ -770,7 +829,7 @@ module recovery_ctrl
                         && (report_count != 3'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_reset_n) begin
       packet_read <= '0;
       packet_after <= 4'd1;
       packet_count <= '0;
@@ -827,7 +886,7 @@ module recovery_ctrl
 
   // Queue packet-end operations, and grant the sequence table to one requester
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!queue_reset_n) begin
       ops_read <= '0;
       ops_write <= '0;
       ops_count <= '0;
@@ -848,7 +907,6 @@ module recovery_ctrl
   // The NACK builder takes no expiry while a group can recover, so only a packet's end keeps a recovery from starting.
   assign recover_quiet = !event_packet;
   assign recovery_pending = (recover_ready != '0) || recover_checking;
-  assign recover_set = recover_group[SLOTS-1:SET_SLOTS] != '0;
 
   // Hold one operation for the sequence table: packet ends first, then the recovery, then the NACK builder
   assign op_load = !op_valid || op_ready;
@@ -857,7 +915,7 @@ module recovery_ctrl
   assign builder_grant = op_load && (ops_count == 3'd0) && !recover_op_valid && builder_op_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!queue_reset_n) begin
       op_valid <= 1'b0;
       op <= '0;
     end else if (op_load) begin
@@ -867,7 +925,7 @@ module recovery_ctrl
       end else if (recover_grant) begin
         op <= '0;
         op.op <= OP_RECOVER;
-        op.seq <= recover_seq;
+        op.seq <= hole_seq;
       end else begin
         op <= builder_op;
       end
@@ -910,21 +968,21 @@ module recovery_ctrl
     end
   end
 
-  // Find the hole and its sequence number in each set's fields taken one cycle before, then choose the set
+  // Find the hole in each set's fields taken one cycle before, and its sequence number's parts
   always_comb begin
-    logic [15:0] set_seq [2];
     for (int set = 0; set < 2; set++) begin
-      logic [4:0] member_index;
-      member_index = '0;
+      set_member[set] = '0;
       for (int member = MEMBERS - 1; member >= 0; member--) begin
         if (!hole_fields[set].present[member] && (5'(member) < hole_fields[set].size)) begin
-          member_index = 5'(member);
+          set_member[set] = 5'(member);
         end
       end
-      set_seq[set] = hole_fields[set].base + 16'(member_index * hole_fields[set].stride);
     end
-    hole_seq = recover_set ? set_seq[1] : set_seq[0];
   end
+
+  // Add the parts in the next cycle: the operation takes the sum as it is formed, and the readout and the injected
+  // lookup take it from a register later
+  assign hole_seq = hole_base + hole_offset;
 
   // Inject the recovered packet's lookup first, then lost numbers
   always_comb begin
@@ -1045,8 +1103,9 @@ module recovery_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_reset_n) begin
       recover_group <= SLOTS'(1);
+      recover_set <= 1'b0;
       feedback_valid <= 1'b0;
       feedback_groups <= '0;
       feedback_member <= '0;
@@ -1058,6 +1117,7 @@ module recovery_ctrl
       recovering_here <= '0;
     end else begin
       recover_group <= recover_group_next;
+      recover_set <= recover_group_next[SLOTS-1:SET_SLOTS] != '0;
       feedback_valid <= feedback_valid_next;
       feedback_groups <= feedback_groups_next;
       feedback_member <= feedback_member_next;
@@ -1073,7 +1133,7 @@ module recovery_ctrl
 
   // Keep the state with the decodes that many slots use, taken from the next state so that they come from flops
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_reset_n) begin
       recover_state <= RECOVER_IDLE;
       recover_idle <= 1'b1;
       recover_ending <= 1'b0;
@@ -1093,7 +1153,7 @@ module recovery_ctrl
 
   // Take the recovery's slot, fields, sequence number, feedback and readout as the engine steps
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_reset_n) begin
       recover_slot <= '0;
       recover_seq <= '0;
       feedback_slot <= '0;
@@ -1111,6 +1171,12 @@ module recovery_ctrl
         end
 
         RECOVER_SEQ: begin
+          hole_base <= recover_set ? hole_fields[1].base : hole_fields[0].base;
+          hole_offset <= recover_set ? 16'(set_member[1] * hole_fields[1].stride)
+                                     : 16'(set_member[0] * hole_fields[0].stride);
+        end
+
+        RECOVER_OP: begin
           recover_seq <= hole_seq;
         end
 
@@ -1177,15 +1243,11 @@ module recovery_ctrl
         released_longest = released_longest | slot_longest[g];
       end
     end
-    clear_pick = '0;
-    clear_skip = '0;
+    // Skip or clear the picked slot by its own length, so that the slots' next states wait for no wide select
     clear_finished = '0;
-    if (released_any && !clear_valid) begin
-      if (released_longest == 8'd0) begin
-        clear_skip = released_first;
-      end else begin
-        clear_pick = released_first;
-      end
+    for (int g = 0; g < SLOTS; g++) begin
+      clear_skip[g] = released_first[g] && !clear_valid && (slot_longest[g] == 8'd0);
+      clear_pick[g] = released_first[g] && !clear_valid && (slot_longest[g] != 8'd0);
     end
     if (clear_done) begin
       clear_finished[clear_done_set ? (4'(SET_SLOTS) + 4'(clear_done_slot)) : 4'(clear_done_slot)] = 1'b1;
@@ -1193,7 +1255,7 @@ module recovery_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_reset_n) begin
       clear_valid <= 1'b0;
       clear <= '0;
     end else begin
@@ -1225,18 +1287,13 @@ module recovery_ctrl
       slot_listed <= '0;
       release_pending <= '0;
       stale_index <= '0;
-      head_seen <= '0;
       tick_count <= '0;
     end else begin
       for (int g = 0; g < SLOTS; g++) begin
-        logic [15:0] key_base;
-        logic [4:0] key_stride;
         logic [4:0] key_size;
         logic [MEMBERS-1:0] lookup_bit;
         logic [MEMBERS-1:0] event_bit;
         logic touched;
-        key_base = (g >= SET_SLOTS) ? lookup.col.base : lookup.row.base;
-        key_stride = (g >= SET_SLOTS) ? lookup.col.stride : lookup.row.stride;
         key_size = (g >= SET_SLOTS) ? lookup.col.size : lookup.row.size;
         lookup_bit = member_bit[(g >= SET_SLOTS) ? 1 : 0];
         event_bit = event_member_bit[(g >= SET_SLOTS) ? 1 : 0];
@@ -1326,19 +1383,15 @@ module recovery_ctrl
           end
         end
 
-        // A free slot takes the lookup's tag, size and length in every cycle, so that its allocation needs no late
-        // enable on them. Nothing reads them while the slot is free.
+        // A free slot takes the lookup's size and length in every cycle, so that its allocation needs no late enable
+        // on them. Nothing reads them while the slot is free.
         if (slot_state[g] == STATE_FREE) begin
-          slot_base[g] <= key_base;
-          slot_stride[g] <= key_stride;
-          slot_size[g] <= key_size;
           slot_holes[g] <= key_size;
           slot_longest[g] <= media_too_long[(g >= SET_SLOTS) ? 1 : 0] ? 8'd0 : lookup_words;
         end
       end
 
       // let waiting groups try again when the head moves, and once a tick
-      head_seen <= window_head;
       tick_count <= tick_count + 6'd1;
 
       // check one slot a cycle for a first member that has left the window
@@ -1350,29 +1403,38 @@ module recovery_ctrl
     end
   end
 
+  // Take the lookup's tag into every free slot, in reset too, so that the tags need no reset on their enable
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < SLOTS; g++) begin
+      if (slot_state[g] == STATE_FREE) begin
+        slot_base[g] <= (g >= SET_SLOTS) ? lookup.col.base : lookup.row.base;
+        slot_stride[g] <= (g >= SET_SLOTS) ? lookup.col.stride : lookup.row.stride;
+        slot_size[g] <= (g >= SET_SLOTS) ? lookup.col.size : lookup.row.size;
+      end
+    end
+    head_seen <= window_head;
+  end
+
   // Read the base of the slot that the staleness check takes next, as it will stand then: a free slot takes the
-  // lookup's base in this cycle
+  // lookup's base in this cycle. Keep both bases and choose in the next cycle, to keep the slot's state off the
+  // wide select.
   always_ff @(posedge clk) begin
     logic [3:0] next_index;
     next_index = rst_n ? (stale_index + 4'd1) : '0;
-    if (rst_n && (slot_state[next_index] == STATE_FREE)) begin
-      stale_base <= (next_index >= 4'(SET_SLOTS)) ? lookup.col.base : lookup.row.base;
-    end else begin
-      stale_base <= slot_base[next_index];
-    end
+    stale_free <= slot_state[next_index] == STATE_FREE;
+    stale_key <= (next_index >= 4'(SET_SLOTS)) ? lookup.col.base : lookup.row.base;
+    stale_slot_base <= slot_base[next_index];
   end
+
+  assign stale_base = stale_free ? stale_key : stale_slot_base;
 
   // Count recoveries, losses, unrecoverable groups and refusals; take the flags one cycle late
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unrecoverable_flags <= '0;
-      refused_flags <= '0;
+    if (!queue_reset_n) begin
       unrecoverable_pending <= '0;
       refused_pending <= '0;
       count_event <= '0;
     end else begin
-      unrecoverable_flags <= {lookup_new_unrecoverable, event_new_unrecoverable};
-      refused_flags <= lookup_refused;
       unrecoverable_pending <= unrecoverable_pending + 3'(unrecoverable_flags[0]) + 3'(unrecoverable_flags[1])
                                + 3'(unrecoverable_flags[2]) + 3'(unrecoverable_flags[3]) + 3'(unrecoverable_flags[4])
                                - 3'(unrecoverable_pending != 3'd0);
@@ -1383,6 +1445,9 @@ module recovery_ctrl
       count_event[COUNT_UNRECOVERABLE] <= unrecoverable_pending != 3'd0;
       count_event[COUNT_REFUSED] <= refused_pending != 3'd0;
     end
+    // The flags need no reset of their own, because their sources are reset.
+    unrecoverable_flags <= {lookup_new_unrecoverable, event_new_unrecoverable};
+    refused_flags <= lookup_refused;
   end
 
 endmodule

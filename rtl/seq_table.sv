@@ -996,7 +996,6 @@ module seq_table
       buffer_seq <= '0;
       rows_to_buffer <= '0;
       expiry_valid <= 1'b0;
-      expiry <= '0;
     end else begin
       logic [BUFFER_ROWS*4-1:0] pid_next;
       logic [BUFFER_ROWS*4-1:0] named_next;
@@ -1023,9 +1022,6 @@ module seq_table
       // hand one expiry to the controller
       if (expiry_load) begin
         expiry_valid <= 1'b1;
-        expiry.seq <= buffer_seq + 16'(pending_lane);
-        expiry.lose <= row_lose[pending_lane];
-        expiry.mask <= row_lose[pending_lane] ? '0 : 16'(buffer_named >> (5'(pending_lane) + 5'd1));
       end
 
       // shift the oldest row out
@@ -1064,6 +1060,16 @@ module seq_table
       buffer_lose <= lose_next;
       buffer_covered <= covered_next;
       buffer_rows <= rows_next;
+    end
+  end
+
+  // Load the expiry's fields whenever the output register is free, valid or not, so that the controller's late
+  // acceptance enables them without the buffer's conditions
+  always_ff @(posedge clk) begin
+    if (!expiry_valid || expiry_ready) begin
+      expiry.seq <= buffer_seq + 16'(pending_lane);
+      expiry.lose <= row_lose[pending_lane];
+      expiry.mask <= row_lose[pending_lane] ? '0 : 16'(buffer_named >> (5'(pending_lane) + 5'd1));
     end
   end
 

@@ -111,6 +111,16 @@ reporter (the oldest declaration held in flops). It reached -137.5 ps with a TNS
 99,860 cells, 54.57% utilization and 18.24% SLVT. Its worst path is the controller's reset net, which crosses the die
 through about 20 wire buffers, then the parity store's sweep address (-67 ps) and readout select (-44 ps).
 
+Place-g meets the bar of -59 ps with -52.3 ps (TNS -980.5 ps over 56 endpoints; ctrl_clk +550.7 ps, rx_fclk
++498.1 ps). The controller stages seven copies of the core reset, one for each group of its registers, in place of the
+one stage in the top whose net crossed the die. The parity store registers each bank's read word beside its bank
+before the readout select, and its sweep steps on the zero-write accept alone. The sequence table loads its expiry
+fields without reset, and the egress keeps its skid count in a register so that its output select no longer waits for
+``m_axis_tready``. The design grew to 101,831 cells and 20,256 flops, 55.15% utilization and 17.31% SLVT, in a core of
+283.01 x 187.92 um. The worst path is now the sequence table's combinational ``op_ready`` into the controller's next
+event (-52.3 ps, 38 endpoints), then ``slot_state`` into ``slot_stale`` (-42.8 ps) and ``recover_group`` into the hole
+fields (-41.1 ps). The margin to the bar is 6.7 ps, and the worst paths moved between runs of the same RTL family.
+
 What was not checked
 --------------------
 

@@ -108,7 +108,7 @@ specification's uncertainty, on ideal clocks until a clock tree is built. Cells 
      - 16,867 um2
      - :doc:`cts-01`
    * - place-f
-     - this commit
+     - e99a54a
      - global placement
      - -137.5 ps
      - -982 ps
@@ -118,7 +118,7 @@ specification's uncertainty, on ideal clocks until a clock tree is built. Cells 
      - 14,744 um2
      - :doc:`place-01`
    * - function-03
-     - this commit
+     - e99a54a
      - bench, coverage, mutants
      -
      -
@@ -127,3 +127,13 @@ specification's uncertainty, on ideal clocks until a clock tree is built. Cells 
      -
      -
      - :doc:`function-01`
+   * - place-g
+     - this commit
+     - global placement
+     - -52.3 ps
+     - -980.5 ps
+     - not run
+     - not run
+     - not run
+     - 15,284 um2
+     - :doc:`place-01`
