@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all ci test signoff signoff-run clean-signoff own-checks
 
-all: final
+all: final views
 
 include flow/flow.mk
 include flow/backend.mk
@@ -28,6 +28,11 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out $(BUILD)/signoff/early
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/harq_rx/setup.tcl
 
-# sign-off: every level from a clean checkout to GDS, then the command and the project's own checks
-signoff: final own-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/harq_rx
+# sign-off: every stage from a clean checkout to GDS and the views, then the command and the project's own checks
+# Both run to the end even when one fails, and make fails if either did.
+signoff: final views
+	@status=0; \
+	$(MAKE) -k own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/harq_rx || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; fi; \
+	exit $$status

@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
+# Floorplan and placement run at a fixed thread count, since their results repeat exactly only at one count
+PLACE_THREADS := 4
 DESIGN_JSON ?= design.json
 FLOW_BUILD ?= $(BUILD)/harq_rx
 FLOW_DIR := flow
@@ -57,12 +59,12 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.hash
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.hash | $(FLOW_BUILD)/1_synth.v
 	@echo "flow: floorplan"
-	$(OPENROAD) -no_init -threads $(THREADS) -exit $(BLOCK_DIR)/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/2_floorplan.log | grep --line-buffered "^\[[0-9:]*\]\|ERROR\|Error"; \
+	$(OPENROAD) -no_init -threads $(PLACE_THREADS) -exit $(BLOCK_DIR)/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/2_floorplan.log | grep --line-buffered "^\[[0-9:]*\]\|ERROR\|Error"; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 $(PLACED_ODB): $(FLOW_BUILD)/3_place.hash | $(FLOW_BUILD)/2_floorplan.odb
 	@echo "flow: placement"
-	$(OPENROAD) -no_init -threads $(THREADS) -exit $(BLOCK_DIR)/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_place.log | grep --line-buffered "^\[[0-9:]*\]\|ERROR\|Error\|GATE"; \
+	$(OPENROAD) -no_init -threads $(PLACE_THREADS) -exit $(BLOCK_DIR)/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/3_place.log | grep --line-buffered "^\[[0-9:]*\]\|ERROR\|Error\|GATE"; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # Continuous integration runs the flow through global placement and its gates
