@@ -16,6 +16,7 @@ MAX_SLOT_WORDS = 127
 HEADER_WORDS = 4
 DECISION_NS = 8 * CORE_PERIOD_NS
 END_NS = 12 * CORE_PERIOD_NS
+RECOVERY_NS = 14 * CORE_PERIOD_NS
 SCAN_TICKS = 2
 
 # stream defaults
@@ -379,6 +380,10 @@ class Receiver:
         return entry is not None and entry.state in ("missing",)
 
     def try_recover(self, time, key):
+        """A recovery starts a few cycles after the event that completes its group, and checks its hole again then"""
+        self.schedule(time + RECOVERY_NS, "call", lambda later, key=key: self.recover(later, key))
+
+    def recover(self, time, key):
         group = self.groups.get(key)
         if group is None or not group.parity or group.unrecoverable or group.released:
             return
@@ -574,11 +579,16 @@ class Receiver:
         if time < self.sweep_end:
             self.count(DROPPED_INIT)
             return
+        key = ("column" if fec.column else "row", fec.snbase)
+
+        # An FEC packet is counted at its decision, so one that ends in error counts as accepted too, unless its group
+        # already holds the parity
         if not good:
+            if not (key in self.groups and self.groups[key].parity):
+                self.count(FEC_PACKETS)
             self.count(ERROR_PACKETS)
             return
         self.count(FEC_PACKETS)
-        key = ("column" if fec.column else "row", fec.snbase)
 
         # A group matches on its base, stride and size, so FEC of another matrix with the same base is not its parity
         matched = key in self.groups and self.groups[key].members == fec.members()

@@ -487,7 +487,8 @@ def scenario_fec_count(scenario):
 
 
 def run_recovery_2d(scenario):
-    """Row, column and cascaded recovery, and a long packet beside a group that recovers"""
+    """Row, column and cascaded recovery, a long packet beside a group that recovers, and recoveries fed into groups
+    whose members arrive at the same time"""
     scenario.write(REG_RTT_INITIAL, 60)
     scenario.params["stall_max"] = 4
     scenario.params["stall_spacing"] = 200
@@ -534,9 +535,98 @@ def run_recovery_2d(scenario):
     losses = {first + matrix * new_size + (matrix * 5) % new_size for matrix in range(4, 12)}
     scenario.matrices(first, 12, 2, 3, length, losses=losses)
     scenario.allow([first + 7 * size + 6, first + 7 * size + 14], model.MAY_RECEIVE | model.MAY_REQUEST, 1)
+    first += 12 * new_size
+
+    # FEC that fits nothing makes the matrix unknown, and a stream without FEC lets every open group leave the
+    # window. A 4 x 4 matrix learned again then finds every slot free for recoveries fed into arriving groups. The
+    # pause first lets every request above be answered.
+    scenario.op(model.OP_QUIET, 0, 15000)
+    scenario.send(scenario.new_fec([scenario.media[first - 6], scenario.media[first - 3]], True, 5))
+    scenario.stream(first, 1100, 6)
+    first += 1100
+    scenario.idle(1500)
+    scenario.matrices(first, 1, columns, rows, length, columns_after=True)
+    first = feedback_collisions(scenario, first + size, columns, rows)
+    errored_parity(scenario, first)
     counters_exact(scenario, [0, 1, 2, 3, 4, 5, 7, 8, 12, 15])
     scenario.check_counter(13, CHECK_MIN, 2)
-    scenario.params["watchdog_us"] = 100
+    scenario.params["watchdog_us"] = 200
+
+
+def feedback_collisions(scenario, first, columns, rows):
+    """A recovery feeds its packet into its other group while another member of that group arrives, 0 to 39 cycles
+    after the completing parity, so that both write the same words of the slot in either order. That group then
+    recovers its last hole from the slot. Even steps recover by a row and feed a column, odd steps the reverse."""
+    size = columns * rows
+    for step in range(80):
+        members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 160)
+        if step % 2 == 0:
+            column = step // 2 % columns
+            hole = first + column
+            member = first + columns + column
+            last = first + (rows - 1) * columns + column
+            waiting_rows = [0, 1, rows - 1]
+            waiting_columns = [column]
+            trigger = row_fec[0]
+            check = column_fec[column]
+            after = [row_fec[1], row_fec[rows - 1]]
+        else:
+            hole = first + columns
+            member = first + columns + 1
+            last = first + columns + columns - 1
+            waiting_rows = [1]
+            waiting_columns = [0, 1, columns - 1]
+            trigger = column_fec[0]
+            check = row_fec[1]
+            after = [column_fec[1], column_fec[columns - 1]]
+
+        # every member but these three, and the parity of the groups that have none of them
+        for position in range(size):
+            if first + position not in (hole, member, last):
+                scenario.send(scenario.media_frame(first + position), 2)
+            if position % columns == columns - 1 and position // columns not in waiting_rows:
+                scenario.send(row_fec[position // columns], 2)
+        for index in range(columns):
+            if index not in waiting_columns:
+                scenario.send(column_fec[index], 2)
+
+        # the recovery against the arriving member, then the parity that recovers the last hole, then the rest
+        scenario.idle(100)
+        scenario.send(trigger, 0)
+        scenario.idle(step // 2)
+        scenario.send(scenario.media_frame(member), 0)
+        scenario.idle(200)
+        scenario.send(check, 2)
+        scenario.idle(200)
+        for index in after:
+            scenario.send(index, 2)
+        scenario.idle(100)
+        first += size
+    return first
+
+
+def errored_parity(scenario, first):
+    """An 8 x 8 matrix holds every slot of both sets until its FEC packets arrive, all of them ending in error. Every
+    group is then released, so the next such matrix finds every slot free again and refuses no group."""
+    columns = rows = 8
+    size = columns * rows
+
+    # learn the matrix after FEC that fits nothing
+    scenario.send(scenario.new_fec([scenario.media[first - 16], scenario.media[first - 11]], True, 5))
+    scenario.idle(1500)
+    scenario.matrices(first, 1, columns, rows, 50, columns_after=True)
+    first += size
+
+    # every member first, then the parity, in error for the first matrix
+    for matrix in range(2):
+        scenario.idle(1500)
+        members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 50)
+        for position in range(size):
+            scenario.send(scenario.media_frame(first + position), 2)
+        for index in row_fec + column_fec:
+            scenario.send(index, 2, model.FLAG_PARITY if matrix == 0 else 0, 2)
+        first += size
+    return first
 
 
 def run_nack_race(scenario):
@@ -640,7 +730,8 @@ def corrupt(frame, byte_index, value):
 
 
 def run_errors(scenario):
-    """Parity, MAC error, overflow, short and open frames, corrupted numbers and foreign frames"""
+    """Parity, MAC error, overflow, short, open and padded frames, corrupted numbers, foreign frames, and errored
+    members and copies against their groups' recovery"""
     fast_losses(scenario)
     scenario.params["fast_half_ps"] = 150
     columns, rows, first = 4, 4, 40000
@@ -649,8 +740,23 @@ def run_errors(scenario):
     def length(seq):
         return 96 + (seq * 29) % 128
 
+    # Packets ahead of the head are listed while on their way, each in the first free entry. Each entry is first
+    # taken by a packet that ends in error behind zero to five others. It is forgotten, so its next copy is accepted.
+    first -= 21
+    for before in range(6):
+        scenario.idle(60)
+        scenario.stream(first, before, 6)
+        errored = scenario.new_media(first + before, 6)
+        scenario.send(errored, 0, model.FLAG_PARITY, 2, half=7 - before)
+        scenario.idle(40)
+        scenario.send(errored, 0)
+        scenario.must_error.add(first + before)
+        first += before + 1
+    scenario.idle(60)
+
     scenario.matrices(first, 3, columns, rows, length)
     first += 3 * size
+    first = errored_copies(scenario, first, columns, rows)
 
     # The first member of a protected matrix ends in error, and the rest of the matrix comes after its groups'
     # slots have been released. Both groups stay unrecoverable, so the member is requested and never recovered.
@@ -667,6 +773,26 @@ def run_errors(scenario):
     scenario.must_error.add(base)
     scenario.strict_requests.add(base)
     first = base + size
+
+    # An errored member followed 0 to 7 cycles later by another member of its row or of its column, so that this
+    # member's lookup also meets the group after it has become unrecoverable and before its slot is released
+    for step in range(48):
+        members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, length)
+        position = (step // 16) * (columns + 1) + (step // 2) % 2
+        errored = first + position
+        follower = errored + (columns if step % 2 else 1)
+        scenario.send(scenario.media_frame(errored), 2, model.FLAG_PARITY, 2)
+        scenario.send(scenario.media_frame(follower), (step // 2) % 8)
+        for index in range(size):
+            if first + index not in (errored, follower):
+                scenario.send(scenario.media_frame(first + index), 2)
+            if index % columns == columns - 1:
+                scenario.send(row_fec[index // columns], 2)
+        for index in column_fec:
+            scenario.send(index, 2)
+        scenario.must_error.add(errored)
+        scenario.strict_requests.add(errored)
+        first += size
 
     # faults inside a protected matrix
     members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, length)
@@ -754,6 +880,16 @@ def run_errors(scenario):
     scenario.stream(first, 2, 100, gap=2)
     first += 2
 
+    # Ethernet padding after the UDP length, whole words of it after an empty payload and after a payload's last word
+    for length, pad_to in ((0, 80), (0, 128), (10, 96), (26, 112), (100, 200), (0, 60), (6, 100)):
+        index = scenario.new_media(first, length)
+        frame = scenario.frames[index]
+        frame.data = frame.packet.frame(scenario.ssrc, pad_to=pad_to)
+        scenario.send(index, 2)
+        first += 1
+    scenario.stream(first, 2, 100, gap=2)
+    first += 2
+
     # foreign frames
     media = Media(first, 0, 0, model.MEDIA_PAYLOAD_TYPE, bytes(100))
     others = [
@@ -784,7 +920,70 @@ def run_errors(scenario):
     scenario.check_counter(model.ERROR_PACKETS, CHECK_MIN, 6)
     scenario.check_counter(model.OUT_OF_WINDOW, CHECK_MIN, 1)
     counters_exact(scenario, [model.TRUNCATED, model.DROPPED_INIT, model.RX_RESET_CUTS, model.DUPLICATES])
-    scenario.params["watchdog_us"] = 100
+    scenario.params["watchdog_us"] = 250
+
+
+def hold_slots(scenario, first, columns, rows, whole):
+    """Send a matrix whose first two rows, and with whole also its columns, wait for their parity, so that their
+    groups keep their slots until the returned FEC packets are sent"""
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 100)
+    scenario.idle(300)
+    for position in range(columns * rows):
+        scenario.send(scenario.media_frame(first + position), 2)
+        if position % columns == columns - 1 and position // columns >= 2:
+            scenario.send(row_fec[position // columns], 2)
+    if whole:
+        return row_fec[:2] + column_fec
+    for index in column_fec:
+        scenario.send(index, 2)
+    return row_fec[:2]
+
+
+def errored_copies(scenario, first, columns, rows):
+    """A copy of a group's single hole that comes just after the FEC packet completing the group, and ends in error.
+    The copy is decided before the recovery checks the hole, and its lookup finds the group either still open or
+    already recovering. Either way it is XORed into both groups, so both become unrecoverable and the hole is lost
+    at its first deadline, with retry_limit 0. The completing FEC packet is a row's and a column's in turn, and
+    three matrices that keep their groups without parity push the groups into the higher slots of each set."""
+    size = columns * rows
+    held = []
+    scenario.op(model.OP_QUIET, 0, 3000)
+    scenario.op(model.OP_WRITE, REG_RETRY, 0x200)
+    for step in range(32):
+
+        # Hold two more row slots every eight steps, and the column slots for the last eight
+        if step in (8, 16, 24):
+            held += hold_slots(scenario, first, columns, rows, step == 24)
+            first += columns * rows
+
+        # every member but the hole, and the parity of every group but the hole's two
+        members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 100)
+        by_column = step % 2 == 1
+        row = (step // 2) % rows
+        column = (step // 8 + step) % (columns - 1)
+        hole = first + row * columns + column
+        for position in range(size):
+            if first + position != hole:
+                scenario.send(scenario.media_frame(first + position), 2)
+            if position % columns == columns - 1 and position // columns != row:
+                scenario.send(row_fec[position // columns], 2)
+        for index in range(columns):
+            if index != column:
+                scenario.send(column_fec[index], 2)
+
+        # the completing parity, then the copy 2 to 9 cycles after it
+        scenario.idle(100)
+        scenario.send(column_fec[column] if by_column else row_fec[row], 0)
+        scenario.idle(2 + step % 8)
+        scenario.send(scenario.media_frame(hole), 0, model.FLAG_PARITY, 3)
+        scenario.must_error.add(hole)
+        scenario.idle(300)
+        first += size
+    for index in held:
+        scenario.send(index, 2)
+    scenario.op(model.OP_QUIET, 0, 3000)
+    scenario.op(model.OP_WRITE, REG_RETRY, 0x203)
+    return first
 
 
 def run_stall(scenario):
@@ -986,11 +1185,31 @@ def run_outage(scenario):
     scenario.allow([first_confirm - 1, first_confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.allow([(second_confirm + offset) & 0xFFFF for offset in range(-1, 3)],
                    model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
+    first = (second_confirm + 67) & 0xFFFF
+
+    # An outage confirmed by an even number 64 after the candidate, the end of its range, and followed at once by a
+    # packet at the old head that the jump leaves behind. The pause first lets the numbers above be delivered.
+    scenario.op(model.OP_QUIET, 0, 20000)
+    candidate = (first + 1101 + (first + 1101) % 2) & 0xFFFF
+    confirm = (candidate + 64) & 0xFFFF
+    unsent = [(first + index) & 0xFFFF for index in range(1, (confirm - first) & 0xFFFF)]
+    unsent.remove(candidate)
+    for number in unsent:
+        scenario.new_media(number, 6, frame=False)
+        scenario.drop_answers[number] = 15
+    scenario.allow(unsent, model.MAY_REQUEST, 1)
+    scenario.send(scenario.new_media(candidate, 6), 20)
+    scenario.send(scenario.new_media(confirm, 6), 20)
+    scenario.send(scenario.new_media(first, 6), 0)
+    scenario.must_error.add(first)
+    scenario.idle(3000)
+    scenario.stream(confirm + 1, 8, 6, gap=20)
+    scenario.allow([candidate, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.check_counter(model.OUT_OF_WINDOW, CHECK_MIN, 2)
     counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS,
                               model.SLOTS_REFUSED])
     scenario.check_counter(model.LOST, CHECK_MIN, 3200)
-    scenario.params["watchdog_us"] = 150
+    scenario.params["watchdog_us"] = 200
 
 
 def run_rtt_step(scenario):
