@@ -67,3 +67,25 @@ changed, and the control bar failed by one mutant (``signoff run --only lock,des
 The seven control survivors lie in the parity banks' forwarding buffer (two), the controller's ops-queue room, stale
 flag, arriving hit and unrecoverable match, the sequence table's flight clear and the parser's header spare. The
 miss is listed in ``signoff/pending`` until the bench shows them.
+
+Fourth draw
+-----------
+
+On the controller and parity store of place-g, the draw changed again: 25 of 30 over all modules (bar 26) with the
+bench of function-03. New phases in the runs ``errors`` (Ethernet padding after the UDP length, each flight entry's
+first use by an errored packet ahead of the head, errored copies of a hole just after its group's FEC packet, errored
+members followed by another member), ``recovery_2d`` (a full 8 x 8 matrix whose FEC packets all end in error, and
+feedback while a member of the fed group arrives) and ``outage`` (a jump confirmed exactly 64 after its candidate)
+then gave, in run function-04 (``signoff run --only mutants -j 4``):
+
+.. code-block:: text
+
+   mutants_percent 90.0 (27 of 30, bar 85), control_mutants_percent 70.0 (14 of 20, bar 70)
+
+The control bar is met with no margin. Of the survivors, the parity banks' write-back buffer (9, 12, 101) is not
+reached by any frame schedule, since the parser keeps updates of one bank three cycles apart and a read and a feedback
+XOR never meet on one bank; the ops queue's room (91) only delays an event by one cycle, since packet ends come at
+most every four cycles; the stale flag (97) still pulses often enough to release the slot; flight entries 4 to 7 (96)
+are never used at line rate; and single-slot cases of the unrecoverable match (102), the released-slot skip (111)
+and the hole-count read (25) have no case yet. The sharpened cases also found a controller fault, listed as
+``feed_no_slot`` in ``signoff/pending``: a recovered packet fed into a group that has no slot yet is dropped.

@@ -137,3 +137,13 @@ specification's uncertainty, on ideal clocks until a clock tree is built. Cells 
      - not run
      - 15,284 um2
      - :doc:`place-01`
+   * - function-04
+     - ec42d5c
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-01`
