@@ -6,7 +6,7 @@ BACKEND_STAGE = $(OPENROAD) -no_init -threads $(THREADS) -exit $(BLOCK_DIR)/$(1)
 
 # Inputs of each stage, by content
 CTS_INPUTS := $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/report.tcl
-ROUTE_INPUTS := $(BLOCK_DIR)/route.tcl
+ROUTE_INPUTS := $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/report.tcl
 ECO_INPUTS := $(BLOCK_DIR)/eco.tcl
 FINAL_INPUTS := $(BLOCK_DIR)/final.tcl constraints/shift.sdc
 
@@ -36,9 +36,18 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash | $(PLACED_ODB)
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(call BACKEND_STAGE,clock,4_cts)
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.hash | $(FLOW_BUILD)/4_cts.odb
-	@echo "flow: routing"
-	$(call BACKEND_STAGE,route,5_route)
+# Route in two sessions, each restarting from the database of the last
+# The detailed router runs with jemalloc where the machine has it, as in the run whose memory was measured (26 GB
+# peak); with the C library's allocator its pin access took 6 minutes instead of 4.
+ROUTE_MALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+
+$(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/5_route.hash | $(FLOW_BUILD)/4_cts.odb
+	@echo "flow: global route"
+	ROUTE_STEP=global $(call BACKEND_STAGE,route,5_global)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb
+	@echo "flow: detailed route"
+	ROUTE_STEP=detailed LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,route,5_route)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash | $(FLOW_BUILD)/5_route.odb
 	@echo "flow: ECO"

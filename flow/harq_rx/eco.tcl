@@ -9,6 +9,7 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 file mkdir $build_dir/reports
+set stage_start [clock seconds]
 
 # Extract a layout in a session of its own
 # Extraction drops the router's patches from the database in memory, so it never runs in the session that writes
@@ -54,6 +55,32 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 read_extraction $build_dir/5_route.odb $build_dir/5_route.spef
 
+# Put cells that stand inside a fence into its group, so that legalization keeps them there
+# Tree, repair and hold buffers join no group, and the legalizer would push those in a parity channel out past
+# the banks' ends, 40 um from the flops that they drive.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence group left bottom right top
+      if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+}
+
 # Worst setup and hold slack over both corners, in ps
 proc worst_slacks {} {
   set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
@@ -67,20 +94,83 @@ step [format "eco: worst setup %.1f ps, worst hold %.1f ps before" $setup_before
 # A larger miss is a matter for the RTL or the placement, and the routed layout passes on unchanged.
 set eco_setup_floor -60
 set patched 0
-if {($setup_before < 0 && $setup_before > $eco_setup_floor) || $hold_before < 0} {
+set repair_setup [expr {$setup_before < 0 && $setup_before > $eco_setup_floor}]
+if {$repair_setup || $hold_before < 0} {
   step "eco: repairing"
   remove_fillers
+  set block [ord::get_db_block]
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+  }
   global_route -start_incremental
-  if {$setup_before < 0} {
+  repair_design
+  if {$repair_setup} {
     repair_timing -setup -repair_tns 0 -max_passes 10
   }
   repair_timing -hold -hold_margin $hold_margin
+
+  # Hold unchanged cells in place, so that only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_fences
   detailed_placement -max_displacement $place_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
+
+  # Remove the wires of each net whose pins changed or moved, so that the router routes it afresh
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && (![dict exists $pins_before $name]
+        || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  step "eco: [dict size $touched] nets to route again"
+
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
-  filler_placement $fill_cells
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Fill again without decap cells, whose metal would stand beside routed wires, in every flavor's implant
+  set flavor_fill {}
+  foreach flavor $vt_flavors {
+    foreach master [lsearch -all -inline $fill_cells FILLER*] {
+      lappend flavor_fill [regsub {_R$} $master _$flavor]
+    }
+  }
+  filler_placement $flavor_fill
   global_connect
   check_placement
   write_db $build_dir/5_eco.odb
@@ -106,3 +196,16 @@ puts $channel "patched $patched"
 puts $channel "routing_violations $drc_count"
 close $channel
 step [format "eco: worst setup %.1f ps, worst hold %.1f ps after" $setup_after $hold_after]
+
+# Wall time and peak memory of the stage
+set memory_kb 0
+set channel [open /proc/self/status r]
+foreach line [split [read $channel] \n] {
+  regexp {^VmHWM:\s+(\d+)} $line -> memory_kb
+}
+close $channel
+set minutes [expr {([clock seconds] - $stage_start) / 60.0}]
+set channel [open $build_dir/reports/eco_run.txt w]
+puts $channel [format "wall_min %.1f\npeak_memory_gb %.1f" $minutes [expr {$memory_kb / 1048576.0}]]
+close $channel
+step [format "eco: %.1f minutes, %.1f GB peak" $minutes [expr {$memory_kb / 1048576.0}]]

@@ -11,6 +11,7 @@ set_thread_count $threads
 set view_dir $build_dir/views
 file mkdir $build_dir/reports $view_dir
 suppress_message STA 1212
+set stage_start [clock seconds]
 
 # One view of one corner or mode in a session of its own
 # With several corners loaded, a timing model takes the slow clock-to-output at every corner, so each Liberty
@@ -76,30 +77,81 @@ foreach corner {slow fast} {
   read_spef -corner $corner $view_dir/${design_top}_$corner.spef
 }
 
-# Worst slack of each clock at each corner
-set channel [open $build_dir/reports/final_slack.txt w]
-foreach corner {slow fast} {
-  foreach clock {core_clk ctrl_clk rx_fclk} {
-    foreach {check delay} {setup max hold min} {
-      set path [lindex [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -sort_by_slack] 0]
-      set line [format "%-4s %-8s %-5s %8.1f ps" $corner $clock $check [get_property $path slack]]
-      puts $channel $line
-      step "final: $line"
+# Worst and total slack of each clock at each corner
+proc report_slack_figures {stage} {
+  set channel [open $::build_dir/reports/${stage}_slack.txt w]
+  puts $channel [format "%-5s %-9s %-6s %9s %11s %8s" corner clock check wns_ps tns_ps failing]
+  foreach corner {slow fast} {
+    foreach clock {core_clk ctrl_clk rx_fclk} {
+      foreach {check delay} {setup max hold min} {
+        # Read each figure before the next search, which frees the paths of the last one
+        set worst [lindex [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -sort_by_slack] 0]
+        set worst_slack [get_property $worst slack]
+        set failing [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 200000 \
+          -endpoint_path_count 1 -slack_max 0]
+        set total 0.0
+        foreach path $failing {
+          set total [expr {$total + [get_property $path slack]}]
+        }
+        set line [format "%-5s %-9s %-6s %9.1f %11.1f %8d" $corner $clock $check $worst_slack $total \
+          [llength $failing]]
+        puts $channel $line
+        step "$stage: $line"
+      }
     }
   }
+  close $channel
 }
-close $channel
+report_slack_figures final
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $build_dir/reports/final_setup.txt
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 > $build_dir/reports/final_hold.txt
+
+# Cells and area without fill, and wire length
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set fill 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    incr fill
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+utl::teeStringBegin
+report_wire_length -summary -detailed_route
+set wire_report [utl::teeStringEnd]
+set channel [open $build_dir/reports/final_figures.txt w]
+puts $channel "cells $cells"
+puts $channel "fill_cells $fill"
+puts $channel [format "cell_area_um2 %.1f" $cell_area]
+puts $channel [format "macro_area_um2 %.1f" $macro_area]
+puts $channel [format "core_area_um2 %.1f" $core_area]
+puts $channel [format "utilization_pct %.2f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $channel [string trim $wire_report]
+close $channel
 
 # Abstract for the level above
 write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
 step "final: wrote $view_dir/$design_top.lef"
 
-# Picture of the routed layout, without the supply layers
-set options {}
-foreach layer {M8 M9 V7 V8} {
-  lappend options -display_option [list Layers/$layer false]
+# Wall time and peak memory of the stage
+set memory_kb 0
+set channel [open /proc/self/status r]
+foreach line [split [read $channel] \n] {
+  regexp {^VmHWM:\s+(\d+)} $line -> memory_kb
 }
-save_image -width 900 {*}$options -display_option {Misc/Instances/Names false} $build_dir/${design_top}_final.png
-step "final: wrote $build_dir/${design_top}_final.png"
+close $channel
+set minutes [expr {([clock seconds] - $stage_start) / 60.0}]
+set channel [open $build_dir/reports/final_run.txt w]
+puts $channel [format "wall_min %.1f\npeak_memory_gb %.1f" $minutes [expr {$memory_kb / 1048576.0}]]
+close $channel
+step [format "final: %.1f minutes, %.1f GB peak" $minutes [expr {$memory_kb / 1048576.0}]]

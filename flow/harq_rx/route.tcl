@@ -9,40 +9,39 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 file mkdir $build_dir/reports
+set stage_start [clock seconds]
 
-# Database, both corners and constraints
-step "route: reading the clock trees"
-read_db $build_dir/4_cts.odb
-suppress_message STA 1212
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [concat [kit_liberty $corner $vt_flavors] [macro_liberty]] {
-    read_liberty -corner $corner $lib
-  }
+# Global and detailed routing run in sessions of their own
+# The detailed router holds every worker of a batch, a quarter of the die, until the batch ends, and peaked at 26 GB
+# in its first iteration. Its session loads no timing views, which take another 2 to 4 GB.
+set route_step $::env(ROUTE_STEP)
+if {$route_step ni {global detailed}} {
+  error "route: ROUTE_STEP is '$route_step', not global or detailed"
 }
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
-set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
-set ::clock_tree_built 1
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 # Signals up to M7, clocks on M4 and above, nothing on the supply layers
-set clock_bottom_layer M4
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+proc set_layers {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
+}
 
-# Report the worst slack of each clock at each corner
-proc report_corner_slack {stage} {
+# Worst and total slack of each clock at each corner
+proc report_slack_figures {stage} {
   set channel [open $::build_dir/reports/${stage}_slack.txt w]
+  puts $channel [format "%-5s %-9s %-6s %9s %11s %8s" corner clock check wns_ps tns_ps failing]
   foreach corner {slow fast} {
     foreach clock {core_clk ctrl_clk rx_fclk} {
       foreach {check delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -sort_by_slack] 0]
-        set line [format "%-4s %-8s %-5s %8.1f ps" $corner $clock $check [get_property $path slack]]
+        # Read each figure before the next search, which frees the paths of the last one
+        set worst [lindex [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -sort_by_slack] 0]
+        set worst_slack [get_property $worst slack]
+        set failing [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner -group_path_count 200000 \
+          -endpoint_path_count 1 -slack_max 0]
+        set total 0.0
+        foreach path $failing {
+          set total [expr {$total + [get_property $path slack]}]
+        }
+        set line [format "%-5s %-9s %-6s %9.1f %11.1f %8d" $corner $clock $check $worst_slack $total \
+          [llength $failing]]
         puts $channel $line
         step "$stage: $line"
       }
@@ -51,66 +50,141 @@ proc report_corner_slack {stage} {
   close $channel
 }
 
-# Global route, and stop on any overflow
-# The router prints its overflow table only to the log, so the log is captured and read.
-step "route: global route"
-pin_access
-utl::teeStringBegin
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 50 -verbose
-set route_log [utl::teeStringEnd]
-if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
-  error "route: no overflow figure in the global router's report"
-}
-step "route: global route overflow $overflow"
-if {$overflow > 0} {
-  error "route: global route left $overflow overflow, so detailed routing does not start"
+# Wall time and peak memory of the step
+proc report_run {stage} {
+  set memory_kb 0
+  set channel [open /proc/self/status r]
+  foreach line [split [read $channel] \n] {
+    regexp {^VmHWM:\s+(\d+)} $line -> memory_kb
+  }
+  close $channel
+  set minutes [expr {([clock seconds] - $::stage_start) / 60.0}]
+  set channel [open $::build_dir/reports/${stage}_run.txt w]
+  puts $channel [format "wall_min %.1f\npeak_memory_gb %.1f" $minutes [expr {$memory_kb / 1048576.0}]]
+  close $channel
+  step [format "$stage: %.1f minutes, %.1f GB peak" $minutes [expr {$memory_kb / 1048576.0}]]
 }
 
-# Repair with the global route's parasitics, then route the changed nets again
-step "route: repairing timing"
-estimate_parasitics -global_routing
-report_corner_slack global_route
-repair_design
-set repair_passes 10
-repair_timing -setup -repair_tns 0 -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement -max_displacement $place_max_displacement
-check_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_corner_slack global_route_repaired
+if {$route_step eq "global"} {
+  # Database, both corners and constraints
+  step "route: reading the clock trees"
+  read_db $build_dir/4_cts.odb
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [concat [kit_liberty $corner $vt_flavors] [macro_liberty]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use_cells
+  set ::clock_tree_built 1
+  read_constraints $sdc_func
+  set_propagated_clock [all_clocks]
+  set_layers
+
+  # Keep no reserve on any layer
+  # The global router already counts the grid's via stacks as blockages. With a tenth of each layer held back it
+  # began with 45,000 overflow on M3 in the ingress strip and the east band and needed 42 rip-up rounds (45 minutes);
+  # with none it ended clean in under 2 minutes at 29% usage.
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.0
+
+  # Find pin access once, and keep it in the database for the detailed router
+  step "route: global route"
+  pin_access
+
+  # Global route, and stop on any overflow
+  # The router prints its overflow table only to the log, so the log is captured and read.
+  utl::teeStringBegin
+  global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 50 -verbose
+  set route_log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
+    error "route: no overflow figure in the global router's report"
+  }
+  step "route: global route overflow $overflow"
+  set channel [open $build_dir/reports/global_route_figures.txt w]
+  puts $channel "global_route_overflow $overflow"
+  close $channel
+  if {$overflow > 0} {
+    error "route: global route left $overflow overflow, so detailed routing does not start"
+  }
+
+  # Timing with the global route's parasitics
+  # Timing is repaired after detailed routing, from extracted parasitics, in the ECO stage. A repair here would need
+  # another incremental global route.
+  estimate_parasitics -global_routing
+  report_slack_figures global_route
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+    > $build_dir/reports/global_route_setup.txt
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+    > $build_dir/reports/global_route_hold.txt
+
+  write_db $build_dir/5_global.odb
+  step "route: wrote $build_dir/5_global.odb"
+  report_run global_route
+  exit
+}
+
+# Detailed route from the saved global route and pin access
+step "route: reading the global route"
+read_db $build_dir/5_global.odb
+set block [ord::get_db_block]
+set_layers
+step "route: detailed route"
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -no_pin_access -verbose 1
+set drc_count [drt::detailed_route_num_drvs]
+step "route: $drc_count routing violations"
 
 # Antennas, by the technology's rules
 # The kit states no antenna rules and has no diode cell, so any violation stops the flow instead of a repair.
-set antenna_violations [check_antennas -report_file $build_dir/reports/antennas_global.txt]
+set antenna_violations [check_antennas -report_file $build_dir/reports/antennas.txt]
 if {$antenna_violations > 0} {
   error "route: $antenna_violations antenna violations and no diode cell to repair them"
 }
 
-# Fill every row before detailed routing, which then sees the fill's pins and keeps clear of them
-filler_placement $fill_cells
-check_placement
+# Cells and area before fill
+source $flow_dir/harq_rx/report.tcl
+set figures [report_cells route]
 
-# Detailed route
-step "route: detailed route"
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
-set drc_count [drt::detailed_route_num_drvs]
-set antenna_violations [check_antennas -report_file $build_dir/reports/antennas.txt]
-step "route: $drc_count routing violations, $antenna_violations antenna violations"
+# Fill every row with plain fill of each flavor
+# The filler takes each gap's cells from its neighbours' implant, so every flavor in use needs its own fill. Fill goes
+# in after routing, and without decap cells, whose metal could stand beside routed wires.
+set flavor_fill {}
+foreach flavor $vt_flavors {
+  foreach master [lsearch -all -inline $fill_cells FILLER*] {
+    lappend flavor_fill [regsub {_R$} $master _$flavor]
+  }
+}
+filler_placement $flavor_fill
+global_connect
+check_placement
 
 write_db $build_dir/5_route.odb
 step "route: wrote $build_dir/5_route.odb"
 
 # Wire length per layer and the stage's figures
-set channel [open $build_dir/reports/route_figures.txt w]
-puts $channel "global_route_overflow $overflow"
-puts $channel "routing_violations $drc_count"
-puts $channel "antenna_violations $antenna_violations"
-close $channel
 utl::teeStringBegin
 report_wire_length -summary -detailed_route
+set wire_report [utl::teeStringEnd]
 set channel [open $build_dir/reports/route_wire_length.txt w]
-puts $channel [utl::teeStringEnd]
+puts $channel $wire_report
 close $channel
+set channel [open $build_dir/reports/route_figures.txt w]
+puts $channel "routing_violations $drc_count"
+puts $channel "antenna_violations $antenna_violations"
+dict for {key value} $figures {
+  puts $channel "$key $value"
+}
+close $channel
+
+# Small picture of the routed layout, without the supply layers
+set options {}
+foreach layer {M8 M9 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 900 {*}$options -display_option {Misc/Instances/Names false} $build_dir/${design_top}_route.png
+step "route: wrote $build_dir/${design_top}_route.png"
+report_run route
