@@ -118,6 +118,12 @@ feedthrough instead. The SRAMs draw 124 mW (12 mW for each of the eight 256x128 
 256x64 macros), 96 mW of it over the parity row in the middle of the block, so the chip's grid should feed the block's
 straps along that row. The cells' power follows the workload run's activity and is recorded in ``runs/``.
 
+The block's drop is judged with the chip's bumps placed over it on a 50 um pitch for each rail, VDD at x and y of 25,
+75, 125 and so on, and VSS at 50, 100, 150 and so on, in um from the die's lower left corner. Each bump's pad is 16 um
+wide and feeds every M9 strap of its net that lies under it, at the bump's height. ``scripts/power_sources.tcl`` writes
+these feed points from the floorplan into ``signoff/harq_rx.toml``. A chip with a coarser bump pitch or fewer bumps over
+the block must check the block's drop again with its own feed points.
+
 The block keeps its own static IR drop within 3% of 0.63 V, 18.9 mV per rail. The drop in the chip's grid up to the
 block's supply pins adds to that figure, so the chip must share its limit between its own grid and the block's.
 
