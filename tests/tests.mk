@@ -3,6 +3,7 @@
 BENCH_BUILD := $(BUILD)/bench
 BENCH_RUNS := workload min_frames recovery_2d nack_race errors stall losses outage rtt_step resets reset_lengths \
 	registers
+BENCH_MISSES := feed_no_slot
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -11,7 +12,7 @@ BENCH_MODELS := $(BENCH_BUILD)/models/fakeram_256x128.v $(BENCH_BUILD)/models/fa
 VERILATOR_BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	-Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: cases bench latency
+.PHONY: cases bench bench-misses latency
 
 # regenerate the case files from the reference model
 cases:
@@ -38,10 +39,10 @@ $(BENCH_BUILD)/obj/Vharq_rx_tb: tests/harq_rx_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
 		$(BENCH_MODELS) $(BENCH_RTL) tests/harq_rx_tb.sv > $(BENCH_BUILD)/build.log 2>&1 || \
 		(tail -30 $(BENCH_BUILD)/build.log; exit 1)
 
-# build once, then every run with its own log and a summary
-bench: $(BENCH_BUILD)/obj/Vharq_rx_tb
+# run each named case with its own log and a summary, failing when any run fails
+define bench_runs
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(1); do \
 		start=$$(date +%s.%N); \
 		timeout 120 $< +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$$run.log 2>&1; \
 		status=$$?; \
@@ -56,6 +57,16 @@ bench: $(BENCH_BUILD)/obj/Vharq_rx_tb
 		grep '^FIGURE' $(BENCH_BUILD)/$$run.log || true; \
 	done; \
 	exit $$failed
+endef
+
+# build once, then every run of the sign-off
+bench: $(BENCH_BUILD)/obj/Vharq_rx_tb
+	$(call bench_runs,$(BENCH_RUNS))
+
+# Cases of the open items in signoff/pending, which fail until their fix lands. They stay out of design.json and
+# make test.
+bench-misses: $(BENCH_BUILD)/obj/Vharq_rx_tb
+	$(call bench_runs,$(BENCH_MISSES))
 
 # ingress latency from the pins to the first core-domain register
 latency: $(BENCH_MODELS)

@@ -605,6 +605,63 @@ def feedback_collisions(scenario, first, columns, rows):
     return first
 
 
+def feedback_without_slot(scenario, first, columns, rows):
+    """A recovery feeds its packet into its other group before any member of that group has arrived, so the feed
+    opens that group's slot. The group then recovers its last hole from the slot, and releases it. Even steps recover
+    by a row and feed a column, with the column's member arriving 0 to 60 cycles after the completing parity, so that
+    the feed comes before it in most steps, and odd steps recover by a column and feed a row. A slot that the feed
+    failed to open would leave the group waiting on a recovered hole, and the matrix would soon refuse groups."""
+    size = columns * rows
+    for step in range(32):
+        members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 160)
+        if step % 2 == 0:
+            column = step // 2 % columns
+            hole = first + column
+            member = first + columns + column
+            last = first + (rows - 1) * columns + column
+            late = (hole, member, last)
+            waiting_rows = [0, 1, rows - 1]
+            waiting_columns = [column]
+            trigger = row_fec[0]
+            check = column_fec[column]
+            after = [row_fec[1], row_fec[rows - 1]]
+        else:
+            hole = first + columns
+            member = None
+            last = first + columns + columns - 1
+            late = (hole, last)
+            waiting_rows = [1]
+            waiting_columns = [0, columns - 1]
+            trigger = column_fec[0]
+            check = row_fec[1]
+            after = [column_fec[columns - 1]]
+
+        # every member but the late ones, and the parity of the groups that have none of them
+        for position in range(size):
+            if first + position not in late:
+                scenario.send(scenario.media_frame(first + position), 2)
+            if position % columns == columns - 1 and position // columns not in waiting_rows:
+                scenario.send(row_fec[position // columns], 2)
+        for index in range(columns):
+            if index not in waiting_columns:
+                scenario.send(column_fec[index], 2)
+
+        # the recovery that opens the slot, then the parity that recovers the last hole from it, then the rest
+        scenario.idle(100)
+        scenario.send(trigger, 0)
+        if member is not None:
+            scenario.idle(2 * step)
+            scenario.send(scenario.media_frame(member), 0)
+        scenario.idle(200)
+        scenario.send(check, 2)
+        scenario.idle(200)
+        for index in after:
+            scenario.send(index, 2)
+        scenario.idle(100)
+        first += size
+    return first
+
+
 def errored_parity(scenario, first):
     """An 8 x 8 matrix holds every slot of both sets until its FEC packets arrive, all of them ending in error. Every
     group is then released, so the next such matrix finds every slot free again and refuses no group."""
@@ -1541,6 +1598,27 @@ def run_registers(scenario):
     scenario.params["watchdog_us"] = 60
 
 
+def run_feed_no_slot(scenario):
+    """Recoveries fed into groups of a 2 x 3 matrix that have no slot yet, then protected matrices with one loss each,
+    which find every slot free again"""
+    scenario.write(REG_RTT_INITIAL, 60)
+    scenario.params["stall_max"] = 4
+    scenario.params["stall_spacing"] = 200
+    columns, rows, first = 2, 3, 26000
+    size = columns * rows
+
+    # learn the matrix
+    scenario.matrices(first, 3, columns, rows, 100)
+    first += 3 * size
+    first = feedback_without_slot(scenario, first, columns, rows)
+
+    # A slot still held by a fed group would make these matrices refuse groups and leave their losses to requests
+    losses = {first + matrix * size + (matrix * 5) % size for matrix in range(12)}
+    scenario.matrices(first, 12, columns, rows, 100, losses=losses, columns_after=True)
+    counters_exact(scenario, range(16))
+    scenario.params["watchdog_us"] = 100
+
+
 GENERATORS = {
     "workload": (run_workload, 0x5EC00001),
     "min_frames": (run_min_frames, 0x5EC00002),
@@ -1554,6 +1632,7 @@ GENERATORS = {
     "resets": (run_resets, 0x00000000),
     "reset_lengths": (run_reset_lengths, 0x5EC0000B),
     "registers": (run_registers, 0x5EC0000C),
+    "feed_no_slot": (run_feed_no_slot, 0x5EC0000D),
 }
 
 
