@@ -41,13 +41,16 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash | $(PLACED_ODB)
 # peak); with the C library's allocator its pin access took 6 minutes instead of 4.
 ROUTE_MALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
+# Detailed route iterations; a first pass gives a smaller count on make's command line
+ROUTE_END_ITERATION ?= 64
+
 $(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/5_route.hash | $(FLOW_BUILD)/4_cts.odb
 	@echo "flow: global route"
 	ROUTE_STEP=global $(call BACKEND_STAGE,route,5_global)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb
 	@echo "flow: detailed route"
-	ROUTE_STEP=detailed LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,route,5_route)
+	ROUTE_STEP=detailed ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,route,5_route)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash | $(FLOW_BUILD)/5_route.odb
 	@echo "flow: ECO"

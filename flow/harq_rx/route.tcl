@@ -133,8 +133,13 @@ step "route: reading the global route"
 read_db $build_dir/5_global.odb
 set block [ord::get_db_block]
 set_layers
-step "route: detailed route"
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -no_pin_access -verbose 1
+# A first pass may stop the router after fewer iterations (ROUTE_END_ITERATION) and carry its violations on
+set end_iteration 64
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+  set end_iteration $::env(ROUTE_END_ITERATION)
+}
+step "route: detailed route, at most $end_iteration iterations"
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $end_iteration -no_pin_access -verbose 1
 set drc_count [drt::detailed_route_num_drvs]
 step "route: $drc_count routing violations"
 
