@@ -44,6 +44,9 @@ ROUTE_MALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 # Detailed route iterations; a first pass gives a smaller count on make's command line
 ROUTE_END_ITERATION ?= 64
 
+# Timing repair in the ECO stage; a first pass may leave it out with ECO_TIMING=0
+ECO_TIMING ?= 1
+
 $(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/5_route.hash | $(FLOW_BUILD)/4_cts.odb
 	@echo "flow: global route"
 	ROUTE_STEP=global $(call BACKEND_STAGE,route,5_global)
@@ -54,7 +57,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash | $(FLOW_BUILD)/5_route.odb
 	@echo "flow: ECO"
-	$(call BACKEND_STAGE,eco,5_eco)
+	ECO_TIMING=$(ECO_TIMING) $(call BACKEND_STAGE,eco,5_eco)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash | $(FLOW_BUILD)/5_eco.odb
 	@echo "flow: final database"

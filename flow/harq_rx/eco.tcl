@@ -81,6 +81,52 @@ proc join_fences {} {
   }
 }
 
+# Remove the scan_out tie-offs that the stitch left behind
+# The RTL ties each scan_out low through a tie cell and a buffer until the chains are stitched. The stitch moves each
+# port to its chain's end, and the buffer and tie stay behind on a net that keeps the port's name, which a written
+# netlist reads as a second driver of the port. The check of each cell's master keeps the walk to that chain alone.
+proc remove_scan_tie_offs {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {![string match "scan_out*" [$bterm getName]] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    while {$net ne "NULL" && [llength [$net getITerms]] <= 2} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|TIELO)} [[$driver getMaster] getName]]} {
+        error "eco: the tie-off of [$bterm getName] is not a buffer and a tie cell"
+      }
+      set next "NULL"
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $next
+    }
+  }
+  return $removed
+}
+set tie_cells [remove_scan_tie_offs]
+step "eco: removed $tie_cells cells of the scan_out tie-offs"
+
+# Plain fill of every flavor in use, for the gaps that an edit leaves
+set flavor_fill {}
+foreach flavor $vt_flavors {
+  foreach master [lsearch -all -inline $fill_cells FILLER*] {
+    lappend flavor_fill [regsub {_R$} $master _$flavor]
+  }
+}
+
 # Worst setup and hold slack over both corners, in ps
 proc worst_slacks {} {
   set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
@@ -95,7 +141,12 @@ step [format "eco: worst setup %.1f ps, worst hold %.1f ps before" $setup_before
 set eco_setup_floor -60
 set patched 0
 set repair_setup [expr {$setup_before < 0 && $setup_before > $eco_setup_floor}]
-if {$repair_setup || $hold_before < 0} {
+set repair_timing 1
+if {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING) eq "0"} {
+  step "eco: timing repair left out of this pass (ECO_TIMING=0)"
+  set repair_timing 0
+}
+if {$repair_timing && ($repair_setup || $hold_before < 0)} {
   step "eco: repairing"
   remove_fillers
   set block [ord::get_db_block]
@@ -164,19 +215,15 @@ if {$repair_setup || $hold_before < 0} {
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
   # Fill again without decap cells, whose metal would stand beside routed wires, in every flavor's implant
-  set flavor_fill {}
-  foreach flavor $vt_flavors {
-    foreach master [lsearch -all -inline $fill_cells FILLER*] {
-      lappend flavor_fill [regsub {_R$} $master _$flavor]
-    }
-  }
   filler_placement $flavor_fill
   global_connect
   check_placement
   write_db $build_dir/5_eco.odb
   set patched 1
 } else {
-  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+  filler_placement $flavor_fill
+  global_connect
+  write_db $build_dir/5_eco.odb
 }
 step "eco: wrote $build_dir/5_eco.odb"
 
