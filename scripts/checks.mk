@@ -2,14 +2,21 @@
 
 CHECK_THREADS := 2
 CHECK_BUILD := $(BUILD)/checks
-CTS_ODB ?= $(FLOW_BUILD)/4_cts.odb
-FINAL_ODB ?= $(FLOW_BUILD)/6_final.odb
-FINAL_NETLIST ?= $(FLOW_BUILD)/6_final.v
-FINAL_SPEF_SLOW ?=
-FINAL_SPEF_FAST ?=
 CHECK_OPENROAD := openroad -exit -no_splash -threads $(CHECK_THREADS)
 
-.PHONY: own-checks xcheck xcheck-rtl xcheck-gates clock-report design-figures feedthrough-check
+# Routed database under judgement, and the stages and views that the final stage leaves beside it
+FINAL_ODB ?= $(FLOW_BUILD)/6_final.odb
+FINAL_DIR = $(patsubst %/,%,$(dir $(FINAL_ODB)))
+CTS_ODB ?= $(FINAL_DIR)/4_cts.odb
+CHECK_PLACED_ODB ?= $(FINAL_DIR)/3_place.odb
+FINAL_NETLIST ?= $(FINAL_DIR)/6_final.v
+CHECK_SPEF_SLOW ?= $(FINAL_DIR)/views/harq_rx_slow.spef
+CHECK_SPEF_FAST ?= $(FINAL_DIR)/views/harq_rx_fast.spef
+
+# Scan flush on the final database once it exists or when sign-off builds it, else on the placed one
+SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB))$(filter signoff own-checks,$(MAKECMDGOALS)),$(FINAL_ODB),$(CHECK_PLACED_ODB))
+
+.PHONY: own-checks xcheck xcheck-rtl xcheck-gates clock-report design-figures feedthrough-check scan-flush
 
 own-checks: xcheck clock-report design-figures feedthrough-check scan-flush latency
 
@@ -27,14 +34,18 @@ clock-report: $(CTS_ODB) $(FINAL_ODB)
 	CLOCK_DB=$(CTS_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/4_cts CLOCK_THREADS=$(CHECK_THREADS) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl
 	CLOCK_DB=$(FINAL_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/6_final CLOCK_THREADS=$(CHECK_THREADS) \
-	  CLOCK_SPEF_SLOW=$(FINAL_SPEF_SLOW) CLOCK_SPEF_FAST=$(FINAL_SPEF_FAST) \
+	  CLOCK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CHECK_SPEF_FAST) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl
 
 # Utilization and SLVT share of the placed and the final design
-design-figures: $(PLACED_ODB) $(FINAL_ODB)
-	FIGURES_DB=$(PLACED_ODB) $(CHECK_OPENROAD) scripts/design_figures.tcl
+design-figures: $(CHECK_PLACED_ODB) $(FINAL_ODB)
+	FIGURES_DB=$(CHECK_PLACED_ODB) $(CHECK_OPENROAD) scripts/design_figures.tcl
 	FIGURES_DB=$(FINAL_ODB) $(CHECK_OPENROAD) scripts/design_figures.tcl
 
 # Two core_clk register stages on every feedthrough bit of the final design
 feedthrough-check: $(FINAL_ODB)
 	FEED_DB=$(FINAL_ODB) FEED_BUILD=$(CHECK_BUILD)/feedthrough $(CHECK_OPENROAD) scripts/feedthrough_check.tcl
+
+# Shift through every scan chain of the database's netlist
+scan-flush: $(SCAN_ODB)
+	python3 scripts/scan_flush.py --odb $(SCAN_ODB) --build $(CHECK_BUILD)/scan --threads $(CHECK_THREADS)

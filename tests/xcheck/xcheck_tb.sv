@@ -107,20 +107,21 @@ module xcheck_tb;
   end
 
   // Control outputs
-  localparam int CONTROL_WIDTH = 16 + 1 + 1 + 19 + 1 + 1 + 1 + 1 + 2 + 1 + 1 + 2 + 1 + 16;
+  // scan_out is a test output. In functional mode it shows the last flop of its chain, which may be a data flop
+  // without reset, and the chip reads it only while the chains shift.
+  localparam int CONTROL_WIDTH = 16 + 1 + 1 + 19 + 1 + 1 + 1 + 1 + 2 + 1 + 1 + 2 + 1;
 
   wire [CONTROL_WIDTH-1:0] control_outputs = {
     m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser, m_axis_tvalid,
     nack_valid,
-    s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rresp, s_axil_rvalid,
-    scan_out
+    s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rresp, s_axil_rvalid
   };
 
   // Count and print unknown control outputs
-  localparam int PORTS = 14;
+  localparam int PORTS = 13;
   string port_names[PORTS] = '{"m_axis_tkeep", "m_axis_tlast", "m_axis_tid", "m_axis_tuser", "m_axis_tvalid",
     "nack_valid", "s_axil_awready", "s_axil_wready", "s_axil_bresp", "s_axil_bvalid", "s_axil_arready",
-    "s_axil_rresp", "s_axil_rvalid", "scan_out"};
+    "s_axil_rresp", "s_axil_rvalid"};
 
   int unknown_samples = 0;
   int checked_samples = 0;
@@ -169,7 +170,6 @@ module xcheck_tb;
     check_port(10, unknown_text(64'(s_axil_arready), 1));
     check_port(11, unknown_text(64'(s_axil_rresp), 2));
     check_port(12, unknown_text(64'(s_axil_rvalid), 1));
-    check_port(13, unknown_text(64'(scan_out), 16));
   endtask
 
   // Idle inputs
