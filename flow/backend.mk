@@ -71,13 +71,18 @@ $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(KIT_LEFS) \
 	  --reference-dir $(FLOW_BUILD)
 
+# The kit's cell layouts have four times the DEF's resolution, and the SRAMs have no layout, so those warnings are
+# expected; any other stops the stream-out
+GDS_EXPECTED_WARNINGS := DEF UNITS does not match reader DBU\|Matches GDS_ALLOW_EMPTY
+
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 	@echo "flow: GDS"
 	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=harq_rx -rd in_def=$(FLOW_BUILD)/6_final.def \
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 || \
 	  (tail -20 $(FLOW_BUILD)/logs/6_gds.log; rm -f $@; exit 1)
-	@! grep -i "warn\|error" $(FLOW_BUILD)/logs/6_gds.log || (echo "flow: the stream-out warned, see logs/6_gds.log"; rm -f $@; exit 1)
+	@! grep -i "warn\|error" $(FLOW_BUILD)/logs/6_gds.log | grep -v "$(GDS_EXPECTED_WARNINGS)" || \
+	  (echo "flow: the stream-out warned, see logs/6_gds.log"; rm -f $@; exit 1)
 
 # Hand-off views: one session for each corner's Liberty and each mode's constraints
 $(VIEW_DIR)/views.done: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
