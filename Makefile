@@ -33,6 +33,6 @@ test:
 signoff: final views
 	@status=0; \
 	$(MAKE) -k own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/harq_rx || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) -j $(THREADS) --out $(BUILD)/signoff/harq_rx || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; fi; \
 	exit $$status
