@@ -28,11 +28,15 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out $(BUILD)/signoff/early
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/harq_rx/setup.tcl
 
-# sign-off: every stage from a clean checkout to GDS and the views, then the command and the project's own checks
+# sign-off: every stage from a clean checkout to GDS, then the command and the project's own checks side by side
 # Both run to the end even when one fails, and make fails if either did.
-signoff: final views
+signoff: final
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) -j $(THREADS) --out $(BUILD)/signoff/harq_rx || status=1; \
+	wait $$checks || status=1; \
+	echo "signoff: the project's own checks, from $(BUILD)/signoff/own-checks.log:"; \
+	grep "PASS\|FAIL\|Error" $(BUILD)/signoff/own-checks.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; fi; \
 	exit $$status

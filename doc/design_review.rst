@@ -107,8 +107,11 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
      - medium
      - SRAM clock pins stay among the tree's sinks with their real load, or get a buffer of their own placed before the
        tree is built.
-     - signoff check ``clocks`` in ``make signoff``. ``scripts/clock_report.tcl`` at SS and FF with the SRAM clock
-       pins among the sinks exists, but no make target runs it yet, so that part is not yet covered.
+     - signoff check ``clocks`` in ``make signoff``, and ``make clock-report`` at SS and FF with the 12 SRAM clock
+       pins among ``core_clk``'s 17,451 sinks (run backend-01). The tree builder puts the SRAM clock pins and the clock
+       gates on a macro tree of their own, balanced against the flop tree with delay buffers, and nothing is hung on a
+       leaf after the tree. The skew limit is still missed (119.8 ps at SS), with the latest leaves in the north-east
+       of the core.
    * - R12
      - The requirements keep M1 to M7 for signals and M8 and M9 for power, but the plan put M5 straps over the macros,
        where the feedthrough also runs.

@@ -53,7 +53,13 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-read_extraction $build_dir/5_route.odb $build_dir/5_route.spef
+set repair_timing 1
+if {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING) eq "0"} {
+  set repair_timing 0
+}
+if {$repair_timing} {
+  read_extraction $build_dir/5_route.odb $build_dir/5_route.spef
+}
 
 # Put cells that stand inside a fence into its group, so that legalization keeps them there
 # Tree, repair and hold buffers join no group, and the legalizer would push those in a parity channel out past
@@ -133,19 +139,20 @@ proc worst_slacks {} {
   set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
   return [list $setup $hold]
 }
-lassign [worst_slacks] setup_before hold_before
-step [format "eco: worst setup %.1f ps, worst hold %.1f ps before" $setup_before $hold_before]
+# Without timing repair the stage only edits the netlist, and sign-off times the result
+if {$repair_timing} {
+  lassign [worst_slacks] setup_before hold_before
+  step [format "eco: worst setup %.1f ps, worst hold %.1f ps before" $setup_before $hold_before]
+} else {
+  step "eco: timing repair left out of this pass (ECO_TIMING=0)"
+  lassign {0 0} setup_before hold_before
+}
 
 # Patch only a layout whose misses are small, since each round reroutes the changed nets
 # A larger miss is a matter for the RTL or the placement, and the routed layout passes on unchanged.
 set eco_setup_floor -60
 set patched 0
 set repair_setup [expr {$setup_before < 0 && $setup_before > $eco_setup_floor}]
-set repair_timing 1
-if {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING) eq "0"} {
-  step "eco: timing repair left out of this pass (ECO_TIMING=0)"
-  set repair_timing 0
-}
 if {$repair_timing && ($repair_setup || $hold_before < 0)} {
   step "eco: repairing"
   remove_fillers
@@ -237,12 +244,17 @@ if {$patched} {
   set drc_count "unchanged"
 }
 set channel [open $build_dir/reports/eco_figures.txt w]
-puts $channel [format "setup_before_ps %.1f\nhold_before_ps %.1f\nsetup_after_ps %.1f\nhold_after_ps %.1f" \
-  $setup_before $hold_before $setup_after $hold_after]
+if {$repair_timing} {
+  puts $channel [format "setup_before_ps %.1f\nhold_before_ps %.1f\nsetup_after_ps %.1f\nhold_after_ps %.1f" \
+    $setup_before $hold_before $setup_after $hold_after]
+  step [format "eco: worst setup %.1f ps, worst hold %.1f ps after" $setup_after $hold_after]
+} else {
+  puts $channel "timing unmeasured"
+}
+puts $channel "scan_tie_cells_removed $tie_cells"
 puts $channel "patched $patched"
 puts $channel "routing_violations $drc_count"
 close $channel
-step [format "eco: worst setup %.1f ps, worst hold %.1f ps after" $setup_after $hold_after]
 
 # Wall time and peak memory of the stage
 set memory_kb 0
