@@ -121,6 +121,11 @@ fields without reset, and the egress keeps its skid count in a register so that 
 event (-52.3 ps, 38 endpoints), then ``slot_state`` into ``slot_stale`` (-42.8 ps) and ``recover_group`` into the hole
 fields (-41.1 ps). The margin to the bar is 6.7 ps, and the worst paths moved between runs of the same RTL family.
 
+The CI run on a clean clone at 1bd56eb placed the same RTL at -26.6 ps (55.15% utilization), against -52.3 ps for
+place-g and for its repeat in ``build/backend/s3``. Both place with four threads; the clone's synthesis names its
+cells from another path, and the placement then differs. The spread of about 25 ps between such runs is larger than
+the margin to the bar.
+
 What was not checked
 --------------------
 

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack is the worst setup slack at SS with 5% OCV and the
-specification's uncertainty, on ideal clocks until a clock tree is built. Cells include taps.
+specification's uncertainty, on ideal clocks until a clock tree is built. Cells include taps. The RTL freeze and its outline
+are recorded in :doc:`freeze`.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,43 @@ specification's uncertainty, on ideal clocks until a clock tree is built. Cells 
      -
      -
      - :doc:`function-01`
+   * - cts-02
+     - 301e19b (backend-01)
+     - clock trees and repair
+     - -26.0 ps
+     - -148.3 ps
+     - -48.1 ps (FF)
+     - not run
+     - not run
+     - 17,072 um2
+     - :doc:`backend-01`
+   * - route-01
+     - 301e19b (backend-01)
+     - global route
+     - -81.7 ps
+     - -4,192.7 ps
+     - -52.0 ps (FF)
+     - 0
+     - not run
+     - 17,072 um2
+     - :doc:`backend-01`
+   * - signoff-00
+     - 1bd56eb
+     - whole sign-off on the clock-tree database
+     -
+     -
+     -
+     -
+     -
+     - 16,856 um2
+     - :doc:`signoff-00`
+   * - ci-1bd56eb
+     - 1bd56eb
+     - CI on a clean clone, global placement
+     - -26.6 ps
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`place-01`

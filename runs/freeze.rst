@@ -1,0 +1,44 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ec42d5c (its ``rtl/`` is that of c239e25). From here on, every change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and names it in its commit.
+
+The freeze follows the runs that the first full pass of the back end asked for. The placed setup slack of
+``core_clk`` met the -59 ps bar (place-g, -52.3 ps at SS), the bench passes all 12 runs, and the mutant draw over the
+frozen RTL meets both bars (function-04, 27 of 30 and 14 of 20). The last RTL changes before the freeze and the report
+lines that asked for them are in :doc:`place-01` (the controller's reset net, the readout select, the sweep address)
+and in :doc:`function-01` (the four window and NACK faults).
+
+Outline
+-------
+
+The outline is the one that 53% utilization on a 3:2 rectangle gives from the frozen RTL's synthesis (floorplan of
+place-g): 14,251.2 um2 of cells and 14,044.8 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 283.01 um
+     - 187.92 um
+     - 53,184 um2
+   * - Die
+     - 287.33 um
+     - 192.24 um
+     - 55,237 um2
+
+The core's utilization is 53.2% at the floorplan and 55.15% after placement with repair. The core's height is set by
+the parity row, the channels and the north and south bands, so its width-to-height ratio is 1.51.
+
+Open at freeze
+--------------
+
+One controller fault stands open in ``signoff/pending`` (``feed_no_slot``): a recovered packet fed into a group that
+has no slot yet is dropped. The bench test ``feed_no_slot``, run by ``make bench-misses`` and kept out of the twelve
+runs of the sign-off bench, fails on the frozen RTL. Its fix is the first change after the freeze, with that failing
+test as its reason, and is not in the databases recorded here.

@@ -1,0 +1,41 @@
+Whole sign-off on the clock-tree database
+=========================================
+
+Before the routed database existed, the whole configuration ran once (``signoff run signoff/harq_rx.toml -D
+flow_build=build/probe/harq_rx -j 8``, 28 minutes) on a probe build: the frozen RTL's synthesized netlist and its
+clock-tree database (``build/backend/s3``) with the ECO stage's removal of the ``scan_out`` tie-offs. It has no
+wires and no GDS, so the layout and timing checks could not run, but every other check reached its verdict.
+
+.. code-block:: text
+
+   PASS   lock, design, bench, coverage (lines 97.7%, branches 96.4%), mutants (90%, 70%)
+   PASS   gatesim      24 of 24 items, 1093 s
+   PASS   size         2 of 2 items (97,082 cells, 89,634 logic cells, 20,256 registers)
+   PASS   equiv        6 of 6 items, 170 s
+   FAIL   rtl          3 of 6 items, 1632 s
+   PASS   structure    7 of 7 items
+   PASS   crossings    6 of 6 items (2,224 crossings)
+   PASS   placement, macros, grid
+   FAIL   routing      the layout holds no routed net
+   ERROR  power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+          (no routed net, no GDS)
+   ERROR  record       runs/signoff.csv has no row for harq_rx
+   PASS   goals        bench_ingress_gbps 100.0
+
+Two earlier partial runs of structure and crossings on the same probe had found the register bus's constant low
+response bit and unread low address bits, the FIFO pointers' top bit that synthesis keeps under its binary name, and
+a reset crossing entry for the shift mode that matched nothing (sign-off does not search the shift mode). The
+configuration lists the first three with their reasons and no longer has the fourth.
+
+The ``rtl`` check compares the final netlist with the RTL with ``scan_en`` held at 0 and fails three of its items:
+
+.. code-block:: text
+
+   outputs: 1 of 544 outputs differ from the RTL: s_axil_wready
+   registers: 1808 of 19321 registers' next states differ from the RTL: expiry[17], expiry[18], ...
+   macros: 36 of 1412 macro inputs differ from the RTL: u_seq_table.g_bank[3].u_bank.u_ram/addr_in[0], ...
+   note: 1537 registers of the RTL have no partner: u_seq_table.lane_fifo[3][10], ...
+   note: 1120 registers of the final netlist have no partner: _135968_, s_axil_bresp[1], ...
+
+``equiv`` proves the final netlist equal to the synthesized one, and ``gatesim`` passes the bench on both netlists,
+so the difference lies between the RTL and synthesis. It is listed in ``signoff/pending`` until its cause is found.
