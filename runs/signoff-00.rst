@@ -39,3 +39,10 @@ The ``rtl`` check compares the final netlist with the RTL with ``scan_en`` held 
 
 ``equiv`` proves the final netlist equal to the synthesized one, and ``gatesim`` passes the bench on both netlists,
 so the difference lies between the RTL and synthesis. It is listed in ``signoff/pending`` until its cause is found.
+
+The project's own checks ran on the same probe: ``make scan-flush`` flushed all 16 chains (1,245 to 1,269 flops,
+20,256 flops, 1,397 shift cycles in 134 s, each chain's pattern back inverted), ``make feedthrough-check`` traced
+272 of 272 bits through exactly two ``core_clk`` stages, and ``make xcheck-gates`` found all 48 control output bits
+known in all 1,000 cycles after reset on the netlist. Before the ECO stage removed the 16 tie cells and 16 buffers
+that the stitch had left on nets named after the ``scan_out`` ports, the written netlist drove each ``scan_out`` twice,
+and the flush saw every chain unknown whenever it carried a 1.
