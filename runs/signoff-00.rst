@@ -37,8 +37,16 @@ The ``rtl`` check compares the final netlist with the RTL with ``scan_en`` held 
    note: 1537 registers of the RTL have no partner: u_seq_table.lane_fifo[3][10], ...
    note: 1120 registers of the final netlist have no partner: _135968_, s_axil_bresp[1], ...
 
-``equiv`` proves the final netlist equal to the synthesized one, and ``gatesim`` passes the bench on both netlists,
-so the difference lies between the RTL and synthesis. It is listed in ``signoff/pending`` until its cause is found.
+``equiv`` proves the final netlist equal to the synthesized one, and ``gatesim`` passes the bench on both netlists.
+The cause is in the names, not the logic. The flop naming step of ``flow/synth.tcl`` runs ``memory -nomap``, whose
+``memory_share`` merges the words of small arrays into one wide word (the synthesis log shows ``slot_longest: created
+1 $dff of width 128``), so ``u_controller.slot_present[0][0..319]`` stands for the RTL's ``slot_present[0..15][0..19]``
+and only word 0 pairs by name. It also moves a few address flops of the register decode and the controller's queues
+into ROM read ports, where no RTL register matches them. ``s_axil_wready``, which synthesis merges with
+``s_axil_awready``, and ``expiry[17]`` differ only through such unpaired registers. Running that step with ``memory
+-nomap -nowiden -nordff`` keeps every array word under its RTL name (21,030 named flop bits, none without a name, in a
+run of the synthesis up to that step). The change needs a new synthesis and a new back end, so the three items stay
+in ``signoff/pending``.
 
 The project's own checks ran on the same probe: ``make scan-flush`` flushed all 16 chains (1,245 to 1,269 flops,
 20,256 flops, 1,397 shift cycles in 134 s, each chain's pattern back inverted), ``make feedthrough-check`` traced
