@@ -420,7 +420,7 @@ scripts measure what the command does not.
      - ``scripts/check_floorplan.py``
    * - SLVT share
      - at most 28% of cells
-     - the flow's cell report
+     - the flow's cell report and ``scripts/design_figures.tcl``
    * - ``core_clk`` skew and insertion
      - 80 ps and 350 ps
      - ``scripts/clock_report.tcl``
@@ -438,10 +438,14 @@ scripts measure what the command does not.
      - the latency probe
    * - Scan chains
      - 16, one domain each, balanced within 10%
-     - ``scripts/check_floorplan.py`` and the scan flush simulation
+     - ``scripts/check_floorplan.py`` and the scan flush simulation (``scripts/scan_flush.py``)
    * - Control outputs after reset
      - none unknown
-     - a four-state simulation in Icarus
+     - a four-state simulation in Icarus (``scripts/reset_xcheck.py``)
    * - Sustained line rate
      - 100 Gb/s
      - the testbench's ``workload`` run
+
+The block is one level with no hardened partition inside it, so the sign-off command times the whole flat layout in
+each mode and corner, and no flat-timing script across a hierarchy is needed. ``make signoff`` runs the command and
+``make own-checks`` side by side.
