@@ -37,11 +37,11 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash | $(PLACED_ODB)
 	$(call BACKEND_STAGE,clock,4_cts)
 
 # Route in two sessions, each restarting from the database of the last
-# The detailed router runs with jemalloc where the machine has it, as in the run whose memory was measured (26 GB
-# peak); with the C library's allocator its pin access took 6 minutes instead of 4.
+# The detailed router runs with jemalloc where the machine has it, as in the runs whose memory was measured (41 GB
+# peak on the frozen RTL); with the C library's allocator its pin access took 6 minutes instead of 4.
 ROUTE_MALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
-# Detailed route iterations; a first pass gives a smaller count on make's command line
+# Last detailed route iteration, counted from 0; a first pass gives a smaller one on make's command line
 ROUTE_END_ITERATION ?= 64
 
 # Timing repair in the ECO stage; a first pass may leave it out with ECO_TIMING=0

@@ -91,3 +91,28 @@ attempt its memory reached 26.2 GB at the end of the first batch, 29.3 GB at the
 third, falling to about 4 GB between batches, whatever the thread count, the allocator, the timing views, the fill or
 the clock wire rule. That run was stopped at 70% of its first iteration with 57,339 violations. Detailed routing now
 runs in a session of its own, without timing views, and alone on the machine.
+
+On the frozen RTL the detailed route of ``5_global.odb`` ran alone with 12 threads and a cap of two iterations
+(``ROUTE_END_ITERATION=2``). The router's log:
+
+.. code-block:: text
+
+   iteration 0:  Number of violations = 135999   52 min   peak = 40317 MB
+   iteration 1:  Number of violations = 69989    89 min   peak = 41015 MB
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   7855    424  11823    126   3375     64    512     16    658      7     58
+   eolKeepOut           0  10602      0   5153      0   7597      0   1448      0    597      0     61
+   Metal Spacing       95   1681      0   4552      0   1272      0    662      0    857      0     86
+   EOL                  0   2694      0   1711      0   1305      0    256      0    102      0     18
+   CutSpcTbl            0      0      0      0   1479      0   1120      0    188      0     69      0
+   Total wire length = 1415859 um, vias = 1608550
+
+The router's ``-droute_end_iter 2`` ran a third iteration (it counts from 0 to the limit), which could not end
+within the time left for this pass, so the run was stopped after iteration 1 and wrote no database. There is
+therefore no routed database, GDS, extracted timing or whole sign-off run on a routed layout yet.
+
+Most violations are shorts and end-of-line keep-outs on M2 to M4. Global routing with no layer reserve packs the
+guides as full as their capacity, so the detailed router starts from congested tracks, and a reserve of a tenth
+overflowed in the ingress strip and the east band. The next pass needs lower cell density in those two areas (or a
+wider core there), a global-route reserve on M2 and M3, and the cap given as the number of iterations wanted minus
+one. It needs about 41 GB, so it runs alone on the machine.

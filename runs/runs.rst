@@ -188,3 +188,13 @@ are recorded in :doc:`freeze`.
      - not run
      - not recorded
      - :doc:`place-01`
+   * - route-02
+     - 9c8c91c (backend-01)
+     - detailed route, stopped after iteration 1
+     - not timed
+     -
+     -
+     - 0 (global)
+     - 69,989 (router)
+     - 17,072 um2
+     - :doc:`backend-01`

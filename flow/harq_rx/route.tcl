@@ -12,8 +12,8 @@ file mkdir $build_dir/reports
 set stage_start [clock seconds]
 
 # Global and detailed routing run in sessions of their own
-# The detailed router holds every worker of a batch, a quarter of the die, until the batch ends, and peaked at 26 GB
-# in its first iteration. Its session loads no timing views, which take another 2 to 4 GB.
+# The detailed router holds every worker of a batch, a quarter of the die, until the batch ends, and peaks
+# in each iteration (about 41 GB on the frozen RTL). Its session loads no timing views, which take another 2 to 4 GB.
 set route_step $::env(ROUTE_STEP)
 if {$route_step ni {global detailed}} {
   error "route: ROUTE_STEP is '$route_step', not global or detailed"
@@ -133,7 +133,8 @@ step "route: reading the global route"
 read_db $build_dir/5_global.odb
 set block [ord::get_db_block]
 set_layers
-# A first pass may stop the router after fewer iterations (ROUTE_END_ITERATION) and carry its violations on
+# A first pass may stop the router early and carry its violations on
+# The router runs iterations 0 to ROUTE_END_ITERATION, so 1 stops it after its second iteration.
 set end_iteration 64
 if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
   set end_iteration $::env(ROUTE_END_ITERATION)

@@ -12,10 +12,11 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 **Status: not signed off.** The RTL is frozen (`runs/freeze.rst`). It passes its twelve bench runs, coverage and both
 mutant bars, and the flow runs through global placement in CI, where the early sign-off and the floorplan check pass.
 Placed setup slack on `core_clk` is -52.3 ps, within the -59 ps bar for that stage. The first full pass of the back
-end (`runs/backend-01.rst`) has built the clock trees and routed the design globally without overflow; detailed
-routing of about 120,000 cells needs close to 40 GB in its first iteration and takes most of an hour an iteration. The
+end (`runs/backend-01.rst`) has built the clock trees and routed the design globally without overflow. Its detailed
+route left 69,989 violations after two iterations (about 41 GB and 52 and 89 minutes), mostly shorts and end-of-line
+rules on M2 to M4, and was stopped in its third, so there is no routed database, GDS or extracted timing yet. The
 whole sign-off configuration has run once on the clock-tree database (`runs/signoff-00.rst`), where every check that
-needs no wires reached its verdict and only the `rtl` check failed. Every open item is listed in `signoff/pending`,
+needs no wires reached its verdict and only the `rtl` check failed, by register names. Every open item is listed in `signoff/pending`,
 and the bench test that still fails on the frozen RTL is run by `make bench-misses`.
 
 ## Targets
@@ -31,9 +32,10 @@ and the bench test that still fails on the frozen RTL is run by `make bench-miss
 | Starting utilization, 3:2 outline | 53% | 53.2% at the floorplan, 55.15% placed | place-g |
 | Core outline at RTL freeze | 3:2 | 283.01 x 187.92 um, 53,184 um2 (die 287.33 x 192.24 um, 55,237 um2) | place-g |
 | SLVT share | at most 28% | 17.31% placed, 16.61% after the clock trees | place-g, backend-01 |
-| Setup slack at SS, placed, `core_clk` | at least -59 ps at this stage | -52.3 ps | place-g |
+| Setup slack at SS, placed, `core_clk` | at least -59 ps at this stage | -52.3 ps (-26.6 ps in the clean-clone CI run) | place-g, ci-1bd56eb |
 | Setup slack at SS, placed, `ctrl_clk` and `rx_fclk` | at least -59 ps at this stage | +550.7 ps and +498.1 ps | place-g |
 | Setup and hold after the clock trees, `core_clk` | 0 ps | -26.0 ps at SS, hold -48.1 ps at FF (open) | backend-01 |
+| Routing, signals on M1 to M7 | no overflow, no violation | global route 0 overflow; detailed route 69,989 violations after two iterations, stopped (open) | backend-01 |
 | Scan chains | 16, one clock domain each, within 10% | 16, 1,245 to 1,269 flops; `ctrl_clk` flops share chains with `core_clk` (open) | place-g |
 | Scan flush | every chain | 16 of 16 chains of 1,245 to 1,269 flops (20,256 flops, 134 s), on the clock-tree database after the ECO stage removes the `scan_out` tie-offs | `make scan-flush`, signoff-00 probe |
 | `core_clk` skew and insertion | 80 ps, 350 ps | 119.8 ps and 417.8 ps at SS (open) | backend-01 |
