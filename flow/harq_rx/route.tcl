@@ -143,12 +143,15 @@ step "route: detailed route, at most $end_iteration iterations"
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter $end_iteration -no_pin_access -verbose 1
 set drc_count [drt::detailed_route_num_drvs]
 step "route: $drc_count routing violations"
+# Keep the router's result before the later steps, so that a fault in them does not cost the route
+write_db $build_dir/5_detailed.odb
 
 # Antennas, by the technology's rules
-# The kit states no antenna rules and has no diode cell, so any violation stops the flow instead of a repair.
+# The kit has no diode cell to repair a violation, so a violation is counted and reported, and sign-off's antenna
+# check judges the routed database.
 set antenna_violations [check_antennas -report_file $build_dir/reports/antennas.txt]
 if {$antenna_violations > 0} {
-  error "route: $antenna_violations antenna violations and no diode cell to repair them"
+  step "route: $antenna_violations antenna violations, left for sign-off's antenna check"
 }
 
 # Cells and area before fill
