@@ -84,7 +84,8 @@
       "+test=rtt_step",
       "+test=resets",
       "+test=reset_lengths",
-      "+test=registers"
+      "+test=registers",
+      "+test=feed_no_slot"
     ]
   },
   "spec": "doc/interface.rst",

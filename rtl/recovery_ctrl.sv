@@ -135,6 +135,8 @@ module recovery_ctrl
   logic [1:0] fec_xor;
   logic [1:0] fec_spoils;
   logic [1:0] recovery_on;
+  logic [1:0] member_opens;
+  logic [1:0] member_fits;
   logic [1:0] lost_on;
   logic [SLOTS-1:0] tag_hit;
   logic [1:0] tag_found;
@@ -468,22 +470,31 @@ module recovery_ctrl
       fec_xor <= '0;
       fec_spoils <= '0;
       recovery_on <= '0;
+      member_opens <= '0;
+      member_fits <= '0;
       lost_on <= '0;
     end else begin
       for (int set = 0; set < 2; set++) begin
         logic on;
+        logic fed;
         on = lookup.ahead.valid && ((set == 1) ? lookup_early.col.valid : lookup_early.row.valid);
+        fed = on && (lookup_early.purpose == LOOKUP_RECOVERY) && (lookup_early.skip_set != 1'(set));
         key_on[set] <= on;
         media_fits[set] <= on && (lookup_early.purpose == LOOKUP_MEDIA) && !lookup_early.too_long;
         media_too_long[set] <= on && (lookup_early.purpose == LOOKUP_MEDIA) && lookup_early.too_long;
         fec_open[set] <= on && (lookup_early.purpose == LOOKUP_FEC) && lookup_early.may_open && lookup_early.may_xor;
         fec_xor[set] <= on && (lookup_early.purpose == LOOKUP_FEC) && lookup_early.may_xor;
         fec_spoils[set] <= on && (lookup_early.purpose == LOOKUP_FEC) && !lookup_early.may_xor;
-        recovery_on[set] <= on && (lookup_early.purpose == LOOKUP_RECOVERY) && (lookup_early.skip_set != 1'(set));
+        recovery_on[set] <= fed;
+        // A recovered packet opens its other group's slot as an arriving member would.
+        member_opens[set] <= (on && (lookup_early.purpose == LOOKUP_MEDIA)) || fed;
+        member_fits[set] <= (on && (lookup_early.purpose == LOOKUP_MEDIA) && !lookup_early.too_long) || fed;
         lost_on[set] <= on && (lookup_early.purpose == LOOKUP_LOST);
       end
     end
-    lookup_words <= lookup_early.words;
+    // Give a recovered packet's lookup the recovering group's length, which bounds the words that its feedback writes,
+    // so that the group it is fed into is cleared far enough.
+    lookup_words <= (lookup_early.purpose == LOOKUP_RECOVERY) ? recover_longest : lookup_early.words;
   end
 
   // Compare the next lookup's keys with the slots' tags and the refused bases as they will stand
@@ -561,7 +572,7 @@ module recovery_ctrl
       logic media_on;
       logic may_allocate;
       media_on = media_fits[set] || media_too_long[set];
-      may_allocate = (media_on || (fec_open[set] && !later_arrived[set])) && !tag_found[set] && !init_busy
+      may_allocate = (member_opens[set] || (fec_open[set] && !later_arrived[set])) && !tag_found[set] && !init_busy
                      && !refused_match[set];
       lookup_latest[set] = media_on;
       lookup_refused[set] = may_allocate && !any_free[set];
@@ -600,7 +611,7 @@ module recovery_ctrl
           lookup_allocate[g] = 1'b1;
           lookup_unrecoverable[g] = media_too_long[set];
           lookup_new_unrecoverable[set] = lookup_new_unrecoverable[set] || media_too_long[set];
-          lookup_arriving[g] = media_fits[set];
+          lookup_arriving[g] = member_fits[set];
           lookup_parity_arriving[g] = fec_open[set];
           lookup_member_xor[set] = lookup_member_xor[set] || !media_too_long[set];
         end

@@ -2,8 +2,7 @@
 
 BENCH_BUILD := $(BUILD)/bench
 BENCH_RUNS := workload min_frames recovery_2d nack_race errors stall losses outage rtt_step resets reset_lengths \
-	registers
-BENCH_MISSES := feed_no_slot
+	registers feed_no_slot
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -12,7 +11,7 @@ BENCH_MODELS := $(BENCH_BUILD)/models/fakeram_256x128.v $(BENCH_BUILD)/models/fa
 VERILATOR_BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	-Wno-INITIALDLY -Wno-ZERODLY
 
-.PHONY: cases bench bench-misses latency
+.PHONY: cases bench latency
 
 # regenerate the case files from the reference model
 cases:
@@ -62,11 +61,6 @@ endef
 # build once, then every run of the sign-off
 bench: $(BENCH_BUILD)/obj/Vharq_rx_tb
 	$(call bench_runs,$(BENCH_RUNS))
-
-# Cases of the open items in signoff/pending, which fail until their fix lands. They stay out of design.json and
-# make test.
-bench-misses: $(BENCH_BUILD)/obj/Vharq_rx_tb
-	$(call bench_runs,$(BENCH_MISSES))
 
 # ingress latency from the pins to the first core-domain register
 latency: $(BENCH_MODELS)

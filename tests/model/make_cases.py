@@ -487,8 +487,8 @@ def scenario_fec_count(scenario):
 
 
 def run_recovery_2d(scenario):
-    """Row, column and cascaded recovery, a long packet beside a group that recovers, and recoveries fed into groups
-    whose members arrive at the same time"""
+    """Row, column and cascaded recovery, a long packet beside a group that recovers, recoveries fed into groups whose
+    members arrive at the same time, and recoveries fed into groups that have no slot yet"""
     scenario.write(REG_RTT_INITIAL, 60)
     scenario.params["stall_max"] = 4
     scenario.params["stall_spacing"] = 200
@@ -536,6 +536,7 @@ def run_recovery_2d(scenario):
     scenario.matrices(first, 12, 2, 3, length, losses=losses)
     scenario.allow([first + 7 * size + 6, first + 7 * size + 14], model.MAY_RECEIVE | model.MAY_REQUEST, 1)
     first += 12 * new_size
+    first = feedback_without_slot(scenario, first, 2, 3)
 
     # FEC that fits nothing makes the matrix unknown, and a stream without FEC lets every open group leave the
     # window. A 4 x 4 matrix learned again then finds every slot free for recoveries fed into arriving groups. The
@@ -595,6 +596,63 @@ def feedback_collisions(scenario, first, columns, rows):
         scenario.send(trigger, 0)
         scenario.idle(step // 2)
         scenario.send(scenario.media_frame(member), 0)
+        scenario.idle(200)
+        scenario.send(check, 2)
+        scenario.idle(200)
+        for index in after:
+            scenario.send(index, 2)
+        scenario.idle(100)
+        first += size
+    return first
+
+
+def feedback_without_slot(scenario, first, columns, rows):
+    """A recovery feeds its packet into its other group before any member of that group has arrived, so the feed
+    opens that group's slot. The group then recovers its last hole from the slot, and releases it. Even steps recover
+    by a row and feed a column, with the column's member arriving 0 to 28 cycles after the completing parity, and odd
+    steps recover by a column and feed a row. A slot that the feed failed to open would leave the group waiting on a
+    recovered hole, and the matrix would soon refuse groups."""
+    size = columns * rows
+    for step in range(16):
+        members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 160)
+        if step % 2 == 0:
+            column = step // 2 % columns
+            hole = first + column
+            member = first + columns + column
+            last = first + (rows - 1) * columns + column
+            late = (hole, member, last)
+            waiting_rows = [0, 1, rows - 1]
+            waiting_columns = [column]
+            trigger = row_fec[0]
+            check = column_fec[column]
+            after = [row_fec[1], row_fec[rows - 1]]
+        else:
+            hole = first + columns
+            member = None
+            last = first + columns + columns - 1
+            late = (hole, last)
+            waiting_rows = [1]
+            waiting_columns = [0, columns - 1]
+            trigger = column_fec[0]
+            check = row_fec[1]
+            after = [column_fec[columns - 1]]
+
+        # every member but the late ones, and the parity of the groups that have none of them
+        for position in range(size):
+            if first + position not in late:
+                scenario.send(scenario.media_frame(first + position), 2)
+            if position % columns == columns - 1 and position // columns not in waiting_rows:
+                scenario.send(row_fec[position // columns], 2)
+        for index in range(columns):
+            if index not in waiting_columns:
+                scenario.send(column_fec[index], 2)
+
+        # the recovery that opens the slot, then the parity that recovers the last hole from it, then the rest
+        scenario.idle(100)
+        scenario.send(trigger, 0)
+        if member is not None:
+            scenario.idle(2 * step)
+            scenario.send(scenario.media_frame(member), 0)
         scenario.idle(200)
         scenario.send(check, 2)
         scenario.idle(200)

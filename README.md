@@ -16,8 +16,7 @@ end (`runs/backend-01.rst`) has built the clock trees and routed the design glob
 route left 69,989 violations after two iterations (about 41 GB and 52 and 89 minutes), mostly shorts and end-of-line
 rules on M2 to M4, and was stopped in its third, so there is no routed database, GDS or extracted timing yet. The
 whole sign-off configuration has run once on the clock-tree database (`runs/signoff-00.rst`), where every check that
-needs no wires reached its verdict and only the `rtl` check failed, by register names. Every open item is listed in `signoff/pending`,
-and the bench test that still fails on the frozen RTL is run by `make bench-misses`.
+needs no wires reached its verdict and only the `rtl` check failed, by register names. Every open item is listed in `signoff/pending`.
 
 ## Targets
 
@@ -64,7 +63,6 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make bench-misses` | The bench tests that fail on the frozen RTL and are listed in `signoff/pending` (expected to fail) |
 | `make cts`, `make route`, `make final`, `make views` | Clock trees, global and detailed routing, ECO, final database and GDS, and the hand-off views |
 | `make signoff` | Every stage to GDS and the views, then `signoff` and the project's own checks (`make own-checks`) |
 | `make own-checks` | Scan flush, four-state reset simulation, clock report, design figures, feedthrough and latency |
