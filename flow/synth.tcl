@@ -28,7 +28,9 @@ setattr -unset init
 hierarchy -check -top $design_top
 
 # Name each flop bit after its register in its own module, before flattening merges the names with port names
-memory -nomap
+# Arrays stay as the RTL writes them: without -nowiden memory_share packs small arrays into one wide word, and without
+# -nordff memory_dff moves address flops into read ports, and neither register would then keep its RTL name.
+memory -nomap -nowiden -nordff
 memory_map
 select -set registers {t:$dff} {t:$dffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$adff} {t:$adffe} {t:$aldff} {t:$aldffe} \
   {t:$dffsr} {t:$dffsre}
