@@ -5,7 +5,7 @@ BACKEND_STAGE = $(OPENROAD) -no_init -threads $(THREADS) -exit $(BLOCK_DIR)/$(1)
   grep --line-buffered "^\[[0-9:]*\]\|ERROR\|Error\|GATE"; test $${PIPESTATUS[0]} -eq 0
 
 # Inputs of each stage, by content
-CTS_INPUTS := $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/report.tcl
+CTS_INPUTS := $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/scan_reorder.tcl $(BLOCK_DIR)/report.tcl
 ROUTE_INPUTS := $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/report.tcl
 ECO_INPUTS := $(BLOCK_DIR)/eco.tcl
 FINAL_INPUTS := $(BLOCK_DIR)/final.tcl constraints/shift.sdc

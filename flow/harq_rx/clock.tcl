@@ -196,6 +196,18 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 estimate_parasitics -placement
 
+# Order the scan chains by clock arrival
+# Placement stitched each chain by location alone, so consecutive flops often hang on leaves up to 100 ps apart,
+# and hold repair put a buffer in front of most SI pins. Groups of leaves within 10 ps of each other are walked
+# by location, so the chain crosses its stripe once per group of leaves.
+source $flow_dir/harq_rx/scan_reorder.tcl
+set arrival_bin 10
+scan_reorder $scan_chains $sync_first $sync_last $arrival_bin
+
+# Read the constraints again, since each scan port takes its clock from the flop at its end of the chain
+read_constraints $sdc_func
+estimate_parasitics -placement
+
 # Buffer the scan enable
 # The functional constraints hold scan_en by case analysis, and repair_design passes over a constant net, so its
 # net of about 19,000 pins is repaired with the case analysis lifted.

@@ -22,8 +22,8 @@ set tap_master TAPCELL_ASAP7_75t_R
 # Floorplan
 set core_utilization 0.53
 set core_aspect 1.5
-# Empty while the RTL changes, so the first synthesis sets the outline; the frozen width and height after RTL freeze
-set core_size {}
+# Core width and height fixed at RTL freeze, from 53% utilization on a 3:2 rectangle of the frozen RTL (runs/freeze.rst)
+set core_size {283.014 187.92}
 set core_margin 2.16
 set macro_halo 1.08
 set macro_grid_x 0.054
@@ -81,7 +81,10 @@ set sdc_func constraints/func.sdc
 set sdc_shift constraints/shift.sdc
 
 # Clock trees
-set hold_margin 10
+# Hold is repaired to the constraints' own hold uncertainty with no margin of its own. On the frozen RTL's placement a
+# 10 ps margin inserted 15,302 hold buffers and left -48.1 ps at FF; none inserted 8,631 and left -1.9 ps (run
+# backend-02). The ECO stage repairs what the routed layout's hold still misses.
+set hold_margin 0
 
 # Routing
 set min_routing_layer M2
