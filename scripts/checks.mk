@@ -30,12 +30,15 @@ xcheck-gates: $(FINAL_NETLIST)
 	python3 scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) --build $(CHECK_BUILD)/xcheck
 
 # Clock trees after clock tree synthesis and after routing, at both corners
+# Both databases are reported even when the first misses, and the target fails if either did
 clock-report: $(CTS_ODB) $(FINAL_ODB)
+	@status=0; \
 	CLOCK_DB=$(CTS_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/4_cts CLOCK_THREADS=$(CHECK_THREADS) \
-	  $(CHECK_OPENROAD) scripts/clock_report.tcl
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
 	CLOCK_DB=$(FINAL_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/6_final CLOCK_THREADS=$(CHECK_THREADS) \
 	  CLOCK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CHECK_SPEF_FAST) \
-	  $(CHECK_OPENROAD) scripts/clock_report.tcl
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
+	exit $$status
 
 # Utilization and SLVT share of the placed and the final design
 design-figures: $(CHECK_PLACED_ODB) $(FINAL_ODB)
