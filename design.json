@@ -84,8 +84,7 @@
       "+test=rtt_step",
       "+test=resets",
       "+test=reset_lengths",
-      "+test=registers",
-      "+test=feed_no_slot"
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,8 @@
 # Testbench, cases and latency probe
 
 BENCH_BUILD := $(BUILD)/bench
+# The twelve runs of the sign-off, then feed_no_slot, which sign-off's limit of twelve runs leaves out (recovery_2d
+# holds the same case in its feedback_without_slot phase)
 BENCH_RUNS := workload min_frames recovery_2d nack_race errors stall losses outage rtt_step resets reset_lengths \
 	registers feed_no_slot
 BENCH_PERIOD_NS := 1.17647
