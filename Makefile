@@ -5,6 +5,8 @@ PROJECT := $(abspath .)
 BUILD := build
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/harq_rx.toml
+# Extra options of the sign-off run, such as --record after a change that moves its figures
+SIGNOFF_FLAGS ?=
 
 export PROJECT BUILD THREADS
 export FLOW_HOME ?= /opt/orfs/flow
@@ -34,7 +36,7 @@ signoff: final
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	$(MAKE) -k own-checks > $(BUILD)/signoff/own-checks.log 2>&1 & checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) -j $(THREADS) --out $(BUILD)/signoff/harq_rx || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/harq_rx || status=1; \
 	wait $$checks || status=1; \
 	echo "signoff: the project's own checks, from $(BUILD)/signoff/own-checks.log:"; \
 	grep "PASS\|FAIL\|Error" $(BUILD)/signoff/own-checks.log; \

@@ -90,16 +90,19 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
      - high
      - The channel rows are real rows with taps at both ends, and each channel's pipeline is fenced into it by a
        placement region.
-     - CI placement with ``signoff run --early`` (taps) in ``make test``. The check of channel rows and fences
-       (``scripts/check_floorplan.py``, which ``make test`` calls) and the layout picture are not yet covered,
-       because neither exists yet.
+     - CI placement with ``signoff run --early`` (taps) and ``scripts/check_floorplan.py`` (channel width, rows,
+       taps at both ends and an exclusive fence for each channel) in ``make test``. The routed layout passed the
+       ``placement`` check with taps within 12.42 um (run signoff-01), and ``runs/harq_rx_route.png`` shows the
+       channels.
    * - R10
      - ``ft_out`` has 640 ps of output delay and 35 ps of uncertainty, which leaves 501 ps, and a second-stage flop
        clocked 367 ps late would leave almost nothing.
      - none
      - Not a fault. Port budgets count from the mean clock arrival at the port registers, so the insertion cancels.
        Every port register must arrive within the clock check's window of that mean.
-     - signoff checks ``sdc``, ``slack`` and ``clocks`` in ``func`` at both corners, in ``make signoff``
+     - signoff checks ``sdc``, ``slack`` and ``clocks`` in ``func`` at both corners, in ``make signoff``. In run
+       signoff-01 ``sdc`` passed and port skew held at the ``core_clk`` port registers, while ``rx_fclk``'s port
+       registers spread 69.6 ps against 64 ps, an open item in ``signoff/pending``.
    * - R11
      - A fakeram clock pin is about 25 fF. Hung on a BUFx4 leaf sized for about 11.5 fF after the tree is built, it
        raises that leaf's delay at SS from about 55 to 99 ps, so the SRAM and the leaf's flops arrive 44 ps late, more
@@ -110,16 +113,18 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
      - signoff check ``clocks`` in ``make signoff``, and ``make clock-report`` at SS and FF with the 12 SRAM clock
        pins among ``core_clk``'s 17,451 sinks (run backend-01). The tree builder puts the SRAM clock pins and the clock
        gates on a macro tree of their own, balanced against the flop tree with delay buffers, and nothing is hung on a
-       leaf after the tree. The skew limit is still missed (119.8 ps at SS), with the latest leaves in the north-east
-       of the core.
+       leaf after the tree. The skew limit is still missed, 119.8 ps at SS after the tree and 109.1 ps on the routed
+       layout (run signoff-01), with the latest leaves in the north-east of the core.
    * - R12
      - The requirements keep M1 to M7 for signals and M8 and M9 for power, but the plan put M5 straps over the macros,
        where the feedthrough also runs.
      - medium
      - No power strap lies below M8. Rails and macro power pins reach the mesh through via stacks, about 4 mV for a
        bank at 19 mA.
-     - signoff checks ``grid``, ``routing`` and ``ir`` in ``make signoff``. The layer check of the power grid in
-       ``scripts/check_floorplan.py`` is not yet covered, because the script does not exist yet.
+     - signoff checks ``grid``, ``routing`` and ``ir`` in ``make signoff``, and the layer check of
+       ``scripts/check_floorplan.py`` (no strap below M8, signals and pins on M1 to M7) in ``make test``. In run
+       signoff-01 ``grid`` passed, while ``ir`` found 38.19% on VDD at the sequence table's SRAMs, far from the 4 mV
+       estimate for a parity bank. That miss is open in ``signoff/pending``.
    * - R13
      - A slot costs about 150 cells, so six slots fewer save about 900 cells, under 2% of 50,000, and shrink the
        largest matrix.

@@ -42,3 +42,27 @@ One controller fault stands open in ``signoff/pending`` (``feed_no_slot``): a re
 has no slot yet is dropped. The bench test ``feed_no_slot``, run by ``make bench-misses`` and kept out of the twelve
 runs of the sign-off bench, fails on the frozen RTL. Its fix is the first change after the freeze, with that failing
 test as its reason, and is not in the databases recorded here.
+
+Changes after freeze
+--------------------
+
+Each change to the RTL or to how synthesis reads it after the freeze, with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 30582f4
+     - ``recovery_ctrl``: a recovery lookup opens the slot of a group that has none, as an arriving member does,
+       and carries the recovering group's length
+     - Failing bench test ``feed_no_slot``: ``counter 15 (slots_refused) reads 28, expected 0``. The test now passes,
+       and ``recovery_2d`` holds the same case in its ``feedback_without_slot`` phase.
+   * - ff23208
+     - ``flow/synth.tcl``: the flop naming step runs ``memory -nomap -nowiden -nordff``
+     - The ``rtl`` check of signoff-00: ``1808 of 19321 registers' next states differ from the RTL``, with 1,537 RTL
+       registers unpaired. On the post-freeze clock-tree database the check leaves 3 of 20,575.
+
+``make bench-misses`` was removed with its last case. The outline stays as above; ``flow/harq_rx/setup.tcl`` now
+gives it as a fixed core width and height.

@@ -198,3 +198,73 @@ are recorded in :doc:`freeze`.
      - 69,989 (router)
      - 17,072 um2
      - :doc:`backend-01`
+   * - route-03
+     - fa671dd (backend-02)
+     - detailed route (iterations 0 and 1), ECO without timing, final database, GDS, views
+     - -223.0 ps (extracted)
+     - -56,107.4 ps
+     - -38.5 ps (FF)
+     - 0 (global)
+     - 69,989 (router)
+     - 16,856 um2
+     - :doc:`backend-02`
+   * - signoff-01
+     - fa671dd
+     - whole sign-off on the routed database, both modes
+     - -222.96 ps
+     - -56,110 ps
+     - -38.48 ps (FF)
+     - 0 (global)
+     - 2,486 (drc), 64,898 (routing)
+     - 16,856 um2
+     - :doc:`signoff-01`
+   * - cts-03
+     - fa671dd (working copy, hold margin 0)
+     - clock trees and repair on place-g
+     - -25.3 ps
+     - -135.2 ps
+     - -1.9 ps (FF)
+     - not run
+     - not run
+     - 16,586 um2
+     - :doc:`backend-02`
+   * - cts-04
+     - fa671dd (working copy, chain order)
+     - clock trees and repair on place-g
+     - -28.1 ps
+     - -116.7 ps
+     - -0.1 ps (FF)
+     - not run
+     - not run
+     - 16,430 um2
+     - :doc:`backend-02`
+   * - place-h
+     - c3933cc (post-freeze)
+     - global placement
+     - -107.4 ps
+     - -4,599.0 ps
+     - not run
+     - not run
+     - not run
+     - 15,352 um2
+     - :doc:`backend-02`
+   * - cts-05
+     - c3933cc (post-freeze)
+     - clock trees and repair
+     - 0.0 ps
+     - 0.0 ps
+     - -0.2 ps (FF)
+     - not run
+     - not run
+     - 16,357 um2
+     - :doc:`backend-02`
+   * - route-04
+     - c3933cc (post-freeze)
+     - global route
+     - -69.8 ps
+     - -1,821.4 ps
+     - -54.4 ps (FF)
+     - 0
+     - not run
+     - 16,357 um2
+     - :doc:`backend-02`

@@ -1,0 +1,116 @@
+Routed database of the frozen RTL, and the clock stage after freeze
+===================================================================
+
+This pass finishes the first full pass of :doc:`backend-01`. The frozen RTL's global route
+(``build/backend/s3``, flow at fa671dd) goes through detailed routing, the ECO stage, the final database, the GDS and
+the views, and the whole sign-off runs on it (:doc:`signoff-01`). Two changes to the clock stage that the pass
+called for were then measured on the same placement and on the post-freeze RTL.
+
+Detailed route
+--------------
+
+``make route BUILD=build/backend/s3 THREADS=14 ROUTE_END_ITERATION=1`` ran iterations 0 and 1 alone on the machine,
+from the saved global route and pin access. The stage now writes ``5_detailed.odb`` as soon as the router ends, and
+counts antenna violations instead of stopping on them.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 135999.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 69989.       (iteration 1)
+   [INFO DRT-0267] cpu time = 23:06:59, elapsed time = 01:45:13, memory = 4087.08 (MB), peak = 41519.36 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO DPL-0001] Placed 696142 filler instances.
+   route: 106.5 minutes, 40.5 GB peak
+
+Wire length is 1,415,646 um (M2 258 mm, M3 398 mm, M4 296 mm, M5 178 mm, M6 217 mm, M7 67 mm). The router's report
+lists at most 10,000 violations of a type, 40,250 in all. Counted in 20 um squares, they lie in two bands, one
+just below and one just above the parity row (y 40 to 60 um and 140 to 160 um), between x 100 and 240 um, where up to
+3,936 fall in one square, while most of the core has under 150:
+
+.. code-block:: text
+
+   y \ x     0    20    40    60    80   100   120   140   160   180   200   220   240   260   280
+   180       2    14    17    41   138   117    66   101    56    11    19     0     0     0     0
+   160     110   101    49    99   172   225   282   126    82    51    39     0     0     1     0
+   140      39    53    83    57   527  2059  3936   432  1008   722   644   187    36    14     0
+   120      94    81    59    64    15   316   598    15   374    48   188   106    53    22     0
+   100      92   132    18   204     2   111   610     0   290     1   109   147    99    41    12
+    80      11     0     2   152     7    63   293     0   374     0    92   242   238   112     0
+    60      63   119    41    74     3    45   203     0   515     4    49    51   214    98     5
+    40     150   459    96   111    23   583  1797  1383  3888  2367  2309   549   415   184    49
+    20     423   622   111    77    71   211  1026   776  1032   854   501   134   270   118    14
+     0       2    21     0     5    17   100   317   199   260    39     0     0     0     0     0
+
+The routed picture (``runs/harq_rx_route.png``) suggests the cause: the wires between the parity banks' channels and the
+logic above and below them cross the row's top and bottom edges in a few hundred micrometres of edge, on M3 to M6
+over the banks. The next pass needs more crossing room at those edges (wider channels or pins spread along
+the banks), not a change of router settings.
+
+ECO, final database and views
+-----------------------------
+
+``make final views BUILD=build/backend/s3 ECO_TIMING=0`` removed the 32 ``scan_out`` tie-off cells and left timing
+unrepaired, since an incremental route on a layout with 69,989 violations would route most of them again. The final
+stage (4.2 minutes, 5.2 GB) wrote the database, DEF, netlist, SPEF of both corners, the abstract and the GDS, and
+timed the extracted layout:
+
+.. code-block:: text
+
+   final: slow  core_clk  setup     -223.0    -56107.4      900
+   final: slow  core_clk  hold       -19.9       -19.9        1
+   final: slow  ctrl_clk  setup      488.3         0.0        0
+   final: slow  rx_fclk   setup      388.4         0.0        0
+   final: fast  core_clk  hold       -38.5     -1068.7      218
+   final: fast  rx_fclk   hold         0.2         0.0        0
+   cells 119113, fill_cells 696221, cell_area_um2 16856.3, utilization_pct 58.10
+
+The worst setup path runs from ``u_controller.slot_state[0][1]_reg`` to ``slot_state[9][1]_reg``. Its flop drives
+31.4 fF with a 305 ps slew and an ``AND3x1`` drives 31.9 fF with a 362 ps slew, the loads of wires that detour round
+the violations. Setup and hold after a routed layout are therefore not yet a measure of the design.
+
+Clock stage changes
+-------------------
+
+Hold repair in the clock stage inserted 15,302 buffers on the frozen RTL (9,277 endpoints), about 13% of the cells
+that the router had to connect. Most sat in front of SI pins. Two causes were measured on copies of the frozen
+placement (``3_place.odb`` of ``build/backend/s3``), each with ``flow/harq_rx/clock.tcl`` at 2 threads:
+
+* Hold was repaired to a margin of 10 ps on top of the specification's 8 ps hold uncertainty. With no margin of its
+  own the stage found 4,603 endpoints and inserted 8,631 buffers (112,474 cells), and left -1.9 ps at FF against
+  -48.1 ps before. Setup stayed at -25.3 ps at SS.
+* The chains were stitched at placement by location alone, each stripe walked south to north, so consecutive flops
+  hung on leaves up to 100 ps apart and the SI wires zig-zagged across their stripes (189,287 um of SI nets). The
+  new ``flow/harq_rx/scan_reorder.tcl`` walks each chain again after the trees, leaf group by leaf group in falling
+  arrival and by nearest neighbour within a group, with the same flops, ports and synchronizer pairs. It left 170
+  links with a capture clock more than 5 ps later than the launch clock, against 2,577. Hold repair then found 2,418
+  endpoints and inserted 6,216 buffers (110,185 cells), the SI nets fell to 108,410 um, and the scan flush passed
+  16 of 16 chains once the tie-offs were removed. The remaining hold buffers sit on functional paths (1,273 D pins
+  and about 880 SRAM inputs before repair). Setup moved from -25.3 to -28.1 ps, and ``repair_design`` added 485
+  buffers instead of 86, since SI pins now hang on their feeders' nets and the chain ends are chosen by arrival, not
+  by distance to the scan ports.
+
+Both changes are in the clock stage, and the core width and height are now fixed at the frozen outline in
+``flow/harq_rx/setup.tcl``, so that a later synthesis does not size the core again.
+
+Post-freeze RTL through global route
+------------------------------------
+
+The two post-freeze RTL changes (the ``feed_no_slot`` fix and the flop naming step of synthesis) and the clock stage
+changes were built at c3933cc (``make build/harq_rx/5_global.odb``, 2 threads):
+
+.. code-block:: text
+
+   synthesis: 97,061 cells
+   place: cells 102192, utilization_pct 55.27, slvt_share_pct 16.81, setup_slack_core_clk_ps -107.4
+   scan reorder: 16 chains of 1245 to 1271 flops, SI length 175621 um before and 92809 um after,
+                 links with a later clock than their feeder by over 5 ps 2423 before and 147 after
+   [INFO RSZ-0046] Found 2537 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4986 hold buffers.
+   cts: slow  core_clk  setup        0.0         0.0        0
+   cts: fast  core_clk  hold        -0.2        -0.3        2
+   cts: cells 109157, utilization_pct 57.16, slvt_share_pct 17.66
+
+The placed worst path runs from ``u_controller.slot_state[2][2]_reg`` to ``refused_base[0][1]_reg``, through the
+allocation that the ``feed_no_slot`` fix widened (-107.4 ps against -52.3 ps on the frozen RTL). Repair in the clock
+stage met it.

@@ -7,46 +7,49 @@ packet when its group has one hole, and otherwise asks the sender for it with a 
 once on 128-bit AXI4-Stream, as received (`tid` 0), as recovered or as a loss marker (`tid` 1). It is built flat in
 ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (`func` and `shift`).
 
-![harq_rx after the clock trees](runs/harq_rx_cts.png)
+![harq_rx after detailed routing](runs/harq_rx_route.png)
 
-**Status: not signed off.** The RTL is frozen (`runs/freeze.rst`). It passes its twelve bench runs, coverage and both
-mutant bars, and the flow runs through global placement in CI, where the early sign-off and the floorplan check pass.
-Placed setup slack on `core_clk` is -52.3 ps, within the -59 ps bar for that stage. The first full pass of the back
-end (`runs/backend-01.rst`) has built the clock trees and routed the design globally without overflow. Its detailed
-route left 69,989 violations after two iterations (about 41 GB and 52 and 89 minutes), mostly shorts and end-of-line
-rules on M2 to M4, and was stopped in its third, so there is no routed database, GDS or extracted timing yet. The
-whole sign-off configuration has run once on the clock-tree database (`runs/signoff-00.rst`), where every check that
-needs no wires reached its verdict and only the `rtl` check failed, by register names. Every open item is listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (`runs/freeze.rst`), with two changes since, each with its reason: the
+fix of the failing bench test `feed_no_slot` and the flop naming step of synthesis that the `rtl` check asked for. The
+first full pass has taken the frozen RTL to a routed database, GDS and views (`runs/backend-02.rst`), and `make
+signoff` has run to its verdict on it in both modes (`runs/signoff-01.rst`): SIGNOFF FAIL, with 20 checks passed,
+`rtl` open, and `routing`, `drc`, `lvs`, `slack`, `clocks`, `electrical` and `ir` failed. The detailed route stopped
+after two iterations with 69,989 violations in two bands along the parity row's edges, and most of the other misses
+follow from them. Static IR drop (38% at the sequence table's SRAMs) is a miss of its own. The post-freeze RTL, with
+the scan chains ordered by clock arrival after the trees and hold repaired without a margin of its own, has 109,157
+cells after the clock stage (119,145 on the frozen RTL), meets setup there, and routes globally without overflow; its
+detailed route is the next run. Every open item is listed in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, function-04 |
-| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst) | `make latency` at 8173f11 |
-| Bench runs on RTL | all pass | 12 of 12 | function-04 |
-| Line and branch coverage | at least 90% | pass | function-04 |
-| Mutants caught, all modules and control | 85% and 70% | 90% and 70% (27 of 30, 14 of 20) | function-04 |
-| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,082 (89,634 logic cells, 20,256 registers) | signoff-00 `size` |
-| Placed cells | plan: about 50,000 | 101,831 and 7,334 taps (119,145 after the clock trees and hold repair) | place-g, backend-01 |
-| Starting utilization, 3:2 outline | 53% | 53.2% at the floorplan, 55.15% placed | place-g |
-| Core outline at RTL freeze | 3:2 | 283.01 x 187.92 um, 53,184 um2 (die 287.33 x 192.24 um, 55,237 um2) | place-g |
-| SLVT share | at most 28% | 17.31% placed, 16.61% after the clock trees | place-g, backend-01 |
-| Setup slack at SS, placed, `core_clk` | at least -59 ps at this stage | -52.3 ps (-26.6 ps in the clean-clone CI run) | place-g, ci-1bd56eb |
-| Setup slack at SS, placed, `ctrl_clk` and `rx_fclk` | at least -59 ps at this stage | +550.7 ps and +498.1 ps | place-g |
-| Setup and hold after the clock trees, `core_clk` | 0 ps | -26.0 ps at SS, hold -48.1 ps at FF (open) | backend-01 |
-| Routing, signals on M1 to M7 | no overflow, no violation | global route 0 overflow; detailed route 69,989 violations after two iterations, stopped (open) | backend-01 |
+| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-01 |
+| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst); `make latency` passes | 8173f11, signoff-01 |
+| Bench runs on RTL | all pass | 12 of 12 | signoff-01, function-05 |
+| Line and branch coverage | at least 90% | pass | signoff-01, function-05 |
+| Mutants caught, all modules and control | 85% and 70% | pass | signoff-01, function-05 |
+| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,082 frozen, 97,061 post-freeze | signoff-01 `size`, place-h |
+| Placed cells | plan: about 50,000 | 101,831 and 7,334 taps frozen (119,113 routed); 102,192 post-freeze (109,157 after the clock stage) | place-g, route-03, place-h, cts-05 |
+| Starting utilization, 3:2 outline | 53% | 53.2% at the floorplan, 55.15% placed, 58.50% routed | place-g, signoff-01 |
+| Core outline at RTL freeze | 3:2 | 283.01 x 187.92 um, 53,184 um2 (die 287.33 x 192.24 um, 55,237 um2) | place-g, signoff-01 `goals` |
+| SLVT share | at most 28% | 16.62% routed | signoff-01 |
+| Setup slack at SS, `core_clk`, placed | at least -59 ps at this stage | -52.3 ps frozen, -107.4 ps post-freeze | place-g, place-h |
+| Setup and hold after the clock stage, `core_clk` | 0 ps | frozen -26.0 ps SS, hold -48.1 ps FF; post-freeze 0.0 ps SS, hold -0.2 ps FF | backend-01, cts-05 |
+| Setup and hold, routed and extracted, both modes | 0 ps | setup -222.96 ps SS, hold -38.48 ps FF (open) | signoff-01 |
+| Routing, signals on M1 to M7 | no overflow, no violation | global route 0 overflow; detailed route 69,989 violations after two iterations (open) | route-03, route-04 |
+| DRC and LVS | clean | 2,486 DRC markers, 1,508 LVS shorts (open) | signoff-01 |
 | Scan chains | 16, one clock domain each, within 10% | 16, 1,245 to 1,269 flops; `ctrl_clk` flops share chains with `core_clk` (open) | place-g |
-| Scan flush | every chain | 16 of 16 chains of 1,245 to 1,269 flops (20,256 flops, 134 s), on the clock-tree database after the ECO stage removes the `scan_out` tie-offs | `make scan-flush`, signoff-00 probe |
-| `core_clk` skew and insertion | 80 ps, 350 ps | 119.8 ps and 417.8 ps at SS (open) | backend-01 |
-| `ctrl_clk` insertion against `core_clk` | within 30 ps | 2.7 ps at SS, 8.3 ps at FF | backend-01 |
-| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 156.0, 24.7, 24.7 ps at SS | backend-01 |
-| Static IR drop | at most 3% per rail | not measured (needs the routed database) | `signoff` ir |
-| Feedthrough | exactly two `core_clk` stages | 272 of 272 bits, on the clock-tree database | `make feedthrough-check`, signoff-00 probe |
-| Four-state reset simulation | no control output unknown | 48 of 48 control bits known in all 1,000 cycles, on the RTL and on the clock-tree netlist | `make xcheck`, signoff-00 probe |
+| Scan flush | every chain | 16 of 16 chains (20,256 flops, 1,397 shift cycles, 126 s) on the routed database | signoff-01 |
+| `core_clk` skew and insertion | 80 ps, 350 ps | 109.1 ps and 384.9 ps at SS, 87.5 ps and 282.1 ps at FF, routed (open) | signoff-01 |
+| `ctrl_clk` insertion against `core_clk` | within 30 ps | 1.4 ps at SS, 11.6 ps at FF, routed | signoff-01 |
+| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 140.0, 26.3 (lane 2, open), 26.3 ps at SS; 96.3, 23.9, 23.9 ps at FF, routed | signoff-01 |
+| Static IR drop | at most 3% per rail | 38.19% VDD, 31.28% VSS (open) | signoff-01 `ir` |
+| Feedthrough | exactly two `core_clk` stages | 272 of 272 bits, routed | signoff-01 |
+| Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist, 1,000 cycles | signoff-01 |
 
-The figures come from the runs named, recorded in `runs/runs.rst`. Clock figures after the tree use placement
-parasitics. Figures that rest on the kit's typical-only SRAM views are estimates. The plan estimated about 50,000
+The figures come from the runs named, recorded in `runs/runs.rst`. Clock figures of the clock stage use placement
+parasitics, and routed ones use the extracted layout. Figures that rest on the kit's typical-only SRAM views are estimates. The plan estimated about 50,000
 cells. The first synthesis gave about twice that, so the planned size is corrected and `SLOTS` stays at 16 (see
 `runs/synth-01.rst`).
 
