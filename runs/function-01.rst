@@ -89,3 +89,14 @@ most every four cycles; the stale flag (97) still pulses often enough to release
 are never used at line rate; and single-slot cases of the unrecoverable match (102), the released-slot skip (111)
 and the hole-count read (25) have no case yet. The sharpened cases also found a controller fault, listed as
 ``feed_no_slot`` in ``signoff/pending``: a recovered packet fed into a group that has no slot yet is dropped.
+
+Post-freeze run
+---------------
+
+After the ``feed_no_slot`` fix (30582f4) and with ``recovery_2d``'s new ``feedback_without_slot`` phase, the CI of
+ae6a36f on a clean clone (function-05) passed its twelve bench runs, coverage at 97.5% of lines and 96.0% of
+branches, and both mutant bars: 27 of 30 mutants of all modules (90%) and 14 of 20 of the control (70%). The
+survivors are the same kinds as before: the parity banks' write-back buffer (9, 12, 101), a slot hole index (25), the
+operation room count (91), the flight table's end (96), a stale mark (97), the unrecoverable match (102) and the
+clear skip (111). The control bar is met with no margin. The run's placement gave -122.3 ps on ``core_clk``, against
+-107.4 ps for the same RTL built with one synthesis thread (place-h). The two syntheses differ by 79 cells.

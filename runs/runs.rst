@@ -268,3 +268,13 @@ are recorded in :doc:`freeze`.
      - not run
      - 16,357 um2
      - :doc:`backend-02`
+   * - function-05
+     - ae6a36f
+     - CI on a clean clone: bench, coverage (97.5%, 96.0%), mutants (90%, 70%), global placement
+     - -122.3 ps
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - :doc:`function-01`

@@ -27,14 +27,14 @@ detailed route is the next run. Every open item is listed in `signoff/pending`.
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-01 |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst); `make latency` passes | 8173f11, signoff-01 |
 | Bench runs on RTL | all pass | 12 of 12 | signoff-01, function-05 |
-| Line and branch coverage | at least 90% | pass | signoff-01, function-05 |
-| Mutants caught, all modules and control | 85% and 70% | pass | signoff-01, function-05 |
+| Line and branch coverage | at least 90% | 97.5% lines, 96.0% branches | function-05 |
+| Mutants caught, all modules and control | 85% and 70% | 90% and 70% (27 of 30, 14 of 20) | function-05 |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,082 frozen, 97,061 post-freeze | signoff-01 `size`, place-h |
 | Placed cells | plan: about 50,000 | 101,831 and 7,334 taps frozen (119,113 routed); 102,192 post-freeze (109,157 after the clock stage) | place-g, route-03, place-h, cts-05 |
 | Starting utilization, 3:2 outline | 53% | 53.2% at the floorplan, 55.15% placed, 58.50% routed | place-g, signoff-01 |
 | Core outline at RTL freeze | 3:2 | 283.01 x 187.92 um, 53,184 um2 (die 287.33 x 192.24 um, 55,237 um2) | place-g, signoff-01 `goals` |
 | SLVT share | at most 28% | 16.62% routed | signoff-01 |
-| Setup slack at SS, `core_clk`, placed | at least -59 ps at this stage | -52.3 ps frozen, -107.4 ps post-freeze | place-g, place-h |
+| Setup slack at SS, `core_clk`, placed | at least -59 ps at this stage | -52.3 ps frozen; post-freeze -107.4 ps (-122.3 ps in the clean-clone CI run) | place-g, place-h, function-05 |
 | Setup and hold after the clock stage, `core_clk` | 0 ps | frozen -26.0 ps SS, hold -48.1 ps FF; post-freeze 0.0 ps SS, hold -0.2 ps FF | backend-01, cts-05 |
 | Setup and hold, routed and extracted, both modes | 0 ps | setup -222.96 ps SS, hold -38.48 ps FF (open) | signoff-01 |
 | Routing, signals on M1 to M7 | no overflow, no violation | global route 0 overflow; detailed route 69,989 violations after two iterations (open) | route-03, route-04 |
