@@ -278,3 +278,13 @@ are recorded in :doc:`freeze`.
      - not run
      - not recorded
      - :doc:`function-01`
+   * - ir-01
+     - fa671dd (copies of route-03's databases)
+     - power grid diagnosis
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`ir-01`
