@@ -114,3 +114,42 @@ changes were built at c3933cc (``make build/harq_rx/5_global.odb``, 2 threads):
 The placed worst path runs from ``u_controller.slot_state[2][2]_reg`` to ``refused_base[0][1]_reg``, through the
 allocation that the ``feed_no_slot`` fix widened (-107.4 ps against -52.3 ps on the frozen RTL). Repair in the clock
 stage met it.
+
+Post-freeze RTL through detailed routing
+----------------------------------------
+
+The post-freeze global route then went through the same detailed route alone on the machine (``make route
+THREADS=14 ROUTE_END_ITERATION=1``), the ECO stage without timing, the final database and the views:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 111879.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 49007.       (iteration 1)
+   [INFO DRT-0267] cpu time = 19:14:34, elapsed time = 01:27:31, memory = 3968.16 (MB), peak = 40380.15 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   final: slow  core_clk  setup     -153.6    -16287.7      418
+   final: fast  core_clk  hold       -54.6     -7557.5      629
+   final: slow  rx_fclk   hold        -2.8        -5.5        2
+   final: fast  ctrl_clk  hold        -2.9        -5.2        4
+   cells 109125, fill_cells 720252, cell_area_um2 16140.9, utilization_pct 56.76
+
+Against the frozen RTL's route, violations after two iterations fell from 69,989 to 49,007 and wire length from
+1,415,646 to 1,321,852 um (M6 217 to 181 mm, M7 67 to 40 mm), and the worst setup from -223.0 to -153.6 ps. Hold at
+FF is worse (-54.6 ps at 629 endpoints against -38.5 ps at 218), since the clock stage no longer repairs with a
+margin and the ECO stage did not repair timing. The violations keep the same two bands along the parity row's edges
+(``runs/harq_rx_route_post_freeze.png``), with up to 2,953 in one 20 um square:
+
+.. code-block:: text
+
+   y \ x     0    20    40    60    80   100   120   140   160   180   200   220   240   260   280
+   180       7    33    44    16    26    51    65    52    75    16     2     0     0     0     0
+   160      80   204    76    74   102   169   134    83    82    48    45     2     0     0     0
+   140      73   160   559  1243   800   408  1477   424   841   675   321   106   234    13     1
+   120      47   120   137   199    50    45   279    34   250    72   153    91   183    42     0
+   100     127   409    82   355    14    57   289     2   365     4    93    91   111    32     0
+    80       0    16    15   191     1    57   190     4   346     5   133   275   141   236    31
+    60      60   219    86    89    10    41    97     2   159     3    50   177   348    91     7
+    40     173   781   329   101   450   588  1830   690  2448   678   644  1815  2953   124    36
+    20      87   598   321   211   233   114   310   291   406    93    61  1231   783   113    11
+     0       0    11    28    92    44    35   114    63    49    27     8     0     0     0     0
+

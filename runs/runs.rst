@@ -288,3 +288,13 @@ are recorded in :doc:`freeze`.
      -
      -
      - :doc:`ir-01`
+   * - route-05
+     - c3933cc (post-freeze)
+     - detailed route (iterations 0 and 1), ECO without timing, final database, GDS, views
+     - -153.6 ps (extracted)
+     - -16,287.7 ps
+     - -54.6 ps (FF)
+     - 0 (global)
+     - 49,007 (router)
+     - 16,141 um2
+     - :doc:`backend-02`

@@ -17,8 +17,9 @@ signoff` has run to its verdict on it in both modes (`runs/signoff-01.rst`): SIG
 after two iterations with 69,989 violations in two bands along the parity row's edges, and most of the other misses
 follow from them. Static IR drop (38% at the sequence table's SRAMs) is a miss of its own. The post-freeze RTL, with
 the scan chains ordered by clock arrival after the trees and hold repaired without a margin of its own, has 109,157
-cells after the clock stage (119,145 on the frozen RTL), meets setup there, and routes globally without overflow; its
-detailed route is the next run. Every open item is listed in `signoff/pending`.
+cells after the clock stage (119,145 on the frozen RTL) and meets setup there. Its detailed route left 49,007
+violations after the same two iterations, in the same two bands, with setup at -153.6 ps (route-05). Every open item
+is listed in `signoff/pending`.
 
 ## Targets
 
@@ -37,7 +38,7 @@ detailed route is the next run. Every open item is listed in `signoff/pending`.
 | Setup slack at SS, `core_clk`, placed | at least -59 ps at this stage | -52.3 ps frozen; post-freeze -107.4 ps (-122.3 ps in the clean-clone CI run) | place-g, place-h, function-05 |
 | Setup and hold after the clock stage, `core_clk` | 0 ps | frozen -26.0 ps SS, hold -48.1 ps FF; post-freeze 0.0 ps SS, hold -0.2 ps FF | backend-01, cts-05 |
 | Setup and hold, routed and extracted, both modes | 0 ps | setup -222.96 ps SS, hold -38.48 ps FF (open) | signoff-01 |
-| Routing, signals on M1 to M7 | no overflow, no violation | global route 0 overflow; detailed route 69,989 violations after two iterations (open) | route-03, route-04 |
+| Routing, signals on M1 to M7 | no overflow, no violation | global route 0 overflow; detailed route after two iterations 69,989 violations frozen, 49,007 post-freeze (open) | route-03, route-04, route-05 |
 | DRC and LVS | clean | 2,486 DRC markers, 1,508 LVS shorts (open) | signoff-01 |
 | Scan chains | 16, one clock domain each, within 10% | 16, 1,245 to 1,269 flops; `ctrl_clk` flops share chains with `core_clk` (open) | place-g |
 | Scan flush | every chain | 16 of 16 chains (20,256 flops, 1,397 shift cycles, 126 s) on the routed database | signoff-01 |
