@@ -153,3 +153,15 @@ margin and the ECO stage did not repair timing. The violations keep the same two
     20      87   598   321   211   233   114   310   291   406    93    61  1231   783   113    11
      0       0    11    28    92    44    35   114    63    49    27     8     0     0     0     0
 
+This layout carries a netlist fault of the chain order. Its sign-off (:doc:`signoff-02`) failed ``equiv`` with
+``2 of 20259 registers' next states differ from the synthesised netlist: cfg[203]_reg, nack_data[59]_reg``, and the
+gate-level runs sent NACKs with SSRC bit 27 wrong. The chain order moved the scan_out end of a chain by reconnecting
+the input of the first buffer after the old last flop. Where repair had put that buffer on the flop's functional
+net as well (``wire4470`` after ``cfg[203]_reg``, and the end of the chain after ``nack_data[63]_reg``), the flop's
+functional loads were moved with it to the new last flop. ``flow/harq_rx/scan_reorder.tcl`` now moves the
+``scan_out`` port itself and leaves every buffer input in place. Run again on the post-freeze placement, the clock
+stage with the fix gave 109,108 cells, -0.2 ps setup at SS and -0.2 ps hold at FF, and sign-off's ``equiv`` on its
+database, after the ECO stage's removal of the ``scan_out`` tie-offs, passed 6 of 6 items (the same check on the
+faulty clock-tree database found the two registers). The routed figures above are those of the faulty netlist, and
+the fix has not yet been through routing.
+

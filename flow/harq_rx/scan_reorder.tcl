@@ -1,8 +1,8 @@
 # Scan chain order by clock arrival
 
 # Trace a chain from its scan_out port back to its scan_in port
-# Returns the flops in shift order, the net that feeds the first SI, the pin or port that the last QN feeds, and
-# the buffers passed on the way.
+# Returns the flops in shift order, the net that feeds the first SI, the scan_out port, and the buffers passed on
+# the way.
 proc scan_reorder_trace {block index} {
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
@@ -36,9 +36,6 @@ proc scan_reorder_trace {block index} {
     } elseif {[string match BUF* $master]} {
       lappend buffers $inst
       set sink [$inst findITerm A]
-      if {[llength $flops] == 0} {
-        set exit $sink
-      }
     } else {
       error "scan reorder: chain $index passes $master [$inst getName], which is neither a scan flop nor a buffer"
     }
@@ -237,6 +234,9 @@ proc scan_reorder {chains sync_first sync_last bin} {
       $pin connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+    # Move the port itself to the new last flop
+    # A buffer between the old last flop and the port may also drive that flop's functional loads, so its input stays
+    # where it is, and the buffers that fed only the port are removed below.
     $exit disconnect
     $exit connect $previous
 
