@@ -298,3 +298,13 @@ are recorded in :doc:`freeze`.
      - 49,007 (router)
      - 16,141 um2
      - :doc:`backend-02`
+   * - signoff-02
+     - 3cf6146 (post-freeze, route-05)
+     - whole sign-off on the routed database, both modes
+     - -153.59 ps
+     - -16,320 ps
+     - -54.58 ps (FF)
+     - 0 (global)
+     - 49,007 (router)
+     - 16,141 um2
+     - :doc:`signoff-02`

@@ -18,8 +18,10 @@ after two iterations with 69,989 violations in two bands along the parity row's 
 follow from them. Static IR drop (38% at the sequence table's SRAMs) is a miss of its own. The post-freeze RTL, with
 the scan chains ordered by clock arrival after the trees and hold repaired without a margin of its own, has 109,157
 cells after the clock stage (119,145 on the frozen RTL) and meets setup there. Its detailed route left 49,007
-violations after the same two iterations, in the same two bands, with setup at -153.6 ps (route-05). Every open item
-is listed in `signoff/pending`.
+violations after the same two iterations, in the same two bands, with setup at -153.6 ps (route-05), and its
+sign-off (`runs/signoff-02.rst`) found a netlist fault of the chain order at two chain ends (`equiv` and `gatesim`
+failed), which `flow/harq_rx/scan_reorder.tcl` now avoids; the fixed flow passes `equiv` at the clock stage but has
+not been routed yet. Every open item is listed in `signoff/pending`.
 
 ## Targets
 
@@ -37,15 +39,15 @@ is listed in `signoff/pending`.
 | SLVT share | at most 28% | 16.62% routed | signoff-01 |
 | Setup slack at SS, `core_clk`, placed | at least -59 ps at this stage | -52.3 ps frozen; post-freeze -107.4 ps (-122.3 ps in the clean-clone CI run) | place-g, place-h, function-05 |
 | Setup and hold after the clock stage, `core_clk` | 0 ps | frozen -26.0 ps SS, hold -48.1 ps FF; post-freeze 0.0 ps SS, hold -0.2 ps FF | backend-01, cts-05 |
-| Setup and hold, routed and extracted, both modes | 0 ps | setup -222.96 ps SS, hold -38.48 ps FF (open) | signoff-01 |
+| Setup and hold, routed and extracted, both modes | 0 ps | frozen: setup -222.96 ps SS, hold -38.48 ps FF; post-freeze: setup -153.59 ps SS, hold -54.58 ps FF (open) | signoff-01, signoff-02 |
 | Routing, signals on M1 to M7 | no overflow, no violation | global route 0 overflow; detailed route after two iterations 69,989 violations frozen, 49,007 post-freeze (open) | route-03, route-04, route-05 |
-| DRC and LVS | clean | 2,486 DRC markers, 1,508 LVS shorts (open) | signoff-01 |
+| DRC and LVS | clean | frozen: 2,486 DRC markers, 1,508 LVS shorts; post-freeze: 1,222 LVS shorts (open) | signoff-01, signoff-02 |
 | Scan chains | 16, one clock domain each, within 10% | 16, 1,245 to 1,269 flops; `ctrl_clk` flops share chains with `core_clk` (open) | place-g |
 | Scan flush | every chain | 16 of 16 chains (20,256 flops, 1,397 shift cycles, 126 s) on the routed database | signoff-01 |
 | `core_clk` skew and insertion | 80 ps, 350 ps | 109.1 ps and 384.9 ps at SS, 87.5 ps and 282.1 ps at FF, routed (open) | signoff-01 |
 | `ctrl_clk` insertion against `core_clk` | within 30 ps | 1.4 ps at SS, 11.6 ps at FF, routed | signoff-01 |
 | `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 140.0, 26.3 (lane 2, open), 26.3 ps at SS; 96.3, 23.9, 23.9 ps at FF, routed | signoff-01 |
-| Static IR drop | at most 3% per rail | 38.19% VDD, 31.28% VSS (open) | signoff-01 `ir` |
+| Static IR drop | at most 3% per rail | 38.19% VDD, 31.28% VSS frozen; 38.37% and 31.21% post-freeze (open, cause in `runs/ir-01.rst`) | signoff-01, signoff-02 `ir` |
 | Feedthrough | exactly two `core_clk` stages | 272 of 272 bits, routed | signoff-01 |
 | Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist, 1,000 cycles | signoff-01 |
 
