@@ -101,7 +101,7 @@ changes were built at c3933cc (``make build/harq_rx/5_global.odb``, 2 threads):
 
 .. code-block:: text
 
-   synthesis: 97,061 cells
+   synthesis: 97,360 cells (a first synthesis of the same inputs gave 97,061)
    place: cells 102192, utilization_pct 55.27, slvt_share_pct 16.81, setup_slack_core_clk_ps -107.4
    scan reorder: 16 chains of 1245 to 1271 flops, SI length 175621 um before and 92809 um after,
                  links with a later clock than their feeder by over 5 ps 2423 before and 147 after

@@ -32,7 +32,7 @@ not been routed yet. Every open item is listed in `signoff/pending`.
 | Bench runs on RTL | all pass | 12 of 12 | signoff-01, function-05 |
 | Line and branch coverage | at least 90% | 97.5% lines, 96.0% branches | function-05 |
 | Mutants caught, all modules and control | 85% and 70% | 90% and 70% (27 of 30, 14 of 20) | function-05 |
-| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,082 frozen, 97,061 post-freeze | signoff-01 `size`, place-h |
+| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,082 frozen, 97,360 post-freeze | signoff-01 and signoff-02 `size` |
 | Placed cells | plan: about 50,000 | 101,831 and 7,334 taps frozen (119,113 routed); 102,192 post-freeze (109,157 after the clock stage) | place-g, route-03, place-h, cts-05 |
 | Starting utilization, 3:2 outline | 53% | 53.2% at the floorplan, 55.15% placed, 58.50% routed | place-g, signoff-01 |
 | Core outline at RTL freeze | 3:2 | 283.01 x 187.92 um, 53,184 um2 (die 287.33 x 192.24 um, 55,237 um2) | place-g, signoff-01 `goals` |
@@ -41,7 +41,7 @@ not been routed yet. Every open item is listed in `signoff/pending`.
 | Setup and hold after the clock stage, `core_clk` | 0 ps | frozen -26.0 ps SS, hold -48.1 ps FF; post-freeze 0.0 ps SS, hold -0.2 ps FF | backend-01, cts-05 |
 | Setup and hold, routed and extracted, both modes | 0 ps | frozen: setup -222.96 ps SS, hold -38.48 ps FF; post-freeze: setup -153.59 ps SS, hold -54.58 ps FF (open) | signoff-01, signoff-02 |
 | Routing, signals on M1 to M7 | no overflow, no violation | global route 0 overflow; detailed route after two iterations 69,989 violations frozen, 49,007 post-freeze (open) | route-03, route-04, route-05 |
-| DRC and LVS | clean | frozen: 2,486 DRC markers, 1,508 LVS shorts; post-freeze: 1,222 LVS shorts (open) | signoff-01, signoff-02 |
+| DRC and LVS | clean | frozen: 2,486 DRC markers, 1,508 LVS shorts; post-freeze: 1,536 and 1,222 (open) | signoff-01, signoff-02 |
 | Scan chains | 16, one clock domain each, within 10% | 16, 1,245 to 1,269 flops; `ctrl_clk` flops share chains with `core_clk` (open) | place-g |
 | Scan flush | every chain | 16 of 16 chains (20,256 flops, 1,397 shift cycles, 126 s) on the routed database | signoff-01 |
 | `core_clk` skew and insertion | 80 ps, 350 ps | 109.1 ps and 384.9 ps at SS, 87.5 ps and 282.1 ps at FF, routed (open) | signoff-01 |
