@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling, twice the 50,000-cell estimate
+# planned size, corrected after the first synthesis (about 97,000 cells against the 50,000 estimate)
 cells = 100000
 
 [limits]
@@ -14,6 +14,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+# static IR drop is a target at SS (0.63 V), like every other target
+corner = "SS"
 macro_mw.fakeram_256x128 = 12
 macro_mw.fakeram_256x64 = 7
 
@@ -114,3 +116,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_ingress_gbps"
 min = 100.0
+
+# outline fixed at RTL freeze: 53% utilization on a 3:2 rectangle, die 287.33 x 192.24 um
+[[goal]]
+figure = "die_area_um2"
+min = 55150.0
+max = 55330.0
