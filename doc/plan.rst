@@ -393,14 +393,19 @@ Scan
 ----
 
 The block uses full scan with clock gating. The project's own script swaps every flop for an ``SDFH`` scan flop and
-stitches 16 chains by location, each within one clock domain, so no lockup latch is needed. Chains are allotted to the
-domains in proportion to their flops, and chain lengths within a domain are balanced within 10%. Because ``SDFH`` has
-only an inverted output, a chain inverts at every flop, and the stitched netlist records each chain's length and
-inversion. A scan shift simulation flushes every chain.
+stitches 16 chains by location. ``rx_fclk`` flops have chains of their own. The 327 ``ctrl_clk`` flops are too few for
+a chain within 10% of the others (about 1,260 flops), so they share a chain with ``core_clk`` flops. In that chain they
+form one segment at the head, followed by a lockup latch (``DLLx1``, open while ``ctrl_clk`` is low) clocked by
+``ctrl_clk``. The latch passes the segment's last bit half a shift period after the ``ctrl_clk`` edge, so the step to
+the first ``core_clk`` flop holds for any skew between the two clock pins up to 5 ns in shift. Chain lengths are
+balanced within 10%. Because ``SDFH`` has only an inverted output, a chain inverts at every flop.
 
-With about 10,000 flops (*estimate*), a chain holds about 625 flops and a load takes 6.3 us at 100 MHz. The ``ctrl_clk``
-domain holds only about 300 flops, so its single chain is about half the length of the others, and the longest chain
-sets the shift time.
+After the clock trees the chains are ordered again by clock arrival, each within its own flops, and the ``ctrl_clk``
+segment is ordered on its own ahead of its latch, so it stays whole. The floorplan check traces every chain and fails
+when a shared chain is not one segment of the group's first clock, the latch and then the other clock. A scan shift
+simulation flushes every chain through the latch.
+
+With about 20,000 flops, a chain holds about 1,260 flops and a load takes 12.7 us at 100 MHz.
 
 Limits and checks
 -----------------

@@ -86,7 +86,7 @@ def setting(settings, name, kind=str):
     return kind(value)
 
 
-def read_facts(odb):
+def read_facts(odb, settings):
     """Run OpenROAD on the database and read its facts."""
     if not odb.is_file():
         raise CheckError(f"{odb} is missing")
@@ -94,7 +94,8 @@ def read_facts(odb):
         raise CheckError(f"{FACTS_SCRIPT} is missing")
     with tempfile.TemporaryDirectory() as folder:
         out = pathlib.Path(folder) / "facts.json"
-        env = dict(os.environ, FLOORPLAN_ODB=str(odb), FLOORPLAN_FACTS=str(out))
+        env = dict(os.environ, FLOORPLAN_ODB=str(odb), FLOORPLAN_FACTS=str(out),
+                   SCAN_LOCKUP_MASTER=setting(settings, "scan_lockup_master"))
         try:
             run = subprocess.run(["openroad", "-no_init", "-exit", str(FACTS_SCRIPT)], env=env,
                                  capture_output=True, text=True, timeout=TIMEOUT_S)
@@ -347,6 +348,22 @@ class Checker:
         ends = [c["index"] for c in stitched if fnmatch.fnmatchcase(plain(c["last"]), sync_first)]
         self.item("floorplan_scan_ends", not ends, f"chains ending on a synchronizer's first stage: {ends}")
 
+        # A chain shared by two clocks holds the group's first clock as one segment at its head, then a lockup latch
+        broken = []
+        for chain in stitched:
+            runs = [run.rsplit(":", 1)[0] for run in chain["runs"]]
+            group = next((g for g in groups if set(chain["clocks"]) <= set(g)), None)
+            if len(chain["clocks"]) == 1:
+                good = runs == chain["clocks"]
+            else:
+                good = (group is not None and len(runs) == 3 and runs[0] == group[0] and runs[1] == "lockup"
+                        and runs[2] != group[0] and runs[2] != "lockup")
+            if not good:
+                broken.append(f"{chain['index']} ({' '.join(chain['runs'])})")
+        shared = [f"{c['index']} ({' '.join(c['runs'])})" for c in stitched if len(c["clocks"]) > 1]
+        self.item("floorplan_scan_segments", not broken,
+                  f"chains out of order: {broken}; shared chains: {shared}")
+
 
 def middle_x(core):
     return (core[0] + core[2]) / 2
@@ -363,7 +380,7 @@ def main():
             raise CheckError(f"{arguments.config} is missing")
         settings = read_settings(arguments.config)
         print(f"check_floorplan: reading {arguments.odb}", flush=True)
-        facts = read_facts(arguments.odb)
+        facts = read_facts(arguments.odb, settings)
         checker = Checker(settings, facts)
         checker.utilization()
         checker.channels(checker.macros())

@@ -198,10 +198,11 @@ foreach net [$block getNets] {
 }
 dict set facts routed [json::write object {*}[dict map {key count} $routed {set count}]]
 
-# Next stop of a scan chain behind a net, through buffers and inverters
+# Next stop of a scan chain behind a net, through buffers, inverters and lockup latches
 proc chain_successor {net} {
   set queue [list $net]
   set seen {}
+  set latches 0
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
     if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
@@ -210,17 +211,21 @@ proc chain_successor {net} {
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        return [list flop [$iterm getInst]]
+        return [list flop [$iterm getInst] $latches]
       }
     }
     foreach port [$net getBTerms] {
       if {[string match scan_out* [$port getName]]} {
-        return [list port [$port getName]]
+        return [list port [$port getName] $latches]
       }
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && $master eq $::env(SCAN_LOCKUP_MASTER)} {
+        incr latches
+        lappend queue [[$inst findITerm Q] getNet]
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend queue [$output getNet]
@@ -243,8 +248,20 @@ foreach bterm [$block getBTerms] {
   set clocks {}
   set ends ""
   set net [$bterm getNet]
+  # Record the chain as runs of one clock, with a lockup latch as its own run
+  set runs {}
+  set run_clock ""
+  set run_length 0
   for {set step 0} {$step < 100000} {incr step} {
-    lassign [chain_successor $net] kind object
+    lassign [chain_successor $net] kind object latches
+    for {set latch 0} {$latch < $latches} {incr latch} {
+      if {$run_length > 0} {
+        lappend runs [json::write string "$run_clock:$run_length"]
+      }
+      lappend runs [json::write string "lockup:1"]
+      set run_clock ""
+      set run_length 0
+    }
     if {$kind ne "flop"} {
       if {$kind eq "port"} {
         set ends $object
@@ -252,8 +269,18 @@ foreach bterm [$block getBTerms] {
       break
     }
     lappend flops [$object getName]
-    lappend clocks [clock_port [$object findITerm CLK]]
+    set clock [clock_port [$object findITerm CLK]]
+    lappend clocks $clock
+    if {$clock ne $run_clock && $run_length > 0} {
+      lappend runs [json::write string "$run_clock:$run_length"]
+      set run_length 0
+    }
+    set run_clock $clock
+    incr run_length
     set net [[$object findITerm QN] getNet]
+  }
+  if {$run_length > 0} {
+    lappend runs [json::write string "$run_clock:$run_length"]
   }
   incr chained [llength $flops]
   lappend chains [json::write object \
@@ -261,6 +288,7 @@ foreach bterm [$block getBTerms] {
     ends [json::write string $ends] \
     length [llength $flops] \
     last [json::write string [lindex $flops end]] \
+    runs [json::write array {*}$runs] \
     clocks [string_array [lsort -unique $clocks]]]
 }
 set scan_flops 0

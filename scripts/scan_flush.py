@@ -17,6 +17,7 @@ SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+LOCKUP = re.compile(r"^DLLx\d+_ASAP7_75t_(R|L|SL)$")
 SRAM_WARNING = re.compile(r"^warning: ce_in=1, we_in is [01xz], addr_in = [0-9a-fA-FxXzZ]+ in fakeram_\w+$")
 CLOCK_TO_OUTPUT_NS = 0.01
 TOKEN = re.compile(r"""\s+|//[^\n]*|/\*.*?\*/
@@ -305,6 +306,7 @@ def trace_chain(netlist, drivers, index):
     flops = []
     buffers = 0
     inverters = 0
+    lockups = 0
     seen = set()
     while True:
         if net in seen:
@@ -334,6 +336,9 @@ def trace_chain(netlist, drivers, index):
         elif INVERTER.match(master):
             inverters += 1
             net = pins.get("A")
+        elif LOCKUP.match(master) and pin == "Q":
+            lockups += 1
+            net = pins.get("D")
         else:
             return None, f"is driven by {master} {name} pin {pin}, after {len(flops)} flops"
         if net is None:
@@ -341,7 +346,7 @@ def trace_chain(netlist, drivers, index):
         if net.startswith("'"):
             return None, f"is tied to {net[1:]} at {name}, after {len(flops)} flops"
     flops.reverse()
-    return {"flops": flops, "buffers": buffers, "inverters": inverters,
+    return {"flops": flops, "buffers": buffers, "inverters": inverters, "lockups": lockups,
             "inverting": (len(flops) + inverters) % 2 == 1}, None
 
 
@@ -501,6 +506,7 @@ def main():
                 problems.append(f"flop {flop} is on chains {owner[flop]} and {index}")
             owner[flop] = index
         say(f"chain {index}: {len(chain['flops'])} flops, {chain['buffers']} buffers, {chain['inverters']} inverters, "
+            f"{chain['lockups']} lockup latches, "
             f"{'inverting' if chain['inverting'] else 'not inverting'}")
 
     # Every flop on a chain

@@ -96,6 +96,28 @@ proc scan_share {sizes chains} {
   return $best
 }
 
+# Hold the step from a segment's clock to the next clock with a latch open while the segment's clock is low
+# A link between two clocks that share an edge keeps only the hold uncertainty, whatever the skew between their pins.
+# The latch passes the segment's last bit half a shift period later, so the step holds for skew up to that.
+proc scan_lockup {index flop input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_lockup_master]
+  if {$master eq "NULL"} {
+    error "scan: no lockup latch $::scan_lockup_master"
+  }
+  set port [$block findBTerm [scan_flop_clock $flop]]
+  set clock [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  if {$clock eq "NULL"} {
+    error "scan: no clock net for the lockup latch after [$flop getName]"
+  }
+  set latch [odb::dbInst_create $block $master "scan_lockup_$index"]
+  [$latch findITerm CLK] connect $clock
+  [$latch findITerm D] connect $input
+  set output [odb::dbNet_create $block "scan_lockup_$index"]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
 # Stitch the chains by location, each within one group of clocks
 proc scan_stitch {chains balance groups sync_first sync_last} {
   set block [ord::get_db_block]
@@ -171,12 +193,20 @@ proc scan_stitch {chains balance groups sync_first sync_last} {
       lset stripes $part [linsert [lindex $stripes $part] end $entry]
       incr filled [llength $unit]
     }
+    # Keep the first clock's flops as one segment at the head of a shared chain, each clock south to north
     foreach stripe $stripes {
       set flops {}
-      foreach entry [lsort -integer -index 1 $stripe] {
+      set segment 0
+      foreach entry [lsort -integer -index 3 [lsort -integer -index 1 $stripe]] {
         lappend flops {*}[lindex $entry 2]
+        if {[lindex $entry 3] == 0} {
+          incr segment [llength [lindex $entry 2]]
+        }
       }
-      lappend plan [list $clock $flops]
+      if {$segment == [llength $flops]} {
+        set segment 0
+      }
+      lappend plan [list $clock $flops $segment]
     }
   }
 
@@ -197,7 +227,7 @@ proc scan_stitch {chains balance groups sync_first sync_last} {
   # Wire each chain from scan_in through SI and QN to scan_out
   set index 0
   foreach entry $plan {
-    lassign $entry clock flops
+    lassign $entry clock flops segment
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -208,12 +238,17 @@ proc scan_stitch {chains balance groups sync_first sync_last} {
       set previous [odb::dbNet_create $block "scan_in\[$index\]"]
       $scan_in connect $previous
     }
+    set position 0
     foreach inst $flops {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "[$inst getName]__chain"]
         [$inst findITerm QN] connect $previous
+      }
+      incr position
+      if {$position == $segment} {
+        set previous [scan_lockup $index $inst $previous]
       }
     }
 
@@ -231,7 +266,8 @@ proc scan_stitch {chains balance groups sync_first sync_last} {
       }
     }
     $scan_out connect $previous
-    step "scan: chain $index on $clock, [llength $flops] flops, ends on [[lindex $flops end] getName]"
+    set lockup [expr {$segment > 0 ? ", a lockup latch after its first $segment" : ""}]
+    step "scan: chain $index on $clock, [llength $flops] flops$lockup, ends on [[lindex $flops end] getName]"
     incr index
   }
 }

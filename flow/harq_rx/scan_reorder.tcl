@@ -1,8 +1,8 @@
 # Scan chain order by clock arrival
 
 # Trace a chain from its scan_out port back to its scan_in port
-# Returns the flops in shift order, the net that feeds the first SI, the scan_out port, and the buffers passed on
-# the way.
+# Returns the flops in shift order, the net that feeds the first SI, the scan_out port, the buffers passed on the
+# way, and the lockup latch with the number of flops ahead of it.
 proc scan_reorder_trace {block index} {
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
@@ -12,6 +12,8 @@ proc scan_reorder_trace {block index} {
   set exit $scan_out
   set flops {}
   set buffers {}
+  set latch ""
+  set behind 0
   set seen {}
   while {1} {
     if {[dict exists $seen [$net getName]]} {
@@ -36,6 +38,10 @@ proc scan_reorder_trace {block index} {
     } elseif {[string match BUF* $master]} {
       lappend buffers $inst
       set sink [$inst findITerm A]
+    } elseif {$master eq $::scan_lockup_master && $latch eq ""} {
+      set latch $inst
+      set behind [llength $flops]
+      set sink [$inst findITerm D]
     } else {
       error "scan reorder: chain $index passes $master [$inst getName], which is neither a scan flop nor a buffer"
     }
@@ -49,7 +55,8 @@ proc scan_reorder_trace {block index} {
   }
   set flops [lreverse $flops]
   set head [[[lindex $flops 0] findITerm SI] getNet]
-  return [list $flops $head $exit $buffers]
+  set segment [expr {$latch eq "" ? 0 : [llength $flops] - $behind}]
+  return [list $flops $head $exit $buffers $latch $segment]
 }
 
 # Cut a chain into units, a synchronizer's first stage and its second stage as one
@@ -196,9 +203,13 @@ proc scan_reorder {chains sync_first sync_last bin} {
   # Trace every chain and check its units before touching the netlist
   set traced {}
   for {set index 0} {$index < $chains} {incr index} {
-    lassign [scan_reorder_trace $block $index] flops head exit buffers
-    set units [scan_reorder_units $index $flops $sync_first $sync_last]
-    lappend traced [list $flops $head $exit $buffers $units]
+    lassign [scan_reorder_trace $block $index] flops head exit buffers latch segment
+    if {$latch ne "" && ($segment == 0 || $segment == [llength $flops])} {
+      error "scan reorder: chain $index has its lockup latch at an end"
+    }
+    set head_units [scan_reorder_units $index [lrange $flops 0 [expr {$segment - 1}]] $sync_first $sync_last]
+    set units [scan_reorder_units $index [lrange $flops $segment end] $sync_first $sync_last]
+    lappend traced [list $flops $head $exit $buffers $units $latch $segment $head_units]
   }
 
   # Late clock arrival at every flop
@@ -213,7 +224,7 @@ proc scan_reorder {chains sync_first sync_last bin} {
   # Rewire each chain in its new order
   set index 0
   foreach entry $traced {
-    lassign $entry flops head exit buffers units
+    lassign $entry flops head exit buffers units latch segment head_units
     lassign [scan_reorder_measure $flops $arrivals $tolerance] length inverted
     set length_before [expr {$length_before + $length}]
     incr inverted_before $inverted
@@ -225,15 +236,34 @@ proc scan_reorder {chains sync_first sync_last bin} {
     } else {
       set start [scan_reorder_centre [lindex $flops 0]]
     }
+    # Order the segment ahead of the lockup latch on its own, so that it stays whole at the chain's head
+    set segment_order {}
+    if {$latch ne ""} {
+      set segment_order [scan_reorder_plan $head_units $arrivals $bin $start]
+      set start [scan_reorder_centre $latch]
+    }
     set order [scan_reorder_plan $units $arrivals $bin $start]
 
     set previous $head
+    foreach inst $segment_order {
+      set pin [$inst findITerm SI]
+      $pin disconnect
+      $pin connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    if {$latch ne ""} {
+      set pin [$latch findITerm D]
+      $pin disconnect
+      $pin connect $previous
+      set previous [[$latch findITerm Q] getNet]
+    }
     foreach inst $order {
       set pin [$inst findITerm SI]
       $pin disconnect
       $pin connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+    set order [concat $segment_order $order]
     # Move the port itself to the new last flop
     # A buffer between the old last flop and the port may also drive that flop's functional loads, so its input stays
     # where it is, and the buffers that fed only the port are removed below.
@@ -241,12 +271,17 @@ proc scan_reorder {chains sync_first sync_last bin} {
     $exit connect $previous
 
     # Check the chain as wired against its old flops
-    lassign [scan_reorder_trace $block $index] rewired
+    lassign [scan_reorder_trace $block $index] rewired - - - rewired_latch rewired_segment
     scan_reorder_units $index $rewired $sync_first $sync_last
     set old_names [lsort [lmap inst $flops {$inst getName}]]
     set new_names [lsort [lmap inst $rewired {$inst getName}]]
     if {$old_names ne $new_names || [llength $rewired] != [llength $order]} {
       error "scan reorder: chain $index holds [llength $rewired] flops after the reorder, not its own [llength $flops]"
+    }
+    set old_segment [lsort [lmap inst [lrange $flops 0 [expr {$segment - 1}]] {$inst getName}]]
+    set new_segment [lsort [lmap inst [lrange $rewired 0 [expr {$rewired_segment - 1}]] {$inst getName}]]
+    if {$rewired_latch ne $latch || $old_segment ne $new_segment} {
+      error "scan reorder: chain $index lost its segment ahead of the lockup latch"
     }
     lassign [scan_reorder_measure $rewired $arrivals $tolerance] length inverted
     set length_after [expr {$length_after + $length}]

@@ -66,8 +66,10 @@ set m9_resistance 8.9e-3
 set scan_chains 16
 set scan_balance 0.10
 # ctrl_clk is phase-aligned to core_clk and runs at the same rate in shift, so its few flops share a chain with
-# core_clk flops; a group's clocks fill its chains in the order listed
+# core_clk flops. A group's clocks fill its chains in the order listed, the first clock's flops as one segment at the
+# head of a chain, followed by a lockup latch on that clock.
 set scan_groups {{ctrl_clk core_clk} {rx_fclk}}
+set scan_lockup_master DLLx1_ASAP7_75t_L
 set sync_first *sync_first*
 set sync_last *sync_last*
 
