@@ -23,7 +23,9 @@ set includes {}
 foreach folder [dict get $design inc] {
   lappend includes -I $folder
 }
-read_slang -D SYNTHESIS --threads $threads --keep-hierarchy --top $design_top {*}$includes {*}$files
+# Elaborate on one thread: with several, the order in which objects are created varies from run to run, and the
+# passes after flatten follow that order, so the netlist would not repeat
+read_slang -D SYNTHESIS --threads 1 --keep-hierarchy --top $design_top {*}$includes {*}$files
 setattr -unset init
 hierarchy -check -top $design_top
 

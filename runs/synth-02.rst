@@ -1,0 +1,40 @@
+Synthesis that repeats
+======================
+
+Two syntheses of the same inputs gave different netlists (97,061 and 97,140 cells on the post-freeze RTL, and 97,132
+and 97,402 in later runs). To find the step that diverges, a copy of ``flow/synth.tcl`` wrote the design as RTLIL and
+its statistics after elaboration, after flattening, after generic synthesis, after flop mapping and after ABC, and ran
+twice side by side on the same inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Elaboration
+     - After flatten
+     - Generic synthesis
+     - Netlist
+   * - a, b (``read_slang --threads 8``)
+     - same
+     - different (wire order)
+     - different (35,280 and 35,268 wires)
+     - 97,140 and 97,151 cells, different
+   * - c1, c2 (``read_slang --threads 1``)
+     - same
+     - same
+     - same
+     - 97,139 cells each, byte-identical ``1_synth.v``
+   * - d1, d2 (8 threads, design written and read back after elaboration)
+     - same
+     - different
+     - different
+     - 97,083 and others, different
+
+The elaborated design is the same in every run when written out, since the writer sorts it. Inside Yosys, though,
+objects carry the order in which the multithreaded elaborator created them, and ``flatten`` and the passes after it
+follow that order, so ``opt_merge`` and ABC see a different netlist from run to run. Writing the design out and reading
+it back did not remove the order. Elaborating on one thread did.
+
+Fix: ``flow/synth.tcl`` elaborates with ``read_slang --threads 1``. Elaboration takes a few seconds more, and a whole
+synthesis still takes about four minutes. The row ``synthesis_repeat`` is removed from ``signoff/pending``.
+Not checked: repeatability across machines or across Yosys versions.
