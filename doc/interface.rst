@@ -539,8 +539,8 @@ The two low address bits are ignored. Bits that a register does not define read 
    * - 0x014
      - ``RTT_INITIAL``
      - RW
-     - 0x00000535
-     - [19:0] RTT estimate after reset, in ticks (100 us)
+     - 0x00000200
+     - [19:0] RTT estimate after reset, in ticks (38.6 us)
    * - 0x018
      - ``RTT_FLOOR``
      - RW
@@ -559,7 +559,7 @@ The two low address bits are ignored. Bits that a register does not define read 
    * - 0x030 to 0x03C
      - ``MATRIX_LEVEL_0`` to ``_3``
      - RW
-     - 0x0404, 0x0A04, 0x0A0A, 0x1414
+     - 0x0404, 0x0A04, 0x0F04, 0x1404
      - [7:0] L and [15:8] D requested at that level
    * - 0x040
      - ``COMMAND``
@@ -734,7 +734,10 @@ one that ends well sets the head to its number plus one. Numbers behind that fir
 never requested or declared lost. A packet for one of them is accepted if it comes and its entry is free.
 
 At 100 Gb/s with 1,500-byte frames the window spans about 123 us. A loss whose deadlines reach beyond that leaves the
-window before its last request, and it is declared lost then (see `Losses`_).
+window before its last request, and it is declared lost then (see `Losses`_). With the reset values the first deadline
+is 1,024 ticks (77.1 us), so at full rate a loss is requested before the window passes it when the media frames are at
+least 60 words (945 bytes) long. With shorter frames at full rate you must lower ``RTT_INITIAL``, or losses are
+declared lost without a request. :doc:`plan` gives the longest round trip that retransmission serves at full rate.
 
 Forwarding and dropping
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -858,8 +861,8 @@ every column FEC packet of a matrix before the next matrix ends. In general a se
 group for L up to ``SLOTS``/4.
 
 A larger L, up to 20, is accepted. The row groups stay protected. Column groups of the new matrix that find every column
-slot taken are refused, counted in ``slots_refused``, and their losses are requested by NACK. Note that the reset values
-of ``MATRIX_LEVEL_2`` and ``MATRIX_LEVEL_3`` request L = 10 and L = 20, which are in this partly protected range.
+slot taken are refused, counted in ``slots_refused``, and their losses are requested by NACK. The reset values of every
+``MATRIX_LEVEL_n`` request L = 4, so out of reset the block asks the sender only for matrices that it fully protects.
 
 Requests and deadlines
 ~~~~~~~~~~~~~~~~~~~~~~

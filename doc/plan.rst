@@ -173,6 +173,12 @@ Main sizes and margins
      - 1,024 packets
      - Covers two matrices of the largest protected size (160 packets) and the request round trip at media rates. At
        100 Gb/s with 1,500-byte frames it spans about 123 us.
+   * - Round trip at full rate
+     - 40.6 us
+     - A loss is requested at most T + 17 ticks (T + 1.3 us) after the head passes it, and its retransmission must
+       arrive before the head passes 1,024 more numbers, 123.2 us at 100 Gb/s with 1,500-byte frames (94 words). With
+       ``rtt_factor`` 2 and the estimate at the round trip R, T is 2R, so 3R + 1.3 us must not exceed 123.2 us. The
+       reset ``RTT_INITIAL`` of 512 ticks (38.6 us) lies just below that R.
    * - Slots
      - ``SLOTS`` = 16
      - 8 row and 8 column slots, which protect every group of a matrix with L up to 4 and D up to 20

@@ -190,16 +190,18 @@ module axil_slave
       settings.media_ssrc <= '0;
       settings.retry_limit <= 4'd3;
       settings.rtt_factor <= 4'd2;
-      settings.rtt_initial <= 20'h00535;
+      // The first deadline, twice this (77 us), must end before a full-rate window of 1,500-byte frames has passed
+      settings.rtt_initial <= 20'h00200;
       settings.rtt_floor <= 20'h0000D;
       settings.loss_window <= 16'h0400;
       settings.loss_threshold_1 <= 16'd4;
       settings.loss_threshold_2 <= 16'd16;
       settings.loss_threshold_3 <= 16'd64;
+      // Every level asks for L = 4, the widest matrix whose column groups all find a slot
       settings.matrix_level_0 <= 16'h0404;
       settings.matrix_level_1 <= 16'h0A04;
-      settings.matrix_level_2 <= 16'h0A0A;
-      settings.matrix_level_3 <= 16'h1414;
+      settings.matrix_level_2 <= 16'h0F04;
+      settings.matrix_level_3 <= 16'h1404;
     end else if (state == WRITE_APPLY) begin
       case (write_address)
         ADDRESS_CONTROL: begin

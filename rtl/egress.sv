@@ -329,7 +329,9 @@ module egress
       m_axis_tkeep <= recovered_head.keep;
       m_axis_tlast <= recovered_head.last;
       m_axis_tid <= 1'b1;
-      m_axis_tuser <= {recovered_head.err, recovered_head.lost, recovered_head.recovered, recovered_head.seq};
+      // The recovered buffer holds only recovered beats, so its lost and recovered flags are constants. Taking the
+      // constants here leaves no constant flag flop for synthesis to remove under the output flops.
+      m_axis_tuser <= {recovered_head.err, 2'b01, recovered_head.seq};
     end else begin
       m_axis_tdata <= '0;
       m_axis_tkeep <= '0;

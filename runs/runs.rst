@@ -308,3 +308,13 @@ are recorded in :doc:`freeze`.
      - 49,007 (router)
      - 16,141 um2
      - :doc:`signoff-02`
+   * - function-07
+     - 26c38a7 (working copy)
+     - bench (13 runs) with the new reset values of ``RTT_INITIAL`` and ``MATRIX_LEVEL_2``/``_3``
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-07`

@@ -5,10 +5,10 @@ module harq_rx_tb;
   timeprecision 1ps;
 
   // case sizes
-  localparam int FRAME_WORDS = 1 << 17;
+  localparam int FRAME_WORDS = 1 << 18;
   localparam int FRAMES = 1 << 13;
   localparam int STEPS = 1 << 14;
-  localparam int EXPECT_WORDS = 1 << 17;
+  localparam int EXPECT_WORDS = 1 << 18;
   localparam int EXPECTS = 1 << 14;
   localparam int NACK_LIST = 1 << 10;
   localparam int ANSWERS = 1 << 12;
@@ -28,6 +28,7 @@ module harq_rx_tb;
   localparam int OP_QUIET = 12;
   localparam int OP_RESOLVED = 13;
   localparam int OP_NACK_READY = 14;
+  localparam int OP_REQUESTED = 15;
 
   // send flags
   localparam int FLAG_PARITY = 8'h01;
@@ -1089,6 +1090,10 @@ module harq_rx_tb;
           if (delivered[a] == 0 && lost[a] == 0) fail($sformatf("%0d is not resolved by its last deadline", a));
           else note($sformatf("%0d resolved in time", a));
         end
+        OP_REQUESTED: begin
+          if (requests[a] == 0) fail($sformatf("%0d is not requested before the window passes it", a));
+          else note($sformatf("%0d requested before the window passes it", a));
+        end
         default: fail($sformatf("unknown schedule step %0d code %0d", step, code));
       endcase
 
@@ -1446,8 +1451,8 @@ module harq_rx_tb;
                    12'h030, 12'h034, 12'h038, 12'h03C, 12'h004};
     rw_mask = '{32'h1, 32'hFFFF, 32'hFFFFFFFF, 32'h0F0F, 32'hFFFFF, 32'hFFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF,
                 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'h1};
-    rw_reset = '{32'h1, 32'h138C, 32'h0, 32'h203, 32'h535, 32'hD, 32'h400, 32'h4, 32'h10, 32'h40, 32'h0404, 32'h0A04,
-                 32'h0A0A, 32'h1414, 32'h1};
+    rw_reset = '{32'h1, 32'h138C, 32'h0, 32'h203, 32'h200, 32'hD, 32'h400, 32'h4, 32'h10, 32'h40, 32'h0404, 32'h0A04,
+                 32'h0F04, 32'h1404, 32'h1};
 
     // status while the sweep runs
     core_rst_n = 1'b0;
@@ -1458,7 +1463,7 @@ module harq_rx_tb;
     ctrl_rst_n = 1'b1;
     rx_rst_n = 1'b1;
     expect_register(REG_STATUS, 32'h1);
-    expect_register(REG_RTT_ESTIMATE, 32'h535);
+    expect_register(REG_RTT_ESTIMATE, 32'h200);
     expect_register(12'h084, 32'h0);
     expect_register(REG_WINDOW_HEAD, 32'h0);
     do read_register(REG_STATUS, data); while (data[0]);
@@ -1471,7 +1476,7 @@ module harq_rx_tb;
     expect_register(REG_COMMAND, 32'h0);
     expect_register(REG_STATUS, 32'h0);
     expect_register(12'h084, 32'h0404);
-    expect_register(REG_RTT_ESTIMATE, 32'h535);
+    expect_register(REG_RTT_ESTIMATE, 32'h200);
     expect_register(12'h08C, 32'h0);
     expect_register(REG_WINDOW_HEAD, 32'h0);
     for (int i = 0; i < 16; i++) expect_register(REG_COUNTER + 12'(4 * i), 32'h0);
@@ -1484,7 +1489,7 @@ module harq_rx_tb;
     end
     foreach (read_only[i]) expect_response(read_only[i], 1'b1, 2'b10);
     expect_register(REG_ID, 32'h48520100);
-    expect_register(REG_RTT_ESTIMATE, 32'h535);
+    expect_register(REG_RTT_ESTIMATE, 32'h200);
     expect_register(12'h084, 32'h0404);
     for (int i = 0; i < 14; i++) expect_register(rw_address[i], rw_reset[i]);
     note("error responses checked");
@@ -1535,7 +1540,7 @@ module harq_rx_tb;
     write_register(REG_COMMAND, 32'h1);
     expect_register(REG_COUNTER, 32'd0);
     write_register(REG_RTT_INITIAL, 32'h123);
-    expect_register(REG_RTT_ESTIMATE, 32'h535);
+    expect_register(REG_RTT_ESTIMATE, 32'h200);
     write_register(REG_COMMAND, 32'h2);
     expect_register(REG_RTT_ESTIMATE, 32'h123);
     expect_register(REG_COMMAND, 32'h0);
@@ -1559,9 +1564,9 @@ module harq_rx_tb;
     expect_register(REG_COUNTER + 12'(4 * 4), 32'd8);
     expect_register(REG_WINDOW_HEAD, 32'd33023);
     write_register(REG_MEDIA_PORT, 32'h138C);
-    write_register(REG_RTT_INITIAL, 32'h535);
+    write_register(REG_RTT_INITIAL, 32'h200);
     write_register(REG_COMMAND, 32'h2);
-    expect_register(REG_RTT_ESTIMATE, 32'h535);
+    expect_register(REG_RTT_ESTIMATE, 32'h200);
     release_step = 4;
     while (!driver_done) @(negedge ctrl_clk);
     check_outcomes();

@@ -11,6 +11,8 @@ TICK_NS = 64 * CORE_PERIOD_NS
 WINDOW = 1024
 AHEAD_LIMIT = 64
 MAX_SLOT_WORDS = 127
+SLOTS = 16
+MAX_MEMBERS = 20
 
 # nominal delays of the block, used only to place events in time
 HEADER_WORDS = 4
@@ -287,6 +289,14 @@ class Receiver:
 
     def interval(self):
         return max(self.config["rtt_floor"], self.config["rtt_factor"] * self.rtt, self.held)
+
+    def requested_matrix(self):
+        """REQUESTED_MATRIX: the level of the highest loss threshold that the estimate reaches"""
+        level = 0
+        for index, threshold in enumerate(self.config["loss_thresholds"]):
+            if self.loss_estimate >= threshold:
+                level = index + 1
+        return self.config["matrix_levels"][level]
 
     def ahead(self, seq):
         return ((seq - self.head) & 0xFFFF) <= AHEAD_LIMIT
@@ -736,6 +746,7 @@ OP_READ_MIN = 11
 OP_QUIET = 12
 OP_RESOLVED = 13
 OP_NACK_READY = 14
+OP_REQUESTED = 15
 
 # send flags
 FLAG_PARITY = 0x01

@@ -41,8 +41,9 @@ RUN_LATENCY = 0x01
 RUN_THROUGHPUT = 0x02
 RUN_RATE = 0x04
 
-DEFAULT_CONFIG = {"enable": 1, "rtt_initial": 0x535, "rtt_floor": 13, "rtt_factor": 2, "retry_limit": 3,
-                  "loss_window": 0x400}
+DEFAULT_CONFIG = {"enable": 1, "rtt_initial": 0x200, "rtt_floor": 13, "rtt_factor": 2, "retry_limit": 3,
+                  "loss_window": 0x400, "loss_thresholds": (4, 16, 64),
+                  "matrix_levels": (0x0404, 0x0A04, 0x0F04, 0x1404)}
 
 
 class Scenario:
@@ -88,6 +89,10 @@ class Scenario:
             self.config["rtt_floor"] = data
         elif address == REG_LOSS_WINDOW:
             self.config["loss_window"] = data
+        elif address in REG_LOSS_THRESHOLD:
+            thresholds = list(self.config["loss_thresholds"])
+            thresholds[REG_LOSS_THRESHOLD.index(address)] = data & 0xFFFF
+            self.config["loss_thresholds"] = tuple(thresholds)
 
     # packets
     def payload(self, length):
@@ -296,14 +301,19 @@ class Scenario:
                 link.advance_to(link.time)
                 if receiver.rtt != b:
                     raise AssertionError(f"{self.name}: RTT_ESTIMATE read expects {b}, the model has {receiver.rtt}")
+            elif code == model.OP_READ and a == REG_REQUESTED_MATRIX:
+                link.advance_to(link.time)
+                if receiver.requested_matrix() != b:
+                    raise AssertionError(f"{self.name}: REQUESTED_MATRIX read expects {b:#06x}, the model has "
+                                         f"{receiver.requested_matrix():#06x}")
             elif code == model.OP_RESET:
                 link.advance_to(link.time)
-                if a & 1:
-                    link.core_reset(link.time, b / 1000.0)
                 if a & 4:
                     receiver.config = dict(receiver.config, **{key: DEFAULT_CONFIG[key] for key in
                                                                ("rtt_initial", "rtt_floor", "rtt_factor",
                                                                 "retry_limit", "loss_window")})
+                if a & 1:
+                    link.core_reset(link.time, b / 1000.0)
             elif code == model.OP_WRITE:
                 if a == REG_RETRY:
                     receiver.config = dict(receiver.config, retry_limit=b & 0xF, rtt_factor=(b >> 8) & 0xF)
@@ -1375,9 +1385,45 @@ FREE = model.MAY_RECEIVE | model.MAY_RECOVER | model.MAY_ERROR | model.MAY_REQUE
 RESOLVED_AGAIN = model.MAY_RECEIVE | model.MAY_RECOVER | model.MAY_ERROR | model.MAY_REQUEST | model.MUST_RESOLVE
 
 
+def reset_deadline(scenario, first):
+    """Out of reset and at full rate, a loss without FEC is requested before the window passes it, and heavy loss
+    raises the requested matrix to its top level, which must be a matrix whose groups all find a slot"""
+    interval = max(DEFAULT_CONFIG["rtt_floor"], DEFAULT_CONFIG["rtt_factor"] * DEFAULT_CONFIG["rtt_initial"])
+
+    # one loss in 1,424-byte frames, with the window's overrun of it checked at the frame that would cause it
+    loss = first + 4
+    scenario.stream(first, loss + 1024 - first, 1370, losses={loss})
+    scenario.op(model.OP_REQUESTED, loss)
+    scenario.stream(loss + 1024, 16, 1370)
+    scenario.strict_requests.add(loss)
+    scenario.deadline_checked.add(loss)
+    scenario.params["deadline_ticks"] = interval
+    first = loss + 1040
+
+    # Every second number is missing in 160-byte frames for more than two loss windows. The window passes most of
+    # them in 13 us, before their deadline, so they are declared lost, and every one counts towards the estimate.
+    scenario.stream(first, 2200, 106, losses={first + offset for offset in range(0, 2200, 2)})
+    scenario.op(model.OP_QUIET, 0, int((interval + 32) * TICK_NS))
+    first += 2200
+
+    # the model's outcome, and the matrix that the block must then request
+    scenario.simulate()
+    receiver = scenario.receiver
+    if loss not in [pid for _, pid, _ in receiver.nacks] or loss in [number for _, number in receiver.markers]:
+        raise AssertionError(f"{scenario.name}: the model does not request {loss} before the window passes it")
+    matrix = receiver.requested_matrix()
+    if matrix != DEFAULT_CONFIG["matrix_levels"][3]:
+        raise AssertionError(f"{scenario.name}: the loss estimate {receiver.loss_estimate} does not reach level 3")
+    if not 1 <= (matrix & 0xFF) <= model.SLOTS // 4 or not 1 <= (matrix >> 8) <= model.MAX_MEMBERS:
+        raise AssertionError(f"{scenario.name}: requested matrix {matrix:#06x} is not fully protected")
+    scenario.op(model.OP_READ, REG_REQUESTED_MATRIX, matrix)
+    return first
+
+
 def run_resets(scenario):
-    """Each reset alone in traffic, with a register access held through it, and all three together, then the group
-    table from its known empty state: refusals, releases, and recovery across matrix changes"""
+    """Each reset alone in traffic, with a register access held through it, and all three together followed by
+    losses at the reset values, then the group table from its known empty state: refusals, releases, and recovery
+    across matrix changes"""
     fast_losses(scenario)
     columns, rows, first = 4, 4, 12000
     size = columns * rows
@@ -1431,9 +1477,9 @@ def run_resets(scenario):
     scenario.stream(first + 2 * size, 4, 100, gap=10)
     scenario.allow(scenario.sent_between(begin - 2000, begin + 300), FREE)
     scenario.at(begin + 1500)
+    first = reset_deadline(scenario, first + 2 * size + 4)
     scenario.op(model.OP_WRITE, REG_RTT_INITIAL, 10)
     scenario.op(model.OP_WRITE, REG_COMMAND, 2)
-    first += 2 * size + 4
     scenario.stream(first, 40, 100, losses={first + 3}, gap=10)
     scenario.strict_requests.add(first + 3)
     first += 40
@@ -1557,7 +1603,7 @@ def run_resets(scenario):
         first += columns * rows
     scenario.check_counter(model.SLOTS_REFUSED, CHECK_EXACT, refused)
     counters_exact(scenario, [model.DROPPED_OTHER, model.FIFO_OVERFLOWS, model.RECOVERED])
-    scenario.params["watchdog_us"] = 100
+    scenario.params["watchdog_us"] = 400
 
 
 def run_reset_lengths(scenario):
