@@ -476,8 +476,9 @@ Interleaving
 ``tid`` 0 carries received media packets in the order in which they arrived, cut through from the ingress. ``tid`` 1
 carries recovered packets in the order in which their recoveries started, and loss markers between them. A loss marker
 never splits a recovered packet. The two streams interleave beat by beat. ``tid`` 0 takes every cycle in which it has a
-beat, and ``tid`` 1 fills the others. Which of the two sends first, and how their beats mix, is free. The block does not
-restore sequence order. Packets leave in arrival order and your sink reorders them by ``seq``.
+beat, and ``tid`` 1 uses the others, at the rate given in `Throughput and latency`_. Which of the two sends first, and
+how their beats mix, is free. The block does not restore sequence order. Packets leave in arrival order and your sink
+reorders them by ``seq``.
 
 With ``m_axis_tready`` high, the first beat of a received packet leaves at most 64 ``core_clk`` cycles after its first
 word is at the pins.
@@ -813,7 +814,7 @@ its way. The recovery starts only when that hole lies inside the window and is m
 received, recovered, lost or on its way. The recovered packet is built from the slot and the parity, leaves on ``tid`` 1
 with ``recovered`` set, is counted in ``recovered``, and is fed into its other group as if it had arrived, so a row
 recovery can complete a column group and the reverse. A recovery starts within a few cycles of the event that completes
-the condition, whether or not the packet has been requested. Its beats leave in the cycles that ``tid`` 0 leaves free.
+the condition, whether or not the packet has been requested. Its beats leave in cycles that ``tid`` 0 leaves free.
 
 A group can hold its FEC packet before its hole is inside the window. This happens, for example, when a row's FEC
 packet arrives before the row's last member, which is then at the head. The recovery then waits until the head passes
@@ -999,6 +1000,12 @@ specification's goal is 100.
 A word takes at most 8 ``core_clk`` cycles (9.41 ns) from the ``rx_fclk`` edge at which it is valid at the pins to the
 ``core_clk`` edge that loads it into the first core-domain register. The latency probe of the testbench measures this as
 ``FIGURE ingress_latency_cycles``.
+
+A recovered packet does not leave in every cycle that ``tid`` 0 leaves free. Its words are read from the parity store
+with at most three in flight ahead of a four-entry buffer. With ``m_axis_tready`` high and no FEC packet arriving, a
+recovered packet of 64 beats or more leaves at least three beats in every four such cycles, counted from its first beat
+to its last. The testbench reports the rate of each such packet as ``FIGURE recovered_beats_per_free_cycle`` and fails
+one under 0.75. Packets of 65 to 128 beats (64 to 127 payload words) leave at 0.78 to 0.87.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

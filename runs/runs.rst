@@ -308,6 +308,16 @@ are recorded in :doc:`freeze`.
      - 49,007 (router)
      - 16,141 um2
      - :doc:`signoff-02`
+   * - function-06
+     - 26c38a7 (working copy)
+     - ``make bench``: 16 of 17 runs pass, ``refused_reopen`` fails (reopened groups recover what is only requested)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-06`
    * - function-07
      - 26c38a7 (working copy)
      - bench (13 runs) with the new reset values of ``RTT_INITIAL`` and ``MATRIX_LEVEL_2``/``_3``

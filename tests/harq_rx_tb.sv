@@ -622,6 +622,33 @@ module harq_rx_tb;
     return int'(frame_table[frame][39:28]) * 16 - int'(frame_table[frame][27:24]);
   endfunction
 
+  // Recovered packet rate: beats of a long tid 1 packet against the cycles between its first and last beat that tid 0
+  // left free with tready high
+  int readout_beats = 0;
+  int readout_free = 0;
+
+  always @(posedge core_clk) begin
+    real rate;
+    if (core_reset_acted && core_rst_n && (params[P_FLAGS] & 8) != 0 && (readout_beats > 0 || (m_axis_tvalid &&
+        m_axis_tready && m_axis_tid && !m_axis_tuser[17]))) begin
+      if (m_axis_tready && !(m_axis_tvalid && !m_axis_tid)) readout_free++;
+      if (m_axis_tvalid && m_axis_tready && m_axis_tid) begin
+        readout_beats++;
+        if (m_axis_tlast) begin
+          rate = real'(readout_beats) / readout_free;
+          if (readout_beats >= 64) begin
+            $display("FIGURE recovered_beats_per_free_cycle %0.3f", rate);
+            note($sformatf("recovered %0d in %0d beats over %0d free cycles", m_axis_tuser[15:0], readout_beats,
+                           readout_free));
+            if (rate < 0.75) fail($sformatf("recovered packet left at %0.3f beats per free cycle, under 0.75", rate));
+          end
+          readout_beats = 0;
+          readout_free = 0;
+        end
+      end
+    end
+  end
+
   // NACK sink and the sender's answers
   always @(posedge core_clk) begin
     if (nack_valid && nack_ready && core_reset_acted) begin

@@ -1,10 +1,11 @@
 # Testbench, cases and latency probe
 
 BENCH_BUILD := $(BUILD)/bench
-# The twelve runs of the sign-off, then feed_no_slot, which sign-off's limit of twelve runs leaves out (recovery_2d
-# holds the same case in its feedback_without_slot phase)
+# The twelve runs of the sign-off, then the runs that sign-off's limit of twelve leaves out: feed_no_slot (recovery_2d
+# holds the same case in its feedback_without_slot phase), jump refusals, the recovered packet rate and groups whose
+# slots are gone
 BENCH_RUNS := workload min_frames recovery_2d nack_race errors stall losses outage rtt_step resets reset_lengths \
-	registers feed_no_slot
+	registers feed_no_slot jump_refusal readout_rate window_reopen refused_reopen
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

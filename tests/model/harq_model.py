@@ -534,7 +534,7 @@ class Receiver:
             self.count(ERROR_PACKETS)
             self.of(seq).errored += 1
             self.protect(seq)
-            if not stored and words <= MAX_SLOT_WORDS:
+            if not stored and media.payload_words() <= MAX_SLOT_WORDS:
                 for key in self.keys_of(seq):
                     self.group(key)
                     self.mark_unrecoverable(key)
@@ -575,12 +575,12 @@ class Receiver:
         self.protect(seq)
         for key in self.keys_of(seq):
             group = self.group(key)
-            if words > MAX_SLOT_WORDS:
+            if media.payload_words() > MAX_SLOT_WORDS:
                 self.mark_unrecoverable(key)
                 continue
             group.payload = xor_bytes(group.payload, media.payload)
             group.fields = tuple(a ^ b for a, b in zip(group.fields, media.fields()))
-        if words > MAX_SLOT_WORDS:
+        if media.payload_words() > MAX_SLOT_WORDS:
             self.count(TOO_LONG)
         for key in self.keys_of(seq):
             self.try_recover(time, key)

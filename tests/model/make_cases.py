@@ -40,6 +40,7 @@ CHECK_MAX = 3
 RUN_LATENCY = 0x01
 RUN_THROUGHPUT = 0x02
 RUN_RATE = 0x04
+RUN_READOUT = 0x08
 
 DEFAULT_CONFIG = {"enable": 1, "rtt_initial": 0x200, "rtt_floor": 13, "rtt_factor": 2, "retry_limit": 3,
                   "loss_window": 0x400, "loss_thresholds": (4, 16, 64),
@@ -1723,6 +1724,316 @@ def run_feed_no_slot(scenario):
     scenario.params["watchdog_us"] = 100
 
 
+def run_jump_refusal(scenario):
+    """A backward jump refused while a forward jump's window is still being written, then second jumps confirmed at
+    once after a first one, before the table has applied the first"""
+    fast_losses(scenario)
+    scenario.end_cycles = 24
+    scenario.write(REG_RETRY, 0x201)
+    first = 41000
+    scenario.stream(first, 40, 6, gap=20)
+    first += 40
+    first = backward_refusal(scenario, first)
+    for step, gap in enumerate((0, 2, 3, 4, 5, 6, 8, 11)):
+        first = jump_behind_jump(scenario, first, step, gap)
+    counters_exact(scenario, [model.DROPPED_OTHER, model.FIFO_OVERFLOWS, model.SLOTS_REFUSED, model.RECOVERED])
+    scenario.params["watchdog_us"] = 300
+
+
+def unsent(scenario, numbers):
+    """Numbers that are never sent and whose requests go unanswered"""
+    for number in numbers:
+        scenario.new_media(number, 6, frame=False)
+        scenario.drop_answers[number] = 15
+    scenario.allow(numbers, model.MAY_REQUEST, 1)
+
+
+def backward_refusal(scenario, first):
+    """A forward jump of 1,100, then a backward candidate and its confirming packet while the sweep still writes the
+    new window. The backward jump is refused, its confirming packet becomes the candidate, and a later packet beside
+    it restarts the window once the sweep is done."""
+    confirm = (first + 1100) & 0xFFFF
+    unsent(scenario, [(first + index) & 0xFFFF for index in range(1099)])
+    scenario.send(scenario.new_media(confirm - 1, 6), 20)
+    scenario.send(scenario.new_media(confirm, 6), 20)
+    back = (first - 20000) & 0xFFFF
+    scenario.send(scenario.new_media(back, 6), 20)
+    scenario.send(scenario.new_media(back + 1, 6), 20)
+    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
+    scenario.allow([back, back + 1], model.MAY_RECEIVE | model.MAY_REQUEST)
+    scenario.relaxed.update([back, (back + 1) & 0xFFFF])
+
+    # Once every number of the new window is resolved, a packet beside the refused pair restarts the window. A
+    # retransmission that ends between them discards the candidate, and the next pair restarts it instead.
+    scenario.op(model.OP_QUIET, 0, 8000)
+    scenario.stream(back + 2, 40, 6, gap=20)
+    scenario.allow([back + 2, back + 3], model.MAY_RECEIVE | model.MAY_REQUEST)
+    scenario.relaxed.update([(back + 2) & 0xFFFF, (back + 3) & 0xFFFF])
+    scenario.op(model.OP_QUIET, 0, 20000)
+    return (back + 42) & 0xFFFF
+
+
+def jump_behind_jump(scenario, first, step, gap):
+    """An outage of 1,100 confirmed, then at once a second far pair 400 further and a packet for a number in the first
+    jump's window, 0 to 11 cycles later. The second pair's last word is judged within a few cycles of the table
+    applying the first jump, and the jump must be refused. A second jump committed over the first one's unwritten
+    window would declare the packet's number lost in its marker while the packet is delivered."""
+    first_confirm = (first + 1100) & 0xFFFF
+    second = (first_confirm + 400) & 0xFFFF
+    inside = (first_confirm - 700 - step) & 0xFFFF
+    numbers = [(first + index) & 0xFFFF for index in range(1099)]
+    numbers += [(first_confirm + 1 + index) & 0xFFFF for index in range(398)]
+    numbers.remove(inside)
+    unsent(scenario, numbers)
+    scenario.send(scenario.new_media(first_confirm - 1, 6), 20)
+    scenario.send(scenario.new_media(first_confirm, 6), 20)
+    scenario.send(scenario.new_media(second - 1, 6), 0)
+    scenario.send(scenario.new_media(second, 6), 0)
+    scenario.send(scenario.new_media(inside, 6), gap)
+    scenario.allow([inside], model.MAY_RECEIVE | model.MAY_REQUEST | model.MAY_ERROR | model.MAY_LOSE |
+                   model.MUST_RESOLVE, 1)
+
+    # once the first window is written, the second jump is confirmed again
+    scenario.op(model.OP_QUIET, 0, 3000)
+    scenario.send(scenario.new_media(second + 1, 6), 20)
+    scenario.stream(second + 2, 20, 6, gap=20)
+    scenario.allow([first_confirm - 1, first_confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
+    scenario.allow([(second + offset) & 0xFFFF for offset in range(-1, 3)],
+                   model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
+    scenario.op(model.OP_QUIET, 0, 6000)
+    return (second + 22) & 0xFFFF
+
+
+def run_readout_rate(scenario):
+    """Recovered packets of 127, 100 and 64 payload words, each the only loss of its row, read out while tid 0 is
+    idle"""
+    scenario.params["flags"] = RUN_LATENCY | RUN_READOUT
+    columns, rows, first = 4, 4, 52000
+    size = columns * rows
+    scenario.matrices(first, 3, columns, rows, 100)
+    first += 3 * size
+
+    # one long member lost in each matrix, its row FEC last, then a pause for the readout
+    for matrix, length in enumerate((2032, 2032, 2032, 2032, 1600, 1024)):
+        long_member = first + (matrix % rows) * columns + matrix % columns
+        members, row_fec, column_fec = scenario.matrix_frames(
+            first, columns, rows, lambda seq: length if seq == long_member else 100)
+        row = (long_member - first) // columns
+        for position in range(size):
+            if first + position != long_member:
+                scenario.send(scenario.media_frame(first + position), 2)
+            if position % columns == columns - 1 and position // columns != row:
+                scenario.send(row_fec[position // columns], 2)
+        for index in column_fec:
+            scenario.send(index, 2)
+        scenario.idle(100)
+        scenario.send(row_fec[row], 2)
+        scenario.idle(600)
+        first += size
+
+    # the head passes the last matrix's hole
+    scenario.stream(first, 4, 100, gap=2)
+    counters_exact(scenario, range(16))
+    scenario.params["watchdog_us"] = 60
+
+
+def run_window_reopen(scenario):
+    """Later members of a group that the window released, with deadlines long enough that nothing is requested"""
+    scenario.write(REG_RTT_INITIAL, 1000)
+    columns, rows, first = 4, 4, 14000
+    scenario.matrices(first, 3, columns, rows, 100)
+    first += 3 * columns * rows
+    window_release(scenario, first, columns, rows)
+
+    # The column's FEC packet has its SNBase behind the window, so it is counted in out_of_window
+    counters_exact(scenario, [index for index in range(16) if index not in (model.FEC_PACKETS, model.OUT_OF_WINDOW)])
+    scenario.check_counter(model.FEC_PACKETS, CHECK_EXACT, scenario_fec_count(scenario) - 1)
+    scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 1)
+    scenario.params["watchdog_us"] = 60
+
+
+def run_refused_reopen(scenario):
+    """Later members of groups pushed out of the refused list by more than four refused or unrecoverable groups of
+    their set while they wait for them: the columns of a 20 x 2 matrix, an unrecoverable row and a refused row"""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x201)
+    first = wide_matrix(scenario, 15000)
+
+    # learn a 4 x 4 matrix after FEC that fits nothing
+    columns, rows = 4, 4
+    scenario.send(scenario.new_fec([scenario.media[first - 40], scenario.media[first - 35]], True, 5))
+    scenario.idle(1500)
+    scenario.matrices(first, 3, columns, rows, 100)
+    first += 3 * columns * rows
+    first = unrecoverable_listed(scenario, first, columns, rows)
+    refused_listed(scenario, first, columns, rows)
+    scenario.check_counter(model.SLOTS_REFUSED, CHECK_EXACT, 12 + 5)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS, model.TOO_LONG,
+                              model.LOST])
+    scenario.params["watchdog_us"] = 100
+
+
+def window_release(scenario, first, columns, rows):
+    """Column 0 of a matrix waits for its three later members until its first member leaves the window, which
+    releases it. The three members then arrive, join their rows, whose slots are still open, and open the column's
+    slot again. The column's FEC packet comes after them. Its SNBase is behind the window, so it is dropped, and the
+    column recovers nothing."""
+    size = columns * rows
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 100)
+    late = [first + row * columns for row in range(1, rows)]
+    for position in range(size):
+        if first + position not in late:
+            scenario.send(scenario.media_frame(first + position), 2)
+        if position == columns - 1:
+            scenario.send(row_fec[0], 2)
+    for index in column_fec[1:]:
+        scenario.send(index, 2)
+    base = first
+    first += size
+
+    # Whole matrices, then the first row of the next, up to a head of 1,028 past the column's first member, so that
+    # all three are still inside. The rest of that matrix follows them.
+    count = (base + 1024 - first) // size
+    scenario.matrices(first, count, columns, rows, 6, columns_after=True)
+    first += count * size
+    following, following_rows, following_columns = scenario.matrix_frames(first, columns, rows, lambda seq: 6)
+    for position in range(columns):
+        scenario.send(scenario.media_frame(first + position), 2)
+    scenario.idle(200)
+    for number in late:
+        scenario.send(scenario.media_frame(number), 2)
+    scenario.idle(100)
+    scenario.send(column_fec[0], 2)
+    for index in row_fec[1:]:
+        scenario.send(index, 2)
+    scenario.idle(200)
+    scenario.send(following_rows[0], 2)
+    for position in range(columns, size):
+        scenario.send(scenario.media_frame(first + position), 2)
+        if position % columns == columns - 1:
+            scenario.send(following_rows[position // columns], 2)
+    for index in following_columns:
+        scenario.send(index, 2)
+    return (first + size) & 0xFFFF
+
+
+def unrecoverable_listed(scenario, first, columns, rows):
+    """The first member of row 0 ends in error, and a member of each of the other rows and of the next matrix's first
+    row does too, so five row groups are listed as unrecoverable. Row 0's other members and its FEC packet come after
+    them. Row 0 must stay unrecoverable, so its first member is only requested, and its requests go unanswered."""
+    size = columns * rows
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 100)
+    errored = [first, first + columns + 1, first + 2 * columns + 2, first + 3 * columns + 3]
+    late = [first + 1, first + 2, first + 3]
+    for position in range(size):
+        number = first + position
+        if number in errored:
+            scenario.send(scenario.media_frame(number), 2, model.FLAG_PARITY, 2)
+        elif number not in late:
+            scenario.send(scenario.media_frame(number), 2)
+        if position % columns == columns - 1 and position // columns > 0:
+            scenario.send(row_fec[position // columns], 2)
+    for index in column_fec:
+        scenario.send(index, 2)
+    base = first
+    first += size
+
+    # the next matrix, whose first member ends in error, pushes row 0 out of the list
+    following, following_rows, following_columns = scenario.matrix_frames(first, columns, rows, lambda seq: 100)
+    errored.append(first)
+    for position in range(size):
+        flags = model.FLAG_PARITY if position == 0 else 0
+        scenario.send(scenario.media_frame(first + position), 2, flags, 2)
+        if position % columns == columns - 1:
+            scenario.send(following_rows[position // columns], 2)
+    for index in following_columns:
+        scenario.send(index, 2)
+    first += size
+
+    # row 0's other members, then its FEC packet
+    scenario.idle(100)
+    for number in late:
+        scenario.send(scenario.media_frame(number), 2)
+    scenario.idle(100)
+    scenario.send(row_fec[0], 2)
+    for number in errored:
+        scenario.drop_answers[number & 0xFFFF] = 15
+    scenario.must_error.update(number & 0xFFFF for number in errored)
+    scenario.strict_requests.add(base)
+    scenario.matrices(first, 2, columns, rows, 6, columns_after=True)
+    scenario.op(model.OP_QUIET, 0, 2000)
+    return (first + 2 * size) & 0xFFFF
+
+
+def refused_listed(scenario, first, columns, rows):
+    """Two matrices hold all eight row slots with their row FEC withheld. The next matrix's four rows and the first row
+    after it are refused, five in all, and the first member of the first refused row ends in error. The held rows are
+    then released, and the refused row's other members and its FEC packet arrive. A refused row is unprotected, so its
+    first member is only requested, and its requests go unanswered."""
+    size = columns * rows
+    held = []
+    for matrix in range(2):
+        members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 100)
+        for position in range(size):
+            scenario.send(scenario.media_frame(first + position), 2)
+        for index in column_fec:
+            scenario.send(index, 2)
+        held += row_fec
+        first += size
+
+    # the refused matrix, its row 0 waiting for three members, and its columns 1 to 3 for the same members
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 100)
+    refused = first
+    late = [first + 1, first + 2, first + 3]
+    scenario.send(scenario.media_frame(first), 2, model.FLAG_PARITY, 2)
+    for position in range(columns, size):
+        scenario.send(scenario.media_frame(first + position), 2)
+    scenario.send(column_fec[0], 2)
+    first += size
+
+    # the fifth refusal
+    following, following_rows, following_columns = scenario.matrix_frames(first, columns, rows, lambda seq: 100)
+    scenario.send(scenario.media_frame(first), 2)
+
+    # release the held rows, then row 0's other members and its FEC packet
+    for index in held:
+        scenario.send(index, 2)
+    scenario.idle(300)
+    for number in late:
+        scenario.send(scenario.media_frame(number), 2)
+    scenario.idle(100)
+    scenario.send(row_fec[0], 2)
+    scenario.idle(100)
+
+    # the rest of both matrices
+    for index in row_fec[1:] + column_fec[1:]:
+        scenario.send(index, 2)
+    for position in range(1, size):
+        scenario.send(scenario.media_frame(first + position), 2)
+        if position % columns == columns - 1:
+            scenario.send(following_rows[position // columns], 2)
+    scenario.send(following_rows[0], 2)
+    for index in following_columns:
+        scenario.send(index, 2)
+    first += size
+    scenario.drop_answers[refused & 0xFFFF] = 15
+    scenario.must_error.add(refused & 0xFFFF)
+    scenario.strict_requests.add(refused & 0xFFFF)
+    scenario.matrices(first, 2, columns, rows, 6, columns_after=True)
+    return (first + 2 * size) & 0xFFFF
+
+
+def wide_matrix(scenario, first):
+    """A 20 x 2 matrix, learned from the first one. The second one's first row opens eight column groups and refuses
+    the other twelve, each counted once, and its second row's members of the refused columns open no slot."""
+    columns, rows = 20, 2
+    for matrix in range(2):
+        scenario.idle(1500)
+        scenario.matrices(first, 1, columns, rows, 100, columns_after=True)
+        first += columns * rows
+    return first
+
+
 GENERATORS = {
     "workload": (run_workload, 0x5EC00001),
     "min_frames": (run_min_frames, 0x5EC00002),
@@ -1737,6 +2048,10 @@ GENERATORS = {
     "reset_lengths": (run_reset_lengths, 0x5EC0000B),
     "registers": (run_registers, 0x5EC0000C),
     "feed_no_slot": (run_feed_no_slot, 0x5EC0000D),
+    "jump_refusal": (run_jump_refusal, 0x5EC0000E),
+    "readout_rate": (run_readout_rate, 0x5EC0000F),
+    "window_reopen": (run_window_reopen, 0x5EC00010),
+    "refused_reopen": (run_refused_reopen, 0x5EC00011),
 }
 
 
