@@ -3,12 +3,14 @@ Design review
 
 Before any design work the plan of ``harq_rx`` was reviewed against the requirements alone. The review worked concrete
 cases through the plan step by step, recomputed its budgets, and reported only faults that it could show with a failing
-case. Findings R1 to R13 come from that review of the plan. C1 to C6 come from a
+case. Findings R1 to R13 come from that review of the plan, and R14 to R16 from the same kind of review of the plan's
+floorplan, power-grid, clock-tree and scan sections as revised after the first full pass. C1 to C6 come from a
 second reading of the fixed plan, which followed the same rules. The plan and the specification were fixed for R1 to R13 and C1 to C6
 before the RTL was written, and every fix is now part of :doc:`interface` or :doc:`plan`. M1 to M5 are the
 counterexamples of the Murphi models in :doc:`protocol_models`, worked through in the same way. Each of M1 to M4 is a
 design fault that a rule of :doc:`interface` and :doc:`microarchitecture` now prevents, and M5 is a case that the
-specification had to decide.
+specification had to decide. P1 and P2 review changes to the parity store made after the RTL freeze, each before its
+RTL was written.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their plusarg (``+test=errors`` is the run ``errors``), and ``make bench`` runs them all. ``make
@@ -133,6 +135,35 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        planned size instead.
      - the first synthesis's cell count and the chosen ``SLOTS``, to be recorded in ``runs/``. Not yet covered, because
        ``runs/`` holds no record yet.
+   * - R14
+     - The rows' rails are 0.27 um apart and the banks' M4 rails 0.384 um apart. An M8 strap centred on a row rail
+       passes within 0.175 um of a rail of the other net over most of a bank, so M8 must break at every bank edge.
+       With the first pass's M9 straps and bump map, row and column banks 0 and 2 then reach no fed VDD strap, and a
+       bank fed only from above and below the row drops about 27 mV at the middle of its straps.
+     - high
+     - The M9 straps over the parity row and the sequence table are placed from the macro positions, with a strap of
+       each net over every macro edge and at least three of each net over every macro, and every macro reaches a fed
+       strap.
+     - OpenROAD's grid analysis at the floorplan (estimate) and sign-off's ``ir`` check on the routed layout
+       (:doc:`/runs/runs`).
+   * - R15
+     - The IR budget counted 124 mW of macros at the typical supply. Sign-off adds the specification's 12 and 7 mW to
+       the macros' own Liberty power (14.4 and 9.4 mW, 153 mW in all, about 7 W/mm2 over the parity row), and the
+       target is at SS, 3% of 0.63 V (18.9 mV). No VSS bump lay near the sequence table's north edge.
+     - high
+     - The limits set the power corner to SS, the grid is designed against 14.4 and 9.4 mW and 18.9 mV, and every
+       macro and every corner of the core lies near a bump of each net.
+     - sign-off's ``ir`` check at SS (:doc:`/runs/runs`).
+   * - R16
+     - In shift both clocks are created at their pins on the same edge and hold is repaired with no margin, so a link
+       from a ``ctrl_clk`` flop to a ``core_clk`` flop keeps only the 8 ps hold uncertainty, and no requirement bounds
+       the skew between the two pins. The chain order by clock arrival interleaved the two clocks' flops.
+     - medium
+     - The ``ctrl_clk`` flops form one segment at the head of the chain that holds them, followed by a lockup latch
+       on ``ctrl_clk``, which holds for skew up to half the shift period. The re-order by clock arrival keeps the
+       segment whole.
+     - the shift mode's hold timing in sign-off, the scan flush, and the floorplan check's
+       ``floorplan_scan_segments`` item, which fails on the first pass's chain order (``core_clk:945 ctrl_clk:326``).
    * - C1
      - A packet whose sequence number has one bit flipped, and that then ends with a parity error, lies thousands ahead
        of the head. Moved at its decision, the window would declare a thousand good numbers lost, and an FEC packet
@@ -231,3 +262,26 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        still come down when the real round trip is shorter than the floor.
      - ``make model`` (pipeline model, as a cover). The bench is not yet covered, because no run delays an original
        past its first deadline.
+   * - P1
+     - The parity store's readout moves into the channels: each channel selects its pair's read word and ORs it into
+       the readout word from its west neighbour. As first proposed, with a read-word register and an operand select in
+       every bank, each channel fence would hold at least 666 of 908.9 um2 (73%), above the floorplan's 70% limit, so
+       the floorplan would stop.
+     - high
+     - The select, the read-word register and the operand select are built once a channel. The change was reviewed
+       against the requirements and the plan before its RTL was written, and the review found the readout's cycle
+       timing, the word-0 length path, the feedback operand, the clock gates with scan, reset and the kept hierarchy
+       to hold.
+     - every bench run, and the floorplan's channel fill lines (:doc:`/runs/runs`).
+   * - P2
+     - The parity bank's one-entry write-back buffer is loaded only when a second XOR result arrives while an older
+       write still waits and the port is busy. No legal mix of ingress updates, feedback XORs, recovery reads, slot
+       clearing and the reset sweep does this, because the parser keeps the updates of one bank at least three cycles
+       apart, the readout and the feedback walk the words in order, and a new readout starts long after the previous
+       one's last feedback XOR. The 13 bench runs loaded it 0 times, and a SymbiYosys proof of one bank under those
+       input rules passes.
+     - low
+     - The buffer and its forwarding are removed as logic without a function (1,096 flops over the eight banks, and a
+       mux level on the SRAM to write-back path). An assertion in ``parity_bank`` checks in every bench run that a
+       second write never arrives while the write-back is still waiting.
+     - every bench run, with the assertion active.
