@@ -19,6 +19,7 @@
     "rtl/recovery_ctrl.sv",
     "rtl/estimator.sv",
     "rtl/parity_bank.sv",
+    "rtl/parity_bank_column.sv",
     "rtl/parity_store.sv",
     "rtl/egress.sv",
     "rtl/nack_queue.sv",

@@ -84,9 +84,13 @@ Units
      - ``core_clk``
      - Eight ``parity_bank`` pipelines, bank arbitration, slot clearing, reset sweep, recovery readout and feedback
    * - ``parity_bank``
-     - ``u_row_bank[k]``, ``u_col_bank[k]`` inside ``u_parity``
+     - ``u_row_bank[k]`` inside ``u_parity``, ``u_bank`` inside each ``u_col_bank[k]``
      - ``core_clk``
-     - One ``sram_256x128`` with its read, XOR and write-back pipeline and forwarding buffer
+     - One ``sram_256x128`` with its read, XOR and write-back pipeline
+   * - ``parity_bank_column``
+     - ``u_col_bank[k]`` inside ``u_parity``
+     - ``core_clk``
+     - Column bank with its channel's operand select, read-word register and readout chain stage
    * - ``egress``
      - ``u_egress``
      - ``core_clk``
@@ -370,22 +374,33 @@ cycle u. The plan's cycles t, t + 1 and t + 2 are u + 1, u + 2 and u + 3 here.
      - The read word is forwarded from a pending write of the same address if there is one, and XORed with the incoming
        word.
    * - u + 3
-     - The result is written, unless the port reads in that cycle, in which case it waits in the buffer.
+     - The result is written, unless the port is busy in that cycle, in which case it waits in the write-back register.
 
-A bank holds at most two pending writes, in its write-back register and in one buffer entry. A readout, feedback or
-clear access takes a bank only in a cycle without an update and with no write waiting in the buffer. The decision and
-the controller must keep these rules, which the parity store relies on:
+A bank holds at most one pending write, in its write-back register. A readout, feedback or clear access takes a bank
+only in a cycle without an update, and only if the write-back register will be free when the next XOR result comes.
+In simulation, an assertion in ``parity_bank`` stops the run if a new XOR result ever finds the write-back register
+still waiting. The decision and the controller must keep these rules, which the parity store relies on:
 
-* No parity bank gets more than two updates in any four cycles. This holds because the word indices within a packet are
-  consecutive and word 0 of consecutive packets is at least four cycles apart. The parser gives the second, because
-  every frame that reaches the decision has its header complete, which takes at least four FIFO words.
+* Two updates of one parity bank are at least three cycles apart. Within a packet a bank gets every fourth word,
+  because the word indices are consecutive. Between packets, word 0 of the next packet leaves the parser at its header
+  word, at least three cycles after the last word of the previous one, and goes to bank 0.
+* A readout command comes at least four cycles after the last feedback XOR of the previous readout. The controller's
+  steps between two readouts take far longer.
 * A readout command comes no earlier than the cycle after the last update of its slot.
 * The word count of a readout or of a clear is 1 to 128.
 * A slot is not cleared while it still receives updates or feedback.
 
-A readout word is read in the cycle after its request, registered beside its bank in the next cycle, and written into
+A readout word is read in the cycle after its request, registered in its channel in the next cycle, and written into
 the four-entry word buffer one cycle later. The buffer's room check counts the three words in flight, so a long
 recovered packet may leave a free cycle on ``tid`` 1 between some of its beats.
+
+The operand select and the readout stage of channel k sit in its column bank (``u_col_bank[k]``), inside the channel's
+fence. The column bank selects the fed-back word or the incoming word as the XOR operand of both banks of the channel.
+Its read-word register takes the word of the row or the column bank, whichever the readout reads, and is clocked only
+in the cycle that loads it. The four channels form an AND-OR chain in their west-to-east order along the parity row.
+Each channel ORs its registered word into the chain when the readout selects it, so the chain carries one word at a
+time and leaves at the east end of the row. The chain's input at channel 0 is zero, and no register sits in the
+chain, so the readout's latency is the same as with a central select.
 
 The readout trims a recovered packet to the length in its word 0. A length that needs more beats than the group's
 longest packet, which only malformed FEC gives, cuts the packet at the longest packet's count of beats, and its last

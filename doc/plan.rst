@@ -100,9 +100,11 @@ and must close at 1176.47 ps at SS with scan flops, OCV and uncertainty:
   groups in that cycle, so that consecutive events see each other's updates. The path is a ``SLOTS``-to-1 read of
   the group table, a decrement, a compare and the write enable, in flops of the south band.
 
-Every other unit keeps about 14 to 18 levels of simple logic between flops. A write-back buffer of one entry with
-forwarding in each bank, and the same scheme in the sequence table, handle the read-after-write distances of one and two
-cycles that a packet boundary can create in a single-ported bank.
+Every other unit keeps about 14 to 18 levels of simple logic between flops. A write-back register with forwarding in
+each parity bank handles the read-after-write distance that a packet boundary can create in a single-ported bank,
+because updates reach one bank at least three cycles apart and reads and feedback XORs at least four. The plan's second,
+buffered entry is never loaded by any legal input, so it is not built (:doc:`design_review`, P2). The sequence table
+keeps its write-back buffer.
 
 The decision delay line is sized so that the sequence-table read, the group lookup and the arriving mark of a packet
 finish before its first record word reaches the parity store. The row and column of a media packet come from its offset
@@ -245,12 +247,17 @@ Parity row
 ~~~~~~~~~~
 
 Two parity banks stacked do not fit in the height, so the eight banks stand in one row, 84 um tall. Row bank k is
-mirrored with its pins east, and column bank k is not, with its pins west, so each pair faces one channel of 12 to 14
-um. The channel holds both banks' read, XOR and write-back pipelines and the common copy of the incoming word, about 650
-flops and 370 um2 of cells (*estimate*), which is about a third of a 13 x 84 um channel. The channel rows are real
-placement rows with taps at both ends, and each channel's pipeline is fenced into its channel by a placement region. The
-four pairs, about 46 um each, stand back to back. The incoming word is broadcast along the south band to the four
-channels, and row bank k and column bank k see the same word in the same cycle.
+mirrored with its pins east, and column bank k is not, with its pins west, so each pair faces one channel of 15.12
+um. The channel holds both banks' read, XOR and write-back pipelines, the channel's operand select and its read-word
+register, about 660 um2 of cells after synthesis, 73% of a 12.96 um channel's fence and 61% of a 15.12 um one. The
+floorplan stops a channel above 70%, so the channel is one 2.16 um placement step wider than first planned. The channel
+rows are real placement rows with taps at both ends, and each channel's pipeline is fenced into its channel by a
+placement region. The four pairs, about 48.6 um each, stand back to back.
+
+The row's buses run along the row. The incoming and fed-back words enter at the row's west end and run east over the
+banks with a tap into each channel, where the channel selects its operand. Each channel registers its pair's read word
+and ORs it into the readout word from its west neighbour, and the chain leaves at the row's east end toward the readout
+buffer and the egress. Row bank k and column bank k see the same word in the same cycle.
 
 Macros sit on the placement grid with a halo. Every row segment beside a macro, the channels included, gets its own
 taps, so no cell is more than 30 um from one.

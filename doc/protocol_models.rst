@@ -276,7 +276,7 @@ The message model leaves out time, jumps, slot allocation and release, FEC packe
 packets other than packet 1, and wrap of the sequence number. The pipeline model leaves out backward jump candidates
 (a far packet behind the window is dropped and never becomes the candidate), the NACK queue and ``nack_ready``, the
 egress skid buffer (a truncation is chosen when the packet starts), slot clearing, SRAM port conflicts and the
-write-back buffer, the estimator's arithmetic, the start of the window after a reset, registers and resets. Its
+write-back registers, the estimator's arithmetic, the start of the window after a reset, registers and resets. Its
 packets are at most two words long, it has one bank of four entries where the RTL has four banks of 256, and its
 sweep writes one entry a cycle where the RTL writes four. Because its sweep is slow against its packet rate, rule 14
 refuses head advances far more often in the model than in the RTL. Deadline values are not judged, because the

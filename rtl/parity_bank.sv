@@ -26,21 +26,15 @@ module parity_bank (
   logic xor_valid;
   logic [7:0] xor_address;
 
-  // pending writes, buffer older than write-back
+  // pending write
   logic writeback_valid;
   logic [7:0] writeback_address;
   logic [127:0] writeback_data;
-  logic buffer_valid;
-  logic [7:0] buffer_address;
-  logic [127:0] buffer_data;
 
   logic request_accept;
   logic port_busy;
-  logic write_buffer;
   logic write_writeback;
   logic writeback_kept;
-  logic buffer_kept;
-  logic move_to_buffer;
   logic read_allowed;
   logic write_allowed;
   logic ram_ce;
@@ -49,37 +43,16 @@ module parity_bank (
   logic [127:0] ram_wdata;
   logic [127:0] ram_rdata;
   logic hit_writeback;
-  logic hit_buffer;
   logic [127:0] result;
   logic writeback_clock;
-  logic buffer_clock;
 
-  // Give the port to the access of this cycle, then to the buffer and the write-back
+  // Give the port to the access of this cycle, then to the write-back
   assign port_busy = access_read | access_xor | access_zero;
-  assign write_buffer = !port_busy && buffer_valid;
-  assign write_writeback = !port_busy && !buffer_valid && writeback_valid;
-  assign ram_ce = port_busy | buffer_valid | writeback_valid;
+  assign write_writeback = !port_busy && writeback_valid;
+  assign ram_ce = port_busy | writeback_valid;
   assign ram_we = !(access_read | access_xor);
-
-  always_comb begin
-    if (port_busy) begin
-      ram_address = access_address;
-    end else if (buffer_valid) begin
-      ram_address = buffer_address;
-    end else begin
-      ram_address = writeback_address;
-    end
-  end
-
-  always_comb begin
-    if (write_buffer) begin
-      ram_wdata = buffer_data;
-    end else if (write_writeback) begin
-      ram_wdata = writeback_data;
-    end else begin
-      ram_wdata = '0;
-    end
-  end
+  assign ram_address = port_busy ? access_address : writeback_address;
+  assign ram_wdata = write_writeback ? writeback_data : '0;
 
   sram_256x128 u_ram (
     .clk(clk),
@@ -90,29 +63,17 @@ module parity_bank (
     .rdata(ram_rdata)
   );
 
-  // Forward the youngest pending write of the same word
+  // Forward the pending write of the same word
   assign hit_writeback = writeback_valid && (writeback_address == xor_address);
-  assign hit_buffer = buffer_valid && (buffer_address == xor_address);
-
-  always_comb begin
-    if (hit_writeback) begin
-      read_data = writeback_data;
-    end else if (hit_buffer) begin
-      read_data = buffer_data;
-    end else begin
-      read_data = ram_rdata;
-    end
-  end
+  assign read_data = hit_writeback ? writeback_data : ram_rdata;
 
   assign result = read_data ^ operand;
 
-  // Accept a low-priority access only if the write-back register and the buffer can still take every update that the
-  // rule of two in four cycles allows. The rule relies on the store's order, in which reads and feedback XORs reach one
-  // bank at least four cycles apart. A zero write also waits until no write is pending or in flight, because it must
-  // land after the last update of its slot.
-  assign read_allowed = !(xor_valid && writeback_valid && (buffer_valid || port_busy))
-                        && !(access_xor && writeback_valid && buffer_valid);
-  assign write_allowed = !xor_valid && !buffer_valid && !(writeback_valid && port_busy);
+  // Accept a low-priority access only if the write-back register is free when the next XOR result comes. This relies
+  // on updates reaching one bank at least three cycles apart, and reads and feedback XORs at least four. A zero write
+  // also waits until no write is pending or in flight, because it must land after the last update of its slot.
+  assign read_allowed = !(xor_valid && writeback_valid && port_busy);
+  assign write_allowed = !xor_valid && !(writeback_valid && port_busy);
   assign accept_read = !update_valid && read_allowed;
   assign accept_xor = !update_valid && write_allowed;
   assign accept_zero = !update_valid && write_allowed && !access_xor;
@@ -139,22 +100,18 @@ module parity_bank (
     xor_address <= access_address;
   end
 
-  // Move the write-back entry into the buffer when it could not be written
+  // Keep the write-back until the port is free
   assign writeback_kept = writeback_valid && !write_writeback;
-  assign buffer_kept = buffer_valid && !write_buffer;
-  assign move_to_buffer = xor_valid && writeback_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback_valid <= 1'b0;
-      buffer_valid <= 1'b0;
     end else begin
       writeback_valid <= writeback_kept || xor_valid;
-      buffer_valid <= buffer_kept || move_to_buffer;
     end
   end
 
-  // Gate the wide registers by their load
+  // Gate the write-back register by its load
   clock_gate u_writeback_gate (
     .clk(clk),
     .enable(xor_valid),
@@ -162,21 +119,19 @@ module parity_bank (
     .gated_clk(writeback_clock)
   );
 
-  clock_gate u_buffer_gate (
-    .clk(clk),
-    .enable(move_to_buffer),
-    .scan_en(scan_en),
-    .gated_clk(buffer_clock)
-  );
-
   always_ff @(posedge writeback_clock) begin
     writeback_address <= xor_address;
     writeback_data <= result;
   end
 
-  always_ff @(posedge buffer_clock) begin
-    buffer_address <= writeback_address;
-    buffer_data <= writeback_data;
+`ifndef SYNTHESIS
+  // Check that a new XOR result never finds the write-back still waiting
+  // The bank has no room for a second pending write, so such a result would drop an update that was never written.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(xor_valid && writeback_kept)) else $error("%m: pending write-back overwritten at %t", $time);
+    end
   end
+`endif
 
 endmodule

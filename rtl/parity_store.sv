@@ -40,9 +40,14 @@ module parity_store
   logic [7:0] bank_accept_read;
   logic [7:0] bank_accept_xor;
   logic [7:0] bank_accept_zero;
-  logic [7:0][127:0] bank_read_data;
-  logic [127:0] bank_read_word [8];
-  logic [7:0] bank_read_clock;
+
+  // channel operand and readout chain, from channel 0 in the west to channel 3 in the east
+  logic [3:0][127:0] channel_operand;
+  logic [3:0][127:0] row_read_data;
+  logic [3:0] channel_read_capture;
+  logic [3:0] channel_read_select;
+  logic [3:0][127:0] readout_in;
+  logic [3:0][127:0] readout_out;
 
   // shared incoming word and XOR operand
   logic incoming_valid;
@@ -61,7 +66,6 @@ module parity_store
   logic [127:0] feedback_operand;
   logic feedback_word_clock;
   logic feedback_operand_clock;
-  logic [3:0][127:0] channel_operand;
 
   // reset sweep
   logic sweep_active;
@@ -187,11 +191,11 @@ module parity_store
     .accept_xor(bank_accept_xor[3:0]),
     .accept_zero(bank_accept_zero[3:0]),
     .operand(channel_operand),
-    .read_data(bank_read_data[3:0])
+    .read_data(row_read_data)
   );
 
-  // Column banks
-  parity_bank u_col_bank [3:0] (
+  // Column banks, each with its channel's operand select and readout stage
+  parity_bank_column u_col_bank [3:0] (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -204,8 +208,16 @@ module parity_store
     .accept_read(bank_accept_read[7:4]),
     .accept_xor(bank_accept_xor[7:4]),
     .accept_zero(bank_accept_zero[7:4]),
-    .operand(channel_operand),
-    .read_data(bank_read_data[7:4])
+    .operand(operand),
+    .feedback_operand(feedback_operand),
+    .operand_select(feedback_xor_channel),
+    .channel_operand(channel_operand),
+    .row_read_data(row_read_data),
+    .read_capture(channel_read_capture),
+    .read_row(!command_set),
+    .read_select(channel_read_select),
+    .readout_in(readout_in),
+    .readout_out(readout_out)
   );
 
   // Collect grants, each from its own kind of request, because a bank gets at most one kind in a cycle
@@ -290,12 +302,6 @@ module parity_store
 
   always_ff @(posedge feedback_operand_clock) begin
     feedback_operand <= feedback_word;
-  end
-
-  // Select each channel's operand. A channel never XORs an update and a fed-back word in one cycle, because feedback
-  // is refused in a channel that takes an update.
-  for (genvar k = 0; k < 4; k++) begin : g_channel_operand
-    assign channel_operand[k] = feedback_xor_channel[k] ? feedback_operand : operand;
   end
 
   // Sweep every address of every bank after reset
@@ -425,34 +431,17 @@ module parity_store
     issue3_bank <= 8'(1) << {command_set, issue2_index[1:0]};
   end
 
-  // Register each bank's read word beside the bank, so that the select across the banks starts from flops
-  for (genvar bank = 0; bank < 8; bank++) begin : g_read_word
-    logic [127:0] word;
-
-    clock_gate u_read_word_gate (
-      .clk(clk),
-      .enable(issue2_valid && ({command_set, issue2_index[1:0]} == 3'(bank))),
-      .scan_en(scan_en),
-      .gated_clk(bank_read_clock[bank])
-    );
-
-    always_ff @(posedge bank_read_clock[bank]) begin
-      word <= bank_read_data[bank];
-    end
-
-    assign bank_read_word[bank] = word;
+  // Register the read word in its channel, then select it by a flag for each channel so that the wide select needs
+  // no decode. A channel's register holds the word of either bank, and issue3 uses it only in the cycle after it is
+  // loaded.
+  for (genvar k = 0; k < 4; k++) begin : g_read_channel
+    assign channel_read_capture[k] = issue2_valid && (issue2_index[1:0] == 2'(k));
+    assign channel_read_select[k] = issue3_bank[k] || issue3_bank[4 + k];
   end
 
-  // Take the word that its bank's register holds, selected by a flag for each bank so that the wide select needs no
-  // decode
-  always_comb begin
-    issue3_data = '0;
-    for (int bank = 0; bank < 8; bank++) begin
-      if (issue3_bank[bank]) begin
-        issue3_data = issue3_data | bank_read_word[bank];
-      end
-    end
-  end
+  // Chain the channels west to east
+  assign readout_in = {readout_out[2:0], 128'd0};
+  assign issue3_data = readout_out[3];
   assign issue3_word.data = issue3_data;
   assign issue3_word.index = issue3_index;
 

@@ -63,6 +63,23 @@ Each change to the RTL or to how synthesis reads it after the freeze, with its r
      - ``flow/synth.tcl``: the flop naming step runs ``memory -nomap -nowiden -nordff``
      - The ``rtl`` check of signoff-00: ``1808 of 19321 registers' next states differ from the RTL``, with 1,537 RTL
        registers unpaired. On the post-freeze clock-tree database the check leaves 3 of 20,575.
+   * - 6775d89
+     - ``axil_slave``: reset values ``RTT_INITIAL`` 0x200 and matrix levels 2 and 3 at L = 4; ``egress``: the
+       recovered buffer's constant flags are taken at the output
+     - Failing phase of the bench run ``resets`` at reset values (``12237 is not requested before the window passes
+       it``, ``register 084 reads 00001414, expected 00001404``), :doc:`function-07`. The ``rtl`` check of signoff-02
+       left ``m_axis_tuser[16]`` without a partner, because synthesis had removed two constant flag flops that the RTL
+       still reads.
+   * - (this change)
+     - ``parity_store``, ``parity_bank``, new ``parity_bank_column``: each channel selects its operand, registers its
+       pair's read word and ORs it into a readout chain that runs west to east; the banks' write-back buffer, which no
+       legal input loads, is removed
+     - The routed post-freeze layout (signoff-02) had its routing violations in two bands along the parity row's long
+       edges, where the eight read words and the operand selects of the flat store crossed the row. The change was
+       reviewed before its RTL was written (:doc:`/doc/design_review`, P1 and P2).
+   * - b02ad67
+     - ``flow/synth.tcl``: elaboration on one thread
+     - Two syntheses of the same inputs differed (:doc:`synth-02`).
 
 ``make bench-misses`` was removed with its last case. The outline stays as above; ``flow/harq_rx/setup.tcl`` now
 gives it as a fixed core width and height.

@@ -30,7 +30,7 @@ set macro_grid_x 0.054
 # Macros sit on 2.16 um in y from the core edge, a multiple of the row height and of the M4 pitch, and the core
 # margin is 2.16 um too, so the macros' M4 pins fall on tracks
 set macro_grid_y 2.16
-set parity_channel_width 12.96
+set parity_channel_width 15.12
 set sequence_channel_width 10.8
 set parity_pair_gap 2.16
 set tap_distance 25
