@@ -559,7 +559,9 @@ def run_recovery_2d(scenario):
     scenario.idle(1500)
     scenario.matrices(first, 1, columns, rows, length, columns_after=True)
     first = feedback_collisions(scenario, first + size, columns, rows)
-    errored_parity(scenario, first)
+    first = errored_parity(scenario, first)
+    first = long_member_slot(scenario, first)
+    feed_beside_single_hole(scenario, first)
     counters_exact(scenario, [0, 1, 2, 3, 4, 5, 7, 8, 12, 15])
     scenario.check_counter(13, CHECK_MIN, 2)
     scenario.params["watchdog_us"] = 200
@@ -753,6 +755,65 @@ def errored_parity(scenario, first):
             scenario.send(index, 2, model.FLAG_PARITY if matrix == 0 else 0, 2)
         first += size
     return first
+
+
+def long_member_slot(scenario, first):
+    """A member longer than a slot opens a column group of an 8 x 8 matrix while five column slots are held, so its
+    slot is unrecoverable with no words in it. It is released at once with nothing to clear, and the next 8 x 8 matrix
+    finds every column slot free again. Two holes in one row of that matrix are recovered by columns 5 and 6, which
+    open after five column slots are taken, so a slot left unreleased would refuse them and the holes would be
+    requested instead."""
+    columns = rows = 8
+    size = columns * rows
+    long_member = first + 5
+
+    # the long member opens the sixth column slot
+    scenario.idle(1500)
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows,
+                                                          lambda seq: 2100 if seq == long_member else 50)
+    for position in range(size):
+        scenario.send(scenario.media_frame(first + position), 2)
+    for index in row_fec + column_fec:
+        scenario.send(index, 2)
+    first += size
+
+    # every column slot again, with a row of two holes recovered by columns 5 and 6
+    scenario.idle(1500)
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 50)
+    holes = {first + 2 * columns + 5, first + 2 * columns + 6}
+    for position in range(size):
+        if first + position not in holes:
+            scenario.send(scenario.media_frame(first + position), 2)
+    for index in row_fec + column_fec:
+        scenario.send(index, 2)
+    return first + size
+
+
+def feed_beside_single_hole(scenario, first):
+    """A column recovery feeds row 0 of an 8 x 8 matrix, which misses one more member, while row 4 misses exactly one
+    member and waits for its FEC packet. Row 0 must take the fed packet and then recover its other hole, whose column
+    FEC packet never comes, so a row that counted itself complete would leave that hole to be requested."""
+    columns = rows = 8
+    size = columns * rows
+    fed = first + 1
+    other = first + 2
+    single = first + 4 * columns + 5
+
+    # every member but the three holes, and the row FEC packets but row 4's
+    scenario.idle(1500)
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, lambda seq: 50)
+    for position in range(size):
+        if first + position not in (fed, other, single):
+            scenario.send(scenario.media_frame(first + position), 2)
+    for row in range(rows):
+        if row != 4:
+            scenario.send(row_fec[row], 2)
+
+    # column 1 first, which recovers the fed packet, and never column 2
+    for column in (1, 0, 3, 4, 5, 6, 7):
+        scenario.send(column_fec[column], 2)
+    scenario.send(row_fec[4], 2)
+    return first + size
 
 
 def run_nack_race(scenario):
@@ -1040,6 +1101,7 @@ def run_errors(scenario):
     overflowing = scenario.other_frame(media.frame(scenario.ssrc, port=model.MEDIA_PORT + 1, pad_to=480))
     for index in range(overflows):
         scenario.send(overflowing, 15, model.FLAG_FAST)
+    errored_member_slot(scenario, first + 10)
     estimate_unchanged(scenario)
     scenario.check_counter(model.DROPPED_OTHER, CHECK_EXACT, len(others) + overflows)
     scenario.check_counter(model.FIFO_OVERFLOWS, CHECK_EXACT, 1 + overflows)
@@ -1047,6 +1109,44 @@ def run_errors(scenario):
     scenario.check_counter(model.OUT_OF_WINDOW, CHECK_MIN, 1)
     counters_exact(scenario, [model.TRUNCATED, model.DROPPED_INIT, model.RX_RESET_CUTS, model.DUPLICATES])
     scenario.params["watchdog_us"] = 250
+
+
+def errored_member_slot(scenario, first):
+    """An errored member opens the sixth row slot of an 8 x 8 matrix while the five rows before it hold theirs, and the
+    next member of its row follows 0 to 7 cycles later. That member's lookup meets the row after it has become
+    unrecoverable and before its slot is released, so it opens no second slot, and the errored member is requested and
+    never recovered."""
+    columns = rows = 8
+    size = columns * rows
+
+    def length(seq):
+        return 96 + (seq * 29) % 128
+
+    # learn the 8 x 8 matrix after FEC that fits nothing
+    scenario.send(scenario.new_fec([scenario.media[first - 10], scenario.media[first - 5]], True, 5))
+    scenario.idle(1500)
+    scenario.matrices(first, 1, columns, rows, length, columns_after=True)
+    first += size
+
+    # every row open until its parity, the errored member first in row 5
+    for gap in range(8):
+        scenario.idle(1500)
+        members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, length)
+        errored = first + 5 * columns
+        follower = errored + 1
+        for position in range(size):
+            seq = first + position
+            if seq == errored:
+                scenario.send(scenario.media_frame(errored), 2, model.FLAG_PARITY, 2)
+                scenario.send(scenario.media_frame(follower), gap)
+            elif seq != follower:
+                scenario.send(scenario.media_frame(seq), 2)
+        for index in row_fec + column_fec:
+            scenario.send(index, 2)
+        scenario.must_error.add(errored)
+        scenario.strict_requests.add(errored)
+        first += size
+    return first
 
 
 def hold_slots(scenario, first, columns, rows, whole):
