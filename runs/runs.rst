@@ -328,3 +328,23 @@ are recorded in :doc:`freeze`.
      -
      -
      - :doc:`function-07`
+   * - function-08
+     - 26c38a7 (working copy)
+     - mutants: control 16 of 20, all 28 of 30 after three new bench phases
+     - not timed
+     -
+     -
+     -
+     -
+     - -
+     - :doc:`function-08`
+   * - synth-02
+     - b02ad67
+     - synthesis twice on one thread, byte-identical netlists (97,139 cells)
+     - not timed
+     -
+     -
+     -
+     -
+     - -
+     - :doc:`synth-02`
