@@ -13,4 +13,5 @@ requests the rest with generic NACKs, and delivers every packet once on AXI4-Str
    microarchitecture
    protocol_models
    integration
+   rx_fclk_arrival
    design_review

@@ -999,7 +999,8 @@ specification's goal is 100.
 
 A word takes at most 8 ``core_clk`` cycles (9.41 ns) from the ``rx_fclk`` edge at which it is valid at the pins to the
 ``core_clk`` edge that loads it into the first core-domain register. The latency probe of the testbench measures this as
-``FIGURE ingress_latency_cycles``.
+``FIGURE ingress_latency_cycles``. Its run with ``make latency`` at commit b02ad67 (run views-01) gave 5 cycles, 4.80 ns
+at worst over 9,150 words sent in sparse and back-to-back frames.
 
 A recovered packet does not leave in every cycle that ``tid`` 0 leaves free. Its words are read from the parity store
 with at most three in flight ahead of a four-entry buffer. With ``m_axis_tready`` high and no FEC packet arriving, a

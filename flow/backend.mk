@@ -84,15 +84,41 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/klayout.lyt
 	@! grep -i "warn\|error" $(FLOW_BUILD)/logs/6_gds.log | grep -v "$(GDS_EXPECTED_WARNINGS)" || \
 	  (echo "flow: the stream-out warned, see logs/6_gds.log"; rm -f $@; exit 1)
 
-# Hand-off views: one session for each corner's Liberty and each mode's constraints
-$(VIEW_DIR)/views.done: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
-	@echo "flow: views"
-	for view in "liberty slow" "liberty fast" "constraints func" "constraints shift"; do \
-	  VIEW="$$view" $(OPENROAD) -no_init -threads $(THREADS) -exit $(BLOCK_DIR)/final.tcl \
-	    > $(FLOW_BUILD)/logs/views_$${view// /_}.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_$${view// /_}.log; exit 1; }; \
-	  grep "^\[[0-9:]*\]" $(FLOW_BUILD)/logs/views_$${view// /_}.log; \
-	done
-	cp $(FLOW_BUILD)/6_final.gds $(VIEW_DIR)/harq_rx.gds
+# Hand-off views, each written from the final database in a session of its own
+VIEW_SESSION = VIEW="$(1)" $(OPENROAD) -no_init -threads $(THREADS) -exit $(BLOCK_DIR)/final.tcl \
+  > $(FLOW_BUILD)/logs/views_$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/views_$(2).log; exit 1; }; \
+  grep "^\[[0-9:]*\]" $(FLOW_BUILD)/logs/views_$(2).log
+
+VIEW_FILES := $(addprefix $(VIEW_DIR)/harq_rx,.gds .lef .v _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc \
+  _shift.sdc)
+
+$(VIEW_DIR)/harq_rx.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/harq_rx.lef: $(FLOW_BUILD)/6_final.odb $(BLOCK_DIR)/final.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(call VIEW_SESSION,abstract,abstract)
+
+$(VIEW_DIR)/harq_rx.v: $(FLOW_BUILD)/6_final.odb $(BLOCK_DIR)/final.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(call VIEW_SESSION,netlist,netlist)
+
+$(VIEW_DIR)/harq_rx_slow.spef $(VIEW_DIR)/harq_rx_fast.spef &: $(FLOW_BUILD)/6_final.odb $(BLOCK_DIR)/final.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(call VIEW_SESSION,parasitics,parasitics)
+
+$(VIEW_DIR)/harq_rx_%.lib: $(VIEW_DIR)/harq_rx_%.spef constraints/func.sdc constraints/scan_ports.tcl
+	$(call VIEW_SESSION,liberty $*,liberty_$*)
+
+$(VIEW_DIR)/harq_rx_%.sdc: $(VIEW_DIR)/harq_rx_slow.spef constraints/%.sdc constraints/scan_ports.tcl
+	$(call VIEW_SESSION,constraints $*,constraints_$*)
+
+# Load every view once as the chip's flow would; any view that does not load fails the target
+$(VIEW_DIR)/views.done: $(VIEW_FILES) $(FLOW_BUILD)/6_final.def scripts/check_views.py scripts/check_views.tcl
+	@echo "flow: loading the views"
+	python3 scripts/check_views.py --views $(VIEW_DIR) --def $(FLOW_BUILD)/6_final.def --build $(FLOW_BUILD)/views_check \
+	  --threads $(THREADS)
 	touch $@
 
 # SPEF of the final layout for the project's clock report

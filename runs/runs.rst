@@ -348,3 +348,13 @@ are recorded in :doc:`freeze`.
      -
      - -
      - :doc:`synth-02`
+   * - views-01
+     - b02ad67 (working copy, route-05's databases)
+     - hand-off views and their load check, ``rx_fclk`` tables, latency probe
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`views-01`

@@ -16,9 +16,9 @@ CHECK_SPEF_FAST ?= $(FINAL_DIR)/views/harq_rx_fast.spef
 # Scan flush on the final database once it exists or when sign-off builds it, else on the placed one
 SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB))$(filter signoff own-checks,$(MAKECMDGOALS)),$(FINAL_ODB),$(CHECK_PLACED_ODB))
 
-.PHONY: own-checks xcheck xcheck-rtl xcheck-gates clock-report design-figures feedthrough-check scan-flush
+.PHONY: own-checks xcheck xcheck-rtl xcheck-gates clock-report rx-tables design-figures feedthrough-check scan-flush
 
-own-checks: xcheck clock-report design-figures feedthrough-check scan-flush latency
+own-checks: xcheck clock-report design-figures feedthrough-check scan-flush latency views
 
 # Four-state reset simulation of the RTL and of the final netlist
 xcheck: xcheck-rtl xcheck-gates
@@ -31,13 +31,28 @@ xcheck-gates: $(FINAL_NETLIST)
 
 # Clock trees after clock tree synthesis and after routing, at both corners
 # Both databases are reported even when the first misses, and the target fails if either did
-clock-report: $(CTS_ODB) $(FINAL_ODB)
+clock-report: $(CTS_ODB) $(FINAL_ODB) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST)
 	@status=0; \
 	CLOCK_DB=$(CTS_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/4_cts CLOCK_THREADS=$(CHECK_THREADS) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
 	CLOCK_DB=$(FINAL_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/6_final CLOCK_THREADS=$(CHECK_THREADS) \
 	  CLOCK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CHECK_SPEF_FAST) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
+	exit $$status
+
+# rx_fclk arrival at every capture flop of the final design, lane by lane, at both corners
+# The tables are written, and doc/rx_fclk_arrival.rst refreshed, even when a lane misses its limit.
+RX_TABLES_DIR := $(CHECK_BUILD)/rx_fclk
+rx-tables: $(FINAL_ODB) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST) scripts/clock_report.tcl scripts/rx_tables.py
+	@mkdir -p $(RX_TABLES_DIR)
+	@status=0; \
+	CLOCK_DB=$(FINAL_ODB) CLOCK_OUT=$(RX_TABLES_DIR) CLOCK_THREADS=$(CHECK_THREADS) CLOCK_SECTIONS=lanes \
+	  CLOCK_MODES="func constraints/func.sdc" CLOCK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(RX_TABLES_DIR)/clock_report.log 2>&1 || status=1; \
+	grep "^CLOCK REPORT\|capture insertion\|lane [0-9] spread\|across lanes" $(RX_TABLES_DIR)/clock_report.log; \
+	python3 scripts/rx_tables.py --log $(RX_TABLES_DIR)/clock_report.log --database $(FINAL_ODB) \
+	  --out $(RX_TABLES_DIR)/rx_fclk_arrival.rst --doc doc/rx_fclk_arrival.rst \
+	  --excerpt $(RX_TABLES_DIR)/rx_fclk_excerpt.txt || status=1; \
 	exit $$status
 
 # Utilization and SLVT share of the placed and the final design

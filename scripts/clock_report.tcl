@@ -34,6 +34,7 @@ set stage [setting CLOCK_STAGE [file rootname [file tail $database]]]
 set out_dir [setting CLOCK_OUT build/clock_report/$stage]
 set report_threads [setting CLOCK_THREADS 2]
 set modes [setting CLOCK_MODES "func $sdc_func shift $sdc_shift"]
+set sections [setting CLOCK_SECTIONS "trees lanes slews"]
 set corners {slow fast}
 set build_dir [file dirname $out_dir]
 file mkdir $out_dir
@@ -206,7 +207,7 @@ proc clock_sinks {clock} {
   return $sinks
 }
 
-if {$mode eq "func"} {
+if {$mode eq "func" && "trees" in $sections} {
 
   # Insertion and skew of each clock
   set insertion {}
@@ -241,6 +242,9 @@ if {$mode eq "func"} {
   }
   judge "ctrl_clk to core_clk mean insertion difference" \
     [expr {abs([dict get $insertion ctrl_clk] - [dict get $insertion core_clk])}] $ctrl_core_difference_max
+}
+
+if {$mode eq "func" && "lanes" in $sections} {
 
   # Capture flops, traced from each lane's pins through buffers and inverters
   set rx_sinks {}
@@ -304,7 +308,9 @@ if {$mode eq "func"} {
       if {[llength $flops] != 1} {
         stop "$port reaches [llength $flops] rx_fclk registers through buffers, not one"
       }
-      lappend arrivals [arrival [dict get $rx_sinks [lindex $flops 0]]]
+      set flop [lindex $flops 0]
+      lappend arrivals [arrival [dict get $rx_sinks $flop]]
+      figure [format "rx_fclk lane %d port %s flop %s arrival %.1f ps" $lane $port $flop [lindex $arrivals end]]
     }
     if {[llength $arrivals] != $lane_bits} {
       stop "lane $lane has [llength $arrivals] capture flops, not $lane_bits"
@@ -351,48 +357,50 @@ if {$mode eq "func"} {
 }
 
 # Slew at every pin of each clock tree
-set network_pins {}
-foreach pin [get_pins -hierarchical *] {
-  if {[sta::is_clock $pin]} {
-    lappend network_pins $pin
-  }
-}
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set worst 0.0
-  set worst_pin ""
-  set over 0
-  set count 0
-  set limit ""
-  if {[info exists clock_slew_limit($name)]} {
-    set limit [expr {$clock_slew_limit($name) * 1e12}]
-  }
-  foreach pin $network_pins {
-    if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $name] < 0} {
-      continue
+if {"slews" in $sections} {
+  set network_pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin]} {
+      lappend network_pins $pin
     }
-    incr count
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set count 0
+    set limit ""
+    if {[info exists clock_slew_limit($name)]} {
+      set limit [expr {$clock_slew_limit($name) * 1e12}]
     }
-    if {$limit ne "" && $slew > $limit} {
-      incr over
-      if {$over <= 5} {
-        figure [format "%s slew %.1f ps at %s over %.1f" $name $slew [get_full_name $pin] $limit]
+    foreach pin $network_pins {
+      if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $name] < 0} {
+        continue
+      }
+      incr count
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$limit ne "" && $slew > $limit} {
+        incr over
+        if {$over <= 5} {
+          figure [format "%s slew %.1f ps at %s over %.1f" $name $slew [get_full_name $pin] $limit]
+        }
       }
     }
-  }
-  if {$count == 0} {
-    stop "no clock tree pins found for $name"
-  }
-  if {$limit eq ""} {
-    figure [format "%s: %d tree pins, worst slew %.1f ps at %s, the SDC sets no clock-path limit" \
-      $name $count $worst $worst_pin]
-  } else {
-    figure [format "%s: %d tree pins, %d over the limit" $name $count $over]
-    judge "$name clock-path slew at $worst_pin" $worst $limit
+    if {$count == 0} {
+      stop "no clock tree pins found for $name"
+    }
+    if {$limit eq ""} {
+      figure [format "%s: %d tree pins, worst slew %.1f ps at %s, the SDC sets no clock-path limit" \
+        $name $count $worst $worst_pin]
+    } else {
+      figure [format "%s: %d tree pins, %d over the limit" $name $count $over]
+      judge "$name clock-path slew at $worst_pin" $worst $limit
+    }
   }
 }
 

@@ -13,32 +13,66 @@ file mkdir $build_dir/reports $view_dir
 suppress_message STA 1212
 set stage_start [clock seconds]
 
-# One view of one corner or mode in a session of its own
+# One view in a session of its own
 # With several corners loaded, a timing model takes the slow clock-to-output at every corner, so each Liberty
-# view is written alone. Its constraints are read without their driving cells, which write_timing_model would
-# otherwise count into every arc.
+# view is written alone, from a copy of the functional constraints without set_driving_cell, which
+# write_timing_model would otherwise count into every arc.
 if {[info exists ::env(VIEW)]} {
   lassign $::env(VIEW) kind name
   step "views: $kind $name"
   read_db $build_dir/6_final.odb
-  set corner [expr {$kind eq "liberty" ? $name : "slow"}]
-  foreach lib [concat [kit_liberty $corner $vt_flavors] [macro_liberty]] {
-    read_liberty $lib
-  }
-  read_spef $view_dir/${design_top}_$corner.spef
   set ::clock_tree_built 1
-  if {$kind eq "liberty"} {
-    rename ::sta::set_driving_cell ::sta::kept_set_driving_cell
-    proc ::sta::set_driving_cell {args} {}
-    read_constraints $sdc_func
-    set_propagated_clock [all_clocks]
-    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $view_dir/${design_top}_$corner.lib
-    step "views: wrote $view_dir/${design_top}_$corner.lib"
-  } else {
-    read_constraints [dict get [list func $sdc_func shift $sdc_shift] $name]
-    set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp -digits 3 $view_dir/${design_top}_$name.sdc
-    step "views: wrote $view_dir/${design_top}_$name.sdc"
+  switch $kind {
+    abstract {
+      write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
+      step "views: wrote $view_dir/$design_top.lef"
+    }
+    netlist {
+      write_verilog $view_dir/$design_top.v
+      step "views: wrote $view_dir/$design_top.v"
+    }
+    parasitics {
+      # Write both corners from one extraction, since the kit has one set of extraction rules
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+      foreach corner {slow fast} {
+        write_spef $view_dir/${design_top}_$corner.spef
+        step "views: wrote $view_dir/${design_top}_$corner.spef"
+      }
+    }
+    liberty {
+      foreach lib [concat [kit_liberty $name $vt_flavors] [macro_liberty]] {
+        read_liberty $lib
+      }
+      read_spef $view_dir/${design_top}_$name.spef
+
+      # Copy the functional constraints without their drivers
+      set channel [open $sdc_func r]
+      set lines [split [read $channel] \n]
+      close $channel
+      set model_sdc $build_dir/${design_top}_model_$name.sdc
+      set channel [open $model_sdc w]
+      puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+      close $channel
+      read_constraints $model_sdc
+      set_propagated_clock [all_clocks]
+
+      write_timing_model -library_name ${design_top}_$name -cell_name $design_top $view_dir/${design_top}_$name.lib
+      step "views: wrote $view_dir/${design_top}_$name.lib"
+    }
+    constraints {
+      foreach lib [concat [kit_liberty slow $vt_flavors] [macro_liberty]] {
+        read_liberty $lib
+      }
+      read_spef $view_dir/${design_top}_slow.spef
+      read_constraints [dict get [list func $sdc_func shift $sdc_shift] $name]
+      set_propagated_clock [all_clocks]
+      write_sdc -no_timestamp -digits 3 $view_dir/${design_top}_$name.sdc
+      step "views: wrote $view_dir/${design_top}_$name.sdc"
+    }
+    default {
+      error "views: unknown view $kind"
+    }
   }
   exit
 }
@@ -65,16 +99,16 @@ check_placement
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
-file copy -force $build_dir/6_final.v $view_dir/$design_top.v
 step "final: wrote $build_dir/6_final.odb"
 
-# Parasitics
-# The kit has one set of extraction rules, so both corners' SPEF come from one extraction.
+# Parasitics for the stage's own reports
+# The kit has one set of extraction rules, so one extraction serves both corners. The views are extracted again
+# from the final database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
-  write_spef $view_dir/${design_top}_$corner.spef
-  read_spef -corner $corner $view_dir/${design_top}_$corner.spef
+  read_spef -corner $corner $build_dir/6_final.spef
 }
 
 # Worst and total slack of each clock at each corner
@@ -138,10 +172,6 @@ puts $channel [format "core_area_um2 %.1f" $core_area]
 puts $channel [format "utilization_pct %.2f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts $channel [string trim $wire_report]
 close $channel
-
-# Abstract for the level above
-write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
-step "final: wrote $view_dir/$design_top.lef"
 
 # Wall time and peak memory of the stage
 set memory_kb 0

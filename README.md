@@ -28,7 +28,7 @@ not been routed yet. Every open item is listed in `signoff/pending`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-01 |
-| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst); `make latency` passes | 8173f11, signoff-01 |
+| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst over 9,150 words, `FIGURE ingress_latency_cycles 5`) | `make latency` at b02ad67 (views-01); first measured in function-01 |
 | Bench runs on RTL | all pass | 12 of 12 | signoff-01, function-05 |
 | Line and branch coverage | at least 90% | 97.5% lines, 96.0% branches | function-05 |
 | Mutants caught, all modules and control | 85% and 70% | 90% and 70% (27 of 30, 14 of 20) | function-05 |
@@ -46,7 +46,7 @@ not been routed yet. Every open item is listed in `signoff/pending`.
 | Scan flush | every chain | 16 of 16 chains (20,256 flops, 1,397 shift cycles, 126 s) on the routed database | signoff-01 |
 | `core_clk` skew and insertion | 80 ps, 350 ps | 109.1 ps and 384.9 ps at SS, 87.5 ps and 282.1 ps at FF, routed (open) | signoff-01 |
 | `ctrl_clk` insertion against `core_clk` | within 30 ps | 1.4 ps at SS, 11.6 ps at FF, routed | signoff-01 |
-| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 140.0, 26.3 (lane 2, open), 26.3 ps at SS; 96.3, 23.9, 23.9 ps at FF, routed | signoff-01 |
+| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | frozen: 140.0, 26.3 (lane 2), 26.3 ps at SS; 96.3, 23.9, 23.9 ps at FF; post-freeze: 134.4, 18.3 (lane 0), 18.9 ps at SS; 91.6, 17.3, 18.0 ps at FF, routed (`doc/rx_fclk_arrival.rst`) | signoff-01, views-01 |
 | Static IR drop | at most 3% per rail | 38.19% VDD, 31.28% VSS frozen; 38.37% and 31.21% post-freeze (open, cause in `runs/ir-01.rst`) | signoff-01, signoff-02 `ir` |
 | Feedthrough | exactly two `core_clk` stages | 272 of 272 bits, routed | signoff-01 |
 | Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist, 1,000 cycles | signoff-01 |
@@ -55,6 +55,29 @@ The figures come from the runs named, recorded in `runs/runs.rst`. Clock figures
 parasitics, and routed ones use the extracted layout. Figures that rest on the kit's typical-only SRAM views are estimates. The plan estimated about 50,000
 cells. The first synthesis gave about twice that, so the planned size is corrected and `SLOTS` stays at 16 (see
 `runs/synth-01.rst`).
+
+## Hand-off views
+
+`make views` writes these files into `build/harq_rx/views/` from the final database `build/harq_rx/6_final.odb`, each
+in an OpenROAD session of its own, and then loads every one of them (`scripts/check_views.py`). The chip team's notes
+are in `doc/integration.rst`.
+
+| View | File | Corner | Rests on the SRAMs' typical-only models |
+|---|---|---|---|
+| Layout | `harq_rx.gds` | none | no, but the SRAMs have no layout in the kit and are empty cells |
+| Abstract | `harq_rx.lef` | none | no |
+| Timing model | `harq_rx_slow.lib` | SS (0.63 V, 100 C) | yes, an estimate: SRAM arcs are typical timing with 10% derate |
+| Timing model | `harq_rx_fast.lib` | FF | yes, an estimate, as at SS |
+| Netlist | `harq_rx.v` | none | no |
+| Parasitics | `harq_rx_slow.spef` | SS | no |
+| Parasitics | `harq_rx_fast.spef` | FF | no (the kit has one set of extraction rules, so both files hold the same extraction) |
+| Constraints, functional | `harq_rx_func.sdc` | written with SS | no |
+| Constraints, scan shift | `harq_rx_shift.sdc` | written with SS | no |
+
+Each timing model is written alone in its session, from the functional constraints without `set_driving_cell`. The
+load check reads the LEF and each Liberty file in its own OpenROAD session and links a top with one instance of
+`harq_rx` against them, reads both SPEF files on the netlist, reads each mode's SDC on the netlist and compares
+`check_setup` with that of the source constraints, and reads the GDS in KLayout against the DEF's cells.
 
 ## Using the repository
 
@@ -69,9 +92,11 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make cts`, `make route`, `make final`, `make views` | Clock trees, global and detailed routing, ECO, final database and GDS, and the hand-off views |
+| `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS |
+| `make views` | The hand-off views from the final database, each in an OpenROAD session of its own, then a load of each as the chip's flow would read it (`scripts/check_views.py`); fails when a view does not load |
+| `make rx-tables` | `rx_fclk` arrival at every capture flop, lane by lane at SS and FF from the final database and its SPEF views, into `build/checks/rx_fclk/` and `doc/rx_fclk_arrival.rst`; fails on a missed limit or a report line it cannot read |
 | `make signoff` | Every stage to GDS and the views, then `signoff` and the project's own checks (`make own-checks`) |
-| `make own-checks` | Scan flush, four-state reset simulation, clock report, design figures, feedthrough and latency |
+| `make own-checks` | Scan flush, four-state reset simulation, clock report, design figures, feedthrough, latency and the views' load |
 
 `build/` holds every generated file and is never committed. Each flow stage is redone when the content of its inputs
 changes.
@@ -85,7 +110,7 @@ changes.
 | `model/` | Murphi models of the protocol and the decision pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis script and the Tcl flow library, with the block's setup, floorplan, pins, power grid, scan, placement, clock, route and ECO files |
-| `scripts/` | The project's own checks: floorplan, four-state reset, scan flush, clock report, design figures, feedthrough; the supply feed points |
+| `scripts/` | The project's own checks: floorplan, four-state reset, scan flush, clock report and `rx_fclk` tables, design figures, feedthrough, views' load; the supply feed points |
 | `signoff/` | The specification's limits (locked), the sign-off configuration and the pending list |
 | `doc/` | Specification, interface, microarchitecture, protocol models, integration notes, design review |
 | `runs/` | Table of runs, run records, report excerpts and layout pictures |
