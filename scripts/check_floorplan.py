@@ -194,7 +194,9 @@ class Checker:
             self.item("floorplan_macro_orientation", (wanted == "east") == pins_east,
                       f"{kind} bank {bank} is {macro['orient']}, pins {'east' if pins_east else 'west'}, wants {wanted}")
 
-        # One row in the middle, pairs facing a channel of 12 to 14 um
+        # One row in the middle, pairs facing a channel as wide as the setup asks, at most one step over 14 um
+        # The channel grew from the plan's 12 to 14 um by one 2.16 um step when the readout chain moved into it.
+        channel_width = setting(self.settings, "parity_channel_width", float)
         if len(parity) != 8 or len(sequence) != 4:
             raise CheckError(f"found {len(parity)} parity and {len(sequence)} sequence macros, wants 8 and 4")
         bottoms = {m["box"][1] for m in parity.values()}
@@ -208,7 +210,8 @@ class Checker:
             row, col = parity[("row", bank)], parity[("col", bank)]
             gap = col["box"][0] - row["box"][2]
             channels.append((row["box"][2], row["box"][1], col["box"][0], row["box"][3]))
-            self.item("floorplan_channel_width", 12.0 <= gap <= 14.0, f"channel {bank} is {gap:.3f} um wide")
+            self.item("floorplan_channel_width", abs(gap - channel_width) <= 0.1 and 12.0 <= gap <= 16.2,
+                      f"channel {bank} is {gap:.3f} um wide, set to {channel_width} um")
 
         # Sequence banks in the north band, east part
         for macro in sequence:
