@@ -316,6 +316,13 @@ drives few flops, and its tree is balanced to ``core_clk``'s insertion, because 
 system. ``rx_fclk`` has its own small tree at the west edge. Clock nets use a non-default rule and upper-layer wire
 estimates.
 
+Sign-off's port window is counted from the mean arrival over all registers of the clock, clock gates and macros
+aside, not over the port registers alone. For ``rx_fclk`` that mean is set by the 2,176 FIFO entry flops behind 16
+clock gates, which arrive 75 to 100 ps after the plain leaves even with their gates moved up to the tree's root. The
+capture flops are therefore delayed to 20 ps ahead of the FIFO entries by chains of small buffers in front of their
+leaf buffers, which keeps them well inside the window of 64 ps (5% of the period) and leaves the leaves' own slew
+unchanged.
+
 The MAC's data changes 80 to 240 ps after ``rx_fclk`` rises at the pins, so the data at the pins is stable from 240 ps
 after one edge to 80 ps after the next, 1,120 ps of the 1,280 ps period. With an insertion I to the capture flops, a
 data path delay d, and the uncertainties of 40 ps (setup) and 8 ps (hold), the capture flop has a setup margin of 1,000
@@ -448,6 +455,12 @@ scripts measure what the command does not.
    * - ``rx_fclk`` insertion and spread at both corners
      - 200 ps, 25 ps within a lane, 60 ps across lanes
      - ``scripts/clock_report.tcl`` (per-lane arrival tables)
+   * - ``rx_fclk`` capture flops against the mean of all ``rx_fclk`` registers, at SS, TT and FF
+     - 64 ps (5% of the period)
+     - ``scripts/clock_report.tcl``
+   * - Register clock-pin slew at TT
+     - 60 ps
+     - ``scripts/clock_report.tcl``
    * - Feedthrough
      - exactly two ``core_clk`` cycles
      - the testbench and the netlist's register count

@@ -358,3 +358,13 @@ are recorded in :doc:`freeze`.
      -
      -
      - :doc:`views-01`
+   * - cts-02
+     - working copy at c3933cc's placement
+     - clock trees and their repair
+     - -0.2 ps
+     - -0.2 ps
+     - -0.2 ps (FF)
+     - not run
+     - not run
+     - not recorded
+     - :doc:`cts-02`

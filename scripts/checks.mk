@@ -36,7 +36,7 @@ clock-report: $(CTS_ODB) $(FINAL_ODB) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST)
 	CLOCK_DB=$(CTS_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/4_cts CLOCK_THREADS=$(CHECK_THREADS) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
 	CLOCK_DB=$(FINAL_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/6_final CLOCK_THREADS=$(CHECK_THREADS) \
-	  CLOCK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CHECK_SPEF_FAST) \
+	  CLOCK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CLOCK_SPEF_TYPICAL=$(CHECK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CHECK_SPEF_FAST) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
 	exit $$status
 
@@ -46,7 +46,7 @@ RX_TABLES_DIR := $(CHECK_BUILD)/rx_fclk
 rx-tables: $(FINAL_ODB) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST) scripts/clock_report.tcl scripts/rx_tables.py
 	@mkdir -p $(RX_TABLES_DIR)
 	@status=0; \
-	CLOCK_DB=$(FINAL_ODB) CLOCK_OUT=$(RX_TABLES_DIR) CLOCK_THREADS=$(CHECK_THREADS) CLOCK_SECTIONS=lanes \
+	CLOCK_DB=$(FINAL_ODB) CLOCK_OUT=$(RX_TABLES_DIR) CLOCK_THREADS=$(CHECK_THREADS) CLOCK_SECTIONS=lanes CLOCK_CORNERS="slow fast" \
 	  CLOCK_MODES="func constraints/func.sdc" CLOCK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CHECK_SPEF_FAST) \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(RX_TABLES_DIR)/clock_report.log 2>&1 || status=1; \
 	grep "^CLOCK REPORT\|capture insertion\|lane [0-9] spread\|across lanes" $(RX_TABLES_DIR)/clock_report.log; \

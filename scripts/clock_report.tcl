@@ -13,6 +13,12 @@ set capture_insertion_max 200
 set lane_spread_max 25
 set lanes_spread_max 60
 
+# Sign-off's clock check on ASAP7: port registers within 5% of the period (at least 30 ps) of the clock's mean
+# arrival at every corner, and register clock pins at most 60 ps of slew at the typical corner
+set port_window_pct 5
+set port_window_min 30
+set clock_pin_slew_max 60
+
 # MAC lanes, each of 32 data and 4 sideband bits
 set lanes 4
 set lane_bits 36
@@ -35,7 +41,7 @@ set out_dir [setting CLOCK_OUT build/clock_report/$stage]
 set report_threads [setting CLOCK_THREADS 2]
 set modes [setting CLOCK_MODES "func $sdc_func shift $sdc_shift"]
 set sections [setting CLOCK_SECTIONS "trees lanes slews"]
-set corners {slow fast}
+set corners [setting CLOCK_CORNERS "slow typical fast"]
 set build_dir [file dirname $out_dir]
 file mkdir $out_dir
 
@@ -294,6 +300,7 @@ if {$mode eq "func" && "lanes" in $sections} {
 
   set lane_rows {}
   set all_arrivals {}
+  set capture_names {}
   for {set lane 0} {$lane < $lanes} {incr lane} {
     set ports {}
     for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
@@ -310,6 +317,7 @@ if {$mode eq "func" && "lanes" in $sections} {
       }
       set flop [lindex $flops 0]
       lappend arrivals [arrival [dict get $rx_sinks $flop]]
+      lappend capture_names $flop
       figure [format "rx_fclk lane %d port %s flop %s arrival %.1f ps" $lane $port $flop [lindex $arrivals end]]
     }
     if {[llength $arrivals] != $lane_bits} {
@@ -326,6 +334,34 @@ if {$mode eq "func" && "lanes" in $sections} {
   judge "rx_fclk capture insertion" $high $capture_insertion_max
   judge "rx_fclk spread across lanes" $spread $lanes_spread_max
 
+  # Capture flops against the mean of every rx_fclk register
+  # Sign-off takes each register's clock latency midway between early and late, and the mean over all registers of
+  # the clock, so the FIFO's gated entries weigh in far more than the capture flops.
+  proc middle {pin} {
+    return [expr {([arrival $pin] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  set register_mean [lindex [summary [lmap pin [clock_sinks rx_fclk] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+    middle $pin
+  }]] 1]
+  set window [expr {max($port_window_min, $port_window_pct / 100.0 * [get_property [get_clocks rx_fclk] period])}]
+  set offsets {}
+  set outside 0
+  dict for {name pin} $rx_sinks {
+    if {[lsearch -exact $capture_names $name] < 0} {
+      continue
+    }
+    set offset [expr {[middle $pin] - $register_mean}]
+    lappend offsets $offset
+    if {abs($offset) > $window} {
+      incr outside
+    }
+  }
+  lassign [summary $offsets] early _ late
+  figure [format "rx_fclk capture flops from %.1f to %.1f ps of the registers' mean %.1f ps, %d outside %.1f ps" \
+    $early $late $register_mean $outside $window]
+  judge "rx_fclk capture window" [expr {max(-$early, $late)}] $window
+
   # Write the lane table
   set csv_path $out_dir/rx_lanes_$corner.csv
   set channel [open $csv_path w]
@@ -336,7 +372,7 @@ if {$mode eq "func" && "lanes" in $sections} {
   puts $channel [format "all,%.1f,%.1f,%.1f" $low $high $spread]
   close $channel
 
-  set corner_name [dict get {slow "slow (SS, 0.63 V, 100 C)" fast "fast (FF)"} $corner]
+  set corner_name [dict get {slow "slow (SS, 0.63 V, 100 C)" typical "typical (TT)" fast "fast (FF)"} $corner]
   set rst_path $out_dir/rx_lanes_$corner.rst
   set channel [open $rst_path w]
   puts $channel ".. list-table:: Arrival of rx_fclk at the capture flops, $corner_name corner, $stage (ps)"
@@ -402,6 +438,26 @@ if {"slews" in $sections} {
       judge "$name clock-path slew at $worst_pin" $worst $limit
     }
   }
+}
+
+# Slew at every register clock pin at the typical corner
+if {$corner eq "typical"} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set pins [all_registers -clock_pins]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_pin_slew_max} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  figure [format "%d of %d register clock pins over %.1f ps of slew" $over [llength $pins] $clock_pin_slew_max]
+  judge "clock-pin slew at $worst_pin" $worst $clock_pin_slew_max
 }
 
 # Verdict of this corner and mode

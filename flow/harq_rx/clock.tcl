@@ -69,9 +69,9 @@ foreach inst [$block getInsts] {
 # SRAM clock pins and clock gates are sinks of the tree with their real load. The tree builder stops with CTS-0118
 # on its dummy load cell, so dummy loads are off.
 step "clock: building the trees"
-set tree_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_enable \
-  -sink_clustering_size 50 -sink_clustering_max_diameter 80 -dont_use_dummy_load -repair_clock_nets -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Move each tree's first buffers next to its clock pin
@@ -89,6 +89,18 @@ foreach clock {core_clk ctrl_clk rx_fclk} {
     [$iterm getInst] setLocation $x $y
   }
 }
+proc microns {x y} {
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+estimate_parasitics -placement
+
+# Remove the delay buffers of rx_fclk's tree
+# The tree builder holds the whole register tree back to the FIFO's gated branches, which puts the capture flops
+# near 210 ps, so its delay buffers go and the capture flops are balanced below.
+set rx_padding [get_cells -quiet delaybuf_*_rx_fclk]
+if {[llength $rx_padding] > 0} {
+  remove_buffers {*}$rx_padding
+}
 estimate_parasitics -placement
 
 # Mean late arrival at a list of clock pins
@@ -100,21 +112,355 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Remove the delay buffers of rx_fclk's tree
-# The tree builder holds the whole register tree back to the FIFO's gated branches, which puts the capture flops
-# near 210 ps. Without its delay buffers they sit near 145 ps, and the FIFO words arrive about 60 ps after the
-# words that feed them, which hold repair covers.
-set rx_padding [get_cells -quiet delaybuf_*_rx_fclk]
-if {[llength $rx_padding] > 0} {
-  remove_buffers {*}$rx_padding
+# Register and SRAM clock pins of a clock, clock gates aside
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
 }
-estimate_parasitics -placement
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Nets of a clock's tree above its clock gates, from the port through buffers
+proc tree_nets {clock} {
+  set nets {}
+  set pending [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  while {[llength $pending] > 0} {
+    set next {}
+    foreach net $pending {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set pending $next
+  }
+  return $nets
+}
+
+# Clock pins below a net, through buffers
+proc branch_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set next {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        } else {
+          lappend sinks [pin_of $iterm]
+        }
+      }
+    }
+    set pending $next
+  }
+  return $sinks
+}
+
+# Remove tree buffers that drive nothing
+proc remove_unloaded {clock} {
+  set removed 0
+  while {1} {
+    set dead {}
+    foreach net [tree_nets $clock] {
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$loads == 0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend dead [list [$driver getInst] $net]
+      }
+    }
+    if {[llength $dead] == 0} {
+      return $removed
+    }
+    foreach entry $dead {
+      lassign $entry inst net
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+      }
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+
+# Put a chain of small buffers in front of one clock pin
+# With a single load pin, insert_buffer appends a number to the buffer name, so each new buffer is found as the
+# driver of the pin's net.
+proc delay_chain {pin stages location} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -load_pins $pin -buffer_cell $::clock_delay_buffer -location $location -buffer_name clock_delay
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set pin [get_pins [[$driver getInst] getName]/A]
+  }
+  return $stages
+}
+
+# Hang each clock gate where its branch meets the plain leaves
+# The tree builder times a gate's clock pin like a flop's, so every gated branch came out late by the gate and the
+# levels below it, up to 150 ps. Gates whose branches miss the target are grouped by place, and each group moves to
+# a tree net of its own that reaches it soonest without being early, through a leaf buffer beside the group when the
+# net is far or the group has several gates. An early branch gets small buffers ahead of its gate. Wire delay is only
+# estimated here, so this is repeated on the timed result.
+proc hang_gates {clock target tolerance radius near} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [[$block findBTerm $clock] getNet]
+  set feed_delay 25.0
+  set stage_delay 15.0
+  set moved 0
+  set padded 0
+  set rounds 8
+  set errors {}
+  set settled {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set candidates {}
+    set gates {}
+    foreach net [tree_nets $clock] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          lappend gates [$iterm getInst]
+        }
+      }
+      if {$net ne $port_net} {
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        lappend candidates [list $net $x $y [get_property [get_pins [$driver getName]/Y] arrival_max_rise] $driver]
+      }
+    }
+
+    # Group the late gates, and the first round every gate, by place and wanted arrival
+    # The last round only delays early gates, so that no move is left untimed.
+    set groups {}
+    set early {}
+    foreach gate $gates {
+      set clock_pin [get_pins [$gate getName]/CLK]
+      set branch [mean_arrival [branch_sinks [[$gate findITerm GCLK] getNet]]]
+      if {$round > 1 && $branch <= $target + $tolerance} {
+        if {$branch < $target - $tolerance} {
+          lappend early [list $gate [expr {$target - $branch}]]
+        }
+        continue
+      }
+      if {$round == $rounds || [dict exists $settled [$gate getName]]} {
+        continue
+      }
+      set wanted [expr {$target - $branch + [get_property $clock_pin arrival_max_rise]}]
+      if {[dict exists $errors [$gate getName]]} {
+        set wanted [expr {$wanted - [dict get $errors [$gate getName]]}]
+      }
+      lassign [$gate getLocation] gate_x gate_y
+      set joined 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] members x y group_wanted
+        if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) <= $near && abs($group_wanted - $wanted) <= 15} {
+          lset groups $index 0 [concat $members [list $gate]]
+          lset groups $index 3 [expr {min($group_wanted, $wanted)}]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list [list $gate] $gate_x $gate_y $wanted]
+      }
+    }
+
+    # Hang each group on the tree net that reaches it soonest without being early, one group to a net
+    set plan {}
+    set used {}
+    foreach group $groups {
+      lassign $group members group_x group_y wanted
+      set best ""
+      set earliest ""
+      foreach candidate $candidates {
+        lassign $candidate net x y arrival driver
+        if {[dict exists $used $net]} {
+          continue
+        }
+        set distance [expr {(abs($x - $group_x) + abs($y - $group_y)) / double($dbu)}]
+        if {$distance > $radius} {
+          continue
+        }
+        set feed [expr {$distance > $near || [llength $members] > 1}]
+        set reach [expr {$arrival + 0.2 * $distance + ($feed ? $feed_delay : 0)}]
+        if {$earliest eq "" || $reach < [lindex $earliest 1]} {
+          set earliest [list $net $reach $feed]
+        }
+        if {$reach <= $wanted && ($best eq "" || $reach > [lindex $best 1])} {
+          set best [list $net $reach $feed]
+        }
+      }
+      # A group that no net reaches in time takes the soonest, and stays there
+      set soonest [expr {$best eq ""}]
+      if {$soonest} {
+        set best $earliest
+      }
+      if {$best eq ""} {
+        continue
+      }
+      lassign $best net reach feed
+      if {$soonest} {
+        foreach gate $members {
+          dict set settled [$gate getName] 1
+        }
+      }
+      dict set used $net 1
+      foreach gate $members {
+        set iterm [$gate findITerm CLK]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend plan [list $members $group_x $group_y $feed $reach]
+    }
+    step [format "clock: %s gates, round %d, %d of %d moved in %d groups, %d early" $clock $round \
+      [llength [concat {*}[lmap entry $plan {lindex $entry 0}]]] [llength $gates] [llength $plan] [llength $early]]
+    incr moved [llength $plan]
+    remove_unloaded $clock
+    estimate_parasitics -placement
+
+    # Feed far gates through a leaf buffer and delay early ones
+    foreach entry $plan {
+      lassign $entry members x y feed reach
+      if {$feed} {
+        set pins [lmap gate $members {get_pins [$gate getName]/CLK}]
+        insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $::clock_leaf_buffer \
+          -location [microns $x $y] -buffer_name ${clock}_gate_feed
+      }
+    }
+    foreach entry $early {
+      lassign $entry gate gap
+      incr padded [delay_chain [get_pins [$gate getName]/CLK] [expr {round($gap / $stage_delay)}] \
+        [microns {*}[$gate getLocation]]]
+    }
+    estimate_parasitics -placement
+
+    # Keep the estimate's error at each moved gate for its next move
+    foreach entry $plan {
+      lassign $entry members x y feed reach
+      foreach gate $members {
+        set error [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - $reach}]
+        dict set errors [$gate getName] [expr {max(0.0, $error)}]
+      }
+    }
+    if {[llength $plan] == 0 && [llength $early] == 0} {
+      break
+    }
+  }
+  return [list $moved $padded]
+}
+
+# Delay the early leaves of a clock to a target
+# Each leaf net's sinks are timed together, and a chain of small buffers goes in front of the leaf's driver, so the
+# leaf's own slew is unchanged. A leaf that a clock gate drives directly gets a leaf buffer first.
+proc balance_leaves {clock target tolerance} {
+  set block [ord::get_db_block]
+  set stage_delay 15.0
+  set inserted 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set leaves {}
+    foreach pin [clock_sinks $clock] {
+      dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    set arrivals {}
+    dict for {name pins} $leaves {
+      lappend arrivals [list $name [mean_arrival $pins]]
+    }
+    set arrivals [lsort -real -index 1 $arrivals]
+    set early [lmap entry $arrivals {
+      if {[lindex $entry 1] < $target - $tolerance} { set entry } else continue
+    }]
+    step [format "clock: %s leaves, pass %d, %d leaves, target %.1f ps, %d early by up to %.1f ps" $clock $pass \
+      [llength $arrivals] $target [llength $early] [expr {[llength $early] ? $target - [lindex $early 0 1] : 0}]]
+    if {[llength $early] == 0} {
+      break
+    }
+    set delayed {}
+    foreach entry $early {
+      lassign $entry name arrival
+      set net [$block findNet $name]
+      if {[$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      set location [microns {*}[$driver getLocation]]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        set loads [lmap iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} { pin_of $iterm } else continue
+        }]
+        insert_buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+          -buffer_cell $::clock_leaf_buffer -location $location -buffer_name ${clock}_leaf
+        set driver [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+      }
+      set stages [expr {max(1, round(($target - $arrival) / $stage_delay))}]
+      incr inserted [delay_chain [get_pins [$driver getName]/A] $stages $location]
+      lappend delayed [list $name $arrival $stages]
+    }
+    estimate_parasitics -placement
+
+    # Measure one stage's delay on the leaves just delayed
+    set gain 0.0
+    foreach entry $delayed {
+      lassign $entry name arrival stages
+      set gain [expr {$gain + ([mean_arrival [dict get $leaves $name]] - $arrival) / $stages}]
+    }
+    set stage_delay [expr {max(5.0, $gain / [llength $delayed])}]
+  }
+  return $inserted
+}
+
+# Percentile of a list of numbers
+proc percentile {values fraction} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+
+# Balance rx_fclk's capture flops to its FIFO
+# Sign-off's port window counts from the mean arrival over all rx_fclk registers, which the 2,176 FIFO entry flops
+# behind 16 clock gates set. The gates move as early in the tree as they can, and the capture flops and other plain
+# leaves are then delayed to a lead ahead of the FIFO entries.
+set clock rx_fclk
+set plain {}
+foreach net [tree_nets $clock] {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
+      lappend plain [get_property [pin_of $iterm] arrival_max_rise]
+    }
+  }
+}
+set target [percentile $plain $clock_balance_percentile]
+lassign [hang_gates $clock $target $clock_balance_tolerance $clock_gate_radius $clock_gate_near] moved padded
+set gated [lmap pin [get_pins u_fifo.g_entry*_reg/CLK] {get_property $pin arrival_max_rise}]
+set target [expr {max($target, [percentile $gated 0.5] - $rx_capture_lead)}]
+set delays [balance_leaves $clock $target $clock_balance_tolerance]
+set arrivals [lmap pin [clock_sinks $clock] {get_property $pin arrival_max_rise}]
+step [format "clock: %s, gates moved in %d groups, %d gate and %d leaf delay buffers, arrival %.1f to %.1f ps" \
+  $clock $moved $padded $delays [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Delay ctrl_clk's root to core_clk's mean insertion
 # ctrl_clk is phase-aligned to core_clk and its tree is shallower, so a chain of buffers is put ahead of its root.
 set balance_tolerance 10
-set core_pins [get_pins -of_objects [all_registers -clock [get_clocks core_clk] -edge_triggered] -filter "is_clock"]
-set ctrl_pins [get_pins -of_objects [all_registers -clock [get_clocks ctrl_clk] -edge_triggered] -filter "is_clock"]
+set core_pins [clock_sinks core_clk]
+set ctrl_pins [clock_sinks ctrl_clk]
 set ctrl_net [[$block findBTerm ctrl_clk] getNet]
 set core_mean [mean_arrival $core_pins]
 for {set stage 1} {$stage <= 20} {incr stage} {
@@ -125,9 +471,8 @@ for {set stage 1} {$stage <= 20} {incr stage} {
     if {[$iterm isInputSignal]} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] } else continue
   }]
   set root [[lindex [$ctrl_net getITerms] 0] getInst]
-  lassign [$root getLocation] x y
   insert_buffer -net [$ctrl_net getName] -load_pins $root_loads -buffer_cell BUFx4_ASAP7_75t_SL \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ctrl_clk_delay_$stage
+    -location [microns {*}[$root getLocation]] -buffer_name ctrl_clk_delay_$stage
   estimate_parasitics -placement
 }
 step [format "clock: core_clk mean %.1f ps, ctrl_clk mean %.1f ps, capture flops mean %.1f ps" $core_mean \

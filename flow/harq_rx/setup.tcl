@@ -83,6 +83,18 @@ set sdc_func constraints/func.sdc
 set sdc_shift constraints/shift.sdc
 
 # Clock trees
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+set clock_cluster_size 50
+set clock_cluster_diameter 80
+set clock_balance_percentile 0.95
+set clock_balance_tolerance 10
+set clock_gate_radius 150
+set clock_gate_near 30
+set rx_capture_lead 20
+
 # Hold is repaired to the constraints' own hold uncertainty with no margin of its own. On the frozen RTL's placement a
 # 10 ps margin inserted 15,302 hold buffers and left -48.1 ps at FF; none inserted 8,631 and left -1.9 ps (run
 # backend-02). The ECO stage repairs what the routed layout's hold still misses.
