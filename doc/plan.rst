@@ -262,6 +262,25 @@ buffer and the egress. Row bank k and column bank k see the same word in the sam
 Macros sit on the placement grid with a halo. Every row segment beside a macro, the channels included, gets its own
 taps, so no cell is more than 30 um from one.
 
+The parity store's logic outside the banks is split by function between the row's two ends. Word distribution (the
+incoming word, the XOR operand, the feedback word and its operand) is fenced west of row bank 0, and readout (the
+readout word buffer, the readout engine and the beat to egress) east of column bank 3. Each end region is as tall as
+the row and as wide as its cells need at 50% fill, 4.59 um in the west and 6.80 um in the east on the post-freeze
+netlist. The buses between the ends and the channels
+then run along the row on M5 to M7 over the banks, and only the feedthrough and a few control nets cross the row's
+long edges.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The global placer spreads the cells to a target density, and the placement stage derives that target from the free
+area's utilization. The free area is the rows outside the macros, their halos, the taps and the fenced regions, 32,009
+um2 on the post-freeze netlist. With one site of padding on each side, the movable cells take 14,017 um2, or 43.8% of
+the free area. Repair and the clock trees then add about 15% of cell area (14,290 to 16,357 um2 on the post-freeze
+RTL), so the target is 43.8% x 1.15 = 50.4%, rounded up to 0.51. The placer also inflates cells by their pin density
+on its own. The earlier fixed target of 0.62 let it pack cells to 62% in clumps and leave the rest of the free area
+empty.
+
 Pins
 ~~~~
 

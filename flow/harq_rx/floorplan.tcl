@@ -178,6 +178,55 @@ for {set bank 0} {$bank < 4} {incr bank} {
   }
 }
 
+# Fence the parity store's shared logic at the row's two ends
+# The row's long edges then carry only the feedthrough and a few control nets, and the buses between the ends and
+# the channels run along the row over the banks. Each region is as tall as the row and as wide as its cells need at
+# the fill target.
+set row_right [expr {double([[[dict get $parity col 3] getBBox] xMax]) / $dbu}]
+set end_cells [dict map {side patterns} $parity_end_patterns {list}]
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [plain_name $inst]
+  dict for {side patterns} $parity_end_patterns {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        dict lappend end_cells $side $inst
+        break
+      }
+    }
+  }
+}
+dict for {side cells} $end_cells {
+  if {[llength $cells] == 0} {
+    error "floorplan: no cell matches the parity store's $side end"
+  }
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set width [expr {ceil($area / $parity_end_fill / $bank_height / $macro_grid_x) * $macro_grid_x}]
+  if {$side eq "west"} {
+    set right [expr {$row_left - $macro_halo}]
+    set left [on_site_grid [expr {$right - $width}]]
+  } else {
+    set left [on_site_grid [expr {$row_right + $macro_halo}]]
+    set right [expr {$left + $width}]
+  }
+  set box [lmap value [list $left $row_bottom $right [expr {$row_bottom + $bank_height}]] {expr {round($value * $dbu)}}]
+  set region [odb::dbRegion_create $block parity_$side]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region parity_$side]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  step [format "floorplan: parity store's %s end holds %d cells, %.1f um2 in %.2f x %.2f um at x %.2f" \
+    $side [llength $cells] $area [expr {$right - $left}] $bank_height $left]
+}
+
 source $flow_dir/harq_rx/pins.tcl
 source $flow_dir/harq_rx/pdn.tcl
 

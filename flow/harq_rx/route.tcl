@@ -86,11 +86,15 @@ if {$route_step eq "global"} {
   set_propagated_clock [all_clocks]
   set_layers
 
-  # Keep no reserve on any layer
-  # The global router already counts the grid's via stacks as blockages. With a tenth of each layer held back it
-  # began with 45,000 overflow on M3 in the ingress strip and the east band and needed 42 rip-up rounds (45 minutes);
-  # with none it ended clean in under 2 minutes at 29% usage.
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.0
+  # Hold back part of each layer for the detailed router
+  # With no reserve the global route came out clean while the detailed router left 49,007 violations along the parity
+  # row's edges, so a clean global route counts only at the platform's reserve or above.
+  dict for {layer adjustment} $route_adjustments {
+    if {$adjustment < 0.25} {
+      error "route: $layer keeps [expr {round($adjustment * 100)}]% of its tracks back, less than the platform's 25%"
+    }
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 
   # Find pin access once, and keep it in the database for the detailed router
   step "route: global route"

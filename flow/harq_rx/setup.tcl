@@ -38,6 +38,15 @@ set north_gap 4.32
 set south_band_min 25
 set channel_fill_max 0.70
 set parity_channel_patterns {{u_parity.u_row_bank\[BANK\]/*} {u_parity.u_col_bank\[BANK\]/*}}
+# The parity store's shared logic sits at the row's ends: word distribution west, readout and its path to egress east
+set parity_end_patterns {
+  west {u_parity.incoming_* u_parity.u_incoming_gate.* u_parity.operand* u_parity.u_operand_gate.*
+    u_parity.feedback_* u_parity.u_feedback_word_gate.* u_parity.u_feedback_operand_gate.*}
+  east {u_parity.g_fifo* u_parity.fifo_* u_parity.write_pointer* u_parity.send_* u_parity.feed_pointer*
+    u_parity.beat1* u_parity.u_beat1_gate.* u_parity.word0_* u_parity.packet_* u_parity.length_*
+    u_parity.readout_* u_parity.read_* u_parity.issue*}
+}
+set parity_end_fill 0.5
 set ingress_strip_width 30
 set egress_strip_width 24
 
@@ -74,8 +83,13 @@ set sync_first *sync_first*
 set sync_last *sync_last*
 
 # Placement
-set place_density 0.62
-set place_options {}
+# The target density is the free area's utilization, padding included, raised by the growth of the cell area
+# from placement to the clock trees (14,290 to 16,357 um2 on the post-freeze RTL, run backend-02)
+set place_growth 0.15
+set place_padding 1
+# The placer is driven by congestion alone. Driven by timing as well, its first virtual repair had not ended after
+# 44 minutes at 4 threads on the post-freeze netlist.
+set place_options {-routability_driven -routability_max_density 0.70}
 set place_max_displacement {100 100}
 set place_repair_passes 50
 set clock_wire_layer M5
@@ -103,7 +117,8 @@ set hold_margin 0
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
-set route_adjustment 0.3
+# Share of each layer's tracks held back at global route, at least the platform's 0.25
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # Final
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
