@@ -400,33 +400,46 @@ Between its two stages the feedthrough has a whole cycle for about 150 um of M5 
 Power grid
 ----------
 
-M1 to M7 carry signals, and M8 and M9 carry the power mesh. There are no power straps below M8. The followpin rails on
-M1 and M2 reach the mesh through via stacks under the M9 straps, and the macros' M4 power rails are reached the same
-way. The stacks take M3 to M7 tracks, so their pitch is set against congestion at global route.
-
-The static IR drop must stay within 3% of 0.63 V, 18.9 mV, on each rail. The macros draw 8 x 12 + 4 x 7 = 124 mW, 197 mA
-at 0.63 V, in about 0.04 mm2 of core. The eight parity banks alone put 96 mW on 0.011 mm2, so the mesh over the parity
-row is denser than elsewhere. The cells' power comes from the workload run's activity. The block is one level, so the
-whole limit is its own.
+M1 to M7 carry signals, and M8 and M9 carry only the power mesh. The grid is laid out from the chip's bump map
+(:doc:`integration`), in which each net has a bump every 50 um in x and y and the VDD and VSS columns alternate 25 um
+apart. The followpin rails on M1 and M2 and the macros' M4 rails reach M9 through via stacks, and M8 carries current
+sideways between the M9 straps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the path
-     - Budget (*estimate*)
-     - Basis
-   * - M8 and M9 mesh, from the block's supply pins to a strap crossing
-     - 10 mV
-     - denser straps over the parity row
-   * - Via stacks from M9 down to a macro's M4 rails
-     - 4 mV
-     - about 220 stacks a bank under two M9 straps, at 19 mA a bank
-   * - Via stacks and followpin rails to a cell
-     - 4 mV
-     - stacks at the strap pitch along every rail
+   * - Layer
+     - Shapes
+     - Share of the layer, or resistance, for each net
+   * - M9
+     - 2.572 um straps, VDD and VSS alternating every 3.572 um, 1.0 um apart, over the whole die height
+     - 36%, 1.1 ohm/sq
+   * - M8
+     - 0.23 um strips on every followpin rail, on the rail's net, over the whole core width, 0.04 um apart
+     - 43%, 0.94 ohm/sq
+   * - M2 to M9
+     - a stack of 3 cuts at each crossing of a strap with a rail of its net, about 10,000 a net
+     - 35 ohm a stack
+   * - M4 to M9
+     - the same at each crossing with a macro rail of its net, about 2,900 a net
+     - 23 ohm a stack
 
-A cell's path adds the mesh, its stack and its rail, 18 mV, and a macro's path the mesh and its stacks, 14 mV. Both stay
-within 18.9 mV.
+The strap pitch is a seventh of the 25 um between bump columns, so every bump column falls on the middle of a strap of
+its own net and each 16 um pad covers three of that net's straps. The straps are as wide as the kit's 1.0 um spacing
+between wide M9 shapes allows. Straps that lie under no pad are fed through M8. Each M8 strip runs along one rail and
+takes in that rail's stacks, so it never covers a stack of the other net in the rows. Over a macro the strips keep the
+rows' 0.27 um rail pitch rather than the macro's 0.384 um one, so they cross the macro edges unbroken, and a strip
+narrows to two bridges around each macro stack of the other net that lands on it. Where a strip crosses a strap of its
+net without a stack, a V8 array joins them. Each stack has a single V5 cut (12 ohm of its 35), so a stack of 3 cuts is
+within 0.4 mV of one of 4. The stacks take 9 to 11% of the M3, M5 and M7 tracks.
+
+The static IR drop must stay within 3% of 0.63 V, 18.9 mV, on each rail at SS. Sign-off adds 12 and 7 mW to the SRAMs'
+Liberty power, so the macros draw about 14.4 and 9.4 mW each, 153 mW or 243 mA in all, and the parity row puts 115 mW
+on 0.011 mm2 of banks. A bump of each net over that row serves about 30 mA. A macro's stacks carry about 0.1 mA each,
+2 to 3 mV, and the rest of the drop is the mesh's spread from the pads. OpenROAD's grid analysis at SS with about
+44 mW of cells puts the worst drop at 10.8 mV on VDD and 16.9 mV on VSS (run ir-02 in ``runs/ir-02.rst``), both at
+the sequence table. VSS has 15 bumps over the block against 24 for VDD, and its top row lies 39 um below the table's
+north edge.
 
 Scan
 ----

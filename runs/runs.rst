@@ -288,6 +288,16 @@ are recorded in :doc:`freeze`.
      -
      -
      - :doc:`ir-01`
+   * - ir-02
+     - 26c38a7 (working copy, copies of the post-freeze placed database)
+     - power grid design, estimate only
+     -
+     -
+     -
+     - 159 (one global routing pass)
+     -
+     -
+     - :doc:`ir-02`
    * - route-05
      - c3933cc (post-freeze)
      - detailed route (iterations 0 and 1), ECO without timing, final database, GDS, views

@@ -63,11 +63,12 @@ set pin_sides {
 # Power grid
 set supply_layers {M8 M9}
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
-set strap_width 1.6
-set strap_pitch 10.8
-set m8_pitch 8.64
+set bump_pitch 50.0
+set strap_pitch 7.144
+set strap_width 2.572
+set m8_strip_width 0.23
 set stack_cut_pitch 0.114
-set stack_columns 4
+set stack_columns 3
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
