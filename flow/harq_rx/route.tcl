@@ -65,6 +65,30 @@ proc report_run {stage} {
   step [format "$stage: %.1f minutes, %.1f GB peak" $minutes [expr {$memory_kb / 1048576.0}]]
 }
 
+# Put cells that stand inside a fence into its group, so that legalization keeps them there
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence group left bottom right top
+      if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+}
+
 if {$route_step eq "global"} {
   # Database, both corners and constraints
   step "route: reading the clock trees"
@@ -116,9 +140,34 @@ if {$route_step eq "global"} {
     error "route: global route left $overflow overflow, so detailed routing does not start"
   }
 
+  # Repair setup and hold with the global route's parasitics, and route the changed nets again
+  # The first global route at the platform's reserve read -90.7 ps of setup at SS and -44.7 ps of hold at FF, more
+  # than the ECO stage should patch on a routed layout.
+  estimate_parasitics -global_routing
+  report_slack_figures global_route_unrepaired
+  step "route: repairing timing"
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 0 -max_passes $place_repair_passes
+  repair_timing -hold -hold_margin $hold_margin
+  join_fences
+  detailed_placement -max_displacement $place_max_displacement
+  check_placement
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+  set route_log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
+    error "route: no overflow figure in the incremental global route's report"
+  }
+  step "route: global route overflow $overflow after the repair"
+  if {$overflow > 0} {
+    error "route: global route left $overflow overflow after the repair, so detailed routing does not start"
+  }
+
+  # Find pin access again for the cells that the repair added or moved
+  pin_access
+
   # Timing with the global route's parasitics
-  # Timing is repaired after detailed routing, from extracted parasitics, in the ECO stage. A repair here would need
-  # another incremental global route.
   estimate_parasitics -global_routing
   report_slack_figures global_route
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
