@@ -16,7 +16,8 @@ CHECK_SPEF_FAST ?= $(FINAL_DIR)/views/harq_rx_fast.spef
 # Scan flush on the final database once it exists or when sign-off builds it, else on the placed one
 SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB))$(filter signoff own-checks,$(MAKECMDGOALS)),$(FINAL_ODB),$(CHECK_PLACED_ODB))
 
-.PHONY: own-checks xcheck xcheck-rtl xcheck-gates clock-report rx-tables design-figures feedthrough-check scan-flush
+.PHONY: own-checks xcheck xcheck-rtl xcheck-gates clock-report rx-tables design-figures feedthrough-check scan-flush \
+  pictures
 
 own-checks: xcheck clock-report design-figures feedthrough-check scan-flush latency views
 
@@ -67,3 +68,8 @@ feedthrough-check: $(FINAL_ODB)
 # Shift through every scan chain of the database's netlist
 scan-flush: $(SCAN_ODB)
 	python3 scripts/scan_flush.py --odb $(SCAN_ODB) --build $(CHECK_BUILD)/scan --threads $(CHECK_THREADS)
+
+# Pictures of the routed clock trees and of the global route's congestion, for the run records
+pictures: $(FINAL_ODB)
+	PICTURE_BUILD=$(FINAL_DIR) PICTURE_OUT=$(CHECK_BUILD)/pictures $(CHECK_OPENROAD) scripts/layout_pictures.tcl
+	PICTURE_BUILD=$(FINAL_DIR) PICTURE_OUT=$(CHECK_BUILD)/pictures $(CHECK_OPENROAD) scripts/route_picture.tcl
