@@ -153,11 +153,14 @@ if {$route_step eq "global"} {
   join_fences
   detailed_placement -max_displacement $place_max_displacement
   check_placement
+  global_route -end_incremental
+
+  # Route every net again, since only a whole global route reports its overflow
   utl::teeStringBegin
-  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+  global_route -congestion_report_file $build_dir/reports/congestion_repair.rpt -congestion_iterations 50 -verbose
   set route_log [utl::teeStringEnd]
   if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $route_log -> overflow]} {
-    error "route: no overflow figure in the incremental global route's report"
+    error "route: no overflow figure in the global router's report after the repair"
   }
   step "route: global route overflow $overflow after the repair"
   if {$overflow > 0} {
