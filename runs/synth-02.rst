@@ -35,6 +35,11 @@ objects carry the order in which the multithreaded elaborator created them, and 
 follow that order, so ``opt_merge`` and ABC see a different netlist from run to run. Writing the design out and reading
 it back did not remove the order. Elaborating on one thread did.
 
-Fix: ``flow/synth.tcl`` elaborates with ``read_slang --threads 1``. Elaboration takes a few seconds more, and a whole
-synthesis still takes about four minutes. The row ``synthesis_repeat`` is removed from ``signoff/pending``.
+``flow/synth.tcl`` now elaborates with ``read_slang --threads 1``. Elaboration takes a few seconds more, and a whole
+synthesis still takes about four minutes.
+
+This removed one cause only. Two later syntheses of the same inputs with one-thread elaboration, one in
+``build/harq_rx`` and one in another folder at another time, gave 98,466 and 98,499 cells, again differing in the flat
+module's ABC mapping. The runs c1 and c2 had build paths of equal length and ran side by side. The row
+``synthesis_repeat`` therefore stays in ``signoff/pending`` with these figures, and the second cause is not yet found.
 Not checked: repeatability across machines or across Yosys versions.
