@@ -350,7 +350,7 @@ are recorded in :doc:`freeze`.
      - :doc:`function-08`
    * - synth-02
      - b02ad67
-     - synthesis twice on one thread, byte-identical netlists (97,139 cells)
+     - one-thread elaboration: one pair byte-identical (97,139 cells), a later pair 98,466 and 98,499
      - not timed
      -
      -

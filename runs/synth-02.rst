@@ -1,5 +1,5 @@
-Synthesis that repeats
-======================
+Repeatability of synthesis
+==========================
 
 Two syntheses of the same inputs gave different netlists (97,061 and 97,140 cells on the post-freeze RTL, and 97,132
 and 97,402 in later runs). To find the step that diverges, a copy of ``flow/synth.tcl`` wrote the design as RTLIL and
