@@ -378,3 +378,13 @@ are recorded in :doc:`freeze`.
      - not run
      - not recorded
      - :doc:`cts-02`
+   * - cts-03
+     - working copy at a874071, cts-02's placement
+     - clock trees and their repair
+     - -1.0 ps
+     - -1.0 ps
+     - 0.0 ps (FF)
+     - not run
+     - not run
+     - 16,348 um2
+     - :doc:`cts-03`
