@@ -141,11 +141,12 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        With the first pass's M9 straps and bump map, row and column banks 0 and 2 then reach no fed VDD strap, and a
        bank fed only from above and below the row drops about 27 mV at the middle of its straps.
      - high
-     - The M9 straps over the parity row and the sequence table are placed from the macro positions, with a strap of
-       each net over every macro edge and at least three of each net over every macro, and every macro reaches a fed
-       strap.
-     - OpenROAD's grid analysis at the floorplan (estimate) and sign-off's ``ir`` check on the routed layout
-       (:doc:`/runs/runs`).
+     - The grid was built another way than the plan's fix. M8 strips follow the rows' rail pitch over the macros too,
+       so they cross every macro edge unbroken, and narrow to bridges round the other net's macro stacks. The M9
+       straps alternate at 3.572 um, so that every bump column falls on a strap of its net and each macro has two
+       whole straps of each net. OpenROAD's grid analysis estimated the banks at 7 to 12 mV.
+     - OpenROAD's grid analysis at the floorplan (estimate, :doc:`/runs/ir-02`) and sign-off's ``ir`` check on the
+       routed layout (:doc:`/runs/backend-03`).
    * - R15
      - The IR budget counted 124 mW of macros at the typical supply. Sign-off adds the specification's 12 and 7 mW to
        the macros' own Liberty power (14.4 and 9.4 mW, 153 mW in all, about 7 W/mm2 over the parity row), and the
