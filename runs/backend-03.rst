@@ -90,3 +90,58 @@ whole route again left:
 
 The picture ``runs/harq_rx_global_route.png`` shows the estimated congestion (RUDY) of the global-routed placement.
 The router's own map is not kept in the database.
+
+Detailed route
+--------------
+
+A first detailed route with no iteration cap (twelve threads) ended iteration 0 at 46,546 violations after 41.6
+minutes. It was stopped there, since its end could not be foreseen and the pass had to reach sign-off within the time
+set for it. ``make build/harq_rx/5_route.odb THREADS=14 ROUTE_END_ITERATION=1`` then ran iterations 0 and 1 alone:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 46546.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 8641.       (iteration 1)
+   [INFO DRT-0267] cpu time = 17:08:10, elapsed time = 01:20:19, memory = 3714.10 (MB), peak = 39985.52 (MB)
+   route: 81.5 minutes, 39.0 GB peak
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Iteration 0
+     - Iteration 1
+     - Wire length
+   * - First pass, post-freeze RTL (route-05)
+     - 111,879
+     - 49,007
+     - 1,322 mm
+   * - This pass
+     - 46,546
+     - 8,641
+     - 1,226 mm
+
+By type: end-of-line keep-out 3,030, shorts 2,356, metal spacing 1,308, end-of-line spacing 729, cut spacing 206,
+cut shorts 10, and 1,001 markers left for a recheck. By layer: M2 3,941, M3 3,597, M4 490, M1 219, M5 111. The two
+bands along the parity row's edges are gone. Counted in 20 um squares, the most in one square is 259 (3,936 before),
+and the violations now lie along the south band (y 0 to 40 um) and in the ingress strip, mostly on M2 and M3 beside
+cell pins, which is where a router's later iterations usually clear them:
+
+.. code-block:: text
+
+   y \ x     0    20    40    60    80   100   120   140   160   180   200   220   240   260   280
+    180      3    11     0     1    25    38    39    25    22     3     8     1     0     0     0
+    160     20    51    19    15    44    99    49    93    46    38    18     0     0     2     0
+    140     27    59    39   122    61    53   115   128    55   110    48    14    57    26     3
+    120     24    68    10    67     1    14    34     0    36     0    22    30    61    71    11
+    100     92    83    24    81     0    11    28     0    63     0    23    44    86    93     0
+     80     33    45    34    54     5    21    24     2    82     1    15    50    85    83     6
+     60     81    98    13    62     0     5    32     0    51     2    16    19   108   116    23
+     40    108   147    50    66    55    86   170   179   155   105    49    79   120   150    19
+     20    148   142    69    60   126   189   259   176   191   177   113    48   109   116     4
+      0     39    53   109    67    51    99   109   110   190   166    98    63   100    92     0
+
+Not done in this pass: the detailed route to its end with no violation, and timing repair after routing. The ECO
+stage ran with ``ECO_TIMING=0`` (it removed the 32 ``scan_out`` tie-off cells), because an incremental route on a layout
+with 8,641 violations would route most of them again. Pictures: ``runs/harq_rx_place_pass2.png`` (placement with its
+estimated congestion), ``runs/harq_rx_global_route.png`` and ``runs/harq_rx_route_pass2.png``.
