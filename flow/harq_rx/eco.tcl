@@ -125,6 +125,20 @@ proc remove_scan_tie_offs {} {
 set tie_cells [remove_scan_tie_offs]
 step "eco: removed $tie_cells cells of the scan_out tie-offs"
 
+# Rename each net that shares its name with an instance
+# A written netlist cannot declare a wire and a cell of one name. The stitch gave each lockup latch's output net the
+# latch's own name.
+set renamed 0
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_q"
+    incr renamed
+  }
+}
+step "eco: renamed $renamed nets that shared an instance's name"
+
 # Plain fill of every flavor in use, for the gaps that an edit leaves
 set flavor_fill {}
 foreach flavor $vt_flavors {
