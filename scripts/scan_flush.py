@@ -307,6 +307,7 @@ def trace_chain(netlist, drivers, index):
     buffers = 0
     inverters = 0
     lockups = 0
+    lockup_names = []
     seen = set()
     while True:
         if net in seen:
@@ -338,6 +339,7 @@ def trace_chain(netlist, drivers, index):
             net = pins.get("A")
         elif LOCKUP.match(master) and pin == "Q":
             lockups += 1
+            lockup_names.append(name)
             net = pins.get("D")
         else:
             return None, f"is driven by {master} {name} pin {pin}, after {len(flops)} flops"
@@ -346,7 +348,7 @@ def trace_chain(netlist, drivers, index):
         if net.startswith("'"):
             return None, f"is tied to {net[1:]} at {name}, after {len(flops)} flops"
     flops.reverse()
-    return {"flops": flops, "buffers": buffers, "inverters": inverters, "lockups": lockups,
+    return {"flops": flops, "buffers": buffers, "inverters": inverters, "lockups": lockups, "lockup_names": lockup_names,
             "inverting": (len(flops) + inverters) % 2 == 1}, None
 
 
@@ -511,8 +513,10 @@ def main():
 
     # Every flop on a chain
     scan_flops = [name for name, master in netlist.masters.items() if SCAN_FLOP.match(master)]
+    # Lockup latches belong to the chain that passes through them
+    chained_lockups = {name for chain in traced.values() for name in chain["lockup_names"]}
     plain_flops = [name for name, master in netlist.masters.items()
-                   if PLAIN_FLOP.match(master) and not SCAN_FLOP.match(master)]
+                   if PLAIN_FLOP.match(master) and not SCAN_FLOP.match(master) and name not in chained_lockups]
     unchained = [name for name in scan_flops if name not in owner]
     say(f"{len(scan_flops)} scan flops, {len(owner)} on traced chains, {len(plain_flops)} other flops and latches")
     if plain_flops:
