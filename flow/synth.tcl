@@ -42,6 +42,10 @@ splitnets @register_wires
 yosys rename -wire -suffix _reg {t:$_*FF*}
 select -clear
 
+# Sort the design by name after every splitnets. The pass adds its wires in the order of their addresses in memory,
+# which varies from run to run, and the passes after it follow that order.
+sort
+
 # Keep the modules that the floorplan fences, flatten the rest
 foreach module $synth_keep_modules {
   select -assert-min 1 $module
@@ -58,6 +62,7 @@ opt -purge
 # Name the flops of register arrays after their bits
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
+sort
 
 # Map flops
 step "mapping flops to $flop_lib"
@@ -81,6 +86,7 @@ puts $constraints "set_load 3.9"
 close $constraints
 abc -script $flow_dir/abc_delay.script {*}$liberty_args {*}$dont_use_args -constr $build_dir/abc.constr -D $abc_period_ps
 splitnets
+sort
 opt_clean -purge
 
 # Tie constants, one cell a bit, so scan can take over the tied outputs

@@ -388,3 +388,13 @@ are recorded in :doc:`freeze`.
      - not run
      - 16,348 um2
      - :doc:`cts-03`
+   * - synth-03
+     - 555a71b (working copy)
+     - synthesis three times with a sort after every splitnets, byte-identical netlists (97,776 cells)
+     - not timed
+     -
+     -
+     -
+     -
+     - 12,804 um2
+     - :doc:`synth-03`

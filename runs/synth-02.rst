@@ -30,10 +30,9 @@ twice side by side on the same inputs.
      - different
      - 97,083 and others, different
 
-The elaborated design is the same in every run when written out, since the writer sorts it. Inside Yosys, though,
-objects carry the order in which the multithreaded elaborator created them, and ``flatten`` and the passes after it
-follow that order, so ``opt_merge`` and ABC see a different netlist from run to run. Writing the design out and reading
-it back did not remove the order. Elaborating on one thread did.
+The elaborated design was the same in every run. The order of wires first differed after flattening, and the passes
+after it follow that order, so ``opt_merge`` and ABC saw a different netlist from run to run. Writing the design out
+and reading it back did not remove the order.
 
 ``flow/synth.tcl`` now elaborates with ``read_slang --threads 1``. Elaboration takes a few seconds more, and a whole
 synthesis still takes about four minutes.
@@ -41,5 +40,6 @@ synthesis still takes about four minutes.
 This removed one cause only. Two later syntheses of the same inputs with one-thread elaboration, one in
 ``build/harq_rx`` and one in another folder at another time, gave 98,466 and 98,499 cells, again differing in the flat
 module's ABC mapping. The runs c1 and c2 had build paths of equal length and ran side by side. The row
-``synthesis_repeat`` therefore stays in ``signoff/pending`` with these figures, and the second cause is not yet found.
+``synthesis_repeat`` stayed in ``signoff/pending`` until :doc:`synth-03` found the cause in ``splitnets``, which also
+explains runs a and b. Elaborating on one thread is kept, since it costs only a few seconds.
 Not checked: repeatability across machines or across Yosys versions.
