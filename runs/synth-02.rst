@@ -37,7 +37,7 @@ and reading it back did not remove the order.
 ``flow/synth.tcl`` now elaborates with ``read_slang --threads 1``. Elaboration takes a few seconds more, and a whole
 synthesis still takes about four minutes.
 
-This removed one cause only. Two later syntheses of the same inputs with one-thread elaboration, one in
+This did not remove the cause. Two later syntheses of the same inputs with one-thread elaboration, one in
 ``build/harq_rx`` and one in another folder at another time, gave 98,466 and 98,499 cells, again differing in the flat
 module's ABC mapping. The runs c1 and c2 had build paths of equal length and ran side by side. The row
 ``synthesis_repeat`` stayed in ``signoff/pending`` until :doc:`synth-03` found the cause in ``splitnets``, which also
