@@ -113,7 +113,7 @@ proc scan_lockup {index flop input} {
   set latch [odb::dbInst_create $block $master "scan_lockup_$index"]
   [$latch findITerm CLK] connect $clock
   [$latch findITerm D] connect $input
-  set output [odb::dbNet_create $block "scan_lockup_$index"]
+  set output [odb::dbNet_create $block "scan_lockup_${index}_q"]
   [$latch findITerm Q] connect $output
   return $output
 }
