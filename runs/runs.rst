@@ -398,3 +398,23 @@ are recorded in :doc:`freeze`.
      -
      - 12,804 um2
      - :doc:`synth-03`
+   * - backend-03
+     - 2211373 to 86e3913
+     - second full pass to GDS: placement, clock trees, global route with repair, two detailed route iterations
+     - -44.1 ps (global route)
+     - -1,166 ps
+     - -10.8 ps (FF, global route)
+     - 0 at 0.25 reserve
+     - 8,641 (router)
+     - 16,050 um2 (clock stage)
+     - :doc:`backend-03`
+   * - signoff-03
+     - 86e3913
+     - whole sign-off on the second pass's routed database, both modes
+     - -29.28 ps
+     - -370 ps
+     - -24.76 ps (FF)
+     - 0 (global)
+     - 8,641 (router)
+     -
+     - :doc:`signoff-03`

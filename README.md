@@ -7,54 +7,59 @@ packet when its group has one hole, and otherwise asks the sender for it with a 
 once on 128-bit AXI4-Stream, as received (`tid` 0), as recovered or as a loss marker (`tid` 1). It is built flat in
 ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (`func` and `shift`).
 
-![harq_rx after detailed routing](runs/harq_rx_route.png)
+![harq_rx after detailed routing, second full pass](runs/harq_rx_route_pass2.png)
 
-**Status: not signed off.** The RTL is frozen (`runs/freeze.rst`), with two changes since, each with its reason: the
-fix of the failing bench test `feed_no_slot` and the flop naming step of synthesis that the `rtl` check asked for. The
-first full pass has taken the frozen RTL to a routed database, GDS and views (`runs/backend-02.rst`), and `make
-signoff` has run to its verdict on it in both modes (`runs/signoff-01.rst`): SIGNOFF FAIL, with 20 checks passed,
-`rtl` open, and `routing`, `drc`, `lvs`, `slack`, `clocks`, `electrical` and `ir` failed. The detailed route stopped
-after two iterations with 69,989 violations in two bands along the parity row's edges, and most of the other misses
-follow from them. Static IR drop (38% at the sequence table's SRAMs) is a miss of its own. The post-freeze RTL, with
-the scan chains ordered by clock arrival after the trees and hold repaired without a margin of its own, has 109,157
-cells after the clock stage (119,145 on the frozen RTL) and meets setup there. Its detailed route left 49,007
-violations after the same two iterations, in the same two bands, with setup at -153.6 ps (route-05), and its
-sign-off (`runs/signoff-02.rst`) found a netlist fault of the chain order at two chain ends (`equiv` and `gatesim`
-failed), which `flow/harq_rx/scan_reorder.tcl` now avoids; the fixed flow passes `equiv` at the clock stage but has
-not been routed yet. Every open item is listed in `signoff/pending`.
+**Status: not signed off.** The second full pass (`runs/backend-03.rst`) took the RTL with the parity store's readout
+chain to a routed database, and `make signoff` ran on it in both modes (`runs/signoff-03.rst`, commit 86e3913):
+SIGNOFF FAIL, with 20 checks passed, `rtl` and `ir` failed only because their pending rows had gone stale (both now pass and the rows are removed), and `routing`, `drc`, `lvs`, `slack`, `clocks` and `electrical` open Against the first pass, the global route is clean at the platform's 25% reserve, the detailed route
+left 8,641 violations after two iterations (49,007 before), setup is -29.3 ps at SS (-153.6 before), and static IR
+drop, the `rtl` and `equiv` checks, the `rx_fclk` port skew and the scan flush now pass. What stays open, each with its
+figure and cause in `signoff/pending`:
+
+| Item | Figure | Cause |
+|---|---|---|
+| Routing and LVS | 7,429 routing violations in sign-off's check, 309 LVS shorts | the detailed route stopped after two iterations |
+| DRC | 705 markers beyond the stock ones (1,536 before), led by 325 on the new grid's drawn M8 strips | the grid was judged for drop and net-to-net spacing at the floorplan, not against the deck |
+| Setup and hold | setup -29.28 ps at SS on 47 endpoints, hold -24.76 ps at FF on 159 | no timing repair after routing on a layout with routing violations |
+| Slew | 770 pins over 320 ps at SS; three `scan_out` ports without a buffer | same, and the chain order moves `scan_out` onto flops |
+| Clock trees | `core_clk` skew 124.1 ps at SS (limit 80), clock pin slew 117.7 ps at TT on 186 pins | the tree builder's late tail (`runs/cts-03.rst` has a fix measured only at the clock stage) |
+| Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set |
+| Scan domains | shift-mode hold misses at FF (none on the `ctrl_clk` segment) | kept until the shift mode's timing passes |
 
 ## Targets
 
+The second pass's figures come from signoff-03 at commit 86e3913 unless the row names another run; earlier runs
+are listed in `runs/runs.rst`.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-01 |
-| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst over 9,150 words, `FIGURE ingress_latency_cycles 5`) | `make latency` at b02ad67 (views-01); first measured in function-01 |
-| Bench runs on RTL | all pass | 12 of 12 | signoff-01, function-05 |
-| Line and branch coverage | at least 90% | 97.5% lines, 96.0% branches | function-05 |
-| Mutants caught, all modules and control | 85% and 70% | 90% and 70% (27 of 30, 14 of 20) | function-05 |
-| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,082 frozen, 97,360 post-freeze | signoff-01 and signoff-02 `size` |
-| Placed cells | plan: about 50,000 | 101,831 and 7,334 taps frozen (119,113 routed); 102,192 post-freeze (109,157 after the clock stage) | place-g, route-03, place-h, cts-05 |
-| Starting utilization, 3:2 outline | 53% | 53.2% at the floorplan, 55.15% placed, 58.50% routed | place-g, signoff-01 |
-| Core outline at RTL freeze | 3:2 | 283.01 x 187.92 um, 53,184 um2 (die 287.33 x 192.24 um, 55,237 um2) | place-g, signoff-01 `goals` |
-| SLVT share | at most 28% | 16.62% routed | signoff-01 |
-| Setup slack at SS, `core_clk`, placed | at least -59 ps at this stage | -52.3 ps frozen; post-freeze -107.4 ps (-122.3 ps in the clean-clone CI run) | place-g, place-h, function-05 |
-| Setup and hold after the clock stage, `core_clk` | 0 ps | frozen -26.0 ps SS, hold -48.1 ps FF; post-freeze 0.0 ps SS, hold -0.2 ps FF | backend-01, cts-05 |
-| Setup and hold, routed and extracted, both modes | 0 ps | frozen: setup -222.96 ps SS, hold -38.48 ps FF; post-freeze: setup -153.59 ps SS, hold -54.58 ps FF (open) | signoff-01, signoff-02 |
-| Routing, signals on M1 to M7 | no overflow, no violation | global route 0 overflow; detailed route after two iterations 69,989 violations frozen, 49,007 post-freeze (open) | route-03, route-04, route-05 |
-| DRC and LVS | clean | frozen: 2,486 DRC markers, 1,508 LVS shorts; post-freeze: 1,536 and 1,222 (open) | signoff-01, signoff-02 |
-| Scan chains | 16, one clock domain each, within 10% | 16, 1,245 to 1,269 flops; `ctrl_clk` flops share chains with `core_clk` (open) | place-g |
-| Scan flush | every chain | 16 of 16 chains (20,256 flops, 1,397 shift cycles, 126 s) on the routed database | signoff-01 |
-| `core_clk` skew and insertion | 80 ps, 350 ps | 109.1 ps and 384.9 ps at SS, 87.5 ps and 282.1 ps at FF, routed (open) | signoff-01 |
-| `ctrl_clk` insertion against `core_clk` | within 30 ps | 1.4 ps at SS, 11.6 ps at FF, routed | signoff-01 |
-| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | frozen: 140.0, 26.3 (lane 2), 26.3 ps at SS; 96.3, 23.9, 23.9 ps at FF; post-freeze: 134.4, 18.3 (lane 0), 18.9 ps at SS; 91.6, 17.3, 18.0 ps at FF, routed (`doc/rx_fclk_arrival.rst`) | signoff-01, views-01 |
-| Static IR drop | at most 3% per rail | 38.19% VDD, 31.28% VSS frozen; 38.37% and 31.21% post-freeze (open, cause in `runs/ir-01.rst`) | signoff-01, signoff-02 `ir` |
-| Feedthrough | exactly two `core_clk` stages | 272 of 272 bits, routed | signoff-01 |
-| Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist, 1,000 cycles | signoff-01 |
+| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-03 |
+| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst over 9,150 words, `FIGURE ingress_latency_cycles 5`) | `make latency`, signoff-03 own checks; views-01 |
+| Bench runs on RTL | all pass | 12 of 12 in sign-off; `make bench` 16 of 17 (`refused_reopen` fails, listed) | signoff-03, function-06 |
+| Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-03 |
+| Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-03, function-08 |
+| Synthesized cells | at most 1.5 times the specification's 100,000 | 98,466 | signoff-03 `size` |
+| Placed cells | about 100,000 (corrected plan) | 102,687 placed, 107,035 after the clock stage | backend-03 |
+| Starting utilization, 3:2 outline | 53% | 55.19% placed, 56.68% routed | backend-03, signoff-03 |
+| Core outline at RTL freeze | 3:2, die 55,150 to 55,330 um2 | 283.01 x 187.92 um (die 287.33 x 192.24 um, 55,237 um2) | signoff-03 `goals` |
+| SLVT share | at most 28% | 17.68% routed | signoff-03 |
+| Global route | no overflow at a reserve of at least 0.25 | 0 overflow at 0.25 on M2 to M7, before and after the repair | backend-03 |
+| Routing, signals on M1 to M7 | no violation | router 8,641 after two iterations, sign-off 7,429 (open) | backend-03, signoff-03 |
+| DRC and LVS | clean | 705 DRC markers beyond the stock ones, and 309 LVS shorts (open) | signoff-03 |
+| Setup and hold, routed and extracted, both modes | 0 ps | setup -29.28 ps SS, hold -24.76 ps FF (open) | signoff-03 |
+| Scan chains | 16 within 10%, `ctrl_clk` as one segment with a lockup latch | 16 chains of 1,154 to 1,245 flops; chain 15 holds 326 `ctrl_clk` flops, the latch, then 829 `core_clk` flops | signoff-03 floorplan check |
+| Scan flush | every chain | 16 of 16 chains (18,651 flops, 1,373 shift cycles, 187 s) | signoff-03 database |
+| `core_clk` skew and insertion | 80 ps, 350 ps | 124.1 ps (open) and 332.4 ps at SS, 105.1 ps and 258.5 ps at FF, routed | signoff-03 own checks |
+| `ctrl_clk` insertion against `core_clk` | within 30 ps | 8.7 ps at SS, 12.5 ps at TT | signoff-03 own checks |
+| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 169.4, 13.7 (lane 0), 13.7 ps at SS, routed (`doc/rx_fclk_arrival.rst`) | signoff-03 own checks |
+| Clock pin slew | 60 ps at TT | 117.7 ps on 186 of 18,652 pins (open) | signoff-03 `clocks` |
+| Static IR drop at SS | at most 3% of 0.63 V per rail | 10.84 mV (1.72%) on VDD, 16.90 mV (2.68%) on VSS | signoff-03 `ir` |
+| Feedthrough | exactly two `core_clk` stages | 272 of 272 bits | signoff-03 own checks |
+| Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist | signoff-03 own checks |
 
-The figures come from the runs named, recorded in `runs/runs.rst`. Clock figures of the clock stage use placement
-parasitics, and routed ones use the extracted layout. Figures that rest on the kit's typical-only SRAM views are estimates. The plan estimated about 50,000
-cells. The first synthesis gave about twice that, so the planned size is corrected and `SLOTS` stays at 16 (see
-`runs/synth-01.rst`).
+Clock figures of the routed layout use its extracted parasitics. Figures that rest on the kit's typical-only SRAM views
+are estimates. The plan estimated about 50,000 cells; the first synthesis gave about twice that, so the planned size
+is corrected and `SLOTS` stays at 16 (`runs/synth-01.rst`).
 
 ## Hand-off views
 
@@ -95,6 +100,7 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS |
 | `make views` | The hand-off views from the final database, each in an OpenROAD session of its own, then a load of each as the chip's flow would read it (`scripts/check_views.py`); fails when a view does not load |
 | `make rx-tables` | `rx_fclk` arrival at every capture flop, lane by lane at SS and FF from the final database and its SPEF views, into `build/checks/rx_fclk/` and `doc/rx_fclk_arrival.rst`; fails on a missed limit or a report line it cannot read |
+| `make pictures` | Pictures of the routed clock trees and of the global-routed placement's congestion, into `build/checks/pictures/` |
 | `make signoff` | Every stage to GDS and the views, then `signoff` and the project's own checks (`make own-checks`) |
 | `make own-checks` | Scan flush, four-state reset simulation, clock report, design figures, feedthrough, latency and the views' load |
 
