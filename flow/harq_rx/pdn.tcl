@@ -119,54 +119,120 @@ foreach name {VDD VSS} {
   }
 }
 
-# Sort the M8 shapes to the strips they touch
-foreach name {VDD VSS} {
-  foreach rail $rails($name) {
-    set near($name,$rail) {}
-    set on($name,$rail) {}
+# Join every stack's M8 landing cleanly to the strips
+# The deck's M8 rules that stock blocks keep: no edge under 0.04 um (M8.L.1), 0.04 um between long edges (M8.S.1),
+# and a polygon with any edge of 0.06 to 0.12 um needs 0.06 or 0.08 um to all its neighbours (M8.S.4, M8.S.5). A strip
+# is one polygon across the core with 0.04 um to the next, so every step in it must be 0.04 to 0.06 um or at least
+# 0.12 um long. A macro's stacks stand on its own M4 rails, off the rows' pitch, and their two M8 landings differ by a
+# few nanometres. Each stack whose landing is not inside a strip of its net therefore gets a rectangle: one that
+# reaches into the nearest strip of its net, its step set to an allowed length, where it lies less than 0.04 um from
+# that strip, and one round the landing alone otherwise. The other net's strips give way to these rectangles.
+set end_space [expr {round(0.05 * $dbu)}]
+set min_step [expr {round(0.04 * $dbu)}]
+set max_short_step [expr {round(0.06 * $dbu)}]
+set min_long_step [expr {round(0.12 * $dbu)}]
+set min_piece [expr {round(0.3 * $dbu)}]
+
+# An allowed step length no shorter than the one given
+proc allowed_step {length} {
+  global min_step max_short_step min_long_step
+  if {$length < $min_step} {
+    return $min_step
+  } elseif {$length > $max_short_step && $length < $min_long_step} {
+    return $min_long_step
   }
+  return $length
+}
+
+set landing_count 0
+set island_count 0
+foreach name {VDD VSS} {
+  set extra($name) {}
+  set blocking($name) {}
 }
 foreach name {VDD VSS} {
   set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
   foreach rect [dict values $shapes($name)] {
     lassign $rect x1 y1 x2 y2
-    set first [lsearch -integer -sorted -bisect $rails($other) [expr {$y1 - $m8_space - $half_strip}]]
-    foreach rail [lrange $rails($other) [expr {max($first, 0)}] end] {
-      if {$rail - $half_strip - $m8_space >= $y2} {
-        break
-      }
-      if {$rail + $half_strip + $m8_space > $y1} {
-        lappend near($other,$rail) $rect
+    set centre [expr {($y1 + $y2) / 2}]
+    set index [lsearch -integer -sorted -bisect $rails($name) $centre]
+    set rail ""
+    foreach candidate [lrange $rails($name) [expr {max($index, 0)}] [expr {$index + 1}]] {
+      if {$rail eq "" || abs($candidate - $centre) < abs($rail - $centre)} {
+        set rail $candidate
       }
     }
-    set first [lsearch -integer -sorted -bisect $rails($name) [expr {$y1 - $half_strip}]]
-    foreach rail [lrange $rails($name) [expr {max($first, 0)}] end] {
-      if {$rail - $half_strip >= $y2} {
-        break
-      }
-      if {$rail + $half_strip > $y1} {
-        lappend on($name,$rail) $rect
-      }
+    set bottom [expr {$rail - $half_strip}]
+    set top [expr {$rail + $half_strip}]
+    if {$y1 >= $bottom && $y2 <= $top} {
+      continue
+    }
+    if {$y1 >= $top + $m8_space || $y2 <= $bottom - $m8_space} {
+      # Apart from its strips: a rectangle round the landing, which the other net's strip passes by
+      lappend extra($name) $rect
+      lappend blocking($other) $rect
+      incr island_count
+    } elseif {$centre > $rail} {
+      set reach [expr {$top + [allowed_step [expr {$y2 - $top}]]}]
+      lappend extra($name) [list $x1 $bottom $x2 $reach]
+      lappend blocking($other) [list $x1 $top $x2 $reach]
+      incr landing_count
+    } else {
+      set reach [expr {$bottom - [allowed_step [expr {$bottom - $y1}]]}]
+      lappend extra($name) [list $x1 $reach $x2 $top]
+      lappend blocking($other) [list $x1 $reach $x2 $bottom]
+      incr landing_count
     }
   }
 }
 
-# Draw the strips and their V8 arrays
+# Draw the strips, their rectangles and their V8 arrays
+# Around a rectangle of the other net a strip narrows to a bridge on one or both sides, with its step set to an
+# allowed length, or is cut where no bridge of 0.04 um is left. Obstacles closer than 0.3 um along the strip are
+# passed as one, so that no short piece of strip stands between them.
 set strip_count 0
 set bridge_count 0
 set cut_count 0
 set array_count 0
+set near_stack [expr {round(0.15 * $dbu)}]
 foreach name {VDD VSS} {
+  # The rectangles in reach of each strip, and the landings of the net over each strap, sorted by height
+  foreach rail $rails($name) {
+    set in_reach($rail) {}
+  }
+  foreach rect $blocking($name) {
+    lassign $rect x1 y1 x2 y2
+    set first [lsearch -integer -sorted -bisect $rails($name) [expr {$y1 - $m8_space - $half_strip}]]
+    foreach rail [lrange $rails($name) [expr {max($first, 0)}] end] {
+      if {$rail - $half_strip - $m8_space >= $y2} {
+        break
+      }
+      if {$rail + $half_strip + $m8_space > $y1} {
+        lappend in_reach($rail) $rect
+      }
+    }
+  }
+  foreach strap $straps($name) {
+    lassign $strap left right
+    set landings($strap) [lsort -integer -index 1 [lmap rect [dict values $shapes($name)] {
+      if {[lindex $rect 2] > $left && [lindex $rect 0] < $right} { set rect } else continue
+    }]]
+    set landing_bottoms($strap) [lmap rect $landings($strap) {lindex $rect 1}]
+  }
+
   set wire [odb::dbSWire_create [$block findNet $name] ROUTED]
+  foreach rect $extra($name) {
+    odb::dbSBox_create $wire $m8 {*}$rect STRIPE
+  }
   foreach rail $rails($name) {
     set bottom [expr {$rail - $half_strip}]
     set top [expr {$rail + $half_strip}]
 
-    # Merge the other net's shapes near the strip into obstacles
+    # Merge the other net's rectangles near the strip into obstacles
     set obstacles {}
-    foreach rect [lsort -integer -index 0 $near($name,$rail)] {
+    foreach rect [lsort -integer -index 0 $in_reach($rail)] {
       lassign $rect x1 y1 x2 y2
-      if {[llength $obstacles] > 0 && $x1 - 2 * $m8_space < [lindex $obstacles end 2]} {
+      if {[llength $obstacles] > 0 && $x1 - 2 * $end_space - [lindex $obstacles end 2] < $min_piece} {
         lassign [lindex $obstacles end] ox1 oy1 ox2 oy2
         lset obstacles end [list $ox1 [expr {min($oy1, $y1)}] [expr {max($ox2, $x2)}] [expr {max($oy2, $y2)}]]
       } else {
@@ -174,26 +240,39 @@ foreach name {VDD VSS} {
       }
     }
 
-    # Narrow the strip to bridges around each obstacle
+    # Pass each obstacle by the bridges that fit
     set x [$core xMin]
     foreach obstacle $obstacles {
       lassign $obstacle x1 y1 x2 y2
-      set left [expr {$x1 - $m8_space}]
-      set right [expr {$x2 + $m8_space}]
+      set left [expr {$x1 - $end_space}]
+      set right [expr {$x2 + $end_space}]
       if {$left > $x} {
         odb::dbSBox_create $wire $m8 $x $bottom $left $top STRIPE
       }
       set from [expr {max($left, $x)}]
-      set bridges 0
-      if {$y1 - $m8_space - $bottom >= $m8_min_width} {
-        odb::dbSBox_create $wire $m8 $from $bottom $right [expr {$y1 - $m8_space}] STRIPE
-        incr bridges
+      set low_top [expr {$y1 - $m8_space}]
+      set high_bottom [expr {$y2 + $m8_space}]
+      if {$low_top - $bottom >= $m8_min_width && $top - $high_bottom >= $m8_min_width} {
+        set bridges [list [list $bottom $low_top] [list $high_bottom $top]]
+      } else {
+        set bridges {}
+        # One bridge on the side with more room, its step no shorter than the space asks
+        if {$top - $high_bottom >= $low_top - $bottom} {
+          set high_bottom [expr {$bottom + [allowed_step [expr {$high_bottom - $bottom}]]}]
+          if {$top - $high_bottom >= $m8_min_width} {
+            set bridges [list [list $high_bottom $top]]
+          }
+        } else {
+          set low_top [expr {$top - [allowed_step [expr {$top - $low_top}]]}]
+          if {$low_top - $bottom >= $m8_min_width} {
+            set bridges [list [list $bottom $low_top]]
+          }
+        }
       }
-      if {$top - $y2 - $m8_space >= $m8_min_width} {
-        odb::dbSBox_create $wire $m8 $from [expr {$y2 + $m8_space}] $right $top STRIPE
-        incr bridges
+      foreach bridge $bridges {
+        odb::dbSBox_create $wire $m8 $from [lindex $bridge 0] $right [lindex $bridge 1] STRIPE
       }
-      if {$bridges == 0} {
+      if {[llength $bridges] == 0} {
         incr cut_count
       }
       set x [expr {max($x, $right)}]
@@ -202,12 +281,20 @@ foreach name {VDD VSS} {
     odb::dbSBox_create $wire $m8 $x $bottom [$core xMax] $top STRIPE
     incr strip_count
 
-    # Tie the strip to each strap of its net that has no stack on this rail
+    # Tie the strip to each strap of its net where no stack of that net stands near the rail
+    # A V8 array closer than the cut spacing (0.057 um) to a stack's V8 breaks V8.S.1-2. A landing that reaches
+    # within 0.15 um of the rail is joined to the strip and ties it to the strap itself, so the array is left out there;
+    # a landing further off lies at least 0.061 um from the array's cuts.
     foreach strap $straps($name) {
       lassign $strap left right
       set taken 0
-      foreach rect $on($name,$rail) {
-        if {[lindex $rect 2] > $left && [lindex $rect 0] < $right} {
+      set first [lsearch -integer -sorted -bisect $landing_bottoms($strap) [expr {$rail - $near_stack - $dbu}]]
+      foreach rect [lrange $landings($strap) [expr {max($first, 0)}] end] {
+        lassign $rect x1 y1 x2 y2
+        if {$y1 >= $rail + $near_stack} {
+          break
+        }
+        if {$y2 > $rail - $near_stack} {
           set taken 1
           break
         }
@@ -220,5 +307,5 @@ foreach name {VDD VSS} {
     }
   }
 }
-puts [format "pdn: %d M8 strips, narrowed at %d stacks of the other net and cut at %d, %d V8 arrays" \
-  $strip_count $bridge_count $cut_count $array_count]
+puts [format "pdn: %d M8 strips, %d landings joined and %d apart, %d obstacles passed, %d of them by a cut, %d V8 arrays" \
+  $strip_count $landing_count $island_count $bridge_count $cut_count $array_count]
