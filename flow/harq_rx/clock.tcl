@@ -71,7 +71,8 @@ foreach inst [$block getInsts] {
 step "clock: building the trees"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -dont_use_dummy_load -repair_clock_nets -apply_ndr none
+  -macro_clustering_size $clock_macro_cluster_size -macro_clustering_max_diameter $clock_macro_cluster_diameter \
+  -clustering_exponent $clock_clustering_exponent -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Move each tree's first buffers next to its clock pin
@@ -93,6 +94,54 @@ proc microns {x y} {
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 estimate_parasitics -placement
+
+# Place core_clk's leaf buffers at the centre of their registers
+# A clock gate's own tree puts its lowest buffers on the branch points of an H-tree over the gate's registers. The
+# read-word gates' registers spread along the whole parity row, so their leaves stood 45 to 90 um from the few
+# registers each drives, with up to 133 ps of slew at TT. Such a leaf moves onto its registers and takes the
+# strongest clock buffer.
+set leaf_master [lindex $clock_buffers end]
+set leaf_offset_max [expr {$clock_leaf_offset_max * $dbu}]
+set recentred 0
+foreach net [sta::find_all_clk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set first ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || [regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+      set xs {}
+      break
+    }
+    set box [$load getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    set first [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+  }
+  if {[llength $xs] == 0 || "core_clk" ni [lmap clock [get_property $first clocks] {get_name $clock}]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [[$inst getMaster] getWidth]) / 2)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2)}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > $leaf_offset_max} {
+    $inst setLocation $x $y
+    if {[[$inst getMaster] getName] ne $leaf_master} {
+      replace_cell [get_cells [$inst getName]] $leaf_master
+    }
+    incr recentred
+  }
+}
+estimate_parasitics -placement
+step "clock: $recentred core_clk leaf buffers moved onto their registers"
 
 # Remove the delay buffers of rx_fclk's tree
 # The tree builder holds the whole register tree back to the FIFO's gated branches, which puts the capture flops
@@ -478,10 +527,12 @@ for {set stage 1} {$stage <= 20} {incr stage} {
 step [format "clock: core_clk mean %.1f ps, ctrl_clk mean %.1f ps, capture flops mean %.1f ps" $core_mean \
   [mean_arrival $ctrl_pins] [mean_arrival [get_pins u_capture.capture*/CLK]]]
 
-# Move tree cells that stand in the parity row into the nearest channel
+# Move tree cells that stand in the parity row out of it
 # The trees branch at the middle of the die, which is the parity row, so the tree builder leaves some buffers and
 # gates on the banks' edges, in their halos and between the pairs, and the legalizer would push them past the row's
-# ends, 40 um away. The nearest channel is at most 17 um away and has free rows.
+# ends, 40 um away. Each goes to the nearest point of a channel or just below or above the row, whichever leaves the
+# shortest wires to its driver and its loads. Moved only into the nearest channel, a branch buffer between two banks
+# whose leaves lay south of the row was put 20 um west of them.
 set channels {}
 foreach group [$block getGroups] {
   foreach box [[$group getRegion] getBoundaries] {
@@ -496,6 +547,45 @@ set row_left [expr {[tcl::mathfunc::min {*}[lmap box $row_boxes {$box xMin}]] - 
 set row_right [expr {[tcl::mathfunc::max {*}[lmap box $row_boxes {$box xMax}]] + $halo}]
 set row_bottom [[lindex $row_boxes 0] yMin]
 set row_top [[lindex $row_boxes 0] yMax]
+
+# Pin of a net's driver and centre of its load pins
+# Pins, not cell origins, since an SRAM's clock pin is on its west edge, far from its origin.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc wire_ends {inst} {
+  set ends {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend ends [pin_centre $driver]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      set xs {}
+      set ys {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [pin_centre $load] load_x load_y
+          lappend xs $load_x
+          lappend ys $load_y
+        }
+      }
+      if {[llength $xs] > 0} {
+        lappend ends [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+          [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+      }
+    }
+  }
+  return $ends
+}
+
 set moved 0
 foreach net [sta::find_all_clk_nets] {
   set driver [$net getFirstOutput]
@@ -505,25 +595,59 @@ foreach net [sta::find_all_clk_nets] {
   set inst [$driver getInst]
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
   if {$x + $width <= $row_left || $x >= $row_right || $y < $row_bottom || $y >= $row_top} {
     continue
   }
-  set best ""
+  # A cell that already stands inside a channel stays there and joins the channel's fence. Moved by wire cost
+  # alone, a leaf among its registers in one channel went to its driver's channel 39 um away (runs/cts-03.rst).
+  set inside ""
   foreach channel $channels {
     lassign $channel group left bottom right top
-    set distance [expr {$x < $left ? $left - $x : ($x + $width > $right ? $x + $width - $right : 0)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $group [expr {min(max($x, $left), $right - $width)}]]
+    if {$x >= $left && $x + $width <= $right && $y >= $bottom && $y + $height <= $top} {
+      set inside $group
+      break
     }
   }
-  lassign $best distance group channel_x
-  if {$distance > 0} {
-    $inst setLocation $channel_x $y
-    $group addInst $inst
+  if {$inside ne ""} {
+    if {[$inst getGroup] eq "NULL"} {
+      $inside addInst $inst
+    }
+    continue
+  }
+  set candidates [list [list "" $x [expr {$row_bottom - $halo - $height}]] [list "" $x [expr {$row_top + $halo}]]]
+  foreach channel $channels {
+    lassign $channel group left bottom right top
+    if {$y >= $bottom && $y < $top} {
+      lappend candidates [list $group [expr {min(max($x, $left), $right - $width)}] $y]
+    }
+  }
+  set ends [wire_ends $inst]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate group candidate_x candidate_y
+    set cost [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    if {[llength $ends] > 0} {
+      set cost 0
+      foreach end $ends {
+        lassign $end end_x end_y
+        set cost [expr {$cost + abs($candidate_x - $end_x) + abs($candidate_y - $end_y)}]
+      }
+    }
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $group $candidate_x $candidate_y]
+    }
+  }
+  lassign $best cost group new_x new_y
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    if {$group ne ""} {
+      $group addInst $inst
+    }
     incr moved
   }
 }
-step "clock: moved $moved tree cells from the parity row into its channels"
+step "clock: moved $moved tree cells out of the parity row"
 
 # Legalize the trees, then hold their cells in place while repair adds cells around them
 join_fences
@@ -548,6 +672,42 @@ estimate_parasitics -placement
 source $flow_dir/harq_rx/scan_reorder.tcl
 set arrival_bin 10
 scan_reorder $scan_chains $sync_first $sync_last $arrival_bin
+
+# Buffer each scan_out port
+# The reorder hangs each port on its chain's new last flop, whose output may also feed logic, and sign-off asks for
+# a buffer at every port that switches (signoff-03 found three scan_out ports without one). Each port gets its own
+# buffer beside its pin, driven by the last flop's net.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set core [$block getCoreArea]
+set buffered 0
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set net [$port getNet]
+  set driver [$net getFirstOutput]
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && $loads == 1} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_buffer_${index}_y"]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+step "clock: $buffered scan_out ports given a buffer of their own"
 
 # Read the constraints again, since each scan port takes its clock from the flop at its end of the chain
 read_constraints $sdc_func

@@ -102,8 +102,19 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL 
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
-set clock_cluster_size 50
-set clock_cluster_diameter 80
+set clock_cluster_size 40
+set clock_cluster_diameter 60
+# The tree builder puts the SRAM clock pins and the clock gates on a tree of their own, by default four to a leaf
+# within 168 um, which left the SRAM clock pins with up to 106 ps of slew at TT. Two within 30 um keeps each of those
+# leaves short.
+set clock_macro_cluster_size 2
+set clock_macro_cluster_diameter 30
+# The tree builder assigns sinks to the branches of its H-tree by k-means, with distances raised to this power. With
+# the default of 4, leaf clusters north of the parity row were hung on a branch at its south edge, 90 to 115 um away,
+# and came 100 ps late at SS. With 1 they are hung on branches on their own side.
+set clock_clustering_exponent 1
+# Leaf buffers further than this from the centre of their registers (um) are moved onto them
+set clock_leaf_offset_max 40
 set clock_balance_percentile 0.95
 set clock_balance_tolerance 10
 set clock_gate_radius 150
