@@ -144,9 +144,13 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
      - The grid was built another way than the plan's fix. M8 strips follow the rows' rail pitch over the macros too,
        so they cross every macro edge unbroken, and narrow to bridges round the other net's macro stacks. The M9
        straps alternate at 3.572 um, so that every bump column falls on a strap of its net and each macro has two
-       whole straps of each net. OpenROAD's grid analysis estimated the banks at 7 to 12 mV.
-     - OpenROAD's grid analysis at the floorplan (estimate, :doc:`/runs/ir-02`) and sign-off's ``ir`` check on the
-       routed layout (:doc:`/runs/backend-03`).
+       whole straps of each net. OpenROAD's grid analysis estimated the banks at 7 to 12 mV. Sign-off's ``drc`` found
+       the first drawing of the strips against the M8 step and spacing rules (signoff-03); each macro stack's landing
+       is now joined to its strip or set apart by a rectangle, with steps that the deck allows (``doc/plan.rst``,
+       power grid).
+     - OpenROAD's grid analysis at the floorplan (estimate, :doc:`/runs/ir-02`), sign-off's ``ir`` check on the
+       routed layout (:doc:`/runs/signoff-03`: 10.84 and 16.90 mV) and its ``drc`` check on the layout of the next
+       pass.
    * - R15
      - The IR budget counted 124 mW of macros at the typical supply. Sign-off adds the specification's 12 and 7 mW to
        the macros' own Liberty power (14.4 and 9.4 mW, 153 mW in all, about 7 W/mm2 over the parity row), and the

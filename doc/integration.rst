@@ -238,8 +238,9 @@ core, macros included, and has no straps below M8. The followpin rails on M1 and
 mesh through via stacks under the M9 straps. The block's supply pins are its M9 straps, and the chip's grid must feed
 them from above. M8 and M9 over the block belong to the block, so the chip must place no wire of its own on them there.
 
-The SRAMs draw 124 mW (12 mW for each of the eight 256x128 macros and 7 mW for each of the four 256x64 macros), 96 mW of
-it over the parity row in the middle of the block, so the chip's grid should feed the block's straps along that row.
+The SRAMs draw 153 mW at SS by the specification's figures (14.4 mW for each of the eight 256x128 macros and 9.4 mW for
+each of the four 256x64 macros, the macros' own Liberty power with the specification's 12 and 7 mW added), 115 mW of it
+over the parity row in the middle of the block, so the chip's grid should feed the block's straps along that row.
 The cells' power follows the workload run's activity and is recorded in ``runs/``.
 
 The block's drop is judged with the chip's bumps placed over it on a 50 um pitch for each rail, VDD at x and y of 25,
@@ -251,15 +252,41 @@ the block must check the block's drop again with its own feed points.
 Power grid
 ~~~~~~~~~~
 
-*This section is reserved for the description of the revised power grid and is not yet written.*
+``flow/harq_rx/pdn.tcl`` builds the grid, and ``doc/plan.rst`` (power grid) gives its reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Layer
+     - Shapes
+     - For the chip
+   * - M9
+     - 2.572 um straps over the whole die height, VDD and VSS alternating every 3.572 um, 1.0 um apart; the first VDD
+       strap is placed so that every bump column of the map above lies over the middle of a strap of its net
+     - the block's supply pins; feed them from above only
+   * - M8
+     - 0.23 um strips on every followpin rail, on the rail's net, over the whole core width and the macros, 0.04 um
+       apart, tied to each strap of their net by V8 arrays or the stacks
+     - taken by the block; no chip wire over the block
+   * - M2 to M9, M4 to M9
+     - via stacks of 3 cuts at each crossing of a strap with a followpin rail or an SRAM's M4 rail of its net
+     - none
+   * - M1, M2
+     - followpin rails, 0.018 um, at the rows' 0.27 um pitch
+     - none
+
+The grid has no ring. A chip grid that reaches the block through other layers than M9, or at other points than the
+bump map above, changes the block's drop and must be checked again with the chip's own feed points.
 
 IR drop share
 ~~~~~~~~~~~~~
 
 The block's share of the static IR drop is 3% of 0.63 V at SS, 18.9 mV per rail, counted from the bumps above it. The
 drop in the chip's grid up to the block's supply pins comes on top, so the chip must share its own limit between its
-grid and the block's 3%. The post-freeze routed layout does not meet this share yet (38.37% on VDD and 31.21% on VSS
-in run signoff-02).
+grid and the block's 3%. With the bump map above, sign-off's ``ir`` check measured 10.84 mV (1.72%) on VDD and
+16.90 mV (2.68%) on VSS at SS on the second routed layout (run signoff-03, ``runs/signoff-03.rst``), both at the
+sequence table, whose north edge lies 39 um from the nearest VSS bump row.
 
 Hand-off views
 --------------

@@ -428,9 +428,14 @@ The strap pitch is a seventh of the 25 um between bump columns, so every bump co
 its own net and each 16 um pad covers three of that net's straps. The straps are as wide as the kit's 1.0 um spacing
 between wide M9 shapes allows. Straps that lie under no pad are fed through M8. Each M8 strip runs along one rail and
 takes in that rail's stacks, so it never covers a stack of the other net in the rows. Over a macro the strips keep the
-rows' 0.27 um rail pitch rather than the macro's 0.384 um one, so they cross the macro edges unbroken, and a strip
-narrows to two bridges around each macro stack of the other net that lands on it. Where a strip crosses a strap of its
-net without a stack, a V8 array joins them. Each stack has a single V5 cut (12 ohm of its 35), so a stack of 3 cuts is
+rows' 0.27 um rail pitch rather than the macro's 0.384 um one, so they cross the macro edges unbroken. A macro stack
+whose M8 landing is not inside a strip of its net gets an M8 rectangle: one that joins it to the nearest strip of its
+net where it lies within 0.04 um of it, and one round the landing alone otherwise. The other net's strip passes such a
+rectangle on a bridge at either side or one, 0.04 um off. The deck's M8 rules shape the steps: no edge under
+0.04 um (M8.L.1), and no edge of 0.06 to 0.12 um, since a polygon with one needs 0.06 or 0.08 um to its neighbours
+(M8.S.4, M8.S.5) and the strips are 0.04 um apart, so each step is 0.04 to 0.06 um or at least 0.12 um long. Where a
+strip crosses a strap of its net with no stack within 0.15 um of the rail, a V8 array joins them; closer, the array
+would break the V8 spacing to the stack's cuts. Each stack has a single V5 cut (12 ohm of its 35), so a stack of 3 cuts is
 within 0.4 mV of one of 4. The stacks take 9 to 11% of the M3, M5 and M7 tracks.
 
 The static IR drop must stay within 3% of 0.63 V, 18.9 mV, on each rail at SS. Sign-off adds 12 and 7 mW to the SRAMs'
