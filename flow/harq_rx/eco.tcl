@@ -233,7 +233,41 @@ if {$repair_timing && ($repair_setup || $hold_before < 0)} {
   step "eco: [dict size $touched] nets to route again"
 
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Route, and route again where the router stops at a pin without an access point
+  # An ECO's detailed route on a routed block can stop with no access point on nets that were not touched; the nets
+  # of the pins that its message names lose their wires too, and the router runs again, at most three times.
+  set attempt 0
+  while {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    incr attempt
+    set freed 0
+    foreach token [regexp -all -inline {[^\s()]+} $message] {
+      set net [$block findNet $token]
+      if {$net eq "NULL"} {
+        # An instance and pin, split at the last slash that leaves a known instance
+        set cut [string last / $token]
+        while {$cut > 0} {
+          set inst [$block findInst [string range $token 0 [expr {$cut - 1}]]]
+          if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $token [expr {$cut + 1}] end]]
+            if {$iterm ne "NULL"} {
+              set net [$iterm getNet]
+            }
+            break
+          }
+          set cut [string last / $token [expr {$cut - 1}]]
+        }
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    step "eco: the detailed route stopped ($message); $freed nets named there to route again"
+    if {$attempt >= 3 || $freed == 0} {
+      error "eco: the detailed route stopped: $message"
+    }
+  }
 
   # Fill again without decap cells, whose metal would stand beside routed wires, in every flavor's implant
   filler_placement $flavor_fill
