@@ -234,6 +234,14 @@ if {$repair_timing && ($repair_setup || $hold_before < 0)} {
 
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
+  # Route with fewer threads than the stage's
+  # The router's memory grows with its threads (40 GB at fourteen in the route stage), and this session also holds
+  # both corners' timing with the extracted parasitics: at fourteen threads the stage passed the machine's 47 GB and
+  # was stopped by the kernel (release run of backend-04, 49 GB).
+  set eco_route_threads [expr {min($threads, 8)}]
+  set_thread_count $eco_route_threads
+  step "eco: detailed route at $eco_route_threads threads"
+
   # Route, and route again where the router stops at a pin without an access point
   # An ECO's detailed route on a routed block can stop with no access point on nets that were not touched; the nets
   # of the pins that its message names lose their wires too, and the router runs again, at most three times.
@@ -268,6 +276,8 @@ if {$repair_timing && ($repair_setup || $hold_before < 0)} {
       error "eco: the detailed route stopped: $message"
     }
   }
+
+  set_thread_count $threads
 
   # Fill again without decap cells, whose metal would stand beside routed wires, in every flavor's implant
   filler_placement $flavor_fill
