@@ -57,7 +57,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash | $(FLOW_BUILD)/5_route.odb
 	@echo "flow: ECO"
-	ECO_TIMING=$(ECO_TIMING) LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,eco,5_eco)
+	ECO_TIMING=$(ECO_TIMING) $(call BACKEND_STAGE,eco,5_eco)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash | $(FLOW_BUILD)/5_eco.odb
 	@echo "flow: final database"

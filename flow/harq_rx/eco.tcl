@@ -237,7 +237,9 @@ if {$repair_timing && ($repair_setup || $hold_before < 0)} {
   # Route with fewer threads than the stage's
   # The router's memory grows with its threads (40 GB at fourteen in the route stage), and this session also holds
   # both corners' timing with the extracted parasitics: at fourteen threads the stage passed the machine's 47 GB and
-  # was stopped by the kernel (release run of backend-04, 49 GB).
+  # was stopped by the kernel (release run of backend-04, 49 GB). The stage keeps the C library's allocator: under
+  # jemalloc its first timing query after the tie-off removal stopped (ORD-2018, a pin that is no longer in the
+  # database), since the removed nets' parasitics are already read.
   set eco_route_threads [expr {min($threads, 8)}]
   set_thread_count $eco_route_threads
   step "eco: detailed route at $eco_route_threads threads"
