@@ -418,3 +418,14 @@ are recorded in :doc:`freeze`.
      - 8,641 (router)
      -
      - :doc:`signoff-03`
+   * - backend-04
+     - 026701f, ECO from 143e532
+     - third full pass to GDS in a clean clone: placement, clock trees, global route with repair, detailed route to
+       its end (eight iterations), ECO
+     - -80.8 ps (global route), -180.5 ps (routed, before the ECO)
+     - -1,334 ps (global route)
+     - -8.4 ps (FF, routed)
+     - 0 at 0.25 reserve
+     - 0 (router)
+     - 16,287 um2 (routed)
+     - :doc:`backend-04`

@@ -7,14 +7,15 @@ packet when its group has one hole, and otherwise asks the sender for it with a 
 once on 128-bit AXI4-Stream, as received (`tid` 0), as recovered or as a loss marker (`tid` 1). It is built flat in
 ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (`func` and `shift`).
 
-![harq_rx after detailed routing, second full pass](runs/harq_rx_route_pass2.png)
+![harq_rx after detailed routing with no violation, third full pass (runs/backend-04.rst)](runs/harq_rx_route_pass3.png)
 
-**Status: not signed off.** The second full pass (`runs/backend-03.rst`) took the RTL with the parity store's readout
-chain to a routed database, and `make signoff` ran on it in both modes (`runs/signoff-03.rst`, commit 86e3913):
-SIGNOFF FAIL, with 20 checks passed, `rtl` and `ir` failed only because their pending rows had gone stale (both now pass and the rows are removed), and `routing`, `drc`, `lvs`, `slack`, `clocks` and `electrical` open Against the first pass, the global route is clean at the platform's 25% reserve, the detailed route
-left 8,641 violations after two iterations (49,007 before), setup is -29.3 ps at SS (-153.6 before), and static IR
-drop, the `rtl` and `equiv` checks, the `rx_fclk` port skew and the scan flush now pass. What stays open, each with its
-figure and cause in `signoff/pending`:
+**Status: not signed off.** The last recorded sign-off is signoff-03 (`runs/signoff-03.rst`, commit 86e3913) on the
+second full pass: SIGNOFF FAIL, with 20 checks passed and `routing`, `drc`, `lvs`, `slack`, `clocks` and `electrical`
+open. A third pass (`runs/backend-04.rst`), run in a clean clone from synthesis, has since routed the block with no
+violation: the global route is clean at the platform's 25% reserve and the detailed route ended with 0 violations after
+eight iterations (51,846 after the first). Its routed setup at SS is -180.5 ps by the ECO stage's extraction, beyond
+the ECO's floor of -60 ps. Until its sign-off is recorded, the table below and the targets keep signoff-03's figures.
+What stays open, each with its figure and cause in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
