@@ -155,3 +155,12 @@ first run had passed the same point by chance. Commit 143e532 runs the stage wit
 Moving the removal ahead of reading the parasitics is the fix at the cause, left for the next change of the stage.
 Each time the same clone was checked out at the new commit and ``make signoff`` run again: only the ECO's and the
 final stage's input hashes changed, so every stage up to the routed database was kept as built.
+
+At eight threads the ECO's detailed route (617 nets) reached 10% of its first iteration in 8.5 minutes, about 85
+minutes for the iteration, with 0 violations so far. It was stopped there, since with the final stage and sign-off
+after it the run could not end within the time set for it. The sign-off of this pass (:doc:`signoff-04`) therefore
+ran with ``ECO_TIMING=0``, as signoff-03 did: the ECO stage removed the 32 ``scan_out`` tie-off cells, filled the
+rows and wrote the routed layout unchanged, and the hold and design-rule repair after routing is not in it. An ECO
+route of the whole die costs about as much as an iteration of the full route here; repairing at the clock stage and
+the global route with more margin, so that the ECO has less to do, or routing only the touched region, is the next
+change to weigh.

@@ -429,3 +429,13 @@ are recorded in :doc:`freeze`.
      - 0 (router)
      - 16,287 um2 (routed)
      - :doc:`backend-04`
+   * - signoff-04
+     - 143e532 (clean clone of 026701f)
+     - release run's sign-off, both modes, ECO without timing repair
+     - -180.51 ps
+     - -8,507 ps
+     - -8.37 ps (FF)
+     - 0 (global)
+     - 0 (router and sign-off's routing check), 26 (drc)
+     - 16,072 um2
+     - :doc:`signoff-04`

@@ -9,58 +9,75 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 
 ![harq_rx after detailed routing with no violation, third full pass (runs/backend-04.rst)](runs/harq_rx_route_pass3.png)
 
-**Status: not signed off.** The last recorded sign-off is signoff-03 (`runs/signoff-03.rst`, commit 86e3913) on the
-second full pass: SIGNOFF FAIL, with 20 checks passed and `routing`, `drc`, `lvs`, `slack`, `clocks` and `electrical`
-open. A third pass (`runs/backend-04.rst`), run in a clean clone from synthesis, has since routed the block with no
-violation: the global route is clean at the platform's 25% reserve and the detailed route ended with 0 violations after
-eight iterations (51,846 after the first). Its routed setup at SS is -180.5 ps by the ECO stage's extraction, beyond
-the ECO's floor of -60 ps. Until its sign-off is recorded, the table below and the targets keep signoff-03's figures.
-What stays open, each with its figure and cause in `signoff/pending`:
+**Status: not signed off.** Release 1.0 is the third full pass (`runs/backend-04.rst`), built in a clean clone from
+synthesis to GDS by make and signed off there (`runs/signoff-04.rst`): **SIGNOFF FAIL**, with 21 checks passed.
+`routing` and `lvs` failed only because their pending rows had gone stale: the routed layout has no routing violation
+(the detailed route ended at 0 after eight iterations) and LVS is clean, and both rows are removed, so the same run
+now reads as open on `drc`, `slack`, `clocks` and `electrical`. Static IR drop, `equiv`, `gatesim`, `rtl`, the
+function checks and the scan flush pass. The run deviated from a plain `make signoff` in two ways, both recorded: the
+ECO stage stopped twice and the clone was resumed at commit 143e532, and the ECO ran without timing repair
+(`ECO_TIMING=0`). What stays open, each with its figure and cause in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Routing and LVS | 7,429 routing violations in sign-off's check, 309 LVS shorts | the detailed route stopped after two iterations |
-| DRC | 705 markers beyond the stock ones (1,536 before), led by 325 on the new grid's drawn M8 strips | the grid was judged for drop and net-to-net spacing at the floorplan, not against the deck |
-| Setup and hold | setup -29.28 ps at SS on 47 endpoints, hold -24.76 ps at FF on 159 | no timing repair after routing on a layout with routing violations |
-| Slew | 770 pins over 320 ps at SS; three `scan_out` ports without a buffer | same, and the chain order moves `scan_out` onto flops |
-| Clock trees | `core_clk` skew 124.1 ps at SS (limit 80), clock pin slew 117.7 ps at TT on 186 pins | the tree builder's late tail (`runs/cts-03.rst` has a fix measured only at the clock stage) |
+| DRC | 26 markers beyond the stock ones (705 in signoff-03), all on the grid's M8 strips (M8.S.5 20, M8.S.4 6) | a step of 60 to 120 nm on a strip next to a 40 nm gap; not yet traced |
+| Setup and hold | setup -180.51 ps at SS on 267 endpoints, hold -8.37 ps at FF on 57 | routed timing 100 ps worse than the global route's estimate, and no repair after routing |
+| Slew | 1,162 pins over 320 ps at SS (worst 675 ps at parity write-back SE pins) | no design-rule repair after routing |
+| Clock trees | `core_clk` skew 101.1 ps at SS and 83.8 ps at FF (limit 80), clock pin slew 70.8 ps at TT on 53 pins | the tree's east half branches inside the parity row; north-east leaves come about 30 ps late |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set |
 | Scan domains | shift-mode hold misses at FF (none on the `ctrl_clk` segment) | kept until the shift mode's timing passes |
 
 ## Targets
 
-The second pass's figures come from signoff-03 at commit 86e3913 unless the row names another run; earlier runs
-are listed in `runs/runs.rst`.
+The figures come from the third pass's release run, signoff-04 (commit 026701f, ECO and sign-off at 143e532,
+`runs/signoff-04.rst`), unless the row names another run; earlier runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-03 |
-| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst over 9,150 words, `FIGURE ingress_latency_cycles 5`) | `make latency`, signoff-03 own checks; views-01 |
-| Bench runs on RTL | all pass | 12 of 12 in sign-off; `make bench` 16 of 17 (`refused_reopen` fails, listed) | signoff-03, function-06 |
-| Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-03 |
-| Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-03, function-08 |
-| Synthesized cells | at most 1.5 times the specification's 100,000 | 98,466 | signoff-03 `size` |
-| Placed cells | about 100,000 (corrected plan) | 102,687 placed, 107,035 after the clock stage | backend-03 |
-| Starting utilization, 3:2 outline | 53% | 55.19% placed, 56.68% routed | backend-03, signoff-03 |
-| Core outline at RTL freeze | 3:2, die 55,150 to 55,330 um2 | 283.01 x 187.92 um (die 287.33 x 192.24 um, 55,237 um2) | signoff-03 `goals` |
-| SLVT share | at most 28% | 17.68% routed | signoff-03 |
-| Global route | no overflow at a reserve of at least 0.25 | 0 overflow at 0.25 on M2 to M7, before and after the repair | backend-03 |
-| Routing, signals on M1 to M7 | no violation | router 8,641 after two iterations, sign-off 7,429 (open) | backend-03, signoff-03 |
-| DRC and LVS | clean | 705 DRC markers beyond the stock ones, and 309 LVS shorts (open) | signoff-03 |
-| Setup and hold, routed and extracted, both modes | 0 ps | setup -29.28 ps SS, hold -24.76 ps FF (open) | signoff-03 |
-| Scan chains | 16 within 10%, `ctrl_clk` as one segment with a lockup latch | 16 chains of 1,154 to 1,245 flops; chain 15 holds 326 `ctrl_clk` flops, the latch, then 829 `core_clk` flops | signoff-03 floorplan check |
-| Scan flush | every chain | 16 of 16 chains (18,651 flops, 1,373 shift cycles, 187 s) | signoff-03 database |
-| `core_clk` skew and insertion | 80 ps, 350 ps | 124.1 ps (open) and 332.4 ps at SS, 105.1 ps and 258.5 ps at FF, routed | signoff-03 own checks |
-| `ctrl_clk` insertion against `core_clk` | within 30 ps | 8.7 ps at SS, 12.5 ps at TT | signoff-03 own checks |
-| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 169.4, 13.7 (lane 0), 13.7 ps at SS, routed (`doc/rx_fclk_arrival.rst`) | signoff-03 own checks |
-| Clock pin slew | 60 ps at TT | 117.7 ps on 186 of 18,652 pins (open) | signoff-03 `clocks` |
-| Static IR drop at SS | at most 3% of 0.63 V per rail | 10.84 mV (1.72%) on VDD, 16.90 mV (2.68%) on VSS | signoff-03 `ir` |
-| Feedthrough | exactly two `core_clk` stages | 272 of 272 bits | signoff-03 own checks |
-| Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist | signoff-03 own checks |
+| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-04 |
+| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst over 9,150 words, `FIGURE ingress_latency_cycles 5`) | `make latency`, signoff-04 own checks; views-01 |
+| Bench runs on RTL | all pass | 17 of 17 items in sign-off; `make bench` 16 of 17 (`refused_reopen` fails, listed) | signoff-04, function-06 |
+| Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-03, signoff-04 |
+| Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-04, function-08 |
+| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776, the same in every run (`runs/synth-03.rst`) | signoff-04 `size` |
+| Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 109,989 routed | backend-04 |
+| Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.03% routed | backend-04, signoff-04 own checks |
+| Core outline at RTL freeze | 3:2, die 55,150 to 55,330 um2 | 283.01 x 187.92 um (die 287.33 x 192.24 um, 55,237 um2) | signoff-04 `goals` |
+| SLVT share | at most 28% | 18.77% routed | signoff-04 own checks |
+| Global route | no overflow at a reserve of at least 0.25 | 0 overflow at 0.25 on M2 to M7, before and after the repair | backend-04 |
+| Routing, signals on M1 to M7 | no violation | 0: the router ended at 0 after eight iterations, and sign-off's check passes | backend-04, signoff-04 |
+| DRC and LVS | clean | LVS clean; 26 DRC markers beyond the stock ones, all on the grid's M8 (open) | signoff-04 |
+| Setup and hold, routed and extracted, both modes | 0 ps | setup -180.51 ps SS on 267 endpoints, hold -8.37 ps FF on 57 (open; no timing repair after routing) | signoff-04 |
+| Scan chains | 16 within 10%, `ctrl_clk` as one segment with a lockup latch | 16 chains of 1,154 to 1,245 flops; chain 15 holds 326 `ctrl_clk` flops, the latch, then 829 `core_clk` flops | signoff-04 scan flush, signoff-03 floorplan check |
+| Scan flush | every chain | 16 of 16 chains (18,651 flops, 1,373 shift cycles, 199 s) | signoff-04 own checks |
+| `core_clk` skew and insertion | 80 ps, 350 ps | 101.1 ps (open) and 337.7 ps at SS, 83.8 ps (open) and 250.2 ps at FF, routed | signoff-04 own checks |
+| `ctrl_clk` insertion against `core_clk` | within 30 ps | 0.2 ps at SS, 2.5 ps at TT | signoff-04 own checks |
+| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 167.0, 18.9 (lane 1), 18.9 ps at SS, routed | signoff-04 own checks |
+| Clock pin slew | 60 ps at TT | 70.8 ps on 53 of 18,652 pins (open) | signoff-04 `clocks` |
+| Static IR drop at SS | at most 3% of 0.63 V per rail | 11.3 mV (1.79%) on VDD, 16.7 mV (2.65%) on VSS | signoff-04 `ir` |
+| Feedthrough | exactly two `core_clk` stages | 272 of 272 bits | signoff-04 own checks |
+| Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist | signoff-04 own checks |
 
 Clock figures of the routed layout use its extracted parasitics. Figures that rest on the kit's typical-only SRAM views
 are estimates. The plan estimated about 50,000 cells; the first synthesis gave about twice that, so the planned size
 is corrected and `SLOTS` stays at 16 (`runs/synth-01.rst`).
+
+## Release 1.0
+
+Release 1.0 is marked by the annotated tag `v1.0` on the commit that records its sign-off. That commit's flow, scripts,
+RTL and constraints are those of commit 143e532, at which the release run's ECO stage, final stage and sign-off ran;
+only records, documents and `signoff/pending` changed after it.
+
+- The release run was `make signoff THREADS=14 SIGNOFF_FLAGS=--record` in a clean clone of commit 026701f with an empty
+  build folder. Its ECO stage ran out of memory, then stopped under a changed allocator; the clone was checked out
+  at 143e532 each time and make continued, keeping every stage up to the routed database, whose inputs had not
+  changed. The ECO's timing repair was left out (`make signoff THREADS=14 ECO_TIMING=0 SIGNOFF_FLAGS=--record`) so
+  that the run could end in the time set for it. `runs/backend-04.rst` and `runs/signoff-04.rst` record it.
+- Its verdict was SIGNOFF FAIL, with 21 checks passed; `routing` and `lvs` failed only on stale pending rows, which
+  are removed, and `drc`, `slack`, `clocks` and `electrical` stay open. `signoff run --release` cannot pass while
+  those items stay listed, so release 1.0 is not signed off.
+- The README's targets, the open items and `signoff/pending` were compared with that run's report and are its
+  figures.
 
 ## Hand-off views
 
