@@ -13,9 +13,12 @@ PATTERNS = {
     "flop": re.compile(r"^rx_fclk lane (\d) port (rx_data|rx_side)\[(\d+)\] flop (\S+) arrival (-?\d+\.\d) ps$"),
     "lane": re.compile(r"^rx_fclk lane (\d): (\d+) capture flops, arrival min (-?\d+\.\d) max (-?\d+\.\d) ps, "
                        r"spread (\d+\.\d) ps$"),
-    "judge": re.compile(r"^(rx_fclk lane \d spread|rx_fclk capture insertion|rx_fclk spread across lanes) "
+    "judge": re.compile(r"^(rx_fclk lane \d spread|rx_fclk capture insertion|rx_fclk spread across lanes|"
+                        r"rx_fclk capture window) "
                         r"(-?\d+\.\d) ps, limit (\d+\.\d): (pass|MISS)$"),
     "parasitics": re.compile(r"^parasitics from (\S+)$"),
+    "window": re.compile(r"^rx_fclk capture flops from (-?\d+\.\d) to (-?\d+\.\d) ps of the registers' mean "
+                         r"(-?\d+\.\d) ps, (\d+) outside (\d+\.\d) ps$"),
     "other": re.compile(r"^(wrote \S+ and \S+|every figure within its limit)$"),
 }
 
