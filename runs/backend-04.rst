@@ -164,3 +164,11 @@ rows and wrote the routed layout unchanged, and the hold and design-rule repair 
 route of the whole die costs about as much as an iteration of the full route here; repairing at the clock stage and
 the global route with more margin, so that the ECO has less to do, or routing only the touched region, is the next
 change to weigh.
+
+Pictures
+--------
+
+``runs/harq_rx_route_pass3.png`` (routed layout without the supply layers, written by the route stage),
+``runs/harq_rx_clock_tree_pass3.png`` (the routed clock trees) and ``runs/harq_rx_global_route_pass3.png`` (estimated
+congestion of the global-routed placement), the last two from ``make pictures`` on the release database, scaled to
+900 pixels wide.
