@@ -124,5 +124,14 @@ buffers and the lockup latch) and the views' load (11 checks) passed. The clock 
      - 25, 60
 
 At TT 53 of 18,664 register clock pins have over 60 ps of slew (worst 70.8 ps; 193 in signoff-03). Against
-signoff-03 the routed ``core_clk`` skew fell from 124.1 to 101.1 ps at SS. ``make rx-tables`` was run on this
-database after sign-off and refreshed ``doc/rx_fclk_arrival.rst``.
+signoff-03 the routed ``core_clk`` skew fell from 124.1 to 101.1 ps at SS.
+
+``make rx-tables`` ran on this database after sign-off, in the same clone at commit 858eedb (whose only change for
+it is the parser of ``scripts/rx_tables.py``, which had stopped on the clock report's capture-window line), and wrote
+``doc/rx_fclk_arrival.rst``:
+
+.. code-block:: text
+
+   SS: lane spreads 17.4, 18.9, 18.7, 12.2 ps; insertion 148.1 to 167.0 ps; across lanes 18.9 ps
+   FF: lane spreads 10.7, 12.0, 14.1, 7.7 ps; insertion 93.3 to 107.4 ps; across lanes 14.1 ps
+   RX TABLES PASS

@@ -52,7 +52,7 @@ The figures come from the third pass's release run, signoff-04 (commit 026701f, 
 | Scan flush | every chain | 16 of 16 chains (18,651 flops, 1,373 shift cycles, 199 s) | signoff-04 own checks |
 | `core_clk` skew and insertion | 80 ps, 350 ps | 101.1 ps (open) and 337.7 ps at SS, 83.8 ps (open) and 250.2 ps at FF, routed | signoff-04 own checks |
 | `ctrl_clk` insertion against `core_clk` | within 30 ps | 0.2 ps at SS, 2.5 ps at TT | signoff-04 own checks |
-| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 167.0, 18.9 (lane 1), 18.9 ps at SS, routed | signoff-04 own checks |
+| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 167.0, 18.9 (lane 1), 18.9 ps at SS, routed (`doc/rx_fclk_arrival.rst`) | signoff-04 own checks, `make rx-tables` |
 | Clock pin slew | 60 ps at TT | 70.8 ps on 53 of 18,652 pins (open) | signoff-04 `clocks` |
 | Static IR drop at SS | at most 3% of 0.63 V per rail | 11.3 mV (1.79%) on VDD, 16.7 mV (2.65%) on VSS | signoff-04 `ir` |
 | Feedthrough | exactly two `core_clk` stages | 272 of 272 bits | signoff-04 own checks |
