@@ -10,7 +10,7 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 ![harq_rx after detailed routing with no violation, third full pass (runs/backend-04.rst)](runs/harq_rx_route_pass3.png)
 
 **Status: not signed off.** Release 1.0 is the third full pass (`runs/backend-04.rst`), built in a clean clone from
-synthesis to GDS by make and signed off there (`runs/signoff-04.rst`): **SIGNOFF FAIL**, with 21 checks passed.
+synthesis to GDS by make and judged by `signoff` there (`runs/signoff-04.rst`): **SIGNOFF FAIL**, with 21 checks passed.
 `routing` and `lvs` failed only because their pending rows had gone stale: the routed layout has no routing violation
 (the detailed route ended at 0 after eight iterations) and LVS is clean, and both rows are removed, so the same run
 now reads as open on `drc`, `slack`, `clocks` and `electrical`. Static IR drop, `equiv`, `gatesim`, `rtl`, the
