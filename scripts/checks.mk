@@ -17,9 +17,9 @@ CHECK_SPEF_FAST ?= $(FINAL_DIR)/views/harq_rx_fast.spef
 SCAN_ODB ?= $(if $(wildcard $(FINAL_ODB))$(filter signoff own-checks,$(MAKECMDGOALS)),$(FINAL_ODB),$(CHECK_PLACED_ODB))
 
 .PHONY: own-checks xcheck xcheck-rtl xcheck-gates clock-report rx-tables design-figures feedthrough-check scan-flush \
-  pictures
+  pictures m8-spacing
 
-own-checks: xcheck clock-report design-figures feedthrough-check scan-flush latency views
+own-checks: xcheck clock-report design-figures feedthrough-check scan-flush latency views m8-spacing
 
 # Four-state reset simulation of the RTL and of the final netlist
 xcheck: xcheck-rtl xcheck-gates
@@ -64,6 +64,11 @@ design-figures: $(CHECK_PLACED_ODB) $(FINAL_ODB)
 # Two core_clk register stages on every feedthrough bit of the final design
 feedthrough-check: $(FINAL_ODB)
 	FEED_DB=$(FINAL_ODB) FEED_BUILD=$(CHECK_BUILD)/feedthrough $(CHECK_OPENROAD) scripts/feedthrough_check.tcl
+
+# M8 spacing by edge length on the whole final layout, in place of sign-off's windowed drc for the two rules that
+# its windows misjudge on the power strips (scripts/m8_spacing.py); the self-test runs first
+m8-spacing: $(FINAL_DIR)/6_final.gds
+	python3 scripts/m8_spacing.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --self-test --gds $<
 
 # Shift through every scan chain of the database's netlist
 scan-flush: $(SCAN_ODB)
