@@ -55,9 +55,11 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb
 	@echo "flow: detailed route"
 	ROUTE_STEP=detailed ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,route,5_route)
 
+# The ECO repairs in one session and routes what changed in another, with the route stage's allocator
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash | $(FLOW_BUILD)/5_route.odb
 	@echo "flow: ECO"
-	ECO_TIMING=$(ECO_TIMING) $(call BACKEND_STAGE,eco,5_eco)
+	ECO_STEP=repair ECO_TIMING=$(ECO_TIMING) $(call BACKEND_STAGE,eco,5_eco)
+	ECO_STEP=route LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,eco,5_eco_route)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash | $(FLOW_BUILD)/5_eco.odb
 	@echo "flow: final database"
