@@ -76,33 +76,30 @@ if {$eco_step eq "route"} {
   # Route, and route again where the router stops at a pin without an access point
   # An ECO's detailed route on a routed block can stop with no access point on nets that were not touched; the nets
   # of the pins that its message names lose their wires too, and the router runs again, at most three times.
+  # The router's error carries its message number alone, so its messages are captured and the pins read from them.
   set attempt 0
-  while {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set router_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
     incr attempt
     set freed 0
-    foreach token [regexp -all -inline {[^\s()]+} $message] {
-      set net [$block findNet $token]
-      if {$net eq "NULL"} {
-        # An instance and pin, split at the last slash that leaves a known instance
-        set cut [string last / $token]
-        while {$cut > 0} {
-          set inst [$block findInst [string range $token 0 [expr {$cut - 1}]]]
-          if {$inst ne "NULL"} {
-            set iterm [$inst findITerm [string range $token [expr {$cut + 1}] end]]
-            if {$iterm ne "NULL"} {
-              set net [$iterm getNet]
-            }
-            break
-          }
-          set cut [string last / $token [expr {$cut - 1}]]
-        }
+    foreach {line pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $router_log] {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: the router names pin $pin, whose instance is not in the database"
       }
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr freed
       }
+      incr freed
     }
-    step "eco: the detailed route stopped ($message); $freed nets named there to route again"
+    step "eco: the detailed route stopped ($message); $freed pins without access named there, their nets to route again"
     if {$attempt >= 3 || $freed == 0} {
       error "eco: the detailed route stopped: $message"
     }
