@@ -439,3 +439,24 @@ are recorded in :doc:`freeze`.
      - 0 (router and sign-off's routing check), 26 (drc)
      - 16,072 um2
      - :doc:`signoff-04`
+   * - drc-01
+     - 8440391
+     - the release run's M8 markers read in sign-off's window GDS and on the whole final GDS
+     -
+     -
+     -
+     -
+     - 26 in the windows, 0 on the whole layout (M8.S.4, M8.S.5)
+     -
+     - :doc:`drc-01`
+   * - eco-01
+     - 5ce43a4, route session from 0a741f5
+     - rewritten ECO stage on the release run's routed database: repair session, then a detailed route of the whole
+       die
+     - -9.4 ps (repair session's estimate)
+     -
+     - 0.0 ps (FF, estimate)
+     -
+     - 2,577 after the first route session's second iteration, which then stopped (DRT-1231)
+     -
+     - :doc:`eco-01`

@@ -1,0 +1,136 @@
+ECO on the third pass's routed database
+======================================
+
+The third pass (:doc:`backend-04`) left its ECO stage without timing repair, and sign-off (:doc:`signoff-04`) found
+setup -180.51 ps at SS, hold -8.37 ps at FF, 1,162 pins over the slew limit at SS and 53 register clock pins over
+60 ps of slew at TT. This run is the rewritten ECO stage (``flow/harq_rx/eco.tcl``) on that pass's routed database,
+``5_route.odb`` of the release run, in the project's build folder: the stage hashes showed every input up to the
+routed database unchanged, so ``make eco THREADS=14`` ran the ECO alone. Sign-off of the result is :doc:`signoff-05`.
+
+The stage
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+     - Cause
+   * - two sessions
+     - a repair session with both corners' timing writes the repaired placement; a route session with no timing
+       views routes it, with the route stage's allocator, at the stage's thread count
+     - one session at fourteen threads passed the machine's memory (49 GB, :doc:`backend-04`); at eight threads its
+       route would have taken about 85 minutes an iteration
+   * - tie-off removal first
+     - the ``scan_out`` tie-off cells are removed before the routed parasitics are read; the extraction is made from
+       the edited database
+     - ORD-2018 under jemalloc, when the removal followed the read (:doc:`backend-04`)
+   * - design rules
+     - ``repair_design`` with ``scan_en``'s case analysis lifted
+     - the scan enable's routed loads in the parity banks (675 ps of slew at SS); slow slews on the slowest paths
+   * - setup by threshold voltage
+     - ``repair_timing -setup -sequence vt_swap -skip_pin_swap``: a faster flavor of a cell has the same outline and
+       pins, so it keeps its place and nets
+     - setup -180.5 ps at SS
+   * - setup by sizing and buffering
+     - full ``repair_timing -setup -skip_pin_swap`` only while the miss is above -60 ps
+     - each changed cell reroutes its nets
+   * - hold
+     - ``repair_timing -hold`` with the flow's hold margin (0)
+     - hold -8.4 ps at FF
+   * - clock leaves
+     - a leaf whose register clock pins read over 57 ps of slew at SS gets a second buffer of its master on the same
+       input net; each buffer takes the half of the pins on its side of the leaf's longer axis and stands at the pin
+       nearest that half's centre
+     - 53 clock pins over 60 ps at TT on leaves already driven by ``BUFx24``; their slew comes from the wire (at
+       each such pin SS and TT read within 4 ps of each other on the release database)
+   * - wires
+     - cells that changed flavor alone keep their place; new, resized and moved cells are legalized with every other
+       cell held, and only their nets lose their wires before the incremental global route
+     -
+
+The order was found on the way, each time by the stage's own stop:
+
+- The first attempt set the split buffers' places while the clock stage's ``FIRM`` status held them
+  (``ODB-0359``). The buffers are now placed, legalized and held again.
+- Placement estimates read before the extraction stopped ``repair_design`` with ``EST-0104`` (inconsistent
+  parasitics state). Without them, nets that the session changes have no wire: split leaves then read about 20 ps
+  early, and hold -28.7 ps on 79 endpoints before any repair. The split now comes after the timing repair, so the
+  repair sees the routed trees, and sign-off judges the split.
+- The legalizer check found six split buffers off the site grid (``DPL-0033``): moved cells were held with the
+  unchanged ones. Only cells at their old place are held now.
+- A leaf's half centre inside an SRAM's halo sent its buffer 20 um away; the buffer now starts at the pin nearest
+  that centre.
+
+A development trial of the same steps (outside the flow, four threads, the release run's extraction) first showed
+the gain: ``repair_design`` alone took the worst setup from -180.5 to -122.3 ps, and the swaps then to -26.0 ps.
+
+Repair session
+--------------
+
+From ``build/harq_rx/reports/eco_figures.txt`` (both corners, the extraction of the edited routed database for every
+net that the session did not change):
+
+.. code-block:: text
+
+   before        setup_ps -180.5 setup_failing 267 hold_ps -8.4 hold_failing 52 slew_pins 1238
+   design_rules  setup_ps -122.3 setup_failing 219 hold_ps -8.4 hold_failing 52 slew_pins 225
+   threshold     setup_ps  -27.3 setup_failing  10 hold_ps -8.4 hold_failing 52 slew_pins 223
+   setup         setup_ps   -9.4 setup_failing   1 hold_ps -8.4 hold_failing 52 slew_pins 223
+   hold          setup_ps   -9.4 setup_failing   1 hold_ps  0.0 hold_failing  0 slew_pins 223
+   clock_leaf_split clknet_leaf_9_core_clk_regs 40 59.8 (and leaves 24, 41, 54, 109, 111, 70.7 ps at most,
+                    and the leaf of u_egress.g_recovered[1]'s clock gate, 7 pins, 70.3 ps)
+   eco: SLVT 18.90% of cells (limit 28%)
+   eco: 134 cells changed flavor alone, 325 cells added; 714 nets to route again
+   eco: repair 9.3 minutes
+
+These figures are estimates: nets that the session changed keep no wire of their own (the buffers' new nets) or the
+extraction of the net before it changed.
+
+Route session
+-------------
+
+The route session reads the repaired placement in a new OpenROAD session, and the detailed router then routes the
+whole die again from the global route's guides: its track assignment took as many wires as the route stage's
+(519,625 vertical and 388,353 horizontal, against 518,094 and 387,118), and its first iteration ran as long as the
+route stage's. Routing only the 714 changed nets needs the router to keep the other wires, which a new session of
+this router does not do.
+
+The first route session (``build/harq_rx/logs/5_eco_route.log``, fourteen threads) ran two iterations and part of
+a third, then stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12676.     (iteration 0, 42.8 min, 41.1 GB peak)
+   [INFO DRT-0199]   Number of violations = 2577.      (iteration 1, 44.1 min)
+   [ERROR DRT-1231] Pin u_egress.g_skid\[5\].entry\[38\]_reg/D does not have access point
+   [06:58:47] eco: the detailed route stopped (DRT-1231); 0 nets named there to route again
+
+The route is meant to route again with the named pin's net unrouted, but the Tcl error of the router holds only
+``DRT-1231``, and the stage read the net from it, so it found none and stopped after 102 minutes. The stage now
+captures the router's messages and reads the pins from them (commit 0a741f5; the parser was tried on that line
+and on the database's escaped instance names). The route session was then run again by hand on the same repaired
+placement, with the wire of the named pin's net (``u_egress.push_entry[38]``) removed first, which is what the
+stage's retry does.
+
+The second route session started at 07:06 with the same fourteen threads; its result is not part of this record.
+
+Seen and left open
+------------------
+
+- The 223 pins over the slew limit after ``repair_design`` lie on 62 nets. 54 of them were changed by the repair,
+  and the session reads them with no wire or with the extraction of the net before the change, so their figure
+  says little. Eight are the scan enable's ``load_slew`` buffers of the clock stage, each driving two loads 119 to
+  131 um away on a routed net that the repair left alone: ``repair_design`` judges a net by its own wire model, and
+  with the extraction read the session has none, so it does not see wire that the routed net has.
+- Two split leaves have wide halves: leaf 24's far half spans 61 um from its buffer, and the clock gate's leaf puts
+  one pin 90 um from its second buffer. Sign-off's clock pin slew judges them.
+- The route session routes the whole die again, about as long as the route stage's detailed route. Routing the
+  changed nets alone needs the other wires held, for example as special wires in a scratch session from the DEF
+  with the changed nets' wiring spliced back.
+- ``ECO_TIMING`` is not an input of the stage's hash, so switching it does not rebuild the ECO's database.
+- Changed nets are found by their pin count and their cells' places and masters. A buffer removal that merges two
+  nets could leave the surviving net a wire to the removed pin; this run removed no buffer.
+- The legalizer moved one cell by 65.6 um (its summary's largest displacement); the cell was not identified.
+- The route session neither counts antennas nor fails on routing violations that it leaves; sign-off's ``routing``
+  and ``antenna`` checks judge them.

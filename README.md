@@ -20,12 +20,26 @@ ECO stage stopped twice and the clone was resumed at commit 143e532, and the ECO
 
 | Item | Figure | Cause |
 |---|---|---|
-| DRC | 26 markers beyond the stock ones (705 in signoff-03), all on the grid's M8 strips (M8.S.5 20, M8.S.4 6) | a step of 60 to 120 nm on a strip next to a 40 nm gap; not yet traced |
-| Setup and hold | setup -180.51 ps at SS on 267 endpoints, hold -8.37 ps at FF on 57 | routed timing 100 ps worse than the global route's estimate, and no repair after routing |
-| Slew | 1,162 pins over 320 ps at SS (worst 675 ps at parity write-back SE pins) | no design-rule repair after routing |
+| DRC | 26 markers beyond the stock ones (705 in signoff-03), all on the grid's M8 strips (M8.S.5 20, M8.S.4 6) | tool: sign-off's window GDS cuts a strip's thin piece from the piece that abuts it; the whole layout has none (`make m8-spacing`, `runs/drc-01.rst`) |
+| Setup and hold | setup -180.51 ps at SS on 267 endpoints, hold -8.37 ps at FF on 57 | routed timing 100 ps worse than the global route's estimate, and no repair after routing in the release run |
+| Slew | 1,162 pins over 320 ps at SS (worst 675 ps at parity write-back SE pins) | no design-rule repair after routing in the release run |
 | Clock trees | `core_clk` skew 101.1 ps at SS and 83.8 ps at FF (limit 80), clock pin slew 70.8 ps at TT on 53 pins | the tree's east half branches inside the parity row; north-east leaves come about 30 ps late |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set |
 | Scan domains | shift-mode hold misses at FF (none on the `ctrl_clk` segment) | kept until the shift mode's timing passes |
+
+### After release 1.0
+
+The ECO stage was rewritten to repair the routed layout (`runs/eco-01.rst`). On the release run's routed database
+its repair session estimates setup -9.4 ps at SS on one endpoint, hold 0.0 ps, and 223 pins over the slew limit
+(from -180.5 ps, -8.4 ps and 1,238 with the same extraction), by design-rule repair and threshold-voltage swaps, with
+SLVT at 18.90%.
+It also gives a second buffer to each of the seven clock leaves whose pins read over 57 ps of slew. Its route
+session routes the whole die again: the first one stopped in its third iteration on `DRT-1231`, which the stage now
+handles, and the figures above are estimates until a routed result is judged by `signoff`.
+
+`signoff`'s `drc` check is listed as a tool item: its 26 M8 markers come from the way it cuts the die into windows,
+and the same two rules of the flow's deck find none on the whole final layout (`runs/drc-01.rst`). `make
+m8-spacing`, part of the project's own checks, stands in for those two rules; the other rules stay with `signoff`.
 
 ## Targets
 
@@ -46,7 +60,7 @@ The figures come from the third pass's release run, signoff-04 (commit 026701f, 
 | SLVT share | at most 28% | 18.77% routed | signoff-04 own checks |
 | Global route | no overflow at a reserve of at least 0.25 | 0 overflow at 0.25 on M2 to M7, before and after the repair | backend-04 |
 | Routing, signals on M1 to M7 | no violation | 0: the router ended at 0 after eight iterations, and sign-off's check passes | backend-04, signoff-04 |
-| DRC and LVS | clean | LVS clean; 26 DRC markers beyond the stock ones, all on the grid's M8 (open) | signoff-04 |
+| DRC and LVS | clean | LVS clean; 26 DRC markers beyond the stock ones, all on the grid's M8 and made by sign-off's windows (tool row); M8.S.4 and M8.S.5 find none on the whole layout | signoff-04, drc-01 |
 | Setup and hold, routed and extracted, both modes | 0 ps | setup -180.51 ps SS on 267 endpoints, hold -8.37 ps FF on 57 (open; no timing repair after routing) | signoff-04 |
 | Scan chains | 16 within 10%, `ctrl_clk` as one segment with a lockup latch | 16 chains of 1,154 to 1,245 flops; chain 15 holds 326 `ctrl_clk` flops, the latch, then 829 `core_clk` flops | signoff-04 scan flush, signoff-03 floorplan check |
 | Scan flush | every chain | 16 of 16 chains (18,651 flops, 1,373 shift cycles, 199 s) | signoff-04 own checks |
@@ -115,12 +129,12 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS |
+| `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again (about two hours at 14 threads), and `ECO_TIMING=0` leaves its repair out |
 | `make views` | The hand-off views from the final database, each in an OpenROAD session of its own, then a load of each as the chip's flow would read it (`scripts/check_views.py`); fails when a view does not load |
 | `make rx-tables` | `rx_fclk` arrival at every capture flop, lane by lane at SS and FF from the final database and its SPEF views, into `build/checks/rx_fclk/` and `doc/rx_fclk_arrival.rst`; fails on a missed limit or a report line it cannot read |
 | `make pictures` | Pictures of the routed clock trees and of the global-routed placement's congestion, into `build/checks/pictures/` |
 | `make signoff` | Every stage to GDS and the views, then `signoff` and the project's own checks (`make own-checks`) |
-| `make own-checks` | Scan flush, four-state reset simulation, clock report, design figures, feedthrough, latency and the views' load |
+| `make own-checks` | Scan flush, four-state reset simulation, clock report, design figures, feedthrough, latency, the views' load, and the M8 spacing rules on the whole final GDS (`make m8-spacing`), which stand in for `signoff`'s windowed `drc` on those two rules |
 
 `build/` holds every generated file and is never committed. Each flow stage is redone when the content of its inputs
 changes.
