@@ -150,8 +150,9 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        power grid).
      - OpenROAD's grid analysis at the floorplan (estimate, :doc:`/runs/ir-02`), sign-off's ``ir`` check on the
        routed layout (:doc:`/runs/signoff-03`: 10.84 and 16.90 mV; :doc:`/runs/signoff-04`: 11.3 and 16.7 mV) and
-       its ``drc`` check (:doc:`/runs/signoff-04`: 26 M8 markers beyond the stock ones, against 705 in signoff-03;
-       open in ``signoff/pending``).
+       its ``drc`` check (:doc:`/runs/signoff-04`: 26 M8 markers beyond the stock ones, against 705 in signoff-03).
+       Those 26 come from the check's window cut, and the deck's two rules find none on the whole layout
+       (:doc:`/runs/drc-01`, ``make m8-spacing``); the item is a tool row in ``signoff/pending``.
    * - R15
      - The IR budget counted 124 mW of macros at the typical supply. Sign-off adds the specification's 12 and 7 mW to
        the macros' own Liberty power (14.4 and 9.4 mW, 153 mW in all, about 7 W/mm2 over the parity row), and the
