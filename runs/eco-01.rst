@@ -1,11 +1,11 @@
 ECO on the third pass's routed database
-======================================
+=======================================
 
 The third pass (:doc:`backend-04`) left its ECO stage without timing repair, and sign-off (:doc:`signoff-04`) found
 setup -180.51 ps at SS, hold -8.37 ps at FF, 1,162 pins over the slew limit at SS and 53 register clock pins over
 60 ps of slew at TT. This run is the rewritten ECO stage (``flow/harq_rx/eco.tcl``) on that pass's routed database,
 ``5_route.odb`` of the release run, in the project's build folder: the stage hashes showed every input up to the
-routed database unchanged, so ``make eco THREADS=14`` ran the ECO alone. Sign-off of the result is :doc:`signoff-05`.
+routed database unchanged, so ``make eco THREADS=14`` ran the ECO alone. No sign-off of the result has run yet.
 
 The stage
 ---------
@@ -62,27 +62,61 @@ The order was found on the way, each time by the stage's own stop:
 - A leaf's half centre inside an SRAM's halo sent its buffer 20 um away; the buffer now starts at the pin nearest
   that centre.
 
-A development trial of the same steps (outside the flow, four threads, the release run's extraction) first showed
-the gain: ``repair_design`` alone took the worst setup from -180.5 to -122.3 ps, and the swaps then to -26.0 ps.
+A development script with the same steps, not kept in the project, first showed the gain at four threads on the
+release run's extraction: ``repair_design`` alone took the worst setup from -180.5 to -122.3 ps, and the swaps then
+to -26.0 ps.
 
 Repair session
 --------------
 
-From ``build/harq_rx/reports/eco_figures.txt`` (both corners, the extraction of the edited routed database for every
-net that the session did not change):
+From ``build/harq_rx/reports/eco_figures.txt`` and the stage's log, with both corners and the extraction of the
+edited routed database for every net that the session did not change:
 
 .. code-block:: text
 
-   before        setup_ps -180.5 setup_failing 267 hold_ps -8.4 hold_failing 52 slew_pins 1238
-   design_rules  setup_ps -122.3 setup_failing 219 hold_ps -8.4 hold_failing 52 slew_pins 225
-   threshold     setup_ps  -27.3 setup_failing  10 hold_ps -8.4 hold_failing 52 slew_pins 223
-   setup         setup_ps   -9.4 setup_failing   1 hold_ps -8.4 hold_failing 52 slew_pins 223
-   hold          setup_ps   -9.4 setup_failing   1 hold_ps  0.0 hold_failing  0 slew_pins 223
-   clock_leaf_split clknet_leaf_9_core_clk_regs 40 59.8 (and leaves 24, 41, 54, 109, 111, 70.7 ps at most,
-                    and the leaf of u_egress.g_recovered[1]'s clock gate, 7 pins, 70.3 ps)
-   eco: SLVT 18.90% of cells (limit 28%)
-   eco: 134 cells changed flavor alone, 325 cells added; 714 nets to route again
-   eco: repair 9.3 minutes
+   before setup_ps -180.5 setup_failing 267 hold_ps -8.4 hold_failing 52 slew_pins 1238 capacitance_pins 0
+   design_rules setup_ps -122.3 setup_failing 219 hold_ps -8.4 hold_failing 52 slew_pins 225 capacitance_pins 0
+   threshold setup_ps -27.3 setup_failing 10 hold_ps -8.4 hold_failing 52 slew_pins 223 capacitance_pins 0
+   setup setup_ps -9.4 setup_failing 1 hold_ps -8.4 hold_failing 52 slew_pins 223 capacitance_pins 0
+   hold setup_ps -9.4 setup_failing 1 hold_ps 0.0 hold_failing 0 slew_pins 223 capacitance_pins 0
+   clock_leaf_split clknet_leaf_9_core_clk_regs 40 59.8
+   clock_leaf_split clknet_leaf_24_core_clk_regs 40 70.7
+   clock_leaf_split clknet_leaf_41_core_clk_regs 40 69.0
+   clock_leaf_split clknet_leaf_54_core_clk_regs 40 72.7
+   clock_leaf_split clknet_leaf_109_core_clk_regs 40 61.9
+   clock_leaf_split clknet_leaf_111_core_clk_regs 40 68.9
+   clock_leaf_split clknet_4_3__leaf_u_egress.g_recovered\[1\].u_entry_gate.gated_clk 7 70.3
+   [05:13:52] eco: SLVT 18.90% of cells (limit 28%)
+   [05:14:20] eco: 134 cells changed flavor alone, 325 cells added; 714 nets to route again
+   [05:16:10] eco: repair 9.3 minutes, 4.7 GB peak
+
+.. list-table:: Release database against the repair session's estimate
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off, signoff-04
+     - Stage, extraction before repair
+     - Stage, after repair (estimate)
+   * - setup at SS, ``func``
+     - -180.51 ps, 267 endpoints
+     - -180.5 ps, 267
+     - -9.4 ps, 1
+   * - hold at FF
+     - -8.37 ps, 57 endpoints
+     - -8.4 ps, 52
+     - 0.0 ps, 0
+   * - pins over the slew limit
+     - 1,162 at SS
+     - 1,238 over both corners
+     - 223
+   * - SLVT share
+     - 18.77%
+     -
+     - 18.90%
+
+The stage counts failing endpoints over both corners in ``func`` alone, and slew pins over both corners with
+``scan_en`` held at 0, so its counts differ a little from sign-off's, which judges each mode and corner in a
+session of its own.
 
 These figures are estimates: nets that the session changed keep no wire of their own (the buffers' new nets) or the
 extraction of the net before it changed.
@@ -106,12 +140,12 @@ a third, then stopped:
    [ERROR DRT-1231] Pin u_egress.g_skid\[5\].entry\[38\]_reg/D does not have access point
    [06:58:47] eco: the detailed route stopped (DRT-1231); 0 nets named there to route again
 
-The route is meant to route again with the named pin's net unrouted, but the Tcl error of the router holds only
+The stage is meant to route again with the named pin's net unrouted. The router's Tcl error holds only
 ``DRT-1231``, and the stage read the net from it, so it found none and stopped after 102 minutes. The stage now
-captures the router's messages and reads the pins from them (commit 0a741f5; the parser was tried on that line
-and on the database's escaped instance names). The route session was then run again by hand on the same repaired
-placement, with the wire of the named pin's net (``u_egress.push_entry[38]``) removed first, which is what the
-stage's retry does.
+captures the router's messages and reads the pins from them (commit 0a741f5). That parser was tried on the line above
+and on the database's escaped instance names, but the retry itself has not yet run in the stage. The route session
+was then started again on the same repaired placement, with the wire of the named pin's net
+(``u_egress.push_entry[38]``) removed first.
 
 The second route session started at 07:06 with the same fourteen threads; its result is not part of this record.
 

@@ -64,19 +64,21 @@ def judge(layout, top, layer, rules):
 
 
 def self_test(layer, rules):
-    """A strip whose 73 nm end stands beside a 40 nm gap must be found by M8.S.4."""
+    """Strips whose 73 nm and 100 nm ends stand beside a 40 nm gap must be found by M8.S.4 and M8.S.5."""
     import klayout.db as db
 
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("bad")
-    index = layout.layer(*layer)
-    for box in ((0, 0, 10000, 230), (0, 270, 9000, 500), (9000, 270, 10000, 343)):
-        top.shapes(index).insert(db.Box(*box))
-    found, _ = judge(layout, top, layer, rules)
-    if found["M8.S.4"][0] == 0:
-        raise SystemExit("M8 SPACING FAIL: the self-test's 73 nm strip end beside a 40 nm gap was not found")
-    print(f"M8 SPACING SELF-TEST PASS: the bad strip end gives {found['M8.S.4'][0]} M8.S.4 marker")
+    for rule, end in (("M8.S.4", 73), ("M8.S.5", 100)):
+        layout = db.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("bad")
+        index = layout.layer(*layer)
+        for box in ((0, 0, 10000, 230), (0, 270, 9000, 500), (9000, 270, 10000, 270 + end)):
+            top.shapes(index).insert(db.Box(*box))
+        found, _ = judge(layout, top, layer, rules)
+        if found[rule][0] == 0:
+            raise SystemExit(f"M8 SPACING FAIL: the self-test's {end} nm strip end beside a 40 nm gap gives no {rule}")
+        print(f"m8 spacing: self-test strip end of {end} nm gives {found[rule][0]} {rule} marker")
+    print("M8 SPACING SELF-TEST PASS")
 
 
 def main():
@@ -90,11 +92,15 @@ def main():
         import klayout.db as db
     except ImportError as error:
         raise SystemExit(f"M8 SPACING FAIL: no KLayout module ({error})")
+    if not arguments.gds and not arguments.self_test:
+        raise SystemExit("M8 SPACING FAIL: neither a GDS nor the self-test to judge")
     layer, rules = read_deck(arguments.deck)
+    print(f"m8 spacing: {', '.join(f'{rule} {space} nm beside edges of {shortest} to {longest} nm' for rule, (space, shortest, longest) in sorted(rules.items()))} from {arguments.deck}")
     if arguments.self_test:
         self_test(layer, rules)
     if not arguments.gds:
         return 0
+    print(f"m8 spacing: reading {arguments.gds}")
     layout = db.Layout()
     try:
         layout.read(arguments.gds)

@@ -13,7 +13,7 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 synthesis to GDS by make and judged by `signoff` there (`runs/signoff-04.rst`): **SIGNOFF FAIL**, with 21 checks passed.
 `routing` and `lvs` failed only because their pending rows had gone stale: the routed layout has no routing violation
 (the detailed route ended at 0 after eight iterations) and LVS is clean, and both rows are removed, so the same run
-now reads as open on `drc`, `slack`, `clocks` and `electrical`. Static IR drop, `equiv`, `gatesim`, `rtl`, the
+would read as open on `drc`, `slack`, `clocks` and `electrical` (not run again). Static IR drop, `equiv`, `gatesim`, `rtl`, the
 function checks and the scan flush pass. The run deviated from a plain `make signoff` in two ways, both recorded: the
 ECO stage stopped twice and the clone was resumed at commit 143e532, and the ECO ran without timing repair
 (`ECO_TIMING=0`). What stays open, each with its figure and cause in `signoff/pending`:
@@ -25,7 +25,8 @@ ECO stage stopped twice and the clone was resumed at commit 143e532, and the ECO
 | Slew | 1,162 pins over 320 ps at SS (worst 675 ps at parity write-back SE pins) | no design-rule repair after routing in the release run |
 | Clock trees | `core_clk` skew 101.1 ps at SS and 83.8 ps at FF (limit 80), clock pin slew 70.8 ps at TT on 53 pins | the tree's east half branches inside the parity row; north-east leaves come about 30 ps late |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set |
-| Scan domains | shift-mode hold misses at FF (none on the `ctrl_clk` segment) | kept until the shift mode's timing passes |
+| Scan domains | shift-mode hold -8.37 ps at FF on 56 endpoints (none on the `ctrl_clk` segment) | kept until the shift mode's timing passes |
+| Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
 ### After release 1.0
 
@@ -34,8 +35,10 @@ its repair session estimates setup -9.4 ps at SS on one endpoint, hold 0.0 ps, a
 (from -180.5 ps, -8.4 ps and 1,238 with the same extraction), by design-rule repair and threshold-voltage swaps, with
 SLVT at 18.90%.
 It also gives a second buffer to each of the seven clock leaves whose pins read over 57 ps of slew. Its route
-session routes the whole die again: the first one stopped in its third iteration on `DRT-1231`, which the stage now
-handles, and the figures above are estimates until a routed result is judged by `signoff`.
+session routes the whole die again. The first one stopped in its third iteration on `DRT-1231`, after 102 minutes,
+and its retry could not read the pin from the router's error. The stage now reads the pins from the router's
+messages, but that retry has not yet run in the stage. The figures above are estimates until a routed result is
+judged by `signoff`.
 
 `signoff`'s `drc` check is listed as a tool item: its 26 M8 markers come from the way it cuts the die into windows,
 and the same two rules of the flow's deck find none on the whole final layout (`runs/drc-01.rst`). `make
@@ -53,7 +56,7 @@ The figures come from the third pass's release run, signoff-04 (commit 026701f, 
 | Bench runs on RTL | all pass | 17 of 17 items in sign-off; `make bench` 16 of 17 (`refused_reopen` fails, listed) | signoff-04, function-06 |
 | Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-03, signoff-04 |
 | Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-04, function-08 |
-| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776, the same in every run (`runs/synth-03.rst`) | signoff-04 `size` |
+| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | synth-03, signoff-04 `size` |
 | Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 109,989 routed | backend-04 |
 | Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.03% routed | backend-04, signoff-04 own checks |
 | Core outline at RTL freeze | 3:2, die 55,150 to 55,330 um2 | 283.01 x 187.92 um (die 287.33 x 192.24 um, 55,237 um2) | signoff-04 `goals` |
@@ -78,9 +81,10 @@ is corrected and `SLOTS` stays at 16 (`runs/synth-01.rst`).
 
 ## Release 1.0
 
-Release 1.0 is marked by the annotated tag `v1.0` on the commit that records its sign-off. That commit's flow, scripts,
-RTL and constraints are those of commit 143e532, at which the release run's ECO stage, final stage and sign-off ran;
-only records, documents and `signoff/pending` changed after it.
+Release 1.0 is marked by the annotated tag `v1.0` on commit 998dca6, the last of the commits that record its
+sign-off. That commit's flow, RTL and constraints are those of commit 143e532, at which the release run's ECO stage,
+final stage and sign-off ran. After it only records, documents, `signoff/pending` and the parser of
+`scripts/rx_tables.py` (commit 858eedb, used by `make rx-tables` on the release database) changed.
 
 - The release run was `make signoff THREADS=14 SIGNOFF_FLAGS=--record` in a clean clone of commit 026701f with an empty
   build folder. Its ECO stage ran out of memory, then stopped under a changed allocator; the clone was checked out
@@ -90,8 +94,8 @@ only records, documents and `signoff/pending` changed after it.
 - Its verdict was SIGNOFF FAIL, with 21 checks passed; `routing` and `lvs` failed only on stale pending rows, which
   are removed, and `drc`, `slack`, `clocks` and `electrical` stay open. `signoff run --release` cannot pass while
   those items stay listed, so release 1.0 is not signed off.
-- The README's targets, the open items and `signoff/pending` were compared with that run's report and are its
-  figures.
+- At the release, the README's targets, the open items and `signoff/pending` were compared with that run's report.
+  Figures of later runs are marked with their run.
 
 ## Hand-off views
 
@@ -129,7 +133,7 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again (about two hours at 14 threads), and `ECO_TIMING=0` leaves its repair out |
+| `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again (its first route session ran 102 minutes into its third iteration at 14 threads), and `ECO_TIMING=0` leaves its repair out |
 | `make views` | The hand-off views from the final database, each in an OpenROAD session of its own, then a load of each as the chip's flow would read it (`scripts/check_views.py`); fails when a view does not load |
 | `make rx-tables` | `rx_fclk` arrival at every capture flop, lane by lane at SS and FF from the final database and its SPEF views, into `build/checks/rx_fclk/` and `doc/rx_fclk_arrival.rst`; fails on a missed limit or a report line it cannot read |
 | `make pictures` | Pictures of the routed clock trees and of the global-routed placement's congestion, into `build/checks/pictures/` |
@@ -148,7 +152,7 @@ changes.
 | `model/` | Murphi models of the protocol and the decision pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis script and the Tcl flow library, with the block's setup, floorplan, pins, power grid, scan, placement, clock, route and ECO files |
-| `scripts/` | The project's own checks: floorplan, four-state reset, scan flush, clock report and `rx_fclk` tables, design figures, feedthrough, views' load; the supply feed points |
+| `scripts/` | The project's own checks: floorplan, four-state reset, scan flush, clock report and `rx_fclk` tables, design figures, feedthrough, views' load, M8 spacing on the whole layout; the supply feed points |
 | `signoff/` | The specification's limits (locked), the sign-off configuration and the pending list |
 | `doc/` | Specification, interface, microarchitecture, protocol models, integration notes, design review |
 | `runs/` | Table of runs, run records, report excerpts and layout pictures |
