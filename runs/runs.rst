@@ -450,13 +450,13 @@ are recorded in :doc:`freeze`.
      -
      - :doc:`drc-01`
    * - eco-01
-     - 5ce43a4, route session from 0a741f5
+     - 5ce43a4
      - rewritten ECO stage on the release run's routed database: repair session, then a detailed route of the whole
        die
      - -9.4 ps (repair session's estimate)
      -
      - 0.0 ps (FF, estimate)
      -
-     - 2,577 after the first route session's second iteration, which then stopped (DRT-1231)
+     - 2,577 after iteration 1 of the first route session, which stopped in iteration 2 (DRT-1231)
      -
      - :doc:`eco-01`
