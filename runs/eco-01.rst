@@ -147,7 +147,66 @@ and on the database's escaped instance names, but the retry itself has not yet r
 was then started again on the same repaired placement, with the wire of the named pin's net
 (``u_egress.push_entry[38]``) removed first.
 
-The second route session started at 07:06 with the same fourteen threads; its result is not part of this record.
+The second route session (``build/harq_rx/logs/5_eco_route2.log``, the same fourteen threads) passed that point and
+ended with no violation after nine iterations, in 142.5 minutes at 40.3 GB peak:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12678.     (iteration 0, 44.0 min)
+   [INFO DRT-0199]   Number of violations = 2573.      (iteration 1, 36.1 min)
+   [INFO DRT-0199]   Number of violations = 2200.      (iteration 2, 20.1 min)
+   [INFO DRT-0199]   Number of violations = 89.        (iteration 3, 18.7 min)
+   [INFO DRT-0199]   Number of violations = 24.        (iteration 4, guides tiles, 5.3 min)
+   [INFO DRT-0199]   Number of violations = 19.        (iteration 5, guides tiles, 4.4 min)
+   [INFO DRT-0199]   Number of violations = 18.        (iteration 6, guides tiles, 1.0 min)
+   [INFO DRT-0199]   Number of violations = 18.        (iteration 7, guides tiles, 0.9 min)
+   [INFO DRT-0199]   Number of violations = 0.         (iteration 8, stubborn tiles, 7.1 min)
+   [09:28:12] eco: 0 routing violations
+   [09:28:32] eco: route 142.5 minutes, 40.3 GB peak
+
+The repaired ECO database then went through the final stage by make (``make final THREADS=14``, 4.9 minutes), after
+the ECO's input hash was brought to commit 0a741f5's stage script, whose change lies in the route session's retry
+alone. Its one extraction serves both corners in one session:
+
+.. code-block:: text
+
+   corner clock     check     wns_ps      tns_ps  failing
+   slow  core_clk  setup      -40.7      -760.2       55
+   slow  core_clk  hold        -0.5        -0.5        1
+   fast  core_clk  hold       -14.1      -256.6       99
+   fast  rx_fclk   hold        -8.9       -20.4        3
+
+Every other clock, check and corner of that table passes. The final database holds 110,282 cells at 56.69%
+utilization and 16,103 um2 of cells.
+
+.. list-table:: Final stage of the release run (backend-04) and of the ECO
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - ECO
+   * - setup at SS, ``core_clk``
+     - -180.5 ps, 267 endpoints
+     - -40.7 ps, 55 endpoints
+   * - hold at SS, ``core_clk``
+     - 8.9 ps
+     - -0.5 ps, 1 endpoint
+   * - hold at FF, ``core_clk``
+     - -8.4 ps, 48 endpoints
+     - -14.1 ps, 99 endpoints
+   * - hold at FF, ``rx_fclk``
+     - -2.1 ps, 4 endpoints
+     - -8.9 ps, 3 endpoints
+   * - routing violations
+     - 0
+     - 0
+
+Setup improved by 140 ps, but 31 ps less than the repair session had estimated. Hold got worse: the hold repair saw
+the old routing and no wire on its own buffers, the whole die was routed again, and the split clock leaves changed
+their pins' arrivals after the repair. The worst hold paths run inside a parity row bank's write-back
+(``u_parity.u_row_bank[0]/writeback_valid`` to ``writeback_data[105]``) and in the sequence table's lane
+classification. Sign-off has not judged this database; its ``slack``, ``clocks``, ``electrical`` and ``drc`` figures
+stay those of :doc:`signoff-04` until it does.
 
 Seen and left open
 ------------------

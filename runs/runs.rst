@@ -450,13 +450,13 @@ are recorded in :doc:`freeze`.
      -
      - :doc:`drc-01`
    * - eco-01
-     - 5ce43a4
-     - rewritten ECO stage on the release run's routed database: repair session, then a detailed route of the whole
-       die
-     - -9.4 ps (repair session's estimate)
+     - 5ce43a4, route session and final stage at 0a741f5
+     - rewritten ECO stage on the release run's routed database: repair session, detailed route of the whole die to
+       0 violations (second route session), final stage
+     - -40.7 ps (final stage; repair session's estimate -9.4 ps)
+     - -760 ps
+     - -14.1 ps (FF)
      -
-     - 0.0 ps (FF, estimate)
-     -
-     - 2,577 after iteration 1 of the first route session, which stopped in iteration 2 (DRT-1231)
-     -
+     - 0 (router)
+     - 16,103 um2
      - :doc:`eco-01`

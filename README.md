@@ -31,14 +31,13 @@ ECO stage stopped twice and the clone was resumed at commit 143e532, and the ECO
 ### After release 1.0
 
 The ECO stage was rewritten to repair the routed layout (`runs/eco-01.rst`). On the release run's routed database
-its repair session estimates setup -9.4 ps at SS on one endpoint, hold 0.0 ps, and 223 pins over the slew limit
-(from -180.5 ps, -8.4 ps and 1,238 with the same extraction), by design-rule repair and threshold-voltage swaps, with
-SLVT at 18.90%.
-It also gives a second buffer to each of the seven clock leaves whose pins read over 57 ps of slew. Its route
-session routes the whole die again. The first one stopped in its third iteration on `DRT-1231`, after 102 minutes,
-and its retry could not read the pin from the router's error. The stage now reads the pins from the router's
-messages, but that retry has not yet run in the stage. The figures above are estimates until a routed result is
-judged by `signoff`.
+its repair session, by design-rule repair and threshold-voltage swaps, estimated setup -9.4 ps at SS and hold 0.0 ps
+(from -180.5 ps and -8.4 ps with the same extraction), with SLVT at 18.90%, and gave a second buffer to each of the
+seven clock leaves whose pins read over 57 ps of slew. Its route session routes the whole die again: the first one
+stopped on `DRT-1231` in its third iteration, and the second, with the named net unrouted, ended with no violation
+after 142.5 minutes. The final stage on that database reads setup -40.7 ps at SS (55 endpoints) and hold -14.1 ps at
+FF (99 endpoints, worse than the release run's -8.4 ps), with the flow's own extraction. `signoff` has not judged
+this database, so the open items above keep the release run's figures.
 
 `signoff`'s `drc` check is listed as a tool item: its 26 M8 markers come from the way it cuts the die into windows,
 and the same two rules of the flow's deck find none on the whole final layout (`runs/drc-01.rst`). `make
@@ -133,7 +132,7 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again (its first route session ran 102 minutes into its third iteration at 14 threads), and `ECO_TIMING=0` leaves its repair out |
+| `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again (142.5 minutes at 14 threads on the release database), and `ECO_TIMING=0` leaves its repair out |
 | `make views` | The hand-off views from the final database, each in an OpenROAD session of its own, then a load of each as the chip's flow would read it (`scripts/check_views.py`); fails when a view does not load |
 | `make rx-tables` | `rx_fclk` arrival at every capture flop, lane by lane at SS and FF from the final database and its SPEF views, into `build/checks/rx_fclk/` and `doc/rx_fclk_arrival.rst`; fails on a missed limit or a report line it cannot read |
 | `make pictures` | Pictures of the routed clock trees and of the global-routed placement's congestion, into `build/checks/pictures/` |
