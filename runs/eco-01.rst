@@ -208,6 +208,53 @@ their pins' arrivals after the repair. The worst hold paths run inside a parity 
 classification. Sign-off has not judged this database; its ``slack``, ``clocks``, ``electrical`` and ``drc`` figures
 stay those of :doc:`signoff-04` until it does.
 
+Clock leaves
+------------
+
+A development script, not kept in the project, read the worst register clock pin slew of each split leaf at TT on
+the ECO's final database with the final stage's extraction, beside the same reading on the release database:
+
+.. list-table:: Worst clock pin slew at TT (ps)
+   :header-rows: 1
+
+   * - Leaf
+     - Release database, 1 buffer
+     - ECO, first buffer
+     - ECO, second buffer
+   * - ``clknet_leaf_54_core_clk_regs``
+     - 70.8 (40 pins)
+     - 20.9 (20)
+     - 19.3 (20)
+   * - ``clknet_leaf_41_core_clk_regs``
+     - 67.0
+     - 35.9
+     - 32.0
+   * - ``clknet_leaf_111_core_clk_regs``
+     - 67.1
+     - 45.5
+     - 18.9
+   * - ``clknet_leaf_109_core_clk_regs``
+     - 59.2
+     - 42.7
+     - 20.5
+   * - ``clknet_leaf_9_core_clk_regs``
+     - 56.4
+     - 33.1
+     - 16.1
+   * - ``clknet_leaf_24_core_clk_regs``
+     - 66.9
+     - 25.7
+     - 81.3
+   * - leaf of ``u_egress.g_recovered[1]``'s clock gate
+     - 67.8 (7 pins)
+     - 10.5 (3)
+     - 105.3 (4)
+
+Five leaves now pass with room. The two whose far half is wide got worse on that half: the split by the longer axis
+put a 61 um half on leaf 24 and a pin 90 um away on the clock gate's leaf. Sign-off's ``clocks`` check would still
+fail on those pins. Halves chosen to keep each buffer's farthest pin short, not by the median of one axis, are the
+next change.
+
 Seen and left open
 ------------------
 
