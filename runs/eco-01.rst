@@ -264,7 +264,7 @@ Seen and left open
   131 um away on a routed net that the repair left alone: ``repair_design`` judges a net by its own wire model, and
   with the extraction read the session has none, so it does not see wire that the routed net has.
 - Two split leaves have wide halves: leaf 24's far half spans 61 um from its buffer, and the clock gate's leaf puts
-  one pin 90 um from its second buffer. Sign-off's clock pin slew judges them.
+  one pin 90 um from its second buffer (81.3 and 105.3 ps at TT, above).
 - The route session routes the whole die again, about as long as the route stage's detailed route. Routing the
   changed nets alone needs the other wires held, for example as special wires in a scratch session from the DEF
   with the changed nets' wiring spliced back.
