@@ -460,3 +460,13 @@ are recorded in :doc:`freeze`.
      - 0 (router)
      - 16,103 um2
      - :doc:`eco-01`
+   * - signoff-05
+     - dce194b (working build)
+     - sign-off of eco-01's database, both modes, with the project's own checks
+     - -40.65 ps
+     - -743 ps
+     - -14.13 ps (FF)
+     -
+     - 0 (sign-off's routing check), 26 (drc)
+     - 16,103 um2
+     - :doc:`signoff-05`
