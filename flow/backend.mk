@@ -7,7 +7,8 @@ BACKEND_STAGE = $(OPENROAD) -no_init -threads $(THREADS) -exit $(BLOCK_DIR)/$(1)
 # Inputs of each stage, by content
 CTS_INPUTS := $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/scan_reorder.tcl $(BLOCK_DIR)/report.tcl
 ROUTE_INPUTS := $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/report.tcl
-ECO_INPUTS := $(BLOCK_DIR)/eco.tcl
+ECO_INPUTS := $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_skew.tcl $(BLOCK_DIR)/eco_route.tcl $(BLOCK_DIR)/eco_splice.tcl \
+  $(BLOCK_DIR)/eco_route_all.tcl $(BLOCK_DIR)/def_wires.tcl
 FINAL_INPUTS := $(BLOCK_DIR)/final.tcl constraints/shift.sdc
 
 .PHONY: cts route eco final views
@@ -55,11 +56,39 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb
 	@echo "flow: detailed route"
 	ROUTE_STEP=detailed ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,route,5_route)
 
-# The ECO repairs in one session and routes what changed in another, with the route stage's allocator
+# Rounds of the ECO; each round after the first repairs the last one's routed database with its extraction (a
+# second round has not yet run to its end)
+ECO_ROUNDS ?= 1
+
+# How a round routes its repair: 'whole' routes the whole die again from the repaired database (run eco-01, 142.5
+# minutes at fourteen threads); 'held' routes the changed nets from a DEF with every other wire held and splices
+# their wiring into the repaired database, and routes the whole die where that ends with violations (run eco-02,
+# whose held route ended with 37 on the release database)
+ECO_ROUTE ?= whole
+
+# Each round repairs in one session and routes in the next; a round with nothing to route writes its database from
+# the repair session.
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash | $(FLOW_BUILD)/5_route.odb
 	@echo "flow: ECO"
-	ECO_STEP=repair ECO_TIMING=$(ECO_TIMING) $(call BACKEND_STAGE,eco,5_eco)
-	ECO_STEP=route LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,eco,5_eco_route)
+	@input=$(FLOW_BUILD)/5_route.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  echo "flow: ECO round $$round from $$input"; \
+	  rm -f $(FLOW_BUILD)/5_eco.odb; \
+	  export ECO_ROUND=$$round ECO_INPUT=$$input ECO_TIMING=$(ECO_TIMING); \
+	  ECO_STEP=repair $(call BACKEND_STAGE,eco,5_eco_repair_$$round) || exit 1; \
+	  if [ -f $(FLOW_BUILD)/5_eco_placed.odb ]; then \
+	    if [ "$(ECO_ROUTE)" = held ] && \
+	      ECO_STEP=route LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,eco,5_eco_route_$$round); then \
+	      ECO_STEP=splice $(call BACKEND_STAGE,eco,5_eco_splice_$$round) || exit 1; \
+	    else \
+	      echo "flow: ECO round $$round: route of the whole die"; \
+	      ECO_STEP=route_all LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,eco,5_eco_route_all_$$round) || exit 1; \
+	    fi; \
+	  fi; \
+	  test -f $(FLOW_BUILD)/5_eco.odb || { echo "flow: ECO round $$round wrote no database"; exit 1; }; \
+	  cp $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_$$round.odb; \
+	  input=$(FLOW_BUILD)/5_eco_$$round.odb; \
+	done
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash | $(FLOW_BUILD)/5_eco.odb
 	@echo "flow: final database"

@@ -22,18 +22,37 @@ if {[info exists ::env(EXTRACT_DB)]} {
   exit
 }
 
-# The ECO runs in two sessions, as the route stage does
-# The repair session holds both corners' timing with the routed parasitics; the route session loads no timing views,
-# so that the detailed router has the machine's memory to itself (49 GB, and the kernel stopped the stage, when
-# both ran in one session at fourteen threads: release run of backend-04).
+# The ECO runs in three sessions
+# The repair session holds both corners' timing with the routed parasitics and writes the repaired placement, with
+# the wires of every net that it left alone, as a database and a DEF. The route session reads the DEF alone, holds
+# each net that keeps its wires as special wiring, which the detailed router keeps as it stands, and routes the
+# changed nets. The splice session writes the changed nets' wiring into the repaired database. A detailed route of
+# the database itself routes the whole die again (142.5 min and 40.3 GB at fourteen threads on the release
+# database: run eco-01).
 set eco_step repair
 if {[info exists ::env(ECO_STEP)]} {
   set eco_step $::env(ECO_STEP)
 }
-if {$eco_step ni {repair route}} {
-  error "eco: ECO_STEP is '$eco_step', not repair or route"
+if {$eco_step ni {repair route splice route_all}} {
+  error "eco: ECO_STEP is '$eco_step', not repair, route, splice or route_all"
+}
+# The stage runs its three sessions once a round; each round after the first repairs the last round's routed
+# database with that database's own extraction, in which the cells and wires of the last round's repair are seen
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set eco_round $::env(ECO_ROUND)
+}
+set eco_input $build_dir/5_route.odb
+if {[info exists ::env(ECO_INPUT)]} {
+  set eco_input $::env(ECO_INPUT)
 }
 set placed_db $build_dir/5_eco_placed.odb
+set placed_def $build_dir/5_eco_placed.def
+set placed_guides $build_dir/5_eco_placed.guide
+set changed_nets $build_dir/5_eco_changed.txt
+set changed_cells $build_dir/5_eco_changed_cells.txt
+set routed_def $build_dir/5_eco_routed.def
+set routed_nets $build_dir/5_eco_routed.txt
 
 # Wall time and peak memory of the session
 proc report_session {name} {
@@ -44,7 +63,7 @@ proc report_session {name} {
   }
   close $channel
   set minutes [expr {([clock seconds] - $::stage_start) / 60.0}]
-  set channel [open $::build_dir/reports/eco_${name}_run.txt w]
+  set channel [open $::build_dir/reports/eco_${name}_${::eco_round}_run.txt w]
   puts $channel [format "wall_min %.1f\npeak_memory_gb %.1f" $minutes [expr {$memory_kb / 1048576.0}]]
   close $channel
   step [format "eco: %s %.1f minutes, %.1f GB peak" $name $minutes [expr {$memory_kb / 1048576.0}]]
@@ -58,71 +77,65 @@ foreach flavor $vt_flavors {
   }
 }
 
-# Route session: the repaired placement's changed nets, then fill
-if {$eco_step eq "route"} {
-  if {![file exists $placed_db]} {
-    # The repair session left nothing to route and wrote the ECO's database itself
-    if {![file exists $build_dir/5_eco.odb] || [file mtime $build_dir/5_eco.odb] < [file mtime $build_dir/5_route.odb]} {
-      error "eco: neither a repaired placement nor the ECO's database from the repair session"
-    }
-    step "eco: nothing to route"
-    exit
-  }
-  read_db $placed_db
-  set block [ord::get_db_block]
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  step "eco: detailed route at $threads threads"
-
-  # Route, and route again where the router stops at a pin without an access point
-  # An ECO's detailed route on a routed block can stop with no access point on nets that were not touched; the nets
-  # of the pins that its message names lose their wires too, and the router runs again, at most three times.
-  # The router's error carries its message number alone, so its messages are captured and the pins read from them.
-  set attempt 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set router_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    incr attempt
-    set freed 0
-    foreach {line pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $router_log] {
-      set cut [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: the router names pin $pin, whose instance is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr freed
-    }
-    step "eco: the detailed route stopped ($message); $freed pins without access named there, their nets to route again"
-    if {$attempt >= 3 || $freed == 0} {
-      error "eco: the detailed route stopped: $message"
-    }
-  }
-  set drc_count [drt::detailed_route_num_drvs]
-  step "eco: $drc_count routing violations"
-
-  # Fill again without decap cells, whose metal would stand beside routed wires, in every flavor's implant
-  filler_placement $flavor_fill
-  global_connect
-  check_placement
-  write_db $build_dir/5_eco.odb
-  file delete $placed_db
-  step "eco: wrote $build_dir/5_eco.odb"
-  set channel [open $build_dir/reports/eco_figures.txt a]
-  puts $channel "routing_violations $drc_count"
+proc read_lines {path} {
+  set channel [open $path r]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
-  report_session route
+  return $lines
+}
+
+proc write_lines {path lines} {
+  set channel [open $path w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+
+# Guides of the named nets, from a guide file of every net, into a file of their own
+proc filter_guides {source target names} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 0
+  }
+  set in [open $source r]
+  set out [open $target w]
+  set keep 0
+  while {[gets $in line] >= 0} {
+    if {$line ne "(" && $line ne ")" && [llength [split $line]] == 1} {
+      set keep [dict exists $wanted $line]
+      if {$keep} {
+        dict incr wanted $line
+      }
+    }
+    if {$keep} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  set missing {}
+  dict for {name count} $wanted {
+    if {$count == 0} {
+      lappend missing $name
+    }
+  }
+  return $missing
+}
+
+if {$eco_step eq "route"} {
+  source $flow_dir/harq_rx/eco_route.tcl
+  exit
+}
+if {$eco_step eq "splice"} {
+  source $flow_dir/harq_rx/eco_splice.tcl
+  exit
+}
+if {$eco_step eq "route_all"} {
+  source $flow_dir/harq_rx/eco_route_all.tcl
   exit
 }
 
 # Repair session
-file delete -force $placed_db $build_dir/reports/eco_figures.txt
+file delete -force $placed_db $placed_def $placed_guides $changed_nets $changed_cells $routed_def $routed_nets
 
 # Parasitics of a written layout at both corners
 # The kit has one set of extraction rules, so both corners read the same extraction.
@@ -139,7 +152,7 @@ proc read_extraction {database spef} {
 
 # Database, both corners and constraints
 step "eco: reading the routed database"
-read_db $build_dir/5_route.odb
+read_db $eco_input
 suppress_message STA 1212
 define_corners slow fast
 foreach corner {slow fast} {
@@ -287,8 +300,9 @@ proc footprint {master_name} {
   return [regsub {_(L|R|SL)$} $master_name {}]
 }
 
-set channel [open $build_dir/reports/eco_figures.txt w]
-puts $channel "scan_tie_cells_removed $tie_cells"
+# The first round starts the figures; later rounds add theirs under their number
+set channel [open $build_dir/reports/eco_figures.txt [expr {$eco_round == 1 ? "w" : "a"}]]
+puts $channel "round $eco_round\nscan_tie_cells_removed $tie_cells"
 close $channel
 
 if {!$repair_timing} {
@@ -327,13 +341,69 @@ foreach net [$block getNets] {
 # Split each clock leaf whose clock pins see too much slew
 # Clock pins are held to 60 ps of slew at TT. The leaves that missed it after routing (signoff-04: 53 pins, worst
 # 70.8 ps, on four register leaves of 40 pins and a clock gate's leaf) are driven by the largest clock buffer already,
-# and their slew comes from the wire: on the release database each such pin read within 4 ps at SS and TT. A second
-# buffer of the leaf's master, driven by the same net, takes the half of the pins on the far side of the leaf's longer
-# axis; each buffer then stands at the centre of its half. The limit is judged at SS, which reads no lower than TT.
+# and their slew comes from the wire: on the release database each such pin read within 4 ps at SS and TT. The leaf's
+# pins are cut into groups of at most split_span_um along the longer axis of their box, refined by nearest centre;
+# the leaf's buffer keeps one group and a buffer of its master, driven by the same net, takes each other group, each
+# at the pin nearest its group's centre. Halves by the median alone left two leaves with far halves 61 and 90 um wide,
+# whose pins read 81.3 and 105.3 ps at TT after routing (run eco-01). The limit is judged at SS, which reads no lower
+# than TT.
 set clock_pin_slew_max_ps 57
+set split_span_um 40
 set split_buffers {}
-proc split_clock_leaves {limit_ps} {
+
+# Groups of points {x y item}: contiguous slices along one axis, then a few rounds of assignment to the nearest centre
+proc cluster_points {points parts axis} {
+  set points [lsort -integer -index $axis $points]
+  set count [llength $points]
+  set centres {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set slice [lrange $points [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach point $slice {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    lappend centres [list [expr {$x / [llength $slice]}] [expr {$y / [llength $slice]}]]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set groups [lrepeat [llength $centres] {}]
+    foreach point $points {
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set centres {}
+    set kept {}
+    foreach group $groups {
+      if {[llength $group] == 0} {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach point $group {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+      lappend kept $group
+    }
+  }
+  return $kept
+}
+
+proc split_clock_leaves {limit_ps span_um tag} {
   set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set split {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -375,28 +445,33 @@ proc split_clock_leaves {limit_ps} {
     if {$worst <= $limit_ps} {
       continue
     }
-    # Halves along the longer axis of the pins' box
     set xs [lsort -integer [lmap point $points {lindex $point 0}]]
     set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set points [lsort -integer -index $axis $points]
-    set half [expr {[llength $points] / 2}]
-    set near [lrange $points 0 [expr {$half - 1}]]
-    set far [lrange $points $half end]
+    set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set parts [expr {max(2, int(ceil(max($span_x, $span_y) / ($span_um * $dbu))))}]
+    set groups [cluster_points $points $parts $axis]
     set buffer [$driver getInst]
     set input_net [[$buffer findITerm A] getNet]
     set name [$buffer getName]
-    set twin [odb::dbInst_create $block [$buffer getMaster] ${name}_split]
-    set twin_net [odb::dbNet_create $block [$net getName]_split]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect $input_net
-    [$twin findITerm Y] connect $twin_net
-    foreach point $far {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    foreach {inst group} [list $buffer $near $twin $far] {
+    set index 0
+    set widths {}
+    foreach group $groups {
+      if {$index == 0} {
+        set inst $buffer
+      } else {
+        set inst [odb::dbInst_create $block [$buffer getMaster] ${name}_split${tag}_$index]
+        set group_net [odb::dbNet_create $block [$net getName]_split${tag}_$index]
+        $group_net setSigType CLOCK
+        [$inst findITerm A] connect $input_net
+        [$inst findITerm Y] connect $group_net
+        foreach point $group {
+          set iterm [lindex $point 2]
+          $iterm disconnect
+          $iterm connect $group_net
+        }
+      }
       set x 0
       set y 0
       foreach point $group {
@@ -405,23 +480,41 @@ proc split_clock_leaves {limit_ps} {
       }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
-      # At the pin nearest the half's centre, which stands in a row that its registers use: a centre inside an SRAM
+      # At the pin nearest the group's centre, which stands in a row that its registers use: a centre inside an SRAM
       # or its halo sent the legalizer 20 um away on the first try
       set nearest [lindex [lsort -integer -index 0 [lmap point $group {
         list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] [lindex $point 0] [lindex $point 1]
       }]] 0]
+      set gx [lsort -integer [lmap point $group {lindex $point 0}]]
+      set gy [lsort -integer [lmap point $group {lindex $point 1}]]
+      lappend widths [format "%.0f" [expr {max([lindex $gx end] - [lindex $gx 0], [lindex $gy end] - [lindex $gy 0]) / double($dbu)}]]
       set width [[$inst getMaster] getWidth]
       set height [[$inst getMaster] getHeight]
-      # The clock stage leaves its buffers FIRM; these two are legalized with the repair's cells, then held again
+      # The clock stage leaves its buffers FIRM; these are legalized with the repair's cells, then held again
       $inst setPlacementStatus PLACED
       $inst setLocation [expr {[lindex $nearest 1] - $width / 2}] [expr {[lindex $nearest 2] - $height / 2}]
       $inst setPlacementStatus PLACED
+      lappend ::split_buffers $inst
+      incr index
     }
-    lappend split [format "%s %d %.1f" [$net getName] [llength $sinks] $worst]
-    lappend ::split_buffers $buffer $twin
+    lappend split [format "%s %d %.1f %d %s" [$net getName] [llength $sinks] $worst [llength $groups] [join $widths ,]]
   }
   return $split
 }
+
+# Clock skew of core_clk, before any repair reads the clock arrivals
+# The clock report holds core_clk's sinks within 80 ps at every corner. On the ECO's first database the routed tree
+# spread them over 102.6 ps at SS (signoff-05): one SRAM pin at 236.1 ps and the gated leaves of the third parity
+# column bank at about 247 ps, against 338.7 ps for the latest. A window of 64 ps leaves room for the route of the
+# new buffers and for the other corners; on that database it took four buffers and read 268.8 to 338.7 ps, with the
+# worst setup and hold unchanged (a trial of this step outside the flow).
+source $flow_dir/harq_rx/eco_skew.tcl
+set clock_skew_window_ps 64
+lassign [balance_clock_skew core_clk $clock_skew_window_ps 15 6] skew_before skew_after skew_buffers
+lappend split_buffers {*}$skew_buffers
+set channel [open $build_dir/reports/eco_figures.txt a]
+puts $channel "clock_skew core_clk sinks_before_ps $skew_before sinks_after_ps $skew_after delay_buffers [llength $skew_buffers]"
+close $channel
 
 # Design rules, with the scan enable's case analysis lifted
 # The functional constraints hold scan_en by case analysis, and repair_design passes over a constant net; its
@@ -449,15 +542,19 @@ if {$setup_vt < 0 && $setup_vt > $eco_setup_floor} {
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
   report_figures setup
 }
-repair_timing -hold -hold_margin $hold_margin
+# Hold with a small margin of the ECO's own, for the route of the round's changes: the first round's repair read
+# 0.0 ps and its routed layout -14.1 ps at FF (run eco-01), of which the split leaves and the whole die's new route
+# took most; the next round repairs against its own extraction
+set eco_hold_margin 3
+repair_timing -hold -hold_margin $eco_hold_margin
 report_figures hold
 
 # The clock leaves are split after the timing repair
 # Nets that the session changes have no parasitics of their own beside the extraction (an estimate of them stops
 # repair_design with EST-0104), so the split leaves' pins read as if they had no wire: 20 ps early, and hold -28.7 ps
 # before any repair, where the routed leaves will be a few ps earlier than now. The repair therefore sees the routed
-# trees, and sign-off judges the split.
-set split_leaves [split_clock_leaves $clock_pin_slew_max_ps]
+# trees, and the next round repairs hold on the routed split.
+set split_leaves [split_clock_leaves $clock_pin_slew_max_ps $split_span_um $eco_round]
 set channel [open $build_dir/reports/eco_figures.txt a]
 foreach leaf $split_leaves {
   puts $channel "clock_leaf_split $leaf"
@@ -498,6 +595,7 @@ check_placement
 # A cell that changed flavor alone keeps its place and pins, and its nets keep their wires.
 set touched [dict create]
 set flavor_only 0
+set changed_cell_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -510,6 +608,7 @@ foreach inst [$block getInsts] {
       continue
     }
   }
+  lappend changed_cell_names $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -545,7 +644,18 @@ if {[dict size $touched] == 0} {
   write_db $build_dir/5_eco.odb
   step "eco: wrote $build_dir/5_eco.odb"
 } else {
+  # The route session's inputs: the design as DEF, the nets to route and every net's guides
+  set names {}
+  dict for {name net} $touched {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names $name
+    }
+  }
   write_db $placed_db
-  step "eco: wrote $placed_db for the route session"
+  write_def $placed_def
+  write_guides $placed_guides
+  write_lines $changed_nets $names
+  write_lines $changed_cells $changed_cell_names
+  step "eco: wrote $placed_db, its DEF and guides, and [llength $names] nets for the route session"
 }
 report_session repair
