@@ -63,7 +63,7 @@ ECO_ROUNDS ?= 1
 # How a round routes its repair: 'whole' routes the whole die again from the repaired database (run eco-01, 142.5
 # minutes at fourteen threads); 'held' routes the changed nets from a DEF with every other wire held and splices
 # their wiring into the repaired database, and routes the whole die where that ends with violations (run eco-02,
-# whose held route ended with 37 on the release database)
+# whose held route ended with 17 on the release database)
 ECO_ROUTE ?= whole
 
 # Each round repairs in one session and routes in the next; a round with nothing to route writes its database from

@@ -470,3 +470,14 @@ are recorded in :doc:`freeze`.
      - 0 (sign-off's routing check), 26 (drc)
      - 16,103 um2
      - :doc:`signoff-05`
+   * - eco-02
+     - working copy between 5b87e5f and 5ba39c8
+     - ECO with skew balance, leaf split by groups and a held route of 8,002 nets on the release run's routed
+       database; the held route ended with violations
+     - -9.4 ps (repair session's estimate)
+     -
+     - +3.0 ps (estimate)
+     -
+     - 17 (router)
+     -
+     - :doc:`eco-02`

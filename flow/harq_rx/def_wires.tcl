@@ -2,7 +2,7 @@
 # Reads the forms that OpenROAD's DEF writer gives a routed net: ROUTED and NEW paths, TAPER, points with '*' and
 # extensions, vias by name and RECT patches. Any other form stops the caller. Re-encoding 1,729 nets of a final
 # database this way, the non-default-rule clock nets among them, wrote the same NETS section and the same
-# extraction as before.
+# extraction as before (run eco-02).
 
 # The routing text of each named net, from '+ ROUTED' to the entry's end; empty for a net without routing
 proc def_routes {path names} {

@@ -62,7 +62,7 @@ proc hold_shapes {net shapes} {
 }
 
 # Boxes of the cells that the repair added, moved or resized, with a clearance, in buckets of 5 um
-# A held wire on the pin layers over such a cell cannot give way to its pins: in the first run of this session the
+# A held wire on the pin layers over such a cell cannot give way to its pins: in a run of eco-02 the
 # router's count stayed at 177 after twenty iterations with every unchanged net held. Nets whose wires on M1 to M3
 # cross these boxes are routed with the changed nets.
 set eco_clearance_um 0.2
@@ -115,7 +115,7 @@ proc over_changed_cell {shapes} {
 
 # Guides for nets whose pins share a gcell
 # The incremental global route writes no guide for such a net (a delay buffer of the skew balance right beside the
-# one it drives, in the first run of this session); the router gets the pins' gcells on the pin layer and the two
+# one it drives, in run eco-02); the router gets the pins' gcells on the pin layer and the two
 # above it, as the global route gives a local net.
 proc local_guides {path names} {
   set block [ord::get_db_block]
@@ -185,8 +185,9 @@ step "eco: held $held nets as $boxes special shapes; [dict size $to_route] nets 
 
 # Route the changed nets and the nets freed above, once
 # A second detailed route in the same session, with held nets named by the first one's violation report freed,
-# stopped with DRT-0218 (guide not connected to the design) on those nets in the first run of this session, so the
-# nets that could need to give way are freed before the one route, and leftover violations stop the stage.
+# stopped with DRT-0218 (guide not connected to the design) on those nets in run eco-02, so the
+# nets that could need to give way are freed before the one route, and leftover violations stop the stage; in
+# run eco-02 that route of 8,002 nets ended with 17 after thirty iterations, and make then routes the whole die.
 set eco_route_iterations 30
 source $flow_dir/harq_rx/def_wires.tcl
 set missing [filter_guides $placed_guides $build_dir/5_eco_route.guide [dict keys $to_route]]

@@ -30,18 +30,27 @@ ECO stage stopped twice and the clone was resumed at commit 143e532, and the ECO
 
 ### After release 1.0
 
-The ECO stage was rewritten to repair the routed layout (`runs/eco-01.rst`). On the release run's routed database
-its repair session, by design-rule repair and threshold-voltage swaps, estimated setup -9.4 ps at SS and hold 0.0 ps
-(from -180.5 ps and -8.4 ps with the same extraction), with SLVT at 18.90%, and gave a second buffer to each of the
-seven clock leaves whose pins read over 57 ps of slew. Its route session routes the whole die again: the first one
-stopped on `DRT-1231` in its third iteration, and the second, with the named net unrouted, ended with no violation
-after 142.5 minutes. The final stage on that database reads setup -40.7 ps at SS (55 endpoints) and hold -14.1 ps at
-FF (99 endpoints, worse than the release run's -8.4 ps), with the flow's own extraction. `signoff` has not judged
-this database, so the open items above keep the release run's figures.
+The ECO stage was rewritten to repair the routed layout (`runs/eco-01.rst`), and `signoff` judged its database in
+the working build (`runs/signoff-05.rst`): **SIGNOFF OPEN**, 24 checks passed, every failure under a pending row.
+Against the release run, setup went from -180.51 to -40.65 ps at SS (54 endpoints), slew misses from 1,162 to 75
+pins at SS, and clock-pin slew misses from 53 to 9 pins; hold went from -8.37 to -14.13 ps at FF (28 endpoints),
+because the repair saw the old wires and the whole die was routed again after it. The open items above keep the
+release run's figures; `signoff/pending` carries signoff-05's.
+
+The stage then gained a balance of `core_clk`'s skew by delay stages ahead of early branches, a split of slow clock
+leaves into groups by nearest centre, and a held route (`runs/eco-02.rst`). On the release database the repair
+session's estimate took `core_clk`'s sinks from 236.6-337.7 ps to 268.2-337.7 ps at SS (101.1 to 69.5 ps of spread)
+with four buffers, and hold from -19.2 to +3.0 ps. The held route (`ECO_ROUTE=held`) reads the repaired placement as
+DEF, holds every other net's wire as special wiring, routes the changed nets and the nets whose wires cross a changed
+cell, and splices their wiring back; on that database it routed 8,002 nets from 22,110 violations down to 17 after thirty
+iterations, which it did not clear, so the stage's default stays the route of the whole die. No database of this stage has been
+through the final stage or `signoff`. `ECO_ROUNDS=2` repairs a round's routed database once more; it has not yet
+run to its end.
 
 `signoff`'s `drc` check is listed as a tool item: its 26 M8 markers come from the way it cuts the die into windows,
-and the same two rules of the flow's deck find none on the whole final layout (`runs/drc-01.rst`). `make
-m8-spacing`, part of the project's own checks, stands in for those two rules; the other rules stay with `signoff`.
+and the same two rules of the flow's deck find none on the whole final layout (`runs/drc-01.rst`; the same 26 in
+signoff-05 under signoff 1.6d). `make m8-spacing`, part of the project's own checks, stands in for those two rules;
+the other rules stay with `signoff`.
 
 ## Targets
 
@@ -132,7 +141,7 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make cts`, `make route`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again (142.5 minutes at 14 threads on the release database), and `ECO_TIMING=0` leaves its repair out |
+| `make cts`, `make route`, `make eco`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again (142.5 minutes at 14 threads in `runs/eco-01.rst`), `ECO_ROUTE=held` tries the changed nets alone first (`runs/eco-02.rst`), `ECO_ROUNDS=2` repairs and routes once more, and `ECO_TIMING=0` leaves its repair out |
 | `make views` | The hand-off views from the final database, each in an OpenROAD session of its own, then a load of each as the chip's flow would read it (`scripts/check_views.py`); fails when a view does not load |
 | `make rx-tables` | `rx_fclk` arrival at every capture flop, lane by lane at SS and FF from the final database and its SPEF views, into `build/checks/rx_fclk/` and `doc/rx_fclk_arrival.rst`; fails on a missed limit or a report line it cannot read |
 | `make pictures` | Pictures of the routed clock trees and of the global-routed placement's congestion, into `build/checks/pictures/` |
