@@ -33,19 +33,19 @@ ECO stage stopped twice and the clone was resumed at commit 143e532, and the ECO
 The ECO stage was rewritten to repair the routed layout (`runs/eco-01.rst`), and `signoff` judged its database in
 the working build (`runs/signoff-05.rst`): **SIGNOFF OPEN**, 24 checks passed, every failure under a pending row.
 Against the release run, setup went from -180.51 to -40.65 ps at SS (54 endpoints), slew misses from 1,162 to 75
-pins at SS, and clock-pin slew misses from 53 to 9 pins; hold went from -8.37 to -14.13 ps at FF (28 endpoints),
-because the repair saw the old wires and the whole die was routed again after it. The open items above keep the
-release run's figures; `signoff/pending` carries signoff-05's.
+pins at SS, and clock-pin slew misses from 53 to 9 pins; hold went from -8.37 to -14.13 ps at FF (28 endpoints):
+the repair read the old wires and no wire on its new cells, and the whole die was routed again after it
+(`runs/eco-01.rst`). The open items above keep the release run's figures; `signoff/pending` carries signoff-05's.
 
 The stage then gained a balance of `core_clk`'s skew by delay stages ahead of early branches, a split of slow clock
 leaves into groups by nearest centre, and a held route (`runs/eco-02.rst`). On the release database the repair
 session's estimate took `core_clk`'s sinks from 236.6-337.7 ps to 268.2-337.7 ps at SS (101.1 to 69.5 ps of spread)
 with four buffers, and hold from -19.2 to +3.0 ps. The held route (`ECO_ROUTE=held`) reads the repaired placement as
 DEF, holds every other net's wire as special wiring, routes the changed nets and the nets whose wires cross a changed
-cell, and splices their wiring back; on that database it routed 8,002 nets from 22,110 violations down to 17 after thirty
-iterations, which it did not clear, so the stage's default stays the route of the whole die. No database of this stage has been
-through the final stage or `signoff`. `ECO_ROUNDS=2` repairs a round's routed database once more; it has not yet
-run to its end.
+cell, and splices their wiring back; on that database it routed 8,002 nets from 22,110 violations down to 17 after
+thirty iterations, which it did not clear, so the stage's default stays the route of the whole die. No database of
+this stage has been through the final stage or `signoff`. `ECO_ROUNDS=2` repairs a round's routed database once
+more; it has not yet run to its end.
 
 `signoff`'s `drc` check is listed as a tool item: its 26 M8 markers come from the way it cuts the die into windows,
 and the same two rules of the flow's deck find none on the whole final layout (`runs/drc-01.rst`; the same 26 in
