@@ -22,11 +22,17 @@ views: $(VIEW_DIR)/views.done
 $(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_place.hash FORCE
 	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(CTS_INPUTS)
 
+# Settings on make's command line that change a stage's database count as its inputs where they differ from their
+# defaults (below), so that a stage built with other settings is built again at the defaults
+ROUTE_SETTINGS = $(if $(filter-out 64,$(ROUTE_END_ITERATION)),ROUTE_END_ITERATION=$(ROUTE_END_ITERATION))
+ECO_SETTINGS = $(if $(filter-out 1,$(ECO_TIMING)),ECO_TIMING=$(ECO_TIMING)) \
+  $(if $(filter-out 1,$(ECO_ROUNDS)),ECO_ROUNDS=$(ECO_ROUNDS)) $(if $(filter-out whole,$(ECO_ROUTE)),ECO_ROUTE=$(ECO_ROUTE))
+
 $(FLOW_BUILD)/5_route.hash: $(FLOW_BUILD)/4_cts.hash FORCE
-	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(ROUTE_INPUTS)
+	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(ROUTE_INPUTS) $(ROUTE_SETTINGS)
 
 $(FLOW_BUILD)/5_eco.hash: $(FLOW_BUILD)/5_route.hash FORCE
-	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(ECO_INPUTS)
+	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(ECO_INPUTS) $(ECO_SETTINGS)
 
 $(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_eco.hash FORCE
 	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(FINAL_INPUTS)

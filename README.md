@@ -149,7 +149,9 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make own-checks` | Scan flush, four-state reset simulation, clock report, design figures, feedthrough, latency, the views' load, and the M8 spacing rules on the whole final GDS (`make m8-spacing`), which stand in for `signoff`'s windowed `drc` on those two rules |
 
 `build/` holds every generated file and is never committed. Each flow stage is redone when the content of its inputs
-changes.
+changes, or when a setting on make's command line that shapes its database (`ROUTE_END_ITERATION`, `ECO_TIMING`,
+`ECO_ROUNDS`, `ECO_ROUTE`) differs from what built it; the thread count is not counted, and runs repeat exactly only
+at the same count.
 
 ## Layout of the repository
 
