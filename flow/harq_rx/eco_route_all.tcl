@@ -6,6 +6,19 @@
 
 read_db $placed_db
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Every signal net is routed afresh from its guide, as in the route stage, so no wire of the routed database is kept:
+# with the unchanged nets' wires kept, the route of eco-02's repair stopped in its third iteration with DRT-1231 on
+# u_egress.g_skid[5].entry[38]_reg/D, at the same pin as eco-01's first route session, which the second passed
+# once that pin's net had lost its wire (run eco-01)
+set removed_wires 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed_wires
+  }
+}
+step "eco: removed the wires of $removed_wires signal nets; each is routed from its guide"
 step "eco: detailed route of the whole die at $threads threads"
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set drc_count [drt::detailed_route_num_drvs]
