@@ -481,3 +481,24 @@ are recorded in :doc:`freeze`.
      - 17 (router)
      -
      - :doc:`eco-02`
+   * - eco-03
+     - ae8529d (route session), records at d6ca379
+     - ECO stage of eco-02 with its route of the whole die, every wire removed and every net routed from the
+       database's guides; the first route session, with the unchanged nets' wires kept, stopped on DRT-1231
+     - -386.3 ps (final stage)
+     - -25,127 ps
+     - -31.3 ps (FF)
+     -
+     - 0 (router); 2 open nets
+     - 16,123 um2
+     - :doc:`eco-03`
+   * - signoff-06
+     - d6ca379 (working build)
+     - sign-off of eco-03's database, both modes, with the project's own checks: SIGNOFF FAIL on the two open nets
+     - -386.34 ps
+     - -24,870 ps
+     - -31.29 ps (FF)
+     -
+     - 2 open nets (routing, lvs), 26 (drc)
+     - 16,123 um2
+     - :doc:`signoff-06`

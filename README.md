@@ -43,9 +43,21 @@ session's estimate took `core_clk`'s sinks from 236.6-337.7 ps to 268.2-337.7 ps
 with four buffers, and hold from -19.2 to +3.0 ps. The held route (`ECO_ROUTE=held`) reads the repaired placement as
 DEF, holds every other net's wire as special wiring, routes the changed nets and the nets whose wires cross a changed
 cell, and splices their wiring back; on that database it routed 8,002 nets from 22,110 violations down to 17 after
-thirty iterations, which it did not clear, so the stage's default stays the route of the whole die. No database of
-this stage has been through the final stage or `signoff`. `ECO_ROUNDS=2` repairs a round's routed database once
+thirty iterations, which it did not clear, so the stage's default stays the route of the whole die. `ECO_ROUNDS=2` repairs a round's routed database once
 more; it has not yet run to its end.
+
+The stage's route of the whole die then ran to its end on that repair (`runs/eco-03.rst`). With the unchanged
+nets' wires kept, it stopped on `DRT-1231` at the pin where eco-01's first route had stopped. With every wire removed
+it routed to 0 violations in 133.7 minutes, but it followed the repair session's incremental guides. Those guides
+send 275 changed nets far beyond their pins and give the skew balance's two delay nets none. `signoff` judged that
+database in the working build (`runs/signoff-06.rst`): **SIGNOFF FAIL**, 21 checks passed. `routing`, `lvs` and
+`parasitics` failed on the two open delay nets, and `clocks` failed only on its stale pending row, since every clock
+item passed (worst clock pin slew 51.6 ps; 0 of 18,664 register clock pins over 60 ps at TT). Setup fell to
+-386.34 ps at SS and hold to -31.29 ps at FF, and `core_clk` read sinks 268.7 to 363.7 ps at SS (skew 95.0 ps,
+insertion over 350). The route session now runs a global route of the whole die at the route stage's 0.25 reserve
+before its detailed route (0 overflow on that placement, with guides within the changed nets' pins). That is judged
+at the global route only: no detailed route of it has run. The best routed database remains eco-01's
+(signoff-05), and `runs/signoff.csv` keeps its figures.
 
 `signoff`'s `drc` check is listed as a tool item: its 26 M8 markers come from the way it cuts the die into windows,
 and the same two rules of the flow's deck find none on the whole final layout (`runs/drc-01.rst`; the same 26 in
@@ -78,7 +90,7 @@ The figures come from the third pass's release run, signoff-04 (commit 026701f, 
 | `core_clk` skew and insertion | 80 ps, 350 ps | 101.1 ps (open) and 337.7 ps at SS, 83.8 ps (open) and 250.2 ps at FF, routed | signoff-04 own checks |
 | `ctrl_clk` insertion against `core_clk` | within 30 ps | 0.2 ps at SS, 2.5 ps at TT | signoff-04 own checks |
 | `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 167.0, 18.9 (lane 1), 18.9 ps at SS, routed (`doc/rx_fclk_arrival.rst`) | signoff-04 own checks, `make rx-tables` |
-| Clock pin slew | 60 ps at TT | 70.8 ps on 53 of 18,652 pins (open) | signoff-04 `clocks` |
+| Clock pin slew | 60 ps at TT | 70.8 ps on 53 of 18,652 pins (open); after the ECO's grouped leaf split, 0 of 18,664 register pins over 60 ps and sign-off's clock items pass (worst 51.6 ps), on a database with two open nets | signoff-04 `clocks`; signoff-06 |
 | Static IR drop at SS | at most 3% of 0.63 V per rail | 11.3 mV (1.79%) on VDD, 16.7 mV (2.65%) on VSS | signoff-04 `ir` |
 | Feedthrough | exactly two `core_clk` stages | 272 of 272 bits | signoff-04 own checks |
 | Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist | signoff-04 own checks |
@@ -141,7 +153,7 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make cts`, `make route`, `make eco`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again (142.5 minutes at 14 threads in `runs/eco-01.rst`), `ECO_ROUTE=held` tries the changed nets alone first (`runs/eco-02.rst`), `ECO_ROUNDS=2` repairs and routes once more, and `ECO_TIMING=0` leaves its repair out |
+| `make cts`, `make route`, `make eco`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again, a global route at the route stage's reserve and a detailed route from it (the detailed route of every net took 133.7 minutes at 14 threads in `runs/eco-03.rst`), `ECO_ROUTE=held` tries the changed nets alone first (`runs/eco-02.rst`), `ECO_ROUNDS=2` repairs and routes once more, and `ECO_TIMING=0` leaves its repair out |
 | `make views` | The hand-off views from the final database, each in an OpenROAD session of its own, then a load of each as the chip's flow would read it (`scripts/check_views.py`); fails when a view does not load |
 | `make rx-tables` | `rx_fclk` arrival at every capture flop, lane by lane at SS and FF from the final database and its SPEF views, into `build/checks/rx_fclk/` and `doc/rx_fclk_arrival.rst`; fails on a missed limit or a report line it cannot read |
 | `make pictures` | Pictures of the routed clock trees and of the global-routed placement's congestion, into `build/checks/pictures/` |
