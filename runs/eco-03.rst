@@ -100,6 +100,8 @@ eco-03's routed database (wires removed, the detailed route replaced by a count 
    TRIAL nets whose guides reach over 20 um beyond their pins' box: 176 of 111282
 
 The global route took 1 minute 45 seconds after pin access. The 176 nets left are the global router's own detours
-at the reserve. How many of them the route stage's global route also has was not counted. No detailed route of
+at the reserve. The same count on the route stage's database (``5_route.odb`` of :doc:`backend-04`) finds 192 of
+110,694 nets. So the new guides are no farther from their pins than the route stage's, and eco-03's 275 held about
+a hundred more. No detailed route of
 this session has run yet. Its time is about that of the route stage's detailed route (about 2.2 to 3 hours at
 fourteen threads).
