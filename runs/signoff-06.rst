@@ -124,6 +124,9 @@ Two failed:
      - 60
 
 At TT, 0 of 18,664 register clock pins are over 60 ps of slew. The earliest sink at SS came to 268.7 ps, near the
-repair session's estimate of 268.2 ps. The latest sink moved from 337.7 to 363.7 ps. Which sinks are the late ones,
-and whether the rerouted clock nets or the guides made them late, was not read. The two delay buffers' nets are
+repair session's estimate of 268.2 ps. The latest sink moved from 337.7 to 363.7 ps. A timing session on the final
+database with the slow SPEF (a script outside the flow) lists the latest clock pins: first
+``u_egress.g_recovered[1].entry[54]`` at 363.7 ps, behind the egress clock gate's split leaf, then the top level's
+``beat1`` registers at 356.9 to 359.3 ps. Why they came late, whether from the split, the rerouted clock nets or the
+guides, was not read. The two delay buffers' nets are
 open, so their leaves read no wire on those nets.
