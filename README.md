@@ -35,7 +35,8 @@ the working build (`runs/signoff-05.rst`): **SIGNOFF OPEN**, 24 checks passed, e
 Against the release run, setup went from -180.51 to -40.65 ps at SS (54 endpoints), slew misses from 1,162 to 75
 pins at SS, and clock-pin slew misses from 53 to 9 pins; hold went from -8.37 to -14.13 ps at FF (28 endpoints):
 the repair read the old wires and no wire on its new cells, and the whole die was routed again after it
-(`runs/eco-01.rst`). The open items above keep the release run's figures; `signoff/pending` carries signoff-05's.
+(`runs/eco-01.rst`). The open items above keep the release run's figures; `signoff/pending` carries signoff-05's, with signoff-06's
+where eco-03's database reads otherwise.
 
 The stage then gained a balance of `core_clk`'s skew by delay stages ahead of early branches, a split of slow clock
 leaves into groups by nearest centre, and a held route (`runs/eco-02.rst`). On the release database the repair
@@ -43,8 +44,8 @@ session's estimate took `core_clk`'s sinks from 236.6-337.7 ps to 268.2-337.7 ps
 with four buffers, and hold from -19.2 to +3.0 ps. The held route (`ECO_ROUTE=held`) reads the repaired placement as
 DEF, holds every other net's wire as special wiring, routes the changed nets and the nets whose wires cross a changed
 cell, and splices their wiring back; on that database it routed 8,002 nets from 22,110 violations down to 17 after
-thirty iterations, which it did not clear, so the stage's default stays the route of the whole die. `ECO_ROUNDS=2` repairs a round's routed database once
-more; it has not yet run to its end.
+thirty iterations, which it did not clear, so the stage's default stays the route of the whole die.
+`ECO_ROUNDS=2` repairs a round's routed database once more; it has not yet run to its end.
 
 The stage's route of the whole die then ran to its end on that repair (`runs/eco-03.rst`). With the unchanged
 nets' wires kept, it stopped on `DRT-1231` at the pin where eco-01's first route had stopped. With every wire removed
@@ -61,7 +62,7 @@ at the global route only: no detailed route of it has run. The best routed datab
 
 `signoff`'s `drc` check is listed as a tool item: its 26 M8 markers come from the way it cuts the die into windows,
 and the same two rules of the flow's deck find none on the whole final layout (`runs/drc-01.rst`; the same 26 in
-signoff-05 under signoff 1.6d). `make m8-spacing`, part of the project's own checks, stands in for those two rules;
+signoff-05 and signoff-06 under signoff 1.6d). `make m8-spacing`, part of the project's own checks, stands in for those two rules;
 the other rules stay with `signoff`.
 
 ## Targets
