@@ -502,3 +502,25 @@ are recorded in :doc:`freeze`.
      - 2 open nets (routing, lvs), 26 (drc)
      - 16,123 um2
      - :doc:`signoff-06`
+   * - eco-04
+     - 14e7e28
+     - ECO stage of eco-03 with the route session of d6ca379: every wire removed, a global route of the whole die
+       at the 0.25 reserve (0 overflow), and a detailed route from it to 0 violations in twelve iterations
+     - -53.4 ps (final stage)
+     - -1,259 ps
+     - -15.1 ps (FF)
+     - 0 at 0.25
+     - 0 (router)
+     - 16,123 um2
+     - :doc:`eco-04`
+   * - signoff-07
+     - 14e7e28 (working build)
+     - sign-off of eco-04's database, both modes, with the project's own checks: SIGNOFF OPEN, 25 passed; the
+       clock report fails only on the clock stage's database
+     - -53.37 ps
+     - -1,259 ps
+     - -15.09 ps (FF)
+     -
+     - 0 (routing), 21 (drc)
+     - 16,123 um2
+     - :doc:`signoff-07`
