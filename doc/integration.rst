@@ -286,7 +286,7 @@ The block's share of the static IR drop is 3% of 0.63 V at SS, 18.9 mV per rail,
 drop in the chip's grid up to the block's supply pins comes on top, so the chip must share its own limit between its
 grid and the block's 3%. With the bump map above, sign-off's ``ir`` check measured 11.3 mV (1.79%) on VDD and
 16.7 mV (2.65%) on VSS at SS on the release layout (run signoff-04, ``runs/signoff-04.rst``; 10.84 and 16.90 mV on
-the second routed layout, run signoff-03). VSS's worst point lies at the sequence table, whose north edge lies 39 um
+the second routed layout, run signoff-03; 10.2 and 16.7 mV on the ECO's layout, run signoff-07). VSS's worst point lies at the sequence table, whose north edge lies 39 um
 from the nearest VSS bump row.
 
 Hand-off views
