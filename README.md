@@ -7,25 +7,24 @@ packet when its group has one hole, and otherwise asks the sender for it with a 
 once on 128-bit AXI4-Stream, as received (`tid` 0), as recovered or as a loss marker (`tid` 1). It is built flat in
 ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (`func` and `shift`).
 
-![harq_rx after detailed routing with no violation, third full pass (runs/backend-04.rst)](runs/harq_rx_route_pass3.png)
+![harq_rx's final routed database after the ECO stage, supply layers hidden (runs/eco-04.rst)](runs/harq_rx_route_eco04.png)
 
-**Status: not signed off.** Release 1.0 is the third full pass (`runs/backend-04.rst`), built in a clean clone from
-synthesis to GDS by make and judged by `signoff` there (`runs/signoff-04.rst`): **SIGNOFF FAIL**, with 21 checks passed.
-`routing` and `lvs` failed only because their pending rows had gone stale: the routed layout has no routing violation
-(the detailed route ended at 0 after eight iterations) and LVS is clean, and both rows are removed, so the same run
-would read as open on `drc`, `slack`, `clocks` and `electrical` (not run again). Static IR drop, `equiv`, `gatesim`, `rtl`, the
-function checks and the scan flush pass. The run deviated from a plain `make signoff` in two ways, both recorded: the
-ECO stage stopped twice and the clone was resumed at commit 143e532, and the ECO ran without timing repair
-(`ECO_TIMING=0`). What stays open, each with its figure and cause in `signoff/pending`:
+**Status: not signed off.** The best routed database is the one that the ECO stage made from the release run's routed
+database in the project's build folder (`runs/eco-04.rst`, flow at commit 14e7e28). `signoff` judged it there
+(`runs/signoff-07.rst`, an incremental run, not a clean clone): **SIGNOFF OPEN**, 25 checks passed, and every
+failure is under a pending row. `routing`, `lvs`, `parasitics`, `clocks`, static IR drop, `equiv`, `gatesim`, `rtl`
+and the function checks pass. Of the project's own checks, all pass except the clock report on the clock stage's
+database; on the routed layout every clock limit is met. Release 1.0 is the earlier third full pass (see
+[Release 1.0](#release-10)). What stays open, each with its figure and cause in `signoff/pending`:
 
-| Item | Figure | Cause |
+| Item | Figure (signoff-07) | Cause |
 |---|---|---|
-| DRC | 26 markers beyond the stock ones (705 in signoff-03), all on the grid's M8 strips (M8.S.5 20, M8.S.4 6) | tool: sign-off's window GDS cuts a strip's thin piece from the piece that abuts it; the whole layout has none (`make m8-spacing`, `runs/drc-01.rst`) |
-| Setup and hold | setup -180.51 ps at SS on 267 endpoints, hold -8.37 ps at FF on 57 | routed timing 100 ps worse than the global route's estimate, and no repair after routing in the release run |
-| Slew | 1,162 pins over 320 ps at SS (worst 675 ps at parity write-back SE pins) | no design-rule repair after routing in the release run |
-| Clock trees | `core_clk` skew 101.1 ps at SS and 83.8 ps at FF (limit 80), clock pin slew 70.8 ps at TT on 53 pins | the tree's east half branches inside the parity row; north-east leaves come about 30 ps late |
+| DRC | 21 markers beyond the stock ones, all on the grid's M8 strips (M8.S.5 16, M8.S.4 5; 26 in signoff-04 to signoff-06) | tool: sign-off's window GDS cuts a strip's thin piece from the piece that abuts it; the whole layout has none (`make m8-spacing`, `runs/drc-01.rst`) |
+| Setup and hold | setup -53.37 ps at SS on 51 endpoints, output setup -2.9 ps at `ft_out[125]`; hold -15.09 ps at FF on 78, -11.03 ps at TT, -3.57 ps at SS | the ECO's repair reads estimated wires on the nets it changes (its estimate: -9.4 and +3.0 ps), and nothing repairs on the routed wires; `ECO_ROUNDS=2` has not run |
+| Slew | 475 pins over 320 ps at SS, 231 at TT, 240 at FF (worst 796.3 ps at the first parity row bank's SE pins) | three of the repair's wire buffers each drive 39 to 42 scan-enable pins through about 30 fF of routed wire |
+| Clock report, clock stage | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database (routed and balanced: 74.5 and 345.1 ps, within 80 and 350) | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set |
-| Scan domains | shift-mode hold -8.37 ps at FF on 56 endpoints (none on the `ctrl_clk` segment) | kept until the shift mode's timing passes |
+| Scan domains | shift-mode hold -15.09 ps at FF on 78 endpoints (none through the `ctrl_clk` segment's scan path) | kept until the shift mode's timing passes |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
 ### After release 1.0
@@ -35,8 +34,7 @@ the working build (`runs/signoff-05.rst`): **SIGNOFF OPEN**, 24 checks passed, e
 Against the release run, setup went from -180.51 to -40.65 ps at SS (54 endpoints), slew misses from 1,162 to 75
 pins at SS, and clock-pin slew misses from 53 to 9 pins; hold went from -8.37 to -14.13 ps at FF (28 endpoints):
 the repair read the old wires and no wire on its new cells, and the whole die was routed again after it
-(`runs/eco-01.rst`). The open items above keep the release run's figures; `signoff/pending` carries signoff-05's, with signoff-06's
-where eco-03's database reads otherwise.
+(`runs/eco-01.rst`).
 
 The stage then gained a balance of `core_clk`'s skew by delay stages ahead of early branches, a split of slow clock
 leaves into groups by nearest centre, and a held route (`runs/eco-02.rst`). On the release database the repair
@@ -56,45 +54,56 @@ database in the working build (`runs/signoff-06.rst`): **SIGNOFF FAIL**, 21 chec
 item passed (worst clock pin slew 51.6 ps; 0 of 18,664 register clock pins over 60 ps at TT). Setup fell to
 -386.34 ps at SS and hold to -31.29 ps at FF, and `core_clk` read sinks 268.7 to 363.7 ps at SS (skew 95.0 ps,
 insertion over 350). The route session now runs a global route of the whole die at the route stage's 0.25 reserve
-before its detailed route (0 overflow on that placement, with guides within the changed nets' pins). That is judged
-at the global route only: no detailed route of it has run. The best routed database remains eco-01's
-(signoff-05), and `runs/signoff.csv` keeps its figures.
+before its detailed route (0 overflow on that placement, with guides within the changed nets' pins).
+signoff-06's figures were not recorded in `runs/signoff.csv`, since its database had open nets.
+
+The corrected route then ran to its end (`runs/eco-04.rst`, `make eco THREADS=14` at commit 14e7e28): the same
+repair, 0 overflow at the 0.25 reserve, and a detailed route from 51,863 violations to 0 in twelve iterations (154.7
+minutes for the route session, 42.0 GB peak). `signoff` judged that database in the working build
+(`runs/signoff-07.rst`): **SIGNOFF OPEN**, 25 checks passed, with `routing`, `lvs`, `parasitics` and `clocks`
+passing. Setup came back to -53.37 ps at SS (eco-01: -40.65 ps) and hold to -15.09 ps at FF (eco-01: -14.13 ps), and
+output setup to -2.9 ps. On the routed layout `core_clk` now meets its limits at every corner: skew 74.5, 65.8 and
+66.5 ps at SS, TT and FF, and insertion 345.1 ps at SS. Slew misses rose to 475 pins at SS: the repair's wire buffers
+on the parity banks' scan-enable nets drive up to 42 pins each through about 30 fF of routed wire. This database is
+now the best, and `runs/signoff.csv` holds its figures.
 
 `signoff`'s `drc` check is listed as a tool item: its 26 M8 markers come from the way it cuts the die into windows,
 and the same two rules of the flow's deck find none on the whole final layout (`runs/drc-01.rst`; the same 26 in
-signoff-05 and signoff-06 under signoff 1.6d). `make m8-spacing`, part of the project's own checks, stands in for those two rules;
+signoff-05 and signoff-06, and 21 of them in signoff-07's sample, under signoff 1.6d). `make m8-spacing`, part of the project's own checks, stands in for those two rules;
 the other rules stay with `signoff`.
 
 ## Targets
 
-The figures come from the third pass's release run, signoff-04 (commit 026701f, ECO and sign-off at 143e532,
-`runs/signoff-04.rst`), unless the row names another run; earlier runs are listed in `runs/runs.rst`.
+The figures come from signoff-07 (`runs/signoff-07.rst`), which judged eco-04's database in the project's build
+folder with the flow at commit 14e7e28, unless the row names another run. The release run's figures are in
+[Release 1.0](#release-10), and earlier runs in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-04 |
-| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst over 9,150 words, `FIGURE ingress_latency_cycles 5`) | `make latency`, signoff-04 own checks; views-01 |
-| Bench runs on RTL | all pass | 17 of 17 items in sign-off; `make bench` 16 of 17 (`refused_reopen` fails, listed) | signoff-04, function-06 |
-| Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-03, signoff-04 |
-| Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-04, function-08 |
-| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | synth-03, signoff-04 `size` |
-| Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 109,989 routed | backend-04 |
-| Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.03% routed | backend-04, signoff-04 own checks |
-| Core outline at RTL freeze | 3:2, die 55,150 to 55,330 um2 | 283.01 x 187.92 um (die 287.33 x 192.24 um, 55,237 um2) | signoff-04 `goals` |
-| SLVT share | at most 28% | 18.77% routed | signoff-04 own checks |
-| Global route | no overflow at a reserve of at least 0.25 | 0 overflow at 0.25 on M2 to M7, before and after the repair | backend-04 |
-| Routing, signals on M1 to M7 | no violation | 0: the router ended at 0 after eight iterations, and sign-off's check passes | backend-04, signoff-04 |
-| DRC and LVS | clean | LVS clean; 26 DRC markers beyond the stock ones, all on the grid's M8 and made by sign-off's windows (tool row); M8.S.4 and M8.S.5 find none on the whole layout | signoff-04, drc-01 |
-| Setup and hold, routed and extracted, both modes | 0 ps | setup -180.51 ps SS on 267 endpoints, hold -8.37 ps FF on 57 (open; no timing repair after routing) | signoff-04 |
-| Scan chains | 16 within 10%, `ctrl_clk` as one segment with a lockup latch | 16 chains of 1,154 to 1,245 flops; chain 15 holds 326 `ctrl_clk` flops, the latch, then 829 `core_clk` flops | signoff-04 scan flush, signoff-03 floorplan check |
-| Scan flush | every chain | 16 of 16 chains (18,651 flops, 1,373 shift cycles, 199 s) | signoff-04 own checks |
-| `core_clk` skew and insertion | 80 ps, 350 ps | 101.1 ps (open) and 337.7 ps at SS, 83.8 ps (open) and 250.2 ps at FF, routed | signoff-04 own checks |
-| `ctrl_clk` insertion against `core_clk` | within 30 ps | 0.2 ps at SS, 2.5 ps at TT | signoff-04 own checks |
-| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 167.0, 18.9 (lane 1), 18.9 ps at SS, routed (`doc/rx_fclk_arrival.rst`) | signoff-04 own checks, `make rx-tables` |
-| Clock pin slew | 60 ps at TT | 70.8 ps on 53 of 18,652 pins (open); after the ECO's grouped leaf split, 0 of 18,664 register pins over 60 ps and sign-off's clock items pass (worst 51.6 ps), on a database with two open nets | signoff-04 `clocks`; signoff-06 |
-| Static IR drop at SS | at most 3% of 0.63 V per rail | 11.3 mV (1.79%) on VDD, 16.7 mV (2.65%) on VSS | signoff-04 `ir` |
-| Feedthrough | exactly two `core_clk` stages | 272 of 272 bits | signoff-04 own checks |
-| Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist | signoff-04 own checks |
+| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-07 |
+| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst over 9,150 words, `FIGURE ingress_latency_cycles 5`) | `make latency`, signoff-07 own checks |
+| Bench runs on RTL | all pass | 17 of 17 items in sign-off; `make bench` 16 of 17 (`refused_reopen` fails, listed) | signoff-07, function-06 |
+| Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-07 |
+| Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-07, function-08 |
+| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | synth-03, signoff-07 `size` |
+| Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 109,989 routed (backend-04); 110,561 after the ECO | backend-04, signoff-07 |
+| Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.13% after the ECO | backend-04, signoff-07 own checks |
+| Core outline at RTL freeze | 3:2, die 55,150 to 55,330 um2 | 283.01 x 187.92 um (die 287.33 x 192.24 um, 55,237 um2) | signoff-07 `goals` |
+| SLVT share | at most 28% | 18.84% after the ECO | signoff-07 own checks |
+| Global route | no overflow at a reserve of at least 0.25 | 0 overflow at 0.25 on M2 to M7, in the route stage and in the ECO's route of the whole die | backend-04, eco-04 |
+| Routing, signals on M1 to M7 | no violation | 0: the ECO's detailed route ended at 0 after twelve iterations, and sign-off's check passes | eco-04, signoff-07 |
+| DRC and LVS | clean | LVS clean; 21 DRC markers beyond the stock ones, all on the grid's M8 and made by sign-off's windows (tool row); M8.S.4 and M8.S.5 find none on the whole layout | signoff-07, drc-01 |
+| Setup and hold, routed and extracted, both modes | 0 ps | setup -53.37 ps SS on 51 endpoints, output setup -2.9 ps; hold -15.09 ps FF on 78 (open) | signoff-07 |
+| Slew | 320 ps | 475 pins over at SS, worst 796.3 ps (open) | signoff-07 `electrical` |
+| Scan chains | 16 within 10%, `ctrl_clk` as one segment with a lockup latch | 16 chains of 1,154 to 1,245 flops; chain 15 holds 326 `ctrl_clk` flops, the latch, then 829 `core_clk` flops | signoff-07 scan flush, signoff-03 floorplan check |
+| Scan flush | every chain | 16 of 16 chains (18,651 flops, 1,373 shift cycles, 152 s) | signoff-07 own checks |
+| `core_clk` skew and insertion | 80 ps, 350 ps | 74.5 ps and 345.1 ps at SS, 65.8 and 278.9 ps at TT, 66.5 and 250.6 ps at FF, routed; the clock stage's tree before the ECO's balance reads 114.0 and 359.5 ps at SS (open) | signoff-07 own checks |
+| `ctrl_clk` insertion against `core_clk` | within 30 ps | 4.1 ps at SS, 6.2 ps at TT, 9.5 ps at FF | signoff-07 own checks |
+| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 167.6, 17.6 (lane 2), 17.6 ps at SS, routed (`doc/rx_fclk_arrival.rst`) | signoff-07 own checks, `make rx-tables` |
+| Clock pin slew | 60 ps at TT | 51.3 ps worst; 0 of 18,664 register clock pins over 60 ps | signoff-07 `clocks` and own checks |
+| Static IR drop at SS | at most 3% of 0.63 V per rail | 10.2 mV (1.63%) on VDD, 16.7 mV (2.65%) on VSS | signoff-07 `ir` |
+| Feedthrough | exactly two `core_clk` stages | 272 of 272 bits | signoff-07 own checks |
+| Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist | signoff-07 own checks |
 
 Clock figures of the routed layout use its extracted parasitics. Figures that rest on the kit's typical-only SRAM views
 are estimates. The plan estimated about 50,000 cells; the first synthesis gave about twice that, so the planned size
@@ -112,6 +121,10 @@ final stage and sign-off ran. After it only records, documents, `signoff/pending
   at 143e532 each time and make continued, keeping every stage up to the routed database, whose inputs had not
   changed. The ECO's timing repair was left out (`make signoff THREADS=14 ECO_TIMING=0 SIGNOFF_FLAGS=--record`) so
   that the run could end in the time set for it. `runs/backend-04.rst` and `runs/signoff-04.rst` record it.
+- The release run's figures: setup -180.51 ps at SS on 267 endpoints and hold -8.37 ps at FF on 57 (no timing repair
+  after routing); 1,162 pins over the slew limit at SS; `core_clk` skew 101.1 ps at SS and 83.8 ps at FF, insertion
+  337.7 ps; clock pin slew 70.8 ps at TT on 53 pins; static IR drop 1.79% on VDD and 2.65% on VSS; LVS clean, and the
+  detailed route ended at 0 violations after eight iterations.
 - Its verdict was SIGNOFF FAIL, with 21 checks passed; `routing` and `lvs` failed only on stale pending rows, which
   are removed, and `drc`, `slack`, `clocks` and `electrical` stay open. `signoff run --release` cannot pass while
   those items stay listed, so release 1.0 is not signed off.
@@ -154,10 +167,10 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make cts`, `make route`, `make eco`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again, a global route at the route stage's reserve and a detailed route from it (the detailed route of every net took 133.7 minutes at 14 threads in `runs/eco-03.rst`), `ECO_ROUTE=held` tries the changed nets alone first (`runs/eco-02.rst`), `ECO_ROUNDS=2` repairs and routes once more, and `ECO_TIMING=0` leaves its repair out |
+| `make cts`, `make route`, `make eco`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again, a global route at the route stage's reserve and a detailed route from it (its route session took 154.7 minutes at 14 threads in `runs/eco-04.rst`, 42.0 GB peak), `ECO_ROUTE=held` tries the changed nets alone first (`runs/eco-02.rst`), `ECO_ROUNDS=2` repairs and routes once more, and `ECO_TIMING=0` leaves its repair out |
 | `make views` | The hand-off views from the final database, each in an OpenROAD session of its own, then a load of each as the chip's flow would read it (`scripts/check_views.py`); fails when a view does not load |
 | `make rx-tables` | `rx_fclk` arrival at every capture flop, lane by lane at SS and FF from the final database and its SPEF views, into `build/checks/rx_fclk/` and `doc/rx_fclk_arrival.rst`; fails on a missed limit or a report line it cannot read |
-| `make pictures` | Pictures of the routed clock trees and of the global-routed placement's congestion, into `build/checks/pictures/` |
+| `make pictures` | Pictures of the final routed layout, of its clock trees and of the global-routed placement's congestion, into `build/checks/pictures/` |
 | `make signoff` | Every stage to GDS and the views, then `signoff` and the project's own checks (`make own-checks`) |
 | `make own-checks` | Scan flush, four-state reset simulation, clock report, design figures, feedthrough, latency, the views' load, and the M8 spacing rules on the whole final GDS (`make m8-spacing`), which stand in for `signoff`'s windowed `drc` on those two rules |
 
