@@ -101,3 +101,30 @@ Figures
      - 0
 
 :doc:`signoff-07` judged this database.
+
+A second round's repair, by estimate
+------------------------------------
+
+To judge whether a second round is worth its route, the stage's repair session ran once more on this database, as
+``ECO_ROUND=2`` would run it, outside make and in a scratch build folder (``flow/harq_rx/eco.tcl`` with
+``ECO_STEP=repair``, ``ECO_INPUT`` this round's ``5_eco.odb``, four threads). It extracts the routed wires first, so
+its starting figures are the routed database's own, and they match the final stage and sign-off:
+
+.. code-block:: text
+
+   round 2
+   before setup_ps -53.4 setup_failing 51 hold_ps -15.1 hold_failing 72 slew_pins 501 capacitance_pins 0
+   clock_skew core_clk sinks_before_ps 270.6 345.1 sinks_after_ps 278.8 345.8 delay_buffers 2
+   design_rules setup_ps -54.9 setup_failing 43 hold_ps -15.8 hold_failing 94 slew_pins 96 capacitance_pins 0
+   threshold setup_ps -3.0 setup_failing 1 hold_ps -15.8 hold_failing 94 slew_pins 96 capacitance_pins 0
+   setup setup_ps 0.1 setup_failing 0 hold_ps -15.8 hold_failing 94 slew_pins 96 capacitance_pins 0
+   hold setup_ps 0.1 setup_failing 0 hold_ps 3.0 hold_failing 0 slew_pins 96 capacitance_pins 0
+   flavor_only_cells 16
+   added_cells 336
+   nets_rerouted 675
+
+It took 6.4 minutes at 4.8 GB. The slew pins fall from 501 (all three corners) to 96 by its estimate, with the
+routed wires of the first round's buffers seen. The session's estimates again rest on estimated wires for its own
+new cells, and round one's estimates (-9.4 and +3.0 ps) ended at -53.4 and -15.1 ps once routed. Its route was not
+run here. ``make eco ECO_ROUNDS=2`` now keeps a round whose inputs are unchanged (``flow/backend.mk``), so a
+second round starts from this database rather than from the route stage's.
