@@ -74,21 +74,23 @@ ECO_ROUTE ?= whole
 
 # Each round repairs in one session and routes in the next; a round with nothing to route writes its database from
 # the repair session.
-# A round's database is kept as 5_eco_N.odb with a key of the stage's inputs other than the round count. With more
-# rounds asked for, the rounds whose key matches are not run again, so that a second round starts from the first
-# round's database (a round of the whole die's route takes about 2.5 hours at fourteen threads: run eco-04).
+# A round's database is kept as 5_eco_N.odb with a key of the stage's inputs other than the round count. The rounds
+# whose key matches are not run again, so that a second round starts from the first round's database, and a stage
+# asked for fewer rounds takes its last one as it stands (a round of the whole die's route takes about 2.5 hours at
+# fourteen threads: run eco-04).
 ECO_KEY = grep -v '^setting ECO_ROUNDS=' $(FLOW_BUILD)/5_eco.hash | sha256sum | cut -c1-64
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash | $(FLOW_BUILD)/5_route.odb
 	@echo "flow: ECO"
 	@input=$(FLOW_BUILD)/5_route.odb; first=1; key=$$($(ECO_KEY)); \
-	for round in $$(seq 1 $$(($(ECO_ROUNDS) - 1))); do \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  if [ -f $(FLOW_BUILD)/5_eco_$$round.odb ] && \
 	    [ "$$(cat $(FLOW_BUILD)/5_eco_$$round.key 2>/dev/null)" = "$$key round $$round" ]; then \
 	    input=$(FLOW_BUILD)/5_eco_$$round.odb; first=$$((round + 1)); \
 	  fi; \
 	done; \
 	if [ $$first -gt 1 ]; then echo "flow: ECO rounds 1 to $$((first - 1)) kept, their inputs unchanged"; fi; \
+	if [ $$first -gt $(ECO_ROUNDS) ]; then cp $$input $(FLOW_BUILD)/5_eco.odb; fi; \
 	for round in $$(seq $$first $(ECO_ROUNDS)); do \
 	  echo "flow: ECO round $$round from $$input"; \
 	  rm -f $(FLOW_BUILD)/5_eco.odb; \
