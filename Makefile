@@ -39,6 +39,6 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/harq_rx || status=1; \
 	wait $$checks || status=1; \
 	echo "signoff: the project's own checks, from $(BUILD)/signoff/own-checks.log:"; \
-	grep "PASS\|FAIL\|Error" $(BUILD)/signoff/own-checks.log; \
+	grep "PASS\|FAIL\|Error\|ESTIMATE" $(BUILD)/signoff/own-checks.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; fi; \
 	exit $$status

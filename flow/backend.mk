@@ -62,8 +62,9 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_global.odb
 	@echo "flow: detailed route"
 	ROUTE_STEP=detailed ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) LD_PRELOAD=$(ROUTE_MALLOC) $(call BACKEND_STAGE,route,5_route)
 
-# Rounds of the ECO; each round after the first repairs the last one's routed database with its extraction (a
-# second round has not yet run to its end)
+# Rounds of the ECO; each round after the first repairs the last one's routed database with its extraction. A second
+# round on eco-04's database ran once (run eco-05) and was better on some figures and worse on others, so the default
+# stays one round.
 ECO_ROUNDS ?= 1
 
 # How a round routes its repair: 'whole' routes the whole die again from the repaired database (run eco-01, 142.5

@@ -524,3 +524,25 @@ are recorded in :doc:`freeze`.
      - 0 (routing), 21 (drc)
      - 16,123 um2
      - :doc:`signoff-07`
+   * - eco-05
+     - c84cafc
+     - second ECO round on eco-04's database (``ECO_ROUNDS=2``): repair on its own extraction, then a route of the
+       whole die from a global route of its own (0 overflow), 0 violations after seventeen iterations
+     - -57.8 ps (final stage)
+     - -118 ps
+     - -11.6 ps (FF)
+     - 0 at 0.25
+     - 0 (router)
+     - 16,150 um2
+     - :doc:`eco-05`
+   * - signoff-08
+     - c84cafc (working build)
+     - sign-off of eco-05's database, both modes, with the project's own checks: SIGNOFF OPEN, 25 passed; the
+       clock report fails on insertion (352.2 ps at SS) and on the clock stage's database
+     - -57.83 ps
+     - -118 ps
+     - -11.57 ps (FF)
+     -
+     - 0 (routing), 26 (drc)
+     - 16,150 um2
+     - :doc:`signoff-08`

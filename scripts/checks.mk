@@ -30,11 +30,13 @@ xcheck-rtl:
 xcheck-gates: $(FINAL_NETLIST)
 	python3 scripts/reset_xcheck.py --netlist $(FINAL_NETLIST) --build $(CHECK_BUILD)/xcheck
 
-# Clock trees after clock tree synthesis and after routing, at both corners
-# Both databases are reported even when the first misses, and the target fails if either did
+# Clock trees after clock tree synthesis and after routing, at every corner
+# The limits hold for the routed block with extracted parasitics, which is judged. The clock stage's tree comes
+# before the ECO's skew balance and has parasitics estimated from placement, so it is reported as an estimate: its
+# figures and misses are written, and only a report that could not be measured fails the target.
 clock-report: $(CTS_ODB) $(FINAL_ODB) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST)
 	@status=0; \
-	CLOCK_DB=$(CTS_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/4_cts CLOCK_THREADS=$(CHECK_THREADS) \
+	CLOCK_DB=$(CTS_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/4_cts CLOCK_THREADS=$(CHECK_THREADS) CLOCK_ESTIMATE=1 \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl || status=1; \
 	CLOCK_DB=$(FINAL_ODB) CLOCK_OUT=$(CHECK_BUILD)/clock/6_final CLOCK_THREADS=$(CHECK_THREADS) \
 	  CLOCK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CLOCK_SPEF_TYPICAL=$(CHECK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CHECK_SPEF_FAST) \

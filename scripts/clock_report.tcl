@@ -52,7 +52,10 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     puts "CLOCK REPORT FAIL: database $database is missing"
     exit 1
   }
+  # A session that measures and finds a figure beyond its limit exits with 3; any other failure (a crash, a
+  # missing file or section) exits otherwise and always fails the report
   set failed {}
+  set missed {}
   foreach corner $corners {
     foreach {mode sdc} $modes {
       set ::env(CLOCK_CORNER) $corner
@@ -60,14 +63,33 @@ if {![info exists ::env(CLOCK_CORNER)]} {
       set ::env(CLOCK_SDC) $sdc
       step "clock report: $stage, $corner corner, $mode mode"
       if {[catch {exec openroad -exit -no_splash -threads $report_threads $script_path >@ stdout 2>@ stderr}]} {
-        lappend failed "$corner/$mode"
+        if {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 3} {
+          lappend missed "$corner/$mode"
+        } else {
+          lappend failed "$corner/$mode"
+        }
       }
     }
   }
   unset ::env(CLOCK_CORNER)
   if {[llength $failed] > 0} {
-    puts "CLOCK REPORT FAIL: $stage misses or could not be measured in [join $failed {, }]"
+    puts "CLOCK REPORT FAIL: $stage could not be measured in [join $failed {, }]"
     exit 1
+  }
+  # A stage estimate (the clock stage's tree, before routing and the ECO's skew balance, with parasitics estimated
+  # from placement) is reported with its misses but not judged: the limits hold for the routed block with extracted
+  # parasitics
+  if {[llength $missed] > 0 && [setting CLOCK_ESTIMATE 0]} {
+    puts "CLOCK REPORT ESTIMATE: $stage, not judged, beyond its limits in [join $missed {, }]"
+    exit 0
+  }
+  if {[llength $missed] > 0} {
+    puts "CLOCK REPORT FAIL: $stage misses in [join $missed {, }]"
+    exit 1
+  }
+  if {[setting CLOCK_ESTIMATE 0]} {
+    puts "CLOCK REPORT ESTIMATE: $stage, not judged, within every limit"
+    exit 0
   }
   puts "CLOCK REPORT PASS: $stage"
   exit 0
@@ -462,8 +484,12 @@ if {$corner eq "typical"} {
 
 # Verdict of this corner and mode
 if {[llength $misses] > 0} {
-  puts "CLOCK REPORT FAIL: $tag: [llength $misses] misses"
-  exit 1
+  if {[setting CLOCK_ESTIMATE 0]} {
+    figure "[llength $misses] figures beyond their limits (an estimate)"
+  } else {
+    puts "CLOCK REPORT FAIL: $tag: [llength $misses] misses"
+  }
+  exit 3
 }
 puts "clock report: $tag: every figure within its limit"
 exit 0

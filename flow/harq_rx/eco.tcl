@@ -530,22 +530,31 @@ sta::redirect_file_begin $build_dir/reports/eco_slew.rpt
 report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
 
+# Margins of the repair for the route of the whole die that follows it
+# The route of the whole die starts from no wire, so every path's routed wires change, not only those of the cells
+# that the repair changed. Between the first and second rounds' routed databases, the setup slack at SS of the 914
+# endpoints within 120 ps in both moved by -1.3 ps
+# at the median, -21.2 ps at the 5% quantile and -26.8 ps at the 1% quantile, and the worst, write_entry[43], by
+# -83.0 ps from +25.2 ps; hold slack at FF of 24,771 endpoints moved by -2.6 and -7.2 ps at those quantiles (run
+# eco-05). The repair therefore holds setup to a margin of 30 ps and hold to one of 8 ps, and reports its figures
+# against 0 ps.
+set eco_setup_margin 30
+set eco_hold_margin 8
+
 # Setup by threshold voltage first: a faster flavor of a cell has the same outline and pins, so its wires stay
 # Pins are not swapped, since a swap would leave the routed wires on the wrong pins.
-repair_timing -setup -sequence vt_swap -skip_pin_swap -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -repair_tns 100 -max_passes 10
 lassign [report_figures threshold] setup_vt hold_vt
 
-# Then sizing and buffering where setup still misses by a little
+# Then sizing and buffering where setup still misses its margin by a little
 # A larger miss is a matter for the RTL or the placement, since each changed cell reroutes its nets.
 set eco_setup_floor -60
-if {$setup_vt < 0 && $setup_vt > $eco_setup_floor} {
-  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
+if {$setup_vt < $eco_setup_margin && $setup_vt > $eco_setup_floor} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -repair_tns 100 -max_passes 10
   report_figures setup
 }
-# Hold with a small margin of the ECO's own, for the route of the round's changes: the first round's repair read
-# 0.0 ps and its routed layout -14.1 ps at FF (run eco-01), of which the split leaves and the whole die's new route
-# took most; the next round repairs against its own extraction
-set eco_hold_margin 3
+# Hold: the first round's repair read 0.0 ps with no margin and its routed layout -14.1 ps at FF (run eco-01), of
+# which the split leaves and the whole die's new route took most; the next round repairs against its own extraction
 repair_timing -hold -hold_margin $eco_hold_margin
 report_figures hold
 
@@ -561,6 +570,106 @@ foreach leaf $split_leaves {
 }
 close $channel
 step "eco: split [llength $split_leaves] clock leaves over $clock_pin_slew_max_ps ps of pin slew: [join $split_leaves {; }]"
+
+# Split each wide scan-enable leaf
+# The repair's buffers on the scan enable's nets see no wire on their new nets, so they take leaves as wide as the
+# routed net allows: on the second round's routed database wire11374 (BUFx16f) drove 40 SE pins of the first parity
+# row bank over 39 x 24 um from the box's west corner, and its routed net, 27.2 fF over 7.1 kOhm of wire, gave
+# 616 ps of slew at SS; with wire11376 and wire10839 it held 99 of the 319 slew misses in the shift mode (run
+# signoff-08). Each buffer-driven net whose loads are all SE pins and whose pins spread over more than se_span_um is
+# cut into groups of at most that span, as the clock leaves are; the buffer keeps one group and moves to the pin
+# nearest its centre, and a buffer of its master, fed by the same net, takes each other group.
+set se_span_um 20
+set se_min_pins 8
+proc split_scan_enable_leaves {span_um min_pins tag} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set all_se 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+        if {[[$iterm getMTerm] getName] ne "SE"} {
+          set all_se 0
+        }
+      }
+    }
+    if {!$all_se || $driver eq "" || [llength $sinks] < $min_pins || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] in {FIRM LOCKED}} {
+      continue
+    }
+    set points {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {max($span_x, $span_y) <= $span_um * $dbu} {
+      continue
+    }
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set parts [expr {max(2, int(ceil(max($span_x, $span_y) / double($span_um * $dbu))))}]
+    set groups [cluster_points $points $parts $axis]
+    set input_net [[$buffer findITerm A] getNet]
+    set name [$buffer getName]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set inst $buffer
+      } else {
+        set inst [odb::dbInst_create $block [$buffer getMaster] ${name}_se${tag}_$index]
+        set group_net [odb::dbNet_create $block [$net getName]_se${tag}_$index]
+        [$inst findITerm A] connect $input_net
+        [$inst findITerm Y] connect $group_net
+        foreach point $group {
+          set iterm [lindex $point 2]
+          $iterm disconnect
+          $iterm connect $group_net
+        }
+      }
+      set x 0
+      set y 0
+      foreach point $group {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set nearest [lindex [lsort -integer -index 0 [lmap point $group {
+        list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] [lindex $point 0] [lindex $point 1]
+      }]] 0]
+      $inst setLocation [expr {[lindex $nearest 1] - [[$inst getMaster] getWidth] / 2}] \
+        [expr {[lindex $nearest 2] - [[$inst getMaster] getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+    lappend split [format "%s %d %.0fx%.0f %d" [$net getName] [llength $sinks] [expr {$span_x / double($dbu)}] \
+      [expr {$span_y / double($dbu)}] [llength $groups]]
+  }
+  return $split
+}
+set se_leaves [split_scan_enable_leaves $se_span_um $se_min_pins $eco_round]
+set channel [open $build_dir/reports/eco_figures.txt a]
+foreach leaf $se_leaves {
+  puts $channel "scan_enable_split $leaf"
+}
+puts $channel "scan_enable_leaves_split [llength $se_leaves]"
+close $channel
+step "eco: split [llength $se_leaves] scan-enable leaves wider than $se_span_um um"
 
 # SLVT share within the specification's limit
 set share [slvt_share]
