@@ -118,7 +118,8 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        leaf after the tree. The skew limit is still missed, 119.8 ps at SS after the tree and 109.1 ps on the routed
        layout (run signoff-01), with the latest leaves in the north-east of the core. On the ECO's routed layout, with
        the ECO's skew balance and the 12 SRAM clock pins among the 15,847 sinks, skew is 74.5 ps at SS and 66.5 ps at
-       FF (run signoff-07 own checks); the clock stage's tree before that balance still reads 114.0 ps at SS.
+       FF (run signoff-07 own checks); the clock stage's tree before that balance still reads 114.0 ps at SS, and a second
+       ECO round's route read 70.8 ps of skew and 352.2 ps of insertion at SS (run signoff-08 own checks).
    * - R12
      - The requirements keep M1 to M7 for signals and M8 and M9 for power, but the plan put M5 straps over the macros,
        where the feedthrough also runs.

@@ -122,3 +122,29 @@ Figures
 
 Neither database is better on every figure, so the stage's default stays one round, and eco-04's database stays the
 one that ``runs/signoff.csv`` records.
+
+The margins' repair, by estimate
+--------------------------------
+
+The repair session of the stage with those margins and the scan-enable split ran once on the release run's routed
+database, as round 1 would run it, outside make in a scratch build folder (``flow/harq_rx/eco.tcl`` with
+``ECO_STEP=repair``, ``ECO_INPUT`` the route stage's ``5_route.odb``, four threads). Its figures:
+
+.. code-block:: text
+
+   round 1
+   before setup_ps -180.5 setup_failing 267 hold_ps -8.4 hold_failing 52 slew_pins 1238 capacitance_pins 0
+   clock_skew core_clk sinks_before_ps 236.6 337.7 sinks_after_ps 268.2 337.7 delay_buffers 4
+   design_rules setup_ps -122.3 setup_failing 213 hold_ps -19.2 hold_failing 168 slew_pins 225 capacitance_pins 0
+   threshold setup_ps -26.6 setup_failing 8 hold_ps -19.2 hold_failing 168 slew_pins 223 capacitance_pins 0
+   setup setup_ps 12.5 setup_failing 0 hold_ps -19.2 hold_failing 168 slew_pins 223 capacitance_pins 0
+   hold setup_ps 12.5 setup_failing 0 hold_ps 8.0 hold_failing 0 slew_pins 223 capacitance_pins 0
+   scan_enable_leaves_split 55
+   flavor_only_cells 262
+   added_cells 1185
+   nets_rerouted 2504
+   slvt_share 0.1887
+
+Against round 1 without margins (:doc:`eco-04`: setup -9.4 ps, 604 cells added, 1,271 nets), the sizing reached
++12.5 ps of its 30 ps, the hold repair inserted 845 buffers for 683 endpoints, and 55 scan-enable leaves of 39 to 72
+pins and 20 to 58 um were cut into two or three groups. It took 11.5 minutes at 4.8 GB. Its route was not run here.
