@@ -127,7 +127,7 @@ The margins' repair, by estimate
 --------------------------------
 
 The repair session of the stage with those margins and the scan-enable split ran once on the release run's routed
-database, as round 1 would run it, outside make in a scratch build folder (``flow/harq_rx/eco.tcl`` with
+database, as round 1 would run it, outside make in a scratch build folder (``flow/harq_rx/eco.tcl`` of commit 2aa7b9b with
 ``ECO_STEP=repair``, ``ECO_INPUT`` the route stage's ``5_route.odb``, four threads). Its figures:
 
 .. code-block:: text

@@ -76,7 +76,7 @@ The clock report failed on both databases:
   16.9 ps at SS. At TT, 0 of 18,664 register clock pins are over 60 ps of slew.
 - On the clock stage's database the figures are those of signoff-07 (skew 114.0 ps and insertion 359.5 ps at SS).
   Its slow-corner shift-mode session stopped on a Tcl error ("ambiguous command name"), because
-  ``scripts/clock_report.tcl`` was being edited while the report ran; the report counted that session as not
+  ``scripts/clock_report.tcl`` changed on disk while the report ran; the report counted that session as not
   measured, as it should. The next commit reports the clock stage's tree as an estimate, not judged.
 
 What the figures say

@@ -14,8 +14,8 @@ database in the project's build folder (`runs/eco-04.rst`, flow at commit 14e7e2
 (`runs/signoff-07.rst`, an incremental run, not a clean clone): **SIGNOFF OPEN**, 25 checks passed, and every
 failure is under a pending row. `routing`, `lvs`, `parasitics`, `clocks`, static IR drop, `equiv`, `gatesim`, `rtl`
 and the function checks pass. Of the project's own checks, all passed except the clock report on the clock stage's
-database; on the routed layout every clock limit is met, and the clock stage's tree is now reported as an estimate
-that is not judged (`scripts/checks.mk`). A second ECO round (`ECO_ROUNDS=2`, `runs/eco-05.rst`, judged in
+database; on eco-04's routed layout every clock limit is met. From commit 2aa7b9b on, the clock stage's tree is
+reported as an estimate that is not judged (`scripts/checks.mk`), which no sign-off run has used yet. A second ECO round (`ECO_ROUNDS=2`, `runs/eco-05.rst`, judged in
 `runs/signoff-08.rst`) was better on some figures and worse on others, so the default stays one round; the ECO's
 repair now works to margins of 30 ps for setup and 8 ps for hold and splits wide scan-enable leaves, and that stage
 has not yet been routed. Release 1.0 is the earlier third full pass (see
@@ -25,8 +25,8 @@ has not yet been routed. Release 1.0 is the earlier third full pass (see
 |---|---|---|
 | DRC | 21 markers beyond the stock ones, all on the grid's M8 strips (M8.S.5 16, M8.S.4 5; 26 in signoff-04 to signoff-06) | tool: sign-off's window GDS cuts a strip's thin piece from the piece that abuts it; the whole layout has none (`make m8-spacing`, `runs/drc-01.rst`) |
 | Setup and hold | setup -53.37 ps at SS on 51 endpoints, output setup -2.9 ps at `ft_out[125]`; hold -15.09 ps at FF on 78, -11.03 ps at TT, -3.57 ps at SS | the ECO's repair reads its own new nets as wires of no length (its estimate: -9.4 and +3.0 ps), and its route of the whole die moves every path (1% quantile -26.8 ps for setup between two rounds); a second round read -57.83 ps on 7 endpoints and hold -11.57 ps at FF on 35 (signoff-08); the repair's new margins (30 and 8 ps) have not been routed |
-| Slew | 475 pins over 320 ps at SS, 231 at TT, 240 at FF (worst 796.3 ps at the first parity row bank's SE pins) | three of the repair's wire buffers each drive 39 to 42 scan-enable pins through about 30 fF of routed wire; a second round read 319 pins (worst 616.4 ps) on leaves of the same shape (signoff-08); the stage now cuts scan-enable leaves wider than 20 um, not yet routed |
-| Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, now reported as an estimate (routed and balanced: 74.5 and 345.1 ps, within 80 and 350; the second round's route: 70.8 and 352.2 ps) | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
+| Slew | 475 pins over 320 ps at SS, 231 at TT, 240 at FF (worst 796.3 ps at the first parity row bank's SE pins) | three of the repair's wire buffers each drive 39 to 42 scan-enable pins, `wire10849` through 29.9 fF of routed wire (signoff-07); a second round read 319 pins (worst 616.4 ps) on leaves of the same shape (signoff-08); the stage now cuts scan-enable leaves wider than 20 um, not yet routed |
+| Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, now reported as an estimate; eco-04's routed and balanced tree reads 74.5 and 345.1 ps, within 80 and 350 (signoff-07), and the second round's route 70.8 and 352.2 ps, over the insertion limit (signoff-08) | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set |
 | Scan domains | shift-mode hold -15.09 ps at FF on 78 endpoints (none through the `ctrl_clk` segment's scan path) | kept until the shift mode's timing passes |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
@@ -47,7 +47,7 @@ with four buffers, and hold from -19.2 to +3.0 ps. The held route (`ECO_ROUTE=he
 DEF, holds every other net's wire as special wiring, routes the changed nets and the nets whose wires cross a changed
 cell, and splices their wiring back; on that database it routed 8,002 nets from 22,110 violations down to 17 after
 thirty iterations, which it did not clear, so the stage's default stays the route of the whole die.
-`ECO_ROUNDS=2` repairs a round's routed database once more; it has not yet run to its end.
+`ECO_ROUNDS=2` repairs a round's routed database once more (`runs/eco-05.rst`, below).
 
 The stage's route of the whole die then ran to its end on that repair (`runs/eco-03.rst`). With the unchanged
 nets' wires kept, it stopped on `DRT-1231` at the pin where eco-01's first route had stopped. With every wire removed
@@ -68,7 +68,7 @@ minutes for the route session, 42.0 GB peak). `signoff` judged that database in 
 passing. Setup came back to -53.37 ps at SS (eco-01: -40.65 ps) and hold to -15.09 ps at FF (eco-01: -14.13 ps), and
 output setup to -2.9 ps. On the routed layout `core_clk` now meets its limits at every corner: skew 74.5, 65.8 and
 66.5 ps at SS, TT and FF, and insertion 345.1 ps at SS. Slew misses rose to 475 pins at SS: the repair's wire buffers
-on the parity banks' scan-enable nets drive up to 42 pins each through about 30 fF of routed wire. This database is
+on the parity banks' scan-enable nets drive up to 42 pins each, one of them through 29.9 fF of routed wire. This database is
 now the best, and `runs/signoff.csv` holds its figures.
 
 A second round of the ECO then ran on that database (`runs/eco-05.rst`, `make eco ECO_ROUNDS=2 THREADS=14` at
@@ -78,15 +78,17 @@ checks passed. Setup misses fell from 51 endpoints to 7 (1.259 to 0.118 ns in al
 on a path that the repair did not touch and that read +25.2 ps before it; hold rose to -11.57 ps at FF and passes at
 TT and SS; slew misses fell to 319 pins at SS; `core_clk`'s insertion grew to 352.2 ps at SS, over its limit. Between
 the two rounds' routed databases, the setup slack of the 914 endpoints within 120 ps moved by -26.8 ps at the 1%
-quantile and by -83.0 ps at worst, with the same cells at the same places: the route of the whole die moves every
-path, while the repair works to 0 ps with its own new nets read as wires of no length. The stage's repair therefore
-now holds setup to a margin of 30 ps and hold to 8 ps, and cuts each scan-enable leaf wider than 20 um into groups
+quantile and by -83.0 ps at worst, and the worst path kept the same cells at the same places: the route of the whole
+die moves every path, while the repair works to 0 ps with its own new nets read as wires of no length. The stage's repair therefore
+now repairs setup toward a margin of 30 ps and hold to a margin of 8 ps, and cuts each scan-enable leaf wider than 20 um into groups
 (a trial of its repair session on the release database: setup +12.5 ps, hold +8.0 ps, 1,185 cells added, 55 leaves
 cut). Its route has not run. The default stays one round, and `runs/signoff.csv` keeps signoff-07's figures.
 
 `signoff`'s `drc` check is listed as a tool item: its 26 M8 markers come from the way it cuts the die into windows,
 and the same two rules of the flow's deck find none on the whole final layout (`runs/drc-01.rst`; the same 26 in
-signoff-05 and signoff-06, and 21 of them in signoff-07's sample, under signoff 1.6d). `make m8-spacing`, part of the project's own checks, stands in for those two rules;
+signoff-05 and signoff-06, and 21 of them in signoff-07's sample, under signoff 1.6d). signoff-08's sample of the
+second round's layout holds 26 at x 71.87 um, which `make m8-spacing` does not find on that layout either; their
+windows were not read. `make m8-spacing`, part of the project's own checks, stands in for those two rules;
 the other rules stay with `signoff`.
 
 ## Targets
@@ -98,12 +100,12 @@ folder with the flow at commit 14e7e28, unless the row names another run. The re
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-07 |
-| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (4.80 ns worst over 9,150 words, `FIGURE ingress_latency_cycles 5`) | `make latency`, signoff-07 own checks |
+| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-07's and signoff-08's own checks, function-01 |
 | Bench runs on RTL | all pass | 17 of 17 items in sign-off; `make bench` 16 of 17 (`refused_reopen` fails, listed) | signoff-07, function-06 |
-| Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-07 |
-| Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-07, function-08 |
+| Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-08 `coverage` (signoff-07: pass) |
+| Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-08 `mutants` (signoff-07: pass) |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | synth-03, signoff-07 `size` |
-| Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 109,989 routed (backend-04); 110,561 after the ECO | backend-04, signoff-07 |
+| Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 109,989 routed (backend-04); 110,897 after the second ECO round | backend-04, signoff-08 |
 | Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.13% after the ECO | backend-04, signoff-07 own checks |
 | Core outline at RTL freeze | 3:2, die 55,150 to 55,330 um2 | 283.01 x 187.92 um (die 287.33 x 192.24 um, 55,237 um2) | signoff-07 `goals` |
 | SLVT share | at most 28% | 18.84% after the ECO | signoff-07 own checks |
@@ -112,7 +114,7 @@ folder with the flow at commit 14e7e28, unless the row names another run. The re
 | DRC and LVS | clean | LVS clean; 21 DRC markers beyond the stock ones, all on the grid's M8 and made by sign-off's windows (tool row); M8.S.4 and M8.S.5 find none on the whole layout | signoff-07, drc-01 |
 | Setup and hold, routed and extracted, both modes | 0 ps | setup -53.37 ps SS on 51 endpoints, output setup -2.9 ps; hold -15.09 ps FF on 78 (open) | signoff-07 |
 | Slew | 320 ps | 475 pins over at SS, worst 796.3 ps (open) | signoff-07 `electrical` |
-| Scan chains | 16 within 10%, `ctrl_clk` as one segment with a lockup latch | 16 chains of 1,154 to 1,245 flops; chain 15 holds 326 `ctrl_clk` flops, the latch, then 829 `core_clk` flops | signoff-07 scan flush, signoff-03 floorplan check |
+| Scan chains | 16 within 10%, `ctrl_clk` as one segment with a lockup latch | 16 chains of 1,154 to 1,245 flops; chain 15 holds 326 `ctrl_clk` flops, the latch, then 829 `core_clk` flops | signoff-07 scan flush; `scripts/check_floorplan.py` on backend-04's placement (`floorplan_scan_segments`, 60 of 60 checks pass) |
 | Scan flush | every chain | 16 of 16 chains (18,651 flops, 1,373 shift cycles, 152 s) | signoff-07 own checks |
 | `core_clk` skew and insertion | 80 ps, 350 ps | 74.5 ps and 345.1 ps at SS, 65.8 and 278.9 ps at TT, 66.5 and 250.6 ps at FF, routed; the clock stage's tree before the ECO's balance reads 114.0 and 359.5 ps at SS, reported as an estimate | signoff-07 own checks |
 | `ctrl_clk` insertion against `core_clk` | within 30 ps | 4.1 ps at SS, 6.2 ps at TT, 9.5 ps at FF | signoff-07 own checks |
@@ -145,8 +147,7 @@ final stage and sign-off ran. After it only records, documents, `signoff/pending
 - Its verdict was SIGNOFF FAIL, with 21 checks passed; `routing` and `lvs` failed only on stale pending rows, which
   are removed, and `drc`, `slack`, `clocks` and `electrical` stay open. `signoff run --release` cannot pass while
   those items stay listed, so release 1.0 is not signed off.
-- At the release, the README's targets, the open items and `signoff/pending` were compared with that run's report.
-  Figures of later runs are marked with their run.
+- Figures of later runs are marked with their run.
 
 ## Hand-off views
 
