@@ -89,7 +89,10 @@ scan-enable leaves of the first parity row and column banks: ``wire11374`` (``BU
 39 x 24 um from the box's west corner, and its routed net, 27.2 fF over 7.1 kOhm of wire in 169 segments, gave
 616 ps at SS; ``wire11376`` and ``wire10839`` hold most of the rest of those 99 misses. The remaining misses are
 spread over long nets driven by small cells, most of them crossing the parity row from y 40 to 145 um or running
-from the feedthrough's second stage (y 25 to 52 um) to the output buffers at the north edge (y 190 um). The stage
+from the feedthrough's second stage (y 25 to 52 um) to the output buffers at the north edge (y 190 um). The plan puts
+the feedthrough's second stage beside ``ft_out`` in the north band, but the placement put its 272 flops in the
+south band (y 3.2 to 53.5 um, median 31.6 um, on round 1's database), beside the first stage, so each bit's last
+wire crosses the die inside the output budget; only a new placement moves them. The stage
 now splits each buffer-driven scan-enable net wider than 20 um into groups, as it splits the clock leaves.
 
 Figures

@@ -24,7 +24,7 @@ has not yet been routed. Release 1.0 is the earlier third full pass (see
 | Item | Figure (signoff-07) | Cause |
 |---|---|---|
 | DRC | 21 markers beyond the stock ones, all on the grid's M8 strips (M8.S.5 16, M8.S.4 5; 26 in signoff-04 to signoff-06) | tool: sign-off's window GDS cuts a strip's thin piece from the piece that abuts it; the whole layout has none (`make m8-spacing`, `runs/drc-01.rst`) |
-| Setup and hold | setup -53.37 ps at SS on 51 endpoints, output setup -2.9 ps at `ft_out[125]`; hold -15.09 ps at FF on 78, -11.03 ps at TT, -3.57 ps at SS | the ECO's repair reads its own new nets as wires of no length (its estimate: -9.4 and +3.0 ps), and its route of the whole die moves every path (1% quantile -26.8 ps for setup between two rounds); a second round read -57.83 ps on 7 endpoints and hold -11.57 ps at FF on 35 (signoff-08); the repair's new margins (30 and 8 ps) have not been routed |
+| Setup and hold | setup -53.37 ps at SS on 51 endpoints, output setup -2.9 ps at `ft_out[125]`; hold -15.09 ps at FF on 78, -11.03 ps at TT, -3.57 ps at SS | the ECO's repair reads its own new nets as wires of no length (its estimate: -9.4 and +3.0 ps), and its route of the whole die moves every path (1% quantile -26.8 ps for setup between two rounds); a second round read -57.83 ps on 7 endpoints and hold -11.57 ps at FF on 35 (signoff-08); the repair's new margins (30 and 8 ps) have not been routed; the output miss comes from the feedthrough's second stage, which the placement put in the south band (median y 31.6 um, eco-05) where the plan puts it beside `ft_out` |
 | Slew | 475 pins over 320 ps at SS, 231 at TT, 240 at FF (worst 796.3 ps at the first parity row bank's SE pins) | three of the repair's wire buffers each drive 39 to 42 scan-enable pins, `wire10849` through 29.9 fF of routed wire (signoff-07); a second round read 319 pins (worst 616.4 ps) on leaves of the same shape (signoff-08); the stage now cuts scan-enable leaves wider than 20 um, not yet routed |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, now reported as an estimate; eco-04's routed and balanced tree reads 74.5 and 345.1 ps, within 80 and 350 (signoff-07), and the second round's route 70.8 and 352.2 ps, over the insertion limit (signoff-08) | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set |
