@@ -119,7 +119,9 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        layout (run signoff-01), with the latest leaves in the north-east of the core. On the ECO's routed layout, with
        the ECO's skew balance and the 12 SRAM clock pins among the 15,847 sinks, skew is 74.5 ps at SS and 66.5 ps at
        FF (run signoff-07 own checks); the clock stage's tree before that balance still reads 114.0 ps at SS, and a second
-       ECO round's route read 70.8 ps of skew and 352.2 ps of insertion at SS (run signoff-08 own checks).
+       ECO round's route read 70.8 ps of skew and 352.2 ps of insertion at SS (run signoff-08 own checks). The release
+       run of release 1.1 reads 78.4 ps of skew and 340.6 ps of insertion at SS, 67.8 ps of skew at FF, on its routed
+       layout (run signoff-09 own checks).
    * - R12
      - The requirements keep M1 to M7 for signals and M8 and M9 for power, but the plan put M5 straps over the macros,
        where the feedthrough also runs.

@@ -546,3 +546,27 @@ are recorded in :doc:`freeze`.
      - 0 (routing), 26 (drc)
      - 16,150 um2
      - :doc:`signoff-08`
+   * - backend-05
+     - c84cafc to the routed database, 9531bb7 from the ECO
+     - fourth full pass, the release run of release 1.1, in a clean clone: stages to the routed database as in
+       backend-04 (the same router counts), then the ECO with margins of 30 and 8 ps and scan-enable leaves cut
+       (repair estimate +12.5 and +8.0 ps), a route of the whole die to 0 violations in ten iterations
+     - -69.3 ps (final stage)
+     - -617 ps
+     - -17.8 ps (FF)
+     - 0 at 0.25
+     - 0 (router)
+     - 16,187 um2
+     - :doc:`backend-05`
+   * - signoff-09
+     - 9531bb7 (clean clone)
+     - sign-off of backend-05, both modes, with the project's own checks: SIGNOFF OPEN, 24 passed (``lock`` not
+       applicable in a clone); every own check passes, the clock report with ``core_clk`` skew 78.4 ps and
+       insertion 340.6 ps at SS
+     - -69.28 ps
+     - -608 ps
+     - -17.81 ps (FF)
+     -
+     - 0 (routing), 21 (drc)
+     - 16,187 um2
+     - :doc:`signoff-09`
