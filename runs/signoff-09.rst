@@ -86,6 +86,21 @@ The clock stage's tree was reported as an estimate and not judged, as ``scripts/
 (``CLOCK REPORT ESTIMATE: 4_cts, not judged, beyond its limits in slow/func, typical/func, fast/func``: skew 114.0,
 100.2 and 94.6 ps, insertion 359.5 ps at SS, the figures of signoff-07).
 
+Per-lane rx_fclk tables
+-----------------------
+
+``make rx-tables THREADS=4`` ran on this database after sign-off, in the clone's build folder, and rewrote
+``doc/rx_fclk_arrival.rst`` from it (committed with this record):
+
+.. code-block:: text
+
+   SS: lane spreads 15.4, 16.1, 17.3, 11.3 ps; insertion 149.9 to 167.3 ps; across lanes 17.3 ps
+   FF: lane spreads 8.7, 9.1, 14.4, 7.1 ps; insertion 94.8 to 109.1 ps; across lanes 14.4 ps
+   RX TABLES PASS
+
+``make pictures THREADS=4`` drew the final database there: ``runs/harq_rx_route_rel11.png`` is a copy of
+``build/checks/pictures/harq_rx_final.png`` (the routed layout without the supply layers).
+
 What the figures say
 --------------------
 
