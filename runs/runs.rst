@@ -570,3 +570,14 @@ are recorded in :doc:`freeze`.
      - 0 (routing), 21 (drc)
      - 16,187 um2
      - :doc:`signoff-09`
+   * - place-02
+     - 9531bb7 with the change (worktree)
+     - trial: feedthrough stages set at their pins after global placement; worst ``ft_out`` slack at the clock stage
+       223 ps better than the release run's by a development probe; not routed
+     - -69.1 ps (placement), -6.0 ps (clock stage)
+     - -6.0 ps (clock stage)
+     - -0.0 ps (FF, clock stage)
+     -
+     -
+     - 16,355 um2 (clock stage)
+     - :doc:`place-02`

@@ -72,6 +72,92 @@ global_placement {*}$place_options -density $place_density -pad_left $place_padd
 step [format "place: global placement took %.1f minutes" [expr {([clock seconds] - $place_start) / 60.0}]]
 write_db $build_dir/3_global.odb
 
+# Feedthrough stages beside their own pins
+# Left to the placer, the second stage stands in the south band (median y 31.6 um, runs eco-05 and signoff-09), so
+# the last wire to ft_out crosses the die inside the output budget (output setup -20.06 ps, run signoff-09), where the
+# plan puts the stage beside ft_out. After global placement each stage is set in a block of rows at its pin edge, one
+# column of flops under each group of pins, with the inverter or buffer between a flop and its pin beside it; the
+# repair then buffers the crossing between the stages, which has a whole cycle, and legalization fixes the rows.
+proc place_feedthrough_stage {stage ports edge} {
+  global block
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match $ports $name] && [regexp {\[([0-9]+)\]} $name -> bit]} {
+      set box [$bterm getBBox]
+      lappend pins [list $bit [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  set pins [lsort -integer -index 1 $pins]
+  set row [lindex [$block getRows] 0]
+  set row_height [[$row getSite] getHeight]
+  set core [$block getCoreArea]
+  set by_bit {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_feedthrough\\.${stage}\\\[(\[0-9\]+)\\\]" [plain_name $inst] -> bit]} {
+      dict set by_bit $bit $inst
+    }
+  }
+  set flops {}
+  foreach pin $pins {
+    set bit [lindex $pin 0]
+    if {![dict exists $by_bit $bit]} {
+      error "place: no flop for ${stage} bit $bit"
+    }
+    set inst [dict get $by_bit $bit]
+    set width [[$inst getMaster] getWidth]
+    lappend flops $inst
+  }
+  # as many rows as keep each column of flops within the pins above or below it
+  set pitch 0
+  foreach left [lrange $pins 0 end-1] right [lrange $pins 1 end] {
+    set gap [expr {[lindex $right 1] - [lindex $left 1]}]
+    if {$gap > 0 && ($pitch == 0 || $gap < $pitch)} {
+      set pitch $gap
+    }
+  }
+  if {$pitch == 0} {
+    error "place: the $ports pins share one x"
+  }
+  set rows [expr {int(ceil($width / double($pitch)))}]
+  set index 0
+  foreach inst $flops pin $pins {
+    set level [expr {$index % $rows}]
+    set x [expr {[lindex $pins [expr {$index - $level}] 1] - $width / 2}]
+    if {$edge eq "north"} {
+      set y [expr {[$core yMax] - ($level + 2) * $row_height}]
+    } else {
+      set y [expr {[$core yMin] + ($level + 1) * $row_height}]
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    # the single-input cells between the flop and its pin go with it
+    set follower $inst
+    for {set step 0} {$step < 4} {incr step} {
+      set next "NULL"
+      foreach iterm [$follower getITerms] {
+        if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL"} {
+          foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {[$load isInputSignal] && $cell ne $follower &&
+                [llength [lsearch -all -inline [lmap i [$cell getITerms] {$i isInputSignal}] 1]] == 1} {
+              set next $cell
+            }
+          }
+        }
+      }
+      if {$next eq "NULL"} {
+        break
+      }
+      $next setLocation [expr {int($x)}] [expr {int($y)}]
+      set follower $next
+    }
+    incr index
+  }
+  step [format "place: %s set in %d rows along the %s edge" $stage $rows $edge]
+}
+place_feedthrough_stage ft_stage1 ft_in* south
+place_feedthrough_stage ft_stage2 ft_out* north
+
 # Buffer ports and long nets, repair setup, then legalize
 step "place: repair and legalization"
 estimate_parasitics -placement

@@ -19,7 +19,7 @@ figure and cause in `signoff/pending`:
 | Item | Figure (signoff-09) | Cause |
 |---|---|---|
 | DRC | 21 markers beyond the stock ones, all on the grid's M8 strips at x 71.87 um (M8.S.5 16, M8.S.4 5) | tool: sign-off's window GDS cuts a strip's thin piece from the piece that abuts it; the whole layout has none (`make m8-spacing`, `runs/drc-01.rst`) |
-| Setup and hold | setup -69.28 ps at SS on 22 endpoints (0.608 ns in all), output setup -20.06 ps at `ft_out[131]`; hold -17.81 ps at FF on 28, -5.13 ps at TT on 2, SS met | the ECO's repair reached +12.5 and +8.0 ps against its margins of 30 and 8 ps on estimated wires, and its route of the whole die then moved every path, which no later repair reads (`runs/backend-05.rst`); the output miss comes from the feedthrough's second stage, which the placement puts in the south band, not beside `ft_out` as the plan does |
+| Setup and hold | setup -69.28 ps at SS on 22 endpoints (0.608 ns in all), output setup -20.06 ps at `ft_out[131]`; hold -17.81 ps at FF on 28, -5.13 ps at TT on 2, SS met | the ECO's repair reached +12.5 and +8.0 ps against its margins of 30 and 8 ps on estimated wires, and its route of the whole die then moved every path, which no later repair reads (`runs/backend-05.rst`); the output miss comes from the feedthrough's second stage, which the release's placement puts in the south band, not beside `ft_out` as the plan does; placement now sets it there (`runs/place-02.rst`), not yet routed |
 | Slew and capacitance | 396 pins over 320 ps at SS, 135 at TT, 150 at FF (worst 530.0 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | no repair reads the routed wires; the cut scan-enable leaves took the worst from 796.3 ps (signoff-07) to 530.0 ps |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), a change of the frozen RTL not made |
@@ -96,6 +96,14 @@ signoff-05 and signoff-06, and 21 of them in signoff-07's sample, under signoff 
 second round's layout holds 26 at x 71.87 um, which `make m8-spacing` does not find on that layout either; their
 windows were not read. `make m8-spacing`, part of the project's own checks, stands in for those two rules;
 the other rules stay with `signoff`.
+
+### After release 1.1
+
+Placement now sets the feedthrough's two stages at their pins after global placement, each in a block of rows at its
+pin edge with the inverter between each flop and its pin beside it (`flow/harq_rx/place.tcl`, `runs/place-02.rst`).
+In a trial to the clock stage the worst `ft_out` path gained 223 ps against the release run's, with `core_clk` setup
+-6.0 ps at the clock stage (release run: -5.4 ps). No route, ECO or sign-off has run with it, so the figures below
+stay those of release 1.1, and a `make` of the current commit builds a different placement from the release's.
 
 ## Targets
 
