@@ -145,8 +145,9 @@ is corrected and `SLOTS` stays at 16 (`runs/synth-01.rst`).
 ## Release 1.1
 
 Release 1.1 is marked by the annotated tag `v1.1` on the commit that records its release run. The run's flow, RTL and
-constraints are those of commit 9531bb7; after it only records, documents, `signoff/pending`, `runs/signoff.csv`
-and the tables of `doc/rx_fclk_arrival.rst` changed.
+constraints are those of commit 9531bb7; between it and the tagged commit (a02a4f9) only records, documents,
+`signoff/pending`, `runs/signoff.csv` and the tables of `doc/rx_fclk_arrival.rst` changed. Placement changed after
+the tag ([After release 1.1](#after-release-11)).
 
 - The release run: a clean clone with an empty build folder and an empty `HOME`, in the environment that `.ci/run`
   sets, ran `make place THREADS=14` and `make route THREADS=14` at commit c84cafc, then, checked out at 9531bb7,
