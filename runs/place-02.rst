@@ -75,4 +75,5 @@ Not run
 
 Global route, detailed route, ECO and sign-off have not run with this change; the next full pass judges it.
 The script was tidied after the trial (a bound of four cells on the walk from a flop to its pin, a stop when the
-pins share one x, comments); the CI's placement of the commit that lands it reruns it.
+pins share one x, comments). A CI run of commit f5b037f, which lands it, on a clean clone with an empty ``HOME``
+(``.ci/run``, 16.0 min, pass) gave a placement byte-identical to the trial's.
