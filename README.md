@@ -28,7 +28,7 @@ figure and cause in `signoff/pending`:
 
 Neither the release run nor eco-04's database (`runs/signoff-07.rst`: setup -53.37 ps on 51 endpoints, hold
 -15.09 ps at FF on 78, 475 slew pins, output setup -2.9 ps) is better on every figure. `runs/signoff.csv` holds the
-release run's figures, since they are what the default stages of the flow now make.
+release run's figures, those of release 1.1's flow with the ECO's margins.
 
 ### After release 1.0
 
