@@ -9,13 +9,15 @@ CTS_INPUTS := $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/scan_reorder.tcl $(BLOCK_DIR)/
 ROUTE_INPUTS := $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/report.tcl
 ECO_INPUTS := $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_skew.tcl $(BLOCK_DIR)/eco_route.tcl $(BLOCK_DIR)/eco_splice.tcl \
   $(BLOCK_DIR)/eco_route_all.tcl $(BLOCK_DIR)/def_wires.tcl
+SWAP_INPUTS := $(BLOCK_DIR)/swap.tcl
 FINAL_INPUTS := $(BLOCK_DIR)/final.tcl constraints/shift.sdc
 
-.PHONY: cts route eco final views
+.PHONY: cts route eco swap final views
 
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
+swap: $(FLOW_BUILD)/5_swap.odb
 final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds
 views: $(VIEW_DIR)/views.done
 
@@ -34,7 +36,10 @@ $(FLOW_BUILD)/5_route.hash: $(FLOW_BUILD)/4_cts.hash FORCE
 $(FLOW_BUILD)/5_eco.hash: $(FLOW_BUILD)/5_route.hash FORCE
 	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(ECO_INPUTS) $(ECO_SETTINGS)
 
-$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_eco.hash FORCE
+$(FLOW_BUILD)/5_swap.hash: $(FLOW_BUILD)/5_eco.hash FORCE
+	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(SWAP_INPUTS)
+
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_swap.hash FORCE
 	@python3 $(FLOW_DIR)/input_hash.py $@ $< $(FINAL_INPUTS)
 
 # Stages
@@ -112,7 +117,12 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash | $(FLOW_BUILD)/5_route.odb
 	  input=$(FLOW_BUILD)/5_eco_$$round.odb; \
 	done
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash | $(FLOW_BUILD)/5_eco.odb
+# Threshold-voltage swaps on the routed database: every cell keeps its outline, pins and wires, so no route follows
+$(FLOW_BUILD)/5_swap.odb: $(FLOW_BUILD)/5_swap.hash | $(FLOW_BUILD)/5_eco.odb
+	@echo "flow: threshold-voltage ECO"
+	$(call BACKEND_STAGE,swap,5_swap)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash | $(FLOW_BUILD)/5_swap.odb
 	@echo "flow: final database"
 	$(call BACKEND_STAGE,final,6_final)
 

@@ -77,3 +77,12 @@ Global route, detailed route, ECO and sign-off have not run with this change; th
 The script was tidied after the trial (a bound of four cells on the walk from a flop to its pin, a stop when the
 pins share one x, comments). A CI run of commit f5b037f, which lands it, on a clean clone with an empty ``HOME``
 (``.ci/run``, 16.0 min, pass) gave a placement byte-identical to the trial's.
+
+Held back
+---------
+
+The change is taken out of ``flow/harq_rx/place.tcl`` again (the script stands in commit f5b037f) until a full pass
+can route it. A make of the flow with it rebuilds every stage from placement, about seven hours with the ECO's route
+of the whole die, while the threshold-voltage stage after the ECO (:doc:`swap-01`) works on the routed database of
+release 1.1 alone. With the placement script as at release 1.1, the stage hashes of the release run's build keep
+its placement, clock trees, route and ECO, and the new stage and sign-off run on them (:doc:`signoff-10`).

@@ -79,7 +79,7 @@ if {[info exists ::env(VIEW)]} {
 
 # Database, both corners and constraints
 step "final: reading the routed database"
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_swap.odb
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib [concat [kit_liberty $corner $vt_flavors] [macro_liberty]] {
