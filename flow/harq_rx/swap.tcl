@@ -48,9 +48,8 @@ if {[info exists ::env(EXTRACT_DB)]} {
 
 # Margins, in ps, against sign-off's figures. This session's timing of the release database, on the final stage's
 # extraction, gave sign-off's worst setup at SS (-69.28 ps), hold at TT (-5.13 ps) and at FF (-17.81 ps) to the
-# hundredth (run swap-01), so the margins only cover the pin capacitance of a new flavor and rounding. The output
-# ports' figure differs: sign-off read -20.06 ps at ft_out[131] where this session reads -8.68 ps, so outputs carry
-# a margin of their own.
+# hundredth (run swap-01), so the margins only cover the pin capacitance of a new flavor and rounding. Output ports
+# keep a margin of their own, from the runs in which their budgets were read before the extraction (below).
 set swap_setup_margin 3.0
 set swap_output_margin 15.0
 set swap_hold_margin 2.0
@@ -80,12 +79,16 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-set ::clock_tree_built 1
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
+# The extraction comes before the constraints: their port budgets are set from the clock arrivals at the port
+# registers when they are read (at_mean_arrival of the sign-off's SDC helper), so read before the extraction they
+# count clock wires of no length. Read that way, this session gave -8.68 ps at ft_out[131] where sign-off read
+# -20.06 ps (run swap-01), and missed hold at ten input ports that sign-off found (run signoff-10).
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Flavor of a master name, and the name of its twin in another flavor
