@@ -581,3 +581,36 @@ are recorded in :doc:`freeze`.
      -
      - 16,355 um2 (clock stage)
      - :doc:`place-02`
+   * - swap-01
+     - 5c69655 and earlier (development, outside the flow)
+     - trials of the threshold-voltage stage on release 1.1's final database: setup met by swaps alone, hold by
+       swaps of the launching registers and three clock leaves; no cell moves and no wire changes
+     - +9.72 ps (stage's timing)
+     -
+     - +0.09 ps (stage's timing)
+     -
+     -
+     - 16,187 um2
+     - :doc:`swap-01`
+   * - signoff-10a
+     - 5c69655 (release clone, stages to the ECO kept)
+     - swap stage with constraints read before the extraction, then final stage, views and sign-off: SIGNOFF
+       OPEN, 24 passed; setup met everywhere, hold missed at FF on ten input-port paths
+     - +9.72 ps
+     - 0
+     - -1.63 ps (FF)
+     -
+     - 0 (routing), 21 (drc)
+     - 16,187 um2
+     - :doc:`signoff-10`
+   * - signoff-10b
+     - 5b4e426, pending list of 03094a9 (release clone, stages to the ECO kept)
+     - swap stage with the extraction read first: SIGNOFF OPEN, 25 passed; ``slack`` passes in both modes at every
+       corner; open ``electrical`` (222 slew pins at SS) and ``drc`` (tool row); every own check passes
+     - +9.72 ps
+     - 0
+     - +0.09 ps (FF)
+     -
+     - 0 (routing), 21 (drc)
+     - 16,187 um2
+     - :doc:`signoff-10`

@@ -7,28 +7,29 @@ packet when its group has one hole, and otherwise asks the sender for it with a 
 once on 128-bit AXI4-Stream, as received (`tid` 0), as recovered or as a loss marker (`tid` 1). It is built flat in
 ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (`func` and `shift`).
 
-![harq_rx's final routed database, supply layers hidden (release run, runs/signoff-09.rst)](runs/harq_rx_route_rel11.png)
+![harq_rx's final routed database, supply layers hidden (release run, runs/signoff-09.rst; the threshold-voltage stage changes no shape)](runs/harq_rx_route_rel11.png)
 
-**Status: not signed off.** Release 1.1 (tag `v1.1`, see [Release 1.1](#release-11)) comes from a clean-clone
-`make signoff` of commit 9531bb7 (`runs/backend-05.rst`, `runs/signoff-09.rst`): **SIGNOFF OPEN**, 24 checks passed,
-and every failure is under a pending row. `routing`, `lvs`, `parasitics`, `clocks`, static IR drop, `equiv`,
-`gatesim`, `rtl` and the function checks pass, and every one of the project's own checks passes, the clock report
-with `core_clk` skew 78.4 ps and insertion 340.6 ps at SS on the routed layout. What stays open, each with its
-figure and cause in `signoff/pending`:
+**Status: not signed off.** The latest sign-off, signoff-10b (`runs/signoff-10.rst`), is `make signoff` of commit
+5b4e426 with the pending list of commit 03094a9, in the clean clone of release 1.1, whose stages through the ECO
+were kept by their input hashes; the new threshold-voltage stage (`make swap`, `runs/swap-01.rst`), the final stage,
+the views and `signoff` ran on them: **SIGNOFF OPEN**, 25 checks passed. `slack` now passes in both modes at every
+corner (setup +9.72 ps at SS, hold +0.09 ps at FF), and `routing`, `lvs`, `parasitics`, `clocks`, static IR drop,
+`equiv`, `gatesim`, `rtl` and the function checks pass. Every one of the project's own checks passes, the clock
+report with `core_clk` skew 78.4 ps and insertion 340.6 ps at SS on the routed layout, and the scan flush on all 16
+chains. What stays open, each with its figure and cause in `signoff/pending`:
 
-| Item | Figure (signoff-09) | Cause |
+| Item | Figure (signoff-10b) | Cause |
 |---|---|---|
 | DRC | 21 markers beyond the stock ones, all on the grid's M8 strips at x 71.87 um (M8.S.5 16, M8.S.4 5) | tool: sign-off's window GDS cuts a strip's thin piece from the piece that abuts it; the whole layout has none (`make m8-spacing`, `runs/drc-01.rst`) |
-| Setup and hold | setup -69.28 ps at SS on 22 endpoints (0.608 ns in all), output setup -20.06 ps at `ft_out[131]`; hold -17.81 ps at FF on 28, -5.13 ps at TT on 2, SS met | the ECO's repair reached +12.5 and +8.0 ps against its margins of 30 and 8 ps on estimated wires, and its route of the whole die then moved every path, which no later repair reads (`runs/backend-05.rst`); the output miss comes from the feedthrough's second stage, which the release's placement puts in the south band, not beside `ft_out` as the plan does; placement now sets it there (`runs/place-02.rst`), not yet routed |
-| Slew and capacitance | 396 pins over 320 ps at SS, 135 at TT, 150 at FF (worst 530.0 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | no repair reads the routed wires; the cut scan-enable leaves took the worst from 796.3 ps (signoff-07) to 530.0 ps |
+| Slew and capacitance | 222 pins over 320 ps at SS, 127 at TT, 142 at FF (worst 519.3 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | a flavor does not change a wire's delay: what stays lies on weak fanout drivers over 100 to 170 um, on four scan-enable nets that the ECO's cut skips because a few loads are not SE pins, and behind repeaters about 130 um apart; each needs buffers or larger cells and so a route (`runs/signoff-10.rst`) |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), a change of the frozen RTL not made |
-| Scan domains | shift-mode hold -17.81 ps at FF on 28 endpoints (none through the `ctrl_clk` segment's scan path in signoff-07's report) | kept until the shift mode's timing passes |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
-Neither the release run nor eco-04's database (`runs/signoff-07.rst`: setup -53.37 ps on 51 endpoints, hold
--15.09 ps at FF on 78, 475 slew pins, output setup -2.9 ps) is better on every figure. `runs/signoff.csv` holds the
-release run's figures, those of release 1.1's flow with the ECO's margins.
+signoff-10b judged release 1.1's placement, clock trees, route and ECO: the placement that sets the feedthrough's
+stages at their pins (`runs/place-02.rst`) is held back until a full pass can route it, so a `make` of the current
+commit builds release 1.1's layout. `runs/signoff.csv` holds signoff-10b's figures. Release 1.1 itself (tag `v1.1`,
+`runs/signoff-09.rst`) stays as it was: SIGNOFF OPEN with `slack` open as well.
 
 ### After release 1.0
 
@@ -99,44 +100,55 @@ the other rules stay with `signoff`.
 
 ### After release 1.1
 
-Placement now sets the feedthrough's two stages at their pins after global placement, each in a block of rows at its
-pin edge with the inverter between each flop and its pin beside it (`flow/harq_rx/place.tcl`, `runs/place-02.rst`).
-In a trial to the clock stage the worst `ft_out` path gained 223 ps against the release run's, with `core_clk` setup
--6.0 ps at the clock stage (release run: -5.4 ps). No route, ECO or sign-off has run with it, so the figures below
-stay those of release 1.1, and a `make` of the current commit builds a different placement from the release's.
+A trial set the feedthrough's two stages at their pins after global placement, each in a block of rows at its pin
+edge with the inverter between each flop and its pin beside it (`runs/place-02.rst`): the worst `ft_out` path gained
+223 ps at the clock stage against the release run's. No route has run with it, and it is held back (the script
+stands in commit f5b037f), so that the release run's stages stay valid by their hashes.
+
+A new stage after the ECO, `make swap` (`flow/harq_rx/swap.tcl`, `runs/swap-01.rst`), repairs the routed database
+with threshold-voltage swaps alone. The kit's L, R and SL flavors of a cell share its outline and pins, so no cell
+moves, no wire changes and the extraction stays exact; its timing of the release database matched sign-off's to the
+hundredth of a ps. It takes drivers of pins over the slew limit to SL, cells of failing setup paths to SL, cells and
+launching registers of failing hold paths slower, and where a hold path's cells are all R, the launching register's
+clock leaf buffer slower, each only where the other figures hold. On release 1.1's database it made 168 swaps in
+12.1 minutes at 5.1 GB: setup from -69.28 to +9.72 ps, hold from -17.81 to +0.09 ps, slew pins at SS from 396 to
+222, SLVT 18.96% (signoff-10b). The first run with it (signoff-10a) found ten input-port hold misses at FF (worst
+-1.63 ps) that the stage had not seen: it read the constraints, whose port budgets take the clock arrivals when read,
+before the extraction. It now reads the extraction first, and signoff-10b found none.
 
 ## Targets
 
-The figures come from the release run of release 1.1: signoff-09 (`runs/signoff-09.rst`), a clean-clone
-`make signoff` of commit 9531bb7 whose stages are recorded in `runs/backend-05.rst`, unless the row names another
-run. Earlier runs, among them eco-04's database judged in signoff-07, are in `runs/runs.rst`.
+The figures come from signoff-10b (`runs/signoff-10.rst`), `make signoff` of commit 5b4e426 in the clean clone of
+release 1.1, whose stages through the ECO are those of the release run (`runs/backend-05.rst`), unless the row names
+another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's database judged in signoff-07, are in
+`runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-09 |
-| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-09's own checks, function-01 |
-| Bench runs on RTL | all pass | 17 of 17 items in sign-off; `make bench` 16 of 17 (`refused_reopen` fails, listed) | signoff-09, function-06 |
-| Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-09 `coverage` |
-| Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-09 `mutants` |
-| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-09 `size` |
+| Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
+| Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
+| Bench runs on RTL | all pass | 17 of 17 items in sign-off; `make bench` 16 of 17 (`refused_reopen` fails, listed) | signoff-10b, function-06 |
+| Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-10b `coverage` |
+| Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-10b `mutants` |
+| Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
 | Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 111,142 after the ECO | backend-05 |
-| Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.25% after the ECO | signoff-09 own checks |
-| Core outline at RTL freeze | 3:2, die 55,150 to 55,330 um2 | 283.01 x 187.92 um (die 287.33 x 192.24 um, 55,237 um2) | signoff-09 `placement`, `goals` |
-| SLVT share | at most 28% | 18.87% after the ECO | signoff-09 own checks |
+| Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.25% after the ECO | signoff-10b own checks |
+| Core outline at RTL freeze | 3:2, die 55,150 to 55,330 um2 | 283.01 x 187.92 um (die 287.33 x 192.24 um, 55,237 um2) | signoff-10b `placement`, `goals` |
+| SLVT share | at most 28% | 18.96% after the threshold-voltage stage (18.87% after the ECO in signoff-09) | signoff-10b own checks |
 | Global route | no overflow at a reserve of at least 0.25 | 0 overflow at 0.25 on M2 to M7, in the route stage and in the ECO's route of the whole die | backend-05 |
-| Routing, signals on M1 to M7 | no violation | 0: the ECO's detailed route ended at 0 after ten iterations, and sign-off's check passes | backend-05, signoff-09 |
-| DRC and LVS | clean | LVS clean; 21 DRC markers beyond the stock ones, all on the grid's M8 and made by sign-off's windows (tool row); M8.S.4 and M8.S.5 find none on the whole layout | signoff-09, drc-01 |
-| Setup and hold, routed and extracted, both modes | 0 ps | setup -69.28 ps SS on 22 endpoints, output setup -20.06 ps; hold -17.81 ps FF on 28, -5.13 ps TT on 2 (open) | signoff-09 |
-| Slew | 320 ps | 396 pins over at SS, worst 530.0 ps (open) | signoff-09 `electrical` |
-| Scan chains | 16 within 10%, `ctrl_clk` as one segment with a lockup latch | 16 chains of 1,154 to 1,245 flops; chain 15 holds 326 `ctrl_clk` flops, the latch, then 829 `core_clk` flops | signoff-09 scan flush; `scripts/check_floorplan.py` on backend-04's placement (`floorplan_scan_segments`, 60 of 60 checks pass) |
-| Scan flush | every chain | 16 of 16 chains (18,651 flops, 1,373 shift cycles, 135 s) | signoff-09 own checks |
-| `core_clk` skew and insertion | 80 ps, 350 ps | 78.4 ps and 340.6 ps at SS, 69.3 and 278.1 ps at TT, 67.8 and 249.8 ps at FF, routed; the clock stage's tree before the ECO's balance reads 114.0 and 359.5 ps at SS, reported as an estimate | signoff-09 own checks |
-| `ctrl_clk` insertion against `core_clk` | within 30 ps | 2.9 ps at SS, 4.9 ps at TT, 8.3 ps at FF | signoff-09 own checks |
-| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 167.3, 17.3 (lane 2), 17.3 ps at SS, routed (`doc/rx_fclk_arrival.rst`) | signoff-09 own checks, `make rx-tables` |
-| Clock pin slew | 60 ps at TT | 53.4 ps worst; 0 of 18,652 register clock pins over 60 ps by sign-off's count, 0 of 18,664 by the clock report's | signoff-09 `clocks` and own checks |
-| Static IR drop at SS | at most 3% of 0.63 V per rail | 16.7 mV (2.65%) on the worse rail | signoff-09 `ir` |
-| Feedthrough | exactly two `core_clk` stages | 272 of 272 bits | signoff-09 own checks |
-| Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist | signoff-09 own checks |
+| Routing, signals on M1 to M7 | no violation | 0: the ECO's detailed route ended at 0 after ten iterations, and sign-off's check passes | backend-05, signoff-10b |
+| DRC and LVS | clean | LVS clean; 21 DRC markers beyond the stock ones, all on the grid's M8 and made by sign-off's windows (tool row); M8.S.4 and M8.S.5 find none on the whole layout | signoff-10b, drc-01 |
+| Setup and hold, routed and extracted, both modes | 0 ps | setup +9.72 ps at SS, output ports met; hold +4.05 ps at SS, +8.82 ps at TT, +0.09 ps at FF; shift mode setup +640.3 ps, hold +0.09 ps | signoff-10b `slack` |
+| Slew | 320 ps | 222 pins over at SS, worst 519.3 ps (open) | signoff-10b `electrical` |
+| Scan chains | 16 within 10%, `ctrl_clk` as one segment with a lockup latch | 16 chains of 1,154 to 1,245 flops; chain 15 holds 326 `ctrl_clk` flops, the latch, then 829 `core_clk` flops | signoff-10b scan flush; `scripts/check_floorplan.py` on backend-04's placement (`floorplan_scan_segments`, 60 of 60 checks pass) |
+| Scan flush | every chain | 16 of 16 chains (18,651 flops, 1,373 shift cycles, 135 s) | signoff-10b own checks |
+| `core_clk` skew and insertion | 80 ps, 350 ps | 78.4 ps and 340.6 ps at SS, 69.3 and 278.1 ps at TT, 67.8 and 249.8 ps at FF, routed; the clock stage's tree before the ECO's balance reads 114.0 and 359.5 ps at SS, reported as an estimate | signoff-10b own checks |
+| `ctrl_clk` insertion against `core_clk` | within 30 ps | 2.9 ps at SS, 4.9 ps at TT, 8.3 ps at FF | signoff-10b own checks |
+| `rx_fclk` insertion, lane spread, cross-lane spread | 200, 25, 60 ps | 167.3, 17.3 (lane 2), 17.3 ps at SS, routed (`doc/rx_fclk_arrival.rst`) | signoff-10b own checks, `make rx-tables` |
+| Clock pin slew | 60 ps at TT | 53.4 ps worst; 0 of 18,652 register clock pins over 60 ps by sign-off's count, 0 of 18,664 by the clock report's | signoff-10b `clocks` and own checks |
+| Static IR drop at SS | at most 3% of 0.63 V per rail | 16.7 mV (2.65%) on the worse rail | signoff-10b `ir` |
+| Feedthrough | exactly two `core_clk` stages | 272 of 272 bits | signoff-10b own checks |
+| Four-state reset simulation | no control output unknown | pass on the RTL and the routed netlist | signoff-10b own checks |
 
 Clock figures of the routed layout use its extracted parasitics. Figures that rest on the kit's typical-only SRAM views
 are estimates. The plan estimated about 50,000 cells; the first synthesis gave about twice that, so the planned size
@@ -146,8 +158,8 @@ is corrected and `SLOTS` stays at 16 (`runs/synth-01.rst`).
 
 Release 1.1 is marked by the annotated tag `v1.1` on the commit that records its release run. The run's flow, RTL and
 constraints are those of commit 9531bb7; between it and the tagged commit (a02a4f9) only records, documents,
-`signoff/pending`, `runs/signoff.csv` and the tables of `doc/rx_fclk_arrival.rst` changed. Placement changed after
-the tag ([After release 1.1](#after-release-11)).
+`signoff/pending`, `runs/signoff.csv` and the tables of `doc/rx_fclk_arrival.rst` changed. After the tag came the
+threshold-voltage stage ([After release 1.1](#after-release-11)).
 
 - The release run: a clean clone with an empty build folder and an empty `HOME`, in the environment that `.ci/run`
   sets, ran `make place THREADS=14` and `make route THREADS=14` at commit c84cafc, then, checked out at 9531bb7,
@@ -158,8 +170,8 @@ the tag ([After release 1.1](#after-release-11)).
 - Its verdict is **SIGNOFF OPEN**, 24 checks passed, with `drc` (a tool row), `slack` and `electrical` open under
   their pending rows; every one of the project's own checks passed. `signoff run --release` cannot pass while those
   items stay listed, so release 1.1 is not signed off.
-- Its report was compared with this README's figures, and the README now quotes it: the status table and the
-  targets come from signoff-09. The figures of signoff-07 that it replaced differ in setup, hold, slew, capacitance,
+- Its report was compared with this README's figures, and the README quoted it at the tag: the status table and
+  the targets came from signoff-09 until signoff-10b replaced them. The figures of signoff-07 that it replaced differ in setup, hold, slew, capacitance,
   clock skew and insertion, SLVT share, utilization, cell count and scan flush time.
 
 ## Release 1.0
@@ -219,7 +231,7 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make cts`, `make route`, `make eco`, `make final` | Clock trees, global and detailed routing, ECO, final database and GDS; the ECO routes the whole die again, a global route at the route stage's reserve and a detailed route from it (its route session took 154.7 minutes at 14 threads in `runs/eco-04.rst`, 42.0 GB peak), `ECO_ROUTE=held` tries the changed nets alone first (`runs/eco-02.rst`), `ECO_ROUNDS=2` repairs and routes once more, starting from the first round's database where that round's inputs are unchanged, and `ECO_TIMING=0` leaves its repair out |
+| `make cts`, `make route`, `make eco`, `make swap`, `make final` | Clock trees, global and detailed routing, ECO, threshold-voltage swaps on the routed database (no cell moves and no wire changes; `runs/swap-01.rst`), final database and GDS; the ECO routes the whole die again, a global route at the route stage's reserve and a detailed route from it (its route session took 154.7 minutes at 14 threads in `runs/eco-04.rst`, 42.0 GB peak), `ECO_ROUTE=held` tries the changed nets alone first (`runs/eco-02.rst`), `ECO_ROUNDS=2` repairs and routes once more, starting from the first round's database where that round's inputs are unchanged, and `ECO_TIMING=0` leaves its repair out |
 | `make views` | The hand-off views from the final database, each in an OpenROAD session of its own, then a load of each as the chip's flow would read it (`scripts/check_views.py`); fails when a view does not load |
 | `make rx-tables` | `rx_fclk` arrival at every capture flop, lane by lane at SS and FF from the final database and its SPEF views, into `build/checks/rx_fclk/` and `doc/rx_fclk_arrival.rst`; fails on a missed limit or a report line it cannot read |
 | `make pictures` | Pictures of the final routed layout, of its clock trees and of the global-routed placement's congestion, into `build/checks/pictures/` |
@@ -239,7 +251,7 @@ at the same count.
 | `tests/` | Top-level bench, reference model, generated cases, latency probe, four-state reset bench |
 | `model/` | Murphi models of the protocol and the decision pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Synthesis script and the Tcl flow library, with the block's setup, floorplan, pins, power grid, scan, placement, clock, route and ECO files |
+| `flow/` | Synthesis script and the Tcl flow library, with the block's setup, floorplan, pins, power grid, scan, placement, clock, route, ECO and threshold-voltage swap files |
 | `scripts/` | The project's own checks: floorplan, four-state reset, scan flush, clock report and `rx_fclk` tables, design figures, feedthrough, views' load, M8 spacing on the whole layout; the supply feed points |
 | `signoff/` | The specification's limits (locked), the sign-off configuration and the pending list |
 | `doc/` | Specification, interface, microarchitecture, protocol models, integration notes, design review |
