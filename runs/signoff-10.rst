@@ -122,3 +122,10 @@ nets:
      - 54
      - flops and gates driving long wires
      - upsizing or a buffer
+
+CI
+--
+
+A run of ``.ci/run`` on a clean clone of commit 87a09b1, with an empty ``HOME`` and ``CI=true``, passed in 15.4 min.
+Its placement (``build/harq_rx/3_place.odb``) is byte-identical to the release run's, so the placement script of
+release 1.1 is back in full.
