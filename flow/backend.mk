@@ -100,7 +100,7 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.hash | $(FLOW_BUILD)/5_route.odb
 	for round in $$(seq $$first $(ECO_ROUNDS)); do \
 	  echo "flow: ECO round $$round from $$input"; \
 	  rm -f $(FLOW_BUILD)/5_eco.odb; \
-	  export ECO_ROUND=$$round ECO_INPUT=$$input ECO_TIMING=$(ECO_TIMING); \
+	  export ECO_ROUND=$$round ECO_INPUT=$$input ECO_TIMING=$(ECO_TIMING) ECO_ROUTE=$(ECO_ROUTE); \
 	  ECO_STEP=repair $(call BACKEND_STAGE,eco,5_eco_repair_$$round) || exit 1; \
 	  if [ -f $(FLOW_BUILD)/5_eco_placed.odb ]; then \
 	    if [ "$(ECO_ROUTE)" = held ] && \

@@ -43,6 +43,14 @@ if {[info exists ::env(ECO_ROUND)]} {
   set eco_round $::env(ECO_ROUND)
 }
 set eco_input $build_dir/5_route.odb
+# The route that follows the repair: whole (the route session's own global route of the whole die) or held
+set eco_route whole
+if {[info exists ::env(ECO_ROUTE)]} {
+  set eco_route $::env(ECO_ROUTE)
+}
+if {$eco_route ni {whole held}} {
+  error "eco: ECO_ROUTE is '$eco_route', not whole or held"
+}
 if {[info exists ::env(ECO_INPUT)]} {
   set eco_input $::env(ECO_INPUT)
 }
@@ -522,7 +530,11 @@ close $channel
 # routed loads in the parity banks reached 675 ps of slew at SS (signoff-04). Slow slews on the slowest paths also
 # cost setup: on the release database the repair alone took the worst setup from -180.5 to -122.3 ps (a trial of
 # this stage's steps outside the flow).
-global_route -start_incremental
+# The incremental global route gives the held route its guides. The route of the whole die makes its own global
+# route, and with 8,073 changed nets this one was still in its maze route after 26 minutes (run eco-06).
+if {$eco_route eq "held"} {
+  global_route -start_incremental
+}
 unset_case_analysis [get_ports scan_en]
 # Wire length, slew and capacitance margins (run eco-06). The repair reads no estimate of wires (EST-0027), so it
 # sees its own new nets as wires of no length, and its default longest wire follows the platform's wire RC, not the
@@ -757,7 +769,9 @@ puts $channel "flavor_only_cells $flavor_only\nadded_cells $added\nnets_rerouted
 puts $channel [format "slvt_share %.4f" $share]
 close $channel
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+if {$eco_route eq "held"} {
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+}
 if {[dict size $touched] == 0} {
   # Nothing to route: flavors alone changed
   filler_placement $flavor_fill
@@ -774,10 +788,14 @@ if {[dict size $touched] == 0} {
     }
   }
   write_db $placed_db
-  write_def $placed_def
-  write_guides $placed_guides
   write_lines $changed_nets $names
   write_lines $changed_cells $changed_cell_names
-  step "eco: wrote $placed_db, its DEF and guides, and [llength $names] nets for the route session"
+  if {$eco_route eq "held"} {
+    write_def $placed_def
+    write_guides $placed_guides
+    step "eco: wrote $placed_db, its DEF and guides, and [llength $names] nets for the held route"
+  } else {
+    step "eco: wrote $placed_db and [llength $names] changed nets for the route of the whole die"
+  }
 }
 report_session repair
