@@ -173,6 +173,9 @@ set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set repair_timing 1
 if {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING) eq "0"} {
@@ -329,10 +332,6 @@ if {!$repair_timing} {
 # the removal followed the read).
 write_db $build_dir/5_eco_input.odb
 read_extraction $build_dir/5_eco_input.odb $build_dir/5_eco_input.spef
-# The constraints follow the extraction: their port budgets take the clock arrivals when read (run signoff-10)
-set ::clock_tree_built 1
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
 file delete $build_dir/5_eco_input.odb
 lassign [report_figures before] setup_before hold_before
 
@@ -536,16 +535,10 @@ if {$eco_route eq "held"} {
   global_route -start_incremental
 }
 unset_case_analysis [get_ports scan_en]
-# Wire length, slew and capacitance margins (run eco-06). The repair reads no estimate of wires (EST-0027), so it
-# sees its own new nets as wires of no length, and its default longest wire follows the platform's wire RC, not the
-# extraction: 222 pins stayed over 320 ps at SS after the release layout's threshold-voltage stage (run signoff-10).
-# On that layout's extraction, two-pin nets from BUFx12f repeaters 118 to 134 um long read 369 to 519 ps at SS,
-# about 0.028 ps/um^2, so 80 um keeps such a net near 180 ps; of the 50 nets of 30 um or more over 320 ps at SS, 40
-# were 100 um or longer. 2,277 nets are over 80 um by their pins' box, of about 111,000.
-# The slew margin repairs drivers that the extraction reads over 256 ps, since the route of the whole die that
-# follows moves every wire; the capacitance margin takes _109276_/Y (23.16 fF at FF, limit 23.04 fF).
-set eco_max_wire_um 80
-repair_design -max_wire_length $eco_max_wire_um -slew_margin 20 -cap_margin 10
+# A longest wire of 80 um with slew and capacitance margins (commit 070531a) took the routed slew misses from 426 to
+# 112 pins, and setup at SS from -69.3 to -236.6 ps, since its 3,055 repeaters on 2,409 nets, critical ones among
+# them, were timed as wires of no length until routed (run eco-06). It is held back.
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 report_figures design_rules
 sta::redirect_file_begin $build_dir/reports/eco_slew.rpt
@@ -613,21 +606,18 @@ proc split_scan_enable_leaves {span_um min_pins tag} {
     }
     set driver ""
     set sinks {}
-    set other_pins 0
+    set all_se 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } else {
         lappend sinks $iterm
         if {[[$iterm getMTerm] getName] ne "SE"} {
-          incr other_pins
+          set all_se 0
         }
       }
     }
-    # Nets whose loads are nearly all SE pins: the release layout's four worst scan-enable nets held one to three
-    # other loads among 41 to 56 (run signoff-10)
-    if {$other_pins > 0.1 * [llength $sinks] || $driver eq "" || [llength $sinks] < $min_pins
-        || [llength [$net getBTerms]] > 0} {
+    if {!$all_se || $driver eq "" || [llength $sinks] < $min_pins || [llength [$net getBTerms]] > 0} {
       continue
     }
     set buffer [$driver getInst]
