@@ -614,3 +614,15 @@ are recorded in :doc:`freeze`.
      - 0 (routing), 21 (drc)
      - 16,187 um2
      - :doc:`signoff-10`
+   * - eco-06
+     - 070531a and 6b348ad (release clone, stages to the route kept)
+     - ECO with a longest wire of 80 um, slew and capacitance margins, routed clean; the swap stage's first steps:
+       slew pins 112 (426 on release 1.1's ECO), setup at SS -236.62 ps on 418 endpoints; stopped in the swap stage,
+       held back
+     - -236.62 ps (swap stage's timing)
+     -
+     - -14.51 ps (swap stage's timing)
+     - 0
+     - 0 (routing)
+     -
+     - :doc:`eco-06`

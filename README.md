@@ -21,14 +21,18 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Item | Figure (signoff-10b) | Cause |
 |---|---|---|
 | DRC | 21 markers beyond the stock ones, all on the grid's M8 strips at x 71.87 um (M8.S.5 16, M8.S.4 5) | tool: sign-off's window GDS cuts a strip's thin piece from the piece that abuts it; the whole layout has none (`make m8-spacing`, `runs/drc-01.rst`) |
-| Slew and capacitance | 222 pins over 320 ps at SS, 127 at TT, 142 at FF (worst 519.3 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | a flavor does not change a wire's delay: what stays lies on weak fanout drivers over 100 to 170 um, on four scan-enable nets that the ECO's cut skips because a few loads are not SE pins, and behind repeaters about 130 um apart; each needs buffers or larger cells and so a route (`runs/signoff-10.rst`) |
+| Slew and capacitance | 222 pins over 320 ps at SS, 127 at TT, 142 at FF (worst 519.3 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | a flavor does not change a wire's delay: what stays lies on weak fanout drivers over 100 to 170 um, on four scan-enable nets that the ECO's cut skips because a few loads are not SE pins, and behind repeaters about 130 um apart; each needs buffers or larger cells and so a route (`runs/signoff-10.rst`); an ECO with a longest wire of 80 um took the routed misses from 426 to 112 pins in the swap stage's count but setup at SS to -236.6 ps, and is held back (`runs/eco-06.rst`) |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), a change of the frozen RTL not made |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO: the placement that sets the feedthrough's
-stages at their pins (`runs/place-02.rst`) is held back until a full pass can route it, so a `make` of the current
-commit builds release 1.1's layout. `runs/signoff.csv` holds signoff-10b's figures. Release 1.1 itself (tag `v1.1`,
+stages at their pins (`runs/place-02.rst`) is held back until a full pass can route it, and so is eco-06's repair
+(`runs/eco-06.rst`), so a `make` of the current commit builds release 1.1's placement, clock trees, route and ECO
+repair. Since commit 6b348ad the ECO's repair session leaves out an incremental global route that only the held
+route used; the route of the whole die makes its own global route (eco-06's two repair sessions, with and without
+it, wrote the same figures line for line; their databases were not compared). No ECO of release 1.1's repair has
+been routed and signed off at this commit. `runs/signoff.csv` holds signoff-10b's figures. Release 1.1 itself (tag `v1.1`,
 `runs/signoff-09.rst`) stays as it was: SIGNOFF OPEN with `slack` open as well.
 
 ### After release 1.0
@@ -115,6 +119,15 @@ clock leaf buffer slower, each only where the other figures hold. On release 1.1
 222, SLVT 18.96% (signoff-10b). The first run with it (signoff-10a) found ten input-port hold misses at FF (worst
 -1.63 ps) that the stage had not seen: it read the constraints, whose port budgets take the clock arrivals when read,
 before the extraction. It now reads the extraction first, and signoff-10b found none.
+
+The slew misses that stay need buffers and so a route. An ECO run from release 1.1's route (`runs/eco-06.rst`) gave
+the design-rule repair a longest wire of 80 um, with 20% slew and 10% capacitance margins, since two-pin nets from
+the placement's repeaters 118 to 134 um long read 369 to 519 ps at SS on the extraction: 3,055 repeaters on 2,409
+nets, 4,272 cells added in all, a route of the whole die clean in 165.8 minutes. The swap stage then counted 112 slew
+pins over the limit (426 on release 1.1's ECO) and 66 after its slew swaps (255), but setup at SS at -236.62 ps on
+418 endpoints (-69.28 ps on 23): the repair put repeaters on critical nets too and timed them as wires of no length.
+The run was stopped in the swap stage, and the change is held back; the next attempt is to buffer only the nets that
+the extraction reads over a margin, or to time the repair's new nets with estimated wires.
 
 ## Targets
 
