@@ -163,5 +163,10 @@ neither has run alone.
 
 The incremental global route of the repair session stays out of the route of the whole die (commit 6b348ad). It gave
 only the held route its guides; the route of the whole die makes its own global route from the repaired database.
-No run of release 1.1's repair with this change has been made, so no routed database of the flow at this commit has
-been built or signed off.
+A trial of the repair session at commit cd055b7 (release 1.1's repair with this change) on release 1.1's route, at
+fourteen threads outside make, wrote the figures of :doc:`backend-05` line for line (setup -180.5, -122.3, -26.6 and
++12.5 ps through its steps, hold +8.0 ps, 1,185 cells added, 55 scan-enable leaves cut, 2,504 nets to route) in 5.0
+minutes at 4.0 GB, where release 1.1's session took 10.7 minutes and 4.8 GB. A comparison of its repaired database
+with release 1.1's ECO database (``5_eco_1.odb``) found the same 118,488 cells, fill and decap left aside, with the
+same masters, places and orientations. Its route of the whole die was not run, so no routed database of the flow at
+this commit has been built or signed off.

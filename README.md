@@ -30,9 +30,11 @@ signoff-10b judged release 1.1's placement, clock trees, route and ECO: the plac
 stages at their pins (`runs/place-02.rst`) is held back until a full pass can route it, and so is eco-06's repair
 (`runs/eco-06.rst`), so a `make` of the current commit builds release 1.1's placement, clock trees, route and ECO
 repair. Since commit 6b348ad the ECO's repair session leaves out an incremental global route that only the held
-route used; the route of the whole die makes its own global route (eco-06's two repair sessions, with and without
-it, wrote the same figures line for line; their databases were not compared). No ECO of release 1.1's repair has
-been routed and signed off at this commit. `runs/signoff.csv` holds signoff-10b's figures. Release 1.1 itself (tag `v1.1`,
+route used; the route of the whole die makes its own global route. A trial of the repair session at commit cd055b7
+on release 1.1's route (fourteen threads, 5.0 minutes at 4.0 GB, against 10.7 minutes and 4.8 GB) wrote release
+1.1's repair figures line for line, and its repaired database holds the same 118,488 cells, fill left aside, with
+the same masters, places and orientations as release 1.1's ECO database (`runs/eco-06.rst`). Its route was not run,
+so no ECO database of this commit has been routed or signed off. `runs/signoff.csv` holds signoff-10b's figures. Release 1.1 itself (tag `v1.1`,
 `runs/signoff-09.rst`) stays as it was: SIGNOFF OPEN with `slack` open as well.
 
 ### After release 1.0
