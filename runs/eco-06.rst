@@ -170,3 +170,9 @@ minutes at 4.0 GB, where release 1.1's session took 10.7 minutes and 4.8 GB. A c
 with release 1.1's ECO database (``5_eco_1.odb``) found the same 118,488 cells, fill and decap left aside, with the
 same masters, places and orientations. Its route of the whole die was not run, so no routed database of the flow at
 this commit has been built or signed off.
+
+CI
+--
+
+A run of ``.ci/run`` on a clean clone of commit cd055b7, with an empty ``HOME`` and ``CI=true``, passed in 13.7
+minutes; its placement (``build/harq_rx/3_place.odb``) is byte-identical to the release run's.
