@@ -155,7 +155,11 @@ Result
 ------
 
 The longest wire repairs slew at its cause, the wire, but a repair that places repeaters on every long net must see
-their wires. The next attempt should buffer only the nets that the extraction reads over a slew margin, off the
+their wires. A second development probe read release 1.1's database after the swap stage (``5_swap.odb`` with the
+final stage's extraction, SS, functional constraints with ``scan_en`` free) for each net whose loads read over a
+slew and the setup slack at its driver: of the 50 nets over 320 ps, 40 have 100 ps of setup slack or more and 6 less
+than 50 ps; of the 576 nets over 256 ps, 488 have 100 ps or more and 50 less than 50 ps. A repair of only the nets
+over a margin would thus touch few critical paths, where eco-06 touched 2,409 nets. The next attempt should buffer only the nets that the extraction reads over a slew margin, off the
 critical paths where it can, or time the repair's new nets with estimated wires; it needs another route of the whole
 die. The change is held back, so ``make`` builds release 1.1's ECO again, whose sign-off is :doc:`signoff-10`. The
 constraints read after the extraction and the scan-enable split of nets with up to 10% other loads went with it;
