@@ -686,6 +686,21 @@ puts $channel "scan_enable_leaves_split [llength $se_leaves]"
 close $channel
 step "eco: split [llength $se_leaves] scan-enable leaves wider than $se_span_um um"
 
+# Repeaters on the nets whose routed wires are too long for their drivers, with the scan enable's case analysis
+# lifted as for repair_design
+source $flow_dir/harq_rx/eco_repeat.tcl
+set repeat_count 0
+unset_case_analysis [get_ports scan_en]
+set repeated [repeat_long_nets $repeat_slew_ps]
+set_case_analysis 0 [get_ports scan_en]
+write_lines $build_dir/reports/eco_repeat.txt \
+  [concat [list "# net driver pins worst_slew_ps driver_setup_slack_ps repeaters"] $repeated]
+set channel [open $build_dir/reports/eco_figures.txt a]
+puts $channel "repeated_nets [llength $repeated] repeaters $repeat_count"
+puts $channel "repeat_points_refused_full_bins $repeat_bins_full full_fences $repeat_fences_full"
+close $channel
+step "eco: $repeat_count repeaters on [llength $repeated] nets whose loads read over $repeat_slew_ps ps"
+
 # SLVT share within the specification's limit
 set share [slvt_share]
 step [format "eco: SLVT %.2f%% of cells (limit %.0f%%)" [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
@@ -714,6 +729,60 @@ foreach inst $split_buffers {
   $inst setPlacementStatus FIRM
 }
 check_placement
+
+# Second pass of repeaters, on the global route's estimate of the repaired placement
+# The route of the whole die routes this placement from a global route of its own at the same reserve. The held route
+# keeps the repair session's incremental global route, so it takes the first pass alone.
+set repeat_estimate_slew_ps 250
+set wires_removed 0
+set repeat_estimate_scale 0.6
+if {$eco_route eq "whole"} {
+  # The route of the whole die removes every signal wire, and so does this global route: with the routed wires in
+  # place it was still running after 20 minutes, where the route's own takes 4 (run eco-06)
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set wires_removed 1
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
+  set estimate_before [sta::max_slew_violation_count]
+  set cells_placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_placed [$inst getName] 1
+  }
+  set repeat_count_first $repeat_count
+  set repeated_estimate [repeat_estimated_nets $repeat_estimate_slew_ps $repeat_estimate_scale]
+  set_case_analysis 0 [get_ports scan_en]
+  set channel [open $build_dir/reports/eco_repeat.txt a]
+  puts $channel [join $repeated_estimate \n]
+  close $channel
+  set channel [open $build_dir/reports/eco_figures.txt a]
+  puts $channel "estimate_slew_pins $estimate_before estimate_repeated_nets [llength $repeated_estimate]\
+ estimate_repeaters [expr {$repeat_count - $repeat_count_first}]"
+  close $channel
+  step "eco: global route estimate: $estimate_before slew pins over; [expr {$repeat_count - $repeat_count_first}]\
+ repeaters on [llength $repeated_estimate] nets whose estimate reads over $repeat_estimate_slew_ps ps"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_placed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_fences
+  detailed_placement -max_displacement $place_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
 
 # Remove the wires of each net whose pins changed or moved, so that the router routes it afresh
 # A cell that changed flavor alone keeps its place and pins, and its nets keep their wires.
@@ -762,7 +831,7 @@ close $channel
 if {$eco_route eq "held"} {
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 }
-if {[dict size $touched] == 0} {
+if {[dict size $touched] == 0 && !$wires_removed} {
   # Nothing to route: flavors alone changed
   filler_placement $flavor_fill
   global_connect
