@@ -43,6 +43,10 @@ module decision
 
   localparam int DELAY = 12;
 
+  // A backward jump needs a run one longer than the numbers that one NACK names, so that the late answer to one
+  // request never restarts the window.
+  localparam int JUMP_RUN = 18;
+
   // counter bits
   localparam int COUNT_MEDIA = 0;
   localparam int COUNT_FEC = 1;
@@ -145,8 +149,12 @@ module decision
   logic [15:0] candidate;
   logic [15:0] candidate_gap;
   logic confirm;
+  logic [4:0] run_length;
+  logic [15:0] candidate_head_gap;
+  logic run_complete;
   logic [15:0] candidate_sweep_gap;
   logic jump_refused;
+  logic jump_commit;
   logic jump_valid;
   logic [15:0] jump_seq;
   logic [15:0] jump_gap;
@@ -424,17 +432,25 @@ module decision
   assign confirm = candidate_valid && ((candidate_gap <= 16'd64) || (candidate_gap >= 16'hffc0));
   assign jump_passed = window_head - jump_seq;
 
+  // Commit a forward candidate at its first confirmation, and a backward one only at the end of a run of confirmed
+  // far packets, because late retransmissions of numbers behind the window come back as backward candidates
+  assign candidate_head_gap = candidate - window_head;
+  assign run_complete = !candidate_head_gap[15] || (run_length == 5'(JUMP_RUN - 1));
+
   // Refuse a jump that would push a number that the sweep has not written out of the window, and make the confirming
   // packet the candidate instead. A backward jump lies more than a window below the sweep pointer, so it is refused
-  // whenever a number is still unwritten. The table takes the refusal with the packet's end, so both copies stay equal.
+  // whenever a number is still unwritten. The table takes every confirmation that does not commit, refused or short
+  // of its run, with the packet's end, so both copies stay equal.
   assign candidate_sweep_gap = candidate - window_sweep;
   assign jump_refused = (window_sweep != window_head)
                         && ((candidate_gap[15] ? candidate_sweep_gap : sweep_gap) >= 16'd1024);
+  assign jump_commit = confirm && run_complete && !jump_refused;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate <= '0;
+      run_length <= '0;
       jump_valid <= 1'b0;
       jump_seq <= '0;
     end else begin
@@ -450,13 +466,19 @@ module decision
           && (decision_word.start.kind == PACKET_FAR)) begin
         if (leaving_word.err) begin
           candidate_valid <= 1'b0;
-        end else if (confirm && !jump_refused) begin
+        end else if (jump_commit) begin
           candidate_valid <= 1'b0;
           jump_valid <= 1'b1;
           jump_seq <= candidate_gap[15] ? candidate : decision_word.seq;
         end else begin
           candidate_valid <= 1'b1;
           candidate <= decision_word.seq;
+          // lengthen the run, which stays complete when its jump is refused
+          if (!confirm) begin
+            run_length <= 5'd1;
+          end else if (!run_complete) begin
+            run_length <= run_length + 5'd1;
+          end
         end
       end
     end
@@ -487,7 +509,7 @@ module decision
       packet_done_valid <= leaving_valid && leaving_word.last && decision_word.done_report;
       packet_done_good <= !leaving_word.err;
       packet_done_refused <= leaving_valid && leaving_word.last && decision_word.done_report
-                             && (decision_word.start.kind == PACKET_FAR) && confirm && jump_refused;
+                             && (decision_word.start.kind == PACKET_FAR) && confirm && !jump_commit;
       count_event <= count_next;
       count_event[COUNT_ERROR] <= leaving_valid && end_error;
     end

@@ -546,8 +546,8 @@ module seq_table
         end
       end
 
-      // End of a packet that was far from the head. Its delivered bit carries the decision's refusal of its jump,
-      // which leaves the confirming packet as the candidate.
+      // End of a packet that was far from the head. Its delivered bit carries the decision's refusal of its jump, or
+      // a backward run that is not yet complete, which leaves the confirming packet as the candidate.
       if (read_valid && (read_op.op == OP_FAR_END)) begin
         if (!read_op.good) begin
           candidate_valid <= 1'b0;

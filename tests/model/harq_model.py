@@ -10,6 +10,7 @@ CORE_PERIOD_NS = 1.17647
 TICK_NS = 64 * CORE_PERIOD_NS
 WINDOW = 1024
 AHEAD_LIMIT = 64
+JUMP_RUN = 18
 MAX_SLOT_WORDS = 127
 SLOTS = 16
 MAX_MEMBERS = 20
@@ -235,6 +236,7 @@ class Receiver:
         self.entries = {}
         self.groups = {}
         self.candidate = None
+        self.run = 0
         self.confirming = None
         self.matrix = None
         self.row_seen = None
@@ -264,6 +266,7 @@ class Receiver:
         self.entries = {}
         self.groups = {}
         self.candidate = None
+        self.run = 0
         self.confirming = None
         self.matrix = None
         self.row_seen = None
@@ -491,6 +494,18 @@ class Receiver:
                 return False
             entry.state = "arriving" if entry.state == "missing" else "arriving_stored"
         else:
+            # A backward candidate commits only at the end of a run of far packets, each within 64 of the one before.
+            # The whole run is dropped, and the last one commits the jump at its end.
+            if self.candidate is not None and ((self.candidate - self.head) & 0xFFFF) >= 0x8000 and \
+                    (((seq - self.candidate) & 0xFFFF) <= AHEAD_LIMIT or
+                     ((self.candidate - seq) & 0xFFFF) <= AHEAD_LIMIT):
+                if self.run < JUMP_RUN - 1:
+                    self.candidate = seq
+                    self.run += 1
+                else:
+                    self.confirming = seq
+                self.count(OUT_OF_WINDOW)
+                return False
             if self.candidate is not None and ((seq - self.candidate) & 0xFFFF) <= AHEAD_LIMIT:
                 self.confirming = seq
                 self.entries[seq] = Entry(state="arriving")
@@ -498,6 +513,7 @@ class Receiver:
                 self.count(MEDIA_PACKETS)
                 return True
             self.candidate = seq
+            self.run = 1
             self.count(OUT_OF_WINDOW)
             return False
         self.of(seq).accepted += 1
@@ -507,6 +523,14 @@ class Receiver:
     def media_end(self, time, media, words, good, accepted):
         seq = media.seq
         if not accepted:
+            if seq == self.confirming:
+                self.confirming = None
+                if not good:
+                    self.candidate = None
+                elif self.jump_refused(time, seq):
+                    self.candidate = seq
+                else:
+                    self.restart(time, seq)
             if seq == self.candidate and not good:
                 self.candidate = None
             return
@@ -692,19 +716,22 @@ class Receiver:
         target = self.candidate if ((confirm - self.candidate) & 0xFFFF) >= 0x8000 else confirm
         return ((target - pointer) & 0xFFFF) >= WINDOW
 
+    def restart(self, time, confirm):
+        """A backward jump: every unresolved entry of the old window is declared lost, and the window starts again
+        above the higher of the run's last two packets, with no entries behind the new head"""
+        for number, old in list(self.entries.items()):
+            if old.state in ("missing", "stored"):
+                self.declare_lost(time, number)
+        self.entries = {}
+        self.groups = {}
+        top = self.candidate if ((confirm - self.candidate) & 0xFFFF) >= 0x8000 else confirm
+        self.head = (top + 1) & 0xFFFF
+        self.candidate = None
+        self.sweep = None
+
     def commit_jump(self, time, confirm):
-        """Forward: the head moves past the confirming packet. Backward: the window restarts there"""
-        forward = 65 <= ((self.candidate - self.head) & 0xFFFF) <= 32767
+        """A forward jump: the head moves past the confirming packet"""
         entry = self.entries.pop(confirm)
-        if not forward:
-            for number, old in list(self.entries.items()):
-                if old.state in ("missing", "stored"):
-                    self.declare_lost(time, number)
-            self.entries = {}
-            self.groups = {}
-            self.started = False
-            self.entries[confirm] = entry
-            return False
         new_head = (confirm + 1) & 0xFFFF
         number = self.head
         while number != confirm:

@@ -1850,8 +1850,8 @@ def unsent(scenario, numbers):
 
 def backward_refusal(scenario, first):
     """A forward jump of 1,100, then a backward candidate and its confirming packet while the sweep still writes the
-    new window. The backward jump is refused, its confirming packet becomes the candidate, and a later packet beside
-    it restarts the window once the sweep is done."""
+    new window. The pair is too short a run to restart the window, and the stream that goes on beside it restarts the
+    window once the sweep is done."""
     confirm = (first + 1100) & 0xFFFF
     unsent(scenario, [(first + index) & 0xFFFF for index in range(1099)])
     scenario.send(scenario.new_media(confirm - 1, 6), 20)
@@ -1863,12 +1863,13 @@ def backward_refusal(scenario, first):
     scenario.allow([back, back + 1], model.MAY_RECEIVE | model.MAY_REQUEST)
     scenario.relaxed.update([back, (back + 1) & 0xFFFF])
 
-    # Once every number of the new window is resolved, a packet beside the refused pair restarts the window. A
-    # retransmission that ends between them discards the candidate, and the next pair restarts it instead.
+    # Once every number of the new window is resolved, the packets beside the pair complete the run and restart the
+    # window. A retransmission that ends between them discards the run, and the next packets restart it instead.
     scenario.op(model.OP_QUIET, 0, 8000)
     scenario.stream(back + 2, 40, 6, gap=20)
-    scenario.allow([back + 2, back + 3], model.MAY_RECEIVE | model.MAY_REQUEST)
-    scenario.relaxed.update([(back + 2) & 0xFFFF, (back + 3) & 0xFFFF])
+    run = [(back + 2 + index) & 0xFFFF for index in range(model.JUMP_RUN)]
+    scenario.allow(run, model.MAY_RECEIVE | model.MAY_REQUEST)
+    scenario.relaxed.update(run)
     scenario.op(model.OP_QUIET, 0, 20000)
     return (back + 42) & 0xFFFF
 
