@@ -930,35 +930,46 @@ after the declaration while ``m_axis_tready`` is high.
 Jumps and outages
 ~~~~~~~~~~~~~~~~~
 
-A media packet that is far from the head is dropped, counted in ``out_of_window`` and held as the jump candidate. It
-replaces an earlier candidate. The candidate is discarded if it ends in error. When the next media packet that ends well
-lies within 64 of the candidate, before or after it, the jump is committed, and otherwise the candidate is discarded
-and that packet is handled as usual. A confirming packet may thus arrive reordered ahead of the candidate.
+A media packet that is far from the head is dropped and counted in ``out_of_window``, and at its end it acts on the
+jump candidate. If it ends in error, it discards the candidate. If it ends well and lies within 64 of the
+candidate, before or after it, it *confirms* the candidate, so a confirming packet may arrive reordered ahead of the
+candidate. If it ends well and confirms nothing, it becomes the candidate in place of an earlier one. Any other media
+packet that ends well discards the candidate and is handled as usual.
 
-When a forward jump (the candidate 65 to 32,767 ahead of the head) is committed, the head moves to the higher of the
-candidate's and the confirming packet's numbers, plus one. Numbers from the old head up to the new head that lie within 1,024 behind the new head, the
-candidate among them, become missing with their first deadlines and are requested as usual. Numbers that the jump skips
-further back never enter the table, and unresolved entries that leave the window are declared lost. Both are reported by
-loss markers of up to 2047 numbers each. While the block writes the new entries, packets for them are decided as if the
-entries were already missing.
+A forward candidate (65 to 32,767 ahead of the head) is committed as a jump when the next far media packet that ends
+well confirms it. A backward candidate (more than 1,024 behind the head) is committed only when it starts a run of 18
+far media packets that end well in a row, each confirming the one before, with no other media packet ending well
+between them. The 18th packet commits the jump, and each earlier packet of the run becomes the candidate in its turn. A
+late retransmission of a number that the head has passed is a backward candidate too, and one NACK names at most 17
+numbers, so late copies that answer one request never restart the window. They are dropped and counted in
+``out_of_window`` like any far packet.
+
+A committed jump moves the head to the higher of the numbers of the candidate and of the packet that commits the jump,
+plus one. After a forward jump, numbers from the old head up to the new head that lie within 1,024 behind the new head,
+the candidate and the committing packet among them, become missing with their first deadlines and are requested as
+usual. Numbers that the jump skips further back never enter the table, and unresolved entries that leave the window are
+declared lost. Both are reported by loss markers of up to 2047 numbers each. While the block writes the new entries,
+packets for them are decided as if the entries were already missing.
 
 The head can move on while the entries of a jump are still being written. Every number that it passes is then added to
 the numbers still to be written, and all of them are written and requested as usual. A packet accepted ahead of the
 head is refused when, as its last word is decided, its good end would move the head so far that a number not yet
 written leaves the window. The head stays where it is, and the packet
 ends with ``err`` on its last beat, is counted in ``error_packets`` and is otherwise handled as a packet ahead of the
-head that ends in error. A confirming packet whose jump would do the same becomes the jump candidate instead. Because a
-packet moves the head by at most 65, a refusal needs more than 959 numbers waiting to be written, which only a jump of
-nearly a window or more leaves.
+head that ends in error. A confirming packet whose jump would do the same becomes the jump candidate instead.
+Because a packet moves the head by at most 65, a refusal needs more than 959 numbers waiting to be written, which only a
+jump of nearly a window or more leaves. A backward jump pushes every number out of the window, so it is refused while
+any number is waiting to be written. Its run then stays complete, and the next far media packet that ends well and
+confirms the new candidate commits the jump once the entries are written.
 
 A jump can leave behind the window a packet that has been decided and has not yet ended. If that packet was accepted
 ahead of the old head, its number is one of those that the jump declares lost, so the packet ends with ``err`` on its
 last beat and is counted in ``error_packets``. A packet accepted inside the window, which an ordinary head advance can
 also leave behind, is resolved by its own end. A good end delivers it, and any other end declares it lost.
 
-A backward candidate (more than 1,024 behind the head) commits the same way, as a restart of the stream. Every
-unresolved entry of the old window is declared lost, and the window starts again at the confirming packet as after a
-reset. No number behind the new head is requested.
+A backward jump is a restart of the stream. Every unresolved entry of the old window is declared lost, and the window
+starts again at the new head as it does at the first head after a reset (see `Sequence window`_). No number behind the
+new head is requested or declared lost, so the packets of the run are neither delivered nor reported.
 
 Egress stalls
 ~~~~~~~~~~~~~

@@ -302,9 +302,13 @@ Jumps and the background sweep
 Jump candidate
    A far packet is dropped at its decision and carries only its number to its end. A good end makes it the jump
    candidate, and an end in error discards the candidate. The next far packet that ends well and lies within 64 of the
-   candidate on either side commits the jump, and any other good end discards the candidate. The head then moves to the
-   higher of the two numbers plus one. The candidate's and the confirming packet's entries are written fresh, so both
-   are requested.
+   candidate on either side confirms it, and any other good end discards the candidate. A forward candidate commits at
+   its first confirmation. A backward candidate commits only at the end of a run of 18 far packets, each confirming the
+   one before, and each packet of the run that does not commit becomes the candidate. The decision alone counts the run
+   (a 5-bit register) and judges the candidate's side against ``window_head`` at the confirming packet's last word. The
+   table learns its verdict in the same way as a refusal (see Refused advance below). The head then moves to the higher
+   of the two numbers plus one. After a forward jump the candidate's and the confirming packet's entries are written
+   fresh, so both are requested. A backward jump writes no entry behind the new head.
 
 Loss marker of a jump
    On a jump of more than a window, one loss marker with a first sequence number and a count covers the numbers that
@@ -327,8 +331,11 @@ Refused advance
    is taken at the last word, a packet can be refused whose end would have found the sweep far enough. The decision also
    refuses the jump of a far confirming packet when a number of the pending range is still unwritten and the jump's
    number lies 1,024 or more after ``window_sweep``, which every backward jump does. The confirming packet then becomes
-   the candidate. The refusal reaches the table with the packet's end, in the ``delivered`` bit of its entry in the
-   controller's packet queue and of its ``seq_op_t``, so the table's candidate and the decision's copy stay equal.
+   the candidate, and a backward run keeps its full length, so the first confirming packet after the sweep commits the
+   jump. Every confirmation that the decision does not commit, refused or short of its run, reaches the table with the
+   packet's end, in the ``delivered`` bit of its entry in the controller's packet queue and of its ``seq_op_t``. The
+   table commits a confirmed candidate only when that bit is low, so the table's candidate and the decision's copy stay
+   equal.
 
 Packets left behind
    A packet that falls behind the window between its decision and its end ends with ``err`` if it was decided ahead of
