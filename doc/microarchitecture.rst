@@ -222,7 +222,9 @@ Head passes a number
 
 Decision inside the window
    The decision reads the entry through the forwarding path and, when it accepts the packet, writes the entry
-   arriving in the same read-modify-write.
+   arriving in the same read-modify-write. A packet whose number matches an accepted packet that was decided ahead of
+   the head and whose end the table has not yet applied is dropped as a duplicate, because the head can pass that
+   number before the entry is written.
 
 Decision ahead of the head
    The decision writes no entry. It compares the packet's number with every accepted media packet that it has decided

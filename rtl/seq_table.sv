@@ -689,16 +689,17 @@ module seq_table
     flush_behind = capture_op.flush_head - entry_seq;
     case (capture_op.op)
       // A packet ahead of the head is only listed in flight, because its entry may still hold an open number
-      // inside the window. Inside the window, a free, missing or stored entry takes the packet.
+      // inside the window. A listed number is a duplicate wherever it lies, since the head can pass it before its
+      // end is applied. Inside the window, a free, missing or stored entry takes the packet.
       OP_DECIDE: begin
         if (capture_op.position.distant) begin
           modify_result.outcome = OUTCOME_FAR;
         end else if (capture_op.conflict) begin
           modify_result.outcome = OUTCOME_OUTSIDE;
+        end else if (capture_op.in_flight) begin
+          modify_result.outcome = OUTCOME_DUPLICATE;
         end else if (capture_op.position.ahead) begin
-          if (capture_op.in_flight) begin
-            modify_result.outcome = OUTCOME_DUPLICATE;
-          end else if (capture_op.flight_full) begin
+          if (capture_op.flight_full) begin
             modify_result.outcome = OUTCOME_OUTSIDE;
           end else begin
             modify_result.outcome = OUTCOME_DONE;
@@ -801,13 +802,15 @@ module seq_table
           write_needed = 1'b1;
         end
       end
-      // An entry that a decision ahead of the head has already written keeps its state.
+      // An entry that a decision or an end has already written keeps its state. A number listed in flight is
+      // written arriving, so that neither a second copy nor a recovery takes it while its packet is on its way.
       OP_SWEEP: begin
         if (!match) begin
           modify_result.outcome = OUTCOME_DONE;
           modify_result.lost = unresolved;
           modify_result.lost_seq = entry_seq;
           updated = fresh(capture_op.seq[15:10], wait_deadline[0]);
+          updated.arriving = capture_op.in_flight;
           write_needed = 1'b1;
         end
       end
