@@ -535,7 +535,7 @@ module seq_table
         if (!started) begin
           started <= 1'b1;
           head <= read_op.seq + 16'd1;
-          floor_seq <= read_op.seq + 16'd1;
+          floor_seq <= read_op.seq;
           floor_active <= 1'b1;
           sweep_pointer <= read_op.seq + 16'd1;
         end else if (read_position.ahead) begin
@@ -743,7 +743,7 @@ module seq_table
           end else begin
             updated = '0;
           end
-          if (!capture_op.good && capture_op.position.before_floor) begin
+          if (!capture_op.good && capture_op.position.before_floor && !current.stored) begin
             updated = '0;
           end
         end else if (capture_op.position.behind && !(capture_op.good && capture_op.delivered)
@@ -780,7 +780,8 @@ module seq_table
       end
       // The expired entry must still be past its deadline; a named one may also be waiting for its first request.
       OP_NACK: begin
-        if (waiting && capture_op.position.in_window && !capture_op.position.before_floor && !limit_reached
+        if (waiting && capture_op.position.in_window && (!capture_op.position.before_floor || current.stored)
+            && !limit_reached
             && (current_expired || (capture_op.named && (current.retry == 4'd0)))) begin
           modify_result.outcome = OUTCOME_DONE;
           modify_held_valid = (current.retry != 4'd0);
@@ -792,7 +793,8 @@ module seq_table
         end
       end
       OP_LOSE: begin
-        if (waiting && capture_op.position.in_window && !capture_op.position.before_floor && limit_reached
+        if (waiting && capture_op.position.in_window && (!capture_op.position.before_floor || current.stored)
+            && limit_reached
             && current_expired) begin
           modify_result.outcome = OUTCOME_DONE;
           modify_result.lost = 1'b1;
@@ -927,14 +929,17 @@ module seq_table
       logic [2:0] entry_class [2];
       logic [15:0] behind_by;
       logic placed;
+      logic before_floor;
       entry[0] = (last_valid && forward_last[lane]) ? last_entry : lane_classify_data[lane];
       entry[1] = write_entry;
       behind_by = head - lane_classify_seq[lane];
-      placed = started && (behind_by >= 16'd1) && (behind_by <= 16'd1024)
-               && !(floor_active && ((lane_classify_seq[lane] - floor_seq) >= 16'h8000));
+      placed = started && (behind_by >= 16'd1) && (behind_by <= 16'd1024);
+      // behind the first head, only a stored entry is requested
+      before_floor = floor_active && ((lane_classify_seq[lane] - floor_seq) >= 16'h8000);
       for (int source = 0; source < 2; source++) begin
         logic usable;
-        usable = placed && entry[source].valid && (entry[source].tag == lane_classify_seq[lane][15:10])
+        usable = placed && (!before_floor || entry[source].stored) && entry[source].valid
+                 && (entry[source].tag == lane_classify_seq[lane][15:10])
                  && missing(entry[source].valid, entry[source].received, entry[source].recovered, entry[source].lost)
                  && !entry[source].arriving;
         entry_class[source][0] = usable && (entry[source].retry < cfg.retry_limit)
