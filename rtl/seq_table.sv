@@ -191,6 +191,7 @@ module seq_table
   logic [21:0] timing_request;
   logic [21:0] timing_deadline;
   logic [21:0] timing_now;
+  logic [21:0] timing_waited;
 
   // write and last-written registers for forwarding
   logic write_valid;
@@ -859,9 +860,19 @@ module seq_table
     timing_now <= now;
 
     // round trip of a packet requested once, and the interval that an expired request waited
+    // A deadline from the wait table can lie a tick before its request, because the table adds the interval to a
+    // time up to 16 cycles old, so a negative wait counts as 0.
     rtt_sample <= ((timing_now - timing_request) > 22'hfffff) ? 20'hfffff : 20'(timing_now - timing_request);
-    held_interval <= 20'(timing_deadline - timing_request);
+    if (timing_waited[21]) begin
+      held_interval <= '0;
+    end else if (timing_waited > 22'hfffff) begin
+      held_interval <= 20'hfffff;
+    end else begin
+      held_interval <= 20'(timing_waited);
+    end
   end
+
+  assign timing_waited = timing_deadline - timing_request;
 
   // Start a scanner pass over the window, oldest row first
   assign scan_start = !scan_active && started && !init_busy && (rows_to_buffer == 9'd0) && (buffer_rows == 3'd0);
