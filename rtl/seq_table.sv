@@ -191,6 +191,7 @@ module seq_table
   logic [21:0] timing_request;
   logic [21:0] timing_deadline;
   logic [21:0] timing_now;
+  logic [21:0] timing_waited;
 
   // write and last-written registers for forwarding
   logic write_valid;
@@ -535,7 +536,7 @@ module seq_table
         if (!started) begin
           started <= 1'b1;
           head <= read_op.seq + 16'd1;
-          floor_seq <= read_op.seq + 16'd1;
+          floor_seq <= read_op.seq;
           floor_active <= 1'b1;
           sweep_pointer <= read_op.seq + 16'd1;
         end else if (read_position.ahead) begin
@@ -689,16 +690,17 @@ module seq_table
     flush_behind = capture_op.flush_head - entry_seq;
     case (capture_op.op)
       // A packet ahead of the head is only listed in flight, because its entry may still hold an open number
-      // inside the window. Inside the window, a free, missing or stored entry takes the packet.
+      // inside the window. A listed number is a duplicate wherever it lies, since the head can pass it before its
+      // end is applied. Inside the window, a free, missing or stored entry takes the packet.
       OP_DECIDE: begin
         if (capture_op.position.distant) begin
           modify_result.outcome = OUTCOME_FAR;
         end else if (capture_op.conflict) begin
           modify_result.outcome = OUTCOME_OUTSIDE;
+        end else if (capture_op.in_flight) begin
+          modify_result.outcome = OUTCOME_DUPLICATE;
         end else if (capture_op.position.ahead) begin
-          if (capture_op.in_flight) begin
-            modify_result.outcome = OUTCOME_DUPLICATE;
-          end else if (capture_op.flight_full) begin
+          if (capture_op.flight_full) begin
             modify_result.outcome = OUTCOME_OUTSIDE;
           end else begin
             modify_result.outcome = OUTCOME_DONE;
@@ -742,7 +744,7 @@ module seq_table
           end else begin
             updated = '0;
           end
-          if (!capture_op.good && capture_op.position.before_floor) begin
+          if (!capture_op.good && capture_op.position.before_floor && !current.stored) begin
             updated = '0;
           end
         end else if (capture_op.position.behind && !(capture_op.good && capture_op.delivered)
@@ -779,7 +781,8 @@ module seq_table
       end
       // The expired entry must still be past its deadline; a named one may also be waiting for its first request.
       OP_NACK: begin
-        if (waiting && capture_op.position.in_window && !capture_op.position.before_floor && !limit_reached
+        if (waiting && capture_op.position.in_window && (!capture_op.position.before_floor || current.stored)
+            && !limit_reached
             && (current_expired || (capture_op.named && (current.retry == 4'd0)))) begin
           modify_result.outcome = OUTCOME_DONE;
           modify_held_valid = (current.retry != 4'd0);
@@ -791,7 +794,8 @@ module seq_table
         end
       end
       OP_LOSE: begin
-        if (waiting && capture_op.position.in_window && !capture_op.position.before_floor && limit_reached
+        if (waiting && capture_op.position.in_window && (!capture_op.position.before_floor || current.stored)
+            && limit_reached
             && current_expired) begin
           modify_result.outcome = OUTCOME_DONE;
           modify_result.lost = 1'b1;
@@ -801,13 +805,15 @@ module seq_table
           write_needed = 1'b1;
         end
       end
-      // An entry that a decision ahead of the head has already written keeps its state.
+      // An entry that a decision or an end has already written keeps its state. A number listed in flight is
+      // written arriving, so that neither a second copy nor a recovery takes it while its packet is on its way.
       OP_SWEEP: begin
         if (!match) begin
           modify_result.outcome = OUTCOME_DONE;
           modify_result.lost = unresolved;
           modify_result.lost_seq = entry_seq;
           updated = fresh(capture_op.seq[15:10], wait_deadline[0]);
+          updated.arriving = capture_op.in_flight;
           write_needed = 1'b1;
         end
       end
@@ -854,9 +860,19 @@ module seq_table
     timing_now <= now;
 
     // round trip of a packet requested once, and the interval that an expired request waited
+    // A deadline from the wait table can lie a tick before its request, because the table adds the interval to a
+    // time up to 16 cycles old, so a negative wait counts as 0.
     rtt_sample <= ((timing_now - timing_request) > 22'hfffff) ? 20'hfffff : 20'(timing_now - timing_request);
-    held_interval <= 20'(timing_deadline - timing_request);
+    if (timing_waited[21]) begin
+      held_interval <= '0;
+    end else if (timing_waited > 22'hfffff) begin
+      held_interval <= 20'hfffff;
+    end else begin
+      held_interval <= 20'(timing_waited);
+    end
   end
+
+  assign timing_waited = timing_deadline - timing_request;
 
   // Start a scanner pass over the window, oldest row first
   assign scan_start = !scan_active && started && !init_busy && (rows_to_buffer == 9'd0) && (buffer_rows == 3'd0);
@@ -924,14 +940,17 @@ module seq_table
       logic [2:0] entry_class [2];
       logic [15:0] behind_by;
       logic placed;
+      logic before_floor;
       entry[0] = (last_valid && forward_last[lane]) ? last_entry : lane_classify_data[lane];
       entry[1] = write_entry;
       behind_by = head - lane_classify_seq[lane];
-      placed = started && (behind_by >= 16'd1) && (behind_by <= 16'd1024)
-               && !(floor_active && ((lane_classify_seq[lane] - floor_seq) >= 16'h8000));
+      placed = started && (behind_by >= 16'd1) && (behind_by <= 16'd1024);
+      // behind the first head, only a stored entry is requested
+      before_floor = floor_active && ((lane_classify_seq[lane] - floor_seq) >= 16'h8000);
       for (int source = 0; source < 2; source++) begin
         logic usable;
-        usable = placed && entry[source].valid && (entry[source].tag == lane_classify_seq[lane][15:10])
+        usable = placed && (!before_floor || entry[source].stored) && entry[source].valid
+                 && (entry[source].tag == lane_classify_seq[lane][15:10])
                  && missing(entry[source].valid, entry[source].received, entry[source].recovered, entry[source].lost)
                  && !entry[source].arriving;
         entry_class[source][0] = usable && (entry[source].retry < cfg.retry_limit)
