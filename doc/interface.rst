@@ -923,9 +923,10 @@ A sequence number is declared lost, and counted in ``lost``, in these cases:
 A number whose packet is on its way is not declared lost before that packet ends, with one exception. A packet that was
 accepted ahead of the head and that a jump leaves behind the window is declared lost with the jump's other numbers (see
 `Jumps and outages`_). Each lost number is reported once on
-``tid`` 1 by a loss marker. Numbers declared lost back to back are normally reported by one marker of up to 2047
-numbers, but a run can be split over several markers, and your checks must allow that. A marker leaves at most 16 ticks
-after the declaration while ``m_axis_tready`` is high.
+``tid`` 1 by a loss marker. Numbers declared lost back to back are reported together in markers of up to 2047 numbers,
+and a run that takes the scanner more than 4 ticks to declare is split over several markers. A run can be split in other
+places too, and your checks must allow that. A marker leaves at most 16 ticks after the declaration while
+``m_axis_tready`` is high.
 
 Jumps and outages
 ~~~~~~~~~~~~~~~~~

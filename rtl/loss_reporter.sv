@@ -21,6 +21,11 @@ module loss_reporter
 
   localparam int DEPTH = 8;
   localparam logic [2:0] HOLD_CYCLES = 3'd7;
+  // Send a run once its first number has waited 256 cycles (4 ticks), about 42 declarations at the scanner's rate of
+  // one every 6 cycles. The two markers ahead of it and its own can each wait behind a recovered packet of 128 beats,
+  // about 171 cycles at three beats in four free cycles, so a marker leaves within about 3 x 171 + 256 = 769 cycles
+  // (12 ticks) of its first declaration, inside the 16 ticks allowed.
+  localparam int AGE_BITS = 9;
 
   // declarations waiting for the coalescer
   loss_marker_t queue [DEPTH];
@@ -39,9 +44,13 @@ module loss_reporter
   logic run_valid;
   loss_marker_t run;
   logic [2:0] run_idle;
+  logic [AGE_BITS-1:0] run_age;
+  logic run_aged;
   // first number after the run, and the count that it can still take, kept so that no sum is on the pop path
   logic [15:0] run_end;
   logic [11:0] run_room;
+  logic fits;
+  logic sendable;
   logic extend;
   logic flush;
 
@@ -94,10 +103,13 @@ module loss_reporter
     head <= pop ? head_advance : head_stay;
   end
 
-  // Extend the run with the next declaration, or send the run as a marker
-  assign extend = run_valid && (queue_count != 4'd0) && (head.seq == run_end) && (12'(head.count) <= run_room);
-  assign flush = run_valid && !extend && (!marker_valid || marker_ready)
-                 && ((queue_count != 4'd0) || (run_idle == HOLD_CYCLES));
+  // Send the run as a marker once it is old enough or the next declaration does not follow it, else extend it
+  assign fits = (queue_count != 4'd0) && (head.seq == run_end) && (12'(head.count) <= run_room);
+  assign sendable = !marker_valid || marker_ready;
+  assign run_aged = run_age[AGE_BITS-1];
+  assign flush = run_valid && sendable
+                 && (run_aged || (!fits && ((queue_count != 4'd0) || (run_idle == HOLD_CYCLES))));
+  assign extend = run_valid && fits && !flush;
   assign pop = (queue_count != 4'd0) && (extend || !run_valid || flush);
 
   always_ff @(posedge clk) begin
@@ -107,6 +119,7 @@ module loss_reporter
       run_end <= '0;
       run_room <= 12'd2047;
       run_idle <= '0;
+      run_age <= '0;
       marker_valid <= 1'b0;
       marker <= '0;
     end else begin
@@ -131,6 +144,11 @@ module loss_reporter
         end
       end else if (run_valid && (run_idle != HOLD_CYCLES)) begin
         run_idle <= run_idle + 3'd1;
+      end
+      if (pop && !extend) begin
+        run_age <= '0;
+      end else if (!run_aged) begin
+        run_age <= run_age + AGE_BITS'(1);
       end
     end
   end
