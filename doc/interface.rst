@@ -691,9 +691,10 @@ Register transfers
 
 The slave serves one transfer at a time. It raises ``awready`` and ``wready`` together, in the cycle in which it takes
 both the address and the data, and it takes a write only when both are valid. When a write and a read are both presented
-in the same cycle, the write is served first and the read after its response, so a read of the register just written
-returns the new value. With ``bready`` and ``rready`` held high, every transfer completes within 8 ``ctrl_clk`` cycles
-of its valid signals.
+in the same cycle to an idle slave, the write is served first and the read after its response, so a read of the register
+just written returns the new value. After a write response a waiting read is served before the next write, and after a
+read response a waiting write before the next read. With ``bready`` and ``rready`` held high, every transfer completes
+within 8 ``ctrl_clk`` cycles of its valid signals.
 
 A written configuration value reaches the core through a synchronous crossing and takes effect at a packet boundary. A
 packet whose first word reaches the pins 32 or more ``core_clk`` cycles after the write response is processed with the
@@ -1019,7 +1020,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - AXI4-Lite write and read in the same cycle, to any addresses
-     - The write is served first. A read of the same register returns the written value.
+     - An idle slave serves the write first, and a read of the same register returns the written value. A slave that
+       is answering a write serves the read next (see `Register transfers`_).
    * - Counter clear command and an increment of that counter in one ``core_clk`` cycle
      - The clear wins. The counter reads 0 and that event is not counted. Later events count.
    * - Estimator restart and an RTT sample or loss window in one cycle

@@ -72,6 +72,12 @@ module axil_slave
   logic read_mapped;
   logic write_mapped;
   logic [3:0] byte_offset_unused;
+  logic write_waiting;
+  logic read_waiting;
+  logic write_done;
+  logic read_done;
+  logic take_write;
+  logic take_read;
 
   // Merge a write into a register under its byte strobes
   function automatic logic [31:0] merge(input logic [31:0] current, input logic [31:0] data,
@@ -83,7 +89,18 @@ module axil_slave
     return merged;
   endfunction
 
-  // Serve one transfer at a time, a write before a read
+  // Choose the next transfer
+  // After a write response a waiting read goes first, so a master that keeps writing cannot starve it. An idle slave
+  // takes a write first, so a read presented with it returns the written value.
+  assign write_waiting = core_rst_n && s_axil_awvalid && s_axil_wvalid;
+  assign read_waiting = core_rst_n && s_axil_arvalid;
+  assign write_done = (state == WRITE_RESPOND) && s_axil_bvalid && s_axil_bready;
+  assign read_done = (state == READ_RESPOND) && s_axil_rvalid && s_axil_rready;
+  assign take_read = ((state == IDLE) && read_waiting && !write_waiting) || (write_done && read_waiting)
+                     || (read_done && read_waiting && !write_waiting);
+  assign take_write = ((state == IDLE) || read_done || write_done) && write_waiting && !take_read;
+
+  // Serve one transfer at a time
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -94,16 +111,6 @@ module axil_slave
       s_axil_rvalid <= 1'b0;
     end else begin
       case (state)
-        IDLE: begin
-          if (core_rst_n && s_axil_awvalid && s_axil_wvalid) begin
-            s_axil_awready <= 1'b1;
-            s_axil_wready <= 1'b1;
-            state <= WRITE_TAKE;
-          end else if (core_rst_n && s_axil_arvalid) begin
-            s_axil_arready <= 1'b1;
-            state <= READ_TAKE;
-          end
-        end
         WRITE_TAKE: begin
           s_axil_awready <= 1'b0;
           s_axil_wready <= 1'b0;
@@ -113,8 +120,8 @@ module axil_slave
           state <= WRITE_RESPOND;
         end
         WRITE_RESPOND: begin
-          s_axil_bvalid <= core_rst_n && !(s_axil_bvalid && s_axil_bready);
-          if (s_axil_bvalid && s_axil_bready) begin
+          s_axil_bvalid <= core_rst_n && !write_done;
+          if (write_done) begin
             state <= IDLE;
           end
         end
@@ -126,8 +133,8 @@ module axil_slave
           state <= READ_RESPOND;
         end
         READ_RESPOND: begin
-          s_axil_rvalid <= core_rst_n && !(s_axil_rvalid && s_axil_rready);
-          if (s_axil_rvalid && s_axil_rready) begin
+          s_axil_rvalid <= core_rst_n && !read_done;
+          if (read_done) begin
             state <= IDLE;
           end
         end
@@ -135,6 +142,17 @@ module axil_slave
           state <= IDLE;
         end
       endcase
+
+      // start the next transfer
+      if (take_write) begin
+        s_axil_awready <= 1'b1;
+        s_axil_wready <= 1'b1;
+        state <= WRITE_TAKE;
+      end
+      if (take_read) begin
+        s_axil_arready <= 1'b1;
+        state <= READ_TAKE;
+      end
     end
   end
 
