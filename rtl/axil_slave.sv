@@ -101,6 +101,8 @@ module axil_slave
   assign take_write = ((state == IDLE) || read_done || write_done) && write_waiting && !take_read;
 
   // Serve one transfer at a time
+  // A response stays valid through a core reset alone until its handshake, as AXI requires. The readies refuse new
+  // transfers while the core is in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -120,7 +122,7 @@ module axil_slave
           state <= WRITE_RESPOND;
         end
         WRITE_RESPOND: begin
-          s_axil_bvalid <= core_rst_n && !write_done;
+          s_axil_bvalid <= !write_done;
           if (write_done) begin
             state <= IDLE;
           end
@@ -133,7 +135,7 @@ module axil_slave
           state <= READ_RESPOND;
         end
         READ_RESPOND: begin
-          s_axil_rvalid <= core_rst_n && !read_done;
+          s_axil_rvalid <= !read_done;
           if (read_done) begin
             state <= IDLE;
           end
