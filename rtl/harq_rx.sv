@@ -298,6 +298,7 @@ module harq_rx
     .rst_n(parser_reset_n),
     .word_valid(fifo_valid),
     .word(fifo_word),
+    .word_closing(reset_cut_event),
     .config_next(config_next),
     .cfg(cfg),
     .record_valid(record_valid),

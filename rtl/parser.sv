@@ -6,6 +6,7 @@ module parser
   input  logic rst_n,
   input  logic word_valid,
   input  ingress_word_t word,
+  input  logic word_closing,
   input  config_t config_next,
   output config_t cfg,
   output logic record_valid,
@@ -55,6 +56,7 @@ module parser
   // this word
   logic start;
   logic in_frame;
+  logic closing;
   logic cut;
   logic [2:0] word_index;
   logic candidate_now;
@@ -123,9 +125,12 @@ module parser
   endfunction
 
   // Place the word in its frame
+  // The FIFO closes a frame that an rx reset cut with a word that holds no frame bytes. That word ends the frame as a
+  // new start would, and none of its bytes are checked or kept.
   assign start = word_valid && word.sop;
-  assign in_frame = word_valid && (word.sop || frame_open);
-  assign cut = start && frame_open;
+  assign closing = word_valid && word_closing && frame_open;
+  assign in_frame = word_valid && (word.sop || frame_open) && !closing;
+  assign cut = (start && frame_open) || closing;
   assign word_index = start ? 3'd0 : index;
   assign candidate_now = start || candidate;
   assign error_now = (!start && frame_error) || word.err;
@@ -306,7 +311,7 @@ module parser
     end
   end
 
-  assign frame_open_next = in_frame ? !word.eop : frame_open;
+  assign frame_open_next = in_frame ? !word.eop : (frame_open && !closing);
 
   // Sample the configuration between frames
   always_ff @(posedge clk) begin
@@ -327,6 +332,9 @@ module parser
       index <= '0;
       payload_left <= '0;
       record_index <= '0;
+    end else if (closing) begin
+      frame_open <= 1'b0;
+      candidate <= 1'b0;
     end else if (in_frame) begin
       frame_open <= !word.eop;
       candidate <= candidate_now && !fail && !(at_header && header_short);
