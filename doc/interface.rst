@@ -693,8 +693,10 @@ The slave serves one transfer at a time. It raises ``awready`` and ``wready`` to
 both the address and the data, and it takes a write only when both are valid. When a write and a read are both presented
 in the same cycle to an idle slave, the write is served first and the read after its response, so a read of the register
 just written returns the new value. After a write response a waiting read is served before the next write, and after a
-read response a waiting write before the next read. With ``bready`` and ``rready`` held high, every transfer completes
-within 8 ``ctrl_clk`` cycles of its valid signals.
+read response a waiting write before the next read. With ``bready`` and ``rready`` held high, a transfer completes within
+8 ``ctrl_clk`` cycles of its valid signals, and a read that waits for one write also completes within 8 cycles of its
+valid signals. Only a transfer that the master presents before the response to its previous transfer of the same kind
+can take longer, up to 10 cycles, when one of the other kind waits as well.
 
 A written configuration value reaches the core through a synchronous crossing and takes effect at a packet boundary. A
 packet whose first word reaches the pins 32 or more ``core_clk`` cycles after the write response is processed with the
