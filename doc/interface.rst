@@ -691,9 +691,12 @@ Register transfers
 
 The slave serves one transfer at a time. It raises ``awready`` and ``wready`` together, in the cycle in which it takes
 both the address and the data, and it takes a write only when both are valid. When a write and a read are both presented
-in the same cycle, the write is served first and the read after its response, so a read of the register just written
-returns the new value. With ``bready`` and ``rready`` held high, every transfer completes within 8 ``ctrl_clk`` cycles
-of its valid signals.
+in the same cycle to an idle slave, the write is served first and the read after its response, so a read of the register
+just written returns the new value. After a write response a waiting read is served before the next write, and after a
+read response a waiting write before the next read. With ``bready`` and ``rready`` held high, a transfer completes within
+8 ``ctrl_clk`` cycles of its valid signals, and a read that waits for one write also completes within 8 cycles of its
+valid signals. Only a transfer that the master presents before the response to its previous transfer of the same kind
+can take longer, up to 10 cycles, when one of the other kind waits as well.
 
 A written configuration value reaches the core through a synchronous crossing and takes effect at a packet boundary. A
 packet whose first word reaches the pins 32 or more ``core_clk`` cycles after the write response is processed with the
@@ -923,9 +926,10 @@ A sequence number is declared lost, and counted in ``lost``, in these cases:
 A number whose packet is on its way is not declared lost before that packet ends, with one exception. A packet that was
 accepted ahead of the head and that a jump leaves behind the window is declared lost with the jump's other numbers (see
 `Jumps and outages`_). Each lost number is reported once on
-``tid`` 1 by a loss marker. Numbers declared lost back to back are normally reported by one marker of up to 2047
-numbers, but a run can be split over several markers, and your checks must allow that. A marker leaves at most 16 ticks
-after the declaration while ``m_axis_tready`` is high.
+``tid`` 1 by a loss marker. Numbers declared lost back to back are reported together in markers of up to 2047 numbers,
+and a run that takes the scanner more than 4 ticks to declare is split over several markers. A run can be split in other
+places too, and your checks must allow that. A marker leaves at most 16 ticks after the declaration while
+``m_axis_tready`` is high.
 
 Jumps and outages
 ~~~~~~~~~~~~~~~~~
@@ -1029,7 +1033,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - AXI4-Lite write and read in the same cycle, to any addresses
-     - The write is served first. A read of the same register returns the written value.
+     - An idle slave serves the write first, and a read of the same register returns the written value. A slave that
+       is answering a write serves the read next (see `Register transfers`_).
    * - Counter clear command and an increment of that counter in one ``core_clk`` cycle
      - The clear wins. The counter reads 0 and that event is not counted. Later events count.
    * - Estimator restart and an RTT sample or loss window in one cycle
