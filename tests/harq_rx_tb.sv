@@ -1337,6 +1337,7 @@ module harq_rx_tb;
     load_case();
 
     case (test)
+      "marker_delay": marker_delay_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -1684,6 +1685,70 @@ module harq_rx_tb;
                                                  count_after + 3));
     note("resets across counter clears checked");
     wait_quiet(params[P_QUIET_NS]);
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // Loss markers against the lost counter. A counter read ends after the count that it returns was reached, so every
+  // number counted by then must be in a marker 16 ticks later.
+  realtime lost_read_time [$];
+  int lost_read_count [$];
+  int reported_lost = 0;
+  bit lost_polling = 1'b0;
+  bit marker_late = 1'b0;
+  realtime marker_delay_worst = 0;
+
+  always @(posedge core_clk) begin
+    realtime bound_ns;
+    bound_ns = 16 * TICK_CYCLES * period_ns;
+    if (core_reset_acted && m_axis_tvalid && m_axis_tready && m_axis_tid && m_axis_tuser[17]) begin
+      reported_lost += int'(m_axis_tdata[10:0]);
+    end
+    while (lost_read_count.size() > 0 && reported_lost >= lost_read_count[0]) begin
+      if ($realtime - lost_read_time[0] > marker_delay_worst) marker_delay_worst = $realtime - lost_read_time[0];
+      void'(lost_read_count.pop_front());
+      void'(lost_read_time.pop_front());
+    end
+    if (lost_read_count.size() == 0) marker_late = 1'b0;
+    if (lost_read_count.size() > 0 && $realtime > lost_read_time[0] + bound_ns && !marker_late) begin
+      marker_late = 1'b1;
+      fail($sformatf("lost read %0d at %0.1f ns, but loss markers named only %0d numbers 16 ticks later",
+                     lost_read_count[0], lost_read_time[0], reported_lost));
+    end
+  end
+
+  task automatic poll_lost();
+    logic [31:0] count;
+    int last_count;
+    last_count = 0;
+    while (lost_polling) begin
+      read_register(REG_COUNTER + 12'(4 * 10), count);
+      if (int'(count) > last_count) begin
+        last_count = int'(count);
+        lost_read_time.push_back($realtime);
+        lost_read_count.push_back(last_count);
+      end
+
+      // leave the bus free for the schedule's writes
+      repeat (4) @(negedge ctrl_clk);
+    end
+  endtask
+
+  // marker delay run
+  task automatic marker_delay_run();
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    lost_polling = 1'b1;
+    fork
+      run_schedule();
+      poll_lost();
+    join_none
+    wait (driver_done);
+    wait_quiet(params[P_QUIET_NS]);
+    lost_polling = 1'b0;
+    note($sformatf("loss markers named %0d numbers, the last at most %0.1f ticks after the lost counter showed it",
+                   reported_lost, marker_delay_worst / (TICK_CYCLES * period_ns)));
     check_counters();
     check_outcomes();
   endtask

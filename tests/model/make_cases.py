@@ -2155,6 +2155,45 @@ GENERATORS = {
 }
 
 
+# runs of loss markers, register transfers and frames cut at their start
+def run_marker_delay(scenario):
+    """Forward jumps of 600 that nothing answers, so that 601 numbers expire at one deadline, with retry_limit 0 and
+    then 2, and T of 20 ticks"""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x200)
+    first = 52000
+    for retry_limit in (0, 2):
+        scenario.op(model.OP_WRITE, REG_RETRY, 0x200 | retry_limit)
+        scenario.stream(first, 20, 100, gap=20)
+        first += 20
+
+        # The candidate 600 ahead of the head is lost with the 600 numbers before it. The confirming packet is far at
+        # its decision too, so it may be dropped and requested like the candidate.
+        skipped = [(first + index) & 0xFFFF for index in range(601)]
+        for number in skipped[:-1]:
+            scenario.new_media(number, 6, frame=False)
+        candidate = skipped[-1]
+        confirm = (candidate + 1) & 0xFFFF
+        scenario.send(scenario.new_media(candidate, 100), 20)
+        scenario.send(scenario.new_media(confirm, 100), 20)
+        for number in skipped + [confirm]:
+            scenario.drop_answers[number] = 15
+        scenario.allow([confirm], model.MAY_LOSE | model.MAY_REQUEST, retry_limit)
+        scenario.stream(confirm + 1, 20, 100, gap=20)
+        first = (confirm + 21) & 0xFFFF
+
+        # wait until every number has been declared lost and reported
+        scenario.op(model.OP_QUIET, 0, 12000 if retry_limit == 0 else 30000)
+    scenario.check_counter(model.LOST, CHECK_MIN, 2 * 601)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS])
+    scenario.params["watchdog_us"] = 120
+
+
+GENERATORS.update({
+    "marker_delay": (run_marker_delay, 0x5EC00012),
+})
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases"))
