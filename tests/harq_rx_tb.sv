@@ -1338,6 +1338,7 @@ module harq_rx_tb;
 
     case (test)
       "marker_delay": marker_delay_run();
+      "read_after_write": read_after_write_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -1749,6 +1750,101 @@ module harq_rx_tb;
     lost_polling = 1'b0;
     note($sformatf("loss markers named %0d numbers, the last at most %0.1f ticks after the lost counter showed it",
                    reported_lost, marker_delay_worst / (TICK_CYCLES * period_ns)));
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // cycles from a read's valid to its response when it waits for one write (interface.rst, Register transfers)
+  localparam int READ_AFTER_WRITE_CYCLES = 8;
+
+  // A read presented with a write, while the master presents its next write in the cycle after each write response
+  task automatic read_among_writes(int writes, int bound);
+    logic [31:0] values [8];
+    int written;
+    int read_done;
+    bit write_taken;
+    bit read_taken;
+    bit write_pending;
+    axil_take();
+    for (int i = 0; i < writes; i++) values[i] = 32'h5EED0000 + 32'(i * 32'h01010101);
+    @(negedge ctrl_clk);
+    s_axil_awaddr = REG_MEDIA_SSRC;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = values[0];
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = REG_MEDIA_SSRC;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    written = 0;
+    read_done = 0;
+    write_taken = 1'b0;
+    read_taken = 1'b0;
+    write_pending = 1'b0;
+    for (int cycles = 1; cycles <= 200 && (written < writes || read_done == 0); cycles++) begin
+      @(negedge ctrl_clk);
+
+      // next write in the cycle after a write response
+      if (write_pending) begin
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata = values[written];
+        s_axil_wvalid = 1'b1;
+        write_pending = 1'b0;
+      end
+      if (write_taken) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        write_taken = 1'b0;
+      end
+      if (read_taken) begin
+        s_axil_arvalid = 1'b0;
+        read_taken = 1'b0;
+      end
+      if (s_axil_awready && s_axil_awvalid) write_taken = 1'b1;
+      if (s_axil_arready && s_axil_arvalid) read_taken = 1'b1;
+      if (s_axil_bvalid) begin
+        if (s_axil_bresp != 0) fail($sformatf("write %0d of the run answered %0d", written, s_axil_bresp));
+        written++;
+        note($sformatf("write %0d answered %0d cycles after the read's valid", written, cycles));
+        if (written < writes) write_pending = 1'b1;
+      end
+      if (s_axil_rvalid && read_done == 0) begin
+        read_done = cycles;
+        note($sformatf("read answered %0d cycles after its valid, after %0d of %0d writes, data %h", cycles,
+                       written, writes, s_axil_rdata));
+        if (s_axil_rresp != 0) fail($sformatf("read among writes answered %0d", s_axil_rresp));
+        if (s_axil_rdata != values[0]) begin
+          fail($sformatf("read among writes returned %h, expected %h of the write that it met", s_axil_rdata,
+                         values[0]));
+        end
+      end
+    end
+    @(negedge ctrl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (read_done == 0) fail($sformatf("read among %0d writes never completed", writes));
+    else if (read_done > bound) begin
+      fail($sformatf("read among %0d writes completed %0d cycles after its valid, more than %0d", writes, read_done,
+                     bound));
+    end
+    if (written < writes) fail($sformatf("%0d of %0d writes completed", written, writes));
+    axil_give();
+    expect_register(REG_MEDIA_SSRC, values[writes - 1]);
+  endtask
+
+  // read after write run
+  task automatic read_after_write_run();
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    read_among_writes(6, READ_AFTER_WRITE_CYCLES);
+    write_register(REG_MEDIA_SSRC, params[P_SSRC]);
+    run_schedule();
+    wait_quiet(params[P_QUIET_NS]);
     check_counters();
     check_outcomes();
   endtask

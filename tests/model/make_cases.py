@@ -2189,8 +2189,15 @@ def run_marker_delay(scenario):
     scenario.params["watchdog_us"] = 120
 
 
+def run_read_after_write(scenario):
+    """Traffic after a read that meets a run of writes"""
+    scenario.stream(27000, 8, 100, gap=10)
+    scenario.params["watchdog_us"] = 40
+
+
 GENERATORS.update({
     "marker_delay": (run_marker_delay, 0x5EC00012),
+    "read_after_write": (run_read_after_write, 0x5EC00013),
 })
 
 
