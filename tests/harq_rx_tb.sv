@@ -228,6 +228,7 @@ module harq_rx_tb;
   realtime ctrl_rise_time;
   int core_low_edges;
   int ctrl_low_edges;
+  int ctrl_reset_edges;
   bit axil_busy;
   bit axil_timing_check;
   bit head_started;
@@ -417,12 +418,22 @@ module harq_rx_tb;
   always @(posedge ctrl_clk) begin
     if (!ctrl_rst_n || core_low_edges >= 8) begin
       ctrl_low_edges <= ctrl_low_edges + 1;
-      if (ctrl_low_edges >= 4 &&
-          (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
-        fail("AXI4-Lite slave shows ready or valid during a reset");
+      if (ctrl_low_edges >= 4 && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        fail("AXI4-Lite slave shows ready during a reset");
       end
     end else begin
       ctrl_low_edges <= 0;
+    end
+
+    // Only a ctrl reset withdraws a response, because one taken before a core reset alone stays valid until its
+    // handshake
+    if (!ctrl_rst_n) begin
+      ctrl_reset_edges <= ctrl_reset_edges + 1;
+      if (ctrl_reset_edges >= 4 && (s_axil_bvalid || s_axil_rvalid)) begin
+        fail("AXI4-Lite slave shows a response during a ctrl reset");
+      end
+    end else begin
+      ctrl_reset_edges <= 0;
     end
   end
 
@@ -1313,6 +1324,7 @@ module harq_rx_tb;
     core_reset_acted = 1'b0;
     core_low_edges = 0;
     ctrl_low_edges = 0;
+    ctrl_reset_edges = 0;
     head_started = 1'b0;
     bench_head = 0;
     accepted_media_bytes = 0;
@@ -1339,6 +1351,7 @@ module harq_rx_tb;
     case (test)
       "marker_delay": marker_delay_run();
       "read_after_write": read_after_write_run();
+      "response_hold": response_hold_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -1842,6 +1855,120 @@ module harq_rx_tb;
     apply_config();
     axil_timing_check = 1'b1;
     read_among_writes(6, READ_AFTER_WRITE_CYCLES);
+    write_register(REG_MEDIA_SSRC, params[P_SSRC]);
+    run_schedule();
+    wait_quiet(params[P_QUIET_NS]);
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // A write or read response waits 40 cycles for its ready, with a core reset alone during the wait
+  task automatic response_through_core_reset(bit write, logic [31:0] value);
+    string name;
+    int cycles;
+    bit fell;
+    logic [31:0] data;
+    logic [1:0] response;
+    name = write ? "bvalid" : "rvalid";
+    axil_take();
+    @(negedge ctrl_clk);
+    if (write) begin
+      s_axil_awaddr = REG_MEDIA_SSRC;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = value;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+      s_axil_bready = 1'b0;
+    end else begin
+      s_axil_araddr = REG_MEDIA_SSRC;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b0;
+    end
+    cycles = 0;
+    do begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end while (!(write ? s_axil_awready && s_axil_wready : s_axil_arready) && cycles < 100);
+    @(negedge ctrl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    while (!(write ? s_axil_bvalid : s_axil_rvalid) && cycles < 100) begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end
+    if (cycles >= 100) fail($sformatf("%s never rose", name));
+    data = s_axil_rdata;
+    response = write ? s_axil_bresp : s_axil_rresp;
+    note($sformatf("%s high, ready held low for 40 cycles with a core reset from cycle 4", name));
+
+    // hold the ready low for 40 cycles, with core_rst_n low for 16 of them
+    fell = 1'b0;
+    for (int cycle = 1; cycle <= 40; cycle++) begin
+      if (cycle == 4) begin
+        fork
+          pulse_reset(1, reset_length_ns());
+        join_none
+      end
+      @(negedge ctrl_clk);
+      if (!(write ? s_axil_bvalid : s_axil_rvalid) && !fell) begin
+        fell = 1'b1;
+        fail($sformatf("%s fell %0d cycles after it rose, with core_rst_n %b, before its handshake", name, cycle,
+                       core_rst_n));
+      end
+      if ((write ? s_axil_bvalid : s_axil_rvalid) && !fell &&
+          (write ? s_axil_bresp : s_axil_rresp) !== response) begin
+        fail($sformatf("%s response changed from %0d while waiting for its ready", name, response));
+      end
+      if (!write && s_axil_rvalid && !fell && s_axil_rdata !== data) begin
+        fail($sformatf("rdata changed from %h to %h while waiting for rready", data, s_axil_rdata));
+      end
+    end
+
+    // handshake
+    if (write) s_axil_bready = 1'b1;
+    else s_axil_rready = 1'b1;
+    cycles = 0;
+    while (!(write ? s_axil_bvalid : s_axil_rvalid) && cycles < 200) begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end
+    data = s_axil_rdata;
+    response = write ? s_axil_bresp : s_axil_rresp;
+    @(negedge ctrl_clk);
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (cycles >= 200) fail($sformatf("%s never came back for its handshake", name));
+    if (response != 0) fail($sformatf("%s held through a core reset answered %0d", name, response));
+    if (!write && data != value) begin
+      fail($sformatf("read held through a core reset returned %h, expected %h", data, value));
+    end
+    @(negedge ctrl_clk);
+    if (write ? s_axil_bvalid : s_axil_rvalid) fail($sformatf("%s stayed high after its handshake", name));
+    note($sformatf("%s handshake done, %0d cycles after the ready rose", name, cycles));
+    axil_give();
+  endtask
+
+  task automatic wait_initialized();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, data);
+      polls++;
+    end while (data[0] && polls < 200);
+    if (data[0]) fail("initializing never fell after the core reset");
+  endtask
+
+  // response hold run
+  task automatic response_hold_run();
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    response_through_core_reset(1'b1, 32'h600DCAFE);
+    wait_initialized();
+    response_through_core_reset(1'b0, 32'h600DCAFE);
+    wait_initialized();
     write_register(REG_MEDIA_SSRC, params[P_SSRC]);
     run_schedule();
     wait_quiet(params[P_QUIET_NS]);

@@ -2195,9 +2195,16 @@ def run_read_after_write(scenario):
     scenario.params["watchdog_us"] = 40
 
 
+def run_response_hold(scenario):
+    """Traffic after a write response and a read response held through a core reset"""
+    scenario.stream(28000, 8, 100, gap=10)
+    scenario.params["watchdog_us"] = 40
+
+
 GENERATORS.update({
     "marker_delay": (run_marker_delay, 0x5EC00012),
     "read_after_write": (run_read_after_write, 0x5EC00013),
+    "response_hold": (run_response_hold, 0x5EC00014),
 })
 
 
