@@ -1352,6 +1352,7 @@ module harq_rx_tb;
       "marker_delay": marker_delay_run();
       "read_after_write": read_after_write_run();
       "response_hold": response_hold_run();
+      "cut_frame_start": cut_frame_start_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -1971,6 +1972,46 @@ module harq_rx_tb;
     wait_initialized();
     write_register(REG_MEDIA_SSRC, params[P_SSRC]);
     run_schedule();
+    wait_quiet(params[P_QUIET_NS]);
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // cut frame start run
+  task automatic cut_frame_start_run();
+    logic [31:0] count;
+    int counters [3] = '{2, 4, 14};
+    int expected [3] = '{1, 0, 1};
+    string names [3] = '{"error_packets", "dropped_other", "rx_reset_cuts"};
+    int change [3];
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    fork
+      run_schedule();
+    join_none
+    for (int words = 1; words <= 12; words++) begin
+      wait_mark(words);
+      for (int i = 0; i < 3; i++) begin
+        read_register(REG_COUNTER + 12'(4 * counters[i]), count);
+        change[i] = -int'(count);
+      end
+      release_step = words;
+      wait_mark(words + 1);
+      for (int i = 0; i < 3; i++) begin
+        read_register(REG_COUNTER + 12'(4 * counters[i]), count);
+        change[i] += int'(count);
+      end
+      note($sformatf("frame cut after %0d words: error_packets +%0d, dropped_other +%0d, rx_reset_cuts +%0d", words,
+                     change[0], change[1], change[2]));
+      for (int i = 0; i < 3; i++) begin
+        if (change[i] != expected[i]) begin
+          fail($sformatf("frame cut after %0d words: %s +%0d, expected +%0d", words, names[i], change[i],
+                         expected[i]));
+        end
+      end
+    end
+    wait (driver_done);
     wait_quiet(params[P_QUIET_NS]);
     check_counters();
     check_outcomes();

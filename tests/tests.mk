@@ -6,8 +6,8 @@ BENCH_BUILD := $(BUILD)/bench
 # slots are gone
 BENCH_RUNS := workload min_frames recovery_2d nack_race errors stall losses outage rtt_step resets reset_lengths \
 	registers feed_no_slot jump_refusal readout_rate window_reopen refused_reopen
-# loss markers of a long run, a read among writes and responses held through a core reset
-BENCH_RUNS += marker_delay read_after_write response_hold
+# loss markers of a long run, a read among writes, responses held through a core reset and frames cut at their start
+BENCH_RUNS += marker_delay read_after_write response_hold cut_frame_start
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

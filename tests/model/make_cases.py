@@ -2201,10 +2201,35 @@ def run_response_hold(scenario):
     scenario.params["watchdog_us"] = 40
 
 
+def run_cut_frame_start(scenario):
+    """354-byte media frames cut by an rx reset after each of their first 12 words, each followed by a good copy"""
+    first = 29000
+    scenario.stream(first, 8, 300, gap=4)
+    first += 8
+    for words in range(1, 13):
+        scenario.op(model.OP_MARK, words)
+        scenario.op(model.OP_HOLD, words)
+
+        # The cut packet lies one ahead of the head, so a cut after its header is forgotten
+        cut = scenario.new_media(first + 1, 300)
+        scenario.send(cut, 4, model.FLAG_NO_EOP, words - 1)
+        scenario.idle(16)
+        scenario.reset(2)
+        scenario.idle(100)
+        scenario.stream(first, 1, 300, gap=4)
+        scenario.send(cut, 4)
+        scenario.stream(first + 2, 2, 300, gap=4)
+        first += 4
+    scenario.op(model.OP_MARK, 13)
+    counters_exact(scenario, [model.DROPPED_OTHER, model.FIFO_OVERFLOWS, model.DUPLICATES, model.LOST])
+    scenario.params["watchdog_us"] = 100
+
+
 GENERATORS.update({
     "marker_delay": (run_marker_delay, 0x5EC00012),
     "read_after_write": (run_read_after_write, 0x5EC00013),
     "response_hold": (run_response_hold, 0x5EC00014),
+    "cut_frame_start": (run_cut_frame_start, 0x5EC00015),
 })
 
 
