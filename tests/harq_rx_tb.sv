@@ -228,6 +228,7 @@ module harq_rx_tb;
   realtime ctrl_rise_time;
   int core_low_edges;
   int ctrl_low_edges;
+  int ctrl_reset_edges;
   bit axil_busy;
   bit axil_timing_check;
   bit head_started;
@@ -417,12 +418,22 @@ module harq_rx_tb;
   always @(posedge ctrl_clk) begin
     if (!ctrl_rst_n || core_low_edges >= 8) begin
       ctrl_low_edges <= ctrl_low_edges + 1;
-      if (ctrl_low_edges >= 4 &&
-          (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)) begin
-        fail("AXI4-Lite slave shows ready or valid during a reset");
+      if (ctrl_low_edges >= 4 && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        fail("AXI4-Lite slave shows ready during a reset");
       end
     end else begin
       ctrl_low_edges <= 0;
+    end
+
+    // Only a ctrl reset withdraws a response, because one taken before a core reset alone stays valid until its
+    // handshake
+    if (!ctrl_rst_n) begin
+      ctrl_reset_edges <= ctrl_reset_edges + 1;
+      if (ctrl_reset_edges >= 4 && (s_axil_bvalid || s_axil_rvalid)) begin
+        fail("AXI4-Lite slave shows a response during a ctrl reset");
+      end
+    end else begin
+      ctrl_reset_edges <= 0;
     end
   end
 
@@ -1313,6 +1324,7 @@ module harq_rx_tb;
     core_reset_acted = 1'b0;
     core_low_edges = 0;
     ctrl_low_edges = 0;
+    ctrl_reset_edges = 0;
     head_started = 1'b0;
     bench_head = 0;
     accepted_media_bytes = 0;
@@ -1337,6 +1349,10 @@ module harq_rx_tb;
     load_case();
 
     case (test)
+      "marker_delay": marker_delay_run();
+      "read_after_write": read_after_write_run();
+      "response_hold": response_hold_run();
+      "cut_frame_start": cut_frame_start_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -1683,6 +1699,319 @@ module harq_rx_tb;
     if (count != count_after + 3) fail($sformatf("media_packets reads %0d at the end, expected %0d", count,
                                                  count_after + 3));
     note("resets across counter clears checked");
+    wait_quiet(params[P_QUIET_NS]);
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // Loss markers against the lost counter. A counter read ends after the count that it returns was reached, so every
+  // number counted by then must be in a marker 16 ticks later.
+  realtime lost_read_time [$];
+  int lost_read_count [$];
+  int reported_lost = 0;
+  bit lost_polling = 1'b0;
+  bit marker_late = 1'b0;
+  realtime marker_delay_worst = 0;
+
+  always @(posedge core_clk) begin
+    realtime bound_ns;
+    bound_ns = 16 * TICK_CYCLES * period_ns;
+    if (core_reset_acted && m_axis_tvalid && m_axis_tready && m_axis_tid && m_axis_tuser[17]) begin
+      reported_lost += int'(m_axis_tdata[10:0]);
+    end
+    while (lost_read_count.size() > 0 && reported_lost >= lost_read_count[0]) begin
+      if ($realtime - lost_read_time[0] > marker_delay_worst) marker_delay_worst = $realtime - lost_read_time[0];
+      void'(lost_read_count.pop_front());
+      void'(lost_read_time.pop_front());
+    end
+    if (lost_read_count.size() == 0) marker_late = 1'b0;
+    if (lost_read_count.size() > 0 && $realtime > lost_read_time[0] + bound_ns && !marker_late) begin
+      marker_late = 1'b1;
+      fail($sformatf("lost read %0d at %0.1f ns, but loss markers named only %0d numbers 16 ticks later",
+                     lost_read_count[0], lost_read_time[0], reported_lost));
+    end
+  end
+
+  task automatic poll_lost();
+    logic [31:0] count;
+    int last_count;
+    last_count = 0;
+    while (lost_polling) begin
+      read_register(REG_COUNTER + 12'(4 * 10), count);
+      if (int'(count) > last_count) begin
+        last_count = int'(count);
+        lost_read_time.push_back($realtime);
+        lost_read_count.push_back(last_count);
+      end
+
+      // leave the bus free for the schedule's writes
+      repeat (4) @(negedge ctrl_clk);
+    end
+  endtask
+
+  // marker delay run
+  task automatic marker_delay_run();
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    lost_polling = 1'b1;
+    fork
+      run_schedule();
+      poll_lost();
+    join_none
+    wait (driver_done);
+    wait_quiet(params[P_QUIET_NS]);
+    lost_polling = 1'b0;
+    note($sformatf("loss markers named %0d numbers, the last at most %0.1f ticks after the lost counter showed it",
+                   reported_lost, marker_delay_worst / (TICK_CYCLES * period_ns)));
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // cycles from a read's valid to its response when it waits for one write (interface.rst, Register transfers)
+  localparam int READ_AFTER_WRITE_CYCLES = 8;
+
+  // A read presented with a write, while the master presents its next write in the cycle after each write response
+  task automatic read_among_writes(int writes, int bound);
+    logic [31:0] values [8];
+    int written;
+    int read_done;
+    bit write_taken;
+    bit read_taken;
+    bit write_pending;
+    axil_take();
+    for (int i = 0; i < writes; i++) values[i] = 32'h5EED0000 + 32'(i * 32'h01010101);
+    @(negedge ctrl_clk);
+    s_axil_awaddr = REG_MEDIA_SSRC;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = values[0];
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = REG_MEDIA_SSRC;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    written = 0;
+    read_done = 0;
+    write_taken = 1'b0;
+    read_taken = 1'b0;
+    write_pending = 1'b0;
+    for (int cycles = 1; cycles <= 200 && (written < writes || read_done == 0); cycles++) begin
+      @(negedge ctrl_clk);
+
+      // next write in the cycle after a write response
+      if (write_pending) begin
+        s_axil_awvalid = 1'b1;
+        s_axil_wdata = values[written];
+        s_axil_wvalid = 1'b1;
+        write_pending = 1'b0;
+      end
+      if (write_taken) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        write_taken = 1'b0;
+      end
+      if (read_taken) begin
+        s_axil_arvalid = 1'b0;
+        read_taken = 1'b0;
+      end
+      if (s_axil_awready && s_axil_awvalid) write_taken = 1'b1;
+      if (s_axil_arready && s_axil_arvalid) read_taken = 1'b1;
+      if (s_axil_bvalid) begin
+        if (s_axil_bresp != 0) fail($sformatf("write %0d of the run answered %0d", written, s_axil_bresp));
+        written++;
+        note($sformatf("write %0d answered %0d cycles after the read's valid", written, cycles));
+        if (written < writes) write_pending = 1'b1;
+      end
+      if (s_axil_rvalid && read_done == 0) begin
+        read_done = cycles;
+        note($sformatf("read answered %0d cycles after its valid, after %0d of %0d writes, data %h", cycles,
+                       written, writes, s_axil_rdata));
+        if (s_axil_rresp != 0) fail($sformatf("read among writes answered %0d", s_axil_rresp));
+        if (s_axil_rdata != values[0]) begin
+          fail($sformatf("read among writes returned %h, expected %h of the write that it met", s_axil_rdata,
+                         values[0]));
+        end
+      end
+    end
+    @(negedge ctrl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (read_done == 0) fail($sformatf("read among %0d writes never completed", writes));
+    else if (read_done > bound) begin
+      fail($sformatf("read among %0d writes completed %0d cycles after its valid, more than %0d", writes, read_done,
+                     bound));
+    end
+    if (written < writes) fail($sformatf("%0d of %0d writes completed", written, writes));
+    axil_give();
+    expect_register(REG_MEDIA_SSRC, values[writes - 1]);
+  endtask
+
+  // read after write run
+  task automatic read_after_write_run();
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    read_among_writes(6, READ_AFTER_WRITE_CYCLES);
+    write_register(REG_MEDIA_SSRC, params[P_SSRC]);
+    run_schedule();
+    wait_quiet(params[P_QUIET_NS]);
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // A write or read response waits 40 cycles for its ready, with a core reset alone during the wait
+  task automatic response_through_core_reset(bit write, logic [31:0] value);
+    string name;
+    int cycles;
+    bit fell;
+    logic [31:0] data;
+    logic [1:0] response;
+    name = write ? "bvalid" : "rvalid";
+    axil_take();
+    @(negedge ctrl_clk);
+    if (write) begin
+      s_axil_awaddr = REG_MEDIA_SSRC;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = value;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+      s_axil_bready = 1'b0;
+    end else begin
+      s_axil_araddr = REG_MEDIA_SSRC;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b0;
+    end
+    cycles = 0;
+    do begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end while (!(write ? s_axil_awready && s_axil_wready : s_axil_arready) && cycles < 100);
+    @(negedge ctrl_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    while (!(write ? s_axil_bvalid : s_axil_rvalid) && cycles < 100) begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end
+    if (cycles >= 100) fail($sformatf("%s never rose", name));
+    data = s_axil_rdata;
+    response = write ? s_axil_bresp : s_axil_rresp;
+    note($sformatf("%s high, ready held low for 40 cycles with a core reset from cycle 4", name));
+
+    // hold the ready low for 40 cycles, with core_rst_n low for 16 of them
+    fell = 1'b0;
+    for (int cycle = 1; cycle <= 40; cycle++) begin
+      if (cycle == 4) begin
+        fork
+          pulse_reset(1, reset_length_ns());
+        join_none
+      end
+      @(negedge ctrl_clk);
+      if (!(write ? s_axil_bvalid : s_axil_rvalid) && !fell) begin
+        fell = 1'b1;
+        fail($sformatf("%s fell %0d cycles after it rose, with core_rst_n %b, before its handshake", name, cycle,
+                       core_rst_n));
+      end
+      if ((write ? s_axil_bvalid : s_axil_rvalid) && !fell &&
+          (write ? s_axil_bresp : s_axil_rresp) !== response) begin
+        fail($sformatf("%s response changed from %0d while waiting for its ready", name, response));
+      end
+      if (!write && s_axil_rvalid && !fell && s_axil_rdata !== data) begin
+        fail($sformatf("rdata changed from %h to %h while waiting for rready", data, s_axil_rdata));
+      end
+    end
+
+    // handshake
+    if (write) s_axil_bready = 1'b1;
+    else s_axil_rready = 1'b1;
+    cycles = 0;
+    while (!(write ? s_axil_bvalid : s_axil_rvalid) && cycles < 200) begin
+      @(negedge ctrl_clk);
+      cycles++;
+    end
+    data = s_axil_rdata;
+    response = write ? s_axil_bresp : s_axil_rresp;
+    @(negedge ctrl_clk);
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (cycles >= 200) fail($sformatf("%s never came back for its handshake", name));
+    if (response != 0) fail($sformatf("%s held through a core reset answered %0d", name, response));
+    if (!write && data != value) begin
+      fail($sformatf("read held through a core reset returned %h, expected %h", data, value));
+    end
+    @(negedge ctrl_clk);
+    if (write ? s_axil_bvalid : s_axil_rvalid) fail($sformatf("%s stayed high after its handshake", name));
+    note($sformatf("%s handshake done, %0d cycles after the ready rose", name, cycles));
+    axil_give();
+  endtask
+
+  task automatic wait_initialized();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, data);
+      polls++;
+    end while (data[0] && polls < 200);
+    if (data[0]) fail("initializing never fell after the core reset");
+  endtask
+
+  // response hold run
+  task automatic response_hold_run();
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    response_through_core_reset(1'b1, 32'h600DCAFE);
+    wait_initialized();
+    response_through_core_reset(1'b0, 32'h600DCAFE);
+    wait_initialized();
+    write_register(REG_MEDIA_SSRC, params[P_SSRC]);
+    run_schedule();
+    wait_quiet(params[P_QUIET_NS]);
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // cut frame start run
+  task automatic cut_frame_start_run();
+    logic [31:0] count;
+    int counters [3] = '{2, 4, 14};
+    int expected [3] = '{1, 0, 1};
+    string names [3] = '{"error_packets", "dropped_other", "rx_reset_cuts"};
+    int change [3];
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    fork
+      run_schedule();
+    join_none
+    for (int words = 1; words <= 12; words++) begin
+      wait_mark(words);
+      for (int i = 0; i < 3; i++) begin
+        read_register(REG_COUNTER + 12'(4 * counters[i]), count);
+        change[i] = -int'(count);
+      end
+      release_step = words;
+      wait_mark(words + 1);
+      for (int i = 0; i < 3; i++) begin
+        read_register(REG_COUNTER + 12'(4 * counters[i]), count);
+        change[i] += int'(count);
+      end
+      note($sformatf("frame cut after %0d words: error_packets +%0d, dropped_other +%0d, rx_reset_cuts +%0d", words,
+                     change[0], change[1], change[2]));
+      for (int i = 0; i < 3; i++) begin
+        if (change[i] != expected[i]) begin
+          fail($sformatf("frame cut after %0d words: %s +%0d, expected +%0d", words, names[i], change[i],
+                         expected[i]));
+        end
+      end
+    end
+    wait (driver_done);
     wait_quiet(params[P_QUIET_NS]);
     check_counters();
     check_outcomes();
