@@ -2134,6 +2134,59 @@ def wide_matrix(scenario, first):
     return first
 
 
+# window head, copies, truncation and deadline runs
+def run_window_full_rate(scenario):
+    """60-byte media frames at full rate, each 8 numbers after the one before, then 35 after with 4 idle words, then
+    2 after. The numbers between are never sent and are declared lost at their first deadline."""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x200)
+    first = 3000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    for step, gap, count in ((8, 0, 48), (35, 4, 16), (2, 0, 48)):
+        scenario.idle(200)
+        for index in range(count):
+            number = (first + step - 1) & 0xFFFF
+            skipped = [(first + offset) & 0xFFFF for offset in range(step - 1)]
+            for seq in skipped:
+                scenario.new_media(seq, 6, frame=False)
+            scenario.send(scenario.new_media(number, 6), gap)
+            first = (number + 1) & 0xFFFF
+        scenario.idle(200)
+        scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    scenario.stream(first, 4, 6, gap=20)
+    counters_exact(scenario, [model.MEDIA_PACKETS, model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW,
+                              model.RECOVERED, model.NACKS, model.LOST, model.TRUNCATED])
+    scenario.params["watchdog_us"] = 60
+
+
+def run_copy_after_error(scenario):
+    """A 60-byte copy of a number ahead of the head ends in error on its last word, and a good copy follows 0 to 14
+    idle words later. The copy lies at the head, or 3 after it with the numbers between never sent."""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x200)
+    first = 4000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    for gap in range(15):
+        skip = 3 if gap % 2 else 0
+        for offset in range(skip):
+            scenario.new_media(first + offset, 6, frame=False)
+        number = (first + skip) & 0xFFFF
+        copy = scenario.new_media(number, 6)
+        scenario.idle(100)
+        scenario.send(copy, 0, model.FLAG_ERR, 3)
+        scenario.send(copy, gap)
+        scenario.must_error.add(number)
+        scenario.stream(number + 1, 2, 6, gap=20)
+        first = (number + 3) & 0xFFFF
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    counters_exact(scenario, [model.MEDIA_PACKETS, model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW,
+                              model.NACKS, model.LOST])
+    scenario.params["watchdog_us"] = 60
+
+
 GENERATORS = {
     "workload": (run_workload, 0x5EC00001),
     "min_frames": (run_min_frames, 0x5EC00002),
@@ -2152,6 +2205,8 @@ GENERATORS = {
     "readout_rate": (run_readout_rate, 0x5EC0000F),
     "window_reopen": (run_window_reopen, 0x5EC00010),
     "refused_reopen": (run_refused_reopen, 0x5EC00011),
+    "window_full_rate": (run_window_full_rate, 0x5EC00101),
+    "copy_after_error": (run_copy_after_error, 0x5EC00102),
 }
 
 
