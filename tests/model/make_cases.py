@@ -2187,6 +2187,78 @@ def run_copy_after_error(scenario):
     scenario.params["watchdog_us"] = 60
 
 
+def run_copy_behind_head(scenario):
+    """Number x is missing, the 60-byte packet x + 1 ends well, and two 60-byte copies of x follow, the first after p
+    idle words and the second g idle words after it. The second copy is a duplicate."""
+    first = 5000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    for before in (0, 4, 8):
+        for gap in range(13):
+            hole = scenario.new_media(first, 6)
+            scenario.idle(100)
+            scenario.send(scenario.new_media(first + 1, 6), 0)
+            scenario.send(hole, before)
+            scenario.send(hole, gap)
+            scenario.stream(first + 2, 2, 6, gap=20)
+            first += 4
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    counters_exact(scenario, range(16))
+    scenario.params["watchdog_us"] = 60
+
+
+def copy_against_recovery(scenario, first, columns, rows, gap, hole_length, long_holes):
+    """One matrix whose row 1 lacks its last member while the row's FEC packet has arrived. The first member of row
+    2 passes the hole, and a copy of the hole follows after the given idle words, racing the row's recovery. With
+    long_holes, rows 2 and 3 each lose one long member, which the FEC recovers."""
+    size = columns * rows
+
+    def length(seq):
+        if seq == hole or seq in missing:
+            return hole_length
+        return 6
+
+    hole = first + 2 * columns - 1
+    missing = {first + 2 * columns + 2, first + 3 * columns + 1} if long_holes else set()
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, length)
+    scenario.idle(200)
+    for position in range(size):
+        seq = first + position
+        if seq != hole and seq not in missing:
+            scenario.send(scenario.media_frame(seq), 2)
+        if seq == first + 2 * columns:
+            scenario.send(scenario.media_frame(hole), gap)
+        if position % columns == columns - 1:
+            scenario.send(row_fec[position // columns], 2)
+    for index in column_fec:
+        scenario.send(index, 2)
+    return hole
+
+
+def run_copy_against_recovery(scenario):
+    """4 x 4 matrices with the last member of a row missing and its row FEC arrived. The next row's first member
+    passes the hole and a copy of the hole follows 0 to 15 idle words later, so that the copy and the recovery race.
+    Then the same with 1,400-byte copies and a long hole in each following row."""
+    fast_losses(scenario)
+    columns, rows, first = 4, 4, 6000
+    size = columns * rows
+    scenario.matrices(first, 3, columns, rows, 6)
+    first += 3 * size
+    race = []
+    for gap in range(16):
+        race.append(copy_against_recovery(scenario, first, columns, rows, gap, 6, False))
+        first += size
+    for gap in range(4, 14):
+        race.append(copy_against_recovery(scenario, first, columns, rows, gap, 1346, True))
+        first += size
+    scenario.stream(first, 4, 6, gap=20)
+    scenario.allow(race, model.MAY_RECEIVE | model.MAY_RECOVER | model.MUST_RESOLVE)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.OUT_OF_WINDOW, model.NACKS, model.LOST, model.UNRECOVERABLE,
+                              model.SLOTS_REFUSED, model.TOO_LONG, model.TRUNCATED])
+    scenario.params["watchdog_us"] = 80
+
+
 GENERATORS = {
     "workload": (run_workload, 0x5EC00001),
     "min_frames": (run_min_frames, 0x5EC00002),
@@ -2207,6 +2279,8 @@ GENERATORS = {
     "refused_reopen": (run_refused_reopen, 0x5EC00011),
     "window_full_rate": (run_window_full_rate, 0x5EC00101),
     "copy_after_error": (run_copy_after_error, 0x5EC00102),
+    "copy_behind_head": (run_copy_behind_head, 0x5EC00103),
+    "copy_against_recovery": (run_copy_against_recovery, 0x5EC00104),
 }
 
 
