@@ -1688,4 +1688,54 @@ module harq_rx_tb;
     check_outcomes();
   endtask
 
+  // truncated packets requested in time
+  // The first_truncated run allows 16 ticks from a truncated packet's closing beat, and one more tick because the
+  // entry's deadline falls anywhere in its tick.
+  localparam int TRUNCATION_REQUEST_TICKS = 17;
+  bit truncation_watch = 1'b0;
+  int truncation_numbers [$];
+  realtime truncation_times [$];
+
+  initial begin
+    wait (case_loaded);
+    truncation_watch = test == "first_truncated";
+  end
+
+  always @(posedge core_clk) begin
+    int number;
+    number = int'(m_axis_tuser[15:0]);
+    if (truncation_watch && core_reset_acted && core_rst_n && m_axis_tvalid && m_axis_tready && !m_axis_tid &&
+        m_axis_tlast && m_axis_tuser[18] && m_axis_tkeep == 0 && first_word_time[number] > 0) begin
+      note($sformatf("%0d closed by a truncation", number));
+      truncation_numbers.push_back(number);
+      truncation_times.push_back($realtime);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    realtime limit;
+    limit = TRUNCATION_REQUEST_TICKS * TICK_CYCLES * period_ns;
+    for (int i = truncation_numbers.size() - 1; i >= 0; i--) begin
+      int number;
+      realtime closed;
+      number = truncation_numbers[i];
+      closed = truncation_times[i];
+      if (last_request[number] >= first_word_time[number]) begin
+        note($sformatf("truncated %0d requested %0.1f ns after its closing beat", number,
+                       last_request[number] - closed));
+        if (last_request[number] - closed > limit) begin
+          fail($sformatf("truncated %0d requested %0.1f ns after its closing beat, over %0d ticks", number,
+                         last_request[number] - closed, TRUNCATION_REQUEST_TICKS));
+        end
+        truncation_numbers.delete(i);
+        truncation_times.delete(i);
+      end else if ($realtime - closed > limit) begin
+        fail($sformatf("truncated %0d not requested within %0d ticks of its closing beat", number,
+                       TRUNCATION_REQUEST_TICKS));
+        truncation_numbers.delete(i);
+        truncation_times.delete(i);
+      end
+    end
+  end
+
 endmodule

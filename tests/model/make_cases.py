@@ -2259,6 +2259,34 @@ def run_copy_against_recovery(scenario):
     scenario.params["watchdog_us"] = 80
 
 
+def run_first_truncated(scenario):
+    """The 1,400-byte packet that starts the window after reset, truncated by tready low for 300 cycles from its
+    first word, then 7 more packets. Later a 1,400-byte packet behind the first head is truncated the same way. Both
+    are requested within 16 ticks and delivered by their retransmissions."""
+    scenario.write(REG_RTT_FLOOR, 8)
+    scenario.write(REG_RTT_INITIAL, 4)
+    scenario.answer_delay = 4.5 * TICK_NS
+    scenario.params["flags"] = 0
+    first = 500
+    truncated = [first, first - 10]
+    scenario.op(model.OP_STALL, 0, 300)
+    scenario.send(scenario.new_media(first, 1346), 0)
+    scenario.idle(300)
+    scenario.stream(first + 1, 7, 1346, gap=2)
+    scenario.op(model.OP_QUIET, 0, 3000)
+    scenario.op(model.OP_STALL, 0, 300)
+    scenario.send(scenario.new_media(first - 10, 1346), 0)
+    scenario.idle(300)
+    scenario.stream(first + 8, 4, 1346, gap=2)
+    scenario.allow(truncated, model.MAY_ERROR | model.MAY_REQUEST | model.MUST_REQUEST | model.MAY_RECEIVE |
+                   model.MUST_RESOLVE, 1)
+    scenario.must_error.update(truncated)
+    scenario.check_counter(model.TRUNCATED, CHECK_EXACT, len(truncated))
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW, model.LOST,
+                              model.RECOVERED])
+    scenario.params["watchdog_us"] = 60
+
+
 GENERATORS = {
     "workload": (run_workload, 0x5EC00001),
     "min_frames": (run_min_frames, 0x5EC00002),
@@ -2281,6 +2309,7 @@ GENERATORS = {
     "copy_after_error": (run_copy_after_error, 0x5EC00102),
     "copy_behind_head": (run_copy_behind_head, 0x5EC00103),
     "copy_against_recovery": (run_copy_against_recovery, 0x5EC00104),
+    "first_truncated": (run_first_truncated, 0x5EC00105),
 }
 
 
