@@ -6,7 +6,7 @@ BENCH_BUILD := $(BUILD)/bench
 # slots are gone
 BENCH_RUNS := workload min_frames recovery_2d nack_race errors stall losses outage rtt_step resets reset_lengths \
 	registers feed_no_slot jump_refusal readout_rate window_reopen refused_reopen \
-	window_full_rate copy_after_error copy_behind_head copy_against_recovery first_truncated
+	window_full_rate copy_after_error copy_behind_head copy_against_recovery first_truncated zero_interval
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

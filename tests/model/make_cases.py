@@ -2287,6 +2287,41 @@ def run_first_truncated(scenario):
     scenario.params["watchdog_us"] = 60
 
 
+def run_zero_interval(scenario):
+    """RTT_FLOOR, rtt_factor and RTT_INITIAL of 0, so that T is 0, retry_limit 4, and pairs of losses two numbers
+    apart every 6 numbers, about 330 cycles apart, never answered. Each loss is requested four times and declared
+    lost."""
+    scenario.write(REG_RTT_FLOOR, 0)
+    scenario.write(REG_RETRY, 0x004)
+    scenario.write(REG_RTT_INITIAL, 0)
+    scenario.op(model.OP_WRITE, REG_COMMAND, 2)
+    first = 7000
+    scenario.stream(first, 8, 100, gap=20)
+    first += 8
+    losses = []
+    for pair in range(40):
+        losses += [first + 6 * pair + 2, first + 6 * pair + 4]
+    for number in losses:
+        scenario.drop_answers[number] = 15
+    scenario.stream(first, 240, 100, losses=set(losses), gap=40)
+    first += 240
+
+    # a loss after a quiet time, resolved within five expiries of 16 ticks
+    scenario.op(model.OP_QUIET, 0, int(200 * TICK_NS))
+    late = first + 3
+    scenario.drop_answers[late] = 15
+    losses.append(late)
+    scenario.stream(first, 8, 100, losses={late}, gap=40)
+    scenario.op(model.OP_QUIET, 0, int(100 * TICK_NS))
+    scenario.op(model.OP_RESOLVED, late)
+    for number in losses[:-1]:
+        scenario.op(model.OP_RESOLVED, number)
+    scenario.strict_requests.update(losses)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW, model.LOST,
+                              model.RECOVERED])
+    scenario.params["watchdog_us"] = 100
+
+
 GENERATORS = {
     "workload": (run_workload, 0x5EC00001),
     "min_frames": (run_min_frames, 0x5EC00002),
@@ -2310,6 +2345,7 @@ GENERATORS = {
     "copy_behind_head": (run_copy_behind_head, 0x5EC00103),
     "copy_against_recovery": (run_copy_against_recovery, 0x5EC00104),
     "first_truncated": (run_first_truncated, 0x5EC00105),
+    "zero_interval": (run_zero_interval, 0x5EC00107),
 }
 
 
