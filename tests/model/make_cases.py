@@ -2135,6 +2135,194 @@ def wide_matrix(scenario, first):
     return first
 
 
+# window head, copies, truncation and deadline runs
+def run_window_full_rate(scenario):
+    """60-byte media frames at full rate, each 8 numbers after the one before, then 35 after with 4 idle words, then
+    2 after. The numbers between are never sent and are declared lost at their first deadline."""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x200)
+    first = 3000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    for step, gap, count in ((8, 0, 48), (35, 4, 16), (2, 0, 48)):
+        scenario.idle(200)
+        for index in range(count):
+            number = (first + step - 1) & 0xFFFF
+            skipped = [(first + offset) & 0xFFFF for offset in range(step - 1)]
+            for seq in skipped:
+                scenario.new_media(seq, 6, frame=False)
+            scenario.send(scenario.new_media(number, 6), gap)
+            first = (number + 1) & 0xFFFF
+        scenario.idle(200)
+        scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    scenario.stream(first, 4, 6, gap=20)
+    counters_exact(scenario, [model.MEDIA_PACKETS, model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW,
+                              model.RECOVERED, model.NACKS, model.LOST, model.TRUNCATED])
+    scenario.params["watchdog_us"] = 60
+
+
+def run_copy_after_error(scenario):
+    """A 60-byte copy of a number ahead of the head ends in error on its last word, and a good copy follows 0 to 14
+    idle words later. The copy lies at the head, or 3 after it with the numbers between never sent."""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x200)
+    first = 4000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    for gap in range(15):
+        skip = 3 if gap % 2 else 0
+        for offset in range(skip):
+            scenario.new_media(first + offset, 6, frame=False)
+        number = (first + skip) & 0xFFFF
+        copy = scenario.new_media(number, 6)
+        scenario.idle(100)
+        scenario.send(copy, 0, model.FLAG_ERR, 3)
+        scenario.send(copy, gap)
+        scenario.must_error.add(number)
+        scenario.stream(number + 1, 2, 6, gap=20)
+        first = (number + 3) & 0xFFFF
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    counters_exact(scenario, [model.MEDIA_PACKETS, model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW,
+                              model.NACKS, model.LOST])
+    scenario.params["watchdog_us"] = 60
+
+
+def run_copy_behind_head(scenario):
+    """Number x is missing, the 60-byte packet x + 1 ends well, and two 60-byte copies of x follow, the first after p
+    idle words and the second g idle words after it. The second copy is a duplicate."""
+    first = 5000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    for before in (0, 4, 8):
+        for gap in range(13):
+            hole = scenario.new_media(first, 6)
+            scenario.idle(100)
+            scenario.send(scenario.new_media(first + 1, 6), 0)
+            scenario.send(hole, before)
+            scenario.send(hole, gap)
+            scenario.stream(first + 2, 2, 6, gap=20)
+            first += 4
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    counters_exact(scenario, range(16))
+    scenario.params["watchdog_us"] = 60
+
+
+def copy_against_recovery(scenario, first, columns, rows, gap, hole_length, long_holes):
+    """One matrix whose row 1 lacks its last member while the row's FEC packet has arrived. The first member of row
+    2 passes the hole, and a copy of the hole follows after the given idle words, racing the row's recovery. With
+    long_holes, rows 2 and 3 each lose one long member, which the FEC recovers."""
+    size = columns * rows
+
+    def length(seq):
+        if seq == hole or seq in missing:
+            return hole_length
+        return 6
+
+    hole = first + 2 * columns - 1
+    missing = {first + 2 * columns + 2, first + 3 * columns + 1} if long_holes else set()
+    members, row_fec, column_fec = scenario.matrix_frames(first, columns, rows, length)
+    scenario.idle(200)
+    for position in range(size):
+        seq = first + position
+        if seq != hole and seq not in missing:
+            scenario.send(scenario.media_frame(seq), 2)
+        if seq == first + 2 * columns:
+            scenario.send(scenario.media_frame(hole), gap)
+        if position % columns == columns - 1:
+            scenario.send(row_fec[position // columns], 2)
+    for index in column_fec:
+        scenario.send(index, 2)
+    return hole
+
+
+def run_copy_against_recovery(scenario):
+    """4 x 4 matrices with the last member of a row missing and its row FEC arrived. The next row's first member
+    passes the hole and a copy of the hole follows 0 to 15 idle words later, so that the copy and the recovery race.
+    Then the same with 1,400-byte copies and a long hole in each following row."""
+    fast_losses(scenario)
+    columns, rows, first = 4, 4, 6000
+    size = columns * rows
+    scenario.matrices(first, 3, columns, rows, 6)
+    first += 3 * size
+    race = []
+    for gap in range(16):
+        race.append(copy_against_recovery(scenario, first, columns, rows, gap, 6, False))
+        first += size
+    for gap in range(4, 14):
+        race.append(copy_against_recovery(scenario, first, columns, rows, gap, 1346, True))
+        first += size
+    scenario.stream(first, 4, 6, gap=20)
+    scenario.allow(race, model.MAY_RECEIVE | model.MAY_RECOVER | model.MUST_RESOLVE)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.OUT_OF_WINDOW, model.NACKS, model.LOST, model.UNRECOVERABLE,
+                              model.SLOTS_REFUSED, model.TOO_LONG, model.TRUNCATED])
+    scenario.params["watchdog_us"] = 80
+
+
+def run_first_truncated(scenario):
+    """The 1,400-byte packet that starts the window after reset, truncated by tready low for 300 cycles from its
+    first word, then 7 more packets. Later a 1,400-byte packet behind the first head is truncated the same way. Both
+    are requested within 16 ticks and delivered by their retransmissions."""
+    scenario.write(REG_RTT_FLOOR, 8)
+    scenario.write(REG_RTT_INITIAL, 4)
+    scenario.answer_delay = 4.5 * TICK_NS
+    scenario.params["flags"] = 0
+    first = 500
+    truncated = [first, first - 10]
+    scenario.op(model.OP_STALL, 0, 300)
+    scenario.send(scenario.new_media(first, 1346), 0)
+    scenario.idle(300)
+    scenario.stream(first + 1, 7, 1346, gap=2)
+    scenario.op(model.OP_QUIET, 0, 3000)
+    scenario.op(model.OP_STALL, 0, 300)
+    scenario.send(scenario.new_media(first - 10, 1346), 0)
+    scenario.idle(300)
+    scenario.stream(first + 8, 4, 1346, gap=2)
+    scenario.allow(truncated, model.MAY_ERROR | model.MAY_REQUEST | model.MUST_REQUEST | model.MAY_RECEIVE |
+                   model.MUST_RESOLVE, 1)
+    scenario.must_error.update(truncated)
+    scenario.check_counter(model.TRUNCATED, CHECK_EXACT, len(truncated))
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW, model.LOST,
+                              model.RECOVERED])
+    scenario.params["watchdog_us"] = 60
+
+
+def run_zero_interval(scenario):
+    """RTT_FLOOR, rtt_factor and RTT_INITIAL of 0, so that T is 0, retry_limit 4, and pairs of losses two numbers
+    apart every 6 numbers, about 330 cycles apart, never answered. Each loss is requested four times and declared
+    lost."""
+    scenario.write(REG_RTT_FLOOR, 0)
+    scenario.write(REG_RETRY, 0x004)
+    scenario.write(REG_RTT_INITIAL, 0)
+    scenario.op(model.OP_WRITE, REG_COMMAND, 2)
+    first = 7000
+    scenario.stream(first, 8, 100, gap=20)
+    first += 8
+    losses = []
+    for pair in range(40):
+        losses += [first + 6 * pair + 2, first + 6 * pair + 4]
+    for number in losses:
+        scenario.drop_answers[number] = 15
+    scenario.stream(first, 240, 100, losses=set(losses), gap=40)
+    first += 240
+
+    # a loss after a quiet time, resolved within five expiries of 16 ticks
+    scenario.op(model.OP_QUIET, 0, int(200 * TICK_NS))
+    late = first + 3
+    scenario.drop_answers[late] = 15
+    losses.append(late)
+    scenario.stream(first, 8, 100, losses={late}, gap=40)
+    scenario.op(model.OP_QUIET, 0, int(100 * TICK_NS))
+    scenario.op(model.OP_RESOLVED, late)
+    for number in losses[:-1]:
+        scenario.op(model.OP_RESOLVED, number)
+    scenario.strict_requests.update(losses)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW, model.LOST,
+                              model.RECOVERED])
+    scenario.params["watchdog_us"] = 100
+
+
 GENERATORS = {
     "workload": (run_workload, 0x5EC00001),
     "min_frames": (run_min_frames, 0x5EC00002),
@@ -2153,6 +2341,12 @@ GENERATORS = {
     "readout_rate": (run_readout_rate, 0x5EC0000F),
     "window_reopen": (run_window_reopen, 0x5EC00010),
     "refused_reopen": (run_refused_reopen, 0x5EC00011),
+    "window_full_rate": (run_window_full_rate, 0x5EC00101),
+    "copy_after_error": (run_copy_after_error, 0x5EC00102),
+    "copy_behind_head": (run_copy_behind_head, 0x5EC00103),
+    "copy_against_recovery": (run_copy_against_recovery, 0x5EC00104),
+    "first_truncated": (run_first_truncated, 0x5EC00105),
+    "zero_interval": (run_zero_interval, 0x5EC00107),
 }
 
 
