@@ -267,6 +267,11 @@ and the block has no ready signal towards the MAC. The FIFO overflows only when 
 takes them, for example when ``rx_fclk`` runs faster than ``core_clk`` in a testbench. An overflow drops the rest of the
 frame that found the FIFO full, ends that frame in error and counts it in ``fifo_overflows``.
 
+``rx_fclk`` may stop and start again between frames, for any length of time and without a reset, as a MAC's clock does
+when its link goes down. A frame that is open when ``rx_fclk`` stops stays open, and the block waits for its next
+words. Once the clock runs again, the MAC must continue the frame or end it with ``err``, or you hold ``rx_rst_n`` low,
+which cuts the frame as described in `Resets`_. Every reset needs all three clocks running.
+
 Accepted packets
 ----------------
 
@@ -381,8 +386,8 @@ The marker bit of the FEC packet's own RTP header carries the marker recovery, t
 
 A matrix has L columns and D rows of consecutive sequence numbers. Row group r of the matrix that starts at base B holds
 B + rL to B + rL + L - 1. Column group c holds B + c, B + c + L, up to B + c + (D-1)L. The block accepts L and D from 1
-to 20. An FEC packet with an NA or offset outside that range, or an offset that fits neither stream, is dropped and
-counted in ``dropped_other``.
+to 20. An FEC packet with an NA or offset outside that range is dropped and counted in ``dropped_other``, and so is a
+row FEC packet whose offset is not 1.
 
 Egress stream
 -------------
@@ -624,8 +629,8 @@ Counters
    * - 2
      - ``error_packets``
      - decision
-     - packets that ended in error (parity, overflow, reset cut, short frame, refused head advance, left behind by a
-       jump)
+     - media and FEC packets of the stream that ended in error (parity, overflow, reset cut, short frame, refused head
+       advance, left behind by a jump), whatever their decision (accepted, duplicate or far), and no other traffic
    * - 3
      - ``fifo_overflows``
      - ingress FIFO
@@ -683,7 +688,7 @@ A packet is counted once in each counter that applies to it. A media packet that
 in ``media_packets`` at its decision and in ``error_packets`` at its end. An FEC packet is counted in ``fec_packets`` at
 its decision, whether or not its group is still open, with two exceptions. A copy of the parity that an open group
 already holds is counted in ``duplicates``, and an FEC packet whose SNBase is far from the head is counted in
-``out_of_window``. A late copy of a packet already declared lost is counted in ``out_of_window``. ``nacks`` counts
+``out_of_window`` and changes nothing else, so ``matrix_known`` stays as it is. A late copy of a packet already declared lost is counted in ``out_of_window``. ``nacks`` counts
 transfers on ``nack_``, and ``lost`` counts sequence numbers, so one loss marker can add up to 2047.
 
 Register transfers
@@ -700,8 +705,10 @@ can take longer, up to 10 cycles, when one of the other kind waits as well.
 
 A written configuration value reaches the core through a synchronous crossing and takes effect at a packet boundary. A
 packet whose first word reaches the pins 32 or more ``core_clk`` cycles after the write response is processed with the
-new value, and a packet whose first word reached the pins before the write was accepted with the old one. A packet in
-between may see either.
+new value, and a packet whose first word reached the pins 6 or more ``core_clk`` cycles before the write was accepted
+with the old one. A packet in between may see either. The parser samples the configuration between frames at its own
+input, which a word reaches at most 8 ``core_clk`` cycles after the pins (see `Throughput and latency`_), and a written
+value reaches the parser one ``ctrl_clk`` cycle after the write is accepted.
 
 A ``COMMAND`` write has taken effect in the core when its write response is given. A counter read returns the count that
 the counter held in one ``core_clk`` cycle during the transfer.
@@ -735,7 +742,9 @@ first copy has ended well, the head has passed its number and the entry says rec
 
 After a core reset and its sweep, the window has not started. Every media packet is then accepted as new, and the first
 one that ends well sets the head to its number plus one. Numbers behind that first head that the head never passed are
-never requested or declared lost. A packet for one of them is accepted if it comes and its entry is free.
+not requested or declared lost while they have no packet. A packet for one of them is accepted if it comes and its
+entry is free, and if the egress truncates it, its entry becomes stored and it is requested like any truncated packet
+(see `Egress stalls`_).
 
 At 100 Gb/s with 1,500-byte frames the window spans about 123 us. A loss whose deadlines reach beyond that leaves the
 window before its last request, and it is declared lost then (see `Losses`_). With the reset values the first deadline
@@ -843,7 +852,8 @@ when it becomes unrecoverable, when one of its members is declared lost, or when
 released slot is cleared before it is used again. A group that finds no cleared slot free is refused, counted in
 ``slots_refused``, and left unprotected. Its members are not XORed and its FEC packet has no effect.
 
-An FEC packet that does not fit the matrix in force and matches no open group makes ``matrix_known`` fall. The matrix is
+An FEC packet whose SNBase lies inside or ahead of the window, that does not fit the matrix in force and that matches
+no open group makes ``matrix_known`` fall. The matrix is
 then learned again as at the start, and groups that are open finish under the old matrix.
 
 Largest FEC matrix
@@ -882,16 +892,21 @@ deadline passes and no recovery of it has started, the block either requests it 
 A request is one NACK. Its ``pid`` is the expired entry. Its ``blp`` names those of the next 16 numbers that lie behind
 the head, are missing or stored, have requests left, and are not waiting for a request already made, so an entry can be
 named before its own deadline. Every number that a NACK names counts one request, and its next deadline is 2^k T after
-the request, where k is its count of requests so far and T is taken at the time of the request. With T constant and the
-reset values (``retry_limit`` 3), a number is requested T, 3T and 7T after the head passed it, and declared lost at 15T.
-With ``retry_limit`` 0 it is declared lost at its first deadline without a request.
+the request, where k is its count of requests so far and T is taken at the time of the request. A request made at an
+expired deadline uses T as it was before that expiry raised the held interval (see below). With the reset values
+(``retry_limit`` 3) and no answer, a number is requested T, 3T and 7T after the head passed it and declared lost at
+23T, because the expiries at 3T and 7T raise the held interval to 2T and 4T. With ``retry_limit`` 0 it is declared lost
+at its first deadline without a request.
+
+A number whose requests are used up is declared lost when the scanner finds its expired entry, at most 16 ticks after
+its deadline.
 
 A NACK whose ``pid`` is an expired entry leaves no earlier than one tick before that entry's deadline and at most 16
 ticks after it, while ``nack_ready`` is high and the queue has room. A number is never named in two NACKs for one
 deadline, and it is named at most ``retry_limit`` times in all.
 
-A NACK changes each entry that it names by a read and write of the entry at the time of the request. An entry that is no
-longer missing then, because its packet has been decided or its recovery has started, is left out of ``blp``. If the
+A NACK changes each entry that it names by a read and write of the entry at the time of the request, which lies between
+one tick before the ``pid``'s deadline and the NACK's first valid cycle. An entry that is no longer missing then, because its packet has been decided or its recovery has started, is left out of ``blp``. If the
 expired entry itself is no longer missing, or its deadline no longer lies in the past, no NACK is sent, and the other
 entries keep their own deadlines.
 
@@ -906,8 +921,12 @@ becomes the larger of itself and the interval that the entry waited. It keeps T 
 for the next requests, until the next valid sample clears it to zero. A rise in RTT therefore lengthens new deadlines
 until retransmissions come back in time and give samples again.
 
-Losses are counted per window of ``LOSS_WINDOW`` sequence numbers that the head passes. The count is the numbers that
-the head passed without a packet, so late and reordered packets count too. At the end of each window the loss estimate F
+Losses are counted per window of about ``LOSS_WINDOW`` sequence numbers that the head passes. A window ends at the
+first head advance that brings the numbers passed since the last window to ``LOSS_WINDOW`` or more. Its count is every
+number that the head passed without a packet since the last window, that advance's included, so late and reordered
+packets count too. The numbers passed beyond ``LOSS_WINDOW`` carry into the next window, but their losses do not, and
+nothing carries when they are ``LOSS_WINDOW`` or more themselves. With ``LOSS_WINDOW`` 16 and head advances of 40
+numbers, for example, every advance ends a window with a count of 39. At the end of each window the loss estimate F
 becomes F + (count - F)/8, rounded the same way. ``REQUESTED_MATRIX`` shows ``MATRIX_LEVEL_n``, where n is the highest
 of 1 to 3 for which F is at least ``LOSS_THRESHOLD_n``, and 0 when there is none. A ``LOSS_WINDOW`` of 0 holds the
 estimate. The restart command sets E to ``RTT_INITIAL``, F to 0, clears the held interval and requests level 0.
@@ -928,8 +947,8 @@ accepted ahead of the head and that a jump leaves behind the window is declared 
 `Jumps and outages`_). Each lost number is reported once on
 ``tid`` 1 by a loss marker. Numbers declared lost back to back are reported together in markers of up to 2047 numbers,
 and a run that takes the scanner more than 4 ticks to declare is split over several markers. A run can be split in other
-places too, and your checks must allow that. A marker leaves at most 16 ticks after the declaration while
-``m_axis_tready`` is high.
+places too, and your checks must allow that. A marker leaves at most 16 ticks after the declaration (see `Requests and
+deadlines`_ for when that is) while ``m_axis_tready`` is high.
 
 Jumps and outages
 ~~~~~~~~~~~~~~~~~
