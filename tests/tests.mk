@@ -6,7 +6,7 @@ BENCH_BUILD := $(BUILD)/bench
 # slots are gone
 BENCH_RUNS := workload min_frames recovery_2d nack_race errors stall losses outage rtt_step resets reset_lengths \
 	registers feed_no_slot jump_refusal readout_rate window_reopen refused_reopen \
-	window_full_rate copy_after_error copy_behind_head copy_against_recovery first_truncated zero_interval
+	window_full_rate copy_after_error copy_behind_head copy_against_recovery first_truncated zero_interval late_copies restart_full_rate
 # loss markers of a long run, a read among writes, responses held through a core reset and frames cut at their start
 BENCH_RUNS += marker_delay read_after_write response_hold cut_frame_start
 BENCH_PERIOD_NS := 1.17647

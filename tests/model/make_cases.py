@@ -2323,6 +2323,103 @@ def run_zero_interval(scenario):
     scenario.params["watchdog_us"] = 100
 
 
+def run_late_copies(scenario):
+    """1,200 media packets in order, then late good copies of two numbers 1,100 behind the head, then the stream goes
+    on. Then 17 late copies in a row, one NACK's worth. Late copies never restart the window and are counted in
+    out_of_window, so every number leaves once. Then a restart of the stream 20,000 behind, which commits a backward
+    jump at the run's 18th packet, and a full backward run that ends while a forward jump's window is still being
+    written, which is refused and commits at the first packet after the sweep."""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x202)
+    first = 30000
+    scenario.stream(first, 1200, 6, gap=2)
+    first += 1200
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+
+    # two late copies, then the stream goes on
+    for number in (30100, 30101):
+        scenario.send(scenario.media_frame(number), 2)
+    scenario.stream(first, 40, 6, gap=2)
+    first += 40
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+
+    # one NACK's worth of late copies in a row
+    for number in range(30300, 30317):
+        scenario.send(scenario.media_frame(number), 2)
+    scenario.stream(first, 40, 6, gap=2)
+    first += 40
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+
+    # a restart of the stream far behind
+    scenario.op(model.OP_QUIET, 0, 4000)
+    back = (first - 20000) & 0xFFFF
+    scenario.stream(back, 60, 6, gap=20)
+    first = (back + 60) & 0xFFFF
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+
+    # a full backward run during a forward jump's sweep
+    scenario.op(model.OP_QUIET, 0, 4000)
+    confirm = (first + 1100) & 0xFFFF
+    unsent(scenario, [(first + index) & 0xFFFF for index in range(1099)])
+    scenario.send(scenario.new_media(confirm - 1, 6), 20)
+    scenario.send(scenario.new_media(confirm, 6), 0)
+    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
+    back = (first - 20000) & 0xFFFF
+    scenario.stream(back, model.JUMP_RUN, 6, gap=0)
+    run = [(back + index) & 0xFFFF for index in range(model.JUMP_RUN)]
+    scenario.allow(run, model.MAY_RECEIVE | model.MAY_REQUEST)
+    scenario.relaxed.update(run)
+    scenario.op(model.OP_QUIET, 0, 8000)
+    scenario.stream(back + model.JUMP_RUN, 20, 6, gap=20)
+    first = (back + model.JUMP_RUN + 20) & 0xFFFF
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.RECOVERED, model.TRUNCATED])
+    scenario.params["watchdog_us"] = 120
+
+
+def run_restart_full_rate(scenario):
+    """A restart of the stream 20,000 behind with 60-byte packets two idle words apart, so that the packets after
+    the run's 18th follow its end closely, then the same for a full backward run that ends while a forward jump's window
+    is still being written. The packets after the committing packet lie ahead of the new head and are accepted."""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x202)
+    first = 34000
+    scenario.stream(first, 40, 6, gap=2)
+    first += 40
+    scenario.idle(200)
+    scenario.op(model.OP_QUIET, 0, 4000)
+    back = (first - 20000) & 0xFFFF
+    scenario.stream(back, 60, 6, gap=2)
+    first = (back + 60) & 0xFFFF
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+
+    # a full backward run during a forward jump's sweep, then the stream at full rate
+    scenario.op(model.OP_QUIET, 0, 4000)
+    confirm = (first + 1100) & 0xFFFF
+    unsent(scenario, [(first + index) & 0xFFFF for index in range(1099)])
+    scenario.send(scenario.new_media(confirm - 1, 6), 20)
+    scenario.send(scenario.new_media(confirm, 6), 0)
+    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
+    back = (first - 20000) & 0xFFFF
+    scenario.stream(back, model.JUMP_RUN, 6, gap=0)
+    run = [(back + index) & 0xFFFF for index in range(model.JUMP_RUN)]
+    scenario.allow(run, model.MAY_RECEIVE | model.MAY_REQUEST)
+    scenario.relaxed.update(run)
+    scenario.op(model.OP_QUIET, 0, 8000)
+    scenario.stream(back + model.JUMP_RUN, 20, 6, gap=2)
+    first = (back + model.JUMP_RUN + 20) & 0xFFFF
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.RECOVERED, model.TRUNCATED])
+    scenario.params["watchdog_us"] = 80
+
+
 GENERATORS = {
     "workload": (run_workload, 0x5EC00001),
     "min_frames": (run_min_frames, 0x5EC00002),
@@ -2347,6 +2444,8 @@ GENERATORS = {
     "copy_against_recovery": (run_copy_against_recovery, 0x5EC00104),
     "first_truncated": (run_first_truncated, 0x5EC00105),
     "zero_interval": (run_zero_interval, 0x5EC00107),
+    "late_copies": (run_late_copies, 0x5EC00108),
+    "restart_full_rate": (run_restart_full_rate, 0x5EC00109),
 }
 
 
