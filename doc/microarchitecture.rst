@@ -126,10 +126,10 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
      - Rule
    * - ``ingress_fifo``
      - ``parser``
-     - ``word_valid``, ``word`` (``ingress_word_t``), ``reset_cut_event``
-     - No ready. A packet cut by either reset ends with ``eop`` and ``err``. A packet that an rx reset cut ends with a
-       closing word that holds no frame bytes, marked by ``reset_cut_event``, and the parser checks none of its bytes.
-       After a core reset the write side discards words until the next ``sop``.
+     - ``word_valid``, ``word`` (``ingress_word_t``), ``word_closing``
+     - No ready. A packet cut by either reset ends with ``eop`` and ``err``. A packet that an rx reset or an overflow
+       cut ends with a closing word that holds no frame bytes, marked by ``word_closing``, and the parser checks none of
+       its bytes. After a core reset the write side discards words until the next ``sop``.
    * - ``parser``
      - ``decision``
      - ``record_valid``, ``record`` (``record_word_t``), ``header_valid``, ``header`` (``packet_header_t``)

@@ -70,6 +70,7 @@ module harq_rx
   ingress_word_t capture_word;
   logic fifo_valid;
   ingress_word_t fifo_word;
+  logic fifo_closing;
   logic overflow_event;
   logic reset_cut_event;
 
@@ -289,6 +290,7 @@ module harq_rx
     .scan_en(scan_en),
     .word_valid(fifo_valid),
     .word(fifo_word),
+    .word_closing(fifo_closing),
     .overflow_event(overflow_event),
     .reset_cut_event(reset_cut_event)
   );
@@ -298,7 +300,7 @@ module harq_rx
     .rst_n(parser_reset_n),
     .word_valid(fifo_valid),
     .word(fifo_word),
-    .word_closing(reset_cut_event),
+    .word_closing(fifo_closing),
     .config_next(config_next),
     .cfg(cfg),
     .record_valid(record_valid),

@@ -11,6 +11,7 @@ module ingress_fifo
   input  logic scan_en,
   output logic word_valid,
   output ingress_word_t word,
+  output logic word_closing,
   output logic overflow_event,
   output logic reset_cut_event
 );
@@ -247,14 +248,18 @@ module ingress_fifo
   end
 
   // Deliver words, and close a packet that an rx reset cut
+  // The word that closes a packet cut by an overflow or an rx reset holds no frame bytes. An overflow entry without
+  // sop is such a word, while one with sop starts a frame and only counts the frames dropped before it.
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
       word_valid <= 1'b0;
+      word_closing <= 1'b0;
       open <= 1'b0;
       overflow_event <= 1'b0;
       reset_cut_event <= 1'b0;
     end else if (read_now) begin
       word_valid <= 1'b1;
+      word_closing <= read_entry.overflow && !read_entry.word.sop;
       open <= read_entry.word.sop | open;
       if (read_entry.word.eop) begin
         open <= 1'b0;
@@ -263,11 +268,13 @@ module ingress_fifo
       reset_cut_event <= 1'b0;
     end else if (close_now) begin
       word_valid <= 1'b1;
+      word_closing <= 1'b1;
       open <= 1'b0;
       overflow_event <= 1'b0;
       reset_cut_event <= 1'b1;
     end else begin
       word_valid <= 1'b0;
+      word_closing <= 1'b0;
       overflow_event <= 1'b0;
       reset_cut_event <= 1'b0;
     end

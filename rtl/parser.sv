@@ -125,8 +125,8 @@ module parser
   endfunction
 
   // Place the word in its frame
-  // The FIFO closes a frame that an rx reset cut with a word that holds no frame bytes. That word ends the frame as a
-  // new start would, and none of its bytes are checked or kept.
+  // The FIFO closes a frame that an rx reset or an overflow cut with a word that holds no frame bytes. That word ends
+  // the frame as a new start would, and none of its bytes are checked or kept.
   assign start = word_valid && word.sop;
   assign closing = word_valid && word_closing && frame_open;
   assign in_frame = word_valid && (word.sop || frame_open) && !closing;
