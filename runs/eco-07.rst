@@ -5,8 +5,9 @@ The second attempt at the slew misses after :doc:`eco-06`: a step of repeaters i
 its development trials, and one run of the stage in the clean clone of the release run (:doc:`backend-05`), inside
 ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` with an empty ``HOME`` and without ``CI`` in the environment.
 Every stage up to the routed database (``5_route.odb``) was kept by its input hashes, so the ECO started from
-release 1.1's route. That run's repair session and the start of its route are recorded below; the route, the swap
-stage, the final stage and sign-off were still running when this record was written.
+release 1.1's route. That run's repair session and the start of its route are recorded below. The run ended in its
+detailed route, when the machine that held its build folder was stopped, so no swap stage, final stage or sign-off of
+this ECO exists.
 
 Cause
 -----
@@ -121,6 +122,15 @@ line for line, in 14.6 minutes at 5.9 GB (fourteen threads).
 The timing figures up to the hold repair are release 1.1's (:doc:`backend-05`); the repeaters come after them and
 are not timed in the session. The legalizer moved a cell 65.6 um at most in the first pass and 10.4 um in the
 second. The route of the whole die began with a global route of overflow 0.
+
+Route of the whole die
+----------------------
+
+The detailed route went from 54,491 violations after its first iteration to 12,693 after the second and 12,023
+after the third, close to eco-06's 54,509, 13,674 and 12,023 on the same die. It was in its fourth iteration, about
+90 minutes into the route, when the machine was stopped, and its build folder was lost with it. eco-06's route took
+165.8 minutes in all, so this one would have ended about 70 minutes later. Whether the second pass's estimate of 41
+slew pins and +6.0 ps of setup holds on the routed layout is therefore still open.
 
 CI
 --

@@ -626,3 +626,15 @@ are recorded in :doc:`freeze`.
      - 0 (routing)
      -
      - :doc:`eco-06`
+   * - eco-07
+     - 3941e27 (release clone, stages to the route kept)
+     - ECO with repeaters on nets whose wires are long for their drivers: 2,329 repeaters, 3,514 cells added, global
+       route overflow 0; stopped in the detailed route (12,023 violations after the third iteration) when the machine
+       was stopped
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`eco-07`
