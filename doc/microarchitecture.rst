@@ -305,8 +305,9 @@ Jump candidate
    candidate on either side confirms it, and any other good end discards the candidate. A forward candidate commits at
    its first confirmation. A backward candidate commits only at the end of a run of 18 far packets, each confirming the
    one before, and each packet of the run that does not commit becomes the candidate. The decision alone counts the run
-   (a 5-bit register) and judges the candidate's side against ``window_head`` at the confirming packet's last word. The
-   table learns its verdict in the same way as a refusal (see Refused advance below). The head then moves to the higher
+   (a 5-bit register) and judges the candidate's side against ``window_head`` one cycle before the confirming packet's
+   last word, in a register that keeps the subtraction off the jump's path. The table learns its verdict in the same
+   way as a refusal (see Refused advance below). The head then moves to the higher
    of the two numbers plus one. After a forward jump the candidate's and the confirming packet's entries are written
    fresh, so both are requested. A backward jump writes no entry behind the new head.
 

@@ -433,9 +433,14 @@ module decision
   assign jump_passed = window_head - jump_seq;
 
   // Commit a forward candidate at its first confirmation, and a backward one only at the end of a run of confirmed
-  // far packets, because late retransmissions of numbers behind the window come back as backward candidates
+  // far packets, because late retransmissions of numbers behind the window come back as backward candidates.
+  // The verdict is registered off the jump's path. Last words of two packets are at least three cycles apart, so it
+  // always holds the present candidate and run when the next far packet's last word comes.
   assign candidate_head_gap = candidate - window_head;
-  assign run_complete = !candidate_head_gap[15] || (run_length == 5'(JUMP_RUN - 1));
+
+  always_ff @(posedge clk) begin
+    run_complete <= !candidate_head_gap[15] || (run_length == 5'(JUMP_RUN - 1));
+  end
 
   // Refuse a jump that would push a number that the sweep has not written out of the window, and make the confirming
   // packet the candidate instead. A backward jump lies more than a window below the sweep pointer, so it is refused
