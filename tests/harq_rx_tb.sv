@@ -1353,6 +1353,7 @@ module harq_rx_tb;
       "read_after_write": read_after_write_run();
       "response_hold": response_hold_run();
       "cut_frame_start": cut_frame_start_run();
+      "overflow_cut": overflow_cut_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -2016,6 +2017,81 @@ module harq_rx_tb;
     check_counters();
     check_outcomes();
   endtask
+
+  // overflow cut run
+  // Frame bytes up to the end of a media packet's header (interface.rst, Streams)
+  localparam int MEDIA_HEADER_BYTES = 54;
+
+  task automatic overflow_cut_run();
+    logic [31:0] count;
+    int counters [4] = '{0, 2, 3, 4};
+    string names [4] = '{"media_packets", "error_packets", "fifo_overflows", "dropped_other"};
+    int change [4];
+    int least [4];
+    int most [4];
+    string description;
+    string expected;
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    fork
+      run_schedule();
+    join_none
+    for (int cut = 1; cut <= 12; cut++) begin
+      bit closed_by_next;
+      int words;
+      closed_by_next = cut > 6;
+      words = (cut - 1) % 6 + 1;
+      if (closed_by_next) description = "stopped without eop, closed by the next frame";
+      else description = "closed by its own next word";
+      if (words == 1) description = {"1 word, ", description};
+      else description = {$sformatf("%0d words, ", words), description};
+
+      // Count the filler, the four frames after the cut, and the cut packet once its header is complete
+      // A frame that stops without eop ends at the next frame's first word, which finds the FIFO full and drops that
+      // frame whole. The specification leaves open whether error_packets counts the dropped frame, of which no byte
+      // is kept, and whether fifo_overflows counts the cut frame as well as the dropped one.
+      least = '{5, 1, 1, 0};
+      most = '{5, 1, 1, 0};
+      if (words * 16 >= MEDIA_HEADER_BYTES) begin
+        least[0]++;
+        most[0]++;
+      end
+      if (closed_by_next) begin
+        most[1] = 2;
+        most[2] = 2;
+      end
+
+      // count across the cut and the frames after it
+      wait_mark(cut);
+      for (int i = 0; i < 4; i++) begin
+        read_register(REG_COUNTER + 12'(4 * counters[i]), count);
+        change[i] = -int'(count);
+      end
+      release_step = cut;
+      wait_mark(cut + 1);
+      for (int i = 0; i < 4; i++) begin
+        read_register(REG_COUNTER + 12'(4 * counters[i]), count);
+        change[i] += int'(count);
+      end
+      note({$sformatf("frame cut by an overflow after %s: ", description),
+            $sformatf("media_packets +%0d, error_packets +%0d, fifo_overflows +%0d, dropped_other +%0d", change[0],
+                      change[1], change[2], change[3])});
+      for (int i = 0; i < 4; i++) begin
+        if (change[i] < least[i] || change[i] > most[i]) begin
+          if (most[i] > least[i]) expected = $sformatf("+%0d to +%0d", least[i], most[i]);
+          else expected = $sformatf("+%0d", least[i]);
+          fail($sformatf("frame cut by an overflow after %s: %s +%0d, expected %s", description, names[i], change[i],
+                         expected));
+        end
+      end
+    end
+    wait (driver_done);
+    wait_quiet(params[P_QUIET_NS]);
+    check_counters();
+    check_outcomes();
+  endtask
+
   // truncated packets requested in time
   // The first_truncated run allows 16 ticks from a truncated packet's closing beat, and one more tick because the
   // entry's deadline falls anywhere in its tick.

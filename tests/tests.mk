@@ -9,6 +9,8 @@ BENCH_RUNS := workload min_frames recovery_2d nack_race errors stall losses outa
 	window_full_rate copy_after_error copy_behind_head copy_against_recovery first_truncated zero_interval late_copies restart_full_rate
 # loss markers of a long run, a read among writes, responses held through a core reset and frames cut at their start
 BENCH_RUNS += marker_delay read_after_write response_hold cut_frame_start
+# frames cut by a FIFO overflow at their start
+BENCH_RUNS += overflow_cut
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -821,6 +821,7 @@ class Link:
                             if frame.kind == KIND_MEDIA and frame.canonical}
         self.time = 0.0
         self.sent = []
+        self.kept = {}
         receiver.nack_listener = self.on_nack
 
     def on_nack(self, time, named):
@@ -869,6 +870,16 @@ class Link:
             good = False
         receiver = self.receiver
         packet = frame.packet
+
+        # Apply the FIFO's cut of a fast frame where the case gives it
+        if flags & FLAG_FAST and index in self.kept:
+            if self.kept[index] == 0:
+                return
+            if self.kept[index] >= words:
+                good = not flags & (FLAG_PARITY | FLAG_ERR | FLAG_RX_RESET | FLAG_SHORT | FLAG_NO_EOP)
+            else:
+                words = self.kept[index]
+                flags |= FLAG_SHORT
         short = flags & (FLAG_SHORT | FLAG_NO_EOP) and words * WORD_BYTES < (54 if frame.kind == KIND_MEDIA else 70)
         if index in self.other or frame.kind == KIND_OTHER:
             receiver.schedule(end + self.end_ns, "call", lambda time: receiver.count(DROPPED_OTHER))

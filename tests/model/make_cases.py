@@ -71,6 +71,7 @@ class Scenario:
         self.relaxed = set()
         self.must_error = set()
         self.malformed = {}
+        self.fifo_kept = {}
         self.params = {"stall_max": 0, "stall_spacing": 0, "nack_random": 0, "quiet_ns": 3000, "flags": RUN_LATENCY,
                        "fast_half_ps": 400, "reset_ps": 0, "rx_phase_ps": 0, "watchdog_us": 200,
                        "deadline_ticks": 0}
@@ -286,6 +287,7 @@ class Scenario:
         receiver = Receiver(self.config)
         link = Link(receiver, self.frames, self.answer_delay, self.drop_answers, self.answer_order, self.model_other)
         link.end_ns = self.end_cycles * CORE_PERIOD_NS
+        link.kept = self.fifo_kept
         for code, a, b in self.schedule:
             if code == model.OP_SEND:
                 link.send(a & 0xFFFFF, b & 0xFFF, b >> 24, (b >> 12) & 0xFFF)
@@ -2525,6 +2527,58 @@ GENERATORS.update({
     "response_hold": (run_response_hold, 0x5EC00014),
     "cut_frame_start": (run_cut_frame_start, 0x5EC00015),
 })
+
+
+# frames cut by a FIFO overflow near their start
+def run_overflow_cut(scenario):
+    """300-byte media frames cut by a FIFO overflow after each of their first 6 words, first closed by their own next
+    word, then stopped without eop and closed by the first word of the next frame, each followed by good copies"""
+    scenario.params["fast_half_ps"] = 50
+    first = 31000
+    scenario.stream(first, 8, 300, gap=4)
+    first += 8
+    cut_count = 0
+    for closed_by_next in (False, True):
+        for words in range(1, 7):
+            cut_count += 1
+            scenario.op(model.OP_MARK, cut_count)
+            scenario.op(model.OP_HOLD, cut_count)
+            scenario.idle(40)
+
+            # The FIFO's write side sees no read until at least two core cycles after a burst's first word, while the
+            # burst sends a word every 100 ps. A filler of 15 - words words and the cut frame's first words therefore
+            # take the FIFO's 15 entries, and the next word finds it full.
+            filler = scenario.new_media(first, 16 * (15 - words) - 54)
+            scenario.fifo_kept[filler] = 15 - words
+            scenario.send(filler, 0, model.FLAG_FAST)
+            cut = scenario.new_media(first + 2, 300)
+            cut_copy = scenario.media_variant(first + 2, scenario.frames[cut].data)
+            following = scenario.new_media(first + 3, 300)
+            # Stop the cut frame without eop, so that the next frame's first word finds the FIFO full and the FIFO
+            # drops that frame whole
+            if closed_by_next:
+                dropped = scenario.media_variant(first + 3, scenario.frames[following].data)
+                scenario.fifo_kept[dropped] = 0
+                scenario.send(cut_copy, 0, model.FLAG_FAST | model.FLAG_NO_EOP, words - 1)
+                scenario.send(dropped, 0, model.FLAG_FAST)
+            else:
+                scenario.fifo_kept[cut_copy] = words
+                scenario.send(cut_copy, 0, model.FLAG_FAST)
+
+            # The cut packet lies one ahead of the head, so a cut after its header is forgotten
+            scenario.idle(100)
+            scenario.stream(first + 1, 1, 300, gap=4)
+            scenario.send(cut, 4)
+            scenario.send(following, 4)
+            scenario.stream(first + 4, 1, 300, gap=4)
+            first += 5
+    scenario.op(model.OP_MARK, cut_count + 1)
+    counters_exact(scenario, [model.DROPPED_OTHER, model.DUPLICATES, model.OUT_OF_WINDOW, model.LOST,
+                              model.RX_RESET_CUTS, model.TRUNCATED])
+    scenario.params["watchdog_us"] = 150
+
+
+GENERATORS["overflow_cut"] = (run_overflow_cut, 0x5EC00016)
 
 
 def main():
