@@ -265,7 +265,9 @@ The MAC can send a valid word in every ``rx_fclk`` cycle, which is 128 bits at 7
 reads one word in every ``core_clk`` cycle, 108.8 Gb/s, so the 16-word ingress FIFO never fills at the nominal clocks
 and the block has no ready signal towards the MAC. The FIFO overflows only when words arrive faster than ``core_clk``
 takes them, for example when ``rx_fclk`` runs faster than ``core_clk`` in a testbench. An overflow drops the rest of the
-frame that found the FIFO full, ends that frame in error and counts it in ``fifo_overflows``.
+frame that found the FIFO full, ends that frame in error and counts it in ``fifo_overflows``. When the word that finds the
+FIFO full is a frame's first word, that frame is dropped whole and counted in ``fifo_overflows`` alone, and a frame
+that was still open before it also ends in error and is counted in ``fifo_overflows``.
 
 ``rx_fclk`` may stop and start again between frames, for any length of time and without a reset, as a MAC's clock does
 when its link goes down. A frame that is open when ``rx_fclk`` stops stays open, and the block waits for its next
