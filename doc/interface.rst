@@ -708,7 +708,8 @@ packet whose first word reaches the pins 32 or more ``core_clk`` cycles after th
 new value, and a packet whose first word reached the pins 6 or more ``core_clk`` cycles before the write was accepted
 with the old one. A packet in between may see either. The parser samples the configuration between frames at its own
 input, which a word reaches at most 8 ``core_clk`` cycles after the pins (see `Throughput and latency`_), and a written
-value reaches the parser one ``ctrl_clk`` cycle after the write is accepted.
+value reaches the parser one ``ctrl_clk`` cycle after the write is accepted. A packet that starts while an earlier frame
+is still open (see `Framing rules`_) keeps the value of that frame.
 
 A ``COMMAND`` write has taken effect in the core when its write response is given. A counter read returns the count that
 the counter held in one ``core_clk`` cycle during the transfer.
