@@ -895,21 +895,23 @@ the head, are missing or stored, have requests left, and are not waiting for a r
 named before its own deadline. Every number that a NACK names counts one request, and its next deadline is 2^k T after
 the request, where k is its count of requests so far and T is taken at the time of the request. A request made at an
 expired deadline uses T as it was before that expiry raised the held interval (see below). With the reset values
-(``retry_limit`` 3) and no answer, a number is requested T, 3T and 7T after the head passed it and declared lost at
-23T, because the expiries at 3T and 7T raise the held interval to 2T and 4T. With ``retry_limit`` 0 it is declared lost
-at its first deadline without a request.
+(``retry_limit`` 3), T otherwise constant and each request made at its deadline, a number that is never answered is
+requested T, 3T and 7T after the head passed it and declared lost at 23T. Its expiry at 3T raises the held interval to
+2T, which its third request then uses, so that request waits 8 times 2T. With ``retry_limit`` 0 it is declared lost at
+its first deadline without a request.
 
 A number whose requests are used up is declared lost when the scanner finds its expired entry, at most 16 ticks after
-its deadline.
+its deadline while ``m_axis_tready`` is high.
 
 A NACK whose ``pid`` is an expired entry leaves no earlier than one tick before that entry's deadline and at most 16
 ticks after it, while ``nack_ready`` is high and the queue has room. A number is never named in two NACKs for one
 deadline, and it is named at most ``retry_limit`` times in all.
 
 A NACK changes each entry that it names by a read and write of the entry at the time of the request, which lies between
-one tick before the ``pid``'s deadline and the NACK's first valid cycle. An entry that is no longer missing then, because its packet has been decided or its recovery has started, is left out of ``blp``. If the
-expired entry itself is no longer missing, or its deadline no longer lies in the past, no NACK is sent, and the other
-entries keep their own deadlines.
+one tick before the ``pid``'s deadline and the NACK's first valid cycle. An entry that is no longer missing then,
+because its packet has been decided or its recovery has started, is left out of ``blp``. If the expired entry itself is
+no longer missing, or its deadline no longer lies in the past, no NACK is sent, and the other entries keep their own
+deadlines.
 
 The estimator measures the RTT on packets that were requested exactly once. A sample is taken when a copy of such a
 packet that was accepted after the request ends well and is delivered on ``tid`` 0. It is the ticks from the request

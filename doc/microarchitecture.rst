@@ -282,8 +282,8 @@ Loss declaration
 
 Expiry
    When a deadline passes, the controller recovers the entry if one of its groups can, and only otherwise sends a NACK
-   or declares the entry lost. An entry whose requests are used up is declared lost at its own deadline and is never
-   named in a mask.
+   or declares the entry lost. An entry whose requests are used up is declared lost when the scanner finds its deadline
+   passed, and it is never named in a mask.
 
 NACK update
    The NACK's update of each entry is a new read-modify-write through the forwarding path when the controller takes
