@@ -629,8 +629,8 @@ Counters
    * - 2
      - ``error_packets``
      - decision
-     - media and FEC packets of the stream that ended in error (parity, overflow, reset cut, short frame, refused head
-       advance, left behind by a jump), whatever their decision (accepted, duplicate or far), and no other traffic
+     - media and FEC packets that ended in error (``err``, parity, overflow, reset cut, short frame, refused head
+       advance, left behind by a jump), whatever their decision, and no frame counted in ``dropped_other``
    * - 3
      - ``fifo_overflows``
      - ingress FIFO
@@ -688,8 +688,9 @@ A packet is counted once in each counter that applies to it. A media packet that
 in ``media_packets`` at its decision and in ``error_packets`` at its end. An FEC packet is counted in ``fec_packets`` at
 its decision, whether or not its group is still open, with two exceptions. A copy of the parity that an open group
 already holds is counted in ``duplicates``, and an FEC packet whose SNBase is far from the head is counted in
-``out_of_window`` and changes nothing else, so ``matrix_known`` stays as it is. A late copy of a packet already declared lost is counted in ``out_of_window``. ``nacks`` counts
-transfers on ``nack_``, and ``lost`` counts sequence numbers, so one loss marker can add up to 2047.
+``out_of_window`` and changes nothing else, so ``matrix_known`` stays as it is. A late copy of a packet already declared
+lost is counted in ``out_of_window``. ``nacks`` counts transfers on ``nack_``, and ``lost`` counts sequence numbers, so
+one loss marker can add up to 2047.
 
 Register transfers
 ~~~~~~~~~~~~~~~~~~
