@@ -267,10 +267,14 @@ and the block has no ready signal towards the MAC. The FIFO overflows only when 
 takes them, for example when ``rx_fclk`` runs faster than ``core_clk`` in a testbench. An overflow drops the rest of the
 frame that found the FIFO full, ends that frame in error and counts it in ``fifo_overflows``.
 
-``rx_fclk`` may stop and start again between frames, for any length of time and without a reset, as a MAC's clock does
-when its link goes down. A frame that is open when ``rx_fclk`` stops stays open, and the block waits for its next
-words. Once the clock runs again, the MAC must continue the frame or end it with ``err``, or you hold ``rx_rst_n`` low,
-which cuts the frame as described in `Resets`_. Every reset needs all three clocks running.
+``rx_fclk`` may stop and start again between frames or inside a frame, for any length of time and without a reset, as a
+MAC's clock does when its link goes down. The rest of the block runs on meanwhile, so requests, recoveries and loss
+markers go on. A word is written into the FIFO at the second ``rx_fclk`` edge after the one at which it is valid at the
+pins, so the last two words before a stop reach the core only after the clock runs again, and no latency bound holds
+for them. A frame that is open when ``rx_fclk`` stops stays open, its packet, if accepted, stays on its way, and a
+configuration value written meanwhile waits for the frame's end. Once the clock runs again, the MAC continues the frame,
+or a word with ``sop`` ends it in error (see `Framing rules`_), or you hold ``rx_rst_n`` low, which cuts the frame as
+described in `Resets`_. Every reset needs all three clocks running.
 
 Accepted packets
 ----------------
