@@ -269,10 +269,14 @@ frame that found the FIFO full, ends that frame in error and counts it in ``fifo
 FIFO full is a frame's first word, that frame is dropped whole and counted in ``fifo_overflows`` alone, and a frame
 that was still open before it also ends in error and is counted in ``fifo_overflows``.
 
-``rx_fclk`` may stop and start again between frames, for any length of time and without a reset, as a MAC's clock does
-when its link goes down. A frame that is open when ``rx_fclk`` stops stays open, and the block waits for its next
-words. Once the clock runs again, the MAC must continue the frame or end it with ``err``, or you hold ``rx_rst_n`` low,
-which cuts the frame as described in `Resets`_. Every reset needs all three clocks running.
+``rx_fclk`` may stop and start again between frames or inside a frame, for any length of time and without a reset, as a
+MAC's clock does when its link goes down. The rest of the block runs on meanwhile, so requests, recoveries and loss
+markers go on. A word is written into the FIFO at the second ``rx_fclk`` edge after the one at which it is valid at the
+pins, so the last two words before a stop reach the core only after the clock runs again, and no latency bound holds
+for them. A frame that is open when ``rx_fclk`` stops stays open, its packet, if accepted, stays on its way, and a
+configuration value written meanwhile waits for the frame's end. Once the clock runs again, the MAC continues the frame,
+or a word with ``sop`` ends it in error (see `Framing rules`_), or you hold ``rx_rst_n`` low, which cuts the frame as
+described in `Resets`_. Every reset needs all three clocks running.
 
 Accepted packets
 ----------------
@@ -631,8 +635,8 @@ Counters
    * - 2
      - ``error_packets``
      - decision
-     - media and FEC packets of the stream that ended in error (parity, overflow, reset cut, short frame, refused head
-       advance, left behind by a jump), whatever their decision (accepted, duplicate or far), and no other traffic
+     - media and FEC packets that ended in error (``err``, parity, overflow, reset cut, short frame, refused head
+       advance, left behind by a jump), whatever their decision, and no frame counted in ``dropped_other``
    * - 3
      - ``fifo_overflows``
      - ingress FIFO
@@ -690,8 +694,9 @@ A packet is counted once in each counter that applies to it. A media packet that
 in ``media_packets`` at its decision and in ``error_packets`` at its end. An FEC packet is counted in ``fec_packets`` at
 its decision, whether or not its group is still open, with two exceptions. A copy of the parity that an open group
 already holds is counted in ``duplicates``, and an FEC packet whose SNBase is far from the head is counted in
-``out_of_window`` and changes nothing else, so ``matrix_known`` stays as it is. A late copy of a packet already declared lost is counted in ``out_of_window``. ``nacks`` counts
-transfers on ``nack_``, and ``lost`` counts sequence numbers, so one loss marker can add up to 2047.
+``out_of_window`` and changes nothing else, so ``matrix_known`` stays as it is. A late copy of a packet already declared
+lost is counted in ``out_of_window``. ``nacks`` counts transfers on ``nack_``, and ``lost`` counts sequence numbers, so
+one loss marker can add up to 2047.
 
 Register transfers
 ~~~~~~~~~~~~~~~~~~
@@ -710,7 +715,8 @@ packet whose first word reaches the pins 32 or more ``core_clk`` cycles after th
 new value, and a packet whose first word reached the pins 6 or more ``core_clk`` cycles before the write was accepted
 with the old one. A packet in between may see either. The parser samples the configuration between frames at its own
 input, which a word reaches at most 8 ``core_clk`` cycles after the pins (see `Throughput and latency`_), and a written
-value reaches the parser one ``ctrl_clk`` cycle after the write is accepted.
+value reaches the parser one ``ctrl_clk`` cycle after the write is accepted. A packet that starts while an earlier frame
+is still open (see `Framing rules`_) keeps the value of that frame.
 
 A ``COMMAND`` write has taken effect in the core when its write response is given. A counter read returns the count that
 the counter held in one ``core_clk`` cycle during the transfer.
@@ -896,21 +902,23 @@ the head, are missing or stored, have requests left, and are not waiting for a r
 named before its own deadline. Every number that a NACK names counts one request, and its next deadline is 2^k T after
 the request, where k is its count of requests so far and T is taken at the time of the request. A request made at an
 expired deadline uses T as it was before that expiry raised the held interval (see below). With the reset values
-(``retry_limit`` 3) and no answer, a number is requested T, 3T and 7T after the head passed it and declared lost at
-23T, because the expiries at 3T and 7T raise the held interval to 2T and 4T. With ``retry_limit`` 0 it is declared lost
-at its first deadline without a request.
+(``retry_limit`` 3), T otherwise constant and each request made at its deadline, a number that is never answered is
+requested T, 3T and 7T after the head passed it and declared lost at 23T. Its expiry at 3T raises the held interval to
+2T, which its third request then uses, so that request waits 8 times 2T. With ``retry_limit`` 0 it is declared lost at
+its first deadline without a request.
 
 A number whose requests are used up is declared lost when the scanner finds its expired entry, at most 16 ticks after
-its deadline.
+its deadline while ``m_axis_tready`` is high.
 
 A NACK whose ``pid`` is an expired entry leaves no earlier than one tick before that entry's deadline and at most 16
 ticks after it, while ``nack_ready`` is high and the queue has room. A number is never named in two NACKs for one
 deadline, and it is named at most ``retry_limit`` times in all.
 
 A NACK changes each entry that it names by a read and write of the entry at the time of the request, which lies between
-one tick before the ``pid``'s deadline and the NACK's first valid cycle. An entry that is no longer missing then, because its packet has been decided or its recovery has started, is left out of ``blp``. If the
-expired entry itself is no longer missing, or its deadline no longer lies in the past, no NACK is sent, and the other
-entries keep their own deadlines.
+one tick before the ``pid``'s deadline and the NACK's first valid cycle. An entry that is no longer missing then,
+because its packet has been decided or its recovery has started, is left out of ``blp``. If the expired entry itself is
+no longer missing, or its deadline no longer lies in the past, no NACK is sent, and the other entries keep their own
+deadlines.
 
 The estimator measures the RTT on packets that were requested exactly once. A sample is taken when a copy of such a
 packet that was accepted after the request ends well and is delivered on ``tid`` 0. It is the ticks from the request
