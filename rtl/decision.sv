@@ -12,6 +12,7 @@ module decision
   input  logic window_started,
   input  logic [15:0] window_head,
   input  logic [15:0] window_sweep,
+  input  logic [15:0] window_recent,
   input  matrix_t matrix,
   output logic decide_reserve,
   output logic [1:0] decide_reserve_bank,
@@ -152,6 +153,9 @@ module decision
   logic [4:0] run_length;
   logic [15:0] candidate_head_gap;
   logic run_complete;
+  logic candidate_backward;
+  logic [15:0] packet_head_gap;
+  logic candidate_recent;
   logic [15:0] candidate_sweep_gap;
   logic jump_refused;
   logic jump_commit;
@@ -427,29 +431,35 @@ module decision
   assign left_behind = decision_word.ahead && jump_valid && (jump_gap >= 16'd1024) && (jump_gap < 16'h8000);
   assign end_error = leaving_word.last && (leaving_word.err || refused || left_behind);
 
-  // Confirm the candidate by a far packet within 64 on either side, and jump to the higher of the two
+  // Confirm the candidate by a far packet within 64 on either side and on the candidate's side of the head, and jump
+  // to the higher of the two
   assign candidate_gap = decision_word.seq - candidate;
-  assign confirm = candidate_valid && ((candidate_gap <= 16'd64) || (candidate_gap >= 16'hffc0));
+  assign packet_head_gap = decision_word.seq - window_head;
+  assign confirm = candidate_valid && ((candidate_gap <= 16'd64) || (candidate_gap >= 16'hffc0))
+                   && (packet_head_gap[15] == candidate_backward);
   assign jump_passed = window_head - jump_seq;
 
   // Commit a forward candidate at its first confirmation, and a backward one only at the end of a run of confirmed
-  // far packets, because late retransmissions of numbers behind the window come back as backward candidates.
-  // The verdict is registered off the jump's path. Last words of two packets are at least three cycles apart, so it
-  // always holds the present candidate and run when the next far packet's last word comes.
+  // far packets. A recent candidate, one that lay inside the window within the table's recent tails, is never
+  // committed, because late retransmissions come back as such candidates.
+  // The verdicts are registered off the jump's path. Last words of two packets are at least three cycles apart, so
+  // they always hold the present candidate and run when the next far packet's last word comes.
   assign candidate_head_gap = candidate - window_head;
 
   always_ff @(posedge clk) begin
     run_complete <= !candidate_head_gap[15] || (run_length == 5'(JUMP_RUN - 1));
+    candidate_backward <= candidate_head_gap[15];
+    candidate_recent <= 16'(candidate - window_recent) < 16'(window_head - 16'd1024 - window_recent);
   end
 
   // Refuse a jump that would push a number that the sweep has not written out of the window, and make the confirming
   // packet the candidate instead. A backward jump lies more than a window below the sweep pointer, so it is refused
-  // whenever a number is still unwritten. The table takes every confirmation that does not commit, refused or short
-  // of its run, with the packet's end, so both copies stay equal.
+  // whenever a number is still unwritten. The table takes every far end that does not commit, refused, recent or
+  // short of its run, with the packet's end, and commits no other, so both copies stay equal.
   assign candidate_sweep_gap = candidate - window_sweep;
   assign jump_refused = (window_sweep != window_head)
                         && ((candidate_gap[15] ? candidate_sweep_gap : sweep_gap) >= 16'd1024);
-  assign jump_commit = confirm && run_complete && !jump_refused;
+  assign jump_commit = confirm && run_complete && !candidate_recent && !jump_refused;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -478,8 +488,8 @@ module decision
         end else begin
           candidate_valid <= 1'b1;
           candidate <= decision_word.seq;
-          // lengthen the run, which stays complete when its jump is refused
-          if (!confirm) begin
+          // lengthen the run, which stays complete when its jump is refused and starts again after a recent candidate
+          if (!confirm || candidate_recent) begin
             run_length <= 5'd1;
           end else if (!run_complete) begin
             run_length <= run_length + 5'd1;
@@ -514,7 +524,7 @@ module decision
       packet_done_valid <= leaving_valid && leaving_word.last && decision_word.done_report;
       packet_done_good <= !leaving_word.err;
       packet_done_refused <= leaving_valid && leaving_word.last && decision_word.done_report
-                             && (decision_word.start.kind == PACKET_FAR) && confirm && !jump_commit;
+                             && (decision_word.start.kind == PACKET_FAR) && !jump_commit;
       count_event <= count_next;
       count_event[COUNT_ERROR] <= leaving_valid && end_error;
     end

@@ -126,6 +126,7 @@ module harq_rx
   logic window_started;
   logic [15:0] window_head;
   logic [15:0] window_sweep;
+  logic [15:0] window_recent;
   logic rtt_sample_valid;
   logic [19:0] rtt_sample;
   logic held_valid;
@@ -323,6 +324,7 @@ module harq_rx
     .window_started(window_started),
     .window_head(window_head),
     .window_sweep(window_sweep),
+    .window_recent(window_recent),
     .matrix(matrix),
     .decide_reserve(decide_reserve),
     .decide_reserve_bank(decide_reserve_bank),
@@ -376,6 +378,7 @@ module harq_rx
     .window_started(window_started),
     .window_head(window_head),
     .window_sweep(window_sweep),
+    .window_recent(window_recent),
     .rtt_sample_valid(rtt_sample_valid),
     .rtt_sample(rtt_sample),
     .held_valid(held_valid),

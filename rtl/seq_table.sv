@@ -25,6 +25,7 @@ module seq_table
   output logic window_started,
   output logic [15:0] window_head,
   output logic [15:0] window_sweep,
+  output logic [15:0] window_recent,
   output logic rtt_sample_valid,
   output logic [19:0] rtt_sample,
   output logic held_valid,
@@ -137,6 +138,12 @@ module seq_table
   logic [15:0] jump_seq;
   logic [15:0] jump_gap;
   logic [15:0] jump_sweep_gap;
+  logic restart_commit;
+
+  // window tails of the recent past
+  localparam int RECENT = 4;
+  logic recent_clear;
+  logic [15:0] recent_tail [RECENT];
 
   // reset sweep
   logic [8:0] init_row;
@@ -441,8 +448,10 @@ module seq_table
   assign candidate_head_gap = candidate - head;
   assign candidate_sweep_gap = candidate - sweep_pointer;
 
-  // A jump is confirmed by a packet within 64 of the candidate on either side, and goes to the higher
-  assign confirm = candidate_valid && started && ((read_candidate_gap <= 16'd64) || (read_candidate_gap >= 16'hffc0));
+  // A jump is confirmed by a packet within 64 of the candidate on either side and on the candidate's side of the head,
+  // and goes to the higher, so the candidate alone gives the jump's side
+  assign confirm = candidate_valid && started && ((read_candidate_gap <= 16'd64) || (read_candidate_gap >= 16'hffc0))
+                   && (read_gap[15] == candidate_head_gap[15]);
   assign confirm_by_candidate = read_candidate_gap >= 16'h8000;
   assign jump_seq = confirm_by_candidate ? candidate : read_op.seq;
   assign jump_gap = confirm_by_candidate ? candidate_head_gap : read_gap;
@@ -613,9 +622,34 @@ module seq_table
     end
   end
 
+  // Sample the window's tail every 1,024 ticks and keep the last four, so the decision can tell a late copy of a
+  // number that was inside the window from a restart of the stream. A window that starts, after a reset or at a
+  // backward jump, has no recent past.
+  assign restart_commit = read_valid && (read_op.op == OP_FAR_END) && read_op.good && confirm && !read_op.delivered
+                          && jump_gap[15];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_clear <= 1'b1;
+    end else begin
+      recent_clear <= !started || restart_commit;
+    end
+    if (recent_clear) begin
+      for (int index = 0; index < RECENT; index++) begin
+        recent_tail[index] <= head - 16'd1024;
+      end
+    end else if ((cycle_count == 6'd63) && (now[9:0] == 10'h3ff)) begin
+      recent_tail[0] <= head - 16'd1024;
+      for (int index = 1; index < RECENT; index++) begin
+        recent_tail[index] <= recent_tail[index - 1];
+      end
+    end
+  end
+
   assign window_started = started;
   assign window_head = head;
   assign window_sweep = sweep_pointer;
+  assign window_recent = recent_tail[RECENT-1];
 
   // Drive the bank pins
   always_comb begin

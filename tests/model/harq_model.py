@@ -11,6 +11,8 @@ TICK_NS = 64 * CORE_PERIOD_NS
 WINDOW = 1024
 AHEAD_LIMIT = 64
 JUMP_RUN = 18
+RECENT_TICKS = 1024
+RECENT_SAMPLES = 4
 MAX_SLOT_WORDS = 127
 SLOTS = 16
 MAX_MEMBERS = 20
@@ -238,6 +240,8 @@ class Receiver:
         self.candidate = None
         self.run = 0
         self.confirming = None
+        self.recent = None
+        self.recent_period = 0
         self.matrix = None
         self.row_seen = None
         self.column_seen = None
@@ -268,6 +272,8 @@ class Receiver:
         self.candidate = None
         self.run = 0
         self.confirming = None
+        self.recent = None
+        self.recent_period = 0
         self.matrix = None
         self.row_seen = None
         self.column_seen = None
@@ -306,6 +312,23 @@ class Receiver:
 
     def inside(self, seq):
         return 1 <= ((self.head - seq) & 0xFFFF) <= WINDOW
+
+    def sample_recent(self, time):
+        """The window's tail sampled every 1,024 ticks, the last four kept, newest first. The head only moves at
+        packet events, so sampling at each event before it acts finds the tail that each boundary saw."""
+        period = tick_of(time) // RECENT_TICKS
+        tail = (self.head - WINDOW) & 0xFFFF
+        if self.recent is None:
+            self.recent = [tail] * RECENT_SAMPLES
+            self.recent_period = period
+        while self.recent_period < period:
+            self.recent = [tail] + self.recent[:-1]
+            self.recent_period += 1
+
+    def recent_far(self, seq):
+        """A far number is recent when it lies from the oldest sampled tail up to the present tail"""
+        oldest = self.recent[-1]
+        return ((seq - oldest) & 0xFFFF) < ((self.head - WINDOW - oldest) & 0xFFFF)
 
     # egress
     def deliver_received(self, time, seq):
@@ -494,11 +517,21 @@ class Receiver:
                 return False
             entry.state = "arriving" if entry.state == "missing" else "arriving_stored"
         else:
+            # A far packet confirms only a candidate on its own side of the head, so the candidate gives the side.
+            # A recent candidate is never committed, and the packet that confirms it starts a run again.
+            self.sample_recent(time)
+            backward = self.candidate is not None and ((self.candidate - self.head) & 0xFFFF) >= 0x8000
+            near = self.candidate is not None and (((seq - self.head) & 0xFFFF) >= 0x8000) == backward and \
+                (((seq - self.candidate) & 0xFFFF) <= AHEAD_LIMIT or ((self.candidate - seq) & 0xFFFF) <= AHEAD_LIMIT)
+            if near and self.recent_far(self.candidate):
+                self.candidate = seq
+                self.run = 1
+                self.count(OUT_OF_WINDOW)
+                return False
+
             # A backward candidate commits only at the end of a run of far packets, each within 64 of the one before.
             # The whole run is dropped, and the last one commits the jump at its end.
-            if self.candidate is not None and ((self.candidate - self.head) & 0xFFFF) >= 0x8000 and \
-                    (((seq - self.candidate) & 0xFFFF) <= AHEAD_LIMIT or
-                     ((self.candidate - seq) & 0xFFFF) <= AHEAD_LIMIT):
+            if near and backward:
                 if self.run < JUMP_RUN - 1:
                     self.candidate = seq
                     self.run += 1
@@ -506,7 +539,7 @@ class Receiver:
                     self.confirming = seq
                 self.count(OUT_OF_WINDOW)
                 return False
-            if self.candidate is not None and ((seq - self.candidate) & 0xFFFF) <= AHEAD_LIMIT:
+            if near and ((seq - self.candidate) & 0xFFFF) <= AHEAD_LIMIT:
                 self.confirming = seq
                 self.entries[seq] = Entry(state="arriving")
                 self.of(seq).accepted += 1
@@ -522,6 +555,7 @@ class Receiver:
 
     def media_end(self, time, media, words, good, accepted):
         seq = media.seq
+        self.sample_recent(time)
         if not accepted:
             if seq == self.confirming:
                 self.confirming = None
@@ -586,6 +620,7 @@ class Receiver:
         elif not self.started:
             self.started = True
             self.head = (seq + 1) & 0xFFFF
+            self.recent = None
         entry.state = "received"
         self.deliver_received(time, seq)
         if entry.requests == 1:
@@ -728,6 +763,7 @@ class Receiver:
         self.head = (top + 1) & 0xFFFF
         self.candidate = None
         self.sweep = None
+        self.recent = None
 
     def commit_jump(self, time, confirm):
         """A forward jump: the head moves past the confirming packet"""
