@@ -964,18 +964,48 @@ Jumps and outages
 ~~~~~~~~~~~~~~~~~
 
 A media packet that is far from the head is dropped and counted in ``out_of_window``, and at its end it acts on the
-jump candidate. If it ends in error, it discards the candidate. If it ends well and lies within 64 of the
-candidate, before or after it, it *confirms* the candidate, so a confirming packet may arrive reordered ahead of the
-candidate. If it ends well and confirms nothing, it becomes the candidate in place of an earlier one. Any other media
-packet that ends well discards the candidate and is handled as usual.
+jump candidate. If it ends in error, it discards the candidate. If it ends well, lies within 64 of the candidate,
+before or after it, and lies on the candidate's side of the head, it *confirms* the candidate, so a confirming packet
+may arrive reordered ahead of the candidate. If it ends well and confirms nothing, it becomes the candidate in place of
+an earlier one. Any other media packet that ends well discards the candidate and is handled as usual.
 
-A forward candidate (65 to 32,767 ahead of the head) is committed as a jump when the next far media packet that ends
-well confirms it. A backward candidate (more than 1,024 behind the head) is committed only when it starts a run of 18
-far media packets that end well in a row, each confirming the one before, with no other media packet ending well
-between them. The 18th packet commits the jump, and each earlier packet of the run becomes the candidate in its turn. A
-late retransmission of a number that the head has passed is a backward candidate too, and one NACK names at most 17
-numbers, so late copies that answer one request never restart the window. They are dropped and counted in
-``out_of_window`` like any far packet.
+A candidate s is *forward* when s - head is 65 to 32,767 and *backward* when s - head is 32,768 to 64,511, which is
+more than 1,024 behind the head. Each side is judged with the head as it stands at the confirming packet's end. A
+confirming packet lies on the candidate's side, so a jump always goes to the candidate's side.
+
+A far number is *recent* when it lay inside the window a short time ago. Every 1,024 ticks the block samples the
+window's tail, head - 1,024, and it keeps the last four samples. A far number s is recent when s - R is less than
+head - 1,024 - R, where R is the oldest of the four samples, taken 3,072 to 4,096 ticks ago. Every number that lay
+inside the window at some time in the last 3,072 ticks (231 us) is therefore recent, on either side of the head, and so
+is every number that a forward jump passed in that time. No other number is recent that last lay inside the window
+4,096 ticks (308 us) or more ago. The first head after a core reset and a backward jump set all four samples to the new
+tail, so no number is recent then.
+
+A recent candidate is never committed. A far packet that confirms it becomes the candidate, as the first of a new run.
+A forward candidate that is not recent is committed as a jump when the next far media packet that ends well confirms
+it. A backward candidate that is not recent is committed only when it ends a run of 18 far media packets that end well
+in a row, each confirming the one before, with no other media packet ending well between them. The 18th packet commits
+the jump, and each earlier packet of the run becomes the candidate in its turn.
+
+A late retransmission answers a request that the block made while its number lay inside the window. If it arrives
+within 3,072 ticks of the head passing its number by 1,024, its number is recent, so late copies never move the head
+then, however many arrive in a row. They are dropped and counted in ``out_of_window`` like any far packet. A later
+copy is a candidate like any far number. One NACK names at most 17 numbers, so the copies that answer one request
+never restart the window. Longer runs of copies that arrive later still can restart it, and two copies of numbers more
+than 32,768 behind the head are a forward candidate and its confirmation, so they commit a forward jump. The block
+cannot tell such copies from a restart or an outage.
+
+A restart of the stream at numbers that are not recent is committed at its 18th packet. A restart at recent numbers
+waits until they are no longer recent. The old stream has stopped, so the head stays where it is and no number is
+recent 4,096 ticks after the head last moved. Such a restart is therefore committed at the latest by the 18th of its
+packets that end after that. If its numbers reach the window first, its packets are handled as packets inside or ahead
+of the window.
+
+After an outage the stream resumes ahead of the head. Those numbers are recent only when they lie 64,512 or more after
+the head of the oldest sample, which means that the stream's numbers advanced that far in at most 4,096 ticks. 60-byte
+frames at 100 Gb/s advance them by at most about 60,200 in that time, so an outage is committed at its second packet
+unless a forward jump in the last 4,096 ticks adds to the advance. Such an outage waits like a restart at recent
+numbers.
 
 A committed jump moves the head to the higher of the numbers of the candidate and of the packet that commits the jump,
 plus one. After a forward jump, numbers from the old head up to the new head that lie within 1,024 behind the new head,

@@ -138,9 +138,11 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
        Packets that are not the media stream or its FEC streams produce no records and one ``drop_other`` event.
    * - ``seq_table``
      - ``decision``
-     - ``window_started``, ``window_head``, ``window_sweep``, ``result_valid``, ``result`` (``seq_result_t``)
+     - ``window_started``, ``window_head``, ``window_sweep``, ``window_recent``, ``result_valid``, ``result``
+       (``seq_result_t``)
      - No ready. ``window_head`` and ``window_sweep`` are the table's head and sweep pointer registers. The numbers from
-       ``window_sweep`` up to ``window_head`` are the pending range. ``result.ahead`` is high in the result of a
+       ``window_sweep`` up to ``window_head`` are the pending range. ``window_recent`` is the oldest of the table's
+       recent tails (see Jumps and the background sweep). ``result.ahead`` is high in the result of a
        decision's read when the window has started and the number lies 0 to 64 after the head as the table reads the
        entry.
    * - ``decision``
@@ -304,15 +306,28 @@ Jumps and the background sweep
 
 Jump candidate
    A far packet is dropped at its decision and carries only its number to its end. A good end makes it the jump
-   candidate, and an end in error discards the candidate. The next far packet that ends well and lies within 64 of the
-   candidate on either side confirms it, and any other good end discards the candidate. A forward candidate commits at
-   its first confirmation. A backward candidate commits only at the end of a run of 18 far packets, each confirming the
-   one before, and each packet of the run that does not commit becomes the candidate. The decision alone counts the run
-   (a 5-bit register) and judges the candidate's side against ``window_head`` one cycle before the confirming packet's
-   last word, in a register that keeps the subtraction off the jump's path. The table learns its verdict in the same
-   way as a refusal (see Refused advance below). The head then moves to the higher
-   of the two numbers plus one. After a forward jump the candidate's and the confirming packet's entries are written
-   fresh, so both are requested. A backward jump writes no entry behind the new head.
+   candidate, and an end in error discards the candidate. The next far packet that ends well, lies within 64 of the
+   candidate on either side and lies on the candidate's side of the head confirms it, and any other good end discards
+   the candidate. The side is bit 15 of the number minus the head, so the higher of the two numbers always lies on the
+   candidate's side. A candidate that is not recent (see Recent tails below) commits as a forward jump at its first
+   confirmation, and as a backward jump only at the end of a run of 18 far packets, each confirming the one before. Each
+   packet of the run that does not commit becomes the candidate, and a packet that confirms a recent candidate starts
+   the run again at 1. The decision alone counts the run (a 5-bit register). One cycle before the confirming packet's
+   last word it registers the candidate's side against ``window_head``, whether the run is complete and whether the
+   candidate is recent, which keeps those subtractions off the jump's path. It takes the confirming packet's side
+   against ``window_head`` at the last word. The table learns its verdict in the same way as a refusal (see Refused
+   advance below). The head then moves to the higher of the two numbers plus one. After a forward jump the candidate's
+   and the confirming packet's entries are written fresh, so both are requested. A backward jump writes no entry behind
+   the new head.
+
+Recent tails
+   The table keeps four 16-bit samples of the window's tail, ``head`` - 1,024. It shifts a new sample in when the tick
+   count passes a multiple of 1,024, and it loads all four with the present tail in the cycle after any cycle in which
+   the window has not started or a backward jump commits. The oldest sample goes to the decision as
+   ``window_recent``. The decision's candidate is recent when (candidate - ``window_recent``) is less than
+   (``window_head`` - 1,024 - ``window_recent``), both modulo 2^16. A recent candidate never commits, so late copies of
+   numbers requested while inside the window, which come back as far candidates, never move the head while the
+   samples cover them.
 
 Loss marker of a jump
    On a jump of more than a window, one loss marker with a first sequence number and a count covers the numbers that
@@ -336,10 +351,10 @@ Refused advance
    refuses the jump of a far confirming packet when a number of the pending range is still unwritten and the jump's
    number lies 1,024 or more after ``window_sweep``, which every backward jump does. The confirming packet then becomes
    the candidate, and a backward run keeps its full length, so the first confirming packet after the sweep commits the
-   jump. Every confirmation that the decision does not commit, refused or short of its run, reaches the table with the
-   packet's end, in the ``delivered`` bit of its entry in the controller's packet queue and of its ``seq_op_t``. The
-   table commits a confirmed candidate only when that bit is low, so the table's candidate and the decision's copy stay
-   equal.
+   jump. A far packet whose jump the decision does not commit, because it confirms nothing or is refused, recent or
+   short of its run, ends with the ``delivered`` bit set in its entry of the controller's packet queue and in its
+   ``seq_op_t``. The table commits a confirmed candidate only when that bit is low, so the table's candidate and the
+   decision's copy stay equal.
 
 Packets left behind
    A packet that falls behind the window between its decision and its end ends with ``err`` if it was decided ahead of
