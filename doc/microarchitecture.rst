@@ -144,6 +144,15 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
        decision's read when the window has started and the number lies 0 to 64 after the head as the table reads the
        entry.
    * - ``decision``
+     - ``seq_table``
+     - ``decide_valid``, ``decide_seq``, ``decide_errored``, ``decide_reserve``, ``decide_reserve_bank``; ``cut_valid``,
+       ``cut_seq``; ``finish_valid``, ``finish_seq``, ``finish_good``, ``finish_unlist``; ``far_done_valid``,
+       ``far_done_seq`` with ``packet_done_good`` and ``packet_done_refused``
+     - No ready. The decision reads the table five cycles after the packet's header and reserves the bank three
+       cycles before. ``decide_errored`` marks a packet that has already ended in error at the parser, and ``cut_valid``
+       one whose error the parser finds after its decision. ``finish_valid`` comes as an accepted media packet's last
+       word leaves the delay line, and ``far_done_valid`` a cycle after a far packet's.
+   * - ``decision``
      - ``parity_store``
      - ``update_valid``, ``update`` (``parity_update_t``)
      - No ready. At most one update a cycle.
@@ -224,13 +233,14 @@ Head passes a number
 Decision inside the window
    The decision reads the entry through the forwarding path and, when it accepts the packet, writes the entry
    arriving in the same read-modify-write. A packet whose number matches an accepted packet that was decided ahead of
-   the head and whose end the table has not yet applied is dropped as a duplicate, because the head can pass that
-   number before the entry is written.
+   the head, has not ended in error and whose end the table has not yet written is dropped as a duplicate, because the
+   head passes that number before the entry is written.
 
 Decision ahead of the head
    The decision writes no entry. It compares the packet's number with every accepted media packet that it has decided
-   and whose end the sequence table has not yet applied, and drops the packet as a duplicate when one matches. The
-   entry is written at the packet's good end, together with the entries of the numbers that the head passes.
+   ahead of the head, that has not ended in error and whose end the sequence table has not yet written, and drops the
+   packet as a duplicate when one matches. The entry is written at the packet's good end, after the head has passed
+   the number.
 
 Older number replaced
    Any write that replaces an entry which is still missing or stored for an older number declares that number lost.
@@ -242,7 +252,22 @@ Packet end
    head. A packet inside the window that ends in error has its entry set back to missing, or stored, with its deadline
    at the current time. A packet ahead of the head that ends in error leaves the table alone, and its number is
    written fresh when the head passes it. In both cases the groups of the number that the packet was decided as
-   become unrecoverable if it was XORed into them.
+   become unrecoverable if it was XORed into them. An end in error changes no entry while another accepted copy of the
+   number is on its way.
+
+Head and list at the end
+   The decision hands each accepted media packet's end to the table as its last word leaves the delay line, and a good
+   end moves the head then. The controller's end operation writes the entry later, when it wins the entry's bank, and
+   removes the packet from the list of packets accepted ahead. An error that the parser finds, or a refusal or a jump
+   that the decision finds at the last word, marks the packet's list entry as ended in error at once, so a later copy
+   is accepted. At full rate a 60-byte frame arrives every 4.35 ``core_clk`` cycles, and the table's operations take
+   one cycle each, so one decision and one end a packet leave the controller's other operations and the background
+   sweep about half of the cycles. A decision ahead of the head reads its bank and writes nothing, and a bank is
+   blocked only in a cycle in which it is written, so an end waits at most a few cycles even when every number falls in
+   one bank. A good end moves the head 13 cycles after the packet's last word reaches the decision, and the table reads
+   the next packet's entry 6 cycles after its header, so a packet whose header follows the previous packet's last word
+   by fewer than 7 cycles is judged against the head before that end. 60-byte frames with 4 idle words
+   between them meet the 7 cycles, and with 2 they do not.
 
 Egress loss
    A ``tid`` 0 packet that the egress truncates or drops keeps its XOR contribution and its place in the hole counts,
@@ -327,8 +352,8 @@ Pending range
    new head. Restarting the range at the new head instead would leave entries inside the window unwritten.
 
 Refused advance
-   The decision refuses the head advance of a packet that it accepted ahead of the head when, as the packet's last word
-   leaves the delay line, the packet's number lies 1,024 to 32,767 after ``window_sweep``. Its good end would then push
+   The decision refuses the head advance of a packet that it accepted ahead of the head when, one cycle before the
+   packet's last word leaves the delay line, the packet's number lies 1,024 to 32,767 after ``window_sweep``. Its good end would then push
    a number of the pending range out of the window. The last beat carries ``err``, ``error_packets`` counts the packet,
    and the table's end handles it as a packet ahead of the head that ends in error. The sweep pointer only moves on
    until the packet's end, so a packet that is not refused at its last word needs no refusal later. Because the pointer
@@ -337,9 +362,10 @@ Refused advance
    number lies 1,024 or more after ``window_sweep``, which every backward jump does. The confirming packet then becomes
    the candidate, and a backward run keeps its full length, so the first confirming packet after the sweep commits the
    jump. Every confirmation that the decision does not commit, refused or short of its run, reaches the table with the
-   packet's end, in the ``delivered`` bit of its entry in the controller's packet queue and of its ``seq_op_t``. The
+   packet's end, which the decision hands to the table directly, in the ``delivered`` bit of its ``seq_op_t``. The
    table commits a confirmed candidate only when that bit is low, so the table's candidate and the decision's copy stay
-   equal.
+   equal. A good media end that follows a far end waits until the table has applied the far end, so the two apply in
+   their order.
 
 Packets left behind
    A packet that falls behind the window between its decision and its end ends with ``err`` if it was decided ahead of

@@ -17,6 +17,15 @@ module decision
   output logic [1:0] decide_reserve_bank,
   output logic decide_valid,
   output logic [15:0] decide_seq,
+  output logic decide_errored,
+  output logic cut_valid,
+  output logic [15:0] cut_seq,
+  output logic finish_valid,
+  output logic [15:0] finish_seq,
+  output logic finish_good,
+  output logic finish_unlist,
+  output logic far_done_valid,
+  output logic [15:0] far_done_seq,
   input  logic result_valid,
   input  seq_result_t result,
   input  logic inject_valid,
@@ -160,6 +169,13 @@ module decision
   logic [15:0] jump_gap;
   logic [15:0] jump_passed;
   logic left_behind;
+  logic open_media;
+  logic [15:0] open_seq;
+  logic [2:0] open_age;
+  logic ending_valid;
+  exit_decision_t ending_decision;
+  logic [15:0] ending_sweep_gap;
+  logic exit_flagged;
 
   // Start a packet at its record word 0, or take an injected lookup
   assign start = record_valid && header_valid;
@@ -189,8 +205,8 @@ module decision
   end
 
   // Reserve the bank that the decision reads three cycles on
-  assign decide_reserve = start && (header.kind == KIND_MEDIA) && !init_busy;
-  assign decide_reserve_bank = header.seq[1:0];
+  assign decide_reserve = stage_valid[2] && (stage_2.purpose == LOOKUP_MEDIA) && !stage_2.init_drop;
+  assign decide_reserve_bank = stage_2.seq[1:0];
 
   // Delay the record words
   always_ff @(posedge clk) begin
@@ -249,17 +265,8 @@ module decision
     stage_6 <= stage_5;
     matrix_offset_6 <= (remainder >= 13'(matrix.size)) ? 9'(remainder - 13'(matrix.size)) : 9'(remainder);
 
-    // stage 7: take the sequence table's answer, then the row by the column reciprocal
+    // stage 7: row by the column reciprocal
     stage_7 <= stage_6;
-    if (result_valid && (result.op == OP_DECIDE)) begin
-      stage_7.outcome <= result.outcome;
-      stage_7.stored <= result.stored;
-      stage_7.ahead <= result.ahead;
-    end else begin
-      stage_7.outcome <= OUTCOME_NONE;
-      stage_7.stored <= 1'b0;
-      stage_7.ahead <= 1'b0;
-    end
     matrix_offset_7 <= matrix_offset_6;
     row_7 <= 5'((23'(matrix_offset_6) * 23'(matrix.column_reciprocal)) >> 13);
 
@@ -270,8 +277,17 @@ module decision
     row_multiple <= 10'(row_7) * 10'(matrix.columns);
     before_matrix_row <= stage_7.map_seq - 16'(matrix_offset_7);
 
-    // stage 9: column and the two group bases
+    // stage 9: take the sequence table's answer, then the column and the two group bases
     stage_9 <= stage_8;
+    if (result_valid && (result.op == OP_DECIDE)) begin
+      stage_9.outcome <= result.outcome;
+      stage_9.stored <= result.stored;
+      stage_9.ahead <= result.ahead;
+    end else begin
+      stage_9.outcome <= OUTCOME_NONE;
+      stage_9.stored <= 1'b0;
+      stage_9.ahead <= 1'b0;
+    end
     row_9 <= row_8;
     column_9 <= 5'(10'(matrix_offset_8) - row_multiple);
     row_base <= stage_8.map_seq - 16'(5'(10'(matrix_offset_8) - row_multiple));
@@ -416,16 +432,17 @@ module decision
 
   // Refuse the head advance of a packet accepted ahead of the head when its good end would push a number that the
   // sweep has not written out of the window. The sweep pointer only moves on until that end, so a packet not refused
-  // here never needs it later.
+  // here never needs it later. This and the left-behind check judge the packet a cycle before its last word leaves.
   assign sweep_gap = decision_word.seq - window_sweep;
-  assign refused = decision_word.ahead && window_started && (sweep_gap >= 16'd1024) && (sweep_gap < 16'h8000);
+  assign refused = ending_decision.ahead && window_started && (ending_sweep_gap >= 16'd1024)
+                   && (ending_sweep_gap < 16'h8000);
 
   // End a packet accepted ahead of the head with err when a jump that ends before it leaves it behind the window,
   // because the jump's marker declares its number lost. The window applies that jump only after this packet has
   // left, so the jump is found here from the same ends in the same order: the candidate and the last jump.
-  assign jump_gap = jump_seq - decision_word.seq;
-  assign left_behind = decision_word.ahead && jump_valid && (jump_gap >= 16'd1024) && (jump_gap < 16'h8000);
-  assign end_error = leaving_word.last && (leaving_word.err || refused || left_behind);
+  assign jump_gap = jump_seq - ending_decision.seq;
+  assign left_behind = ending_decision.ahead && jump_valid && (jump_gap >= 16'd1024) && (jump_gap < 16'h8000);
+  assign end_error = leaving_word.last && (leaving_word.err || exit_flagged);
 
   // Confirm the candidate by a far packet within 64 on either side, and jump to the higher of the two
   assign candidate_gap = decision_word.seq - candidate;
@@ -534,8 +551,76 @@ module decision
     packet_start <= decision_word.start;
   end
 
-  // Issue the sequence table read three cycles after the header
-  assign decide_valid = stage_valid[3] && (stage_3.purpose == LOOKUP_MEDIA) && !stage_3.init_drop;
-  assign decide_seq = stage_3.seq;
+  // Issue the sequence table read five cycles after the header, late enough that the table has applied the end of a
+  // short packet that left the parser one header earlier
+  assign decide_valid = stage_valid[5] && (stage_5.purpose == LOOKUP_MEDIA) && !stage_5.init_drop;
+  assign decide_seq = stage_5.seq;
+
+  // Mark a decision whose packet has already ended in error at the parser. A cycle before the decision, its word 0
+  // is at delay position 3, and its last word lies between there and the record arriving, before the next word 0.
+  always_ff @(posedge clk) begin
+    logic open;
+    logic errored;
+    open = 1'b1;
+    errored = 1'b0;
+    for (int position = 3; position >= 0; position--) begin
+      if ((position < 3) && delay_start[position]) begin
+        open = 1'b0;
+      end
+      if (open && delay_valid[position] && delay_word[position].last) begin
+        errored = delay_word[position].err;
+        open = 1'b0;
+      end
+    end
+    if (open && record_valid && !start && record.last) begin
+      errored = record.err;
+    end
+    decide_errored <= errored;
+  end
+
+  // Report an error at the parser of a media packet whose decision has been issued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_media <= 1'b0;
+      open_age <= '0;
+      cut_valid <= 1'b0;
+    end else begin
+      cut_valid <= record_valid && record.last && record.err && !start && open_media && (open_age >= 3'd5);
+      if (start) begin
+        open_media <= (header.kind == KIND_MEDIA) && !init_busy;
+        open_age <= 3'd1;
+      end else if (open_age != 3'd7) begin
+        open_age <= open_age + 3'd1;
+      end
+    end
+    if (start) begin
+      open_seq <= header.seq;
+    end
+    cut_seq <= open_seq;
+  end
+
+  // Judge the packet whose last word leaves the delay line in the next cycle, so that the table applies its end as
+  // that word leaves. A word that is not word 0 leaves under the decision that leaves now, and a word 0 under the
+  // decision being formed.
+  assign ending_valid = delay_valid[DELAY-2] && delay_word[DELAY-2].last;
+  assign ending_decision = delay_start[DELAY-2] ? decision_next : decision_word;
+  assign ending_sweep_gap = ending_decision.seq - window_sweep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exit_flagged <= 1'b0;
+      finish_valid <= 1'b0;
+      far_done_valid <= 1'b0;
+    end else begin
+      exit_flagged <= ending_valid && (refused || left_behind);
+      finish_valid <= ending_valid && ending_decision.forward;
+      far_done_valid <= leaving_valid && leaving_word.last && decision_word.done_report
+                        && (decision_word.start.kind == PACKET_FAR);
+    end
+    finish_seq <= ending_decision.seq;
+    finish_good <= !(delay_word[DELAY-2].err || refused || left_behind);
+    finish_unlist <= !delay_word[DELAY-2].err && (refused || left_behind);
+    far_done_seq <= decision_word.seq;
+  end
 
 endmodule

@@ -89,6 +89,15 @@ module harq_rx
   logic [1:0] decide_reserve_bank;
   logic decide_valid;
   logic [15:0] decide_seq;
+  logic decide_errored;
+  logic cut_valid;
+  logic [15:0] cut_seq;
+  logic finish_valid;
+  logic [15:0] finish_seq;
+  logic finish_good;
+  logic finish_unlist;
+  logic far_done_valid;
+  logic [15:0] far_done_seq;
   logic inject_valid;
   logic [1:0] inject_purpose;
   logic [15:0] inject_seq;
@@ -328,6 +337,15 @@ module harq_rx
     .decide_reserve_bank(decide_reserve_bank),
     .decide_valid(decide_valid),
     .decide_seq(decide_seq),
+    .decide_errored(decide_errored),
+    .cut_valid(cut_valid),
+    .cut_seq(cut_seq),
+    .finish_valid(finish_valid),
+    .finish_seq(finish_seq),
+    .finish_good(finish_good),
+    .finish_unlist(finish_unlist),
+    .far_done_valid(far_done_valid),
+    .far_done_seq(far_done_seq),
     .result_valid(result_valid),
     .result(result),
     .inject_valid(inject_valid),
@@ -361,6 +379,17 @@ module harq_rx
     .decide_reserve_bank(decide_reserve_bank),
     .decide_valid(decide_valid),
     .decide_seq(decide_seq),
+    .decide_errored(decide_errored),
+    .cut_valid(cut_valid),
+    .cut_seq(cut_seq),
+    .finish_valid(finish_valid),
+    .finish_seq(finish_seq),
+    .finish_good(finish_good),
+    .finish_unlist(finish_unlist),
+    .far_done_valid(far_done_valid),
+    .far_done_seq(far_done_seq),
+    .far_done_good(packet_done_good),
+    .far_done_refused(packet_done_refused),
     .op_valid(op_valid),
     .op(op),
     .op_ready(op_ready),

@@ -737,7 +737,7 @@ module recovery_ctrl
     end
   end
 
-  // Queue the sequence table write of each packet end
+  // Queue the sequence table write of each media packet end. The table takes a far packet's end from the decision.
   always_comb begin
     ops_push = 1'b0;
     ops_entry = '0;
@@ -747,9 +747,6 @@ module recovery_ctrl
     if (event_packet && (head_entry.start.kind == PACKET_MEDIA)) begin
       ops_push = 1'b1;
       ops_entry.op = OP_END;
-    end else if (event_packet && (head_entry.start.kind == PACKET_FAR)) begin
-      ops_push = 1'b1;
-      ops_entry.op = OP_FAR_END;
     end
   end
 

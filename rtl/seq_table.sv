@@ -10,6 +10,17 @@ module seq_table
   input  logic [1:0] decide_reserve_bank,
   input  logic decide_valid,
   input  logic [15:0] decide_seq,
+  input  logic decide_errored,
+  input  logic cut_valid,
+  input  logic [15:0] cut_seq,
+  input  logic finish_valid,
+  input  logic [15:0] finish_seq,
+  input  logic finish_good,
+  input  logic finish_unlist,
+  input  logic far_done_valid,
+  input  logic [15:0] far_done_seq,
+  input  logic far_done_good,
+  input  logic far_done_refused,
   input  logic op_valid,
   input  seq_op_t op,
   output logic op_ready,
@@ -70,7 +81,9 @@ module seq_table
     logic named;
     logic conflict;
     position_t position;
+    logic errored;
     logic in_flight;
+    logic listed;
     logic flight_full;
     logic [15:0] flush_head;
   } stage_op_t;
@@ -81,6 +94,7 @@ module seq_table
     logic controller;
     logic flush;
     logic sweep;
+    logic far_end;
     stage_op_t op;
   } issue_choice_t;
 
@@ -121,9 +135,24 @@ module seq_table
   logic [15:0] skip_remaining;
   localparam int FLIGHT = 8;
   logic [FLIGHT-1:0] flight_valid;
+  logic [FLIGHT-1:0] flight_dead;
   logic [15:0] flight_seq [FLIGHT];
   logic [2:0] flight_free;
+  logic recent_valid;
+  logic [2:0] recent_index;
   logic read_in_flight;
+  logic read_listed;
+  logic capture_cut;
+  logic far_pending;
+  logic [15:0] far_seq;
+  logic far_good;
+  logic far_refused;
+  logic finish_held;
+  logic [15:0] held_seq;
+  logic finish_wait;
+  logic finish_apply;
+  logic [15:0] finish_number;
+  logic [15:0] finish_gap;
   logic sweep_hold;
   logic skip_advance;
   position_t read_position;
@@ -151,9 +180,6 @@ module seq_table
   // issue
   logic issue_valid;
   stage_op_t issue_op;
-  logic [1:0] issue_bank;
-  logic [2:0] issue_history_valid;
-  logic [1:0] issue_history_bank [3];
   logic [3:0] bank_writing;
   issue_choice_t choice [2];
   logic [3:0] choice_lane_read [2];
@@ -165,10 +191,12 @@ module seq_table
   logic pick_controller;
   logic pick_flush;
   logic pick_sweep;
+  logic pick_far;
   logic pick_valid;
   stage_op_t pick_op;
   logic issue_flush;
   logic issue_sweep;
+  logic issue_far;
   logic decide_conflict;
 
   // read, capture and modify stages
@@ -337,7 +365,7 @@ module seq_table
   // Block a bank that is written this cycle
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_writing[bank] = issue_history_valid[2] && (issue_history_bank[2] == 2'(bank));
+      bank_writing[bank] = write_valid && (write_index[1:0] == 2'(bank));
     end
   end
 
@@ -345,9 +373,10 @@ module seq_table
                          && !(read_valid && ((read_op.op == OP_FAR_END) || (read_op.op == OP_END)));
   assign decide_conflict = bank_writing[decide_seq[1:0]];
 
-  // Choose one operation a cycle: decision, controller, flush, then sweep
-  // A decision also reserves the bank that it reads three cycles on. That reservation comes late from the parser, so
-  // the choice, the scanner's reads and the bank pins are formed for both of its values and taken last.
+  // Choose one operation a cycle: decision, far end, controller, flush, then sweep
+  // A decision also reserves the bank that it reads three cycles on. The choice, the scanner's reads and the bank pins
+  // are formed for both values of the reservation and taken last. A far end writes no entry, so it ignores the
+  // reservation.
   always_comb begin
     for (int reserve = 0; reserve < 2; reserve++) begin
       logic [3:0] reserved;
@@ -360,6 +389,14 @@ module seq_table
         choice[reserve].op.op = OP_DECIDE;
         choice[reserve].op.seq = decide_seq;
         choice[reserve].op.conflict = decide_conflict;
+        choice[reserve].op.errored = decide_errored;
+      end else if (far_pending) begin
+        choice[reserve].far_end = 1'b1;
+        choice[reserve].valid = 1'b1;
+        choice[reserve].op.op = OP_FAR_END;
+        choice[reserve].op.seq = far_seq;
+        choice[reserve].op.good = far_good;
+        choice[reserve].op.delivered = far_refused;
       end else if (op_valid && !reserved[op.seq[1:0]]) begin
         choice[reserve].controller = 1'b1;
         choice[reserve].valid = 1'b1;
@@ -409,6 +446,7 @@ module seq_table
   assign pick_controller = decide_reserve ? choice[1].controller : choice[0].controller;
   assign pick_flush = decide_reserve ? choice[1].flush : choice[0].flush;
   assign pick_sweep = decide_reserve ? choice[1].sweep : choice[0].sweep;
+  assign pick_far = decide_reserve ? choice[1].far_end : choice[0].far_end;
   assign pick_op = decide_reserve ? choice[1].op : choice[0].op;
   assign lane_read = decide_reserve ? choice_lane_read[1] : choice_lane_read[0];
 
@@ -416,22 +454,10 @@ module seq_table
   assign issue_controller = pick_controller && !init_busy;
   assign issue_flush = pick_flush && !init_busy;
   assign issue_sweep = pick_sweep && !init_busy;
+  assign issue_far = pick_far && !init_busy;
   assign issue_valid = pick_valid && !init_busy;
   assign issue_op = init_busy ? '0 : pick_op;
   assign op_ready = issue_controller;
-  assign issue_bank = issue_op.seq[1:0];
-
-  // Keep the banks of the last three issues
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_history_valid <= '0;
-    end else begin
-      issue_history_valid <= {issue_history_valid[1:0], issue_valid};
-    end
-    issue_history_bank[0] <= issue_bank;
-    issue_history_bank[1] <= issue_history_bank[0];
-    issue_history_bank[2] <= issue_history_bank[1];
-  end
 
   // Place the operation in the window once it has been read, after every earlier head move
   assign read_position = position_of(read_op.seq, head, started, floor_seq, floor_active);
@@ -448,12 +474,15 @@ module seq_table
   assign jump_gap = confirm_by_candidate ? candidate_head_gap : read_gap;
   assign jump_sweep_gap = confirm_by_candidate ? candidate_sweep_gap : read_sweep_gap;
 
-  // Packets accepted ahead of the head and not yet ended
+  // Packets accepted ahead of the head and not yet ended. An entry of a packet that ends in error is marked dead as
+  // soon as the error is known, so that a later copy is accepted, and stays until the table applies that end.
   always_comb begin
     read_in_flight = 1'b0;
+    read_listed = 1'b0;
     for (int entry = 0; entry < FLIGHT; entry++) begin
       if (flight_valid[entry] && (flight_seq[entry] == read_op.seq)) begin
-        read_in_flight = 1'b1;
+        read_in_flight = read_in_flight || !flight_dead[entry];
+        read_listed = 1'b1;
       end
     end
     flight_free = '0;
@@ -464,22 +493,80 @@ module seq_table
     end
   end
 
+  // An error at the parser reaches the table after the packet's decision has been issued, and the decision is the
+  // last one issued, so it is in the read or capture stage or made the last entry.
+  assign capture_cut = capture_op.errored || (cut_valid && (cut_seq == capture_op.seq));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_valid <= '0;
+      flight_dead <= '0;
+      recent_valid <= 1'b0;
+      recent_index <= '0;
     end else begin
       for (int entry = 0; entry < FLIGHT; entry++) begin
-        if (capture_valid && (capture_op.op == OP_END) && (flight_seq[entry] == capture_op.seq)) begin
+        // remove at the end's table write: a good end's live entry, an errored end's dead one
+        if (capture_valid && (capture_op.op == OP_END) && (flight_seq[entry] == capture_op.seq)
+            && (flight_dead[entry] != capture_op.good)) begin
           flight_valid[entry] <= 1'b0;
         end
+        // mark dead at an error found as the packet leaves the decision
+        if (finish_valid && finish_unlist && (flight_seq[entry] == finish_seq)) begin
+          flight_dead[entry] <= 1'b1;
+        end
       end
-      if (capture_valid && (capture_op.op == OP_DECIDE) && (modify_result.outcome == OUTCOME_DONE)
-          && capture_op.position.ahead) begin
-        flight_valid[flight_free] <= 1'b1;
+      if (cut_valid && recent_valid && (flight_seq[recent_index] == cut_seq)
+          && !(read_valid && (read_op.op == OP_DECIDE)) && !(capture_valid && (capture_op.op == OP_DECIDE))) begin
+        flight_dead[recent_index] <= 1'b1;
+      end
+      if (capture_valid && (capture_op.op == OP_DECIDE)) begin
+        recent_valid <= 1'b0;
+        if ((modify_result.outcome == OUTCOME_DONE) && capture_op.position.ahead) begin
+          flight_valid[flight_free] <= 1'b1;
+          flight_dead[flight_free] <= capture_cut;
+          recent_valid <= 1'b1;
+          recent_index <= flight_free;
+        end
       end
     end
     if (capture_valid && (capture_op.op == OP_DECIDE) && capture_op.position.ahead) begin
       flight_seq[flight_free] <= capture_op.seq;
+    end
+  end
+
+  // Hold a far end for a cycle that no decision takes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_pending <= 1'b0;
+    end else if (far_done_valid) begin
+      far_pending <= 1'b1;
+    end else if (issue_far) begin
+      far_pending <= 1'b0;
+    end
+    if (far_done_valid) begin
+      far_seq <= far_done_seq;
+      far_good <= far_done_good;
+      far_refused <= far_done_refused;
+    end
+  end
+
+  // A good end moves the head as the packet leaves the decision. It waits while an earlier far end is on its way to
+  // the read stage, so that a jump and the ends after it apply in their order.
+  assign finish_wait = far_pending || (read_valid && (read_op.op == OP_FAR_END));
+  assign finish_number = finish_held ? held_seq : finish_seq;
+  assign finish_apply = (finish_held || (finish_valid && finish_good)) && !finish_wait;
+  assign finish_gap = finish_number - head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_held <= 1'b0;
+    end else if (finish_valid && finish_good && finish_wait) begin
+      finish_held <= 1'b1;
+    end else if (!finish_wait) begin
+      finish_held <= 1'b0;
+    end
+    if (finish_valid && finish_good && finish_wait) begin
+      held_seq <= finish_seq;
     end
   end
 
@@ -531,19 +618,19 @@ module seq_table
       end
 
       // good end of an accepted packet
-      if (read_valid && (read_op.op == OP_END) && read_op.good) begin
+      if (finish_apply) begin
         candidate_valid <= 1'b0;
         if (!started) begin
           started <= 1'b1;
-          head <= read_op.seq + 16'd1;
-          floor_seq <= read_op.seq;
+          head <= finish_number + 16'd1;
+          floor_seq <= finish_number;
           floor_active <= 1'b1;
-          sweep_pointer <= read_op.seq + 16'd1;
-        end else if (read_position.ahead) begin
-          head <= read_op.seq + 16'd1;
+          sweep_pointer <= finish_number + 16'd1;
+        end else if (finish_gap <= 16'd64) begin
+          head <= finish_number + 16'd1;
           advance_valid <= 1'b1;
-          advance_passed <= read_gap + 16'd1;
-          advance_missed <= read_gap;
+          advance_passed <= finish_gap + 16'd1;
+          advance_missed <= finish_gap;
         end
       end
 
@@ -639,7 +726,9 @@ module seq_table
     read_op <= issue_op;
     capture_op <= read_op;
     capture_op.position <= read_position;
+    capture_op.errored <= read_op.errored || (cut_valid && (cut_seq == read_op.seq));
     capture_op.in_flight <= read_in_flight;
+    capture_op.listed <= read_listed;
     capture_op.flight_full <= flight_valid == '1;
     capture_entry <= bank_rdata[read_op.seq[1:0]];
   end
@@ -726,8 +815,11 @@ module seq_table
           write_needed = 1'b1;
         end
       end
+      // An end in error leaves the entry to another accepted copy that is on its way.
       OP_END: begin
-        if (match) begin
+        if (!capture_op.good && capture_op.in_flight) begin
+          modify_result.outcome = OUTCOME_NONE;
+        end else if (match) begin
           modify_result.outcome = OUTCOME_DONE;
           updated.arriving = 1'b0;
           write_needed = 1'b1;
@@ -748,7 +840,7 @@ module seq_table
             updated = '0;
           end
         end else if (capture_op.position.behind && !(capture_op.good && capture_op.delivered)
-                     && !capture_op.in_flight) begin
+                     && !capture_op.listed) begin
           // a packet accepted ahead of the head that a jump left behind was declared lost by the jump's marker
           modify_result.outcome = OUTCOME_DONE;
           modify_result.lost = 1'b1;
