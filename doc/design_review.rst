@@ -10,7 +10,9 @@ before the RTL was written, and every fix is now part of :doc:`interface` or :do
 counterexamples of the Murphi models in :doc:`protocol_models`, worked through in the same way. Each of M1 to M4 is a
 design fault that a rule of :doc:`interface` and :doc:`microarchitecture` now prevents, and M5 is a case that the
 specification had to decide. P1 and P2 review changes to the parity store made after the RTL freeze, each before its
-RTL was written.
+RTL was written. V1 to V9 are faults that a simulation of the RTL at its ports against :doc:`interface` and the AMBA
+AXI4-Lite protocol found after the block had been laid out. Their repairs were made in one round of RTL changes, each
+with a bench run that fails on the RTL before it and passes after it.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their plusarg (``+test=errors`` is the run ``errors``), and ``make bench`` runs them all. ``make
@@ -297,3 +299,84 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        mux level on the SRAM to write-back path). An assertion in ``parity_bank`` checks in every bench run that a
        second write never arrives while the write-back is still waiting.
      - every bench run, with the assertion active.
+   * - V1
+     - After the window has started, 60-byte media frames arrive back to back, numbered 8 apart. The sequence table's
+       end operation of each packet waits behind the decisions of the following packets, which use the same bank, so
+       the head lags the packet ends further with every frame. New packets are judged against a head several packets
+       old: after 16 accepted frames, the next is counted in ``out_of_window`` because eight accepted packets still
+       wait for their ends, and others are dropped as far and commit a forward jump. A good copy that follows an
+       errored copy of a number ahead of the head within 11 idle words is dropped as a duplicate.
+     - high
+     - The decision judges each packet's end a cycle before its last word leaves the delay line and hands it to the
+       table, which moves the head and drops the jump candidate as that word leaves. The controller's end operation
+       only writes the entry and removes the packet from the list, and an entry of a packet that ends in error is
+       marked dead in the list as soon as the error is known. A bank is blocked for the controller only in a cycle in
+       which it is written. A packet whose header comes fewer than 7 cycles after the previous packet's last word is
+       still judged against the head before that packet's end (:doc:`microarchitecture`, Head and list at the end).
+     - ``window_full_rate``, ``copy_after_error``; ``restart_full_rate`` fails on the limit that stays (the packet
+       after a jump's committing packet at two idle words)
+   * - V2
+     - Because of V1, a copy of a number that the head has just passed is decided while the number is still at the
+       head and is only listed among the packets accepted ahead. The head's pass then writes the number's entry
+       missing, so a second copy is accepted, or the group's recovery starts while the copy's words are still being
+       XORed into the slot, and the slot is released under them.
+     - high
+     - The pass writes the fresh entry arriving when the list of packets accepted ahead holds its number, and a
+       decision inside the window that matches the list drops the packet as a duplicate, as :doc:`microarchitecture`,
+       Sequence entries, states.
+     - ``copy_behind_head``, ``copy_against_recovery``
+   * - V3
+     - The packet that starts the window is truncated at the egress. The floor of the first head lies above its
+       number, so the scanner and the NACK update skip its stored entry, and it is never requested. A truncated copy of
+       any number behind the first head is skipped in the same way and later declared lost.
+     - high
+     - The floor starts at the first packet's own number, and a stored entry behind the first head is requested like
+       any stored entry.
+     - ``first_truncated``
+   * - V4
+     - 1,200 packets in order, then good late copies of two numbers 1,100 behind the head, as a sender answers old
+       NACKs. The two copies confirm each other as a backward jump, the window restarts behind the delivered numbers,
+       and the stream's next packet commits a forward jump, so 986 packets are delivered twice.
+     - high
+     - A backward candidate commits only at the end of a run of 18 far packets that end well, each within 64 of the
+       one before, with no other good end between them. One NACK names at most 17 numbers, so the late answers to one
+       request never restart the window. Forward jumps are unchanged.
+     - ``late_copies``, ``outage``, ``jump_refusal``
+   * - V5
+     - ``RTT_FLOOR``, ``rtt_factor`` and ``RTT_INITIAL`` at 0, so T is 0. A request's new deadline can lie one tick
+       before the request, because the wait table adds the interval to a time up to 16 cycles old. The interval that
+       the entry waited then wraps to 1,048,575 ticks, becomes the held interval, and no later deadline comes within
+       79 ms.
+     - medium
+     - A negative waited interval counts as 0.
+     - ``zero_interval``
+   * - V6
+     - A forward jump of 600 that nothing answers, with ``retry_limit`` 0. The scanner declares one number about every
+       6 cycles, and the loss reporter extends a run for as long as the next declaration follows within 7 cycles, so
+       the run's single marker leaves 59.7 ticks after its first declaration.
+     - medium
+     - A run is sent once its first number has waited 256 cycles (4 ticks), which leaves room for three markers to
+       wait behind recovered packets of 128 beats within 16 ticks.
+     - ``marker_delay``
+   * - V7
+     - A read is presented with a write, and the master presents its next write in the cycle after each write
+       response. The slave always takes a waiting write first, so the read completes after all six writes, 34 cycles
+       after its valid.
+     - medium
+     - After a write response a waiting read is served first, and after a read response a waiting write.
+     - ``read_after_write``
+   * - V8
+     - The master holds ``bready`` low while ``core_rst_n`` alone is low. ``bvalid`` falls before its handshake and
+       rises again after the core reset, and ``rvalid`` does the same, against the AMBA AXI4-Lite rule.
+     - medium
+     - The response valids are no longer gated by the core reset. The readies still refuse new transfers during it.
+     - ``response_hold``
+   * - V9
+     - ``rx_rst_n`` cuts a media frame after its first or second word. The FIFO closes the frame with a word of zero
+       data, and the parser checks that word's bytes as frame bytes, so the frame fails the protocol or port check
+       and is counted in ``dropped_other`` instead of ``error_packets``. A frame cut by an overflow is closed the same
+       way.
+     - low
+     - The FIFO marks the word that closes a cut frame, after an rx reset or an overflow, and the parser ends the
+       frame there without checking any of its bytes.
+     - ``cut_frame_start`` (rx reset). The overflow's closing word has no bench run of its own.

@@ -741,6 +741,13 @@ ends well and lies ahead, the head moves to s + 1. Every number that the head pa
 with its first deadline, and s itself becomes received, or stored if the egress truncated it. Apart from a committed
 jump, the head never moves backwards, and it never moves at a packet that ends in error.
 
+A packet is placed against the head as the head stands 6 ``core_clk`` cycles after the packet's header has been
+parsed. A good end moves the head about 13 cycles after the packet's last word reaches the
+decision. A packet whose header is parsed fewer than 7 cycles after the previous packet's last word, as between
+60-byte frames with fewer than 4 idle words between them, can therefore be placed against the head before that
+previous end. It is then ahead when its number is 0 to 64 after that older head, so a number more than 64 after the
+older head is far even if it lies within 64 of the previous packet.
+
 A number ahead of the head has no entry until the head passes it. A packet ahead of the head therefore never changes
 the state of a number inside the window. For example, a missing number at the back of the window stays missing while a
 packet up to 64 ahead is on its way. A late copy of that number is still accepted, and the number is declared lost only
