@@ -9,7 +9,10 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 
 ![harq_rx's final routed database, supply layers hidden (release run, runs/signoff-09.rst; the threshold-voltage stage changes no shape)](runs/harq_rx_route_rel11.png)
 
-**Status: not signed off.** The latest sign-off, signoff-10b (`runs/signoff-10.rst`), is `make signoff` of commit
+**Status: not signed off, and the current RTL not laid out.** The RTL was repaired after release 1.1 for nine faults
+that a simulation at the ports found ([RTL repairs after release 1.1](#rtl-repairs-after-release-11)). The repaired
+RTL passes its bench and has been placed, but it has not been routed or signed off, so every layout figure below is
+of release 1.1's RTL. The latest sign-off, signoff-10b (`runs/signoff-10.rst`), is `make signoff` of commit
 5b4e426 with the pending list of commit 03094a9, in the clean clone of release 1.1, whose stages through the ECO
 were kept by their input hashes; the new threshold-voltage stage (`make swap`, `runs/swap-01.rst`), the final stage,
 the views and `signoff` ran on them: **SIGNOFF OPEN**, 25 checks passed. `slack` now passes in both modes at every
@@ -24,6 +27,7 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Slew and capacitance | 222 pins over 320 ps at SS, 127 at TT, 142 at FF (worst 519.3 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | a flavor does not change a wire's delay: what stays lies on weak fanout drivers over 100 to 170 um, on four scan-enable nets that the ECO's cut skips because a few loads are not SE pins, and behind repeaters about 130 um apart; each needs buffers or larger cells and so a route (`runs/signoff-10.rst`); an ECO with a longest wire of 80 um took the routed misses from 426 to 112 pins in the swap stage's count but setup at SS to -236.6 ps, and is held back (`runs/eco-06.rst`) |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), a change of the frozen RTL not made |
+| Function | `restart_full_rate` fails in `make bench`: at two idle words between 60-byte frames, the packet after a jump's committing packet is dropped as far and requested | it is placed against the head before the jump is applied; a packet whose header comes fewer than 7 cycles after the previous end is placed against the older head (`doc/microarchitecture.rst`, Head and list at the end) |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO: the placement that sets the feedthrough's
@@ -131,6 +135,33 @@ pins over the limit (426 on release 1.1's ECO) and 66 after its slew swaps (255)
 The run was stopped in the swap stage, and the change is held back; the next attempt is to buffer only the nets that
 the extraction reads over a margin, or to time the repair's new nets with estimated wires.
 
+### RTL repairs after release 1.1
+
+A simulation of the RTL at its ports against `doc/interface.rst` and the AMBA AXI4-Lite protocol found nine faults in
+the RTL that release 1.1 laid out. They were repaired in one round of RTL changes, each with a bench run that fails
+on the RTL of release 1.1 (commit 3af924d) and passes after its repair (`runs/function-09.rst`; rows V1 to V9 of
+`doc/design_review.rst`):
+
+| Fault | Repair | Bench run |
+|---|---|---|
+| The head lagged the packet ends at full rate, so packets ahead were dropped as far and a copy after an errored copy as a duplicate | the decision hands each end to the table as the last word leaves, and errors mark the list of packets accepted ahead at once | `window_full_rate`, `copy_after_error` |
+| A copy of a number that the head has just passed was accepted twice, or raced a recovery into a released slot | the head's pass writes a number listed among the packets accepted ahead as arriving, and a decision that matches the list drops the copy | `copy_behind_head`, `copy_against_recovery` |
+| The packet that starts the window, truncated at the egress, was never requested | the first head's floor includes its own number, and a stored entry behind the first head is requested | `first_truncated` |
+| Two late retransmissions restarted the window, and delivered packets were delivered again | a backward jump needs a run of 18 far packets, one more than a NACK names | `late_copies` |
+| With a deadline interval of 0 the block stopped requesting | a negative waited interval counts as 0 | `zero_interval` |
+| A long run's loss marker left up to 60 ticks after its first declaration | a run is sent once its first number has waited 256 cycles | `marker_delay` |
+| A read waited behind every write that the master kept presenting | after a write response a waiting read goes first | `read_after_write` |
+| `bvalid` and `rvalid` fell during a core reset alone | the response valids are not gated by the core reset | `response_hold` |
+| A frame cut by `rx_rst_n` in its first two words was counted as other traffic | the parser checks no byte of the word that closes a cut frame, after an rx reset or an overflow | `cut_frame_start`, `overflow_cut` |
+
+The specification's statements of register timing, loss windows, deadlines, counters, FEC drops, truncated packets
+behind the first head and `rx_fclk` stops were settled in `doc/interface.rst` at the same time.
+
+The repaired RTL has been synthesized and placed by the flow through global placement (`runs/function-09.rst`,
+PLACEFIG), but it has not been routed or signed off: every layout figure in this README, and signoff-10b, is of
+release 1.1's RTL. A `make` of this commit builds the repaired RTL through every stage, the ECO stage included,
+which repairs the routed database of whatever RTL it is given.
+
 ## Targets
 
 The figures come from signoff-10b (`runs/signoff-10.rst`), `make signoff` of commit 5b4e426 in the clean clone of
@@ -142,7 +173,7 @@ another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's data
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
-| Bench runs on RTL | all pass | 17 of 17 items in sign-off; `make bench` 16 of 17 (`refused_reopen` fails, listed) | signoff-10b, function-06 |
+| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` BENCHCOUNT (`refused_reopen` and `restart_full_rate` fail, listed) | function-09 |
 | Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-10b `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-10b `mutants` |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
