@@ -30,15 +30,12 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Function | `restart_full_rate` fails in `make bench`: at two idle words between 60-byte frames, the packet after a jump's committing packet is dropped as far and requested | it is placed against the head before the jump is applied; a packet whose header comes fewer than 7 cycles after the previous end is placed against the older head (`doc/microarchitecture.rst`, Head and list at the end) |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
-signoff-10b judged release 1.1's placement, clock trees, route and ECO: the placement that sets the feedthrough's
-stages at their pins (`runs/place-02.rst`) is held back until a full pass can route it, and so is eco-06's repair
-(`runs/eco-06.rst`), so a `make` of the current commit builds release 1.1's placement, clock trees, route and ECO
-repair. Since commit 6b348ad the ECO's repair session leaves out an incremental global route that only the held
-route used; the route of the whole die makes its own global route. A trial of the repair session at commit cd055b7
-on release 1.1's route (fourteen threads, 5.0 minutes at 4.0 GB, against 10.7 minutes and 4.8 GB) wrote release
-1.1's repair figures line for line, and its repaired database holds the same 118,488 cells, fill left aside, with
-the same masters, places and orientations as release 1.1's ECO database (`runs/eco-06.rst`). Its route was not run,
-so no ECO database of this commit has been routed or signed off. `runs/signoff.csv` holds signoff-10b's figures. Release 1.1 itself (tag `v1.1`,
+signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
+stages at their pins (`runs/place-02.rst`) is still held back. A `make` of the current commit builds the repaired RTL
+([RTL repairs after release 1.1](#rtl-repairs-after-release-11)) through release 1.1's placement and clock scripts and
+the ECO stage of commit 3941e27, which puts repeaters on long wires (`runs/eco-07.rst`). That ECO's only run, on
+release 1.1's route, was stopped in its detailed route, so no layout of it, and none of the repaired RTL, has been
+routed or signed off. `runs/signoff.csv` holds signoff-10b's figures. Release 1.1 itself (tag `v1.1`,
 `runs/signoff-09.rst`) stays as it was: SIGNOFF OPEN with `slack` open as well.
 
 ### After release 1.0
@@ -132,8 +129,13 @@ the placement's repeaters 118 to 134 um long read 369 to 519 ps at SS on the ext
 nets, 4,272 cells added in all, a route of the whole die clean in 165.8 minutes. The swap stage then counted 112 slew
 pins over the limit (426 on release 1.1's ECO) and 66 after its slew swaps (255), but setup at SS at -236.62 ps on
 418 endpoints (-69.28 ps on 23): the repair put repeaters on critical nets too and timed them as wires of no length.
-The run was stopped in the swap stage, and the change is held back; the next attempt is to buffer only the nets that
-the extraction reads over a margin, or to time the repair's new nets with estimated wires.
+The run was stopped in the swap stage, and the change is held back.
+
+The ECO stage now puts repeaters on the nets whose wires are long for their drivers, chosen by the route's extraction
+and by distance, and then by a global route's estimate of the repaired placement (`runs/eco-07.rst`, commit 3941e27).
+On release 1.1's route it added 2,329 repeaters and 3,514 cells in all, and the estimate read 41 slew pins and setup
++6.0 ps at SS after it. Its route of the whole die reached 12,023 violations after three iterations and was then
+stopped with the machine that held it, so its routed figures do not exist.
 
 ### RTL repairs after release 1.1
 
@@ -157,10 +159,11 @@ on the RTL of release 1.1 (commit 3af924d) and passes after its repair (`runs/fu
 The specification's statements of register timing, loss windows, deadlines, counters, FEC drops, truncated packets
 behind the first head and `rx_fclk` stops were settled in `doc/interface.rst` at the same time.
 
-The repaired RTL has been synthesized and placed by the flow through global placement (`runs/function-09.rst`,
-PLACEFIG), but it has not been routed or signed off: every layout figure in this README, and signoff-10b, is of
-release 1.1's RTL. A `make` of this commit builds the repaired RTL through every stage, the ECO stage included,
-which repairs the routed database of whatever RTL it is given.
+The flow placed the repaired RTL (`runs/function-09.rst`): 103,646 cells at 55.35% utilization and setup -64.5 ps at
+SS on ideal clocks, against release 1.1's 102,245 cells and -77.8 ps. It has not been routed or signed off, so every
+layout figure in this README, signoff-10b's among them, is of release 1.1's RTL. A `make` of this commit builds the
+repaired RTL through every stage. The ECO stage repairs whatever routed database it is given, so it stays in the
+flow.
 
 ## Targets
 
@@ -173,7 +176,7 @@ another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's data
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
-| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` BENCHCOUNT (`refused_reopen` and `restart_full_rate` fail, listed) | function-09 |
+| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 28 of 30 (`refused_reopen` and `restart_full_rate` fail, listed) | function-09 |
 | Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-10b `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-10b `mutants` |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
