@@ -9,7 +9,7 @@ module harq_rx_tb;
   localparam int FRAMES = 1 << 13;
   localparam int STEPS = 1 << 14;
   localparam int EXPECT_WORDS = 1 << 18;
-  localparam int EXPECTS = 1 << 14;
+  localparam int EXPECTS = 1 << 16;
   localparam int NACK_LIST = 1 << 10;
   localparam int ANSWERS = 1 << 12;
 

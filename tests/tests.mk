@@ -11,6 +11,8 @@ BENCH_RUNS := workload min_frames recovery_2d nack_race errors stall losses outa
 BENCH_RUNS += marker_delay read_after_write response_hold cut_frame_start
 # frames cut by a FIFO overflow at their start
 BENCH_RUNS += overflow_cut
+# late answers and late copies far behind the head
+BENCH_RUNS += late_answers half_space_copies distant_copies
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

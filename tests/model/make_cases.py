@@ -2581,6 +2581,134 @@ def run_overflow_cut(scenario):
 GENERATORS["overflow_cut"] = (run_overflow_cut, 0x5EC00016)
 
 
+# late answers and late copies far behind the head
+def late_answers_burst(scenario, first, burst):
+    """A full-rate stream of 60-byte frames from first with a loss of burst numbers 300 in, then one packet every 500
+    ns from about 1,500 on, placed so that the answers to the loss's NACKs arrive in the middle of a gap. Returns the
+    next number of the stream."""
+    start = scenario.now()
+    losses = [(first + 300 + index) & 0xFFFF for index in range(burst)]
+    scenario.stream(first, 500, 6, losses=losses, gap=2)
+    first += 500
+
+    # find the NACKs for the loss in the model, with what has been scheduled so far
+    scenario.simulate()
+    requested = [time for time, pid, _ in scenario.receiver.nacks if time > start and pid in losses]
+    if not requested:
+        raise AssertionError(f"{scenario.name}: the model never requests {losses[0]}")
+    answers = min(requested) + scenario.answer_delay
+
+    # Send at full rate until about 2 us before the answers, then one packet every 500 ns. The block's NACK can leave
+    # up to 16 ticks after the deadline that the model uses, so the gap that holds the answers runs from 400 ns before
+    # the model's answers to 1,300 ns after them, and the answers take about 170 ns.
+    slow = answers - 2400.0
+    while scenario.now() + 8 * model.RX_PERIOD_NS < slow:
+        scenario.send(scenario.new_media(first, 6), 2)
+        first += 1
+    for time in [slow + 500.0 * step for step in range(5)] + [answers + 1300.0 + 500.0 * step for step in range(6)]:
+        scenario.at(time)
+        scenario.send(scenario.new_media(first, 6), 0)
+        first += 1
+    return first & 0xFFFF
+
+
+def listed_from_model(scenario):
+    """Give every number that the model tallies and that the case never sends an expectation, so that a jump's losses
+    far from the stream are checked against the model"""
+    receiver = scenario.simulate()
+    for number in sorted(receiver.tally):
+        if number not in scenario.media:
+            scenario.new_media(number, 0, frame=False)
+
+
+def run_late_answers(scenario):
+    """A loss of 34 numbers that the block requests in two NACKs back to back, answered about 12 us later, when the
+    stream has moved about 1,500 on and sends one packet every 500 ns. The 34 answers arrive in a row, far behind the
+    head, with no live packet between them. Then the same with a loss of 18. Late answers never restart the window, so
+    every number leaves once."""
+    scenario.write(REG_RTT_INITIAL, 10)
+    scenario.write(REG_RETRY, 0x201)
+    scenario.answer_delay = 12000.0
+    first = 30000
+    for burst in (34, 18):
+        first = late_answers_burst(scenario, first, burst)
+        scenario.op(model.OP_QUIET, 0, 4000)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.RECOVERED, model.TRUNCATED, model.DUPLICATES])
+    scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 34 + 18)
+    scenario.params["watchdog_us"] = 120
+
+
+def run_half_space_copies(scenario):
+    """The head at 30,200, then good copies of 62,966 and 62,970, 32,766 and 32,770 behind the head, which straddle
+    head - 32,768, then the stream goes on from 30,200. Every number leaves once, and no number that the block has
+    delivered is requested again."""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x202)
+    first = 30000
+    scenario.stream(first, 200, 6, gap=2)
+    first += 200
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    copies = [(first - 32770) & 0xFFFF, (first - 32766) & 0xFFFF]
+    for number in copies:
+        scenario.send(scenario.new_media(number, 6), 2)
+    scenario.idle(200)
+    scenario.allow(copies, model.MAY_RECEIVE | model.MAY_REQUEST | model.MAY_LOSE, 2)
+    scenario.relaxed.update(copies)
+
+    # The block may request the numbers of the window below each jump that the model's timing leaves out
+    window = [(copies[1] + 1 - index) & 0xFFFF for index in range(1, 1025)]
+    window += [(first + 2 - index) & 0xFFFF for index in range(1, 1025)]
+    for number in window:
+        if number not in scenario.media:
+            scenario.new_media(number, 0, frame=False)
+    scenario.allow(window, model.MAY_REQUEST, 2)
+    scenario.stream(first, 300, 6, gap=2)
+    first += 300
+    scenario.op(model.OP_QUIET, 0, 20000)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    counters_exact(scenario, [model.RECOVERED, model.TRUNCATED])
+    scenario.params["watchdog_us"] = 120
+    listed_from_model(scenario)
+
+
+def run_distant_copies(scenario):
+    """The head at 30,200, then good copies of two numbers 40,000 behind it, which lie 25,536 ahead modulo 2^16, then
+    the stream goes on from 30,200. Every number leaves once."""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x202)
+    first = 30000
+    scenario.stream(first, 200, 6, gap=2)
+    first += 200
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    copies = [(first - 40000) & 0xFFFF, (first - 40000 + 1) & 0xFFFF]
+    for number in copies:
+        scenario.send(scenario.new_media(number, 6), 2)
+    scenario.idle(200)
+
+    # The block may request the numbers of the window below the jump that the model's timing leaves out
+    window = [(copies[1] + 1 - index) & 0xFFFF for index in range(1, 1025)]
+    for number in window:
+        if number not in scenario.media:
+            scenario.new_media(number, 0, frame=False)
+    scenario.allow(window, model.MAY_REQUEST, 2)
+    scenario.stream(first, 800, 6, gap=2)
+    first += 800
+    scenario.op(model.OP_QUIET, 0, 20000)
+    counters_exact(scenario, [model.RECOVERED, model.TRUNCATED])
+    scenario.params["watchdog_us"] = 150
+    listed_from_model(scenario)
+
+
+GENERATORS.update({
+    "late_answers": (run_late_answers, 0x5EC00017),
+    "half_space_copies": (run_half_space_copies, 0x5EC00018),
+    "distant_copies": (run_distant_copies, 0x5EC00019),
+})
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases"))
