@@ -2605,8 +2605,19 @@ def late_answers_burst(scenario, first, burst):
     while scenario.now() + 8 * model.RX_PERIOD_NS < slow:
         scenario.send(scenario.new_media(first, 6), 2)
         first += 1
-    for time in [slow + 500.0 * step for step in range(5)] + [answers + 1300.0 + 500.0 * step for step in range(6)]:
+    for time in [slow + 500.0 * step for step in range(5)]:
         scenario.at(time)
+        scenario.send(scenario.new_media(first, 6), 0)
+        first += 1
+
+    # check that the answers left the head with the stream
+    scenario.at(answers + 1300.0)
+    scenario.send(scenario.new_media(first, 6), 0)
+    first += 1
+    scenario.idle(100)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first & 0xFFFF)
+    for step in range(1, 6):
+        scenario.at(answers + 1300.0 + 500.0 * step)
         scenario.send(scenario.new_media(first, 6), 0)
         first += 1
     return first & 0xFFFF
