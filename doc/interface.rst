@@ -989,18 +989,20 @@ is every number that a forward jump passed in that time. No other number is rece
 tail, so no number is recent then.
 
 A recent candidate is never committed. A far packet that confirms it becomes the candidate, as the first of a new run.
-A forward candidate that is not recent is committed as a jump when the next far media packet that ends well confirms
-it. A backward candidate that is not recent is committed only when it ends a run of 18 far media packets that end well
-in a row, each confirming the one before, with no other media packet ending well between them. The 18th packet commits
-the jump, and each earlier packet of the run becomes the candidate in its turn.
+A forward candidate less than 16,384 ahead of the head that is not recent is committed as a jump when the next far
+media packet that ends well confirms it. Any other candidate that is not recent, backward or 16,384 to 32,767 ahead, is
+committed only when it ends a run of 18 far media packets that end well in a row, each confirming the one before, with
+no other media packet ending well between them. The 18th packet commits the jump, and each earlier packet of the run
+becomes the candidate in its turn.
 
 A late retransmission answers a request that the block made while its number lay inside the window. If it arrives
 within 3,072 ticks of the head passing its number by 1,024, its number is recent, so late copies never move the head
 then, however many arrive in a row. They are dropped and counted in ``out_of_window`` like any far packet. A later
-copy is a candidate like any far number. One NACK names at most 17 numbers, so the copies that answer one request
-never restart the window. Longer runs of copies that arrive later still can restart it, and two copies of numbers more
-than 32,768 behind the head are a forward candidate and its confirmation, so they commit a forward jump. The block
-cannot tell such copies from a restart or an outage.
+copy is a candidate like any far number. Copies of numbers 32,769 to 49,152 behind the head lie 16,384 to 32,767 ahead
+of it and need a run of 18 as well. One NACK names at most 17 numbers, so the copies that answer one request never
+move the head. Longer runs of copies that arrive later still can restart the window or move it forward, and two copies
+of numbers more than 49,152 behind the head, which lie less than 16,384 ahead, commit a forward jump. The block cannot
+tell such copies from a restart or an outage.
 
 A restart of the stream at numbers that are not recent is committed at its 18th packet. A restart at recent numbers
 waits until they are no longer recent. The old stream has stopped, so the head stays where it is and no number is
@@ -1010,9 +1012,9 @@ of the window.
 
 After an outage the stream resumes ahead of the head. Those numbers are recent only when they lie 64,512 or more after
 the head of the oldest sample, which means that the stream's numbers advanced that far in at most 4,096 ticks. 60-byte
-frames at 100 Gb/s advance them by at most about 60,200 in that time, so an outage is committed at its second packet
-unless a forward jump in the last 4,096 ticks adds to the advance. Such an outage waits like a restart at recent
-numbers.
+frames at 100 Gb/s advance them by at most about 60,200 in that time, so an outage of fewer than 16,384 numbers is
+committed at its second packet, and a longer one at its 18th, unless a forward jump in the last 4,096 ticks adds to the
+advance. Such an outage waits like a restart at recent numbers.
 
 A committed jump moves the head to the higher of the numbers of the candidate and of the packet that commits the jump,
 plus one. After a forward jump, numbers from the old head up to the new head that lie within 1,024 behind the new head,

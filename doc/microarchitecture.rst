@@ -334,10 +334,10 @@ Jump candidate
    candidate, and an end in error discards the candidate. The next far packet that ends well, lies within 64 of the
    candidate on either side and lies on the candidate's side of the head confirms it, and any other good end discards
    the candidate. The side is bit 15 of the number minus the head, so the higher of the two numbers always lies on the
-   candidate's side. A candidate that is not recent (see Recent tails below) commits as a forward jump at its first
-   confirmation, and as a backward jump only at the end of a run of 18 far packets, each confirming the one before. Each
-   packet of the run that does not commit becomes the candidate, and a packet that confirms a recent candidate starts
-   the run again at 1. The decision alone counts the run (a 5-bit register). One cycle before the confirming packet's
+   candidate's side. A candidate that is not recent (see Recent tails below) and lies less than 16,384 ahead (bits 15
+   and 14 of the candidate minus the head both low) commits as a forward jump at its first confirmation. Any other
+   commits only at the end of a run of 18 far packets, each confirming the one before. Each packet of the run that does
+   not commit becomes the candidate, and a packet that confirms a recent candidate starts the run again at 1. The decision alone counts the run (a 5-bit register). One cycle before the confirming packet's
    last word it registers the candidate's side against ``window_head``, whether the run is complete and whether the
    candidate is recent, which keeps those subtractions off the jump's path. It takes the confirming packet's side
    against ``window_head`` at the last word. The table learns its verdict in the same way as a refusal (see Refused

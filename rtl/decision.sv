@@ -456,15 +456,16 @@ module decision
                    && (packet_head_gap[15] == candidate_backward);
   assign jump_passed = window_head - jump_seq;
 
-  // Commit a forward candidate at its first confirmation, and a backward one only at the end of a run of confirmed
-  // far packets. A recent candidate, one that lay inside the window within the table's recent tails, is never
-  // committed, because late retransmissions come back as such candidates.
+  // Commit a forward candidate less than 16,384 ahead at its first confirmation, and any other only at the end of a
+  // run of confirmed far packets. A recent candidate, one that lay inside the window within the table's recent tails,
+  // is never committed, because late retransmissions come back as such candidates. Late copies of numbers more than
+  // 32,768 behind lie ahead, and the run keeps those 32,769 to 49,152 behind from jumping.
   // The verdicts are registered off the jump's path. Last words of two packets are at least three cycles apart, so
   // they always hold the present candidate and run when the next far packet's last word comes.
   assign candidate_head_gap = candidate - window_head;
 
   always_ff @(posedge clk) begin
-    run_complete <= !candidate_head_gap[15] || (run_length == 5'(JUMP_RUN - 1));
+    run_complete <= (candidate_head_gap[15:14] == 2'b00) || (run_length == 5'(JUMP_RUN - 1));
     candidate_backward <= candidate_head_gap[15];
     candidate_recent <= 16'(candidate - window_recent) < 16'(window_head - 16'd1024 - window_recent);
   end

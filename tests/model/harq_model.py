@@ -529,8 +529,13 @@ class Receiver:
                 self.count(OUT_OF_WINDOW)
                 return False
 
-            # A backward candidate commits only at the end of a run of far packets, each within 64 of the one before.
-            # The whole run is dropped, and the last one commits the jump at its end.
+            # A backward candidate, or a forward one 16,384 or more ahead, commits only at the end of a run of far
+            # packets, each within 64 of the one before. The run's packets before the last are dropped.
+            if near and not backward and ((self.candidate - self.head) & 0xFFFF) >= 0x4000 and self.run < JUMP_RUN - 1:
+                self.candidate = seq
+                self.run += 1
+                self.count(OUT_OF_WINDOW)
+                return False
             if near and backward:
                 if self.run < JUMP_RUN - 1:
                     self.candidate = seq
