@@ -999,9 +999,9 @@ A late retransmission answers a request that the block made while its number lay
 within 3,072 ticks of the head passing its number by 1,024, its number is recent, so late copies never move the head
 then, however many arrive in a row. They are dropped and counted in ``out_of_window`` like any far packet. A later
 copy is a candidate like any far number. Copies of numbers 32,769 to 49,152 behind the head lie 16,384 to 32,767 ahead
-of it and need a run of 18 as well. One NACK names at most 17 numbers, so the copies that answer one request never
-move the head. Longer runs of copies that arrive later still can restart the window or move it forward, and two copies
-of numbers more than 49,152 behind the head, which lie less than 16,384 ahead, commit a forward jump. The block cannot
+of it and need a run of 18 as well. One NACK names at most 17 numbers, so copies up to 49,152 behind that answer one
+request never move the head. Longer runs of such copies can restart the window or move it forward, and two copies of
+numbers more than 49,152 behind the head, which lie less than 16,384 ahead, commit a forward jump. The block cannot
 tell such copies from a restart or an outage.
 
 A restart of the stream at numbers that are not recent is committed at its 18th packet. A restart at recent numbers
