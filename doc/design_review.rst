@@ -12,7 +12,8 @@ design fault that a rule of :doc:`interface` and :doc:`microarchitecture` now pr
 specification had to decide. P1 and P2 review changes to the parity store made after the RTL freeze, each before its
 RTL was written. V1 to V9 are faults that a simulation of the RTL at its ports against :doc:`interface` and the AMBA
 AXI4-Lite protocol found after the block had been laid out. Their repairs were made in one round of RTL changes, each
-with a bench run that fails on the RTL before it and passes after it.
+with a bench run that fails on the RTL before it and passes after it. J1 to J4 come from a review of V4's first
+repair, made after its RTL was written by a reviewer who had no part in it.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their plusarg (``+test=errors`` is the run ``errors``), and ``make bench`` runs them all. ``make
@@ -338,9 +339,10 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        NACKs. The two copies confirm each other as a backward jump, the window restarts behind the delivered numbers,
        and the stream's next packet commits a forward jump, so 986 packets are delivered twice.
      - high
-     - A backward candidate commits only at the end of a run of 18 far packets that end well, each within 64 of the
-       one before, with no other good end between them. One NACK names at most 17 numbers, so the late answers to one
-       request never restart the window. Forward jumps are unchanged.
+     - A candidate that lay inside the window in the last 3,072 to 4,096 ticks is recent and never commits. Any other
+       backward candidate, and a forward one 16,384 or more ahead, commits only at the end of a run of 18 far packets
+       that end well, each within 64 of the one before, with no other good end between them. J1 to J4 review this
+       repair.
      - ``late_copies``, ``outage``, ``jump_refusal``
    * - V5
      - ``RTT_FLOOR``, ``rtt_factor`` and ``RTT_INITIAL`` at 0, so T is 0. A request's new deadline can lie one tick
@@ -380,3 +382,37 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
      - The FIFO marks the word that closes a cut frame, after an rx reset or an overflow, and the parser ends the
        frame there without checking any of its bytes.
      - ``cut_frame_start`` (rx reset). The overflow's closing word has no bench run of its own.
+   * - J1
+     - V4's first repair committed a backward candidate at the end of a run of 18 far packets. A full-rate stream loses
+       34 numbers, the block sends two NACKs back to back, and the sender answers both 12 us later, when the stream has
+       slowed to a packet every 500 ns, so the 34 answers arrive with no live packet between them. The 18th answer
+       restarts the window, the live stream then commits a forward jump, and its requests of 1,024 delivered numbers
+       are answered late again: 1,024 numbers are delivered twice.
+     - high
+     - A count alone cannot tell late answers from a restart, since one forward jump requests up to 1,024 numbers. The
+       table keeps four samples of the window's tail, one every 1,024 ticks, and a candidate between the oldest sample
+       and the present tail never commits.
+     - ``late_answers``
+   * - J2
+     - The decision judged a jump's side by the candidate and the table by the higher of the two numbers. Two late
+       copies 32,766 and 32,770 behind the head are a forward jump in the decision and a restart in the table, and 824
+       numbers are delivered twice.
+     - medium
+     - A far packet confirms only a candidate on its own side of the head, so the higher number always lies on the
+       candidate's side. The model follows the same rule.
+     - ``half_space_copies``
+   * - J3
+     - Two late copies 40,000 behind the head lie 25,536 ahead of it modulo 2^16 and commit a forward jump at the
+       second packet. 25,536 numbers are reported lost, and the live stream is then dropped as far.
+     - medium
+     - A forward candidate 16,384 or more ahead needs a run of 18 as well, and a recent one never commits. Copies more
+       than 49,152 behind that are no longer recent still commit a forward jump, which :doc:`interface` states.
+     - ``distant_copies``
+   * - J4
+     - After a jump of more than a window, the sweep writes about one entry for each 60-byte packet at full rate. A
+       restart of the stream that begins during the sweep is refused until the sweep ends, about 1,000 packets, and
+       those packets are dropped without a report.
+     - low
+     - Not repaired in this round. The refusal keeps unwritten entries from leaving the window, and the specification
+       gives no bound on how long it lasts.
+     - not yet covered
