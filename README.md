@@ -149,7 +149,7 @@ on the RTL of release 1.1 (commit 3af924d) and passes after its repair (`runs/fu
 | The head lagged the packet ends at full rate, so packets ahead were dropped as far and a copy after an errored copy as a duplicate | the decision hands each end to the table as the last word leaves, and errors mark the list of packets accepted ahead at once | `window_full_rate`, `copy_after_error` |
 | A copy of a number that the head has just passed was accepted twice, or raced a recovery into a released slot | the head's pass writes a number listed among the packets accepted ahead as arriving, and a decision that matches the list drops the copy | `copy_behind_head`, `copy_against_recovery` |
 | The packet that starts the window, truncated at the egress, was never requested | the first head's floor includes its own number, and a stored entry behind the first head is requested | `first_truncated` |
-| Two late retransmissions restarted the window, and delivered packets were delivered again | a backward jump needs a run of 18 far packets, one more than a NACK names | `late_copies` |
+| Two late retransmissions restarted the window, and delivered packets were delivered again | a candidate that lay inside the window in the last 3,072 to 4,096 ticks never commits, a far packet confirms only a candidate on its own side, and a backward jump, or a forward one of 16,384 or more, needs a run of 18 far packets | `late_copies`, `late_answers`, `half_space_copies`, `distant_copies` |
 | With a deadline interval of 0 the block stopped requesting | a negative waited interval counts as 0 | `zero_interval` |
 | A long run's loss marker left up to 60 ticks after its first declaration | a run is sent once its first number has waited 256 cycles | `marker_delay` |
 | A read waited behind every write that the master kept presenting | after a write response a waiting read goes first | `read_after_write` |
@@ -176,7 +176,7 @@ another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's data
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
-| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 28 of 30 (`refused_reopen` and `restart_full_rate` fail, listed) | function-09 |
+| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 31 of 33 (`refused_reopen` and `restart_full_rate` fail, listed) | function-09 |
 | Line and branch coverage | at least 90% | 97.97% lines, 96.63% branches | signoff-10b `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | 100% and 85% | signoff-10b `mutants` |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
