@@ -2339,21 +2339,25 @@ def run_late_copies(scenario):
     scenario.idle(200)
     scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
 
-    # two late copies, then the stream goes on
+    # two late copies far behind, then the stream goes on
     for number in (30100, 30101):
         scenario.send(scenario.media_frame(number), 2)
     scenario.stream(first, 40, 6, gap=2)
     first += 40
     scenario.idle(200)
     scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    scenario.op(model.OP_READ, REG_COUNTER + 4 * model.OUT_OF_WINDOW, 2)
+    scenario.op(model.OP_READ, REG_COUNTER + 4 * model.DUPLICATES, 0)
 
-    # one NACK's worth of late copies in a row
+    # one NACK's worth of late copies in a row, inside the window
     for number in range(30300, 30317):
         scenario.send(scenario.media_frame(number), 2)
     scenario.stream(first, 40, 6, gap=2)
     first += 40
     scenario.idle(200)
     scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    scenario.op(model.OP_READ, REG_COUNTER + 4 * model.OUT_OF_WINDOW, 2)
+    scenario.op(model.OP_READ, REG_COUNTER + 4 * model.DUPLICATES, 17)
 
     # a restart of the stream far behind
     scenario.op(model.OP_QUIET, 0, 4000)
