@@ -159,7 +159,7 @@ on the RTL of release 1.1 (commit 3af924d) and passes after its repair (`runs/fu
 The specification's statements of register timing, loss windows, deadlines, counters, FEC drops, truncated packets
 behind the first head and `rx_fclk` stops were settled in `doc/interface.rst` at the same time.
 
-The flow placed the repaired RTL (`runs/function-09.rst`): 103,646 cells at 55.35% utilization and setup -64.5 ps at
+The flow placed the repaired RTL (`runs/function-09.rst`): 104,019 cells at 55.43% utilization and setup -69.3 ps at
 SS on ideal clocks, against release 1.1's 102,245 cells and -77.8 ps. It has not been routed or signed off, so every
 layout figure in this README, signoff-10b's among them, is of release 1.1's RTL. A `make` of this commit builds the
 repaired RTL through every stage. The ECO stage repairs whatever routed database it is given, so it stays in the
