@@ -638,3 +638,14 @@ are recorded in :doc:`freeze`.
      -
      -
      - :doc:`eco-07`
+   * - function-09
+     - 58dbae0 (working build)
+     - nine RTL repairs with their bench runs (``make bench`` 31 of 33); placement, clock stage and global route of
+       the repaired RTL, overflow 0; not routed
+     - -44.2 ps (global route)
+     - -361.3 ps
+     - -11.7 ps (FF, global route)
+     - 0
+     - not run
+     - 15,435 um2 (placed)
+     - :doc:`function-09`
