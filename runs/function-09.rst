@@ -129,7 +129,9 @@ Checks
            note: survivor 8 (all): rtl/loss_reporter.sv:151: bit 6 of the value after 'run_age <= run_age + AGE_BITS'(1);' inverted
            note: control: 85.0% by the design's own bench alone, which is what binds at a release
 
-Survivors 92, 97 and 99 are survivors 91, 96 and 97 of :doc:`function-08` at their new lines. Survivor 8 is new: with
+Survivors 92, 97 and 99 are survivors 91, 96 and 97 of :doc:`function-08` at their new lines. Survivor 97 keeps list entry 4
+valid after its packet's end. With the head's repair the list held at most 4 entries in the bench runs at full rate,
+60-byte frames back to back, which are the shortest packets, so no run places a packet in entry 4. Survivor 8 is new: with
 bit 6 of the run's age inverted, the age reaches 256 after 192 cycles instead of 256, so a long run's marker leaves
 earlier, which the specification allows, and no bench run can tell it by the specification.
 
