@@ -11,7 +11,7 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 
 **Status: not signed off, and the current RTL not laid out.** The RTL was repaired after release 1.1 for nine faults
 that a simulation at the ports found ([RTL repairs after release 1.1](#rtl-repairs-after-release-11)). The repaired
-RTL passes its bench and has been placed, but it has not been routed or signed off, so every layout figure below is
+RTL passes its bench and has been placed and globally routed, but it has not been detail-routed or signed off, so every layout figure below is
 of release 1.1's RTL. The latest sign-off, signoff-10b (`runs/signoff-10.rst`), is `make signoff` of commit
 5b4e426 with the pending list of commit 03094a9, in the clean clone of release 1.1, whose stages through the ECO
 were kept by their input hashes; the new threshold-voltage stage (`make swap`, `runs/swap-01.rst`), the final stage,
@@ -26,7 +26,7 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | DRC | 21 markers beyond the stock ones, all on the grid's M8 strips at x 71.87 um (M8.S.5 16, M8.S.4 5) | tool: sign-off's window GDS cuts a strip's thin piece from the piece that abuts it; the whole layout has none (`make m8-spacing`, `runs/drc-01.rst`) |
 | Slew and capacitance | 222 pins over 320 ps at SS, 127 at TT, 142 at FF (worst 519.3 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | a flavor does not change a wire's delay: what stays lies on weak fanout drivers over 100 to 170 um, on four scan-enable nets that the ECO's cut skips because a few loads are not SE pins, and behind repeaters about 130 um apart; each needs buffers or larger cells and so a route (`runs/signoff-10.rst`); an ECO with a longest wire of 80 um took the routed misses from 426 to 112 pins in the swap stage's count but setup at SS to -236.6 ps, and is held back (`runs/eco-06.rst`) |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
-| Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), a change of the frozen RTL not made |
+| Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
 | Function | `restart_full_rate` fails in `make bench`: at two idle words between 60-byte frames, the packet after a jump's committing packet is dropped as far and requested | it is placed against the head before the jump is applied; a packet whose header comes fewer than 7 cycles after the previous end is placed against the older head (`doc/microarchitecture.rst`, Head and list at the end) |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
@@ -160,7 +160,8 @@ The specification's statements of register timing, loss windows, deadlines, coun
 behind the first head and `rx_fclk` stops were settled in `doc/interface.rst` at the same time.
 
 The flow placed the repaired RTL (`runs/function-09.rst`): 104,019 cells at 55.43% utilization and setup -69.3 ps at
-SS on ideal clocks, against release 1.1's 102,245 cells and -77.8 ps. It has not been routed or signed off, so every
+SS on ideal clocks, against release 1.1's 102,245 cells and -77.8 ps. Its global route has no overflow and reads
+-44.2 ps of setup at SS after repair. It has not been detail-routed or signed off, so every
 layout figure in this README, signoff-10b's among them, is of release 1.1's RTL. A `make` of this commit builds the
 repaired RTL through every stage. The ECO stage repairs whatever routed database it is given, so it stays in the
 flow.
