@@ -2049,8 +2049,7 @@ module harq_rx_tb;
 
       // Count the filler, the four frames after the cut, and the cut packet once its header is complete
       // A frame that stops without eop ends at the next frame's first word, which finds the FIFO full and drops that
-      // frame whole. The specification leaves open whether error_packets counts the dropped frame, of which no byte
-      // is kept, and whether fifo_overflows counts the cut frame as well as the dropped one.
+      // frame whole. The dropped frame counts in fifo_overflows alone, and the cut frame in both (interface.rst, Rate).
       least = '{5, 1, 1, 0};
       most = '{5, 1, 1, 0};
       if (words * 16 >= MEDIA_HEADER_BYTES) begin
@@ -2058,7 +2057,7 @@ module harq_rx_tb;
         most[0]++;
       end
       if (closed_by_next) begin
-        most[1] = 2;
+        least[2] = 2;
         most[2] = 2;
       end
 
