@@ -91,9 +91,9 @@ repaired RTL (``make bench``):
      - pass
 
 ``first_truncated`` allows 17 ticks from the closing beat to the request, one more than the specification's 16,
-because an entry's deadline can fall anywhere in its tick. ``overflow_cut`` accepts one or two counts in
-``fifo_overflows`` and ``error_packets`` when the word that finds the FIFO full is a frame's first. The repaired RTL
-counts two and one, which :doc:`/doc/interface`, Rate, now states.
+because an entry's deadline can fall anywhere in its tick. When the word that finds the FIFO full is a
+frame's first, ``overflow_cut`` expects two counts in ``fifo_overflows`` and one in ``error_packets``, as
+:doc:`/doc/interface`, Rate, now states.
 
 ``make bench`` on the repaired RTL: 31 of 33 runs pass. ``refused_reopen`` fails as before (pending row
 ``refused_list_depth``), and ``restart_full_rate`` fails (pending row ``restart_full_rate``).
