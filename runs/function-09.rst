@@ -185,9 +185,19 @@ What stays open
 - The 16-tick bound on loss markers allows three markers to wait behind recovered packets of 128 beats at three beats
   in four free cycles. With ``tid`` 0 near full rate a recovered packet can take longer, and the bound can then be
   exceeded. No run covers that case.
-- A development run of an intermediate form of the jump rule, in which two copies 40,000 behind committed a forward
-  jump, read the ``lost`` counter at 25,109 while the loss markers named 25,536 numbers. The final rule makes no jump in
-  that case (``distant_copies``), and the difference was not traced.
+- A development run of an intermediate form of the jump rule read the ``lost`` counter at 25,109 while the loss
+  markers named 25,536 numbers. A development probe on the repaired RTL traced it. The loss reporter takes a jump's
+  skipped run of up to 2,047 numbers at once but adds it to ``lost`` one number a cycle, so the counter reaches a jump
+  of 25,536 numbers about 30 us after its markers have left. The counter clear does not clear the numbers still to be
+  added. :doc:`/doc/interface` states no such latency.
+- The same probe found that the loss reporter's queue of eight declarations can overflow. Declarations from packet
+  ends and decisions that reuse an entry are pushed without a room check, and skipped runs may take all eight
+  entries. With ``tid`` 1 stalled for 100 to 1,000 cycles while the stream goes on and the head passes holes that are
+  not adjacent, a push into the full queue overwrites its oldest entry, a whole skipped run among them, and the count
+  wraps at 16. Numbers are then never named by a marker, or named twice, against :doc:`/doc/interface`, Losses. The
+  probe saw 24,644 numbers counted lost and 8,175 in markers after a jump of 25,000 with a stall of 3,000 cycles, and
+  16 numbers never reported with no jump and a stall of 1,000 cycles. No bench run covers it, and it is not repaired in
+  this round.
 - A reading of ``tests/latency`` suggests that the latency probe times each word from the ``rx_fclk`` edge after the
   one at which it is valid at the pins, so its 5 cycles may be one ``rx_fclk`` cycle short. This was not checked by a
   run. The specification's 8 cycles,

@@ -28,6 +28,7 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
 | Function | `restart_full_rate` fails in `make bench`: at two idle words between 60-byte frames, the packet after a jump's committing packet is dropped as far and requested | it is placed against the head before the jump is applied; a packet whose header comes fewer than 7 cycles after the previous end is placed against the older head (`doc/microarchitecture.rst`, Head and list at the end) |
+| Function, found by a probe, no bench run | with `tid` 1 stalled for 100 to 1,000 cycles while the stream goes on, the loss reporter's queue of eight declarations overflows, and lost numbers are never named by a marker or named twice; the `lost` counter takes a jump's skipped numbers one a cycle, about 30 us for 25,536 | declarations from packet ends are pushed without a room check (`runs/function-09.rst`); not repaired |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
