@@ -167,8 +167,11 @@ The clock stage and the global route of the same build (``build/harq_rx/logs/4_c
 The clock stage's worst path runs from the sequence table's ``write_valid`` register through the forwarding path into
 the controller's ``event_member_bit`` registers. A build of commit c81bf38 read +0.8 ps at the same stage, and release
 1.0's run read -80.8 ps on 62 endpoints and -8.4 ps of hold at FF after the same global route repair
-(:doc:`backend-04`). The detailed route, the ECO, the threshold-voltage stage, the final stage and ``signoff`` were not
-run on the repaired RTL: a pass through them takes about seven hours at fourteen threads (:doc:`backend-05`).
+(:doc:`backend-04`). A detailed route of that global route then started (``make build/harq_rx/5_route.odb THREADS=14``). It read 52,100
+violations after its first iteration and 11,458 after its second, against release 1.1's 51,846 and 11,620
+(:doc:`backend-05`), and was stopped there, about 80 minutes in. The rest of the route, the ECO, the
+threshold-voltage stage, the final stage and ``signoff`` were not run on the repaired RTL: a pass through them takes
+about seven hours at fourteen threads (:doc:`backend-05`).
 
 What stays open
 ---------------
