@@ -314,15 +314,20 @@ module harq_rx_tb;
   task automatic load_case();
     foreach (params[i]) params[i] = '0;
     foreach (nack_list[i]) nack_list[i] = '0;
-    $readmemh(case_file("params.hex"), params);
-    $readmemh(case_file("frames.hex"), frame_words);
-    $readmemh(case_file("frame_table.hex"), frame_table);
-    $readmemh(case_file("schedule.hex"), schedule);
-    $readmemh(case_file("expect.hex"), expect_words);
-    $readmemh(case_file("expect_table.hex"), expect_table);
-    $readmemh(case_file("nacks.hex"), nack_list);
-    $readmemh(case_file("config.hex"), config_writes);
-    $readmemh(case_file("counters.hex"), counter_checks);
+    // build the marker_queue_stall case in memory
+    if (test == "marker_queue_stall") begin
+      queue_stall_case();
+    end else begin
+      $readmemh(case_file("params.hex"), params);
+      $readmemh(case_file("frames.hex"), frame_words);
+      $readmemh(case_file("frame_table.hex"), frame_table);
+      $readmemh(case_file("schedule.hex"), schedule);
+      $readmemh(case_file("expect.hex"), expect_words);
+      $readmemh(case_file("expect_table.hex"), expect_table);
+      $readmemh(case_file("nacks.hex"), nack_list);
+      $readmemh(case_file("config.hex"), config_writes);
+      $readmemh(case_file("counters.hex"), counter_checks);
+    end
     frame_count = params[P_FRAMES];
     step_count = params[P_STEPS];
     expect_count = params[P_EXPECTS];
@@ -1354,6 +1359,7 @@ module harq_rx_tb;
       "response_hold": response_hold_run();
       "cut_frame_start": cut_frame_start_run();
       "overflow_cut": overflow_cut_run();
+      "marker_queue_stall": marker_queue_stall_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -2087,6 +2093,292 @@ module harq_rx_tb;
     end
     wait (driver_done);
     wait_quiet(params[P_QUIET_NS]);
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // marker queue stall run
+  // Every lost number is named by exactly one loss marker, however long the markers wait (interface.rst, Losses).
+  // T of 80 ticks is longer than the head takes to move 1,024 numbers, so each hole is declared lost when the head
+  // moves that far past it, one declaration every few cycles, and the stalls hold all of them.
+  localparam int QUEUE_FIRST = 2000;
+  localparam int QUEUE_HOLE_SPACING = 3;
+  localparam int QUEUE_GAP = 1;
+  localparam int QUEUE_RTT_TICKS = 40;
+  localparam int QUEUE_LEAD = 1200;
+  localparam int QUEUE_STALL_CYCLES = 1000;
+  localparam int QUEUE_TAIL = 300;
+  localparam int QUEUE_QUIET_NS = 15000;
+  localparam int QUEUE_MARGIN = 48;
+  localparam int QUEUE_JUMP_LEAD = 150;
+  localparam int QUEUE_JUMP_STALL_CYCLES = 3000;
+  localparam int QUEUE_JUMP_BEFORE = 30;
+  localparam int QUEUE_JUMP = 25000;
+  localparam int QUEUE_JUMP_RUN = 18;
+  localparam int QUEUE_JUMP_AFTER = 20;
+  localparam int QUEUE_PAYLOAD_BYTES = 6;
+  localparam int QUEUE_FRAME_BYTES = 60;
+  localparam int QUEUE_SSRC = 32'h5EC00030;
+  localparam int QUEUE_LOST_COUNTER = 10;
+
+  int queue_words;
+  int queue_expect_words;
+  int queue_phase_first [2];
+  int queue_phase_end [2];
+
+  // Add a media number with its outcomes, and its frame and egress packet when it is sent
+  task automatic queue_number(int number, int classes, bit sent, int gap);
+    logic [7:0] frame [QUEUE_FRAME_BYTES];
+    logic [7:0] payload [QUEUE_PAYLOAD_BYTES];
+    logic [31:0] timestamp;
+    logic marker;
+    logic [6:0] payload_type;
+    int udp_length;
+    int words;
+    logic [127:0] word;
+
+    // fill the fields that the parser reads, zero elsewhere
+    timestamp = $urandom;
+    marker = 1'($urandom);
+    payload_type = 7'(96 + $urandom_range(31));
+    udp_length = 8 + 12 + QUEUE_PAYLOAD_BYTES;
+    foreach (frame[i]) frame[i] = 8'h00;
+    frame[12] = 8'h08;
+    frame[14] = 8'h45;
+    frame[17] = 8'(20 + udp_length);
+    frame[23] = 8'd17;
+    frame[36] = 8'(5004 >> 8);
+    frame[37] = 8'(5004 & 255);
+    frame[39] = 8'(udp_length);
+    frame[42] = 8'h80;
+    frame[43] = {marker, payload_type};
+    frame[44] = 8'(number >> 8);
+    frame[45] = 8'(number & 255);
+    for (int i = 0; i < 4; i++) frame[46 + i] = timestamp[31 - 8 * i -: 8];
+    for (int i = 0; i < 4; i++) frame[50 + i] = QUEUE_SSRC[31 - 8 * i -: 8];
+    foreach (payload[i]) begin
+      payload[i] = 8'($urandom);
+      frame[54 + i] = payload[i];
+    end
+
+    // pack byte 16n + b into bits 8b+7:8b of word n
+    if (sent) begin
+      words = (QUEUE_FRAME_BYTES + 15) / 16;
+      for (int n = 0; n < words; n++) begin
+        word = '0;
+        for (int b = 0; b < 16; b++) if (16 * n + b < QUEUE_FRAME_BYTES) word[8 * b +: 8] = frame[16 * n + b];
+        frame_words[queue_words + n] = word;
+      end
+      frame_table[frame_count] = {24'(queue_words), 12'(words), 4'(16 * words - QUEUE_FRAME_BYTES), 4'd0, 3'd0, 1'b1,
+                                  16'(number)};
+      queue_words += words;
+    end
+
+    // expect the recovery fields, then the payload
+    expect_words[queue_expect_words] = {72'b0, timestamp, marker, payload_type, 16'(QUEUE_PAYLOAD_BYTES)};
+    word = '0;
+    foreach (payload[i]) word[8 * i +: 8] = payload[i];
+    expect_words[queue_expect_words + 1] = word;
+    expect_table[expect_count] = {16'(number), 20'(queue_expect_words), 8'd2, 8'(classes), 12'd0};
+    queue_expect_words += 2;
+    expect_count++;
+
+    if (sent) begin
+      schedule[step_count] = {8'(OP_SEND), 24'(frame_count), 32'(gap)};
+      step_count++;
+      frame_count++;
+    end
+  endtask
+
+  task automatic queue_step(int code, int a, int b);
+    schedule[step_count] = {8'(code), 24'(a), 32'(b)};
+    step_count++;
+  endtask
+
+  // Add numbers with one hole in every QUEUE_HOLE_SPACING, and send the last
+  task automatic queue_stream(ref int number, input int count, input int classes);
+    for (int i = 0; i < count; i++) begin
+      bit hole;
+      hole = ((number - QUEUE_FIRST) % QUEUE_HOLE_SPACING == QUEUE_HOLE_SPACING - 1) && i != count - 1;
+      if (hole) queue_number(number, MAY_LOSE | MUST_RESOLVE | MAY_REPEAT, 1'b0, 0);
+      else queue_number(number, classes, 1'b1, QUEUE_GAP);
+      number++;
+    end
+  endtask
+
+  // numbers that the stream passes in a number of core_clk cycles
+  function automatic int queue_numbers_in(int cycles);
+    real frame_ns;
+    frame_ns = ((QUEUE_FRAME_BYTES + 15) / 16 + QUEUE_GAP) * 2.0 * RX_HALF_NS;
+    return int'(cycles * period_ns / frame_ns) * QUEUE_HOLE_SPACING / (QUEUE_HOLE_SPACING - 1);
+  endfunction
+
+  // Build the run's case in memory
+  task automatic queue_stall_case();
+    int number;
+    int received;
+    int stalled;
+    int jump_to;
+    frame_count = 0;
+    step_count = 0;
+    expect_count = 0;
+    queue_words = 0;
+    queue_expect_words = 0;
+
+    // Numbers named twice are counted at the end of each phase, so the scoreboard lets them pass as they come
+    received = MAY_RECEIVE | MUST_RESOLVE | MAY_REPEAT;
+    stalled = MAY_RECEIVE | MAY_ERROR | MAY_LOSE | MUST_RESOLVE | MAY_REPEAT;
+
+    // retry_limit 0, rtt_factor 2 and T of 80 ticks
+    config_writes[0] = {20'd0, REG_MEDIA_SSRC, 32'(QUEUE_SSRC)};
+    config_writes[1] = {20'd0, REG_RETRY, 32'h00000200};
+    config_writes[2] = {20'd0, REG_RTT_INITIAL, 32'(QUEUE_RTT_TICKS)};
+
+    // Stall the egress for 1,000 cycles while the head passes holes, which may truncate the packets near the stall
+    number = QUEUE_FIRST;
+    queue_phase_first[0] = number;
+    queue_stream(number, QUEUE_LEAD - QUEUE_MARGIN, received);
+    queue_stream(number, QUEUE_MARGIN, stalled);
+    queue_step(OP_STALL, 0, QUEUE_STALL_CYCLES);
+    queue_stream(number, queue_numbers_in(QUEUE_STALL_CYCLES) + QUEUE_MARGIN, stalled);
+    queue_stream(number, QUEUE_TAIL, received);
+    queue_phase_end[0] = number;
+    queue_step(OP_QUIET, 0, QUEUE_QUIET_NS);
+    queue_step(OP_MARK, 1, 0);
+    queue_step(OP_HOLD, 1, 0);
+
+    // Commit a forward jump of 25,000 by a run of 18 inside a stall of 3,000 cycles
+    queue_phase_first[1] = number;
+    queue_stream(number, QUEUE_JUMP_LEAD - QUEUE_MARGIN, received);
+    queue_stream(number, QUEUE_MARGIN, stalled);
+    queue_step(OP_STALL, 0, QUEUE_JUMP_STALL_CYCLES);
+    queue_stream(number, QUEUE_JUMP_BEFORE, stalled);
+    jump_to = number + QUEUE_JUMP;
+    while (number < jump_to) begin
+      queue_number(number, MAY_LOSE | MUST_RESOLVE | MAY_REPEAT, 1'b0, 0);
+      number++;
+    end
+    for (int i = 0; i < QUEUE_JUMP_RUN; i++) begin
+      queue_number(number, stalled, 1'b1, QUEUE_GAP);
+      number++;
+    end
+
+    // Send the next packet 8 words after the committing packet, because one that comes fewer than 7 cycles after it
+    // is placed against the older head
+    queue_number(number, stalled, 1'b1, 8);
+    number++;
+
+    // Keep the packets after the jump within 64 numbers until the stall ends. The window's new entries wait for room
+    // in the loss queue meanwhile, and a packet that would move the head past them is refused.
+    queue_stream(number, QUEUE_JUMP_AFTER, stalled);
+    queue_step(OP_IDLE, 0, int'(QUEUE_JUMP_STALL_CYCLES * period_ns / (2.0 * RX_HALF_NS)));
+    queue_stream(number, QUEUE_TAIL, received);
+    queue_phase_end[1] = number;
+
+    // set the run parameters
+    params[P_FRAMES] = frame_count;
+    params[P_STEPS] = step_count;
+    params[P_EXPECTS] = expect_count;
+    params[P_NACKS] = 0;
+    params[P_WATCHDOG_US] = 400;
+    params[P_WRITES] = 3;
+    params[P_COUNTER_CHECKS] = 0;
+    params[P_SSRC] = QUEUE_SSRC;
+    params[P_QUIET_NS] = QUEUE_QUIET_NS;
+    params[P_RETRY_LIMIT] = 0;
+    params[P_FLAGS] = 0;
+  endtask
+
+  // Wait for the lost counter to settle, since it adds a skipped run one number a cycle
+  task automatic queue_read_lost(output int count);
+    logic [31:0] data;
+    logic [31:0] previous;
+    read_register(REG_COUNTER + 12'(4 * QUEUE_LOST_COUNTER), data);
+    do begin
+      previous = data;
+      #(2000.0);
+      read_register(REG_COUNTER + 12'(4 * QUEUE_LOST_COUNTER), data);
+    end while (data != previous);
+    count = int'(data);
+  endtask
+
+  // Every number of the phase that was not delivered must be named by exactly one loss marker
+  task automatic queue_phase_check(int phase, int counted);
+    int missed;
+    int named;
+    int never;
+    int twice;
+    int both;
+    int repeated;
+    string never_list;
+    string twice_list;
+    missed = 0;
+    named = 0;
+    never = 0;
+    twice = 0;
+    both = 0;
+    repeated = 0;
+    never_list = "";
+    twice_list = "";
+    for (int number = queue_phase_first[phase]; number < queue_phase_end[phase]; number++) begin
+      if (delivered[number] == 0) missed++;
+      if (lost[number] > 0) named++;
+      if (delivered[number] == 0 && lost[number] == 0) begin
+        never++;
+        if (never <= 8) never_list = {never_list, $sformatf(" %0d", number)};
+      end
+      if (lost[number] > 1) begin
+        twice++;
+        if (twice <= 8) twice_list = {twice_list, $sformatf(" %0d", number)};
+      end
+      if (delivered[number] > 0 && lost[number] > 0) both++;
+      if (delivered[number] > 1) repeated++;
+    end
+    note($sformatf("phase %0d: numbers %0d to %0d, %0d not delivered, lost counts %0d, loss markers name %0d",
+                   phase + 1, queue_phase_first[phase], queue_phase_end[phase] - 1, missed, counted, named));
+    $display("FIGURE marker_queue_phase%0d_lost_counter %0d", phase + 1, counted);
+    $display("FIGURE marker_queue_phase%0d_named %0d", phase + 1, named);
+    $display("FIGURE marker_queue_phase%0d_never_named %0d", phase + 1, never);
+    $display("FIGURE marker_queue_phase%0d_named_twice %0d", phase + 1, twice);
+
+    // check against interface.rst, Losses and Delivery
+    if (never > 0) begin
+      fail($sformatf("phase %0d: %0d numbers declared lost are never named by a loss marker (first:%s)", phase + 1,
+                     never, never_list));
+    end
+    if (twice > 0) begin
+      fail($sformatf("phase %0d: %0d lost numbers are named by more than one loss marker (first:%s)", phase + 1,
+                     twice, twice_list));
+    end
+    if (both > 0) fail($sformatf("phase %0d: %0d delivered numbers are also named by a loss marker", phase + 1, both));
+    if (repeated > 0) fail($sformatf("phase %0d: %0d numbers are delivered twice", phase + 1, repeated));
+    if (counted != missed) begin
+      fail($sformatf("phase %0d: lost counts %0d numbers, but %0d numbers were not delivered", phase + 1, counted,
+                     missed));
+    end
+  endtask
+
+  task automatic marker_queue_stall_run();
+    int counted;
+    int earlier;
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    fork
+      run_schedule();
+    join_none
+
+    // check phase 1 once it has drained, then release the jump
+    wait_mark(1);
+    queue_read_lost(counted);
+    queue_phase_check(0, counted);
+    earlier = counted;
+    release_step = 1;
+
+    wait (driver_done);
+    wait_quiet(params[P_QUIET_NS]);
+    queue_read_lost(counted);
+    queue_phase_check(1, counted - earlier);
     check_counters();
     check_outcomes();
   endtask
