@@ -13,6 +13,8 @@ BENCH_RUNS += marker_delay read_after_write response_hold cut_frame_start
 BENCH_RUNS += overflow_cut
 # late answers and late copies far behind the head
 BENCH_RUNS += late_answers half_space_copies distant_copies
+# loss markers held by long egress stalls while holes and a jump's skipped numbers are declared lost
+BENCH_RUNS += marker_queue_stall
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
