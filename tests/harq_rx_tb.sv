@@ -314,9 +314,11 @@ module harq_rx_tb;
   task automatic load_case();
     foreach (params[i]) params[i] = '0;
     foreach (nack_list[i]) nack_list[i] = '0;
-    // build the marker_queue_stall case in memory
+    // build the marker_queue_stall and jump_in_stall cases in memory
     if (test == "marker_queue_stall") begin
       queue_stall_case();
+    end else if (test == "jump_in_stall") begin
+      jump_in_stall_case();
     end else begin
       $readmemh(case_file("params.hex"), params);
       $readmemh(case_file("frames.hex"), frame_words);
@@ -1360,6 +1362,7 @@ module harq_rx_tb;
       "cut_frame_start": cut_frame_start_run();
       "overflow_cut": overflow_cut_run();
       "marker_queue_stall": marker_queue_stall_run();
+      "jump_in_stall": jump_in_stall_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -2379,6 +2382,248 @@ module harq_rx_tb;
     wait_quiet(params[P_QUIET_NS]);
     queue_read_lost(counted);
     queue_phase_check(1, counted - earlier);
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // jump in stall run
+  // A forward jump committed inside an egress stall leaves its entries waiting for room in the loss queue, so the far
+  // packets of the stall are refused as jumps and become candidates. Once the entries are written the next far packet
+  // commits (interface.rst, Jumps and outages), so the head moves on, every packet sent after the stall is delivered
+  // or dropped and counted, and every number that the window passes leaves exactly once (interface.rst, Delivery).
+  localparam int STALL_JUMP_FIRST = 2000;
+  localparam int STALL_JUMP_LEAD = 150;
+  localparam int STALL_JUMP_STALL_CYCLES = 3000;
+  localparam int STALL_JUMP_BEFORE = 30;
+  localparam int STALL_JUMP_DISTANCE = 25000;
+  localparam int STALL_JUMP_RUN = 18;
+  localparam int STALL_JUMP_SKIP = 100;
+  localparam int STALL_JUMP_TAIL = 1500;
+  localparam int STALL_JUMP_READ_CYCLES = 100;
+  localparam int STALL_JUMP_ERROR_COUNTER = 2;
+  localparam int STALL_JUMP_OUTSIDE_COUNTER = 7;
+  localparam int STALL_JUMP_TRUNCATED_COUNTER = 11;
+
+  int stall_jump_end;
+
+  // Build the run's case in memory
+  task automatic jump_in_stall_case();
+    int number;
+    int received;
+    int stalled;
+    int skipped;
+    int jump_to;
+    frame_count = 0;
+    step_count = 0;
+    expect_count = 0;
+    queue_words = 0;
+    queue_expect_words = 0;
+
+    // Numbers named twice are counted at the end, so the scoreboard lets them pass as they come
+    received = MAY_RECEIVE | MUST_RESOLVE | MAY_REPEAT;
+    stalled = MAY_RECEIVE | MAY_ERROR | MAY_LOSE | MUST_RESOLVE | MAY_REPEAT;
+    skipped = MAY_LOSE | MUST_RESOLVE | MAY_REPEAT;
+
+    // retry_limit 0, rtt_factor 2 and T of 80 ticks
+    config_writes[0] = {20'd0, REG_MEDIA_SSRC, 32'(QUEUE_SSRC)};
+    config_writes[1] = {20'd0, REG_RETRY, 32'h00000200};
+    config_writes[2] = {20'd0, REG_RTT_INITIAL, 32'(QUEUE_RTT_TICKS)};
+
+    // start the window, then stall the egress for 3,000 cycles
+    number = STALL_JUMP_FIRST;
+    queue_stream(number, STALL_JUMP_LEAD - QUEUE_MARGIN, received);
+    queue_stream(number, QUEUE_MARGIN, stalled);
+    queue_step(OP_STALL, 0, STALL_JUMP_STALL_CYCLES);
+    queue_stream(number, STALL_JUMP_BEFORE, stalled);
+
+    // commit a forward jump of 25,000 by a run of 18
+    jump_to = number + STALL_JUMP_DISTANCE;
+    while (number < jump_to) begin
+      queue_number(number, skipped, 1'b0, 0);
+      number++;
+    end
+    for (int i = 0; i < STALL_JUMP_RUN; i++) begin
+      queue_number(number, stalled, 1'b1, QUEUE_GAP);
+      number++;
+    end
+
+    // Go on 100 numbers later, so that every packet of the stall lies far ahead. A packet that ended on an entry that
+    // the jump has written while the markers wait would overflow the loss queue, which marker_queue_stall covers.
+    for (int i = 0; i < STALL_JUMP_SKIP; i++) begin
+      queue_number(number, skipped, 1'b0, 0);
+      number++;
+    end
+
+    // send for the rest of the stall and a little past it, then go on with the stream
+    queue_number(number, stalled, 1'b1, 8);
+    number++;
+    queue_stream(number, queue_numbers_in(STALL_JUMP_STALL_CYCLES) + QUEUE_MARGIN, stalled);
+    queue_stream(number, STALL_JUMP_TAIL, stalled);
+    stall_jump_end = number;
+
+    // set the run parameters
+    params[P_FRAMES] = frame_count;
+    params[P_STEPS] = step_count;
+    params[P_EXPECTS] = expect_count;
+    params[P_NACKS] = 0;
+    params[P_WATCHDOG_US] = 400;
+    params[P_WRITES] = 3;
+    params[P_COUNTER_CHECKS] = 0;
+    params[P_SSRC] = QUEUE_SSRC;
+    params[P_QUIET_NS] = QUEUE_QUIET_NS;
+    params[P_RETRY_LIMIT] = 0;
+    params[P_FLAGS] = 0;
+  endtask
+
+  task automatic read_counter(int index, output int count);
+    logic [31:0] data;
+    read_register(REG_COUNTER + 12'(4 * index), data);
+    count = int'(data);
+  endtask
+
+  task automatic jump_in_stall_run();
+    logic [31:0] data;
+    realtime stall_end;
+    realtime resumed;
+    int head_after_stall;
+    int head_end;
+    int resume_cycles;
+    int error_before;
+    int outside_before;
+    int error_count;
+    int outside;
+    int truncated;
+    int counted;
+    int sent_after;
+    int delivered_after;
+    int not_delivered_after;
+    int sent_before_resume;
+    int unresolved_after;
+    int passed;
+    int missed;
+    int never;
+    int twice;
+    int both;
+    int repeated;
+    string never_list;
+    string twice_list;
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    fork
+      run_schedule();
+    join_none
+
+    // Read the drop counters shortly before the stall ends, so that they hold no packet sent after it, then the head
+    wait (stall_left > 0);
+    wait (stall_left == STALL_JUMP_READ_CYCLES);
+    read_counter(STALL_JUMP_ERROR_COUNTER, error_before);
+    read_counter(STALL_JUMP_OUTSIDE_COUNTER, outside_before);
+    wait (stall_left == 0);
+    stall_end = $realtime;
+    read_register(REG_WINDOW_HEAD, data);
+    head_after_stall = int'(data[15:0]);
+    note($sformatf("stall ended, WINDOW_HEAD %0d, %0d frames sent", head_after_stall, frames_sent));
+
+    // wait for the head to move on
+    resumed = 0;
+    while (resumed == 0 && !driver_done) begin
+      read_register(REG_WINDOW_HEAD, data);
+      if (int'(data[15:0]) != head_after_stall) begin
+        resumed = $realtime;
+        note($sformatf("WINDOW_HEAD moves on to %0d", data[15:0]));
+      end
+    end
+    resume_cycles = resumed > 0 ? int'((resumed - stall_end) / period_ns) : -1;
+
+    wait (driver_done);
+    wait_quiet(params[P_QUIET_NS]);
+    queue_read_lost(counted);
+    read_register(REG_WINDOW_HEAD, data);
+    head_end = int'(data[15:0]);
+    read_counter(STALL_JUMP_ERROR_COUNTER, error_count);
+    read_counter(STALL_JUMP_OUTSIDE_COUNTER, outside);
+    read_counter(STALL_JUMP_TRUNCATED_COUNTER, truncated);
+
+    // count the packets sent after the stall
+    sent_after = 0;
+    delivered_after = 0;
+    not_delivered_after = 0;
+    sent_before_resume = 0;
+    unresolved_after = 0;
+    for (int number = STALL_JUMP_FIRST; number < stall_jump_end; number++) begin
+      if (first_word_time[number] > stall_end) begin
+        sent_after++;
+        if (delivered[number] > 0) delivered_after++;
+        else not_delivered_after++;
+        if (resumed == 0 || first_word_time[number] < resumed) sent_before_resume++;
+        if (delivered[number] == 0 && lost[number] == 0) unresolved_after++;
+      end
+    end
+
+    // check every number that the window passed or that was sent
+    passed = (head_end - STALL_JUMP_FIRST) & 16'hFFFF;
+    missed = 0;
+    never = 0;
+    twice = 0;
+    both = 0;
+    repeated = 0;
+    never_list = "";
+    twice_list = "";
+    for (int number = STALL_JUMP_FIRST; number < stall_jump_end; number++) begin
+      if (number - STALL_JUMP_FIRST < passed && delivered[number] == 0) missed++;
+      if ((number - STALL_JUMP_FIRST < passed || first_word_time[number] > 0) && delivered[number] == 0 &&
+          lost[number] == 0) begin
+        never++;
+        if (never <= 8) never_list = {never_list, $sformatf(" %0d", number)};
+      end
+      if (lost[number] > 1) begin
+        twice++;
+        if (twice <= 8) twice_list = {twice_list, $sformatf(" %0d", number)};
+      end
+      if (delivered[number] > 0 && lost[number] > 0) both++;
+      if (delivered[number] > 1) repeated++;
+    end
+    note($sformatf("numbers %0d to %0d, %0d packets sent after the stall, %0d of them before the head moved on",
+                   STALL_JUMP_FIRST, stall_jump_end - 1, sent_after, sent_before_resume));
+    $display("FIGURE jump_in_stall_head_after_stall %0d", head_after_stall);
+    $display("FIGURE jump_in_stall_head_end %0d", head_end);
+    $display("FIGURE jump_in_stall_resume_cycles %0d", resume_cycles);
+    $display("FIGURE jump_in_stall_sent_after_stall %0d", sent_after);
+    $display("FIGURE jump_in_stall_sent_before_resume %0d", sent_before_resume);
+    $display("FIGURE jump_in_stall_delivered_after_stall %0d", delivered_after);
+    $display("FIGURE jump_in_stall_not_delivered_after_stall %0d", not_delivered_after);
+    $display("FIGURE jump_in_stall_never_delivered_nor_lost %0d", never);
+    $display("FIGURE jump_in_stall_named_twice %0d", twice);
+    $display("FIGURE jump_in_stall_out_of_window_after_stall %0d", outside - outside_before);
+    $display("FIGURE jump_in_stall_error_packets_after_stall %0d", error_count - error_before);
+    $display("FIGURE jump_in_stall_not_delivered %0d", missed);
+    $display("FIGURE jump_in_stall_lost_counter %0d", counted);
+    $display("FIGURE jump_in_stall_truncated %0d", truncated);
+
+    // check against interface.rst, Sequence window, Jumps and outages, Losses and Delivery
+    if (head_end != stall_jump_end) begin
+      fail($sformatf("WINDOW_HEAD reads %0d at the end (%0d as the stall ended), expected %0d after the last packet",
+                     head_end, head_after_stall, stall_jump_end));
+    end
+    if (unresolved_after > 0) begin
+      fail($sformatf("%0d of %0d packets sent after the stall are never delivered nor declared lost",
+                     unresolved_after, sent_after));
+    end
+    if (not_delivered_after > (outside - outside_before) + (error_count - error_before)) begin
+      fail($sformatf("%0d packets sent after the stall are not delivered, but out_of_window and error_packets add %0d",
+                     not_delivered_after, (outside - outside_before) + (error_count - error_before)));
+    end
+    if (never > 0) fail($sformatf("%0d numbers are never delivered nor declared lost (first:%s)", never, never_list));
+    if (twice > 0) begin
+      fail($sformatf("%0d lost numbers are named by more than one loss marker (first:%s)", twice, twice_list));
+    end
+    if (both > 0) fail($sformatf("%0d delivered numbers are also named by a loss marker", both));
+    if (repeated > 0) fail($sformatf("%0d numbers are delivered twice", repeated));
+    if (counted != missed) begin
+      fail($sformatf("lost counts %0d numbers, but %0d numbers that the window passed were not delivered", counted,
+                     missed));
+    end
     check_counters();
     check_outcomes();
   endtask
