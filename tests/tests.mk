@@ -15,6 +15,8 @@ BENCH_RUNS += overflow_cut
 BENCH_RUNS += late_answers half_space_copies distant_copies
 # loss markers held by long egress stalls while holes and a jump's skipped numbers are declared lost
 BENCH_RUNS += marker_queue_stall
+# far packets after a jump committed inside a long egress stall, until the window moves on
+BENCH_RUNS += jump_in_stall
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
