@@ -314,11 +314,13 @@ module harq_rx_tb;
   task automatic load_case();
     foreach (params[i]) params[i] = '0;
     foreach (nack_list[i]) nack_list[i] = '0;
-    // build the marker_queue_stall and jump_in_stall cases in memory
+    // build the marker_queue_stall, jump_in_stall and jump_sweep_requests cases in memory
     if (test == "marker_queue_stall") begin
       queue_stall_case();
     end else if (test == "jump_in_stall") begin
       jump_in_stall_case();
+    end else if (test == "jump_sweep_requests") begin
+      jump_sweep_case();
     end else begin
       $readmemh(case_file("params.hex"), params);
       $readmemh(case_file("frames.hex"), frame_words);
@@ -1363,6 +1365,7 @@ module harq_rx_tb;
       "overflow_cut": overflow_cut_run();
       "marker_queue_stall": marker_queue_stall_run();
       "jump_in_stall": jump_in_stall_run();
+      "jump_sweep_requests": jump_sweep_requests_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -2624,6 +2627,298 @@ module harq_rx_tb;
       fail($sformatf("lost counts %0d numbers, but %0d numbers that the window passed were not delivered", counted,
                      missed));
     end
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // jump sweep requests run
+  // After a forward jump the numbers of the new window become missing with their first deadlines and are requested as
+  // usual, and so are the numbers that the head passes while the jump's entries are written (interface.rst, Jumps and
+  // outages). The sender answers no NACK. At full rate a hole leaves the window 58 ticks after the head passes it, so
+  // with T of 25 ticks an ordinary hole is requested by 41 ticks, and the deadline of its one request (3T) falls after
+  // it has left. No deadline of a requested entry then passes inside the window, so the held interval stays 0 and T
+  // stays 25 ticks while the stream runs.
+  localparam int SWEEP_FIRST = 2000;
+  localparam int SWEEP_HOLE_SPACING = 3;
+  localparam int SWEEP_GAP = 1;
+  localparam int SWEEP_AFTER_JUMP_GAP = 8;
+  localparam int SWEEP_BEFORE_PACKETS = 1400;
+  localparam int SWEEP_JUMP = 25000;
+  localparam int SWEEP_JUMP_RUN = 18;
+  localparam int SWEEP_AFTER_PACKETS = 2000;
+  localparam int SWEEP_RETRY_LIMIT = 1;
+  localparam int SWEEP_DEADLINE_TICKS = 25;
+  localparam int SWEEP_REQUEST_TICKS = 16;
+  localparam int SWEEP_MARGIN_TICKS = 2;
+  localparam int SWEEP_WINDOW = 1024;
+  localparam int SWEEP_FRAME_WORDS = 4;
+  localparam int SWEEP_QUIET_NS = 15000;
+  localparam int SWEEP_ERROR_COUNTER = 2;
+  localparam int SWEEP_OUTSIDE_COUNTER = 7;
+  localparam int SWEEP_NACK_COUNTER = 9;
+
+  // hole classes
+  localparam int SWEEP_NONE = 0;
+  localparam int SWEEP_BEFORE = 1;
+  localparam int SWEEP_JUMP_WINDOW = 2;
+  localparam int SWEEP_AFTER = 3;
+
+  byte sweep_class [65536];
+  realtime sweep_first_request [65536];
+  realtime sweep_lost_time [65536];
+  int sweep_next_delivered [65536];
+  int sweep_next_sent [65536];
+  int sweep_jump_head;
+  int sweep_end;
+  bit sweep_watch = 1'b0;
+
+  initial begin
+    wait (case_loaded);
+    sweep_watch = test == "jump_sweep_requests";
+  end
+
+  // first request and first loss marker of each number
+  always @(posedge core_clk) begin
+    logic [16:0] names;
+    if (sweep_watch && core_reset_acted && core_rst_n) begin
+      if (nack_valid && nack_ready) begin
+        names = {nack_data[15:0], 1'b1};
+        for (int i = 0; i < 17; i++) begin
+          int number;
+          number = (int'(nack_data[31:16]) + i) & 16'hFFFF;
+          if (names[i] && sweep_first_request[number] == 0) sweep_first_request[number] = $realtime;
+        end
+      end
+      if (m_axis_tvalid && m_axis_tready && m_axis_tid && m_axis_tuser[17]) begin
+        for (int i = 0; i < int'(m_axis_tdata[10:0]); i++) begin
+          int number;
+          number = (int'(m_axis_tuser[15:0]) + i) & 16'hFFFF;
+          if (sweep_lost_time[number] == 0) sweep_lost_time[number] = $realtime;
+        end
+      end
+    end
+  end
+
+  // Add a number whose requests are bounded by retry_limit and never answered
+  task automatic sweep_number(int number, int classes, bit sent, int gap, int hole_class);
+    queue_number(number, classes, sent, gap);
+    expect_table[expect_count - 1][11:8] = 4'(SWEEP_RETRY_LIMIT);
+    expect_table[expect_count - 1][7:4] = 4'hF;
+    sweep_class[number] = byte'(hole_class);
+  endtask
+
+  // Send packets with a hole at every third number
+  task automatic sweep_stream(ref int number, input int packets, input int classes, input int sent_class,
+                              input int first_gap, input int hole_class);
+    int sent;
+    sent = 0;
+    while (sent < packets) begin
+      if ((number - SWEEP_FIRST) % SWEEP_HOLE_SPACING == SWEEP_HOLE_SPACING - 1) begin
+        sweep_number(number, MAY_REQUEST | MAY_LOSE | MUST_RESOLVE, 1'b0, 0, hole_class);
+      end else begin
+        sweep_number(number, classes, 1'b1, sent == 0 ? first_gap : SWEEP_GAP, sent_class);
+        sent++;
+      end
+      number++;
+    end
+  endtask
+
+  // numbers that a stream of packets spans
+  function automatic int sweep_span(int first, int packets);
+    int number;
+    int sent;
+    number = first;
+    sent = 0;
+    while (sent < packets) begin
+      if ((number - SWEEP_FIRST) % SWEEP_HOLE_SPACING != SWEEP_HOLE_SPACING - 1) sent++;
+      number++;
+    end
+    return number - first;
+  endfunction
+
+  // Build the run's case in memory
+  task automatic jump_sweep_case();
+    int number;
+    int hole;
+    int jump_to;
+    frame_count = 0;
+    step_count = 0;
+    expect_count = 0;
+    queue_words = 0;
+    queue_expect_words = 0;
+    foreach (sweep_class[n]) begin
+      sweep_class[n] = byte'(SWEEP_NONE);
+      sweep_first_request[n] = 0;
+      sweep_lost_time[n] = 0;
+    end
+    hole = MAY_REQUEST | MAY_LOSE | MUST_RESOLVE;
+
+    // retry_limit 1, rtt_factor 1, and T of 25 ticks from the estimate and the floor
+    config_writes[0] = {20'd0, REG_MEDIA_SSRC, 32'(QUEUE_SSRC)};
+    config_writes[1] = {20'd0, REG_RETRY, 32'(256 + SWEEP_RETRY_LIMIT)};
+    config_writes[2] = {20'd0, REG_RTT_INITIAL, 32'(SWEEP_DEADLINE_TICKS)};
+    config_writes[3] = {20'd0, REG_RTT_FLOOR, 32'(SWEEP_DEADLINE_TICKS)};
+
+    // start the window and send at full rate
+    number = SWEEP_FIRST;
+    sweep_stream(number, SWEEP_BEFORE_PACKETS, MAY_RECEIVE | MUST_RESOLVE, SWEEP_NONE, SWEEP_GAP, SWEEP_BEFORE);
+
+    // skip 25,000 numbers, the last of which lie inside the jump's window
+    jump_to = number + SWEEP_JUMP;
+    sweep_jump_head = jump_to + sweep_span(jump_to, SWEEP_JUMP_RUN);
+    while (number < jump_to) begin
+      if (sweep_jump_head - number <= SWEEP_WINDOW) sweep_number(number, hole, 1'b0, 0, SWEEP_JUMP_WINDOW);
+      else sweep_number(number, MAY_LOSE | MUST_RESOLVE, 1'b0, 0, SWEEP_NONE);
+      number++;
+    end
+
+    // Commit the jump by a run of 18 far packets. They are dropped, so their numbers are missing after the jump.
+    sweep_stream(number, SWEEP_JUMP_RUN, hole, SWEEP_JUMP_WINDOW, SWEEP_GAP, SWEEP_JUMP_WINDOW);
+
+    // Go on at full rate, starting 8 words after the committing packet, because a packet that comes fewer than 7
+    // cycles after it is placed against the older head. A packet refused at the head leaves its number missing.
+    sweep_stream(number, SWEEP_AFTER_PACKETS, MAY_RECEIVE | MAY_ERROR | MAY_REQUEST | MAY_LOSE | MUST_RESOLVE,
+                 SWEEP_NONE, SWEEP_AFTER_JUMP_GAP, SWEEP_AFTER);
+    sweep_end = number;
+
+    // set the run parameters
+    params[P_FRAMES] = frame_count;
+    params[P_STEPS] = step_count;
+    params[P_EXPECTS] = expect_count;
+    params[P_NACKS] = 0;
+    params[P_WATCHDOG_US] = 400;
+    params[P_WRITES] = 4;
+    params[P_COUNTER_CHECKS] = 0;
+    params[P_SSRC] = QUEUE_SSRC;
+    params[P_QUIET_NS] = SWEEP_QUIET_NS;
+    params[P_RETRY_LIMIT] = SWEEP_RETRY_LIMIT;
+    params[P_FLAGS] = 0;
+  endtask
+
+  // Count one class of holes and check that each hole is requested before it is declared lost. A hole is due when the
+  // window cannot leave it behind before its first deadline and 16 ticks, judged by the send times of the packets. The
+  // margin of 2 ticks covers a deadline anywhere in its tick and the head's move after a packet's last word.
+  task automatic sweep_class_check(int hole_class, string name);
+    realtime tick_ns;
+    realtime frame_ns;
+    realtime delay_sum;
+    realtime delay_worst;
+    int holes;
+    int requested;
+    int due;
+    int due_missed;
+    int late;
+    string missed_list;
+    string late_list;
+    tick_ns = TICK_CYCLES * period_ns;
+    frame_ns = SWEEP_FRAME_WORDS * 2.0 * RX_HALF_NS;
+    delay_sum = 0;
+    delay_worst = 0;
+    holes = 0;
+    requested = 0;
+    due = 0;
+    due_missed = 0;
+    late = 0;
+    missed_list = "";
+    late_list = "";
+    for (int number = SWEEP_FIRST; number < sweep_end; number++) begin
+      int passing;
+      int leaving;
+      realtime passed;
+      realtime request_bound;
+      realtime leave_bound;
+      bit is_due;
+      if (sweep_class[number] != byte'(hole_class)) continue;
+      holes++;
+
+      // The head passes the hole by the end of the next packet delivered, and leaves it behind the window no earlier
+      // than the end of the first packet sent 1,024 or more above it
+      passing = sweep_next_delivered[number];
+      leaving = (number + SWEEP_WINDOW < sweep_end) ? sweep_next_sent[number + SWEEP_WINDOW] : -1;
+      passed = passing >= 0 ? first_word_time[passing] + frame_ns : $realtime;
+      request_bound = passed + (SWEEP_DEADLINE_TICKS + SWEEP_REQUEST_TICKS + SWEEP_MARGIN_TICKS) * tick_ns;
+      leave_bound = leaving >= 0 ? first_word_time[leaving] + frame_ns : $realtime;
+      is_due = passing >= 0 && (leaving < 0 || leave_bound > request_bound);
+      if (is_due) due++;
+
+      if (sweep_first_request[number] > 0) begin
+        requested++;
+        delay_sum += sweep_first_request[number] - passed;
+        if (sweep_first_request[number] - passed > delay_worst) delay_worst = sweep_first_request[number] - passed;
+        if (sweep_lost_time[number] > 0 && sweep_first_request[number] >= sweep_lost_time[number]) begin
+          late++;
+          if (late <= 8) late_list = {late_list, $sformatf(" %0d", number)};
+        end
+      end else if (is_due) begin
+        due_missed++;
+        if (due_missed <= 8) missed_list = {missed_list, $sformatf(" %0d", number)};
+      end
+    end
+    $display("FIGURE jump_sweep_%s_holes %0d", name, holes);
+    $display("FIGURE jump_sweep_%s_requested %0d", name, requested);
+    $display("FIGURE jump_sweep_%s_never_requested %0d", name, holes - requested);
+    $display("FIGURE jump_sweep_%s_due %0d", name, due);
+    $display("FIGURE jump_sweep_%s_due_never_requested %0d", name, due_missed);
+    if (requested > 0) begin
+      $display("FIGURE jump_sweep_%s_first_request_ticks_mean %0.1f", name, delay_sum / requested / tick_ns);
+      $display("FIGURE jump_sweep_%s_first_request_ticks_max %0.1f", name, delay_worst / tick_ns);
+    end
+
+    // check against interface.rst, Requests and deadlines, and Jumps and outages
+    if (due_missed > 0) begin
+      fail($sformatf("%s: %0d of %0d due holes are never requested (first:%s)", name, due_missed, due, missed_list));
+    end
+    if (late > 0) begin
+      fail($sformatf("%s: %0d holes are requested only after their loss marker (first:%s)", name, late, late_list));
+    end
+  endtask
+
+  task automatic jump_sweep_requests_run();
+    logic [31:0] data;
+    int head_at_end;
+    int error_count;
+    int outside;
+    int nacks;
+    int counted;
+    int later_delivered;
+    int later_sent;
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    fork
+      run_schedule();
+    join_none
+
+    // read the head as the stream ends, then let every hole be requested or declared lost
+    wait (driver_done);
+    read_register(REG_WINDOW_HEAD, data);
+    head_at_end = int'(data[15:0]);
+    note($sformatf("stream ended at %0d, WINDOW_HEAD %0d, jump to %0d", sweep_end - 1, head_at_end, sweep_jump_head));
+    wait_quiet(params[P_QUIET_NS]);
+    queue_read_lost(counted);
+    read_counter(SWEEP_ERROR_COUNTER, error_count);
+    read_counter(SWEEP_OUTSIDE_COUNTER, outside);
+    read_counter(SWEEP_NACK_COUNTER, nacks);
+
+    // next delivered and next sent packet above each number
+    later_delivered = -1;
+    later_sent = -1;
+    for (int number = sweep_end - 1; number >= SWEEP_FIRST; number--) begin
+      sweep_next_delivered[number] = later_delivered;
+      if (first_word_time[number] > 0) later_sent = number;
+      sweep_next_sent[number] = later_sent;
+      if (first_word_time[number] > 0 && delivered[number] > 0) later_delivered = number;
+    end
+
+    $display("FIGURE jump_sweep_head_at_stream_end %0d", head_at_end);
+    $display("FIGURE jump_sweep_head_behind_stream %0d", (sweep_end - head_at_end) & 16'hFFFF);
+    $display("FIGURE jump_sweep_error_packets %0d", error_count);
+    $display("FIGURE jump_sweep_out_of_window %0d", outside);
+    $display("FIGURE jump_sweep_nacks %0d", nacks);
+    $display("FIGURE jump_sweep_lost_counter %0d", counted);
+    sweep_class_check(SWEEP_BEFORE, "before");
+    sweep_class_check(SWEEP_JUMP_WINDOW, "window");
+    sweep_class_check(SWEEP_AFTER, "after");
     check_counters();
     check_outcomes();
   endtask
