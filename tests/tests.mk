@@ -17,6 +17,8 @@ BENCH_RUNS += late_answers half_space_copies distant_copies
 BENCH_RUNS += marker_queue_stall
 # far packets after a jump committed inside a long egress stall, until the window moves on
 BENCH_RUNS += jump_in_stall
+# holes of a jump's window and of the stream after it requested while the stream goes on at full rate
+BENCH_RUNS += jump_sweep_requests
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
