@@ -314,13 +314,15 @@ module harq_rx_tb;
   task automatic load_case();
     foreach (params[i]) params[i] = '0;
     foreach (nack_list[i]) nack_list[i] = '0;
-    // build the marker_queue_stall, jump_in_stall and jump_sweep_requests cases in memory
+    // build the marker_queue_stall, jump_in_stall, jump_sweep_requests and sweep_full_rate cases in memory
     if (test == "marker_queue_stall") begin
       queue_stall_case();
     end else if (test == "jump_in_stall") begin
       jump_in_stall_case();
     end else if (test == "jump_sweep_requests") begin
       jump_sweep_case();
+    end else if (test == "sweep_full_rate") begin
+      full_rate_case();
     end else begin
       $readmemh(case_file("params.hex"), params);
       $readmemh(case_file("frames.hex"), frame_words);
@@ -1366,6 +1368,7 @@ module harq_rx_tb;
       "marker_queue_stall": marker_queue_stall_run();
       "jump_in_stall": jump_in_stall_run();
       "jump_sweep_requests": jump_sweep_requests_run();
+      "sweep_full_rate": sweep_full_rate_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -2674,7 +2677,7 @@ module harq_rx_tb;
 
   initial begin
     wait (case_loaded);
-    sweep_watch = test == "jump_sweep_requests";
+    sweep_watch = test == "jump_sweep_requests" || test == "sweep_full_rate";
   end
 
   // first request and first loss marker of each number
@@ -2919,6 +2922,203 @@ module harq_rx_tb;
     sweep_class_check(SWEEP_BEFORE, "before");
     sweep_class_check(SWEEP_JUMP_WINDOW, "window");
     sweep_class_check(SWEEP_AFTER, "after");
+    check_counters();
+    check_outcomes();
+  endtask
+
+  // sweep full rate run
+  // At full rate with 60-byte frames the block takes every packet (interface.rst, Throughput and latency), and every
+  // number that the head passes becomes missing and is requested within 16 ticks of its first deadline (interface.rst,
+  // Requests and deadlines). The frames follow each other with no idle word and a hole at every second number. A hole
+  // then leaves the window 35 ticks after the head passes it, so with T of 15 ticks it is requested by 33 ticks, and
+  // the deadline of its one request (3T) falls after it has left. The sender answers no NACK.
+  localparam int FULL_RATE_FIRST = 2000;
+  localparam int FULL_RATE_HOLE_SPACING = 2;
+  localparam int FULL_RATE_GAP = 0;
+  localparam int FULL_RATE_PACKETS = 8000;
+  localparam int FULL_RATE_DEADLINE_TICKS = 15;
+  localparam int FULL_RATE_HOLE = 4;
+
+  int full_rate_end;
+
+  // Build the run's case in memory
+  task automatic full_rate_case();
+    int number;
+    int sent;
+    frame_count = 0;
+    step_count = 0;
+    expect_count = 0;
+    queue_words = 0;
+    queue_expect_words = 0;
+    foreach (sweep_class[n]) begin
+      sweep_class[n] = byte'(SWEEP_NONE);
+      sweep_first_request[n] = 0;
+      sweep_lost_time[n] = 0;
+    end
+
+    // retry_limit 1, rtt_factor 1, and T of 15 ticks from the estimate and the floor
+    config_writes[0] = {20'd0, REG_MEDIA_SSRC, 32'(QUEUE_SSRC)};
+    config_writes[1] = {20'd0, REG_RETRY, 32'(256 + SWEEP_RETRY_LIMIT)};
+    config_writes[2] = {20'd0, REG_RTT_INITIAL, 32'(FULL_RATE_DEADLINE_TICKS)};
+    config_writes[3] = {20'd0, REG_RTT_FLOOR, 32'(FULL_RATE_DEADLINE_TICKS)};
+
+    // A refused or dropped packet may leave with err, be requested or be declared lost, which the run counts at the end
+    number = FULL_RATE_FIRST;
+    sent = 0;
+    while (sent < FULL_RATE_PACKETS) begin
+      if ((number - FULL_RATE_FIRST) % FULL_RATE_HOLE_SPACING == FULL_RATE_HOLE_SPACING - 1) begin
+        sweep_number(number, MAY_REQUEST | MAY_LOSE | MUST_RESOLVE, 1'b0, 0, FULL_RATE_HOLE);
+      end else begin
+        sweep_number(number, MAY_RECEIVE | MAY_ERROR | MAY_REQUEST | MAY_LOSE | MUST_RESOLVE, 1'b1, FULL_RATE_GAP,
+                     SWEEP_NONE);
+        sent++;
+      end
+      number++;
+    end
+    full_rate_end = number;
+
+    // set the run parameters
+    params[P_FRAMES] = frame_count;
+    params[P_STEPS] = step_count;
+    params[P_EXPECTS] = expect_count;
+    params[P_NACKS] = 0;
+    params[P_WATCHDOG_US] = 300;
+    params[P_WRITES] = 4;
+    params[P_COUNTER_CHECKS] = 0;
+    params[P_SSRC] = QUEUE_SSRC;
+    params[P_QUIET_NS] = SWEEP_QUIET_NS;
+    params[P_RETRY_LIMIT] = SWEEP_RETRY_LIMIT;
+    params[P_FLAGS] = 0;
+  endtask
+
+  // Every packet is delivered, and every hole that stays in the window past its first deadline and 16 ticks is
+  // requested by then. The head passes a hole by the end of the next packet delivered, and leaves it behind no earlier
+  // than the end of the first packet sent 1,024 or more above it. The margin of 2 ticks covers a deadline anywhere in
+  // its tick and the head's move after a packet's last word. Holes are judged only when the head passes them before
+  // the first packet that is not delivered, because a head that stops lets requested holes expire inside the window,
+  // which raises T.
+  task automatic sweep_full_rate_run();
+    realtime tick_ns;
+    realtime frame_ns;
+    realtime worst;
+    realtime first_failure;
+    int error_count;
+    int outside;
+    int later_delivered;
+    int later_sent;
+    int sent;
+    int refused;
+    int not_delivered;
+    int holes;
+    int due;
+    int requested;
+    int late;
+    int never;
+    string late_list;
+    string never_list;
+    start_block();
+    apply_config();
+    axil_timing_check = 1'b1;
+    fork
+      run_schedule();
+    join_none
+    wait (driver_done);
+    wait_quiet(params[P_QUIET_NS]);
+    read_counter(SWEEP_ERROR_COUNTER, error_count);
+    read_counter(SWEEP_OUTSIDE_COUNTER, outside);
+
+    // next delivered and next sent packet above each number
+    later_delivered = -1;
+    later_sent = -1;
+    for (int number = full_rate_end - 1; number >= FULL_RATE_FIRST; number--) begin
+      sweep_next_delivered[number] = later_delivered;
+      if (first_word_time[number] > 0) later_sent = number;
+      sweep_next_sent[number] = later_sent;
+      if (first_word_time[number] > 0 && delivered[number] > 0) later_delivered = number;
+    end
+
+    // first packet sent that is not delivered
+    first_failure = $realtime;
+    for (int number = FULL_RATE_FIRST; number < full_rate_end; number++) begin
+      if (first_word_time[number] > 0 && delivered[number] == 0 && first_word_time[number] < first_failure) begin
+        first_failure = first_word_time[number];
+      end
+    end
+
+    // count packets and holes
+    tick_ns = TICK_CYCLES * period_ns;
+    frame_ns = SWEEP_FRAME_WORDS * 2.0 * RX_HALF_NS;
+    worst = 0;
+    sent = 0;
+    refused = 0;
+    not_delivered = 0;
+    holes = 0;
+    due = 0;
+    requested = 0;
+    late = 0;
+    never = 0;
+    late_list = "";
+    never_list = "";
+    for (int number = FULL_RATE_FIRST; number < full_rate_end; number++) begin
+      int passing;
+      int leaving;
+      realtime passed;
+      realtime request_bound;
+      realtime leave_bound;
+      bit is_due;
+      if (sweep_class[number] == byte'(SWEEP_NONE)) begin
+        sent++;
+        if (errored[number] > 0) refused++;
+        if (delivered[number] == 0) not_delivered++;
+        continue;
+      end
+      holes++;
+      passing = sweep_next_delivered[number];
+      leaving = (number + SWEEP_WINDOW < full_rate_end) ? sweep_next_sent[number + SWEEP_WINDOW] : -1;
+      passed = passing >= 0 ? first_word_time[passing] + frame_ns : $realtime;
+      request_bound = passed + (FULL_RATE_DEADLINE_TICKS + SWEEP_REQUEST_TICKS + SWEEP_MARGIN_TICKS) * tick_ns;
+      leave_bound = leaving >= 0 ? first_word_time[leaving] + frame_ns : $realtime;
+      is_due = passing >= 0 && passed < first_failure && (leaving < 0 || leave_bound > request_bound);
+      if (is_due) due++;
+      if (sweep_first_request[number] > 0) requested++;
+      if (sweep_first_request[number] > 0 && passing >= 0 && passed < first_failure) begin
+        if (sweep_first_request[number] - passed > worst) worst = sweep_first_request[number] - passed;
+        if (sweep_first_request[number] > request_bound) begin
+          late++;
+          if (late <= 8) late_list = {late_list, $sformatf(" %0d", number)};
+        end
+      end else if (is_due) begin
+        never++;
+        if (never <= 8) never_list = {never_list, $sformatf(" %0d", number)};
+      end
+    end
+    $display("FIGURE sweep_full_rate_packets_sent %0d", sent);
+    $display("FIGURE sweep_full_rate_first_failure_us %0.1f",
+             not_delivered > 0 ? (first_failure - traffic_start) / 1000.0 : -1.0);
+    $display("FIGURE sweep_full_rate_refused %0d", refused);
+    $display("FIGURE sweep_full_rate_not_delivered %0d", not_delivered);
+    $display("FIGURE sweep_full_rate_error_packets %0d", error_count);
+    $display("FIGURE sweep_full_rate_out_of_window %0d", outside);
+    $display("FIGURE sweep_full_rate_holes %0d", holes);
+    $display("FIGURE sweep_full_rate_due %0d", due);
+    $display("FIGURE sweep_full_rate_requested %0d", requested);
+    $display("FIGURE sweep_full_rate_requested_late %0d", late);
+    $display("FIGURE sweep_full_rate_never_requested %0d", never);
+    $display("FIGURE sweep_full_rate_first_request_ticks_max %0.1f", worst / tick_ns);
+
+    // check against interface.rst, Throughput and latency, Jumps and outages, and Requests and deadlines
+    if (error_count > 0 || outside > 0) begin
+      fail($sformatf("error_packets counts %0d and out_of_window %0d of %0d packets sent at full rate", error_count,
+                     outside, sent));
+    end
+    if (refused > 0 || not_delivered > 0) begin
+      fail($sformatf("%0d of %0d packets leave with err and %0d are not delivered", refused, sent, not_delivered));
+    end
+    if (never > 0) fail($sformatf("%0d of %0d due holes are never requested (first:%s)", never, due, never_list));
+    if (late > 0) begin
+      fail($sformatf("%0d holes are requested more than 16 ticks after their first deadline (first:%s)", late,
+                     late_list));
+    end
     check_counters();
     check_outcomes();
   endtask
