@@ -19,6 +19,9 @@ BENCH_RUNS += marker_queue_stall
 BENCH_RUNS += jump_in_stall
 # holes of a jump's window and of the stream after it requested while the stream goes on at full rate
 BENCH_RUNS += jump_sweep_requests
+# no packet refused and every hole requested in time while 60-byte frames with a hole at every second number run at
+# full rate
+BENCH_RUNS += sweep_full_rate
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
