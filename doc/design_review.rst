@@ -13,7 +13,9 @@ specification had to decide. P1 and P2 review changes to the parity store made a
 RTL was written. V1 to V9 are faults that a simulation of the RTL at its ports against :doc:`interface` and the AMBA
 AXI4-Lite protocol found after the block had been laid out. Their repairs were made in one round of RTL changes, each
 with a bench run that fails on the RTL before it and passes after it. J1 to J4 come from a review of V4's first
-repair, made after its RTL was written by a reviewer who had no part in it.
+repair, made after its RTL was written by a reviewer who had no part in it. S1 to S3 are faults of the
+repaired RTL that bench runs written from :doc:`interface` found afterwards. They are not repaired, and their runs
+fail in ``make bench`` as listed misses.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their plusarg (``+test=errors`` is the run ``errors``), and ``make bench`` runs them all. ``make
@@ -416,3 +418,28 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
      - Not repaired in this round. The refusal keeps unwritten entries from leaving the window, and the specification
        gives no bound on how long it lasts.
      - not yet covered
+   * - S1
+     - The egress stalls for 1,000 cycles while 60-byte frames with a hole at every third number go on, with
+       ``retry_limit`` 0. The loss reporter's queue of eight declarations fills, a declaration from a packet end is
+       pushed without a room check and overwrites the oldest entry, and 96 lost numbers are never named by a marker.
+       With a jump of 25,000 inside a stall of 3,000 cycles, five skipped runs of 2,047 numbers are overwritten.
+     - high
+     - Not repaired. Every push needs a room check, and the table must hold what it cannot push.
+     - ``marker_queue_stall`` (fails)
+   * - S2
+     - 60-byte frames at full rate with a hole at every second or third number. The sweep that writes the entry of
+       each number that the head passes is the table's last choice and writes fewer entries than the head passes, so
+       its lag reaches 1,024 numbers after 4.3 us (every second) or 16.3 us (every third). Packets are then refused at
+       the head, the head stops, and 7,166 of 8,000 packets are not delivered. With smaller lags, holes are written
+       too late to be requested before they leave the window.
+     - high
+     - Not repaired. A packet needs 5 to 6 cycles of the table at these hole rates and has 4.35, so the sweep has to
+       write more than one entry a cycle.
+     - ``sweep_full_rate`` (fails)
+   * - S3
+     - After a forward jump of more than a window, with 60-byte frames at full rate going on, the sweep stays about
+       1,018 numbers behind the head. None of the jump's holes is requested, nor the holes after it until the stream
+       ends, and the old window's markers leave 34 to 55 ticks after the jump.
+     - medium
+     - Not repaired. The same cause as S2.
+     - ``jump_sweep_requests`` (fails); the markers' delay is printed, not checked

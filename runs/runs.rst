@@ -649,3 +649,15 @@ are recorded in :doc:`freeze`.
      - not run
      - 15,435 um2 (placed)
      - :doc:`function-09`
+   * - function-10
+     - e24bc3c (working build)
+     - four bench runs of the loss queue and the entry sweep on the RTL of 58dbae0: ``marker_queue_stall``,
+       ``sweep_full_rate`` and ``jump_sweep_requests`` fail (listed misses), ``jump_in_stall`` passes; ``make bench``
+       32 of 37
+     - not run
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-10`

@@ -28,7 +28,9 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
 | Function | `restart_full_rate` fails in `make bench`: at two idle words between 60-byte frames, the packet after a jump's committing packet is dropped as far and requested | it is placed against the head before the jump is applied; a packet whose header comes fewer than 7 cycles after the previous end is placed against the older head (`doc/microarchitecture.rst`, Head and list at the end) |
-| Function, found by a probe, no bench run | with `tid` 1 stalled for 100 to 1,000 cycles while the stream goes on, the loss reporter's queue of eight declarations overflows, and lost numbers are never named by a marker or named twice; the `lost` counter takes a jump's skipped numbers one a cycle, about 30 us for 25,536 | declarations from packet ends are pushed without a room check (`runs/function-09.rst`); not repaired |
+| Function | `marker_queue_stall` fails in `make bench`: with the egress stalled for 1,000 cycles while holes are declared lost, 96 of 784 lost numbers are never named by a marker; with a jump of 25,000 in the stall, 10,235 of 25,217 | the loss reporter pushes declarations from packet ends without a room check, and a push into its full queue of eight overwrites the oldest entry (`runs/function-10.rst`, row S1 of `doc/design_review.rst`); not repaired |
+| Function | `sweep_full_rate` and `jump_sweep_requests` fail in `make bench`: with 60-byte frames at full rate and a hole at every second number, packets are refused at the head from 4.3 us on and 7,166 of 8,000 are not delivered; after a jump of more than a window, the jump's holes are never requested while the stream goes on | the sweep that writes the entry of each number the head passes is the table's last choice and writes fewer entries a packet than the head passes once holes are denser than about one in four (`runs/function-10.rst`, rows S2 and S3); not repaired |
+| Function, found by a probe, no bench run | the `lost` counter takes a jump's skipped numbers one a cycle, about 30 us for 25,536 | `runs/function-09.rst`; not repaired |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
@@ -178,7 +180,7 @@ another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's data
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
-| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 31 of 33 (`refused_reopen` and `restart_full_rate` fail, listed) | function-09 |
+| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 32 of 37 (`refused_reopen`, `restart_full_rate`, `marker_queue_stall`, `sweep_full_rate` and `jump_sweep_requests` fail, listed) | function-10 |
 | Line and branch coverage | at least 90% | repaired RTL: 98.0% lines, 96.7% branches (release 1.1's RTL: 97.97% and 96.63%) | function-09, signoff-10b `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | repaired RTL: 96.7% and 85.0% (release 1.1's RTL: 100% and 85%) | function-09, signoff-10b `mutants` |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
