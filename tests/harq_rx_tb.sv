@@ -6,8 +6,8 @@ module harq_rx_tb;
 
   // case sizes
   localparam int FRAME_WORDS = 1 << 18;
-  localparam int FRAMES = 1 << 13;
-  localparam int STEPS = 1 << 14;
+  localparam int FRAMES = 1 << 16;
+  localparam int STEPS = 1 << 16;
   localparam int EXPECT_WORDS = 1 << 18;
   localparam int EXPECTS = 1 << 16;
   localparam int NACK_LIST = 1 << 10;
@@ -314,7 +314,8 @@ module harq_rx_tb;
   task automatic load_case();
     foreach (params[i]) params[i] = '0;
     foreach (nack_list[i]) nack_list[i] = '0;
-    // build the marker_queue_stall, jump_in_stall, jump_sweep_requests and sweep_full_rate cases in memory
+    // build the marker_queue_stall, jump_in_stall, jump_sweep_requests, sweep_full_rate and wrap_stream cases in
+    // memory
     if (test == "marker_queue_stall") begin
       queue_stall_case();
     end else if (test == "jump_in_stall") begin
@@ -323,6 +324,8 @@ module harq_rx_tb;
       jump_sweep_case();
     end else if (test == "sweep_full_rate") begin
       full_rate_case();
+    end else if (test == "wrap_stream") begin
+      wrap_case();
     end else begin
       $readmemh(case_file("params.hex"), params);
       $readmemh(case_file("frames.hex"), frame_words);
@@ -1369,6 +1372,7 @@ module harq_rx_tb;
       "jump_in_stall": jump_in_stall_run();
       "jump_sweep_requests": jump_sweep_requests_run();
       "sweep_full_rate": sweep_full_rate_run();
+      "wrap_stream": wrap_stream_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -2677,7 +2681,7 @@ module harq_rx_tb;
 
   initial begin
     wait (case_loaded);
-    sweep_watch = test == "jump_sweep_requests" || test == "sweep_full_rate";
+    sweep_watch = test == "jump_sweep_requests" || test == "sweep_full_rate" || test == "wrap_stream";
   end
 
   // first request and first loss marker of each number
@@ -3121,6 +3125,516 @@ module harq_rx_tb;
     end
     check_counters();
     check_outcomes();
+  endtask
+
+  // wrap stream run
+  // Sequence numbers are compared modulo 2^16 (interface.rst, Sequence window), so the window works the same across
+  // the wrap from 65,535 to 0. Each phase starts from a core reset and crosses the wrap. Phase 1 is an ordinary stream
+  // of 60-byte frames with two idle words and a hole at every eighth number, a density at which the entry sweep keeps
+  // up. Phase 2 commits a forward jump of 25,536 from 60,000 to 20,000 by a run of 18, and the stream goes on once the
+  // jump's entries are written. Phase 3 sends at full rate with a hole at every third number, which the sweep cannot
+  // follow, across the wrap, then slows to one frame every 64 words, at which the sweep keeps up again. Phase 4 does
+  // the same for 64,663 numbers from 1,000, so that the stream comes back to the numbers that lay inside the window
+  // when it started. Those numbers stay recent (interface.rst, Jumps and outages) until the samples of the tail are
+  // renewed, so the head may stop for up to 4,096 ticks after it last moved, and the slow stream must be delivered
+  // after that.
+  // The sender answers no NACK. A hole of the stream leaves the window 119 ticks after the head passes it. With T of
+  // 30 ticks and retry_limit 1 it is requested by 48 ticks. A requested hole whose deadline passes inside the window
+  // raises T to 60 ticks at most, so every hole is still requested before it leaves.
+  localparam int WRAP_STREAM_FIRST = 64036;
+  localparam int WRAP_STREAM_AFTER = 3000;
+  localparam int WRAP_JUMP_LEAD = 1500;
+  localparam int WRAP_JUMP_FROM = 60000;
+  localparam int WRAP_JUMP_TO = 65536 + 20000;
+  localparam int WRAP_JUMP_RUN = 18;
+  localparam int WRAP_JUMP_IDLE_NS = 5000;
+  localparam int WRAP_JUMP_AFTER = 3000;
+  localparam int WRAP_FAST_FIRST = 65536 - 5000;
+  localparam int WRAP_FAST_NUMBERS = 9000;
+  localparam int WRAP_FAST_HOLE_SPACING = 3;
+  localparam int WRAP_SLOW_NUMBERS = 1200;
+  localparam int WRAP_SLOW_GAP = 60;
+  localparam int WRAP_SETTLE_NS = 20000;
+  localparam int WRAP_LAP_FIRST = 1000;
+  localparam int WRAP_LAP_FAST_NUMBERS = 64663;
+  localparam int WRAP_LAP_SLOW_NUMBERS = 872;
+  localparam int WRAP_LAP_SLOW_GAP = 436;
+  localparam int WRAP_RECENT_TICKS = 4096;
+  localparam int WRAP_PHASES = 4;
+  localparam int WRAP_HOLE_SPACING = 8;
+  localparam int WRAP_GAP = 2;
+  localparam int WRAP_DEADLINE_TICKS = 30;
+  localparam int WRAP_RETRY_LIMIT = 1;
+  localparam int WRAP_HEAD_POLL_NS = 500;
+  localparam int WRAP_WATCHDOG_US = 2000;
+  localparam int WRAP_CLASSES = MAY_RECEIVE | MAY_ERROR | MAY_REQUEST | MAY_LOSE | MAY_REPEAT | MUST_RESOLVE;
+
+  // number kinds
+  localparam int WRAP_NONE = 0;
+  localparam int WRAP_PACKET = 1;
+  localparam int WRAP_HOLE = 2;
+  localparam int WRAP_RUN = 3;
+  localparam int WRAP_JUMP_HOLE = 4;
+  localparam int WRAP_SKIPPED = 5;
+  localparam int WRAP_FAST = 6;
+  localparam int WRAP_FAST_HOLE = 7;
+  localparam int WRAP_SLOW = 8;
+  localparam int WRAP_SLOW_HOLE = 9;
+
+  byte wrap_kind [65536];
+  int wrap_phase = 0;
+  int wrap_first;
+  int wrap_end;
+  int wrap_run_last;
+  int wrap_slow_first;
+  bit wrap_watching;
+  bit wrap_sampling;
+  int wrap_head_moves;
+  int wrap_head_backward;
+  int wrap_head_largest_step;
+  bit wrap_head_crossed;
+  realtime wrap_head_last_move;
+  realtime wrap_head_move_times [$];
+
+  // Add a number of the phase, bounded by retry_limit and never answered
+  task automatic wrap_number(int number, int kind, bit sent, int gap);
+    if (sent && frame_count >= FRAMES) begin
+      fail($sformatf("wrap_stream phase %0d needs more than %0d frames", wrap_phase + 1, FRAMES));
+      return;
+    end
+    queue_number(number & 16'hFFFF, WRAP_CLASSES, sent, gap);
+    expect_table[expect_count - 1][11:8] = 4'hF;
+    expect_table[expect_count - 1][7:4] = 4'hF;
+    wrap_kind[number & 16'hFFFF] = byte'(kind);
+  endtask
+
+  // Send a stream with a hole at every given number, the last number always sent
+  task automatic wrap_stream(ref int number, input int count, input int spacing, input int gap, input int kind,
+                             input int hole_kind);
+    int first;
+    first = number;
+    for (int i = 0; i < count; i++) begin
+      if ((number - first) % spacing == spacing - 1 && i != count - 1) wrap_number(number, hole_kind, 1'b0, 0);
+      else wrap_number(number, kind, 1'b1, gap);
+      number++;
+    end
+  endtask
+
+  // Build the case of the current phase in memory
+  task automatic wrap_case();
+    int number;
+    frame_count = 0;
+    step_count = 0;
+    expect_count = 0;
+    queue_words = 0;
+    queue_expect_words = 0;
+    foreach (wrap_kind[n]) begin
+      wrap_kind[n] = byte'(WRAP_NONE);
+      sweep_first_request[n] = 0;
+      sweep_lost_time[n] = 0;
+    end
+
+    // retry_limit 1, rtt_factor 1, and T of 30 ticks from the estimate and the floor
+    config_writes[0] = {20'd0, REG_MEDIA_SSRC, 32'(QUEUE_SSRC)};
+    config_writes[1] = {20'd0, REG_RETRY, 32'(256 + WRAP_RETRY_LIMIT)};
+    config_writes[2] = {20'd0, REG_RTT_INITIAL, 32'(WRAP_DEADLINE_TICKS)};
+    config_writes[3] = {20'd0, REG_RTT_FLOOR, 32'(WRAP_DEADLINE_TICKS)};
+
+    // ordinary stream from 1,500 before the wrap to 3,000 after it
+    if (wrap_phase == 0) begin
+      number = WRAP_STREAM_FIRST;
+      wrap_first = number;
+      wrap_stream(number, 65536 + WRAP_STREAM_AFTER - WRAP_STREAM_FIRST, WRAP_HOLE_SPACING, WRAP_GAP, WRAP_PACKET,
+                  WRAP_HOLE);
+    end
+
+    // stream up to 60,000, then a run of 18 at 20,000
+    if (wrap_phase == 1) begin
+      number = WRAP_JUMP_FROM - WRAP_JUMP_LEAD;
+      wrap_first = number;
+      wrap_stream(number, WRAP_JUMP_LEAD, WRAP_HOLE_SPACING, WRAP_GAP, WRAP_PACKET, WRAP_HOLE);
+      while (number < WRAP_JUMP_TO) begin
+        if (WRAP_JUMP_TO + WRAP_JUMP_RUN - number <= SWEEP_WINDOW) wrap_number(number, WRAP_JUMP_HOLE, 1'b0, 0);
+        else wrap_number(number, WRAP_SKIPPED, 1'b0, 0);
+        number++;
+      end
+
+      // The run's packets are dropped as far, so their numbers are missing after the jump
+      for (int i = 0; i < WRAP_JUMP_RUN; i++) begin
+        wrap_number(number, WRAP_RUN, 1'b1, WRAP_GAP);
+        number++;
+      end
+      wrap_run_last = number - 1;
+
+      // Wait until the jump's entries are written, because a packet that would push an unwritten number out of the
+      // window is refused
+      queue_step(OP_IDLE, 0, int'(WRAP_JUMP_IDLE_NS / (2.0 * RX_HALF_NS)));
+      wrap_stream(number, WRAP_JUMP_AFTER, WRAP_HOLE_SPACING, WRAP_GAP, WRAP_PACKET, WRAP_HOLE);
+    end
+
+    // full rate with a hole at every third number across the wrap, then one frame every 64 words
+    if (wrap_phase == 2) begin
+      number = WRAP_FAST_FIRST;
+      wrap_first = number;
+      wrap_stream(number, WRAP_FAST_NUMBERS, WRAP_FAST_HOLE_SPACING, 0, WRAP_FAST, WRAP_FAST_HOLE);
+      wrap_slow_first = number;
+      wrap_stream(number, WRAP_SLOW_NUMBERS, WRAP_HOLE_SPACING, WRAP_SLOW_GAP, WRAP_SLOW, WRAP_SLOW_HOLE);
+    end
+
+    // The same round the whole number space back to the first window, then one frame every 440 words
+    if (wrap_phase == 3) begin
+      number = WRAP_LAP_FIRST;
+      wrap_first = number;
+      wrap_stream(number, WRAP_LAP_FAST_NUMBERS, WRAP_FAST_HOLE_SPACING, 0, WRAP_FAST, WRAP_FAST_HOLE);
+      wrap_slow_first = number;
+      wrap_stream(number, WRAP_LAP_SLOW_NUMBERS, WRAP_HOLE_SPACING, WRAP_LAP_SLOW_GAP, WRAP_SLOW, WRAP_SLOW_HOLE);
+    end
+    wrap_end = number;
+
+    // set the run parameters
+    params[P_FRAMES] = frame_count;
+    params[P_STEPS] = step_count;
+    params[P_EXPECTS] = expect_count;
+    params[P_NACKS] = 0;
+    params[P_WATCHDOG_US] = WRAP_WATCHDOG_US;
+    params[P_WRITES] = 4;
+    params[P_COUNTER_CHECKS] = 0;
+    params[P_SSRC] = QUEUE_SSRC;
+    params[P_QUIET_NS] = SWEEP_QUIET_NS;
+    params[P_RETRY_LIMIT] = WRAP_RETRY_LIMIT;
+    params[P_FLAGS] = 0;
+  endtask
+
+  // Poll WINDOW_HEAD while the phase runs. It reads 0 until the window has started.
+  task automatic wrap_watch_head();
+    logic [31:0] data;
+    int previous;
+    int current;
+    int step;
+    previous = -1;
+    wrap_head_moves = 0;
+    wrap_head_backward = 0;
+    wrap_head_largest_step = 0;
+    wrap_head_crossed = 1'b0;
+    wrap_head_last_move = 0;
+    wrap_head_move_times.delete();
+    while (wrap_watching) begin
+      read_register(REG_WINDOW_HEAD, data);
+      current = int'(data[15:0]);
+      if (previous >= 0 && current != previous) begin
+        step = (current - previous) & 16'hFFFF;
+        wrap_head_moves++;
+        wrap_head_last_move = $realtime;
+        wrap_head_move_times.push_back($realtime);
+        if (step >= 32768) wrap_head_backward++;
+        else if (current < previous) wrap_head_crossed = 1'b1;
+        if (step < 32768 && step > wrap_head_largest_step) wrap_head_largest_step = step;
+      end
+      if (previous >= 0 || current != 0) previous = current;
+      #(WRAP_HEAD_POLL_NS);
+    end
+    wrap_sampling = 1'b0;
+  endtask
+
+  // Count the phase's numbers and check them against interface.rst, Sequence window, Requests and deadlines, Jumps
+  // and outages, Losses and Delivery
+  task automatic wrap_phase_check(int head_end, int error_count, int outside, int counted);
+    string name;
+    realtime tick_ns;
+    realtime frame_ns;
+    realtime commit_time;
+    realtime slow_start;
+    realtime stop_time;
+    realtime resume_time;
+    realtime jump_worst;
+    realtime settle_time;
+    realtime worst;
+    int next_delivered [];
+    int sent_from [];
+    int later_delivered;
+    int later_sent;
+    int span;
+    int sent;
+    int delivered_count;
+    int judged;
+    int judged_missed;
+    int judged_errored;
+    int holes;
+    int holes_requested;
+    int due;
+    int never;
+    int late;
+    int over_limit;
+    int lost_twice;
+    int skipped;
+    int skipped_never;
+    int skipped_requested;
+    int not_delivered;
+    int unresolved_count;
+    int both;
+    int repeated;
+    string missed_list;
+    string never_list;
+    string skipped_list;
+    string unresolved_list;
+    name = $sformatf("wrap_stream_phase%0d", wrap_phase + 1);
+    tick_ns = TICK_CYCLES * period_ns;
+    frame_ns = SWEEP_FRAME_WORDS * 2.0 * RX_HALF_NS;
+    span = wrap_end - wrap_first;
+
+    // next packet delivered above each number, and first packet sent from each number on
+    next_delivered = new[span];
+    sent_from = new[span];
+    later_delivered = -1;
+    later_sent = -1;
+    for (int number = wrap_end - 1; number >= wrap_first; number--) begin
+      int n;
+      n = number & 16'hFFFF;
+      next_delivered[number - wrap_first] = later_delivered;
+      if (first_word_time[n] > 0) later_sent = number;
+      if (first_word_time[n] > 0 && delivered[n] > 0) later_delivered = number;
+      sent_from[number - wrap_first] = later_sent;
+    end
+    commit_time = wrap_phase == 1 ? first_word_time[wrap_run_last & 16'hFFFF] + frame_ns : 0;
+
+    // Judge the slow stream after it has settled. In phase 4 the head may stand still until 4,096 ticks after it
+    // last moved before the stream slowed.
+    slow_start = wrap_phase >= 2 ? first_word_time[wrap_slow_first & 16'hFFFF] : 0;
+    stop_time = 0;
+    resume_time = 0;
+    foreach (wrap_head_move_times[i]) begin
+      if (wrap_head_move_times[i] <= slow_start) stop_time = wrap_head_move_times[i];
+      else if (resume_time == 0) resume_time = wrap_head_move_times[i];
+    end
+    settle_time = wrap_phase >= 2 ? slow_start + WRAP_SETTLE_NS : 0;
+    if (wrap_phase == 3 && stop_time + WRAP_RECENT_TICKS * tick_ns + WRAP_SETTLE_NS > settle_time) begin
+      settle_time = stop_time + WRAP_RECENT_TICKS * tick_ns + WRAP_SETTLE_NS;
+    end
+
+    sent = 0;
+    delivered_count = 0;
+    judged = 0;
+    judged_missed = 0;
+    judged_errored = 0;
+    holes = 0;
+    holes_requested = 0;
+    due = 0;
+    never = 0;
+    late = 0;
+    over_limit = 0;
+    lost_twice = 0;
+    skipped = 0;
+    skipped_never = 0;
+    skipped_requested = 0;
+    not_delivered = 0;
+    unresolved_count = 0;
+    both = 0;
+    repeated = 0;
+    worst = 0;
+    jump_worst = 0;
+    unresolved_list = "";
+    missed_list = "";
+    never_list = "";
+    skipped_list = "";
+    for (int number = wrap_first; number < wrap_end; number++) begin
+      int n;
+      int kind;
+      int passing;
+      int leaving;
+      realtime passed;
+      realtime leave_bound;
+      realtime request_bound;
+      bit is_due;
+      bit hole_judged;
+      n = number & 16'hFFFF;
+      kind = int'(wrap_kind[n]);
+      if (delivered[n] == 0) not_delivered++;
+      if (delivered[n] == 0 && lost[n] == 0 && (number - wrap_first < ((head_end - wrap_first) & 16'hFFFF) ||
+                                                first_word_time[n] > 0)) begin
+        unresolved_count++;
+        if (unresolved_count <= 8) unresolved_list = {unresolved_list, $sformatf(" %0d", n)};
+      end
+      if (lost[n] > 1) lost_twice++;
+      if (delivered[n] > 0 && lost[n] > 0) both++;
+      if (delivered[n] > 1) repeated++;
+      if (first_word_time[n] > 0) begin
+        sent++;
+        if (delivered[n] > 0) delivered_count++;
+      end
+
+      // packets that must be delivered once
+      if (kind == WRAP_PACKET || (kind == WRAP_SLOW && first_word_time[n] >= settle_time)) begin
+        judged++;
+        if (delivered[n] != 1 || lost[n] > 0) begin
+          judged_missed++;
+          if (judged_missed <= 8) missed_list = {missed_list, $sformatf(" %0d", n)};
+        end
+        if (errored[n] > 0) judged_errored++;
+      end
+
+      // numbers that a jump skips are declared lost once and never requested
+      if (kind == WRAP_SKIPPED) begin
+        skipped++;
+        if (lost[n] == 0) begin
+          skipped_never++;
+          if (skipped_never <= 8) skipped_list = {skipped_list, $sformatf(" %0d", n)};
+        end
+        if (requests[n] > 0) skipped_requested++;
+      end
+
+      // Holes are requested before they leave the window. The head passes a hole by the end of the next packet
+      // delivered, or at the jump, and leaves it behind no earlier than the end of the first packet sent 1,024 or
+      // more above it. T may be doubled by then, and the margin of 2 ticks covers a deadline anywhere in its tick.
+      if (kind != WRAP_HOLE && kind != WRAP_RUN && kind != WRAP_JUMP_HOLE && kind != WRAP_SLOW_HOLE) continue;
+      passing = next_delivered[number - wrap_first];
+      if (kind == WRAP_RUN || kind == WRAP_JUMP_HOLE) passed = commit_time;
+      else passed = passing >= 0 ? first_word_time[passing & 16'hFFFF] + frame_ns : 0;
+      hole_judged = (passed > 0) && (kind != WRAP_SLOW_HOLE || passed >= settle_time);
+      if (!hole_judged) continue;
+      holes++;
+      leaving = (number + SWEEP_WINDOW < wrap_end) ? sent_from[number + SWEEP_WINDOW - wrap_first] : -1;
+      leave_bound = leaving >= 0 ? first_word_time[leaving & 16'hFFFF] + frame_ns : $realtime;
+      request_bound = passed + (2 * WRAP_DEADLINE_TICKS + SWEEP_REQUEST_TICKS + SWEEP_MARGIN_TICKS) * tick_ns;
+      is_due = leaving < 0 || leave_bound > request_bound;
+      if (is_due) due++;
+      if (requests[n] > WRAP_RETRY_LIMIT) over_limit++;
+      if (sweep_first_request[n] > 0) begin
+        holes_requested++;
+        if (sweep_first_request[n] - passed > worst) worst = sweep_first_request[n] - passed;
+        if (kind != WRAP_HOLE && sweep_first_request[n] - passed > jump_worst) begin
+          jump_worst = sweep_first_request[n] - passed;
+        end
+        if (sweep_lost_time[n] > 0 && sweep_first_request[n] >= sweep_lost_time[n]) late++;
+      end else if (is_due) begin
+        never++;
+        if (never <= 8) never_list = {never_list, $sformatf(" %0d", n)};
+      end
+    end
+    note($sformatf("%s: numbers %0d to %0d, WINDOW_HEAD %0d at the end, %0d head moves seen, largest step %0d",
+                   name, wrap_first & 16'hFFFF, (wrap_end - 1) & 16'hFFFF, head_end, wrap_head_moves,
+                   wrap_head_largest_step));
+    $display("FIGURE %s_packets_sent %0d", name, sent);
+    $display("FIGURE %s_delivered %0d", name, delivered_count);
+    $display("FIGURE %s_head_end %0d", name, head_end);
+    $display("FIGURE %s_head_expected %0d", name, wrap_end & 16'hFFFF);
+    $display("FIGURE %s_head_crossed_wrap %0d", name, wrap_head_crossed);
+    $display("FIGURE %s_holes %0d", name, holes);
+    $display("FIGURE %s_holes_requested %0d", name, holes_requested);
+    $display("FIGURE %s_holes_due %0d", name, due);
+    $display("FIGURE %s_holes_never_requested %0d", name, never);
+    if (holes_requested > 0) $display("FIGURE %s_first_request_ticks_max %0.1f", name, worst / tick_ns);
+    if (wrap_phase == 1) $display("FIGURE %s_jump_window_first_request_ticks_max %0.1f", name, jump_worst / tick_ns);
+    $display("FIGURE %s_error_packets %0d", name, error_count);
+    $display("FIGURE %s_out_of_window %0d", name, outside);
+    $display("FIGURE %s_lost_counter %0d", name, counted);
+    $display("FIGURE %s_not_delivered %0d", name, not_delivered);
+    $display("FIGURE %s_never_delivered_nor_lost %0d", name, unresolved_count);
+    if (unresolved_count > 0) note($sformatf("%s: never delivered nor lost:%s", name, unresolved_list));
+    if (wrap_phase == 1) begin
+      $display("FIGURE %s_skipped %0d", name, skipped);
+      $display("FIGURE %s_skipped_never_named %0d", name, skipped_never);
+    end
+    if (wrap_phase >= 2) begin
+      $display("FIGURE %s_slow_start_us %0.1f", name, (slow_start - traffic_start) / 1000.0);
+      $display("FIGURE %s_head_move_before_slow_us %0.1f", name, (stop_time - traffic_start) / 1000.0);
+      $display("FIGURE %s_head_next_move_us %0.1f", name,
+               resume_time > 0 ? (resume_time - traffic_start) / 1000.0 : -1.0);
+      $display("FIGURE %s_judged_from_us %0.1f", name, (settle_time - traffic_start) / 1000.0);
+      $display("FIGURE %s_slow_packets_judged %0d", name, judged);
+      $display("FIGURE %s_slow_packets_not_delivered %0d", name, judged_missed);
+      $display("FIGURE %s_head_last_move_us %0.1f", name,
+               wrap_head_last_move > 0 ? (wrap_head_last_move - traffic_start) / 1000.0 : -1.0);
+      $display("FIGURE %s_stream_end_us %0.1f", name,
+               (first_word_time[(wrap_end - 1) & 16'hFFFF] - traffic_start) / 1000.0);
+    end
+
+    // the head
+    if (head_end != (wrap_end & 16'hFFFF)) begin
+      fail($sformatf("%s: WINDOW_HEAD reads %0d at the end, expected %0d after the last packet (last move at %0.1f us)",
+                     name, head_end, wrap_end & 16'hFFFF, (wrap_head_last_move - traffic_start) / 1000.0));
+    end
+    if (!wrap_head_crossed) fail($sformatf("%s: WINDOW_HEAD was never seen moving across the wrap", name));
+    if (wrap_head_backward > 0) fail($sformatf("%s: WINDOW_HEAD moved backwards %0d times", name, wrap_head_backward));
+
+    // packets and holes
+    if (judged_missed > 0) begin
+      fail($sformatf("%s: %0d of %0d packets are not delivered exactly once (first:%s)", name, judged_missed, judged,
+                     missed_list));
+    end
+    if (judged_errored > 0) fail($sformatf("%s: %0d packets also leave with err", name, judged_errored));
+
+    // The held interval that the full-rate stream raises sets T for the slow stream, so only phases 1 and 2 know when
+    // a hole is due
+    if (never > 0 && wrap_phase < 2) begin
+      fail($sformatf("%s: %0d of %0d due holes are never requested (first:%s)", name, never, due, never_list));
+    end
+    if (late > 0) fail($sformatf("%s: %0d holes are requested only after their loss marker", name, late));
+    if (over_limit > 0) fail($sformatf("%s: %0d holes are requested more than retry_limit times", name, over_limit));
+
+    // every number leaves once
+    if (wrap_phase < 2) begin
+      if (unresolved_count > 0 || lost_twice > 0 || both > 0 || repeated > 0) begin
+        fail($sformatf("%s: %0d numbers never delivered nor lost, %0d lost twice, %0d both, %0d delivered twice",
+                       name, unresolved_count, lost_twice, both, repeated));
+      end
+      if (counted != not_delivered) begin
+        fail($sformatf("%s: lost counts %0d numbers, but %0d numbers were not delivered", name, counted,
+                       not_delivered));
+      end
+      if (skipped_never > 0 || skipped_requested > 0) begin
+        fail($sformatf("%s: %0d of %0d skipped numbers never named by a loss marker (first:%s), %0d requested", name,
+                       skipped_never, skipped, skipped_list, skipped_requested));
+      end
+      if (error_count != 0 || outside != (wrap_phase == 1 ? WRAP_JUMP_RUN : 0)) begin
+        fail($sformatf("%s: error_packets %0d and out_of_window %0d, expected 0 and %0d", name, error_count, outside,
+                       wrap_phase == 1 ? WRAP_JUMP_RUN : 0));
+      end
+    end
+  endtask
+
+  task automatic wrap_stream_run();
+    logic [31:0] data;
+    int error_before;
+    int outside_before;
+    int lost_before;
+    int error_count;
+    int outside;
+    int counted;
+    for (int phase = 0; phase < WRAP_PHASES; phase++) begin
+      if (phase > 0) begin
+        wrap_phase = phase;
+        load_case();
+        head_started = 1'b0;
+        bench_head = 0;
+        driver_done = 1'b0;
+        axil_timing_check = 1'b0;
+      end
+      note($sformatf("wrap_stream phase %0d: numbers %0d to %0d", phase + 1, wrap_first & 16'hFFFF,
+                     (wrap_end - 1) & 16'hFFFF));
+      start_block();
+      apply_config();
+      axil_timing_check = 1'b1;
+      read_counter(SWEEP_ERROR_COUNTER, error_before);
+      read_counter(SWEEP_OUTSIDE_COUNTER, outside_before);
+      read_counter(QUEUE_LOST_COUNTER, lost_before);
+      wrap_watching = 1'b1;
+      wrap_sampling = 1'b1;
+      fork
+        wrap_watch_head();
+        run_schedule();
+      join_none
+      wait (driver_done);
+      wait_quiet(params[P_QUIET_NS]);
+      wrap_watching = 1'b0;
+      wait (!wrap_sampling);
+      queue_read_lost(counted);
+      read_register(REG_WINDOW_HEAD, data);
+      read_counter(SWEEP_ERROR_COUNTER, error_count);
+      read_counter(SWEEP_OUTSIDE_COUNTER, outside);
+      wrap_phase_check(int'(data[15:0]), error_count - error_before, outside - outside_before, counted - lost_before);
+      check_counters();
+    end
+    if (packet_open[0] || packet_open[1]) fail("an egress packet is still open at the end");
   endtask
 
   // truncated packets requested in time
