@@ -22,6 +22,8 @@ BENCH_RUNS += jump_sweep_requests
 # no packet refused and every hole requested in time while 60-byte frames with a hole at every second number run at
 # full rate
 BENCH_RUNS += sweep_full_rate
+# a stream, a jump of a run of 18 and full-rate streams across the sequence number wrap, until the head moves again
+BENCH_RUNS += wrap_stream
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
