@@ -1012,9 +1012,10 @@ of the window.
 
 After an outage the stream resumes ahead of the head. Those numbers are recent only when they lie 64,512 or more after
 the head of the oldest sample, which means that the stream's numbers advanced that far in at most 4,096 ticks. 60-byte
-frames at 100 Gb/s advance them by at most about 60,200 in that time, so an outage of fewer than 16,384 numbers is
-committed at its second packet, and a longer one at its 18th, unless a forward jump in the last 4,096 ticks adds to the
-advance. Such an outage waits like a restart at recent numbers.
+frames at 100 Gb/s carry about 60,200 packets in that time, so while fewer than about 4,300 of every 64,512 numbers
+are missing, an outage of fewer than 16,384 numbers is committed at its second packet, and a longer one at its 18th.
+Where more numbers are missing, or a forward jump in the last 4,096 ticks adds to the advance, such an outage waits
+like a restart at recent numbers.
 
 A committed jump moves the head to the higher of the numbers of the candidate and of the packet that commits the jump,
 plus one. After a forward jump, numbers from the old head up to the new head that lie within 1,024 behind the new head,

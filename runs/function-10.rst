@@ -1,13 +1,14 @@
 Bench runs of the loss queue and the entry sweep
 ================================================
 
-Four bench runs, written from :doc:`/doc/interface` after the repairs of :doc:`function-09`, look at the loss
-reporter's queue and at the sweep that writes the sequence table's entry for each number that the head passes. The
+Five bench runs, written from :doc:`/doc/interface` after the repairs of :doc:`function-09`, look at the loss
+reporter's queue, at the sweep that writes the sequence table's entry for each number that the head passes, and at
+the sequence number's wrap. The
 RTL is that of :doc:`function-09` (commit 58dbae0), unchanged. Three of the runs fail and stay in ``make bench`` as
 listed misses. They are rows S1 to S3 of :doc:`/doc/design_review`. Nothing is repaired in this record.
 
 Each run builds its case in the testbench (``tests/harq_rx_tb.sv``), not from ``tests/cases``, and takes under a
-second of wall time. ``make bench`` at commit e24bc3c: 32 of 37 runs pass. ``refused_reopen``, ``restart_full_rate``,
+second of wall time, ``wrap_stream`` 8.5 s. ``make bench`` at commit 9cb5d55: 33 of 38 runs pass. ``refused_reopen``, ``restart_full_rate``,
 ``marker_queue_stall``, ``jump_sweep_requests`` and ``sweep_full_rate`` fail.
 
 Runs
@@ -50,13 +51,25 @@ Runs
        dropped as far (``out_of_window``), and 7,166 of 8,000 are not delivered. Of 833 holes that could be
        requested in time, 235 never are and 454 are late, up to 75.4 ticks.
 
+   * - ``wrap_stream``
+     - Four phases, each from a core reset, that cross the wrap from 65,535 to 0. 1: 60-byte frames with 2 idle
+       words and a hole at every 8th number, T of 30 ticks. 2: a forward jump of 25,536 across the wrap (59,999 to a
+       run of 18 at 20,000), then 3,000 numbers. 3: full rate with a hole at every third number across the wrap, then
+       a slow stream. 4: the same full-rate stream for a whole lap, then a slow stream. The head must end at the last
+       number plus one, every hole of phases 1 and 2 be requested before it leaves the window, and every packet of the
+       slow streams be delivered.
+     - passes. Phases 1 and 2 deliver every packet but the run of the jump, request every hole (36.3 and 96.1 ticks
+       at worst after the head passed it) and name all 24,530 skipped numbers once. In phases 3 and 4 the entry sweep
+       refuses packets as in ``sweep_full_rate`` (125 and 1,560 ``err``, 2,531 and 38,384 far), and the slow streams
+       are delivered.
+
 Loss queue
 ----------
 
 The loss reporter (``rtl/loss_reporter.sv``) queues up to 8 declarations. A skipped run is pushed only when the
 queue has room. A declaration from a packet end or a decision that reuses an entry is pushed without that check, and
 a push into the full queue overwrites the oldest entry. That entry can be a whole skipped run of up to 2,047 numbers,
-and the count wraps at 16. In phase 2 the overwritten entries are five runs of 2,047, the 10,235 numbers never named.
+and the count wraps at 16. In phase 2 of ``marker_queue_stall`` the overwritten entries are five runs of 2,047, the 10,235 numbers never named.
 A development copy of the RTL with a queue of 256 entries passed the run, with every number named once in both
 phases. That copy is not part of the project.
 
@@ -122,6 +135,17 @@ write, so by the same count it would be refused once the lag reaches 1,024 numbe
 :doc:`/doc/interface` states that a refusal needs more than 959 numbers waiting to be written, which only a jump of
 nearly a window or more leaves. The RTL meets that only while the head passes fewer numbers a packet than the table
 can write.
+
+Wrap and recent numbers
+-----------------------
+
+In phase 4 of ``wrap_stream`` the head stood still from 217.4 us to 308.2 us. The stream had come back, a lap later,
+to the numbers of the first window, and while the oldest of the four tail samples still held that window's tail,
+every far candidate was recent and none committed. The head moved on 4,096 ticks after the window started, once the
+samples were renewed. This is the rule of :doc:`/doc/interface`, Jumps and outages, not a fault of the wrap. That
+section gave 60-byte frames at full rate an advance of at most about 60,200 numbers in 4,096 ticks, which holds only
+while few numbers are missing. Its sentence now says so, and that an outage waits like a restart at recent numbers
+where more are missing.
 
 What stays open
 ---------------

@@ -650,10 +650,10 @@ are recorded in :doc:`freeze`.
      - 15,435 um2 (placed)
      - :doc:`function-09`
    * - function-10
-     - e24bc3c (working build)
-     - four bench runs of the loss queue and the entry sweep on the RTL of 58dbae0: ``marker_queue_stall``,
-       ``sweep_full_rate`` and ``jump_sweep_requests`` fail (listed misses), ``jump_in_stall`` passes; ``make bench``
-       32 of 37
+     - 9cb5d55 (working build)
+     - five bench runs of the loss queue, the entry sweep and the wrap on the RTL of 58dbae0: ``marker_queue_stall``,
+       ``sweep_full_rate`` and ``jump_sweep_requests`` fail (listed misses), ``jump_in_stall`` and ``wrap_stream``
+       pass; ``make bench`` 33 of 38
      - not run
      -
      -

@@ -180,7 +180,7 @@ another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's data
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
-| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 32 of 37 (`refused_reopen`, `restart_full_rate`, `marker_queue_stall`, `sweep_full_rate` and `jump_sweep_requests` fail, listed) | function-10 |
+| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 33 of 38 (`refused_reopen`, `restart_full_rate`, `marker_queue_stall`, `sweep_full_rate` and `jump_sweep_requests` fail, listed) | function-10 |
 | Line and branch coverage | at least 90% | repaired RTL: 98.0% lines, 96.7% branches (release 1.1's RTL: 97.97% and 96.63%) | function-09, signoff-10b `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | repaired RTL: 96.7% and 85.0% (release 1.1's RTL: 100% and 85%) | function-09, signoff-10b `mutants` |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
