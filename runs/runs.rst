@@ -661,3 +661,14 @@ are recorded in :doc:`freeze`.
      -
      -
      - :doc:`function-10`
+   * - backend-06
+     - 58dbae0 (working build to the global route), 0e1aa7f (clean clone from the detailed route)
+     - fifth full pass, of the RTL repaired after release 1.1: detailed route to 0 violations in nine iterations
+       (180.3 min, 40.3 GB); stopped in the ECO's route of the whole die, the build folder lost with the machine
+     - -44.2 ps (global route)
+     - not recorded
+     - -11.7 ps (FF, global route)
+     - 0
+     - 0 (router)
+     - 16,620 um2
+     - :doc:`backend-06`
