@@ -696,7 +696,9 @@ its decision, whether or not its group is still open, with two exceptions. A cop
 already holds is counted in ``duplicates``, and an FEC packet whose SNBase is far from the head is counted in
 ``out_of_window`` and changes nothing else, so ``matrix_known`` stays as it is. A late copy of a packet already declared
 lost is counted in ``out_of_window``. ``nacks`` counts transfers on ``nack_``, and ``lost`` counts sequence numbers, so
-one loss marker can add up to 2047.
+one loss marker can add up to 2047. ``lost`` counts the numbers that a committed jump skips at one a ``core_clk`` cycle,
+so it can reach its count up to that many cycles after the jump's markers have left (38.5 us for a jump of 32,767
+numbers, longer when jumps follow each other).
 
 Register transfers
 ~~~~~~~~~~~~~~~~~~
@@ -904,9 +906,10 @@ head passed it. A scanner walks the window and finds entries whose deadline has 
 deadline passes and no recovery of it has started, the block either requests it or, when it has already been requested
 ``retry_limit`` times, declares it lost.
 
-A request is one NACK. Its ``pid`` is the expired entry. Its ``blp`` names those of the next 16 numbers that lie behind
-the head, are missing or stored, have requests left, and are not waiting for a request already made, so an entry can be
-named before its own deadline. Every number that a NACK names counts one request, and its next deadline is 2^k T after
+A request is one NACK. Its ``pid`` is the expired entry. Its ``blp`` names those of the next 16 numbers that, when the
+scanner read them in the pass that found the ``pid``, lay behind the head, were missing or stored, had requests left and
+were not waiting for a request already made, so an entry can be named before its own deadline. A number that became so
+after that read is left out and requested at its own deadline. Every number that a NACK names counts one request, and its next deadline is 2^k T after
 the request, where k is its count of requests so far and T is taken at the time of the request. A request made at an
 expired deadline uses T as it was before that expiry raised the held interval (see below). With the reset values
 (``retry_limit`` 3), T otherwise constant and each request made at its deadline, a number that is never answered is

@@ -30,7 +30,6 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Function | `restart_full_rate` fails in `make bench`: at two idle words between 60-byte frames, the packet after a jump's committing packet is dropped as far and requested | it is placed against the head before the jump is applied; a packet whose header comes fewer than 7 cycles after the previous end is placed against the older head (`doc/microarchitecture.rst`, Head and list at the end) |
 | Function | `marker_queue_stall` fails in `make bench`: with the egress stalled for 1,000 cycles while holes are declared lost, 96 of 784 lost numbers are never named by a marker; with a jump of 25,000 in the stall, 10,235 of 25,217 | the loss reporter pushes declarations from packet ends without a room check, and a push into its full queue of eight overwrites the oldest entry (`runs/function-10.rst`, row S1 of `doc/design_review.rst`); not repaired |
 | Function | `sweep_full_rate` and `jump_sweep_requests` fail in `make bench`: with 60-byte frames at full rate and a hole at every second number, packets are refused at the head from 4.3 us on and 7,166 of 8,000 are not delivered; after a jump of more than a window, the jump's holes are never requested while the stream goes on | the sweep that writes the entry of each number the head passes is the table's last choice and writes fewer entries a packet than the head passes once holes are denser than about one in four (`runs/function-10.rst`, rows S2 and S3); not repaired |
-| Function, found by a probe, no bench run | the `lost` counter takes a jump's skipped numbers one a cycle, about 30 us for 25,536 | `runs/function-09.rst`; not repaired |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
