@@ -27,6 +27,8 @@ module decision
   output logic finish_unlist,
   output logic far_done_valid,
   output logic [15:0] far_done_seq,
+  output logic far_done_good,
+  output logic far_done_refused,
   input  logic result_valid,
   input  seq_result_t result,
   input  logic inject_valid,
@@ -84,7 +86,6 @@ module decision
     logic [1:0] generation;
     logic [2:0] outcome;
     logic stored;
-    logic ahead;
   } packet_info_t;
 
   // what every word of the packet at the exit does
@@ -98,13 +99,13 @@ module decision
     logic [15:0] length;
     logic notify;
     logic done_report;
-    logic ahead;
     packet_start_t start;
   } exit_decision_t;
 
   // delay line
   logic [DELAY-1:0] delay_valid;
   logic [DELAY-1:0] delay_start;
+  logic [DELAY-1:0] delay_flagged;
   record_word_t delay_word [DELAY];
 
   // lookup pipeline stages
@@ -152,9 +153,27 @@ module decision
   record_word_t leaving_word;
   logic [15:0] count_next;
   logic [15:0] last_keep;
+  logic end_error;
+  logic answer_due;
+  logic answer_kept;
+  logic input_last;
+  logic decided_ended;
+  logic decided_err;
+  logic [7:0] decided_position;
+  logic waiting_valid;
+  logic [15:0] waiting_seq;
+  logic waiting_far;
+  logic waiting_ahead;
+  logic end_valid;
+  logic [15:0] end_seq;
+  logic end_far;
+  logic end_ahead;
+  logic end_err;
+  logic end_flag;
+  logic [DELAY-2:0] flag_marks;
+  logic flag_input;
   logic [15:0] sweep_gap;
   logic refused;
-  logic end_error;
   logic candidate_valid;
   logic [15:0] candidate;
   logic [15:0] candidate_gap;
@@ -168,18 +187,9 @@ module decision
   logic [15:0] candidate_sweep_gap;
   logic jump_refused;
   logic jump_commit;
-  logic jump_valid;
-  logic [15:0] jump_seq;
-  logic [15:0] jump_gap;
-  logic [15:0] jump_passed;
-  logic left_behind;
   logic open_media;
   logic [15:0] open_seq;
   logic [2:0] open_age;
-  logic ending_valid;
-  exit_decision_t ending_decision;
-  logic [15:0] ending_sweep_gap;
-  logic exit_flagged;
 
   // Start a packet at its record word 0, or take an injected lookup
   assign start = record_valid && header_valid;
@@ -286,11 +296,9 @@ module decision
     if (result_valid && (result.op == OP_DECIDE)) begin
       stage_9.outcome <= result.outcome;
       stage_9.stored <= result.stored;
-      stage_9.ahead <= result.ahead;
     end else begin
       stage_9.outcome <= OUTCOME_NONE;
       stage_9.stored <= 1'b0;
-      stage_9.ahead <= 1'b0;
     end
     row_9 <= row_8;
     column_9 <= 5'(10'(matrix_offset_8) - row_multiple);
@@ -363,7 +371,6 @@ module decision
             count_next[COUNT_TOO_LONG] = stage_11.too_long;
             decision_next.forward = 1'b1;
             decision_next.notify = 1'b1;
-            decision_next.ahead = stage_11.ahead;
             decision_next.row_xor = lookup_result.row_xor;
             decision_next.col_xor = lookup_result.col_xor;
             decision_next.start.kind = PACKET_MEDIA;
@@ -433,35 +440,98 @@ module decision
   assign decision_word = leaving_start ? decision_exit : decision_current;
   assign last_keep = (decision_word.length[3:0] == 4'd0) ? 16'hffff
                      : 16'((17'd1 << decision_word.length[3:0]) - 17'd1);
+  assign end_error = leaving_word.last && (leaving_word.err || (decision_word.forward && delay_flagged[DELAY-1]));
+
+  // Find the last word of the packet whose table answer comes in the next cycle. Its word 0 is at delay position 6,
+  // and its last word lies between there and the record arriving, before the next word 0.
+  always_ff @(posedge clk) begin
+    logic open;
+    logic ended;
+    logic errored;
+    logic [7:0] position;
+    open = 1'b1;
+    ended = 1'b0;
+    errored = 1'b0;
+    position = '0;
+    for (int index = 6; index >= 0; index--) begin
+      if ((index < 6) && delay_start[index]) begin
+        open = 1'b0;
+      end
+      if (open && delay_valid[index] && delay_word[index].last) begin
+        ended = 1'b1;
+        errored = delay_word[index].err;
+        position = 8'd1 << (index + 1);
+        open = 1'b0;
+      end
+    end
+    if (open && record_valid && !start && record.last) begin
+      ended = 1'b1;
+      errored = record.err;
+      position = 8'd1;
+    end
+    decided_ended <= ended;
+    decided_err <= errored;
+    decided_position <= position;
+  end
+
+  // Hand each accepted or far media packet's end to the table as soon as its answer and its last word are both in.
+  // The answer comes 8 cycles after the header and the next packet's table read at least 10, and a last word comes
+  // at least 9 cycles before that read, so the table applies every end before the next packet is placed.
+  assign answer_due = stage_valid[8] && (stage_8.purpose == LOOKUP_MEDIA) && !stage_8.init_drop;
+  assign answer_kept = result_valid && (result.op == OP_DECIDE)
+                       && ((result.outcome == OUTCOME_DONE) || (result.outcome == OUTCOME_FAR));
+  assign input_last = record_valid && !start && record.last;
+
+  always_comb begin
+    if (answer_due) begin
+      end_valid = answer_kept && (decided_ended || input_last);
+      end_seq = stage_8.seq;
+      end_far = result.outcome == OUTCOME_FAR;
+      end_ahead = result.ahead;
+      end_err = decided_ended ? decided_err : record.err;
+    end else begin
+      end_valid = waiting_valid && input_last;
+      end_seq = waiting_seq;
+      end_far = waiting_far;
+      end_ahead = waiting_ahead;
+      end_err = record.err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_valid <= 1'b0;
+    end else if (answer_due && answer_kept && !decided_ended && !input_last) begin
+      waiting_valid <= 1'b1;
+    end else if (input_last) begin
+      waiting_valid <= 1'b0;
+    end
+    if (answer_due) begin
+      waiting_seq <= stage_8.seq;
+      waiting_far <= result.outcome == OUTCOME_FAR;
+      waiting_ahead <= result.ahead;
+    end
+  end
 
   // Refuse the head advance of a packet accepted ahead of the head when its good end would push a number that the
   // sweep has not written out of the window. The sweep pointer only moves on until that end, so a packet not refused
-  // here never needs it later. This and the left-behind check judge the packet a cycle before its last word leaves.
-  assign sweep_gap = decision_word.seq - window_sweep;
-  assign refused = ending_decision.ahead && window_started && (ending_sweep_gap >= 16'd1024)
-                   && (ending_sweep_gap < 16'h8000);
-
-  // End a packet accepted ahead of the head with err when a jump that ends before it leaves it behind the window,
-  // because the jump's marker declares its number lost. The window applies that jump only after this packet has
-  // left, so the jump is found here from the same ends in the same order: the candidate and the last jump.
-  assign jump_gap = jump_seq - ending_decision.seq;
-  assign left_behind = ending_decision.ahead && jump_valid && (jump_gap >= 16'd1024) && (jump_gap < 16'h8000);
-  assign end_error = leaving_word.last && (leaving_word.err || exit_flagged);
+  // as its end is handed never needs it later.
+  assign sweep_gap = end_seq - window_sweep;
+  assign refused = !end_far && end_ahead && window_started && (sweep_gap >= 16'd1024) && (sweep_gap < 16'h8000);
 
   // Confirm the candidate by a far packet within 64 on either side and on the candidate's side of the head, and jump
   // to the higher of the two
-  assign candidate_gap = decision_word.seq - candidate;
-  assign packet_head_gap = decision_word.seq - window_head;
+  assign candidate_gap = end_seq - candidate;
+  assign packet_head_gap = end_seq - window_head;
   assign confirm = candidate_valid && ((candidate_gap <= 16'd64) || (candidate_gap >= 16'hffc0))
                    && (packet_head_gap[15] == candidate_backward);
-  assign jump_passed = window_head - jump_seq;
 
   // Commit a forward candidate less than 16,384 ahead at its first confirmation, and any other only at the end of a
   // run of confirmed far packets. A recent candidate, one that lay inside the window within the table's recent tails,
   // is never committed, because late retransmissions come back as such candidates. Late copies of numbers more than
   // 32,768 behind lie ahead, and the run keeps those 32,769 to 49,152 behind from jumping.
-  // The verdicts are registered off the jump's path. Last words of two packets are at least three cycles apart, so
-  // they always hold the present candidate and run when the next far packet's last word comes.
+  // The verdicts are registered off the jump's path. Ends are handed at least four cycles apart, so they always hold
+  // the present candidate, run and head when the next far packet ends.
   assign candidate_head_gap = candidate - window_head;
 
   always_ff @(posedge clk) begin
@@ -473,7 +543,7 @@ module decision
   // Refuse a jump that would push a number that the sweep has not written out of the window, and make the confirming
   // packet the candidate instead. A backward jump lies more than a window below the sweep pointer, so it is refused
   // whenever a number is still unwritten. The table takes every far end that does not commit, refused, recent or
-  // short of its run, with the packet's end, and commits no other, so both copies stay equal.
+  // short of its run, with its refused bit set, and commits no other, so both copies stay equal.
   assign candidate_sweep_gap = candidate - window_sweep;
   assign jump_refused = (window_sweep != window_head)
                         && ((candidate_gap[15] ? candidate_sweep_gap : sweep_gap) >= 16'd1024);
@@ -484,36 +554,54 @@ module decision
       candidate_valid <= 1'b0;
       candidate <= '0;
       run_length <= '0;
-      jump_valid <= 1'b0;
-      jump_seq <= '0;
-    end else begin
-      // forget the jump once the head has moved past it, since every packet decided before it has ended then
-      if (jump_valid && (jump_passed >= 16'd2) && !jump_passed[15]) begin
-        jump_valid <= 1'b0;
-      end
-
-      if (leaving_valid && leaving_word.last && decision_word.forward && !end_error) begin
+    end else if (end_valid && !end_far) begin
+      if (!end_err && !refused) begin
         candidate_valid <= 1'b0;
       end
-      if (leaving_valid && leaving_word.last && decision_word.done_report
-          && (decision_word.start.kind == PACKET_FAR)) begin
-        if (leaving_word.err) begin
-          candidate_valid <= 1'b0;
-        end else if (jump_commit) begin
-          candidate_valid <= 1'b0;
-          jump_valid <= 1'b1;
-          jump_seq <= candidate_gap[15] ? candidate : decision_word.seq;
-        end else begin
-          candidate_valid <= 1'b1;
-          candidate <= decision_word.seq;
-          // lengthen the run, which stays complete when its jump is refused and starts again after a recent candidate
-          if (!confirm || candidate_recent) begin
-            run_length <= 5'd1;
-          end else if (!run_complete) begin
-            run_length <= run_length + 5'd1;
-          end
+    end else if (end_valid) begin
+      if (end_err || jump_commit) begin
+        candidate_valid <= 1'b0;
+      end else begin
+        candidate_valid <= 1'b1;
+        candidate <= end_seq;
+        // lengthen the run, which stays complete when its jump is refused and starts again after a recent candidate
+        if (!confirm || candidate_recent) begin
+          run_length <= 5'd1;
+        end else if (!run_complete) begin
+          run_length <= run_length + 5'd1;
         end
       end
+    end
+  end
+
+  // Hand the end to the table
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_valid <= 1'b0;
+      far_done_valid <= 1'b0;
+    end else begin
+      finish_valid <= end_valid && !end_far;
+      far_done_valid <= end_valid && end_far;
+    end
+    finish_seq <= end_seq;
+    finish_good <= !(end_err || refused);
+    finish_unlist <= !end_err && refused;
+    far_done_seq <= end_seq;
+    far_done_good <= !end_err;
+    far_done_refused <= !jump_commit;
+  end
+
+  // Flag the packet's last word for the egress and the controller: err for a refused head advance, the refusal of
+  // its jump for a far packet. A last word that came before the answer is marked where it stands in the delay line.
+  assign end_flag = end_far ? !jump_commit : refused;
+  assign flag_input = end_valid && end_flag && !(answer_due && decided_ended);
+  assign flag_marks = (end_valid && end_flag && answer_due && decided_ended) ? (DELAY-1)'(decided_position) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_flagged <= '0;
+    end else begin
+      delay_flagged <= {delay_flagged[DELAY-2:0] | flag_marks, flag_input};
     end
   end
 
@@ -542,7 +630,7 @@ module decision
       packet_done_valid <= leaving_valid && leaving_word.last && decision_word.done_report;
       packet_done_good <= !leaving_word.err;
       packet_done_refused <= leaving_valid && leaving_word.last && decision_word.done_report
-                             && (decision_word.start.kind == PACKET_FAR) && !jump_commit;
+                             && (decision_word.start.kind == PACKET_FAR) && delay_flagged[DELAY-1];
       count_event <= count_next;
       count_event[COUNT_ERROR] <= leaving_valid && end_error;
     end
@@ -610,28 +698,21 @@ module decision
     cut_seq <= open_seq;
   end
 
-  // Judge the packet whose last word leaves the delay line in the next cycle, so that the table applies its end as
-  // that word leaves. A word that is not word 0 leaves under the decision that leaves now, and a word 0 under the
-  // decision being formed.
-  assign ending_valid = delay_valid[DELAY-2] && delay_word[DELAY-2].last;
-  assign ending_decision = delay_start[DELAY-2] ? decision_next : decision_word;
-  assign ending_sweep_gap = ending_decision.seq - window_sweep;
+`ifndef SYNTHESIS
+  // Check that every earlier end has been handed when a packet's table read is issued
+  // A later end would reach the head after the read, so the packet would be placed against an old head.
+  logic answer_pending;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      exit_flagged <= 1'b0;
-      finish_valid <= 1'b0;
-      far_done_valid <= 1'b0;
-    end else begin
-      exit_flagged <= ending_valid && (refused || left_behind);
-      finish_valid <= ending_valid && ending_decision.forward;
-      far_done_valid <= leaving_valid && leaving_word.last && decision_word.done_report
-                        && (decision_word.start.kind == PACKET_FAR);
+  assign answer_pending = (stage_valid[6] && (stage_6.purpose == LOOKUP_MEDIA) && !stage_6.init_drop)
+                          || (stage_valid[7] && (stage_7.purpose == LOOKUP_MEDIA) && !stage_7.init_drop)
+                          || answer_due;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(decide_valid && (waiting_valid || end_valid || answer_pending)))
+        else $error("%m: end handed after a later read at %t", $time);
     end
-    finish_seq <= ending_decision.seq;
-    finish_good <= !(delay_word[DELAY-2].err || refused || left_behind);
-    finish_unlist <= !delay_word[DELAY-2].err && (refused || left_behind);
-    far_done_seq <= decision_word.seq;
   end
+`endif
 
 endmodule

@@ -127,7 +127,6 @@ package harq_pkg;
   // sequence table operations
   localparam logic [2:0] OP_DECIDE = 3'd0;
   localparam logic [2:0] OP_END = 3'd1;
-  localparam logic [2:0] OP_FAR_END = 3'd2;
   localparam logic [2:0] OP_RECOVER = 3'd3;
   localparam logic [2:0] OP_NACK = 3'd4;
   localparam logic [2:0] OP_LOSE = 3'd5;

@@ -98,6 +98,8 @@ module harq_rx
   logic finish_unlist;
   logic far_done_valid;
   logic [15:0] far_done_seq;
+  logic far_done_good;
+  logic far_done_refused;
   logic inject_valid;
   logic [1:0] inject_purpose;
   logic [15:0] inject_seq;
@@ -348,6 +350,8 @@ module harq_rx
     .finish_unlist(finish_unlist),
     .far_done_valid(far_done_valid),
     .far_done_seq(far_done_seq),
+    .far_done_good(far_done_good),
+    .far_done_refused(far_done_refused),
     .result_valid(result_valid),
     .result(result),
     .inject_valid(inject_valid),
@@ -390,8 +394,8 @@ module harq_rx
     .finish_unlist(finish_unlist),
     .far_done_valid(far_done_valid),
     .far_done_seq(far_done_seq),
-    .far_done_good(packet_done_good),
-    .far_done_refused(packet_done_refused),
+    .far_done_good(far_done_good),
+    .far_done_refused(far_done_refused),
     .op_valid(op_valid),
     .op(op),
     .op_ready(op_ready),

@@ -95,7 +95,6 @@ module seq_table
     logic controller;
     logic flush;
     logic sweep;
-    logic far_end;
     stage_op_t op;
   } issue_choice_t;
 
@@ -144,22 +143,14 @@ module seq_table
   logic read_in_flight;
   logic read_listed;
   logic capture_cut;
-  logic far_pending;
-  logic [15:0] far_seq;
-  logic far_good;
-  logic far_refused;
-  logic finish_held;
-  logic [15:0] held_seq;
-  logic finish_wait;
   logic finish_apply;
-  logic [15:0] finish_number;
   logic [15:0] finish_gap;
   logic sweep_hold;
   logic skip_advance;
   position_t read_position;
-  logic [15:0] read_gap;
-  logic [15:0] read_sweep_gap;
-  logic [15:0] read_candidate_gap;
+  logic [15:0] far_gap;
+  logic [15:0] far_sweep_gap;
+  logic [15:0] far_candidate_gap;
   logic [15:0] candidate_head_gap;
   logic [15:0] candidate_sweep_gap;
   logic confirm;
@@ -198,12 +189,10 @@ module seq_table
   logic pick_controller;
   logic pick_flush;
   logic pick_sweep;
-  logic pick_far;
   logic pick_valid;
   stage_op_t pick_op;
   logic issue_flush;
   logic issue_sweep;
-  logic issue_far;
   logic decide_conflict;
 
   // read, capture and modify stages
@@ -376,14 +365,13 @@ module seq_table
     end
   end
 
-  assign sweep_pending = started && (head != sweep_pointer) && !sweep_hold
-                         && !(read_valid && ((read_op.op == OP_FAR_END) || (read_op.op == OP_END)));
+  assign sweep_pending = started && (head != sweep_pointer) && !sweep_hold && !far_done_valid
+                         && !(read_valid && (read_op.op == OP_END));
   assign decide_conflict = bank_writing[decide_seq[1:0]];
 
-  // Choose one operation a cycle: decision, far end, controller, flush, then sweep
+  // Choose one operation a cycle: decision, controller, flush, then sweep
   // A decision also reserves the bank that it reads three cycles on. The choice, the scanner's reads and the bank pins
-  // are formed for both values of the reservation and taken last. A far end writes no entry, so it ignores the
-  // reservation.
+  // are formed for both values of the reservation and taken last.
   always_comb begin
     for (int reserve = 0; reserve < 2; reserve++) begin
       logic [3:0] reserved;
@@ -397,13 +385,6 @@ module seq_table
         choice[reserve].op.seq = decide_seq;
         choice[reserve].op.conflict = decide_conflict;
         choice[reserve].op.errored = decide_errored;
-      end else if (far_pending) begin
-        choice[reserve].far_end = 1'b1;
-        choice[reserve].valid = 1'b1;
-        choice[reserve].op.op = OP_FAR_END;
-        choice[reserve].op.seq = far_seq;
-        choice[reserve].op.good = far_good;
-        choice[reserve].op.delivered = far_refused;
       end else if (op_valid && !reserved[op.seq[1:0]]) begin
         choice[reserve].controller = 1'b1;
         choice[reserve].valid = 1'b1;
@@ -453,7 +434,6 @@ module seq_table
   assign pick_controller = decide_reserve ? choice[1].controller : choice[0].controller;
   assign pick_flush = decide_reserve ? choice[1].flush : choice[0].flush;
   assign pick_sweep = decide_reserve ? choice[1].sweep : choice[0].sweep;
-  assign pick_far = decide_reserve ? choice[1].far_end : choice[0].far_end;
   assign pick_op = decide_reserve ? choice[1].op : choice[0].op;
   assign lane_read = decide_reserve ? choice_lane_read[1] : choice_lane_read[0];
 
@@ -461,27 +441,27 @@ module seq_table
   assign issue_controller = pick_controller && !init_busy;
   assign issue_flush = pick_flush && !init_busy;
   assign issue_sweep = pick_sweep && !init_busy;
-  assign issue_far = pick_far && !init_busy;
   assign issue_valid = pick_valid && !init_busy;
   assign issue_op = init_busy ? '0 : pick_op;
   assign op_ready = issue_controller;
 
-  // Place the operation in the window once it has been read, after every earlier head move
+  // Place the operation in the window once it has been read. The decision hands every packet's end over before the
+  // next packet's read, so a decision's place includes every earlier end.
   assign read_position = position_of(read_op.seq, head, started, floor_seq, floor_active);
-  assign read_gap = read_op.seq - head;
-  assign read_sweep_gap = read_op.seq - sweep_pointer;
-  assign read_candidate_gap = read_op.seq - candidate;
+  assign far_gap = far_done_seq - head;
+  assign far_sweep_gap = far_done_seq - sweep_pointer;
+  assign far_candidate_gap = far_done_seq - candidate;
   assign candidate_head_gap = candidate - head;
   assign candidate_sweep_gap = candidate - sweep_pointer;
 
   // A jump is confirmed by a packet within 64 of the candidate on either side and on the candidate's side of the head,
   // and goes to the higher, so the candidate alone gives the jump's side
-  assign confirm = candidate_valid && started && ((read_candidate_gap <= 16'd64) || (read_candidate_gap >= 16'hffc0))
-                   && (read_gap[15] == candidate_head_gap[15]);
-  assign confirm_by_candidate = read_candidate_gap >= 16'h8000;
-  assign jump_seq = confirm_by_candidate ? candidate : read_op.seq;
-  assign jump_gap = confirm_by_candidate ? candidate_head_gap : read_gap;
-  assign jump_sweep_gap = confirm_by_candidate ? candidate_sweep_gap : read_sweep_gap;
+  assign confirm = candidate_valid && started && ((far_candidate_gap <= 16'd64) || (far_candidate_gap >= 16'hffc0))
+                   && (far_gap[15] == candidate_head_gap[15]);
+  assign confirm_by_candidate = far_candidate_gap >= 16'h8000;
+  assign jump_seq = confirm_by_candidate ? candidate : far_done_seq;
+  assign jump_gap = confirm_by_candidate ? candidate_head_gap : far_gap;
+  assign jump_sweep_gap = confirm_by_candidate ? candidate_sweep_gap : far_sweep_gap;
 
   // Packets accepted ahead of the head and not yet ended. An entry of a packet that ends in error is marked dead as
   // soon as the error is known, so that a later copy is accepted, and stays until the table applies that end.
@@ -543,41 +523,9 @@ module seq_table
     end
   end
 
-  // Hold a far end for a cycle that no decision takes
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      far_pending <= 1'b0;
-    end else if (far_done_valid) begin
-      far_pending <= 1'b1;
-    end else if (issue_far) begin
-      far_pending <= 1'b0;
-    end
-    if (far_done_valid) begin
-      far_seq <= far_done_seq;
-      far_good <= far_done_good;
-      far_refused <= far_done_refused;
-    end
-  end
-
-  // A good end moves the head as the packet leaves the decision. It waits while an earlier far end is on its way to
-  // the read stage, so that a jump and the ends after it apply in their order.
-  assign finish_wait = far_pending || (read_valid && (read_op.op == OP_FAR_END));
-  assign finish_number = finish_held ? held_seq : finish_seq;
-  assign finish_apply = (finish_held || (finish_valid && finish_good)) && !finish_wait;
-  assign finish_gap = finish_number - head;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      finish_held <= 1'b0;
-    end else if (finish_valid && finish_good && finish_wait) begin
-      finish_held <= 1'b1;
-    end else if (!finish_wait) begin
-      finish_held <= 1'b0;
-    end
-    if (finish_valid && finish_good && finish_wait) begin
-      held_seq <= finish_seq;
-    end
-  end
+  // Good and far ends come from the decision in packet order, at least four cycles apart, so each applies as it comes
+  assign finish_apply = finish_valid && finish_good;
+  assign finish_gap = finish_seq - head;
 
   // Move the head, the candidate and the sweep at each packet end
   always_ff @(posedge clk) begin
@@ -631,24 +579,24 @@ module seq_table
         candidate_valid <= 1'b0;
         if (!started) begin
           started <= 1'b1;
-          head <= finish_number + 16'd1;
-          floor_seq <= finish_number;
+          head <= finish_seq + 16'd1;
+          floor_seq <= finish_seq;
           floor_active <= 1'b1;
-          sweep_pointer <= finish_number + 16'd1;
+          sweep_pointer <= finish_seq + 16'd1;
         end else if (finish_gap <= 16'd64) begin
-          head <= finish_number + 16'd1;
+          head <= finish_seq + 16'd1;
           advance_valid <= 1'b1;
           advance_passed <= finish_gap + 16'd1;
           advance_missed <= finish_gap;
         end
       end
 
-      // End of a packet that was far from the head. Its delivered bit carries the decision's refusal of its jump, or
-      // a backward run that is not yet complete, which leaves the confirming packet as the candidate.
-      if (read_valid && (read_op.op == OP_FAR_END)) begin
-        if (!read_op.good) begin
+      // End of a packet that was far from the head. Its refused bit carries the decision's refusal of its jump, or a
+      // backward run that is not yet complete, which leaves the confirming packet as the candidate.
+      if (far_done_valid) begin
+        if (!far_done_good) begin
           candidate_valid <= 1'b0;
-        end else if (confirm && !read_op.delivered) begin
+        end else if (confirm && !far_done_refused) begin
           candidate_valid <= 1'b0;
           head <= jump_seq + 16'd1;
           sweep_hold <= 1'b1;
@@ -673,7 +621,7 @@ module seq_table
           end
         end else begin
           candidate_valid <= 1'b1;
-          candidate <= read_op.seq;
+          candidate <= far_done_seq;
         end
       end
 
@@ -712,8 +660,7 @@ module seq_table
   // Sample the window's tail every 1,024 ticks and keep the last four, so the decision can tell a late copy of a
   // number that was inside the window from a restart of the stream. A window that starts, after a reset or at a
   // backward jump, has no recent past.
-  assign restart_commit = read_valid && (read_op.op == OP_FAR_END) && read_op.good && confirm && !read_op.delivered
-                          && jump_gap[15];
+  assign restart_commit = far_done_valid && far_done_good && confirm && !far_done_refused && jump_gap[15];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
