@@ -53,8 +53,8 @@ Units
    * - ``decision``
      - ``u_decision``
      - ``core_clk``
-     - Delay line, window and duplicate decision, slot lookup, parity updates, ``tid`` 0 beats, refused and
-       left-behind packets
+     - Delay line, window and duplicate decision, slot lookup, parity updates, ``tid`` 0 beats, packet ends handed to
+       the table, refused packets and jump verdicts
    * - ``seq_table``
      - ``u_seq_table``
      - ``core_clk``
@@ -149,11 +149,12 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
      - ``seq_table``
      - ``decide_valid``, ``decide_seq``, ``decide_errored``, ``decide_reserve``, ``decide_reserve_bank``; ``cut_valid``,
        ``cut_seq``; ``finish_valid``, ``finish_seq``, ``finish_good``, ``finish_unlist``; ``far_done_valid``,
-       ``far_done_seq`` with ``packet_done_good`` and ``packet_done_refused``
+       ``far_done_seq``, ``far_done_good``, ``far_done_refused``
      - No ready. The decision reads the table five cycles after the packet's header and reserves the bank three
        cycles before. ``decide_errored`` marks a packet that has already ended in error at the parser, and ``cut_valid``
-       one whose error the parser finds after its decision. ``finish_valid`` comes as an accepted media packet's last
-       word leaves the delay line, and ``far_done_valid`` a cycle after a far packet's.
+       one whose error the parser finds after its decision. ``finish_valid`` (an accepted media packet) and
+       ``far_done_valid`` (a far one) come a cycle after the decision has both the table's answer and the packet's
+       last word (see Head and list at the end).
    * - ``decision``
      - ``parity_store``
      - ``update_valid``, ``update`` (``parity_update_t``)
@@ -258,18 +259,24 @@ Packet end
    number is on its way.
 
 Head and list at the end
-   The decision hands each accepted media packet's end to the table as its last word leaves the delay line, and a good
-   end moves the head then. The controller's end operation writes the entry later, when it wins the entry's bank, and
-   removes the packet from the list of packets accepted ahead. An error that the parser finds, or a refusal or a jump
-   that the decision finds at the last word, marks the packet's list entry as ended in error at once, so a later copy
-   is accepted. At full rate a 60-byte frame arrives every 4.35 ``core_clk`` cycles, and the table's operations take
-   one cycle each, so one decision and one end a packet leave the controller's other operations and the background
-   sweep about half of the cycles. A decision ahead of the head reads its bank and writes nothing, and a bank is
-   blocked only in a cycle in which it is written, so an end waits at most a few cycles even when every number falls in
-   one bank. A good end moves the head 13 cycles after the packet's last word reaches the decision, and the table reads
-   the next packet's entry 6 cycles after its header, so a packet whose header follows the previous packet's last word
-   by fewer than 7 cycles is judged against the head before that end. 60-byte frames with 4 idle words
-   between them meet the 7 cycles, and with 2 they do not.
+   The decision hands each accepted or far media packet's end to the table in the cycle after it holds both the
+   table's answer for the packet and the packet's last word. When the last word comes first, that is 9 cycles after
+   the header, and otherwise the cycle after the last word. The table applies a good end (head) or a far end
+   (candidate or jump) as it arrives. It reads the next packet's entry 6 cycles after that packet's header, and a
+   header comes at least 4 cycles after the previous header (a media header needs the frame's first 54 bytes) and at
+   least 3 after the previous packet's last word. Every earlier end has therefore moved the head when a packet is
+   placed, at any frame size and any gap. Ends reach the table in packet order and at least 4 cycles apart, so none
+   waits for another. In simulation, an assertion in ``decision`` stops the run if a table read is issued while an
+   earlier end is still to be handed.
+
+   The controller's end operation writes the entry later, when the egress reports the packet's end and the operation
+   wins the entry's bank, and it removes the packet from the list of packets accepted ahead. An error that the parser
+   finds, or a refusal that the decision finds as it hands the end, marks the packet's list entry as ended in error at
+   once, so a later copy is accepted. At full rate a 60-byte frame arrives every 4.35 ``core_clk`` cycles, and the
+   table's operations take one cycle each, so one decision and one end a packet leave the controller's other
+   operations and the background sweep about half of the cycles. A decision ahead of the head reads its bank and
+   writes nothing, and a bank is blocked only in a cycle in which it is written, so an end waits at most a few cycles
+   even when every number falls in one bank.
 
 Egress loss
    A ``tid`` 0 packet that the egress truncates or drops keeps its XOR contribution and its place in the hole counts,
@@ -337,13 +344,13 @@ Jump candidate
    candidate's side. A candidate that is not recent (see Recent tails below) and lies less than 16,384 ahead (bits 15
    and 14 of the candidate minus the head both low) commits as a forward jump at its first confirmation. Any other
    commits only at the end of a run of 18 far packets, each confirming the one before. Each packet of the run that does
-   not commit becomes the candidate, and a packet that confirms a recent candidate starts the run again at 1. The decision alone counts the run (a 5-bit register). One cycle before the confirming packet's
-   last word it registers the candidate's side against ``window_head``, whether the run is complete and whether the
-   candidate is recent, which keeps those subtractions off the jump's path. It takes the confirming packet's side
-   against ``window_head`` at the last word. The table learns its verdict in the same way as a refusal (see Refused
-   advance below). The head then moves to the higher of the two numbers plus one. After a forward jump the candidate's
-   and the confirming packet's entries are written fresh, so both are requested. A backward jump writes no entry behind
-   the new head.
+   not commit becomes the candidate, and a packet that confirms a recent candidate starts the run again at 1. The
+   decision alone counts the run (a 5-bit register). In every cycle it registers the candidate's side against
+   ``window_head``, whether the run is complete and whether the candidate is recent, which keeps those subtractions off
+   the jump's path, and it takes the confirming packet's side against ``window_head`` as it hands the end. The table
+   learns its verdict in the same way as a refusal (see Refused advance below). The head then moves to the higher of the
+   two numbers plus one. After a forward jump the candidate's and the confirming packet's entries are written fresh, so
+   both are requested. A backward jump writes no entry behind the new head.
 
 Recent tails
    The table keeps four 16-bit samples of the window's tail, ``head`` - 1,024. It shifts a new sample in when the tick
@@ -367,31 +374,28 @@ Pending range
    new head. Restarting the range at the new head instead would leave entries inside the window unwritten.
 
 Refused advance
-   The decision refuses the head advance of a packet that it accepted ahead of the head when, one cycle before the
-   packet's last word leaves the delay line, the packet's number lies 1,024 to 32,767 after ``window_sweep``. Its good end would then push
-   a number of the pending range out of the window. The last beat carries ``err``, ``error_packets`` counts the packet,
-   and the table's end handles it as a packet ahead of the head that ends in error. The sweep pointer only moves on
-   until the packet's end, so a packet that is not refused at its last word needs no refusal later. Because the pointer
-   is taken at the last word, a packet can be refused whose end would have found the sweep far enough. The decision also
+   The decision refuses the head advance of a packet that it accepted ahead of the head when, as it hands the packet's
+   end, the packet's number lies 1,024 to 32,767 after ``window_sweep``. Its good end would then push a number of the
+   pending range out of the window. The last beat carries ``err``, ``error_packets`` counts the packet, and the table's
+   end handles it as a packet ahead of the head that ends in error. The sweep pointer only moves on until the packet's
+   end, so a packet that is not refused then needs no refusal later. Because the pointer is taken a cycle before the
+   table applies the end, a packet can be refused whose end would have found the sweep far enough. The decision also
    refuses the jump of a far confirming packet when a number of the pending range is still unwritten and the jump's
    number lies 1,024 or more after ``window_sweep``, which every backward jump does. The confirming packet then becomes
    the candidate, and a backward run keeps its full length, so the first confirming packet after the sweep commits the
-   jump. A far packet whose jump the decision does not commit, because it confirms nothing or is refused, recent or
-   short of its run, reaches the table with the packet's end, which the decision hands to the table directly, with the
-   ``delivered`` bit of its ``seq_op_t`` set. The table commits a confirmed candidate only when that bit is low, so the
-   table's candidate and the decision's copy stay equal. A good media end that follows a far end waits until the table
-   has applied the far end, so the two apply in their order.
+   jump. The decision hands a far packet's end to the table with ``far_done_refused`` set when it does not commit the
+   jump, because the packet confirms nothing or is refused, recent or short of its run. The table commits a confirmed
+   candidate only when that bit is low, so the table's candidate and the decision's copy stay equal. The same bit
+   reaches the controller as ``packet_done_refused`` with the packet's last word.
 
 Packets left behind
-   A packet that falls behind the window between its decision and its end ends with ``err`` if it was decided ahead of
-   the head, because the jump's marker has declared it lost. If it was decided inside the window, its end resolves it. A
-   good end delivers it, and any other end declares it lost, even when its entry already belongs to a newer number. A
-   packet decided just after a jump's confirming packet can leave the decision before the table applies that jump, so
-   the decision keeps its own copy of the jump candidate and of the last jump. It updates them at each packet's last
-   word by the table's rules, from the same ends and in the same order. A packet accepted ahead of the head whose number
-   lies 1,024 to 32,767 before the last jump ends with ``err`` and is counted in ``error_packets``. The copy forgets the
-   jump once the head has moved two or more past it. At such a packet's end the table finds the number still in its list
-   of packets accepted ahead of the head and does not declare it lost a second time.
+   A packet accepted inside the window can fall behind it before the controller's end operation, because later
+   packets move the head. That end resolves it. A good end delivers it, and any other end declares it lost, even when
+   its entry already belongs to a newer number. A packet accepted ahead of the head is placed after every earlier end,
+   and no other end comes between its decision and its own, so no jump leaves it behind before its end is handed. If
+   it ends in error or is refused, it leaves the head where it stands, and a later jump can declare its number lost
+   before the controller's end operation. At that end the table finds the number still in its list of packets
+   accepted ahead of the head and does not declare it lost a second time.
 
 Controller
 ~~~~~~~~~~
