@@ -861,6 +861,7 @@ class Link:
         self.media_frame = {frame.seq: index for index, frame in enumerate(frames)
                             if frame.kind == KIND_MEDIA and frame.canonical}
         self.time = 0.0
+        self.last_end = 0.0
         self.sent = []
         self.kept = {}
         receiver.nack_listener = self.on_nack
@@ -934,14 +935,18 @@ class Link:
 
             def finish(time, packet=packet, words=frame.words(), state=state):
                 receiver.media_end(time, packet, words, good, state.get("accepted", False))
-            decision = start + min(HEADER_WORDS, words) * RX_PERIOD_NS + DECISION_NS
+            # Every earlier media end reaches the table before this packet is placed, whatever the ends' delay, so the
+            # decision never comes before the latest of them.
+            decision = max(start + min(HEADER_WORDS, words) * RX_PERIOD_NS + DECISION_NS, self.last_end)
             receiver.schedule(decision, "call", decide)
             receiver.schedule(end + self.end_ns, "call", finish)
+            self.last_end = max(self.last_end, end + self.end_ns)
         elif frame.kind in (KIND_ROW, KIND_COLUMN):
             receiver.schedule(end + self.end_ns, "call", lambda time, packet=packet: receiver.fec_end(time, packet, good))
 
     def core_reset(self, time, length_ns):
         self.answers = []
+        self.last_end = 0.0
         self.receiver.core_reset(time, time + length_ns + 330 * CORE_PERIOD_NS)
 
     def send(self, index, gap=0, flags=0, word=0):

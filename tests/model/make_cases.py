@@ -75,7 +75,6 @@ class Scenario:
         self.params = {"stall_max": 0, "stall_spacing": 0, "nack_random": 0, "quiet_ns": 3000, "flags": RUN_LATENCY,
                        "fast_half_ps": 400, "reset_ps": 0, "rx_phase_ps": 0, "watchdog_us": 200,
                        "deadline_ticks": 0}
-        self.end_cycles = 12
         self.row_fec_seq = 0x4000
         self.column_fec_seq = 0x8000
 
@@ -286,7 +285,6 @@ class Scenario:
     def simulate(self):
         receiver = Receiver(self.config)
         link = Link(receiver, self.frames, self.answer_delay, self.drop_answers, self.answer_order, self.model_other)
-        link.end_ns = self.end_cycles * CORE_PERIOD_NS
         link.kept = self.fifo_kept
         for code, a, b in self.schedule:
             if code == model.OP_SEND:
@@ -1294,10 +1292,6 @@ def run_losses(scenario):
 def run_outage(scenario):
     """An outage of 3,200 numbers across the wrap, an unconfirmed far packet and a restart of the stream"""
     fast_losses(scenario)
-
-    # A packet's end reaches the window about 24 cycles after its last word, which decides whether a packet that
-    # follows a jump's confirming packet at once is decided before the jump
-    scenario.end_cycles = 24
     scenario.params["nack_random"] = 1
     scenario.write(REG_RETRY, 0x201)
     first = 65300
@@ -1828,9 +1822,8 @@ def run_feed_no_slot(scenario):
 
 def run_jump_refusal(scenario):
     """A backward jump refused while a forward jump's window is still being written, then second jumps confirmed at
-    once after a first one, before the table has applied the first"""
+    once after a first one, while the first one's window is still being written"""
     fast_losses(scenario)
-    scenario.end_cycles = 24
     scenario.write(REG_RETRY, 0x201)
     first = 41000
     scenario.stream(first, 40, 6, gap=20)
