@@ -1357,9 +1357,9 @@ def run_outage(scenario):
     first = (first + 15 * 65) & 0xFFFF
 
     # An outage of 1,100 numbers, whose confirming packet is followed at once by a packet at the old head. That packet
-    # is decided ahead of the old head and left behind the window by the jump, so it ends with err and is declared
-    # lost once. A packet 64 ahead of the new head follows while the new window is still being written, so its advance
-    # is refused. It ends with err and is delivered later as a retransmission.
+    # is placed after the jump, so it is far and dropped, and its number is declared lost once with the numbers that
+    # the jump skips. A packet 64 ahead of the new head follows while the new window is still being written, so its
+    # advance is refused. It ends with err and is delivered later as a retransmission.
     scenario.op(model.OP_QUIET, 0, 3000)
     skipped = [(first + index) & 0xFFFF for index in range(1100)]
     for number in skipped:
@@ -1372,7 +1372,7 @@ def run_outage(scenario):
     scenario.send(scenario.new_media(confirm, 6), 20)
     scenario.send(scenario.new_media(first, 6), 0)
     scenario.send(scenario.new_media(leap, 6), 16)
-    scenario.must_error.update([first, leap])
+    scenario.must_error.add(leap)
     scenario.idle(3000)
     scenario.stream(confirm + 1, 64, 6, gap=20)
     scenario.stream(leap + 1, 5, 6, gap=20)
@@ -1410,7 +1410,8 @@ def run_outage(scenario):
     first = (second_confirm + 67) & 0xFFFF
 
     # An outage confirmed by an even number 64 after the candidate, the end of its range, and followed at once by a
-    # packet at the old head that the jump leaves behind. The pause first lets the numbers above be delivered.
+    # packet at the old head. That packet is placed after the jump, so it is dropped as far and its number is declared
+    # lost with the skipped ones. The pause first lets the numbers above be delivered.
     scenario.op(model.OP_QUIET, 0, 20000)
     candidate = (first + 1101 + (first + 1101) % 2) & 0xFFFF
     confirm = (candidate + 64) & 0xFFFF
@@ -1423,7 +1424,6 @@ def run_outage(scenario):
     scenario.send(scenario.new_media(candidate, 6), 20)
     scenario.send(scenario.new_media(confirm, 6), 20)
     scenario.send(scenario.new_media(first, 6), 0)
-    scenario.must_error.add(first)
     scenario.idle(3000)
     scenario.stream(confirm + 1, 8, 6, gap=20)
     scenario.allow([candidate, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
