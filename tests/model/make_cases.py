@@ -75,7 +75,6 @@ class Scenario:
         self.params = {"stall_max": 0, "stall_spacing": 0, "nack_random": 0, "quiet_ns": 3000, "flags": RUN_LATENCY,
                        "fast_half_ps": 400, "reset_ps": 0, "rx_phase_ps": 0, "watchdog_us": 200,
                        "deadline_ticks": 0}
-        self.end_cycles = 12
         self.row_fec_seq = 0x4000
         self.column_fec_seq = 0x8000
 
@@ -286,7 +285,6 @@ class Scenario:
     def simulate(self):
         receiver = Receiver(self.config)
         link = Link(receiver, self.frames, self.answer_delay, self.drop_answers, self.answer_order, self.model_other)
-        link.end_ns = self.end_cycles * CORE_PERIOD_NS
         link.kept = self.fifo_kept
         for code, a, b in self.schedule:
             if code == model.OP_SEND:
@@ -1294,10 +1292,6 @@ def run_losses(scenario):
 def run_outage(scenario):
     """An outage of 3,200 numbers across the wrap, an unconfirmed far packet and a restart of the stream"""
     fast_losses(scenario)
-
-    # A packet's end reaches the window about 24 cycles after its last word, which decides whether a packet that
-    # follows a jump's confirming packet at once is decided before the jump
-    scenario.end_cycles = 24
     scenario.params["nack_random"] = 1
     scenario.write(REG_RETRY, 0x201)
     first = 65300
@@ -1363,9 +1357,9 @@ def run_outage(scenario):
     first = (first + 15 * 65) & 0xFFFF
 
     # An outage of 1,100 numbers, whose confirming packet is followed at once by a packet at the old head. That packet
-    # is decided ahead of the old head and left behind the window by the jump, so it ends with err and is declared
-    # lost once. A packet 64 ahead of the new head follows while the new window is still being written, so its advance
-    # is refused. It ends with err and is delivered later as a retransmission.
+    # is placed after the jump, so it is far and dropped, and its number is declared lost once with the numbers that
+    # the jump skips. A packet 64 ahead of the new head follows while the new window is still being written, so its
+    # advance is refused. It ends with err and is delivered later as a retransmission.
     scenario.op(model.OP_QUIET, 0, 3000)
     skipped = [(first + index) & 0xFFFF for index in range(1100)]
     for number in skipped:
@@ -1378,7 +1372,7 @@ def run_outage(scenario):
     scenario.send(scenario.new_media(confirm, 6), 20)
     scenario.send(scenario.new_media(first, 6), 0)
     scenario.send(scenario.new_media(leap, 6), 16)
-    scenario.must_error.update([first, leap])
+    scenario.must_error.add(leap)
     scenario.idle(3000)
     scenario.stream(confirm + 1, 64, 6, gap=20)
     scenario.stream(leap + 1, 5, 6, gap=20)
@@ -1416,7 +1410,8 @@ def run_outage(scenario):
     first = (second_confirm + 67) & 0xFFFF
 
     # An outage confirmed by an even number 64 after the candidate, the end of its range, and followed at once by a
-    # packet at the old head that the jump leaves behind. The pause first lets the numbers above be delivered.
+    # packet at the old head. That packet is placed after the jump, so it is dropped as far and its number is declared
+    # lost with the skipped ones. The pause first lets the numbers above be delivered.
     scenario.op(model.OP_QUIET, 0, 20000)
     candidate = (first + 1101 + (first + 1101) % 2) & 0xFFFF
     confirm = (candidate + 64) & 0xFFFF
@@ -1429,7 +1424,6 @@ def run_outage(scenario):
     scenario.send(scenario.new_media(candidate, 6), 20)
     scenario.send(scenario.new_media(confirm, 6), 20)
     scenario.send(scenario.new_media(first, 6), 0)
-    scenario.must_error.add(first)
     scenario.idle(3000)
     scenario.stream(confirm + 1, 8, 6, gap=20)
     scenario.allow([candidate, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
@@ -1828,9 +1822,8 @@ def run_feed_no_slot(scenario):
 
 def run_jump_refusal(scenario):
     """A backward jump refused while a forward jump's window is still being written, then second jumps confirmed at
-    once after a first one, before the table has applied the first"""
+    once after a first one, while the first one's window is still being written"""
     fast_losses(scenario)
-    scenario.end_cycles = 24
     scenario.write(REG_RETRY, 0x201)
     first = 41000
     scenario.stream(first, 40, 6, gap=20)
