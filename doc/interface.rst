@@ -636,7 +636,7 @@ Counters
      - ``error_packets``
      - decision
      - media and FEC packets that ended in error (``err``, parity, overflow, reset cut, short frame, refused head
-       advance, left behind by a jump), whatever their decision, and no frame counted in ``dropped_other``
+       advance), whatever their decision, and no frame counted in ``dropped_other``
    * - 3
      - ``fifo_overflows``
      - ingress FIFO
@@ -743,12 +743,10 @@ ends well and lies ahead, the head moves to s + 1. Every number that the head pa
 with its first deadline, and s itself becomes received, or stored if the egress truncated it. Apart from a committed
 jump, the head never moves backwards, and it never moves at a packet that ends in error.
 
-A packet is placed against the head as the head stands 6 ``core_clk`` cycles after the packet's header has been
-parsed. A good end moves the head about 13 cycles after the packet's last word reaches the
-decision. A packet whose header is parsed fewer than 7 cycles after the previous packet's last word, as between
-60-byte frames with fewer than 4 idle words between them, can therefore be placed against the head before that
-previous end. It is then ahead when its number is 0 to 64 after that older head, so a number more than 64 after the
-older head is far even if it lies within 64 of the previous packet.
+A packet is placed against the head as it stands after the ends of all packets that arrived before it, whatever the
+frame size and the gap between frames. The good end or the jump of the packet just before it has therefore moved the
+head, and a refusal or an end in error has left it where it stood, even when 60-byte frames follow each other with no
+idle word.
 
 A number ahead of the head has no entry until the head passes it. A packet ahead of the head therefore never changes
 the state of a number inside the window. For example, a missing number at the back of the window stays missing while a
@@ -962,9 +960,7 @@ A sequence number is declared lost, and counted in ``lost``, in these cases:
 * its packet was accepted inside the window, the head moved more than 1,024 past it while the packet was on its way, and
   the packet then ends in error or is truncated at the egress.
 
-A number whose packet is on its way is not declared lost before that packet ends, with one exception. A packet that was
-accepted ahead of the head and that a jump leaves behind the window is declared lost with the jump's other numbers (see
-`Jumps and outages`_). Each lost number is reported once on
+A number whose packet is on its way is not declared lost before that packet ends. Each lost number is reported once on
 ``tid`` 1 by a loss marker. Numbers declared lost back to back are reported together in markers of up to 2047 numbers,
 and a run that takes the scanner more than 4 ticks to declare is split over several markers. A run can be split in other
 places too, and your checks must allow that. A marker leaves at most 16 ticks after the declaration (see `Requests and
@@ -1038,10 +1034,10 @@ jump of nearly a window or more leaves. A backward jump pushes every number out 
 any number is waiting to be written. Its run then stays complete, and the next far media packet that ends well and
 confirms the new candidate commits the jump once the entries are written.
 
-A jump can leave behind the window a packet that has been decided and has not yet ended. If that packet was accepted
-ahead of the old head, its number is one of those that the jump declares lost, so the packet ends with ``err`` on its
-last beat and is counted in ``error_packets``. A packet accepted inside the window, which an ordinary head advance can
-also leave behind, is resolved by its own end. A good end delivers it, and any other end declares it lost.
+A packet is placed after the jumps of all packets before it, so a jump never leaves a packet accepted ahead of the
+head behind the window before that packet's end. A packet accepted inside the window can fall behind it when later
+packets move the head before its last beat has entered the egress. It is resolved by its own end. A good end delivers
+it, and any other end declares it lost.
 
 A backward jump is a restart of the stream. Every unresolved entry of the old window is declared lost, and the window
 starts again at the new head as it does at the first head after a reset (see `Sequence window`_). No number behind the
@@ -1071,8 +1067,8 @@ block exactly once as one of these:
 
 There are three exceptions. Numbers behind the first head after a reset are delivered if they arrive and are otherwise
 not reported, the numbers of the window at a core reset are forgotten, and a number recovered from malformed FEC leaves
-only as a recovered packet with ``err``. ``tid`` 0 can also carry copies with ``err`` (errored, truncated, cut, refused
-at the head, or left behind by a jump), which do not count. A recovered packet from correct FEC equals the lost one in
+only as a recovered packet with ``err``. ``tid`` 0 can also carry copies with ``err`` (errored, truncated, cut or refused
+at the head), which do not count. A recovered packet from correct FEC equals the lost one in
 its recovery fields and its payload.
 
 Throughput and latency
@@ -1148,8 +1144,9 @@ Where requests meet
      - The numbers that the head passes are added to those still to be written. An advance that would push a number
        not yet written out of the window is refused, and its packet ends with ``err``.
    * - Jump or head advance and a packet on its way
-     - A packet accepted inside the window is resolved by its own end. A packet accepted ahead of the head that a jump
-       leaves behind the window ends with ``err`` and its number is declared lost.
+     - A packet is placed after the jumps and advances of every packet before it, so neither can move the head past a
+       packet between its decision and its end. A packet accepted inside the window that the head passes by more than
+       1,024 before its last beat has entered the egress is resolved by its own end.
    * - ``tid`` 0 and ``tid`` 1 beats in one cycle
      - ``tid`` 0 goes first. The interleaving of the two streams is otherwise free.
    * - Loss marker and recovered packet on ``tid`` 1
