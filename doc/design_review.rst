@@ -314,10 +314,8 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        table, which moves the head and drops the jump candidate as that word leaves. The controller's end operation
        only writes the entry and removes the packet from the list, and an entry of a packet that ends in error is
        marked dead in the list as soon as the error is known. A bank is blocked for the controller only in a cycle in
-       which it is written. A packet whose header comes fewer than 7 cycles after the previous packet's last word is
-       still judged against the head before that packet's end (:doc:`microarchitecture`, Head and list at the end).
-     - ``window_full_rate``, ``copy_after_error``; ``restart_full_rate`` fails on the limit that stays (the packet
-       after a jump's committing packet at two idle words)
+       which it is written. The timing of the hand-off is row S4's.
+     - ``window_full_rate``, ``copy_after_error``
    * - V2
      - Because of V1, a copy of a number that the head has just passed is decided while the number is still at the
        head and is only listed among the packets accepted ahead. The head's pass then writes the number's entry
@@ -443,3 +441,17 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
      - medium
      - Not repaired. The same cause as S2.
      - ``jump_sweep_requests`` (fails); the markers' delay is printed, not checked
+   * - S4
+     - 60-byte media frames back to back, each 33 to 64 numbers after the one before. A good end moved the head 13
+       cycles after the packet's last word reached the decision, and the table placed the next packet 6 cycles after
+       its header, so a header less than 7 cycles after the previous last word was judged against the head before that
+       end. 15 of 16 frames 35 apart were dropped as far and then committed jumps, and after a jump the packet right
+       behind the committing packet was dropped or, behind a backward candidate, accepted against the old head.
+     - high
+     - The decision hands each end to the table in the cycle after it holds both the table's answer and the packet's
+       last word, and the table applies good ends and far ends as they arrive, so every earlier end has moved the head
+       when a packet is placed (:doc:`microarchitecture`, Head and list at the end). An assertion in ``decision`` stops
+       a simulation if a table read is issued while an earlier end is still to be handed. The reference model places
+       each packet after every earlier end, and the ``outage`` case expects the packet at the old head right behind a
+       confirming packet to be dropped as far.
+     - ``far_full_rate``, ``restart_full_rate``, ``outage``

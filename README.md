@@ -27,7 +27,6 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Slew and capacitance | 222 pins over 320 ps at SS, 127 at TT, 142 at FF (worst 519.3 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | a flavor does not change a wire's delay: what stays lies on weak fanout drivers over 100 to 170 um, on four scan-enable nets that the ECO's cut skips because a few loads are not SE pins, and behind repeaters about 130 um apart; each needs buffers or larger cells and so a route (`runs/signoff-10.rst`); an ECO with a longest wire of 80 um took the routed misses from 426 to 112 pins in the swap stage's count but setup at SS to -236.6 ps, and is held back (`runs/eco-06.rst`) |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
-| Function | `restart_full_rate` fails in `make bench`: at two idle words between 60-byte frames, the packet after a jump's committing packet is dropped as far and requested | it is placed against the head before the jump is applied; a packet whose header comes fewer than 7 cycles after the previous end is placed against the older head (`doc/microarchitecture.rst`, Head and list at the end) |
 | Function | `marker_queue_stall` fails in `make bench`: with the egress stalled for 1,000 cycles while holes are declared lost, 96 of 784 lost numbers are never named by a marker; with a jump of 25,000 in the stall, 10,235 of 25,217 | the loss reporter pushes declarations from packet ends without a room check, and a push into its full queue of eight overwrites the oldest entry (`runs/function-10.rst`, row S1 of `doc/design_review.rst`); not repaired |
 | Function | `sweep_full_rate` and `jump_sweep_requests` fail in `make bench`: with 60-byte frames at full rate and a hole at every second number, packets are refused at the head from 4.3 us on and 7,166 of 8,000 are not delivered; after a jump of more than a window, the jump's holes are never requested while the stream goes on | the sweep that writes the entry of each number the head passes is the table's last choice and writes fewer entries a packet than the head passes once holes are denser than about one in four (`runs/function-10.rst`, rows S2 and S3); not repaired |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
