@@ -314,8 +314,8 @@ module harq_rx_tb;
   task automatic load_case();
     foreach (params[i]) params[i] = '0;
     foreach (nack_list[i]) nack_list[i] = '0;
-    // build the marker_queue_stall, jump_in_stall, jump_sweep_requests, sweep_full_rate and wrap_stream cases in
-    // memory
+    // build the marker_queue_stall, jump_in_stall, jump_sweep_requests, sweep_full_rate, wrap_stream and
+    // far_full_rate cases in memory
     if (test == "marker_queue_stall") begin
       queue_stall_case();
     end else if (test == "jump_in_stall") begin
@@ -326,6 +326,8 @@ module harq_rx_tb;
       full_rate_case();
     end else if (test == "wrap_stream") begin
       wrap_case();
+    end else if (test == "far_full_rate") begin
+      far_case();
     end else begin
       $readmemh(case_file("params.hex"), params);
       $readmemh(case_file("frames.hex"), frame_words);
@@ -1373,6 +1375,7 @@ module harq_rx_tb;
       "jump_sweep_requests": jump_sweep_requests_run();
       "sweep_full_rate": sweep_full_rate_run();
       "wrap_stream": wrap_stream_run();
+      "far_full_rate": far_full_rate_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -3633,6 +3636,280 @@ module harq_rx_tb;
       read_counter(SWEEP_OUTSIDE_COUNTER, outside);
       wrap_phase_check(int'(data[15:0]), error_count - error_before, outside - outside_before, counted - lost_before);
       check_counters();
+    end
+    if (packet_open[0] || packet_open[1]) fail("an egress packet is still open at the end");
+  endtask
+
+  // far full rate run
+  // A packet is judged against a head that holds every packet that ended before its header (interface.rst, Sequence
+  // window), so at full rate a 60-byte frame up to 64 numbers after the one before it is ahead and accepted. Each
+  // phase starts from a core reset. Phases 1 to 3 send 16 or 24 frames 35, 33 or 64 numbers apart with no idle word.
+  // Phases 4 to 10 commit a forward jump of about 500 at its second packet and send the new head's number right
+  // behind it, and phases 11 to 17 commit a jump of 3,001 and send the old head's number right behind it, with 0 to 6
+  // idle words between the frames. The sender answers no NACK.
+  localparam int FAR_FIRST = 1000;
+  localparam int FAR_PHASE_SPAN = 3600;
+  localparam int FAR_JUMP = 499;
+  localparam int FAR_REVERSE_JUMP = 2999;
+  localparam int FAR_STREAMS = 3;
+  localparam int FAR_GAPS = 7;
+  localparam int FAR_PHASES = FAR_STREAMS + 2 * FAR_GAPS;
+  localparam int FAR_STREAM_QUIET_CYCLES = 300;
+  localparam int FAR_JUMP_QUIET_CYCLES = 3000;
+  localparam int FAR_HEAD_READ_CYCLES = 200;
+  localparam int FAR_SETTLE_TICKS = 50;
+  localparam int FAR_DEADLINE_TICKS = 30;
+  localparam int FAR_RTT_INITIAL = 4;
+  localparam int FAR_RETRY_LIMIT = 3;
+  localparam int FAR_CLASSES = MAY_RECEIVE | MAY_ERROR | MAY_REQUEST | MAY_LOSE | MAY_REPEAT;
+  localparam int FAR_MEDIA_COUNTER = 0;
+
+  int far_phase;
+  int far_phase_count;
+  int far_spacing;
+  int far_gap;
+  int far_head;
+  int far_first;
+  int far_last;
+  int far_candidate;
+  int far_frame_first [FAR_PHASES + 1];
+
+  function automatic int far_stream_spacing(int phase);
+    return phase == 0 ? 35 : (phase == 1 ? 33 : 64);
+  endfunction
+
+  function automatic int far_stream_frames(int phase);
+    return phase == 1 ? 24 : 16;
+  endfunction
+
+  // Set the numbers of a phase. Phases lie 3,600 numbers apart, and each starts from a core reset.
+  function automatic void far_select(int phase);
+    far_phase = phase;
+    far_head = FAR_FIRST + FAR_PHASE_SPAN * phase;
+    far_spacing = phase < FAR_STREAMS ? far_stream_spacing(phase) : 0;
+    far_gap = phase < FAR_STREAMS ? 0 : (phase - FAR_STREAMS) % FAR_GAPS;
+    far_first = far_head + far_spacing;
+    far_last = far_head + far_spacing * far_stream_frames(phase);
+    far_candidate = far_head + (phase < FAR_STREAMS + FAR_GAPS ? FAR_JUMP : FAR_REVERSE_JUMP);
+  endfunction
+
+  function automatic string far_phase_name();
+    if (far_phase < FAR_STREAMS) return $sformatf("far_full_rate_spacing%0d", far_spacing);
+    if (far_phase < FAR_STREAMS + FAR_GAPS) return $sformatf("far_full_rate_jump_gap%0d", far_gap);
+    return $sformatf("far_full_rate_reverse_gap%0d", far_gap);
+  endfunction
+
+  // Add a number of the phase, never answered, whose outcome the phase check judges
+  task automatic far_number(int number, bit sent, int gap);
+    queue_number(number & 16'hFFFF, FAR_CLASSES, sent, gap);
+    expect_table[expect_count - 1][11:8] = 4'hF;
+    expect_table[expect_count - 1][7:4] = 4'hF;
+  endtask
+
+  // Build every phase in memory
+  task automatic far_case();
+    int number;
+    bit jump;
+    frame_count = 0;
+    step_count = 0;
+    expect_count = 0;
+    queue_words = 0;
+    queue_expect_words = 0;
+
+    // retry_limit 3, rtt_factor 0, RTT_INITIAL 4 and RTT_FLOOR 30
+    config_writes[0] = {20'd0, REG_MEDIA_SSRC, 32'(QUEUE_SSRC)};
+    config_writes[1] = {20'd0, REG_RETRY, 32'(FAR_RETRY_LIMIT)};
+    config_writes[2] = {20'd0, REG_RTT_INITIAL, 32'(FAR_RTT_INITIAL)};
+    config_writes[3] = {20'd0, REG_RTT_FLOOR, 32'(FAR_DEADLINE_TICKS)};
+
+    // Count the phases in a variable, because Verilator unrolls a short loop of constant length and copies the frame
+    // builder into every pass, which makes the C++ too large to compile in reasonable time
+    far_phase_count = FAR_PHASES;
+    for (int phase = 0; phase < far_phase_count; phase++) begin
+      far_select(phase);
+      far_frame_first[phase] = frame_count;
+
+      // start the window at N, then frames spaced apart with no idle word
+      if (phase < FAR_STREAMS) begin
+        far_number(far_head, 1'b1, 0);
+        for (number = far_head + 1; number <= far_last; number++) begin
+          far_number(number, (number - far_head) % far_spacing == 0, 0);
+        end
+      end
+
+      // Start the window at H, then send F, F + 1 and F + 2 after a jump of about 500, or F, F + 1 and H after a
+      // jump of 3,001
+      if (phase >= FAR_STREAMS) begin
+        jump = phase < FAR_STREAMS + FAR_GAPS;
+        far_number(far_head - 1, 1'b1, 0);
+        for (number = jump ? far_head : far_head + 1; number < far_candidate; number++) far_number(number, 1'b0, 0);
+        far_number(far_candidate, 1'b1, 0);
+        far_number(far_candidate + 1, 1'b1, far_gap);
+        far_number(jump ? far_candidate + 2 : far_head, 1'b1, far_gap);
+      end
+    end
+    far_frame_first[FAR_PHASES] = frame_count;
+
+    // set the run parameters
+    params[P_FRAMES] = frame_count;
+    params[P_STEPS] = step_count;
+    params[P_EXPECTS] = expect_count;
+    params[P_NACKS] = 0;
+    params[P_WATCHDOG_US] = 600;
+    params[P_WRITES] = 4;
+    params[P_COUNTER_CHECKS] = 0;
+    params[P_SSRC] = QUEUE_SSRC;
+    params[P_QUIET_NS] = SWEEP_QUIET_NS;
+    params[P_RETRY_LIMIT] = FAR_RETRY_LIMIT;
+    params[P_FLAGS] = 0;
+  endtask
+
+  // Send a frame of the case after its idle words
+  task automatic far_send(int frame);
+    for (int gap = 0; gap < int'(schedule[frame][11:0]); gap++) begin
+      rx_idle();
+      @(posedge rx_fclk);
+      send_cycles++;
+    end
+    send_frame(frame, 0, 0, 0);
+    rx_idle();
+  endtask
+
+  // Judge the phase against interface.rst, Sequence window, Forwarding and dropping, and Jumps and outages, and
+  // return what it missed
+  function automatic string far_phase_check(int head, int media, int outside, int error_count);
+    string name;
+    string missed;
+    int expected_head;
+    int good;
+    int with_error;
+    int requested;
+    int forwarded;
+    name = far_phase_name();
+    missed = "";
+
+    // frames at full rate
+    if (far_phase < FAR_STREAMS) begin
+      good = 0;
+      with_error = 0;
+      requested = 0;
+      for (int number = far_first; number <= far_last; number += far_spacing) begin
+        if (delivered[number] == 1) good++;
+        if (errored[number] > 0) with_error++;
+        if (requests[number] > 0) requested++;
+      end
+      expected_head = (far_last + 1) & 16'hFFFF;
+      note($sformatf("%s: %0d to %0d, %0d delivered without err, %0d with err, %0d requested", name, far_first,
+                     far_last, good, with_error, requested));
+      note($sformatf("%s: media_packets +%0d, out_of_window +%0d, WINDOW_HEAD %0d", name, media, outside, head));
+      $display("FIGURE %s_delivered %0d", name, good);
+      $display("FIGURE %s_requested %0d", name, requested);
+      $display("FIGURE %s_head %0d", name, head);
+      if (good != far_stream_frames(far_phase) || with_error > 0) begin
+        missed = {missed, $sformatf(" %0d of %0d delivered without err;", good, far_stream_frames(far_phase))};
+      end
+      if (media != far_stream_frames(far_phase)) missed = {missed, $sformatf(" media_packets +%0d;", media)};
+      if (outside != 0) missed = {missed, $sformatf(" out_of_window +%0d;", outside)};
+      if (requested > 0) missed = {missed, $sformatf(" %0d packets named by NACKs;", requested)};
+    end
+
+    // a jump of about 500, then the new head's number
+    if (far_phase >= FAR_STREAMS && far_phase < FAR_STREAMS + FAR_GAPS) begin
+      good = delivered[far_candidate + 2] == 1 && errored[far_candidate + 2] == 0;
+      expected_head = far_candidate + 3;
+      note($sformatf("%s: %0d after %0d, delivered %0d, with err %0d", name, far_candidate + 2, far_candidate + 1,
+                     delivered[far_candidate + 2], errored[far_candidate + 2]));
+      note($sformatf("%s: media_packets +%0d, out_of_window +%0d, WINDOW_HEAD %0d", name, media, outside, head));
+      $display("FIGURE %s_delivered %0d", name, good);
+      $display("FIGURE %s_head %0d", name, head);
+      if (!good) missed = {missed, $sformatf(" %0d not delivered once without err;", far_candidate + 2)};
+      if (media != 1) missed = {missed, $sformatf(" media_packets +%0d;", media)};
+      if (outside != 2) missed = {missed, $sformatf(" out_of_window +%0d, expected +2;", outside)};
+    end
+
+    // a jump of 3,001, then the old head's number
+    if (far_phase >= FAR_STREAMS + FAR_GAPS) begin
+      forwarded = delivered[far_head] + errored[far_head];
+      expected_head = far_candidate + 2;
+      note($sformatf("%s: %0d after %0d, forwarded %0d times", name, far_head, far_candidate + 1, forwarded));
+      note($sformatf("%s: media_packets +%0d, out_of_window +%0d, error_packets +%0d, WINDOW_HEAD %0d", name, media,
+                     outside, error_count, head));
+      $display("FIGURE %s_forwarded %0d", name, forwarded);
+      $display("FIGURE %s_out_of_window %0d", name, outside);
+      if (forwarded > 0) missed = {missed, $sformatf(" %0d forwarded;", far_head)};
+      if (outside != 3) missed = {missed, $sformatf(" out_of_window +%0d, expected +3;", outside)};
+      if (error_count != 0) missed = {missed, $sformatf(" error_packets +%0d;", error_count)};
+      if (media != 0) missed = {missed, $sformatf(" media_packets +%0d;", media)};
+    end
+
+    if (head != expected_head) missed = {missed, $sformatf(" WINDOW_HEAD %0d, expected %0d;", head, expected_head)};
+    if (missed != "") note($sformatf("%s misses:%s", name, missed));
+    return missed;
+  endfunction
+
+  task automatic far_full_rate_run();
+    logic [31:0] data;
+    realtime start;
+    realtime last_word;
+    int media_before;
+    int outside_before;
+    int error_before;
+    int media;
+    int outside;
+    int error_count;
+    int head;
+    string missed;
+    string stream_misses;
+    string jump_misses;
+    string reverse_misses;
+    stream_misses = "";
+    jump_misses = "";
+    reverse_misses = "";
+    for (int phase = 0; phase < far_phase_count; phase++) begin
+      far_select(phase);
+      head_started = 1'b0;
+      bench_head = 0;
+      axil_timing_check = 1'b0;
+      note($sformatf("%s: phase %0d", far_phase_name(), phase + 1));
+      start_block();
+      apply_config();
+      axil_timing_check = 1'b1;
+
+      // start the window and let it settle
+      @(posedge rx_fclk);
+      far_send(far_frame_first[phase]);
+      start = $realtime;
+      idle_until(start + FAR_HEAD_READ_CYCLES * period_ns);
+      read_counter(FAR_MEDIA_COUNTER, media_before);
+      read_counter(SWEEP_OUTSIDE_COUNTER, outside_before);
+      read_counter(SWEEP_ERROR_COUNTER, error_before);
+      idle_until(start + (phase < FAR_STREAMS ? FAR_STREAM_QUIET_CYCLES : FAR_JUMP_QUIET_CYCLES) * period_ns);
+
+      // send the phase's frames, then read the head and let any request come
+      @(posedge rx_fclk);
+      for (int frame = far_frame_first[phase] + 1; frame < far_frame_first[phase + 1]; frame++) far_send(frame);
+      last_word = $realtime;
+      idle_until(last_word + FAR_HEAD_READ_CYCLES * period_ns);
+      read_register(REG_WINDOW_HEAD, data);
+      head = int'(data[15:0]);
+      idle_until(last_word + FAR_SETTLE_TICKS * TICK_CYCLES * period_ns);
+      read_counter(FAR_MEDIA_COUNTER, media);
+      read_counter(SWEEP_OUTSIDE_COUNTER, outside);
+      read_counter(SWEEP_ERROR_COUNTER, error_count);
+
+      missed = far_phase_check(head, media - media_before, outside - outside_before, error_count - error_before);
+      if (missed != "" && phase < FAR_STREAMS) stream_misses = {stream_misses, " ", far_phase_name()};
+      if (missed != "" && phase >= FAR_STREAMS && phase < FAR_STREAMS + FAR_GAPS) begin
+        jump_misses = {jump_misses, " ", far_phase_name()};
+      end
+      if (missed != "" && phase >= FAR_STREAMS + FAR_GAPS) reverse_misses = {reverse_misses, " ", far_phase_name()};
+    end
+
+    // report the missed expectations once every phase has run
+    if (stream_misses != "") fail($sformatf("frames at full rate not all accepted as ahead:%s", stream_misses));
+    if (jump_misses != "") fail($sformatf("new head's number after a committed jump not accepted:%s", jump_misses));
+    if (reverse_misses != "") begin
+      fail($sformatf("old head's number after a committed jump not dropped as far:%s", reverse_misses));
     end
     if (packet_open[0] || packet_open[1]) fail("an egress packet is still open at the end");
   endtask
