@@ -24,6 +24,8 @@ BENCH_RUNS += jump_sweep_requests
 BENCH_RUNS += sweep_full_rate
 # a stream, a jump of a run of 18 and full-rate streams across the sequence number wrap, until the head moves again
 BENCH_RUNS += wrap_stream
+# full-rate frames up to 64 numbers apart, and packets right behind a jump, judged against the head they follow
+BENCH_RUNS += far_full_rate
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
