@@ -314,8 +314,8 @@ module harq_rx_tb;
   task automatic load_case();
     foreach (params[i]) params[i] = '0;
     foreach (nack_list[i]) nack_list[i] = '0;
-    // build the marker_queue_stall, jump_in_stall, jump_sweep_requests, sweep_full_rate, wrap_stream and
-    // far_full_rate cases in memory
+    // build the marker_queue_stall, jump_in_stall, jump_sweep_requests, sweep_full_rate, wrap_stream, far_full_rate
+    // and mass_expiry cases in memory
     if (test == "marker_queue_stall") begin
       queue_stall_case();
     end else if (test == "jump_in_stall") begin
@@ -328,6 +328,8 @@ module harq_rx_tb;
       wrap_case();
     end else if (test == "far_full_rate") begin
       far_case();
+    end else if (test == "mass_expiry") begin
+      mass_case();
     end else begin
       $readmemh(case_file("params.hex"), params);
       $readmemh(case_file("frames.hex"), frame_words);
@@ -1376,6 +1378,7 @@ module harq_rx_tb;
       "sweep_full_rate": sweep_full_rate_run();
       "wrap_stream": wrap_stream_run();
       "far_full_rate": far_full_rate_run();
+      "mass_expiry": mass_expiry_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -2684,7 +2687,8 @@ module harq_rx_tb;
 
   initial begin
     wait (case_loaded);
-    sweep_watch = test == "jump_sweep_requests" || test == "sweep_full_rate" || test == "wrap_stream";
+    sweep_watch = test == "jump_sweep_requests" || test == "sweep_full_rate" || test == "wrap_stream" ||
+                  test == "mass_expiry";
   end
 
   // first request and first loss marker of each number
@@ -3910,6 +3914,315 @@ module harq_rx_tb;
     if (jump_misses != "") fail($sformatf("new head's number after a committed jump not accepted:%s", jump_misses));
     if (reverse_misses != "") begin
       fail($sformatf("old head's number after a committed jump not dropped as far:%s", reverse_misses));
+    end
+    if (packet_open[0] || packet_open[1]) fail("an egress packet is still open at the end");
+  endtask
+
+  // mass expiry run
+  // Many numbers expire in the same few ticks, and each is declared lost at its first deadline (retry_limit 0) and
+  // named by exactly one loss marker (interface.rst, Losses). The run measures each marker's delay after the deadline,
+  // T after the tick at which the head passed the number (interface.rst, Requests and deadlines), and the lag of the
+  // lost counter behind the markers of a long jump. Phase 1 passes 756 numbers with 12 frames 64 apart in about 1,000
+  // cycles, phase 2 passes a whole window with a forward jump of 1,101, and phase 3 skips 18,994 numbers with a jump
+  // committed by a run of 18. Each phase starts from a core reset. The delays are reported, not judged.
+  localparam int MASS_FIRST = 3000;
+  localparam int MASS_SPACING = 64;
+  localparam int MASS_FRAMES = 12;
+  localparam int MASS_GAP = 72;
+  localparam int MASS_WINDOW_FIRST = 40000;
+  localparam int MASS_WINDOW_JUMP = 1099;
+  localparam int MASS_LAG_FIRST = 2029;
+  localparam int MASS_LAG_RUN_FIRST = 22030;
+  localparam int MASS_LAG_RUN = 18;
+  localparam int MASS_LAG_GAP = 8;
+  localparam int MASS_LAG_READ_CYCLES = 3000;
+  localparam int MASS_LAG_LIMIT_NS = 80000;
+  localparam int MASS_QUIET_CYCLES = 300;
+  localparam int MASS_DEADLINE_TICKS = 8;
+  localparam int MASS_LAG_DEADLINE_TICKS = 4000;
+  localparam int MASS_BOUND_TICKS = 16;
+  localparam int MASS_LONG_TICKS = 33;
+  localparam int MASS_PHASES = 3;
+  localparam int MASS_QUIET_NS = 5000;
+
+  // number kinds
+  localparam int MASS_NONE = 0;
+  localparam int MASS_PACKET = 1;
+  localparam int MASS_EXPIRED = 2;
+  localparam int MASS_SKIPPED = 3;
+  localparam int MASS_WAITING = 4;
+
+  int mass_phase;
+  int mass_phase_count;
+  int mass_start;
+  int mass_first;
+  int mass_end;
+  int mass_declared;
+  int mass_frame_first [MASS_PHASES + 1];
+
+  function automatic string mass_phase_name();
+    if (mass_phase == 0) return "mass_expiry_stream";
+    if (mass_phase == 1) return "mass_expiry_window";
+    return "mass_expiry_jump";
+  endfunction
+
+  // Set the numbers of a phase. Phase 3 covers the numbers of phase 1, and each phase starts from a core reset.
+  function automatic void mass_select(int phase);
+    mass_phase = phase;
+    mass_start = phase == 0 ? MASS_FIRST : (phase == 1 ? MASS_WINDOW_FIRST : MASS_LAG_FIRST);
+    mass_first = mass_start + 1;
+    if (phase == 0) mass_end = MASS_FIRST + MASS_FRAMES * MASS_SPACING + 1;
+    if (phase == 1) mass_end = mass_first + MASS_WINDOW_JUMP + 2;
+    if (phase == 2) mass_end = MASS_LAG_RUN_FIRST + MASS_LAG_RUN;
+    mass_declared = phase == 0 ? MASS_FRAMES * (MASS_SPACING - 1) :
+                    (phase == 1 ? mass_end - mass_first : mass_end - SWEEP_WINDOW - mass_first);
+  endfunction
+
+  function automatic int mass_kind_of(int number);
+    if (number == mass_start) return MASS_PACKET;
+    if (mass_phase == 0) return (number - MASS_FIRST) % MASS_SPACING == 0 ? MASS_PACKET : MASS_EXPIRED;
+    if (number < mass_end - SWEEP_WINDOW) return MASS_SKIPPED;
+    return mass_phase == 1 ? MASS_EXPIRED : MASS_WAITING;
+  endfunction
+
+  function automatic bit mass_sent(int number);
+    if (mass_phase == 0) return mass_kind_of(number) == MASS_PACKET;
+    if (mass_phase == 1) return number == mass_start || number >= mass_end - 2;
+    return number == mass_start || number >= MASS_LAG_RUN_FIRST;
+  endfunction
+
+  // Build every phase in memory. Each number is added once, with the classes of every phase that covers it, and the
+  // phase check judges its outcome.
+  task automatic mass_case();
+    int number;
+    frame_count = 0;
+    step_count = 0;
+    expect_count = 0;
+    queue_words = 0;
+    queue_expect_words = 0;
+
+    // retry_limit 0, rtt_factor 0, RTT_INITIAL 0 and T from RTT_FLOOR, then the restart command
+    config_writes[0] = {20'd0, REG_MEDIA_SSRC, 32'(QUEUE_SSRC)};
+    config_writes[1] = {20'd0, REG_RETRY, 32'd0};
+    config_writes[2] = {20'd0, REG_RTT_INITIAL, 32'd0};
+    config_writes[3] = {20'd0, REG_RTT_FLOOR, 32'(MASS_DEADLINE_TICKS)};
+    config_writes[4] = {20'd0, REG_COMMAND, 32'h2};
+
+    // count the phases in a variable, as for far_full_rate
+    mass_phase_count = MASS_PHASES;
+    for (int phase = 0; phase < mass_phase_count; phase++) begin
+      mass_select(phase);
+      mass_frame_first[phase] = frame_count;
+      for (number = mass_start; number < mass_end; number++) begin
+        if (phase == 2 && number >= MASS_FIRST && number < MASS_FIRST + MASS_FRAMES * MASS_SPACING + 1) continue;
+        queue_number(number, MAY_RECEIVE | MAY_LOSE | MAY_REPEAT, mass_sent(number),
+                     number == mass_start ? 0 : (phase == 2 ? MASS_LAG_GAP : MASS_GAP));
+        expect_table[expect_count - 1][7:4] = 4'hF;
+      end
+    end
+    mass_frame_first[MASS_PHASES] = frame_count;
+
+    // set the run parameters
+    params[P_FRAMES] = frame_count;
+    params[P_STEPS] = step_count;
+    params[P_EXPECTS] = expect_count;
+    params[P_NACKS] = 0;
+    params[P_WATCHDOG_US] = 400;
+    params[P_WRITES] = 5;
+    params[P_COUNTER_CHECKS] = 0;
+    params[P_SSRC] = QUEUE_SSRC;
+    params[P_QUIET_NS] = MASS_QUIET_NS;
+    params[P_RETRY_LIMIT] = 0;
+    params[P_FLAGS] = 0;
+  endtask
+
+  // Forget the outcomes of numbers that an earlier phase used
+  function automatic void mass_clear();
+    for (int number = mass_start; number < mass_end; number++) begin
+      delivered[number] = 0;
+      lost[number] = 0;
+      errored[number] = 0;
+      requests[number] = 0;
+      sent_good[number] = 1'b0;
+      sweep_lost_time[number] = 0;
+      sweep_first_request[number] = 0;
+    end
+  endfunction
+
+  // Count how many of the phase's declared numbers loss markers have named so far
+  function automatic int mass_named_count();
+    int count;
+    count = 0;
+    for (int number = mass_first; number < mass_end; number++) begin
+      if ((mass_kind_of(number) == MASS_EXPIRED || mass_kind_of(number) == MASS_SKIPPED) && lost[number] > 0) count++;
+    end
+    return count;
+  endfunction
+
+  // Measure each marker's delay after its number's deadline, and check that every declared number is named exactly
+  // once and counted in lost (interface.rst, Losses and Delivery)
+  task automatic mass_phase_check(realtime commit_time, int counted);
+    string name;
+    realtime tick_ns;
+    realtime deadline;
+    realtime delay;
+    realtime worst;
+    realtime total;
+    int timed;
+    int over_bound;
+    int over_long;
+    int never;
+    int twice;
+    int both;
+    int repeated;
+    int requested;
+    real per_number;
+    string never_list;
+    string twice_list;
+    name = mass_phase_name();
+    tick_ns = TICK_CYCLES * period_ns;
+    worst = 0;
+    total = 0;
+    timed = 0;
+    over_bound = 0;
+    over_long = 0;
+    never = 0;
+    twice = 0;
+    both = 0;
+    repeated = 0;
+    requested = 0;
+    never_list = "";
+    twice_list = "";
+    for (int number = mass_first; number < mass_end; number++) begin
+      int kind;
+      kind = mass_kind_of(number);
+      if (requests[number] > 0) requested++;
+      if (delivered[number] > 1) repeated++;
+      if (delivered[number] > 0 && lost[number] > 0) both++;
+      if (kind != MASS_EXPIRED && kind != MASS_SKIPPED) continue;
+      if (lost[number] == 0) begin
+        never++;
+        if (never <= 8) never_list = {never_list, $sformatf(" %0d", number)};
+      end
+      if (lost[number] > 1) begin
+        twice++;
+        if (twice <= 8) twice_list = {twice_list, $sformatf(" %0d", number)};
+      end
+
+      // the deadline from the last word of the packet that moved the head past the number
+      if (kind == MASS_EXPIRED && sweep_lost_time[number] > 0) begin
+        deadline = (commit_time > 0 ? commit_time : pass_time[number]) + MASS_DEADLINE_TICKS * tick_ns;
+        delay = sweep_lost_time[number] - deadline;
+        timed++;
+        total += delay;
+        if (delay > worst) worst = delay;
+        if (delay > MASS_BOUND_TICKS * tick_ns) over_bound++;
+        if (delay > MASS_LONG_TICKS * tick_ns) over_long++;
+      end
+    end
+    per_number = worst > MASS_BOUND_TICKS * tick_ns && timed > 1 ?
+                 (worst - MASS_BOUND_TICKS * tick_ns) / period_ns / (timed - 1) : 0.0;
+    note($sformatf("%s: numbers %0d to %0d, %0d declared, lost counts %0d, %0d never named, %0d named twice", name,
+                   mass_first, mass_end - 1, mass_declared, counted, never, twice));
+    $display("FIGURE %s_lost_counter %0d", name, counted);
+    $display("FIGURE %s_never_named %0d", name, never);
+    $display("FIGURE %s_named_twice %0d", name, twice);
+    if (timed > 0) begin
+      $display("FIGURE %s_expired %0d", name, timed);
+      $display("FIGURE %s_marker_delay_worst_ticks %0.1f", name, worst / tick_ns);
+      $display("FIGURE %s_marker_delay_mean_ticks %0.1f", name, total / timed / tick_ns);
+      $display("FIGURE %s_marker_delay_over_%0d_ticks %0d", name, MASS_BOUND_TICKS, over_bound);
+      $display("FIGURE %s_marker_delay_over_%0d_ticks %0d", name, MASS_LONG_TICKS, over_long);
+      $display("FIGURE %s_cycles_per_other_number %0.2f", name, per_number);
+    end
+
+    // check against interface.rst, Requests and deadlines, Losses and Delivery
+    if (never > 0) begin
+      fail($sformatf("%s: %0d numbers declared lost are never named by a loss marker (first:%s)", name, never,
+                     never_list));
+    end
+    if (twice > 0) begin
+      fail($sformatf("%s: %0d numbers are named by more than one loss marker (first:%s)", name, twice, twice_list));
+    end
+    if (both > 0) fail($sformatf("%s: %0d delivered numbers are also named by a loss marker", name, both));
+    if (repeated > 0) fail($sformatf("%s: %0d numbers are delivered twice", name, repeated));
+    if (requested > 0) fail($sformatf("%s: %0d numbers requested with retry_limit 0", name, requested));
+    if (counted != mass_declared) begin
+      fail($sformatf("%s: lost counts %0d numbers, expected %0d", name, counted, mass_declared));
+    end
+  endtask
+
+  // Poll lost after the jump of phase 3 until it holds every skipped number and the markers have named them all
+  task automatic mass_lost_lag(realtime commit_time);
+    realtime named_time;
+    realtime full_time;
+    realtime read_time;
+    int count;
+    int at_read;
+    named_time = 0;
+    full_time = 0;
+    at_read = -1;
+    while ((named_time == 0 || full_time == 0 || at_read < 0) && $realtime - commit_time < MASS_LAG_LIMIT_NS) begin
+      read_time = $realtime;
+      read_counter(QUEUE_LOST_COUNTER, count);
+      if (at_read < 0 && read_time >= commit_time + MASS_LAG_READ_CYCLES * period_ns) at_read = count;
+      if (full_time == 0 && count >= mass_declared) full_time = $realtime;
+      if (named_time == 0 && mass_named_count() == mass_declared) begin
+        named_time = commit_time;
+        for (int number = mass_first; number < mass_end; number++) begin
+          if (mass_kind_of(number) == MASS_SKIPPED && sweep_lost_time[number] > named_time) begin
+            named_time = sweep_lost_time[number];
+          end
+        end
+      end
+    end
+    note($sformatf("mass_expiry_jump: %0d skipped numbers named by %0.0f cycles after the commit, counted by %0.0f",
+                   mass_declared, named_time > 0 ? (named_time - commit_time) / period_ns : -1.0,
+                   full_time > 0 ? (full_time - commit_time) / period_ns : -1.0));
+    $display("FIGURE mass_expiry_jump_markers_named_cycles %0.0f",
+             named_time > 0 ? (named_time - commit_time) / period_ns : -1.0);
+    $display("FIGURE mass_expiry_jump_lost_full_cycles %0.0f",
+             full_time > 0 ? (full_time - commit_time) / period_ns : -1.0);
+    $display("FIGURE mass_expiry_jump_lost_lag_cycles %0.0f",
+             named_time > 0 && full_time > 0 ? (full_time - named_time) / period_ns : -1.0);
+    $display("FIGURE mass_expiry_jump_lost_after_%0d_cycles %0d", MASS_LAG_READ_CYCLES, at_read);
+  endtask
+
+  task automatic mass_expiry_run();
+    realtime start;
+    realtime commit_time;
+    int lost_before;
+    int counted;
+    for (int phase = 0; phase < mass_phase_count; phase++) begin
+      mass_select(phase);
+      mass_clear();
+      head_started = 1'b0;
+      bench_head = 0;
+      axil_timing_check = 1'b0;
+      note($sformatf("%s: phase %0d, numbers %0d to %0d", mass_phase_name(), phase + 1, mass_first, mass_end - 1));
+      start_block();
+      apply_config();
+
+      // Wait for the jump's skipped numbers to be counted before the window's entries expire
+      if (phase == 2) write_register(REG_RTT_FLOOR, MASS_LAG_DEADLINE_TICKS);
+      axil_timing_check = 1'b1;
+      read_counter(QUEUE_LOST_COUNTER, lost_before);
+
+      // start the window and let it settle
+      @(posedge rx_fclk);
+      far_send(mass_frame_first[phase]);
+      start = $realtime;
+      idle_until(start + MASS_QUIET_CYCLES * period_ns);
+
+      // send the phase's frames
+      @(posedge rx_fclk);
+      for (int frame = mass_frame_first[phase] + 1; frame < mass_frame_first[phase + 1]; frame++) far_send(frame);
+      commit_time = phase > 0 ? $realtime : 0;
+      if (phase == 2) mass_lost_lag(commit_time);
+
+      wait_quiet(params[P_QUIET_NS]);
+      queue_read_lost(counted);
+      mass_phase_check(phase == 1 ? commit_time : 0, counted - lost_before);
     end
     if (packet_open[0] || packet_open[1]) fail("an egress packet is still open at the end");
   endtask
