@@ -26,6 +26,8 @@ BENCH_RUNS += sweep_full_rate
 BENCH_RUNS += wrap_stream
 # full-rate frames up to 64 numbers apart, and packets right behind a jump, judged against the head they follow
 BENCH_RUNS += far_full_rate
+# numbers expiring together, each named by one loss marker and counted in lost, with the markers' delays measured
+BENCH_RUNS += mass_expiry
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
