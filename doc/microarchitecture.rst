@@ -229,8 +229,9 @@ entry of a packet ahead of the head still belongs to the number 1,024 below it, 
 head passes the packet. Writing the entry at the decision of a packet ahead would replace that number too early.
 
 Head passes a number
-   The entry is written fresh (the number's tag, missing, no requests, first deadline) as the head passes it. If an
-   accepted packet of that number is between its decision and its end, the fresh entry is written arriving.
+   The entry is written fresh (the number's tag, missing, no requests, first deadline) by the sweep after the head
+   passes it. If an accepted packet of that number is between its decision and its end, the fresh entry is written
+   arriving.
 
 Decision inside the window
    The decision reads the entry through the forwarding path and, when it accepts the packet, writes the entry
@@ -263,8 +264,8 @@ Head and list at the end
    removes the packet from the list of packets accepted ahead. An error that the parser finds, or a refusal or a jump
    that the decision finds at the last word, marks the packet's list entry as ended in error at once, so a later copy
    is accepted. At full rate a 60-byte frame arrives every 4.35 ``core_clk`` cycles, and the table's operations take
-   one cycle each, so one decision and one end a packet leave the controller's other operations and the background
-   sweep about half of the cycles. A decision ahead of the head reads its bank and writes nothing, and a bank is
+   one cycle each, so one decision and one end a packet leave the controller's other operations about half of the
+   cycles, and the sweep runs beside them. A decision ahead of the head reads its bank and writes nothing, and a bank is
    blocked only in a cycle in which it is written, so an end waits at most a few cycles even when every number falls in
    one bank. A good end moves the head 13 cycles after the packet's last word reaches the decision, and the table reads
    the next packet's entry 6 cycles after its header, so a packet whose header follows the previous packet's last word
@@ -361,10 +362,24 @@ Loss marker of a jump
    counts up to 2,047 numbers, and a longer run takes several markers.
 
 Pending range
-   The entries that a jump passes are written by a background sweep, from the lowest number up. The numbers from the
-   sweep's pointer to the head form the pending range. A decision for a number in that range takes its entry as fresh,
-   and the scanner and the recovery skip entries in it. A head advance during the sweep extends the pending range to the
-   new head. Restarting the range at the new head instead would leave entries inside the window unwritten.
+   Every number that the head passes, and every entry that a jump passes, is written by a background sweep, from the
+   lowest number up. The numbers from the sweep's pointer to the head form the pending range. A decision for a number in
+   that range takes its entry as fresh, and the scanner and the recovery skip entries in it. A head advance during the
+   sweep extends the pending range to the new head. Restarting the range at the new head instead would leave entries
+   inside the window unwritten.
+
+Sweep path
+   The sweep has a read, modify and write path of its own beside the table's operations, so the operations never wait
+   for it. It issues the number at its pointer in a cycle in which that number's bank is not read by the cycle's
+   operation, is not written, and is not reserved by a decision, and it writes the bank back three cycles later, as an
+   operation does. It thus writes up to one entry a cycle, which is more than the head passes at full rate with any
+   density of holes (two numbers a packet, one every 4.35 cycles, with a hole at every second number). Each path
+   forwards the other's two writes that its read missed, and so does the scanner. The sweep checks the list of packets
+   accepted ahead of the head as it modifies the entry rather than as it reads it, because an end that leaves the list
+   in that cycle was issued to another bank. A number that a forward jump passes gets its first deadline T after the
+   jump's commit, however long the sweep takes to reach it. The table keeps that deadline for the two oldest jumps that
+   the sweep has not finished, and a third jump takes the place of the second, whose numbers then get the later
+   deadline.
 
 Refused advance
    The decision refuses the head advance of a packet that it accepted ahead of the head when, one cycle before the
@@ -403,8 +418,8 @@ Order of events
 
 Order of table accesses
    Every access to the sequence table is a read-modify-write through the forwarding path. In one cycle the controller's
-   access comes before the decision's, and the controller sees the group marks as they stood at the start of the
-   cycle.
+   access comes before the decision's, and the controller sees the group marks as they stood at the start of the cycle.
+   The sweep's access runs beside them in another bank, and it is ordered against them by its issue cycle.
 
 Parity store
 ~~~~~~~~~~~~

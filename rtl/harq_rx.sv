@@ -126,6 +126,8 @@ module harq_rx
   logic loss_ready;
   logic result_valid;
   seq_result_t result;
+  logic sweep_lost_valid;
+  logic [15:0] sweep_lost_seq;
   logic expiry_valid;
   logic expiry_ready;
   expiry_t expiry;
@@ -398,6 +400,8 @@ module harq_rx
     .loss_ready(loss_ready),
     .result_valid(result_valid),
     .result(result),
+    .sweep_lost_valid(sweep_lost_valid),
+    .sweep_lost_seq(sweep_lost_seq),
     .expiry_valid(expiry_valid),
     .expiry_ready(expiry_ready),
     .expiry(expiry),
@@ -451,6 +455,8 @@ module harq_rx
     .op_ready(op_ready),
     .result_valid(result_valid),
     .result(result),
+    .sweep_lost_valid(sweep_lost_valid),
+    .sweep_lost_seq(sweep_lost_seq),
     .expiry_valid(expiry_valid),
     .expiry_ready(expiry_ready),
     .expiry(expiry),

@@ -6,6 +6,8 @@ module loss_reporter
   input  logic rst_n,
   input  logic result_valid,
   input  seq_result_t result,
+  input  logic sweep_lost_valid,
+  input  logic [15:0] sweep_lost_seq,
   input  logic skipped_valid,
   output logic skipped_ready,
   input  loss_marker_t skipped,
@@ -30,11 +32,16 @@ module loss_reporter
   // declarations waiting for the coalescer
   loss_marker_t queue [DEPTH];
   loss_marker_t queue_entry;
+  loss_marker_t queue_second;
   logic [3:0] queue_count;
   logic [2:0] queue_read;
   logic [2:0] queue_write;
+  logic [2:0] queue_next;
   logic push_result;
+  logic push_sweep;
   logic push_skipped;
+  logic push_any;
+  logic push_two;
   logic pop;
   loss_marker_t head;
   loss_marker_t head_stay;
@@ -57,13 +64,29 @@ module loss_reporter
   // numbers still to count
   logic [16:0] lost_pending;
 
-  // Queue each declaration
+  // Queue each declaration, the table's result first and the sweep's second
   assign push_result = result_valid && result.lost;
-  assign skipped_ready = !push_result && (queue_count < 4'(DEPTH));
+  assign push_sweep = sweep_lost_valid;
+  assign skipped_ready = !push_result && !push_sweep && (queue_count < 4'(DEPTH));
   assign push_skipped = skipped_valid && skipped_ready;
+  assign push_any = push_result || push_sweep || push_skipped;
+  assign push_two = push_result && push_sweep;
   assign loss_ready = queue_count <= 4'd3;
-  assign queue_entry.seq = push_result ? result.lost_seq : skipped.seq;
-  assign queue_entry.count = push_result ? 11'd1 : skipped.count;
+  assign queue_next = queue_write + 3'd1;
+
+  always_comb begin
+    queue_entry.seq = skipped.seq;
+    queue_entry.count = skipped.count;
+    if (push_result) begin
+      queue_entry.seq = result.lost_seq;
+      queue_entry.count = 11'd1;
+    end else if (push_sweep) begin
+      queue_entry.seq = sweep_lost_seq;
+      queue_entry.count = 11'd1;
+    end
+    queue_second.seq = sweep_lost_seq;
+    queue_second.count = 11'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -71,16 +94,17 @@ module loss_reporter
       queue_read <= '0;
       queue_write <= '0;
     end else begin
-      queue_count <= queue_count + 4'(push_result || push_skipped) - 4'(pop);
-      if (push_result || push_skipped) begin
-        queue_write <= queue_write + 3'd1;
-      end
+      queue_count <= queue_count + 4'(push_any) + 4'(push_two) - 4'(pop);
+      queue_write <= queue_write + 3'(push_any) + 3'(push_two);
       if (pop) begin
         queue_read <= queue_read + 3'd1;
       end
     end
-    if (push_result || push_skipped) begin
+    if (push_any) begin
       queue[queue_write] <= queue_entry;
+    end
+    if (push_two) begin
+      queue[queue_next] <= queue_second;
     end
   end
 
@@ -91,11 +115,14 @@ module loss_reporter
     after = queue_read + 3'd1;
     head_stay = head;
     head_advance = queue[after];
-    if ((push_result || push_skipped) && (queue_write == queue_read)) begin
+    if (push_any && (queue_write == queue_read)) begin
       head_stay = queue_entry;
     end
-    if ((push_result || push_skipped) && (queue_write == after)) begin
+    if (push_any && (queue_write == after)) begin
       head_advance = queue_entry;
+    end
+    if (push_two && (queue_next == after)) begin
+      head_advance = queue_second;
     end
   end
 
@@ -159,7 +186,7 @@ module loss_reporter
       lost_pending <= '0;
       lost_pulse <= 1'b0;
     end else begin
-      lost_pending <= lost_pending + 17'(push_result) + (push_skipped ? 17'(skipped.count) : 17'd0)
+      lost_pending <= lost_pending + 17'(push_result) + 17'(push_sweep) + (push_skipped ? 17'(skipped.count) : 17'd0)
                       - 17'(lost_pending != 17'd0);
       lost_pulse <= lost_pending != 17'd0;
     end
@@ -174,9 +201,9 @@ module loss_reporter
       if (lost_taken) begin
         lost_valid <= 1'b0;
       end
-      if (push_result && (!lost_valid || lost_taken)) begin
+      if ((push_result || push_sweep) && (!lost_valid || lost_taken)) begin
         lost_valid <= 1'b1;
-        lost_seq <= result.lost_seq;
+        lost_seq <= push_result ? result.lost_seq : sweep_lost_seq;
       end
     end
   end

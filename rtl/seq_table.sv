@@ -27,6 +27,8 @@ module seq_table
   input  logic loss_ready,
   output logic result_valid,
   output seq_result_t result,
+  output logic sweep_lost_valid,
+  output logic [15:0] sweep_lost_seq,
   output logic expiry_valid,
   input  logic expiry_ready,
   output expiry_t expiry,
@@ -62,6 +64,18 @@ module seq_table
     logic [2:0] spare;
   } entry_t;
 
+  // the leading fields of an entry, which the sweep reads
+  typedef struct packed {
+    logic valid;
+    logic [5:0] tag;
+    logic arriving;
+    logic received;
+    logic recovered;
+    logic lost;
+  } sweep_view_t;
+
+  localparam int VIEW_BITS = $bits(sweep_view_t);
+
   // window position of a number, relative to the head
   typedef struct packed {
     logic ahead;
@@ -94,7 +108,6 @@ module seq_table
     logic valid;
     logic controller;
     logic flush;
-    logic sweep;
     logic far_end;
     stage_op_t op;
   } issue_choice_t;
@@ -168,6 +181,12 @@ module seq_table
   logic [15:0] jump_gap;
   logic [15:0] jump_sweep_gap;
   logic restart_commit;
+  logic forward_commit;
+  logic jump_moves_sweep;
+  logic [1:0] jump_count;
+  logic jump_reached;
+  logic [15:0] jump_top [2];
+  logic [21:0] jump_deadline [2];
 
   // window tails of the recent past
   localparam int RECENT = 4;
@@ -197,7 +216,6 @@ module seq_table
   logic issue_controller;
   logic pick_controller;
   logic pick_flush;
-  logic pick_sweep;
   logic pick_far;
   logic pick_valid;
   stage_op_t pick_op;
@@ -234,6 +252,36 @@ module seq_table
   entry_t write_entry;
   logic last_valid;
   entry_t last_entry;
+  logic match_sweep_write;
+  logic match_sweep_last;
+
+  // sweep path, beside the operation path in the banks that it leaves free
+  logic [1:0] sweep_bank;
+  logic [1:0] sweep_take;
+  logic sweep_read_valid;
+  logic sweep_read_jumped;
+  logic sweep_capture_jumped;
+  logic [21:0] sweep_read_deadline;
+  logic [21:0] sweep_capture_deadline;
+  logic [15:0] sweep_read_seq;
+  logic sweep_capture_valid;
+  logic [15:0] sweep_capture_seq;
+  sweep_view_t sweep_capture_entry;
+  logic sweep_in_flight;
+  sweep_view_t sweep_current;
+  entry_t sweep_updated;
+  logic sweep_write_needed;
+  logic sweep_lost;
+  logic [15:0] sweep_lost_number;
+  logic sweep_write_valid;
+  logic [9:0] sweep_write_index;
+  entry_t sweep_write_entry;
+  logic sweep_last_valid;
+  entry_t sweep_last_entry;
+  logic sweep_match_write;
+  logic sweep_match_last;
+  logic sweep_match_own_write;
+  logic sweep_match_own_last;
 
   // scanner lanes
   logic scan_active;
@@ -252,6 +300,8 @@ module seq_table
   logic [2:0] lane_class [4];
   logic [3:0] forward_last;
   logic [3:0] forward_write;
+  logic [3:0] forward_sweep_last;
+  logic [3:0] forward_sweep_write;
   logic [3:0] lane_push;
   logic row_ready;
   logic row_pop;
@@ -372,18 +422,21 @@ module seq_table
   // Block a bank that is written this cycle
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_writing[bank] = write_valid && (write_index[1:0] == 2'(bank));
+      bank_writing[bank] = (write_valid && (write_index[1:0] == 2'(bank)))
+                           || (sweep_write_valid && (sweep_write_index[1:0] == 2'(bank)));
     end
   end
 
-  assign sweep_pending = started && (head != sweep_pointer) && !sweep_hold
-                         && !(read_valid && ((read_op.op == OP_FAR_END) || (read_op.op == OP_END)));
+  assign sweep_pending = started && (head != sweep_pointer) && !sweep_hold && !flush_active && loss_ready
+                         && !(read_valid && (read_op.op == OP_FAR_END));
+  assign sweep_bank = sweep_pointer[1:0];
   assign decide_conflict = bank_writing[decide_seq[1:0]];
 
-  // Choose one operation a cycle: decision, far end, controller, flush, then sweep
-  // A decision also reserves the bank that it reads three cycles on. The choice, the scanner's reads and the bank pins
-  // are formed for both values of the reservation and taken last. A far end writes no entry, so it ignores the
-  // reservation.
+  // Choose one operation a cycle: decision, far end, controller, then flush
+  // A decision also reserves the bank that it reads three cycles on. The choice, the sweep, the scanner's reads and the
+  // bank pins are formed for both values of the reservation and taken last. A far end writes no entry, so it ignores
+  // the reservation. The sweep takes its bank only when the operation leaves it free, and it writes the bank back
+  // three cycles on, as an operation would.
   always_comb begin
     for (int reserve = 0; reserve < 2; reserve++) begin
       logic [3:0] reserved;
@@ -418,19 +471,20 @@ module seq_table
         choice[reserve].op.op = OP_FLUSH;
         choice[reserve].op.seq = {6'b0, flush_index};
         choice[reserve].op.flush_head = flush_head;
-      end else if (sweep_pending && !flush_active && !reserved[sweep_pointer[1:0]] && loss_ready) begin
-        choice[reserve].sweep = 1'b1;
-        choice[reserve].valid = 1'b1;
-        choice[reserve].op.op = OP_SWEEP;
-        choice[reserve].op.seq = sweep_pointer;
       end
 
-      // bank pins: reset sweep, write-back, operation read, scanner reads
+      // sweep in a bank that is neither chosen, written nor reserved
+      sweep_take[reserve] = sweep_pending && !reserved[sweep_bank]
+                            && !(choice[reserve].valid && (choice[reserve].op.seq[1:0] == sweep_bank));
+
+      // bank pins: reset sweep, write-backs, operation read, sweep read, scanner reads
       // The reset sweep's branch comes first, so the operation's branch can take the choice before its reset gating.
       for (int bank = 0; bank < 4; bank++) begin
         logic chosen;
+        logic swept;
         chosen = choice[reserve].valid && (choice[reserve].op.seq[1:0] == 2'(bank));
-        choice_lane_read[reserve][bank] = lane_ready[bank] && !chosen;
+        swept = sweep_take[reserve] && (sweep_bank == 2'(bank));
+        choice_lane_read[reserve][bank] = lane_ready[bank] && !chosen && !swept;
         choice_ce[reserve][bank] = 1'b0;
         choice_address[reserve][bank] = lane_seq[bank][9:2];
         if (init_busy) begin
@@ -439,9 +493,15 @@ module seq_table
         end else if (write_valid && (write_index[1:0] == 2'(bank))) begin
           choice_ce[reserve][bank] = 1'b1;
           choice_address[reserve][bank] = write_index[9:2];
+        end else if (sweep_write_valid && (sweep_write_index[1:0] == 2'(bank))) begin
+          choice_ce[reserve][bank] = 1'b1;
+          choice_address[reserve][bank] = sweep_write_index[9:2];
         end else if (chosen) begin
           choice_ce[reserve][bank] = 1'b1;
           choice_address[reserve][bank] = choice[reserve].op.seq[9:2];
+        end else if (swept) begin
+          choice_ce[reserve][bank] = 1'b1;
+          choice_address[reserve][bank] = sweep_pointer[9:2];
         end else if (choice_lane_read[reserve][bank]) begin
           choice_ce[reserve][bank] = 1'b1;
         end
@@ -452,7 +512,6 @@ module seq_table
   assign pick_valid = decide_reserve ? choice[1].valid : choice[0].valid;
   assign pick_controller = decide_reserve ? choice[1].controller : choice[0].controller;
   assign pick_flush = decide_reserve ? choice[1].flush : choice[0].flush;
-  assign pick_sweep = decide_reserve ? choice[1].sweep : choice[0].sweep;
   assign pick_far = decide_reserve ? choice[1].far_end : choice[0].far_end;
   assign pick_op = decide_reserve ? choice[1].op : choice[0].op;
   assign lane_read = decide_reserve ? choice_lane_read[1] : choice_lane_read[0];
@@ -460,7 +519,7 @@ module seq_table
   // Issue nothing during the reset sweep
   assign issue_controller = pick_controller && !init_busy;
   assign issue_flush = pick_flush && !init_busy;
-  assign issue_sweep = pick_sweep && !init_busy;
+  assign issue_sweep = (decide_reserve ? sweep_take[1] : sweep_take[0]) && !init_busy;
   assign issue_far = pick_far && !init_busy;
   assign issue_valid = pick_valid && !init_busy;
   assign issue_op = init_busy ? '0 : pick_op;
@@ -709,6 +768,45 @@ module seq_table
     end
   end
 
+  // Keep the first deadline of the numbers that a forward jump passes, T after its commit, for the two oldest jumps
+  // that the sweep has not finished. A third jump replaces the second, so the second's numbers get the later deadline.
+  assign forward_commit = read_valid && (read_op.op == OP_FAR_END) && read_op.good && confirm && !read_op.delivered
+                          && !jump_gap[15];
+  assign jump_moves_sweep = (jump_sweep_gap >= 16'd1024) && (jump_sweep_gap < 16'h8000);
+  assign jump_reached = (jump_count != 2'd0) && (sweep_pointer == jump_top[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      jump_count <= '0;
+    end else begin
+      logic [1:0] count;
+      count = jump_count;
+      if (jump_reached) begin
+        count = count - 2'd1;
+      end
+      if (restart_commit) begin
+        count = 2'd0;
+      end
+      if (forward_commit && (jump_moves_sweep || (count == 2'd0))) begin
+        count = 2'd1;
+      end else if (forward_commit) begin
+        count = 2'd2;
+      end
+      jump_count <= count;
+    end
+    if (jump_reached) begin
+      jump_top[0] <= jump_top[1];
+      jump_deadline[0] <= jump_deadline[1];
+    end
+    if (forward_commit && (jump_moves_sweep || (jump_count == 2'd0) || (jump_reached && (jump_count == 2'd1)))) begin
+      jump_top[0] <= jump_seq + 16'd1;
+      jump_deadline[0] <= wait_deadline[0];
+    end else if (forward_commit) begin
+      jump_top[1] <= jump_seq + 16'd1;
+      jump_deadline[1] <= wait_deadline[0];
+    end
+  end
+
   // Sample the window's tail every 1,024 ticks and keep the last four, so the decision can tell a late copy of a
   // number that was inside the window from a restart of the stream. A window that starts, after a reset or at a
   // backward jump, has no recent past.
@@ -743,8 +841,11 @@ module seq_table
     for (int bank = 0; bank < 4; bank++) begin
       bank_ce[bank] = decide_reserve ? choice_ce[1][bank] : choice_ce[0][bank];
       bank_address[bank] = decide_reserve ? choice_address[1][bank] : choice_address[0][bank];
-      bank_we[bank] = init_busy || (write_valid && (write_index[1:0] == 2'(bank)));
+      bank_we[bank] = init_busy || bank_writing[bank];
       bank_wdata[bank] = init_busy ? '0 : write_entry;
+      if (sweep_write_valid && (sweep_write_index[1:0] == 2'(bank))) begin
+        bank_wdata[bank] = init_busy ? '0 : sweep_write_entry;
+      end
     end
   end
 
@@ -767,13 +868,16 @@ module seq_table
     capture_entry <= bank_rdata[read_op.seq[1:0]];
   end
 
-  // Compare the read with the two writes it will miss one cycle early
+  // Compare the read with the writes it will miss one cycle early, the sweep's among them
   always_ff @(posedge clk) begin
     match_write <= capture_op.seq[9:0] == read_op.seq[9:0];
     match_last <= write_index == read_op.seq[9:0];
+    match_sweep_write <= sweep_capture_seq[9:0] == read_op.seq[9:0];
+    match_sweep_last <= sweep_write_index == read_op.seq[9:0];
   end
 
-  // Forward the two writes that the read missed, and test the deadline of each candidate in parallel
+  // Forward the writes that the read missed, and test the deadline of each candidate in parallel
+  // The operation and the sweep never write one bank in the same cycle, so at most one write of each age matches.
   always_comb begin
     current = capture_entry;
     current_expired = expired(capture_entry.deadline, now);
@@ -781,9 +885,17 @@ module seq_table
       current = last_entry;
       current_expired = expired(last_entry.deadline, now);
     end
+    if (sweep_last_valid && match_sweep_last) begin
+      current = sweep_last_entry;
+      current_expired = expired(sweep_last_entry.deadline, now);
+    end
     if (write_valid && match_write) begin
       current = write_entry;
       current_expired = expired(write_entry.deadline, now);
+    end
+    if (sweep_write_valid && match_sweep_write) begin
+      current = sweep_write_entry;
+      current_expired = expired(sweep_write_entry.deadline, now);
     end
   end
 
@@ -931,18 +1043,6 @@ module seq_table
           write_needed = 1'b1;
         end
       end
-      // An entry that a decision or an end has already written keeps its state. A number listed in flight is
-      // written arriving, so that neither a second copy nor a recovery takes it while its packet is on its way.
-      OP_SWEEP: begin
-        if (!match) begin
-          modify_result.outcome = OUTCOME_DONE;
-          modify_result.lost = unresolved;
-          modify_result.lost_seq = entry_seq;
-          updated = fresh(capture_op.seq[15:10], wait_deadline[0]);
-          updated.arriving = capture_op.in_flight;
-          write_needed = 1'b1;
-        end
-      end
       OP_FLUSH: begin
         if (current.valid && !current.arriving && (flush_behind >= 16'd1) && (flush_behind <= 16'd1024)) begin
           modify_result.outcome = OUTCOME_DONE;
@@ -1000,6 +1100,83 @@ module seq_table
 
   assign timing_waited = timing_deadline - timing_request;
 
+  // Read, capture, modify and write one passed number a cycle on the sweep path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_read_valid <= 1'b0;
+      sweep_capture_valid <= 1'b0;
+      sweep_write_valid <= 1'b0;
+      sweep_last_valid <= 1'b0;
+      sweep_lost_valid <= 1'b0;
+    end else begin
+      sweep_read_valid <= issue_sweep;
+      sweep_capture_valid <= sweep_read_valid;
+      sweep_write_valid <= sweep_capture_valid && sweep_write_needed;
+      sweep_last_valid <= sweep_write_valid;
+      sweep_lost_valid <= sweep_capture_valid && sweep_lost;
+    end
+    sweep_read_seq <= sweep_pointer;
+    sweep_read_jumped <= (jump_count != 2'd0) && !(jump_reached && (jump_count == 2'd1));
+    sweep_read_deadline <= jump_reached ? jump_deadline[1] : jump_deadline[0];
+    sweep_capture_jumped <= sweep_read_jumped;
+    sweep_capture_deadline <= sweep_read_deadline;
+    sweep_capture_seq <= sweep_read_seq;
+    sweep_capture_entry <= bank_rdata[sweep_read_seq[1:0]][63 -: VIEW_BITS];
+    sweep_write_index <= sweep_capture_seq[9:0];
+    sweep_write_entry <= sweep_updated;
+    sweep_last_entry <= sweep_write_entry;
+    sweep_lost_seq <= sweep_lost_number;
+  end
+
+  // compare the sweep's read with the writes it will miss, one cycle early
+  always_ff @(posedge clk) begin
+    sweep_match_write <= capture_op.seq[9:0] == sweep_read_seq[9:0];
+    sweep_match_last <= write_index == sweep_read_seq[9:0];
+    sweep_match_own_write <= sweep_capture_seq[9:0] == sweep_read_seq[9:0];
+    sweep_match_own_last <= sweep_write_index == sweep_read_seq[9:0];
+  end
+
+  // The list is checked as the entry is modified, so an end that leaves the list in the same cycle is of another
+  // number, because the end and the sweep were issued to different banks.
+  always_comb begin
+    sweep_in_flight = 1'b0;
+    for (int entry = 0; entry < FLIGHT; entry++) begin
+      if (flight_valid[entry] && !flight_dead[entry] && (flight_seq[entry] == sweep_capture_seq)) begin
+        sweep_in_flight = 1'b1;
+      end
+    end
+  end
+
+  // forward the missed writes
+  always_comb begin
+    sweep_current = sweep_capture_entry;
+    if (last_valid && sweep_match_last) begin
+      sweep_current = last_entry[63 -: VIEW_BITS];
+    end
+    if (sweep_last_valid && sweep_match_own_last) begin
+      sweep_current = sweep_last_entry[63 -: VIEW_BITS];
+    end
+    if (write_valid && sweep_match_write) begin
+      sweep_current = write_entry[63 -: VIEW_BITS];
+    end
+    if (sweep_write_valid && sweep_match_own_write) begin
+      sweep_current = sweep_write_entry[63 -: VIEW_BITS];
+    end
+  end
+
+  // An entry that a decision or an end has already written keeps its state. A number listed in flight is written
+  // arriving, so that neither a second copy nor a recovery takes it while its packet is on its way.
+  always_comb begin
+    logic match;
+    match = sweep_current.valid && (sweep_current.tag == sweep_capture_seq[15:10]);
+    sweep_updated = fresh(sweep_capture_seq[15:10], sweep_capture_jumped ? sweep_capture_deadline : wait_deadline[0]);
+    sweep_updated.arriving = sweep_in_flight;
+    sweep_write_needed = !match;
+    sweep_lost = !match && missing(sweep_current.valid, sweep_current.received, sweep_current.recovered,
+                                   sweep_current.lost) && !sweep_current.arriving;
+    sweep_lost_number = {sweep_current.tag, sweep_capture_seq[9:0]};
+  end
+
   // Start a scanner pass over the window, oldest row first
   assign scan_start = !scan_active && started && !init_busy && (rows_to_buffer == 9'd0) && (buffer_rows == 3'd0);
   assign row_ready = (lane_count[0] != 3'd0) && (lane_count[1] != 3'd0) && (lane_count[2] != 3'd0)
@@ -1023,7 +1200,7 @@ module seq_table
     logic bank_free;
     logic fifo_room;
 
-    assign bank_free = !init_busy && !(write_valid && (write_index[1:0] == 2'(lane)));
+    assign bank_free = !init_busy && !bank_writing[lane];
     assign fifo_room = (3'(lane_count[lane]) + lane_in_flight[lane]) < 3'(LANE_DEPTH);
     assign lane_ready[lane] = scan_active && (lane_rows_left[lane] != 9'd0) && bank_free && fifo_room;
     assign lane_in_flight[lane] = 3'(lane_capture_valid[lane]) + 3'(lane_classify_valid[lane]);
@@ -1056,6 +1233,8 @@ module seq_table
     always_ff @(posedge clk) begin
       forward_last[lane] <= write_index == lane_capture_seq[lane][9:0];
       forward_write[lane] <= capture_op.seq[9:0] == lane_capture_seq[lane][9:0];
+      forward_sweep_last[lane] <= sweep_write_index == lane_capture_seq[lane][9:0];
+      forward_sweep_write[lane] <= sweep_capture_seq[9:0] == lane_capture_seq[lane][9:0];
     end
 
     // Classify the entry: request it, name it in a mask, or declare it lost
@@ -1067,8 +1246,14 @@ module seq_table
       logic [15:0] behind_by;
       logic placed;
       logic before_floor;
-      entry[0] = (last_valid && forward_last[lane]) ? last_entry : lane_classify_data[lane];
-      entry[1] = write_entry;
+      entry[0] = lane_classify_data[lane];
+      if (last_valid && forward_last[lane]) begin
+        entry[0] = last_entry;
+      end
+      if (sweep_last_valid && forward_sweep_last[lane]) begin
+        entry[0] = sweep_last_entry;
+      end
+      entry[1] = (sweep_write_valid && forward_sweep_write[lane]) ? sweep_write_entry : write_entry;
       behind_by = head - lane_classify_seq[lane];
       placed = started && (behind_by >= 16'd1) && (behind_by <= 16'd1024);
       // behind the first head, only a stored entry is requested
@@ -1086,7 +1271,8 @@ module seq_table
         entry_class[source][2] = usable && (entry[source].retry >= cfg.retry_limit)
                                  && expired(entry[source].deadline, now);
       end
-      lane_class[lane] = (write_valid && forward_write[lane]) ? entry_class[1] : entry_class[0];
+      lane_class[lane] = ((write_valid && forward_write[lane]) || (sweep_write_valid && forward_sweep_write[lane]))
+                         ? entry_class[1] : entry_class[0];
     end
 
     // Queue the lane's results
