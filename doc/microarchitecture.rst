@@ -246,9 +246,11 @@ Decision ahead of the head
    the number.
 
 Older number replaced
-   Any write that replaces an entry which is still missing or stored for an older number declares that number lost.
-   An older number that is arriving is not declared lost by the write, because its packet's end resolves it (see
-   `Jumps and the background sweep`_).
+   The sweep declares an older number lost when it replaces an entry that is still missing or stored for it. A decision
+   or an end that writes a number which the sweep has yet to pass, over an open number exactly one window below it,
+   marks the new entry as owing that number (the ``owed`` flag), and the sweep declares it when it passes the entry. Any
+   other write that replaces an open older number declares it at once. An older number that is arriving is not declared
+   lost by the write, because its packet's end resolves it (see `Jumps and the background sweep`_).
 
 Packet end
    A packet's good end, and not its start, marks its entry received, lowers its groups' hole counts and advances the
@@ -307,6 +309,15 @@ Unrecoverable group
 Loss declaration
    Declaring a number lost marks it lost in its entry and in both of its groups, which releases them. No recovery
    starts for a lost number, and a later copy of it is dropped.
+
+Loss queue
+   The loss reporter queues up to 16 declarations for its markers. The sweep, the flush, the NACK builder's lose
+   operation and the jump's runs of skipped numbers each wait while the queue holds more than 4. Up to nine of their
+   declarations can still arrive after the last cycle with room, which leaves three entries for the declarations that
+   cannot wait: a decision's or an end's fresh write over an open number that the sweep has already passed or that is
+   not one window below, and the end of a packet left behind whose next number's entry the sweep has already passed. A
+   long stall of the egress while numbers are declared lost therefore stops the sweep, and the pending range grows until
+   the decision refuses the head advance (see `Jumps and the background sweep`_).
 
 Expiry
    When a deadline passes, the controller recovers the entry if one of its groups can, and only otherwise sends a NACK
@@ -400,7 +411,9 @@ Refused advance
 Packets left behind
    A packet that falls behind the window between its decision and its end ends with ``err`` if it was decided ahead of
    the head, because the jump's marker has declared it lost. If it was decided inside the window, its end resolves it. A
-   good end delivers it, and any other end declares it lost, even when its entry already belongs to a newer number. A
+   good end delivers it, and any other end has it declared lost. While the sweep has yet to pass the number one window
+   above, the end leaves its entry missing, or marks the newer number's entry as owing it, and the sweep declares it.
+   Otherwise the end declares it at once, even when its entry already belongs to a newer number. A
    packet decided just after a jump's confirming packet can leave the decision before the table applies that jump, so
    the decision keeps its own copy of the jump candidate and of the last jump. It updates them at each packet's last
    word by the table's rules, from the same ends and in the same order. A packet accepted ahead of the head whose number

@@ -42,9 +42,9 @@ the verdict, and the full log stays in ``build/model/``.
      - 50 s
      - pass
    * - ``harq_pipeline``
-     - 825,642
-     - 4,133,587
-     - 79 s
+     - 825,682
+     - 4,133,707
+     - 76 s
      - pass
 
 The times are for two threads on the build machine. ``make model`` takes about 2 min 20 s with generation and
@@ -113,8 +113,8 @@ The model starts after a stretch of received traffic, in one of four cases:
 The properties are those of the message model, plus three more. An entry inside the window holds its own number
 once the sweep has written it, no packet is counted into a group twice, and a corrupted number never moves the head.
 Covers confirm that the model reaches a recovery from a recovered packet, a recovery through a truncated member, a
-copy of a stored packet, an accepted corrupted number, a jump candidate, a decision during a sweep, and an RTT sample
-from a late original.
+copy of a stored packet, an accepted corrupted number, a jump candidate, a decision during a sweep, a loss owed to the
+sweep, and an RTT sample from a late original.
 
 Rules for the specification
 ---------------------------
@@ -154,8 +154,10 @@ model.
 12. On a jump of more than a window, one loss marker with a first sequence number and a count covers the numbers that
     never enter the window.
 13. The entries of a jump are swept in the background from the lowest. A decision for an unswept number takes its
-    entry as fresh, and the scanner and the recovery skip unswept entries. Any write that replaces an entry which is
-    still missing or stored for an older number declares that number lost.
+    entry as fresh, and the scanner and the recovery skip unswept entries. The sweep declares an older number lost
+    when it replaces an entry that is still missing or stored for it. A decision or an end that writes an unswept
+    entry over such a number one window below marks the new entry as owing it, and the sweep declares it when it
+    passes the entry, so that the declarations wait with the sweep for room in the loss queue.
 14. A head advance during a sweep extends the pending range to the new head. A head advance that would push an
     unswept number out of the window is refused. The packet then ends with ``err``, and a far confirming packet
     becomes the candidate.
@@ -262,6 +264,9 @@ slightly between runs because two threads search.
    * - Decision ignores the pending sweep
      - pipeline
      - an entry inside the window holds another number, after about 700 states
+   * - Sweep passes an entry that owes a loss without declaring it
+     - pipeline
+     - a number that the window has passed is not reported when the sweep passes its entry, after about 21,600 states
    * - Far packets accepted as ahead, with no jump candidate
      - pipeline
      - only the cover ``jump candidate`` fails
@@ -278,7 +283,8 @@ packets other than packet 1, and wrap of the sequence number. The pipeline model
 egress skid buffer (a truncation is chosen when the packet starts), slot clearing, SRAM port conflicts and the
 write-back registers, the estimator's arithmetic, the start of the window after a reset, registers and resets. Its
 packets are at most two words long, it has one bank of four entries where the RTL has four banks of 256, and its
-sweep writes one entry a cycle where the RTL writes four. Because its sweep is slow against its packet rate, rule 14
+sweep writes one entry every cycle, which the RTL's sweep does only while its bank is free and the loss queue has
+room. The models have no loss queue. Because its sweep is slow against its packet rate, rule 14
 refuses head advances far more often in the model than in the RTL. Deadline values are not judged, because the
 models have no real delay. In both models the last packet stands for the traffic that follows. The message model
 never loses it, and the pipeline model repeats it until it leaves, so the end of the stream never leaves a number

@@ -33,6 +33,7 @@ type
   entry: record
     number: sequence;
     state: entry_state;
+    owed: boolean;
     pending: boolean;
     retries: retry_count;
     deadline: deadline_count;
@@ -307,6 +308,7 @@ var
 begin
   i := s % ENTRIES;
   table[i].number := s;
+  table[i].owed := false;
   if in_flight(s, MEDIA) then
     table[i].state := ARRIVING;
   else
@@ -334,15 +336,34 @@ begin
   end;
 end;
 
--- Free an entry for a new number, declaring its old one lost
+-- Free an entry for a new number, declaring its old one lost, and the number that the old one still owes
 procedure evict (s: sequence);
 var
   i: table_index;
 begin
   i := s % ENTRIES;
+  if table[i].number != s & table[i].owed then
+    declare_lost((table[i].number + SEQUENCES - ENTRIES) % SEQUENCES);
+  end;
   if table[i].number != s & is_open(i) then
     declare_lost(table[i].number);
   end;
+end;
+
+-- Free an unswept entry for a new number. An open number a window below is left to the sweep, which declares it when
+-- it passes the new number, so the sweep is the only writer that declares the numbers the head passes.
+procedure replace_unswept (s: sequence);
+var
+  i: table_index;
+  owes: boolean;
+begin
+  i := s % ENTRIES;
+  owes := !table[i].owed & is_open(i) & table[i].number = (s + SEQUENCES - ENTRIES) % SEQUENCES;
+  if !owes then
+    evict(s);
+  end;
+  write_fresh(s);
+  table[i].owed := owes;
 end;
 
 -- Window head
@@ -405,8 +426,7 @@ begin
     -- Drop a copy of a packet still in the delay line
   elsif in_window(s) then
     if !is_swept(s) & !holds(s) then
-      evict(s);
-      write_fresh(s);
+      replace_unswept(s);
     end;
     assert holds(s) "an entry inside the window holds another sequence number";
     if is_open(i) then
@@ -547,9 +567,12 @@ begin
   end;
 
   if in_window(s) then
-    if !holds(s) then
+    if !holds(s) & !is_swept(s) then
+      replace_unswept(s);
+    elsif !holds(s) then
       evict(s);
       table[i].number := s;
+      table[i].owed := false;
       table[i].pending := false;
       table[i].retries := 0;
     end;
@@ -753,6 +776,9 @@ begin
   if !holds(s) then
     evict(s);
     write_fresh(s);
+  elsif table[s % ENTRIES].owed then
+    declare_lost((s + SEQUENCES - ENTRIES) % SEQUENCES);
+    table[s % ENTRIES].owed := false;
   end;
   sweep_first := (sweep_first + 1) % SEQUENCES;
   sweep_count := sweep_count - 1;
@@ -947,6 +973,7 @@ ruleset kind: scenario_kind do
     for i: table_index do
       table[i].number := (head + SEQUENCES - (head + ENTRIES - i) % ENTRIES) % SEQUENCES;
       settle(i, RECEIVED);
+      table[i].owed := false;
     end;
     for s: sequence do
       left[s] := !expected(s);
@@ -1014,6 +1041,9 @@ cover "jump candidate"
 
 cover "decision during a sweep"
   sweep_count > 0 & finish.valid & finish.kind = MEDIA;
+
+cover "loss owed to the sweep"
+  exists i: table_index do table[i].owed end;
 
 -- A packet requested once gives an RTT sample, whichever copy it is
 cover "RTT sample from a late original"

@@ -21,7 +21,11 @@ module loss_reporter
   output logic lost_pulse
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
+  // Sources that can wait see room up to READY_LEVEL entries. Up to nine of their declarations can still arrive after
+  // the last cycle with room (pushes in that cycle and in the three cycles of the table's pipeline, and one lose
+  // operation), which leaves three entries for declarations that cannot wait.
+  localparam int READY_LEVEL = 4;
   localparam logic [2:0] HOLD_CYCLES = 3'd7;
   // Send a run once its first number has waited 256 cycles (4 ticks), about 42 declarations at the scanner's rate of
   // one every 6 cycles. The two markers ahead of it and its own can each wait behind a recovered packet of 128 beats,
@@ -33,10 +37,10 @@ module loss_reporter
   loss_marker_t queue [DEPTH];
   loss_marker_t queue_entry;
   loss_marker_t queue_second;
-  logic [3:0] queue_count;
-  logic [2:0] queue_read;
-  logic [2:0] queue_write;
-  logic [2:0] queue_next;
+  logic [4:0] queue_count;
+  logic [3:0] queue_read;
+  logic [3:0] queue_write;
+  logic [3:0] queue_next;
   logic push_result;
   logic push_sweep;
   logic push_skipped;
@@ -67,12 +71,12 @@ module loss_reporter
   // Queue each declaration, the table's result first and the sweep's second
   assign push_result = result_valid && result.lost;
   assign push_sweep = sweep_lost_valid;
-  assign skipped_ready = !push_result && !push_sweep && (queue_count < 4'(DEPTH));
+  assign loss_ready = queue_count <= 5'(READY_LEVEL);
+  assign skipped_ready = !push_result && !push_sweep && loss_ready;
   assign push_skipped = skipped_valid && skipped_ready;
   assign push_any = push_result || push_sweep || push_skipped;
   assign push_two = push_result && push_sweep;
-  assign loss_ready = queue_count <= 4'd3;
-  assign queue_next = queue_write + 3'd1;
+  assign queue_next = queue_write + 4'd1;
 
   always_comb begin
     queue_entry.seq = skipped.seq;
@@ -94,10 +98,10 @@ module loss_reporter
       queue_read <= '0;
       queue_write <= '0;
     end else begin
-      queue_count <= queue_count + 4'(push_any) + 4'(push_two) - 4'(pop);
-      queue_write <= queue_write + 3'(push_any) + 3'(push_two);
+      queue_count <= queue_count + 5'(push_any) + 5'(push_two) - 5'(pop);
+      queue_write <= queue_write + 4'(push_any) + 4'(push_two);
       if (pop) begin
-        queue_read <= queue_read + 3'd1;
+        queue_read <= queue_read + 4'd1;
       end
     end
     if (push_any) begin
@@ -111,8 +115,8 @@ module loss_reporter
   // Hold the oldest declaration in flops, as the queue entry that the read pointer will point at with this cycle's
   // write: the same entry if it stays, else the next, chosen last because the pop comes late
   always_comb begin
-    logic [2:0] after;
-    after = queue_read + 3'd1;
+    logic [3:0] after;
+    after = queue_read + 4'd1;
     head_stay = head;
     head_advance = queue[after];
     if (push_any && (queue_write == queue_read)) begin
@@ -130,14 +134,24 @@ module loss_reporter
     head <= pop ? head_advance : head_stay;
   end
 
+`ifndef SYNTHESIS
+  // Check that the queue never overflows, since a lost entry would leave its numbers unnamed
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (32'(queue_count) + 32'(push_any) + 32'(push_two) - 32'(pop) <= DEPTH)
+        else $error("%m: loss queue overflow at %t", $time);
+    end
+  end
+`endif
+
   // Send the run as a marker once it is old enough or the next declaration does not follow it, else extend it
-  assign fits = (queue_count != 4'd0) && (head.seq == run_end) && (12'(head.count) <= run_room);
+  assign fits = (queue_count != 5'd0) && (head.seq == run_end) && (12'(head.count) <= run_room);
   assign sendable = !marker_valid || marker_ready;
   assign run_aged = run_age[AGE_BITS-1];
   assign flush = run_valid && sendable
-                 && (run_aged || (!fits && ((queue_count != 4'd0) || (run_idle == HOLD_CYCLES))));
+                 && (run_aged || (!fits && ((queue_count != 5'd0) || (run_idle == HOLD_CYCLES))));
   assign extend = run_valid && fits && !flush;
-  assign pop = (queue_count != 4'd0) && (extend || !run_valid || flush);
+  assign pop = (queue_count != 5'd0) && (extend || !run_valid || flush);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

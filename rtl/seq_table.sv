@@ -56,25 +56,14 @@ module seq_table
     logic received;
     logic recovered;
     logic lost;
+    logic owed;
     logic requested;
     logic stored;
     logic [3:0] retry;
     logic [21:0] deadline;
     logic [21:0] request_time;
-    logic [2:0] spare;
+    logic [1:0] spare;
   } entry_t;
-
-  // the leading fields of an entry, which the sweep reads
-  typedef struct packed {
-    logic valid;
-    logic [5:0] tag;
-    logic arriving;
-    logic received;
-    logic recovered;
-    logic lost;
-  } sweep_view_t;
-
-  localparam int VIEW_BITS = $bits(sweep_view_t);
 
   // window position of a number, relative to the head
   typedef struct packed {
@@ -173,6 +162,7 @@ module seq_table
   logic [15:0] read_gap;
   logic [15:0] read_sweep_gap;
   logic [15:0] read_candidate_gap;
+  logic [15:0] pending_span;
   logic [15:0] candidate_head_gap;
   logic [15:0] candidate_sweep_gap;
   logic confirm;
@@ -229,6 +219,8 @@ module seq_table
   stage_op_t read_op;
   logic capture_valid;
   stage_op_t capture_op;
+  logic capture_unswept;
+  logic capture_window_unswept;
   entry_t capture_entry;
   entry_t current;
   logic current_expired;
@@ -266,9 +258,9 @@ module seq_table
   logic [15:0] sweep_read_seq;
   logic sweep_capture_valid;
   logic [15:0] sweep_capture_seq;
-  sweep_view_t sweep_capture_entry;
+  entry_t sweep_capture_entry;
   logic sweep_in_flight;
-  sweep_view_t sweep_current;
+  entry_t sweep_current;
   entry_t sweep_updated;
   logic sweep_write_needed;
   logic sweep_lost;
@@ -529,6 +521,7 @@ module seq_table
   assign read_position = position_of(read_op.seq, head, started, floor_seq, floor_active);
   assign read_gap = read_op.seq - head;
   assign read_sweep_gap = read_op.seq - sweep_pointer;
+  assign pending_span = head - sweep_pointer;
   assign read_candidate_gap = read_op.seq - candidate;
   assign candidate_head_gap = candidate - head;
   assign candidate_sweep_gap = candidate - sweep_pointer;
@@ -865,6 +858,8 @@ module seq_table
     capture_op.in_flight <= read_in_flight;
     capture_op.listed <= read_listed;
     capture_op.flight_full <= flight_valid == '1;
+    capture_unswept <= read_sweep_gap < pending_span;
+    capture_window_unswept <= (read_sweep_gap + 16'd1024) < pending_span;
     capture_entry <= bank_rdata[read_op.seq[1:0]];
   end
 
@@ -907,6 +902,11 @@ module seq_table
     logic limit_reached;
     logic [15:0] entry_seq;
     logic [15:0] flush_behind;
+    logic [15:0] owed_seq;
+    logic replace_keep;
+    logic replace_lost;
+    logic [15:0] replace_lost_seq;
+    logic successor;
     updated = current;
     write_needed = 1'b0;
     modify_result = '0;
@@ -923,6 +923,15 @@ module seq_table
     limit_reached = current.retry >= cfg.retry_limit;
     entry_seq = {current.tag, capture_op.seq[9:0]};
     flush_behind = capture_op.flush_head - entry_seq;
+    owed_seq = {current.tag - 6'd1, capture_op.seq[9:0]};
+
+    // A fresh write over an open number a window below leaves its declaration to the sweep, which will still pass
+    // the new number, so that only the sweep, which waits for room in the loss queue, declares it.
+    replace_keep = unresolved && (capture_unswept || capture_op.position.ahead)
+                   && (current.tag == (capture_op.seq[15:10] - 6'd1));
+    replace_lost = current.owed || (unresolved && !replace_keep);
+    replace_lost_seq = current.owed ? owed_seq : entry_seq;
+    successor = current.valid && (current.tag == (capture_op.seq[15:10] + 6'd1));
     case (capture_op.op)
       // A packet ahead of the head is only listed in flight, because its entry may still hold an open number
       // inside the window. A listed number is a duplicate wherever it lies, since the head can pass it before its
@@ -954,10 +963,11 @@ module seq_table
         end else begin
           modify_result.outcome = OUTCOME_DONE;
           modify_result.stored = 1'b0;
-          modify_result.lost = unresolved;
-          modify_result.lost_seq = entry_seq;
+          modify_result.lost = replace_lost;
+          modify_result.lost_seq = replace_lost_seq;
           updated = fresh(capture_op.seq[15:10], wait_deadline[0]);
           updated.arriving = 1'b1;
+          updated.owed = replace_keep;
           write_needed = 1'b1;
         end
       end
@@ -977,27 +987,39 @@ module seq_table
           end else if (capture_op.good) begin
             updated.stored = 1'b1;
             updated.deadline = now;
-          end else if (capture_op.position.in_window) begin
+          end else if (capture_op.position.in_window || (capture_op.position.behind && !capture_op.listed)) begin
+            // left behind, the number stays missing until a sweep replaces its entry and declares it
             updated.deadline = now;
           end else begin
             updated = '0;
+            updated.tag = current.tag;
+            updated.owed = current.owed;
           end
           if (!capture_op.good && capture_op.position.before_floor && !current.stored) begin
             updated = '0;
+            updated.tag = current.tag;
+            updated.owed = current.owed;
           end
         end else if (capture_op.position.behind && !(capture_op.good && capture_op.delivered)
                      && !capture_op.listed) begin
-          // a packet accepted ahead of the head that a jump left behind was declared lost by the jump's marker
+          // A packet accepted ahead of the head that a jump left behind was declared lost by the jump's marker. One
+          // accepted inside the window is owed by the entry of the next number when the sweep has yet to pass it.
           modify_result.outcome = OUTCOME_DONE;
-          modify_result.lost = 1'b1;
-          modify_result.lost_seq = capture_op.seq;
+          if (successor && !current.owed && capture_window_unswept) begin
+            updated.owed = 1'b1;
+            write_needed = 1'b1;
+          end else begin
+            modify_result.lost = 1'b1;
+            modify_result.lost_seq = capture_op.seq;
+          end
         end else if (capture_op.good && (capture_op.position.ahead || capture_op.position.in_window)) begin
           modify_result.outcome = OUTCOME_DONE;
-          modify_result.lost = unresolved;
-          modify_result.lost_seq = entry_seq;
+          modify_result.lost = replace_lost;
+          modify_result.lost_seq = replace_lost_seq;
           updated = fresh(capture_op.seq[15:10], now);
           updated.received = capture_op.delivered;
           updated.stored = !capture_op.delivered;
+          updated.owed = replace_keep;
           write_needed = 1'b1;
         end
       end
@@ -1046,8 +1068,8 @@ module seq_table
       OP_FLUSH: begin
         if (current.valid && !current.arriving && (flush_behind >= 16'd1) && (flush_behind <= 16'd1024)) begin
           modify_result.outcome = OUTCOME_DONE;
-          modify_result.lost = unresolved;
-          modify_result.lost_seq = entry_seq;
+          modify_result.lost = unresolved || current.owed;
+          modify_result.lost_seq = unresolved ? entry_seq : owed_seq;
           updated = '0;
           write_needed = 1'b1;
         end
@@ -1121,7 +1143,7 @@ module seq_table
     sweep_capture_jumped <= sweep_read_jumped;
     sweep_capture_deadline <= sweep_read_deadline;
     sweep_capture_seq <= sweep_read_seq;
-    sweep_capture_entry <= bank_rdata[sweep_read_seq[1:0]][63 -: VIEW_BITS];
+    sweep_capture_entry <= bank_rdata[sweep_read_seq[1:0]];
     sweep_write_index <= sweep_capture_seq[9:0];
     sweep_write_entry <= sweep_updated;
     sweep_last_entry <= sweep_write_entry;
@@ -1151,30 +1173,47 @@ module seq_table
   always_comb begin
     sweep_current = sweep_capture_entry;
     if (last_valid && sweep_match_last) begin
-      sweep_current = last_entry[63 -: VIEW_BITS];
+      sweep_current = last_entry;
     end
     if (sweep_last_valid && sweep_match_own_last) begin
-      sweep_current = sweep_last_entry[63 -: VIEW_BITS];
+      sweep_current = sweep_last_entry;
     end
     if (write_valid && sweep_match_write) begin
-      sweep_current = write_entry[63 -: VIEW_BITS];
+      sweep_current = write_entry;
     end
     if (sweep_write_valid && sweep_match_own_write) begin
-      sweep_current = sweep_write_entry[63 -: VIEW_BITS];
+      sweep_current = sweep_write_entry;
     end
   end
 
-  // An entry that a decision or an end has already written keeps its state. A number listed in flight is written
-  // arriving, so that neither a second copy nor a recovery takes it while its packet is on its way.
+  // An entry that a decision or an end has already written keeps its state, and only its owed number is declared.
+  // A number listed in flight is written arriving, so that neither a second copy nor a recovery takes it while its
+  // packet is on its way.
   always_comb begin
     logic match;
+    logic unresolved;
     match = sweep_current.valid && (sweep_current.tag == sweep_capture_seq[15:10]);
-    sweep_updated = fresh(sweep_capture_seq[15:10], sweep_capture_jumped ? sweep_capture_deadline : wait_deadline[0]);
-    sweep_updated.arriving = sweep_in_flight;
-    sweep_write_needed = !match;
-    sweep_lost = !match && missing(sweep_current.valid, sweep_current.received, sweep_current.recovered,
-                                   sweep_current.lost) && !sweep_current.arriving;
-    sweep_lost_number = {sweep_current.tag, sweep_capture_seq[9:0]};
+    unresolved = missing(sweep_current.valid, sweep_current.received, sweep_current.recovered, sweep_current.lost)
+                 && !sweep_current.arriving;
+    sweep_updated = sweep_current;
+    sweep_updated.owed = 1'b0;
+    sweep_write_needed = sweep_current.owed;
+    sweep_lost = sweep_current.owed;
+    sweep_lost_number = {sweep_current.tag - 6'd1, sweep_capture_seq[9:0]};
+
+    // Replace an older number. When it is open and still owes the number below it, declare that one and let the
+    // fresh entry owe the older number in turn, so that each entry declares at most one number a pass.
+    if (!match) begin
+      sweep_updated = fresh(sweep_capture_seq[15:10], sweep_capture_jumped ? sweep_capture_deadline : wait_deadline[0]);
+      sweep_updated.arriving = sweep_in_flight;
+      sweep_updated.owed = unresolved && sweep_current.owed
+                           && (sweep_current.tag == (sweep_capture_seq[15:10] - 6'd1));
+      sweep_write_needed = 1'b1;
+      if (!sweep_current.owed) begin
+        sweep_lost = unresolved;
+        sweep_lost_number = {sweep_current.tag, sweep_capture_seq[9:0]};
+      end
+    end
   end
 
   // Start a scanner pass over the window, oldest row first
