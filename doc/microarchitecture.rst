@@ -314,10 +314,12 @@ Loss queue
    The loss reporter queues up to 16 declarations for its markers. The sweep, the flush, the NACK builder's lose
    operation and the jump's runs of skipped numbers each wait while the queue holds more than 4. Up to nine of their
    declarations can still arrive after the last cycle with room, which leaves three entries for the declarations that
-   cannot wait: a decision's or an end's fresh write over an open number that the sweep has already passed or that is
-   not one window below, and the end of a packet left behind whose next number's entry the sweep has already passed. A
-   long stall of the egress while numbers are declared lost therefore stops the sweep, and the pending range grows until
-   the decision refuses the head advance (see `Jumps and the background sweep`_).
+   cannot wait: an end's fresh write over an open number that the sweep has already passed or that is not one window
+   below, and the end of a packet left behind whose next number's entry the sweep has already passed. A decision that
+   would declare such a number at once while the queue holds more than 4 drops its packet instead, which is counted in
+   ``out_of_window``, and the sweep writes the number later. A long stall of the egress while numbers are declared lost
+   therefore stops the sweep, and the pending range grows until the decision refuses the head advance (see `Jumps and
+   the background sweep`_).
 
 Expiry
    When a deadline passes, the controller recovers the entry if one of its groups can, and only otherwise sends a NACK

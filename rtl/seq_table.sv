@@ -960,6 +960,10 @@ module seq_table
             updated.arriving = 1'b1;
             write_needed = 1'b1;
           end
+        end else if (replace_lost && !loss_ready) begin
+          // The entry holds an open number that this write would declare at once. While the loss queue has no room
+          // the packet is dropped instead, and the sweep writes its number and declares the old one later.
+          modify_result.outcome = OUTCOME_OUTSIDE;
         end else begin
           modify_result.outcome = OUTCOME_DONE;
           modify_result.stored = 1'b0;
