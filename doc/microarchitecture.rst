@@ -230,8 +230,9 @@ entry of a packet ahead of the head still belongs to the number 1,024 below it, 
 head passes the packet. Writing the entry at the decision of a packet ahead would replace that number too early.
 
 Head passes a number
-   The entry is written fresh (the number's tag, missing, no requests, first deadline) as the head passes it. If an
-   accepted packet of that number is between its decision and its end, the fresh entry is written arriving.
+   The entry is written fresh (the number's tag, missing, no requests, first deadline) by the sweep after the head
+   passes it. If an accepted packet of that number is between its decision and its end, the fresh entry is written
+   arriving.
 
 Decision inside the window
    The decision reads the entry through the forwarding path and, when it accepts the packet, writes the entry
@@ -246,9 +247,11 @@ Decision ahead of the head
    the number.
 
 Older number replaced
-   Any write that replaces an entry which is still missing or stored for an older number declares that number lost.
-   An older number that is arriving is not declared lost by the write, because its packet's end resolves it (see
-   `Jumps and the background sweep`_).
+   The sweep declares an older number lost when it replaces an entry that is still missing or stored for it. A decision
+   or an end that writes a number which the sweep has yet to pass, over an open number exactly one window below it,
+   marks the new entry as owing that number (the ``owed`` flag), and the sweep declares it when it passes the entry. Any
+   other write that replaces an open older number declares it at once. An older number that is arriving is not declared
+   lost by the write, because its packet's end resolves it (see `Jumps and the background sweep`_).
 
 Packet end
    A packet's good end, and not its start, marks its entry received, lowers its groups' hole counts and advances the
@@ -274,7 +277,7 @@ Head and list at the end
    finds, or a refusal that the decision finds as it hands the end, marks the packet's list entry as ended in error at
    once, so a later copy is accepted. At full rate a 60-byte frame arrives every 4.35 ``core_clk`` cycles, and the
    table's operations take one cycle each, so one decision and one end a packet leave the controller's other
-   operations and the background sweep about half of the cycles. A decision ahead of the head reads its bank and
+   operations about half of the cycles, and the sweep runs beside them. A decision ahead of the head reads its bank and
    writes nothing, and a bank is blocked only in a cycle in which it is written, so an end waits at most a few cycles
    even when every number falls in one bank.
 
@@ -313,6 +316,17 @@ Unrecoverable group
 Loss declaration
    Declaring a number lost marks it lost in its entry and in both of its groups, which releases them. No recovery
    starts for a lost number, and a later copy of it is dropped.
+
+Loss queue
+   The loss reporter queues up to 16 declarations for its markers. The sweep, the flush, the NACK builder's lose
+   operation and the jump's runs of skipped numbers each wait while the queue holds more than 4. Up to nine of their
+   declarations can still arrive after the last cycle with room, which leaves three entries for the declarations that
+   cannot wait: an end's fresh write over an open number that the sweep has already passed or that is not one window
+   below, and the end of a packet left behind whose next number's entry the sweep has already passed. A decision that
+   would declare such a number at once while the queue holds more than 4 drops its packet instead, which is counted in
+   ``out_of_window``, and the sweep writes the number later. A long stall of the egress while numbers are declared lost
+   therefore stops the sweep, and the pending range grows until the decision refuses the head advance (see `Jumps and
+   the background sweep`_).
 
 Expiry
    When a deadline passes, the controller recovers the entry if one of its groups can, and only otherwise sends a NACK
@@ -368,10 +382,24 @@ Loss marker of a jump
    counts up to 2,047 numbers, and a longer run takes several markers.
 
 Pending range
-   The entries that a jump passes are written by a background sweep, from the lowest number up. The numbers from the
-   sweep's pointer to the head form the pending range. A decision for a number in that range takes its entry as fresh,
-   and the scanner and the recovery skip entries in it. A head advance during the sweep extends the pending range to the
-   new head. Restarting the range at the new head instead would leave entries inside the window unwritten.
+   Every number that the head passes, and every entry that a jump passes, is written by a background sweep, from the
+   lowest number up. The numbers from the sweep's pointer to the head form the pending range. A decision for a number in
+   that range takes its entry as fresh, and the scanner and the recovery skip entries in it. A head advance during the
+   sweep extends the pending range to the new head. Restarting the range at the new head instead would leave entries
+   inside the window unwritten.
+
+Sweep path
+   The sweep has a read, modify and write path of its own beside the table's operations, so the operations never wait
+   for it. It issues the number at its pointer in a cycle in which that number's bank is not read by the cycle's
+   operation, is not written, and is not reserved by a decision, and it writes the bank back three cycles later, as an
+   operation does. It thus writes up to one entry a cycle, which is more than the head passes at full rate with any
+   density of holes (two numbers a packet, one every 4.35 cycles, with a hole at every second number). Each path
+   forwards the other's two writes that its read missed, and so does the scanner. The sweep checks the list of packets
+   accepted ahead of the head as it modifies the entry rather than as it reads it, because an end that leaves the list
+   in that cycle was issued to another bank. A number that a forward jump passes gets its first deadline T after the
+   jump's commit, however long the sweep takes to reach it. The table keeps that deadline for the two oldest jumps that
+   the sweep has not finished, and a third jump takes the place of the second, whose numbers then get the later
+   deadline.
 
 Refused advance
    The decision refuses the head advance of a packet that it accepted ahead of the head when, as it hands the packet's
@@ -390,8 +418,10 @@ Refused advance
 
 Packets left behind
    A packet accepted inside the window can fall behind it before the controller's end operation, because later
-   packets move the head. That end resolves it. A good end delivers it, and any other end declares it lost, even when
-   its entry already belongs to a newer number. A packet accepted ahead of the head is placed after every earlier end,
+   packets move the head. That end resolves it. A good end delivers it, and any other end has it declared lost. While
+   the sweep has yet to pass the number one window above, the end leaves its entry missing, or marks the newer
+   number's entry as owing it, and the sweep declares it. Otherwise the end declares it at once, even when its entry
+   already belongs to a newer number. A packet accepted ahead of the head is placed after every earlier end,
    and no other end comes between its decision and its own, so no jump leaves it behind before its end is handed. If
    it ends in error or is refused, it leaves the head where it stands, and a later jump can declare its number lost
    before the controller's end operation. At that end the table finds the number still in its list of packets
@@ -407,8 +437,8 @@ Order of events
 
 Order of table accesses
    Every access to the sequence table is a read-modify-write through the forwarding path. In one cycle the controller's
-   access comes before the decision's, and the controller sees the group marks as they stood at the start of the
-   cycle.
+   access comes before the decision's, and the controller sees the group marks as they stood at the start of the cycle.
+   The sweep's access runs beside them in another bank, and it is ordered against them by its issue cycle.
 
 Parity store
 ~~~~~~~~~~~~
