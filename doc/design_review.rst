@@ -13,9 +13,9 @@ specification had to decide. P1 and P2 review changes to the parity store made a
 RTL was written. V1 to V9 are faults that a simulation of the RTL at its ports against :doc:`interface` and the AMBA
 AXI4-Lite protocol found after the block had been laid out. Their repairs were made in one round of RTL changes, each
 with a bench run that fails on the RTL before it and passes after it. J1 to J4 come from a review of V4's first
-repair, made after its RTL was written by a reviewer who had no part in it. S1 to S3 are faults of the
-repaired RTL that bench runs written from :doc:`interface` found afterwards. They are not repaired, and their runs
-fail in ``make bench`` as listed misses.
+repair, made after its RTL was written by a reviewer who had no part in it. S1 to S4 are faults of the
+repaired RTL that bench runs written from :doc:`interface` found afterwards, repaired in a second round of RTL changes,
+each with a run that fails before its repair and passes after it.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their plusarg (``+test=errors`` is the run ``errors``), and ``make bench`` runs them all. ``make
@@ -413,8 +413,9 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        restart of the stream that begins during the sweep is refused until the sweep ends, about 1,000 packets, and
        those packets are dropped without a report.
      - low
-     - Not repaired in this round. The refusal keeps unwritten entries from leaving the window, and the specification
-       gives no bound on how long it lasts.
+     - Not repaired. The refusal keeps unwritten entries from leaving the window, and the specification gives no bound
+       on how long it lasts. Since S2's repair the sweep writes up to one entry a cycle, so by reasoning the refusal
+       lasts about 1,024 cycles (about 235 60-byte packets at full rate), which no run has measured.
      - not yet covered
    * - S1
      - The egress stalls for 1,000 cycles while 60-byte frames with a hole at every third number go on, with
@@ -422,8 +423,12 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        pushed without a room check and overwrites the oldest entry, and 96 lost numbers are never named by a marker.
        With a jump of 25,000 inside a stall of 3,000 cycles, five skipped runs of 2,047 numbers are overwritten.
      - high
-     - Not repaired. Every push needs a room check, and the table must hold what it cannot push.
-     - ``marker_queue_stall`` (fails)
+     - The queue holds 16 declarations and asserts in simulation that it never overflows. The sweep, the flush, the
+       lose expiries and a jump's skipped runs wait while it holds more than 4. A decision or end that writes a fresh
+       entry over an open number one window below keeps that number in the entry as owed, and the sweep declares it
+       when it passes. A decision that can keep nothing is dropped as out of window while the queue is nearly full.
+       Every lost number is then named once (784 and 25,217 in the run's two phases).
+     - ``marker_queue_stall``
    * - S2
      - 60-byte frames at full rate with a hole at every second or third number. The sweep that writes the entry of
        each number that the head passes is the table's last choice and writes fewer entries than the head passes, so
@@ -431,16 +436,22 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        the head, the head stops, and 7,166 of 8,000 packets are not delivered. With smaller lags, holes are written
        too late to be requested before they leave the window.
      - high
-     - Not repaired. A packet needs 5 to 6 cycles of the table at these hole rates and has 4.35, so the sweep has to
-       write more than one entry a cycle.
+     - The sweep has a read, modify and write path of its own beside the table's one operation a cycle. It takes the
+       bank of its pointer whenever the operation, a write-back or a decision's reservation leaves it free, so it
+       writes up to one entry a cycle, and the paths forward each other's writes. All 8,000 packets are delivered and
+       every hole is requested, at most 32.8 ticks after the pass with T of 15.
      - ``sweep_full_rate`` (fails)
    * - S3
      - After a forward jump of more than a window, with 60-byte frames at full rate going on, the sweep stays about
        1,018 numbers behind the head. None of the jump's holes is requested, nor the holes after it until the stream
        ends, and the old window's markers leave 34 to 55 ticks after the jump.
      - medium
-     - Not repaired. The same cause as S2.
-     - ``jump_sweep_requests`` (fails); the markers' delay is printed, not checked
+     - The sweep of S2, and a first deadline T after the jump's commit for every number that the jump passes, so the
+       jump's holes do not wait for the sweep to reach them. Every due hole of the jump's window and of the stream is
+       requested. The first requests of 1,024 holes that expire together come up to 47.9 ticks after the jump, more
+       than the 16 ticks after the deadline that :doc:`interface` gives, because each request takes table operations
+       (listed as a miss).
+     - ``jump_sweep_requests``; the markers' delay is printed, not checked
    * - S4
      - 60-byte media frames back to back, each 33 to 64 numbers after the one before. A good end moved the head 13
        cycles after the packet's last word reached the decision, and the table placed the next packet 6 cycles after

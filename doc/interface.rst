@@ -900,7 +900,9 @@ A *tick* is 64 ``core_clk`` cycles. The *deadline interval* T is the largest of 
 RTT estimate, and the held interval described below, in ticks. Every interval saturates at 2^20 - 1 ticks.
 
 A number that the head passes without a packet becomes missing with its first deadline T after the tick at which the
-head passed it. A scanner walks the window and finds entries whose deadline has passed. When a missing or stored entry's
+head passed it. The numbers that a forward jump passes get their first deadline T after the jump. A number that the
+head passes while the entries of a jump, or of an egress stall (see `Egress stalls`_), are still being written gets
+its first deadline T after its entry is written. A scanner walks the window and finds entries whose deadline has passed. When a missing or stored entry's
 deadline passes and no recovery of it has started, the block either requests it or, when it has already been requested
 ``retry_limit`` times, declares it lost.
 
@@ -955,7 +957,8 @@ Losses
 A sequence number is declared lost, and counted in ``lost``, in these cases:
 
 * its deadline passes after it has been requested ``retry_limit`` times,
-* the head moves more than 1,024 past it while it is missing,
+* the head moves more than 1,024 past it while it is missing, declared when the block writes the entry of the number
+  1,024 above it, which waits during an egress stall (see `Egress stalls`_),
 * a committed jump skips it or pushes it out of the window,
 * its packet was accepted inside the window, the head moved more than 1,024 past it while the packet was on its way, and
   the packet then ends in error or is truncated at the egress.
@@ -1030,7 +1033,8 @@ written leaves the window. The head stays where it is, and the packet
 ends with ``err`` on its last beat, is counted in ``error_packets`` and is otherwise handled as a packet ahead of the
 head that ends in error. A confirming packet whose jump would do the same becomes the jump candidate instead.
 Because a packet moves the head by at most 65, a refusal needs more than 959 numbers waiting to be written, which only a
-jump of nearly a window or more leaves. A backward jump pushes every number out of the window, so it is refused while
+jump of nearly a window or more, or a long egress stall while numbers are declared lost (see `Egress stalls`_), leaves.
+The entries are written at up to one a ``core_clk`` cycle beside the packets' own table accesses. A backward jump pushes every number out of the window, so it is refused while
 any number is waiting to be written. Its run then stays complete, and the next far media packet that ends well and
 confirms the new candidate commits the jump once the entries are written.
 
@@ -1054,6 +1058,16 @@ packet none of whose beats found room leaves no beat at all. Each such packet is
 A truncated or dropped packet keeps its part in its FEC groups, so it is never recovered. Its entry becomes stored, with
 its deadline at the current time, so it is requested. The retransmitted copy is accepted, forwarded on ``tid`` 0 and not
 XORed again. Recovered packets and loss markers wait during a stall and are never dropped.
+
+Loss markers wait in a queue of 16 declarations. While it holds more than 4, the block writes no entry for the numbers
+that the head passes, and expiries that would declare a number lost wait, together with the expiries behind them, so no
+declaration is lost however long the stall. The head moves on with packets that end well until more than 959 numbers
+wait to be written. A packet that would move it further is refused at the head, ends with ``err`` on its last beat, is
+counted in ``error_packets``, and its number is requested once the head passes it after the stall. A packet inside the
+window whose entry still holds an open number two or more windows older is dropped and counted in ``out_of_window``,
+and its number is requested later. Far packets are handled as usual, except that a jump over numbers not yet written is
+refused. After the stall the entries are written at up to one a cycle, and each marker leaves at most 16 ticks after
+its declaration.
 
 Delivery
 ~~~~~~~~
