@@ -918,7 +918,10 @@ requested T, 3T and 7T after the head passed it and declared lost at 23T. Its ex
 its first deadline without a request.
 
 A number whose requests are used up is declared lost when the scanner finds its expired entry, at most 16 ticks after
-its deadline while ``m_axis_tready`` is high.
+its deadline, plus about 6 ``core_clk`` cycles for each other number declared lost in the same scanner pass, while
+``m_axis_tready`` is high. When a whole window expires at once this comes to about 110 ticks. The bench run
+``mass_expiry`` measured loss markers up to 60.6 ticks after the deadline for 756 numbers that expired together, and up
+to 98.9 ticks for a window of 1,024.
 
 A NACK whose ``pid`` is an expired entry leaves no earlier than one tick before that entry's deadline and at most 16
 ticks after it, while ``nack_ready`` is high and the queue has room. A number is never named in two NACKs for one
