@@ -9,10 +9,12 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 
 ![harq_rx's final routed database, supply layers hidden (release run, runs/signoff-09.rst; the threshold-voltage stage changes no shape)](runs/harq_rx_route_rel11.png)
 
-**Status: not signed off, and the current RTL not laid out.** The RTL was repaired after release 1.1 for nine faults
-that a simulation at the ports found ([RTL repairs after release 1.1](#rtl-repairs-after-release-11)). The repaired
-RTL passes its bench and has been placed and globally routed, but it has not been detail-routed or signed off, so every layout figure below is
-of release 1.1's RTL. The latest sign-off, signoff-10b (`runs/signoff-10.rst`), is `make signoff` of commit
+**Status: not signed off, and the current RTL not laid out.** The RTL was repaired after release 1.1 in two rounds,
+for nine faults and then four more that simulations at the ports found ([RTL repairs after release
+1.1](#rtl-repairs-after-release-11)). The repaired RTL passes its bench runs apart from the listed misses below, but no
+layout of it has been routed or signed off, so every layout figure below is of release 1.1's RTL. The first round's RTL
+was routed to 0 violations and stopped in its ECO (`runs/backend-06.rst`); the second round's has been placed only
+(`runs/function-11.rst`). The latest sign-off, signoff-10b (`runs/signoff-10.rst`), is `make signoff` of commit
 5b4e426 with the pending list of commit 03094a9, in the clean clone of release 1.1, whose stages through the ECO
 were kept by their input hashes; the new threshold-voltage stage (`make swap`, `runs/swap-01.rst`), the final stage,
 the views and `signoff` ran on them: **SIGNOFF OPEN**, 25 checks passed. `slack` now passes in both modes at every
@@ -27,8 +29,7 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Slew and capacitance | 222 pins over 320 ps at SS, 127 at TT, 142 at FF (worst 519.3 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | a flavor does not change a wire's delay: what stays lies on weak fanout drivers over 100 to 170 um, on four scan-enable nets that the ECO's cut skips because a few loads are not SE pins, and behind repeaters about 130 um apart; each needs buffers or larger cells and so a route (`runs/signoff-10.rst`); an ECO with a longest wire of 80 um took the routed misses from 426 to 112 pins in the swap stage's count but setup at SS to -236.6 ps, and is held back (`runs/eco-06.rst`) |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
-| Function | `marker_queue_stall` fails in `make bench`: with the egress stalled for 1,000 cycles while holes are declared lost, 96 of 784 lost numbers are never named by a marker; with a jump of 25,000 in the stall, 10,235 of 25,217 | the loss reporter pushes declarations from packet ends without a room check, and a push into its full queue of eight overwrites the oldest entry (`runs/function-10.rst`, row S1 of `doc/design_review.rst`); not repaired |
-| Function | `sweep_full_rate` and `jump_sweep_requests` fail in `make bench`: with 60-byte frames at full rate and a hole at every second number, packets are refused at the head from 4.3 us on and 7,166 of 8,000 are not delivered; after a jump of more than a window, the jump's holes are never requested while the stream goes on | the sweep that writes the entry of each number the head passes is the table's last choice and writes fewer entries a packet than the head passes once holes are denser than about one in four (`runs/function-10.rst`, rows S2 and S3); not repaired |
+| Function | the holes of a forward jump's window are first requested up to 50.7 ticks after the jump with T of 25 ticks (`jump_sweep_requests`, which checks only that each is requested in time to be answered) | each request takes an expiry from the scanner and table operations, so about a thousand expiries at once take longer than the 16 ticks of `doc/interface.rst`; an RTL change not made (`runs/function-11.rst`) |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
@@ -159,6 +160,21 @@ on the RTL of release 1.1 (commit 3af924d) and passes after its repair (`runs/fu
 
 The specification's statements of register timing, loss windows, deadlines, counters, FEC drops, truncated packets
 behind the first head and `rx_fclk` stops were settled in `doc/interface.rst` at the same time.
+
+Bench runs written from `doc/interface.rst` then found four more faults, repaired in a second round, each with a run
+that fails on the RTL of the first round (commit 5220e6c) and passes after its repair (`runs/function-11.rst`; rows S1
+to S4 of `doc/design_review.rst`):
+
+| Fault | Repair | Bench run |
+|---|---|---|
+| A packet whose header followed the previous packet's end by fewer than 7 cycles was judged against the older head, so frames 33 to 64 numbers apart at full rate were dropped as far | the decision hands each end to the table in the cycle after it holds the table's answer and the last word, and the table applies good and far ends as they arrive | `far_full_rate`, `restart_full_rate`, `outage` |
+| Losses declared while `m_axis_tready` was low overflowed the loss queue, so numbers were never named or named twice | a queue of 16; the sweep, the flush, lose expiries and skipped runs wait for room, and decisions and ends keep an owed number in the entry for the sweep to declare | `marker_queue_stall` |
+| With 60-byte frames and dense holes the entry sweep fell behind the head, so packets were refused at the head and holes never requested | the sweep has a read, modify and write path of its own and writes up to one entry a cycle | `sweep_full_rate` |
+| A forward jump's holes were never requested while the stream went on | the sweep above, and a first deadline T after the jump for every number that it passes | `jump_sweep_requests` |
+
+The reference model and the generated `outage` case now place each packet after every earlier end, and the
+specification's statements of the declaration bound for many losses at once, of the `lost` counter's lag after a jump
+and of the scanner pass that chooses a NACK's `blp` were settled in `doc/interface.rst` at the same time.
 
 The flow placed the repaired RTL (`runs/function-09.rst`): 104,019 cells at 55.43% utilization and setup -69.3 ps at
 SS on ideal clocks, against release 1.1's 102,245 cells and -77.8 ps. Its global route has no overflow and reads
