@@ -1881,6 +1881,10 @@ def jump_behind_jump(scenario, first, step, gap):
     numbers += [(first_confirm + 1 + index) & 0xFFFF for index in range(398)]
     numbers.remove(inside)
     unsent(scenario, numbers)
+
+    # Restart the estimator so that every step starts from T of 20 ticks. The held interval left by earlier steps
+    # can double T, and the second window is then requested only after the next step's jump has pushed it out.
+    scenario.op(model.OP_WRITE, REG_COMMAND, 2)
     scenario.send(scenario.new_media(first_confirm - 1, 6), 20)
     scenario.send(scenario.new_media(first_confirm, 6), 20)
     scenario.send(scenario.new_media(second - 1, 6), 0)
@@ -1896,7 +1900,10 @@ def jump_behind_jump(scenario, first, step, gap):
     scenario.allow([first_confirm - 1, first_confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.allow([(second + offset) & 0xFFFF for offset in range(-1, 3)],
                    model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
-    scenario.op(model.OP_QUIET, 0, 6000)
+
+    # Wait for the requests of the second window and their answers, at up to 80 ticks of T, before the next step's
+    # jump pushes those numbers out of the window
+    scenario.op(model.OP_QUIET, 0, 12000)
     return (second + 22) & 0xFFFF
 
 
