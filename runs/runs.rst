@@ -672,3 +672,14 @@ are recorded in :doc:`freeze`.
      - 0 (router)
      - 16,620 um2
      - :doc:`backend-06`
+   * - function-11
+     - 295b0d7 and 5e73e83 (working build), 295b0d7 (clean clone to the global route)
+     - second round of RTL repairs (S1 to S4): ``make bench`` 38 of 40 (``refused_reopen`` and ``wrap_stream`` fail),
+       function checks pass; placed, clocked and globally routed at ten threads
+     - -72.3 ps (global route)
+     - -1054.7 ps
+     - -19.3 ps (FF, global route)
+     - 0
+     - not run
+     - 16,091 um2 (placed)
+     - :doc:`function-11`
