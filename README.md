@@ -30,6 +30,7 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
 | Function | the holes of a forward jump's window are first requested up to 50.7 ticks after the jump with T of 25 ticks (`jump_sweep_requests`, which checks only that each is requested in time to be answered) | each request takes an expiry from the scanner and table operations, so about a thousand expiries at once take longer than the 16 ticks of `doc/interface.rst`; an RTL change not made (`runs/function-11.rst`) |
+| Starting utilization | 54.78% at the frozen outline against the plan's 53% (`scripts/check_floorplan.py`, listed, on the second round's RTL) | the repairs add the sweep's path, the loss queue and the head's hand-off (105,260 synthesized cells, 97,776 at RTL freeze) (`runs/function-11.rst`) |
 | Function | `wrap_stream` fails in `make bench`: 3 of 1,347 due holes after a forward jump are never requested | no expiry leaves the scanner for about 5 us while the jump's window expires and is declared lost; not traced further (`runs/function-11.rst`) |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
