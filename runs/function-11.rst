@@ -57,3 +57,7 @@ A clean clone of commit 295b0d7 ran ``make place`` and ``make cts`` and the glob
 Against the first round's RTL (:doc:`backend-06`: 104,019 cells, -69.3 ps placed, -44.2 ps and -11.7 ps after the
 global route's repair) the repairs add 5,096 placed cells and read 28.1 ps worse after the global route. No detailed
 route, ECO or sign-off ran on this RTL.
+
+On that placement ``signoff run --early`` passes its four checks (``sdc`` 24 of 24), and
+``scripts/check_floorplan.py`` passes 59 of 60 checks. ``floorplan_utilization`` reads a start of 54.78% against the
+plan's 53%, since the repairs add 7,484 synthesized cells to the frozen outline, and stands as a pending row.
