@@ -28,6 +28,8 @@ BENCH_RUNS += wrap_stream
 BENCH_RUNS += far_full_rate
 # numbers expiring together, each named by one loss marker and counted in lost, with the markers' delays measured
 BENCH_RUNS += mass_expiry
+# forward jumps confirmed while the entries that a head advance passed are still being written
+BENCH_RUNS += jump_after_advance
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

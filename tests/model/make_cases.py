@@ -2724,6 +2724,57 @@ GENERATORS.update({
 })
 
 
+# jumps confirmed while the entries that a head advance passed are written
+def run_jump_after_advance(scenario):
+    """A 60-byte packet 60 ahead of the head, then at once a forward jump of 65 to 440 whose candidate and confirming
+    packet follow with no idle word, so that the jump is confirmed while the entries that the advance passed are still
+    being written. The confirming number lies on each side of a multiple of 512 in turn. The numbers passed are never
+    sent and are declared lost at their first deadline."""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x200)
+    first = 9000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    lost = 0
+    for step in range(8):
+        # choose the jump so that the confirming number has bit 9 set in every second step
+        wanted = 0x200 if step % 2 == 0 else 0
+        start = (first + 61 + 65 + 1) & 0xFFFF
+        distance = 65 + next(offset for offset in range(512) if ((start + offset) & 0x200) == wanted)
+        if distance > 440:
+            distance = 65
+        skipped = [(first + offset) & 0xFFFF for offset in range(60)]
+        skipped += [(first + 61 + offset) & 0xFFFF for offset in range(distance)]
+        for seq in skipped:
+            scenario.new_media(seq, 6, frame=False)
+        candidate = (first + 61 + distance) & 0xFFFF
+        scenario.idle(200)
+        scenario.send(scenario.new_media(first + 60, 6), 0)
+        scenario.send(scenario.new_media(candidate, 6), 0)
+        scenario.send(scenario.new_media(candidate + 1, 6), 0)
+        scenario.idle(300)
+        scenario.op(model.OP_READ, REG_WINDOW_HEAD, (candidate + 2) & 0xFFFF)
+        scenario.stream(candidate + 2, 4, 6, gap=20)
+        first = (candidate + 6) & 0xFFFF
+
+        # Both far packets are dropped and become missing with the jump, which the model leaves open for the
+        # confirming packet by accepting it
+        scenario.allow([(candidate + 1) & 0xFFFF], model.MAY_LOSE)
+        lost += 60 + distance + 2
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.RECOVERED, model.NACKS, model.TRUNCATED])
+    scenario.check_counter(model.MEDIA_PACKETS, CHECK_EXACT, 8 + 8 * 5)
+    scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 8 * 2)
+    scenario.check_counter(model.LOST, CHECK_EXACT, lost)
+    scenario.params["watchdog_us"] = 60
+
+
+GENERATORS.update({
+    "jump_after_advance": (run_jump_after_advance, 0x5EC0001A),
+})
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases"))
