@@ -30,6 +30,8 @@ BENCH_RUNS += far_full_rate
 BENCH_RUNS += mass_expiry
 # forward jumps confirmed while the entries that a head advance passed are still being written
 BENCH_RUNS += jump_after_advance
+# holes after a second jump confirmed while the first one's entries are written, each requested at its deadline
+BENCH_RUNS += second_jump_deadlines
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

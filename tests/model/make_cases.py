@@ -2724,7 +2724,7 @@ GENERATORS.update({
 })
 
 
-# jumps confirmed while the entries that a head advance passed are written
+# jumps confirmed while the entries that a head advance or an earlier jump passed are written
 def run_jump_after_advance(scenario):
     """A 60-byte packet 60 ahead of the head, then at once a forward jump of 65 to 440 whose candidate and confirming
     packet follow with no idle word, so that the jump is confirmed while the entries that the advance passed are still
@@ -2770,8 +2770,55 @@ def run_jump_after_advance(scenario):
     scenario.params["watchdog_us"] = 60
 
 
+def pause(scenario, time_ns):
+    """Idle in short steps, so that the model sends each answer when it is due rather than at the end of the pause"""
+    for _ in range(int(time_ns / (64 * model.RX_PERIOD_NS))):
+        scenario.idle(64)
+
+
+def run_second_jump_deadlines(scenario):
+    """Two forward jumps of 70, the second confirmed while the first one's entries are still being written. Once the
+    requests of both windows are answered, a stream with a hole at every twentieth number follows, and every hole is
+    requested at its own first deadline, T after the head passed it, with T of 60 ticks."""
+    fast_losses(scenario, 30)
+    scenario.write(REG_RETRY, 0x201)
+    scenario.params["deadline_ticks"] = 60
+    first = 11000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    for step in range(2):
+        # both pairs back to back, each candidate 70 ahead of the head that the pair before it leaves
+        first_candidate = (first + 70) & 0xFFFF
+        second_candidate = (first_candidate + 2 + 70) & 0xFFFF
+        for seq in range(first, first + 144):
+            scenario.new_media(seq, 6)
+        scenario.idle(200)
+        for seq in (first_candidate, first_candidate + 1, second_candidate, second_candidate + 1):
+            scenario.send(scenario.media_frame(seq), 0)
+
+        # The confirming packets are far, so they are dropped and requested with their windows, which the model
+        # leaves open by accepting them
+        scenario.allow([(first_candidate + 1) & 0xFFFF, (second_candidate + 1) & 0xFFFF], model.MAY_REQUEST, 1)
+        scenario.idle(300)
+        scenario.op(model.OP_READ, REG_WINDOW_HEAD, (second_candidate + 2) & 0xFFFF)
+        first = (second_candidate + 2) & 0xFFFF
+        pause(scenario, 8000)
+
+        # holes far enough apart that each is the pid of its own request
+        holes = [(first + offset) & 0xFFFF for offset in range(5, 80, 20)]
+        scenario.stream(first, 80, 6, losses=holes, gap=20)
+        scenario.deadline_checked.update(holes)
+        scenario.strict_requests.update(holes)
+        first = (first + 80) & 0xFFFF
+        pause(scenario, 9000)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.RECOVERED, model.LOST, model.TRUNCATED])
+    scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 2 * 4)
+    scenario.params["watchdog_us"] = 80
+
+
 GENERATORS.update({
     "jump_after_advance": (run_jump_after_advance, 0x5EC0001A),
+    "second_jump_deadlines": (run_second_jump_deadlines, 0x5EC0001B),
 })
 
 
