@@ -32,6 +32,8 @@ BENCH_RUNS += mass_expiry
 BENCH_RUNS += jump_after_advance
 # holes after a second jump confirmed while the first one's entries are written, each requested at its deadline
 BENCH_RUNS += second_jump_deadlines
+# the head after each short packet whose last word reaches the decision before the table's answer
+BENCH_RUNS += short_ends
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -2724,7 +2724,7 @@ GENERATORS.update({
 })
 
 
-# jumps confirmed while the entries that a head advance or an earlier jump passed are written
+# jumps confirmed while earlier entries are still written, and the head after short packets
 def run_jump_after_advance(scenario):
     """A 60-byte packet 60 ahead of the head, then at once a forward jump of 65 to 440 whose candidate and confirming
     packet follow with no idle word, so that the jump is confirmed while the entries that the advance passed are still
@@ -2816,9 +2816,25 @@ def run_second_jump_deadlines(scenario):
     scenario.params["watchdog_us"] = 80
 
 
+def run_short_ends(scenario):
+    """Media packets of 33 to 64 payload bytes, each alone between pauses, with the head read after each. Their last
+    word reaches the decision before the table's answer."""
+    first = 13000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    for length in (33, 40, 48, 49, 52, 56, 60, 64, 36, 44, 50, 62, 34, 58, 47, 63):
+        scenario.send(scenario.new_media(first, length), 100)
+        scenario.idle(200)
+        scenario.op(model.OP_READ, REG_WINDOW_HEAD, (first + 1) & 0xFFFF)
+        first += 1
+    counters_exact(scenario, range(16))
+    scenario.params["watchdog_us"] = 40
+
+
 GENERATORS.update({
     "jump_after_advance": (run_jump_after_advance, 0x5EC0001A),
     "second_jump_deadlines": (run_second_jump_deadlines, 0x5EC0001B),
+    "short_ends": (run_short_ends, 0x5EC0001C),
 })
 
 
