@@ -34,6 +34,8 @@ BENCH_RUNS += jump_after_advance
 BENCH_RUNS += second_jump_deadlines
 # the head after each short packet whose last word reaches the decision before the table's answer
 BENCH_RUNS += short_ends
+# column groups that take members as their first member leaves the window, released without a recovery
+BENCH_RUNS += stale_column
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -2724,7 +2724,7 @@ GENERATORS.update({
 })
 
 
-# jumps confirmed while earlier entries are still written, and the head after short packets
+# jumps confirmed while earlier entries are still written, the head after short packets and stale column groups
 def run_jump_after_advance(scenario):
     """A 60-byte packet 60 ahead of the head, then at once a forward jump of 65 to 440 whose candidate and confirming
     packet follow with no idle word, so that the jump is confirmed while the entries that the advance passed are still
@@ -2831,10 +2831,59 @@ def run_short_ends(scenario):
     scenario.params["watchdog_us"] = 40
 
 
+def run_stale_column(scenario):
+    """A column group holds its FEC packet and three holes when its first member leaves the window. Two of the holes
+    arrive just before and just after the packet that moves the head past it, so the group is still taking members
+    as it becomes stale. Its slot is released, the last hole is not recovered, and the head declares it lost a
+    window later."""
+    scenario.write(REG_RTT_INITIAL, 1000)
+    columns, rows, first = 4, 4, 16000
+    scenario.matrices(first, 3, columns, rows, 100)
+    first += 3 * columns * rows
+    for step in range(3):
+        # Column 2 takes the third column slot. Rows 1 to 3 have no FEC packet, so they recover none of its holes.
+        base = first
+        size = columns * rows
+        members, row_fec, column_fec = scenario.matrix_frames(base, columns, rows, lambda seq: 100)
+        holes = [base + 2 + row * columns for row in range(1, rows)]
+        for position in range(size):
+            if base + position not in holes:
+                scenario.send(scenario.media_frame(base + position), 2)
+            if position == columns - 1:
+                scenario.send(row_fec[0], 2)
+        for index in column_fec:
+            scenario.send(index, 2)
+        first += size
+
+        # whole matrices up to the one that starts 1,024 after the group's base
+        count = (base + 1024 - first) // size
+        scenario.matrices(first, count, columns, rows, 6, columns_after=True)
+        first += count * size
+
+        # the last hole, then the number that takes the head past the group's first member, then the first hole
+        following, following_rows, following_columns = scenario.matrix_frames(first, columns, rows, lambda seq: 6)
+        scenario.send(scenario.media_frame(first), 2)
+        scenario.send(scenario.media_frame(first + 1), 2)
+        scenario.send(scenario.media_frame(holes[2]), 2)
+        scenario.send(scenario.media_frame(first + 2), 0)
+        scenario.send(scenario.media_frame(holes[0]), 0)
+        scenario.idle(300)
+        for position in range(3, size):
+            scenario.send(scenario.media_frame(first + position), 2)
+            if position % columns == columns - 1:
+                scenario.send(following_rows[position // columns], 2)
+        for index in following_columns:
+            scenario.send(index, 2)
+        first += size
+    counters_exact(scenario, range(16))
+    scenario.params["watchdog_us"] = 100
+
+
 GENERATORS.update({
     "jump_after_advance": (run_jump_after_advance, 0x5EC0001A),
     "second_jump_deadlines": (run_second_jump_deadlines, 0x5EC0001B),
     "short_ends": (run_short_ends, 0x5EC0001C),
+    "stale_column": (run_stale_column, 0x5EC0001D),
 })
 
 
