@@ -28,6 +28,14 @@ BENCH_RUNS += wrap_stream
 BENCH_RUNS += far_full_rate
 # numbers expiring together, each named by one loss marker and counted in lost, with the markers' delays measured
 BENCH_RUNS += mass_expiry
+# forward jumps confirmed while the entries that a head advance passed are still being written
+BENCH_RUNS += jump_after_advance
+# holes after a second jump confirmed while the first one's entries are written, each requested at its deadline
+BENCH_RUNS += second_jump_deadlines
+# the head after each short packet whose last word reaches the decision before the table's answer
+BENCH_RUNS += short_ends
+# column groups that take members as their first member leaves the window, released without a recovery
+BENCH_RUNS += stale_column
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -2724,6 +2724,169 @@ GENERATORS.update({
 })
 
 
+# jumps confirmed while earlier entries are still written, the head after short packets and stale column groups
+def run_jump_after_advance(scenario):
+    """A 60-byte packet 60 ahead of the head, then at once a forward jump of 65 to 440 whose candidate and confirming
+    packet follow with no idle word, so that the jump is confirmed while the entries that the advance passed are still
+    being written. The confirming number lies on each side of a multiple of 512 in turn. The numbers passed are never
+    sent and are declared lost at their first deadline."""
+    fast_losses(scenario)
+    scenario.write(REG_RETRY, 0x200)
+    first = 9000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    lost = 0
+    for step in range(8):
+        # choose the jump so that the confirming number has bit 9 set in every second step
+        wanted = 0x200 if step % 2 == 0 else 0
+        start = (first + 61 + 65 + 1) & 0xFFFF
+        distance = 65 + next(offset for offset in range(512) if ((start + offset) & 0x200) == wanted)
+        if distance > 440:
+            distance = 65
+        skipped = [(first + offset) & 0xFFFF for offset in range(60)]
+        skipped += [(first + 61 + offset) & 0xFFFF for offset in range(distance)]
+        for seq in skipped:
+            scenario.new_media(seq, 6, frame=False)
+        candidate = (first + 61 + distance) & 0xFFFF
+        scenario.idle(200)
+        scenario.send(scenario.new_media(first + 60, 6), 0)
+        scenario.send(scenario.new_media(candidate, 6), 0)
+        scenario.send(scenario.new_media(candidate + 1, 6), 0)
+        scenario.idle(300)
+        scenario.op(model.OP_READ, REG_WINDOW_HEAD, (candidate + 2) & 0xFFFF)
+        scenario.stream(candidate + 2, 4, 6, gap=20)
+        first = (candidate + 6) & 0xFFFF
+
+        # Both far packets are dropped and become missing with the jump, which the model leaves open for the
+        # confirming packet by accepting it
+        scenario.allow([(candidate + 1) & 0xFFFF], model.MAY_LOSE)
+        lost += 60 + distance + 2
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.RECOVERED, model.NACKS, model.TRUNCATED])
+    scenario.check_counter(model.MEDIA_PACKETS, CHECK_EXACT, 8 + 8 * 5)
+    scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 8 * 2)
+    scenario.check_counter(model.LOST, CHECK_EXACT, lost)
+    scenario.params["watchdog_us"] = 60
+
+
+def pause(scenario, time_ns):
+    """Idle in short steps, so that the model sends each answer when it is due rather than at the end of the pause"""
+    for _ in range(int(time_ns / (64 * model.RX_PERIOD_NS))):
+        scenario.idle(64)
+
+
+def run_second_jump_deadlines(scenario):
+    """Two forward jumps of 70, the second confirmed while the first one's entries are still being written. Once the
+    requests of both windows are answered, a stream with a hole at every twentieth number follows, and every hole is
+    requested at its own first deadline, T after the head passed it, with T of 60 ticks."""
+    fast_losses(scenario, 30)
+    scenario.write(REG_RETRY, 0x201)
+    scenario.params["deadline_ticks"] = 60
+    first = 11000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    for step in range(2):
+        # both pairs back to back, each candidate 70 ahead of the head that the pair before it leaves
+        first_candidate = (first + 70) & 0xFFFF
+        second_candidate = (first_candidate + 2 + 70) & 0xFFFF
+        for seq in range(first, first + 144):
+            scenario.new_media(seq, 6)
+        scenario.idle(200)
+        for seq in (first_candidate, first_candidate + 1, second_candidate, second_candidate + 1):
+            scenario.send(scenario.media_frame(seq), 0)
+
+        # The confirming packets are far, so they are dropped and requested with their windows, which the model
+        # leaves open by accepting them
+        scenario.allow([(first_candidate + 1) & 0xFFFF, (second_candidate + 1) & 0xFFFF], model.MAY_REQUEST, 1)
+        scenario.idle(300)
+        scenario.op(model.OP_READ, REG_WINDOW_HEAD, (second_candidate + 2) & 0xFFFF)
+        first = (second_candidate + 2) & 0xFFFF
+        pause(scenario, 8000)
+
+        # holes far enough apart that each is the pid of its own request
+        holes = [(first + offset) & 0xFFFF for offset in range(5, 80, 20)]
+        scenario.stream(first, 80, 6, losses=holes, gap=20)
+        scenario.deadline_checked.update(holes)
+        scenario.strict_requests.update(holes)
+        first = (first + 80) & 0xFFFF
+        pause(scenario, 9000)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.RECOVERED, model.LOST, model.TRUNCATED])
+    scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 2 * 4)
+    scenario.params["watchdog_us"] = 80
+
+
+def run_short_ends(scenario):
+    """Media packets of 33 to 64 payload bytes, each alone between pauses, with the head read after each. Their last
+    word reaches the decision before the table's answer."""
+    first = 13000
+    scenario.stream(first, 8, 6, gap=20)
+    first += 8
+    for length in (33, 40, 48, 49, 52, 56, 60, 64, 36, 44, 50, 62, 34, 58, 47, 63):
+        scenario.send(scenario.new_media(first, length), 100)
+        scenario.idle(200)
+        scenario.op(model.OP_READ, REG_WINDOW_HEAD, (first + 1) & 0xFFFF)
+        first += 1
+    counters_exact(scenario, range(16))
+    scenario.params["watchdog_us"] = 40
+
+
+def run_stale_column(scenario):
+    """A column group holds its FEC packet and three holes when its first member leaves the window. Two of the holes
+    arrive just before and just after the packet that moves the head past it, so the group is still taking members
+    as it becomes stale. Its slot is released, the last hole is not recovered, and the head declares it lost a
+    window later."""
+    scenario.write(REG_RTT_INITIAL, 1000)
+    columns, rows, first = 4, 4, 16000
+    scenario.matrices(first, 3, columns, rows, 100)
+    first += 3 * columns * rows
+    for step in range(3):
+        # Column 2 takes the third column slot. Rows 1 to 3 have no FEC packet, so they recover none of its holes.
+        base = first
+        size = columns * rows
+        members, row_fec, column_fec = scenario.matrix_frames(base, columns, rows, lambda seq: 100)
+        holes = [base + 2 + row * columns for row in range(1, rows)]
+        for position in range(size):
+            if base + position not in holes:
+                scenario.send(scenario.media_frame(base + position), 2)
+            if position == columns - 1:
+                scenario.send(row_fec[0], 2)
+        for index in column_fec:
+            scenario.send(index, 2)
+        first += size
+
+        # whole matrices up to the one that starts 1,024 after the group's base
+        count = (base + 1024 - first) // size
+        scenario.matrices(first, count, columns, rows, 6, columns_after=True)
+        first += count * size
+
+        # the last hole, then the number that takes the head past the group's first member, then the first hole
+        following, following_rows, following_columns = scenario.matrix_frames(first, columns, rows, lambda seq: 6)
+        scenario.send(scenario.media_frame(first), 2)
+        scenario.send(scenario.media_frame(first + 1), 2)
+        scenario.send(scenario.media_frame(holes[2]), 2)
+        scenario.send(scenario.media_frame(first + 2), 0)
+        scenario.send(scenario.media_frame(holes[0]), 0)
+        scenario.idle(300)
+        for position in range(3, size):
+            scenario.send(scenario.media_frame(first + position), 2)
+            if position % columns == columns - 1:
+                scenario.send(following_rows[position // columns], 2)
+        for index in following_columns:
+            scenario.send(index, 2)
+        first += size
+    counters_exact(scenario, range(16))
+    scenario.params["watchdog_us"] = 100
+
+
+GENERATORS.update({
+    "jump_after_advance": (run_jump_after_advance, 0x5EC0001A),
+    "second_jump_deadlines": (run_second_jump_deadlines, 0x5EC0001B),
+    "short_ends": (run_short_ends, 0x5EC0001C),
+    "stale_column": (run_stale_column, 0x5EC0001D),
+})
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases"))
