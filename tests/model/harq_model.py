@@ -886,15 +886,16 @@ class Link:
                 self.answers.remove(waiting[0])
                 self.transmit(waiting[0][1], 0, 0)
                 continue
-            step = min(target, waiting[0][0]) if waiting else target
-            if step <= self.time:
-                return
-            self.receiver.run_until(step)
-            self.time = step
-            if self.answers and min(self.answers)[0] <= self.time:
-                continue
             if self.time >= target:
                 return
+
+            # Step to the block's next event, because a NACK that it sends there is answered before the target
+            step = target
+            if waiting:
+                step = min(step, waiting[0][0])
+            if self.receiver.events:
+                step = min(step, self.receiver.events[0].time)
+            self.time = step
 
     def transmit(self, index, flags, word):
         frame = self.frames[index]

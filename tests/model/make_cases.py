@@ -2770,12 +2770,6 @@ def run_jump_after_advance(scenario):
     scenario.params["watchdog_us"] = 60
 
 
-def pause(scenario, time_ns):
-    """Idle in short steps, so that the model sends each answer when it is due rather than at the end of the pause"""
-    for _ in range(int(time_ns / (64 * model.RX_PERIOD_NS))):
-        scenario.idle(64)
-
-
 def run_second_jump_deadlines(scenario):
     """Two forward jumps of 70, the second confirmed while the first one's entries are still being written. Once the
     requests of both windows are answered, a stream with a hole at every twentieth number follows, and every hole is
@@ -2802,7 +2796,7 @@ def run_second_jump_deadlines(scenario):
         scenario.idle(300)
         scenario.op(model.OP_READ, REG_WINDOW_HEAD, (second_candidate + 2) & 0xFFFF)
         first = (second_candidate + 2) & 0xFFFF
-        pause(scenario, 8000)
+        scenario.op(model.OP_QUIET, 0, 8000)
 
         # holes far enough apart that each is the pid of its own request
         holes = [(first + offset) & 0xFFFF for offset in range(5, 80, 20)]
@@ -2810,7 +2804,7 @@ def run_second_jump_deadlines(scenario):
         scenario.deadline_checked.update(holes)
         scenario.strict_requests.update(holes)
         first = (first + 80) & 0xFFFF
-        pause(scenario, 9000)
+        scenario.op(model.OP_QUIET, 0, 9000)
     counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.RECOVERED, model.LOST, model.TRUNCATED])
     scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 2 * 4)
     scenario.params["watchdog_us"] = 80
