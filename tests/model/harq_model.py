@@ -530,28 +530,17 @@ class Receiver:
                 return False
 
             # A backward candidate, or a forward one 16,384 or more ahead, commits only at the end of a run of far
-            # packets, each within 64 of the one before. The run's packets before the last are dropped.
-            if near and not backward and ((self.candidate - self.head) & 0xFFFF) >= 0x4000 and self.run < JUMP_RUN - 1:
+            # packets, each within 64 of the one before. Every packet of the run, the confirming one included, is
+            # dropped.
+            long_run = near and (backward or ((self.candidate - self.head) & 0xFFFF) >= 0x4000)
+            if long_run and self.run < JUMP_RUN - 1:
                 self.candidate = seq
                 self.run += 1
-                self.count(OUT_OF_WINDOW)
-                return False
-            if near and backward:
-                if self.run < JUMP_RUN - 1:
-                    self.candidate = seq
-                    self.run += 1
-                else:
-                    self.confirming = seq
-                self.count(OUT_OF_WINDOW)
-                return False
-            if near and ((seq - self.candidate) & 0xFFFF) <= AHEAD_LIMIT:
+            elif near:
                 self.confirming = seq
-                self.entries[seq] = Entry(state="arriving")
-                self.of(seq).accepted += 1
-                self.count(MEDIA_PACKETS)
-                return True
-            self.candidate = seq
-            self.run = 1
+            else:
+                self.candidate = seq
+                self.run = 1
             self.count(OUT_OF_WINDOW)
             return False
         self.of(seq).accepted += 1
@@ -562,14 +551,16 @@ class Receiver:
         seq = media.seq
         self.sample_recent(time)
         if not accepted:
-            if seq == self.confirming:
+            if seq == self.confirming and self.candidate is not None:
                 self.confirming = None
                 if not good:
                     self.candidate = None
                 elif self.jump_refused(time, seq):
                     self.candidate = seq
-                else:
+                elif ((self.candidate - self.head) & 0xFFFF) >= 0x8000:
                     self.restart(time, seq)
+                else:
+                    self.commit_jump(time, seq)
             if seq == self.candidate and not good:
                 self.candidate = None
             return
@@ -591,7 +582,7 @@ class Receiver:
         stored = entry.state == "arriving_stored"
 
         # an advance that would push a number not yet written out of the window is refused
-        if good and self.started and self.confirming != seq and self.ahead(seq) and self.refused(time, seq):
+        if good and self.started and self.ahead(seq) and self.refused(time, seq):
             good = False
         if not good:
             self.count(ERROR_PACKETS)
@@ -609,18 +600,10 @@ class Receiver:
             self.schedule((entry.deadline + SCAN_TICKS) * TICK_NS, "expire", seq)
             return
 
-        # good end, which may commit a jump
-        jumped = False
-        if self.confirming == seq and self.candidate is not None:
-            if self.jump_refused(time, seq):
-                self.entries.pop(seq, None)
-                self.candidate = seq
-                self.confirming = None
-                return
-            jumped = self.commit_jump(time, seq)
+        # good end, which discards the jump candidate
         self.confirming = None
         self.candidate = None
-        if jumped or (self.started and self.ahead(seq)):
+        if self.started and self.ahead(seq):
             self.pass_numbers(time, seq)
         elif not self.started:
             self.started = True
@@ -771,11 +754,12 @@ class Receiver:
         self.recent = None
 
     def commit_jump(self, time, confirm):
-        """A forward jump: the head moves past the confirming packet"""
-        entry = self.entries.pop(confirm)
-        new_head = (confirm + 1) & 0xFFFF
+        """A forward jump: the head moves past the higher of the candidate and the confirming packet. Both were
+        dropped, so they become missing with the other numbers that the jump passes inside the new window."""
+        top = self.candidate if ((confirm - self.candidate) & 0xFFFF) >= 0x8000 else confirm
+        new_head = (top + 1) & 0xFFFF
         number = self.head
-        while number != confirm:
+        while number != new_head:
             if ((new_head - number) & 0xFFFF) > WINDOW:
                 self.declare_lost(time, number)
             number = (number + 1) & 0xFFFF
@@ -785,9 +769,9 @@ class Receiver:
                     self.declare_lost(time, number)
             self.entries = {}
             self.head = (new_head - WINDOW) & 0xFFFF
-        self.entries[confirm] = entry
         self.sweep = (self.head, time)
-        return True
+        self.candidate = None
+        self.pass_numbers(time, top)
 
     def run_until(self, time):
         while self.events and self.events[0].time <= time:

@@ -1313,7 +1313,6 @@ def run_outage(scenario):
     scenario.stream(first, 8, 100, gap=20)
     scenario.idle(4000)
     scenario.stream(first + 8, 192, 100, gap=20)
-    scenario.allow([first, first + 1], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.strict_requests.update(outage)
     first += 200
 
@@ -1376,7 +1375,6 @@ def run_outage(scenario):
     scenario.idle(3000)
     scenario.stream(confirm + 1, 64, 6, gap=20)
     scenario.stream(leap + 1, 5, 6, gap=20)
-    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.strict_requests.update(skipped + [leap])
     first = (leap + 6) & 0xFFFF
 
@@ -1404,9 +1402,6 @@ def run_outage(scenario):
     scenario.send(scenario.new_media(second_confirm + 1, 6), 20)
     scenario.send(scenario.new_media(second_confirm + 2, 6), 20)
     scenario.stream(second_confirm + 3, 64, 6, gap=20)
-    scenario.allow([first_confirm - 1, first_confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
-    scenario.allow([(second_confirm + offset) & 0xFFFF for offset in range(-1, 3)],
-                   model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     first = (second_confirm + 67) & 0xFFFF
 
     # An outage confirmed by an even number 64 after the candidate, the end of its range, and followed at once by a
@@ -1426,7 +1421,6 @@ def run_outage(scenario):
     scenario.send(scenario.new_media(first, 6), 0)
     scenario.idle(3000)
     scenario.stream(confirm + 1, 8, 6, gap=20)
-    scenario.allow([candidate, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.check_counter(model.OUT_OF_WINDOW, CHECK_MIN, 2)
     counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS,
                               model.SLOTS_REFUSED])
@@ -1854,7 +1848,6 @@ def backward_refusal(scenario, first):
     back = (first - 20000) & 0xFFFF
     scenario.send(scenario.new_media(back, 6), 20)
     scenario.send(scenario.new_media(back + 1, 6), 20)
-    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.allow([back, back + 1], model.MAY_RECEIVE | model.MAY_REQUEST)
     scenario.relaxed.update([back, (back + 1) & 0xFFFF])
 
@@ -1897,9 +1890,6 @@ def jump_behind_jump(scenario, first, step, gap):
     scenario.op(model.OP_QUIET, 0, 3000)
     scenario.send(scenario.new_media(second + 1, 6), 20)
     scenario.stream(second + 2, 20, 6, gap=20)
-    scenario.allow([first_confirm - 1, first_confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
-    scenario.allow([(second + offset) & 0xFFFF for offset in range(-1, 3)],
-                   model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
 
     # Wait for the requests of the second window and their answers, at up to 80 ticks of T, before the next step's
     # jump pushes those numbers out of the window
@@ -2373,7 +2363,6 @@ def run_late_copies(scenario):
     unsent(scenario, [(first + index) & 0xFFFF for index in range(1099)])
     scenario.send(scenario.new_media(confirm - 1, 6), 20)
     scenario.send(scenario.new_media(confirm, 6), 0)
-    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     back = (first - 20000) & 0xFFFF
     scenario.stream(back, model.JUMP_RUN, 6, gap=0)
     run = [(back + index) & 0xFFFF for index in range(model.JUMP_RUN)]
@@ -2411,7 +2400,6 @@ def run_restart_full_rate(scenario):
     unsent(scenario, [(first + index) & 0xFFFF for index in range(1099)])
     scenario.send(scenario.new_media(confirm - 1, 6), 20)
     scenario.send(scenario.new_media(confirm, 6), 0)
-    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     back = (first - 20000) & 0xFFFF
     scenario.stream(back, model.JUMP_RUN, 6, gap=0)
     run = [(back + index) & 0xFFFF for index in range(model.JUMP_RUN)]
@@ -2467,8 +2455,8 @@ def run_marker_delay(scenario):
         scenario.stream(first, 20, 100, gap=20)
         first += 20
 
-        # The candidate 600 ahead of the head is lost with the 600 numbers before it. The confirming packet is far at
-        # its decision too, so it may be dropped and requested like the candidate.
+        # The candidate 600 ahead of the head is lost with the 600 numbers before it. The confirming packet is far
+        # too, so it is dropped and requested like the candidate.
         skipped = [(first + index) & 0xFFFF for index in range(601)]
         for number in skipped[:-1]:
             scenario.new_media(number, 6, frame=False)
@@ -2478,14 +2466,12 @@ def run_marker_delay(scenario):
         scenario.send(scenario.new_media(confirm, 100), 20)
         for number in skipped + [confirm]:
             scenario.drop_answers[number] = 15
-        scenario.allow([confirm], model.MAY_LOSE | model.MAY_REQUEST, retry_limit)
         scenario.stream(confirm + 1, 20, 100, gap=20)
         first = (confirm + 21) & 0xFFFF
 
         # wait until every number has been declared lost and reported
         scenario.op(model.OP_QUIET, 0, 12000 if retry_limit == 0 else 30000)
-    scenario.check_counter(model.LOST, CHECK_MIN, 2 * 601)
-    counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS])
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS, model.LOST])
     scenario.params["watchdog_us"] = 120
 
 
@@ -2735,7 +2721,6 @@ def run_jump_after_advance(scenario):
     first = 9000
     scenario.stream(first, 8, 6, gap=20)
     first += 8
-    lost = 0
     for step in range(8):
         # choose the jump so that the confirming number has bit 9 set in every second step
         wanted = 0x200 if step % 2 == 0 else 0
@@ -2756,17 +2741,10 @@ def run_jump_after_advance(scenario):
         scenario.op(model.OP_READ, REG_WINDOW_HEAD, (candidate + 2) & 0xFFFF)
         scenario.stream(candidate + 2, 4, 6, gap=20)
         first = (candidate + 6) & 0xFFFF
-
-        # Both far packets are dropped and become missing with the jump, which the model leaves open for the
-        # confirming packet by accepting it
-        scenario.allow([(candidate + 1) & 0xFFFF], model.MAY_LOSE)
-        lost += 60 + distance + 2
     scenario.idle(200)
     scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
-    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.RECOVERED, model.NACKS, model.TRUNCATED])
-    scenario.check_counter(model.MEDIA_PACKETS, CHECK_EXACT, 8 + 8 * 5)
-    scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 8 * 2)
-    scenario.check_counter(model.LOST, CHECK_EXACT, lost)
+    counters_exact(scenario, [model.MEDIA_PACKETS, model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW,
+                              model.RECOVERED, model.NACKS, model.LOST, model.TRUNCATED])
     scenario.params["watchdog_us"] = 60
 
 
@@ -2789,10 +2767,6 @@ def run_second_jump_deadlines(scenario):
         scenario.idle(200)
         for seq in (first_candidate, first_candidate + 1, second_candidate, second_candidate + 1):
             scenario.send(scenario.media_frame(seq), 0)
-
-        # The confirming packets are far, so they are dropped and requested with their windows, which the model
-        # leaves open by accepting them
-        scenario.allow([(first_candidate + 1) & 0xFFFF, (second_candidate + 1) & 0xFFFF], model.MAY_REQUEST, 1)
         scenario.idle(300)
         scenario.op(model.OP_READ, REG_WINDOW_HEAD, (second_candidate + 2) & 0xFFFF)
         first = (second_candidate + 2) & 0xFFFF
@@ -2805,8 +2779,8 @@ def run_second_jump_deadlines(scenario):
         scenario.strict_requests.update(holes)
         first = (first + 80) & 0xFFFF
         scenario.op(model.OP_QUIET, 0, 9000)
-    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.RECOVERED, model.LOST, model.TRUNCATED])
-    scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 2 * 4)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW, model.RECOVERED, model.LOST,
+                              model.TRUNCATED])
     scenario.params["watchdog_us"] = 80
 
 
