@@ -449,15 +449,21 @@ class Receiver:
             self.try_recover(time, other)
 
     # window
-    def pass_numbers(self, time, seq):
-        """Move the head to seq + 1, writing fresh entries for the numbers passed"""
-        now = tick_of(time)
+    def pass_numbers(self, time, seq, jumped=False):
+        """Move the head to seq + 1, writing fresh entries for the numbers passed. A jump's numbers get their deadline
+        from the jump. Numbers that an advance passes while the sweep is still behind the head join the sweep and get
+        their deadline from their write, one a core cycle after the numbers before them."""
+        pointer = None if jumped else self.sweep_pointer(time)
         fresh = []
         while ((seq - self.head) & 0xFFFF) < 0x8000:
             number = self.head
             entry = self.entries.get(number)
             if entry is None or entry.state == "lost":
-                entry = Entry(deadline=now + self.interval())
+                written = time
+                if pointer is not None:
+                    low, start = self.sweep
+                    written = max(time, start + ((number - low) & 0xFFFF) * CORE_PERIOD_NS)
+                entry = Entry(deadline=tick_of(written) + self.interval())
                 self.entries[number] = entry
                 self.schedule((entry.deadline + SCAN_TICKS) * TICK_NS, "expire", number)
                 fresh.append(number)
@@ -714,6 +720,17 @@ class Receiver:
         if self.nack_listener is not None:
             self.nack_listener(time, named)
 
+    def sweep_pointer(self, time):
+        """The next number that the sweep writes, or None once it has written every number up to the head"""
+        if self.sweep is None:
+            return None
+        low, start = self.sweep
+        pointer = (low + int((time - start) / CORE_PERIOD_NS)) & 0xFFFF
+        if ((self.head - pointer) & 0xFFFF) >= 0x8000 or pointer == self.head:
+            self.sweep = None
+            return None
+        return pointer
+
     def refused(self, time, seq):
         """The sweep writes a jump's entries one a core cycle from the lowest up, and the advance to seq + 1 must not
         push one that it has not reached out of the window"""
@@ -758,6 +775,7 @@ class Receiver:
         dropped, so they become missing with the other numbers that the jump passes inside the new window."""
         top = self.candidate if ((confirm - self.candidate) & 0xFFFF) >= 0x8000 else confirm
         new_head = (top + 1) & 0xFFFF
+        pointer = self.sweep_pointer(time)
         number = self.head
         while number != new_head:
             if ((new_head - number) & 0xFFFF) > WINDOW:
@@ -769,9 +787,12 @@ class Receiver:
                     self.declare_lost(time, number)
             self.entries = {}
             self.head = (new_head - WINDOW) & 0xFFFF
-        self.sweep = (self.head, time)
+
+        # a sweep still behind the head goes on, unless the jump pushes its next number out of the window
+        if pointer is None or ((new_head - pointer) & 0xFFFF) > WINDOW:
+            self.sweep = (self.head, time)
         self.candidate = None
-        self.pass_numbers(time, top)
+        self.pass_numbers(time, top, jumped=True)
 
     def run_until(self, time):
         while self.events and self.events[0].time <= time:
