@@ -36,6 +36,9 @@ CHECK_EXACT = 1
 CHECK_MIN = 2
 CHECK_MAX = 3
 
+# Latest NACK for an expired entry, in ticks after its deadline, while nack_ready is high and the queue has room
+REQUEST_BOUND_TICKS = 16
+
 # run flags
 RUN_LATENCY = 0x01
 RUN_THROUGHPUT = 0x02
@@ -45,6 +48,40 @@ RUN_READOUT = 0x08
 DEFAULT_CONFIG = {"enable": 1, "rtt_initial": 0x200, "rtt_floor": 13, "rtt_factor": 2, "retry_limit": 3,
                   "loss_window": 0x400, "loss_thresholds": (4, 16, 64),
                   "matrix_levels": (0x0404, 0x0A04, 0x0F04, 0x1404)}
+
+
+class TracedReceiver(Receiver):
+    """The receiver model, keeping for each number the deadline that it had when it was first requested and the times
+    at which it left the window"""
+
+    def __init__(self, config):
+        super().__init__(config)
+        self.first_due = {}
+        self.left = {}
+        self.expiring = False
+
+    def expire(self, time, seq):
+        deadlines = {}
+        for offset in range(17):
+            number = (seq + offset) & 0xFFFF
+            if number in self.entries:
+                deadlines[number] = self.entries[number].deadline
+        count = len(self.nacks)
+        self.expiring = True
+        super().expire(time, seq)
+        self.expiring = False
+        if len(self.nacks) == count:
+            return
+        _, pid, mask = self.nacks[-1]
+        named = [pid] + [(pid + 1 + index) & 0xFFFF for index in range(16) if mask >> index & 1]
+        for number in named:
+            self.first_due.setdefault(number, deadlines[number])
+
+    def declare_lost(self, time, seq):
+        # Declarations at the retry limit follow the number's own requests, so only the others end its wait
+        if not self.expiring:
+            self.left.setdefault(seq, []).append(time)
+        super().declare_lost(time, seq)
 
 
 class Scenario:
@@ -64,6 +101,9 @@ class Scenario:
         self.drop_answers = {}
         self.extra = {}
         self.strict_requests = set()
+        self.bounded_requests = set()
+        self.nack_modes = []
+        self.original_starts = {}
         self.deadline_checked = set()
         self.counter_checks = {}
         self.exact_nacks = False
@@ -282,13 +322,45 @@ class Scenario:
     def check_counter(self, index, mode, value=None):
         self.counter_checks[index] = (mode, value)
 
+    def request_guaranteed(self, seq):
+        """True when the first deadline at which the model requests the number is followed by the full request bound,
+        with nack_ready high from one tick before it, while the number is still missing and inside the window"""
+        deadline = self.receiver.first_due.get(seq)
+        if deadline is None:
+            return False
+        begin = (deadline - 1) * TICK_NS
+        end = (deadline + REQUEST_BOUND_TICKS) * TICK_NS
+
+        # check that the number stays missing and inside the window
+        if any(begin <= time <= end for time in self.receiver.left.get(seq, [])):
+            return False
+        if any(begin - TICK_NS <= time <= end for time in self.original_starts.get(seq, [])):
+            return False
+        if any(delivery[1] == 1 and delivery[2] == seq and begin <= delivery[0] <= end
+               for delivery in self.receiver.deliveries):
+            return False
+
+        # check that the sink is always ready over the span
+        for index, (time, mode) in enumerate(self.nack_modes):
+            following = self.nack_modes[index + 1][0] if index + 1 < len(self.nack_modes) else float("inf")
+            if following > begin and time <= end and mode != 0:
+                return False
+        return True
+
     def simulate(self):
-        receiver = Receiver(self.config)
+        receiver = TracedReceiver(self.config)
         link = Link(receiver, self.frames, self.answer_delay, self.drop_answers, self.answer_order, self.model_other)
         link.kept = self.fifo_kept
+        self.nack_modes = [(0.0, self.params["nack_random"])]
+        self.original_starts = {}
         for code, a, b in self.schedule:
             if code == model.OP_SEND:
                 link.send(a & 0xFFFFF, b & 0xFFF, b >> 24, (b >> 12) & 0xFFF)
+                frame = self.frames[a & 0xFFFFF]
+                if frame.kind == KIND_MEDIA:
+                    self.original_starts.setdefault(frame.seq, []).append(link.sent[-1][0])
+            elif code == model.OP_NACK_READY:
+                self.nack_modes.append((link.time, a))
             elif code == model.OP_AT:
                 link.advance_to(b)
             elif code == model.OP_IDLE:
@@ -374,6 +446,8 @@ class Scenario:
             if tally.requests > 0:
                 classes |= model.MAY_REQUEST
             if seq in self.strict_requests and tally.requests > 0:
+                classes |= model.MUST_REQUEST
+            if seq in self.bounded_requests and tally.requests > 0 and self.request_guaranteed(seq):
                 classes |= model.MUST_REQUEST
             if tally.errored > 0:
                 classes |= model.MAY_ERROR
@@ -1313,7 +1387,7 @@ def run_outage(scenario):
     scenario.stream(first, 8, 100, gap=20)
     scenario.idle(4000)
     scenario.stream(first + 8, 192, 100, gap=20)
-    scenario.strict_requests.update(outage)
+    scenario.bounded_requests.update(outage)
     first += 200
 
     # unconfirmed far packet
@@ -1332,7 +1406,7 @@ def run_outage(scenario):
 
     # Move the head 65 at a time over 975 numbers, so that all of them get their first deadline together, then send
     # all but every 17th late. The isolated holes expire in one pass and fill the NACK queue behind a sink that is
-    # rarely ready, and each of them must still be requested.
+    # rarely ready, so most of them wait for a later pass of the scanner.
     scenario.op(model.OP_QUIET, 0, 3000)
     scenario.op(model.OP_WRITE, REG_RTT_INITIAL, 100)
     scenario.op(model.OP_WRITE, REG_COMMAND, 2)
@@ -1352,7 +1426,7 @@ def run_outage(scenario):
     scenario.op(model.OP_NACK_READY, 2)
     scenario.op(model.OP_QUIET, 0, 20000)
     scenario.op(model.OP_NACK_READY, 1)
-    scenario.strict_requests.update(holes)
+    scenario.bounded_requests.update(holes)
     first = (first + 15 * 65) & 0xFFFF
 
     # An outage of 1,100 numbers, whose confirming packet is followed at once by a packet at the old head. That packet
@@ -1375,7 +1449,7 @@ def run_outage(scenario):
     scenario.idle(3000)
     scenario.stream(confirm + 1, 64, 6, gap=20)
     scenario.stream(leap + 1, 5, 6, gap=20)
-    scenario.strict_requests.update(skipped + [leap])
+    scenario.bounded_requests.update(skipped + [leap])
     first = (leap + 6) & 0xFFFF
 
     # An outage of 1,090 numbers, then a second jump of 400 confirmed while the first one's window is still being
