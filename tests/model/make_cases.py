@@ -1383,10 +1383,13 @@ def run_outage(scenario):
     scenario.idle(500)
     first += 3200
 
-    # consecutive packets right after the jump, then a pause so that every number in the new window is requested
+    # Send consecutive packets right after the jump, then pause so that every number in the new window is requested.
+    # The NACK sink stays ready through the pause and the rest of the stream, so the request bound applies to each.
+    scenario.op(model.OP_NACK_READY, 0)
     scenario.stream(first, 8, 100, gap=20)
     scenario.idle(4000)
     scenario.stream(first + 8, 192, 100, gap=20)
+    scenario.op(model.OP_NACK_READY, 1)
     scenario.bounded_requests.update(outage)
     first += 200
 
@@ -1432,8 +1435,10 @@ def run_outage(scenario):
     # An outage of 1,100 numbers, whose confirming packet is followed at once by a packet at the old head. That packet
     # is placed after the jump, so it is far and dropped, and its number is declared lost once with the numbers that
     # the jump skips. A packet 64 ahead of the new head follows while the new window is still being written, so its
-    # advance is refused. It ends with err and is delivered later as a retransmission.
+    # advance is refused. It ends with err and is delivered later as a retransmission. The NACK sink stays ready to the
+    # end of the section, so the request bound applies to the skipped numbers.
     scenario.op(model.OP_QUIET, 0, 3000)
+    scenario.op(model.OP_NACK_READY, 0)
     skipped = [(first + index) & 0xFFFF for index in range(1100)]
     for number in skipped:
         scenario.new_media(number, 6, frame=False)
@@ -1449,6 +1454,7 @@ def run_outage(scenario):
     scenario.idle(3000)
     scenario.stream(confirm + 1, 64, 6, gap=20)
     scenario.stream(leap + 1, 5, 6, gap=20)
+    scenario.op(model.OP_NACK_READY, 1)
     scenario.bounded_requests.update(skipped + [leap])
     first = (leap + 6) & 0xFFFF
 
