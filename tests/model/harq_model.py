@@ -449,15 +449,21 @@ class Receiver:
             self.try_recover(time, other)
 
     # window
-    def pass_numbers(self, time, seq):
-        """Move the head to seq + 1, writing fresh entries for the numbers passed"""
-        now = tick_of(time)
+    def pass_numbers(self, time, seq, jumped=False):
+        """Move the head to seq + 1, writing fresh entries for the numbers passed. A jump's numbers get their deadline
+        from the jump. Numbers that an advance passes while the sweep is still behind the head join the sweep and get
+        their deadline from their write, one a core cycle after the numbers before them."""
+        pointer = None if jumped else self.sweep_pointer(time)
         fresh = []
         while ((seq - self.head) & 0xFFFF) < 0x8000:
             number = self.head
             entry = self.entries.get(number)
             if entry is None or entry.state == "lost":
-                entry = Entry(deadline=now + self.interval())
+                written = time
+                if pointer is not None:
+                    low, start = self.sweep
+                    written = max(time, start + ((number - low) & 0xFFFF) * CORE_PERIOD_NS)
+                entry = Entry(deadline=tick_of(written) + self.interval())
                 self.entries[number] = entry
                 self.schedule((entry.deadline + SCAN_TICKS) * TICK_NS, "expire", number)
                 fresh.append(number)
@@ -530,28 +536,17 @@ class Receiver:
                 return False
 
             # A backward candidate, or a forward one 16,384 or more ahead, commits only at the end of a run of far
-            # packets, each within 64 of the one before. The run's packets before the last are dropped.
-            if near and not backward and ((self.candidate - self.head) & 0xFFFF) >= 0x4000 and self.run < JUMP_RUN - 1:
+            # packets, each within 64 of the one before. Every packet of the run, the confirming one included, is
+            # dropped.
+            long_run = near and (backward or ((self.candidate - self.head) & 0xFFFF) >= 0x4000)
+            if long_run and self.run < JUMP_RUN - 1:
                 self.candidate = seq
                 self.run += 1
-                self.count(OUT_OF_WINDOW)
-                return False
-            if near and backward:
-                if self.run < JUMP_RUN - 1:
-                    self.candidate = seq
-                    self.run += 1
-                else:
-                    self.confirming = seq
-                self.count(OUT_OF_WINDOW)
-                return False
-            if near and ((seq - self.candidate) & 0xFFFF) <= AHEAD_LIMIT:
+            elif near:
                 self.confirming = seq
-                self.entries[seq] = Entry(state="arriving")
-                self.of(seq).accepted += 1
-                self.count(MEDIA_PACKETS)
-                return True
-            self.candidate = seq
-            self.run = 1
+            else:
+                self.candidate = seq
+                self.run = 1
             self.count(OUT_OF_WINDOW)
             return False
         self.of(seq).accepted += 1
@@ -562,14 +557,16 @@ class Receiver:
         seq = media.seq
         self.sample_recent(time)
         if not accepted:
-            if seq == self.confirming:
+            if seq == self.confirming and self.candidate is not None:
                 self.confirming = None
                 if not good:
                     self.candidate = None
                 elif self.jump_refused(time, seq):
                     self.candidate = seq
-                else:
+                elif ((self.candidate - self.head) & 0xFFFF) >= 0x8000:
                     self.restart(time, seq)
+                else:
+                    self.commit_jump(time, seq)
             if seq == self.candidate and not good:
                 self.candidate = None
             return
@@ -591,7 +588,7 @@ class Receiver:
         stored = entry.state == "arriving_stored"
 
         # an advance that would push a number not yet written out of the window is refused
-        if good and self.started and self.confirming != seq and self.ahead(seq) and self.refused(time, seq):
+        if good and self.started and self.ahead(seq) and self.refused(time, seq):
             good = False
         if not good:
             self.count(ERROR_PACKETS)
@@ -609,18 +606,10 @@ class Receiver:
             self.schedule((entry.deadline + SCAN_TICKS) * TICK_NS, "expire", seq)
             return
 
-        # good end, which may commit a jump
-        jumped = False
-        if self.confirming == seq and self.candidate is not None:
-            if self.jump_refused(time, seq):
-                self.entries.pop(seq, None)
-                self.candidate = seq
-                self.confirming = None
-                return
-            jumped = self.commit_jump(time, seq)
+        # good end, which discards the jump candidate
         self.confirming = None
         self.candidate = None
-        if jumped or (self.started and self.ahead(seq)):
+        if self.started and self.ahead(seq):
             self.pass_numbers(time, seq)
         elif not self.started:
             self.started = True
@@ -731,6 +720,17 @@ class Receiver:
         if self.nack_listener is not None:
             self.nack_listener(time, named)
 
+    def sweep_pointer(self, time):
+        """The next number that the sweep writes, or None once it has written every number up to the head"""
+        if self.sweep is None:
+            return None
+        low, start = self.sweep
+        pointer = (low + int((time - start) / CORE_PERIOD_NS)) & 0xFFFF
+        if ((self.head - pointer) & 0xFFFF) >= 0x8000 or pointer == self.head:
+            self.sweep = None
+            return None
+        return pointer
+
     def refused(self, time, seq):
         """The sweep writes a jump's entries one a core cycle from the lowest up, and the advance to seq + 1 must not
         push one that it has not reached out of the window"""
@@ -771,11 +771,13 @@ class Receiver:
         self.recent = None
 
     def commit_jump(self, time, confirm):
-        """A forward jump: the head moves past the confirming packet"""
-        entry = self.entries.pop(confirm)
-        new_head = (confirm + 1) & 0xFFFF
+        """A forward jump: the head moves past the higher of the candidate and the confirming packet. Both were
+        dropped, so they become missing with the other numbers that the jump passes inside the new window."""
+        top = self.candidate if ((confirm - self.candidate) & 0xFFFF) >= 0x8000 else confirm
+        new_head = (top + 1) & 0xFFFF
+        pointer = self.sweep_pointer(time)
         number = self.head
-        while number != confirm:
+        while number != new_head:
             if ((new_head - number) & 0xFFFF) > WINDOW:
                 self.declare_lost(time, number)
             number = (number + 1) & 0xFFFF
@@ -785,9 +787,12 @@ class Receiver:
                     self.declare_lost(time, number)
             self.entries = {}
             self.head = (new_head - WINDOW) & 0xFFFF
-        self.entries[confirm] = entry
-        self.sweep = (self.head, time)
-        return True
+
+        # a sweep still behind the head goes on, unless the jump pushes its next number out of the window
+        if pointer is None or ((new_head - pointer) & 0xFFFF) > WINDOW:
+            self.sweep = (self.head, time)
+        self.candidate = None
+        self.pass_numbers(time, top, jumped=True)
 
     def run_until(self, time):
         while self.events and self.events[0].time <= time:
@@ -886,15 +891,16 @@ class Link:
                 self.answers.remove(waiting[0])
                 self.transmit(waiting[0][1], 0, 0)
                 continue
-            step = min(target, waiting[0][0]) if waiting else target
-            if step <= self.time:
-                return
-            self.receiver.run_until(step)
-            self.time = step
-            if self.answers and min(self.answers)[0] <= self.time:
-                continue
             if self.time >= target:
                 return
+
+            # Step to the block's next event, because a NACK that it sends there is answered before the target
+            step = target
+            if waiting:
+                step = min(step, waiting[0][0])
+            if self.receiver.events:
+                step = min(step, self.receiver.events[0].time)
+            self.time = step
 
     def transmit(self, index, flags, word):
         frame = self.frames[index]

@@ -36,6 +36,9 @@ CHECK_EXACT = 1
 CHECK_MIN = 2
 CHECK_MAX = 3
 
+# Latest NACK for an expired entry, in ticks after its deadline, while nack_ready is high and the queue has room
+REQUEST_BOUND_TICKS = 16
+
 # run flags
 RUN_LATENCY = 0x01
 RUN_THROUGHPUT = 0x02
@@ -45,6 +48,40 @@ RUN_READOUT = 0x08
 DEFAULT_CONFIG = {"enable": 1, "rtt_initial": 0x200, "rtt_floor": 13, "rtt_factor": 2, "retry_limit": 3,
                   "loss_window": 0x400, "loss_thresholds": (4, 16, 64),
                   "matrix_levels": (0x0404, 0x0A04, 0x0F04, 0x1404)}
+
+
+class TracedReceiver(Receiver):
+    """The receiver model, keeping for each number the deadline that it had when it was first requested and the times
+    at which it left the window"""
+
+    def __init__(self, config):
+        super().__init__(config)
+        self.first_due = {}
+        self.left = {}
+        self.expiring = False
+
+    def expire(self, time, seq):
+        deadlines = {}
+        for offset in range(17):
+            number = (seq + offset) & 0xFFFF
+            if number in self.entries:
+                deadlines[number] = self.entries[number].deadline
+        count = len(self.nacks)
+        self.expiring = True
+        super().expire(time, seq)
+        self.expiring = False
+        if len(self.nacks) == count:
+            return
+        _, pid, mask = self.nacks[-1]
+        named = [pid] + [(pid + 1 + index) & 0xFFFF for index in range(16) if mask >> index & 1]
+        for number in named:
+            self.first_due.setdefault(number, deadlines[number])
+
+    def declare_lost(self, time, seq):
+        # Declarations at the retry limit follow the number's own requests, so only the others end its wait
+        if not self.expiring:
+            self.left.setdefault(seq, []).append(time)
+        super().declare_lost(time, seq)
 
 
 class Scenario:
@@ -64,6 +101,9 @@ class Scenario:
         self.drop_answers = {}
         self.extra = {}
         self.strict_requests = set()
+        self.bounded_requests = set()
+        self.nack_modes = []
+        self.original_starts = {}
         self.deadline_checked = set()
         self.counter_checks = {}
         self.exact_nacks = False
@@ -282,13 +322,45 @@ class Scenario:
     def check_counter(self, index, mode, value=None):
         self.counter_checks[index] = (mode, value)
 
+    def request_guaranteed(self, seq):
+        """True when the first deadline at which the model requests the number is followed by the full request bound,
+        with nack_ready high from one tick before it, while the number is still missing and inside the window"""
+        deadline = self.receiver.first_due.get(seq)
+        if deadline is None:
+            return False
+        begin = (deadline - 1) * TICK_NS
+        end = (deadline + REQUEST_BOUND_TICKS) * TICK_NS
+
+        # check that the number stays missing and inside the window
+        if any(begin <= time <= end for time in self.receiver.left.get(seq, [])):
+            return False
+        if any(begin - TICK_NS <= time <= end for time in self.original_starts.get(seq, [])):
+            return False
+        if any(delivery[1] == 1 and delivery[2] == seq and begin <= delivery[0] <= end
+               for delivery in self.receiver.deliveries):
+            return False
+
+        # check that the sink is always ready over the span
+        for index, (time, mode) in enumerate(self.nack_modes):
+            following = self.nack_modes[index + 1][0] if index + 1 < len(self.nack_modes) else float("inf")
+            if following > begin and time <= end and mode != 0:
+                return False
+        return True
+
     def simulate(self):
-        receiver = Receiver(self.config)
+        receiver = TracedReceiver(self.config)
         link = Link(receiver, self.frames, self.answer_delay, self.drop_answers, self.answer_order, self.model_other)
         link.kept = self.fifo_kept
+        self.nack_modes = [(0.0, self.params["nack_random"])]
+        self.original_starts = {}
         for code, a, b in self.schedule:
             if code == model.OP_SEND:
                 link.send(a & 0xFFFFF, b & 0xFFF, b >> 24, (b >> 12) & 0xFFF)
+                frame = self.frames[a & 0xFFFFF]
+                if frame.kind == KIND_MEDIA:
+                    self.original_starts.setdefault(frame.seq, []).append(link.sent[-1][0])
+            elif code == model.OP_NACK_READY:
+                self.nack_modes.append((link.time, a))
             elif code == model.OP_AT:
                 link.advance_to(b)
             elif code == model.OP_IDLE:
@@ -374,6 +446,8 @@ class Scenario:
             if tally.requests > 0:
                 classes |= model.MAY_REQUEST
             if seq in self.strict_requests and tally.requests > 0:
+                classes |= model.MUST_REQUEST
+            if seq in self.bounded_requests and tally.requests > 0 and self.request_guaranteed(seq):
                 classes |= model.MUST_REQUEST
             if tally.errored > 0:
                 classes |= model.MAY_ERROR
@@ -1309,12 +1383,14 @@ def run_outage(scenario):
     scenario.idle(500)
     first += 3200
 
-    # consecutive packets right after the jump, then a pause so that every number in the new window is requested
+    # Send consecutive packets right after the jump, then pause so that every number in the new window is requested.
+    # The NACK sink stays ready through the pause and the rest of the stream, so the request bound applies to each.
+    scenario.op(model.OP_NACK_READY, 0)
     scenario.stream(first, 8, 100, gap=20)
     scenario.idle(4000)
     scenario.stream(first + 8, 192, 100, gap=20)
-    scenario.allow([first, first + 1], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
-    scenario.strict_requests.update(outage)
+    scenario.op(model.OP_NACK_READY, 1)
+    scenario.bounded_requests.update(outage)
     first += 200
 
     # unconfirmed far packet
@@ -1333,7 +1409,7 @@ def run_outage(scenario):
 
     # Move the head 65 at a time over 975 numbers, so that all of them get their first deadline together, then send
     # all but every 17th late. The isolated holes expire in one pass and fill the NACK queue behind a sink that is
-    # rarely ready, and each of them must still be requested.
+    # rarely ready, so most of them wait for a later pass of the scanner.
     scenario.op(model.OP_QUIET, 0, 3000)
     scenario.op(model.OP_WRITE, REG_RTT_INITIAL, 100)
     scenario.op(model.OP_WRITE, REG_COMMAND, 2)
@@ -1353,14 +1429,16 @@ def run_outage(scenario):
     scenario.op(model.OP_NACK_READY, 2)
     scenario.op(model.OP_QUIET, 0, 20000)
     scenario.op(model.OP_NACK_READY, 1)
-    scenario.strict_requests.update(holes)
+    scenario.bounded_requests.update(holes)
     first = (first + 15 * 65) & 0xFFFF
 
     # An outage of 1,100 numbers, whose confirming packet is followed at once by a packet at the old head. That packet
     # is placed after the jump, so it is far and dropped, and its number is declared lost once with the numbers that
     # the jump skips. A packet 64 ahead of the new head follows while the new window is still being written, so its
-    # advance is refused. It ends with err and is delivered later as a retransmission.
+    # advance is refused. It ends with err and is delivered later as a retransmission. The NACK sink stays ready to the
+    # end of the section, so the request bound applies to the skipped numbers.
     scenario.op(model.OP_QUIET, 0, 3000)
+    scenario.op(model.OP_NACK_READY, 0)
     skipped = [(first + index) & 0xFFFF for index in range(1100)]
     for number in skipped:
         scenario.new_media(number, 6, frame=False)
@@ -1376,8 +1454,8 @@ def run_outage(scenario):
     scenario.idle(3000)
     scenario.stream(confirm + 1, 64, 6, gap=20)
     scenario.stream(leap + 1, 5, 6, gap=20)
-    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
-    scenario.strict_requests.update(skipped + [leap])
+    scenario.op(model.OP_NACK_READY, 1)
+    scenario.bounded_requests.update(skipped + [leap])
     first = (leap + 6) & 0xFFFF
 
     # An outage of 1,090 numbers, then a second jump of 400 confirmed while the first one's window is still being
@@ -1404,9 +1482,6 @@ def run_outage(scenario):
     scenario.send(scenario.new_media(second_confirm + 1, 6), 20)
     scenario.send(scenario.new_media(second_confirm + 2, 6), 20)
     scenario.stream(second_confirm + 3, 64, 6, gap=20)
-    scenario.allow([first_confirm - 1, first_confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
-    scenario.allow([(second_confirm + offset) & 0xFFFF for offset in range(-1, 3)],
-                   model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     first = (second_confirm + 67) & 0xFFFF
 
     # An outage confirmed by an even number 64 after the candidate, the end of its range, and followed at once by a
@@ -1426,7 +1501,6 @@ def run_outage(scenario):
     scenario.send(scenario.new_media(first, 6), 0)
     scenario.idle(3000)
     scenario.stream(confirm + 1, 8, 6, gap=20)
-    scenario.allow([candidate, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.check_counter(model.OUT_OF_WINDOW, CHECK_MIN, 2)
     counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS,
                               model.SLOTS_REFUSED])
@@ -1854,7 +1928,6 @@ def backward_refusal(scenario, first):
     back = (first - 20000) & 0xFFFF
     scenario.send(scenario.new_media(back, 6), 20)
     scenario.send(scenario.new_media(back + 1, 6), 20)
-    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     scenario.allow([back, back + 1], model.MAY_RECEIVE | model.MAY_REQUEST)
     scenario.relaxed.update([back, (back + 1) & 0xFFFF])
 
@@ -1897,9 +1970,6 @@ def jump_behind_jump(scenario, first, step, gap):
     scenario.op(model.OP_QUIET, 0, 3000)
     scenario.send(scenario.new_media(second + 1, 6), 20)
     scenario.stream(second + 2, 20, 6, gap=20)
-    scenario.allow([first_confirm - 1, first_confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
-    scenario.allow([(second + offset) & 0xFFFF for offset in range(-1, 3)],
-                   model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
 
     # Wait for the requests of the second window and their answers, at up to 80 ticks of T, before the next step's
     # jump pushes those numbers out of the window
@@ -2373,7 +2443,6 @@ def run_late_copies(scenario):
     unsent(scenario, [(first + index) & 0xFFFF for index in range(1099)])
     scenario.send(scenario.new_media(confirm - 1, 6), 20)
     scenario.send(scenario.new_media(confirm, 6), 0)
-    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     back = (first - 20000) & 0xFFFF
     scenario.stream(back, model.JUMP_RUN, 6, gap=0)
     run = [(back + index) & 0xFFFF for index in range(model.JUMP_RUN)]
@@ -2411,7 +2480,6 @@ def run_restart_full_rate(scenario):
     unsent(scenario, [(first + index) & 0xFFFF for index in range(1099)])
     scenario.send(scenario.new_media(confirm - 1, 6), 20)
     scenario.send(scenario.new_media(confirm, 6), 0)
-    scenario.allow([confirm - 1, confirm], model.MAY_RECEIVE | model.MAY_REQUEST | model.MUST_RESOLVE, 1)
     back = (first - 20000) & 0xFFFF
     scenario.stream(back, model.JUMP_RUN, 6, gap=0)
     run = [(back + index) & 0xFFFF for index in range(model.JUMP_RUN)]
@@ -2467,8 +2535,8 @@ def run_marker_delay(scenario):
         scenario.stream(first, 20, 100, gap=20)
         first += 20
 
-        # The candidate 600 ahead of the head is lost with the 600 numbers before it. The confirming packet is far at
-        # its decision too, so it may be dropped and requested like the candidate.
+        # The candidate 600 ahead of the head is lost with the 600 numbers before it. The confirming packet is far
+        # too, so it is dropped and requested like the candidate.
         skipped = [(first + index) & 0xFFFF for index in range(601)]
         for number in skipped[:-1]:
             scenario.new_media(number, 6, frame=False)
@@ -2478,14 +2546,12 @@ def run_marker_delay(scenario):
         scenario.send(scenario.new_media(confirm, 100), 20)
         for number in skipped + [confirm]:
             scenario.drop_answers[number] = 15
-        scenario.allow([confirm], model.MAY_LOSE | model.MAY_REQUEST, retry_limit)
         scenario.stream(confirm + 1, 20, 100, gap=20)
         first = (confirm + 21) & 0xFFFF
 
         # wait until every number has been declared lost and reported
         scenario.op(model.OP_QUIET, 0, 12000 if retry_limit == 0 else 30000)
-    scenario.check_counter(model.LOST, CHECK_MIN, 2 * 601)
-    counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS])
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DROPPED_OTHER, model.FIFO_OVERFLOWS, model.LOST])
     scenario.params["watchdog_us"] = 120
 
 
@@ -2735,7 +2801,6 @@ def run_jump_after_advance(scenario):
     first = 9000
     scenario.stream(first, 8, 6, gap=20)
     first += 8
-    lost = 0
     for step in range(8):
         # choose the jump so that the confirming number has bit 9 set in every second step
         wanted = 0x200 if step % 2 == 0 else 0
@@ -2756,24 +2821,11 @@ def run_jump_after_advance(scenario):
         scenario.op(model.OP_READ, REG_WINDOW_HEAD, (candidate + 2) & 0xFFFF)
         scenario.stream(candidate + 2, 4, 6, gap=20)
         first = (candidate + 6) & 0xFFFF
-
-        # Both far packets are dropped and become missing with the jump, which the model leaves open for the
-        # confirming packet by accepting it
-        scenario.allow([(candidate + 1) & 0xFFFF], model.MAY_LOSE)
-        lost += 60 + distance + 2
     scenario.idle(200)
     scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
-    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.RECOVERED, model.NACKS, model.TRUNCATED])
-    scenario.check_counter(model.MEDIA_PACKETS, CHECK_EXACT, 8 + 8 * 5)
-    scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 8 * 2)
-    scenario.check_counter(model.LOST, CHECK_EXACT, lost)
+    counters_exact(scenario, [model.MEDIA_PACKETS, model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW,
+                              model.RECOVERED, model.NACKS, model.LOST, model.TRUNCATED])
     scenario.params["watchdog_us"] = 60
-
-
-def pause(scenario, time_ns):
-    """Idle in short steps, so that the model sends each answer when it is due rather than at the end of the pause"""
-    for _ in range(int(time_ns / (64 * model.RX_PERIOD_NS))):
-        scenario.idle(64)
 
 
 def run_second_jump_deadlines(scenario):
@@ -2795,14 +2847,10 @@ def run_second_jump_deadlines(scenario):
         scenario.idle(200)
         for seq in (first_candidate, first_candidate + 1, second_candidate, second_candidate + 1):
             scenario.send(scenario.media_frame(seq), 0)
-
-        # The confirming packets are far, so they are dropped and requested with their windows, which the model
-        # leaves open by accepting them
-        scenario.allow([(first_candidate + 1) & 0xFFFF, (second_candidate + 1) & 0xFFFF], model.MAY_REQUEST, 1)
         scenario.idle(300)
         scenario.op(model.OP_READ, REG_WINDOW_HEAD, (second_candidate + 2) & 0xFFFF)
         first = (second_candidate + 2) & 0xFFFF
-        pause(scenario, 8000)
+        scenario.op(model.OP_QUIET, 0, 8000)
 
         # holes far enough apart that each is the pid of its own request
         holes = [(first + offset) & 0xFFFF for offset in range(5, 80, 20)]
@@ -2810,9 +2858,9 @@ def run_second_jump_deadlines(scenario):
         scenario.deadline_checked.update(holes)
         scenario.strict_requests.update(holes)
         first = (first + 80) & 0xFFFF
-        pause(scenario, 9000)
-    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.RECOVERED, model.LOST, model.TRUNCATED])
-    scenario.check_counter(model.OUT_OF_WINDOW, CHECK_EXACT, 2 * 4)
+        scenario.op(model.OP_QUIET, 0, 9000)
+    counters_exact(scenario, [model.ERROR_PACKETS, model.DUPLICATES, model.OUT_OF_WINDOW, model.RECOVERED, model.LOST,
+                              model.TRUNCATED])
     scenario.params["watchdog_us"] = 80
 
 
