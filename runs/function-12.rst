@@ -51,10 +51,33 @@ Three survivors stay without a killing test:
 
 ``make bench`` at commit 0207122: 42 of 44 runs pass. ``refused_reopen`` and ``wrap_stream`` fail, as in function-11.
 
-The reference model accepts the confirming packet of a short forward jump, where the RTL drops it as far and the jump
-makes its number missing, as :doc:`/doc/interface` gives. The generators of ``jump_after_advance`` and
-``second_jump_deadlines`` set those counters themselves. During long idle steps the model sends the sender's answers
-late, so ``second_jump_deadlines`` idles in steps of 64 words.
+Reference model
+---------------
+
+The reference model now follows :doc:`/doc/interface` in three places where it did not:
+
+- The packet that confirms a forward jump is dropped as far and counted in ``out_of_window``, and its number becomes
+  missing with the jump (Jumps and outages). A packet up to 64 below the candidate confirms it too. The allowances
+  that the jump cases carried for it are gone, and ``marker_delay``'s ``lost`` is now exactly 1,204 (at least 1,202
+  before).
+- A number that the head passes while a jump's entries are written gets its first deadline T after its write
+  (Requests and deadlines), and a second jump no longer restarts the sweep.
+- The sender's answers leave when they are due during a long idle step. Late answers had given the model wrong
+  round-trip samples.
+
+``outage`` then required requests that the specification does not guarantee, because ``nack_ready`` is random in
+the whole run. A number is now a strict request only where the request bound applies: ``nack_ready`` is high from one
+tick before its deadline to 16 ticks after, the number stays in the window, and no copy or recovery of it comes. Two
+stretches of the run (after the 3,200-number outage, and the 1,100-number outage) now hold ``nack_ready`` high, so
+2,038 numbers are strict; the isolated-holes section keeps a sink that is rarely ready.
+
+``make bench`` at commit 3280cf3: 42 of 44 runs pass, ``refused_reopen`` and ``wrap_stream`` failing as before.
+
+In those two stretches the RTL requests many numbers later than 16 ticks after their deadline, while the NACK queue
+never fills: 61 NACKs of 17 numbers leave about 28 cycles apart, the last 26.6 ticks after the deadline (409 of 1,016
+numbers over 16 ticks), and in the 1,100-number outage the last leaves 33.1 ticks after (665 of 1,022 over). This is
+the cause of the pending row ``jump_request_delay`` at a plain outage. ``outage`` checks only that each strict number
+is requested, not when, so it passes.
 
 The wrap_stream miss
 --------------------
