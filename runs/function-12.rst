@@ -142,4 +142,19 @@ applied. With one table operation a number, a whole window takes about 1,024 cyc
 Function checks
 ---------------
 
-To be filled from the sign-off run of :doc:`backend-07`.
+``signoff run --only lock,design,bench,coverage,mutants -j 2`` at commit 1829374, in a working build:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        17 of 17 items passed, 683 s
+   PASS  coverage     3 of 3 items passed, 708 s
+   PASS  mutants      2 of 2 items passed, 1862 s
+   lines: 97.921 % (at least 90), 2967 of 3030 covered
+   branches: 96.75 % (at least 90), 1161 of 1200 covered
+   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+The survivors are 9, 92 and 98, as above. By the design's own bench alone, which binds at a release, the figures are
+97.6% and 96.2% of lines and branches and 93.3% and 75.0% of mutants, as in function-11.
