@@ -683,3 +683,15 @@ are recorded in :doc:`freeze`.
      - not run
      - 16,091 um2 (placed)
      - :doc:`function-11`
+   * - function-12
+     - 0207122, 3280cf3 and 1829374 (working build)
+     - bench runs for mutant survivors and the reference model's corrections: ``make bench`` 42 of 44
+       (``refused_reopen`` and ``wrap_stream`` fail), function checks pass with survivors 9, 92 and 98; the
+       ``wrap_stream`` miss traced
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-12`

@@ -31,7 +31,7 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
 | Function | the holes of a forward jump's window are first requested up to 50.7 ticks after the jump with T of 25 ticks (`jump_sweep_requests`, which checks only that each is requested in time to be answered) | each request takes an expiry from the scanner and table operations, so about a thousand expiries at once take longer than the 16 ticks of `doc/interface.rst`; an RTL change not made (`runs/function-11.rst`) |
 | Starting utilization | 54.78% at the frozen outline against the plan's 53% (`scripts/check_floorplan.py`, listed, on the second round's RTL) | the repairs add the sweep's path, the loss queue and the head's hand-off (105,260 synthesized cells, 97,776 at RTL freeze) (`runs/function-11.rst`) |
-| Function | `wrap_stream` fails in `make bench`: 3 of 1,347 due holes after a forward jump are never requested | no expiry leaves the scanner for about 5 us while the jump's window expires and is declared lost; not traced further (`runs/function-11.rst`) |
+| Function | `wrap_stream` fails in `make bench`: 3 of 1,347 due holes after a forward jump are never requested | the NACK builder waits for each lose operation's result, about 7 cycles a number, so a scanner pass behind an exhausted jump window of about 640 entries is overtaken by the entry sweep; a trial repair passed the run but is not applied, the RTL being frozen for its layout (`runs/function-12.rst`) |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and a jump's refusal rests on latency; their runs pass, and the rows say what the runs do not cover |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
@@ -178,6 +178,13 @@ The reference model and the generated `outage` case now place each packet after 
 specification's statements of the declaration bound for many losses at once, of the `lost` counter's lag after a jump
 and of the scanner pass that chooses a NACK's `blp` were settled in `doc/interface.rst` at the same time.
 
+Four more bench runs (`jump_after_advance`, `second_jump_deadlines`, `short_ends`, `stale_column`) catch four of
+the seven mutants that survived the second round's bench, and the reference model now drops a forward jump's
+confirming packet, dates deadlines passed during a jump's sweep from the entry's write and answers on time; `outage`
+requires a request only where the specification bounds it, with two stretches of an always-ready NACK sink
+(`runs/function-12.rst`). A trace of `wrap_stream` found the cause of its miss, recorded with a trial repair that is
+not applied.
+
 The flow placed the second round's RTL (`runs/function-11.rst`, a clean clone at ten threads): 109,115 cells at 56.66%
 utilization and setup -57.9 ps at SS on ideal clocks, -17.8 ps after the clock stage, and at the global route 0
 overflow and -72.3 ps of setup at SS after repair, with hold -19.3 ps at FF. It has not been detail-routed or signed
@@ -196,9 +203,9 @@ another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's data
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
-| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 38 of 40 (`refused_reopen` and `wrap_stream` fail, listed) | function-11 |
-| Line and branch coverage | at least 90% | repaired RTL: 97.6% lines, 96.2% branches (release 1.1's RTL: 97.97% and 96.63%) | function-11, signoff-10b `coverage` |
-| Mutants caught, all modules and control | 85% and 70% | repaired RTL: 93.3% and 75.0%, seven survivors without a killing test (release 1.1's RTL: 100% and 85%) | function-11, signoff-10b `mutants` |
+| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 42 of 44 (`refused_reopen` and `wrap_stream` fail, listed) | function-12 |
+| Line and branch coverage | at least 90% | repaired RTL: 97.9% lines, 96.8% branches with the extra bench runs, 97.6% and 96.2% by the design's own bench (release 1.1's RTL: 97.97% and 96.63%) | function-12, signoff-10b `coverage` |
+| Mutants caught, all modules and control | 85% and 70% | repaired RTL: 96.7% and 90.0% with the extra bench runs, 93.3% and 75.0% by the design's own bench; survivors 9, 92 and 98 have no killing test, the last two reached by no input found (release 1.1's RTL: 100% and 85%) | function-12, signoff-10b `mutants` |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
 | Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 111,142 after the ECO | backend-05 |
 | Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.25% after the ECO | signoff-10b own checks |
