@@ -1943,10 +1943,10 @@ def backward_refusal(scenario, first):
 
 
 def jump_behind_jump(scenario, first, step, gap):
-    """An outage of 1,100 confirmed, then at once a second far pair 400 further and a packet for a number in the first
-    jump's window, 0 to 11 cycles later. The second pair's last word is judged within a few cycles of the table
+    """An outage of 1,100 confirmed, then 0 to 11 cycles later a packet for a number in the first jump's window and
+    at once a second far pair 400 further. The second pair's last word is judged within a few cycles of the table
     applying the first jump, and the jump must be refused. A second jump committed over the first one's unwritten
-    window would declare the packet's number lost in its marker while the packet is delivered."""
+    window would declare the packet's number lost in its marker after the packet was delivered."""
     first_confirm = (first + 1100) & 0xFFFF
     second = (first_confirm + 400) & 0xFFFF
     inside = (first_confirm - 700 - step) & 0xFFFF
@@ -1960,9 +1960,12 @@ def jump_behind_jump(scenario, first, step, gap):
     scenario.op(model.OP_WRITE, REG_COMMAND, 2)
     scenario.send(scenario.new_media(first_confirm - 1, 6), 20)
     scenario.send(scenario.new_media(first_confirm, 6), 20)
+
+    # Send the packet ahead of the second pair. Sent behind it, the packet is dropped as outside the second jump's
+    # window when the refusal is missing, so the step passes either way.
+    scenario.send(scenario.new_media(inside, 6), gap)
     scenario.send(scenario.new_media(second - 1, 6), 0)
     scenario.send(scenario.new_media(second, 6), 0)
-    scenario.send(scenario.new_media(inside, 6), gap)
     scenario.allow([inside], model.MAY_RECEIVE | model.MAY_REQUEST | model.MAY_ERROR | model.MAY_LOSE |
                    model.MUST_RESOLVE, 1)
 
