@@ -139,6 +139,17 @@ a further pass. Clearing them took ``wrap_stream``'s worst first request from 59
 made ``jump_refusal`` request 30195, which its case forbids because the model's request timing differs; it is not
 applied. With one table operation a number, a whole window takes about 1,024 cycles (16 ticks) even when pipelined.
 
+Jump refusal
+------------
+
+On a copy of the RTL that prints both, the table commits a jump 8 cycles after the far packet's last word enters the
+decision, 1 cycle after the decision judges it, for all 70 far packets of ``jump_refusal``, and the next confirming
+packet is judged 7 to 8 cycles after a commit. ``jump_refusal`` passed with the refusal removed, because its packet
+for a number of the first jump's window came after the second far pair and was dropped as out of window. Its step now
+sends that packet before the second pair, and the case files of this order report the packet delivered and then
+declared lost in 8 of 8 steps on a build with the refusal removed. The run passes on the RTL. Its backward pair is a
+run of 2, short of the 18 that a backward jump needs, so the backward refusal stays uncovered.
+
 Function checks
 ---------------
 

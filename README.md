@@ -32,7 +32,7 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Function | the holes of a forward jump's window are first requested up to 50.7 ticks after the jump with T of 25 ticks (`jump_sweep_requests`, which checks only that each is requested in time to be answered) | each request takes an expiry from the scanner and table operations, so about a thousand expiries at once take longer than the 16 ticks of `doc/interface.rst`; an RTL change not made (`runs/function-11.rst`) |
 | Starting utilization | 54.78% at the frozen outline against the plan's 53% (`scripts/check_floorplan.py`, listed, on the second round's RTL) | the repairs add the sweep's path, the loss queue and the head's hand-off (105,260 synthesized cells, 97,776 at RTL freeze) (`runs/function-11.rst`) |
 | Function | `wrap_stream` fails in `make bench`: 3 of 1,347 due holes after a forward jump are never requested | the NACK builder waits for each lose operation's result, about 7 cycles a number, so a scanner pass behind an exhausted jump window of about 640 entries is overtaken by the entry sweep; a trial repair passed the run but is not applied, the RTL being frozen for its layout (`runs/function-12.rst`) |
-| Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and `jump_refusal` passes with the jump refusal removed as well; their runs pass, and the rows say what the runs do not cover |
+| Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and `jump_refusal` covers the forward jump's refusal but not the backward one; their runs pass, and the rows say what the runs do not cover |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
 stages at their pins (`runs/place-02.rst`) is still held back. A `make` of the current commit builds the repaired RTL
