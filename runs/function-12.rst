@@ -71,7 +71,8 @@ tick before its deadline to 16 ticks after, the number stays in the window, and 
 stretches of the run (after the 3,200-number outage, and the 1,100-number outage) now hold ``nack_ready`` high, so
 2,038 numbers are strict; the isolated-holes section keeps a sink that is rarely ready.
 
-``make bench`` at commit 3280cf3: 42 of 44 runs pass, ``refused_reopen`` and ``wrap_stream`` failing as before.
+``make bench`` at commits 3280cf3 and 3bf3171 (the reordered ``jump_refusal`` below): 42 of 44 runs pass,
+``refused_reopen`` and ``wrap_stream`` failing as before.
 
 In those two stretches the RTL requests many numbers later than 16 ticks after their deadline, while the NACK queue
 never fills: 61 NACKs of 17 numbers leave about 28 cycles apart, the last 26.6 ticks after the deadline (409 of 1,016
