@@ -17,10 +17,10 @@ Detailed route
    iteration 1: 12,418 violations, 114.6 min, 41.5 GB peak
    iteration 2: 10,417 violations, 97.7 min
    iteration 3: 899 violations, 63.9 min
-   iterations 4 to 6: 105, 34 and 15 violations, about 12 to 25 min each
+   iterations 4 to 7: 105, 34, 15 and 15 violations, about 10 to 25 min each
 
 The first three iterations took 304.7 minutes, against 180.3 minutes for the whole detailed route of the first
 round's RTL at fourteen threads (:doc:`backend-06`: 52,100, 11,458, 9,464 and 602 violations after its first four
-iterations). The route had 15 violations left after its seventh iteration when this record was written. The ECO,
+iterations). The route had 15 violations left after its eighth iteration when this record was written. The ECO,
 the threshold-voltage stage, the final stage, the views and the sign-off had not run, so no routed figure of this
 RTL exists yet.
