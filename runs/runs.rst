@@ -697,12 +697,12 @@ are recorded in :doc:`freeze`.
      - :doc:`function-12`
    * - backend-07
      - 295b0d7 (clean clone to the global route), later commits of the same RTL and flow
-     - detailed route of the second round's RTL at twelve threads: 10,417 violations after three iterations, not
+     - detailed route of the second round's RTL at twelve threads: 15 violations after eight iterations, not
        finished when recorded
      - -72.3 ps (global route)
      -
      - -19.3 ps (FF, global route)
      - 0
-     - 10,417 (router, iteration 2)
+     - 15 (router, iteration 7)
      -
      - :doc:`backend-07`
