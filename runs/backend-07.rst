@@ -21,6 +21,6 @@ Detailed route
 
 The first three iterations took 304.7 minutes, against 180.3 minutes for the whole detailed route of the first
 round's RTL at fourteen threads (:doc:`backend-06`: 52,100, 11,458, 9,464 and 602 violations after its first four
-iterations). The route had 15 violations left after its eighth iteration when this record was written. The ECO,
-the threshold-voltage stage, the final stage, the views and the sign-off had not run, so no routed figure of this
-RTL exists yet.
+iterations). The route ended at 0 violations and 0 antenna violations at 10:36 after 437.3 minutes (40.5 GB peak), with 115,763
+cells and 19,408 flops, and wrote its database. The ECO, the threshold-voltage stage, the final stage, the views and
+the sign-off have not run, so no timing of the routed layout of this RTL exists yet.

@@ -14,7 +14,7 @@ for nine faults and then four more that simulations at the ports found ([RTL rep
 1.1](#rtl-repairs-after-release-11)). The repaired RTL passes its bench runs apart from the listed misses below, but no
 layout of it has been routed or signed off, so every layout figure below is of release 1.1's RTL. The first round's RTL
 was routed to 0 violations and stopped in its ECO (`runs/backend-06.rst`); the second round's was placed
-(`runs/function-11.rst`), and its detailed route had left 15 violations after eight iterations when last
+(`runs/function-11.rst`), and its detailed route ended at 0 violations in 437.3 minutes, with no ECO or sign-off after it
 recorded (`runs/backend-07.rst`). The latest sign-off, signoff-10b (`runs/signoff-10.rst`), is `make signoff` of commit
 5b4e426 with the pending list of commit 03094a9, in the clean clone of release 1.1, whose stages through the ECO
 were kept by their input hashes; the new threshold-voltage stage (`make swap`, `runs/swap-01.rst`), the final stage,
