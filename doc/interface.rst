@@ -816,7 +816,7 @@ XORed again. An accepted packet that ends in error is forwarded with ``err`` on 
 ``error_packets``. If it lies inside the window, its entry returns to the state that it had before the packet, missing
 or stored, with its deadline at the current time, so it is requested within the bound given in `Requests and
 deadlines`_. If it lies ahead of the head, the head itself (s = head) included, it is forgotten. Its number then becomes
-missing with its first deadline when the head passes it, like a number that never arrived. Its groups become
+missing with its first deadline when the head passes it, like a number that never arrived. If the good end of a later packet passes its number before the error is applied, which can happen when that packet begins fewer than 5 idle words after this one's last word, the number's deadline is at the current time instead, as for a packet inside the window. Its groups become
 unrecoverable if it was XORed into them. A copy of a stored packet was not XORed, so its end in error leaves its groups
 as they were. A packet that ends in error never moves the head and never commits a jump.
 
@@ -1036,7 +1036,7 @@ written leaves the window. The head stays where it is, and the packet
 ends with ``err`` on its last beat, is counted in ``error_packets`` and is otherwise handled as a packet ahead of the
 head that ends in error. A confirming packet whose jump would do the same becomes the jump candidate instead.
 Because a packet moves the head by at most 65, a refusal needs more than 959 numbers waiting to be written, which only a
-jump of nearly a window or more, or a long egress stall while numbers are declared lost (see `Egress stalls`_), leaves.
+jump of nearly a window or more, a long egress stall while numbers are declared lost (see `Egress stalls`_), or packets whose numbers advance faster than about one a ``core_clk`` cycle for several hundred packets leave (for example 60-byte frames back to back each 5 numbers after the one before, which takes a sender faster than the port).
 The entries are written at up to one a ``core_clk`` cycle beside the packets' own table accesses. A backward jump pushes every number out of the window, so it is refused while
 any number is waiting to be written. Its run then stays complete, and the next far media packet that ends well and
 confirms the new candidate commits the jump once the entries are written.

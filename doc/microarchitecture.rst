@@ -257,7 +257,7 @@ Packet end
    A packet's good end, and not its start, marks its entry received, lowers its groups' hole counts and advances the
    head. A packet inside the window that ends in error has its entry set back to missing, or stored, with its deadline
    at the current time. A packet ahead of the head that ends in error leaves the table alone, and its number is
-   written fresh when the head passes it. In both cases the groups of the number that the packet was decided as
+   written fresh when the head passes it. If the good end of a later packet passes its number before the error is applied, which can happen when that packet begins fewer than 5 idle words after this one's last word, the number's deadline is at the current time instead, as for a packet inside the window. In both cases the groups of the number that the packet was decided as
    become unrecoverable if it was XORed into them. An end in error changes no entry while another accepted copy of the
    number is on its way.
 
@@ -392,8 +392,8 @@ Sweep path
    The sweep has a read, modify and write path of its own beside the table's operations, so the operations never wait
    for it. It issues the number at its pointer in a cycle in which that number's bank is not read by the cycle's
    operation, is not written, and is not reserved by a decision, and it writes the bank back three cycles later, as an
-   operation does. It thus writes up to one entry a cycle, which is more than the head passes at full rate with any
-   density of holes (two numbers a packet, one every 4.35 cycles, with a hole at every second number). Each path
+   operation does. It thus writes up to one entry a cycle, which is more than the head passes at full rate with up
+   to three holes a packet (four numbers every 4.35 cycles). Each path
    forwards the other's two writes that its read missed, and so does the scanner. The sweep checks the list of packets
    accepted ahead of the head as it modifies the entry rather than as it reads it, because an end that leaves the list
    in that cycle was issued to another bank. A number that a forward jump passes gets its first deadline T after the
