@@ -11,6 +11,7 @@ module loss_reporter
   input  logic skipped_valid,
   output logic skipped_ready,
   input  loss_marker_t skipped,
+  input  logic [2:0] lose_pending,
   output logic loss_ready,
   output logic marker_valid,
   input  logic marker_ready,
@@ -22,9 +23,10 @@ module loss_reporter
 );
 
   localparam int DEPTH = 16;
-  // Sources that can wait see room up to READY_LEVEL entries. Up to nine of their declarations can still arrive after
-  // the last cycle with room (pushes in that cycle and in the three cycles of the table's pipeline, and one lose
-  // operation), which leaves three entries for declarations that cannot wait.
+  // Sources that can wait see room up to READY_LEVEL entries, counting the NACK builder's lose operations that are still
+  // on their way as held. Up to nine of their declarations can still arrive after the last cycle with room (pushes in
+  // that cycle and in the three cycles of the table's pipeline, and the lose operation accepted in that cycle), which
+  // leaves three entries for declarations that cannot wait.
   localparam int READY_LEVEL = 4;
   localparam logic [2:0] HOLD_CYCLES = 3'd7;
   // Send a run once its first number has waited 256 cycles (4 ticks), about 42 declarations at the scanner's rate of
@@ -71,7 +73,7 @@ module loss_reporter
   // Queue each declaration, the table's result first and the sweep's second
   assign push_result = result_valid && result.lost;
   assign push_sweep = sweep_lost_valid;
-  assign loss_ready = queue_count <= 5'(READY_LEVEL);
+  assign loss_ready = (queue_count + 5'(lose_pending)) <= 5'(READY_LEVEL);
   assign skipped_ready = !push_result && !push_sweep && loss_ready;
   assign push_skipped = skipped_valid && skipped_ready;
   assign push_any = push_result || push_sweep || push_skipped;

@@ -16,7 +16,8 @@ module nack_builder
   input  logic result_valid,
   input  seq_result_t result,
   output logic nack_valid,
-  output nack_req_t nack
+  output nack_req_t nack,
+  output logic [2:0] lose_pending
 );
 
   typedef enum logic [2:0] {
@@ -25,8 +26,7 @@ module nack_builder
     BUILD_PID,
     BUILD_PID_WAIT,
     BUILD_MASK,
-    BUILD_MASK_WAIT,
-    BUILD_RESULT_WAIT
+    BUILD_MASK_WAIT
   } build_state_t;
 
   build_state_t state;
@@ -37,6 +37,8 @@ module nack_builder
   logic [3:0] issue_bit;
   logic [3:0] await_bit;
   logic builder_result;
+  logic lose_accept;
+  logic lose_answered;
 
   // Pick the lowest bit still to issue and the lowest result awaited
   always_comb begin
@@ -52,11 +54,25 @@ module nack_builder
     end
   end
 
-  assign builder_result = result_valid && ((result.op == OP_NACK) || (result.op == OP_LOSE));
+  // Collect only NACK results. A lose is not waited for, so its result can arrive while a later NACK waits for its own.
+  assign builder_result = result_valid && (result.op == OP_NACK);
+  assign lose_accept = expiry_valid && expiry_ready && expiry.lose;
+  assign lose_answered = result_valid && (result.op == OP_LOSE) && (lose_pending != 3'd0);
   // A recovery that can start goes first, so an entry that a group can rebuild is not requested.
   // The queue's room does not yet count a NACK pushed in this cycle, so the next expiry waits a cycle. The room seen
   // then can only grow until that expiry's own NACK is pushed.
   assign expiry_ready = (state == BUILD_IDLE) && !hold && (!expiry.lose || loss_ready) && !nack_valid;
+
+  // Count lose operations in flight
+  // The loss reporter counts them as queued, so that its reserve holds while their results are in the table's pipeline.
+  // A result that arrives after a reset of the builder alone leaves the count at zero.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lose_pending <= '0;
+    end else begin
+      lose_pending <= lose_pending + 3'(lose_accept) - 3'(lose_answered);
+    end
+  end
 
   // Request the operation of the current step
   always_comb begin
@@ -113,9 +129,10 @@ module nack_builder
           end
         end
 
+        // the table's lose result goes straight to the loss reporter
         BUILD_LOSE: begin
           if (op_ready) begin
-            state <= BUILD_RESULT_WAIT;
+            state <= BUILD_IDLE;
           end
         end
 
@@ -156,12 +173,6 @@ module nack_builder
             nack_valid <= 1'b1;
             nack.pid <= pid;
             nack.blp <= changed;
-            state <= BUILD_IDLE;
-          end
-        end
-
-        BUILD_RESULT_WAIT: begin
-          if (builder_result) begin
             state <= BUILD_IDLE;
           end
         end

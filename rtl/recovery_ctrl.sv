@@ -243,6 +243,7 @@ module recovery_ctrl
   logic builder_op_valid;
   seq_op_t builder_op;
   logic builder_grant;
+  logic [2:0] lose_pending;
 
   // recovery engine
   recover_state_t recover_state;
@@ -406,7 +407,8 @@ module recovery_ctrl
     .result_valid(result_valid),
     .result(result),
     .nack_valid(nack_valid),
-    .nack(nack)
+    .nack(nack),
+    .lose_pending(lose_pending)
   );
 
   // Report lost numbers by markers
@@ -420,6 +422,7 @@ module recovery_ctrl
     .skipped_valid(skipped_valid),
     .skipped_ready(skipped_ready),
     .skipped(skipped),
+    .lose_pending(lose_pending),
     .loss_ready(loss_ready),
     .marker_valid(marker_valid),
     .marker_ready(marker_ready),
