@@ -1330,9 +1330,12 @@ module seq_table
       covered_next = buffer_covered;
       rows_next = buffer_rows;
 
+      // Clear the covered marks at a pass start. The last expiry of a pass marks the positions after it, which the
+      // shifts then leave on the first positions of the next pass.
       if (scan_start) begin
         rows_to_buffer <= 9'(SCAN_ROWS);
         buffer_seq <= {head[15:2] - 14'd256, 2'b00};
+        covered_next = '0;
       end else if (row_pop) begin
         rows_to_buffer <= rows_to_buffer - 9'd1;
       end
