@@ -918,14 +918,19 @@ requested T, 3T and 7T after the head passed it and declared lost at 23T. Its ex
 its first deadline without a request.
 
 A number whose requests are used up is declared lost when the scanner finds its expired entry, at most 16 ticks after
-its deadline, plus about 6 ``core_clk`` cycles for each other number declared lost in the same scanner pass, while
-``m_axis_tready`` is high. When a whole window expires at once this comes to about 110 ticks. The bench run
-``mass_expiry`` measured loss markers up to 60.6 ticks after the deadline for 756 numbers that expired together, and up
-to 98.9 ticks for a window of 1,024.
+its deadline, plus about 2 ``core_clk`` cycles for each other number declared lost and about 8 for each number requested
+in the same scanner pass, while ``m_axis_tready`` is high. When a whole window is declared lost at once this comes to
+about 48 ticks. The bench run ``mass_expiry`` measured loss markers up to 13.7 ticks after the deadline for 756 numbers
+that expired together, and up to 35.0 ticks for a window of 1,024.
 
 A NACK whose ``pid`` is an expired entry leaves no earlier than one tick before that entry's deadline and at most 16
-ticks after it, while ``nack_ready`` is high and the queue has room. A number is never named in two NACKs for one
-deadline, and it is named at most ``retry_limit`` times in all.
+ticks after it, plus about 8 ``core_clk`` cycles for each other number requested or declared lost in the same scanner
+pass, while ``nack_ready`` is high and the queue has room. A NACK of 17 numbers takes about 28 cycles, so when a whole
+window falls due at once its last NACK leaves about 42 ticks after the deadline. The bench runs measured first requests
+up to 28.3 ticks after the deadline in ``jump_sweep_requests`` (1,000 numbers passed by a stream after a jump), 35.7
+ticks in ``wrap_stream`` (a jump's window and the stream after it) and 39.0 ticks in ``outage`` (1,022 numbers due
+together). A number is never named in two NACKs for one deadline, and it is named at most ``retry_limit`` times in
+all.
 
 A NACK changes each entry that it names by a read and write of the entry at the time of the request, which lies between
 one tick before the ``pid``'s deadline and the NACK's first valid cycle. An entry that is no longer missing then,

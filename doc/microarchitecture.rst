@@ -319,7 +319,8 @@ Loss declaration
 
 Loss queue
    The loss reporter queues up to 16 declarations for its markers. The sweep, the flush, the NACK builder's lose
-   operation and the jump's runs of skipped numbers each wait while the queue holds more than 4. Up to nine of their
+   operation and the jump's runs of skipped numbers each wait while the queue holds more than 4, counting the lose
+   operations that the builder has handed to the table and whose results have not yet come back. Up to nine of their
    declarations can still arrive after the last cycle with room, which leaves three entries for the declarations that
    cannot wait: an end's fresh write over an open number that the sweep has already passed or that is not one window
    below, and the end of a packet left behind whose next number's entry the sweep has already passed. A decision that
@@ -331,7 +332,10 @@ Loss queue
 Expiry
    When a deadline passes, the controller recovers the entry if one of its groups can, and only otherwise sends a NACK
    or declares the entry lost. An entry whose requests are used up is declared lost when the scanner finds its deadline
-   passed, and it is never named in a mask.
+   passed, and it is never named in a mask. The NACK builder takes the next expiry as soon as the table accepts a lose
+   operation, and the loss reporter takes the result. A NACK is pushed only after the results of all its operations.
+   The scanner does not hand out an entry as a ``pid`` that the mask of the expiry before it covers, and it clears
+   these marks at the start of each pass.
 
 NACK update
    The NACK's update of each entry is a new read-modify-write through the forwarding path when the controller takes

@@ -29,8 +29,8 @@ module loss_reporter
   // leaves three entries for declarations that cannot wait.
   localparam int READY_LEVEL = 4;
   localparam logic [2:0] HOLD_CYCLES = 3'd7;
-  // Send a run once its first number has waited 256 cycles (4 ticks), about 42 declarations at the scanner's rate of
-  // one every 6 cycles. The two markers ahead of it and its own can each wait behind a recovered packet of 128 beats,
+  // Send a run once its first number has waited 256 cycles (4 ticks), about 128 declarations at the builder's rate of
+  // one every 2 cycles. The two markers ahead of it and its own can each wait behind a recovered packet of 128 beats,
   // about 171 cycles at three beats in four free cycles, so a marker leaves within about 3 x 171 + 256 = 769 cycles
   // (12 ticks) of its first declaration, inside the 16 ticks allowed.
   localparam int AGE_BITS = 9;
