@@ -618,7 +618,8 @@ class Receiver:
         entry.state = "received"
         self.deliver_received(time, seq)
         if entry.requests == 1:
-            sample = tick_of(time) - entry.requested_tick
+            # raise a short sample to the floor
+            sample = max(tick_of(time) - entry.requested_tick, self.config["rtt_floor"])
             self.rtt += (sample - self.rtt) // 8
             self.held = 0
         if stored:

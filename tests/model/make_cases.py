@@ -1435,8 +1435,9 @@ def run_outage(scenario):
     # An outage of 1,100 numbers, whose confirming packet is followed at once by a packet at the old head. That packet
     # is placed after the jump, so it is far and dropped, and its number is declared lost once with the numbers that
     # the jump skips. A packet 64 ahead of the new head follows while the new window is still being written, so its
-    # advance is refused. It ends with err and is delivered later as a retransmission. The NACK sink stays ready to the
-    # end of the section, so the request bound applies to the skipped numbers.
+    # advance is refused. It ends with err and is delivered later as a retransmission, unless its request leaves late
+    # enough within the request bound for the answer to come after the next section's jump, which declares it lost.
+    # The NACK sink stays ready to the end of the section, so the request bound applies to the skipped numbers.
     scenario.op(model.OP_QUIET, 0, 3000)
     scenario.op(model.OP_NACK_READY, 0)
     skipped = [(first + index) & 0xFFFF for index in range(1100)]
@@ -1451,6 +1452,7 @@ def run_outage(scenario):
     scenario.send(scenario.new_media(first, 6), 0)
     scenario.send(scenario.new_media(leap, 6), 16)
     scenario.must_error.add(leap)
+    scenario.allow([leap], model.MAY_LOSE)
     scenario.idle(3000)
     scenario.stream(confirm + 1, 64, 6, gap=20)
     scenario.stream(leap + 1, 5, 6, gap=20)
