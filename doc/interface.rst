@@ -928,7 +928,7 @@ ticks after it, plus about 8 ``core_clk`` cycles for each other number requested
 pass, while ``nack_ready`` is high and the queue has room. A NACK of 17 numbers takes about 28 cycles, so when a whole
 window falls due at once its last NACK leaves about 42 ticks after the deadline. The bench runs measured first requests
 up to 28.3 ticks after the deadline in ``jump_sweep_requests`` (1,000 numbers passed by a stream after a jump), 35.7
-ticks in ``wrap_stream`` (a jump's window and the stream after it) and 39.0 ticks in ``outage`` (1,022 numbers due
+ticks in ``wrap_stream`` (a jump's window and the stream after it) and 33.0 ticks in ``outage`` (1,022 numbers due
 together). A number is never named in two NACKs for one deadline, and it is named at most ``retry_limit`` times in
 all.
 
