@@ -2137,22 +2137,25 @@ module harq_rx_tb;
   localparam int QUEUE_JUMP_AFTER = 20;
   localparam int QUEUE_PAYLOAD_BYTES = 6;
   localparam int QUEUE_FRAME_BYTES = 60;
+  localparam int QUEUE_HEADER_BYTES = 54;
   localparam int QUEUE_SSRC = 32'h5EC00030;
   localparam int QUEUE_LOST_COUNTER = 10;
 
   int queue_words;
   int queue_expect_words;
+  int queue_payload_bytes = QUEUE_PAYLOAD_BYTES;
   int queue_phase_first [2];
   int queue_phase_end [2];
 
   // Add a media number with its outcomes, and its frame and egress packet when it is sent
   task automatic queue_number(int number, int classes, bit sent, int gap);
-    logic [7:0] frame [QUEUE_FRAME_BYTES];
-    logic [7:0] payload [QUEUE_PAYLOAD_BYTES];
+    logic [7:0] frame [QUEUE_HEADER_BYTES + 16];
+    logic [7:0] payload [16];
     logic [31:0] timestamp;
     logic marker;
     logic [6:0] payload_type;
     int udp_length;
+    int frame_bytes;
     int words;
     logic [127:0] word;
 
@@ -2160,8 +2163,10 @@ module harq_rx_tb;
     timestamp = $urandom;
     marker = 1'($urandom);
     payload_type = 7'(96 + $urandom_range(31));
-    udp_length = 8 + 12 + QUEUE_PAYLOAD_BYTES;
+    udp_length = 8 + 12 + queue_payload_bytes;
+    frame_bytes = QUEUE_HEADER_BYTES + queue_payload_bytes;
     foreach (frame[i]) frame[i] = 8'h00;
+    foreach (payload[i]) payload[i] = 8'h00;
     frame[12] = 8'h08;
     frame[14] = 8'h45;
     frame[17] = 8'(20 + udp_length);
@@ -2175,28 +2180,28 @@ module harq_rx_tb;
     frame[45] = 8'(number & 255);
     for (int i = 0; i < 4; i++) frame[46 + i] = timestamp[31 - 8 * i -: 8];
     for (int i = 0; i < 4; i++) frame[50 + i] = QUEUE_SSRC[31 - 8 * i -: 8];
-    foreach (payload[i]) begin
+    for (int i = 0; i < queue_payload_bytes; i++) begin
       payload[i] = 8'($urandom);
-      frame[54 + i] = payload[i];
+      frame[QUEUE_HEADER_BYTES + i] = payload[i];
     end
 
     // pack byte 16n + b into bits 8b+7:8b of word n
     if (sent) begin
-      words = (QUEUE_FRAME_BYTES + 15) / 16;
+      words = (frame_bytes + 15) / 16;
       for (int n = 0; n < words; n++) begin
         word = '0;
-        for (int b = 0; b < 16; b++) if (16 * n + b < QUEUE_FRAME_BYTES) word[8 * b +: 8] = frame[16 * n + b];
+        for (int b = 0; b < 16; b++) if (16 * n + b < frame_bytes) word[8 * b +: 8] = frame[16 * n + b];
         frame_words[queue_words + n] = word;
       end
-      frame_table[frame_count] = {24'(queue_words), 12'(words), 4'(16 * words - QUEUE_FRAME_BYTES), 4'd0, 3'd0, 1'b1,
+      frame_table[frame_count] = {24'(queue_words), 12'(words), 4'(16 * words - frame_bytes), 4'd0, 3'd0, 1'b1,
                                   16'(number)};
       queue_words += words;
     end
 
     // expect the recovery fields, then the payload
-    expect_words[queue_expect_words] = {72'b0, timestamp, marker, payload_type, 16'(QUEUE_PAYLOAD_BYTES)};
+    expect_words[queue_expect_words] = {72'b0, timestamp, marker, payload_type, 16'(queue_payload_bytes)};
     word = '0;
-    foreach (payload[i]) word[8 * i +: 8] = payload[i];
+    for (int i = 0; i < queue_payload_bytes; i++) word[8 * i +: 8] = payload[i];
     expect_words[queue_expect_words + 1] = word;
     expect_table[expect_count] = {16'(number), 20'(queue_expect_words), 8'd2, 8'(classes), 12'd0};
     queue_expect_words += 2;
