@@ -314,8 +314,8 @@ module harq_rx_tb;
   task automatic load_case();
     foreach (params[i]) params[i] = '0;
     foreach (nack_list[i]) nack_list[i] = '0;
-    // build the marker_queue_stall, jump_in_stall, jump_sweep_requests, sweep_full_rate, wrap_stream, far_full_rate
-    // and mass_expiry cases in memory
+    // build the marker_queue_stall, jump_in_stall, jump_sweep_requests, sweep_full_rate, wrap_stream, far_full_rate,
+    // mass_expiry and request burst cases in memory
     if (test == "marker_queue_stall") begin
       queue_stall_case();
     end else if (test == "jump_in_stall") begin
@@ -330,6 +330,8 @@ module harq_rx_tb;
       far_case();
     end else if (test == "mass_expiry") begin
       mass_case();
+    end else if (test == "request_burst_jump" || test == "request_burst_spread" || test == "request_burst_holes") begin
+      request_case();
     end else begin
       $readmemh(case_file("params.hex"), params);
       $readmemh(case_file("frames.hex"), frame_words);
@@ -1379,6 +1381,7 @@ module harq_rx_tb;
       "wrap_stream": wrap_stream_run();
       "far_full_rate": far_full_rate_run();
       "mass_expiry": mass_expiry_run();
+      "request_burst_jump", "request_burst_spread", "request_burst_holes": request_burst_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -4281,5 +4284,738 @@ module harq_rx_tb;
       end
     end
   end
+
+  // request burst runs
+  // Many numbers reach their first deadlines in the same few ticks, and each must be named by a NACK within 16 ticks
+  // of its deadline while it is inside the window and nack_ready is high (interface.rst, Requests and deadlines). The
+  // sender answers no NACK and retry_limit is 1. A reference model follows the deadlines. A number that the head
+  // passes without a packet is due T after the last word of the packet that moved the head, one that a jump passes T
+  // after the committing packet, and one passed while the jump's entries are written T after its entry, which the
+  // block writes at one a cycle from the bottom of the new window. T is RTT_FLOOR or the held interval, which an
+  // expired request raises to the interval that the entry waited.
+  // The block raises the held interval only when its scanner finds the expired entry, so a NACK pid is judged against
+  // the earlier deadline that a raise at the entry's loss marker gives. A number named late is judged against
+  // +request_slack_ticks plus +request_cycles_per_number cycles for each other number that NACKs name or that the
+  // model finds due for loss between its deadline and its first naming, that NACK's other numbers included.
+  localparam int REQUEST_PHASES = 2;
+  localparam int REQUEST_RETRY_LIMIT = 1;
+  localparam int REQUEST_SLACK_TICKS = 16;
+  localparam int REQUEST_EARLY_TICKS = 2;
+  localparam int REQUEST_HEAD_READ_CYCLES = 2500;
+  localparam int REQUEST_QUIET_NS = 10000;
+  localparam int REQUEST_DRAIN_LIMIT_NS = 200000;
+  localparam int REQUEST_LIST = 8;
+  localparam int REQUEST_CLASSES = MAY_RECEIVE | MAY_ERROR | MAY_REQUEST | MAY_LOSE | MAY_REPEAT;
+
+  // model states of a number
+  localparam int REQUEST_NONE = 0;
+  localparam int REQUEST_HOLE = 1;
+
+  // how a number became missing
+  localparam int REQUEST_BY_JUMP = 0;
+  localparam int REQUEST_BY_SWEEP = 1;
+  localparam int REQUEST_BY_HEAD = 2;
+  localparam int REQUEST_KINDS = 3;
+
+  // the phase
+  int request_phase;
+  int request_phase_count;
+  string request_name;
+  int request_floor;
+  int request_gap;
+  int request_payload;
+  int request_lead_first;
+  int request_lead_frames;
+  int request_lead_quiet;
+  int request_far_first;
+  int request_far_frames;
+  int request_far_quiet;
+  int request_stream_first;
+  int request_stream_end;
+  int request_hole_first;
+  int request_hole_spacing;
+  bit request_sparse;
+  int request_frame_first [REQUEST_PHASES + 1];
+
+  // reference model
+  bit request_watch = 1'b0;
+  byte request_state [65536];
+  realtime request_deadline [65536];
+  realtime request_named [65536];
+  realtime request_left [65536];
+  realtime request_second [65536];
+  longint request_mark [65536];
+  longint request_leave_mark [65536];
+  longint request_others [65536];
+  byte request_count [65536];
+  byte request_kind [65536];
+  realtime request_earliest [65536];
+  int request_interval [65536];
+  bit request_due [65536];
+  bit request_early [65536];
+  int request_first_queue [$];
+  int request_second_queue [$];
+  longint request_events;
+  int request_held;
+  int request_held_shown;
+  int request_head;
+  bit request_active;
+  bit request_following;
+  bit request_sweeping;
+  int request_sweep_low;
+  realtime request_sweep_start;
+  real request_slack_ticks;
+  real request_cycles_per_number;
+  int request_pid_early;
+  int request_pid_unjudged;
+  int request_named_other;
+  int request_noted;
+  string request_pid_early_list;
+
+  initial begin
+    wait (case_loaded);
+    request_watch = test == "request_burst_jump" || test == "request_burst_spread" || test == "request_burst_holes";
+  end
+
+  // Set the numbers and timing of a phase. Phases use separate numbers, and each starts from a core reset.
+  function automatic void request_select(int phase);
+    request_phase = phase;
+    request_far_frames = 0;
+    request_far_quiet = 0;
+    request_sparse = 1'b0;
+    request_payload = QUEUE_PAYLOAD_BYTES;
+    if (test == "request_burst_jump") begin
+      request_floor = 30;
+      request_gap = phase == 0 ? 2 : 1;
+      request_lead_first = phase == 0 ? 10000 : 40000;
+      request_lead_frames = 300;
+      request_lead_quiet = 500;
+      request_far_first = phase == 0 ? 35836 : 45300;
+      request_far_frames = phase == 0 ? 18 : 2;
+      request_far_quiet = 5000;
+      request_stream_first = request_far_first + request_far_frames;
+      request_stream_end = request_stream_first + 4000;
+      request_hole_first = request_stream_first + 7;
+      request_hole_spacing = 8;
+      request_name = phase == 0 ? "request_burst_jump_25536" : "request_burst_jump_5000";
+    end else if (test == "request_burst_spread") begin
+      request_floor = 8;
+      request_gap = 72;
+      request_payload = 8;
+      request_lead_first = 3000;
+      request_lead_frames = 1;
+      request_lead_quiet = 300;
+      request_stream_first = 3001;
+      request_stream_end = 4025;
+      request_hole_first = 3000;
+      request_hole_spacing = 64;
+      request_sparse = 1'b1;
+      request_name = "request_burst_spread";
+    end else begin
+      request_floor = 8;
+      request_gap = 0;
+      request_lead_first = 20000;
+      request_lead_frames = 200;
+      request_lead_quiet = 200;
+      request_far_first = 25200;
+      request_far_frames = 2;
+      request_stream_first = 25202;
+      request_stream_end = 27200;
+      request_hole_first = 25204;
+      request_hole_spacing = 4;
+      request_name = "request_burst_holes";
+    end
+  endfunction
+
+  // A sparse stream sends every spacing-th number, any other stream leaves out every spacing-th number
+  function automatic bit request_stream_sent(int number);
+    bit at_spacing;
+    at_spacing = number >= request_hole_first && (number - request_hole_first) % request_hole_spacing == 0;
+    return request_sparse ? at_spacing : !at_spacing;
+  endfunction
+
+  // Add a number of the phase, never answered
+  task automatic request_number(int number, bit sent, int gap);
+    queue_number(number, REQUEST_CLASSES, sent, gap);
+    expect_table[expect_count - 1][11:8] = 4'(REQUEST_RETRY_LIMIT);
+    expect_table[expect_count - 1][7:4] = 4'hF;
+  endtask
+
+  // Build every phase in memory
+  task automatic request_case();
+    int number;
+    frame_count = 0;
+    step_count = 0;
+    expect_count = 0;
+    queue_words = 0;
+    queue_expect_words = 0;
+
+    // retry_limit 1, rtt_factor 0, RTT_INITIAL 0 and T from RTT_FLOOR, then the restart command
+    request_select(0);
+    config_writes[0] = {20'd0, REG_MEDIA_SSRC, 32'(QUEUE_SSRC)};
+    config_writes[1] = {20'd0, REG_RETRY, 32'(REQUEST_RETRY_LIMIT)};
+    config_writes[2] = {20'd0, REG_RTT_INITIAL, 32'd0};
+    config_writes[3] = {20'd0, REG_RTT_FLOOR, 32'(request_floor)};
+    config_writes[4] = {20'd0, REG_COMMAND, 32'h2};
+
+    // count the phases in a variable, as for far_full_rate
+    request_phase_count = test == "request_burst_jump" ? 2 : 1;
+    for (int phase = 0; phase < request_phase_count; phase++) begin
+      request_select(phase);
+      queue_payload_bytes = request_payload;
+      request_frame_first[phase] = frame_count;
+
+      // start the window, skip to the far packets, then the stream
+      for (number = request_lead_first; number < request_lead_first + request_lead_frames; number++) begin
+        request_number(number, 1'b1, number == request_lead_first ? 0 : request_gap);
+      end
+      if (request_far_frames > 0) begin
+        for (; number < request_far_first; number++) request_number(number, 1'b0, 0);
+        for (; number < request_stream_first; number++) request_number(number, 1'b1, request_gap);
+      end
+      for (; number < request_stream_end; number++) begin
+        request_number(number, request_stream_sent(number), request_gap);
+      end
+    end
+    request_frame_first[request_phase_count] = frame_count;
+    queue_payload_bytes = QUEUE_PAYLOAD_BYTES;
+
+    // set the run parameters
+    params[P_FRAMES] = frame_count;
+    params[P_STEPS] = step_count;
+    params[P_EXPECTS] = expect_count;
+    params[P_NACKS] = 0;
+    params[P_WATCHDOG_US] = 2000;
+    params[P_WRITES] = 5;
+    params[P_COUNTER_CHECKS] = 0;
+    params[P_SSRC] = QUEUE_SSRC;
+    params[P_QUIET_NS] = REQUEST_QUIET_NS;
+    params[P_RETRY_LIMIT] = REQUEST_RETRY_LIMIT;
+    params[P_FLAGS] = 0;
+  endtask
+
+  function automatic int request_interval_now();
+    return request_held > request_floor ? request_held : request_floor;
+  endfunction
+
+  // Keep each queue in time order. Deadlines come nearly in order, so insert from the back.
+  function automatic void request_push(int number, bit second);
+    int index;
+    if (second) begin
+      index = request_second_queue.size();
+      while (index > 0 && request_second[request_second_queue[index - 1]] > request_second[number]) index--;
+      request_second_queue.insert(index, number);
+    end else begin
+      index = request_first_queue.size();
+      while (index > 0 && request_deadline[request_first_queue[index - 1]] > request_deadline[number]) index--;
+      request_first_queue.insert(index, number);
+    end
+  endfunction
+
+  // Make a number missing with its first deadline T after its entry is written
+  function automatic void request_missing(int number, realtime written, int kind);
+    int shown;
+    shown = request_held_shown > request_floor ? request_held_shown : request_floor;
+    request_state[number] = byte'(REQUEST_HOLE);
+    request_kind[number] = byte'(kind);
+    request_deadline[number] = written + request_interval_now() * TICK_CYCLES * period_ns;
+    request_earliest[number] = written + shown * TICK_CYCLES * period_ns;
+    request_push(number, 1'b0);
+  endfunction
+
+  // The head passes a number. While the jump's entries are written, its entry waits for the sweep.
+  function automatic void request_pass(int number);
+    realtime written;
+    int pointer;
+    int kind;
+    if (sent_good[number]) return;
+    written = pass_time[number];
+    kind = REQUEST_BY_HEAD;
+    if (request_sweeping) begin
+      pointer = (request_sweep_low + int'($floor((written - request_sweep_start) / period_ns))) & 16'hFFFF;
+      if (((request_head - pointer) & 16'hFFFF) >= 16'h8000 || pointer == request_head) begin
+        request_sweeping = 1'b0;
+      end else begin
+        realtime swept;
+        swept = request_sweep_start + ((number - request_sweep_low) & 16'hFFFF) * period_ns;
+        if (swept > written) written = swept;
+        kind = REQUEST_BY_SWEEP;
+      end
+    end
+    request_missing(number, written, kind);
+  endfunction
+
+  // A number leaves the window when the head moves more than 1,024 past it
+  function automatic void request_leave(int number);
+    if (request_state[number] != byte'(REQUEST_HOLE) || request_left[number] > 0) return;
+    request_left[number] = $realtime;
+    request_leave_mark[number] = request_events;
+    if (request_due[number] && request_named[number] == 0 &&
+        $realtime - request_deadline[number] > request_slack_ticks * TICK_CYCLES * period_ns) begin
+      note($sformatf("%s: %0d leaves the window %0.1f ticks after its deadline without a request", request_name,
+                     number, ($realtime - request_deadline[number]) / (TICK_CYCLES * period_ns)));
+    end
+  endfunction
+
+  // A committed jump moves the head, and the new window's numbers are due T after the commit
+  task automatic request_jump(realtime commit_time, int new_head);
+    for (int i = SWEEP_WINDOW; i > 0; i--) begin
+      int number;
+      number = (request_head - i) & 16'hFFFF;
+      if (((new_head - number) & 16'hFFFF) > SWEEP_WINDOW) request_leave(number);
+    end
+    for (int i = SWEEP_WINDOW; i > 0; i--) begin
+      int number;
+      number = (new_head - i) & 16'hFFFF;
+      if (((number - request_far_first) & 16'hFFFF) < request_far_frames) sent_good[number] = 1'b0;
+      if (!sent_good[number]) begin
+        pass_time[number] = commit_time;
+        request_missing(number, commit_time, REQUEST_BY_JUMP);
+      end
+    end
+    request_sweeping = 1'b1;
+    request_sweep_low = (new_head - SWEEP_WINDOW) & 16'hFFFF;
+    request_sweep_start = commit_time;
+    bench_head = new_head;
+    request_head = new_head;
+  endtask
+
+  // A NACK names its pid and each number of its blp, and every named number counts one request
+  function automatic void request_nack(logic [63:0] data);
+    int pid;
+    int named [17];
+    int count;
+    realtime tick_ns;
+    tick_ns = TICK_CYCLES * period_ns;
+    pid = int'(data[31:16]);
+    count = 0;
+    named[count++] = pid;
+    for (int i = 0; i < 16; i++) if (data[i]) named[count++] = (pid + 1 + i) & 16'hFFFF;
+
+    // The pid leaves no earlier than a tick before its deadline, which lies up to a tick before the model's
+    if (request_state[pid] == byte'(REQUEST_HOLE) && request_count[pid] == 0) begin
+      if ($realtime < request_earliest[pid] - REQUEST_EARLY_TICKS * tick_ns) begin
+        request_pid_early++;
+        if (request_pid_early <= REQUEST_LIST) begin
+          request_pid_early_list = {request_pid_early_list, $sformatf(" %0d", pid)};
+        end
+        note($sformatf("%s: NACK pid %0d %0.1f ticks before its deadline", request_name, pid,
+                       (request_earliest[pid] - $realtime) / tick_ns));
+      end
+    end else begin
+      request_pid_unjudged++;
+    end
+
+    request_events += count;
+    for (int i = 0; i < count; i++) begin
+      int number;
+      number = named[i];
+      if (request_named[number] == 0) begin
+        realtime late;
+        request_named[number] = $realtime;
+        if (request_due[number] && request_left[number] == 0) begin
+          request_others[number] = request_events - request_mark[number] - 1;
+          late = $realtime - request_deadline[number];
+          if (late > request_slack_ticks * tick_ns +
+                     request_cycles_per_number * request_others[number] * period_ns) begin
+            request_noted++;
+            if (request_noted <= 40) begin
+              note($sformatf("%s: %0d first named %0.1f ticks after its deadline, %0d other numbers meanwhile",
+                             request_name, number, late / tick_ns, request_others[number]));
+            end
+          end
+        end
+      end
+      if (request_state[number] != byte'(REQUEST_HOLE)) begin
+        request_named_other++;
+        continue;
+      end
+
+      // its next deadline is 2^k T after the request, T taken now
+      request_count[number]++;
+      request_interval[number] = (1 << request_count[number]) * request_interval_now();
+      request_second[number] = $realtime + request_interval[number] * tick_ns;
+      request_push(number, 1'b1);
+    end
+  endfunction
+
+  // Follow the head, the deadlines and the NACKs
+  always @(posedge core_clk) begin
+    if (request_watch && request_active && core_reset_acted && core_rst_n) begin
+      if (head_started && !request_following) begin
+        request_head = bench_head;
+        request_following = 1'b1;
+      end
+      while (request_following && request_head != bench_head) begin
+        request_pass(request_head);
+        request_head = (request_head + 1) & 16'hFFFF;
+        request_leave((request_head - SWEEP_WINDOW - 1) & 16'hFFFF);
+      end
+
+      // A first deadline that passes inside the window with requests left makes the number due
+      while (request_first_queue.size() > 0 && request_deadline[request_first_queue[0]] <= $realtime) begin
+        int number;
+        number = request_first_queue.pop_front();
+        if (request_left[number] == 0 && request_count[number] == 0) begin
+          request_due[number] = 1'b1;
+          request_mark[number] = request_events;
+        end else if (request_count[number] > 0) begin
+          request_early[number] = 1'b1;
+        end
+      end
+
+      // A request that expires inside the window raises the held interval, and the number is due for loss
+      while (request_second_queue.size() > 0 && request_second[request_second_queue[0]] <= $realtime) begin
+        int number;
+        number = request_second_queue.pop_front();
+        if (request_left[number] == 0 && delivered[number] == 0) begin
+          if (request_interval[number] > request_held) request_held = request_interval[number];
+          request_events++;
+        end
+      end
+
+      if (nack_valid && nack_ready) request_nack(nack_data);
+
+      // A loss marker shows that the block has found an expired request
+      if (m_axis_tvalid && m_axis_tready && m_axis_tid && m_axis_tuser[17]) begin
+        for (int i = 0; i < int'(m_axis_tdata[10:0]); i++) begin
+          int number;
+          number = (int'(m_axis_tuser[15:0]) + i) & 16'hFFFF;
+          if (request_state[number] == byte'(REQUEST_HOLE) && request_count[number] > 0 &&
+              request_second[number] <= $realtime &&
+              (request_left[number] == 0 || request_left[number] >= request_second[number]) &&
+              request_interval[number] > request_held_shown) begin
+            request_held_shown = request_interval[number];
+          end
+        end
+      end
+    end
+  end
+
+  // Forget the model and the outcomes before a phase
+  task automatic request_clear();
+    for (int number = 0; number < 65536; number++) begin
+      request_state[number] = byte'(REQUEST_NONE);
+      request_deadline[number] = 0;
+      request_named[number] = 0;
+      request_left[number] = 0;
+      request_second[number] = 0;
+      request_mark[number] = 0;
+      request_leave_mark[number] = 0;
+      request_others[number] = 0;
+      request_count[number] = 0;
+      request_kind[number] = 0;
+      request_earliest[number] = 0;
+      request_interval[number] = 0;
+      request_due[number] = 1'b0;
+      request_early[number] = 1'b0;
+      delivered[number] = 0;
+      lost[number] = 0;
+      errored[number] = 0;
+      requests[number] = 0;
+      sent_good[number] = 1'b0;
+      pass_time[number] = 0;
+    end
+    request_first_queue.delete();
+    request_second_queue.delete();
+    request_events = 0;
+    request_held = 0;
+    request_held_shown = 0;
+    request_head = 0;
+    request_active = 1'b0;
+    request_following = 1'b0;
+    request_sweeping = 1'b0;
+    request_pid_early = 0;
+    request_pid_unjudged = 0;
+    request_named_other = 0;
+    request_noted = 0;
+    request_pid_early_list = "";
+  endtask
+
+  // Judge the phase's due numbers, in all and by how they became missing
+  task automatic request_phase_check(int head_end, int nacks, int outside, int error_count, int counted);
+    string kind_names [REQUEST_KINDS];
+    realtime tick_ns;
+    realtime worst [REQUEST_KINDS + 1];
+    int worst_number [REQUEST_KINDS + 1];
+    int missing [REQUEST_KINDS + 1];
+    int due [REQUEST_KINDS + 1];
+    int judged [REQUEST_KINDS + 1];
+    int never_judged [REQUEST_KINDS + 1];
+    int over_slack [REQUEST_KINDS + 1];
+    real others_most;
+    real cycles_needed;
+    bit cycles_unbounded;
+    int early;
+    int left_early;
+    int never;
+    int over_bound;
+    int named_count;
+    string never_list;
+    string over_list;
+    kind_names = '{"jump", "sweep", "head"};
+    tick_ns = TICK_CYCLES * period_ns;
+    for (int kind = 0; kind <= REQUEST_KINDS; kind++) begin
+      worst[kind] = 0;
+      worst_number[kind] = -1;
+      missing[kind] = 0;
+      due[kind] = 0;
+      judged[kind] = 0;
+      never_judged[kind] = 0;
+      over_slack[kind] = 0;
+    end
+    others_most = 0;
+    cycles_needed = 0;
+    cycles_unbounded = 1'b0;
+    early = 0;
+    left_early = 0;
+    never = 0;
+    over_bound = 0;
+    named_count = 0;
+    never_list = "";
+    over_list = "";
+    for (int i = 0; i < 65536; i++) begin
+      int number;
+      int kind;
+      bit named_inside;
+      bit stays;
+      realtime bound;
+      realtime late;
+      longint others;
+      number = (request_lead_first + i) & 16'hFFFF;
+      if (request_state[number] != byte'(REQUEST_HOLE)) continue;
+      kind = int'(request_kind[number]);
+      missing[kind]++;
+      missing[REQUEST_KINDS]++;
+      if (request_early[number]) early++;
+      if (!request_due[number]) continue;
+      due[kind]++;
+      due[REQUEST_KINDS]++;
+
+      // The bound counts the other numbers named or due for loss up to the first naming, or up to the exit
+      named_inside = request_named[number] > 0 &&
+                     (request_left[number] == 0 || request_named[number] <= request_left[number]);
+      if (named_inside) others = request_others[number];
+      else if (request_left[number] > 0) others = request_leave_mark[number] - request_mark[number];
+      else others = request_events - request_mark[number];
+      if (others > others_most) others_most = others;
+      bound = request_slack_ticks * tick_ns + request_cycles_per_number * others * period_ns;
+      stays = request_left[number] == 0 ||
+              request_left[number] - request_deadline[number] > REQUEST_SLACK_TICKS * tick_ns;
+      if (stays) begin
+        judged[kind]++;
+        judged[REQUEST_KINDS]++;
+      end else begin
+        left_early++;
+      end
+
+      if (named_inside) begin
+        named_count++;
+        late = request_named[number] - request_deadline[number];
+        if (late > REQUEST_SLACK_TICKS * tick_ns) begin
+          over_slack[kind]++;
+          over_slack[REQUEST_KINDS]++;
+        end
+        if (late > worst[kind]) begin
+          worst[kind] = late;
+          worst_number[kind] = number;
+        end
+        if (late > worst[REQUEST_KINDS]) begin
+          worst[REQUEST_KINDS] = late;
+          worst_number[REQUEST_KINDS] = number;
+        end
+        if (late > REQUEST_SLACK_TICKS * tick_ns) begin
+          if (others == 0) cycles_unbounded = 1'b1;
+          else if ((late - REQUEST_SLACK_TICKS * tick_ns) / period_ns / others > cycles_needed) begin
+            cycles_needed = (late - REQUEST_SLACK_TICKS * tick_ns) / period_ns / others;
+          end
+        end
+        if (late > bound) begin
+          over_bound++;
+          if (over_bound <= REQUEST_LIST) over_list = {over_list, $sformatf(" %0d (%0.1f)", number, late / tick_ns)};
+        end
+      end else begin
+        if (stays) begin
+          never_judged[kind]++;
+          never_judged[REQUEST_KINDS]++;
+          if (request_left[number] == 0 || others == 0) begin
+            cycles_unbounded = 1'b1;
+          end else if ((request_left[number] - request_deadline[number] - REQUEST_SLACK_TICKS * tick_ns) / period_ns /
+                       others > cycles_needed) begin
+            cycles_needed = (request_left[number] - request_deadline[number] - REQUEST_SLACK_TICKS * tick_ns) /
+                            period_ns / others;
+          end
+        end
+        if (request_left[number] == 0 || request_left[number] - request_deadline[number] > bound) begin
+          never++;
+          if (never <= REQUEST_LIST) never_list = {never_list, $sformatf(" %0d", number)};
+        end
+      end
+    end
+
+    note($sformatf("%s: WINDOW_HEAD %0d at the end, %0d NACKs, %0d missing numbers, %0d named before their deadline",
+                   request_name, head_end, nacks, missing[REQUEST_KINDS], early));
+    note($sformatf("%s: check 1, %0d due inside the window, %0d stay %0d ticks after it, %0d never named", request_name,
+                   due[REQUEST_KINDS], judged[REQUEST_KINDS], REQUEST_SLACK_TICKS, never));
+    note($sformatf("%s: check 2, %0d NACK pids early, %0d pids not judged", request_name, request_pid_early,
+                   request_pid_unjudged));
+    note({$sformatf("%s: check 3, %0d named over %0d ticks late, %0d over the bound of %0.1f ticks", request_name,
+                    over_slack[REQUEST_KINDS], REQUEST_SLACK_TICKS, over_bound, request_slack_ticks),
+          $sformatf(" and %0.2f cycles a number, worst %0.1f ticks (%0d)", request_cycles_per_number,
+                    worst[REQUEST_KINDS] / tick_ns, worst_number[REQUEST_KINDS])});
+    for (int kind = 0; kind < REQUEST_KINDS; kind++) begin
+      if (missing[kind] == 0) continue;
+      note({$sformatf("%s: missing by %s, %0d missing, %0d due, %0d stay %0d ticks, %0d of them never named,",
+                      request_name, kind_names[kind], missing[kind], due[kind], judged[kind], REQUEST_SLACK_TICKS,
+                      never_judged[kind]),
+            $sformatf(" %0d named over %0d ticks late, worst %0.1f ticks (%0d)", over_slack[kind],
+                      REQUEST_SLACK_TICKS, worst[kind] / tick_ns, worst_number[kind])});
+      $display("FIGURE %s_%s_missing %0d", request_name, kind_names[kind], missing[kind]);
+      $display("FIGURE %s_%s_due_staying_%0d_ticks %0d", request_name, kind_names[kind], REQUEST_SLACK_TICKS,
+               judged[kind]);
+      $display("FIGURE %s_%s_never_named %0d", request_name, kind_names[kind], never_judged[kind]);
+      $display("FIGURE %s_%s_named_over_%0d_ticks %0d", request_name, kind_names[kind], REQUEST_SLACK_TICKS,
+               over_slack[kind]);
+      $display("FIGURE %s_%s_lateness_worst_ticks %0.1f", request_name, kind_names[kind], worst[kind] / tick_ns);
+    end
+    $display("FIGURE %s_head_end %0d", request_name, head_end);
+    $display("FIGURE %s_nacks %0d", request_name, nacks);
+    $display("FIGURE %s_out_of_window %0d", request_name, outside);
+    $display("FIGURE %s_error_packets %0d", request_name, error_count);
+    $display("FIGURE %s_lost_counter %0d", request_name, counted);
+    $display("FIGURE %s_missing %0d", request_name, missing[REQUEST_KINDS]);
+    $display("FIGURE %s_named_before_deadline %0d", request_name, early);
+    $display("FIGURE %s_due_inside_window %0d", request_name, due[REQUEST_KINDS]);
+    $display("FIGURE %s_due_leaving_within_%0d_ticks %0d", request_name, REQUEST_SLACK_TICKS, left_early);
+    $display("FIGURE %s_due_staying_%0d_ticks %0d", request_name, REQUEST_SLACK_TICKS, judged[REQUEST_KINDS]);
+    $display("FIGURE %s_never_named_staying_%0d_ticks %0d", request_name, REQUEST_SLACK_TICKS,
+             never_judged[REQUEST_KINDS]);
+    $display("FIGURE %s_never_named_within_bound %0d", request_name, never);
+    $display("FIGURE %s_named %0d", request_name, named_count);
+    $display("FIGURE %s_named_over_%0d_ticks %0d", request_name, REQUEST_SLACK_TICKS, over_slack[REQUEST_KINDS]);
+    $display("FIGURE %s_named_over_bound %0d", request_name, over_bound);
+    $display("FIGURE %s_lateness_worst_ticks %0.1f", request_name, worst[REQUEST_KINDS] / tick_ns);
+    $display("FIGURE %s_lateness_worst_number %0d", request_name, worst_number[REQUEST_KINDS]);
+    $display("FIGURE %s_others_most %0.0f", request_name, others_most);
+    if (cycles_unbounded) $display("FIGURE %s_cycles_per_number_needed none", request_name);
+    else $display("FIGURE %s_cycles_per_number_needed %0.2f", request_name, cycles_needed);
+    $display("FIGURE %s_pid_early %0d", request_name, request_pid_early);
+    $display("FIGURE %s_named_not_missing %0d", request_name, request_named_other);
+    $display("FIGURE %s_held_interval_ticks %0d", request_name, request_held);
+    $display("FIGURE %s_held_interval_shown_ticks %0d", request_name, request_held_shown);
+
+    if (never > 0) begin
+      fail($sformatf("%s: %0d of %0d due numbers are never named before they leave the window (first:%s)",
+                     request_name, never, due[REQUEST_KINDS], never_list));
+    end
+    if (request_pid_early > 0) begin
+      fail($sformatf("%s: %0d NACK pids leave more than a tick before their deadline (first:%s)", request_name,
+                     request_pid_early, request_pid_early_list));
+    end
+    if (over_bound > 0) begin
+      fail($sformatf("%s: %0d of %0d named numbers are named later than the bound, worst %0.1f ticks (%0d) (first:%s)",
+                     request_name, over_bound, named_count, worst[REQUEST_KINDS] / tick_ns,
+                     worst_number[REQUEST_KINDS], over_list));
+    end
+  endtask
+
+  task automatic request_burst_run();
+    logic [31:0] data;
+    realtime commit_time;
+    realtime drain_start;
+    int lost_before;
+    int nacks_before;
+    int outside_before;
+    int error_before;
+    int nacks;
+    int outside;
+    int error_count;
+    int counted;
+    int last_sent;
+    if (!$value$plusargs("request_slack_ticks=%f", request_slack_ticks)) request_slack_ticks = REQUEST_SLACK_TICKS;
+    if (!$value$plusargs("request_cycles_per_number=%f", request_cycles_per_number)) request_cycles_per_number = 0.0;
+    note($sformatf("%s: bound %0.1f ticks and %0.2f cycles for each other number", test, request_slack_ticks,
+                   request_cycles_per_number));
+    for (int phase = 0; phase < request_phase_count; phase++) begin
+      request_select(phase);
+      request_clear();
+      head_started = 1'b0;
+      bench_head = 0;
+      axil_timing_check = 1'b0;
+      note($sformatf("%s: phase %0d, numbers %0d to %0d", request_name, phase + 1, request_lead_first,
+                     request_stream_end - 1));
+      start_block();
+      apply_config();
+      write_register(REG_RTT_FLOOR, request_floor);
+      axil_timing_check = 1'b1;
+      read_counter(QUEUE_LOST_COUNTER, lost_before);
+      read_counter(SWEEP_NACK_COUNTER, nacks_before);
+      read_counter(SWEEP_OUTSIDE_COUNTER, outside_before);
+      read_counter(SWEEP_ERROR_COUNTER, error_before);
+      request_active = 1'b1;
+
+      // start the window and let it settle
+      @(posedge rx_fclk);
+      for (int frame = request_frame_first[phase]; frame < request_frame_first[phase] + request_lead_frames;
+           frame++) begin
+        far_send(frame);
+      end
+      idle_until($realtime + request_lead_quiet * period_ns);
+      @(posedge rx_fclk);
+
+      // commit the jump and read the head once its entries are written
+      if (request_far_frames > 0) begin
+        for (int frame = request_frame_first[phase] + request_lead_frames;
+             frame < request_frame_first[phase] + request_lead_frames + request_far_frames; frame++) begin
+          far_send(frame);
+        end
+        commit_time = $realtime;
+        request_jump(commit_time, request_stream_first);
+        note($sformatf("%s: jump of %0d committed, new head %0d", request_name,
+                       request_far_first - (request_lead_first + request_lead_frames), request_stream_first));
+        if (request_far_quiet >= REQUEST_HEAD_READ_CYCLES) begin
+          idle_until(commit_time + REQUEST_HEAD_READ_CYCLES * period_ns);
+          read_register(REG_WINDOW_HEAD, data);
+          $display("FIGURE %s_head_after_jump %0d", request_name, data[15:0]);
+          if (int'(data[15:0]) != request_stream_first) begin
+            fail($sformatf("%s: WINDOW_HEAD reads %0d after the jump, expected %0d", request_name, data[15:0],
+                           request_stream_first));
+          end
+        end
+        if (request_far_quiet > 0) begin
+          idle_until(commit_time + request_far_quiet * period_ns);
+          @(posedge rx_fclk);
+        end
+      end
+
+      // the stream
+      for (int frame = request_frame_first[phase] + request_lead_frames + request_far_frames;
+           frame < request_frame_first[phase + 1]; frame++) begin
+        far_send(frame);
+      end
+      last_sent = int'(frame_table[request_frame_first[phase + 1] - 1][15:0]);
+      note($sformatf("%s: stream ended at %0d, %0d first deadlines still to come, held interval %0d ticks",
+                     request_name, last_sent, request_first_queue.size(), request_held));
+
+      // let every first deadline pass, then wait for the NACKs to stop
+      drain_start = $realtime;
+      while (request_first_queue.size() > 0 && $realtime - drain_start < REQUEST_DRAIN_LIMIT_NS) begin
+        idle_until($realtime + 1000.0);
+      end
+      wait_quiet(params[P_QUIET_NS]);
+      queue_read_lost(counted);
+      read_register(REG_WINDOW_HEAD, data);
+      read_counter(SWEEP_NACK_COUNTER, nacks);
+      read_counter(SWEEP_OUTSIDE_COUNTER, outside);
+      read_counter(SWEEP_ERROR_COUNTER, error_count);
+      if (int'(data[15:0]) != ((last_sent + 1) & 16'hFFFF)) begin
+        fail($sformatf("%s: WINDOW_HEAD reads %0d at the end, expected %0d", request_name, data[15:0],
+                       (last_sent + 1) & 16'hFFFF));
+      end
+      request_phase_check(int'(data[15:0]), nacks - nacks_before, outside - outside_before,
+                          error_count - error_before, counted - lost_before);
+    end
+    if (packet_open[0] || packet_open[1]) fail("an egress packet is still open at the end");
+  endtask
 
 endmodule

@@ -36,6 +36,8 @@ BENCH_RUNS += second_jump_deadlines
 BENCH_RUNS += short_ends
 # column groups that take members as their first member leaves the window, released without a recovery
 BENCH_RUNS += stale_column
+# many numbers due together after a jump, between spread frames and among dense holes, each requested in time
+BENCH_RUNS += request_burst_jump request_burst_spread request_burst_holes
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
