@@ -924,13 +924,16 @@ about 48 ticks. The bench run ``mass_expiry`` measured loss markers up to 13.7 t
 that expired together, and up to 35.0 ticks for a window of 1,024.
 
 A NACK whose ``pid`` is an expired entry leaves no earlier than one tick before that entry's deadline and at most 16
-ticks after it, plus about 8 ``core_clk`` cycles for each other number requested or declared lost in the same scanner
-pass, while ``nack_ready`` is high and the queue has room. A NACK of 17 numbers takes about 28 cycles, so when a whole
-window falls due at once its last NACK leaves about 42 ticks after the deadline. The bench runs measured first requests
-up to 28.3 ticks after the deadline in ``jump_sweep_requests`` (1,000 numbers passed by a stream after a jump), 35.7
-ticks in ``wrap_stream`` (a jump's window and the stream after it) and 33.0 ticks in ``outage`` (1,022 numbers due
-together). A number is never named in two NACKs for one deadline, and it is named at most ``retry_limit`` times in
-all.
+ticks after it, plus about 8 ``core_clk`` cycles for each other number that the block requests or declares lost between
+that deadline and the NACK, while ``nack_ready`` is high and the queue has room. A NACK of 17 numbers takes about 28
+cycles, so when a whole window falls due at once its last NACK leaves about 42 ticks after the deadline. A missing
+number that is still inside the window when this bound has passed is requested before it leaves. One that the head
+moves out of the window earlier can be declared lost without a request. The bench runs measured first requests up to
+26.2 ticks after the deadline in ``request_burst_jump`` (a jump's window of 1,024 numbers and a stream with a hole at
+every eighth number), 37.8 ticks in ``request_burst_spread`` (1,008 numbers passed in about 1,400 cycles) and 42.4
+ticks in ``request_burst_holes``, where 4 numbers of a jump's window left the window unrequested 16 ticks or more
+after their deadline but within the bound. A number is never named in two NACKs for one deadline, and it is named
+at most ``retry_limit`` times in all.
 
 A NACK changes each entry that it names by a read and write of the entry at the time of the request, which lies between
 one tick before the ``pid``'s deadline and the NACK's first valid cycle. An entry that is no longer missing then,

@@ -4300,6 +4300,7 @@ module harq_rx_tb;
   localparam int REQUEST_PHASES = 2;
   localparam int REQUEST_RETRY_LIMIT = 1;
   localparam int REQUEST_SLACK_TICKS = 16;
+  localparam int REQUEST_CYCLES_PER_NUMBER = 8;
   localparam int REQUEST_EARLY_TICKS = 2;
   localparam int REQUEST_HEAD_READ_CYCLES = 2500;
   localparam int REQUEST_QUIET_NS = 10000;
@@ -4933,7 +4934,7 @@ module harq_rx_tb;
     int counted;
     int last_sent;
     if (!$value$plusargs("request_slack_ticks=%f", request_slack_ticks)) request_slack_ticks = REQUEST_SLACK_TICKS;
-    if (!$value$plusargs("request_cycles_per_number=%f", request_cycles_per_number)) request_cycles_per_number = 0.0;
+    if (!$value$plusargs("request_cycles_per_number=%f", request_cycles_per_number)) request_cycles_per_number = REQUEST_CYCLES_PER_NUMBER;
     note($sformatf("%s: bound %0.1f ticks and %0.2f cycles for each other number", test, request_slack_ticks,
                    request_cycles_per_number));
     for (int phase = 0; phase < request_phase_count; phase++) begin
