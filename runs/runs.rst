@@ -697,12 +697,35 @@ are recorded in :doc:`freeze`.
      - :doc:`function-12`
    * - backend-07
      - 295b0d7 (clean clone to the global route), later commits of the same RTL and flow
-     - detailed route of the second round's RTL at twelve threads: 15 violations after eight iterations, not
-       finished when recorded
+     - detailed route of the second round's RTL at twelve threads: 0 violations after eleven iterations, 437.3 min,
+       40.5 GB peak, 115,763 cells
      - -72.3 ps (global route)
      -
      - -19.3 ps (FF, global route)
      - 0
-     - 15 (router, iteration 7)
+     - 0 (router)
      -
      - :doc:`backend-07`
+   * - signoff-11
+     - 2686db4 (clean clone of backend-07)
+     - ECO without timing work (``ECO_TIMING=0``), threshold-voltage stage, final, views and sign-off of the second
+       round's route: SIGNOFF FAIL, 23 passed; ``slack`` and ``clocks`` fail, ``drc`` and ``electrical`` open,
+       ``core_clk`` skew 132.0 ps at SS
+     - -13.09 ps
+     - -13.09 ps
+     - -8.35 ps (FF)
+     - 0
+     - 26 (sign-off, tool row)
+     - 16,870 um2
+     - :doc:`signoff-11`
+   * - function-13
+     - a8ab2b6 and 99ef73a (working builds)
+     - third round of RTL repairs (Q1): ``make bench`` 46 of 47 (``refused_reopen`` fails), function checks pass
+       with survivors 9, 92 and 98
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-13`

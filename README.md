@@ -9,20 +9,24 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 
 ![harq_rx's final routed database, supply layers hidden (release run, runs/signoff-09.rst; the threshold-voltage stage changes no shape)](runs/harq_rx_route_rel11.png)
 
-**Status: not signed off, and the current RTL not laid out.** The RTL was repaired after release 1.1 in two rounds,
-for nine faults and then four more that simulations at the ports found ([RTL repairs after release
-1.1](#rtl-repairs-after-release-11)). The repaired RTL passes its bench runs apart from the listed misses below, but no
-layout of it has been routed or signed off, so every layout figure below is of release 1.1's RTL. The first round's RTL
-was routed to 0 violations and stopped in its ECO (`runs/backend-06.rst`); the second round's was placed
-(`runs/function-11.rst`), and its detailed route ended at 0 violations in 437.3 minutes, with no ECO or sign-off after it
-recorded (`runs/backend-07.rst`). The latest sign-off, signoff-10b (`runs/signoff-10.rst`), is `make signoff` of commit
-5b4e426 with the pending list of commit 03094a9, in the clean clone of release 1.1, whose stages through the ECO
-were kept by their input hashes; the new threshold-voltage stage (`make swap`, `runs/swap-01.rst`), the final stage,
-the views and `signoff` ran on them: **SIGNOFF OPEN**, 25 checks passed. `slack` now passes in both modes at every
-corner (setup +9.72 ps at SS, hold +0.09 ps at FF), and `routing`, `lvs`, `parasitics`, `clocks`, static IR drop,
-`equiv`, `gatesim`, `rtl` and the function checks pass. Every one of the project's own checks passes, the clock
-report with `core_clk` skew 78.4 ps and insertion 340.6 ps at SS on the routed layout, and the scan flush on all 16
-chains. What stays open, each with its figure and cause in `signoff/pending`:
+**Status: not signed off, and the current RTL not laid out.** The RTL was repaired after release 1.1 in three rounds,
+for nine faults, then four more, then one more that simulations at the ports found ([RTL repairs after release
+1.1](#rtl-repairs-after-release-11)). The current RTL passes its bench runs apart from the listed misses below. Its
+layout (`runs/backend-08.rst`) reached the global route and has not been detail-routed or signed off.
+
+The second round's RTL was laid out to the end and signed off as signoff-11 (`runs/signoff-11.rst`): `make signoff
+THREADS=10 ECO_TIMING=0 SIGNOFF_FLAGS=--record` of commit 2686db4 in a clean clone, with the ECO's timing work left
+out. **SIGNOFF FAIL**, 23 checks passed: setup -13.09 ps at SS on one endpoint, hold -8.35 ps at FF on five input
+paths into the feedthrough, 27 register clock pins over 60 ps of slew at TT, and `core_clk` skew 132.0 ps at SS in the
+clock report, which are what the ECO's skew balance and repair address; `drc` and `electrical` stay open as below.
+The layout picture of that route is `runs/harq_rx_route_round2.png`, and `runs/signoff.csv` holds signoff-11's
+figures.
+
+The best sign-off of a whole layout is still signoff-10b (`runs/signoff-10.rst`) of release 1.1's RTL, `make signoff`
+of commit 5b4e426 with the pending list of commit 03094a9, in the clean clone of release 1.1: **SIGNOFF OPEN**, 25
+checks passed. `slack` passes in both modes at every corner (setup +9.72 ps at SS, hold +0.09 ps at FF), and
+`routing`, `lvs`, `parasitics`, `clocks`, static IR drop, `equiv`, `gatesim`, `rtl` and the function checks pass, as
+does every one of the project's own checks. What stays open, each with its figure and cause in `signoff/pending`:
 
 | Item | Figure (signoff-10b) | Cause |
 |---|---|---|
@@ -30,18 +34,16 @@ chains. What stays open, each with its figure and cause in `signoff/pending`:
 | Slew and capacitance | 222 pins over 320 ps at SS, 127 at TT, 142 at FF (worst 519.3 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | a flavor does not change a wire's delay: what stays lies on weak fanout drivers over 100 to 170 um, on four scan-enable nets that the ECO's cut skips because a few loads are not SE pins, and behind repeaters about 130 um apart; each needs buffers or larger cells and so a route (`runs/signoff-10.rst`); an ECO with a longest wire of 80 um took the routed misses from 426 to 112 pins in the swap stage's count but setup at SS to -236.6 ps, and is held back (`runs/eco-06.rst`) |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
-| Function | the holes of a forward jump's window are first requested up to 50.7 ticks after the jump with T of 25 ticks (`jump_sweep_requests`, which checks only that each is requested in time to be answered) | each request takes an expiry from the scanner and table operations, so about a thousand expiries at once take longer than the 16 ticks of `doc/interface.rst`; an RTL change not made (`runs/function-11.rst`) |
 | Starting utilization | 54.78% at the frozen outline against the plan's 53% (`scripts/check_floorplan.py`, listed, on the second round's RTL) | the repairs add the sweep's path, the loss queue and the head's hand-off (105,260 synthesized cells, 97,776 at RTL freeze) (`runs/function-11.rst`) |
-| Function | `wrap_stream` fails in `make bench`: 3 of 1,347 due holes after a forward jump are never requested | the NACK builder waits for each lose operation's result, about 7 cycles a number, so a scanner pass behind an exhausted jump window of about 640 entries is overtaken by the entry sweep; a trial repair passed the run but is not applied, the RTL being frozen for its layout (`runs/function-12.rst`) |
+| Function, listed with passing runs | `window_edge_requests` (`request_burst_holes`: 4 numbers of a jump's window leave the window unrequested within the request bound of `doc/interface.rst`) | a NACK of 17 numbers takes about 28 cycles, so while a whole window falls due the head can move a number out before the scanner's pass reaches it (`runs/function-13.rst`) |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and `jump_refusal` covers the forward jump's refusal but not the backward one; their runs pass, and the rows say what the runs do not cover |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
-stages at their pins (`runs/place-02.rst`) is still held back. A `make` of the current commit builds the repaired RTL
-([RTL repairs after release 1.1](#rtl-repairs-after-release-11)) through release 1.1's placement and clock scripts and
-the ECO stage of commit 3941e27, which puts repeaters on long wires (`runs/eco-07.rst`). That ECO's only run, on
-release 1.1's route, was stopped in its detailed route, so no layout of it, and none of the repaired RTL, has been
-routed or signed off. `runs/signoff.csv` holds signoff-10b's figures. Release 1.1 itself (tag `v1.1`,
-`runs/signoff-09.rst`) stays as it was: SIGNOFF OPEN with `slack` open as well.
+stages at their pins (`runs/place-02.rst`) is still held back. A `make` of the current commit builds the current RTL
+through release 1.1's placement and clock scripts and the ECO stage of commit 3941e27, which puts repeaters on long
+wires and balances the clock tree (`runs/eco-07.rst`) before a route of the whole die. That ECO has not been run to
+its end on any layout. Release 1.1 itself (tag `v1.1`, `runs/signoff-09.rst`) stays as it was: SIGNOFF OPEN with
+`slack` open as well.
 
 ### After release 1.0
 
@@ -183,19 +185,28 @@ Four more bench runs (`jump_after_advance`, `second_jump_deadlines`, `short_ends
 the seven mutants that survived the second round's bench, and the reference model now drops a forward jump's
 confirming packet, dates deadlines passed during a jump's sweep from the entry's write and answers on time; `outage`
 requires a request only where the specification bounds it, with two stretches of an always-ready NACK sink
-(`runs/function-12.rst`). A trace of `wrap_stream` found the cause of its miss, recorded with a trial repair that is
-not applied.
+(`runs/function-12.rst`).
 
-The flow placed the second round's RTL (`runs/function-11.rst`, a clean clone at ten threads): 109,115 cells at 56.66%
-utilization and setup -57.9 ps at SS on ideal clocks, -17.8 ps after the clock stage, and at the global route 0
-overflow and -72.3 ps of setup at SS after repair, with hold -19.3 ps at FF. It has not been detail-routed or signed
-off, so every layout figure in this README, signoff-10b's among them, is of release 1.1's RTL. A `make` of this commit
-builds the repaired RTL through every stage. The ECO stage repairs whatever routed database it is given, so it stays
-in the flow.
+Bench runs of many numbers due together then found one more fault, repaired in a third round with runs that fail on
+the RTL of the second round (commit a4d280c) and pass after the repair (`runs/function-13.rst`; row Q1 of
+`doc/design_review.rst`):
+
+| Fault | Repair | Bench run |
+|---|---|---|
+| Behind a pass that declared several hundred exhausted entries lost, holes were never requested, and requests of a window due at once came up to 60 ticks after their deadline | the NACK builder takes the next expiry once the table accepts a lose operation, the loss queue counts lose operations in flight, and the scanner's covered marks clear at each pass | `request_burst_jump`, `wrap_stream` |
+
+A NACK of 17 numbers still takes about 28 cycles, so `doc/interface.rst` (Requests and deadlines) now gives the
+request bound that is built: 16 ticks plus about 8 `core_clk` cycles for each other number requested or declared lost
+before the NACK. `request_burst_spread` and `request_burst_holes` check it, and the reference model now raises a
+round-trip sample below `RTT_FLOOR` to the floor, as the specification says.
+
+The second round's RTL was placed and routed (`runs/function-11.rst`, `runs/backend-07.rst`) and signed off with the
+ECO's timing work left out (`runs/signoff-11.rst`). The third round's RTL is laid out in `runs/backend-08.rst`. A
+`make` of this commit builds the current RTL through every stage.
 
 ## Targets
 
-The figures come from signoff-10b (`runs/signoff-10.rst`), `make signoff` of commit 5b4e426 in the clean clone of
+Layout figures come from signoff-10b (`runs/signoff-10.rst`) of release 1.1's RTL, `make signoff` of commit 5b4e426 in the clean clone of
 release 1.1, whose stages through the ECO are those of the release run (`runs/backend-05.rst`), unless the row names
 another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's database judged in signoff-07, are in
 `runs/runs.rst`.
@@ -204,9 +215,9 @@ another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's data
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
-| Bench runs on RTL | all pass | repaired RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 42 of 44 (`refused_reopen` and `wrap_stream` fail, listed) | function-12 |
-| Line and branch coverage | at least 90% | repaired RTL: 97.9% lines, 96.8% branches with the extra bench runs, 97.6% and 96.2% by the design's own bench (release 1.1's RTL: 97.97% and 96.63%) | function-12, signoff-10b `coverage` |
-| Mutants caught, all modules and control | 85% and 70% | repaired RTL: 96.7% and 90.0% with the extra bench runs, 93.3% and 75.0% by the design's own bench; survivors 9, 92 and 98 have no killing test, the last two reached by no input found (release 1.1's RTL: 100% and 85%) | function-12, signoff-10b `mutants` |
+| Bench runs on RTL | all pass | current RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 46 of 47 (`refused_reopen` fails, listed) | function-13 |
+| Line and branch coverage | at least 90% | current RTL: 97.9% lines, 96.7% branches with the extra bench runs, 97.6% and 96.1% by the design's own bench (release 1.1's RTL: 97.97% and 96.63%) | function-13, signoff-10b `coverage` |
+| Mutants caught, all modules and control | 85% and 70% | current RTL: 96.7% and 90.0% with the extra bench runs, 93.3% and 75.0% by the design's own bench; survivors 9, 92 and 98 have no killing test, the last two reached by no input found (release 1.1's RTL: 100% and 85%) | function-13, signoff-10b `mutants` |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
 | Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 111,142 after the ECO | backend-05 |
 | Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.25% after the ECO | signoff-10b own checks |
