@@ -729,3 +729,14 @@ are recorded in :doc:`freeze`.
      -
      -
      - :doc:`function-13`
+   * - backend-08
+     - a8ab2b6 (clean clone)
+     - seventh full pass, of the third round's RTL, at twelve threads: synthesis to the global route; no detailed
+       route
+     - -110.9 ps (global route)
+     - -4,812 ps
+     - -6.3 ps (FF, global route)
+     - 0
+     - not run
+     - 17,114 um2 (clock stage)
+     - :doc:`backend-08`
