@@ -73,6 +73,10 @@ Results
 and 96.7% of branches, 97.6% and 96.1% by the design's own bench. Mutants are 96.7% of all and 90.0% of control, 93.3%
 and 75.0% by the design's own bench, with survivors 9, 92 and 98 as in :doc:`function-12`.
 
+A dry run of ``.ci/run`` at a8f0f8d in a clean clone with an empty ``HOME`` ended with rc 0 in 35.5 minutes. Its
+function checks gave the figures above, and ``scripts/check_floorplan.py`` passed 59 of 60 checks with
+``floorplan_utilization`` listed: the start reads 54.82% against 53% on 105,581 synthesized cells.
+
 What stays open: 4 numbers of ``request_burst_holes`` leave the window unrequested, 16 ticks or more after their
 deadline but within the bound (pending row ``window_edge_requests``). Shorter NACKs, by issuing the mask operations
 without waiting for the ``pid``'s result, were not tried.
