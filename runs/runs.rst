@@ -740,3 +740,14 @@ are recorded in :doc:`freeze`.
      - not run
      - 17,114 um2 (clock stage)
      - :doc:`backend-08`
+   * - eco-08
+     - 2686db4 (clean clone of backend-07)
+     - ECO with timing on the second round's route: 2,218 repeaters, 3,699 cells added, 6,825 nets to route; the
+       held route's incremental global route stopped after 61 min, no database written
+     - +24.7 ps (repair estimate)
+     -
+     - +8.0 ps (repair estimate)
+     -
+     - not run
+     -
+     - :doc:`eco-08`

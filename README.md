@@ -42,7 +42,8 @@ signoff-10b judged release 1.1's placement, clock trees, route and ECO. The plac
 stages at their pins (`runs/place-02.rst`) is still held back. A `make` of the current commit builds the current RTL
 through release 1.1's placement and clock scripts and the ECO stage of commit 3941e27, which puts repeaters on long
 wires and balances the clock tree (`runs/eco-07.rst`) before a route of the whole die. That ECO has not been run to
-its end on any layout. Release 1.1 itself (tag `v1.1`, `runs/signoff-09.rst`) stays as it was: SIGNOFF OPEN with
+its end on any layout: on the second round's route its repair closed setup and hold in its own estimate, but the
+incremental global route of its held route had not ended after 61 minutes and was stopped (`runs/eco-08.rst`). Release 1.1 itself (tag `v1.1`, `runs/signoff-09.rst`) stays as it was: SIGNOFF OPEN with
 `slack` open as well.
 
 ### After release 1.0
