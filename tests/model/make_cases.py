@@ -374,6 +374,10 @@ class Scenario:
                 link.advance_to(link.time)
                 if receiver.rtt != b:
                     raise AssertionError(f"{self.name}: RTT_ESTIMATE read expects {b}, the model has {receiver.rtt}")
+            elif code == model.OP_READ and a == REG_WINDOW_HEAD:
+                link.advance_to(link.time)
+                if receiver.head != b:
+                    raise AssertionError(f"{self.name}: WINDOW_HEAD read expects {b}, the model has {receiver.head}")
             elif code == model.OP_READ and a == REG_REQUESTED_MATRIX:
                 link.advance_to(link.time)
                 if receiver.requested_matrix() != b:
