@@ -38,6 +38,8 @@ BENCH_RUNS += short_ends
 BENCH_RUNS += stale_column
 # many numbers due together after a jump, between spread frames and among dense holes, each requested in time
 BENCH_RUNS += request_burst_jump request_burst_spread request_burst_holes
+# backward runs of 18 that end while a forward jump's entries are written, and after
+BENCH_RUNS += jump_refusal_backward
 BENCH_PERIOD_NS := 1.17647
 BENCH_JOBS := 2
 BENCH_RTL := rtl/harq_pkg.sv $(filter-out rtl/harq_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -2944,6 +2944,83 @@ GENERATORS.update({
 })
 
 
+# backward runs of 18 that end while a forward jump's entries are written, and after
+def run_jump_refusal_backward(scenario):
+    """Forward jumps of 1,100, each followed at once by a backward run of 18 far packets 20,000 behind. The run's 18th
+    packet ends at steps from 0.1 to 3 us after the forward jump, while the jump's 1,024 entries are written and after.
+    A backward jump refused during the writing keeps its run complete, and the next confirming packet after the
+    writing commits it. Every entry of the forward jump's window is then declared lost, once, and no packet of the run
+    leaves the block."""
+    # Keep the reset deadlines of 1,024 ticks, so that no number of a jump's window falls due before the restart
+    # declares it lost, and a request for one fails the run
+    first = 47000
+    scenario.stream(first, 40, 6, gap=20)
+    first += 40
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, first)
+    for end_ns, again_ns in ((100, 700), (600, None), (1000, None), (1800, None), (3000, None)):
+        first = backward_behind_jump(scenario, first, end_ns, again_ns)
+    counters_exact(scenario, range(16))
+    scenario.params["watchdog_us"] = 200
+
+
+def backward_behind_jump(scenario, first, end_ns, again_ns):
+    """A forward jump of 1,100 with nothing of its window sent, then a backward run whose 18th packet ends end_ns after
+    the jump's confirming packet, and a second refused packet again_ns after it if given. The table writes the 1,024
+    entries in about 1.2 us, so the run's 18th packet is refused up to 1 us and commits from 1.8 us."""
+    confirm = (first + 1100) & 0xFFFF
+    for number in range(1099):
+        scenario.new_media(first + number, 6, frame=False)
+    scenario.send(scenario.new_media(confirm - 1, 6), 20)
+    scenario.send(scenario.new_media(confirm, 6), 0)
+    head = (confirm + 1) & 0xFFFF
+
+    # Space the run's numbers 3 apart, so that the restart leaves numbers behind the new head that were never sent
+    back = (confirm - 20000) & 0xFFFF
+    run = [(back + 3 * index) & 0xFFFF for index in range(model.JUMP_RUN + 1)]
+    sent_ns = 0.0
+    for number in run[:model.JUMP_RUN - 1]:
+        frame = scenario.new_media(number, 6)
+        scenario.send(frame, 0)
+        sent_ns += scenario.frames[frame].words() * model.RX_PERIOD_NS
+    frame = scenario.new_media(run[model.JUMP_RUN - 1], 6)
+    sent_ns += scenario.frames[frame].words() * model.RX_PERIOD_NS
+    scenario.send(frame, round((end_ns - sent_ns) / model.RX_PERIOD_NS))
+    sent_ns = end_ns
+    refused = end_ns < 1024 * model.CORE_PERIOD_NS
+    scenario.idle(100)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, head if refused else (run[model.JUMP_RUN - 1] + 1) & 0xFFFF)
+    following = model.JUMP_RUN
+
+    # a refused candidate confirmed again while the entries are still being written
+    if again_ns is not None:
+        frame = scenario.new_media(run[following], 6)
+        gap_ns = again_ns - sent_ns - 100 * model.RX_PERIOD_NS - scenario.frames[frame].words() * model.RX_PERIOD_NS
+        scenario.send(frame, round(gap_ns / model.RX_PERIOD_NS))
+        scenario.idle(100)
+        scenario.op(model.OP_READ, REG_WINDOW_HEAD, head)
+        following += 1
+
+    # The first confirming packet after the writing commits a refused jump. After a committed one it is the new head.
+    scenario.op(model.OP_QUIET, 0, 4000)
+    last = (run[following - 1] + 1) & 0xFFFF
+    scenario.send(scenario.new_media(last, 6), 20)
+    head = (last + 1) & 0xFFFF
+    scenario.idle(100)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, head)
+    scenario.stream(head, 20, 6, gap=20)
+    head = (head + 20) & 0xFFFF
+    scenario.idle(200)
+    scenario.op(model.OP_READ, REG_WINDOW_HEAD, head)
+
+    # wait for the loss markers of the forward jump's window
+    scenario.op(model.OP_QUIET, 0, 6000)
+    return head
+
+
+GENERATORS["jump_refusal_backward"] = (run_jump_refusal_backward, 0x5EC0001E)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases"))
