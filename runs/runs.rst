@@ -751,3 +751,14 @@ are recorded in :doc:`freeze`.
      - not run
      -
      - :doc:`eco-08`
+   * - function-14
+     - 7aac8c7 (working build)
+     - bench run ``jump_refusal_backward``: a backward run of 18 refused while a forward jump's entries are written;
+       ``make bench`` 47 of 48 (``refused_reopen`` fails)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-14`

@@ -36,7 +36,7 @@ does every one of the project's own checks. What stays open, each with its figur
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
 | Starting utilization | 54.82% at the frozen outline against the plan's 53% (`scripts/check_floorplan.py`, listed, on the current RTL) | the repairs add the sweep's path, the loss queue and the head's hand-off (105,581 synthesized cells, 97,776 at RTL freeze) (`runs/function-13.rst`) |
 | Function, listed with passing runs | `window_edge_requests` (`request_burst_holes`: 4 numbers of a jump's window leave the window unrequested within the request bound of `doc/interface.rst`) | a NACK of 17 numbers takes about 28 cycles, so while a whole window falls due the head can move a number out before the scanner's pass reaches it (`runs/function-13.rst`) |
-| Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing, and `jump_refusal` covers the forward jump's refusal but not the backward one; their runs pass, and the rows say what the runs do not cover |
+| Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing (`window_reopen`); a jump's refusal is judged as late as its commit allows, which `jump_refusal` (forward) and `jump_refusal_backward` (a backward run of 18 that ends while a forward jump's entries are written) cover; the runs pass, and the rows give their margins |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
 stages at their pins (`runs/place-02.rst`) is still held back. A `make` of the current commit builds the current RTL
@@ -216,7 +216,7 @@ another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's data
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
-| Bench runs on RTL | all pass | current RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 46 of 47 (`refused_reopen` fails, listed) | function-13 |
+| Bench runs on RTL | all pass | current RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 47 of 48 (`refused_reopen` fails, listed) | function-13, function-14 |
 | Line and branch coverage | at least 90% | current RTL: 97.9% lines, 96.7% branches with the extra bench runs, 97.6% and 96.1% by the design's own bench (release 1.1's RTL: 97.97% and 96.63%) | function-13, signoff-10b `coverage` |
 | Mutants caught, all modules and control | 85% and 70% | current RTL: 96.7% and 90.0% with the extra bench runs, 93.3% and 75.0% by the design's own bench; survivors 9, 92 and 98 have no killing test, the last two reached by no input found (release 1.1's RTL: 100% and 85%) | function-13, signoff-10b `mutants` |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
