@@ -6,9 +6,9 @@ BACKEND_STAGE = $(OPENROAD) -no_init -threads $(THREADS) -exit $(BLOCK_DIR)/$(1)
 
 # Inputs of each stage, by content
 CTS_INPUTS := $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/scan_reorder.tcl $(BLOCK_DIR)/report.tcl
-ROUTE_INPUTS := $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/report.tcl
+ROUTE_INPUTS := $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/route_layers.tcl $(BLOCK_DIR)/eco_skew.tcl $(BLOCK_DIR)/report.tcl
 ECO_INPUTS := $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_skew.tcl $(BLOCK_DIR)/eco_route.tcl $(BLOCK_DIR)/eco_splice.tcl \
-  $(BLOCK_DIR)/eco_route_all.tcl $(BLOCK_DIR)/eco_repeat.tcl $(BLOCK_DIR)/def_wires.tcl
+  $(BLOCK_DIR)/eco_route_all.tcl $(BLOCK_DIR)/eco_repeat.tcl $(BLOCK_DIR)/def_wires.tcl $(BLOCK_DIR)/route_layers.tcl
 SWAP_INPUTS := $(BLOCK_DIR)/swap.tcl
 FINAL_INPUTS := $(BLOCK_DIR)/final.tcl constraints/shift.sdc
 

@@ -762,3 +762,34 @@ are recorded in :doc:`freeze`.
      -
      -
      - :doc:`function-14`
+   * - backend-09
+     - a8ab2b6 (clean clone of backend-08)
+     - detailed route of the third round's RTL at fourteen threads, stopped 23 min into its second iteration (59,512
+       violations after the first, 88.5 min, 41.0 GB)
+     - -110.9 ps (global route)
+     - -4,812 ps
+     - -6.3 ps (FF, global route)
+     - 0
+     - 59,512 (router, iteration 0)
+     -
+     - :doc:`backend-09`
+   * - backend-09 reserve
+     - a8ab2b6 with larger reserves on M2 to M4 (scratch clone)
+     - global route with 50, 45 and 30% held back on M2, M3 and M4: wire +9.5%, vias +12.8%; stopped in its repair
+     - -503.1 ps (global route, before repair)
+     - -125,020 ps
+     - -30.8 ps (FF, before repair)
+     - 0
+     - not run
+     -
+     - :doc:`backend-09`
+   * - backend-09 balance
+     - a8ab2b6 with the flow files of this record (scratch clone)
+     - global route with ``core_clk``'s skew balanced before it: 18 delay buffers, sink spread 130.8 to 66.4 ps
+     - -65.3 ps (global route)
+     - -1,070 ps
+     - -39.5 ps (FF, global route)
+     - 0
+     - not run
+     -
+     - :doc:`backend-09`

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/harq_rx/setup.tcl
+source $flow_dir/harq_rx/route_layers.tcl
 set build_dir $::env(BUILD_DIR)
 if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
@@ -745,7 +746,7 @@ if {$eco_route eq "whole"} {
     }
   }
   set wires_removed 1
-  dict for {layer adjustment} $route_adjustments {
+  dict for {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   pin_access

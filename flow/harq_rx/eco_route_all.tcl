@@ -26,7 +26,7 @@ step "eco: removed the wires of $removed_wires signal nets"
 # it changed guides far beyond their pins (net10772's two pins 81 um apart in y got 200 guides over 149 um in y and
 # 48 um in x): with every net routed from the database's guides, eco-03's route followed them and setup fell from
 # -40.7 to -386.3 ps at SS in the final stage.
-dict for {layer adjustment} $route_adjustments {
+dict for {layer adjustment} $global_route_adjustments {
   if {$adjustment < 0.25} {
     error "eco: $layer keeps [expr {round($adjustment * 100)}]% of its tracks back, less than the platform's 25%"
   }

@@ -1,8 +1,9 @@
-# Clock skew balance of the ECO
-# Sourced by eco.tcl's repair session. A branch of a clock tree whose sinks all come early is delayed as a whole by
-# small buffers ahead of its highest node that can take the delay without passing the tree's latest sink; branches
-# whose own sinks span more than the window are left. Sinks are register and SRAM clock pins without clock gates, as
-# the project's clock report counts them, and arrivals are read at the slow corner from the routed extraction.
+# Clock skew balance
+# Sourced by route.tcl before the global route's repair, on the global route's clock wires, and by eco.tcl's repair
+# session on the routed extraction. A branch of a clock tree whose sinks all come early is delayed as a whole by small
+# buffers ahead of its highest node that can take the delay without passing the tree's latest sink; branches whose
+# own sinks span more than the window are left. Sinks are register and SRAM clock pins without clock gates, as the
+# project's clock report counts them, and arrivals are read at the slow corner.
 
 # Driver of the net on an instance's clock input, or "" where a port drives it
 proc skew_parent {inst} {
@@ -23,7 +24,7 @@ proc skew_input {inst} {
       return $iterm
     }
   }
-  error "eco: clock tree cell [$inst getName] has no clock input"
+  error "skew: clock tree cell [$inst getName] has no clock input"
 }
 
 # Arrival range below each tree cell, and each cell's children, for one clock
@@ -39,7 +40,7 @@ proc skew_tree {clock} {
     }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      error "eco: no clock arrival at [get_full_name $pin]"
+      error "skew: no clock arrival at [get_full_name $pin]"
     }
     lappend all $arrival
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -114,7 +115,7 @@ proc balance_clock_skew {clock window_ps stage_estimate_ps passes} {
       [[$buffer findITerm Y] getNet] setSigType CLOCK
       lappend inserted $buffer
     }
-    step [format "eco: %s skew pass %d: sinks %.1f to %.1f ps, a delay stage ahead of %d branches: %s" $clock $pass \
+    step [format "skew: %s pass %d: sinks %.1f to %.1f ps, a delay stage ahead of %d branches: %s" $clock $pass \
       $earliest $latest [llength $chosen] [join $chosen {, }]]
   }
   lassign [skew_tree $clock] low high children roots all

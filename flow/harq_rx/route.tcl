@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/harq_rx/setup.tcl
+source $flow_dir/harq_rx/route_layers.tcl
 set build_dir $::env(BUILD_DIR)
 if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
@@ -110,10 +111,25 @@ if {$route_step eq "global"} {
   set_propagated_clock [all_clocks]
   set_layers
 
+  # Balance core_clk's branches on the placement's wire estimate, and legalize the delay buffers
+  # The tree's east half branches inside a parity channel, and the second round's routed layout read 132.0 ps of
+  # core_clk skew at SS against the clock report's 80 ps (signoff-11). The ECO stage balances the routed tree, but its
+  # second route of the whole die takes about seven hours on this machine (backend-09), so the balance runs here.
+  # insert_buffer stopped the session with a floating-point exception under the repair's incremental global route
+  # (backend-09), so the balance comes before the global route.
+  estimate_parasitics -placement
+  source $flow_dir/harq_rx/eco_skew.tcl
+  set clock_skew_window_ps 64
+  lassign [balance_clock_skew core_clk $clock_skew_window_ps 15 6] skew_before skew_after skew_buffers
+  step "route: core_clk sinks $skew_before ps before the balance, $skew_after ps after, [llength $skew_buffers] delay buffers"
+  join_fences
+  detailed_placement -max_displacement $place_max_displacement
+  check_placement
+
   # Hold back part of each layer for the detailed router
   # With no reserve the global route came out clean while the detailed router left 49,007 violations along the parity
   # row's edges, so a clean global route counts only at the platform's reserve or above.
-  dict for {layer adjustment} $route_adjustments {
+  dict for {layer adjustment} $global_route_adjustments {
     if {$adjustment < 0.25} {
       error "route: $layer keeps [expr {round($adjustment * 100)}]% of its tracks back, less than the platform's 25%"
     }
@@ -147,7 +163,11 @@ if {$route_step eq "global"} {
   report_slack_figures global_route_unrepaired
   step "route: repairing timing"
   global_route -start_incremental
+
+  # Repair design rules with the scan enable's case analysis lifted, since repair_design passes over a constant net
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -repair_tns 0 -max_passes $place_repair_passes
   repair_timing -hold -hold_margin $hold_margin
   join_fences

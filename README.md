@@ -12,7 +12,9 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 **Status: not signed off, and the current RTL not laid out.** The RTL was repaired after release 1.1 in three rounds,
 for nine faults, then four more, then one more that simulations at the ports found ([RTL repairs after release
 1.1](#rtl-repairs-after-release-11)). The current RTL passes its bench runs apart from the listed misses below. Its
-layout (`runs/backend-08.rst`) reached the global route and has not been detail-routed or signed off.
+layout reached the global route (`runs/backend-08.rst`, and `runs/backend-09.rst` with the current flow), and has not
+been detail-routed or signed off: a detailed route of it was stopped after its first iteration, since on this machine
+one detailed route of this RTL takes about seven hours (`runs/backend-07.rst`, `runs/backend-09.rst`).
 
 The second round's RTL was laid out to the end and signed off as signoff-11 (`runs/signoff-11.rst`): `make signoff
 THREADS=10 ECO_TIMING=0 SIGNOFF_FLAGS=--record` of commit 2686db4 in a clean clone, with the ECO's timing work left
@@ -40,8 +42,10 @@ does every one of the project's own checks. What stays open, each with its figur
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
 stages at their pins (`runs/place-02.rst`) is still held back. A `make` of the current commit builds the current RTL
-through release 1.1's placement and clock scripts and the ECO stage of commit 3941e27, which puts repeaters on long
-wires and balances the clock tree (`runs/eco-07.rst`) before a route of the whole die. That ECO has not been run to
+through release 1.1's placement and clock scripts, a balance of `core_clk`'s skew before the global route
+(`runs/backend-09.rst`: sink spread 130.8 to 66.4 ps on the placement's estimate, setup at the global route -65.3 ps
+where it was -110.9, hold at FF -39.5 ps where it was -6.3), and the ECO stage of commit 3941e27, which puts repeaters
+on long wires and balances the clock tree again (`runs/eco-07.rst`) before a route of the whole die. That ECO has not been run to
 its end on any layout: on the second round's route its repair closed setup and hold in its own estimate, but the
 incremental global route of its held route had not ended after 61 minutes and was stopped (`runs/eco-08.rst`). Release 1.1 itself (tag `v1.1`, `runs/signoff-09.rst`) stays as it was: SIGNOFF OPEN with
 `slack` open as well.
@@ -202,8 +206,8 @@ before the NACK. `request_burst_spread` and `request_burst_holes` check it, and 
 round-trip sample below `RTT_FLOOR` to the floor, as the specification says.
 
 The second round's RTL was placed and routed (`runs/function-11.rst`, `runs/backend-07.rst`) and signed off with the
-ECO's timing work left out (`runs/signoff-11.rst`). The third round's RTL is laid out in `runs/backend-08.rst`. A
-`make` of this commit builds the current RTL through every stage.
+ECO's timing work left out (`runs/signoff-11.rst`). The third round's RTL is laid out to the global route in
+`runs/backend-08.rst` and `runs/backend-09.rst`. A `make` of this commit builds the current RTL through every stage.
 
 ## Targets
 
