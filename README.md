@@ -324,7 +324,7 @@ KLayout, Python 3, and the installed `signoff` command, which is the project's s
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and global placement into `build/harq_rx/` |
-| `make cts`, `make route`, `make eco`, `make swap`, `make final` | Clock trees, global and detailed routing, ECO, threshold-voltage swaps on the routed database (no cell moves and no wire changes; `runs/swap-01.rst`), final database and GDS; the ECO routes the whole die again, a global route at the route stage's reserve and a detailed route from it (its route session took 154.7 minutes at 14 threads in `runs/eco-04.rst`, 42.0 GB peak), `ECO_ROUTE=held` tries the changed nets alone first (`runs/eco-02.rst`), `ECO_ROUNDS=2` repairs and routes once more, starting from the first round's database where that round's inputs are unchanged, and `ECO_TIMING=0` leaves its repair out |
+| `make cts`, `make route`, `make eco`, `make swap`, `make final` | Clock trees, global routing with `core_clk`'s skew balanced first, detailed routing (about seven hours at 14 threads on this machine for the current RTL, `runs/backend-09.rst`), ECO, threshold-voltage swaps on the routed database (no cell moves and no wire changes; `runs/swap-01.rst`), final database and GDS; the ECO routes the whole die again, a global route at the route stage's reserve and a detailed route from it (its route session took 154.7 minutes at 14 threads in `runs/eco-04.rst`, 42.0 GB peak), `ECO_ROUTE=held` tries the changed nets alone first (`runs/eco-02.rst`), `ECO_ROUNDS=2` repairs and routes once more, starting from the first round's database where that round's inputs are unchanged, and `ECO_TIMING=0` leaves its repair out |
 | `make views` | The hand-off views from the final database, each in an OpenROAD session of its own, then a load of each as the chip's flow would read it (`scripts/check_views.py`); fails when a view does not load |
 | `make rx-tables` | `rx_fclk` arrival at every capture flop, lane by lane at SS and FF from the final database and its SPEF views, into `build/checks/rx_fclk/` and `doc/rx_fclk_arrival.rst`; fails on a missed limit or a report line it cannot read |
 | `make pictures` | Pictures of the final routed layout, of its clock trees and of the global-routed placement's congestion, into `build/checks/pictures/` |
