@@ -170,6 +170,7 @@ module harq_rx
   loss_marker_t marker;
   logic request_valid;
   logic request_ready;
+  logic request_room_pair;
   nack_req_t request;
   logic [15:0] controller_events;
 
@@ -482,6 +483,7 @@ module harq_rx
     .marker(marker),
     .nack_valid(request_valid),
     .nack_ready(request_ready),
+    .nack_room_pair(request_room_pair),
     .nack(request),
     .count_event(controller_events)
   );
@@ -567,6 +569,7 @@ module harq_rx
     .cfg(cfg),
     .request_valid(request_valid),
     .request_ready(request_ready),
+    .request_room_pair(request_room_pair),
     .request(request),
     .nack_data(nack_data),
     .nack_valid(nack_valid),

@@ -7,6 +7,7 @@ module nack_queue
   input  config_t cfg,
   input  logic request_valid,
   output logic request_ready,
+  output logic request_room_pair,
   input  nack_req_t request,
   output logic [63:0] nack_data,
   output logic nack_valid,
@@ -34,6 +35,7 @@ module nack_queue
   assign port_taken = nack_valid && nack_ready;
   assign request_ready = !nack_valid || (waiting_count != 2'(DEPTH - 1)) || port_taken;
   assign push = request_valid && request_ready;
+  assign request_room_pair = waiting_count <= 2'(DEPTH - 3);
   assign load_port = !nack_valid || port_taken;
 
   // Form the port's next word without the ready, which comes late from the pins

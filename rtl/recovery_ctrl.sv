@@ -56,6 +56,7 @@ module recovery_ctrl
   output loss_marker_t marker,
   output logic nack_valid,
   input  logic nack_ready,
+  input  logic nack_room_pair,
   output nack_req_t nack,
   output logic [15:0] count_event
 );
@@ -399,6 +400,7 @@ module recovery_ctrl
     .expiry_ready(expiry_ready),
     .expiry(expiry),
     .queue_room(nack_ready),
+    .queue_room_pair(nack_room_pair),
     .hold(recovery_pending),
     .loss_ready(loss_ready),
     .op_valid(builder_op_valid),

@@ -288,6 +288,21 @@ module seq_table
   logic row_ready;
   logic row_pop;
 
+  // early end of a pass whose read entries fall due
+  logic [3:0] lane_pending;
+  logic [21:0] lane_pending_deadline [4];
+  logic [3:0] pending_seen;
+  logic [21:0] pending_seen_deadline [4];
+  logic [1:0] pending_pair;
+  logic [21:0] pending_pair_deadline [2];
+  logic pass_pending;
+  logic [21:0] pass_pending_deadline;
+  logic cut_request;
+  logic cut_apply;
+  logic jump_committed;
+  logic scan_cut;
+  logic [8:0] lanes_left_min;
+
   // expiry buffer, oldest row first
   logic [2:0] buffer_rows;
   logic [BUFFER_ROWS*4-1:0] buffer_pid;
@@ -1168,6 +1183,10 @@ module seq_table
     end
   end
 
+  function automatic logic earlier(input logic [21:0] first, input logic [21:0] second);
+    return $signed(first - second) < 0;
+  endfunction
+
   // Start a scanner pass over the window, oldest row first
   assign scan_start = !scan_active && started && !init_busy && (rows_to_buffer == 9'd0) && (buffer_rows == 3'd0);
   assign row_ready = (lane_count[0] != 3'd0) && (lane_count[1] != 3'd0) && (lane_count[2] != 3'd0)
@@ -1193,7 +1212,7 @@ module seq_table
 
     assign bank_free = !init_busy && !bank_writing[lane];
     assign fifo_room = (3'(lane_count[lane]) + lane_in_flight[lane]) < 3'(LANE_DEPTH);
-    assign lane_ready[lane] = scan_active && (lane_rows_left[lane] != 9'd0) && bank_free && fifo_room;
+    assign lane_ready[lane] = scan_active && !cut_request && (lane_rows_left[lane] != 9'd0) && bank_free && fifo_room;
     assign lane_in_flight[lane] = 3'(lane_capture_valid[lane]) + 3'(lane_classify_valid[lane]);
 
     always_ff @(posedge clk) begin
@@ -1206,6 +1225,8 @@ module seq_table
           lane_rows_left[lane] <= 9'(SCAN_ROWS);
         end else if (lane_read[lane]) begin
           lane_rows_left[lane] <= lane_rows_left[lane] - 9'd1;
+        end else if (cut_apply) begin
+          lane_rows_left[lane] <= lane_rows_left[lane] - lanes_left_min;
         end
         lane_capture_valid[lane] <= lane_read[lane];
         lane_classify_valid[lane] <= lane_capture_valid[lane];
@@ -1234,6 +1255,7 @@ module seq_table
     always_comb begin
       entry_t entry [2];
       logic [2:0] entry_class [2];
+      logic entry_pending [2];
       logic [15:0] behind_by;
       logic placed;
       logic before_floor;
@@ -1261,9 +1283,18 @@ module seq_table
                                  && ((entry[source].retry == 4'd0) || expired(entry[source].deadline, now));
         entry_class[source][2] = usable && (entry[source].retry >= cfg.retry_limit)
                                  && expired(entry[source].deadline, now);
+        entry_pending[source] = usable && (entry[source].retry < cfg.retry_limit)
+                                && !expired(entry[source].deadline, now) && (behind_by >= 16'd512);
       end
-      lane_class[lane] = ((write_valid && forward_write[lane]) || (sweep_write_valid && forward_sweep_write[lane]))
-                         ? entry_class[1] : entry_class[0];
+      if ((write_valid && forward_write[lane]) || (sweep_write_valid && forward_sweep_write[lane])) begin
+        lane_class[lane] = entry_class[1];
+        lane_pending[lane] = entry_pending[1];
+        lane_pending_deadline[lane] = entry[1].deadline;
+      end else begin
+        lane_class[lane] = entry_class[0];
+        lane_pending[lane] = entry_pending[0];
+        lane_pending_deadline[lane] = entry[0].deadline;
+      end
     end
 
     // Queue the lane's results
@@ -1282,6 +1313,73 @@ module seq_table
       end
       if (lane_push[lane]) begin
         lane_fifo[lane][2'(lane_count[lane] - 3'(row_pop))] <= lane_class[lane];
+      end
+    end
+  end
+
+  // End a pass early once an entry of the window's older half that it has read with requests left falls due, or a
+  // jump moves the window
+  // The pass then drains the rows that it has read and the next one starts again from the oldest row, so that a
+  // window falling due at once is requested from the numbers that the head moves out first. Entries of the newer
+  // half wait for the next pass as before, so that they are not held behind the older half's losses. The earliest
+  // deadline among the pass's waiting entries is kept three cycles behind the reads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_seen <= '0;
+      pending_pair <= '0;
+      pass_pending <= 1'b0;
+      cut_request <= 1'b0;
+      jump_committed <= 1'b0;
+      scan_cut <= 1'b0;
+    end else begin
+      logic candidate_valid_pending;
+      logic [21:0] candidate_deadline;
+      for (int lane = 0; lane < 4; lane++) begin
+        pending_seen[lane] <= lane_classify_valid[lane] && lane_pending[lane] && scan_active && !scan_cut;
+      end
+      for (int pair = 0; pair < 2; pair++) begin
+        pending_pair[pair] <= (pending_seen[2 * pair] || pending_seen[2 * pair + 1]) && !scan_cut && !scan_start;
+      end
+
+      // earliest waiting deadline of the pass
+      candidate_valid_pending = pending_pair[0] || pending_pair[1];
+      candidate_deadline = (pending_pair[0] && (!pending_pair[1]
+                            || earlier(pending_pair_deadline[0], pending_pair_deadline[1])))
+                           ? pending_pair_deadline[0] : pending_pair_deadline[1];
+      if (scan_start) begin
+        pass_pending <= 1'b0;
+      end else if (candidate_valid_pending && !scan_cut
+                   && (!pass_pending || earlier(candidate_deadline, pass_pending_deadline))) begin
+        pass_pending <= 1'b1;
+        pass_pending_deadline <= candidate_deadline;
+      end
+
+      jump_committed <= far_done_valid && far_done_good && confirm && !far_done_refused;
+      cut_request <= scan_active && !scan_cut && !cut_request
+                     && ((pass_pending && expired(pass_pending_deadline, now)) || jump_committed);
+      if (scan_start) begin
+        scan_cut <= 1'b0;
+      end else if (cut_apply) begin
+        scan_cut <= 1'b1;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      pending_seen_deadline[lane] <= lane_pending_deadline[lane];
+    end
+    for (int pair = 0; pair < 2; pair++) begin
+      pending_pair_deadline[pair] <= (pending_seen[2 * pair] && (!pending_seen[2 * pair + 1]
+                                      || earlier(pending_seen_deadline[2 * pair], pending_seen_deadline[2 * pair + 1])))
+                                     ? pending_seen_deadline[2 * pair] : pending_seen_deadline[2 * pair + 1];
+    end
+  end
+
+  // Stop every lane at the row that the furthest one has read
+  assign cut_apply = cut_request && scan_active;
+  always_comb begin
+    lanes_left_min = lane_rows_left[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_rows_left[lane] < lanes_left_min) begin
+        lanes_left_min = lane_rows_left[lane];
       end
     end
   end
@@ -1336,8 +1434,8 @@ module seq_table
         rows_to_buffer <= 9'(SCAN_ROWS);
         buffer_seq <= {head[15:2] - 14'd256, 2'b00};
         covered_next = '0;
-      end else if (row_pop) begin
-        rows_to_buffer <= rows_to_buffer - 9'd1;
+      end else begin
+        rows_to_buffer <= rows_to_buffer - 9'(row_pop) - (cut_apply ? lanes_left_min : 9'd0);
       end
 
       if (expiry_valid && expiry_ready) begin
