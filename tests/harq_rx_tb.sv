@@ -205,6 +205,7 @@ module harq_rx_tb;
   real period_ns;
   real core_half_ns = 0.0;
   real rx_half_ns = 0.0;
+  int rx_phase_ps;
   int errors;
   int frame_count;
   int step_count;
@@ -295,11 +296,15 @@ module harq_rx_tb;
     end
   end
 
-  // Start rx_fclk at a random phase unless the case fixes one
+  // Start rx_fclk at a random phase unless +rx_phase_ps or the case fixes one
   initial begin
     rx_fclk = 1'b0;
     wait (rx_half_ns > 0.0);
-    #((params[P_RX_PHASE_PS] != 0 ? params[P_RX_PHASE_PS] : $urandom_range(1279)) / 1000.0);
+    if (!$value$plusargs("rx_phase_ps=%d", rx_phase_ps)) begin
+      rx_phase_ps = params[P_RX_PHASE_PS] != 0 ? params[P_RX_PHASE_PS] : $urandom_range(1279);
+    end
+    note($sformatf("rx_fclk phase %0d ps (+rx_phase_ps)", rx_phase_ps));
+    #(rx_phase_ps / 1000.0);
     forever begin
       #(rx_half_ns);
       rx_fclk = ~rx_fclk;
@@ -330,7 +335,7 @@ module harq_rx_tb;
       far_case();
     end else if (test == "mass_expiry") begin
       mass_case();
-    end else if (test == "request_burst_jump" || test == "request_burst_spread" || test == "request_burst_holes") begin
+    end else if (request_burst_test(test)) begin
       request_case();
     end else begin
       $readmemh(case_file("params.hex"), params);
@@ -1381,7 +1386,8 @@ module harq_rx_tb;
       "wrap_stream": wrap_stream_run();
       "far_full_rate": far_full_rate_run();
       "mass_expiry": mass_expiry_run();
-      "request_burst_jump", "request_burst_spread", "request_burst_holes": request_burst_run();
+      "request_burst_jump", "request_burst_spread", "request_burst_holes", "request_burst_holes_phase":
+        request_burst_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
       default: traffic_run();
@@ -4297,6 +4303,9 @@ module harq_rx_tb;
   // the earlier deadline that a raise at the entry's loss marker gives. A number named late is judged against
   // +request_slack_ticks plus +request_cycles_per_number cycles for each other number that NACKs name or that the
   // model finds due for loss between its deadline and its first naming, that NACK's other numbers included.
+  // A due number must also be named before the head moves it out of the window, even when that comes before the bound.
+  // The holes runs use two fixed rx_fclk phases, because the numbers that a jump's window loses this way depend on
+  // the phase.
   localparam int REQUEST_PHASES = 2;
   localparam int REQUEST_RETRY_LIMIT = 1;
   localparam int REQUEST_SLACK_TICKS = 16;
@@ -4306,6 +4315,9 @@ module harq_rx_tb;
   localparam int REQUEST_QUIET_NS = 10000;
   localparam int REQUEST_DRAIN_LIMIT_NS = 200000;
   localparam int REQUEST_LIST = 8;
+  localparam int REQUEST_EXIT_TICKS = 2;
+  localparam int REQUEST_HOLES_PHASE_PS = 1030;
+  localparam int REQUEST_HOLES_OTHER_PHASE_PS = 864;
   localparam int REQUEST_CLASSES = MAY_RECEIVE | MAY_ERROR | MAY_REQUEST | MAY_LOSE | MAY_REPEAT;
 
   // model states of a number
@@ -4375,8 +4387,13 @@ module harq_rx_tb;
 
   initial begin
     wait (case_loaded);
-    request_watch = test == "request_burst_jump" || test == "request_burst_spread" || test == "request_burst_holes";
+    request_watch = request_burst_test(test);
   end
+
+  function automatic bit request_burst_test(string name);
+    return name == "request_burst_jump" || name == "request_burst_spread" || name == "request_burst_holes" ||
+           name == "request_burst_holes_phase";
+  endfunction
 
   // Set the numbers and timing of a phase. Phases use separate numbers, and each starts from a core reset.
   function automatic void request_select(int phase);
@@ -4424,7 +4441,7 @@ module harq_rx_tb;
       request_stream_end = 27200;
       request_hole_first = 25204;
       request_hole_spacing = 4;
-      request_name = "request_burst_holes";
+      request_name = test;
     end
   endfunction
 
@@ -4493,6 +4510,10 @@ module harq_rx_tb;
     params[P_QUIET_NS] = REQUEST_QUIET_NS;
     params[P_RETRY_LIMIT] = REQUEST_RETRY_LIMIT;
     params[P_FLAGS] = 0;
+
+    // fix the rx_fclk phase of the holes runs
+    if (test == "request_burst_holes") params[P_RX_PHASE_PS] = REQUEST_HOLES_PHASE_PS;
+    if (test == "request_burst_holes_phase") params[P_RX_PHASE_PS] = REQUEST_HOLES_OTHER_PHASE_PS;
   endtask
 
   function automatic int request_interval_now();
@@ -4752,6 +4773,10 @@ module harq_rx_tb;
     int never;
     int over_bound;
     int named_count;
+    int unrequested;
+    int unrequested_first;
+    realtime margin_least;
+    int margin_number;
     string never_list;
     string over_list;
     kind_names = '{"jump", "sweep", "head"};
@@ -4773,6 +4798,10 @@ module harq_rx_tb;
     never = 0;
     over_bound = 0;
     named_count = 0;
+    unrequested = 0;
+    unrequested_first = -1;
+    margin_least = 0;
+    margin_number = -1;
     never_list = "";
     over_list = "";
     for (int i = 0; i < 65536; i++) begin
@@ -4792,6 +4821,23 @@ module harq_rx_tb;
       if (!request_due[number]) continue;
       due[kind]++;
       due[REQUEST_KINDS]++;
+
+      // A due number must be named before the head moves it out of the window. The model moves the head at the end
+      // of the packet at the pins and the block does so some cycles later, and a NACK can leave after the head has
+      // passed the numbers that its scanner read, so a NACK up to REQUEST_EXIT_TICKS after the exit still counts. A
+      // NACK names only numbers that the scanner read inside the window, so the allowance lets no unfound number pass.
+      if (request_left[number] > 0) begin
+        if (request_named[number] > 0 &&
+            request_named[number] <= request_left[number] + REQUEST_EXIT_TICKS * tick_ns) begin
+          if (margin_number < 0 || request_left[number] - request_named[number] < margin_least) begin
+            margin_least = request_left[number] - request_named[number];
+            margin_number = number;
+          end
+        end else begin
+          unrequested++;
+          if (unrequested_first < 0) unrequested_first = number;
+        end
+      end
 
       // The bound counts the other numbers named or due for loss up to the first naming, or up to the exit
       named_inside = request_named[number] > 0 &&
@@ -4905,6 +4951,26 @@ module harq_rx_tb;
     $display("FIGURE %s_held_interval_ticks %0d", request_name, request_held);
     $display("FIGURE %s_held_interval_shown_ticks %0d", request_name, request_held_shown);
 
+    note($sformatf("%s: check 4, %0d due numbers leave the window without a request", request_name, unrequested));
+    if (margin_number >= 0) begin
+      note($sformatf("%s: check 4, least margin from a NACK to the exit %0.0f cycles (%0d)", request_name,
+                     margin_least / period_ns, margin_number));
+    end
+    $display("FIGURE %s_rx_phase_ps %0d", request_name, rx_phase_ps);
+    $display("FIGURE %s_left_unrequested %0d", request_name, unrequested);
+    if (unrequested_first >= 0) $display("FIGURE %s_left_unrequested_first %0d", request_name, unrequested_first);
+    if (margin_number >= 0) begin
+      $display("FIGURE %s_exit_margin_cycles_least %0.0f", request_name, margin_least / period_ns);
+      $display("FIGURE %s_exit_margin_number %0d", request_name, margin_number);
+    end
+
+    if (unrequested > 0) begin
+      fail({$sformatf("%s: %0d of %0d due numbers leave the window without a request, the first %0d", request_name,
+                      unrequested, due[REQUEST_KINDS], unrequested_first),
+            $sformatf(" with its deadline at %0.1f ns and its exit at %0.1f ns, %0.0f cycles later",
+                      request_deadline[unrequested_first], request_left[unrequested_first],
+                      (request_left[unrequested_first] - request_deadline[unrequested_first]) / period_ns)});
+    end
     if (never > 0) begin
       fail($sformatf("%s: %0d of %0d due numbers are never named before they leave the window (first:%s)",
                      request_name, never, due[REQUEST_KINDS], never_list));

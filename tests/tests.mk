@@ -36,8 +36,9 @@ BENCH_RUNS += second_jump_deadlines
 BENCH_RUNS += short_ends
 # column groups that take members as their first member leaves the window, released without a recovery
 BENCH_RUNS += stale_column
-# many numbers due together after a jump, between spread frames and among dense holes, each requested in time
-BENCH_RUNS += request_burst_jump request_burst_spread request_burst_holes
+# many numbers due together after a jump, between spread frames and among dense holes, each requested in time and
+# before it leaves the window, the holes at two rx_fclk phases
+BENCH_RUNS += request_burst_jump request_burst_spread request_burst_holes request_burst_holes_phase
 # backward runs of 18 that end while a forward jump's entries are written, and after
 BENCH_RUNS += jump_refusal_backward
 BENCH_PERIOD_NS := 1.17647
