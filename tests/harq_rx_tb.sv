@@ -4301,15 +4301,15 @@ module harq_rx_tb;
   // expired request raises to the interval that the entry waited.
   // The block raises the held interval only when its scanner finds the expired entry, so a NACK pid is judged against
   // the earlier deadline that a raise at the entry's loss marker gives. A number named late is judged against
-  // +request_slack_ticks plus +request_cycles_per_number cycles for each other number that NACKs name or that the
-  // model finds due for loss between its deadline and its first naming, that NACK's other numbers included.
+  // +request_slack_ticks plus +request_cycles_per_number cycles for each other number that NACKs name or that loss
+  // markers name between its deadline and its first naming, that NACK's other numbers included.
   // A due number must also be named before the head moves it out of the window, even when that comes before the bound.
   // The holes runs use two fixed rx_fclk phases, because the numbers that a jump's window loses this way depend on
   // the phase.
   localparam int REQUEST_PHASES = 2;
   localparam int REQUEST_RETRY_LIMIT = 1;
   localparam int REQUEST_SLACK_TICKS = 16;
-  localparam int REQUEST_CYCLES_PER_NUMBER = 8;
+  localparam int REQUEST_CYCLES_PER_NUMBER = 3;
   localparam int REQUEST_EARLY_TICKS = 2;
   localparam int REQUEST_HEAD_READ_CYCLES = 2500;
   localparam int REQUEST_QUIET_NS = 10000;
@@ -4692,11 +4692,19 @@ module harq_rx_tb;
         number = request_second_queue.pop_front();
         if (request_left[number] == 0 && delivered[number] == 0) begin
           if (request_interval[number] > request_held) request_held = request_interval[number];
-          request_events++;
         end
       end
 
       if (nack_valid && nack_ready) request_nack(nack_data);
+
+      // Count the numbers that a loss marker declares lost
+      // The marker's time stands in for each declaration, which comes earlier by the wait in the loss queue and the
+      // egress, up to a few ticks for a long run. A number declared before a deadline whose marker leaves after it is
+      // counted in excess, and one declared before a NACK whose marker leaves after it is missed. A jump's marker
+      // counts every number that the jump passed, although the table declares them without reading their entries.
+      if (m_axis_tvalid && m_axis_tready && m_axis_tid && m_axis_tuser[17]) begin
+        request_events += longint'(m_axis_tdata[10:0]);
+      end
 
       // A loss marker shows that the block has found an expired request
       if (m_axis_tvalid && m_axis_tready && m_axis_tid && m_axis_tuser[17]) begin
@@ -4839,7 +4847,7 @@ module harq_rx_tb;
         end
       end
 
-      // The bound counts the other numbers named or due for loss up to the first naming, or up to the exit
+      // The bound counts the other numbers named or declared lost up to the first naming, or up to the exit
       named_inside = request_named[number] > 0 &&
                      (request_left[number] == 0 || request_named[number] <= request_left[number]);
       if (named_inside) others = request_others[number];
