@@ -4300,9 +4300,10 @@ module harq_rx_tb;
   // block writes at one a cycle from the bottom of the new window. T is RTT_FLOOR or the held interval, which an
   // expired request raises to the interval that the entry waited.
   // The block raises the held interval only when its scanner finds the expired entry, so a NACK pid is judged against
-  // the earlier deadline that a raise at the entry's loss marker gives. A number named late is judged against
-  // +request_slack_ticks plus +request_cycles_per_number cycles for each other number that NACKs name or that loss
-  // markers name between its deadline and its first naming, that NACK's other numbers included.
+  // the earlier deadline that a raise at the entry's loss marker gives, and only a number still inside the window
+  // counts for the raise. A number named late is judged against +request_slack_ticks plus +request_cycles_per_number
+  // cycles for each other number that NACKs name or that loss markers name between its deadline and its first naming,
+  // that NACK's other numbers included.
   // A due number must also be named before the head moves it out of the window, even when that comes before the bound.
   // The holes runs use two fixed rx_fclk phases, because the numbers that a jump's window loses this way depend on
   // the phase.
@@ -4706,14 +4707,15 @@ module harq_rx_tb;
         request_events += longint'(m_axis_tdata[10:0]);
       end
 
-      // A loss marker shows that the block has found an expired request
+      // A loss marker of an expired request still inside the window shows that the scanner has found it
+      // The head declares a number lost as it moves it out of the window, without raising the held interval, so a
+      // marker of a number that has already left shows no raise, even when its deadline passed inside the window.
       if (m_axis_tvalid && m_axis_tready && m_axis_tid && m_axis_tuser[17]) begin
         for (int i = 0; i < int'(m_axis_tdata[10:0]); i++) begin
           int number;
           number = (int'(m_axis_tuser[15:0]) + i) & 16'hFFFF;
           if (request_state[number] == byte'(REQUEST_HOLE) && request_count[number] > 0 &&
-              request_second[number] <= $realtime &&
-              (request_left[number] == 0 || request_left[number] >= request_second[number]) &&
+              request_second[number] <= $realtime && request_left[number] == 0 &&
               request_interval[number] > request_held_shown) begin
             request_held_shown = request_interval[number];
           end
