@@ -16,7 +16,8 @@ with a bench run that fails on the RTL before it and passes after it. J1 to J4 c
 repair, made after its RTL was written by a reviewer who had no part in it. S1 to S4 are faults of the
 repaired RTL that bench runs written from :doc:`interface` found afterwards, repaired in a second round of RTL changes,
 each with a run that fails before its repair and passes after it. Q1 is a fault of that RTL found by bench runs of
-many numbers due together, repaired in a third round in the same way.
+many numbers due together, repaired in a third round in the same way. Q2 is a fault of the third round's RTL that
+the same runs, made stricter, found at the window's edge, repaired in a fourth round in the same way.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their plusarg (``+test=errors`` is the run ``errors``), and ``make bench`` runs them all. ``make
@@ -476,10 +477,28 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
      - high
      - The builder takes the next expiry once the table accepts a lose operation, and the loss queue counts lose
        operations still in the table's pipeline as held, so its reserve holds. The covered marks clear when a pass
-       starts. A NACK of 17 numbers still takes about 28 cycles, so :doc:`interface` (Requests and deadlines) gives the
-       request bound as 16 ticks plus about 8 cycles for each other number requested or declared lost before the NACK,
-       and a number still inside the window when that bound has passed is requested. Worst first requests are 26.2,
-       37.8 and 42.4 ticks after the deadline in the three runs. In ``request_burst_holes`` 4 numbers of a jump's
-       window leave the window unrequested within the bound (listed as ``window_edge_requests``).
+       starts. The request bound of :doc:`interface` (Requests and deadlines) and the numbers at the window's edge
+       are the subject of Q2.
      - ``request_burst_jump`` (fails before the repair), ``request_burst_spread``, ``request_burst_holes``,
        ``wrap_stream`` (fails before the repair)
+   * - Q2
+     - A forward jump of 5,000 is committed while 60-byte frames arrive back to back with a hole at every fourth number
+       (``RTT_FLOOR`` 8 ticks, ``retry_limit`` 1, no answers), so the jump's window of 1,024 numbers falls due at once.
+       The scanner pass running at the deadline read the old window, and a pass requested the numbers it read after the
+       deadline first, while the ones it had read before waited for the next pass. A NACK of 17 numbers took about 28
+       cycles with no traffic and about 51 at this rate, no faster than the head moved, so 96 and 94 numbers of the
+       window left it without a request at the two fixed phases of ``rx_fclk``, up to 2,218 cycles (35 ticks) after
+       their deadline over a sweep of phases. The request bound of 8 cycles a number also gave 144 ticks for such a
+       window against the 42 of its own example.
+     - high
+     - A pass ends early when a jump commits or when the deadline passes of an entry of the window's older half that it
+       has read, and the next pass starts from the oldest number. The NACK builder works on two NACKs at once, about 21
+       cycles for 17 numbers with no traffic and about 55 at full rate. :doc:`interface` gives the bound as 16 ticks
+       plus about 3 cycles for each other number named or declared lost, and requires every number that falls due
+       inside the window to be named before it leaves, apart from one that leaves within about 80 cycles of its
+       deadline and numbers that a head moving faster than the NACKs passes. At the two fixed phases 18 numbers leave
+       within 58 cycles of their deadline and none later, at every phase of a sweep none later than 63 cycles, and the
+       worst first requests are 19.6, 31.0 and 41.0 ticks after the deadline in the three runs. No bench run drives a
+       head faster than 60-byte frames with a hole at every fourth number (listed as ``window_edge_requests``).
+     - ``request_burst_holes`` and ``request_burst_holes_phase`` (fail before the repair), ``request_burst_jump``,
+       ``request_burst_spread``

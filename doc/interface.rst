@@ -902,9 +902,14 @@ RTT estimate, and the held interval described below, in ticks. Every interval sa
 A number that the head passes without a packet becomes missing with its first deadline T after the tick at which the
 head passed it. The numbers that a forward jump passes get their first deadline T after the jump. A number that the
 head passes while the entries of a jump, or of an egress stall (see `Egress stalls`_), are still being written gets
-its first deadline T after its entry is written. A scanner walks the window and finds entries whose deadline has passed. When a missing or stored entry's
-deadline passes and no recovery of it has started, the block either requests it or, when it has already been requested
-``retry_limit`` times, declares it lost.
+its first deadline T after its entry is written. When a missing or stored entry's deadline passes and no recovery of it
+has started, the block either requests it or, when it has already been requested ``retry_limit`` times, declares it
+lost.
+
+A scanner reads the window in passes and finds the entries whose deadline has passed. Each pass starts at the oldest
+number of the window. A pass ends early when a jump moves the window, or when the deadline passes of an entry in the
+window's older half (512 to 1,024 behind the head) that the pass has already read and that has requests left. The next
+pass starts again from the oldest number, so the numbers that the head moves out first are requested first.
 
 A request is one NACK. Its ``pid`` is the expired entry. Its ``blp`` names those of the next 16 numbers that, when the
 scanner read them in the pass that found the ``pid``, lay behind the head, were missing or stored, had requests left and
@@ -918,22 +923,27 @@ requested T, 3T and 7T after the head passed it and declared lost at 23T. Its ex
 its first deadline without a request.
 
 A number whose requests are used up is declared lost when the scanner finds its expired entry, at most 16 ticks after
-its deadline, plus about 2 ``core_clk`` cycles for each other number declared lost and about 8 for each number requested
-in the same scanner pass, while ``m_axis_tready`` is high. When a whole window is declared lost at once this comes to
+its deadline, plus about 2 ``core_clk`` cycles for each other number declared lost and about 3 for each number named in
+a NACK in the meantime, while ``m_axis_tready`` is high. When a whole window is declared lost at once this comes to
 about 48 ticks. The bench run ``mass_expiry`` measured loss markers up to 13.7 ticks after the deadline for 756 numbers
-that expired together, and up to 35.0 ticks for a window of 1,024.
+that expired together, and up to 33.1 ticks for a window of 1,024.
 
 A NACK whose ``pid`` is an expired entry leaves no earlier than one tick before that entry's deadline and at most 16
-ticks after it, plus about 8 ``core_clk`` cycles for each other number that the block requests or declares lost between
-that deadline and the NACK, while ``nack_ready`` is high and the queue has room. A NACK of 17 numbers takes about 28
-cycles, so when a whole window falls due at once its last NACK leaves about 42 ticks after the deadline. A missing
-number that is still inside the window when this bound has passed is requested before it leaves. One that the head
-moves out of the window earlier can be declared lost without a request. The bench runs measured first requests up to
-26.2 ticks after the deadline in ``request_burst_jump`` (a jump's window of 1,024 numbers and a stream with a hole at
-every eighth number), 37.8 ticks in ``request_burst_spread`` (1,008 numbers passed in about 1,400 cycles) and 42.4
-ticks in ``request_burst_holes``, where 4 numbers of a jump's window left the window unrequested 16 ticks or more
-after their deadline but within the bound. A number is never named in two NACKs for one deadline, and it is named
-at most ``retry_limit`` times in all.
+ticks after it, plus about 3 ``core_clk`` cycles for each other number that the block names in a NACK or declares lost
+between that deadline and the NACK, while ``nack_ready`` is high and the queue has room. The block works on two NACKs
+at once, and each number that a NACK names takes one access to the sequence table. A NACK of 17 numbers therefore
+takes about 21 cycles with no other traffic and about 55 while 60-byte frames arrive back to back, about the time in
+which such frames with a hole at every fourth number move the head by 17. When a whole window falls due at once, its
+last NACK leaves at most about 64 ticks after the deadline. The bench runs measured first requests up to 19.6 ticks
+after the deadline in ``request_burst_jump`` (a jump's window of 1,024 numbers and a stream with a hole at every eighth number), 31.0 ticks
+in ``request_burst_spread`` (1,008 numbers passed in about 1,400 cycles) and 41.0 ticks in ``request_burst_holes`` (a
+jump's window of 1,024 numbers and 60-byte frames back to back with a hole at every fourth number).
+
+A missing number with requests left whose deadline passes while it is inside the window is named by a NACK before the
+head moves it out of the window. Two cases are excepted. The pass that follows a deadline can reach the window's oldest
+numbers too late for one that the head moves out within about 80 ``core_clk`` cycles of its deadline, and the NACKs
+fall behind the head when it moves faster than they name numbers, about one number every 3 cycles at full rate. A
+number is never named in two NACKs for one deadline, and it is named at most ``retry_limit`` times in all.
 
 A NACK changes each entry that it names by a read and write of the entry at the time of the request, which lies between
 one tick before the ``pid``'s deadline and the NACK's first valid cycle. An entry that is no longer missing then,
@@ -947,10 +957,11 @@ to that end, and a sample below ``RTT_FLOOR`` counts as ``RTT_FLOOR``. The block
 late original that is accepted just after the request, and such an original gives a sample near zero. The floor bounds
 the step that it causes. A short sample is raised rather than discarded, so the estimate can still come down from a
 high ``RTT_INITIAL`` when the real round trip is shorter than the floor. Each sample S moves the estimate E to E + (S -
-E)/8, with the division rounded towards minus infinity. When a requested entry's deadline passes, the held interval
-becomes the larger of itself and the interval that the entry waited. It keeps T at least that long for new losses and
-for the next requests, until the next valid sample clears it to zero. A rise in RTT therefore lengthens new deadlines
-until retransmissions come back in time and give samples again.
+E)/8, with the division rounded towards minus infinity. When the scanner finds a requested entry whose deadline has
+passed, the held interval becomes the larger of itself and the interval that the entry waited. It keeps T at least
+that long for new losses and for the next requests, until the next valid sample clears it to zero. A rise in RTT
+therefore lengthens new deadlines until retransmissions come back in time and give samples again. An entry that the
+head moves out of the window before the scanner finds it raises nothing.
 
 Losses are counted per window of about ``LOSS_WINDOW`` sequence numbers that the head passes. A window ends at the
 first head advance that brings the numbers passed since the last window to ``LOSS_WINDOW`` or more. Its count is every

@@ -186,11 +186,12 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
      - One beat on ``tid`` 1 for ``count`` consecutive lost sequence numbers from ``seq``.
    * - ``recovery_ctrl``
      - ``nack_queue``
-     - ``nack_valid``, ``nack_ready``, ``nack`` (``nack_req_t``)
+     - ``nack_valid``, ``nack_ready``, ``nack_room_pair``, ``nack`` (``nack_req_t``)
      - The builder takes an expiry only in a cycle in which it does not push a NACK of its own, so the queue's room
        that it sees already counts every NACK that it has pushed. Only the builder pushes, so that room cannot shrink
-       before the expiry's own NACK is pushed. An expiry taken while the queue is full sends no NACK, and the entry is
-       requested at the scanner's next pass.
+       before the expiry's own NACK is pushed. It takes a second expiry beside a NACK in progress only while the queue
+       holds at most one waiting entry besides its port register (``nack_room_pair``), so both NACKs fit. An expiry
+       taken while the queue is full sends no NACK, and the entry is requested at the scanner's next pass.
    * - ``parity_store``, ``seq_table``
      - ``recovery_ctrl``, ``core_status``
      - ``init_busy``
@@ -333,9 +334,19 @@ Expiry
    When a deadline passes, the controller recovers the entry if one of its groups can, and only otherwise sends a NACK
    or declares the entry lost. An entry whose requests are used up is declared lost when the scanner finds its deadline
    passed, and it is never named in a mask. The NACK builder takes the next expiry as soon as the table accepts a lose
-   operation, and the loss reporter takes the result. A NACK is pushed only after the results of all its operations.
-   The scanner does not hand out an entry as a ``pid`` that the mask of the expiry before it covers, and it clears
-   these marks at the start of each pass.
+   operation, and the loss reporter takes the result. It builds two NACKs at once: the newer one's ``pid`` operation,
+   and its mask operations once that result is known, go to the table while the older one waits for its results. A
+   tag kept in issue order matches each result to its operation, and the older NACK is pushed first, only after the
+   results of all its operations. The scanner does not hand out an entry as a ``pid`` that the mask of the expiry
+   before it covers, and it clears these marks at the start of each pass.
+
+Scanner passes
+   A pass reads the window from its oldest row, four lanes a row, in cycles that leave each bank free. It keeps the
+   earliest deadline among the entries of the window's older half that it has read with requests left and not yet
+   expired. When that deadline passes, or a jump commits, the lanes stop at the row that the furthest one has read,
+   the rows already read are handed out, and the next pass starts again from the oldest row. A window that falls due
+   at once is therefore requested from its oldest numbers, which the head moves out first. Entries of the newer half do
+   not end a pass, so that they are not held behind the older half's loss declarations.
 
 NACK update
    The NACK's update of each entry is a new read-modify-write through the forwarding path when the controller takes

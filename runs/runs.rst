@@ -793,3 +793,14 @@ are recorded in :doc:`freeze`.
      - not run
      -
      - :doc:`backend-09`
+   * - function-15
+     - d563b30 and its testbench commits (working builds)
+     - fourth round of RTL repairs (Q2): ``request_burst_holes`` and ``request_burst_holes_phase`` fail on df6a2b4
+       (96 and 94 numbers unrequested) and pass; ``make bench`` 48 of 49 (``refused_reopen`` fails)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-15`

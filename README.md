@@ -9,12 +9,12 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 
 ![harq_rx's final routed database, supply layers hidden (release run, runs/signoff-09.rst; the threshold-voltage stage changes no shape)](runs/harq_rx_route_rel11.png)
 
-**Status: not signed off, and the current RTL not laid out.** The RTL was repaired after release 1.1 in three rounds,
-for nine faults, then four more, then one more that simulations at the ports found ([RTL repairs after release
-1.1](#rtl-repairs-after-release-11)). The current RTL passes its bench runs apart from the listed misses below. Its
-layout reached the global route (`runs/backend-08.rst`, and `runs/backend-09.rst` with the current flow), and has not
-been detail-routed or signed off: a detailed route of it was stopped after its first iteration, since on this machine
-one detailed route of this RTL takes about seven hours (`runs/backend-07.rst`, `runs/backend-09.rst`).
+**Status: not signed off, and the current RTL not laid out to the end.** The RTL was repaired after release 1.1 in
+four rounds, for nine faults, then four more, then one more and one more that simulations at the ports found ([RTL
+repairs after release 1.1](#rtl-repairs-after-release-11)). The current RTL passes its bench runs apart from the
+listed misses below. Its layout reached the global route (`runs/backend-10.rst`) and has not been detail-routed or
+signed off, since on this machine one detailed route of an RTL of this size takes about seven hours
+(`runs/backend-07.rst`, `runs/backend-09.rst`).
 
 The second round's RTL was laid out to the end and signed off as signoff-11 (`runs/signoff-11.rst`): `make signoff
 THREADS=10 ECO_TIMING=0 SIGNOFF_FLAGS=--record` of commit 2686db4 in a clean clone, with the ECO's timing work left
@@ -37,7 +37,7 @@ does every one of the project's own checks. What stays open, each with its figur
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
 | Starting utilization | 54.82% at the frozen outline against the plan's 53% (`scripts/check_floorplan.py`, listed, on the current RTL) | the repairs add the sweep's path, the loss queue and the head's hand-off (105,581 synthesized cells, 97,776 at RTL freeze) (`runs/function-13.rst`) |
-| Function, listed with passing runs | `window_edge_requests` (`request_burst_holes`: 4 numbers of a jump's window leave the window unrequested within the request bound of `doc/interface.rst`) | a NACK of 17 numbers takes about 28 cycles, so while a whole window falls due the head can move a number out before the scanner's pass reaches it (`runs/function-13.rst`) |
+| Function, listed with passing runs | `window_edge_requests` (`request_burst_holes` and `request_burst_holes_phase`: 18 numbers of a jump's window leave it unrequested within 80 cycles of their deadline, which the runs exempt) | the pass that follows a deadline can reach the oldest numbers too late for those, and the NACKs, about 17 numbers in 55 cycles at full rate, fall behind a head that moves faster than 60-byte frames with a hole at every fourth number move it, which no run drives (`runs/function-15.rst`) |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing (`window_reopen`); a jump's refusal is judged as late as its commit allows, which `jump_refusal` (forward) and `jump_refusal_backward` (a backward run of 18 that ends while a forward jump's entries are written) cover; the runs pass, and the rows give their margins |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
@@ -200,14 +200,26 @@ the RTL of the second round (commit a4d280c) and pass after the repair (`runs/fu
 |---|---|---|
 | Behind a pass that declared several hundred exhausted entries lost, holes were never requested, and requests of a window due at once came up to 60 ticks after their deadline | the NACK builder takes the next expiry once the table accepts a lose operation, the loss queue counts lose operations in flight, and the scanner's covered marks clear at each pass | `request_burst_jump`, `wrap_stream` |
 
-A NACK of 17 numbers still takes about 28 cycles, so `doc/interface.rst` (Requests and deadlines) now gives the
-request bound that is built: 16 ticks plus about 8 `core_clk` cycles for each other number requested or declared lost
-before the NACK. `request_burst_spread` and `request_burst_holes` check it, and the reference model now raises a
-round-trip sample below `RTT_FLOOR` to the floor, as the specification says.
+The reference model also raises a round-trip sample below `RTT_FLOOR` to the floor, as the specification says.
+
+The request burst runs, made to require that every number falling due inside the window is named before the head
+moves it out, then found numbers of a jump's window that were declared lost without a request. A fourth round repairs
+it, with two runs that fail on the RTL of the third round (commit df6a2b4) and pass after the repair
+(`runs/function-15.rst`; row Q2 of `doc/design_review.rst`):
+
+| Fault | Repair | Bench run |
+|---|---|---|
+| With 60-byte frames back to back after a jump, 96 and 94 numbers of the jump's window (at the runs' two phases of `rx_fclk`) left it without ever being named by a NACK, up to 35 ticks after their deadline | a scanner pass ends early at a jump and when an older-half entry that it has read falls due, so the next pass requests from the oldest number; the NACK builder works on two NACKs at once (17 numbers in about 21 cycles idle, about 55 at full rate) | `request_burst_holes`, `request_burst_holes_phase` |
+
+`doc/interface.rst` (Requests and deadlines) now gives the request bound that is built: 16 ticks plus about 3
+`core_clk` cycles for each other number named or declared lost before the NACK, and a number that falls due inside the
+window is named before it leaves unless the head moves it out within about 80 cycles of its deadline or moves faster
+than the NACKs name numbers (listed as `window_edge_requests`).
 
 The second round's RTL was placed and routed (`runs/function-11.rst`, `runs/backend-07.rst`) and signed off with the
 ECO's timing work left out (`runs/signoff-11.rst`). The third round's RTL is laid out to the global route in
-`runs/backend-08.rst` and `runs/backend-09.rst`. A `make` of this commit builds the current RTL through every stage.
+`runs/backend-08.rst` and `runs/backend-09.rst`, and the fourth round's in `runs/backend-10.rst`. A `make` of this
+commit builds the current RTL through every stage.
 
 ## Targets
 
@@ -220,9 +232,9 @@ another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's data
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
-| Bench runs on RTL | all pass | current RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 47 of 48 (`refused_reopen` fails, listed) | function-13, function-14 |
-| Line and branch coverage | at least 90% | current RTL: 97.9% lines, 96.7% branches with the extra bench runs, 97.6% and 96.1% by the design's own bench (release 1.1's RTL: 97.97% and 96.63%) | function-13, signoff-10b `coverage` |
-| Mutants caught, all modules and control | 85% and 70% | current RTL: 96.7% and 90.0% with the extra bench runs, 93.3% and 75.0% by the design's own bench; survivors 9, 92 and 98 have no killing test, the last two reached by no input found (release 1.1's RTL: 100% and 85%) | function-13, signoff-10b `mutants` |
+| Bench runs on RTL | all pass | current RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 48 of 49 (`refused_reopen` fails, listed) | function-15 |
+| Line and branch coverage | at least 90% | current RTL: 98.0% lines, 96.9% branches with the extra bench runs, 97.7% and 96.1% by the design's own bench (release 1.1's RTL: 97.97% and 96.63%) | function-15, signoff-10b `coverage` |
+| Mutants caught, all modules and control | 85% and 70% | current RTL: 96.7% and 90.0% with the extra bench runs, 93.3% and 75.0% by the design's own bench; survivors 9, 92 and 98 have no killing test, the last two reached by no input found (release 1.1's RTL: 100% and 85%) | function-15, signoff-10b `mutants` |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
 | Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 111,142 after the ECO | backend-05 |
 | Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.25% after the ECO | signoff-10b own checks |
