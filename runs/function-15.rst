@@ -100,6 +100,11 @@ request burst runs to its extra bench runs: every check passes. Bench 17 of 17 i
 96.9% of branches, 97.7% and 96.1% by the design's own bench. Mutants are 96.7% of all and 90.0% of control, 93.3% and
 75.0% by the design's own bench, with survivors 9, 92 and 98 as in :doc:`function-12`.
 
+A dry run of ``.ci/run`` at commit 8b7af2b in a clean clone with an empty ``HOME`` ended with rc 0 in 37.6 minutes.
+Its function checks gave the figures above, and ``scripts/check_floorplan.py`` passed 59 of 60 checks with
+``floorplan_utilization`` listed: the start reads 55.34% against 53% on 107,691 synthesized cells (54.82% on the third
+round's RTL), and the placement 57.25%.
+
 What stays open
 ---------------
 

@@ -36,7 +36,7 @@ does every one of the project's own checks. What stays open, each with its figur
 | Slew and capacitance | 222 pins over 320 ps at SS, 127 at TT, 142 at FF (worst 519.3 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | a flavor does not change a wire's delay: what stays lies on weak fanout drivers over 100 to 170 um, on four scan-enable nets that the ECO's cut skips because a few loads are not SE pins, and behind repeaters about 130 um apart; each needs buffers or larger cells and so a route (`runs/signoff-10.rst`); an ECO with a longest wire of 80 um took the routed misses from 426 to 112 pins in the swap stage's count but setup at SS to -236.6 ps, and is held back (`runs/eco-06.rst`) |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
-| Starting utilization | 54.82% at the frozen outline against the plan's 53% (`scripts/check_floorplan.py`, listed, on the current RTL) | the repairs add the sweep's path, the loss queue and the head's hand-off (105,581 synthesized cells, 97,776 at RTL freeze) (`runs/function-13.rst`) |
+| Starting utilization | 55.34% at the frozen outline against the plan's 53% (`scripts/check_floorplan.py`, listed, on the current RTL) | the repairs add the sweep's path, the loss queue, the head's hand-off, the scanner's deadline tracking and the NACK builder's second NACK (107,691 synthesized cells, 97,776 at RTL freeze) (`runs/function-15.rst`) |
 | Function, listed with passing runs | `window_edge_requests` (`request_burst_holes` and `request_burst_holes_phase`: 18 numbers of a jump's window leave it unrequested within 80 cycles of their deadline, which the runs exempt) | the pass that follows a deadline can reach the oldest numbers too late for those, and the NACKs, about 17 numbers in 55 cycles at full rate, fall behind a head that moves faster than 60-byte frames with a hole at every fourth number move it, which no run drives (`runs/function-15.rst`) |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing (`window_reopen`); a jump's refusal is judged as late as its commit allows, which `jump_refusal` (forward) and `jump_refusal_backward` (a backward run of 18 that ends while a forward jump's entries are written) cover; the runs pass, and the rows give their margins |
 
