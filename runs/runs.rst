@@ -804,3 +804,14 @@ are recorded in :doc:`freeze`.
      -
      -
      - :doc:`function-15`
+   * - backend-10
+     - d563b30's RTL and flow (clean clone)
+     - eighth full pass, of the fourth round's RTL, at eight threads: synthesis to the global route; no detailed
+       route
+     - -216.6 ps (global route)
+     - -38,899 ps
+     - -44.8 ps (FF, global route)
+     - 0
+     - not run
+     - 13,949 um2 (synthesis)
+     - :doc:`backend-10`

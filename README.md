@@ -12,9 +12,10 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 **Status: not signed off, and the current RTL not laid out to the end.** The RTL was repaired after release 1.1 in
 four rounds, for nine faults, then four more, then one more and one more that simulations at the ports found ([RTL
 repairs after release 1.1](#rtl-repairs-after-release-11)). The current RTL passes its bench runs apart from the
-listed misses below. Its layout reached the global route (`runs/backend-10.rst`) and has not been detail-routed or
-signed off, since on this machine one detailed route of an RTL of this size takes about seven hours
-(`runs/backend-07.rst`, `runs/backend-09.rst`).
+listed misses below. Its layout reached the global route (`runs/backend-10.rst`: overflow 0, setup -216.6 ps at SS and
+hold -44.8 ps at FF after the global route's repair, picture `runs/harq_rx_global_route_round4.png`) and has not been
+detail-routed or signed off, since on this machine one detailed route of an RTL of this size takes about seven hours
+(`runs/backend-07.rst`, `runs/backend-09.rst`). The picture above is of release 1.1's layout.
 
 The second round's RTL was laid out to the end and signed off as signoff-11 (`runs/signoff-11.rst`): `make signoff
 THREADS=10 ECO_TIMING=0 SIGNOFF_FLAGS=--record` of commit 2686db4 in a clean clone, with the ECO's timing work left
