@@ -1386,7 +1386,8 @@ module harq_rx_tb;
       "wrap_stream": wrap_stream_run();
       "far_full_rate": far_full_rate_run();
       "mass_expiry": mass_expiry_run();
-      "request_burst_jump", "request_burst_spread", "request_burst_holes", "request_burst_holes_phase":
+      "request_burst_jump", "request_burst_spread", "request_burst_holes", "request_burst_holes_phase",
+      "request_burst_dense", "request_burst_dense_phase2", "request_burst_dense_phase3", "request_burst_dense_phase4":
         request_burst_run();
       "registers": registers_run();
       "reset_lengths": reset_lengths_run();
@@ -4307,7 +4308,9 @@ module harq_rx_tb;
   // A due number must also be named before the head moves it out of the window, even when that comes before the bound,
   // unless the head moves it out within +request_reach_cycles of its deadline.
   // The holes runs use two fixed rx_fclk phases, because the numbers that a jump's window loses this way depend on
-  // the phase.
+  // the phase. The dense runs leave out every second number after the jump, so the head moves about one number every
+  // 2.2 cycles, and they use four fixed phases spread over the rx_fclk period. Their hole pattern can be changed by
+  // +hole_spacing=N (every Nth number left out) or +holes_per_kept=K (K of every K+1 numbers left out).
   localparam int REQUEST_PHASES = 2;
   localparam int REQUEST_RETRY_LIMIT = 1;
   localparam int REQUEST_SLACK_TICKS = 16;
@@ -4322,6 +4325,9 @@ module harq_rx_tb;
   localparam int REQUEST_REACH_CYCLES = 80;
   localparam int REQUEST_HOLES_PHASE_PS = 1030;
   localparam int REQUEST_HOLES_OTHER_PHASE_PS = 864;
+  localparam int REQUEST_DENSE_RUNS = 4;
+  localparam int REQUEST_DENSE_PHASE_PS [REQUEST_DENSE_RUNS] = '{160, 480, 800, 1120};
+  localparam int REQUEST_DENSE_SPACING = 2;
   localparam int REQUEST_CLASSES = MAY_RECEIVE | MAY_ERROR | MAY_REQUEST | MAY_LOSE | MAY_REPEAT;
 
   // model states of a number
@@ -4351,6 +4357,7 @@ module harq_rx_tb;
   int request_stream_end;
   int request_hole_first;
   int request_hole_spacing;
+  int request_holes_per_kept;
   bit request_sparse;
   int request_frame_first [REQUEST_PHASES + 1];
 
@@ -4397,7 +4404,16 @@ module harq_rx_tb;
 
   function automatic bit request_burst_test(string name);
     return name == "request_burst_jump" || name == "request_burst_spread" || name == "request_burst_holes" ||
-           name == "request_burst_holes_phase";
+           name == "request_burst_holes_phase" || request_dense_index(name) >= 0;
+  endfunction
+
+  // Index of a dense run, which selects its rx_fclk phase, or -1
+  function automatic int request_dense_index(string name);
+    if (name == "request_burst_dense") return 0;
+    if (name == "request_burst_dense_phase2") return 1;
+    if (name == "request_burst_dense_phase3") return 2;
+    if (name == "request_burst_dense_phase4") return 3;
+    return -1;
   endfunction
 
   // Set the numbers and timing of a phase. Phases use separate numbers, and each starts from a core reset.
@@ -4406,6 +4422,7 @@ module harq_rx_tb;
     request_far_frames = 0;
     request_far_quiet = 0;
     request_sparse = 1'b0;
+    request_holes_per_kept = 0;
     request_payload = QUEUE_PAYLOAD_BYTES;
     if (test == "request_burst_jump") begin
       request_floor = 30;
@@ -4448,11 +4465,23 @@ module harq_rx_tb;
       request_hole_spacing = 4;
       request_name = test;
     end
+
+    // leave out every second number from the stream's first on, unless a plusarg sets another pattern
+    if (request_dense_index(test) >= 0) begin
+      request_hole_first = request_stream_first;
+      if (!$value$plusargs("hole_spacing=%d", request_hole_spacing)) request_hole_spacing = REQUEST_DENSE_SPACING;
+      if (!$value$plusargs("holes_per_kept=%d", request_holes_per_kept)) request_holes_per_kept = 0;
+    end
   endfunction
 
-  // A sparse stream sends every spacing-th number, any other stream leaves out every spacing-th number
+  // A sparse stream sends every spacing-th number, any other stream leaves out every spacing-th number or, with
+  // holes per kept number, sends only the last of each group of that many plus one
   function automatic bit request_stream_sent(int number);
     bit at_spacing;
+    if (request_holes_per_kept > 0) begin
+      return number < request_hole_first ||
+             (number - request_hole_first) % (request_holes_per_kept + 1) == request_holes_per_kept;
+    end
     at_spacing = number >= request_hole_first && (number - request_hole_first) % request_hole_spacing == 0;
     return request_sparse ? at_spacing : !at_spacing;
   endfunction
@@ -4475,6 +4504,11 @@ module harq_rx_tb;
 
     // retry_limit 1, rtt_factor 0, RTT_INITIAL 0 and T from RTT_FLOOR, then the restart command
     request_select(0);
+    if (request_hole_spacing < 2 || request_holes_per_kept < 0) begin
+      fail($sformatf("%s: hole spacing %0d and %0d holes per kept number leave no stream", test, request_hole_spacing,
+                     request_holes_per_kept));
+      $finish;
+    end
     config_writes[0] = {20'd0, REG_MEDIA_SSRC, 32'(QUEUE_SSRC)};
     config_writes[1] = {20'd0, REG_RETRY, 32'(REQUEST_RETRY_LIMIT)};
     config_writes[2] = {20'd0, REG_RTT_INITIAL, 32'd0};
@@ -4516,9 +4550,10 @@ module harq_rx_tb;
     params[P_RETRY_LIMIT] = REQUEST_RETRY_LIMIT;
     params[P_FLAGS] = 0;
 
-    // fix the rx_fclk phase of the holes runs
+    // fix the rx_fclk phase of the holes and dense runs
     if (test == "request_burst_holes") params[P_RX_PHASE_PS] = REQUEST_HOLES_PHASE_PS;
     if (test == "request_burst_holes_phase") params[P_RX_PHASE_PS] = REQUEST_HOLES_OTHER_PHASE_PS;
+    if (request_dense_index(test) >= 0) params[P_RX_PHASE_PS] = REQUEST_DENSE_PHASE_PS[request_dense_index(test)];
   endtask
 
   function automatic int request_interval_now();
@@ -4790,6 +4825,8 @@ module harq_rx_tb;
     int unrequested;
     int unrequested_first;
     int unreached;
+    int named_after_exit;
+    realtime named_after_exit_most;
     realtime exit_delay;
     realtime exit_delay_least;
     realtime exit_delay_most;
@@ -4820,6 +4857,8 @@ module harq_rx_tb;
     unrequested = 0;
     unrequested_first = -1;
     unreached = 0;
+    named_after_exit = 0;
+    named_after_exit_most = 0;
     exit_delay_least = 0;
     exit_delay_most = 0;
     margin_least = 0;
@@ -4856,6 +4895,12 @@ module harq_rx_tb;
           if (margin_number < 0 || request_left[number] - request_named[number] < margin_least) begin
             margin_least = request_left[number] - request_named[number];
             margin_number = number;
+          end
+          if (request_named[number] > request_left[number]) begin
+            named_after_exit++;
+            if (request_named[number] - request_left[number] > named_after_exit_most) begin
+              named_after_exit_most = request_named[number] - request_left[number];
+            end
           end
         end else begin
           exit_delay = request_left[number] - request_deadline[number];
@@ -4993,6 +5038,8 @@ module harq_rx_tb;
       note($sformatf("%s: check 4, least margin from a NACK to the exit %0.0f cycles (%0d)", request_name,
                      margin_least / period_ns, margin_number));
     end
+    note($sformatf("%s: check 4, %0d due numbers first named after their exit at the pins, up to %0.1f cycles after",
+                   request_name, named_after_exit, named_after_exit_most / period_ns));
     $display("FIGURE %s_rx_phase_ps %0d", request_name, rx_phase_ps);
     $display("FIGURE %s_left_unrequested %0d", request_name, unrequested);
     $display("FIGURE %s_left_unrequested_within_reach %0d", request_name, unreached);
@@ -5005,6 +5052,8 @@ module harq_rx_tb;
       $display("FIGURE %s_exit_margin_cycles_least %0.0f", request_name, margin_least / period_ns);
       $display("FIGURE %s_exit_margin_number %0d", request_name, margin_number);
     end
+    $display("FIGURE %s_named_after_exit %0d", request_name, named_after_exit);
+    $display("FIGURE %s_named_after_exit_cycles_most %0.1f", request_name, named_after_exit_most / period_ns);
 
     if (unrequested > 0) begin
       fail({$sformatf("%s: %0d of %0d due numbers leave the window without a request more than %0.0f cycles",
@@ -5057,6 +5106,15 @@ module harq_rx_tb;
       axil_timing_check = 1'b0;
       note($sformatf("%s: phase %0d, numbers %0d to %0d", request_name, phase + 1, request_lead_first,
                      request_stream_end - 1));
+      if (request_holes_per_kept > 0) begin
+        note($sformatf("%s: %0d of every %0d numbers left out from %0d on", request_name, request_holes_per_kept,
+                       request_holes_per_kept + 1, request_hole_first));
+        $display("FIGURE %s_holes_per_kept %0d", request_name, request_holes_per_kept);
+      end else begin
+        note($sformatf("%s: one of every %0d numbers %s from %0d on", request_name, request_hole_spacing,
+                       request_sparse ? "sent" : "left out", request_hole_first));
+        $display("FIGURE %s_hole_spacing %0d", request_name, request_hole_spacing);
+      end
       start_block();
       apply_config();
       write_register(REG_RTT_FLOOR, request_floor);

@@ -39,6 +39,9 @@ BENCH_RUNS += stale_column
 # many numbers due together after a jump, between spread frames and among dense holes, each requested in time and
 # before it leaves the window, the holes at two rx_fclk phases
 BENCH_RUNS += request_burst_jump request_burst_spread request_burst_holes request_burst_holes_phase
+# a jump's window due together while 60-byte frames with a hole at every second number move the head about one
+# number every 2.2 cycles, each due number named before it leaves the window, at four rx_fclk phases
+BENCH_RUNS += request_burst_dense request_burst_dense_phase2 request_burst_dense_phase3 request_burst_dense_phase4
 # backward runs of 18 that end while a forward jump's entries are written, and after
 BENCH_RUNS += jump_refusal_backward
 BENCH_PERIOD_NS := 1.17647
