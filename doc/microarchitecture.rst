@@ -192,6 +192,13 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
        before the expiry's own NACK is pushed. It takes a second expiry beside a NACK in progress only while the queue
        holds at most one waiting entry besides its port register (``nack_room_pair``), so both NACKs fit. An expiry
        taken while the queue is full sends no NACK, and the entry is requested at the scanner's next pass.
+   * - ``recovery_ctrl``
+     - ``seq_table``
+     - ``mark_valid``, ``mark`` (``mark_op_t``), ``mark_room``; ``mark_result_valid``, ``mark_result``
+       (``mark_result_t``)
+     - The NACK builder pushes at most one mark a cycle, into the place of its bank (``seq[1:0]``). It pushes only
+       where ``mark_room`` shows the place empty, leaving out the bank of its own push of the cycle before, which
+       ``mark_room`` does not show yet. Each result returns with the mark's tag three cycles after the table issues it.
    * - ``parity_store``, ``seq_table``
      - ``recovery_ctrl``, ``core_status``
      - ``init_busy``
@@ -334,11 +341,12 @@ Expiry
    When a deadline passes, the controller recovers the entry if one of its groups can, and only otherwise sends a NACK
    or declares the entry lost. An entry whose requests are used up is declared lost when the scanner finds its deadline
    passed, and it is never named in a mask. The NACK builder takes the next expiry as soon as the table accepts a lose
-   operation, and the loss reporter takes the result. It builds two NACKs at once: the newer one's ``pid`` operation,
-   and its mask operations once that result is known, go to the table while the older one waits for its results. A
-   tag kept in issue order matches each result to its operation, and the older NACK is pushed first, only after the
-   results of all its operations. The scanner does not hand out an entry as a ``pid`` that the mask of the expiry
-   before it covers, and it clears these marks at the start of each pass.
+   operation, and the loss reporter takes the result. It builds two NACKs at once and marks their entries on the
+   table's mark path (see `Jumps and the background sweep`_): each NACK's ``pid`` first, and the entries of its mask
+   once that result is known, in any order that the banks allow. Each mark carries a tag of its NACK and mask bit, and
+   its result comes back with it. The older NACK is pushed first, only after the results of all its marks. The scanner
+   does not hand out an entry as a ``pid`` that the mask of the expiry before it covers, and it clears these marks at
+   the start of each pass.
 
 Scanner passes
    A pass reads the window from its oldest row, four lanes a row, in cycles that leave each bank free. It keeps the
@@ -349,8 +357,8 @@ Scanner passes
    not end a pass, so that they are not held behind the older half's loss declarations.
 
 NACK update
-   The NACK's update of each entry is a new read-modify-write through the forwarding path when the controller takes
-   the expiry, never a write of what the scanner read. It changes an entry only if the entry still holds the number and
+   The NACK's update of each entry is a new read-modify-write on the mark path after the builder takes the expiry,
+   never a write of what the scanner read. It changes an entry only if the entry still holds the number and
    is missing or stored and not arriving. It changes the expired entry only if that entry's deadline has still passed,
    and a following entry only if it has never been requested or its own deadline has passed. The BLP mask names only
    the entries that it changed, and each of them gets NACK-pending, one more request and a new deadline.
@@ -409,12 +417,19 @@ Sweep path
    operation, is not written, and is not reserved by a decision, and it writes the bank back three cycles later, as an
    operation does. It thus writes up to one entry a cycle, which is more than the head passes at full rate with up
    to three holes a packet (four numbers every 4.35 cycles). Each path
-   forwards the other's two writes that its read missed, and so does the scanner. The sweep checks the list of packets
+   forwards the other paths' writes that its read missed, and so does the scanner. The sweep checks the list of packets
    accepted ahead of the head as it modifies the entry rather than as it reads it, because an end that leaves the list
    in that cycle was issued to another bank. A number that a forward jump passes gets its first deadline T after the
    jump's commit, however long the sweep takes to reach it. The table keeps that deadline for the two oldest jumps that
    the sweep has not finished, and a third jump takes the place of the second, whose numbers then get the later
    deadline.
+
+Mark path
+   The NACK builder's marks have a third read, modify and write path. The table holds one mark for each bank and
+   issues one a cycle, taking the banks in turn, in a bank that the cycle's operation and the sweep leave free and
+   that is neither written nor reserved by a decision. It writes the bank back three cycles later and returns the
+   mark's tag and whether the entry was changed. A mark therefore never waits for a decision or a packet end, and
+   the builder names up to one number a cycle. The scanner's lanes read only banks that all three paths leave free.
 
 Refused advance
    The decision refuses the head advance of a packet that it accepted ahead of the head when, as it hands the packet's
@@ -453,7 +468,8 @@ Order of events
 Order of table accesses
    Every access to the sequence table is a read-modify-write through the forwarding path. In one cycle the controller's
    access comes before the decision's, and the controller sees the group marks as they stood at the start of the cycle.
-   The sweep's access runs beside them in another bank, and it is ordered against them by its issue cycle.
+   The sweep's and the mark's accesses run beside them in other banks, and each is ordered against the others by its
+   issue cycle.
 
 Parity store
 ~~~~~~~~~~~~

@@ -174,11 +174,25 @@ package harq_pkg;
     logic ahead;
   } seq_result_t;
 
+  // request mark from the NACK builder, with the tag that its result returns
+  typedef struct packed {
+    logic [15:0] seq;
+    logic named;
+    logic [5:0] tag;
+  } mark_op_t;
+
+  typedef struct packed {
+    logic [5:0] tag;
+    logic done;
+  } mark_result_t;
+
   // expired entry found by the scanner
   typedef struct packed {
     logic lose;
     logic [15:0] seq;
     logic [15:0] mask;
+    logic pid_marked;
+    logic [15:0] marked;
   } expiry_t;
 
   // matrix in force, as the decision maps packets

@@ -133,6 +133,12 @@ module harq_rx
   logic expiry_valid;
   logic expiry_ready;
   expiry_t expiry;
+  logic mark_valid;
+  mark_op_t mark;
+  logic [3:0] mark_room;
+  logic mark_result_valid;
+  mark_result_t mark_result;
+  logic mark_hold;
   logic skipped_valid;
   logic skipped_ready;
   loss_marker_t skipped;
@@ -405,6 +411,12 @@ module harq_rx
     .loss_ready(loss_ready),
     .result_valid(result_valid),
     .result(result),
+    .mark_valid(mark_valid),
+    .mark(mark),
+    .mark_room(mark_room),
+    .mark_result_valid(mark_result_valid),
+    .mark_result(mark_result),
+    .mark_hold(mark_hold),
     .sweep_lost_valid(sweep_lost_valid),
     .sweep_lost_seq(sweep_lost_seq),
     .expiry_valid(expiry_valid),
@@ -460,6 +472,12 @@ module harq_rx
     .op_ready(op_ready),
     .result_valid(result_valid),
     .result(result),
+    .mark_valid(mark_valid),
+    .mark(mark),
+    .mark_room(mark_room),
+    .mark_result_valid(mark_result_valid),
+    .mark_result(mark_result),
+    .mark_hold(mark_hold),
     .sweep_lost_valid(sweep_lost_valid),
     .sweep_lost_seq(sweep_lost_seq),
     .expiry_valid(expiry_valid),

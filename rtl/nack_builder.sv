@@ -16,15 +16,19 @@ module nack_builder
   input  logic op_ready,
   input  logic result_valid,
   input  seq_result_t result,
+  output logic mark_valid,
+  output mark_op_t mark,
+  input  logic [3:0] mark_room,
+  input  logic mark_result_valid,
+  input  mark_result_t mark_result,
   output logic nack_valid,
   output nack_req_t nack,
   output logic [2:0] lose_pending
 );
 
-  // Two NACKs are built at once. The newer one's operations go to the table while the older one waits for its
-  // results, and each result is matched to its operation by a tag kept in issue order.
-  localparam int TAGS = 8;
-
+  // Two NACKs are built at once. The scanner marks first requests of expired entries as it reads them, and the
+  // builder marks the others in the table on the mark path, one place for each bank. Each result comes back with the
+  // tag of its NACK and bit.
   typedef struct packed {
     logic slot;
     logic mask;
@@ -39,52 +43,59 @@ module nack_builder
   logic [1:0] pid_issued;
   logic [1:0] pid_known;
   logic [1:0] pid_done;
+  logic [15:0] issuable [2];
   logic [3:0] issue_bit [2];
   logic older;
   logic losing;
   logic [15:0] lose_seq;
 
-  tag_t tags [TAGS];
-  logic [2:0] tag_write;
-  logic [2:0] tag_read;
-  logic [3:0] tag_count;
-  tag_t tag_issued;
-  tag_t tag_answered;
-  logic tag_push;
-  logic tag_pop;
+  logic [3:0] room;
+  logic [1:0] wants_pid;
+  logic [1:0] wants_mask;
+  logic chosen;
+  logic push;
+  logic [15:0] push_seq;
+  tag_t push_tag;
+  tag_t answered;
 
   logic idle;
   logic accept;
   logic target;
-  logic builder_result;
   logic lose_accept;
   logic lose_answered;
   logic complete;
+  logic [3:0] first_marked;
 
-  // Pick the lowest bit still to issue in each NACK
+  // Leave out the bank of the mark pushed last cycle, which the table's room does not show yet
+  assign room = mark_room & ~(mark_valid ? (4'b0001 << mark.seq[1:0]) : 4'b0000);
+
+  // Pick the lowest bit still to issue in each NACK whose bank has room
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       issue_bit[slot] = '0;
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        issuable[slot][bit_index] = to_issue[slot][bit_index] && room[2'(pid[slot][1:0] + 2'd1 + 2'(bit_index))];
+      end
       for (int bit_index = 15; bit_index >= 0; bit_index--) begin
-        if (to_issue[slot][bit_index]) begin
+        if (issuable[slot][bit_index]) begin
           issue_bit[slot] = 4'(bit_index);
         end
       end
     end
   end
 
-  // Collect only NACK results. A lose is not waited for, so its result can arrive while a later NACK waits for its own.
-  assign builder_result = result_valid && (result.op == OP_NACK);
   assign lose_accept = expiry_valid && expiry_ready && expiry.lose;
   assign lose_answered = result_valid && (result.op == OP_LOSE) && (lose_pending != 3'd0);
 
   // Take an expiry when idle, or a second NACK's beside one in progress
   // A recovery that can start goes first, so an entry that a group can rebuild is not requested. The queue's room
   // does not yet count a NACK pushed in this cycle, so the next expiry waits a cycle. A second NACK is taken only
-  // while the queue has room for both.
+  // while the queue has room for both. An expiry taken while the queue is full sends nothing, unless the scanner has
+  // already marked some of its entries requested, in which case it waits for room.
   assign idle = (busy == 2'b00) && !losing;
   assign expiry_ready = !hold && !nack_valid
-                        && (idle ? (!expiry.lose || loss_ready)
+                        && (idle ? (expiry.lose ? loss_ready
+                                                : (queue_room || (!expiry.pid_marked && (expiry.marked == 16'd0))))
                                  : (!losing && (busy != 2'b11) && !expiry.lose && queue_room_pair));
   assign accept = expiry_valid && expiry_ready && !expiry.lose;
   assign target = idle ? older : !older;
@@ -100,39 +111,41 @@ module nack_builder
     end
   end
 
-  // Request the next operation: a lose, then the older NACK's, then the newer one's
-  // A NACK marks its expired entry first, and the entries named in its mask once that entry's result is known.
+  // Send a lose to the table's operation path
+  assign op_valid = losing;
   always_comb begin
-    logic [1:0] wants_pid;
-    logic [1:0] wants_mask;
-    logic chosen;
-    for (int slot = 0; slot < 2; slot++) begin
-      wants_pid[slot] = busy[slot] && !pid_issued[slot];
-      wants_mask[slot] = busy[slot] && pid_issued[slot] && pid_known[slot] && pid_done[slot]
-                         && (to_issue[slot] != 16'd0);
-    end
-    chosen = (wants_pid[older] || wants_mask[older]) ? older : !older;
-    op_valid = 1'b0;
     op = '0;
-    tag_issued = '0;
-    if (losing) begin
-      op_valid = 1'b1;
-      op.op = OP_LOSE;
-      op.seq = lose_seq;
-    end else if (tag_count != 4'(TAGS)) begin
-      op_valid = wants_pid[chosen] || wants_mask[chosen];
-      op.op = OP_NACK;
-      op.seq = wants_pid[chosen] ? pid[chosen] : pid[chosen] + 16'd1 + 16'(issue_bit[chosen]);
-      op.named = !wants_pid[chosen];
-      tag_issued.slot = chosen;
-      tag_issued.mask = !wants_pid[chosen];
-      tag_issued.index = issue_bit[chosen];
-    end
+    op.op = OP_LOSE;
+    op.seq = lose_seq;
   end
 
-  assign tag_push = op_ready && !losing;
-  assign tag_pop = builder_result && (tag_count != 4'd0);
-  assign tag_answered = tags[tag_read];
+  // Choose the next mark: the older NACK's, then the newer one's
+  // A NACK marks its expired entry first, and the entries named in its mask once that entry's result is known.
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      wants_pid[slot] = busy[slot] && !pid_issued[slot] && room[pid[slot][1:0]];
+      wants_mask[slot] = busy[slot] && pid_issued[slot] && pid_known[slot] && pid_done[slot]
+                         && (issuable[slot] != 16'd0);
+    end
+    chosen = (wants_pid[older] || wants_mask[older]) ? older : !older;
+    push = wants_pid[chosen] || wants_mask[chosen];
+    push_seq = wants_pid[chosen] ? pid[chosen] : pid[chosen] + 16'd1 + 16'(issue_bit[chosen]);
+    push_tag.slot = chosen;
+    push_tag.mask = !wants_pid[chosen];
+    push_tag.index = issue_bit[chosen];
+  end
+
+  assign answered = mark_result.tag;
+
+  // Find the first entry that the scanner marked, which leads the NACK when its expired entry is no longer missing
+  always_comb begin
+    first_marked = '0;
+    for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+      if (changed[older][bit_index]) begin
+        first_marked = 4'(bit_index);
+      end
+    end
+  end
 
   // The older NACK is done once its expired entry has no NACK to send or every named entry has answered
   // A pid that is no longer missing sends nothing and changes no other entry.
@@ -147,9 +160,7 @@ module nack_builder
       pid_done <= '0;
       older <= 1'b0;
       losing <= 1'b0;
-      tag_write <= '0;
-      tag_read <= '0;
-      tag_count <= '0;
+      mark_valid <= 1'b0;
       nack_valid <= 1'b0;
       nack <= '0;
       for (int slot = 0; slot < 2; slot++) begin
@@ -164,12 +175,12 @@ module nack_builder
       for (int slot = 0; slot < 2; slot++) begin
         if (!busy[slot]) begin
           pid[slot] <= expiry.seq;
-          to_issue[slot] <= expiry.mask;
+          to_issue[slot] <= expiry.mask & ~expiry.marked;
           awaiting[slot] <= '0;
-          changed[slot] <= '0;
-          pid_issued[slot] <= 1'b0;
-          pid_known[slot] <= 1'b0;
-          pid_done[slot] <= 1'b0;
+          changed[slot] <= expiry.mask & expiry.marked;
+          pid_issued[slot] <= expiry.pid_marked;
+          pid_known[slot] <= expiry.pid_marked;
+          pid_done[slot] <= expiry.pid_marked;
         end
       end
       if (accept) begin
@@ -186,30 +197,30 @@ module nack_builder
         losing <= 1'b0;
       end
 
-      // mark each operation issued
-      if (tag_push) begin
-        tags[tag_write] <= tag_issued;
-        tag_write <= tag_write + 3'd1;
-        if (tag_issued.mask) begin
-          to_issue[tag_issued.slot][tag_issued.index] <= 1'b0;
-          awaiting[tag_issued.slot][tag_issued.index] <= 1'b1;
+      // push one mark a cycle
+      mark_valid <= push;
+      if (push) begin
+        mark.seq <= push_seq;
+        mark.named <= push_tag.mask;
+        mark.tag <= push_tag;
+        if (push_tag.mask) begin
+          to_issue[push_tag.slot][push_tag.index] <= 1'b0;
+          awaiting[push_tag.slot][push_tag.index] <= 1'b1;
         end else begin
-          pid_issued[tag_issued.slot] <= 1'b1;
+          pid_issued[push_tag.slot] <= 1'b1;
         end
       end
 
-      // collect each result in issue order
-      if (tag_pop) begin
-        tag_read <= tag_read + 3'd1;
-        if (tag_answered.mask) begin
-          awaiting[tag_answered.slot][tag_answered.index] <= 1'b0;
-          changed[tag_answered.slot][tag_answered.index] <= result.outcome == OUTCOME_DONE;
+      // collect each result by its tag
+      if (mark_result_valid) begin
+        if (answered.mask) begin
+          awaiting[answered.slot][answered.index] <= 1'b0;
+          changed[answered.slot][answered.index] <= mark_result.done;
         end else begin
-          pid_known[tag_answered.slot] <= 1'b1;
-          pid_done[tag_answered.slot] <= result.outcome == OUTCOME_DONE;
+          pid_known[answered.slot] <= 1'b1;
+          pid_done[answered.slot] <= mark_result.done;
         end
       end
-      tag_count <= tag_count + 4'(tag_push) - 4'(tag_pop);
 
       // send the older NACK and hand its place to the newer one
       if (complete) begin
@@ -219,6 +230,10 @@ module nack_builder
           nack_valid <= 1'b1;
           nack.pid <= pid[older];
           nack.blp <= changed[older];
+        end else if (changed[older] != 16'd0) begin
+          nack_valid <= 1'b1;
+          nack.pid <= pid[older] + 16'd1 + 16'(first_marked);
+          nack.blp <= changed[older] >> (5'(first_marked) + 5'd1);
         end
       end
     end

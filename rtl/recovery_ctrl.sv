@@ -33,6 +33,12 @@ module recovery_ctrl
   input  logic op_ready,
   input  logic result_valid,
   input  seq_result_t result,
+  output logic mark_valid,
+  output mark_op_t mark,
+  input  logic [3:0] mark_room,
+  input  logic mark_result_valid,
+  input  mark_result_t mark_result,
+  output logic mark_hold,
   input  logic sweep_lost_valid,
   input  logic [15:0] sweep_lost_seq,
   input  logic expiry_valid,
@@ -408,6 +414,11 @@ module recovery_ctrl
     .op_ready(builder_grant),
     .result_valid(result_valid),
     .result(result),
+    .mark_valid(mark_valid),
+    .mark(mark),
+    .mark_room(mark_room),
+    .mark_result_valid(mark_result_valid),
+    .mark_result(mark_result),
     .nack_valid(nack_valid),
     .nack(nack),
     .lose_pending(lose_pending)
@@ -924,6 +935,7 @@ module recovery_ctrl
   // The NACK builder takes no expiry while a group can recover, so only a packet's end keeps a recovery from starting.
   assign recover_quiet = !event_packet;
   assign recovery_pending = (recover_ready != '0) || recover_checking;
+  assign mark_hold = recovery_pending || !nack_ready;
 
   // Hold one operation for the sequence table: packet ends first, then the recovery, then the NACK builder
   assign op_load = !op_valid || op_ready;

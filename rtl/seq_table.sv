@@ -27,6 +27,12 @@ module seq_table
   input  logic loss_ready,
   output logic result_valid,
   output seq_result_t result,
+  input  logic mark_valid,
+  input  mark_op_t mark,
+  output logic [3:0] mark_room,
+  output logic mark_result_valid,
+  output mark_result_t mark_result,
+  input  logic mark_hold,
   output logic sweep_lost_valid,
   output logic [15:0] sweep_lost_seq,
   output logic expiry_valid,
@@ -265,6 +271,43 @@ module seq_table
   logic sweep_match_own_write;
   logic sweep_match_own_last;
 
+  // request marks, one waiting in each bank, on a path of their own in the banks that the operation and the sweep
+  // leave free
+  mark_op_t mark_slot [4];
+  logic [3:0] mark_slot_valid;
+  logic [1:0] mark_last_bank;
+  logic [3:0] mark_take [2];
+  logic [3:0] issue_mark;
+  mark_op_t mark_issue_op;
+  logic mark_read_valid;
+  mark_op_t mark_read_op;
+  logic mark_capture_valid;
+  mark_op_t mark_capture_op;
+  position_t mark_capture_position;
+  entry_t mark_capture_entry;
+  entry_t mark_current;
+  entry_t mark_updated;
+  logic mark_done;
+  logic mark_write_valid;
+  logic [9:0] mark_write_index;
+  entry_t mark_write_entry;
+  logic mark_last_valid;
+  entry_t mark_last_entry;
+  logic mark_match_write;
+  logic mark_match_last;
+  logic mark_match_sweep_write;
+  logic mark_match_sweep_last;
+  logic mark_match_own_write;
+  logic mark_match_own_last;
+  logic match_mark_write;
+  logic match_mark_last;
+  logic sweep_match_mark_write;
+  logic sweep_match_mark_last;
+  logic mark_timing_held_valid;
+  logic [21:0] mark_timing_request;
+  logic [21:0] mark_timing_deadline;
+  logic [21:0] mark_timing_waited;
+
   // scanner lanes
   logic scan_active;
   logic scan_start;
@@ -277,13 +320,32 @@ module seq_table
   logic [15:0] lane_classify_seq [4];
   logic [63:0] lane_classify_data [4];
   logic [2:0] lane_in_flight [4];
-  logic [2:0] lane_fifo [4] [LANE_DEPTH];
+  logic [3:0] lane_fifo [4] [LANE_DEPTH];
   logic [2:0] lane_count [4];
-  logic [2:0] lane_class [4];
+  logic [3:0] lane_class [4];
   logic [3:0] forward_last;
   logic [3:0] forward_write;
   logic [3:0] forward_sweep_last;
   logic [3:0] forward_sweep_write;
+  logic [3:0] forward_mark_last;
+  logic [3:0] forward_mark_write;
+  logic [3:0] forward_lane_last;
+  logic [3:0] forward_lane_write;
+  logic [3:0] lane_mark;
+  entry_t lane_updated [4];
+
+  // first requests marked by the lanes, each written back to its own bank
+  logic [3:0] lane_write_valid;
+  logic [9:0] lane_write_index [4];
+  entry_t lane_write_entry [4];
+  logic [3:0] lane_last_valid;
+  entry_t lane_last_entry [4];
+  logic match_lane_write;
+  logic match_lane_last;
+  logic sweep_match_lane_write;
+  logic sweep_match_lane_last;
+  logic mark_match_lane_write;
+  logic mark_match_lane_last;
   logic [3:0] lane_push;
   logic row_ready;
   logic row_pop;
@@ -300,6 +362,7 @@ module seq_table
   logic cut_request;
   logic cut_apply;
   logic jump_committed;
+  logic sweep_reached;
   logic scan_cut;
   logic [8:0] lanes_left_min;
 
@@ -309,6 +372,7 @@ module seq_table
   logic [BUFFER_ROWS*4-1:0] buffer_named;
   logic [BUFFER_ROWS*4-1:0] buffer_lose;
   logic [BUFFER_ROWS*4-1:0] buffer_covered;
+  logic [BUFFER_ROWS*4-1:0] buffer_marked;
   logic [15:0] buffer_seq;
   logic [8:0] rows_to_buffer;
   logic [3:0] row_pending;
@@ -336,6 +400,16 @@ module seq_table
     position.before_floor = started_now && floor_on && (seq - floor_now) >= 16'h8000;
     position.leading = started_now && (ahead_by <= 16'd64);
     return position;
+  endfunction
+
+  // interval in 20 bits, with a negative one counted as 0
+  function automatic logic [19:0] waited_limited(input logic [21:0] waited);
+    if (waited[21]) begin
+      return '0;
+    end else if (waited > 22'hfffff) begin
+      return 20'hfffff;
+    end
+    return 20'(waited);
   endfunction
 
   // deadline passed
@@ -420,7 +494,9 @@ module seq_table
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_writing[bank] = (write_valid && (write_index[1:0] == 2'(bank)))
-                           || (sweep_write_valid && (sweep_write_index[1:0] == 2'(bank)));
+                           || (sweep_write_valid && (sweep_write_index[1:0] == 2'(bank)))
+                           || (mark_write_valid && (mark_write_index[1:0] == 2'(bank)))
+                           || lane_write_valid[bank];
     end
   end
 
@@ -466,14 +542,28 @@ module seq_table
       sweep_take[reserve] = sweep_pending && !reserved[sweep_bank]
                             && !(choice[reserve].valid && (choice[reserve].op.seq[1:0] == sweep_bank));
 
-      // bank pins: reset sweep, write-backs, operation read, sweep read, scanner reads
+      // one request mark in a bank left free, taking the banks in turn after the last one marked
+      mark_take[reserve] = '0;
+      for (int turn = 4; turn >= 1; turn--) begin
+        logic [1:0] bank;
+        bank = mark_last_bank + 2'(turn);
+        if (mark_slot_valid[bank] && !reserved[bank]
+            && !(choice[reserve].valid && (choice[reserve].op.seq[1:0] == bank))
+            && !(sweep_take[reserve] && (sweep_bank == bank))) begin
+          mark_take[reserve] = 4'b0001 << bank;
+        end
+      end
+
+      // bank pins: reset sweep, write-backs, operation read, sweep read, mark read, scanner reads
       // The reset sweep's branch comes first, so the operation's branch can take the choice before its reset gating.
       for (int bank = 0; bank < 4; bank++) begin
         logic chosen;
         logic swept;
+        logic marked;
         chosen = choice[reserve].valid && (choice[reserve].op.seq[1:0] == 2'(bank));
         swept = sweep_take[reserve] && (sweep_bank == 2'(bank));
-        choice_lane_read[reserve][bank] = lane_ready[bank] && !chosen && !swept;
+        marked = mark_take[reserve][bank];
+        choice_lane_read[reserve][bank] = lane_ready[bank] && !reserved[bank] && !chosen && !swept && !marked;
         choice_ce[reserve][bank] = 1'b0;
         choice_address[reserve][bank] = lane_seq[bank][9:2];
         if (init_busy) begin
@@ -485,12 +575,21 @@ module seq_table
         end else if (sweep_write_valid && (sweep_write_index[1:0] == 2'(bank))) begin
           choice_ce[reserve][bank] = 1'b1;
           choice_address[reserve][bank] = sweep_write_index[9:2];
+        end else if (mark_write_valid && (mark_write_index[1:0] == 2'(bank))) begin
+          choice_ce[reserve][bank] = 1'b1;
+          choice_address[reserve][bank] = mark_write_index[9:2];
+        end else if (lane_write_valid[bank]) begin
+          choice_ce[reserve][bank] = 1'b1;
+          choice_address[reserve][bank] = lane_write_index[bank][9:2];
         end else if (chosen) begin
           choice_ce[reserve][bank] = 1'b1;
           choice_address[reserve][bank] = choice[reserve].op.seq[9:2];
         end else if (swept) begin
           choice_ce[reserve][bank] = 1'b1;
           choice_address[reserve][bank] = sweep_pointer[9:2];
+        end else if (marked) begin
+          choice_ce[reserve][bank] = 1'b1;
+          choice_address[reserve][bank] = mark_slot[bank].seq[9:2];
         end else if (choice_lane_read[reserve][bank]) begin
           choice_ce[reserve][bank] = 1'b1;
         end
@@ -508,6 +607,7 @@ module seq_table
   assign issue_controller = pick_controller && !init_busy;
   assign issue_flush = pick_flush && !init_busy;
   assign issue_sweep = (decide_reserve ? sweep_take[1] : sweep_take[0]) && !init_busy;
+  assign issue_mark = (decide_reserve ? mark_take[1] : mark_take[0]) & {4{!init_busy}};
   assign issue_valid = pick_valid && !init_busy;
   assign issue_op = init_busy ? '0 : pick_op;
   assign op_ready = issue_controller;
@@ -802,6 +902,12 @@ module seq_table
       if (sweep_write_valid && (sweep_write_index[1:0] == 2'(bank))) begin
         bank_wdata[bank] = init_busy ? '0 : sweep_write_entry;
       end
+      if (mark_write_valid && (mark_write_index[1:0] == 2'(bank))) begin
+        bank_wdata[bank] = init_busy ? '0 : mark_write_entry;
+      end
+      if (lane_write_valid[bank]) begin
+        bank_wdata[bank] = init_busy ? '0 : lane_write_entry[bank];
+      end
     end
   end
 
@@ -832,6 +938,10 @@ module seq_table
     match_last <= write_index == read_op.seq[9:0];
     match_sweep_write <= sweep_capture_seq[9:0] == read_op.seq[9:0];
     match_sweep_last <= sweep_write_index == read_op.seq[9:0];
+    match_mark_write <= mark_capture_op.seq[9:0] == read_op.seq[9:0];
+    match_mark_last <= mark_write_index == read_op.seq[9:0];
+    match_lane_write <= lane_classify_seq[read_op.seq[1:0]][9:0] == read_op.seq[9:0];
+    match_lane_last <= lane_write_index[read_op.seq[1:0]] == read_op.seq[9:0];
   end
 
   // Forward the writes that the read missed, and test the deadline of each candidate in parallel
@@ -847,6 +957,14 @@ module seq_table
       current = sweep_last_entry;
       current_expired = expired(sweep_last_entry.deadline, now);
     end
+    if (mark_last_valid && match_mark_last) begin
+      current = mark_last_entry;
+      current_expired = expired(mark_last_entry.deadline, now);
+    end
+    if (lane_last_valid[capture_op.seq[1:0]] && match_lane_last) begin
+      current = lane_last_entry[capture_op.seq[1:0]];
+      current_expired = expired(lane_last_entry[capture_op.seq[1:0]].deadline, now);
+    end
     if (write_valid && match_write) begin
       current = write_entry;
       current_expired = expired(write_entry.deadline, now);
@@ -854,6 +972,14 @@ module seq_table
     if (sweep_write_valid && match_sweep_write) begin
       current = sweep_write_entry;
       current_expired = expired(sweep_write_entry.deadline, now);
+    end
+    if (mark_write_valid && match_mark_write) begin
+      current = mark_write_entry;
+      current_expired = expired(mark_write_entry.deadline, now);
+    end
+    if (lane_write_valid[capture_op.seq[1:0]] && match_lane_write) begin
+      current = lane_write_entry[capture_op.seq[1:0]];
+      current_expired = expired(lane_write_entry[capture_op.seq[1:0]].deadline, now);
     end
   end
 
@@ -1006,20 +1132,6 @@ module seq_table
           write_needed = 1'b1;
         end
       end
-      // The expired entry must still be past its deadline; a named one may also be waiting for its first request.
-      OP_NACK: begin
-        if (waiting && capture_op.position.in_window && (!capture_op.position.before_floor || current.stored)
-            && !limit_reached
-            && (current_expired || (capture_op.named && (current.retry == 4'd0)))) begin
-          modify_result.outcome = OUTCOME_DONE;
-          modify_held_valid = (current.retry != 4'd0);
-          updated.requested = 1'b1;
-          updated.retry = current.retry + 4'd1;
-          updated.deadline = wait_deadline[current.retry + 4'd1];
-          updated.request_time = now;
-          write_needed = 1'b1;
-        end
-      end
       OP_LOSE: begin
         if (waiting && capture_op.position.in_window && (!capture_op.position.before_floor || current.stored)
             && limit_reached
@@ -1064,7 +1176,7 @@ module seq_table
       timing_rtt_valid <= capture_valid && modify_rtt_valid;
       timing_held_valid <= capture_valid && modify_held_valid;
       rtt_sample_valid <= timing_rtt_valid;
-      held_valid <= timing_held_valid;
+      held_valid <= timing_held_valid || mark_timing_held_valid;
     end
     write_index <= capture_op.seq[9:0];
     write_entry <= updated;
@@ -1078,16 +1190,20 @@ module seq_table
     // A deadline from the wait table can lie a tick before its request, because the table adds the interval to a
     // time up to 16 cycles old, so a negative wait counts as 0.
     rtt_sample <= ((timing_now - timing_request) > 22'hfffff) ? 20'hfffff : 20'(timing_now - timing_request);
-    if (timing_waited[21]) begin
-      held_interval <= '0;
-    end else if (timing_waited > 22'hfffff) begin
-      held_interval <= 20'hfffff;
+
+    // A mark and a lose can both give a held interval in one cycle, and the estimator keeps the larger.
+    if (timing_held_valid && mark_timing_held_valid) begin
+      held_interval <= (waited_limited(mark_timing_waited) > waited_limited(timing_waited))
+                       ? waited_limited(mark_timing_waited) : waited_limited(timing_waited);
+    end else if (mark_timing_held_valid) begin
+      held_interval <= waited_limited(mark_timing_waited);
     end else begin
-      held_interval <= 20'(timing_waited);
+      held_interval <= waited_limited(timing_waited);
     end
   end
 
   assign timing_waited = timing_deadline - timing_request;
+  assign mark_timing_waited = mark_timing_deadline - mark_timing_request;
 
   // Read, capture, modify and write one passed number a cycle on the sweep path
   always_ff @(posedge clk) begin
@@ -1123,6 +1239,10 @@ module seq_table
     sweep_match_last <= write_index == sweep_read_seq[9:0];
     sweep_match_own_write <= sweep_capture_seq[9:0] == sweep_read_seq[9:0];
     sweep_match_own_last <= sweep_write_index == sweep_read_seq[9:0];
+    sweep_match_mark_write <= mark_capture_op.seq[9:0] == sweep_read_seq[9:0];
+    sweep_match_mark_last <= mark_write_index == sweep_read_seq[9:0];
+    sweep_match_lane_write <= lane_classify_seq[sweep_read_seq[1:0]][9:0] == sweep_read_seq[9:0];
+    sweep_match_lane_last <= lane_write_index[sweep_read_seq[1:0]] == sweep_read_seq[9:0];
   end
 
   // The list is checked as the entry is modified, so an end that leaves the list in the same cycle is of another
@@ -1145,11 +1265,23 @@ module seq_table
     if (sweep_last_valid && sweep_match_own_last) begin
       sweep_current = sweep_last_entry;
     end
+    if (mark_last_valid && sweep_match_mark_last) begin
+      sweep_current = mark_last_entry;
+    end
+    if (lane_last_valid[sweep_capture_seq[1:0]] && sweep_match_lane_last) begin
+      sweep_current = lane_last_entry[sweep_capture_seq[1:0]];
+    end
     if (write_valid && sweep_match_write) begin
       sweep_current = write_entry;
     end
     if (sweep_write_valid && sweep_match_own_write) begin
       sweep_current = sweep_write_entry;
+    end
+    if (mark_write_valid && sweep_match_mark_write) begin
+      sweep_current = mark_write_entry;
+    end
+    if (lane_write_valid[sweep_capture_seq[1:0]] && sweep_match_lane_write) begin
+      sweep_current = lane_write_entry[sweep_capture_seq[1:0]];
     end
   end
 
@@ -1181,6 +1313,130 @@ module seq_table
         sweep_lost_number = {sweep_current.tag, sweep_capture_seq[9:0]};
       end
     end
+  end
+
+  // Hold one request mark for each bank until the bank is free
+  // The builder pushes a mark only into an empty place, so a place is never filled and issued in one cycle.
+  assign mark_room = ~mark_slot_valid;
+
+  always_comb begin
+    mark_issue_op = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (issue_mark[bank]) begin
+        mark_issue_op = mark_slot[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_slot_valid <= '0;
+      mark_last_bank <= 2'd3;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (issue_mark[bank]) begin
+          mark_slot_valid[bank] <= 1'b0;
+          mark_last_bank <= 2'(bank);
+        end
+        if (mark_valid && (mark.seq[1:0] == 2'(bank))) begin
+          mark_slot_valid[bank] <= 1'b1;
+        end
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (mark_valid && (mark.seq[1:0] == 2'(bank))) begin
+        mark_slot[bank] <= mark;
+      end
+    end
+  end
+
+  // Read, capture, modify and write one mark a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_read_valid <= 1'b0;
+      mark_capture_valid <= 1'b0;
+      mark_write_valid <= 1'b0;
+      mark_last_valid <= 1'b0;
+      mark_result_valid <= 1'b0;
+      mark_timing_held_valid <= 1'b0;
+    end else begin
+      mark_read_valid <= issue_mark != 4'd0;
+      mark_capture_valid <= mark_read_valid;
+      mark_write_valid <= mark_capture_valid && mark_done;
+      mark_last_valid <= mark_write_valid;
+      mark_result_valid <= mark_capture_valid;
+      mark_timing_held_valid <= mark_capture_valid && mark_done && (mark_current.retry != 4'd0);
+    end
+    mark_read_op <= mark_issue_op;
+    mark_capture_op <= mark_read_op;
+    mark_capture_position <= position_of(mark_read_op.seq, head, started, floor_seq, floor_active);
+    mark_capture_entry <= bank_rdata[mark_read_op.seq[1:0]];
+    mark_write_index <= mark_capture_op.seq[9:0];
+    mark_write_entry <= mark_updated;
+    mark_last_entry <= mark_write_entry;
+    mark_result.tag <= mark_capture_op.tag;
+    mark_result.done <= mark_done;
+    mark_timing_request <= mark_current.request_time;
+    mark_timing_deadline <= mark_current.deadline;
+  end
+
+  // compare the mark's read with the writes it will miss, one cycle early
+  always_ff @(posedge clk) begin
+    mark_match_write <= capture_op.seq[9:0] == mark_read_op.seq[9:0];
+    mark_match_last <= write_index == mark_read_op.seq[9:0];
+    mark_match_sweep_write <= sweep_capture_seq[9:0] == mark_read_op.seq[9:0];
+    mark_match_sweep_last <= sweep_write_index == mark_read_op.seq[9:0];
+    mark_match_own_write <= mark_capture_op.seq[9:0] == mark_read_op.seq[9:0];
+    mark_match_own_last <= mark_write_index == mark_read_op.seq[9:0];
+    mark_match_lane_write <= lane_classify_seq[mark_read_op.seq[1:0]][9:0] == mark_read_op.seq[9:0];
+    mark_match_lane_last <= lane_write_index[mark_read_op.seq[1:0]] == mark_read_op.seq[9:0];
+  end
+
+  // forward the missed writes
+  always_comb begin
+    mark_current = mark_capture_entry;
+    if (last_valid && mark_match_last) begin
+      mark_current = last_entry;
+    end
+    if (sweep_last_valid && mark_match_sweep_last) begin
+      mark_current = sweep_last_entry;
+    end
+    if (mark_last_valid && mark_match_own_last) begin
+      mark_current = mark_last_entry;
+    end
+    if (lane_last_valid[mark_capture_op.seq[1:0]] && mark_match_lane_last) begin
+      mark_current = lane_last_entry[mark_capture_op.seq[1:0]];
+    end
+    if (write_valid && mark_match_write) begin
+      mark_current = write_entry;
+    end
+    if (sweep_write_valid && mark_match_sweep_write) begin
+      mark_current = sweep_write_entry;
+    end
+    if (mark_write_valid && mark_match_own_write) begin
+      mark_current = mark_write_entry;
+    end
+    if (lane_write_valid[mark_capture_op.seq[1:0]] && mark_match_lane_write) begin
+      mark_current = lane_write_entry[mark_capture_op.seq[1:0]];
+    end
+  end
+
+  // Mark the entry requested
+  // The expired entry must still be past its deadline, and a named one may also be waiting for its first request.
+  always_comb begin
+    logic waiting;
+    waiting = mark_current.valid && (mark_current.tag == mark_capture_op.seq[15:10])
+              && missing(mark_current.valid, mark_current.received, mark_current.recovered, mark_current.lost)
+              && !mark_current.arriving;
+    mark_done = waiting && mark_capture_position.in_window
+                && (!mark_capture_position.before_floor || mark_current.stored)
+                && (mark_current.retry < cfg.retry_limit)
+                && (expired(mark_current.deadline, now) || (mark_capture_op.named && (mark_current.retry == 4'd0)));
+    mark_updated = mark_current;
+    mark_updated.requested = 1'b1;
+    mark_updated.retry = mark_current.retry + 4'd1;
+    mark_updated.deadline = wait_deadline[mark_current.retry + 4'd1];
+    mark_updated.request_time = now;
   end
 
   function automatic logic earlier(input logic [21:0] first, input logic [21:0] second);
@@ -1247,6 +1503,10 @@ module seq_table
       forward_write[lane] <= capture_op.seq[9:0] == lane_capture_seq[lane][9:0];
       forward_sweep_last[lane] <= sweep_write_index == lane_capture_seq[lane][9:0];
       forward_sweep_write[lane] <= sweep_capture_seq[9:0] == lane_capture_seq[lane][9:0];
+      forward_mark_last[lane] <= mark_write_index == lane_capture_seq[lane][9:0];
+      forward_mark_write[lane] <= mark_capture_op.seq[9:0] == lane_capture_seq[lane][9:0];
+      forward_lane_last[lane] <= lane_write_index[lane] == lane_capture_seq[lane][9:0];
+      forward_lane_write[lane] <= lane_classify_seq[lane][9:0] == lane_capture_seq[lane][9:0];
     end
 
     // Classify the entry: request it, name it in a mask, or declare it lost
@@ -1255,6 +1515,7 @@ module seq_table
     always_comb begin
       entry_t entry [2];
       logic [2:0] entry_class [2];
+      logic entry_first [2];
       logic entry_pending [2];
       logic [15:0] behind_by;
       logic placed;
@@ -1266,7 +1527,22 @@ module seq_table
       if (sweep_last_valid && forward_sweep_last[lane]) begin
         entry[0] = sweep_last_entry;
       end
-      entry[1] = (sweep_write_valid && forward_sweep_write[lane]) ? sweep_write_entry : write_entry;
+      if (mark_last_valid && forward_mark_last[lane]) begin
+        entry[0] = mark_last_entry;
+      end
+      if (lane_last_valid[lane] && forward_lane_last[lane]) begin
+        entry[0] = lane_last_entry[lane];
+      end
+      entry[1] = write_entry;
+      if (sweep_write_valid && forward_sweep_write[lane]) begin
+        entry[1] = sweep_write_entry;
+      end
+      if (mark_write_valid && forward_mark_write[lane]) begin
+        entry[1] = mark_write_entry;
+      end
+      if (lane_write_valid[lane] && forward_lane_write[lane]) begin
+        entry[1] = lane_write_entry[lane];
+      end
       behind_by = head - lane_classify_seq[lane];
       placed = started && (behind_by >= 16'd1) && (behind_by <= 16'd1024);
       // behind the first head, only a stored entry is requested
@@ -1283,18 +1559,44 @@ module seq_table
                                  && ((entry[source].retry == 4'd0) || expired(entry[source].deadline, now));
         entry_class[source][2] = usable && (entry[source].retry >= cfg.retry_limit)
                                  && expired(entry[source].deadline, now);
+        entry_first[source] = entry_class[source][0] && (entry[source].retry == 4'd0);
         entry_pending[source] = usable && (entry[source].retry < cfg.retry_limit)
                                 && !expired(entry[source].deadline, now) && (behind_by >= 16'd512);
       end
-      if ((write_valid && forward_write[lane]) || (sweep_write_valid && forward_sweep_write[lane])) begin
-        lane_class[lane] = entry_class[1];
+      if ((write_valid && forward_write[lane]) || (sweep_write_valid && forward_sweep_write[lane])
+          || (mark_write_valid && forward_mark_write[lane]) || (lane_write_valid[lane] && forward_lane_write[lane])) begin
+        lane_class[lane] = {entry_first[1], entry_class[1]};
         lane_pending[lane] = entry_pending[1];
         lane_pending_deadline[lane] = entry[1].deadline;
+        lane_updated[lane] = entry[1];
       end else begin
-        lane_class[lane] = entry_class[0];
+        lane_class[lane] = {entry_first[0], entry_class[0]};
         lane_pending[lane] = entry_pending[0];
         lane_pending_deadline[lane] = entry[0].deadline;
+        lane_updated[lane] = entry[0];
       end
+
+      // Mark an expired entry's first request here, unless a recovery may still take it or the NACK queue is full
+      lane_mark[lane] = lane_classify_valid[lane] && lane_class[lane][3] && !mark_hold;
+      lane_class[lane][3] = lane_mark[lane];
+      lane_updated[lane].requested = 1'b1;
+      lane_updated[lane].retry = 4'd1;
+      lane_updated[lane].deadline = wait_deadline[1];
+      lane_updated[lane].request_time = now;
+    end
+
+    // Write the marked entry back three cycles after its read, as the other paths do
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_write_valid[lane] <= 1'b0;
+        lane_last_valid[lane] <= 1'b0;
+      end else begin
+        lane_write_valid[lane] <= lane_mark[lane];
+        lane_last_valid[lane] <= lane_write_valid[lane];
+      end
+      lane_write_index[lane] <= lane_classify_seq[lane][9:0];
+      lane_write_entry[lane] <= lane_updated[lane];
+      lane_last_entry[lane] <= lane_write_entry[lane];
     end
 
     // Queue the lane's results
@@ -1320,9 +1622,11 @@ module seq_table
   // End a pass early once an entry of the window's older half that it has read with requests left falls due, or a
   // jump moves the window
   // The pass then drains the rows that it has read and the next one starts again from the oldest row, so that a
-  // window falling due at once is requested from the numbers that the head moves out first. Entries of the newer
-  // half wait for the next pass as before, so that they are not held behind the older half's losses. The earliest
-  // deadline among the pass's waiting entries is kept three cycles behind the reads.
+  // window falling due at once is requested from the numbers that the head moves out first. Entries of the newer half
+  // do not end a pass, so that they are not held behind the older half's losses. The earliest deadline among the
+  // pass's waiting entries is kept three cycles behind the reads. A pass also ends where the sweep has yet to write
+  // the entries, which it would skip, so that the next pass finds the entries that the sweep writes meanwhile
+  // without reading the rest of the window first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_seen <= '0;
@@ -1330,6 +1634,7 @@ module seq_table
       pass_pending <= 1'b0;
       cut_request <= 1'b0;
       jump_committed <= 1'b0;
+      sweep_reached <= 1'b0;
       scan_cut <= 1'b0;
     end else begin
       logic candidate_valid_pending;
@@ -1355,8 +1660,17 @@ module seq_table
       end
 
       jump_committed <= far_done_valid && far_done_good && confirm && !far_done_refused;
+
+      // a lane has reached the numbers that the sweep has yet to write
+      sweep_reached <= 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (scan_active && (head != sweep_pointer) && ((lane_seq[lane] - sweep_pointer) < 16'd1024)) begin
+          sweep_reached <= 1'b1;
+        end
+      end
+
       cut_request <= scan_active && !scan_cut && !cut_request
-                     && ((pass_pending && expired(pass_pending_deadline, now)) || jump_committed);
+                     && ((pass_pending && expired(pass_pending_deadline, now)) || jump_committed || sweep_reached);
       if (scan_start) begin
         scan_cut <= 1'b0;
       end else if (cut_apply) begin
@@ -1413,6 +1727,7 @@ module seq_table
       buffer_named <= '0;
       buffer_lose <= '0;
       buffer_covered <= '0;
+      buffer_marked <= '0;
       buffer_seq <= '0;
       rows_to_buffer <= '0;
       expiry_valid <= 1'b0;
@@ -1421,11 +1736,13 @@ module seq_table
       logic [BUFFER_ROWS*4-1:0] named_next;
       logic [BUFFER_ROWS*4-1:0] lose_next;
       logic [BUFFER_ROWS*4-1:0] covered_next;
+      logic [BUFFER_ROWS*4-1:0] marked_next;
       logic [2:0] rows_next;
       pid_next = buffer_pid;
       named_next = buffer_named;
       lose_next = buffer_lose;
       covered_next = buffer_covered;
+      marked_next = buffer_marked;
       rows_next = buffer_rows;
 
       // Clear the covered marks at a pass start. The last expiry of a pass marks the positions after it, which the
@@ -1453,6 +1770,7 @@ module seq_table
         named_next = named_next >> 4;
         lose_next = lose_next >> 4;
         covered_next = covered_next >> 4;
+        marked_next = marked_next >> 4;
         rows_next = rows_next - 3'd1;
         buffer_seq <= buffer_seq + 16'd4;
       end
@@ -1463,6 +1781,7 @@ module seq_table
           pid_next[4 * 32'(rows_next) + lane] = lane_fifo[lane][0][0];
           named_next[4 * 32'(rows_next) + lane] = lane_fifo[lane][0][1];
           lose_next[4 * 32'(rows_next) + lane] = lane_fifo[lane][0][2];
+          marked_next[4 * 32'(rows_next) + lane] = lane_fifo[lane][0][3];
         end
         rows_next = rows_next + 3'd1;
       end
@@ -1482,6 +1801,7 @@ module seq_table
       buffer_named <= named_next;
       buffer_lose <= lose_next;
       buffer_covered <= covered_next;
+      buffer_marked <= marked_next;
       buffer_rows <= rows_next;
     end
   end
@@ -1493,6 +1813,8 @@ module seq_table
       expiry.seq <= buffer_seq + 16'(pending_lane);
       expiry.lose <= row_lose[pending_lane];
       expiry.mask <= row_lose[pending_lane] ? '0 : 16'(buffer_named >> (5'(pending_lane) + 5'd1));
+      expiry.pid_marked <= !row_lose[pending_lane] && buffer_marked[5'(pending_lane)];
+      expiry.marked <= row_lose[pending_lane] ? '0 : 16'(buffer_marked >> (5'(pending_lane) + 5'd1));
     end
   end
 
