@@ -900,9 +900,11 @@ A *tick* is 64 ``core_clk`` cycles. The *deadline interval* T is the largest of 
 RTT estimate, and the held interval described below, in ticks. Every interval saturates at 2^20 - 1 ticks.
 
 A number that the head passes without a packet becomes missing with its first deadline T after the tick at which the
-head passed it. The numbers that a forward jump passes get their first deadline T after the jump. A number that the
-head passes while the entries of a jump, or of an egress stall (see `Egress stalls`_), are still being written gets
-its first deadline T after its entry is written. When a missing or stored entry's deadline passes and no recovery of it
+head passed it, where T is taken when its entry is written. The numbers that a forward jump passes get their first
+deadline T after the jump, and so do the numbers that the head passed before the jump whose entries were not yet
+written. While entries wait to be written, after a jump or an egress stall (see `Egress stalls`_), the block keeps the
+head's position at the end of each tick in which it moved, for up to 32 such ticks that the writing has not yet
+reached. A number that the head passes while 32 are kept gets its first deadline T after its entry is written. When a missing or stored entry's deadline passes and no recovery of it
 has started, the block either requests it or, when it has already been requested ``retry_limit`` times, declares it
 lost.
 

@@ -422,7 +422,10 @@ Sweep path
    in that cycle was issued to another bank. A number that a forward jump passes gets its first deadline T after the
    jump's commit, however long the sweep takes to reach it. The table keeps that deadline for the two oldest jumps that
    the sweep has not finished, and a third jump takes the place of the second, whose numbers then get the later
-   deadline.
+   deadline. For the numbers that the head passes, the table keeps the head at the end of each tick in which it moved
+   while the sweep lags, up to 32 ticks, and the sweep gives a number the tick of the first kept head above it and
+   drops that head when it reaches it. Every jump clears the list, since the jump's deadline then applies to every
+   number below its top.
 
 Mark path
    The NACK builder's marks have a third read, modify and write path. The table holds one mark for each bank and

@@ -173,6 +173,20 @@ module seq_table
   logic jump_moves_sweep;
   logic [1:0] jump_count;
   logic jump_reached;
+
+  // head at the end of each tick while entries wait to be written, oldest first
+  localparam int PASSES = 32;
+  logic [15:0] pass_head [PASSES];
+  logic [21:0] pass_tick [PASSES];
+  logic [4:0] pass_read;
+  logic [4:0] pass_write;
+  logic [5:0] pass_count;
+  logic [15:0] pass_last_head;
+  logic pass_push;
+  logic pass_pop;
+  logic pass_flush;
+  logic pass_found;
+  logic [21:0] pass_found_tick;
   logic [15:0] jump_top [2];
   logic [21:0] jump_deadline [2];
 
@@ -249,6 +263,10 @@ module seq_table
   logic sweep_read_valid;
   logic sweep_read_jumped;
   logic sweep_capture_jumped;
+  logic sweep_read_passed;
+  logic sweep_capture_passed;
+  logic [21:0] sweep_read_pass_tick;
+  logic [21:0] sweep_capture_pass_deadline;
   logic [21:0] sweep_read_deadline;
   logic [21:0] sweep_capture_deadline;
   logic [15:0] sweep_read_seq;
@@ -864,6 +882,53 @@ module seq_table
     end
   end
 
+  // Keep the tick at which the head passed each number that waits for the sweep
+  // The head is kept at the end of every tick in which it moved while entries wait, and the sweep gives a number the
+  // tick of the first kept head above it. A jump's numbers take the jump's deadline, so every jump clears the list.
+  // With the list full, a number that the head passes later gets its deadline as the sweep writes it.
+  assign pass_flush = !started || (far_done_valid && far_done_good && confirm && !far_done_refused);
+  assign pass_push = started && (cycle_count == 6'd63) && (head != sweep_pointer) && (head != pass_last_head)
+                     && (pass_count != 6'(PASSES));
+  assign pass_pop = issue_sweep && (pass_count != 6'd0) && (sweep_pointer == pass_head[pass_read]);
+
+  always_comb begin
+    pass_found = 1'b0;
+    pass_found_tick = pass_tick[pass_read];
+    if ((pass_count != 6'd0) && (sweep_pointer != pass_head[pass_read])) begin
+      pass_found = 1'b1;
+    end else if (pass_count >= 6'd2) begin
+      pass_found = 1'b1;
+      pass_found_tick = pass_tick[pass_read + 5'd1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_read <= '0;
+      pass_write <= '0;
+      pass_count <= '0;
+      pass_last_head <= '0;
+    end else if (pass_flush) begin
+      pass_read <= '0;
+      pass_write <= '0;
+      pass_count <= '0;
+      pass_last_head <= started ? jump_seq + 16'd1 : head;
+    end else begin
+      pass_count <= pass_count + 6'(pass_push) - 6'(pass_pop);
+      if (pass_push) begin
+        pass_write <= pass_write + 5'd1;
+        pass_last_head <= head;
+      end
+      if (pass_pop) begin
+        pass_read <= pass_read + 5'd1;
+      end
+    end
+    if (pass_push) begin
+      pass_head[pass_write] <= head;
+      pass_tick[pass_write] <= now;
+    end
+  end
+
   // Sample the window's tail every 1,024 ticks and keep the last four, so the decision can tell a late copy of a
   // number that was inside the window from a restart of the stream. A window that starts, after a reset or at a
   // backward jump, has no recent past.
@@ -1225,6 +1290,10 @@ module seq_table
     sweep_read_deadline <= jump_reached ? jump_deadline[1] : jump_deadline[0];
     sweep_capture_jumped <= sweep_read_jumped;
     sweep_capture_deadline <= sweep_read_deadline;
+    sweep_read_passed <= pass_found;
+    sweep_read_pass_tick <= pass_found_tick;
+    sweep_capture_passed <= sweep_read_passed;
+    sweep_capture_pass_deadline <= sweep_read_pass_tick + 22'(deadline_interval);
     sweep_capture_seq <= sweep_read_seq;
     sweep_capture_entry <= bank_rdata[sweep_read_seq[1:0]];
     sweep_write_index <= sweep_capture_seq[9:0];
@@ -1303,7 +1372,10 @@ module seq_table
     // Replace an older number. When it is open and still owes the number below it, declare that one and let the
     // fresh entry owe the older number in turn, so that each entry declares at most one number a pass.
     if (!match) begin
-      sweep_updated = fresh(sweep_capture_seq[15:10], sweep_capture_jumped ? sweep_capture_deadline : wait_deadline[0]);
+      sweep_updated = fresh(sweep_capture_seq[15:10],
+                            sweep_capture_jumped ? sweep_capture_deadline
+                                                 : (sweep_capture_passed ? sweep_capture_pass_deadline
+                                                                         : wait_deadline[0]));
       sweep_updated.arriving = sweep_in_flight;
       sweep_updated.owed = unresolved && sweep_current.owed
                            && (sweep_current.tag == (sweep_capture_seq[15:10] - 6'd1));
