@@ -17,7 +17,9 @@ repair, made after its RTL was written by a reviewer who had no part in it. S1 t
 repaired RTL that bench runs written from :doc:`interface` found afterwards, repaired in a second round of RTL changes,
 each with a run that fails before its repair and passes after it. Q1 is a fault of that RTL found by bench runs of
 many numbers due together, repaired in a third round in the same way. Q2 is a fault of the third round's RTL that
-the same runs, made stricter, found at the window's edge, repaired in a fourth round in the same way.
+the same runs, made stricter, found at the window's edge, repaired in a fourth round in the same way. Q3 is the part
+of Q2 that the fourth round left open, a head that moves faster than the NACKs name numbers, repaired in a fifth
+round in the same way.
 
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their plusarg (``+test=errors`` is the run ``errors``), and ``make bench`` runs them all. ``make
@@ -496,9 +498,28 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        cycles for 17 numbers with no traffic and about 55 at full rate. :doc:`interface` gives the bound as 16 ticks
        plus about 3 cycles for each other number named or declared lost, and requires every number that falls due
        inside the window to be named before it leaves, apart from one that leaves within about 80 cycles of its
-       deadline and numbers that a head moving faster than the NACKs passes. At the two fixed phases 18 numbers leave
-       within 58 cycles of their deadline and none later, at every phase of a sweep none later than 63 cycles, and the
-       worst first requests are 19.6, 31.0 and 41.0 ticks after the deadline in the three runs. No bench run drives a
-       head faster than 60-byte frames with a hole at every fourth number (listed as ``window_edge_requests``).
+       deadline. At the two fixed phases 18 numbers left within 58 cycles of their deadline and none later, at every
+       phase of a sweep none later than 63 cycles, and the worst first requests were 19.6, 31.0 and 41.0 ticks after
+       the deadline in the three runs. A head faster than the NACKs is the subject of Q3.
      - ``request_burst_holes`` and ``request_burst_holes_phase`` (fail before the repair), ``request_burst_jump``,
        ``request_burst_spread``
+   * - Q3
+     - The same jump of 5,000 with a hole at every second number from 25202 on, so the head moves one number every
+       2.2 cycles. Every number that a NACK named took its own access to the table through the controller's port, in a
+       cycle without a decision and in a bank neither written nor reserved, about 3.2 cycles a number at full rate, so
+       606 to 695 due numbers left the window unrequested more than 80 cycles after their deadline at four phases of
+       ``rx_fclk``. With faster NACKs two more causes showed: a pass ran on past the numbers that the sweep had yet to
+       write, so those written behind it waited a whole pass, and a number that the head passed while the jump's
+       entries were written got its deadline only when the sweep wrote it, at about one entry every 2 cycles, which
+       could fall after the head had moved it out.
+     - high
+     - The scanner's lanes count each first request as they classify the entry and write it back to their own bank.
+       The builder's other updates take a mark path of their own beside the operations, one waiting mark for each
+       bank. A pass ends where the sweep has yet to write, and the table keeps the head at the end of each of the last
+       32 ticks, so such a number's deadline counts from the tick the head passed it. NACKs of
+       17 numbers now leave about 18 cycles apart at full rate. At the four phases no due number leaves unrequested,
+       and the worst first request is 23.6 ticks after the deadline. After a jump a number is named only once the
+       sweep has written its entry, so a head with two or more holes a packet still outruns it (listed as
+       ``window_edge_requests``).
+     - ``request_burst_dense``, ``request_burst_dense_phase2``, ``request_burst_dense_phase3`` and
+       ``request_burst_dense_phase4`` (fail before the repair), the other request burst runs

@@ -902,9 +902,9 @@ RTT estimate, and the held interval described below, in ticks. Every interval sa
 A number that the head passes without a packet becomes missing with its first deadline T after the tick at which the
 head passed it, where T is taken when its entry is written. The numbers that a forward jump passes get their first
 deadline T after the jump, and so do the numbers that the head passed before the jump whose entries were not yet
-written. While entries wait to be written, after a jump or an egress stall (see `Egress stalls`_), the block keeps the
-head's position at the end of each tick in which it moved, for up to 32 such ticks that the writing has not yet
-reached. A number that the head passes while 32 are kept gets its first deadline T after its entry is written. When a missing or stored entry's deadline passes and no recovery of it
+written. Entries wait to be written after a jump or an egress stall (see `Egress stalls`_), and the block keeps the
+head's position at the end of each of the last 32 ticks for them. A number whose entry is written more than 32 ticks
+after the head passed it gets its first deadline T after the tick 32 ticks before the write. When a missing or stored entry's deadline passes and no recovery of it
 has started, the block either requests it or, when it has already been requested ``retry_limit`` times, declares it
 lost.
 
@@ -932,26 +932,33 @@ that expired together, and up to 33.1 ticks for a window of 1,024.
 
 A NACK whose ``pid`` is an expired entry leaves no earlier than one tick before that entry's deadline and at most 16
 ticks after it, plus about 3 ``core_clk`` cycles for each other number that the block names in a NACK or declares lost
-between that deadline and the NACK, while ``nack_ready`` is high and the queue has room. The block works on two NACKs
-at once, and each number that a NACK names takes one access to the sequence table. A NACK of 17 numbers therefore
-takes about 21 cycles with no other traffic and about 55 while 60-byte frames arrive back to back, about the time in
-which such frames with a hole at every fourth number move the head by 17. When a whole window falls due at once, its
-last NACK leaves at most about 64 ticks after the deadline. The bench runs measured first requests up to 19.6 ticks
-after the deadline in ``request_burst_jump`` (a jump's window of 1,024 numbers and a stream with a hole at every eighth number), 31.0 ticks
-in ``request_burst_spread`` (1,008 numbers passed in about 1,400 cycles) and 41.0 ticks in ``request_burst_holes`` (a
-jump's window of 1,024 numbers and 60-byte frames back to back with a hole at every fourth number).
+between that deadline and the NACK, while ``nack_ready`` is high and the queue has room. The scanner counts the first
+request of each expired entry as it reads it, and the block counts the other named entries (an entry named before its
+own deadline, or a later request) with a table access of their own. Consecutive NACKs of 17 numbers due for their first
+request leave about 7 cycles apart with no other traffic, and about 18 apart while 60-byte frames with a hole at every
+second number arrive back to back, in which time such frames move the head by 8. When a whole window falls due at
+once, its last NACK leaves at most about 64 ticks after the deadline. The bench runs measured first requests up to 15.8
+ticks after the deadline in ``request_burst_jump`` (a jump's window of 1,024 numbers and a stream with a hole at every
+eighth number), 5.0 ticks in ``request_burst_spread`` (1,008 numbers passed in about 1,400 cycles), 23.3 ticks in
+``request_burst_holes`` (a jump's window of 1,024 numbers and 60-byte frames back to back with a hole at every fourth
+number) and 23.6 ticks in ``request_burst_dense`` (the same with a hole at every second number). Most of that time the
+numbers wait for their entries to be written after the jump.
 
 A missing number with requests left whose deadline passes while it is inside the window is named by a NACK before the
 head moves it out of the window. Two cases are excepted. The pass that follows a deadline can reach the window's oldest
-numbers too late for one that the head moves out within about 80 ``core_clk`` cycles of its deadline, and the NACKs
-fall behind the head when it moves faster than they name numbers, about one number every 3 cycles at full rate. A
-number is never named in two NACKs for one deadline, and it is named at most ``retry_limit`` times in all.
+numbers too late for one that the head moves out within about 80 ``core_clk`` cycles of its deadline. After a jump, a
+number is named only once its entry is written, and the entries are written at about one every 2 cycles while 60-byte
+frames arrive back to back. A head that moves faster than that, with two or more holes a packet, moves numbers of the
+jump's window out before their entries are written, and they leave without a request. A number is never named in two
+NACKs for one deadline, and it is named at most ``retry_limit`` times in all.
 
 A NACK changes each entry that it names by a read and write of the entry at the time of the request, which lies between
 one tick before the ``pid``'s deadline and the NACK's first valid cycle. An entry that is no longer missing then,
 because its packet has been decided or its recovery has started, is left out of ``blp``. If the expired entry itself is
-no longer missing, or its deadline no longer lies in the past, no NACK is sent, and the other entries keep their own
-deadlines.
+no longer missing, or its deadline no longer lies in the past, it is left out too. The NACK then names only the
+entries whose first request the scanner has already counted, with the first of them as ``pid``, and none is sent when
+there are none. The other entries keep their own deadlines. While a recovery can start or the NACK queue is full, the
+scanner counts no request.
 
 The estimator measures the RTT on packets that were requested exactly once. A sample is taken when a copy of such a
 packet that was accepted after the request ends well and is delivered on ``tid`` 0. It is the ticks from the request

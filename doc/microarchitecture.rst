@@ -191,7 +191,8 @@ A stream without a ready signal must be accepted in every cycle. The receiving u
        that it sees already counts every NACK that it has pushed. Only the builder pushes, so that room cannot shrink
        before the expiry's own NACK is pushed. It takes a second expiry beside a NACK in progress only while the queue
        holds at most one waiting entry besides its port register (``nack_room_pair``), so both NACKs fit. An expiry
-       taken while the queue is full sends no NACK, and the entry is requested at the scanner's next pass.
+       taken while the queue is full sends no NACK, and the entry is requested at the scanner's next pass. An expiry
+       with entries that the scanner has already marked waits for room instead.
    * - ``recovery_ctrl``
      - ``seq_table``
      - ``mark_valid``, ``mark`` (``mark_op_t``), ``mark_room``; ``mark_result_valid``, ``mark_result``
@@ -344,21 +345,28 @@ Expiry
    operation, and the loss reporter takes the result. It builds two NACKs at once and marks their entries on the
    table's mark path (see `Jumps and the background sweep`_): each NACK's ``pid`` first, and the entries of its mask
    once that result is known, in any order that the banks allow. Each mark carries a tag of its NACK and mask bit, and
-   its result comes back with it. The older NACK is pushed first, only after the results of all its marks. The scanner
+   its result comes back with it. Entries that the scanner has marked need no mark of the builder, and a NACK whose
+   expired entry is no longer missing is sent from its first such entry. The older NACK is pushed first, only after the
+   results of all its marks. The scanner
    does not hand out an entry as a ``pid`` that the mask of the expiry before it covers, and it clears these marks at
    the start of each pass.
 
 Scanner passes
-   A pass reads the window from its oldest row, four lanes a row, in cycles that leave each bank free. It keeps the
+   A pass reads the window from its oldest row, four lanes a row, in cycles that leave each bank free and that no
+   decision has reserved. Each lane marks the first request of an expired entry with requests left as it classifies
+   it, unless a recovery can start or the NACK queue is full, and writes the entry back to its bank three cycles after
+   the read, as the other paths do. Every other path forwards the lanes' writes. The pass keeps the
    earliest deadline among the entries of the window's older half that it has read with requests left and not yet
    expired. When that deadline passes, or a jump commits, the lanes stop at the row that the furthest one has read,
    the rows already read are handed out, and the next pass starts again from the oldest row. A window that falls due
    at once is therefore requested from its oldest numbers, which the head moves out first. Entries of the newer half do
-   not end a pass, so that they are not held behind the older half's loss declarations.
+   not end a pass, so that they are not held behind the older half's loss declarations. A pass also ends when a lane
+   reaches the numbers that the sweep has yet to write, so that after a jump the passes follow the sweep.
 
 NACK update
-   The NACK's update of each entry is a new read-modify-write on the mark path after the builder takes the expiry,
-   never a write of what the scanner read. It changes an entry only if the entry still holds the number and
+   A first request is counted by the lane's own read-modify-write as it classifies the entry through the forwarding
+   path. Every other update of a named entry is a new read-modify-write on the mark path after the builder takes the
+   expiry. It changes an entry only if the entry still holds the number and
    is missing or stored and not arriving. It changes the expired entry only if that entry's deadline has still passed,
    and a following entry only if it has never been requested or its own deadline has passed. The BLP mask names only
    the entries that it changed, and each of them gets NACK-pending, one more request and a new deadline.
@@ -422,10 +430,10 @@ Sweep path
    in that cycle was issued to another bank. A number that a forward jump passes gets its first deadline T after the
    jump's commit, however long the sweep takes to reach it. The table keeps that deadline for the two oldest jumps that
    the sweep has not finished, and a third jump takes the place of the second, whose numbers then get the later
-   deadline. For the numbers that the head passes, the table keeps the head at the end of each tick in which it moved
-   while the sweep lags, up to 32 ticks, and the sweep gives a number the tick of the first kept head above it and
-   drops that head when it reaches it. Every jump clears the list, since the jump's deadline then applies to every
-   number below its top.
+   deadline. For the numbers that the head passes, the table keeps the head at the end of each of the last 32 ticks,
+   and the sweep counts the kept heads above a number to find the tick at which the head passed it, or takes the
+   oldest. Every jump starts the list again at its new head, since the jump's deadline applies to every number below
+   its top.
 
 Mark path
    The NACK builder's marks have a third read, modify and write path. The table holds one mark for each bank and

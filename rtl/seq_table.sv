@@ -174,19 +174,14 @@ module seq_table
   logic [1:0] jump_count;
   logic jump_reached;
 
-  // head at the end of each tick while entries wait to be written, oldest first
+  // head at the end of each of the last ticks, newest first
+  // The head moves at most about 3,200 numbers in 32 ticks between jumps, since the sweep writes at most one entry a
+  // cycle and refusals keep the numbers waiting for it within a window, so 14 bits tell the order.
   localparam int PASSES = 32;
-  logic [15:0] pass_head [PASSES];
-  logic [21:0] pass_tick [PASSES];
-  logic [4:0] pass_read;
-  logic [4:0] pass_write;
-  logic [5:0] pass_count;
-  logic [15:0] pass_last_head;
-  logic pass_push;
-  logic pass_pop;
-  logic pass_flush;
+  logic [13:0] pass_head [PASSES];
+  logic [PASSES-1:0] pass_after;
   logic pass_found;
-  logic [21:0] pass_found_tick;
+  logic [5:0] pass_ticks_back;
   logic [15:0] jump_top [2];
   logic [21:0] jump_deadline [2];
 
@@ -882,51 +877,32 @@ module seq_table
     end
   end
 
-  // Keep the tick at which the head passed each number that waits for the sweep
-  // The head is kept at the end of every tick in which it moved while entries wait, and the sweep gives a number the
-  // tick of the first kept head above it. A jump's numbers take the jump's deadline, so every jump clears the list.
-  // With the list full, a number that the head passes later gets its deadline as the sweep writes it.
-  assign pass_flush = !started || (far_done_valid && far_done_good && confirm && !far_done_refused);
-  assign pass_push = started && (cycle_count == 6'd63) && (head != sweep_pointer) && (head != pass_last_head)
-                     && (pass_count != 6'(PASSES));
-  assign pass_pop = issue_sweep && (pass_count != 6'd0) && (sweep_pointer == pass_head[pass_read]);
-
-  always_comb begin
-    pass_found = 1'b0;
-    pass_found_tick = pass_tick[pass_read];
-    if ((pass_count != 6'd0) && (sweep_pointer != pass_head[pass_read])) begin
-      pass_found = 1'b1;
-    end else if (pass_count >= 6'd2) begin
-      pass_found = 1'b1;
-      pass_found_tick = pass_tick[pass_read + 5'd1];
+  // Keep the head at the end of each of the last 32 ticks, so the sweep can tell when the head passed a number
+  // A number lies below every kept head from the tick in which the head passed it on, and the count of such heads gives
+  // that tick. Every jump starts the list again at its new head, since the jump's deadline applies below it. A number
+  // passed more than 32 ticks before the sweep writes it counts from the oldest kept tick.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !started || (far_done_valid && far_done_good && confirm && !far_done_refused)) begin
+      for (int index = 0; index < PASSES; index++) begin
+        pass_head[index] <= started ? jump_seq[13:0] + 14'd1 : head[13:0];
+      end
+    end else if (cycle_count == 6'd63) begin
+      pass_head[0] <= head[13:0];
+      for (int index = 1; index < PASSES; index++) begin
+        pass_head[index] <= pass_head[index - 1];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pass_read <= '0;
-      pass_write <= '0;
-      pass_count <= '0;
-      pass_last_head <= '0;
-    end else if (pass_flush) begin
-      pass_read <= '0;
-      pass_write <= '0;
-      pass_count <= '0;
-      pass_last_head <= started ? jump_seq + 16'd1 : head;
-    end else begin
-      pass_count <= pass_count + 6'(pass_push) - 6'(pass_pop);
-      if (pass_push) begin
-        pass_write <= pass_write + 5'd1;
-        pass_last_head <= head;
-      end
-      if (pass_pop) begin
-        pass_read <= pass_read + 5'd1;
-      end
+  always_comb begin
+    pass_ticks_back = '0;
+    for (int index = 0; index < PASSES; index++) begin
+      logic [13:0] distance;
+      distance = sweep_pointer[13:0] - pass_head[index];
+      pass_after[index] = distance[13];
+      pass_ticks_back = pass_ticks_back + 6'(pass_after[index]);
     end
-    if (pass_push) begin
-      pass_head[pass_write] <= head;
-      pass_tick[pass_write] <= now;
-    end
+    pass_found = pass_after[0];
   end
 
   // Sample the window's tail every 1,024 ticks and keep the last four, so the decision can tell a late copy of a
@@ -1291,7 +1267,7 @@ module seq_table
     sweep_capture_jumped <= sweep_read_jumped;
     sweep_capture_deadline <= sweep_read_deadline;
     sweep_read_passed <= pass_found;
-    sweep_read_pass_tick <= pass_found_tick;
+    sweep_read_pass_tick <= now - 22'(pass_ticks_back);
     sweep_capture_passed <= sweep_read_passed;
     sweep_capture_pass_deadline <= sweep_read_pass_tick + 22'(deadline_interval);
     sweep_capture_seq <= sweep_read_seq;
