@@ -4296,10 +4296,14 @@ module harq_rx_tb;
   // Many numbers reach their first deadlines in the same few ticks, and each must be named by a NACK within 16 ticks
   // of its deadline while it is inside the window and nack_ready is high (interface.rst, Requests and deadlines). The
   // sender answers no NACK and retry_limit is 1. A reference model follows the deadlines. A number that the head
-  // passes without a packet is due T after the last word of the packet that moved the head, one that a jump passes T
-  // after the committing packet, and one passed while the jump's entries are written T after its entry, which the
-  // block writes at one a cycle from the bottom of the new window. T is RTT_FLOOR or the held interval, which an
-  // expired request raises to the interval that the entry waited.
+  // passes without a packet is due T after the last word of the packet that moved the head, also while the entries of
+  // a jump are written, and one that a jump passes T after the committing packet. T is RTT_FLOOR or the held interval,
+  // which an expired request raises to the interval that the entry waited.
+  // The block gives a number passed before a jump's commit the jump's deadline when its entry was not yet written, and
+  // it keeps the head's position for only 32 ticks that the writing has not reached. The entries are written in order,
+  // and a number that a NACK names has been written, so the model takes the numbers up to the highest one named as
+  // written. A number passed before a jump and not known to be written, and one passed while the model cannot rule
+  // out 31 kept ticks, one less for the tick phase, is left out of checks 1, 3 and 4 and counted as unjudged.
   // The block raises the held interval only when its scanner finds the expired entry, so a NACK pid is judged against
   // the earlier deadline that a raise at the entry's loss marker gives, and only a number still inside the window
   // counts for the raise. A number named late is judged against +request_slack_ticks plus +request_cycles_per_number
@@ -4321,6 +4325,7 @@ module harq_rx_tb;
   localparam int REQUEST_DRAIN_LIMIT_NS = 200000;
   localparam int REQUEST_LIST = 8;
   localparam int REQUEST_EXIT_TICKS = 2;
+  localparam int REQUEST_KEPT_TICKS = 32;
   // Numbers of a jump's window left unrequested up to 63 cycles after their deadline over every rx_fclk phase
   localparam int REQUEST_REACH_CYCLES = 80;
   localparam int REQUEST_HOLES_PHASE_PS = 1030;
@@ -4339,6 +4344,11 @@ module harq_rx_tb;
   localparam int REQUEST_BY_SWEEP = 1;
   localparam int REQUEST_BY_HEAD = 2;
   localparam int REQUEST_KINDS = 3;
+
+  // why a number is not judged
+  localparam int REQUEST_JUDGED = 0;
+  localparam int REQUEST_BEFORE_JUMP = 1;
+  localparam int REQUEST_KEPT_FULL = 2;
 
   // the phase
   int request_phase;
@@ -4373,6 +4383,7 @@ module harq_rx_tb;
   longint request_others [65536];
   byte request_count [65536];
   byte request_kind [65536];
+  byte request_unjudged [65536];
   realtime request_earliest [65536];
   int request_interval [65536];
   bit request_due [65536];
@@ -4388,6 +4399,10 @@ module harq_rx_tb;
   bit request_sweeping;
   int request_sweep_low;
   realtime request_sweep_start;
+  int request_written;
+  int request_kept_tick [$];
+  int request_kept_head [$];
+  int request_kept_most;
   real request_slack_ticks;
   real request_cycles_per_number;
   real request_reach_cycles;
@@ -4585,26 +4600,33 @@ module harq_rx_tb;
     request_push(number, 1'b0);
   endfunction
 
-  // The head passes a number. While the jump's entries are written, its entry waits for the sweep.
-  function automatic void request_pass(int number);
-    realtime written;
+  // The head passes a number, which is due T after that even while the jump's entries are written
+  // A number counts as passed during the sweep while a sweep of one entry a cycle, the block's fastest, would not yet
+  // have reached the head.
+  function automatic void request_pass(int number, bit kept_full);
     int pointer;
     int kind;
     if (sent_good[number]) return;
-    written = pass_time[number];
     kind = REQUEST_BY_HEAD;
     if (request_sweeping) begin
-      pointer = (request_sweep_low + int'($floor((written - request_sweep_start) / period_ns))) & 16'hFFFF;
-      if (((request_head - pointer) & 16'hFFFF) >= 16'h8000 || pointer == request_head) begin
-        request_sweeping = 1'b0;
-      end else begin
-        realtime swept;
-        swept = request_sweep_start + ((number - request_sweep_low) & 16'hFFFF) * period_ns;
-        if (swept > written) written = swept;
-        kind = REQUEST_BY_SWEEP;
-      end
+      pointer = (request_sweep_low + int'($floor((pass_time[number] - request_sweep_start) / period_ns))) & 16'hFFFF;
+      if (((request_head - pointer) & 16'hFFFF) >= 16'h8000 || pointer == request_head) request_sweeping = 1'b0;
+      else kind = REQUEST_BY_SWEEP;
     end
-    request_missing(number, written, kind);
+    request_missing(number, pass_time[number], kind);
+    if (kept_full) request_unjudged[number] = byte'(REQUEST_KEPT_FULL);
+  endfunction
+
+  // Take every number up to a named one as written, and drop the kept ticks whose head the writing has reached
+  function automatic void request_proven(int number);
+    int behind;
+    behind = (request_head - number) & 16'hFFFF;
+    if (behind < 1 || behind > SWEEP_WINDOW) return;
+    if (((number - request_written) & 16'hFFFF) < 16'h8000) request_written = (number + 1) & 16'hFFFF;
+    while (request_kept_head.size() > 0 && ((number - request_kept_head[0]) & 16'hFFFF) < 16'h8000) begin
+      void'(request_kept_head.pop_front());
+      void'(request_kept_tick.pop_front());
+    end
   endfunction
 
   // A number leaves the window when the head moves more than 1,024 past it
@@ -4612,7 +4634,7 @@ module harq_rx_tb;
     if (request_state[number] != byte'(REQUEST_HOLE) || request_left[number] > 0) return;
     request_left[number] = $realtime;
     request_leave_mark[number] = request_events;
-    if (request_due[number] && request_named[number] == 0 &&
+    if (request_due[number] && request_named[number] == 0 && request_unjudged[number] == byte'(REQUEST_JUDGED) &&
         $realtime - request_deadline[number] > request_slack_ticks * TICK_CYCLES * period_ns) begin
       note($sformatf("%s: %0d leaves the window %0.1f ticks after its deadline without a request", request_name,
                      number, ($realtime - request_deadline[number]) / (TICK_CYCLES * period_ns)));
@@ -4620,7 +4642,10 @@ module harq_rx_tb;
   endfunction
 
   // A committed jump moves the head, and the new window's numbers are due T after the commit
+  // A number that the head passed before and that is not known to be written takes the jump's deadline if its entry
+  // was still waiting, so it is not judged.
   task automatic request_jump(realtime commit_time, int new_head);
+    int low;
     for (int i = SWEEP_WINDOW; i > 0; i--) begin
       int number;
       number = (request_head - i) & 16'hFFFF;
@@ -4630,13 +4655,23 @@ module harq_rx_tb;
       int number;
       number = (new_head - i) & 16'hFFFF;
       if (((number - request_far_first) & 16'hFFFF) < request_far_frames) sent_good[number] = 1'b0;
-      if (!sent_good[number]) begin
+      if (sent_good[number]) continue;
+      if (request_state[number] == byte'(REQUEST_HOLE)) begin
+        if (((number - request_written) & 16'hFFFF) < 16'h8000 &&
+            request_unjudged[number] == byte'(REQUEST_JUDGED)) begin
+          request_unjudged[number] = byte'(REQUEST_BEFORE_JUMP);
+        end
+      end else begin
         pass_time[number] = commit_time;
         request_missing(number, commit_time, REQUEST_BY_JUMP);
       end
     end
+    low = (new_head - SWEEP_WINDOW) & 16'hFFFF;
+    if (((low - request_written) & 16'hFFFF) < 16'h8000) request_written = low;
+    request_kept_tick.delete();
+    request_kept_head.delete();
     request_sweeping = 1'b1;
-    request_sweep_low = (new_head - SWEEP_WINDOW) & 16'hFFFF;
+    request_sweep_low = low;
     request_sweep_start = commit_time;
     bench_head = new_head;
     request_head = new_head;
@@ -4669,6 +4704,7 @@ module harq_rx_tb;
     end
 
     request_events += count;
+    for (int i = 0; i < count; i++) request_proven(named[i]);
     for (int i = 0; i < count; i++) begin
       int number;
       number = named[i];
@@ -4706,12 +4742,31 @@ module harq_rx_tb;
     if (request_watch && request_active && core_reset_acted && core_rst_n) begin
       if (head_started && !request_following) begin
         request_head = bench_head;
+        request_written = bench_head;
         request_following = 1'b1;
       end
-      while (request_following && request_head != bench_head) begin
-        request_pass(request_head);
-        request_head = (request_head + 1) & 16'hFFFF;
-        request_leave((request_head - SWEEP_WINDOW - 1) & 16'hFFFF);
+
+      // Keep the head at the end of each tick in which it moves, up to the limit less one for the tick phase
+      if (request_following && request_head != bench_head) begin
+        int tick;
+        bit kept_full;
+        tick = int'($floor($realtime / (TICK_CYCLES * period_ns)));
+        kept_full = (request_kept_tick.size() == 0 || request_kept_tick[$] != tick) &&
+                    request_kept_tick.size() >= REQUEST_KEPT_TICKS - 1;
+        while (request_head != bench_head) begin
+          request_pass(request_head, kept_full);
+          request_head = (request_head + 1) & 16'hFFFF;
+          request_leave((request_head - SWEEP_WINDOW - 1) & 16'hFFFF);
+        end
+        if (!kept_full) begin
+          if (request_kept_tick.size() > 0 && request_kept_tick[$] == tick) begin
+            request_kept_head[request_kept_head.size() - 1] = request_head;
+          end else begin
+            request_kept_tick.push_back(tick);
+            request_kept_head.push_back(request_head);
+          end
+          if (request_kept_tick.size() > request_kept_most) request_kept_most = request_kept_tick.size();
+        end
       end
 
       // A first deadline that passes inside the window with requests left makes the number due
@@ -4776,6 +4831,7 @@ module harq_rx_tb;
       request_others[number] = 0;
       request_count[number] = 0;
       request_kind[number] = 0;
+      request_unjudged[number] = byte'(REQUEST_JUDGED);
       request_earliest[number] = 0;
       request_interval[number] = 0;
       request_due[number] = 1'b0;
@@ -4796,6 +4852,10 @@ module harq_rx_tb;
     request_active = 1'b0;
     request_following = 1'b0;
     request_sweeping = 1'b0;
+    request_written = 0;
+    request_kept_tick.delete();
+    request_kept_head.delete();
+    request_kept_most = 0;
     request_pid_early = 0;
     request_pid_unjudged = 0;
     request_named_other = 0;
@@ -4814,6 +4874,7 @@ module harq_rx_tb;
     int judged [REQUEST_KINDS + 1];
     int never_judged [REQUEST_KINDS + 1];
     int over_slack [REQUEST_KINDS + 1];
+    int unjudged [3];
     real others_most;
     real cycles_needed;
     bit cycles_unbounded;
@@ -4846,6 +4907,7 @@ module harq_rx_tb;
       never_judged[kind] = 0;
       over_slack[kind] = 0;
     end
+    unjudged = '{0, 0, 0};
     others_most = 0;
     cycles_needed = 0;
     cycles_unbounded = 1'b0;
@@ -4878,6 +4940,10 @@ module harq_rx_tb;
       kind = int'(request_kind[number]);
       missing[kind]++;
       missing[REQUEST_KINDS]++;
+      if (request_unjudged[number] != byte'(REQUEST_JUDGED)) begin
+        unjudged[request_unjudged[number]]++;
+        continue;
+      end
       if (request_early[number]) early++;
       if (!request_due[number]) continue;
       due[kind]++;
@@ -4987,6 +5053,8 @@ module harq_rx_tb;
                    due[REQUEST_KINDS], judged[REQUEST_KINDS], REQUEST_SLACK_TICKS, never));
     note($sformatf("%s: check 2, %0d NACK pids early, %0d pids not judged", request_name, request_pid_early,
                    request_pid_unjudged));
+    note($sformatf("%s: %0d passed before the jump and %0d at the kept tick limit not judged, %0d kept ticks at most",
+                   request_name, unjudged[REQUEST_BEFORE_JUMP], unjudged[REQUEST_KEPT_FULL], request_kept_most));
     note({$sformatf("%s: check 3, %0d named over %0d ticks late, %0d over the bound of %0.1f ticks", request_name,
                     over_slack[REQUEST_KINDS], REQUEST_SLACK_TICKS, over_bound, request_slack_ticks),
           $sformatf(" and %0.2f cycles a number, worst %0.1f ticks (%0d)", request_cycles_per_number,
@@ -5006,6 +5074,9 @@ module harq_rx_tb;
                over_slack[kind]);
       $display("FIGURE %s_%s_lateness_worst_ticks %0.1f", request_name, kind_names[kind], worst[kind] / tick_ns);
     end
+    $display("FIGURE %s_unjudged_before_jump %0d", request_name, unjudged[REQUEST_BEFORE_JUMP]);
+    $display("FIGURE %s_unjudged_kept_full %0d", request_name, unjudged[REQUEST_KEPT_FULL]);
+    $display("FIGURE %s_kept_ticks_most %0d", request_name, request_kept_most);
     $display("FIGURE %s_head_end %0d", request_name, head_end);
     $display("FIGURE %s_nacks %0d", request_name, nacks);
     $display("FIGURE %s_out_of_window %0d", request_name, outside);
