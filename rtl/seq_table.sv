@@ -288,7 +288,7 @@ module seq_table
   // leave free
   mark_op_t mark_slot [4];
   logic [3:0] mark_slot_valid;
-  logic [1:0] mark_last_bank;
+  logic [1:0] mark_bank;
   logic [3:0] mark_take [2];
   logic [3:0] issue_mark;
   mark_op_t mark_issue_op;
@@ -555,16 +555,13 @@ module seq_table
       sweep_take[reserve] = sweep_pending && !reserved[sweep_bank]
                             && !(choice[reserve].valid && (choice[reserve].op.seq[1:0] == sweep_bank));
 
-      // one request mark in a bank left free, taking the banks in turn after the last one marked
+      // one request mark, in the bank whose turn it is, when the bank is left free
+      // The turn is chosen a cycle ahead, which keeps the banks' choice off the bank pins' path.
       mark_take[reserve] = '0;
-      for (int turn = 4; turn >= 1; turn--) begin
-        logic [1:0] bank;
-        bank = mark_last_bank + 2'(turn);
-        if (mark_slot_valid[bank] && !reserved[bank]
-            && !(choice[reserve].valid && (choice[reserve].op.seq[1:0] == bank))
-            && !(sweep_take[reserve] && (sweep_bank == bank))) begin
-          mark_take[reserve] = 4'b0001 << bank;
-        end
+      if (mark_slot_valid[mark_bank] && !reserved[mark_bank]
+          && !(choice[reserve].valid && (choice[reserve].op.seq[1:0] == mark_bank))
+          && !(sweep_take[reserve] && (sweep_bank == mark_bank))) begin
+        mark_take[reserve] = 4'b0001 << mark_bank;
       end
 
       // bank pins: reset sweep, write-backs, operation read, sweep read, mark read, scanner reads
@@ -1367,27 +1364,26 @@ module seq_table
   // The builder pushes a mark only into an empty place, so a place is never filled and issued in one cycle.
   assign mark_room = ~mark_slot_valid;
 
-  always_comb begin
-    mark_issue_op = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      if (issue_mark[bank]) begin
-        mark_issue_op = mark_slot[bank];
-      end
-    end
-  end
+  assign mark_issue_op = mark_slot[mark_bank];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark_slot_valid <= '0;
-      mark_last_bank <= 2'd3;
+      mark_bank <= 2'd0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         if (issue_mark[bank]) begin
           mark_slot_valid[bank] <= 1'b0;
-          mark_last_bank <= 2'(bank);
         end
         if (mark_valid && (mark.seq[1:0] == 2'(bank))) begin
           mark_slot_valid[bank] <= 1'b1;
+        end
+      end
+
+      // pass the turn to the next waiting mark after this one
+      for (int turn = 3; turn >= 1; turn--) begin
+        if (mark_slot_valid[2'(mark_bank + 2'(turn))]) begin
+          mark_bank <= mark_bank + 2'(turn);
         end
       end
     end
