@@ -518,7 +518,7 @@ model`` runs both Murphi models. A row says "not yet covered" where the covering
        bank. A pass ends where the sweep has yet to write, and the table keeps the head at the end of each of the last
        32 ticks, so such a number's deadline counts from the tick the head passed it. NACKs of
        17 numbers now leave about 18 cycles apart at full rate. At the four phases no due number leaves unrequested,
-       and the worst first request is 23.6 ticks after the deadline. After a jump a number is named only once the
+       and the worst first request is 24.6 ticks after the deadline. After a jump a number is named only once the
        sweep has written its entry, so a head with two or more holes a packet still outruns it (listed as
        ``window_edge_requests``).
      - ``request_burst_dense``, ``request_burst_dense_phase2``, ``request_burst_dense_phase3`` and

@@ -939,9 +939,9 @@ request leave about 7 cycles apart with no other traffic, and about 18 apart whi
 second number arrive back to back, in which time such frames move the head by 8. When a whole window falls due at
 once, its last NACK leaves at most about 64 ticks after the deadline. The bench runs measured first requests up to 15.8
 ticks after the deadline in ``request_burst_jump`` (a jump's window of 1,024 numbers and a stream with a hole at every
-eighth number), 5.0 ticks in ``request_burst_spread`` (1,008 numbers passed in about 1,400 cycles), 23.3 ticks in
+eighth number), 5.0 ticks in ``request_burst_spread`` (1,008 numbers passed in about 1,400 cycles), 24.1 ticks in
 ``request_burst_holes`` (a jump's window of 1,024 numbers and 60-byte frames back to back with a hole at every fourth
-number) and 23.6 ticks in ``request_burst_dense`` (the same with a hole at every second number). Most of that time the
+number) and 24.6 ticks in ``request_burst_dense`` (the same with a hole at every second number). Most of that time the
 numbers wait for their entries to be written after the jump.
 
 A missing number with requests left whose deadline passes while it is inside the window is named by a NACK before the

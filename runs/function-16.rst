@@ -7,7 +7,8 @@ NACKs name numbers. Four new runs drive the same jump of 5,000 with a hole at ev
 that the head moves one number every 2.2 cycles, at four fixed phases of ``rx_fclk`` (160, 480, 800 and 1,120 ps):
 ``request_burst_dense`` and ``request_burst_dense_phase2`` to ``_phase4``. The repair is the fifth round of RTL changes
 after release 1.1 (row Q3 of :doc:`/doc/design_review`). Figures come from working builds of commits f8f81c5 and
-971e4cb and of the fourth round's RTL (commit a9f9801) with the same testbench.
+d585b0a and of the fourth round's RTL (commit a9f9801), with the testbench of commit d65eb28 and, for the last
+column, its deadline model of commit 093ba35.
 
 Cause
 -----
@@ -50,27 +51,27 @@ its entry is written, which a head with two or more holes a packet outruns.
    * - Run (phase)
      - Fourth round (a9f9801)
      - Lanes and mark path, f8f81c5
-     - Fifth round (971e4cb)
+     - Fifth round (d585b0a)
    * - ``request_burst_dense`` (160 ps)
      - 625 unrequested beyond 80 cycles (332 of the jump's window, 293 holes of the stream): fails
      - 132, all holes of the stream passed while the jump's entries were written: fails
-     - none unrequested, worst first request 22.7 ticks: passes
+     - none unrequested, worst first request 24.6 ticks: passes
    * - ``request_burst_dense_phase2`` (480 ps)
      - 695 (372 and 323): fails
      - 122: fails
-     - none, 23.1 ticks: passes
+     - none, 24.4 ticks: passes
    * - ``request_burst_dense_phase3`` (800 ps)
      - 606 (344 and 262): fails
      - 123: fails
-     - none, 22.9 ticks: passes
+     - none, 24.5 ticks: passes
    * - ``request_burst_dense_phase4`` (1,120 ps)
      - 660 (358 and 302): fails
      - 116: fails
-     - none, 23.6 ticks: passes
+     - none, 24.1 ticks: passes
    * - ``request_burst_holes`` and ``_phase``
      - 18 within 80 cycles, worst 41.0 and 40.2 ticks: pass
      - passes
-     - none unrequested, 22.6 and 23.3 ticks: pass
+     - none unrequested, 24.1 and 23.3 ticks: pass
    * - ``request_burst_jump``
      - worst 19.6 and 19.4 ticks: passes
      - passes
@@ -84,19 +85,53 @@ Between consecutive NACKs of 17 numbers due for their first request the runs now
 ``request_burst_jump`` (21.0 before) and 18.0 at full rate with a hole at every second number (about 55 before with a
 hole at every fourth). ``make bench`` passes 52 of 53 runs; ``refused_reopen`` still fails as listed.
 
-Size
-----
+Size and layout
+---------------
 
-The lanes' write-back, the mark path and the list of head positions add 7,888 cells to the synthesis of the fourth
-round's RTL (107,691 to 115,579 on commit f8f81c5, before the list of head positions), about 6% of the cell area.
-The layout record of this RTL gives the count of commit 971e4cb.
+The lanes' write-back, the mark path and the head history add 11,284 cells to the synthesis of the fourth round's RTL
+(107,691 to 118,975 on commit d585b0a), 15.3 against 13.9 thousand um2. A list of kept heads with their ticks in
+place of the history had given 123,616 cells. The frozen outline's starting utilization is 58.06% (16,833.7 um2 of
+cells and 14,044.8 um2 of macros on 53,183 um2), and a clean clone of d585b0a placed the block at 60.00% with setup
+-196.5 ps at SS on the placement's estimate (ten threads, 22:55 to 23:12). An earlier clone whose mark path searched
+the four banks in turn on the bank pins' path read -276.7 ps there (worst path from ``u_seq_table.write_index`` to an
+SRAM's ``addr_in``), which the turn chosen a cycle ahead repairs in part. The clock stage of that clone then stopped:
+
+.. code-block:: text
+
+   Error: clock.tcl, 674 scan reorder: chain 15 passes DLLx2_ASAP7_75t_R scan_lockup_15, which is neither a scan flop nor a buffer
+
+The placement's repair had resized the lockup latch, which the clock stage's scan reorder does not accept. No clock
+tree, global route or later stage of this RTL exists.
+
+Function sign-off
+-----------------
+
+``signoff run signoff/harq_rx.toml --only lock,design,bench,coverage,mutants -j 4`` on commit 093ba35 (before the
+mark path's turn change of d585b0a) passed all five checks: bench 17 of 17 items, coverage 97.7% of lines and 96.2% of
+branches (97.0% and 95.2% by the design's own bench), mutants 93.3% and 85.0% of control (86.7% and 75.0% by the
+design's own bench). Survivors 9 and 92 are those of :doc:`function-15`, and 99 is its survivor 98 (the removal of an
+ended packet from the list of packets accepted ahead of the head), numbered one higher. The two new survivors have no
+killing test:
+
+* 29: ``write_index[9]`` stuck at 1 in the mark path's compare with the operation path's last write, which needs a
+  mark read of an entry that a decision or end wrote one cycle before, with bit 9 of its index low, which no run drives;
+* 107: the head history's reset loop starting at its second place, which leaves the newest place at the old head for
+  up to one tick after a jump, so that after a backward jump a number's deadline can come one tick early, within the
+  specification's tolerance of one tick.
 
 What is not done
 ----------------
 
 * After a jump the numbers of the window are named only as fast as the sweep writes their entries. The
   ``request_burst_dense`` input with two holes a packet (``+holes_per_kept=2``) leaves 893 of 1,932 due numbers
-  unrequested beyond 80 cycles and refuses two packets, and with three holes a packet the block refuses 32 packets,
+  unrequested beyond 80 cycles and refuses two packets (build of commit 971e4cb), and with three holes a packet the block refuses 32 packets,
   which the testbench's model does not follow. Both are listed under ``window_edge_requests``.
 * The exit of a number in the testbench's model is the packet's last word at the pins, and a NACK up to 2 ticks after
-  it still counts, which is wider than the block's own delay of about 16 cycles.
+  it still counts, which is wider than the block's own delay of about 16 cycles. The dense runs use 38 to 44 cycles of
+  it.
+* The testbench cannot see which entries the block has written, so it takes every number up to the highest that a NACK
+  has named as written, and leaves unjudged a number passed while its own count of ticks reaches the block's 32 (32
+  to 49 numbers in each dense run, 278 and 286 in the two phases of ``request_burst_jump``). The block's history was
+  seen, in a probe outside the testbench, to need at most 30 ticks in these runs.
+* The function sign-off above ran before commit d585b0a, whose bench was run with ``make bench`` only (52 of 53).
+* The layout of this RTL stopped at the clock stage (above).

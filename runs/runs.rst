@@ -804,6 +804,18 @@ are recorded in :doc:`freeze`.
      -
      -
      - :doc:`function-15`
+   * - function-16
+     - d585b0a and its testbench commits (working builds, clean clone for the layout)
+     - fifth round of RTL repairs (Q3): the four ``request_burst_dense`` runs fail on a9f9801 (606 to 695 numbers
+       unrequested) and pass; ``make bench`` 52 of 53 (``refused_reopen`` fails); placed at 60.00%, then the clock
+       stage stopped in its scan reorder
+     - -196.5 ps (placement)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function-16`
    * - backend-10
      - d563b30's RTL and flow (clean clone)
      - eighth full pass, of the fourth round's RTL, at eight threads: synthesis to the global route; no detailed

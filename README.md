@@ -9,13 +9,16 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 
 ![harq_rx's final routed database, supply layers hidden (release run, runs/signoff-09.rst; the threshold-voltage stage changes no shape)](runs/harq_rx_route_rel11.png)
 
-**Status: not signed off, and the current RTL not laid out to the end.** The RTL was repaired after release 1.1 in
-four rounds, for nine faults, then four more, then one more and one more that simulations at the ports found ([RTL
-repairs after release 1.1](#rtl-repairs-after-release-11)). The current RTL passes its bench runs apart from the
-listed misses below. Its layout reached the global route (`runs/backend-10.rst`: overflow 0, setup -216.6 ps at SS and
-hold -44.8 ps at FF after the global route's repair, picture `runs/harq_rx_global_route_round4.png`) and has not been
-detail-routed or signed off, since on this machine one detailed route of an RTL of this size takes about seven hours
-(`runs/backend-07.rst`, `runs/backend-09.rst`). The picture above is of release 1.1's layout.
+**Status: not signed off, and the current RTL not laid out.** The RTL was repaired after release 1.1 in five rounds,
+for nine faults, then four more, then one more, one more and one more that simulations at the ports found ([RTL
+repairs after release 1.1](#rtl-repairs-after-release-11)). The current RTL (fifth round) passes its bench runs apart
+from the listed misses below. Its layout stopped at the clock stage, whose scan reorder does not accept the lockup
+latch that the placement's repair resized (`runs/function-16.rst`: 118,975 synthesized cells, placed at 60.00% with
+setup -196.5 ps at SS on the placement's estimate). The fourth round's RTL reached the global route
+(`runs/backend-10.rst`: overflow 0, setup -216.6 ps at SS and hold -44.8 ps at FF after the global route's repair,
+picture `runs/harq_rx_global_route_round4.png`). Neither has been detail-routed or signed off, and on this machine one
+detailed route of an RTL of this size takes about seven hours (`runs/backend-07.rst`, `runs/backend-09.rst`). The
+picture above is of release 1.1's layout.
 
 The second round's RTL was laid out to the end and signed off as signoff-11 (`runs/signoff-11.rst`): `make signoff
 THREADS=10 ECO_TIMING=0 SIGNOFF_FLAGS=--record` of commit 2686db4 in a clean clone, with the ECO's timing work left
@@ -37,8 +40,8 @@ does every one of the project's own checks. What stays open, each with its figur
 | Slew and capacitance | 222 pins over 320 ps at SS, 127 at TT, 142 at FF (worst 519.3 ps at `wire2664/A`); one pin 0.12 fF over its capacitance limit at FF | a flavor does not change a wire's delay: what stays lies on weak fanout drivers over 100 to 170 um, on four scan-enable nets that the ECO's cut skips because a few loads are not SE pins, and behind repeaters about 130 um apart; each needs buffers or larger cells and so a route (`runs/signoff-10.rst`); an ECO with a longest wire of 80 um took the routed misses from 426 to 112 pins in the swap stage's count but setup at SS to -236.6 ps, and is held back (`runs/eco-06.rst`) |
 | Clock tree before the ECO | `core_clk` skew 114.0 ps and insertion 359.5 ps at SS on the clock stage's database, reported as an estimate; the routed, balanced tree meets its limits | the tree's east half branches inside a parity channel; only the ECO's skew balance brings it within its limits |
 | Function | `refused_reopen` fails in `make bench`: reopened groups recover packets that the specification leaves to requests | the refused-base list holds four groups a set; exact behaviour needs a bit a base (about 4,100 flops), an RTL change not made |
-| Starting utilization | 55.34% at the frozen outline against the plan's 53% (`scripts/check_floorplan.py`, listed, on the current RTL) | the repairs add the sweep's path, the loss queue, the head's hand-off, the scanner's deadline tracking and the NACK builder's second NACK (107,691 synthesized cells, 97,776 at RTL freeze) (`runs/function-15.rst`) |
-| Function, listed with passing runs | `window_edge_requests` (`request_burst_holes` and `request_burst_holes_phase`: 18 numbers of a jump's window leave it unrequested within 80 cycles of their deadline, which the runs exempt) | the pass that follows a deadline can reach the oldest numbers too late for those, and the NACKs, about 17 numbers in 55 cycles at full rate, fall behind a head that moves faster than 60-byte frames with a hole at every fourth number move it, which no run drives (`runs/function-15.rst`) |
+| Starting and placed utilization | 58.06% at the frozen outline against the plan's 53%, and 60.00% placed against the check's 58% (`scripts/check_floorplan.py`, both listed, on the current RTL) | the repairs add the sweep's path, the loss queue, the head's hand-off, the scanner's deadline tracking, the NACK builder's second NACK, the lanes' write-back, the mark path and the head history (118,975 synthesized cells, 97,776 at RTL freeze) (`runs/function-16.rst`) |
+| Function, listed | `window_edge_requests`: with 60-byte frames and two holes a packet after a jump, 893 of 1,932 due numbers leave the window unrequested (the `request_burst_dense` input with `+holes_per_kept=2`); every request burst run passes with none unrequested | after a jump a number is named only once the sweep has written its entry, about one every 2 cycles at full rate, and such a head moves faster; a number that leaves within about 80 cycles of its deadline is excepted as well (`runs/function-16.rst`) |
 | Function, listed with passing runs | `window_release_reopen`, `jump_refusal_late` | a reopened group recovers nothing (`window_reopen`); a jump's refusal is judged as late as its commit allows, which `jump_refusal` (forward) and `jump_refusal_backward` (a backward run of 18 that ends while a forward jump's entries are written) cover; the runs pass, and the rows give their margins |
 
 signoff-10b judged release 1.1's placement, clock trees, route and ECO. The placement that sets the feedthrough's
@@ -206,21 +209,24 @@ The reference model also raises a round-trip sample below `RTT_FLOOR` to the flo
 The request burst runs, made to require that every number falling due inside the window is named before the head
 moves it out, then found numbers of a jump's window that were declared lost without a request. A fourth round repairs
 it, with two runs that fail on the RTL of the third round (commit df6a2b4) and pass after the repair
-(`runs/function-15.rst`; row Q2 of `doc/design_review.rst`):
+(`runs/function-15.rst`; row Q2 of `doc/design_review.rst`), and a fifth round makes the NACKs faster than the head,
+with four runs that fail on the fourth round's RTL (commit a9f9801) and pass after it (`runs/function-16.rst`; row Q3):
 
 | Fault | Repair | Bench run |
 |---|---|---|
-| With 60-byte frames back to back after a jump, 96 and 94 numbers of the jump's window (at the runs' two phases of `rx_fclk`) left it without ever being named by a NACK, up to 35 ticks after their deadline | a scanner pass ends early at a jump and when an older-half entry that it has read falls due, so the next pass requests from the oldest number; the NACK builder works on two NACKs at once (17 numbers in about 21 cycles idle, about 55 at full rate) | `request_burst_holes`, `request_burst_holes_phase` |
+| With 60-byte frames back to back after a jump, 96 and 94 numbers of the jump's window (at the runs' two phases of `rx_fclk`) left it without ever being named by a NACK, up to 35 ticks after their deadline | a scanner pass ends early at a jump and when an older-half entry that it has read falls due, so the next pass requests from the oldest number; the NACK builder works on two NACKs at once | `request_burst_holes`, `request_burst_holes_phase` |
+| With a hole at every second number after the jump, the head moved one number every 2.2 cycles and the NACKs, one table access a number through the controller's port, about one every 3.2; 606 to 695 due numbers left unrequested at four phases of `rx_fclk` | the scanner's lanes count each first request as they read the entry; the builder's other updates take a mark path of their own; a pass ends where the sweep has yet to write; a number passed while entries wait gets its deadline from the tick the head passed it (17 numbers in about 7 cycles idle, about 18 at full rate) | `request_burst_dense`, `request_burst_dense_phase2` to `_phase4` |
 
 `doc/interface.rst` (Requests and deadlines) now gives the request bound that is built: 16 ticks plus about 3
 `core_clk` cycles for each other number named or declared lost before the NACK, and a number that falls due inside the
-window is named before it leaves unless the head moves it out within about 80 cycles of its deadline or moves faster
-than the NACKs name numbers (listed as `window_edge_requests`).
+window is named before it leaves unless the head moves it out within about 80 cycles of its deadline or, after a jump,
+before the sweep has written its entry (listed as `window_edge_requests`).
 
 The second round's RTL was placed and routed (`runs/function-11.rst`, `runs/backend-07.rst`) and signed off with the
 ECO's timing work left out (`runs/signoff-11.rst`). The third round's RTL is laid out to the global route in
 `runs/backend-08.rst` and `runs/backend-09.rst`, and the fourth round's in `runs/backend-10.rst`. A `make` of this
-commit builds the current RTL through every stage.
+commit builds the current RTL through placement and stops at the clock stage, whose scan reorder rejects the resized
+lockup latch of chain 15 (`runs/function-16.rst`); that stage needs a fix before the layout can go on.
 
 ## Targets
 
@@ -233,9 +239,9 @@ another run. Earlier runs, among them release 1.1's signoff-09 and eco-04's data
 |---|---|---|---|
 | Sustained ingress rate, MAC sending every `rx_fclk` cycle | at least 100 Gb/s | 100.000 Gb/s | bench `workload`, signoff-10b |
 | Ingress latency, pins to first core register | at most 8 core cycles | 5 cycles (`FIGURE ingress_latency_cycles 5`; 4.80 ns worst over 9,150 words in function-01) | `make latency` in signoff-10b's own checks, function-01 |
-| Bench runs on RTL | all pass | current RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 48 of 49 (`refused_reopen` fails, listed) | function-15 |
-| Line and branch coverage | at least 90% | current RTL: 98.0% lines, 96.9% branches with the extra bench runs, 97.7% and 96.1% by the design's own bench (release 1.1's RTL: 97.97% and 96.63%) | function-15, signoff-10b `coverage` |
-| Mutants caught, all modules and control | 85% and 70% | current RTL: 96.7% and 90.0% with the extra bench runs, 93.3% and 75.0% by the design's own bench; survivors 9, 92 and 98 have no killing test, the last two reached by no input found (release 1.1's RTL: 100% and 85%) | function-15, signoff-10b `mutants` |
+| Bench runs on RTL | all pass | current RTL: 17 of 17 items in `signoff run --only bench`; `make bench` 52 of 53 (`refused_reopen` fails, listed) | function-16 |
+| Line and branch coverage | at least 90% | fifth round's RTL before its last commit (093ba35): 97.7% lines, 96.2% branches with the extra bench runs, 97.0% and 95.2% by the design's own bench (release 1.1's RTL: 97.97% and 96.63%) | function-16, signoff-10b `coverage` |
+| Mutants caught, all modules and control | 85% and 70% | 093ba35: 93.3% and 85.0% with the extra bench runs, 86.7% and 75.0% by the design's own bench; survivors 9, 29, 92, 99 and 107 have no killing test (release 1.1's RTL: 100% and 85%) | function-16, signoff-10b `mutants` |
 | Synthesized cells | at most 1.5 times the specification's 100,000 | 97,776 by the flow's synthesis, the same in every run; 97,764 by sign-off's count | backend-05, signoff-10b `size` |
 | Placed cells | about 100,000 (corrected plan) | 102,245 placed, 109,489 after the clock stage, 111,142 after the ECO | backend-05 |
 | Starting utilization, 3:2 outline | 53% | 55.03% placed, 57.25% after the ECO | signoff-10b own checks |
