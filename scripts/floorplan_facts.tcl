@@ -222,7 +222,8 @@ proc chain_successor {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && $master eq $::env(SCAN_LOCKUP_MASTER)} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
+          && [string match [regsub {x[0-9]+_ASAP7_75t_[A-Z]+$} $::env(SCAN_LOCKUP_MASTER) {x*_ASAP7_75t_*}] $master]} {
         incr latches
         lappend queue [[$inst findITerm Q] getNet]
       } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {

@@ -1,5 +1,10 @@
 # Scan chain order by clock arrival
 
+# Lockup latch of the stitch, in any drive strength and flavor that the placement's repair gave it
+proc lockup_master {master} {
+  return [string match [regsub {x[0-9]+_ASAP7_75t_[A-Z]+$} $::scan_lockup_master {x*_ASAP7_75t_*}] $master]
+}
+
 # Trace a chain from its scan_out port back to its scan_in port
 # Returns the flops in shift order, the net that feeds the first SI, the scan_out port, the buffers passed on the
 # way, and the lockup latch with the number of flops ahead of it.
@@ -38,7 +43,7 @@ proc scan_reorder_trace {block index} {
     } elseif {[string match BUF* $master]} {
       lappend buffers $inst
       set sink [$inst findITerm A]
-    } elseif {$master eq $::scan_lockup_master && $latch eq ""} {
+    } elseif {[lockup_master $master] && $latch eq ""} {
       set latch $inst
       set behind [llength $flops]
       set sink [$inst findITerm D]
