@@ -100,8 +100,16 @@ SRAM's ``addr_in``), which the turn chosen a cycle ahead repairs in part. The cl
 
    Error: clock.tcl, 674 scan reorder: chain 15 passes DLLx2_ASAP7_75t_R scan_lockup_15, which is neither a scan flop nor a buffer
 
-The placement's repair had resized the lockup latch, which the clock stage's scan reorder does not accept. No clock
-tree, global route or later stage of this RTL exists.
+The placement's repair had resized the lockup latch from ``DLLx1_ASAP7_75t_L`` to ``DLLx2_ASAP7_75t_R``, and both the
+scan reorder and the floorplan check's chain walk matched the exact master. Both now match the latch's footprint
+(commit 781ca82). A clean clone of 781ca82 at ten threads then passed the reorder:
+
+.. code-block:: text
+
+   scan reorder: 16 chains of 1245 to 1312 flops, SI length 170176 um before and 98562 um after, links with a later
+   clock than their feeder by over 5 ps 2248 before and 157 after, 144 buffers removed
+
+That run was stopped in the clock stage, so no clock tree, global route or later stage of this RTL exists.
 
 Function sign-off
 -----------------
@@ -134,4 +142,4 @@ What is not done
   to 49 numbers in each dense run, 278 and 286 in the two phases of ``request_burst_jump``). The block's history was
   seen, in a probe outside the testbench, to need at most 30 ticks in these runs.
 * The function sign-off above ran before commit d585b0a, whose bench was run with ``make bench`` only (52 of 53).
-* The layout of this RTL stopped at the clock stage (above).
+* The layout of this RTL has not passed the clock stage (above).

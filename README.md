@@ -12,9 +12,8 @@ ASAP7 at an 850 MHz core clock with 12 SRAM macros, three clocks and two modes (
 **Status: not signed off, and the current RTL not laid out.** The RTL was repaired after release 1.1 in five rounds,
 for nine faults, then four more, then one more, one more and one more that simulations at the ports found ([RTL
 repairs after release 1.1](#rtl-repairs-after-release-11)). The current RTL (fifth round) passes its bench runs apart
-from the listed misses below. Its layout stopped at the clock stage, whose scan reorder does not accept the lockup
-latch that the placement's repair resized (`runs/function-16.rst`: 118,975 synthesized cells, placed at 60.00% with
-setup -196.5 ps at SS on the placement's estimate). The fourth round's RTL reached the global route
+from the listed misses below. Its layout has been placed (`runs/function-16.rst`: 118,975 synthesized cells, placed at
+60.00% with setup -196.5 ps at SS on the placement's estimate) and has reached the clock stage, but no global route. The fourth round's RTL reached the global route
 (`runs/backend-10.rst`: overflow 0, setup -216.6 ps at SS and hold -44.8 ps at FF after the global route's repair,
 picture `runs/harq_rx_global_route_round4.png`). Neither has been detail-routed or signed off, and on this machine one
 detailed route of an RTL of this size takes about seven hours (`runs/backend-07.rst`, `runs/backend-09.rst`). The
@@ -224,9 +223,9 @@ before the sweep has written its entry (listed as `window_edge_requests`).
 
 The second round's RTL was placed and routed (`runs/function-11.rst`, `runs/backend-07.rst`) and signed off with the
 ECO's timing work left out (`runs/signoff-11.rst`). The third round's RTL is laid out to the global route in
-`runs/backend-08.rst` and `runs/backend-09.rst`, and the fourth round's in `runs/backend-10.rst`. A `make` of this
-commit builds the current RTL through placement and stops at the clock stage, whose scan reorder rejects the resized
-lockup latch of chain 15 (`runs/function-16.rst`); that stage needs a fix before the layout can go on.
+`runs/backend-08.rst` and `runs/backend-09.rst`, and the fourth round's in `runs/backend-10.rst`. The clock stage's
+scan reorder rejected chain 15's lockup latch, which the placement's repair had resized, and now takes the latch in
+any drive strength; a rerun passed the reorder (`runs/function-16.rst`). No later stage of this RTL has run.
 
 ## Targets
 
